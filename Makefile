@@ -20,6 +20,10 @@ RESULTS   := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS   := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS    := $(FLOW_WORK)/stamps
 
+# Simulations of the netlists
+-include tools/sim.mk
+-include tools/scan.mk
+
 .PHONY: floorplan global_place place picture check equiv_place early ci
 
 # ================================================================
