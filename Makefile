@@ -24,7 +24,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place picture check equiv_place early ci
+.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place early ci
 
 # ================================================================
 # SRAM views
@@ -94,6 +94,8 @@ $(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POS
 $(eval $(call restart,3_3_place_gp,$(POST_GLOBAL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,3_4_place_resized,$(PRE_RESIZE_TCL) flow/clock_reach.tcl))
 $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/checks.tcl))
+$(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_match.tcl))
+$(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
 
 # ================================================================
 # Stages
@@ -123,6 +125,18 @@ place: global_place
 	$(MAKE) --no-print-directory $(RESULTS)/3_4_place_resized.def $(RESULTS)/3_place.def \
 	  $(REPORTS)/3_place_congestion.rpt $(REPORTS)/3_place_timing.rpt
 
+# Clock trees, routing and the finished layout with its GDS
+cts: place
+	$(ORFS) cts
+	$(MAKE) --no-print-directory $(RESULTS)/4_cts.def
+
+route: cts
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
+
+final: route
+	$(ORFS) finish
+
 # ================================================================
 # Placed timing and congestion
 # ================================================================
@@ -150,7 +164,9 @@ $(REPORTS)/3_place_congestion.rpt: $(RESULTS)/3_place.odb flow/report_congestion
 # The open tools draw the picture, from the DEF
 picture: place $(REPORTS)/3_place.png
 
-$(REPORTS)/3_place.png: $(RESULTS)/3_place.def scripts/layout_picture.tcl
+picture_final: final $(REPORTS)/6_final.png
+
+$(REPORTS)/%.png: $(RESULTS)/%.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2000 openroad -no_init -exit \
 	  scripts/layout_picture.tcl > $(@:.png=_picture.log)
 

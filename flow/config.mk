@@ -71,13 +71,47 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/clock_root.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_global_place.tcl
 export PRE_RESIZE_TCL                = $(PROJECT_ROOT)/flow/pre_resize.tcl
-export PRE_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/pre_detail_place.tcl
+export PRE_DETAIL_PLACE_TCL          = $(PROJECT_ROOT)/flow/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_detail_place.tcl
 
 # ================================================================
-# Clock tree and repair
+# Clock trees and repair
 # ================================================================
+
+# The scan_clk trunk and branch are placed by script before the trees,
+# and the branch is matched to the trunk after them. The tree builder
+# works only on the functional clocks behind the two controllers.
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export MODE_SDC     = $(PROJECT_ROOT)/constraints/func.sdc
+
+# Skew is bounded well inside the specification's 0.6 ns, because the
+# builder otherwise spends skew on timing. Strong inverters and clusters
+# of 40 keep the clk_tx tree to about 2.3 ns at the slow corner, against
+# 3.1 ns with buffers alone, and the leaves' slew stays under 0.3 ns.
+CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew 0.25 -max_sink_slew 0.3 -sink_clustering_size 40
+
+# Repair follows the tree, after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
 
 # Repair times estimated wires, sign-off extracted ones, so hold at the
 # fast corner is padded beyond the constraints' own 50 ps.
 export HOLD_SLACK_MARGIN = 0.15
+
+# ================================================================
+# Routing
+# ================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/tie_padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+
+# ================================================================
+# Finishing
+# ================================================================
+
+export USE_FILL = 1
+
+# The final report's own drop analysis, at the typical supply
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0

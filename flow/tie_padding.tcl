@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# pre_detail_place.tcl : spacing around tie cells
+# tie_padding.tcl : spacing around tie cells
 # ----------------------------------------------------------------
 
 # A conb_1 that abuts some cells breaks the kit's npc.2 rule

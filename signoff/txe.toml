@@ -5,9 +5,14 @@
 include = "signoff/txe.limits.toml"
 design  = "design.json"
 
+# The layout stage whose DEF is judged; -D stage=3_place judges the
+# placed design while the routed one is not yet built
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/txe.v"
-def   = "build/flow/results/sky130hd/txe/base/final.def"
+def   = "build/flow/results/sky130hd/txe/base/$stage.def"
 gds   = "build/flow/results/sky130hd/txe/base/6_final.gds"
 
 # ------------------------------------------------------------------
@@ -49,11 +54,61 @@ what   = "constant_output"
 names  = ["axi_arid"]
 reason = "one read ID keeps read data in request order"
 
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]"]
+reason = "bursts are at most 16 beats, so the upper four length bits are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp[0]"]
+reason = "EXOKAY is taken as OKAY, so bit 1 alone tells an error response"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Crossings between clk_tx and clk_sys
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_*_fifo.wr_gray", "u_*_fifo.rd_gray", "u_*_fifo.wr_request", "u_*_fifo.wr_acknowledge", "u_*_fifo.rd_request", "u_*_fifo.rd_acknowledge"]
+reason = "FIFO Gray pointers and flush handshake bits, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_fifo.storage", "u_data_fifo.storage", "u_sts_fifo.storage"]
+reason = "a FIFO entry is read only below the synchronized write pointer, and is not written again until the synchronized read pointer has passed it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_desc.tx_alive"]
+reason = "the clk_tx reset state reaches clk_sys through a two-flop synchronizer"
+
+# Clock controller handshakes between scan_clk and each functional clock
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_occ_*.func_released", "u_occ_*.scan_select", "u_occ_*.trigger_toggle", "u_occ_*.shift_history"]
+reason = "select, trigger and release levels of each clock controller, each into a two-flop synchronizer of the other clock"
+
+# Resets and test pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_tx_n", "rst_sys_n"]
+modes  = ["func"]
+reason = "each reset port, and the full and link resets formed from both, is released into each domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_tx_n", "rst_sys_n"]
+modes  = ["shift", "capture"]
+reason = "test mode passes the reset ports straight to the registers, and the tester changes them only while every clock is stopped"
+
+[[crossing]]
+scheme = "static"
+from   = ["test_mode", "scan_en"]
+reason = "test_mode is held through a whole test, and scan_en changes only between shift and capture, where each mode's constraints hold it or time it on scan_clk"
 
 # ------------------------------------------------------------------
 # Ports beyond the specification's budgets

@@ -1,0 +1,128 @@
+# ----------------------------------------------------------------
+# clock_match.tcl : scan_clk branch matched to the clk_tx trunk
+# ----------------------------------------------------------------
+
+# In shift, scan_clk reaches the clk_tx registers over the trunk, the
+# clk_tx controller and the clk_tx tree, and the clk_sys registers over
+# the branch, the clk_sys controller and the clk_sys tree. The two sums
+# must agree, since shift-mode paths cross between the trees. The trees
+# are timed here through their functional inputs, and scan_clk up to the
+# controllers through a probe clock, because the functional constraints
+# hold scan_clk low. Both controllers are the same cells, so their own
+# delay drops out. Delay cells then go on the earlier side.
+
+set step   0.06
+set rounds 30
+
+# Mean arrival at a tree's registers, from its controller's output
+proc tree_latency {clock controller} {
+  set root [get_property [get_pins $controller.u_mux.u_cell/X] arrival_max_rise]
+  set sum   0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[string match u_occ_* [get_full_name $pin]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+      continue
+    }
+    set sum [expr {$sum + $arrival - $root}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 951 "clock match: no register of $clock behind $controller"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Arrival of the scan_clk probe at a controller's scan clock gate
+proc probe_arrival {controller} {
+  set arrival [get_property [get_pins $controller.u_scan_gate.u_cell/CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    utl::error FLW 952 "clock match: scan_clk does not reach $controller"
+  }
+  return $arrival
+}
+
+# The net that drives a controller's scan-side sinks
+proc scan_net {controller} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $controller.u_scan_gate.u_cell] findITerm CLK]
+  return [$iterm getNet]
+}
+
+# One delay cell between a controller's scan net and its sinks
+proc add_delay_cell {controller index} {
+  set block [ord::get_db_block]
+  set net   [scan_net $controller]
+  unset_dont_touch [$net getName]
+  set name  scan_clk_match_[string map {u_occ_ ""} $controller]_$index
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${name}_buf]
+  lassign [[$block findInst $controller.u_scan_gate.u_cell] getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $controller.* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+  set_dont_touch [$inst getName]
+  set_dont_touch [$net getName]
+  set_dont_touch $name
+}
+
+# ================================================================
+# Trees
+# ================================================================
+
+set tx_tree  [tree_latency clk_tx u_occ_tx]
+set sys_tree [tree_latency clk_sys u_occ_sys]
+
+# ================================================================
+# Probe and match
+# ================================================================
+
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+
+# Cells go on the earlier side only, until the gap is within the step
+# or changes sign, so that it ends within one cell's delay
+set added 0
+set side  ""
+for {set round 0} {$round < $rounds} {incr round} {
+  estimate_parasitics -placement
+  set tx_arrival  [expr {[probe_arrival u_occ_tx] + $tx_tree}]
+  set sys_arrival [expr {[probe_arrival u_occ_sys] + $sys_tree}]
+  set gap [expr {$tx_arrival - $sys_arrival}]
+  utl::info FLW 953 [format "clock match: clk_tx %.3f ns, clk_sys %.3f ns, gap %.3f ns" \
+    $tx_arrival $sys_arrival $gap]
+  if {abs($gap) <= $step} {
+    break
+  }
+  set earlier [expr {$gap > 0 ? "u_occ_sys" : "u_occ_tx"}]
+  if {$side eq ""} {
+    set side $earlier
+  } elseif {$side ne $earlier} {
+    break
+  }
+  add_delay_cell $side $round
+  incr added
+}
+if {$round == $rounds} {
+  utl::error FLW 954 [format "clock match: gap of %.3f ns left after %d delay cells" $gap $added]
+}
+
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports scan_clk]
+
+if {$added > 0} {
+  detailed_placement
+}
+utl::info FLW 955 "clock match: $added delay cells"

@@ -1,0 +1,171 @@
+# ----------------------------------------------------------------
+# clock_trunk.tcl : scan_clk trunk to C and branch to clk_sys
+# ----------------------------------------------------------------
+
+# scan_clk enters at the south edge below C. A trunk of strong buffers
+# runs north to the clk_tx controller at C, and a branch runs west and
+# north to the clk_sys controller near the clk_sys pin. The tree builder
+# never sees either, since the functional constraints hold scan_clk low,
+# so both are placed and wired here and kept out of later repair.
+
+source $::env(PROJECT_ROOT)/flow/tie_padding.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core    [$block getCoreArea]
+set buffer  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set spacing [expr {800 * $dbu}]
+
+if {$buffer eq "NULL"} {
+  utl::error FLW 941 "clock trunk: no clkbuf_16 master"
+}
+
+# ================================================================
+# Ends
+# ================================================================
+
+set pin [$block findBTerm scan_clk]
+if {$pin eq "NULL"} {
+  utl::error FLW 942 "clock trunk: no scan_clk pin"
+}
+set pin_net [$pin getNet]
+set box     [$pin getBBox]
+set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
+set start_y [expr {[$core yMin] + 4 * $dbu}]
+
+# The sinks of each controller on the scan_clk net, and their centre
+proc controller_sinks {net prefix} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[string match $prefix.* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] == 0} {
+    utl::error FLW 943 "clock trunk: no sink of $prefix on scan_clk"
+  }
+  return $sinks
+}
+
+proc sinks_centre {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set tx_sinks  [controller_sinks $pin_net u_occ_tx]
+set sys_sinks [controller_sinks $pin_net u_occ_sys]
+lassign [sinks_centre $tx_sinks]  tx_x  tx_y
+lassign [sinks_centre $sys_sinks] sys_x sys_y
+
+# ================================================================
+# Buffer chains
+# ================================================================
+
+# Points every $spacing along a path of corners, the first excluded
+proc points_along {corners spacing} {
+  set points {}
+  set left $spacing
+  set count [expr {[llength $corners] / 2 - 1}]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lrange $corners [expr {2 * $i}] [expr {2 * $i + 3}]] x0 y0 x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set done 0
+    while {$length - $done >= $left} {
+      set done [expr {$done + $left}]
+      set share [expr {double($done) / $length}]
+      lappend points [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
+      set left $spacing
+    }
+    set left [expr {$left - ($length - $done)}]
+  }
+  return $points
+}
+
+# A chain of buffers at the points, driven from net $from; the last
+# buffer drives the sinks. Returns the chain's nets.
+proc build_chain {name from points sinks} {
+  set block  [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  set nets   {}
+  set input  $from
+  set index  0
+  foreach {x y} $points {
+    set inst [odb::dbInst_create $block $buffer ${name}_buf$index]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_$index]
+    $output setSigType CLOCK
+    [$inst findITerm X] connect $output
+    lappend nets $output
+    set input $output
+    incr index
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  return $nets
+}
+
+# A root buffer at the pin drives both chains
+set root [odb::dbInst_create $block $buffer scan_clk_root_buf]
+$root setLocation $start_x $start_y
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $pin_net
+set root_net [odb::dbNet_create $block scan_clk_root]
+$root_net setSigType CLOCK
+[$root findITerm X] connect $root_net
+
+# Trunk straight north to C
+set trunk_points [points_along [list $start_x $start_y $start_x $tx_y] $spacing]
+set trunk_nets   [build_chain scan_clk_trunk $root_net $trunk_points $tx_sinks]
+
+# Branch west along the south edge, then north to the clk_sys controller
+set branch_points [points_along [list $start_x $start_y $sys_x $start_y $sys_x $sys_y] $spacing]
+set branch_nets   [build_chain scan_clk_branch $root_net $branch_points $sys_sinks]
+
+utl::info FLW 944 "clock trunk: [llength $trunk_nets] trunk and [llength $branch_nets] branch buffers"
+
+# ================================================================
+# Placement and routing rules
+# ================================================================
+
+detailed_placement
+
+foreach inst [$block getInsts] {
+  if {[string match scan_clk_*_buf* [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
+
+# Twice the width and spacing keeps the trunk's delay and coupling low
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net [concat [list $root_net] $trunk_nets $branch_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_dont_touch [$net getName]
+}
+
+# ================================================================
+# Tree roots
+# ================================================================
+
+# The trees start at the controllers' outputs. Left to the clock
+# sources, the builder would also delay the controllers' own registers
+# to the trees' latency.
+set roots {}
+foreach controller {u_occ_tx u_occ_sys} {
+  set output [[$block findInst $controller.u_mux.u_cell] findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    utl::error FLW 945 "clock trunk: no output net of $controller"
+  }
+  lappend roots [[$output getNet] getName]
+}
+append ::env(CTS_ARGS) " -clk_nets {$roots}"
