@@ -24,7 +24,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place early ci
+.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci
 
 # ================================================================
 # SRAM views
@@ -137,6 +137,11 @@ route: cts
 final: route
 	$(ORFS) finish
 
+# Feed points of the supplies, for the sign-off's drop analysis
+$(PROJECT_BUILD)/signoff_views/txe.sources.toml: $(RESULTS)/6_final.def scripts/power_sources.py
+	mkdir -p $(@D)
+	python3 scripts/power_sources.py --def $< --out $@
+
 # ================================================================
 # Placed timing and congestion
 # ================================================================
@@ -197,6 +202,15 @@ early: place
 # RTL, with scan_en held at 0 and scan_out left out on both sides
 equiv_place: global_place
 	$(MAKE) --no-print-directory equiv_layout EQ_LAYOUT_NETLIST=$(RESULTS)/3_3_place_gp.v EQ_BUDGET_S=900
+
+# The routed netlist, with its tree, repair and antenna cells
+$(RESULTS)/6_final_logic.v: $(RESULTS)/6_final.odb flow/write_netlist.tcl
+	ODB_FILE=$< VERILOG_FILE=$@ TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
+	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_netlist.tcl
+
+equiv_final: final
+	$(MAKE) --no-print-directory $(RESULTS)/6_final_logic.v
+	$(MAKE) --no-print-directory equiv_layout EQ_LAYOUT_NETLIST=$(RESULTS)/6_final_logic.v EQ_BUDGET_S=900
 
 ci:
 	bash scripts/run_ci.sh

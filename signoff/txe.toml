@@ -2,7 +2,7 @@
 # txe.toml : sign-off configuration of the txe block
 # ------------------------------------------------------------------
 
-include = "signoff/txe.limits.toml"
+include = ["signoff/txe.limits.toml", "signoff/txe.sources.toml"]
 design  = "design.json"
 
 # The layout stage whose DEF is judged; -D stage=3_place judges the
@@ -177,3 +177,14 @@ modes     = ["func", "capture"]
 output_ns = [0.0, 5.1]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# The chip's supply meets the block at the west and south edges only.
+# The feed points are written from the routed layout's supply pins, and
+# the run compares them with those of the layout just built.
+[[rebuilt]]
+committed = "signoff/txe.sources.toml"
+built     = "build/signoff_views/txe.sources.toml"
