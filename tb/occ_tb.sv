@@ -1,0 +1,422 @@
+// ----------------------------------------------------------------
+// occ_tb.sv : clock controller mode changes on the whole block
+// ----------------------------------------------------------------
+`timescale 1ps / 1ps
+
+module occ_tb;
+
+  localparam int TX_HIGH   = 6400;
+  localparam int TX_LOW    = 6400;
+  localparam int SYS_HIGH  = 5556;
+  localparam int SYS_LOW   = 5555;
+  localparam int SCAN_HIGH = 20000;
+  localparam int SCAN_LOW  = 20000;
+
+  localparam int TX_PERIOD   = TX_HIGH + TX_LOW;
+  localparam int SYS_PERIOD  = SYS_HIGH + SYS_LOW;
+  localparam int SCAN_PERIOD = SCAN_HIGH + SCAN_LOW;
+
+  localparam longint WATCHDOG = 400_000_000;
+
+  // ================================================================
+  // Block and idle ports
+  // ================================================================
+
+  logic clk_tx;
+  logic clk_sys;
+  logic scan_clk;
+  logic rst_tx_n;
+  logic rst_sys_n;
+  logic test_mode;
+  logic scan_en;
+
+  logic [15:0] scan_out;
+  logic [3:0]  axi_arid;
+  logic [39:0] axi_araddr;
+  logic [7:0]  axi_arlen;
+  logic        axi_arvalid;
+  logic        axi_rready;
+  logic [63:0] sts_data;
+  logic        sts_valid;
+  logic [31:0] tx_data;
+  logic [3:0]  tx_keep;
+  logic        tx_last;
+  logic        tx_valid;
+
+  txe dut (
+    .clk_tx      (clk_tx),
+    .rst_tx_n    (rst_tx_n),
+    .clk_sys     (clk_sys),
+    .rst_sys_n   (rst_sys_n),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (16'h0000),
+    .scan_out    (scan_out),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (1'b1),
+    .axi_rid     (4'h0),
+    .axi_rdata   (64'h0),
+    .axi_rresp   (2'b00),
+    .axi_rlast   (1'b0),
+    .axi_rvalid  (1'b0),
+    .axi_rready  (axi_rready),
+    .sts_data    (sts_data),
+    .sts_valid   (sts_valid),
+    .sts_ready   (1'b1),
+    .tx_data     (tx_data),
+    .tx_keep     (tx_keep),
+    .tx_last     (tx_last),
+    .tx_valid    (tx_valid),
+    .tx_ready    (1'b1),
+    .ptp_time    (64'h0)
+  );
+
+  // ================================================================
+  // Monitors on both controller outputs
+  // ================================================================
+
+  int   tx_phase;
+  int   sys_phase;
+  int   scan_phase;
+  logic armed;
+
+  occ_monitor #(
+    .NAME      ("occ_tx"),
+    .FUNC_HIGH (TX_HIGH),
+    .FUNC_LOW  (TX_LOW),
+    .SCAN_HIGH (SCAN_HIGH),
+    .SCAN_LOW  (SCAN_LOW)
+  ) tx_monitor (
+`ifdef NETLIST
+    .clk_out    (dut.\u_occ_tx.clk_out ),
+`else
+    .clk_out    (dut.u_occ_tx.clk_out),
+`endif
+    .clk_func   (clk_tx),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .rst_n      (rst_tx_n),
+    .func_phase (tx_phase),
+    .scan_phase (scan_phase),
+    .armed      (armed)
+  );
+
+  occ_monitor #(
+    .NAME      ("occ_sys"),
+    .FUNC_HIGH (SYS_HIGH),
+    .FUNC_LOW  (SYS_LOW),
+    .SCAN_HIGH (SCAN_HIGH),
+    .SCAN_LOW  (SCAN_LOW)
+  ) sys_monitor (
+`ifdef NETLIST
+    .clk_out    (dut.\u_occ_sys.clk_out ),
+`else
+    .clk_out    (dut.u_occ_sys.clk_out),
+`endif
+    .clk_func   (clk_sys),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .rst_n      (rst_sys_n),
+    .func_phase (sys_phase),
+    .scan_phase (scan_phase),
+    .armed      (armed)
+  );
+
+  // ================================================================
+  // Random draws
+  // ================================================================
+
+  int seed;
+  int state;
+
+  function automatic int draw(int low, int high);
+    return low + int'($unsigned($random(state)) % (high - low + 1));
+  endfunction
+
+  // ================================================================
+  // Clocks
+  // ================================================================
+
+  // scan_clk keeps its grid while stopped, so that a stop only drops
+  // pulses, as a tester does between shift and capture
+  logic scan_run;
+  int   scan_edges;
+
+  task automatic run_tx_clock();
+    #(tx_phase);
+    forever begin
+      clk_tx = 1'b1;
+      #(TX_HIGH);
+      clk_tx = 1'b0;
+      #(TX_LOW);
+    end
+  endtask
+
+  task automatic run_sys_clock();
+    #(sys_phase);
+    forever begin
+      clk_sys = 1'b1;
+      #(SYS_HIGH);
+      clk_sys = 1'b0;
+      #(SYS_LOW);
+    end
+  endtask
+
+  task automatic run_scan_clock();
+    #(scan_phase);
+    forever begin
+      if (scan_run) begin
+        scan_edges++;
+        scan_clk = 1'b1;
+      end
+      #(SCAN_HIGH);
+      scan_clk = 1'b0;
+      #(SCAN_LOW);
+    end
+  endtask
+
+  // ================================================================
+  // Stimulus steps
+  // ================================================================
+
+  // Changes land at least 0.5 ns away from the edges of the clock they
+  // are timed to, and at any phase of the other clocks
+
+  task automatic wait_tx_cycles(int cycles);
+    repeat (cycles) @(posedge clk_tx);
+    #(draw(500, TX_PERIOD - 500));
+  endtask
+
+  task automatic in_scan_low_phase();
+    if (scan_run) begin
+      @(negedge scan_clk);
+      #(draw(500, SCAN_LOW - 500));
+    end else begin
+      #(draw(500, SCAN_PERIOD - 500));
+      if (scan_clk) begin
+        @(negedge scan_clk);
+        #(draw(500, SCAN_LOW - 500));
+      end
+    end
+  endtask
+
+  task automatic pulse_tx_reset(int cycles);
+    @(posedge clk_tx);
+    #(draw(500, TX_PERIOD - 500));
+    rst_tx_n = 1'b0;
+    repeat (cycles) @(posedge clk_tx);
+    #(draw(500, TX_PERIOD - 500));
+    rst_tx_n = 1'b1;
+  endtask
+
+  task automatic pulse_sys_reset(int cycles);
+    @(posedge clk_sys);
+    #(draw(500, SYS_PERIOD - 500));
+    rst_sys_n = 1'b0;
+    repeat (cycles) @(posedge clk_sys);
+    #(draw(500, SYS_PERIOD - 500));
+    rst_sys_n = 1'b1;
+  endtask
+
+  // Both ports low together, released in either order
+  task automatic pulse_both_resets(int cycles);
+    #(draw(500, TX_PERIOD));
+    rst_tx_n = 1'b0;
+    #(draw(0, 3000));
+    rst_sys_n = 1'b0;
+    repeat (cycles) @(posedge clk_tx);
+    #(draw(500, TX_PERIOD - 500));
+    if (draw(0, 1)) rst_tx_n = 1'b1;
+    else rst_sys_n = 1'b1;
+    #(draw(500, 4 * TX_PERIOD));
+    rst_tx_n  = 1'b1;
+    rst_sys_n = 1'b1;
+  endtask
+
+  task automatic mission_resets();
+    pulse_tx_reset(draw(2, 8));
+    wait_tx_cycles(draw(10, 20));
+    pulse_sys_reset(draw(2, 8));
+    wait_tx_cycles(draw(10, 20));
+    pulse_both_resets(draw(2, 8));
+    wait_tx_cycles(draw(10, 20));
+  endtask
+
+  // scan_en is already high, with scan_clk running or stopped
+  task automatic enter_test();
+    in_scan_low_phase();
+    test_mode = 1'b1;
+    if (!scan_run) begin
+      #(draw(500, 3 * SCAN_PERIOD));
+      scan_run = 1'b1;
+    end
+  endtask
+
+  // Shift for a number of scan_clk edges, with a reset (0 clk_tx, 1
+  // clk_sys, 2 both) after the shift pulses have started. The step ends
+  // just after a shift edge.
+  task automatic shift(int edges, int reset_kind);
+    int target;
+    scan_run = 1'b1;
+    target   = scan_edges + edges;
+    if (reset_kind >= 0) begin
+      repeat (7) @(posedge scan_clk);
+      #(draw(500, SCAN_PERIOD - 500));
+      case (reset_kind)
+        0: pulse_tx_reset(draw(1, 3));
+        1: pulse_sys_reset(draw(1, 3));
+        default: pulse_both_resets(draw(1, 2));
+      endcase
+    end
+    do @(posedge scan_clk); while (scan_edges < target);
+  endtask
+
+  // Called just after the last shift edge. scan_en falls anywhere in
+  // that cycle, the next edges are triggers, and scan_clk may stop
+  // before the shift edges resume.
+  task automatic capture(int count, int idle_cycles);
+    int target;
+    #(draw(500, SCAN_PERIOD - 500));
+    scan_en = 1'b0;
+    target  = scan_edges + count;
+    wait (scan_edges == target);
+    if (idle_cycles > 0) begin
+      scan_run = 1'b0;
+      #(idle_cycles * SCAN_PERIOD);
+    end
+    #(draw(500, SCAN_PERIOD - 500));
+    scan_en  = 1'b1;
+    scan_run = 1'b1;
+  endtask
+
+  // Leave test mode from shift, right after a shift edge
+  task automatic exit_from_shift();
+    in_scan_low_phase();
+    test_mode = 1'b0;
+    #(draw(500, 2 * SCAN_PERIOD));
+    scan_en = draw(0, 1);
+    if (draw(0, 1)) scan_run = 1'b0;
+  endtask
+
+  // Leave test mode after a capture, once scan_clk has stopped and the
+  // pulses have ended
+  task automatic exit_from_capture(int count);
+    int target;
+    #(draw(500, SCAN_PERIOD - 500));
+    scan_en = 1'b0;
+    target  = scan_edges + count;
+    wait (scan_edges == target);
+    scan_run = 1'b0;
+    #(draw(3 * SCAN_PERIOD, 5 * SCAN_PERIOD));
+    in_scan_low_phase();
+    test_mode = 1'b0;
+    #(draw(500, 2 * SCAN_PERIOD));
+    if (draw(0, 1)) scan_run = 1'b1;
+  endtask
+
+  // ================================================================
+  // Sequence
+  // ================================================================
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    state = seed;
+
+    // Independent phases of the three clocks
+    tx_phase   = draw(0, TX_PERIOD - 1);
+    sys_phase  = draw(0, SYS_PERIOD - 1);
+    scan_phase = draw(0, SCAN_PERIOD - 1);
+    $display("seed %0d: clk_tx phase %0d ps, clk_sys phase %0d ps, scan_clk phase %0d ps",
+             seed, tx_phase, sys_phase, scan_phase);
+
+    clk_tx     = 1'b0;
+    clk_sys    = 1'b0;
+    scan_clk   = 1'b0;
+    scan_edges = 0;
+    scan_run   = draw(0, 1);
+    test_mode  = 1'b0;
+    scan_en    = draw(0, 1);
+    rst_tx_n   = 1'b0;
+    rst_sys_n  = 1'b0;
+    armed      = 1'b0;
+
+    fork
+      run_tx_clock();
+      run_sys_clock();
+      run_scan_clock();
+    join_none
+
+    // Power-up reset, released in either order
+    #1000;
+    armed = 1'b1;
+    #(draw(100_000, 200_000));
+    if (draw(0, 1)) begin
+      pulse_sys_reset(0);
+      pulse_tx_reset(0);
+    end else begin
+      rst_tx_n = 1'b1;
+      #(draw(500, 100_000));
+      rst_sys_n = 1'b1;
+    end
+    rst_tx_n  = 1'b1;
+    rst_sys_n = 1'b1;
+    wait_tx_cycles(draw(20, 40));
+
+    // Two rounds, one leaving test mode from shift and one after a capture
+    for (int round = 0; round < 2; round++) begin
+      bit leave_from_shift;
+      leave_from_shift = round == (seed % 2);
+
+      mission_resets();
+
+      #(draw(500, 5 * TX_PERIOD));
+      scan_en = 1'b1;
+      #(draw(500, 5 * TX_PERIOD));
+      enter_test();
+      shift(draw(6, 10), -1);
+
+      // The last loop has two triggers and a reset of both domains in
+      // its shift, so that every run covers them
+      for (int loop = draw(3, 5); loop > 0; loop--) begin
+        capture(loop == 1 || draw(0, 3) == 0 ? 2 : 1, draw(0, 2));
+        if (loop == 1) shift(draw(9, 12), 2);
+        else if (draw(0, 2) == 0) shift(draw(9, 12), draw(0, 2));
+        else shift(draw(6, 12), -1);
+      end
+
+      if (leave_from_shift) begin
+        exit_from_shift();
+      end else begin
+        capture(draw(0, 3) == 0 ? 2 : 1, draw(0, 1));
+        shift(draw(6, 9), -1);
+        exit_from_capture(draw(0, 3) == 0 ? 2 : 1);
+      end
+
+      wait_tx_cycles(draw(30, 60));
+    end
+
+    // Results
+    tx_monitor.finish_checks();
+    sys_monitor.finish_checks();
+    if (tx_monitor.errors + sys_monitor.errors == 0) begin
+      $display("OCC PASS seed %0d", seed);
+      $finish;
+    end else begin
+      $display("OCC FAIL seed %0d", seed);
+      $fatal(1, "clock controller checks failed");
+    end
+  end
+
+  initial begin
+    #(WATCHDOG);
+    $display("OCC FAIL seed %0d: watchdog", seed);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
