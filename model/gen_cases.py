@@ -188,6 +188,9 @@ def case_config():
     list_b = [(0xC, 3000), (0x3, 7000)]
     written_b = cycle_at(base_a + 5 * US, offset)
     gate_list(case, 0, base_b, period, list_b, enable=False, available=written_b)
+    # an entry past the list length, written while change B is pending, waits
+    # for the change and its copy, and the ring's later descriptors wait behind it
+    case.configure(2, REG_ADMIN_ENTRY + 200, 0x0F000100, available=written_b + 400)
     case.transmit(1, 300, base_b + period + 1000)
 
     base_c = base_b + 40 * US
@@ -457,6 +460,11 @@ def case_desc_errors():
     case.configure(1, REG_POLL_INTERVAL, 64, reserved=(0xABCDEF << 16) | (0x5A5 << 40) | (0xF << 59))
     good(1, k)
     case.transmit(0, 64, START + 40 * US)
+
+    # POLL_INTERVAL 0 acts as 1, so the empty slot of ring 2 is polled in
+    # every cycle until the interval is set back
+    case.configure(2, REG_POLL_INTERVAL, 0, available=cycle_at(START + 42 * US))
+    case.configure(2, REG_POLL_INTERVAL, 64, available=cycle_at(START + 44 * US))
 
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)

@@ -100,6 +100,7 @@ RECORD_STAMP     = 0x01
 RECORD_UNORDERED = 0x02
 RECORD_OFFSET    = 0x04
 RECORD_POLL      = 0x08
+RECORD_AFTER     = 0x10
 
 # Reset layout of the rings
 RESET_RING_BASE = 0x10000
@@ -496,6 +497,7 @@ class Engine:
         self.steps = []
         self.config_cycles = []
         self.full_events = {}
+        self.change_at = None
         self.window_cache = None
         offsets = [d.value for q in range(NUM_QUEUES) for d in case.queues[q]
                    if d.kind == "config" and d.address == REG_MAC_OFFSET]
@@ -602,6 +604,7 @@ class Engine:
             elif start < now:
                 start = now
             self.schedule.set_list(start, gate_list)
+            self.change_at = start
             self.window_cache = None
             if start <= now + 10 * US_NS:
                 self.config_cycles.append(cycle)
@@ -691,6 +694,8 @@ class Engine:
                     if e <= recorded[q] and not (d.kind == "frame" and not self.bad_reason_frame(d)
                                                  and self.keeps(q, d, e)):
                         break
+                    if d.kind == "config" and self.waits_for_change(d, e):
+                        break
                     if d.kind == "config":
                         self.apply(d, e)
                     elif d.kind == "fetch_error":
@@ -765,6 +770,15 @@ class Engine:
         self.admin = {"base": 0, "cycle": 0, "length": 0, "entries": {}}
         self.window_cache = None
         self.config_cycles += [start, stop]
+        self.change_at = None
+
+    def waits_for_change(self, d, e):
+        """A list write or a further change waits for the pending change."""
+        listed = d.address == REG_CONFIG_CHANGE or REG_ADMIN_ENTRY <= d.address < REG_ADMIN_ENTRY + 256
+        if not listed or self.change_at is None or self.wire(e) >= self.change_at:
+            return False
+        d.not_before = self.change_at
+        return True
 
     def keeps(self, queue, d, e):
         """A frame head that will wait for its release rather than give a record now."""
@@ -847,6 +861,8 @@ class Engine:
                 out.append((record(kind, 0, 0, payload), RECORD_UNORDERED))
                 continue
             control = 0
+            if getattr(d, "not_before", None) is not None:
+                control = RECORD_AFTER | ((d.not_before & ((1 << 56) - 1)) << 8)
             if kind == KIND_TIMESTAMP:
                 control = RECORD_STAMP | (d.frame_number << 32)
             elif kind == KIND_CONFIG_ACK and d.address == REG_MAC_OFFSET:

@@ -57,6 +57,7 @@ module txe_tb;
   localparam int RECORD_UNORDERED = 2;
   localparam int RECORD_OFFSET    = 4;
   localparam int RECORD_POLL      = 8;
+  localparam int RECORD_AFTER     = 16;
   localparam longint RING_LOW     = 64'h08000;
   localparam longint RING_RESET   = 64'h10000;
   localparam longint RING_STEP    = 64'h01000;
@@ -1146,6 +1147,11 @@ module txe_tb;
     end else if (word[47:0] != expected[47:0]) begin
       fail($sformatf("record %016x of queue %0d, expected %016x", word, q, expected));
     end
+    // A list write held by a pending change is acknowledged only once the
+    // change is made, so its record cannot arrive before the change time
+    if (control[4] && wire_ns(cycle - 1, offset_view) < signed56(control[63:8]))
+      fail($sformatf("record %016x at wire %0d, before the pending change at %0d that it waits for",
+                     word, wire_ns(cycle - 1, offset_view), signed56(control[63:8])));
     if (control[3]) begin
       poll_previous = poll_interval;
       poll_interval = control[23:8] == 0 ? 1 : int'(control[23:8]);

@@ -12,7 +12,7 @@ import pytest  # noqa: E402
 from txe_model import (  # noqa: E402
     Case, Engine, GateList, GateSchedule, KIND_CONFIG_ACK, KIND_CONFIG_ERR, KIND_DROPPED,
     KIND_TIMESTAMP, FLAG_EXACT, LEAD_NS, NUM_QUEUES, OP_PTP_BASE, OP_QUEUES, RELEASE_CYCLES,
-    REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, rtl_queue_count, words_of,
+    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, rtl_queue_count, words_of,
 )
 
 CASES = os.path.join(os.path.dirname(__file__), "cases")
@@ -132,6 +132,22 @@ def test_every_configuration_descriptor_is_acknowledged():
     engine = Engine(case).run()
     kinds = [r[3] for r in engine.records]
     assert kinds == [KIND_CONFIG_ACK, KIND_CONFIG_ACK]
+
+
+def test_list_write_waits_for_pending_change():
+    case = small_case(6000)
+    base = START + 40000
+    case.configure(3, 0x0021, 10000)
+    case.configure(3, 0x0022, 1)
+    case.configure(3, 0x0020, base)
+    case.configure(3, 0x0023, 1)
+    entry = case.configure(3, 0x0105, 0x0F002000)
+    engine = Engine(case).run()
+    assert entry.not_before == base
+    assert engine.wire(entry.record_cycle) >= base
+    controls = [control for _, control in engine.expected_records()]
+    assert controls[-1] & RECORD_AFTER
+    assert controls[-1] >> 8 == base
 
 
 # ----------------------------------------------------------------
