@@ -8,6 +8,7 @@ SHELL       := /bin/bash
 .DEFAULT_GOAL := place
 
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 
 include tools/synth.mk
 include tools/flow.mk
@@ -24,7 +25,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci
+.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff
 
 # ================================================================
 # SRAM views
@@ -94,8 +95,8 @@ $(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POS
 $(eval $(call restart,3_3_place_gp,$(POST_GLOBAL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,3_4_place_resized,$(PRE_RESIZE_TCL) flow/clock_reach.tcl))
 $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/checks.tcl))
-$(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/clock_match.tcl))
-$(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL)))
+$(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/test_modes.tcl))
+$(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_match.tcl flow/tie_padding.tcl))
 
 # ================================================================
 # Stages
@@ -136,11 +137,43 @@ route: cts
 
 final: route
 	$(ORFS) finish
+	$(MAKE) --no-print-directory $(RESULTS)/txe.gds
+
+# The hand-off GDS has its pins drawn in metal too, so that the chip's
+# wires reach them
+$(RESULTS)/txe.gds: $(RESULTS)/6_final.gds scripts/gds_pins.py
+	$(PYTHON_EXE) scripts/gds_pins.py --gds $< --top $(DESIGN_NAME) --out $@
 
 # Feed points of the supplies, for the sign-off's drop analysis
 $(PROJECT_BUILD)/signoff_views/txe.sources.toml: $(RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py --def $< --out $@
+
+# ================================================================
+# Clock trees
+# ================================================================
+
+CLOCK_TREES    := $(REPORTS)/clock_trees
+SIGNOFF_OUT    := $(PROJECT_BUILD)/signoff/txe
+CLOCK_TREE_DEF ?= $(RESULTS)/6_final.def
+SPEF_SLOW      ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+SPEF_FAST      ?= $(SIGNOFF_OUT)/parasitics/ff_n40C_1v95.spef
+
+.PHONY: clock_trees clock_trees_bad
+
+# Insertion and skew of every domain in every mode and corner, on the
+# parasitics that the sign-off run extracted at each corner
+clock_trees:
+	python3 scripts/clock_tree_check.py --def $(CLOCK_TREE_DEF) --out $(CLOCK_TREES) --jobs 2 \
+	  --spef-slow $(SPEF_SLOW) --spef-fast $(SPEF_FAST)
+
+# The placement has no clock tree, so it must fail on its figures
+# (exit 1), not as an input the check cannot read (exit 2)
+clock_trees_bad: place
+	status=0; python3 scripts/clock_tree_check.py --def $(RESULTS)/3_place.def --modes func --corners slow \
+	  --out $(CLOCK_TREES)_bad > $(CLOCK_TREES)_bad.log 2>&1 || status=$$?; \
+	  tail -n 1 $(CLOCK_TREES)_bad.log; \
+	  test $$status -eq 1 || { echo "clock tree bad case: exit $$status, expected 1"; exit 1; }
 
 # ================================================================
 # Placed timing and congestion
@@ -214,3 +247,8 @@ equiv_final: final
 
 ci:
 	bash scripts/run_ci.sh
+
+# The level from a clean checkout to GDS, the sign-off command with
+# every check, and the project's own checks of the routed level
+signoff:
+	bash scripts/run_signoff.sh

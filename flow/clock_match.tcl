@@ -9,7 +9,8 @@
 # are timed here through their functional inputs, and scan_clk up to the
 # controllers through a probe clock, because the functional constraints
 # hold scan_clk low. Both controllers are the same cells, so their own
-# delay drops out. Delay cells then go on the earlier side.
+# delay drops out. Delay cells then go on the earlier side. The design
+# is globally routed, and each cell is routed before the next round.
 
 set step   0.06
 set rounds 30
@@ -77,6 +78,25 @@ proc add_delay_cell {controller index} {
   set_dont_touch $name
 }
 
+# Takes a delay cell out again, its sinks back on its input
+proc remove_delay_cell {inst} {
+  set block  [ord::get_db_block]
+  set input  [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  unset_dont_touch [$input getName]
+  unset_dont_touch [$output getName]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  unset_dont_touch [$inst getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  set_dont_touch [$input getName]
+}
+
 # ================================================================
 # Trees
 # ================================================================
@@ -92,17 +112,26 @@ unset_case_analysis [get_ports scan_clk]
 create_clock -name scan_probe -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_probe]
 
-# Cells go on the earlier side only, until the gap is within the step
-# or changes sign, so that it ends within one cell's delay
-set added 0
-set side  ""
-for {set round 0} {$round < $rounds} {incr round} {
-  estimate_parasitics -placement
+# Arrival of clk_tx's registers less clk_sys's, on fresh routes
+proc measure_gap {tx_tree sys_tree} {
+  estimate_parasitics -global_routing
   set tx_arrival  [expr {[probe_arrival u_occ_tx] + $tx_tree}]
   set sys_arrival [expr {[probe_arrival u_occ_sys] + $sys_tree}]
   set gap [expr {$tx_arrival - $sys_arrival}]
   utl::info FLW 953 [format "clock match: clk_tx %.3f ns, clk_sys %.3f ns, gap %.3f ns" \
     $tx_arrival $sys_arrival $gap]
+  return $gap
+}
+
+set block [ord::get_db_block]
+
+# Cells go on the earlier side only, until the gap is within the step
+# or changes sign, so that it ends within one cell's delay
+set added  0
+set side   ""
+set before 0.0
+for {set round 0} {$round < $rounds} {incr round} {
+  set gap [measure_gap $tx_tree $sys_tree]
   if {abs($gap) <= $step} {
     break
   }
@@ -112,17 +141,57 @@ for {set round 0} {$round < $rounds} {incr round} {
   } elseif {$side ne $earlier} {
     break
   }
+  global_route -start_incremental
   add_delay_cell $side $round
+  detailed_placement
+  global_route -end_incremental
+  set before $gap
+  set last   $round
   incr added
 }
 if {$round == $rounds} {
   utl::error FLW 954 [format "clock match: gap of %.3f ns left after %d delay cells" $gap $added]
 }
 
+# ================================================================
+# Trim
+# ================================================================
+
+# Where the last cell overshot, each drive strength of it is tried, and
+# the one with the smallest gap is kept, unless the gap without it was
+# smaller still.
+if {$added > 0 && abs($gap) > $step} {
+  set inst [$block findInst scan_clk_match_[string map {u_occ_ ""} $side]_${last}_buf]
+  set best_master [$inst getMaster]
+  set best_gap    $gap
+  foreach name {clkbuf_16 clkbuf_8 clkbuf_2 clkbuf_1} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
+    global_route -start_incremental
+    unset_dont_touch [$inst getName]
+    $inst swapMaster $master
+    set_dont_touch [$inst getName]
+    detailed_placement
+    global_route -end_incremental
+    set trial [measure_gap $tx_tree $sys_tree]
+    if {abs($trial) < abs($best_gap)} {
+      set best_master $master
+      set best_gap    $trial
+    }
+  }
+  global_route -start_incremental
+  unset_dont_touch [$inst getName]
+  $inst swapMaster $best_master
+  set_dont_touch [$inst getName]
+  if {abs($before) < abs($best_gap)} {
+    remove_delay_cell $inst
+    incr added -1
+  }
+  detailed_placement
+  global_route -end_incremental
+  set gap [measure_gap $tx_tree $sys_tree]
+}
+
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports scan_clk]
 
-if {$added > 0} {
-  detailed_placement
-}
 utl::info FLW 955 "clock match: $added delay cells"

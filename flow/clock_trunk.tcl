@@ -2,9 +2,10 @@
 # clock_trunk.tcl : scan_clk trunk to C and branch to clk_sys
 # ----------------------------------------------------------------
 
-# scan_clk enters at the south edge below C. A trunk of strong buffers
-# runs north to the clk_tx controller at C, and a branch runs west and
-# north to the clk_sys controller near the clk_sys pin. The tree builder
+# scan_clk enters at the south edge below C. A strong buffer at the pin
+# drives a trunk north to the clk_tx controller at C, and a chain of
+# buffers runs west and north to the clk_sys controller near the
+# clk_sys pin. The tree builder
 # never sees either, since the functional constraints hold scan_clk low,
 # so both are placed and wired here and kept out of later repair.
 
@@ -14,7 +15,7 @@ set block   [ord::get_db_block]
 set dbu     [$block getDbUnitsPerMicron]
 set core    [$block getCoreArea]
 set buffer  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set spacing [expr {800 * $dbu}]
+set spacing [expr {1200 * $dbu}]
 
 if {$buffer eq "NULL"} {
   utl::error FLW 941 "clock trunk: no clkbuf_16 master"
@@ -115,24 +116,45 @@ proc build_chain {name from points sinks} {
   return $nets
 }
 
-# A root buffer at the pin drives both chains
-set root [odb::dbInst_create $block $buffer scan_clk_root_buf]
-$root setLocation $start_x $start_y
-$root setPlacementStatus PLACED
-[$root findITerm A] connect $pin_net
-set root_net [odb::dbNet_create $block scan_clk_root]
-$root_net setSigType CLOCK
-[$root findITerm X] connect $root_net
-
-# Trunk straight north to C
-set trunk_points [points_along [list $start_x $start_y $start_x $tx_y] $spacing]
-set trunk_nets   [build_chain scan_clk_trunk $root_net $trunk_points $tx_sinks]
+# Trunk straight north to C, one buffer at the pin driving the whole
+# 1.2 mm, since a second stage cost 0.5 ns at the slow corner
+set trunk_points [list $start_x $start_y]
+set trunk_nets   [build_chain scan_clk_trunk $pin_net $trunk_points $tx_sinks]
 
 # Branch west along the south edge, then north to the clk_sys controller
-set branch_points [points_along [list $start_x $start_y $sys_x $start_y $sys_x $sys_y] $spacing]
-set branch_nets   [build_chain scan_clk_branch $root_net $branch_points $sys_sinks]
+set branch_points [concat [list $start_x $start_y] \
+  [points_along [list $start_x $start_y $sys_x $start_y $sys_x $sys_y] $spacing]]
+set branch_nets   [build_chain scan_clk_branch $pin_net $branch_points $sys_sinks]
 
 utl::info FLW 944 "clock trunk: [llength $trunk_nets] trunk and [llength $branch_nets] branch buffers"
+
+# ================================================================
+# Functional clock pins
+# ================================================================
+
+# Each functional clock pin gets a buffer of its own beside it, ahead of
+# its controller
+foreach port {clk_tx clk_sys} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error FLW 946 "clock trunk: no $port pin"
+  }
+  set net   [$bterm getNet]
+  set sinks [$net getITerms]
+  set box   [$bterm getBBox]
+  set inst  [odb::dbInst_create $block $buffer ${port}_root_buf]
+  $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 10 * $dbu)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 10 * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${port}_root]
+  $output setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+}
 
 # ================================================================
 # Placement and routing rules
@@ -141,14 +163,14 @@ utl::info FLW 944 "clock trunk: [llength $trunk_nets] trunk and [llength $branch
 detailed_placement
 
 foreach inst [$block getInsts] {
-  if {[string match scan_clk_*_buf* [$inst getName]]} {
+  if {[string match *_root_buf [$inst getName]] || [string match scan_clk_*_buf* [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
 }
 
 # Twice the width and spacing keeps the trunk's delay and coupling low
 create_ndr -name clock_trunk -width *2 -spacing *2
-foreach net [concat [list $root_net] $trunk_nets $branch_nets] {
+foreach net [concat $trunk_nets $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [$net getName]
 }

@@ -79,8 +79,8 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_detail_place.tc
 # ================================================================
 
 # The scan_clk trunk and branch are placed by script before the trees,
-# and the branch is matched to the trunk after them. The tree builder
-# works only on the functional clocks behind the two controllers.
+# and the branch is matched to the trunk on the global routes. The tree
+# builder works only on the functional clocks behind the controllers.
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC     = $(PROJECT_ROOT)/constraints/func.sdc
@@ -103,7 +103,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # Routing
 # ================================================================
 
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/tie_padding.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 
 # ================================================================

@@ -36,14 +36,17 @@ sdc  = ["constraints/capture.sdc"]
 # ------------------------------------------------------------------
 
 # Quiet models of the macros, equal to the kit's at the pins (the kit's
-# print every access)
+# print every access). The layout's copies of the LEFs give every input
+# pin a gate area, which the kit's lack, so that antenna rules reach them.
 [[macro]]
 name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+lef   = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ------------------------------------------------------------------
 # Structure and crossings
@@ -188,3 +191,14 @@ load_ff   = 20
 [[rebuilt]]
 committed = "signoff/txe.sources.toml"
 built     = "build/signoff_views/txe.sources.toml"
+
+# ------------------------------------------------------------------
+# Registers clocked apart
+# ------------------------------------------------------------------
+
+# Each clock controller samples scan_en on scan_clk ahead of its own
+# gate and mux, where the tree has not yet begun, so these registers see
+# scan_clk about 3 ns before the registers behind the trees
+[[timing.offset]]
+name   = ["u_occ_*.shift_history*", "u_occ_*.trigger_toggle*"]
+reason = "the clock controllers sample scan_en on scan_clk ahead of their own gates, before the trees"

@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------
+# run_signoff.sh : the level from RTL to GDS, and every sign-off check
+# ----------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-6}
+out=build/signoff/txe
+passed=0
+failed=0
+names=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "==== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "==== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    names+=("$name")
+    echo "==== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# Only a verdict of PASS signs the level off. OPEN, where every miss is
+# listed as pending, is reported but still fails the step.
+signoff_run() {
+  signoff run signoff/txe.toml -j "$threads" --out "$out" "$@" | tee build/signoff.log
+  grep -q '^SIGNOFF PASS' build/signoff.log
+}
+
+# Layout
+step layout make final picture_final
+step feed_points make "$PWD/build/signoff_views/txe.sources.toml"
+
+# Sign-off command, every check
+step signoff signoff_run "$@"
+
+# Own checks of the routed level
+step equivalence make equiv_final
+step scan_shift make scan_shift SCAN_NETLIST="$PWD/build/flow/results/sky130hd/txe/base/6_final_logic.v"
+step clock_controllers make occ_sim
+step four_state make four_state_sim
+step clock_trees make clock_trees
+step clock_trees_bad make clock_trees_bad
+
+echo
+if ((failed)); then
+  echo "failed steps: ${names[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))
