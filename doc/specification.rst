@@ -276,6 +276,8 @@ The table gives the OCC's behaviour in test mode.
 =======================================  ================================================================
 Event                                    Output
 =======================================  ================================================================
+test_mode rising                         low from the next falling clk_func edge, with no further
+                                         functional pulse until a capture trigger
 rising scan_clk edges with scan_en high  the first five are held back until the functional branch is off,
                                          and scan_clk pulses pass from the sixth on
 rising scan_clk edge with scan_en low    a capture trigger, followed by exactly two functional-rate pulses

@@ -31,6 +31,7 @@ module txe_occ (
   logic       func_enable_next;
   logic [2:0] pulses_next;
   logic       func_released;
+  logic       func_gate_enable;
   logic       func_gated;
 
   // ================================================================
@@ -149,9 +150,15 @@ module txe_occ (
     func_released <= shift_seen && !func_enable && !func_enable_next && !trigger_event;
   end
 
+  // A rising test_mode closes the gate at once, ahead of its synchronized
+  // copy, or the two or three functional edges that the handover takes
+  // would shift the chains at the functional rate. The gate's latch holds
+  // the enable while clk_func is high, so the cut never shortens a pulse.
+  assign func_gate_enable = func_enable && (!test_mode || test_mode_seen);
+
   txe_clock_gate u_func_gate (
     .clk         (clk_func),
-    .enable      (func_enable),
+    .enable      (func_gate_enable),
     .test_enable (1'b0),
     .gclk        (func_gated)
   );
