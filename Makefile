@@ -39,6 +39,16 @@ $(PROJECT_BUILD)/flow/views/%.lef: $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macr
 
 SRAM_FILES := $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 
+# The platform's layer map has no entry for metal fill, so the GDS merge
+# drops it. The run-time copy puts each metal's fill on the kit's fill
+# layer.
+FILL_LAYERS := 'met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28'
+
+$(KLAYOUT_TECH_FILE): $(FLOW_HOME)/platforms/$(PLATFORM)/$(PLATFORM).lyt
+	mkdir -p $(@D)
+	sed "/'met1.drawing : 68\/20'/s|')</layer-map>|';$(FILL_LAYERS))</layer-map>|" $< > $@
+	grep -q "met5.FILL : 59/28" $@
+
 # ================================================================
 # Flow entry
 # ================================================================
@@ -47,7 +57,7 @@ SRAM_FILES := $(ADDITIONAL_LEFS) $(ADDITIONAL_LIBS)
 # sum below covers is passed to the flow with -o, so that the flow never
 # redoes a stage for a file's date, only for a sum that changed.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(FLOW_WORK) KLAYOUT_TECH_FILE=$(KLAYOUT_TECH_FILE) \
   $(addprefix -o ,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(abspath $(sort $(SUMMED_FILES))))
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST_FILES)
@@ -66,7 +76,8 @@ FLOORPLAN_FILES := $(addprefix $(FLOORPLAN)/,floorplan.json floorplan.mk footpri
 $(FLOORPLAN)/floorplan.json: flow/floorplan.py $(SYNTH_NETLIST_FILES)
 	python3 flow/floorplan.py --netlist $(SYNTH_NETLIST_FILES) --out $(FLOORPLAN)
 
-FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_FILES) $(FLOORPLAN)/floorplan.json
+FLOW_INPUTS := $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_FILES) $(FLOORPLAN)/floorplan.json \
+               $(KLAYOUT_TECH_FILE)
 
 # ================================================================
 # Stage restarts

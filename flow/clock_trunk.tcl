@@ -117,7 +117,7 @@ proc build_chain {name from points sinks} {
 }
 
 # Trunk straight north to C, one buffer at the pin driving the whole
-# 1.2 mm, since a second stage cost 0.5 ns at the slow corner
+# 1.2 mm, since a second stage cost 0.45 ns at the slow corner
 set trunk_points [list $start_x $start_y]
 set trunk_nets   [build_chain scan_clk_trunk $pin_net $trunk_points $tx_sinks]
 
@@ -127,6 +127,34 @@ set branch_points [concat [list $start_x $start_y] \
 set branch_nets   [build_chain scan_clk_branch $pin_net $branch_points $sys_sinks]
 
 utl::info FLW 944 "clock trunk: [llength $trunk_nets] trunk and [llength $branch_nets] branch buffers"
+
+# At the end of each chain only the controller's scan clock gate, which
+# leads to the tree, stays on the long wire. The controller's own
+# registers get a local buffer, since on the wire they saw 210 ps of
+# slew at the typical corner, over sign-off's 150 ps.
+set local [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+foreach net [list [lindex $trunk_nets end] [lindex $branch_nets end]] {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[$iterm isInputSignal] && [string match u_occ_* $name] && ![string match *u_scan_gate* $name]} {
+      lappend registers $iterm
+    }
+  }
+  lassign [sinks_centre $registers] x y
+  set name  [$net getName]_local
+  set inst  [odb::dbInst_create $block $local ${name}_buf]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $output
+}
 
 # ================================================================
 # Functional clock pins

@@ -112,6 +112,11 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
 
 export USE_FILL = 1
 
+# Run-time copy of the platform's layer map, with the metal fill layers.
+# The platform sets its own, so the Makefile passes this one to the flow
+# on the command line.
+export KLAYOUT_TECH_FILE = $(PROJECT_BUILD)/flow/views/sky130hd.lyt
+
 # The final report's own drop analysis, at the typical supply
 export PWR_NETS_VOLTAGES = VPWR 1.8
 export GND_NETS_VOLTAGES = VGND 0.0

@@ -92,10 +92,10 @@ def main():
         out.write("[power.sources]\n")
         for net in NETS:
             out.write(f"{net} = [\n")
-            for layer, x, y in sorted(points[net], key=lambda p: (p[0], p[1], p[2])):
+            for layer, x, y in sorted(set(points[net])):
                 out.write(f'  ["{layer}", {x:.3f}, {y:.3f}],\n')
             out.write("]\n")
-    counts = ", ".join(f"{net} {len(points[net])}" for net in NETS)
+    counts = ", ".join(f"{net} {len(set(points[net]))}" for net in NETS)
     print(f"power_sources: {counts} feed points")
     return 0
 

@@ -13,7 +13,7 @@ stage = "6_final"
 [files]
 synth = "build/synth/txe.v"
 def   = "build/flow/results/sky130hd/txe/base/$stage.def"
-gds   = "build/flow/results/sky130hd/txe/base/6_final.gds"
+gds   = "build/flow/results/sky130hd/txe/base/txe.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -68,10 +68,10 @@ names  = ["axi_rresp[0]"]
 reason = "EXOKAY is taken as OKAY, so bit 1 alone tells an error response"
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan chains are stitched after global placement"
+reason = "scan chains are stitched after global placement, and test_mode is left free because the RTL has its function"
 
 # Crossings between clk_tx and clk_sys
 [[crossing]]
