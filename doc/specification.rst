@@ -619,6 +619,44 @@ The hand-off views are the GDS, the LEF, a Liberty view per sign-off corner
 (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist, the SPEF and the
 three constraint files.
 
+10.1 Clock structure
+--------------------
+
+The clock structure is built by script around the tree builder, which works
+only on the two OCC outputs. The table lists its parts.
+
+=========================  ==========================================================================
+Part                       Construction
+=========================  ==========================================================================
+clk_tx and clk_sys pins    one clkbuf_16 beside each pin, ahead of its OCC
+clk_tx OCC                 held in an 80 um region just below the clk_tx pin at C
+clk_sys OCC                placed by the placer beside the clk_sys pin on the west edge
+scan_clk trunk             one clkbuf_16 at the south pin drives 1.2 mm straight north to the clk_tx OCC
+scan_clk branch            a clkbuf_16 at the pin and one every 1.2 mm, west along the south edge and
+                           north to the clk_sys OCC
+Trunk and branch wires     twice the width and twice the spacing of the layer, kept from repair
+OCC scan-side registers    a local clkbuf_4 at each OCC, so that only the scan clock gate hangs on the
+                           long wire
+Trees                      built from each OCC output with clkinv_16, clkinv_8 and clkbuf_16, clusters
+                           of 40 sinks and a skew bound of 0.25 ns
+Branch match               delay cells at the earlier OCC's scan input, sized on global routes
+=========================  ==========================================================================
+
+The trunk and the branch carry scan_clk, which the functional constraints
+hold low, so the tree builder never sees them. After the global route the
+arrival of scan_clk at each tree's registers is the probe's arrival at the
+OCC's scan gate plus the tree's mean latency behind the OCC, since both OCCs
+are the same cells. Delay cells go on the earlier side until the two agree
+within 0.06 ns or the gap changes sign, and the last cell is then sized for
+the smallest gap. Timing repair after the tree and after the global route
+sees the shift and capture modes at both corners beside the functional mode,
+so that the shift-mode hold between the trees and the capture-mode recovery
+of the reset bypass are repaired.
+
+The OCCs' scan-side registers sample scan_en on scan_clk ahead of their own
+gates, so they are clocked about 3 ns before the registers behind the trees.
+Sign-off lists them as registers clocked apart.
+
 11 Verification
 ===============
 
@@ -661,6 +699,6 @@ utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 
 The measured figures in this document are the synthesized cell counts of
-section 2 and the line rates of section 4.5. The workload run's 1,990 Mb/s
+section 2 and the line rates of section 4.5. The workload run's 2,052 Mb/s
 misses the 2,500 Mb/s above for the reason given in section 4.5, and it stays
 a listed miss. No figure here comes from the layout yet.
