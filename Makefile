@@ -25,7 +25,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff
+.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff handoff
 
 # ================================================================
 # SRAM views
@@ -159,6 +159,33 @@ $(RESULTS)/txe.gds: $(RESULTS)/6_final.gds scripts/gds_pins.py
 $(PROJECT_BUILD)/signoff_views/txe.sources.toml: $(RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py --def $< --out $@
+
+# ================================================================
+# Hand-off views
+# ================================================================
+
+# GDS, LEF, a Liberty view for each sign-off corner, the netlist, the
+# SPEF of the flow's own extraction and the three mode constraints
+HANDOFF      := $(PROJECT_BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+.PHONY: handoff
+
+handoff: final
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/txe.gds $(HANDOFF)/txe.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/txe.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/txe.spef
+	cp $(MODE_SDC_FILES) constraints/common.sdc constraints/interfaces.sdc constraints/crossings.sdc $(HANDOFF)/
+	for corner in $(VIEW_CORNERS); do \
+	  env ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc \
+	    CORNER=$$corner LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(ADDITIONAL_LIBS)" VIEW_DIR=$(HANDOFF) \
+	    $$(test $$corner = tt_025C_1v80 && echo WRITE_LEF=1) \
+	    $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(HANDOFF)
 
 # ================================================================
 # Clock trees
