@@ -285,8 +285,9 @@ rising scan_clk edge with scan_en low    a capture trigger, followed by exactly 
 
 test_mode may change only while scan_clk is low, because a low test_mode
 clears the scan side of the OCC at once. The functional clock stops while the
-domain's reset port is low and restarts on the first clk_func edge after the
-port is released.
+domain's reset port is low. The release passes a two-stage reset synchronizer
+on clk_func, so the first pulse after it comes on the fourth clk_func edge
+after the port is released.
 
 5.2 Modes
 ---------

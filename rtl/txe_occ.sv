@@ -20,7 +20,9 @@ module txe_occ (
   logic       scan_gated;
 
   // Functional clock side
+  logic       func_rst_n;
   logic       test_mode_seen;
+  logic       test_mode_held;
   logic       shift_seen;
   logic       scan_select_seen;
   logic       trigger_seen;
@@ -98,8 +100,17 @@ module txe_occ (
     .q     ({test_mode_seen, shift_seen, scan_select_seen, trigger_seen})
   );
 
+  // The reset releases this side two clk_func edges after the port
+  txe_reset_sync u_func_reset (
+    .clk       (clk_func),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (func_rst_n)
+  );
+
   always_ff @(posedge clk_func) begin
     trigger_before <= trigger_seen;
+    test_mode_held <= test_mode_seen;
   end
 
   assign trigger_event = trigger_seen != trigger_before;
@@ -115,8 +126,8 @@ module txe_occ (
     end
   end
 
-  always_ff @(posedge clk_func or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_func or negedge func_rst_n) begin
+    if (!func_rst_n) begin
       pulses_left <= '0;
     end else if (!test_mode_seen) begin
       pulses_left <= '0;
@@ -136,10 +147,10 @@ module txe_occ (
     end
   end
 
-  // The branch stops while rst_n is low and restarts on the first
+  // The branch stops while rst_n is low and restarts on the third
   // clk_func edge after it rises.
-  always_ff @(posedge clk_func or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_func or negedge func_rst_n) begin
+    if (!func_rst_n) begin
       func_enable <= 1'b0;
     end else begin
       func_enable <= func_enable_next;
@@ -152,9 +163,11 @@ module txe_occ (
 
   // A rising test_mode closes the gate at once, ahead of its synchronized
   // copy, or the two or three functional edges that the handover takes
-  // would shift the chains at the functional rate. The gate's latch holds
-  // the enable while clk_func is high, so the cut never shortens a pulse.
-  assign func_gate_enable = func_enable && (!test_mode || test_mode_seen);
+  // would shift the chains at the functional rate. The cut holds one edge
+  // past the synchronized copy, until func_enable has fallen too. The
+  // gate's latch holds the enable while clk_func is high, so the cut
+  // never shortens a pulse.
+  assign func_gate_enable = func_enable && (!test_mode || test_mode_held);
 
   txe_clock_gate u_func_gate (
     .clk         (clk_func),

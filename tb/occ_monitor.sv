@@ -29,9 +29,10 @@ module occ_monitor #(
   localparam int SCAN_PERIOD = SCAN_HIGH + SCAN_LOW;
 
   // The flops of the cell models may switch 1 ns after their clock or
-  // reset, so a functional edge up to 1 ns after rst_n falls still passes
-  // whole
-  localparam int REACTION = 1000;
+  // reset, and the reset reaches the gate enable through two of them (the
+  // reset synchronizer, then the enable flop), so a functional edge up to
+  // 2 ns after rst_n falls still passes whole
+  localparam int REACTION = 2000;
 
   // The select needs five scan_clk edges with scan_en high before the
   // first shift pulse passes
@@ -216,15 +217,15 @@ module occ_monitor #(
   // ================================================================
 
   // Every functional edge passes from the fourth edge after test_mode
-  // falls (two synchronizer stages, the enable flop, the gate latch) and
-  // from the second edge after rst_n rises
+  // falls and from the fourth edge after rst_n rises (two synchronizer
+  // stages, the enable flop, the gate latch)
   int mission_edges;
   int mission_pulses;
 
   function automatic bit steady(longint at);
     return test_mode === 1'b0 && rst_n === 1'b1
         && at >= test_fall_time + 4 * FUNC_PERIOD
-        && at >= reset_rise_time + 2 * FUNC_PERIOD;
+        && at >= reset_rise_time + 4 * FUNC_PERIOD;
   endfunction
 
   always @(posedge clk_func) begin

@@ -352,8 +352,9 @@ module occ_tb;
       run_scan_clock();
     join_none
 
-    // Power-up reset, released in either order
-    #1000;
+    // Power-up reset, released in either order. The checks start once
+    // the reset has passed the two flops between rst_n and the gate.
+    #2000;
     armed = 1'b1;
     #(draw(100_000, 200_000));
     if (draw(0, 1)) begin
