@@ -289,4 +289,4 @@ ci:
 # The level from a clean checkout to GDS, the sign-off command with
 # every check, and the project's own checks of the routed level
 signoff:
-	bash scripts/run_signoff.sh
+	bash scripts/run_signoff.sh $(SIGNOFF_ARGS)

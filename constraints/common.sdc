@@ -45,7 +45,11 @@ set_max_transition 0.75 [current_design]
 # Port drivers and loads
 # ================================================================
 
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The block's timing views leave the drivers out, since the chip's own
+# cells drive the ports there and the model would count a driver twice
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
 
 set_load 0.010 [get_ports {tx_* ptp_*}]
 set_load 0.015 [get_ports {axi_* sts_*}]

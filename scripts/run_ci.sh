@@ -29,7 +29,7 @@ step() {
 step model python3 -m pytest -q tests/test_model.py
 
 # Function
-step signoff_function signoff run signoff/txe.toml --only lock,design,bench,mutants -j 6 --out build/ci/signoff_function
+step signoff_function signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff_function
 
 # Layout through placement
 step flow make place
