@@ -128,6 +128,10 @@ rules:
   chains shift from the sixth rising edge on.
 * Both functional clocks run during capture, and each domain's reset port is
   high, because the OCC stops the functional clock while that port is low.
+  After a reset port is released, the first functional pulse comes on the
+  fourth edge of that clock.
+* When test_mode rises, the functional clocks stop at once and stay stopped
+  until a capture trigger or until test_mode falls again.
 
 8 Power
 =======
@@ -152,3 +156,13 @@ Netlist  routed Verilog netlist with scan chains
 SPEF     parasitics of the routed block
 SDC      constraints of the three modes: func, shift and capture
 =======  ===============================================================
+
+``make handoff`` builds them into ``build/handoff``. Each Liberty view is
+written from the routed database in a session of its own corner, with the
+clock trees' latency in it and the sources' latency left out. The SPEF is the
+layout flow's own extraction at one corner. The port drivers of the
+constraints are left out of the views, since the chip's own cells drive the
+ports. The constraint files source ``/opt/signoff/sdc.tcl``, which places the
+port budgets at the mean clock arrival of the port registers, so the chip's
+timing needs that file or its own equivalent. The pins of the GDS are drawn
+in metal as well as on the pin layers.
