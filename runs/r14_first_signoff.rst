@@ -85,3 +85,23 @@ r15, shift, slow           3.703 ns   0.504   matched on global routes, 1.2 mm s
 =========================  =========  ======  ======================================
 
 The r15 figures are from the flow's own extraction, read for both corners.
+
+5 Paths between the trees in shift (DR-6)
+=========================================
+
+Shift-mode hold at the fast corner missed on 17 endpoints, all of them
+first stages of the FIFOs' Gray-pointer synchronizers fed from the other
+tree. The report listed the five worst:
+
+=====================================  ===========================================  =========
+Start                                  End                                          Slack
+=====================================  ===========================================  =========
+u_sts_fifo.rd_gray[3]                  u_sts_fifo.u_rd_gray_sync.meta[3]/D          -0.063 ns
+u_req_fifo.rd_gray[2]                  u_req_fifo.u_rd_gray_sync.meta[2]/D          -0.058 ns
+u_req_fifo.rd_gray[1]                  u_req_fifo.u_rd_gray_sync.meta[1]/D          -0.058 ns
+u_data_fifo.wr_gray[3]                 u_data_fifo.u_wr_gray_sync.meta[3]/D         -0.053 ns
+u_data_fifo.wr_gray[2]                 u_data_fifo.u_wr_gray_sync.meta[2]/D         -0.050 ns
+=====================================  ===========================================  =========
+
+From run r15 on, repair sees the shift scenes and pads these paths, and
+shift-mode hold passes at every corner.
