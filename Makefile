@@ -102,7 +102,7 @@ $(eval $(call restart,1_synth,$(SYNTH_NETLIST_FILES) $(wildcard constraints/*.sd
 $(eval $(call restart,2_1_floorplan,flow/config.mk tools/flow.mk $(FLOORPLAN_FILES)))
 $(eval $(call restart,2_3_floorplan_tapcell,$(POST_TAPCELL_TCL)))
 $(eval $(call restart,2_4_floorplan_pdn,$(PDN_TCL) $(PRE_PDN_TCL) $(POST_PDN_TCL) flow/checks.tcl))
-$(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)))
+$(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/hub_density.tcl))
 $(eval $(call restart,3_3_place_gp,$(POST_GLOBAL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,3_4_place_resized,$(PRE_RESIZE_TCL) flow/clock_reach.tcl))
 $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/checks.tcl))

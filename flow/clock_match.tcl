@@ -193,5 +193,6 @@ if {$added > 0 && abs($gap) > $step} {
 
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports scan_clk]
+global_connect
 
 utl::info FLW 955 "clock match: $added delay cells"

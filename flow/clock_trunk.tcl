@@ -188,6 +188,7 @@ foreach port {clk_tx clk_sys} {
 # Placement and routing rules
 # ================================================================
 
+global_connect
 detailed_placement
 
 foreach inst [$block getInsts] {

@@ -265,6 +265,42 @@ foreach chain $chains port $ports {
 }
 
 # ----------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------
+
+# The functional constraints hold scan_in low, so the flow's port
+# buffering passes these inputs by, and each chain's first flop would
+# meet its pin with no buffer between. Each scan port gets one here, on
+# the port's side of its net, kept from repair, which would otherwise
+# remove it again.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
+set core        [$block getCoreArea]
+foreach port $ports {
+  lassign $port x index scan_in scan_out
+  foreach bterm [list $scan_in $scan_out] {
+    set net  [$bterm getNet]
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set box  [$bterm getBBox]
+    set inst [odb::dbInst_create $block $port_buffer ${name}_port_buf]
+    $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}] \
+      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
+    $inst setPlacementStatus PLACED
+    set outer [odb::dbNet_create $block ${name}_port]
+    $bterm disconnect
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $outer
+      [$inst findITerm X] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $outer
+    }
+    $inst setDoNotTouch 1
+  }
+}
+global_connect
+
+# ----------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------
 
