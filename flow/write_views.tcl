@@ -25,6 +25,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name txe_$::env(CORNER) $::env(VIEW_DIR)/txe_$::env(CORNER).lib
 
+# The abstract keeps the shapes' own extent, grown until they merge, so
+# that the notch stays free for the MAC and PCS. Blocking each layer over
+# the whole die would close the notch too.
 if {[info exists ::env(WRITE_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/txe.lef
+  write_abstract_lef -bloat_factor 10 $::env(VIEW_DIR)/txe.lef
 }

@@ -59,8 +59,14 @@ minutes                 wall time of the run's make calls, 6 threads
 record                  record that covers the run
 ======================  ===========================================================
 
-An empty field was not measured: a run that stopped has no placed figures,
-and no run is routed yet.
+An empty field was not measured: a run that stopped has no placed figures.
+From run r14 on, the runs go to GDS and the figures are sign-off's, read
+from its report on the routed layout with extracted parasitics. The WNS
+columns then hold the worst setup slack of the mode over all its clocks at
+the slow corner, area_mm2 is cells and macros without taps, util_pct is
+sign-off's utilization taken from the bounding core to the L core, overflow
+counts the final global route, and a run of the sign-off's own checks alone leaves the layout
+columns empty.
 
 3 Netlists
 ==========
@@ -79,9 +85,14 @@ D        10,673          2,006            46         61,418
 E        8,168           1,809            46         44,474
 F        8,907           1,815            46         45,595
 G        8,859           1,815            46         46,219
+H        8,859           1,815            46         45,712
+I        8,859           1,815            52         45,743
 =======  ==============  ===============  =========  ===================
 
-Netlists A to D have eight queues, and E to G have four. Netlists C and D have the
+Netlists A to D have eight queues, and E to I have four. Netlist H has the
+clock controllers' test_mode cut (commit 3fc8831), and netlist I their
+reset synchronizer and the longer cut (commit c7fb92c), which is the RTL
+freeze. Netlists C and D have the
 same size, and between runs r06 and r08 the power grid script changed too, so
 their difference is not the netlist's alone.
 
@@ -100,4 +111,8 @@ r04_register_reach.rst         r04-r07  clk_tx registers pulled within 2.0 mm of
 r08_placement.rst              r08 r09  placed result at eight and four queues, worst paths, early sign-off
 r10_scan_outputs.rst           r10-r12  scan outputs constrained outside shift, ports tied to domains
 r13_ci_placement.rst           r13      placed design of the CI run, early sign-off excerpt
+r14_first_signoff.rst          r14      first routed layout and whole sign-off, repair in one mode only
+r15_test_mode_repair.rst       r15      repair in every mode, branch matched on global routes
+r16_second_signoff.rst         r16      second whole sign-off, fill streamed, controller faults found
+r17_clean_signoff.rst          r17 r18  sign-off from a clean checkout, hub spread, RTL freeze
 =============================  =======  ==================================================================
