@@ -630,8 +630,8 @@ only on the two OCC outputs. The table lists its parts.
 Part                       Construction
 =========================  ==========================================================================
 clk_tx and clk_sys pins    one clkbuf_16 beside each pin, ahead of its OCC
-clk_tx OCC                 held in an 80 um region just below the clk_tx pin at C
-clk_sys OCC                placed by the placer beside the clk_sys pin on the west edge
+clk_tx OCC                 held in an 80 um region just west of C, below the clk_tx pin
+clk_sys OCC                held in an 80 um region at the clk_sys pin on the west edge
 scan_clk trunk             one clkbuf_16 at the south pin drives 1.2 mm straight north to the clk_tx OCC
 scan_clk branch            a clkbuf_16 at the pin and one every 1.2 mm, west along the south edge and
                            north to the clk_sys OCC
@@ -657,6 +657,16 @@ of the reset bypass are repaired.
 The OCCs' scan-side registers sample scan_en on scan_clk ahead of their own
 gates, so they are clocked about 3 ns before the registers behind the trees.
 Sign-off lists them as registers clocked apart.
+
+10.2 Hub and scan ports
+-----------------------
+
+Global placement keeps the cells in a 300 x 200 um box west and south of C
+to 40% density, and the limit is removed before legalization. Without it
+the hub's buses, the PTP and MAC pins and the clk_tx OCC overflowed global
+routing within 100 um of C. Each scan port gets its own buffer when the
+chains are stitched, since the functional constraints hold scan_in low and
+the flow's port buffering passes such inputs by.
 
 11 Verification
 ===============
@@ -702,4 +712,5 @@ chains and routing layers of this document.
 The measured figures in this document are the synthesized cell counts of
 section 2 and the line rates of section 4.5. The workload run's 2,052 Mb/s
 misses the 2,500 Mb/s above for the reason given in section 4.5, and it stays
-a listed miss. No figure here comes from the layout yet.
+a listed miss. The layout's figures are kept in the run records and the
+README, each with its run.
