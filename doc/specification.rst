@@ -661,8 +661,8 @@ Sign-off lists them as registers clocked apart.
 10.2 Hub and scan ports
 -----------------------
 
-Global placement keeps the cells in a 300 x 200 um box west and south of C
-to 40% density, and the limit is removed before legalization. Without it
+Global placement keeps the cells in a 300 x 200 um box below the notch
+floor, from 200 um west of C to 100 um east of it, to 40% density, and the limit is removed before legalization. Without it
 the hub's buses, the PTP and MAC pins and the clk_tx OCC overflowed global
 routing within 100 um of C. Each scan port gets its own buffer when the
 chains are stitched, since the functional constraints hold scan_in low and
