@@ -270,33 +270,31 @@ foreach chain $chains port $ports {
 
 # The functional constraints hold scan_in low, so the flow's port
 # buffering passes these inputs by, and each chain's first flop would
-# meet its pin with no buffer between. Each scan port gets one here, on
-# the port's side of its net, kept from repair, which would otherwise
-# remove it again.
+# meet its pin with no buffer between. Each scan input gets one here,
+# kept from repair, which would otherwise remove it again. The scan
+# outputs are buffered by the flow like every other output.
 set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2]
 set core        [$block getCoreArea]
 foreach port $ports {
   lassign $port x index scan_in scan_out
-  foreach bterm [list $scan_in $scan_out] {
-    set net  [$bterm getNet]
-    set name [string map {[ _ ] ""} [$bterm getName]]
-    set box  [$bterm getBBox]
-    set inst [odb::dbInst_create $block $port_buffer ${name}_port_buf]
-    $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}] \
-      [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
-    $inst setPlacementStatus PLACED
-    set outer [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $outer
-    if {[$bterm getIoType] eq "INPUT"} {
-      [$inst findITerm A] connect $outer
-      [$inst findITerm X] connect $net
-    } else {
-      [$inst findITerm A] connect $net
-      [$inst findITerm X] connect $outer
-    }
-    $inst setDoNotTouch 1
+  set net  [$scan_in getNet]
+  set name [string map {[ _ ] ""} [$scan_in getName]]
+  set box  [$scan_in getBBox]
+  set inst [odb::dbInst_create $block $port_buffer ${name}_port_buf]
+  $inst setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 5000)}] \
+    [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 5000)}]
+  $inst setPlacementStatus PLACED
+
+  # The port keeps its own net, whose name the netlist gives the port,
+  # and the first flop moves to a net of the buffer's
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
   }
+  [$inst findITerm A] connect $net
+  [$inst findITerm X] connect $inner
+  $inst setDoNotTouch 1
 }
 global_connect
 
