@@ -61,12 +61,14 @@ record                  record that covers the run
 
 An empty field was not measured: a run that stopped has no placed figures.
 From run r14 on, the runs go to GDS and the figures are sign-off's, read
-from its report on the routed layout with extracted parasitics. The WNS
-columns then hold the worst setup slack of the mode over all its clocks at
-the slow corner, area_mm2 is cells and macros without taps, util_pct is
-sign-off's utilization taken from the bounding core to the L core, overflow
-counts the final global route, and a run of the sign-off's own checks alone leaves the layout
-columns empty.
+from its report on the routed layout with extracted parasitics. The clk_tx
+WNS columns of func and capture then hold the worst setup slack of the mode
+over both clocks at the slow corner (recovery included), the clk_sys columns
+stay empty, and the hold column is the worst over every mode and corner.
+area_mm2 is cells and macros without taps, util_pct is sign-off's
+utilization taken from the bounding core to the L core, the overflow
+columns count the final global route, and minutes include the sign-off run.
+A run of some sign-off checks alone leaves the layout columns empty.
 
 3 Netlists
 ==========

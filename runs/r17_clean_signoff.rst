@@ -64,3 +64,70 @@ moved the output buffers next to the last flops, where a buf_2 then drove
 the whole wire to the pin. The port now keeps its own net, and only the
 scan inputs get a buffer; the flow buffers the outputs itself. The run was
 stopped after these checks, since both faults were understood.
+
+4 Run r19
+=========
+
+Run r19 is the result of record: commit 42230a6 from a clean checkout, with
+the RTL frozen at c7fb92c. The layout took 4 min 52 s from synthesis to
+GDS and ``make signoff`` 36 min 43 s. The verdict was SIGNOFF OPEN: every
+check passed but the line rate goal, which is listed.
+
+::
+
+   PASS  lock, rebuilt, design, size, bench, coverage, structure, equiv, crossings, antenna,
+         grid, placement, parasitics, electrical, corners, slack, macros, gatesim, power,
+         constrained, clocks, exceptions, sdc, routing, ir, rtl, mutants, lvs, drc
+   OPEN  goals        bench_line_rate_mbps: 2052 (at least 2500), listed
+   SIGNOFF OPEN txe (not signed off): 29 passed; open: goals
+
+The table gives the worst slack of each mode over its clocks, and of hold
+over every corner.
+
+=======  ==========  ==========  ==========  ==============
+Mode     Setup, ss   Setup, tt   Setup, ff   Hold, worst
+=======  ==========  ==========  ==========  ==============
+func     +0.924 ns   +2.938 ns   +3.575 ns   +0.148 ns (ff)
+shift    +4.588 ns   +7.449 ns   +8.647 ns   +0.126 ns (ff)
+capture  +0.924 ns   +2.938 ns   +3.575 ns   +0.148 ns (ff)
+=======  ==========  ==========  ==========  ==============
+
+Routing left no violation and no antenna fault, DRC and LVS passed, the IR
+drop from the west and south feed points was 0.54% (9.8 mV) at 106 mW of
+workload power, and the final global route had 5 gcell edges over capacity
+by one track each. The project's own checks gave:
+
+=====================  ======================================================================
+Check                  Result
+=====================  ======================================================================
+equivalence            routed netlist proved equal to the RTL with scan_en at 0, 23 s
+scan shift             16 chains of 605 to 682 flops, 1,706 shifts, no mismatch; both broken
+                       chains fail on their own chain
+clock controllers      68 runs pass; the faulty netlist fails in both controllers
+four-state             3 netlist and 3 RTL runs pass; both faulty netlists fail
+clock trees            9 of 10 rows pass; shift at the slow corner has 0.647 ns of skew
+clock trees, bad case  the untreed placement fails on its figures, as required
+=====================  ======================================================================
+
+The clock tree script read the sign-off's extracted parasitics of each
+corner:
+
+=======  ======  ==========  =========  =========  ======
+Mode     Corner  Clock       Insertion  Insertion  Skew
+                             min        max
+=======  ======  ==========  =========  =========  ======
+func     slow    clk_tx      3.012 ns   3.533 ns   0.522
+func     slow    clk_sys     2.227 ns   2.494 ns   0.268
+func     fast    clk_tx      1.119 ns   1.325 ns   0.205
+func     fast    clk_sys     0.824 ns   0.930 ns   0.106
+shift    slow    scan_clk    3.212 ns   3.859 ns   0.647
+shift    fast    scan_clk    1.195 ns   1.441 ns   0.246
+=======  ======  ==========  =========  =========  ======
+
+Capture has the func figures. The shift skew runs from the gate unit's
+latest registers on the clk_tx tree (3.859 ns late) to the clk_sys data
+FIFO's storage (3.212 ns early). The branch match on global routes put the
+two sides 0.033 ns apart, and after detailed routing the clk_tx tree's late
+arrivals were about 0.3 ns past the clk_sys tree's. A match on the routed
+database, as a scripted stage after routing, is the fix still to make; it
+stands in the open items with its figure.

@@ -12,3 +12,9 @@ r10,E,detailed placement,,2.567,49.5,0.738,0.000,1.827,0.000,0.738,1.827,0.053,,
 r11,F,detailed placement,57152,2.597,49.7,0.917,0.000,1.695,0.000,0.917,1.695,0.042,21,21,,1.1,r10_scan_outputs.rst
 r12,F,detailed placement,57098,2.596,49.7,0.968,0.000,1.504,0.000,0.968,1.504,0.068,9,9,,0.8,r10_scan_outputs.rst
 r13,G,detailed placement,57508,2.597,49.6,0.659,0.000,1.742,0.000,0.659,1.742,0.021,14,15,,0.9,r13_ci_placement.rst
+r14,G,GDS and whole sign-off,58161,2.561,50.0,1.193,0.000,,,-0.020,,-0.063,,,0,37.2,r14_first_signoff.rst
+r15,G,GDS and sign-off of slack clocks and electrical,,,,1.000,0.000,,,1.000,,0.148,,,0,16.0,r15_test_mode_repair.rst
+r16,H,GDS and whole sign-off,57948,2.556,49.9,1.019,0.000,,,1.019,,0.100,,,0,39.5,r16_second_signoff.rst
+r17,I,GDS and whole sign-off from a clean checkout,58406,2.559,49.9,1.089,0.000,,,1.089,,0.109,21,23,0,39.2,r17_clean_signoff.rst
+r18,I,GDS and sign-off stopped after timing,,,,,,,,,,,3,3,0,,r17_clean_signoff.rst
+r19,I,GDS and whole sign-off from a clean checkout,57831,2.559,49.9,0.924,0.000,,,0.924,,0.125,5,5,0,41.6,r17_clean_signoff.rst

@@ -10,9 +10,9 @@ as descriptors, and every frame and configuration descriptor is reported on a
 64-bit status stream. The block is one flat level of about 46,000 cells and
 eight SRAM macros on an L-shaped outline, with three clocks (clk_tx, clk_sys,
 scan_clk), one clock controller per fast clock, and three modes (func, shift,
-capture).
+capture). It is taken from RTL to GDS by the scripts of this repository.
 
-![Placed layout: the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm](doc/txe_placed.png)
+![Routed layout: the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm, the hub at the inner corner](doc/txe_routed.png)
 
 The specification is `doc/specification.rst`, the ports, formats and
 registers are in `doc/interface.rst`, the design review is
@@ -21,70 +21,115 @@ registers are in `doc/interface.rst`, the design review is
 
 ## Status
 
-The design is taken through synthesis, floorplan, scan insertion, power grid
-and detailed placement. It is not routed and not signed off: only the
-function checks and the early sign-off on the placed DEF have run.
+The block is routed to GDS and has been through whole sign-off runs in all
+three modes at the slow, typical and fast corners. It is **not signed off**.
+The figures below come from run r19, `make signoff` on a clean checkout of
+commit 42230a6 (`runs/r17_clean_signoff.rst`), unless the table names
+another run. Its verdict was SIGNOFF OPEN: 29 checks passed, and the line rate goal stays open and listed.
+
+**RTL freeze** is declared at commit c7fb92c. The RTL has not changed since,
+and every later RTL change needs a reason from a report, a review or a
+failing test. The frozen netlist gives, at the 46% starting utilization, an
+L core of 5.229 mm2, a bounding-box die of 2,973.44 x 2,382.72 um
+(7.085 mm2) and 46.02% on the utilization script (45,735 synthesized cells
+and 8 macros).
 
 Closed:
-- RTL of every unit at full size, with NUM_QUEUES set to 4 from the counted
-  cells (`runs/synth.rst`).
-- Reference model, eleven generated cases and the self-checking testbench;
-  every run passes, and the mutant bars are met.
-- Constraints for func, shift and capture; placed timing meets the
-  placement targets in every mode; the early sign-off on the placed DEF
-  passes every item it runs.
-- The placed netlist, with scan chains stitched, is proved equal to the RTL.
-- The floorplan and scan check passes on the placed design and fails on its
-  bad case.
+- RTL of every unit at full size, NUM_QUEUES 4, frozen at c7fb92c; the
+  reference model, the generated cases and the self-checking testbench
+  pass, coverage is 98.3% of lines and 97.3% of branches, and the mutant
+  bars are met (27 of 30 and 17 of 20).
+- Layout from synthesis to GDS in about 5 minutes: scan chains stitched by
+  location, the clock structure of the plan (controllers at their pins,
+  scan_clk trunk to C, branch to the clk_sys controller matched on global
+  routes), repair in func, shift and capture at both corners, routing on
+  met1 to met4 with no violation, antenna repair, metal fill, and a GDS
+  whose pins are drawn in metal.
+- Sign-off in every mode at every corner: setup, hold, recovery, clocks,
+  port budgets, electrical, crossings, structure, equivalence, gatesim,
+  placement, grid, IR drop, power, routing, antenna, DRC and LVS all pass.
+- The project's own checks of the routed level: equivalence with the RTL,
+  scan shift through all 16 chains, the clock controller simulation (two
+  pulses per trigger, no runt on any mode change), the four-state
+  simulation, and the clock tree script in func and capture; each is seen
+  to fail on its bad input.
+- Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
+  views at three corners, netlist, SPEF and the three mode constraints.
 
 Open:
+- Shift-mode clock skew over both trees is 0.647 ns at the slow corner
+  against 0.6 ns (insertion 3.859 ns is within 4.0). The clk_sys branch is
+  matched on global routes, and after detailed routing the clk_tx tree came
+  out about 0.3 ns later; a match on the routed database is still to be
+  written. Listed in `signoff/pending`.
 - The workload's line rate is 2,052 Mb/s against 2,500. Four whole-frame
-  slots, each staged at one 32-bit word a cycle, starve the stream when a long
-  frame follows short ones (specification, section 4.5); one queue of short
-  frames reaches 2,500. Listed in `signoff/pending`.
+  slots, each staged at one 32-bit word a cycle, starve the stream when a
+  long frame follows short ones (specification, section 4.5); one queue of
+  short frames reaches 2,500. A probe also found a backlogged queue of
+  44-byte frames at 2,124 Mb/s while another ring carried configuration
+  descriptors 60 cycles apart; the specification does not exempt that case.
+  Listed in `signoff/pending`.
+- The final global route has 5 gcell edges over capacity by one track each,
+  down from 23 before the hub's density limit; detailed routing leaves no
+  violation. Listed in `signoff/pending`.
 - The locked limits give a planned size of 74,000 cells, twice the
-  requirements' 37,000. Listed in `signoff/pending`; the synthesized netlist
-  has 46,219 cells at four queues, 25% over the plan.
+  requirements' 37,000. Listed in `signoff/pending`; the frozen netlist has
+  45,735 cells at four queues, 24% over the plan.
 - At five to seven queues some per-queue arrays can still be read past their
   end by a three-bit queue number; the default of four has none.
 - Frames shorter than 44 bytes leave gaps on the line, since a queue's next
   frame follows at the earliest 14 cycles after the one before it.
 - Mutants that survive the bench: an SRAM select held on at idle, a queue
   number bit that four queues never set, the release mask count, the
-  descriptor read-ahead and the status writer's FIFO-ready term (the last
-  three in control logic).
-- Not run yet: clock trees, routing, GDS, a whole `signoff run`, gate-level
-  and four-state simulations, the clock controller netlist simulation, the
-  scan shift simulation, coverage, clock insertion and skew.
+  descriptor read-ahead and the status writer's FIFO-ready term. Worked
+  through by hand and by probe runs, four change nothing at the ports under
+  the specification's rules, and the read-ahead only loses throughput for
+  frames under 44 bytes, where the specification sets no bound; none has a
+  test that catches it.
+- Sign-off does not check metal density; the hand-off SPEF is the layout
+  flow's single extraction, while sign-off extracts each corner itself.
+- The simulations run without cell delays, so they cannot show analog
+  runts, slews or metastability; the clock controller's protocol limits are
+  stated in the integration notes.
 
 ## Targets and results
 
-The table compares each target with its measured result. Placed figures are
-at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with scan flops, clock
-gates, the 5% derate and the setup uncertainties in, on estimated wires with
-ideal clocks. Run r13 is the placement that CI made from a fresh clone of
-commit 6a1aa33 (`runs/r13_ci_placement.rst`); later commits change only
-documents and run records.
+The table compares each target with its measured result. Timing is
+sign-off's, on the routed layout with extracted parasitics, the 5% derate
+and the setup uncertainties, at ss_100C_1v60 (setup) and ff_n40C_1v95
+(hold); the SRAMs have a typical view only, so paths through them are
+estimates.
 
 | Target | Required | Result | Run | Commit |
 |---|---|---|---|---|
-| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 46,219 | r13, CI of the commit | 6a1aa33 |
-| Utilization on the L at the floorplan | 46% | 46.04% | r13, CI of the commit | 6a1aa33 |
-| clk_tx WNS placed, func and capture | -0.64 ns or better | +0.659 ns, TNS 0 | r13, CI of the commit | 6a1aa33 |
-| clk_sys WNS placed, func and capture | -0.56 ns or better | +1.742 ns, TNS 0 | r13, CI of the commit | 6a1aa33 |
-| scan_clk WNS placed, shift | met | +11.847 ns | r13, CI of the commit | 6a1aa33 |
-| Hold at the fast corner, every mode | reported | +0.021 ns | r13, CI of the commit | 6a1aa33 |
-| clk_tx reach from the inner corner | 2.0 mm at most | 1.955 mm | r13, CI of the commit | 6a1aa33 |
-| Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | bench, workload | 6a1aa33 |
-| Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | bench, single_queue | 6a1aa33 |
-| Release to first word | at most 6, constant | 6 in every run | bench | 6a1aa33 |
-| Mutants caught, all and control | 85% and 70% | 28 of 30 (93%) and 17 of 20 (85%) | r13, CI of the commit | 6a1aa33 |
-| Placed netlist equal to the RTL | proved | proved | r13, CI of the commit | 6a1aa33 |
-| CI time | about 20 minutes | 7.6 minutes | r13, CI of the commit | 6a1aa33 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r19 | 42230a6 |
+| Setup slack, func and capture (ss) | met | +0.924 ns, TNS 0 | r19 | 42230a6 |
+| Setup slack, shift (ss) | met | +4.588 ns | r19 | 42230a6 |
+| Hold slack, every mode (worst, ff) | met | +0.126 ns | r19 | 42230a6 |
+| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.533 ns, clk_sys 2.494 ns | r19 | 42230a6 |
+| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.522 ns, clk_sys 0.268 ns | r19 | 42230a6 |
+| Insertion, shift (ss) | 4.0 ns | 3.859 ns | r19 | 42230a6 |
+| Skew, shift, both trees (ss) | 0.6 ns | 0.647 ns (open) | r19 | 42230a6 |
+| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.441 ns and 0.246 ns at most | r19 | 42230a6 |
+| Static IR drop per rail | 3% | 0.54% (9.8 mV) at 106 mW | r19 | 42230a6 |
+| Global route overflow | none | 5 edges by one track (open) | r19 | 42230a6 |
+| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r19 | 42230a6 |
+| Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r19 | 42230a6 |
+| Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r19 | 42230a6 |
+| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,831 placed) | r19 | 42230a6 |
+| clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r19, placed | 42230a6 |
+| Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r19, bench | 42230a6 |
+| Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r19, bench | 42230a6 |
+| Release to first word | at most 6, constant | 6 in every run | r19, bench | 42230a6 |
+| Coverage, lines and branches | 90% | 98.3% and 97.3% | r19 | 42230a6 |
+| Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r19 | 42230a6 |
+| OCC pulses per trigger, runts | two, none | two in 68 runs, none | r19 | 42230a6 |
+| Routed netlist equal to the RTL | proved | proved | r19 | 42230a6 |
+| CI time | about 20 minutes | 8.2 minutes | CI of 22cb509 | 22cb509 |
 
-Clock insertion and skew (4.0 ns and 0.6 ns), static IR drop (3%), routing,
-DRC, LVS and the whole sign-off are not measured yet. `runs/runs.csv` holds
-every layout run, with a record for each run that decided something.
+`runs/runs.csv` holds every layout run, with a record for each run that
+decided something, and `runs/signoff.csv` the figures of run r19 that the
+sign-off's record check compares against.
 
 ## Tools
 
@@ -95,7 +140,8 @@ versions and which tool runs each step.
 |---|---|
 | `signoff` | the project's sign-off (`signoff run signoff/txe.toml`) |
 | synthesis, place and route, simulation and equivalence tools | named in `tools/` |
-| OpenROAD-flow-scripts and OpenROAD | the flow's stages, DEF output and the layout picture |
+| OpenROAD-flow-scripts and OpenROAD | the flow's stages, DEF output, clock tree measurement and the layout pictures |
+| KLayout (Python module) | the GDS merge and the hand-off GDS's pin shapes |
 | Verilator | the testbench, as sign-off runs it |
 | Python 3 with pytest | floorplan generator, floorplan check, reference model and its tests |
 
@@ -106,24 +152,33 @@ The test command is
     make ci
 
 It runs the model's tests, `signoff run signoff/txe.toml --only
-lock,design,bench,mutants`, the flow through detailed placement with its stop
-checks, the floorplan and scan check (and its bad case, which must fail), the
-equivalence check of the placed netlist against the RTL, and `signoff run
---early` on the placed DEF. It ends with a line of passed and failed steps.
-`.ci/run` installs what it needs and calls it.
+lock,design,bench,mutants,coverage`, the flow through detailed placement
+with its stop checks, the floorplan and scan check (and its bad case, which
+must fail), the equivalence check of the placed netlist against the RTL, and
+`signoff run --early` on the placed DEF. It ends with a line of passed and
+failed steps. `.ci/run` installs what it needs and calls it.
+
+`make signoff` runs outside CI. It builds the level from synthesis to GDS,
+writes the supply feed points, runs `signoff run signoff/txe.toml` with
+every check, and then the project's own checks of the routed level: the
+equivalence of the routed netlist, the scan shift simulation through every
+chain, the clock controller and four-state simulations, and the clock
+insertion and skew script with its bad case. Only a SIGNOFF PASS with every
+own check passing signs the level off. `make handoff` writes the hand-off
+views into `build/handoff`.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the units, wrappers and the top `txe` |
-| `tb/` | self-checking testbench and quiet SRAM models |
+| `tb/` | self-checking testbench, netlist simulation testbenches and quiet SRAM models |
 | `model/` | reference model and the case generator |
-| `tests/` | model tests, generated cases and the floorplan check's bad case |
+| `tests/` | model tests, generated cases and the bad cases of the project's own checks |
 | `constraints/` | func, shift and capture constraints |
-| `flow/` | floorplan generator, power grid, scan and placement scripts and settings |
-| `scripts/` | floorplan check, layout picture, CI driver |
+| `flow/` | floorplan generator, power grid, scan, clock structure, routing hooks, settings and view writer |
+| `scripts/` | floorplan check, clock tree measurement, feed points, GDS pins, pictures, CI and sign-off drivers |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
-| `signoff/` | sign-off configuration, locked limits and open items |
-| `runs/` | run table and run records |
-| `doc/` | specification, interface, review, integration notes and the layout picture |
+| `signoff/` | sign-off configuration, locked limits, feed points and open items |
+| `runs/` | run table, sign-off figures and run records |
+| `doc/` | specification, interface, review, integration notes and the layout pictures |
