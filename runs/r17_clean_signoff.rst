@@ -128,6 +128,14 @@ Capture has the func figures. The shift skew runs from the gate unit's
 latest registers on the clk_tx tree (3.859 ns late) to the clk_sys data
 FIFO's storage (3.212 ns early). The branch match on global routes put the
 two sides 0.033 ns apart, and after detailed routing the clk_tx tree's late
-arrivals were about 0.3 ns past the clk_sys tree's. A match on the routed
-database, as a scripted stage after routing, is the fix still to make; it
-stands in the open items with its figure.
+arrivals were about 0.3 ns past the clk_sys tree's. Read on the flow's own
+extraction at nominal RC, the same layout gives 0.514 ns of shift skew, so
+most of the gap comes from the maximum-RC rules of sign-off's slow corner,
+which lengthen the clk_tx side's longer wires more than the clk_sys side's.
+
+A second try bounded the tree builder's skew to 0.12 ns in place of 0.25
+(a trial layout, not recorded as a run): the clk_tx tree kept 131 ps of
+skew, and the shift skew on the flow's extraction rose to 0.566 ns, so the
+change was not kept. A match on the routed database at the slow corner's
+RC, as a scripted stage after routing, is the fix still to make; it stands
+in the open items with its figure.

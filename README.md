@@ -57,11 +57,12 @@ Closed:
   views at three corners, netlist, SPEF and the three mode constraints.
 
 Open:
-- Shift-mode clock skew over both trees is 0.647 ns at the slow corner
-  against 0.6 ns (insertion 3.859 ns is within 4.0). The clk_sys branch is
-  matched on global routes, and after detailed routing the clk_tx tree came
-  out about 0.3 ns later; a match on the routed database is still to be
-  written. Listed in `signoff/pending`.
+- Shift-mode clock skew over both trees is 0.647 ns at the slow corner on
+  sign-off's maximum-RC extraction, against 0.6 ns (insertion 3.859 ns is
+  within 4.0); the flow's nominal extraction of the same layout gives
+  0.514 ns. The clk_sys branch is matched on nominal global-route
+  estimates; a match on the routed database at the slow corner's RC is
+  still to be written. Listed in `signoff/pending`.
 - The workload's line rate is 2,052 Mb/s against 2,500. Four whole-frame
   slots, each staged at one 32-bit word a cycle, starve the stream when a
   long frame follows short ones (specification, section 4.5); one queue of
@@ -125,7 +126,7 @@ estimates.
 | Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r19 | 42230a6 |
 | OCC pulses per trigger, runts | two, none | two in 68 runs, none | r19 | 42230a6 |
 | Routed netlist equal to the RTL | proved | proved | r19 | 42230a6 |
-| CI time | about 20 minutes | 8.2 minutes | CI of 22cb509 | 22cb509 |
+| CI time | about 20 minutes | 7.5 minutes, 6 of 6 steps pass | CI of a3d5589 | a3d5589 |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r19 that the
