@@ -13,6 +13,13 @@
 # is globally routed, and each cell is routed before the next round.
 
 set step   0.06
+
+# The match aims the clk_sys side this much later than the clk_tx side.
+# Sign-off's slow corner reads the wires with the maximum-RC rules, which
+# lengthen the clk_tx side's longer wires more than the clk_sys side's:
+# run r19, matched to 0.03 ns here, read 0.514 ns of shift skew on the
+# flow's nominal extraction and 0.647 ns at the slow corner.
+set aim    -0.13
 set rounds 30
 
 # Mean arrival at a tree's registers, from its controller's output
@@ -125,17 +132,17 @@ proc measure_gap {tx_tree sys_tree} {
 
 set block [ord::get_db_block]
 
-# Cells go on the earlier side only, until the gap is within the step
-# or changes sign, so that it ends within one cell's delay
+# Cells go on the earlier side only, until the gap is within the step of
+# the aim or passes it, so that it ends within one cell's delay
 set added  0
 set side   ""
 set before 0.0
 for {set round 0} {$round < $rounds} {incr round} {
   set gap [measure_gap $tx_tree $sys_tree]
-  if {abs($gap) <= $step} {
+  if {abs($gap - $aim) <= $step} {
     break
   }
-  set earlier [expr {$gap > 0 ? "u_occ_sys" : "u_occ_tx"}]
+  set earlier [expr {$gap > $aim ? "u_occ_sys" : "u_occ_tx"}]
   if {$side eq ""} {
     set side $earlier
   } elseif {$side ne $earlier} {
@@ -160,7 +167,7 @@ if {$round == $rounds} {
 # Where the last cell overshot, each drive strength of it is tried, and
 # the one with the smallest gap is kept, unless the gap without it was
 # smaller still.
-if {$added > 0 && abs($gap) > $step} {
+if {$added > 0 && abs($gap - $aim) > $step} {
   set inst [$block findInst scan_clk_match_[string map {u_occ_ ""} $side]_${last}_buf]
   set best_master [$inst getMaster]
   set best_gap    $gap
@@ -173,7 +180,7 @@ if {$added > 0 && abs($gap) > $step} {
     detailed_placement
     global_route -end_incremental
     set trial [measure_gap $tx_tree $sys_tree]
-    if {abs($trial) < abs($best_gap)} {
+    if {abs($trial - $aim) < abs($best_gap - $aim)} {
       set best_master $master
       set best_gap    $trial
     }
@@ -182,7 +189,7 @@ if {$added > 0 && abs($gap) > $step} {
   unset_dont_touch [$inst getName]
   $inst swapMaster $best_master
   set_dont_touch [$inst getName]
-  if {abs($before) < abs($best_gap)} {
+  if {abs($before - $aim) < abs($best_gap - $aim)} {
     remove_delay_cell $inst
     incr added -1
   }
