@@ -21,8 +21,8 @@ DR-1   a frame released at its gate's opening ran over 1 us past the close      
 DR-2   gates tested on PTP time sent a frame one MAC offset late                     serious   every time in the hub is wire time, and the gate walks on W                        gates
 DR-3   a reset of clk_tx alone lost records and restarted every ring at index 0      serious   status records and ring positions kept, cut-off frame sent again, reset record     reset_tx, reset_sys
 DR-4   releases with a full status FIFO left timestamp records without a place       serious   status credits, so release and configuration decode wait for a free place          status_backpressure
-DR-5   shift insertion reached 3.99 ns with derate and passed 4.0 ns with the OCC    serious   tree root at C, met4 trunk for scan_clk, sinks within 2.0 mm, shift now 3.68 ns    clock tree script, r15 to r18
-DR-6   in shift the derate took most of the 0.6 ns of hold skew between the trees    serious   no chain mixes domains, branches matched, crossing paths repaired for hold         shift-mode hold, r14 and r18
+DR-5   shift insertion reached 3.99 ns with derate and passed 4.0 ns with the OCC    serious   tree root at C, met4 trunk for scan_clk, sinks within 2.0 mm, shift now 3.68 ns    clock tree script, r15 to r20
+DR-6   in shift the derate took most of the 0.6 ns of hold skew between the trees    serious   no chain mixes domains, branches matched, crossing paths repaired for hold         shift-mode hold, r14 and r20
 DR-7   swapping the list macros brought back an old list on a base-time change       minor     operational list copied back after each swap, list writes wait for the copy        config
 DR-8   tree key T minus offset wrapped below the offset, offset change missed heads  minor     tree orders by T alone, and the release compares T with W                          config
 DR-9   line rate counted the start-up cycles and read below 2,500 Mb/s               minor     window from the first accepted word to the last, tx_ready-high cycles only         workload

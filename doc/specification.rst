@@ -647,9 +647,12 @@ The trunk and the branch carry scan_clk, which the functional constraints
 hold low, so the tree builder never sees them. After the global route the
 arrival of scan_clk at each tree's registers is the probe's arrival at the
 OCC's scan gate plus the tree's mean latency behind the OCC, since both OCCs
-are the same cells. Delay cells go on the earlier side until the two agree
-within 0.06 ns or the gap changes sign, and the last cell is then sized for
-the smallest gap. Timing repair after the tree and after the global route
+are the same cells. The clk_sys side is aimed 0.13 ns later than the clk_tx
+side, because sign-off's slow corner reads the wires with maximum-RC rules,
+which lengthen the clk_tx side's longer wires more than the estimate does.
+Delay cells go on the earlier side until the gap is within 0.06 ns of the
+aim or passes it, and the last cell is then sized for the gap nearest the
+aim. Timing repair after the tree and after the global route
 sees the shift and capture modes at both corners beside the functional mode,
 so that the shift-mode hold between the trees and the capture-mode recovery
 of the reset bypass are repaired.

@@ -116,5 +116,5 @@ r13_ci_placement.rst           r13      placed design of the CI run, early sign-
 r14_first_signoff.rst          r14      first routed layout and whole sign-off, repair in one mode only
 r15_test_mode_repair.rst       r15      repair in every mode, branch matched on global routes
 r16_second_signoff.rst         r16      second whole sign-off, fill streamed, controller faults found
-r17_clean_signoff.rst          r17-r19  sign-off from a clean checkout, hub spread, RTL freeze
+r17_clean_signoff.rst          r17-r20  sign-off from a clean checkout, hub spread, RTL freeze
 =============================  =======  ==================================================================

@@ -14,7 +14,8 @@ fresh clone of the commit with an empty build folder: the layout from
 synthesis to GDS, the feed points, the whole ``signoff run`` and the
 project's own checks of the routed level. Run r17 is commit 22cb509 (the RTL
 of c7fb92c), run r18 commit e9212ae, stopped after its timing checks, and
-run r19 commit 42230a6, which is the result of record.
+run r19 commit 42230a6, and run r20 commit 26acbea, which is the result of
+record.
 
 2 Run r17
 =========
@@ -68,8 +69,8 @@ stopped after these checks, since both faults were understood.
 4 Run r19
 =========
 
-Run r19 is the result of record: commit 42230a6 from a clean checkout, with
-the RTL frozen at c7fb92c. The layout took 4 min 52 s from synthesis to
+Run r19 is commit 42230a6 from a clean checkout, with the RTL frozen at
+c7fb92c. The layout took 4 min 52 s from synthesis to
 GDS and ``make signoff`` 36 min 43 s. The verdict was SIGNOFF OPEN: every
 check passed but the line rate goal, which is listed.
 
@@ -136,6 +137,51 @@ which lengthen the clk_tx side's longer wires more than the clk_sys side's.
 A second try bounded the tree builder's skew to 0.12 ns in place of 0.25
 (a trial layout, not recorded as a run): the clk_tx tree kept 131 ps of
 skew, and the shift skew on the flow's extraction rose to 0.566 ns, so the
-change was not kept. A match on the routed database at the slow corner's
-RC, as a scripted stage after routing, is the fix still to make; it stands
-in the open items with its figure.
+change was not kept. Run r20 takes up the difference between the two extractions.
+
+5 Run r20
+=========
+
+Run r20 (commit 26acbea) aims the branch match at a clk_sys side 0.13 ns
+later than the clk_tx side on the global-route estimate, the difference
+that run r19 showed between the flow's nominal extraction and sign-off's
+maximum-RC extraction. The match put one delay cell on the clk_sys branch
+and ended 0.177 ns apart. The layout took 3 min 33 s and ``make signoff``
+39 min 34 s, and the verdict was again SIGNOFF OPEN with 29 checks passed
+and only the listed line rate goal open.
+
+=======  ==========  ==========  ==========  ==============
+Mode     Setup, ss   Setup, tt   Setup, ff   Hold, worst
+=======  ==========  ==========  ==========  ==============
+func     +0.921 ns   +2.939 ns   +3.575 ns   +0.148 ns (ff)
+shift    +4.609 ns   +7.458 ns   +8.645 ns   +0.137 ns (ff)
+capture  +0.921 ns   +2.939 ns   +3.575 ns   +0.148 ns (ff)
+=======  ==========  ==========  ==========  ==============
+
+Every own check passed, the clock tree script in all ten rows. IR drop was
+0.54% (9.8 mV) at 106 mW, routing and antenna clean, DRC and LVS passed,
+and the final global route again had 5 edges over capacity by one track.
+
+=======  ======  ==========  =========  =========  ======
+Mode     Corner  Clock       Insertion  Insertion  Skew
+                             min        max
+=======  ======  ==========  =========  =========  ======
+func     slow    clk_tx      3.007 ns   3.546 ns   0.539
+func     slow    clk_sys     2.222 ns   2.489 ns   0.267
+func     fast    clk_tx      1.119 ns   1.329 ns   0.210
+func     fast    clk_sys     0.822 ns   0.928 ns   0.107
+shift    slow    scan_clk    3.293 ns   3.861 ns   0.569
+shift    fast    scan_clk    1.221 ns   1.442 ns   0.221
+=======  ======  ==========  =========  =========  ======
+
+The table compares the shift skew of the two runs.
+
+=====  ==================  ===================  =========
+Run    Nominal extraction  Slow corner, max RC  Insertion
+=====  ==================  ===================  =========
+r19    0.514 ns            0.647 ns             3.859 ns
+r20    0.545 ns            0.569 ns             3.861 ns
+=====  ==================  ===================  =========
+
+The margin is 31 ps, and the aim rests on one run's difference between the
+two extractions, so a layout change can move the figure by as much again.

@@ -18,3 +18,4 @@ r16,H,GDS and whole sign-off,57948,2.556,49.9,1.019,0.000,,,1.019,,0.100,,,0,39.
 r17,I,GDS and whole sign-off from a clean checkout,58406,2.559,49.9,1.089,0.000,,,1.089,,0.109,21,23,0,39.2,r17_clean_signoff.rst
 r18,I,GDS and sign-off stopped after timing,,,,,,,,,,,3,3,0,,r17_clean_signoff.rst
 r19,I,GDS and whole sign-off from a clean checkout,57831,2.559,49.9,0.924,0.000,,,0.924,,0.125,5,5,0,41.6,r17_clean_signoff.rst
+r20,I,GDS and whole sign-off from a clean checkout,57839,2.559,49.9,0.921,0.000,,,0.921,,0.137,5,5,0,43.1,r17_clean_signoff.rst

@@ -23,9 +23,10 @@ registers are in `doc/interface.rst`, the design review is
 
 The block is routed to GDS and has been through whole sign-off runs in all
 three modes at the slow, typical and fast corners. It is **not signed off**.
-The figures below come from run r19, `make signoff` on a clean checkout of
-commit 42230a6 (`runs/r17_clean_signoff.rst`), unless the table names
-another run. Its verdict was SIGNOFF OPEN: 29 checks passed, and the line rate goal stays open and listed.
+The figures below come from run r20, `make signoff` on a clean checkout of
+commit 26acbea (`runs/r17_clean_signoff.rst`), unless the table names
+another run. Its verdict was SIGNOFF OPEN: 29 checks passed, and the line
+rate goal stays open and listed.
 
 **RTL freeze** is declared at commit c7fb92c. The RTL has not changed since,
 and every later RTL change needs a reason from a report, a review or a
@@ -51,18 +52,18 @@ Closed:
 - The project's own checks of the routed level: equivalence with the RTL,
   scan shift through all 16 chains, the clock controller simulation (two
   pulses per trigger, no runt on any mode change), the four-state
-  simulation, and the clock tree script in func and capture; each is seen
-  to fail on its bad input.
+  simulation, and the clock tree script in every mode at both corners
+  (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
+  on its bad input.
 - Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
   views at three corners, netlist, SPEF and the three mode constraints.
 
 Open:
-- Shift-mode clock skew over both trees is 0.647 ns at the slow corner on
-  sign-off's maximum-RC extraction, against 0.6 ns (insertion 3.859 ns is
-  within 4.0); the flow's nominal extraction of the same layout gives
-  0.514 ns. The clk_sys branch is matched on nominal global-route
-  estimates; a match on the routed database at the slow corner's RC is
-  still to be written. Listed in `signoff/pending`.
+- Shift-mode clock skew over both trees meets its target by 31 ps only
+  (0.569 ns at the slow corner against 0.6 ns). The branch match aims the clk_sys side
+  0.13 ns late, the difference between the flow's nominal extraction and
+  sign-off's maximum-RC extraction in run r19; a match on the routed
+  database at the slow corner's RC would not rest on that one figure.
 - The workload's line rate is 2,052 Mb/s against 2,500. Four whole-frame
   slots, each staged at one 32-bit word a cycle, starve the stream when a
   long frame follows short ones (specification, section 4.5); one queue of
@@ -103,33 +104,33 @@ estimates.
 
 | Target | Required | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r19 | 42230a6 |
-| Setup slack, func and capture (ss) | met | +0.924 ns, TNS 0 | r19 | 42230a6 |
-| Setup slack, shift (ss) | met | +4.588 ns | r19 | 42230a6 |
-| Hold slack, every mode (worst, ff) | met | +0.126 ns | r19 | 42230a6 |
-| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.533 ns, clk_sys 2.494 ns | r19 | 42230a6 |
-| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.522 ns, clk_sys 0.268 ns | r19 | 42230a6 |
-| Insertion, shift (ss) | 4.0 ns | 3.859 ns | r19 | 42230a6 |
-| Skew, shift, both trees (ss) | 0.6 ns | 0.647 ns (open) | r19 | 42230a6 |
-| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.441 ns and 0.246 ns at most | r19 | 42230a6 |
-| Static IR drop per rail | 3% | 0.54% (9.8 mV) at 106 mW | r19 | 42230a6 |
-| Global route overflow | none | 5 edges by one track (open) | r19 | 42230a6 |
-| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r19 | 42230a6 |
-| Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r19 | 42230a6 |
-| Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r19 | 42230a6 |
-| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,831 placed) | r19 | 42230a6 |
-| clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r19, placed | 42230a6 |
-| Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r19, bench | 42230a6 |
-| Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r19, bench | 42230a6 |
-| Release to first word | at most 6, constant | 6 in every run | r19, bench | 42230a6 |
-| Coverage, lines and branches | 90% | 98.3% and 97.3% | r19 | 42230a6 |
-| Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r19 | 42230a6 |
-| OCC pulses per trigger, runts | two, none | two in 68 runs, none | r19 | 42230a6 |
-| Routed netlist equal to the RTL | proved | proved | r19 | 42230a6 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r20 | 26acbea |
+| Setup slack, func and capture (ss) | met | +0.921 ns, TNS 0 | r20 | 26acbea |
+| Setup slack, shift (ss) | met | +4.609 ns | r20 | 26acbea |
+| Hold slack, every mode (worst, ff) | met | +0.137 ns | r20 | 26acbea |
+| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.546 ns, clk_sys 2.489 ns | r20 | 26acbea |
+| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.539 ns, clk_sys 0.267 ns | r20 | 26acbea |
+| Insertion, shift (ss) | 4.0 ns | 3.861 ns | r20 | 26acbea |
+| Skew, shift, both trees (ss) | 0.6 ns | 0.569 ns (0.647 ns in r19) | r20 | 26acbea |
+| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.442 ns and 0.221 ns at most | r20 | 26acbea |
+| Static IR drop per rail | 3% | 0.54% (9.8 mV) at 106 mW | r20 | 26acbea |
+| Global route overflow | none | 5 edges by one track (open) | r20 | 26acbea |
+| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r20 | 26acbea |
+| Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r20 | 26acbea |
+| Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r20 | 26acbea |
+| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,831 placed) | r20 | 26acbea |
+| clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r20, placed | 26acbea |
+| Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r20, bench | 26acbea |
+| Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r20, bench | 26acbea |
+| Release to first word | at most 6, constant | 6 in every run | r20, bench | 26acbea |
+| Coverage, lines and branches | 90% | 98.3% and 97.3% | r20 | 26acbea |
+| Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
+| OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
+| Routed netlist equal to the RTL | proved | proved | r20 | 26acbea |
 | CI time | about 20 minutes | 7.5 minutes, 6 of 6 steps pass | CI of a3d5589 | a3d5589 |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
-decided something, and `runs/signoff.csv` the figures of run r19 that the
+decided something, and `runs/signoff.csv` the figures of run r20 that the
 sign-off's record check compares against.
 
 ## Tools
