@@ -127,7 +127,7 @@ estimates.
 | Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
 | OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
 | Routed netlist equal to the RTL | proved | proved | r20 | 26acbea |
-| CI time | about 20 minutes | 7.5 minutes, 6 of 6 steps pass | CI of a3d5589 | a3d5589 |
+| CI time | about 20 minutes | 8.3 minutes, 6 of 6 steps pass | CI of d7b8c79 | d7b8c79 |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r20 that the
