@@ -116,3 +116,9 @@ max    = 6
 figure = "release_cycles_spread"
 value  = "bench_max_release_cycles - bench_min_release_cycles"
 max    = 0
+
+# Outline at the 46% starting utilization, frozen with the RTL
+# (bounding box of the L, 2,973.44 x 2,382.72 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 7085000
