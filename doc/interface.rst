@@ -167,6 +167,8 @@ Bits   Field           Value
 =====  ==============  =============================================
 
 The frame is sent as it stands in the buffer, and the engine adds no byte.
+A frame in memory holds neither padding nor FCS, because the MAC adds both
+(section 9.2).
 
 5.2 Configuration descriptor
 ----------------------------
@@ -303,9 +305,25 @@ queue with gates in use is released.
 8.2 Launch time and duration
 ----------------------------
 
-T is word 1 of the descriptor. The duration of a frame of length bytes is
-D = ceil((length + 20) x 16 / 5) ns, which is the frame with its preamble,
-start delimiter and gap (20 bytes) at 3.2 ns a byte.
+T is word 1 of the descriptor. The MAC pads a frame of L bytes to at least
+60 bytes, appends the 4-byte FCS and adds 20 bytes of preamble, start
+delimiter and inter-frame gap (section 9.2). The line is therefore busy for
+max(L, 60) + 24 bytes at 3.2 ns a byte, and the duration of the frame is
+
+    D = ceil((max(L, 60) + 24) x 16 / 5) ns
+
+The gate fit (section 8.3) and the drop rule (section 8.5) use this D, and
+the start of a frame that follows another (section 8.4) counts the same bytes
+in whole cycles. The table gives some values.
+
+==========  =======
+L (bytes)   D (ns)
+==========  =======
+1 to 60     269
+61          272
+1,500       4,877
+2,048       6,631
+==========  =======
 
 8.3 Release
 -----------
@@ -342,13 +360,17 @@ waits for one that serves it.
 8.4 Back-to-back frames
 -----------------------
 
-The start time of a frame is w(n) + 77, or, if a frame is streaming, the wire
-time of the cycle right after the 5 gap cycles that follow its last word,
-whichever is later. A frame can be released while another streams, and its
-first word is then offered in that cycle, so frames follow each other with no
-lost cycle. Launch times and windows are kept when the MAC holds tx_ready high
-during a frame and low for exactly 5 cycles after each last word. When
-tx_ready is low longer, words wait and a frame can start late.
+The start time of a frame is w(n) + 77 at the edge n that releases it, and
+it stands for the wire time of edge n + 6, which puts the first word on
+tx_data. A frame that follows another frame of L bytes, whose first word was
+put on tx_data at edge a, is released no earlier than edge a + C(L) - 6, so
+that its own first word is put on tx_data at edge a + C(L) at the earliest.
+C(L) = ceil((max(L, 60) + 24) / 4) is the number of cycles for which the MAC
+takes the frame before it (section 9.2). Frames therefore follow each other
+with no lost cycle.
+
+Launch times and windows are kept when the MAC keeps the rule of section 9.2.
+When tx_ready is low longer, words wait and a frame can start late.
 
 8.5 Drop rule
 -------------
@@ -378,18 +400,23 @@ frames that are not due never hold back a frame that is due.
 
 While due frames are waiting, in one queue or in many, a word is offered in
 every cycle in which tx_ready is high, which is 2,500 Mb/s on 32 bits at
-78.125 MHz. This assumes the MAC rule of section 8.4 and a memory that
+78.125 MHz. This assumes the MAC rule of section 9.2 and a memory that
 delivers each frame's data in time. It also assumes that no frame takes more
 cycles than the three frames sent before it and their gaps, because a frame
 is staged whole in one slot, one word per cycle, before it is sent. A long
 frame after short ones can therefore leave the line idle while it is staged.
-Frames shorter than 44 bytes also leave gaps, because a queue's next frame
-follows at the earliest 14 cycles after the one before it. These are known
-limits of the engine, and the specification (section 4.5) gives the bounds
-with the rate measured on a mix of 1 to 2,048-byte frames.
+A queue's next frame follows at the earliest 14 cycles after the one before
+it, which lies within the 21 cycles or more that the MAC takes for every
+frame (section 9.2), so short frames leave no gap of their own. The limit of
+the frame buffer is a known limit of the engine, and the specification
+(section 4.5) gives the bound with the rate measured on a mix of 1 to
+2,048-byte frames.
 
 9 MAC stream
 ============
+
+9.1 Words
+---------
 
 Frame byte k is in word floor(k / 4), bits 8 (k mod 4) + 7 to 8 (k mod 4). The table
 gives tx_keep on the last word. Every other word has tx_keep at 4'b1111.
@@ -406,6 +433,44 @@ length mod 4  tx_keep
 Within a frame, tx_valid stays high from the first word until the last word
 is accepted, so the MAC never sees an underrun. tx_last marks the last word.
 Between frames tx_valid is low.
+
+9.2 MAC framing and tx_ready
+----------------------------
+
+The MAC pads every frame shorter than 60 bytes to 60 bytes, appends the
+4-byte FCS and adds 20 bytes of preamble, start delimiter and inter-frame gap.
+These bytes take whole cycles of the 32-bit stream, so the MAC takes a frame
+of L bytes for C(L) = ceil((max(L, 60) + 24) / 4) cycles, counted from the
+cycle in which its first word is accepted. The words of the frame take
+ceil(L / 4) of them.
+
+The engine relies on this rule for the MAC: tx_ready is high in every cycle
+of a frame up to and including the one in which its last word is accepted,
+and it is then low for exactly
+
+    G(L) = C(L) - ceil(L / 4)
+
+cycles. G(L) is 6 for every L of 57 bytes or more. The table gives some
+values.
+
+==============  =====  ====  ====
+L (bytes)       Words  C(L)  G(L)
+==============  =====  ====  ====
+1 to 4          1      21    20
+41 to 44        11     21    10
+57 to 60        15     21    6
+61 to 64        16     22    6
+2,045 to 2,048  512    518   6
+==============  =====  ====  ====
+
+tx_valid is low in every one of the G(L) cycles while the MAC keeps this
+rule. The first word of the next frame is offered with tx_valid high in the
+first cycle in which tx_ready is high again, or later if no frame can be
+released then (section 8.3). If the MAC holds tx_ready low in other cycles
+too, the words of the frame wait, and the engine can then raise tx_valid
+with the first word of the next frame while tx_ready is still low after the
+last word. That word stays on tx_data until it is accepted, as every word
+does, and the frame starts late (section 8.4).
 
 10 Status stream
 ================
