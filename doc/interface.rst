@@ -362,12 +362,15 @@ waits for one that serves it.
 
 The start time of a frame is w(n) + 77 at the edge n that releases it, and
 it stands for the wire time of edge n + 6, which puts the first word on
-tx_data. A frame that follows another frame of L bytes, whose first word was
-put on tx_data at edge a, is released no earlier than edge a + C(L) - 6, so
-that its own first word is put on tx_data at edge a + C(L) at the earliest.
-C(L) = ceil((max(L, 60) + 24) / 4) is the number of cycles for which the MAC
-takes the frame before it (section 9.2). Frames therefore follow each other
-with no lost cycle.
+tx_data. A frame that follows another frame of L bytes is released no earlier
+than edge e + G(L) - 6, where e is the edge at which the last word of the
+frame before it is accepted and G(L) is the MAC's ready-low time after it
+(section 9.2). Its first word is therefore put on tx_data at edge e + G(L) at
+the earliest, and offered at the first edge with tx_ready high again. With a
+MAC that keeps the rule of section 9.2 and the frame before it put on tx_data
+at edge a, this is edge a + C(L), where C(L) = ceil((max(L, 60) + 24) / 4) is
+the number of cycles for which the MAC takes that frame. Frames therefore
+follow each other with no lost cycle.
 
 Launch times and windows are kept when the MAC keeps the rule of section 9.2.
 When tx_ready is low longer, words wait and a frame can start late.
@@ -463,14 +466,12 @@ L (bytes)       Words  C(L)  G(L)
 2,045 to 2,048  512    518   6
 ==============  =====  ====  ====
 
-tx_valid is low in every one of the G(L) cycles while the MAC keeps this
-rule. The first word of the next frame is offered with tx_valid high in the
+tx_valid is low in each of the G(L) cycles that follow the cycle in which a
+last word is accepted, whatever tx_ready does. With a MAC that keeps this
+rule, the first word of the next frame is offered with tx_valid high in the
 first cycle in which tx_ready is high again, or later if no frame can be
-released then (section 8.3). If the MAC holds tx_ready low in other cycles
-too, the words of the frame wait, and the engine can then raise tx_valid
-with the first word of the next frame while tx_ready is still low after the
-last word. That word stays on tx_data until it is accepted, as every word
-does, and the frame starts late (section 8.4).
+released then (section 8.3). If the MAC holds tx_ready low while a frame
+streams, its words wait, and the next frame starts late (section 8.4).
 
 10 Status stream
 ================
