@@ -96,12 +96,15 @@ no further frame is released and no configuration descriptor is run.
 6 MAC and PTP time
 ==================
 
-The MAC is assumed to hold tx_ready high during a frame and low for exactly 5
-cycles after each last word, for the preamble, start delimiter and gap of 20
-bytes. Launch times, gate windows and the line rate of 2,500 Mb/s hold only
-with that behaviour. The line rate also needs a stream in which no frame is
-longer than the three frames before it and their gaps, and a mix of short and
-long frames gets less (interface specification, section 8.7). A frame cut off
+Frames in memory carry neither padding nor FCS. The MAC is assumed to pad
+each frame to 60 bytes, append the FCS, and hold tx_ready high during a frame
+and low after each last word for exactly the cycles that the padding, the FCS
+and the 20 bytes of preamble, start delimiter and gap take, as the interface
+specification (section 9.2) gives. That is 6 cycles after every frame of 57
+bytes or more. Launch times, gate windows and the line rate of 2,500 Mb/s
+hold only with that behaviour. The line rate also needs a stream in which no
+frame is longer than the three frames before it and their gaps, and a mix of
+short and long frames gets less (interface specification, section 8.7). A frame cut off
 by a reset of clk_tx arrives without tx_last, and the MAC must discard it,
 because the block sends it again in full.
 

@@ -96,21 +96,26 @@ that sees it.
 ===============  ===========================================================================  =====================
 Stage            Registers at its end                                                         Cycles
 ===============  ===========================================================================  =====================
-Head load        launch time T, duration D, length, slot, staged flag                         several, off the loop
+Head load        launch time T, duration D, line gap, length, slot, staged flag               several, off the loop
 Latest start     close time of the gate minus D, redone when the head or close time moves     1, off the loop
 Eligibility      head valid, frame staged, gate open by E + 26 ns, T and E by latest start    1
 Comparator tree  three levels of compare and select on (eligible, T, queue)                   3
-Release          winner due, fits its window, stream free, status credit                      1
+Release          winner due, fits its window, stream and line gap free, status credit         1
 Stream           frame buffer address, macro input, output buffer, output register            fixed, 4
 ===============  ===========================================================================  =====================
 
 S is one shared register, the earliest wire time at which the next frame can
-start. It is W plus the lead of 77 ns, or the end of the frame now streaming
-and its 5 gap cycles if that is later.
+start. It is W plus the lead of 77 ns, or the end of the line time of the
+frame now streaming if that is later. The line time is the start of that
+frame plus C(L) cycles of 12.8 ns, rounded up to a whole nanosecond, where
+C(L) = ceil((max(L, 60) + 24) / 4) counts the frame with the MAC's padding,
+FCS, preamble, start delimiter and gap (interface specification,
+section 9.2). The gate fit uses the duration D of the same bytes, without
+the rounding to whole words.
 
 Eligibility looks ahead, because its result reaches the release compare about
 six cycles later. It uses the earliest start E = max(W + 77 + 77 ns, end of
-the frame now streaming plus its gap). A gate counts as open if it opens
+the line time of the frame now streaming). A gate counts as open if it opens
 within 26 ns after E, and the head fits if both T and E lie at or before its
 latest start. A frame that just fits its window is therefore eligible in time
 to start at the window's opening, and the release compare on S makes the
@@ -153,6 +158,19 @@ tx_data exactly 6 cycles after edge n, which is the 76.8 ns of the lead. The
 split of the last four stages is internal, and only the total of 6 is seen at
 the ports. The stream can release the next frame while the current one still
 streams, so back-to-back frames meet the MAC's ready with no cycle lost.
+
+The release of the next frame also waits for the line gap G(L), the cycles
+for which the MAC holds tx_ready low after the last word of the frame now
+streaming (interface specification, section 9.2). Each head carries G(L).
+At release a counter is loaded with G(L) - 5, which is held while the frame
+streams and counts down from the cycle after its last word is accepted, and
+the next release waits until it reaches zero. A release reaches tx_valid 4
+cycles later, so the next first word is offered in the first cycle with
+tx_ready high again. Because the count starts at the last word, tx_valid
+stays low through the MAC's ready-low time even when tx_ready was held low
+during the frame. With a padding MAC, G(L) is 6 for frames of 57 bytes or
+more and up to 20 for shorter ones, so a queue's own loop of about 14 cycles
+from one head to the next never adds a gap of its own.
 
 Release also takes one credit of a counter in clk_tx that starts at the status
 FIFO's free entries and counts the records owed. A configuration descriptor is
@@ -220,24 +238,27 @@ A slot is written one 32-bit word per cycle through the macro's one port, so
 staging runs at exactly the line rate, and a frame is staged whole before it
 is released. Four slots hold the frame that streams and at most three more. A
 slot is free again only when its frame has been sent, so a frame can be
-staged only while the three frames released before it and their gaps stream.
-With m(k) the length of frame k in words, the stream starves before frame k
+staged only while the three frames released before it and their line times
+stream. With m(k) the length of frame k in words and C(k) the cycles for
+which the MAC takes it (section 3), the stream starves before frame k
 whenever
 
-    m(k) > m(k - 1) + m(k - 2) + m(k - 3) + 15
+    m(k) > C(k - 1) + C(k - 2) + C(k - 3)
 
-even with no memory latency. The 15 cycles are the three gaps of 5 cycles.
+even with no memory latency.
 
-Line rate holds for every stream that meets this bound and whose frames are
-at least 44 bytes long. One queue of 44 to 128-byte frames reaches 2,500 Mb/s
-in the single_queue run. Shorter frames leave gaps, because a queue's next
-head is loaded, selected and released in a loop of about 14 cycles: frames of
-one word follow each other every 14 cycles, and 36-byte frames reach about
-2,446 Mb/s. Such frames lie below the 60 bytes of a minimum Ethernet frame. The
+Line rate holds for every stream that meets this bound. A queue's next head
+is loaded, selected and released in a loop of about 14 cycles, which lies
+within the 21 cycles or more that the MAC takes for every frame, so short
+frames leave no gap of their own. The figures that follow were measured with
+the testbench's earlier MAC model, which held tx_ready low for 5 cycles after
+every frame and added no padding or FCS, and they are to be measured again
+with a MAC that keeps the interface specification (section 9.2). One queue
+of 44 to 128-byte frames reached 2,500 Mb/s in the single_queue run. The
 workload's mix of 1 to 2,048-byte frames measured 1,990 Mb/s at eight queues
-and 2,052 Mb/s at four. On the same
-mix, a model of an ideal engine with the same four slots gives about
-2,070 Mb/s, and one with unlimited slots about 2,490 Mb/s. The shortfall is a
+and 2,052 Mb/s at four. On the same mix, a model of an ideal engine with the
+same four slots gives about 2,070 Mb/s, and one with unlimited slots about
+2,490 Mb/s. The shortfall is a
 known limit of the frame buffer that the requirements set, four 512 x 32
 SRAMs that hold one 2 KB frame each.
 

@@ -386,6 +386,7 @@ module txe #(
   logic [NUM_QUEUES-1:0][63:0]  launch_time;
   logic [NUM_QUEUES-1:0][11:0]  head_length;
   logic [NUM_QUEUES-1:0][12:0]  stream_duration;
+  logic [NUM_QUEUES-1:0][4:0]   line_gap;
   logic [NUM_QUEUES-1:0][63:0]  latest_start;
   logic [NUM_QUEUES-1:0]        latest_never;
   logic [NUM_QUEUES-1:0]        eligible;
@@ -400,6 +401,7 @@ module txe #(
   logic [63:0]                  winner_latest;
   logic                         winner_never;
   logic [12:0]                  winner_duration;
+  logic [4:0]                   winner_gap;
 
   // Release and stream
   logic [63:0]                  wire_time;
@@ -614,6 +616,7 @@ module txe #(
     .launch_time     (launch_time),
     .head_length     (head_length),
     .stream_duration (stream_duration),
+    .line_gap        (line_gap),
     .latest_start    (latest_start),
     .latest_never    (latest_never),
     .eligible        (eligible)
@@ -628,13 +631,15 @@ module txe #(
     .latest_start    (latest_start),
     .latest_never    (latest_never),
     .stream_duration (stream_duration),
+    .line_gap        (line_gap),
     .winner_valid    (winner_valid),
     .winner_queue    (winner_queue),
     .winner_time     (winner_time),
     .winner_open     (winner_open),
     .winner_latest   (winner_latest),
     .winner_never    (winner_never),
-    .winner_duration (winner_duration)
+    .winner_duration (winner_duration),
+    .winner_gap      (winner_gap)
   );
 
   txe_release #(.NUM_QUEUES(NUM_QUEUES)) u_release (
@@ -649,6 +654,7 @@ module txe #(
     .winner_latest   (winner_latest),
     .winner_never    (winner_never),
     .winner_duration (winner_duration),
+    .winner_gap      (winner_gap),
     .hold            (hold),
     .stream_busy     (stream_busy),
     .credit          (credit_release),

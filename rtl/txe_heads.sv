@@ -53,6 +53,7 @@ module txe_heads
   output logic [NUM_QUEUES-1:0][63:0]  launch_time,
   output logic [NUM_QUEUES-1:0][11:0]  head_length,
   output logic [NUM_QUEUES-1:0][12:0]  stream_duration,
+  output logic [NUM_QUEUES-1:0][4:0]   line_gap,
   output logic [NUM_QUEUES-1:0][63:0]  latest_start,
   output logic [NUM_QUEUES-1:0]        latest_never,
   output logic [NUM_QUEUES-1:0]        eligible
@@ -63,6 +64,13 @@ module txe_heads
   // ================================================================
   // Duration at head load: ceil(bytes * 16 / 5) ns
   // ================================================================
+
+  // The MAC pads a frame to 60 bytes and adds the FCS, preamble, start
+  // delimiter and gap, 24 bytes past the padded length. The stream time
+  // counts those bytes in whole words, up to the next frame's first word,
+  // and the line gap is the part of them after the frame's last word.
+  localparam logic [11:0] MIN_FRAME_BYTES = 12'd60;
+  localparam logic [15:0] MAC_ADDED_BYTES = 16'd24;
 
   // floor(x / 5) = (x * 52429) >> 18 holds for every x below 81920
   function automatic logic [12:0] wire_duration(input logic [15:0] scaled);
@@ -84,13 +92,22 @@ module txe_heads
   logic [7:0]  calc_index;
   logic [15:0] calc_frame_scaled;
   logic [15:0] calc_stream_scaled;
+  logic [4:0]  calc_gap;
   logic [12:0] frame_duration_new;
   logic [12:0] stream_duration_new;
   logic [11:0] load_length;
-  logic [11:0] load_words_bytes;
+  logic [11:0] load_padded;
+  logic [15:0] load_line_bytes;
+  logic [15:0] load_stream_bytes;
+  logic [9:0]  load_words;
+  logic [9:0]  load_gap;
 
-  assign load_length      = load_data[11:0];
-  assign load_words_bytes = (load_length + 12'd3) & 12'hFFC;
+  assign load_length       = load_data[11:0];
+  assign load_padded       = (load_length < MIN_FRAME_BYTES) ? MIN_FRAME_BYTES : load_length;
+  assign load_line_bytes   = {4'd0, load_padded} + MAC_ADDED_BYTES;
+  assign load_stream_bytes = (load_line_bytes + 16'd3) & 16'hFFFC;
+  assign load_words        = 10'(({4'd0, load_length} + 16'd3) >> 2);
+  assign load_gap          = load_stream_bytes[11:2] - load_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -101,6 +118,7 @@ module txe_heads
       calc_index         <= '0;
       calc_frame_scaled  <= '0;
       calc_stream_scaled <= '0;
+      calc_gap           <= '0;
     end else begin
       calc_valid <= 1'b0;
       if (load_valid && (load_word == 2'd0)) begin
@@ -111,8 +129,9 @@ module txe_heads
         calc_queue         <= load_queue;
         calc_length        <= load_length;
         calc_index         <= load_data[19:12];
-        calc_frame_scaled  <= ({4'd0, load_length} + 16'd20) << 4;
-        calc_stream_scaled <= ({4'd0, load_words_bytes} + 16'd20) << 4;
+        calc_frame_scaled  <= load_line_bytes << 4;
+        calc_stream_scaled <= load_stream_bytes << 4;
+        calc_gap           <= load_gap[4:0];
       end
     end
   end
@@ -168,6 +187,7 @@ module txe_heads
         head_length[q]     <= '0;
         frame_duration     <= '0;
         stream_duration[q] <= '0;
+        line_gap[q]        <= '0;
       end else begin
         if (load_valid && (load_queue == 3'(q)) && (load_word == 2'd1)) begin
           launch_time[q] <= {load_data, load_time_low};
@@ -178,6 +198,7 @@ module txe_heads
           head_length[q]     <= calc_length;
           frame_duration     <= frame_duration_new;
           stream_duration[q] <= stream_duration_new;
+          line_gap[q]        <= calc_gap;
         end else if (released || finished || flush[q]) begin
           head_valid[q] <= 1'b0;
         end

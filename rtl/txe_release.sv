@@ -26,6 +26,7 @@ module txe_release
   input  logic [63:0]            winner_latest,
   input  logic                   winner_never,
   input  logic [12:0]            winner_duration,
+  input  logic [4:0]             winner_gap,
 
   // Conditions
   input  logic [NUM_QUEUES-1:0]  hold,
@@ -70,6 +71,7 @@ module txe_release
   logic [63:0] start_fit;
   logic [63:0] start_open;
   logic [63:0] wire_next;
+  logic        line_busy;
 
   assign wire_next  = ptp_sample + mac_offset;
   assign stamp_time = wire_next[47:0];
@@ -141,7 +143,7 @@ module txe_release
       start_time  <= ptp_sample + offset_lead;
       start_fit   <= ptp_sample + offset_fit;
       start_open  <= ptp_sample + offset_open;
-      if (!stream_busy || (start_fit >= stream_end)) begin
+      if (!line_busy || (start_fit >= stream_end)) begin
         fit_time  <= start_fit;
         open_time <= start_open;
       end else begin
@@ -158,6 +160,9 @@ module txe_release
   logic        winner_masked;
   logic        release_next;
   logic [NUM_QUEUES-1:0][2:0] mask_count;
+  logic [4:0]  line_count;
+
+  assign line_busy = stream_busy || (line_count != 5'd0);
 
   assign winner_masked = (hold[QUEUE_WIDTH'(winner_queue)] || release_mask[QUEUE_WIDTH'(winner_queue)]);
 
@@ -165,7 +170,7 @@ module txe_release
                         (start_time >= winner_time) &&
                         (start_time >= winner_open) &&
                         (winner_never || (start_time <= winner_latest)) &&
-                        !stream_busy && !release_valid && credit;
+                        !line_busy && !release_valid && credit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,12 +178,23 @@ module txe_release
       release_queue <= '0;
       stream_end    <= '0;
       stream_open   <= OPEN_SLACK_NS;
+      line_count    <= '0;
     end else begin
       release_valid <= release_next;
       if (release_next) begin
         release_queue <= winner_queue;
         stream_end    <= start_time + {51'd0, winner_duration};
         stream_open   <= start_time + {51'd0, winner_duration} + OPEN_SLACK_NS;
+      end
+
+      // The MAC holds tx_ready low for the line gap after the last word.
+      // The count runs from the end of the stream and stops 5 cycles short,
+      // because a release reaches tx_valid that much later, so the next
+      // first word is offered in the first cycle with tx_ready high again.
+      if (release_next) begin
+        line_count <= winner_gap - 5'd5;
+      end else if (!stream_busy && !release_valid && (line_count != 5'd0)) begin
+        line_count <= line_count - 5'd1;
       end
     end
   end

@@ -15,6 +15,7 @@ module txe_select #(
   input  logic [NUM_QUEUES-1:0][63:0]  latest_start,
   input  logic [NUM_QUEUES-1:0]        latest_never,
   input  logic [NUM_QUEUES-1:0][12:0]  stream_duration,
+  input  logic [NUM_QUEUES-1:0][4:0]   line_gap,
 
   output logic                         winner_valid,
   output logic [2:0]                   winner_queue,
@@ -22,7 +23,8 @@ module txe_select #(
   output logic [63:0]                  winner_open,
   output logic [63:0]                  winner_latest,
   output logic                         winner_never,
-  output logic [12:0]                  winner_duration
+  output logic [12:0]                  winner_duration,
+  output logic [4:0]                   winner_gap
 );
 
   localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
@@ -123,6 +125,7 @@ module txe_select #(
       winner_latest   <= '0;
       winner_never    <= 1'b0;
       winner_duration <= '0;
+      winner_gap      <= '0;
     end else begin
       winner_valid    <= level3_valid && ({29'd0, level3_queue} < NUM_QUEUES);
       winner_queue    <= level3_queue;
@@ -131,6 +134,7 @@ module txe_select #(
       winner_latest   <= latest_start[QUEUE_WIDTH'(level3_queue)];
       winner_never    <= latest_never[QUEUE_WIDTH'(level3_queue)];
       winner_duration <= stream_duration[QUEUE_WIDTH'(level3_queue)];
+      winner_gap      <= line_gap[QUEUE_WIDTH'(level3_queue)];
     end
   end
 

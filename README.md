@@ -79,8 +79,11 @@ Open:
   45,735 cells at four queues, 24% over the plan.
 - At five to seven queues some per-queue arrays can still be read past their
   end by a three-bit queue number; the default of four has none.
-- Frames shorter than 44 bytes leave gaps on the line, since a queue's next
-  frame follows at the earliest 14 cycles after the one before it.
+- The MAC pads frames to 60 bytes and appends the FCS, and the engine counts
+  its ready-low time after every frame (interface specification, section
+  9.2). The testbench's MAC model still holds tx_ready low for 5 cycles after
+  every frame, so the single_queue run loses a cycle per frame and fails its
+  line rate (2,305 Mb/s) until the model follows the padding MAC.
 - Mutants that survive the bench: an SRAM select held on at idle, a queue
   number bit that four queues never set, the release mask count, the
   descriptor read-ahead and the status writer's FIFO-ready term. Worked
