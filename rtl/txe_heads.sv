@@ -100,14 +100,14 @@ module txe_heads
   logic [15:0] load_line_bytes;
   logic [15:0] load_stream_bytes;
   logic [9:0]  load_words;
-  logic [9:0]  load_gap;
+  logic [4:0]  load_gap;
 
   assign load_length       = load_data[11:0];
   assign load_padded       = (load_length < MIN_FRAME_BYTES) ? MIN_FRAME_BYTES : load_length;
   assign load_line_bytes   = {4'd0, load_padded} + MAC_ADDED_BYTES;
   assign load_stream_bytes = (load_line_bytes + 16'd3) & 16'hFFFC;
   assign load_words        = 10'(({4'd0, load_length} + 16'd3) >> 2);
-  assign load_gap          = load_stream_bytes[11:2] - load_words;
+  assign load_gap          = 5'(load_stream_bytes[11:2] - load_words);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -131,7 +131,7 @@ module txe_heads
         calc_index         <= load_data[19:12];
         calc_frame_scaled  <= load_line_bytes << 4;
         calc_stream_scaled <= load_stream_bytes << 4;
-        calc_gap           <= load_gap[4:0];
+        calc_gap           <= load_gap;
       end
     end
   end
