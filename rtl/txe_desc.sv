@@ -99,6 +99,52 @@ module txe_desc
 
   localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
 
+  // ================================================================
+  // Reads by queue number
+  // ================================================================
+
+  // Queue numbers are three bits wide and can pass the last queue at five to
+  // seven queues, so each read compares the number with every queue that exists
+  function automatic logic queue_flag(input logic [NUM_QUEUES-1:0] flags, input logic [2:0] queue);
+    queue_flag = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_flag = flags[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] queue_index(input logic [NUM_QUEUES-1:0][7:0] indexes, input logic [2:0] queue);
+    queue_index = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_index = indexes[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [8:0] queue_position(input logic [NUM_QUEUES-1:0][8:0] positions, input logic [2:0] queue);
+    queue_position = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_position = positions[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] queue_log2(input logic [NUM_QUEUES-1:0][3:0] sizes, input logic [2:0] queue);
+    queue_log2 = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_log2 = sizes[q];
+      end
+    end
+  endfunction
+
+  // ================================================================
+  // Ring position
+  // ================================================================
+
   function automatic logic [8:0] ring_next(input logic [8:0] position, input logic [3:0] log2);
     logic [8:0] size;
     size = 9'd1 << log2;
@@ -404,8 +450,8 @@ module txe_desc
       logic [2:0] q;
       q = fetch_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if (!desc_pending[QUEUE_WIDTH'(q)] && (poll_timer[q] == 16'd0) && (cached_count[q] < 5'd16) &&
-            !flush[QUEUE_WIDTH'(q)] && !ring_failed[QUEUE_WIDTH'(q)]) begin
+        if (!queue_flag(desc_pending, q) && (poll_timer[q] == 16'd0) && (cached_count[q] < 5'd16) &&
+            !queue_flag(flush, q) && !queue_flag(ring_failed, q)) begin
           fetch_pick  = q;
           fetch_found = 1'b1;
         end
@@ -489,7 +535,7 @@ module txe_desc
     end
   end
 
-  assign desc_next_live = desc_next_valid && !desc_pending[QUEUE_WIDTH'(desc_next_queue)];
+  assign desc_next_live = desc_next_valid && !queue_flag(desc_pending, desc_next_queue);
 
   logic req_ring;
   logic req_frame;
@@ -599,8 +645,8 @@ module txe_desc
   logic        eff_odd;
 
   assign eff_queue       = cur_open ? cur_queue : track_q;
-  assign eff_position    = cur_open ? cur_position : fetch_position[QUEUE_WIDTH'(track_q)];
-  assign eff_stop        = cur_open ? cur_stop : desc_discard[QUEUE_WIDTH'(track_q)];
+  assign eff_position    = cur_open ? cur_position : queue_position(fetch_position, track_q);
+  assign eff_stop        = cur_open ? cur_stop : queue_flag(desc_discard, track_q);
   assign eff_missed      = cur_open && cur_missed;
   assign eff_odd         = cur_open && cur_odd;
   assign desc_beat_ready = (cur_open || (track_count != 5'd0)) && (!eff_odd || !write_busy || write_high);
@@ -675,12 +721,12 @@ module txe_desc
     poll_event   = '0;
     streak_event = '0;
     fault_event  = '0;
-    if (write_busy && write_high && !flush[QUEUE_WIDTH'(write_queue)]) begin
+    if (write_busy && write_high && !queue_flag(flush, write_queue)) begin
       fetch_event[QUEUE_WIDTH'(write_queue)] = 1'b1;
     end
     if (data_take && (data_kind == DATA_DESC) && data_last && (track_count != 5'd0)) begin
       request_end[QUEUE_WIDTH'(eff_queue)] = 1'b1;
-      if (!desc_discard[QUEUE_WIDTH'(eff_queue)]) begin
+      if (!queue_flag(desc_discard, eff_queue)) begin
         poll_event[QUEUE_WIDTH'(eff_queue)]   = eff_missed || (!eff_odd && !word0_phase_ok);
         streak_event[QUEUE_WIDTH'(eff_queue)] = !(eff_missed || (!eff_odd && !word0_phase_ok));
       end
@@ -688,12 +734,12 @@ module txe_desc
     if (data_take && (data_kind == DATA_ERROR) && !track_frame && (track_count != 5'd0)) begin
       request_end[QUEUE_WIDTH'(track_q)] = 1'b1;
       poll_event[QUEUE_WIDTH'(track_q)]  = 1'b1;
-      fault_event[QUEUE_WIDTH'(track_q)] = !desc_discard[QUEUE_WIDTH'(track_q)] && !flush[QUEUE_WIDTH'(track_q)];
+      fault_event[QUEUE_WIDTH'(track_q)] = !queue_flag(desc_discard, track_q) && !queue_flag(flush, track_q);
     end
   end
 
-  assign word0_phase_ok = (data_word[63] == eff_position[8]) && !eff_stop && !desc_discard[QUEUE_WIDTH'(eff_queue)] &&
-                          !flush[QUEUE_WIDTH'(eff_queue)];
+  assign word0_phase_ok = (data_word[63] == eff_position[8]) && !eff_stop && !queue_flag(desc_discard, eff_queue) &&
+                          !queue_flag(flush, eff_queue);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -734,20 +780,20 @@ module txe_desc
           word0_hold <= data_word[63:0];
           word0_ok   <= word0_phase_ok;
           if (!word0_phase_ok) begin
-            cur_missed <= eff_missed || (!eff_stop && !desc_discard[QUEUE_WIDTH'(eff_queue)]);
+            cur_missed <= eff_missed || (!eff_stop && !queue_flag(desc_discard, eff_queue));
             cur_stop   <= 1'b1;
           end
-        end else if (word0_ok && !eff_stop && !flush[QUEUE_WIDTH'(eff_queue)]) begin
+        end else if (word0_ok && !eff_stop && !queue_flag(flush, eff_queue)) begin
           write_busy   <= 1'b1;
           write_high   <= 1'b0;
           write_queue  <= eff_queue;
           write_entry  <= eff_position[3:0];
           write_word0  <= word0_hold;
           write_word1  <= data_word[63:0];
-          cur_position <= ring_next(eff_position, ring_log2[QUEUE_WIDTH'(eff_queue)]);
+          cur_position <= ring_next(eff_position, queue_log2(ring_log2, eff_queue));
         end
       end
-      if (cur_open && flush[QUEUE_WIDTH'(cur_queue)]) begin
+      if (cur_open && queue_flag(flush, cur_queue)) begin
         cur_stop <= 1'b1;
       end
     end
@@ -855,7 +901,7 @@ module txe_desc
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && !head_valid[QUEUE_WIDTH'(q)] && !flush[QUEUE_WIDTH'(q)]) begin
+        if ((pending_count[q] != 5'd0) && !queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
           ds_pick  = q;
           ds_found = 1'b1;
         end
@@ -897,7 +943,7 @@ module txe_desc
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && head_valid[QUEUE_WIDTH'(q)] && !flush[QUEUE_WIDTH'(q)]) begin
+        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
           pre_pick  = q;
           pre_found = 1'b1;
         end
@@ -905,7 +951,7 @@ module txe_desc
     end
   end
 
-  assign pre_hit = pre_valid && (pre_queue == ds_pick) && (pre_index == dispatch_index[QUEUE_WIDTH'(ds_pick)]);
+  assign pre_hit = pre_valid && (pre_queue == ds_pick) && (pre_index == queue_index(dispatch_index, ds_pick));
 
   logic        ds_transmit_ok;
   logic [11:0] ds_length;
@@ -931,15 +977,15 @@ module txe_desc
         rec_record  = {REC_RESET, 3'd0, 9'd0, 46'd0, reset_record_bits};
       end
       DS_ERROR: begin
-        rec_request = !owed[QUEUE_WIDTH'(ds_queue)];
+        rec_request = !queue_flag(owed, ds_queue);
         rec_record  = {REC_DESC_ERROR, ds_queue, 1'b0, ds_index, 48'd0};
       end
       DS_FAULT: begin
-        rec_request = !owed[QUEUE_WIDTH'(ds_queue)];
+        rec_request = !queue_flag(owed, ds_queue);
         rec_record  = {REC_AXI_ERROR, ds_queue, 1'b0, ds_index, 47'd0, 1'b1};
       end
       DS_EXECUTE: begin
-        rec_request = !owed[QUEUE_WIDTH'(ds_queue)] && !(ds_ring && owed[QUEUE_WIDTH'(ds_target)]);
+        rec_request = !queue_flag(owed, ds_queue) && !(ds_ring && queue_flag(owed, ds_target));
         rec_record  = {(probe_known ? REC_CONFIG_ACK : REC_CONFIG_ERR), ds_queue, 1'b0, ds_index,
                        32'd0, probe_addr};
       end
@@ -1007,7 +1053,7 @@ module txe_desc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_valid <= 1'b0;
-    end else if (!link_up || (|restore_event) || flush[QUEUE_WIDTH'(pre_queue)]) begin
+    end else if (!link_up || (|restore_event) || queue_flag(flush, pre_queue)) begin
       pre_valid <= 1'b0;
     end else if ((ds_state == DS_PRE_WAIT) && own_read_valid) begin
       pre_valid <= 1'b1;
@@ -1040,11 +1086,11 @@ module txe_desc
             ds_state <= DS_RESET;
           end else if (link_seen && !restore_wait && fault_found) begin
             ds_queue <= fault_pick;
-            ds_index <= fault_index[QUEUE_WIDTH'(fault_pick)];
+            ds_index <= queue_index(fault_index, fault_pick);
             ds_state <= DS_FAULT;
           end else if (link_seen && !restore_wait && ds_found) begin
             ds_queue   <= ds_pick;
-            ds_index   <= dispatch_index[QUEUE_WIDTH'(ds_pick)];
+            ds_index   <= queue_index(dispatch_index, ds_pick);
             ds_pointer <= ds_pick + 3'd1;
             ds_state   <= DS_READ;
             if (pre_hit) begin
@@ -1054,7 +1100,7 @@ module txe_desc
             end
           end else if (link_seen && !restore_wait && pre_found && !pre_valid) begin
             pre_queue <= pre_pick;
-            pre_index <= dispatch_index[QUEUE_WIDTH'(pre_pick)];
+            pre_index <= queue_index(dispatch_index, pre_pick);
             ds_state  <= DS_PRE_READ;
           end
         end

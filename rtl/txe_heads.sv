@@ -59,8 +59,6 @@ module txe_heads
   output logic [NUM_QUEUES-1:0]        eligible
 );
 
-  localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
-
   // ================================================================
   // Duration at head load: ceil(bytes * 16 / 5) ns
   // ================================================================
@@ -148,22 +146,27 @@ module txe_heads
   logic [NUM_QUEUES-1:0][2:0] quiet_count;
   logic [2:0]                 pick;
   logic                       pick_found;
+  logic                       pick_failed;
+  logic [7:0]                 pick_index;
 
   always_comb begin
-    pick       = '0;
-    pick_found = 1'b0;
+    pick        = '0;
+    pick_found  = 1'b0;
+    pick_failed = 1'b0;
+    pick_index  = '0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
       if (finish_candidate[q]) begin
-        pick       = 3'(q);
-        pick_found = 1'b1;
+        pick        = 3'(q);
+        pick_found  = 1'b1;
+        pick_failed = head_failed[q];
+        pick_index  = head_index[q];
       end
     end
   end
 
   assign finish_request = pick_found;
   assign finish_queue   = pick;
-  assign finish_record  = {(head_failed[QUEUE_WIDTH'(pick)] ? REC_AXI_ERROR : REC_GATE_DROP), pick,
-                           1'b0, head_index[QUEUE_WIDTH'(pick)], 48'd0};
+  assign finish_record  = {(pick_failed ? REC_AXI_ERROR : REC_GATE_DROP), pick, 1'b0, pick_index, 48'd0};
 
   // ================================================================
   // Head registers

@@ -52,8 +52,6 @@ module txe_release
   output logic [NUM_QUEUES-1:0]  release_mask
 );
 
-  localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
-
   // ================================================================
   // PTP sample and wire time
   // ================================================================
@@ -164,7 +162,16 @@ module txe_release
 
   assign line_busy = stream_busy || (line_count != 5'd0);
 
-  assign winner_masked = (hold[QUEUE_WIDTH'(winner_queue)] || release_mask[QUEUE_WIDTH'(winner_queue)]);
+  // The winner's queue number has three bits, so it is compared with each
+  // queue that exists
+  always_comb begin
+    winner_masked = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (winner_queue == 3'(q)) begin
+        winner_masked = hold[q] || release_mask[q];
+      end
+    end
+  end
 
   assign release_next = winner_valid && !winner_masked &&
                         (start_time >= winner_time) &&

@@ -27,8 +27,6 @@ module txe_select #(
   output logic [4:0]                   winner_gap
 );
 
-  localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
-
   // Lanes padded to eight
   logic [7:0]       lane_valid;
   logic [7:0][63:0] lane_time;
@@ -116,6 +114,31 @@ module txe_select #(
   // Winner register with its window
   // ================================================================
 
+  // The tree's queue number has three bits, so the window is taken by
+  // comparing it with each queue that exists
+  logic [63:0] level3_open;
+  logic [63:0] level3_latest;
+  logic        level3_never;
+  logic [12:0] level3_duration;
+  logic [4:0]  level3_gap;
+
+  always_comb begin
+    level3_open     = '0;
+    level3_latest   = '0;
+    level3_never    = 1'b0;
+    level3_duration = '0;
+    level3_gap      = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (level3_queue == 3'(q)) begin
+        level3_open     = open_at[q];
+        level3_latest   = latest_start[q];
+        level3_never    = latest_never[q];
+        level3_duration = stream_duration[q];
+        level3_gap      = line_gap[q];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       winner_valid    <= 1'b0;
@@ -130,11 +153,11 @@ module txe_select #(
       winner_valid    <= level3_valid && ({29'd0, level3_queue} < NUM_QUEUES);
       winner_queue    <= level3_queue;
       winner_time     <= level3_time;
-      winner_open     <= open_at[QUEUE_WIDTH'(level3_queue)];
-      winner_latest   <= latest_start[QUEUE_WIDTH'(level3_queue)];
-      winner_never    <= latest_never[QUEUE_WIDTH'(level3_queue)];
-      winner_duration <= stream_duration[QUEUE_WIDTH'(level3_queue)];
-      winner_gap      <= line_gap[QUEUE_WIDTH'(level3_queue)];
+      winner_open     <= level3_open;
+      winner_latest   <= level3_latest;
+      winner_never    <= level3_never;
+      winner_duration <= level3_duration;
+      winner_gap      <= level3_gap;
     end
   end
 
