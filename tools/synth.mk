@@ -79,6 +79,27 @@ synth_sweep: $(foreach queues,$(SWEEP_QUEUES),$(SYNTH_ROOT)/build/synth_q$(queue
 $(SYNTH_ROOT)/build/synth_q%/txe.v: $(SYNTH_INPUTS)
 	$(call synth_run,$(@D),$*)
 
+# Reads that can pass the end of an array, at each queue count. The
+# synthesis log shows at most 20 warnings of one code, so the list comes
+# from the findings of the reference writer, which names every one.
+READS_DIR := $(SYNTH_ROOT)/build/reads
+
+.PHONY: synth_reads
+synth_reads: $(SRAM_LIB_COPIES)
+	mkdir -p $(READS_DIR)
+	cd $(SYNTH_ROOT) && status=0 && \
+	for queues in $(SWEEP_QUEUES); do \
+	  gatesyn ref --top txe -G NUM_QUEUES=$$queues $(addprefix --lib ,$(SYNTH_SLOW_LIB) $(SRAM_LIB_COPIES)) \
+	    --findings $(READS_DIR)/findings_q$$queues.txt -o $(READS_DIR)/ref_q$$queues.v $(SYNTH_RTL) \
+	    > $(READS_DIR)/ref_q$$queues.log 2>&1 || { tail -n 5 $(READS_DIR)/ref_q$$queues.log; exit 1; }; \
+	  grep 'can pass the end' $(READS_DIR)/findings_q$$queues.txt | sed 's/^warning //; s/: this read of / /; s/ can pass the end.*//' \
+	    > $(READS_DIR)/reads_q$$queues.txt || true; \
+	  count=$$(wc -l < $(READS_DIR)/reads_q$$queues.txt); \
+	  echo "NUM_QUEUES=$$queues: $$count reads can pass an array's end"; \
+	  cat $(READS_DIR)/reads_q$$queues.txt; \
+	  [ $$count -eq 0 ] || status=1; \
+	done; exit $$status
+
 # ================================================================
 # Equivalence
 # ================================================================
