@@ -22,10 +22,11 @@ frame, every configuration descriptor and every error is reported on a 64-bit
 status stream.
 
 The block is implemented as one flat level with eight SRAM macros, planned at
-about 37,000 cells, so no partition is hardened. The queue count is set by the
-parameter ``NUM_QUEUES`` (4 to 8). It changes the area but neither the port
-widths nor the line rate. Its default is 4, the count whose synthesized cell
-count is nearest the planned 37,000 (section 2).
+about 46,000 cells at four queues, so no partition is hardened. The queue
+count is set by the parameter ``NUM_QUEUES`` (4 to 8). It changes the area
+but neither the port widths nor the line rate. Its default is 4, the count
+whose synthesized cell count came nearest the first estimate of 37,000 cells
+(section 9.1).
 
 Everything seen at the ports, the formats in memory and the register map are
 given in the interface specification. This document covers the
@@ -62,8 +63,10 @@ output hold about 3,500 of the 9,000 flip-flops, and most of the others are
 per-queue 64-bit times.
 
 The first synthesis counted 44,492 cells at four queues and 61,418 at eight.
-Its run record (runs/synth.rst) also gives the count of each unit against the
-estimates above.
+Its run record (Trial synthesis and the queue count, section 3) also gives
+the count of each unit against the estimates above. The RTL of commit 02d76ab
+synthesizes to 45,796 cells at four queues and 61,770 at eight (the same
+record, section 8).
 
 The top module instantiates the units as u_occ_tx, u_occ_sys, u_rst_tx,
 u_rst_sys, u_rst_full_tx, u_rst_full_sys, u_fetch, u_req_fifo, u_data_fifo,
@@ -516,8 +519,16 @@ The standard-cell power is taken from the workload run's activity.
 9.1 Area and outline
 --------------------
 
+The planned size is 46,000 cells at four queues. The requirements gave about
+37,000 cells as an estimate, which proved low, mostly in the gate unit
+(Trial synthesis and the queue count, section 3). The design is neither padded nor cut to meet either figure. The
+specification's limit of 74,000 cells is a ceiling on the synthesized size,
+twice the estimate, because synthesis settings alone move the count by about
+half. It is not the planned size.
+
 The outline follows from a starting utilization of 46%, counted as standard
-cells plus macros over the L core. The table derives it.
+cells plus macros over the L core. The first plan took the estimate of
+37,000 cells, and the table derives its outline.
 
 ==========================================  =========
 Item                                        Area
@@ -533,9 +544,13 @@ Bounding box, 4/3 of the L                  6.73 mm2
 The width of the bounding box is set by the frame buffer, whose row of two
 macros needs 1,446 um of the 1,450 um half, so the box is 2,900 um wide and
 6.73 / 2.90 = 2,320 um high. The notch of 1,450 x 1,160 um is then the quarter
-of 1.68 mm2 that the MAC and PCS take. The standard-cell figure is the
-planned estimate. The first synthesis counted more cells (section 2), and the
-utilization is measured again at the floorplan with the synthesized netlist.
+of 1.68 mm2 that the MAC and PCS take.
+
+The floorplan measures the utilization again with the synthesized netlist
+and scales this box to it, keeping its aspect ratio. At the planned size the
+standard cells take about 0.51 mm2, so the L core grows to about 5.23 mm2.
+The outline frozen with the RTL has an L core of 5.229 mm2 in a die of
+2,973.44 x 2,382.72 um (run r20).
 
 9.2 Timing per stage
 --------------------
