@@ -136,3 +136,92 @@ such entries added to a trial configuration, every item passed.
 Synthesis times the functional mode only. Shift and capture were checked for
 complete constraints before placement and are timed by the layout flow. No
 figure here comes from extracted wires.
+
+8 Queue reads at five to seven queues
+=====================================
+
+8.1 Cause
+---------
+
+Queue numbers are three bits wide at every queue count, so at five to seven
+queues a number can index past the end of a per-queue array. Simulation
+gives x there and the netlist any value. Synthesis warns once for each array
+that can be read so, but its log shows at most 20 warnings of one kind and
+counts the rest. The 21 reads counted at five queues were 20 warnings and one
+more. ``make synth_reads`` now lists every such read at each queue count and
+fails on any. It read 21 at five and six queues and 23 at seven for the RTL of
+commit 2b51060.
+
+8.2 Fix
+-------
+
+The descriptor unit, the heads, the comparator tree and the release now read
+a per-queue array by comparing the queue number with each queue that exists,
+and take 0 for any other number. No array is padded. By reading the sources,
+every queue number that indexes these arrays comes from a pick over the
+queues that exist, so the function at the ports does not change. The
+testbench at four queues gives the same results before and after the
+change. The reads of the prefetch unit are left to the
+frame buffer redesign, which rewrites that unit.
+
+The table gives the reads of ``make synth_reads`` before and after commit
+02d76ab.
+
+==========  ===========================  ============================
+NUM_QUEUES  Reads, commit 2b51060        Reads, commit 02d76ab
+==========  ===========================  ============================
+4           0                            0
+5           21 (7 in the prefetch unit)  7, all in the prefetch unit
+6           21 (7 in the prefetch unit)  7, all in the prefetch unit
+7           23 (7 in the prefetch unit)  7, all in the prefetch unit
+8           0                            0
+==========  ===========================  ============================
+
+8.3 Cell counts
+---------------
+
+``make synth_sweep`` was run on three commits with the settings of section 1:
+2b51060 before both changes, fe864e5 with the MAC framing (a line gap per
+head and the release count of section 3 of the specification), and 02d76ab
+with the guarded reads as well. The table gives the cells, with the buffers
+and registers of 02d76ab. The cell area leaves out the macros' 1.901 mm2.
+
+==========  =======  =======  =======  =======  =========  =========
+NUM_QUEUES  2b51060  fe864e5  02d76ab  Buffers  Registers  Cell area
+==========  =======  =======  =======  =======  =========  =========
+4           45,743   45,800   45,796   437      10,762     0.507 mm2
+5           50,271   50,587   50,307   422      11,443     0.546 mm2
+6           54,080   54,202   54,425   467      12,123     0.587 mm2
+7           58,240   57,668   57,508   522      12,803     0.621 mm2
+8           61,384   61,293   61,770   838      13,483     0.665 mm2
+==========  =======  =======  =======  =======  =========  =========
+
+The MAC framing adds 35 registers at four queues. The counts move in both
+directions by up to 1% between the three commits, also where logic was only
+added (seven queues, 2b51060 to fe864e5), so changes of this size lie within
+the variation of synthesis.
+
+8.4 Timing and equivalence at four queues
+-----------------------------------------
+
+By the synthesis estimate of the layout, both clocks meet at four queues with
+0.11 ns to spare (0.12 ns at 2b51060). With ideal clocks and wires by
+fan-out alone, the worst clk_tx path misses by 2.93 ns (from
+``u_gate.oper_active`` to ``u_heads.latest_start``) and the worst clk_sys
+path by 1.34 ns (``u_fetch.split_addr``), against 2.36 ns and 0.74 ns at
+2b51060. Section 4 explains why these figures overstate the paths. The
+clk_sys paths are unchanged in the RTL, and their figure moves between 0.56
+and 1.84 ns across the fifteen builds, so these figures change with the
+synthesis draw more than with the RTL.
+
+The equivalence check proved the netlist of commit 02d76ab at four queues
+equal to its RTL in 26 s.
+
+8.5 Not run
+-----------
+
+The counts at five to eight queues are trial builds. The frame buffer
+redesign changes the prefetch and stream units, a slot width and the data
+FIFO tag, so it will change every count above. The sweep and
+``make synth_reads`` are run again after it, and they must then find no read
+past an array's end at any queue count. No layout was run for this record.

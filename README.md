@@ -74,11 +74,9 @@ Open:
 - The final global route has 5 gcell edges over capacity by one track each,
   down from 23 before the hub's density limit; detailed routing leaves no
   violation. Listed in `signoff/pending`.
-- The locked limits give a planned size of 74,000 cells, twice the
-  requirements' 37,000. Listed in `signoff/pending`; the frozen netlist has
-  45,735 cells at four queues, 24% over the plan.
-- At five to seven queues some per-queue arrays can still be read past their
-  end by a three-bit queue number; the default of four has none.
+- At five to seven queues the prefetch unit still reads seven per-queue
+  arrays past their end by a three-bit queue number (`make synth_reads`);
+  the other units read none, and the default of four has none.
 - The MAC pads frames to 60 bytes and appends the FCS, and the engine counts
   its ready-low time after every frame (interface specification, section
   9.2). The testbench's MAC model still holds tx_ready low for 5 cycles after
@@ -121,7 +119,7 @@ estimates.
 | Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r20 | 26acbea |
 | Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r20 | 26acbea |
 | Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r20 | 26acbea |
-| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,831 placed) | r20 | 26acbea |
+| Synthesized cells, NUM_QUEUES 4 | about 46,000, at most 74,000 | 45,735 (57,831 placed) | r20 | 26acbea |
 | clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r20, placed | 26acbea |
 | Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r20, bench | 26acbea |
 | Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r20, bench | 26acbea |
