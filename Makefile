@@ -20,6 +20,7 @@ FLOW_WORK := $(PROJECT_BUILD)/flow
 RESULTS   := $(FLOW_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 REPORTS   := $(FLOW_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 STAMPS    := $(FLOW_WORK)/stamps
+SDF_DIR   := $(PROJECT_BUILD)/sdf
 
 # Simulations of the netlists
 -include tools/sim.mk
@@ -212,6 +213,24 @@ clock_trees_bad: place
 	  --out $(CLOCK_TREES)_bad > $(CLOCK_TREES)_bad.log 2>&1 || status=$$?; \
 	  tail -n 1 $(CLOCK_TREES)_bad.log; \
 	  test $$status -eq 1 || { echo "clock tree bad case: exit $$status, expected 1"; exit 1; }
+
+# ================================================================
+# Delays for simulation
+# ================================================================
+
+# Cell and wire delays of the routed layout at each corner, on the
+# parasitics that the sign-off run extracted there
+SDF_SPEF_ss_100C_1v60 ?= $(SPEF_SLOW)
+SDF_SPEF_ff_n40C_1v95 ?= $(SPEF_FAST)
+
+.SECONDEXPANSION:
+$(SDF_DIR)/txe_%.sdf: $(RESULTS)/6_final.odb $$(SDF_SPEF_$$*) flow/write_sdf.tcl constraints/common.sdc
+	mkdir -p $(@D)
+	ODB_FILE=$< SPEF_FILE=$(SDF_SPEF_$*) SDC_FILE=$(PROJECT_ROOT)/constraints/common.sdc \
+	  LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib $(ADDITIONAL_LIBS)" SDF_FILE=$@ \
+	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_sdf.tcl > $(@:.sdf=.log) 2>&1 \
+	  || { tail -n 20 $(@:.sdf=.log); exit 1; }
+	grep 'FLW-0972' $(@:.sdf=.log)
 
 # ================================================================
 # Placed timing and congestion

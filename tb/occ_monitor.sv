@@ -4,11 +4,15 @@
 `timescale 1ps / 1ps
 
 module occ_monitor #(
-  parameter string NAME      = "occ",
-  parameter int    FUNC_HIGH = 6400,
-  parameter int    FUNC_LOW  = 6400,
-  parameter int    SCAN_HIGH = 20000,
-  parameter int    SCAN_LOW  = 20000
+  parameter string NAME        = "occ",
+  parameter int    FUNC_HIGH   = 6400,
+  parameter int    FUNC_LOW    = 6400,
+  parameter int    SCAN_HIGH   = 20000,
+  parameter int    SCAN_LOW    = 20000,
+  parameter int    LATENCY     = 0,
+  parameter int    FUNC_MARGIN = 1,
+  parameter int    SCAN_MARGIN = 1,
+  parameter int    REACTION    = 2000
 ) (
   input logic clk_out,
   input logic clk_func,
@@ -21,18 +25,25 @@ module occ_monitor #(
   input logic armed
 );
 
-  // Edges are compared with the clock grids to the picosecond. The clock
-  // path through the cell models has no delay, so every edge of the
-  // output lies on an edge of the clock it came from.
-  localparam int TOLERANCE   = 1;
+  // Without cell delays (LATENCY 0) the clock path has no delay, so every
+  // edge of the output lies on an edge of the clock it came from, and the
+  // margins are 1 ps. With delays, an output edge follows its clock's edge
+  // by at most LATENCY, and each phase may differ from the clock's by its
+  // margin. The mode and reset checks then count from the source edge.
   localparam int FUNC_PERIOD = FUNC_HIGH + FUNC_LOW;
   localparam int SCAN_PERIOD = SCAN_HIGH + SCAN_LOW;
+  localparam bit TIMED       = LATENCY > 0;
 
-  // The flops of the cell models may switch 1 ns after their clock or
-  // reset, and the reset reaches the gate enable through two of them (the
-  // reset synchronizer, then the enable flop), so a functional edge up to
-  // 2 ns after rst_n falls still passes whole
-  localparam int REACTION = 2000;
+  // REACTION covers the way from rst_n to the gate enable. Without delays
+  // it is two flops of the cell models at 1 ns each (the reset
+  // synchronizer, then the enable flop), so a functional edge up to 2 ns
+  // after rst_n falls still passes whole.
+
+  initial begin
+    if (TIMED && (LATENCY >= FUNC_HIGH || LATENCY >= FUNC_LOW)) begin
+      $fatal(1, "%s: a latency of %0d ps does not fit in a functional phase", NAME, LATENCY);
+    end
+  end
 
   // The select needs five scan_clk edges with scan_en high before the
   // first shift pulse passes
@@ -74,6 +85,9 @@ module occ_monitor #(
   int     capture_triggers;
   int     capture_pulses;
   longint capture_rises[$];
+  longint capture_opened_at;
+  longint capture_wait_min = 64'h7fff_ffff;
+  longint capture_wait_max;
   int     captures;
   int     double_captures;
   int     triggers;
@@ -158,11 +172,15 @@ module occ_monitor #(
                      capture_pulses, capture_triggers, expected));
     end
     for (int pair = 0; 2 * pair + 1 < capture_rises.size(); pair++) begin
-      if (capture_rises[2 * pair + 1] - capture_rises[2 * pair] > FUNC_PERIOD + TOLERANCE
-          || capture_rises[2 * pair + 1] - capture_rises[2 * pair] < FUNC_PERIOD - TOLERANCE) begin
+      if (capture_rises[2 * pair + 1] - capture_rises[2 * pair] > FUNC_PERIOD + FUNC_MARGIN
+          || capture_rises[2 * pair + 1] - capture_rises[2 * pair] < FUNC_PERIOD - FUNC_MARGIN) begin
         flag($sformatf("capture pulses %0d ps apart, not on consecutive functional edges",
                        capture_rises[2 * pair + 1] - capture_rises[2 * pair]));
       end
+    end
+    if (capture_rises.size() > 0) begin
+      capture_wait_min = smaller(capture_wait_min, capture_rises[$] - capture_opened_at);
+      capture_wait_max = larger(capture_wait_max, capture_rises[$] - capture_opened_at);
     end
     captures++;
     if (capture_triggers > 1) double_captures++;
@@ -192,9 +210,10 @@ module occ_monitor #(
           close_shift();
         end
         if (!capture_open) begin
-          capture_open     = 1;
-          capture_triggers = 0;
-          capture_pulses   = 0;
+          capture_open      = 1;
+          capture_opened_at = $time;
+          capture_triggers  = 0;
+          capture_pulses    = 0;
           capture_rises.delete();
         end
         capture_triggers++;
@@ -218,19 +237,46 @@ module occ_monitor #(
 
   // Every functional edge passes from the fourth edge after test_mode
   // falls and from the fourth edge after rst_n rises (two synchronizer
-  // stages, the enable flop, the gate latch)
+  // stages, the enable flop, the gate latch). With delays the count starts
+  // LATENCY later, since the change reaches the synchronizer late.
   int mission_edges;
   int mission_pulses;
 
   function automatic bit steady(longint at);
     return test_mode === 1'b0 && rst_n === 1'b1
-        && at >= test_fall_time + 4 * FUNC_PERIOD
-        && at >= reset_rise_time + 4 * FUNC_PERIOD;
+        && at >= test_fall_time + LATENCY + 4 * FUNC_PERIOD
+        && at >= reset_rise_time + LATENCY + 4 * FUNC_PERIOD;
   endfunction
 
+  // Source edges and the levels at them, for the runs with delays.
+  // Edges from closing_at on are not counted, so that every counted
+  // edge's pulse has ended when the counts are compared.
+  longint closing_at = 64'h7fff_ffff_ffff;
+  longint func_rise_at;
+  longint func_fall_at;
+  longint scan_rise_at;
+  longint scan_fall_at;
+  bit     func_rise_steady;
+  bit     func_rise_test;
+  bit     func_rise_reset;
+  bit     scan_rise_shift;
+
   always @(posedge clk_func) begin
-    if (armed && steady($time)) mission_edges++;
+    func_rise_at     = $time;
+    func_rise_steady = steady($time);
+    func_rise_test   = test_mode === 1'b1;
+    func_rise_reset  = rst_n !== 1'b1;
+    if (armed && func_rise_steady && $time < closing_at) mission_edges++;
   end
+
+  always @(negedge clk_func) func_fall_at = $time;
+
+  always @(posedge scan_clk) begin
+    scan_rise_at    = $time;
+    scan_rise_shift = test_mode === 1'b1 && scan_en === 1'b1;
+  end
+
+  always @(negedge scan_clk) scan_fall_at = $time;
 
   // ================================================================
   // Output edges
@@ -244,6 +290,7 @@ module occ_monitor #(
   bit     from_func;
   bit     from_scan;
   longint low_needed;
+  int     low_margin;
 
   longint func_high_min = 64'h7fff_ffff;
   longint func_high_max;
@@ -252,35 +299,80 @@ module occ_monitor #(
   longint scan_high_max;
   longint scan_low_min  = 64'h7fff_ffff;
 
+  longint func_latency_min = 64'h7fff_ffff;
+  longint func_latency_max;
+  longint scan_latency_min = 64'h7fff_ffff;
+  longint scan_latency_max;
+
+  // With delays an output rise can follow edges of both clocks within
+  // LATENCY, as when a capture pulse runs on past the first shift edges.
+  // Such a pulse is told by its fall, so the rise only keeps its
+  // candidates and the levels at their edges.
+  bit     rise_on_func;
+  bit     rise_on_scan;
+  longint rise_func_at;
+  longint rise_scan_at;
+  bit     rise_func_steady;
+  bit     rise_func_test;
+  bit     rise_func_reset;
+  bit     rise_scan_shift;
+
   // A rising edge on both grids at once is taken as the clock that the
-  // mode selects
+  // mode selects. With delays the checks take the levels at the source
+  // edge, because the output follows it by up to LATENCY.
   task automatic pulse_started(longint now);
+    longint source;
+    bit     in_reset;
+    bit     in_test;
+    bit     counted;
+    bit     shifting;
+    source   = !TIMED ? now : from_func ? rise_func_at : rise_scan_at;
+    in_reset = TIMED ? rise_func_reset : rst_n !== 1'b1;
+    in_test  = TIMED ? rise_func_test : test_mode === 1'b1;
+    counted  = TIMED ? rise_func_steady && source < closing_at : steady(now);
+    shifting = TIMED ? rise_scan_shift : test_mode && scan_en;
     if (from_func) begin
-      if (rst_n !== 1'b1 && now > reset_fall_time + REACTION) begin
+      if (in_reset && source > reset_fall_time + REACTION) begin
         flag("functional pulse while rst_n is asserted");
       end
       if (capture_open) begin
         capture_pulses++;
         capture_rises.push_back(now);
-      end else if (test_mode) begin
-        if (now > test_rise_time + 3 * FUNC_PERIOD) begin
+      end else if (in_test) begin
+        if (source > test_rise_time + 3 * FUNC_PERIOD) begin
           flag("functional pulse in test mode with no trigger");
         end
-      end else if (steady(now)) begin
+      end else if (counted) begin
         mission_pulses++;
       end
     end else if (from_scan) begin
       if (capture_open) close_capture();
-      if (shift_open && test_mode && scan_en) shift_pulses++;
+      if (shift_open && shifting) shift_pulses++;
       else flag("scan_clk pulse outside shift");
     end
+  endtask
+
+  // Low phase before the pulse that rose at the given time. Without
+  // delays a low phase next to a scan pulse must be a whole scan_clk
+  // phase. With delays the two branches' latencies differ, so only a low
+  // phase between two scan pulses is held to that, and every other to
+  // the functional half period less its margin.
+  task automatic low_phase_seen(longint at);
+    if (TIMED) low_needed = from_scan && low_needed == SCAN_LOW ? SCAN_LOW : FUNC_LOW;
+    else low_needed = larger(low_needed, from_func ? FUNC_LOW : from_scan ? SCAN_LOW : 0);
+    low_margin = low_needed == SCAN_LOW ? SCAN_MARGIN : FUNC_MARGIN;
+    if (fall_seen && at - fall_time < low_needed - low_margin) begin
+      flag($sformatf("low phase of %0d ps, %0d ps needed", at - fall_time, low_needed - low_margin));
+    end
+    if (fall_seen && from_func) func_low_min = smaller(func_low_min, at - fall_time);
+    if (fall_seen && from_scan) scan_low_min = smaller(scan_low_min, at - fall_time);
   endtask
 
   task automatic edge_seen(logic value);
     longint now;
     longint high;
-    bit     on_func;
-    bit     on_scan;
+    bit     whole_func;
+    bit     whole_scan;
     now = $time;
 
     if (value !== 1'b0 && value !== 1'b1) begin
@@ -292,20 +384,27 @@ module occ_monitor #(
       return;
     end
 
-    if (value) begin
-      on_func   = clk_func === 1'b1 && on_grid(now, func_phase, FUNC_PERIOD, 0);
-      on_scan   = scan_clk === 1'b1 && on_grid(now, scan_phase, SCAN_PERIOD, 0);
-      from_func = on_func && (!on_scan || !test_mode || !shift_open);
-      from_scan = on_scan && !from_func;
+    if (value && TIMED) begin
+      rise_time        = now;
+      rise_seen        = 1;
+      rise_on_func     = now - func_rise_at <= LATENCY;
+      rise_on_scan     = now - scan_rise_at <= LATENCY;
+      rise_func_at     = func_rise_at;
+      rise_scan_at     = scan_rise_at;
+      rise_func_steady = func_rise_steady;
+      rise_func_test   = func_rise_test;
+      rise_func_reset  = func_rise_reset;
+      rise_scan_shift  = scan_rise_shift;
+      if (!rise_on_func && !rise_on_scan) flag("rising edge on no clock edge");
+    end else if (value) begin
+      from_func = clk_func === 1'b1 && on_grid(now, func_phase, FUNC_PERIOD, 0);
+      from_scan = scan_clk === 1'b1 && on_grid(now, scan_phase, SCAN_PERIOD, 0);
+      from_func = from_func && (!from_scan || !test_mode || !shift_open);
+      from_scan = from_scan && !from_func;
       rise_time = now;
       rise_seen = 1;
       if (!from_func && !from_scan) flag("rising edge on no clock edge");
-      low_needed = larger(low_needed, from_func ? FUNC_LOW : from_scan ? SCAN_LOW : 0);
-      if (fall_seen && now - fall_time < low_needed - TOLERANCE) begin
-        flag($sformatf("low phase of %0d ps, %0d ps needed", now - fall_time, low_needed));
-      end
-      if (fall_seen && from_func) func_low_min = smaller(func_low_min, now - fall_time);
-      if (fall_seen && from_scan) scan_low_min = smaller(scan_low_min, now - fall_time);
+      low_phase_seen(now);
       pulse_started(now);
     end else if (!rise_seen) begin
       // A pulse that began before the checks started is not judged
@@ -313,13 +412,38 @@ module occ_monitor #(
       fall_seen = 1;
     end else begin
       high = now - rise_time;
-      if (from_func && clk_func === 1'b0 && on_grid(now, func_phase, FUNC_PERIOD, FUNC_HIGH)
-          && high >= FUNC_HIGH - TOLERANCE && high <= FUNC_HIGH + TOLERANCE) begin
+      if (TIMED) begin
+        whole_func = rise_on_func && now - func_fall_at <= LATENCY;
+        whole_scan = rise_on_scan && now - scan_fall_at <= LATENCY;
+        whole_func = whole_func && high >= FUNC_HIGH - FUNC_MARGIN && high <= FUNC_HIGH + FUNC_MARGIN;
+        whole_scan = whole_scan && high >= SCAN_HIGH - SCAN_MARGIN && high <= SCAN_HIGH + SCAN_MARGIN;
+        if (whole_func || whole_scan) begin
+          from_func = whole_func;
+        end else begin
+          from_func = rise_on_func && (!rise_on_scan || !test_mode || !shift_open);
+        end
+        from_scan = rise_on_scan && !from_func;
+        if (from_func) begin
+          func_latency_min = smaller(func_latency_min, rise_time - rise_func_at);
+          func_latency_max = larger(func_latency_max, rise_time - rise_func_at);
+        end
+        if (from_scan) begin
+          scan_latency_min = smaller(scan_latency_min, rise_time - rise_scan_at);
+          scan_latency_max = larger(scan_latency_max, rise_time - rise_scan_at);
+        end
+        low_phase_seen(rise_time);
+        pulse_started(rise_time);
+      end else begin
+        whole_func = from_func && clk_func === 1'b0 && on_grid(now, func_phase, FUNC_PERIOD, FUNC_HIGH)
+                     && high >= FUNC_HIGH - FUNC_MARGIN && high <= FUNC_HIGH + FUNC_MARGIN;
+        whole_scan = from_scan && scan_clk === 1'b0 && on_grid(now, scan_phase, SCAN_PERIOD, SCAN_HIGH)
+                     && high >= SCAN_HIGH - SCAN_MARGIN && high <= SCAN_HIGH + SCAN_MARGIN;
+      end
+      if (whole_func) begin
         func_high_min = smaller(func_high_min, high);
         func_high_max = larger(func_high_max, high);
         low_needed    = FUNC_LOW;
-      end else if (from_scan && scan_clk === 1'b0 && on_grid(now, scan_phase, SCAN_PERIOD, SCAN_HIGH)
-                   && high >= SCAN_HIGH - TOLERANCE && high <= SCAN_HIGH + TOLERANCE) begin
+      end else if (whole_scan) begin
         scan_high_min = smaller(scan_high_min, high);
         scan_high_max = larger(scan_high_max, high);
         low_needed    = SCAN_LOW;
@@ -342,6 +466,10 @@ module occ_monitor #(
   // ================================================================
 
   task automatic finish_checks();
+    if (TIMED) begin
+      closing_at = $time;
+      #(FUNC_HIGH + 2 * LATENCY);
+    end
     if (shift_open) close_shift();
     if (capture_open) close_capture();
     if (mission_pulses != mission_edges) begin
@@ -363,11 +491,17 @@ module occ_monitor #(
 
     $display("%s: captures %0d (%0d with two triggers), triggers %0d, capture pulses %0d",
              NAME, captures, double_captures, triggers, capture_pulse_total);
+    $display("%s: last capture pulse %0d to %0d ps after the first trigger",
+             NAME, capture_wait_min, capture_wait_max);
     $display("%s: functional high %0d to %0d ps, low from %0d ps (half periods %0d, %0d ps)",
              NAME, func_high_min, func_high_max, func_low_min, FUNC_HIGH, FUNC_LOW);
     $display("%s: shift windows %0d, shift pulses %0d, high %0d to %0d ps, low from %0d ps",
              NAME, shift_windows, shift_pulse_total, scan_high_min, scan_high_max, scan_low_min);
     $display("%s: mission edges %0d, passed %0d", NAME, mission_edges, mission_pulses);
+    if (TIMED) begin
+      $display("%s: latency from the functional clock %0d to %0d ps, from scan_clk %0d to %0d ps",
+               NAME, func_latency_min, func_latency_max, scan_latency_min, scan_latency_max);
+    end
     $display("%s: func to shift %0d, shift to capture %0d, capture to shift %0d, test_mode fall from shift %0d, after capture %0d",
              NAME, test_entries, shift_to_capture, capture_to_shift, exits_from_shift, exits_from_capture);
     $display("%s: rst_n asserted %0d and released %0d in mission, asserted %0d and released %0d in test",

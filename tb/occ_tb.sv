@@ -18,6 +18,36 @@ module occ_tb;
 
   localparam longint WATCHDOG = 400_000_000;
 
+  // With the layout's delays (TIMED) an output edge may follow its clock
+  // port by up to LATENCY, and every phase may be short by the clock's
+  // setup uncertainty. LATENCY stays below the shortest functional phase.
+`ifdef TIMED
+  localparam bit TIMED       = 1'b1;
+  localparam int LATENCY     = 5000;
+  localparam int TX_MARGIN   = 380;
+  localparam int SYS_MARGIN  = 330;
+  localparam int SCAN_MARGIN = 1000;
+  localparam int REACTION    = 5000;
+`else
+  localparam bit TIMED       = 1'b0;
+  localparam int LATENCY     = 0;
+  localparam int TX_MARGIN   = 1;
+  localparam int SYS_MARGIN  = 1;
+  localparam int SCAN_MARGIN = 1;
+  localparam int REACTION    = 2000;
+`endif
+
+  // With delays the test pins keep to the tester's timing. scan_en
+  // changes from 5 to 20 ns after a rising scan_clk edge (its port budget
+  // is 20 ns), and test_mode at least 7 ns away from both scan_clk edges,
+  // because it reaches the clk_sys controller 6 ns after its pin at the
+  // slow corner. The checks start once the power-up reset has reached
+  // the clock gates.
+  localparam int SCAN_EN_FIRST = TIMED ? 5000 : 500;
+  localparam int SCAN_EN_LAST  = TIMED ? 20000 : SCAN_PERIOD - 500;
+  localparam int TEST_GUARD    = TIMED ? 7000 : 500;
+  localparam int ARM_TIME      = TIMED ? 20000 : 2000;
+
   // ================================================================
   // Block and idle ports
   // ================================================================
@@ -85,11 +115,15 @@ module occ_tb;
   logic armed;
 
   occ_monitor #(
-    .NAME      ("occ_tx"),
-    .FUNC_HIGH (TX_HIGH),
-    .FUNC_LOW  (TX_LOW),
-    .SCAN_HIGH (SCAN_HIGH),
-    .SCAN_LOW  (SCAN_LOW)
+    .NAME        ("occ_tx"),
+    .FUNC_HIGH   (TX_HIGH),
+    .FUNC_LOW    (TX_LOW),
+    .SCAN_HIGH   (SCAN_HIGH),
+    .SCAN_LOW    (SCAN_LOW),
+    .LATENCY     (LATENCY),
+    .FUNC_MARGIN (TX_MARGIN),
+    .SCAN_MARGIN (SCAN_MARGIN),
+    .REACTION    (REACTION)
   ) tx_monitor (
 `ifdef NETLIST
     .clk_out    (dut.\u_occ_tx.clk_out ),
@@ -107,11 +141,15 @@ module occ_tb;
   );
 
   occ_monitor #(
-    .NAME      ("occ_sys"),
-    .FUNC_HIGH (SYS_HIGH),
-    .FUNC_LOW  (SYS_LOW),
-    .SCAN_HIGH (SCAN_HIGH),
-    .SCAN_LOW  (SCAN_LOW)
+    .NAME        ("occ_sys"),
+    .FUNC_HIGH   (SYS_HIGH),
+    .FUNC_LOW    (SYS_LOW),
+    .SCAN_HIGH   (SCAN_HIGH),
+    .SCAN_LOW    (SCAN_LOW),
+    .LATENCY     (LATENCY),
+    .FUNC_MARGIN (SYS_MARGIN),
+    .SCAN_MARGIN (SCAN_MARGIN),
+    .REACTION    (REACTION)
   ) sys_monitor (
 `ifdef NETLIST
     .clk_out    (dut.\u_occ_sys.clk_out ),
@@ -193,8 +231,20 @@ module occ_tb;
     #(draw(500, TX_PERIOD - 500));
   endtask
 
+  // Waits to a point from first to last ps after a rising edge of the
+  // scan_clk grid, whether scan_clk runs or not
+  task automatic to_scan_offset(int first, int last);
+    longint offset;
+    longint target;
+    offset = ($time - scan_phase) % SCAN_PERIOD;
+    target = draw(first, last);
+    #((target - offset + SCAN_PERIOD) % SCAN_PERIOD);
+  endtask
+
   task automatic in_scan_low_phase();
-    if (scan_run) begin
+    if (TIMED) begin
+      to_scan_offset(SCAN_HIGH + TEST_GUARD, SCAN_PERIOD - TEST_GUARD);
+    end else if (scan_run) begin
       @(negedge scan_clk);
       #(draw(500, SCAN_LOW - 500));
     end else begin
@@ -277,12 +327,12 @@ module occ_tb;
     do @(posedge scan_clk); while (scan_edges < target);
   endtask
 
-  // Called just after the last shift edge. scan_en falls anywhere in
+  // Called just after the last shift edge. scan_en falls within
   // that cycle, the next edges are triggers, and scan_clk may stop
   // before the shift edges resume.
   task automatic capture(int count, int idle_cycles);
     int target;
-    #(draw(500, SCAN_PERIOD - 500));
+    #(draw(SCAN_EN_FIRST, SCAN_EN_LAST));
     scan_en = 1'b0;
     target  = scan_edges + count;
     wait (scan_edges == target);
@@ -290,7 +340,7 @@ module occ_tb;
       scan_run = 1'b0;
       #(idle_cycles * SCAN_PERIOD);
     end
-    #(draw(500, SCAN_PERIOD - 500));
+    #(draw(SCAN_EN_FIRST, SCAN_EN_LAST));
     scan_en  = 1'b1;
     scan_run = 1'b1;
   endtask
@@ -308,7 +358,7 @@ module occ_tb;
   // pulses have ended
   task automatic exit_from_capture(int count);
     int target;
-    #(draw(500, SCAN_PERIOD - 500));
+    #(draw(SCAN_EN_FIRST, SCAN_EN_LAST));
     scan_en = 1'b0;
     target  = scan_edges + count;
     wait (scan_edges == target);
@@ -354,7 +404,7 @@ module occ_tb;
 
     // Power-up reset, released in either order. The checks start once
     // the reset has passed the two flops between rst_n and the gate.
-    #2000;
+    #(ARM_TIME);
     armed = 1'b1;
     #(draw(100_000, 200_000));
     if (draw(0, 1)) begin
