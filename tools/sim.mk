@@ -20,7 +20,7 @@ SIM          := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS
 SIM_ZERO     := +define+UNIT_DELAY=
 SIM_UNIT     := +define+UNIT_DELAY=\#1
 
-.PHONY: occ_sim four_state_sim
+.PHONY: occ_sim occ_timed_sim four_state_sim
 
 # sim_pass LOG VERDICT STATUS: a run passes with exit 0 and its verdict
 # line. sim_fail: a faulty input must fail as a fault, with exit 1 and
@@ -71,6 +71,65 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
 	done
 	echo "clock controller simulation passed, and failed on the faulty netlist"
+
+# ================================================================
+# Clock controllers with the layout's delays
+# ================================================================
+
+# The routed netlist runs with the kit's timing models (their specify
+# blocks, without FUNCTIONAL) and the SDF of the slow and fast corners.
+# Each file holds one value per arc, so max picks it at both corners.
+# The notifiers rest, because the testbench changes asynchronous inputs
+# at any phase of the functional clocks and the synchronizers' first
+# stages would turn to X. The timing checks are still written, and those
+# on the controllers' clock gates and muxes are listed.
+TIMED_DIR     := $(SIM_DIR)/occ_timed
+TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
+TIMED_SEEDS   ?= $(shell seq 1 16)
+TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
+TIMED_SDF     := $(TIMED_CORNERS:%=$(SDF_DIR)/txe_%.sdf)
+TIMED_BAD     := $(TIMED_DIR)/bad/txe.v
+TIMED_MODELS  := $(wildcard tb/models/*.v) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v
+SIM_TIMED     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +define+TIMED +define+NETLIST \
+                 +no_notifier
+
+# A run counts only if every cell, path and check of its SDF was applied
+# and no wire was left unresolved
+sdf_whole = { grep -qE '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\);.*, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' $(1) \
+              || { grep '^\[sdf\]' $(1) | cut -c 1-400; echo "$(1): the SDF was not applied whole"; exit 1; }; }
+
+$(TIMED_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/occ_bad/make_case.py
+	mkdir -p $(@D)
+	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $@ \
+	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
+
+occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
+	mkdir -p $(TIMED_DIR)
+	rm -f $(TIMED_DIR)/*.log $(TIMED_DIR)/*.tchk
+	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    log=$(TIMED_DIR)/$${corner}_$$seed.log; status=0; \
+	    $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_NETLIST) $(TIMED_MODELS) \
+	      -sdf max:occ_tb.dut=$(SDF_DIR)/txe_$$corner.sdf -tchk_report $(TIMED_DIR)/$${corner}_$$seed.tchk \
+	      +seed=$$seed > $$log 2>&1 || status=$$?; \
+	    $(call sdf_whole,$$log); \
+	    $(call sim_pass,$$log,OCC PASS,$$status); \
+	    test -f $(TIMED_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
+	  done; \
+	  grep -h '^occ_.*: \(functional high\|latency\)' $(TIMED_DIR)/$${corner}_1.log | sed "s/^/$$corner /"; \
+	done
+	echo "$$(grep -l '^OCC PASS' $(TIMED_DIR)/*.log | wc -l) runs with delays passed"
+	echo "timing checks missed on the controllers' gates and muxes:"
+	cat $(TIMED_DIR)/*.tchk | grep -E 'u_occ_(tx|sys)\.u_(func_gate|scan_gate|mux)\.' || echo "none"
+	for corner in $(TIMED_CORNERS); do \
+	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
+	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
+	    -sdf max:occ_tb.dut=$(TIMED_DIR)/bad/txe_$$corner.sdf +seed=1 > $$log 2>&1 || status=$$?; \
+	  $(call sdf_whole,$$log); \
+	  $(call sim_fail,$$log,OCC FAIL,$$status); \
+	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
+	done
+	echo "clock controller simulation with delays passed, and failed on the faulty netlist"
 
 # ================================================================
 # Four-state outputs after reset
