@@ -167,6 +167,32 @@ module occ_tb;
   );
 
   // ================================================================
+  // Select delay after test_mode falls
+  // ================================================================
+
+  // The select falls at once when test_mode falls, and its delay from
+  // the pin sets how far test_mode must stay from the scan_clk edges
+`ifdef TIMED
+  longint test_fall_at;
+  longint tx_select_delay;
+  longint sys_select_delay;
+
+  always @(negedge test_mode) test_fall_at = $time;
+
+  always @(negedge dut.\u_occ_tx.select ) begin
+    if (!test_mode && $time - test_fall_at < SCAN_LOW) begin
+      tx_select_delay = tx_select_delay > $time - test_fall_at ? tx_select_delay : $time - test_fall_at;
+    end
+  end
+
+  always @(negedge dut.\u_occ_sys.select ) begin
+    if (!test_mode && $time - test_fall_at < SCAN_LOW) begin
+      sys_select_delay = sys_select_delay > $time - test_fall_at ? sys_select_delay : $time - test_fall_at;
+    end
+  end
+`endif
+
+  // ================================================================
   // Random draws
   // ================================================================
 
@@ -455,6 +481,9 @@ module occ_tb;
     // Results
     tx_monitor.finish_checks();
     sys_monitor.finish_checks();
+`ifdef TIMED
+    $display("select low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_select_delay, sys_select_delay);
+`endif
     if (tx_monitor.errors + sys_monitor.errors == 0) begin
       $display("OCC PASS seed %0d", seed);
       $finish;
