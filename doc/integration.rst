@@ -9,45 +9,174 @@ Integration notes
 1 Block
 =======
 
-The controller takes one ``txe`` per port. Each is a hard block with an
-L-shaped outline whose northeast notch (1,450 x 1,160 um) holds that port's
-MAC and PCS against the SerDes. The MAC stream leaves on the notch wall, PTP
-time enters on the notch floor, AXI4 and status use the west edge, and the
-test pins the south edge. The interface specification gives every port,
-format and register.
+The controller takes one ``txe`` per port. Each is a hard block in sky130
+with the sky130hd cells, one flat level of about 46,000 cells and eight SRAM
+macros, with an L-shaped outline. The port's MAC and PCS are placed in the
+notch at the northeast, against the SerDes at the die edge. The block has
+three clocks (clk_tx, clk_sys, scan_clk) and three modes (func, shift,
+capture). The interface specification gives every port, format and
+register. These notes give what the chip needs to place, supply, clock,
+reset and test the block.
 
-2 Clocks
+Every figure below that a layout run measured names its run. The figures are
+those of run r20, the last whole sign-off, unless a table names another run.
+The block is not yet signed off.
+
+2 Outline
+=========
+
+2.1 L and notch
+---------------
+
+The die is the bounding box of the L, and the notch is its northeast
+quarter. Coordinates are in the block's own frame, with the origin at the
+southwest corner of the die. The table gives the outline.
+
+==========================  ======================================  ===
+Item                        Value                                   Run
+==========================  ======================================  ===
+Die (bounding box)          2,973.44 x 2,382.72 um (7.085 mm2)      r20
+Notch                       (1,486.72, 1,191.36) to (2,973.44,      r20
+                            2,382.72), 1,486.72 x 1,191.36 um
+Inner corner C              (1,486.72, 1,191.36)                    r20
+Core of the L               5.229 mm2, 10.12 um inside the west     r20
+                            and east edges and 10.88 um inside the
+                            south and north edges
+Utilization of the L core   46.02%                                  r20
+==========================  ======================================  ===
+
+The notch is empty. It holds no cell, no wire and no part of the power
+grid, and the block's routing keep-outs on met1 to met5 start 1.0 um
+inside its two faces, so that the pins on those faces end flush with them.
+The abstract LEF states the L. It has the size of the die, with
+obstructions over the L on met1 to met4 and none over the notch, so that
+the MAC, the PCS and their wiring can use every layer in the notch. met5
+over the L carries the block's horizontal supply straps, and the GDS holds
+nothing in the notch.
+
+2.2 Pins
+--------
+
+Each group of pins lies on the edge that faces its partner. Pins on the
+west and south edges lie on the die edge, and pins on the notch wall
+(facing east) and notch floor (facing north) end flush with the notch's
+faces. The table gives each group with its edge, layer and range.
+
+=================================  ===========  =====  ===========================  ===
+Pins                               Edge         Layer  Range                        Run
+=================================  ===========  =====  ===========================  ===
+axi\_, sts\_, clk_sys, rst_sys_n   west         met3   y 214.4 to 1,486.5 um        r20
+tx\_                               notch wall   met3   y 1,201.5 to 1,537.4 um      r20
+ptp_time                           notch floor  met2   x 1,507.1 to 2,250.5 um      r20
+clk_tx                             notch floor  met2   x 1,489.72 um                r20
+rst_tx_n                           notch wall   met3   y 1,194.36 um                r20
+scan\_ of chains 0 to 4 and 13     south        met2   x 748.4 to 1,456.2 um        r20
+to 15, test_mode, scan_en
+scan\_ of chains 5 to 12           south        met2   x 1,517.3 to 2,225.0 um      r20
+scan_clk                           south        met2   x 1,486.72 um, below C       r20
+VPWR, VGND                         west         met5   section 3                    r20
+VPWR, VGND                         south        met4   section 3                    r20
+=================================  ===========  =====  ===========================  ===
+
+Signal pins on met3 are 2.0 x 0.3 um and on met2 0.28 x 2.0 um, each on a
+routing track. In the hand-off GDS the pins are drawn in metal as well as on
+the pin layers.
+
+3 Power
+=======
+
+The block has one supply pair, VPWR and VGND at 1.80 V nominal, with rails
+on met1 and straps on met4 (vertical) and met5 (horizontal). The grid is fed
+only at the west and south edges, where the straps end in pins on the die
+edge, and the chip's grid must reach every one of them. The table gives the
+feed points.
+
+====  =====  =====  =====  =========================  =================  ===
+Net   Edge   Layer  Pins   Range                      Pitch per net      Run
+====  =====  =====  =====  =========================  =================  ===
+VPWR  west   met5   86     y 38.08 to 2,350.08 um     27.2 um            r20
+VGND  west   met5   87     y 24.48 to 2,363.68 um     27.2 um            r20
+VPWR  south  met4   53     x 89.01 to 2,911.57 um     54.28 um           r20
+VGND  south  met4   54     x 61.87 to 2,938.71 um     54.28 um           r20
+====  =====  =====  =====  =========================  =================  ===
+
+The block holds its static drop to 3% per rail (54 mV at 1.80 V), measured
+from these feed points. The 3% is the block's own share of the chip's drop
+budget. The drops of the two levels add, so the chip's grid must hold its
+own drop up to the feed points to the chip's budget less that 3%. The next
+table gives the measured drop.
+
+==========================  ==================  =====================================  ===
+Item                        Limit               Result                                 Run
+==========================  ==================  =====================================  ===
+Static drop per rail        3% (54 mV)          0.54% (9.8 mV)                         r20
+Power at the workload       none                106 mW (estimate, see section 8)       r20
+==========================  ==================  =====================================  ===
+
+4 Clocks
 ========
+
+4.1 Sources
+-----------
 
 The block needs the three clocks in the table. Both fast clocks must run
 whenever either reset port is asserted or released, because each domain
 follows the other's reset through synchronizers.
 
-========  ==========  ==================================  =========================
-Clock     Frequency   Source                              Pin edge
-========  ==========  ==================================  =========================
-clk_tx    78.125 MHz  port SerDes, through the MAC        inner corner of the notch
-clk_sys   90 MHz      fabric PLL, asynchronous to clk_tx  west
-scan_clk  25 MHz      test pad, asynchronous to both      south
-========  ==========  ==================================  =========================
+========  ==========  ==================================  ===========  ===========
+Clock     Frequency   Source                              Pin          Uncertainty
+========  ==========  ==================================  ===========  ===========
+clk_tx    78.125 MHz  port SerDes, through the MAC        notch floor  0.38 ns
+clk_sys   90 MHz      fabric PLL, asynchronous to clk_tx  west         0.33 ns
+scan_clk  25 MHz      test pad, asynchronous to both      south        1.0 ns
+========  ==========  ==================================  ===========  ===========
 
-Clock insertion inside the block is held to 4.0 ns from each clock pin, OCC
-included, in every mode, and the chip's trees can be balanced against that
-figure.
+Each fast clock passes a clock controller at the root of its tree, so the
+insertion delay runs from the clock pin through the controller to the
+registers. In shift, scan_clk reaches both trees through the two
+controllers and is one domain over both.
 
-3 Resets and power-up
-=====================
+4.2 Insertion delay
+-------------------
+
+The chip's clock trees are balanced against the insertion delay in the
+table, from the clock pin to the clock pins of the registers and macros. The
+early figure carries the 5% early derate and the late figure the 5% late
+derate, on sign-off's extraction at maximum RC (slow corner, ss_100C_1v60)
+and minimum RC (fast corner, ff_n40C_1v95). Capture uses the functional
+paths and has the func figures. The typical corner was not measured.
+
+=============  ======  ========  ===============  ==============  ========  ===
+Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
+=============  ======  ========  ===============  ==============  ========  ===
+func, capture  slow    clk_tx    3.007 ns         3.546 ns        0.539 ns  r20
+func, capture  slow    clk_sys   2.222 ns         2.489 ns        0.267 ns  r20
+func, capture  fast    clk_tx    1.119 ns         1.329 ns        0.210 ns  r20
+func, capture  fast    clk_sys   0.822 ns         0.928 ns        0.107 ns  r20
+shift          slow    scan_clk  3.293 ns         3.861 ns        0.569 ns  r20
+shift          fast    scan_clk  1.221 ns         1.442 ns        0.221 ns  r20
+=============  ======  ========  ===============  ==============  ========  ===
+
+The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
+mode. The shift skew at the slow corner meets its limit by 31 ps only. The
+Liberty views carry the trees' latency, so the chip's timing sees it at the
+block's pins.
+
+5 Resets
+========
 
 rst_tx_n and rst_sys_n are active low and can be asserted at any time,
-without regard to the clocks. Every pulse must last at least 8 clk_tx cycles
-(102.4 ns), and a full reset needs both ports low together for that long. The
-AXI4 interconnect path that serves the block must be reset with rst_sys_n,
-because the block abandons its outstanding bursts in that reset.
+without regard to the clocks. Every pulse must last at least 8 clk_tx
+cycles (102.4 ns), and a full reset needs both ports low together for that
+long. The AXI4 interconnect path that serves the block must be reset with
+rst_sys_n, because the block abandons its outstanding bursts in that reset.
 
-A reset of one domain alone keeps the configuration, the ring positions and
-the status records, and gives a reset record on the status stream. A full
-reset clears everything. At power-up and for every full reset, the resets are
-driven in this order:
+Each domain can be reset alone, in mid-traffic. Such a reset keeps the
+configuration, the ring positions and the status records, gives a reset
+record on the status stream, and leaves the ports of the other domain
+working (interface specification, section 11). A full reset clears
+everything. At power-up and for every full reset, the resets are driven in
+this order:
 
 #. Assert both resets with both clocks running.
 #. Release rst_sys_n.
@@ -55,12 +184,14 @@ driven in this order:
    their reset bases (interface specification, section 4.3).
 #. Release rst_tx_n.
 
-rst_tx_n must not be released before the third step is complete, because the
-block polls the rings without a doorbell and would run whatever the memory
-holds.
+rst_tx_n must be held until the third step is complete, because the block
+polls the rings without a doorbell and would run whatever the memory holds.
 
-4 AXI4 read master
-==================
+6 Interfaces
+============
+
+6.1 AXI4 read master
+--------------------
 
 The block is a read-only AXI4 master with 64-bit data and 40-bit addresses.
 It always uses ID 0 and expects data back in request order, so the
@@ -83,86 +214,175 @@ BREADY    1'b1     no write channel
 ========  =======  =================================
 
 Software writes descriptors that the block reads, so the path from the
-processor to memory must make word 1 of a descriptor visible before the word 0
-that carries its phase bit.
+processor to memory must make word 1 of a descriptor visible before the word
+0 that carries its phase bit.
 
-5 Status stream
-===============
+6.2 Status stream
+-----------------
 
 The status stream is a 64-bit valid/ready output on clk_sys. Its consumer
-should keep sts_ready high. The block holds eight records, and while they wait
-no further frame is released and no configuration descriptor is run.
+should keep sts_ready high. The block holds eight records, and while they
+wait no further frame is released and no configuration descriptor is run.
 
-6 MAC and PTP time
-==================
+6.3 MAC and PTP time
+--------------------
 
-The MAC is assumed to hold tx_ready high during a frame and low for exactly 5
-cycles after each last word, for the preamble, start delimiter and gap of 20
-bytes. Launch times, gate windows and the line rate of 2,500 Mb/s hold only
-with that behaviour. The line rate also needs a stream in which no frame is
-longer than the three frames before it and their gaps, and a mix of short and
-long frames gets less (interface specification, section 8.7). A frame cut off
-by a reset of clk_tx arrives without tx_last, and the MAC must discard it,
-because the block sends it again in full.
+The MAC stream, the behaviour of tx_ready that the block relies on, and the
+line rate are given in the interface specification (sections 8.4, 8.7
+and 9). ptp_time is the port's PTP time, synchronous to clk_tx, and
+MAC_OFFSET is set by software (interface specification, sections 6 and 8.1).
 
-ptp_time is the port's PTP time in nanoseconds, synchronous to clk_tx and
-advancing by 12.8 ns per cycle on average. Software sets MAC_OFFSET to the
-latency from the tx\_ port to the medium, so that launch times and gate
-windows refer to the wire.
+6.4 Port timing
+---------------
+
+Every port has a register at its pin. The table gives the external delays
+of the specification, counted from the mean clock arrival at the port
+registers. The chip's timing needs the block's constraints for that
+reference (section 9).
+
+==========================  ========  =============  ==============
+Ports                       Clock     Delay in       Delay out
+==========================  ========  =============  ==============
+axi\_, sts\_                clk_sys   6.1 ns         6.1 ns
+tx\_                        clk_tx    5.1 ns         5.1 ns
+ptp_time                    clk_tx    5.8 ns         none
+scan_in, scan_out, scan_en  scan_clk  20 ns          20 ns
+==========================  ========  =============  ==============
 
 7 Test
 ======
 
-test_mode and scan_en are held low in mission mode. In test, the block has 16
-scan chains, none of which mixes the two clock domains. Chains 0 to 12
-(scan_in and scan_out bits 0 to 12) hold clk_tx registers and chains 13 to 15
-hold clk_sys registers. Each scan output follows its chain's last register in
-every mode, so it toggles in mission mode and must be ignored there. Each fast clock has
-its own OCC, which gives exactly two functional-rate pulses after each rising
-edge of scan_clk while scan_en is low. The test program must keep to these
-rules:
+7.1 Modes
+---------
 
-* test_mode changes only while scan_clk is low.
-* Each shift starts with five extra scan_clk pulses with scan_en high, because
-  the OCC holds back the first five until its functional branch is off. The
-  chains shift from the sixth rising edge on.
-* Both functional clocks run during capture, and each domain's reset port is
-  high, because the OCC stops the functional clock while that port is low.
-  After a reset port is released, the first functional pulse comes on the
-  fourth edge of that clock.
-* When test_mode rises, the functional clocks stop at once and stay stopped
-  until a capture trigger or until test_mode falls again.
+The block has three modes, set by two static pins. The table gives them.
 
-8 Power
-=======
+=======  =========  =======  ==============================================
+Mode     test_mode  scan_en  Clocks at the registers
+=======  =========  =======  ==============================================
+func     0          0        clk_tx and clk_sys
+shift    1          1        scan_clk through both controllers
+capture  1          0        two clk_tx and two clk_sys pulses per trigger
+=======  =========  =======  ==============================================
 
-The grid uses met4 and met5 for straps and is fed only at the west and south
-edges. The block holds its static drop to 3% per rail from those feed points.
-The chip's grid must keep its own drop up to the feed points within the
-chip's share of the budget, since the two add.
+test_mode and scan_en are held low in mission mode. The tester enters each
+mode as follows.
+
+#. Shift from mission mode: raise scan_en, then raise test_mode while
+   scan_clk is low. The functional clocks stop at once. Then give five
+   scan_clk pulses more than the chains need, since the first five rising
+   edges with scan_en high are held back until the functional branch of
+   each controller is off. The chains shift from the sixth rising edge on.
+#. Capture from shift: lower scan_en after the last shift edge. Each
+   following rising edge of scan_clk is a capture trigger, and each
+   controller gives two pulses of its functional clock after it. Both
+   functional clocks must run and both reset ports must be high.
+#. Shift from capture: raise scan_en once the triggers are given. The five
+   held-back edges come first again.
+#. Mission mode: lower test_mode while scan_clk is low, after the last
+   capture pulses have ended or from shift. The functional clocks pass from
+   the fourth edge of each after test_mode falls.
+
+7.2 Clock controller protocol
+-----------------------------
+
+Each fast clock has its own controller. The test program must keep to the
+limits in the table. The figures of run r21 come from the simulation of the
+routed netlist with the layout's delays at the slow and fast corners, in
+which every capture trigger gave two pulses and no output phase was shorter
+than the functional half period less the clock's uncertainty.
+
+=============================  =========================================  =============
+Item                           Limit                                      Basis
+=============================  =========================================  =============
+scan_clk                       25 MHz at most, 20 ns high and low         specification
+Functional clocks in capture   their functional rate, above about 60 MHz  design
+scan_en                        changes 5 to 20 ns after a rising          r21
+                               scan_clk edge at the pin
+test_mode                      changes only while scan_clk is low, at     r21
+                               least 7 ns from both scan_clk edges
+test_mode to each select       6.0 ns to u_occ_sys and 3.2 ns to          r21
+                               u_occ_tx at the slow corner
+Capture pulses                 fifth and sixth functional edge after the  design, r21
+                               trigger edge
+Reset port low                 stops that controller's functional clock   design
+Reset port released            first pulse on the fourth functional edge  design
+=============================  =========================================  =============
+
+A reset asserted at any time, and test_mode rising, clear a controller's
+functional gate enable at any phase of its functional clock. The gate's
+latch can then miss its setup time and go metastable. Run r21 saw three
+such missed checks in 32 runs, with whole pulses in the model, which cannot
+show a metastable latch.
+
+7.3 Scan chains
+---------------
+
+The block has 16 scan chains, none of which mixes the two clock domains.
+Chain n runs from scan_in[n] to scan_out[n]. Each scan output follows its
+chain's last register in every mode, so it toggles in mission mode and
+must be ignored there. The table gives the chains by domain.
+
+========  ========  =====  ==========  ===
+Chains    Domain    Count  Length      Run
+========  ========  =====  ==========  ===
+0 to 12   clk_tx    13     681 or 682  r21
+13 to 15  clk_sys   3      605         r21
+========  ========  =====  ==========  ===
+
+A load therefore takes 682 shift edges and the five held-back edges, which
+is 27.5 us at 25 MHz. The scan inputs have a buffer at the pin, and the
+chains are stitched by location.
+
+8 Estimates
+===========
+
+The SRAM macros have a typical Liberty view only. Every figure that rests
+on a path through a macro is an estimate, and sign-off derates the macros
+by 10% to cover it. The table lists which figures of these notes and of
+the hand-off views are estimates.
+
+======================================  =============================================
+Figure                                  Estimate because
+======================================  =============================================
+Setup and hold slack of macro paths     typical-only SRAM model at every corner
+Macro arcs of the Liberty views         typical-only SRAM model at every corner
+Power and static drop                   workload activity, and 4 mW per frame buffer
+                                        macro and 2 mW per other macro assumed
+======================================  =============================================
+
+The table gives the worst slack of each mode in run r20, from sign-off with
+the 5% derate and the setup uncertainties. The worst paths include macro
+paths, so the figures are estimates.
+
+=======  =========  ==========  ==========  ==============  ===
+Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
+=======  =========  ==========  ==========  ==============  ===
+func     +0.921 ns  +2.939 ns   +3.575 ns   +0.148 ns (ff)  r20
+shift    +4.609 ns  +7.458 ns   +8.645 ns   +0.137 ns (ff)  r20
+capture  +0.921 ns  +2.939 ns   +3.575 ns   +0.148 ns (ff)  r20
+=======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
 ================
 
-The block is handed over with the views in the table.
+The block is handed over with the views in the table. ``make handoff``
+builds them into ``build/handoff`` from the routed database.
 
-=======  ===============================================================
-View     Content
-=======  ===============================================================
-GDS      full layout, L outline with the notch left empty
-LEF      abstract with the L outline, pins, and blockages over the notch
-Liberty  timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist  routed Verilog netlist with scan chains
-SPEF     parasitics of the routed block
-SDC      constraints of the three modes: func, shift and capture
-=======  ===============================================================
+==========  ============================================================  ======================================
+View        Content                                                       Corners or modes
+==========  ============================================================  ======================================
+GDS         full layout with pins drawn in metal, notch empty             one
+LEF         abstract of the L, pins, obstructions over the L on met1 to   one
+            met4 and none over the notch
+Liberty     timing view with the trees' latency                           one per mode (func, shift, capture) at
+                                                                          ss_100C_1v60, tt_025C_1v80 and
+                                                                          ff_n40C_1v95
+Netlist     routed Verilog with the scan chains                           one
+SPEF        parasitics of the routed block                                one per corner
+SDC         constraints of one mode, self-contained                       func, shift, capture
+==========  ============================================================  ======================================
 
-``make handoff`` builds them into ``build/handoff``. Each Liberty view is
-written from the routed database in a session of its own corner, with the
-clock trees' latency in it and the sources' latency left out. The SPEF is the
-layout flow's own extraction at one corner. The port drivers of the
-constraints are left out of the views, since the chip's own cells drive the
-ports. The constraint files source ``/opt/signoff/sdc.tcl``, which places the
-port budgets at the mean clock arrival of the port registers, so the chip's
-timing needs that file or its own equivalent. The pins of the GDS are drawn
-in metal as well as on the pin layers.
+The port drivers of the constraints are left out of the views, since the
+chip's own cells drive the ports. Each mode's constraints place the port
+budgets at the mean clock arrival of the port registers (section 6.4).

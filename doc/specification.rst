@@ -705,10 +705,12 @@ accepted word to the last.
 
 The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
-runt pulse on any mode change), a scan shift simulation through every chain,
-a four-state simulation in which no control output is unknown after reset,
-utilization on the L, and clock insertion and skew per domain in every mode
-at both corners. A floorplan check in CI holds the placed design to the
+runt pulse on any mode change) and on the routed netlist with the delays of
+the slow and fast corners (also no output phase shorter than the functional
+half period less its setup uncertainty), a scan shift simulation through
+every chain, a four-state simulation in which no control output is unknown
+after reset, utilization on the L, and clock insertion and skew per domain
+in every mode at both corners. A floorplan check in CI holds the placed design to the
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 

@@ -19,3 +19,4 @@ r17,I,GDS and whole sign-off from a clean checkout,58406,2.559,49.9,1.089,0.000,
 r18,I,GDS and sign-off stopped after timing,,,,,,,,,,,3,3,0,,r17_clean_signoff.rst
 r19,I,GDS and whole sign-off from a clean checkout,57831,2.559,49.9,0.924,0.000,,,0.924,,0.125,5,5,0,41.6,r17_clean_signoff.rst
 r20,I,GDS and whole sign-off from a clean checkout,57839,2.559,49.9,0.921,0.000,,,0.921,,0.137,5,5,0,43.1,r17_clean_signoff.rst
+r21,I,GDS and the clock controller simulation with delays,57839,,,,,,,,,,,,,17.8,r21_occ_delays.rst

@@ -51,9 +51,10 @@ Closed:
   placement, grid, IR drop, power, routing, antenna, DRC and LVS all pass.
 - The project's own checks of the routed level: equivalence with the RTL,
   scan shift through all 16 chains, the clock controller simulation (two
-  pulses per trigger, no runt on any mode change), the four-state
-  simulation, and the clock tree script in every mode at both corners
-  (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
+  pulses per trigger, no runt on any mode change), also on the routed
+  netlist with the delays of the slow and fast corners (run r21), the
+  four-state simulation, and the clock tree script in every mode at both
+  corners (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
   on its bad input.
 - Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
   views at three corners, netlist, SPEF and the three mode constraints.
@@ -90,9 +91,13 @@ Open:
   test that catches it.
 - Sign-off does not check metal density; the hand-off SPEF is the layout
   flow's single extraction, while sign-off extracts each corner itself.
-- The simulations run without cell delays, so they cannot show analog
-  runts, slews or metastability; the clock controller's protocol limits are
-  stated in the integration notes.
+- No simulation shows metastability. With the layout's delays (run r21),
+  three timing checks on the controllers' functional clock gates were missed
+  in 32 runs, after a reset or a rising test_mode, which clear the gate
+  enable at any phase of the functional clock. The model passed whole
+  pulses. The scan shift and four-state simulations run without cell
+  delays. The tester's timing for the controllers is in the integration
+  notes.
 
 ## Targets and results
 
@@ -126,6 +131,7 @@ estimates.
 | Coverage, lines and branches | 90% | 98.3% and 97.3% | r20 | 26acbea |
 | Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
 | OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
+| OCC with layout delays, ss and ff | two, no phase under half period less uncertainty | two in 32 runs, shortest phase 6,175 ps (clk_tx) and 5,345 ps (clk_sys) at ss | r21 | f36b2ca |
 | Routed netlist equal to the RTL | proved | proved | r20 | 26acbea |
 | CI time | about 20 minutes | 8.3 minutes, 6 of 6 steps pass | CI of d7b8c79 | d7b8c79 |
 
@@ -164,8 +170,9 @@ failed steps. `.ci/run` installs what it needs and calls it.
 writes the supply feed points, runs `signoff run signoff/txe.toml` with
 every check, and then the project's own checks of the routed level: the
 equivalence of the routed netlist, the scan shift simulation through every
-chain, the clock controller and four-state simulations, and the clock
-insertion and skew script with its bad case. Only a SIGNOFF PASS with every
+chain, the clock controller simulation without and with the layout's
+delays, the four-state simulation, and the clock insertion and skew script
+with its bad case. Only a SIGNOFF PASS with every
 own check passing signs the level off. `make handoff` writes the hand-off
 views into `build/handoff`.
 
