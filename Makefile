@@ -219,12 +219,15 @@ clock_trees_bad: place
 # ================================================================
 
 # Cell and wire delays of the routed layout at each corner, on the
-# parasitics that the sign-off run extracted there
+# parasitics that the sign-off run extracted there. A static pattern, so
+# that missing parasitics stop the build rather than leave an old file.
+SDF_CORNERS           := ss_100C_1v60 ff_n40C_1v95
 SDF_SPEF_ss_100C_1v60 ?= $(SPEF_SLOW)
 SDF_SPEF_ff_n40C_1v95 ?= $(SPEF_FAST)
 
 .SECONDEXPANSION:
-$(SDF_DIR)/txe_%.sdf: $(RESULTS)/6_final.odb $$(SDF_SPEF_$$*) flow/write_sdf.tcl constraints/common.sdc
+$(SDF_CORNERS:%=$(SDF_DIR)/txe_%.sdf): $(SDF_DIR)/txe_%.sdf: $(RESULTS)/6_final.odb $$(SDF_SPEF_$$*) \
+                                      flow/write_sdf.tcl constraints/common.sdc
 	mkdir -p $(@D)
 	ODB_FILE=$< SPEF_FILE=$(SDF_SPEF_$*) SDC_FILE=$(PROJECT_ROOT)/constraints/common.sdc \
 	  LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$*.lib $(ADDITIONAL_LIBS)" SDF_FILE=$@ \

@@ -26,4 +26,4 @@ source $::env(SDC_FILE)
 write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_FILE)
 
 set cells [llength [get_cells *]]
-utl::info FLW 972 "write_sdf: $cells instances timed into $::env(SDF_FILE)"
+utl::info FLW 972 "write_sdf: $::env(SDF_FILE) written, $cells instances in the design"
