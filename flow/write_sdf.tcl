@@ -19,8 +19,9 @@ read_spef $::env(SPEF_FILE)
 # and the clock controllers' reset reaches their gates through them
 set sta_preset_clear_arcs_enabled 1
 
-# Port drivers and loads only. The mode constraints are left out, because
-# their case analysis would drop the arcs of the other modes.
+# The common constraints give the port drivers and loads, and so the
+# slews at the pins. The mode constraints are left out, because their
+# case analysis would drop the arcs of the other modes.
 source $::env(SDC_FILE)
 
 write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_FILE)
