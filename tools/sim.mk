@@ -116,7 +116,7 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	    $(call sim_pass,$$log,OCC PASS,$$status); \
 	    test -f $(TIMED_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
 	  done; \
-	  grep -h '^occ_.*: \(functional high\|latency\)\|^select low' $(TIMED_DIR)/$${corner}_1.log | sed "s/^/$$corner /"; \
+	  grep -h '^occ_.*: \(functional high\|latency\)\|^select low' $(TIMED_DIR)/$${corner}_$(firstword $(TIMED_SEEDS)).log | sed "s/^/$$corner /"; \
 	done
 	echo "$$(grep -l '^OCC PASS' $(TIMED_DIR)/*.log | wc -l) runs with delays passed"
 	echo "timing checks missed on the controllers' gates and muxes:"
