@@ -65,6 +65,7 @@ Faulty netlist, both corners      not run              fails in both
                                                        controllers
 ================================  ===================  ====================
 
+A further run of the target with seeds 17 to 80 (128 runs) also passed.
 Every run gave two pulses per capture trigger. The next table gives the
 phases of the controller outputs and the delays, from seed 1 of each
 corner. The limit is the functional half period less the setup
@@ -106,9 +107,11 @@ clear the gate enable at any phase of the functional clock. The model's
 latch then passes the pulse whole or not at all, while a real latch can
 go metastable and shorten it. Both events are asynchronous by design (a
 reset asserts at any time, and test_mode stops the functional clocks at
-once), so the checks will be missed again on other seeds. In test mode
-the reset synchronizer is bypassed, and a reset released near a clk_tx
-edge also missed the removal check of u_occ_tx.pulses_left (ss, seed 11).
+once), so the check is missed again on other seeds. The further 128 runs
+missed it once more on u_occ_tx (ss, seed 33) and twice in the power-up
+reset. In test mode the reset synchronizer is bypassed, and a reset
+released near a clk_tx edge also missed the removal check of
+u_occ_tx.pulses_left (ss, seed 11).
 
 The report of the 32 runs holds 9,168 missed checks in all: 8,951 removal,
 213 setup and 4 width checks. The width checks lie on four frame buffer
@@ -118,8 +121,10 @@ or reset port before it: 2,196 removal checks followed a reset released in
 test mode, where the reset synchronizers are bypassed, 21 setup checks a
 change of scan_en in mission mode, which reaches every scan flop's scan
 enable while the functional clocks run, and 3 a change of test_mode or
-rst_sys_n. None of these lies on a controller's output.
-The SDF writer left
-256 arcs from tie cells at 0, and about 3,800 rows of arcs of both senses
-share their pins and condition, so the simulator can take only one of
-them. Neither lies on a controller's clock path.
+rst_sys_n. None of these is a check of a controller's clock gate or mux.
+
+The SDF writer left the 256 read arcs of the macros' port 1, whose clock
+is tied low, at 0. About 3,800 of its IOPATH rows repeat the pins and
+condition of an arc of the other sense, so the simulator can take only one
+of them. On the controllers these are the two rows of each mux's select,
+which hold the same values.
