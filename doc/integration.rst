@@ -311,9 +311,9 @@ Reset port released            first pulse on the fourth functional edge  design
 
 A reset asserted at any time, and test_mode rising, clear a controller's
 functional gate enable at any phase of its functional clock. The gate's
-latch can then miss its setup time and go metastable. Run r21 saw three
-such missed checks in 32 runs, with whole pulses in the model, which cannot
-show a metastable latch.
+latch can then miss its setup time and go metastable. Run r21 saw four
+such missed checks in 160 runs, with whole pulses in the model, which
+cannot show a metastable latch.
 
 7.3 Scan chains
 ---------------

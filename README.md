@@ -92,8 +92,8 @@ Open:
 - Sign-off does not check metal density; the hand-off SPEF is the layout
   flow's single extraction, while sign-off extracts each corner itself.
 - No simulation shows metastability. With the layout's delays (run r21),
-  three timing checks on the controllers' functional clock gates were missed
-  in 32 runs, after a reset or a rising test_mode, which clear the gate
+  four timing checks on the controllers' functional clock gates were missed
+  in 160 runs, after a reset or a rising test_mode, which clear the gate
   enable at any phase of the functional clock. The model passed whole
   pulses. The scan shift and four-state simulations run without cell
   delays. The tester's timing for the controllers is in the integration
@@ -131,7 +131,7 @@ estimates.
 | Coverage, lines and branches | 90% | 98.3% and 97.3% | r20 | 26acbea |
 | Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
 | OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
-| OCC with layout delays, ss and ff | two, no phase under half period less uncertainty | two in 32 runs, shortest phase 6,175 ps (clk_tx) and 5,345 ps (clk_sys) at ss | r21 | f36b2ca |
+| OCC with layout delays, ss and ff | two, no phase under half period less uncertainty | two in 160 runs, shortest phase 6,175 ps (clk_tx) and 5,345 ps (clk_sys) at ss | r21 | f36b2ca |
 | Routed netlist equal to the RTL | proved | proved | r20 | 26acbea |
 | CI time | about 20 minutes | 8.3 minutes, 6 of 6 steps pass | CI of d7b8c79 | d7b8c79 |
 
