@@ -108,8 +108,8 @@ latch then passes the pulse whole or not at all, while a real latch can
 go metastable and shorten it. Both events are asynchronous by design (a
 reset asserts at any time, and test_mode stops the functional clocks at
 once), so the check is missed again on other seeds. The further 128 runs
-missed it once more on u_occ_tx (ss, seed 33) and twice in the power-up
-reset. In test mode the reset synchronizer is bypassed, and a reset
+missed it once more on u_occ_tx (ss, seed 33), 3.1 ns after test_mode
+rose, and twice in the power-up reset. In test mode the reset synchronizer is bypassed, and a reset
 released near a clk_tx edge also missed the removal check of
 u_occ_tx.pulses_left (ss, seed 11).
 
