@@ -235,11 +235,41 @@ head is loaded, selected and released in a loop of about 14 cycles: frames of
 one word follow each other every 14 cycles, and 36-byte frames reach about
 2,446 Mb/s. Such frames lie below the 60 bytes of a minimum Ethernet frame. The
 workload's mix of 1 to 2,048-byte frames measured 1,990 Mb/s at eight queues
-and 2,052 Mb/s at four. On the same
-mix, a model of an ideal engine with the same four slots gives about
-2,070 Mb/s, and one with unlimited slots about 2,490 Mb/s. The shortfall is a
+and 2,052 Mb/s at four. The shortfall is a
 known limit of the frame buffer that the requirements set, four 512 x 32
 SRAMs that hold one 2 KB frame each.
+
+The frame buffer model (``python3 model/buffer_model.py``) runs the ideal
+engine through a finite frame buffer. It keeps whole-frame staging before
+release, the release latency of 6 cycles, the head and three descriptors of
+each queue staged in launch order, and the reference model's fetch latencies
+(a frame's first word is written 60 cycles after its space is taken). Frames
+are staged one after another through one write path. The MAC pads and
+appends its FCS (interface specification, section 9.2). The
+figure is the testbench's, over the same window as the workload run, on the
+workload's frame mix and on one queue that repeats a 2,048-byte frame after
+three 60-byte frames (the long_after_short run). A pool is the four macros
+side by side as one 512 x 128-bit memory with one port, divided into pages of
+P rows. A frame takes whole pages anywhere in the pool, all of them when its
+staging starts, and each page is freed once the stream has read its last row.
+At most 16 frames are staged or streaming at once. The stream reads one row
+every fourth cycle and a staging rate of 2 words a cycle writes one row every
+second cycle, so port conflicts are not modelled. The table gives the result.
+
+==================================================  ==========  ================
+Organization                                        workload    long_after_short
+==================================================  ==========  ================
+Four one-frame slots, staged 1 word a cycle         2,019 Mb/s  1,340 Mb/s
+Four one-frame slots, staged 2 words a cycle        2,377 Mb/s  1,748 Mb/s
+Four slots, stream on the read-only port, 1 word    2,200 Mb/s  2,500 Mb/s
+Pool, P = 8, 16 or 32, staged 2 words a cycle       2,500 Mb/s  2,500 Mb/s
+Pool, P = 8, 16 or 32, staged 1 word a cycle        2,500 Mb/s  2,500 Mb/s
+==================================================  ==========  ================
+
+The first row is the present frame buffer. Its model figure lies below the
+2,052 Mb/s that the RTL measured, because the RTL's staging latency is shorter
+than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
+2,436 and 2,236 Mb/s on the workload, and the pools stay at 2,500 Mb/s.
 
 5 Clocks, resets and modes
 ==========================

@@ -104,6 +104,20 @@ def case_single_queue():
     return case
 
 
+def case_long_after_short():
+    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones")
+    first = START + 15 * US
+    number = 0
+    for k in range(24):
+        for length in (60, 60, 60, 2048):
+            case.transmit(0, length, first + number)
+            number += 1
+    case.at(0, OP_LINE_RATE, 1)
+    case.line_rate_stop = 0.8
+    case.line_rate_required = True
+    return case
+
+
 def case_gates():
     case = new_case("gates", 13, 13500, "gate windows and the fit of each frame")
     case.order_default = True

@@ -132,6 +132,11 @@ def words_of(length):
     return (length + 3) // 4
 
 
+def gap_cycles(length):
+    """Cycles of tx_ready low after a frame's last word: padding to 60 bytes, FCS, preamble and gap."""
+    return -(-(max(length, 60) + 24) // 4) - words_of(length)
+
+
 def encode_transmit(buffer, length, phase, kind=TYPE_TRANSMIT):
     return (buffer & ((1 << 40) - 1)) | ((length & 0xFFF) << 40) | (kind << 56) | (phase << 63)
 

@@ -7,12 +7,13 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
+import buffer_model  # noqa: E402
 import gen_cases  # noqa: E402
 import pytest  # noqa: E402
 from txe_model import (  # noqa: E402
     Case, Engine, GateList, GateSchedule, KIND_CONFIG_ACK, KIND_CONFIG_ERR, KIND_DROPPED,
     KIND_TIMESTAMP, FLAG_EXACT, LEAD_NS, NUM_QUEUES, OP_PTP_BASE, OP_QUEUES, RELEASE_CYCLES,
-    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, rtl_queue_count, words_of,
+    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, gap_cycles, rtl_queue_count, words_of,
 )
 
 CASES = os.path.join(os.path.dirname(__file__), "cases")
@@ -212,3 +213,44 @@ def test_ring_cfg_of_a_missing_queue_is_an_error():
     case.configure(0, REG_RING_CFG + NUM_QUEUES, 0x9000 | (6 << 48))
     engine = Engine(case).run()
     assert [r[3] for r in engine.records] == [KIND_CONFIG_ACK, KIND_CONFIG_ERR]
+
+
+# ----------------------------------------------------------------
+# Frame buffer organizations
+# ----------------------------------------------------------------
+
+def organization(name):
+    return next(o for o in buffer_model.ORGANIZATIONS if o.name == name)
+
+
+def long_after_short_case(repeats=6):
+    case = small_case(12000)
+    for k in range(repeats):
+        for n, length in enumerate((60, 60, 60, 2048)):
+            case.transmit(0, length, START + 15000 + 4 * k + n)
+    return case
+
+
+def test_gap_counts_padding_and_fcs():
+    assert [gap_cycles(n) for n in (1, 44, 60, 61, 2048)] == [20, 10, 6, 6, 6]
+
+
+def test_four_slots_starve_a_long_frame_after_short_ones():
+    engine = buffer_model.BufferEngine(long_after_short_case(), organization("A")).run()
+    gaps = [b[1] - a[2] - 1 for a, b in zip(engine.frames, engine.frames[1:])]
+    assert engine.unfinished == 0
+    assert max(gaps) > 400
+    assert engine.line_rate(0.8) < 1600
+
+
+def test_pool_keeps_the_line_busy():
+    for name in ("D8", "E32"):
+        engine = buffer_model.BufferEngine(long_after_short_case(), organization(name)).run()
+        gaps = [b[1] - a[2] - 1 for a, b in zip(engine.frames[1:], engine.frames[2:])]
+        assert gaps == [gap_cycles(d.length) for d, _, _ in engine.frames[1:-1]], name
+        assert engine.line_rate(0.8) == pytest.approx(2500)
+
+
+def test_pool_pages_round_up():
+    pool = organization("D16")
+    assert [pool.pages_of(n) for n in (1, 256, 257, 2048)] == [1, 1, 2, 8]
