@@ -73,7 +73,8 @@
       "+test=backpressure",
       "+test=desc_errors",
       "+test=single_queue",
-      "+test=slots"
+      "+test=slots",
+      "+test=long_after_short"
     ]
   },
   "spec": "doc/specification.rst",

@@ -725,13 +725,15 @@ backpressure         random ready and valid on every stream
 desc_errors          every kind of descriptor error
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
+long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
 ===================  =================================================================================================
 
 Every run that releases frames prints ``FIGURE release_cycles``, which must
-be 6 in every run. The workload and single_queue runs print
-``FIGURE line_rate_mbps``, which must be 2,500. It is 32 bits times the words
-accepted, over the tx_ready-high cycles times 12.8 ns, counted from the first
-accepted word to the last.
+be 6 in every run. The workload, single_queue and long_after_short runs
+print ``FIGURE line_rate_mbps``, which must be 2,500, and each of them fails
+below it once every frame has been checked. The figure is 32 bits times the
+words accepted, over the tx_ready-high cycles times 12.8 ns, counted from the
+first accepted word to the last.
 
 The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no

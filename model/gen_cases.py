@@ -86,6 +86,7 @@ def case_workload():
     backlog(case, range(NUM_QUEUES), 128 // NUM_QUEUES, first, mixed_length)
     case.at(0, OP_LINE_RATE, 1)
     case.line_rate_stop = 0.8
+    case.line_rate_required = True
     return case
 
 
@@ -115,6 +116,8 @@ def case_long_after_short():
     case.at(0, OP_LINE_RATE, 1)
     case.line_rate_stop = 0.8
     case.line_rate_required = True
+    # four one-frame slots send this stream at about half the line rate
+    case.watchdog_scale = 2.5
     return case
 
 
@@ -540,7 +543,7 @@ def case_slots():
 
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
-         case_single_queue, case_slots]
+         case_single_queue, case_slots, case_long_after_short]
 
 
 # ----------------------------------------------------------------
@@ -572,7 +575,7 @@ def finish(case):
         case.at(last.first, OP_LINE_RATE, 6 if getattr(case, "line_rate_required", False) else 2)
     last_cycle = max([d.record_cycle for q in range(NUM_QUEUES) for d in case.queues[q]
                       if d.record_cycle is not None] + [0])
-    case.watchdog = last_cycle * 5 // 4 + 3000
+    case.watchdog = int(last_cycle * getattr(case, "watchdog_scale", 1.25)) + 3000
     return engine
 
 

@@ -718,6 +718,7 @@ module txe_tb;
   int          line_ready;
   int          line_ready_last;
   bit          line_done;
+  bit          line_short;
   longint      line_rate;
   int          line_gaps;
   bit          verbose;
@@ -738,8 +739,8 @@ module txe_tb;
         $display("line rate: %0d words in %0d ready cycles from cycle %0d", line_words,
                  line_ready_last, line_first);
         $display("FIGURE line_rate_mbps %0d", line_rate);
-        if ((control & 4) && line_rate < 2500)
-          fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_rate));
+        // A low rate fails the run at its end, so that every frame is still checked
+        line_short = (control & 4) && line_rate < 2500;
       end
     end
   endfunction
@@ -1435,6 +1436,7 @@ module txe_tb;
     line_ready = 0;
     line_ready_last = 0;
     line_done = 1'b0;
+    line_short = 1'b0;
     line_rate = 0;
     release_cycles = 0;
     release_frames = 0;
@@ -1513,6 +1515,7 @@ module txe_tb;
       fail($sformatf("at most %0d bursts were outstanding, %0d expected", outstanding_max,
                      expect_outstanding));
     if (line_on) line_rate_control(2);
+    if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_rate));
     if (frame_total > 0 && release_frames == 0) fail("no frame was timed from its launch");
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,
