@@ -745,7 +745,9 @@ utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 
 The measured figures in this document are the synthesized cell counts of
-section 2 and the line rates of section 4.5. The workload run's 2,052 Mb/s
-misses the 2,500 Mb/s above for the reason given in section 4.5, and it stays
-a listed miss. The layout's figures are kept in the run records and the
+section 2 and the line rates of section 4.5. The four-slot frame buffer
+gave 2,052 Mb/s in the workload run and 1,382 Mb/s in the long_after_short
+run, with a MAC that held tx_ready low for 5 cycles after each frame. Both
+miss the 2,500 Mb/s above for the reason given in section 4.5, and both stay
+listed misses. The layout's figures are kept in the run records and the
 README, each with its run.

@@ -122,7 +122,7 @@ def case_long_after_short():
 
 
 def case_gates():
-    case = new_case("gates", 13, 13500, "gate windows and the fit of each frame")
+    case = new_case("gates", 13, 14000, "gate windows and the fit of each frame")
     case.order_default = True
     offset = 800
     set_offset(case, 3, offset)
@@ -180,6 +180,22 @@ def case_gates():
     gate_list(case, 3, c[5], period, [(0x7, 3000), (0xF, 17000)], enable=False,
               available=change_written)
     case.transmit(3, 1500, c[5] - 2000, available=change_written + 20)
+
+    # A short frame is padded to 60 bytes, so its D + 13 is 282 ns. Queue 0's
+    # only window of 200 ns would serve it unpadded and must drop it, queue 1's
+    # window of exactly 282 ns serves it, and a frame of 61 bytes is dropped there.
+    stepped = 30000 - 1700
+    short_base = c[5] + 10000
+    short_period = 10000
+    short_written = cycle_at(c[5] + 500 + stepped, offset)
+    gate_list(case, 3, short_base, short_period,
+              [(0x9, 200), (0x8, 1000), (0xA, 282), (0xC, short_period - 1482)],
+              enable=False, available=short_written)
+    short_given = cycle_at(short_base + 1000 + stepped, offset)
+    case.transmit(0, 20, short_base + 100, available=short_given)
+    case.transmit(1, 17, short_base + 2000, available=short_given)
+    case.transmit(1, 61, short_base + 2001, available=short_given)
+    case.transmit(0, 60, short_base + 3000, available=short_given)
     return case
 
 

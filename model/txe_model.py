@@ -11,7 +11,9 @@ import re
 # Queue count
 # ----------------------------------------------------------------
 
-RTL_TOP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txe.sv")
+# TXE_RTL_TOP names another copy of the top, whose NUM_QUEUES the cases then take
+RTL_TOP = os.environ.get("TXE_RTL_TOP") or \
+    os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txe.sv")
 
 
 def rtl_queue_count(path=RTL_TOP):
@@ -36,7 +38,7 @@ SYS_PERIOD_PS   = 11111
 SCAN_PERIOD_PS  = 40000
 RELEASE_CYCLES  = 6
 LEAD_NS         = 77
-GAP_CYCLES      = 5
+FIT_MARGIN_NS   = 13
 MEMORY_WORDS    = 65536
 TIME_MASK       = (1 << 64) - 1
 STAMP_MASK      = (1 << 48) - 1
@@ -124,8 +126,8 @@ EXACT_STS       = 1600
 
 
 def duration_ns(length):
-    """Wire duration of a frame with its 20 bytes of preamble and gap."""
-    return -(-(length + 20) * 16 // 5)
+    """Wire duration of a frame padded to 60 bytes, with FCS, preamble and gap."""
+    return -(-(max(length, 60) + 24) * 16 // 5)
 
 
 def words_of(length):
@@ -643,7 +645,8 @@ class Engine:
 
     def gate_fit(self, queue, start, d):
         window = self.window_at(queue, start)
-        return window is not None and start + d.duration <= window[1]
+        return window is not None and start + d.duration <= window[1] \
+            and window[1] - window[0] >= d.duration + FIT_MARGIN_NS
 
     def longest(self, queue, cycle):
         gate_list = self.schedule.active_at(self.wire(cycle))
@@ -709,7 +712,7 @@ class Engine:
                         self.add_record(e, d, KIND_DESC_ERROR, 0)
                     elif d.kind == "frame":
                         longest = self.longest(q, e)
-                        if longest is not None and d.duration > longest:
+                        if longest is not None and d.duration + FIT_MARGIN_NS > longest:
                             self.add_record(e, d, KIND_DROPPED, 0)
                         elif d.read_error and self.staged(d) <= e:
                             self.add_record(e, d, KIND_READ_ERROR, 0)
@@ -743,7 +746,7 @@ class Engine:
             d.release = e
             d.first = e + RELEASE_CYCLES
             last = d.first + words_of(d.length) - 1
-            free_at = last + 1 + GAP_CYCLES
+            free_at = last + 1 + gap_cycles(d.length)
             self.frames.append(d)
             self.add_record(last, d, KIND_TIMESTAMP, self.wire(d.first))
             self.pending[d.queue].pop(0)
@@ -788,7 +791,7 @@ class Engine:
     def keeps(self, queue, d, e):
         """A frame head that will wait for its release rather than give a record now."""
         longest = self.longest(queue, e)
-        if longest is not None and d.duration > longest:
+        if longest is not None and d.duration + FIT_MARGIN_NS > longest:
             return False
         return not (d.read_error and self.staged(d) <= e)
 
@@ -855,7 +858,7 @@ class Engine:
                 if self.case.order_default:
                     flags |= FLAG_ORDER
             d.flags = flags
-            previous_end = end + GAP_CYCLES
+            previous_end = end + gap_cycles(d.length)
             last_release[d.queue] = d.release
 
     # outputs

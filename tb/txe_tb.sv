@@ -22,7 +22,7 @@ module txe_tb;
   localparam int LEAD_NS      = 77;
   localparam int RELEASE      = 6;
   localparam int DRAIN        = 800;
-  localparam int IDLE_CYCLES  = 12;
+  localparam int IDLE_CYCLES  = 7;
   localparam int LATE_CYCLES  = 40;
 
   localparam logic [63:0] ALL_ONES = '1;
@@ -267,8 +267,18 @@ module txe_tb;
     return longint'(ptp_history[at_cycle % HISTORY]) + offset;
   endfunction
 
+  // The MAC pads a frame to 60 bytes and appends the FCS
   function automatic longint duration_ns(int length);
-    return (longint'(length + 20) * 16 + 4) / 5;
+    return (longint'((length < 60 ? 60 : length) + 24) * 16 + 4) / 5;
+  endfunction
+
+  // tx_ready low cycles after a last word, for a frame of this many bytes
+  function automatic int gap_cycles(int length);
+    return ((length < 60 ? 60 : length) + 27) / 4 - (length + 3) / 4;
+  endfunction
+
+  function automatic int last_word_bytes(logic [3:0] keep);
+    return keep[3] ? 4 : keep[2] ? 3 : keep[1] ? 2 : 1;
   endfunction
 
   // ----------------------------------------------------------------
@@ -318,7 +328,9 @@ module txe_tb;
     for (i = 0; i < 4 * FRM_MAX + 4; i++) frm_words[i] = '0;
     for (i = 0; i < 2 * GATE_MAX + 2; i++) gate_words[i] = '0;
 
-    path = {"tests/cases/", test_name};
+    path = "tests/cases";
+    void'($value$plusargs("cases=%s", path));
+    path = {path, "/", test_name};
     $readmemh({path, ".mem"}, mem);
     $readmemh({path, ".evt"}, evt);
     $readmemh({path, ".exp"}, exp_words);
@@ -692,6 +704,9 @@ module txe_tb;
   // ----------------------------------------------------------------
 
   int          gap_left;
+  int          gap_length;
+  int          frame_gap_cycles;
+  bit          rule_kept;
   bit          in_frame;
   int          frame_words;
   int          frame_number;
@@ -880,11 +895,12 @@ module txe_tb;
     frame_words++;
     last_word_data = tx_data;
     if (tx_last) begin
+      frame_gap_cycles = gap_cycles(4 * (frame_words - 1) + last_word_bytes(tx_keep));
       in_frame = 1'b0;
       last_word_cycle = cycle;
       if (k >= 0) begin
         frame_first[k]  = frame_start;
-        frame_idle[k]   = frame_gap > IDLE_CYCLES;
+        frame_idle[k]   = frame_gap > gap_length + IDLE_CYCLES;
         frame_offset[k] = offset_view;
         frame_checks(k, frame_start);
         frame_done[k] = 1'b1;
@@ -896,6 +912,7 @@ module txe_tb;
 
   always @(negedge clk_tx) begin
     bit in_gap;
+    bit ready_next;
     if (started) begin
       // ready for the coming edge
       in_gap = gap_left > 0;
@@ -903,7 +920,9 @@ module txe_tb;
         tx_ready <= 1'b0;
         gap_left--;
       end else if (tx_mode == 1) begin
-        tx_ready <= ($urandom % 4) != 0;
+        ready_next = ($urandom % 4) != 0;
+        tx_ready <= ready_next;
+        if (!ready_next) rule_kept = 1'b0;
       end else begin
         tx_ready <= 1'b1;
       end
@@ -930,14 +949,18 @@ module txe_tb;
           if (tx_valid && tx_data != last_word_data) begin
             capture_words++;
             mac_word();
-            if (tx_last) gap_left = 5;
+            if (tx_last) gap_left = frame_gap_cycles;
           end
         end else begin
         if (held && !(tx_valid && tx_data == held_data && tx_keep == held_keep &&
                       tx_last == held_last))
           fail("tx word changed or withdrawn before it was taken");
         held = 1'b0;
-        if (in_gap && tx_valid) fail("tx_valid in the 5 gap cycles after a last word");
+        if (in_gap && tx_valid && rule_kept)
+          fail($sformatf("tx_valid in the %0d gap cycles after a last word", gap_length));
+        // Extra low cycles let a frame run into the next one's gap until the
+        // engine has once had nothing to offer in a ready cycle
+        if (!in_gap && !in_frame && !tx_valid && tx_ready) rule_kept = 1'b1;
         if (in_frame && !tx_valid) fail($sformatf("frame %0d underrun after %0d words", frame_number,
                                                   frame_words));
         if (tx_valid && !in_frame && !offer_open) begin
@@ -964,7 +987,10 @@ module txe_tb;
           end
           offer_open = 1'b0;
           mac_word();
-          if (tx_last) gap_left = 5;
+          if (tx_last) begin
+            gap_left   = frame_gap_cycles;
+            gap_length = frame_gap_cycles;
+          end
         end else if (tx_valid) begin
           held      = 1'b1;
           held_data = tx_data;
@@ -1413,6 +1439,9 @@ module txe_tb;
     frames_matched = 0;
     records_matched = 0;
     gap_left = 0;
+    gap_length = 5;
+    frame_gap_cycles = 5;
+    rule_kept = 1'b1;
     in_frame = 1'b0;
     frame_words = 0;
     frame_number = -1;

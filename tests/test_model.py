@@ -32,9 +32,11 @@ def small_case(end=3000):
 # ----------------------------------------------------------------
 
 def test_duration_rounds_up():
-    assert duration_ns(1500) == 4864
-    assert duration_ns(1) == 68
-    assert duration_ns(64) == 269
+    assert duration_ns(1500) == 4877
+    assert duration_ns(1) == 269
+    assert duration_ns(60) == 269
+    assert duration_ns(61) == 272
+    assert duration_ns(2048) == 6631
 
 
 def test_words():
@@ -94,7 +96,7 @@ def test_equal_launch_times_go_to_higher_queue():
     case.transmit(3, 100, launch)
     engine = Engine(case).run()
     assert [d.queue for d in engine.frames] == [3, 2]
-    assert engine.frames[1].first == engine.frames[0].first + words_of(100) + 5
+    assert engine.frames[1].first == engine.frames[0].first + words_of(100) + gap_cycles(100)
 
 
 def test_queue_order_kept_with_falling_launch_times():
@@ -113,6 +115,18 @@ def test_frame_longer_than_every_window_is_dropped():
     engine = Engine(case).run()
     kinds = [r[3] for r in sorted(engine.records) if r[2] is not None and r[2].queue == 0]
     assert kinds == [KIND_TIMESTAMP, KIND_DROPPED]
+
+
+def test_padded_frame_needs_a_window_of_d_plus_13():
+    case = small_case(8000)
+    gen_cases.gate_list(case, 3, START + 10000, 10000, [(0b0001, 282), (0b0010, 200), (0b1100, 9518)])
+    case.transmit(0, 20, START + 30000)
+    case.transmit(0, 61, START + 30000)
+    case.transmit(1, 1, START + 30000)
+    engine = Engine(case).run()
+    kinds = {q: [r[3] for r in sorted(engine.records) if r[2] is not None and r[2].queue == q]
+             for q in (0, 1)}
+    assert kinds == {0: [KIND_TIMESTAMP, KIND_DROPPED], 1: [KIND_DROPPED]}
 
 
 def test_frame_waits_for_window_it_fits():
