@@ -25,7 +25,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff handoff
+.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff handoff bench_queues
 
 # ================================================================
 # SRAM views
@@ -285,6 +285,14 @@ equiv_final: final
 
 ci:
 	bash scripts/run_ci.sh
+
+# Testbench at another queue count or on another RTL folder, outside
+# sign-off: cases and an RTL copy with that NUM_QUEUES go to the build folder
+BENCH_QUEUES ?= 8
+BENCH_RTL    ?= $(PROJECT_ROOT)/rtl
+
+bench_queues:
+	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --queues $(BENCH_QUEUES) --out $(PROJECT_BUILD)/bench_q$(BENCH_QUEUES)
 
 # The level from a clean checkout to GDS, the sign-off command with
 # every check, and the project's own checks of the routed level

@@ -358,7 +358,7 @@ def case_reset_sys():
     case.at(reset_at + 400, OP_STS_MODE, 0)
     after = START + 170 * US
     case.transmit(1, 300, after)
-    case.transmit(3, 200, after + 10 * US)
+    case.transmit(3, 200, after + 20 * US)
     case.region_retire = [(RESET_RING_BASE + d.moves[0] * RESET_RING_STEP, d, 3000) for d in moves]
     return case
 

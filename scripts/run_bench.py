@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# run_bench.py : testbench runs on any RTL copy and queue count
+# ----------------------------------------------------------------
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+
+
+def run(command, log, cwd=ROOT, env=None):
+    with open(log, "w") as out:
+        return subprocess.run(command, cwd=cwd, env=env, stdout=out, stderr=subprocess.STDOUT).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the cases for an RTL copy and run the testbench on it.")
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds the RTL files")
+    parser.add_argument("--queues", type=int, help="NUM_QUEUES given to the copy of the top, 4 to 8")
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "bench"))
+    parser.add_argument("-j", "--jobs", type=int, default=3)
+    parser.add_argument("names", nargs="*", help="runs to make, all of design.json when none")
+    args = parser.parse_args()
+
+    with open(os.path.join(ROOT, "design.json")) as source:
+        design = json.load(source)
+    bench = design["bench"]
+    names = [p.split("=", 1)[1] for p in bench["plusargs"]]
+    if args.names:
+        unknown = sorted(set(args.names) - set(names))
+        if unknown:
+            sys.exit(f"runs not in design.json: {' '.join(unknown)}")
+        names = args.names
+
+    out = os.path.abspath(args.out)
+    shutil.rmtree(out, ignore_errors=True)
+    rtl = os.path.join(out, "rtl")
+    cases = os.path.join(out, "cases")
+    logs = os.path.join(out, "logs")
+    for folder in (rtl, cases, logs):
+        os.makedirs(folder)
+
+    # RTL copy
+    sources = []
+    for path in design["files"]:
+        copy = os.path.join(rtl, os.path.basename(path))
+        shutil.copy(os.path.join(args.rtl, os.path.basename(path)), copy)
+        sources.append(copy)
+    top = os.path.join(rtl, "txe.sv")
+    if args.queues is not None:
+        if not 4 <= args.queues <= 8:
+            sys.exit(f"NUM_QUEUES {args.queues} is outside 4 to 8")
+        with open(top) as source:
+            text, count = re.subn(r"^(\s*parameter\s+int\s+NUM_QUEUES\s*=\s*)\d+", rf"\g<1>{args.queues}",
+                                  source.read(), flags=re.M)
+        if count != 1:
+            sys.exit(f"{top}: expected one NUM_QUEUES parameter line, found {count}")
+        with open(top, "w") as copy:
+            copy.write(text)
+
+    # cases for the copy's queue count
+    env = dict(os.environ, TXE_RTL_TOP=top)
+    if run([sys.executable, "model/gen_cases.py", "--out", cases], os.path.join(logs, "cases.log"), env=env):
+        sys.exit(f"case generation failed, see {logs}/cases.log")
+
+    # build
+    models = [os.path.join(ROOT, "tb", "models", f"{name}.v") for name in
+              ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_cells")]
+    build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
+             "-Wno-style", "-j", str(args.jobs), "--Mdir", os.path.join(out, "obj"), "--top-module",
+             bench["top"], "-o", "bench", "-I" + rtl] + models + sources + \
+            [os.path.join(ROOT, f) for f in bench["files"]]
+    if run(build, os.path.join(logs, "build.log")):
+        sys.exit(f"testbench build failed, see {logs}/build.log")
+    binary = os.path.join(out, "obj", "bench")
+
+    # runs
+    def one(name):
+        log = os.path.join(logs, f"{name}.log")
+        code = run([binary, f"+test={name}", f"+cases={cases}", "+period_ns=12.8"], log)
+        with open(log) as text:
+            lines = text.read().splitlines()
+        verdict = [line for line in lines if line.startswith("BENCH ")]
+        figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
+        passed = code == 0 and verdict and verdict[-1] == "BENCH PASS" and \
+            not any(line.startswith("BENCH FAIL") for line in lines)
+        return name, passed, verdict[-1] if verdict else f"no verdict, exit {code}", figures
+
+    with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
+        results = list(pool.map(one, names))
+
+    queues = args.queues if args.queues is not None else "default"
+    print(f"RTL {os.path.abspath(args.rtl)}, NUM_QUEUES {queues}, logs in {logs}")
+    for name, passed, verdict, figures in results:
+        print(f"{name:20s} {'pass' if passed else 'FAIL':4s}  {'; '.join(figures):60s} {verdict[:120]}")
+    failed = [name for name, passed, _, _ in results if not passed]
+    print(f"runs: {len(results) - len(failed)} passed, {len(failed)} failed")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

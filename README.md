@@ -160,6 +160,11 @@ must fail), the equivalence check of the placed netlist against the RTL, and
 `signoff run --early` on the placed DEF. It ends with a line of passed and
 failed steps. `.ci/run` installs what it needs and calls it.
 
+`make bench_queues` runs outside CI and sign-off. It writes the cases for
+another queue count (`BENCH_QUEUES`, 8 unless given) and runs the testbench
+on a copy of the RTL (`BENCH_RTL`) with that NUM_QUEUES, in its own build
+folder.
+
 `make signoff` runs outside CI. It builds the level from synthesis to GDS,
 writes the supply feed points, runs `signoff run signoff/txe.toml` with
 every check, and then the project's own checks of the routed level: the
