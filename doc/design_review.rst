@@ -41,11 +41,14 @@ ID    Failing case                                                              
 R2-1  four staged far-future frames kept a due frame out of the frame buffer         serious   the frame that can start latest gives up its slot and is fetched again later       slots
 R2-2  a frame that just fit its window was neither sent nor dropped, its queue hung  serious   eligibility looks ahead by the selection latency and the lead                      gates
 R2-3  a reset of clk_tx alone cleared the MAC offset and the gate configuration      serious   registers and gate configuration cleared only by a full reset                      reset_tx
-R2-4  random ring memory at power-up was run as descriptors                          serious   rst_tx_n held until the phase bits at the reset ring bases are cleared             none, a rule for the system
+R2-4  random ring memory at power-up was run as descriptors                          serious   rst_tx_n held until the phase bits at the reset ring bases are cleared             desc_errors
 R2-5  one backlogged queue reached about 1,670 Mb/s with only its head staged        serious   further cached descriptors of a queue are staged while slots are free              single_queue
 R2-6  a reset of clk_sys alone emptied the status FIFO and lost its records          serious   FIFO pointers cleared only by a full reset, read pointer moves on acceptance only  reset_sys
 ====  =============================================================================  ========  =================================================================================  ===========================
 
 R2-4 is a requirement on the system around the block. It is stated in the
-interface specification and in the integration notes, and no testbench run
-can show it.
+interface specification and in the integration notes. The desc_errors run
+keeps to it at power-up over ring memory of random words whose phase bits
+alone are cleared, with rst_tx_n held for 300 clk_sys cycles after rst_sys_n.
+It checks that no read, record or word leaves the block in that time, and
+that afterwards only the descriptors written by the case are run.

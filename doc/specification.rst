@@ -722,7 +722,7 @@ reset_sys            reset of clk_sys alone with bursts outstanding and records 
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
 axi_errors           read errors, slow memory, eight bursts outstanding
 backpressure         random ready and valid on every stream
-desc_errors          every kind of descriptor error
+desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
 long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones

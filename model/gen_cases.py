@@ -502,6 +502,9 @@ def case_desc_errors():
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)
     case.at(cycle_at(START + 55 * US), OP_CAPTURE, 40)
+
+    # power-up over rings of random words with only their phase bits cleared
+    case.power_up(300)
     return case
 
 

@@ -89,6 +89,7 @@ OP_REGION_DEL  = 0x11
 OP_FULL_RESET  = 0x12
 OP_QUEUES      = 0x13
 OP_CAPTURE     = 0x14
+OP_TX_HOLD     = 0x15
 OP_END         = 0xFF
 
 # Frame flags in the expected frame list
@@ -470,6 +471,20 @@ class Case:
             for item in self.queues[q]:
                 item.before_reset = True
             self.rings[q] = Ring(q, RESET_RING_BASE + q * RESET_RING_STEP, RESET_RING_LOG2)
+
+    def power_up(self, hold):
+        """rst_tx_n held for hold clk_sys cycles, over rings of random words.
+
+        Software has cleared only the phase bit of every slot at the reset
+        ring bases, so the engine must run no descriptor that was not written.
+        """
+        for q in range(NUM_QUEUES):
+            base = (RESET_RING_BASE + q * RESET_RING_STEP) // 8
+            for word in range(base, base + 2 * (1 << RESET_RING_LOG2)):
+                if word not in self.memory:
+                    value = self.random.getrandbits(64)
+                    self.memory[word] = value & ~(1 << 63) if word % 2 == 0 else value
+        self.at(-1, OP_TX_HOLD, hold)
 
     # events
     def at(self, cycle, op, arg=0, *data):

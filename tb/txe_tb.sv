@@ -46,6 +46,7 @@ module txe_tb;
   localparam logic [7:0] OP_FULL_RESET  = 8'h12;
   localparam logic [7:0] OP_QUEUES      = 8'h13;
   localparam logic [7:0] OP_CAPTURE     = 8'h14;
+  localparam logic [7:0] OP_TX_HOLD     = 8'h15;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam int FLAG_EXACT     = 1;
@@ -242,6 +243,8 @@ module txe_tb;
   int          axi_latency;
   int          expect_outstanding;
   int          queue_count;
+  int          tx_hold;
+  logic [2:0]  hold_seen;
   longint      ring_high;
 
   // ----------------------------------------------------------------
@@ -507,6 +510,7 @@ module txe_tb;
         end
       end
       OP_LINE_RATE: line_rate_control(int'(arg));
+      OP_TX_HOLD:   tx_hold = int'(arg);
       OP_QUEUES: begin
         queue_count = int'(arg);
         ring_high   = RING_RESET + RING_STEP * longint'(queue_count);
@@ -1240,6 +1244,14 @@ module txe_tb;
   bit          r_presented;
   bit          empty_seen[longint];
 
+  // A slot that software never wrote holds zero, or after a power-up hold
+  // random bits with the phase bit clear
+  function automatic bit never_written(longint address);
+    logic [63:0] word;
+    word = mem[int'(address >> 3) % MEM_WORDS];
+    return word == '0 || (tx_hold > 0 && !word[63] && address >= RING_RESET && address < ring_high);
+  endfunction
+
   function automatic void accept_burst();
     longint start;
     longint stop;
@@ -1279,13 +1291,13 @@ module txe_tb;
 
     // A slot that the engine has read empty is read again as a poll
     if (start >= RING_LOW && start < ring_high && axi_arlen != 8'd0 && empty_seen.exists(start) &&
-        mem[int'(start >> 3) % MEM_WORDS] == '0)
+        never_written(start))
       fail($sformatf("ring slot %h, read empty before, read again as %0d beats instead of a poll",
                      axi_araddr, int'(axi_arlen) + 1));
 
     // An empty slot is read again only POLL_INTERVAL cycles later. Only slots
     // never written count, because these are empty in every lap of the cases.
-    if (start >= RING_LOW && start < ring_high && mem[int'(start >> 3) % MEM_WORDS] == '0) begin
+    if (start >= RING_LOW && start < ring_high && never_written(start)) begin
       if (ring_request.exists(start) && ring_request[start] > last_reset_cycle) begin
         int least;
         least = poll_interval;
@@ -1371,7 +1383,7 @@ module txe_tb;
       if (r_presented && axi_rready) begin
         beat_address = burst_address[slot] + 8 * longint'(burst_beat);
         if (beat_address >= RING_LOW && beat_address < ring_high && beat_address[3:0] == 4'h0 &&
-            mem[int'(beat_address >> 3) % MEM_WORDS] == '0)
+            never_written(beat_address))
           empty_seen[beat_address] = 1'b1;
         burst_beat++;
         if (burst_beat == burst_beats[slot]) begin
@@ -1424,6 +1436,7 @@ module txe_tb;
     axi_latency = 4;
     expect_outstanding = 0;
     queue_count = 0;
+    tx_hold = 0;
     ring_high = RING_RESET;
     region_count = 0;
     error_count = 0;
@@ -1499,6 +1512,23 @@ module txe_tb;
     #2.3;
     rst_sys_n = 1'b1;
     repeat (3) @(negedge clk_tx);
+
+    // rst_tx_n held with clk_sys running, as at power-up while software
+    // clears the phase bits: the engine must read and report nothing
+    if (tx_hold > 0) begin
+      hold_seen = 0;
+      repeat (tx_hold) begin
+        @(negedge clk_sys);
+        #0.3;
+        if (axi_arvalid && !hold_seen[0]) fail("read request while rst_tx_n is held after power-up");
+        if (sts_valid && !hold_seen[1]) fail("status record while rst_tx_n is held after power-up");
+        if (tx_valid && !hold_seen[2]) fail("tx_valid while rst_tx_n is held after power-up");
+        hold_seen |= {tx_valid, sts_valid, axi_arvalid};
+      end
+      $display("rst_tx_n held for %0d clk_sys cycles after rst_sys_n, reads %0d, records %0d",
+               tx_hold, hold_seen[0], hold_seen[1]);
+      @(negedge clk_tx);
+    end
     #1.9;
     rst_tx_n = 1'b1;
     started = 1'b1;

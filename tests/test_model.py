@@ -13,7 +13,8 @@ import pytest  # noqa: E402
 from txe_model import (  # noqa: E402
     Case, Engine, GateList, GateSchedule, KIND_CONFIG_ACK, KIND_CONFIG_ERR, KIND_DROPPED,
     KIND_TIMESTAMP, FLAG_EXACT, LEAD_NS, NUM_QUEUES, OP_PTP_BASE, OP_QUEUES, RELEASE_CYCLES,
-    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, gap_cycles, rtl_queue_count, words_of,
+    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RESET_RING_BASE, RESET_RING_LOG2, RESET_RING_STEP,
+    RTL_TOP, duration_ns, gap_cycles, rtl_queue_count, words_of,
 )
 
 CASES = os.path.join(os.path.dirname(__file__), "cases")
@@ -268,3 +269,16 @@ def test_pool_keeps_the_line_busy():
 def test_pool_pages_round_up():
     pool = organization("D16")
     assert [pool.pages_of(n) for n in (1, 256, 257, 2048)] == [1, 1, 2, 8]
+
+
+def test_power_up_leaves_only_written_slots_valid():
+    case = small_case()
+    written = case.transmit(1, 100, START + 20000)
+    case.power_up(300)
+    base = RESET_RING_BASE // 8
+    words = [case.memory[base + 2 * i + q * RESET_RING_STEP // 8]
+             for q in range(NUM_QUEUES) for i in range(1 << RESET_RING_LOG2)]
+    valid = [w for w in words if w >> 63]
+    assert len(words) == NUM_QUEUES << RESET_RING_LOG2
+    assert len(valid) == 1 and written.index == 0
+    assert sum(1 for w in words if w) > len(words) // 2
