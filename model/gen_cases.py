@@ -511,11 +511,12 @@ def case_desc_errors():
 def case_slots():
     case = new_case("slots", 21, 24000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
-    # two far-future frames in each of three queues, more than the four slots hold
+    # two far-future frames of 2,048 bytes in each of three queues, more than
+    # the frame buffer holds
     far = START + 60 * US
     for q in (0, 1, 3):
         for k in range(2):
-            case.transmit(q, 1000 + 200 * k, far + (2 * q + k) * 3 * US)
+            case.transmit(q, 2048, far + (2 * q + k) * 6 * US)
     written = cycle_at(START + 25 * US)
     case.transmit(2, 300, START + 45 * US, available=written)
 
@@ -545,14 +546,14 @@ def case_slots():
 
     # Queues 1 and 3 take turns in 40 us entries, so the gate of the queue
     # that is closed stays out of the walk's reach for the first 31.8 us of
-    # an entry. Its four staged frames fill every slot, and a due frame of
-    # the open queue must displace one of them to go on time.
+    # an entry. Its four staged frames of 2,048 bytes fill the frame buffer,
+    # and a due frame of the open queue must displace one of them to go on time.
     base = START + 200 * US
     half = 40 * US
     gate_list(case, 2, base, 2 * half, [(0x2, half), (0x8, half)],
               available=cycle_at(base - 15 * US))
     for k in range(4):
-        case.transmit(3, 500, base + 1000 + k, available=cycle_at(base - 4 * US))
+        case.transmit(3, 2048, base + 1000 + k, available=cycle_at(base - 30 * US))
     case.transmit(1, 300, base + 14 * US, available=cycle_at(base + 1 * US))
     for k in range(4):
         case.transmit(1, 500, base + 2 * half + 1000 + k, available=cycle_at(base + 20 * US))
