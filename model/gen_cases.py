@@ -335,7 +335,7 @@ def case_reset_tx():
 
 
 def case_reset_sys():
-    case = new_case("reset_sys", 16, 16000, "reset of clk_sys alone in mid-traffic")
+    case = new_case("reset_sys", 16, 23500, "reset of clk_sys alone in mid-traffic")
     offset = 700
     set_offset(case, 0, offset)
     moves = [case.move_ring(0, q, 0x9000 + (q - 2) * 0x400, 6) for q in range(2, NUM_QUEUES)]
@@ -356,7 +356,8 @@ def case_reset_sys():
     case.at(reset_at - 2500, OP_STS_MODE, 2)
     case.at(reset_at, OP_RESET_SYS, 16 | (3 << 16))
     case.at(reset_at + 400, OP_STS_MODE, 0)
-    after = START + 170 * US
+    # late enough that four one-frame slots have sent the backlog at eight queues
+    after = START + 260 * US
     case.transmit(1, 300, after)
     case.transmit(3, 200, after + 20 * US)
     case.region_retire = [(RESET_RING_BASE + d.moves[0] * RESET_RING_STEP, d, 3000) for d in moves]
