@@ -184,6 +184,7 @@ def case_gates():
     # A short frame is padded to 60 bytes, so its D + 13 is 282 ns. Queue 0's
     # only window of 200 ns would serve it unpadded and must drop it, queue 1's
     # window of exactly 282 ns serves it, and a frame of 61 bytes is dropped there.
+    # the two PTP steps leave wire time 28.3 us behind cycle_at's count
     stepped = 30000 - 1700
     short_base = c[5] + 10000
     short_period = 10000

@@ -953,7 +953,10 @@ module txe_tb;
           if (tx_valid && tx_data != last_word_data) begin
             capture_words++;
             mac_word();
-            if (tx_last) gap_left = frame_gap_cycles;
+            if (tx_last) begin
+              gap_left   = frame_gap_cycles;
+              gap_length = frame_gap_cycles;
+            end
           end
         end else begin
         if (held && !(tx_valid && tx_data == held_data && tx_keep == held_keep &&
