@@ -259,6 +259,18 @@ def case_config():
     # the ring moves itself, and its record keeps the old index
     case.move_ring(3, 3, 0xD800, 4, available=moved + 300)
     case.transmit(3, 90, tail + 40 * US, available=moved + 300)
+    # Ring 2 moved to 16 slots and filled up to its last slot, where a
+    # far-future frame waits while the first slot of the next lap is read
+    # ahead. A second move must drop that read-ahead, because the new ring's
+    # first descriptor has the same index.
+    case.move_ring(0, 2, 0xE000, 4, available=moved + 600)
+    for k in range(15):
+        case.configure(2, REG_POLL_INTERVAL, 40, available=moved + 900)
+    case.transmit(2, 300, far + 2, available=moved + 900)
+    case.transmit(2, 200, far + 3, available=moved + 1600, direct=True)
+    case.move_ring(0, 2, 0xE400, 4, available=moved + 2100)
+    case.transmit(2, 140, tail + 30 * US, available=moved + 2400)
+    case.transmit(2, 160, tail + 32 * US, available=moved + 2400)
 
     # an entry of no time, a last entry that fills the cycle, a queue closed in
     # every entry (its frame is dropped), then a list length of 0 (all open)

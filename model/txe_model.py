@@ -183,6 +183,7 @@ class Descriptor:
         self.first = None
         self.frame_number = None
         self.reserved = 0
+        self.direct = False
 
     @property
     def duration(self):
@@ -377,7 +378,9 @@ class Case:
         descriptor.ring_log2 = ring.log2
         phase = 1 - (ring.lap & 1)
         word0, word1 = descriptor.encode(phase)
-        if ring.lap == 0 and descriptor.available > 0:
+        # a later lap is written by a refill, unless the case writes it at a
+        # given cycle after the slot's earlier descriptor is done
+        if descriptor.available > 0 and (ring.lap == 0 or descriptor.direct):
             address = ring.address(ring.next)
             self.at(descriptor.available, OP_MEM_WRITE, address // 8 + 1, word1)
             self.at(descriptor.available, OP_MEM_WRITE, address // 8, word0)
@@ -395,8 +398,9 @@ class Case:
         self.queues[descriptor.queue].append(descriptor)
         return descriptor
 
-    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0):
+    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0, direct=False):
         d = Descriptor("frame", queue)
+        d.direct = direct
         d.reserved = reserved
         d.length = length
         d.launch = launch
