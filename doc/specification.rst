@@ -715,8 +715,8 @@ Verilator under sign-off. The table lists its runs, which must take under
 Run                  Covers
 ===================  =================================================================================================
 workload             every queue backlogged with due frames of mixed length, line rate, activity for power
-gates                gate windows, late frames, frames queued behind others, a PTP step, a frame that just fits, drops
-config               configuration registers, list and base-time changes, MAC_OFFSET with heads loaded, ordering
+gates                gate windows, late frames, frames queued behind others, a PTP step, frames that just fit, drops
+config               registers, list and base-time changes, MAC_OFFSET with heads loaded, ring moves, ordering
 reset_tx             reset of clk_tx alone in mid-traffic, status held off, moved rings, access right after the reset
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
