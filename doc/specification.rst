@@ -259,11 +259,41 @@ every frame and added no padding or FCS, and they are to be measured again
 with a MAC that keeps the interface specification (section 9.2). One queue
 of 44 to 128-byte frames reached 2,500 Mb/s in the single_queue run. The
 workload's mix of 1 to 2,048-byte frames measured 1,990 Mb/s at eight queues
-and 2,052 Mb/s at four. On the same mix, a model of an ideal engine with the
-same four slots gives about 2,070 Mb/s, and one with unlimited slots about
-2,490 Mb/s. The shortfall is a
+and 2,052 Mb/s at four. The shortfall is a
 known limit of the frame buffer that the requirements set, four 512 x 32
 SRAMs that hold one 2 KB frame each.
+
+The frame buffer model (``python3 model/buffer_model.py``) runs the ideal
+engine through a finite frame buffer. It keeps whole-frame staging before
+release, the release latency of 6 cycles, the head and three descriptors of
+each queue staged in launch order, and the reference model's fetch latencies
+(a frame's first word is written 60 cycles after its space is taken). Frames
+are staged one after another through one write path. The MAC pads and
+appends its FCS (interface specification, section 9.2). The
+figure is the testbench's, over the same window as the workload run, on the
+workload's frame mix and on one queue that repeats a 2,048-byte frame after
+three 60-byte frames (the long_after_short run). A pool is the four macros
+side by side as one 512 x 128-bit memory with one port, divided into pages of
+P rows. A frame takes whole pages anywhere in the pool, all of them when its
+staging starts, and each page is freed once the stream has read its last row.
+At most 16 frames are staged or streaming at once. The stream reads one row
+every fourth cycle and a staging rate of 2 words a cycle writes one row every
+second cycle, so port conflicts are not modelled. The table gives the result.
+
+==================================================  ==========  ================
+Organization                                        workload    long_after_short
+==================================================  ==========  ================
+Four one-frame slots, staged 1 word a cycle         2,019 Mb/s  1,340 Mb/s
+Four one-frame slots, staged 2 words a cycle        2,377 Mb/s  1,748 Mb/s
+Four slots, stream on the read-only port, 1 word    2,200 Mb/s  2,500 Mb/s
+Pool, P = 8, 16 or 32, staged 2 words a cycle       2,500 Mb/s  2,500 Mb/s
+Pool, P = 8, 16 or 32, staged 1 word a cycle        2,500 Mb/s  2,500 Mb/s
+==================================================  ==========  ================
+
+The first row is the present frame buffer. Its model figure lies below the
+2,052 Mb/s that the RTL measured, because the RTL's staging latency is shorter
+than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
+2,436 and 2,236 Mb/s on the workload, and the pools stay at 2,500 Mb/s.
 
 5 Clocks, resets and modes
 ==========================
@@ -721,23 +751,25 @@ Verilator under sign-off. The table lists its runs, which must take under
 Run                  Covers
 ===================  =================================================================================================
 workload             every queue backlogged with due frames of mixed length, line rate, activity for power
-gates                gate windows, late frames, frames queued behind others, a PTP step, a frame that just fits, drops
-config               configuration registers, list and base-time changes, MAC_OFFSET with heads loaded, ordering
+gates                gate windows, late frames, frames queued behind others, a PTP step, frames that just fit, drops
+config               registers, list and base-time changes, MAC_OFFSET with heads loaded, ring moves, ordering
 reset_tx             reset of clk_tx alone in mid-traffic, status held off, moved rings, access right after the reset
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
 axi_errors           read errors, slow memory, eight bursts outstanding
 backpressure         random ready and valid on every stream
-desc_errors          every kind of descriptor error
+desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
+long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
 ===================  =================================================================================================
 
 Every run that releases frames prints ``FIGURE release_cycles``, which must
-be 6 in every run. The workload and single_queue runs print
-``FIGURE line_rate_mbps``, which must be 2,500. It is 32 bits times the words
-accepted, over the tx_ready-high cycles times 12.8 ns, counted from the first
-accepted word to the last.
+be 6 in every run. The workload, single_queue and long_after_short runs
+print ``FIGURE line_rate_mbps``, which must be 2,500, and each of them fails
+below it once every frame has been checked. The figure is 32 bits times the
+words accepted, over the tx_ready-high cycles times 12.8 ns, counted from the
+first accepted word to the last.
 
 The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
@@ -751,7 +783,9 @@ utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 
 The measured figures in this document are the synthesized cell counts of
-section 2 and the line rates of section 4.5. The workload run's 2,052 Mb/s
-misses the 2,500 Mb/s above for the reason given in section 4.5, and it stays
-a listed miss. The layout's figures are kept in the run records and the
+section 2 and the line rates of section 4.5. The four-slot frame buffer
+gave 2,052 Mb/s in the workload run and 1,382 Mb/s in the long_after_short
+run, with a MAC that held tx_ready low for 5 cycles after each frame. Both
+miss the 2,500 Mb/s above for the reason given in section 4.5, and both stay
+listed misses. The layout's figures are kept in the run records and the
 README, each with its run.

@@ -86,6 +86,7 @@ def case_workload():
     backlog(case, range(NUM_QUEUES), 128 // NUM_QUEUES, first, mixed_length)
     case.at(0, OP_LINE_RATE, 1)
     case.line_rate_stop = 0.8
+    case.line_rate_required = True
     return case
 
 
@@ -104,8 +105,24 @@ def case_single_queue():
     return case
 
 
+def case_long_after_short():
+    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones")
+    first = START + 15 * US
+    number = 0
+    for k in range(24):
+        for length in (60, 60, 60, 2048):
+            case.transmit(0, length, first + number)
+            number += 1
+    case.at(0, OP_LINE_RATE, 1)
+    case.line_rate_stop = 0.8
+    case.line_rate_required = True
+    # four one-frame slots send this stream at about half the line rate
+    case.watchdog_scale = 2.5
+    return case
+
+
 def case_gates():
-    case = new_case("gates", 13, 13500, "gate windows and the fit of each frame")
+    case = new_case("gates", 13, 14000, "gate windows and the fit of each frame")
     case.order_default = True
     offset = 800
     set_offset(case, 3, offset)
@@ -163,6 +180,23 @@ def case_gates():
     gate_list(case, 3, c[5], period, [(0x7, 3000), (0xF, 17000)], enable=False,
               available=change_written)
     case.transmit(3, 1500, c[5] - 2000, available=change_written + 20)
+
+    # A short frame is padded to 60 bytes, so its D + 13 is 282 ns. Queue 0's
+    # only window of 200 ns would serve it unpadded and must drop it, queue 1's
+    # window of exactly 282 ns serves it, and a frame of 61 bytes is dropped there.
+    # the two PTP steps leave wire time 28.3 us behind cycle_at's count
+    stepped = 30000 - 1700
+    short_base = c[5] + 10000
+    short_period = 10000
+    short_written = cycle_at(c[5] + 500 + stepped, offset)
+    gate_list(case, 3, short_base, short_period,
+              [(0x9, 200), (0x8, 1000), (0xA, 282), (0xC, short_period - 1482)],
+              enable=False, available=short_written)
+    short_given = cycle_at(short_base + 1000 + stepped, offset)
+    case.transmit(0, 20, short_base + 100, available=short_given)
+    case.transmit(1, 17, short_base + 2000, available=short_given)
+    case.transmit(1, 61, short_base + 2001, available=short_given)
+    case.transmit(0, 60, short_base + 3000, available=short_given)
     return case
 
 
@@ -225,6 +259,18 @@ def case_config():
     # the ring moves itself, and its record keeps the old index
     case.move_ring(3, 3, 0xD800, 4, available=moved + 300)
     case.transmit(3, 90, tail + 40 * US, available=moved + 300)
+    # Ring 2 moved to 16 slots and filled up to its last slot, where a
+    # far-future frame waits while the first slot of the next lap is read
+    # ahead. A second move must drop that read-ahead, because the new ring's
+    # first descriptor has the same index.
+    case.move_ring(0, 2, 0xE000, 4, available=moved + 600)
+    for k in range(15):
+        case.configure(2, REG_POLL_INTERVAL, 40, available=moved + 900)
+    case.transmit(2, 300, far + 2, available=moved + 900)
+    case.transmit(2, 200, far + 3, available=moved + 1600, direct=True)
+    case.move_ring(0, 2, 0xE400, 4, available=moved + 2100)
+    case.transmit(2, 140, tail + 30 * US, available=moved + 2400)
+    case.transmit(2, 160, tail + 32 * US, available=moved + 2400)
 
     # an entry of no time, a last entry that fills the cycle, a queue closed in
     # every entry (its frame is dropped), then a list length of 0 (all open)
@@ -302,7 +348,7 @@ def case_reset_tx():
 
 
 def case_reset_sys():
-    case = new_case("reset_sys", 16, 16000, "reset of clk_sys alone in mid-traffic")
+    case = new_case("reset_sys", 16, 23500, "reset of clk_sys alone in mid-traffic")
     offset = 700
     set_offset(case, 0, offset)
     moves = [case.move_ring(0, q, 0x9000 + (q - 2) * 0x400, 6) for q in range(2, NUM_QUEUES)]
@@ -323,9 +369,10 @@ def case_reset_sys():
     case.at(reset_at - 2500, OP_STS_MODE, 2)
     case.at(reset_at, OP_RESET_SYS, 16 | (3 << 16))
     case.at(reset_at + 400, OP_STS_MODE, 0)
-    after = START + 170 * US
+    # late enough that four one-frame slots have sent the backlog at eight queues
+    after = START + 260 * US
     case.transmit(1, 300, after)
-    case.transmit(3, 200, after + 10 * US)
+    case.transmit(3, 200, after + 20 * US)
     case.region_retire = [(RESET_RING_BASE + d.moves[0] * RESET_RING_STEP, d, 3000) for d in moves]
     return case
 
@@ -469,17 +516,21 @@ def case_desc_errors():
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)
     case.at(cycle_at(START + 55 * US), OP_CAPTURE, 40)
+
+    # power-up over rings of random words with only their phase bits cleared
+    case.power_up(300)
     return case
 
 
 def case_slots():
     case = new_case("slots", 21, 24000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
-    # two far-future frames in each of three queues, more than the four slots hold
+    # two far-future frames of 2,048 bytes in each of three queues, more than
+    # the frame buffer holds
     far = START + 60 * US
     for q in (0, 1, 3):
         for k in range(2):
-            case.transmit(q, 1000 + 200 * k, far + (2 * q + k) * 3 * US)
+            case.transmit(q, 2048, far + (2 * q + k) * 6 * US)
     written = cycle_at(START + 25 * US)
     case.transmit(2, 300, START + 45 * US, available=written)
 
@@ -509,14 +560,14 @@ def case_slots():
 
     # Queues 1 and 3 take turns in 40 us entries, so the gate of the queue
     # that is closed stays out of the walk's reach for the first 31.8 us of
-    # an entry. Its four staged frames fill every slot, and a due frame of
-    # the open queue must displace one of them to go on time.
+    # an entry. Its four staged frames of 2,048 bytes fill the frame buffer,
+    # and a due frame of the open queue must displace one of them to go on time.
     base = START + 200 * US
     half = 40 * US
     gate_list(case, 2, base, 2 * half, [(0x2, half), (0x8, half)],
               available=cycle_at(base - 15 * US))
     for k in range(4):
-        case.transmit(3, 500, base + 1000 + k, available=cycle_at(base - 4 * US))
+        case.transmit(3, 2048, base + 1000 + k, available=cycle_at(base - 30 * US))
     case.transmit(1, 300, base + 14 * US, available=cycle_at(base + 1 * US))
     for k in range(4):
         case.transmit(1, 500, base + 2 * half + 1000 + k, available=cycle_at(base + 20 * US))
@@ -526,7 +577,7 @@ def case_slots():
 
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
-         case_single_queue, case_slots]
+         case_single_queue, case_slots, case_long_after_short]
 
 
 # ----------------------------------------------------------------
@@ -558,7 +609,7 @@ def finish(case):
         case.at(last.first, OP_LINE_RATE, 6 if getattr(case, "line_rate_required", False) else 2)
     last_cycle = max([d.record_cycle for q in range(NUM_QUEUES) for d in case.queues[q]
                       if d.record_cycle is not None] + [0])
-    case.watchdog = last_cycle * 5 // 4 + 3000
+    case.watchdog = int(last_cycle * getattr(case, "watchdog_scale", 1.25)) + 3000
     return engine
 
 

@@ -11,7 +11,9 @@ import re
 # Queue count
 # ----------------------------------------------------------------
 
-RTL_TOP = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txe.sv")
+# TXE_RTL_TOP names another copy of the top, whose NUM_QUEUES the cases then take
+RTL_TOP = os.environ.get("TXE_RTL_TOP") or \
+    os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "txe.sv")
 
 
 def rtl_queue_count(path=RTL_TOP):
@@ -36,7 +38,7 @@ SYS_PERIOD_PS   = 11111
 SCAN_PERIOD_PS  = 40000
 RELEASE_CYCLES  = 6
 LEAD_NS         = 77
-GAP_CYCLES      = 5
+FIT_MARGIN_NS   = 13
 MEMORY_WORDS    = 65536
 TIME_MASK       = (1 << 64) - 1
 STAMP_MASK      = (1 << 48) - 1
@@ -87,6 +89,7 @@ OP_REGION_DEL  = 0x11
 OP_FULL_RESET  = 0x12
 OP_QUEUES      = 0x13
 OP_CAPTURE     = 0x14
+OP_TX_HOLD     = 0x15
 OP_END         = 0xFF
 
 # Frame flags in the expected frame list
@@ -124,12 +127,17 @@ EXACT_STS       = 1600
 
 
 def duration_ns(length):
-    """Wire duration of a frame with its 20 bytes of preamble and gap."""
-    return -(-(length + 20) * 16 // 5)
+    """Wire duration of a frame padded to 60 bytes, with FCS, preamble and gap."""
+    return -(-(max(length, 60) + 24) * 16 // 5)
 
 
 def words_of(length):
     return (length + 3) // 4
+
+
+def gap_cycles(length):
+    """Cycles of tx_ready low after a frame's last word: padding to 60 bytes, FCS, preamble and gap."""
+    return -(-(max(length, 60) + 24) // 4) - words_of(length)
 
 
 def encode_transmit(buffer, length, phase, kind=TYPE_TRANSMIT):
@@ -175,6 +183,7 @@ class Descriptor:
         self.first = None
         self.frame_number = None
         self.reserved = 0
+        self.direct = False
 
     @property
     def duration(self):
@@ -369,7 +378,9 @@ class Case:
         descriptor.ring_log2 = ring.log2
         phase = 1 - (ring.lap & 1)
         word0, word1 = descriptor.encode(phase)
-        if ring.lap == 0 and descriptor.available > 0:
+        # a later lap is written by a refill, unless the case writes it at a
+        # given cycle after the slot's earlier descriptor is done
+        if descriptor.available > 0 and (ring.lap == 0 or descriptor.direct):
             address = ring.address(ring.next)
             self.at(descriptor.available, OP_MEM_WRITE, address // 8 + 1, word1)
             self.at(descriptor.available, OP_MEM_WRITE, address // 8, word0)
@@ -387,8 +398,9 @@ class Case:
         self.queues[descriptor.queue].append(descriptor)
         return descriptor
 
-    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0):
+    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0, direct=False):
         d = Descriptor("frame", queue)
+        d.direct = direct
         d.reserved = reserved
         d.length = length
         d.launch = launch
@@ -463,6 +475,20 @@ class Case:
             for item in self.queues[q]:
                 item.before_reset = True
             self.rings[q] = Ring(q, RESET_RING_BASE + q * RESET_RING_STEP, RESET_RING_LOG2)
+
+    def power_up(self, hold):
+        """rst_tx_n held for hold clk_sys cycles, over rings of random words.
+
+        Software has cleared only the phase bit of every slot at the reset
+        ring bases, so the engine must run no descriptor that was not written.
+        """
+        for q in range(NUM_QUEUES):
+            base = (RESET_RING_BASE + q * RESET_RING_STEP) // 8
+            for word in range(base, base + 2 * (1 << RESET_RING_LOG2)):
+                if word not in self.memory:
+                    value = self.random.getrandbits(64)
+                    self.memory[word] = value & ~(1 << 63) if word % 2 == 0 else value
+        self.at(-1, OP_TX_HOLD, hold)
 
     # events
     def at(self, cycle, op, arg=0, *data):
@@ -638,7 +664,8 @@ class Engine:
 
     def gate_fit(self, queue, start, d):
         window = self.window_at(queue, start)
-        return window is not None and start + d.duration <= window[1]
+        return window is not None and start + d.duration <= window[1] \
+            and window[1] - window[0] >= d.duration + FIT_MARGIN_NS
 
     def longest(self, queue, cycle):
         gate_list = self.schedule.active_at(self.wire(cycle))
@@ -704,7 +731,7 @@ class Engine:
                         self.add_record(e, d, KIND_DESC_ERROR, 0)
                     elif d.kind == "frame":
                         longest = self.longest(q, e)
-                        if longest is not None and d.duration > longest:
+                        if longest is not None and d.duration + FIT_MARGIN_NS > longest:
                             self.add_record(e, d, KIND_DROPPED, 0)
                         elif d.read_error and self.staged(d) <= e:
                             self.add_record(e, d, KIND_READ_ERROR, 0)
@@ -738,7 +765,7 @@ class Engine:
             d.release = e
             d.first = e + RELEASE_CYCLES
             last = d.first + words_of(d.length) - 1
-            free_at = last + 1 + GAP_CYCLES
+            free_at = last + 1 + gap_cycles(d.length)
             self.frames.append(d)
             self.add_record(last, d, KIND_TIMESTAMP, self.wire(d.first))
             self.pending[d.queue].pop(0)
@@ -783,7 +810,7 @@ class Engine:
     def keeps(self, queue, d, e):
         """A frame head that will wait for its release rather than give a record now."""
         longest = self.longest(queue, e)
-        if longest is not None and d.duration > longest:
+        if longest is not None and d.duration + FIT_MARGIN_NS > longest:
             return False
         return not (d.read_error and self.staged(d) <= e)
 
@@ -850,7 +877,7 @@ class Engine:
                 if self.case.order_default:
                     flags |= FLAG_ORDER
             d.flags = flags
-            previous_end = end + GAP_CYCLES
+            previous_end = end + gap_cycles(d.length)
             last_release[d.queue] = d.release
 
     # outputs

@@ -22,7 +22,7 @@ module txe_tb;
   localparam int LEAD_NS      = 77;
   localparam int RELEASE      = 6;
   localparam int DRAIN        = 800;
-  localparam int IDLE_CYCLES  = 12;
+  localparam int IDLE_CYCLES  = 7;
   localparam int LATE_CYCLES  = 40;
 
   localparam logic [63:0] ALL_ONES = '1;
@@ -46,6 +46,7 @@ module txe_tb;
   localparam logic [7:0] OP_FULL_RESET  = 8'h12;
   localparam logic [7:0] OP_QUEUES      = 8'h13;
   localparam logic [7:0] OP_CAPTURE     = 8'h14;
+  localparam logic [7:0] OP_TX_HOLD     = 8'h15;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam int FLAG_EXACT     = 1;
@@ -242,6 +243,8 @@ module txe_tb;
   int          axi_latency;
   int          expect_outstanding;
   int          queue_count;
+  int          tx_hold;
+  logic [2:0]  hold_seen;
   longint      ring_high;
 
   // ----------------------------------------------------------------
@@ -267,8 +270,18 @@ module txe_tb;
     return longint'(ptp_history[at_cycle % HISTORY]) + offset;
   endfunction
 
+  // The MAC pads a frame to 60 bytes and appends the FCS
   function automatic longint duration_ns(int length);
-    return (longint'(length + 20) * 16 + 4) / 5;
+    return (longint'((length < 60 ? 60 : length) + 24) * 16 + 4) / 5;
+  endfunction
+
+  // tx_ready low cycles after a last word, for a frame of this many bytes
+  function automatic int gap_cycles(int length);
+    return ((length < 60 ? 60 : length) + 27) / 4 - (length + 3) / 4;
+  endfunction
+
+  function automatic int last_word_bytes(logic [3:0] keep);
+    return keep[3] ? 4 : keep[2] ? 3 : keep[1] ? 2 : 1;
   endfunction
 
   // ----------------------------------------------------------------
@@ -318,7 +331,9 @@ module txe_tb;
     for (i = 0; i < 4 * FRM_MAX + 4; i++) frm_words[i] = '0;
     for (i = 0; i < 2 * GATE_MAX + 2; i++) gate_words[i] = '0;
 
-    path = {"tests/cases/", test_name};
+    path = "tests/cases";
+    void'($value$plusargs("cases=%s", path));
+    path = {path, "/", test_name};
     $readmemh({path, ".mem"}, mem);
     $readmemh({path, ".evt"}, evt);
     $readmemh({path, ".exp"}, exp_words);
@@ -495,6 +510,7 @@ module txe_tb;
         end
       end
       OP_LINE_RATE: line_rate_control(int'(arg));
+      OP_TX_HOLD:   tx_hold = int'(arg);
       OP_QUEUES: begin
         queue_count = int'(arg);
         ring_high   = RING_RESET + RING_STEP * longint'(queue_count);
@@ -692,6 +708,9 @@ module txe_tb;
   // ----------------------------------------------------------------
 
   int          gap_left;
+  int          gap_length;
+  int          frame_gap_cycles;
+  bit          rule_kept;
   bit          in_frame;
   int          frame_words;
   int          frame_number;
@@ -718,6 +737,7 @@ module txe_tb;
   int          line_ready;
   int          line_ready_last;
   bit          line_done;
+  bit          line_short;
   longint      line_rate;
   int          line_gaps;
   bit          verbose;
@@ -738,8 +758,8 @@ module txe_tb;
         $display("line rate: %0d words in %0d ready cycles from cycle %0d", line_words,
                  line_ready_last, line_first);
         $display("FIGURE line_rate_mbps %0d", line_rate);
-        if ((control & 4) && line_rate < 2500)
-          fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_rate));
+        // A low rate fails the run at its end, so that every frame is still checked
+        line_short = (control & 4) && line_rate < 2500;
       end
     end
   endfunction
@@ -879,11 +899,12 @@ module txe_tb;
     frame_words++;
     last_word_data = tx_data;
     if (tx_last) begin
+      frame_gap_cycles = gap_cycles(4 * (frame_words - 1) + last_word_bytes(tx_keep));
       in_frame = 1'b0;
       last_word_cycle = cycle;
       if (k >= 0) begin
         frame_first[k]  = frame_start;
-        frame_idle[k]   = frame_gap > IDLE_CYCLES;
+        frame_idle[k]   = frame_gap > gap_length + IDLE_CYCLES;
         frame_offset[k] = offset_view;
         frame_checks(k, frame_start);
         frame_done[k] = 1'b1;
@@ -895,6 +916,7 @@ module txe_tb;
 
   always @(negedge clk_tx) begin
     bit in_gap;
+    bit ready_next;
     if (started) begin
       // ready for the coming edge
       in_gap = gap_left > 0;
@@ -902,7 +924,9 @@ module txe_tb;
         tx_ready <= 1'b0;
         gap_left--;
       end else if (tx_mode == 1) begin
-        tx_ready <= ($urandom % 4) != 0;
+        ready_next = ($urandom % 4) != 0;
+        tx_ready <= ready_next;
+        if (!ready_next) rule_kept = 1'b0;
       end else begin
         tx_ready <= 1'b1;
       end
@@ -929,14 +953,21 @@ module txe_tb;
           if (tx_valid && tx_data != last_word_data) begin
             capture_words++;
             mac_word();
-            if (tx_last) gap_left = 5;
+            if (tx_last) begin
+              gap_left   = frame_gap_cycles;
+              gap_length = frame_gap_cycles;
+            end
           end
         end else begin
         if (held && !(tx_valid && tx_data == held_data && tx_keep == held_keep &&
                       tx_last == held_last))
           fail("tx word changed or withdrawn before it was taken");
         held = 1'b0;
-        if (in_gap && tx_valid) fail("tx_valid in the 5 gap cycles after a last word");
+        if (in_gap && tx_valid && rule_kept)
+          fail($sformatf("tx_valid in the %0d gap cycles after a last word", gap_length));
+        // Extra low cycles let a frame run into the next one's gap until the
+        // engine has once had nothing to offer in a ready cycle
+        if (!in_gap && !in_frame && !tx_valid && tx_ready) rule_kept = 1'b1;
         if (in_frame && !tx_valid) fail($sformatf("frame %0d underrun after %0d words", frame_number,
                                                   frame_words));
         if (tx_valid && !in_frame && !offer_open) begin
@@ -963,7 +994,10 @@ module txe_tb;
           end
           offer_open = 1'b0;
           mac_word();
-          if (tx_last) gap_left = 5;
+          if (tx_last) begin
+            gap_left   = frame_gap_cycles;
+            gap_length = frame_gap_cycles;
+          end
         end else if (tx_valid) begin
           held      = 1'b1;
           held_data = tx_data;
@@ -1213,6 +1247,14 @@ module txe_tb;
   bit          r_presented;
   bit          empty_seen[longint];
 
+  // A slot that software never wrote holds zero, or after a power-up hold
+  // random bits with the phase bit clear
+  function automatic bit never_written(longint address);
+    logic [63:0] word;
+    word = mem[int'(address >> 3) % MEM_WORDS];
+    return word == '0 || (tx_hold > 0 && !word[63] && address >= RING_RESET && address < ring_high);
+  endfunction
+
   function automatic void accept_burst();
     longint start;
     longint stop;
@@ -1252,13 +1294,13 @@ module txe_tb;
 
     // A slot that the engine has read empty is read again as a poll
     if (start >= RING_LOW && start < ring_high && axi_arlen != 8'd0 && empty_seen.exists(start) &&
-        mem[int'(start >> 3) % MEM_WORDS] == '0)
+        never_written(start))
       fail($sformatf("ring slot %h, read empty before, read again as %0d beats instead of a poll",
                      axi_araddr, int'(axi_arlen) + 1));
 
     // An empty slot is read again only POLL_INTERVAL cycles later. Only slots
     // never written count, because these are empty in every lap of the cases.
-    if (start >= RING_LOW && start < ring_high && mem[int'(start >> 3) % MEM_WORDS] == '0) begin
+    if (start >= RING_LOW && start < ring_high && never_written(start)) begin
       if (ring_request.exists(start) && ring_request[start] > last_reset_cycle) begin
         int least;
         least = poll_interval;
@@ -1344,7 +1386,7 @@ module txe_tb;
       if (r_presented && axi_rready) begin
         beat_address = burst_address[slot] + 8 * longint'(burst_beat);
         if (beat_address >= RING_LOW && beat_address < ring_high && beat_address[3:0] == 4'h0 &&
-            mem[int'(beat_address >> 3) % MEM_WORDS] == '0)
+            never_written(beat_address))
           empty_seen[beat_address] = 1'b1;
         burst_beat++;
         if (burst_beat == burst_beats[slot]) begin
@@ -1397,6 +1439,7 @@ module txe_tb;
     axi_latency = 4;
     expect_outstanding = 0;
     queue_count = 0;
+    tx_hold = 0;
     ring_high = RING_RESET;
     region_count = 0;
     error_count = 0;
@@ -1412,6 +1455,9 @@ module txe_tb;
     frames_matched = 0;
     records_matched = 0;
     gap_left = 0;
+    gap_length = 5;
+    frame_gap_cycles = 5;
+    rule_kept = 1'b1;
     in_frame = 1'b0;
     frame_words = 0;
     frame_number = -1;
@@ -1435,6 +1481,7 @@ module txe_tb;
     line_ready = 0;
     line_ready_last = 0;
     line_done = 1'b0;
+    line_short = 1'b0;
     line_rate = 0;
     release_cycles = 0;
     release_frames = 0;
@@ -1468,6 +1515,23 @@ module txe_tb;
     #2.3;
     rst_sys_n = 1'b1;
     repeat (3) @(negedge clk_tx);
+
+    // rst_tx_n held with clk_sys running, as at power-up while software
+    // clears the phase bits: the engine must read and report nothing
+    if (tx_hold > 0) begin
+      hold_seen = 0;
+      repeat (tx_hold) begin
+        @(negedge clk_sys);
+        #0.3;
+        if (axi_arvalid && !hold_seen[0]) fail("read request while rst_tx_n is held after power-up");
+        if (sts_valid && !hold_seen[1]) fail("status record while rst_tx_n is held after power-up");
+        if (tx_valid && !hold_seen[2]) fail("tx_valid while rst_tx_n is held after power-up");
+        hold_seen |= {tx_valid, sts_valid, axi_arvalid};
+      end
+      $display("rst_tx_n held for %0d clk_sys cycles after rst_sys_n, reads %0d, records %0d",
+               tx_hold, hold_seen[0], hold_seen[1]);
+      @(negedge clk_tx);
+    end
     #1.9;
     rst_tx_n = 1'b1;
     started = 1'b1;
@@ -1513,6 +1577,7 @@ module txe_tb;
       fail($sformatf("at most %0d bursts were outstanding, %0d expected", outstanding_max,
                      expect_outstanding));
     if (line_on) line_rate_control(2);
+    if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_rate));
     if (frame_total > 0 && release_frames == 0) fail("no frame was timed from its launch");
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,

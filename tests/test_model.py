@@ -7,12 +7,14 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
 
+import buffer_model  # noqa: E402
 import gen_cases  # noqa: E402
 import pytest  # noqa: E402
 from txe_model import (  # noqa: E402
     Case, Engine, GateList, GateSchedule, KIND_CONFIG_ACK, KIND_CONFIG_ERR, KIND_DROPPED,
     KIND_TIMESTAMP, FLAG_EXACT, LEAD_NS, NUM_QUEUES, OP_PTP_BASE, OP_QUEUES, RELEASE_CYCLES,
-    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RTL_TOP, duration_ns, rtl_queue_count, words_of,
+    RECORD_AFTER, REG_GATE_ENABLE, REG_RING_CFG, RESET_RING_BASE, RESET_RING_LOG2, RESET_RING_STEP,
+    RTL_TOP, duration_ns, gap_cycles, rtl_queue_count, words_of,
 )
 
 CASES = os.path.join(os.path.dirname(__file__), "cases")
@@ -31,9 +33,11 @@ def small_case(end=3000):
 # ----------------------------------------------------------------
 
 def test_duration_rounds_up():
-    assert duration_ns(1500) == 4864
-    assert duration_ns(1) == 68
-    assert duration_ns(64) == 269
+    assert duration_ns(1500) == 4877
+    assert duration_ns(1) == 269
+    assert duration_ns(60) == 269
+    assert duration_ns(61) == 272
+    assert duration_ns(2048) == 6631
 
 
 def test_words():
@@ -93,7 +97,7 @@ def test_equal_launch_times_go_to_higher_queue():
     case.transmit(3, 100, launch)
     engine = Engine(case).run()
     assert [d.queue for d in engine.frames] == [3, 2]
-    assert engine.frames[1].first == engine.frames[0].first + words_of(100) + 5
+    assert engine.frames[1].first == engine.frames[0].first + words_of(100) + gap_cycles(100)
 
 
 def test_queue_order_kept_with_falling_launch_times():
@@ -112,6 +116,18 @@ def test_frame_longer_than_every_window_is_dropped():
     engine = Engine(case).run()
     kinds = [r[3] for r in sorted(engine.records) if r[2] is not None and r[2].queue == 0]
     assert kinds == [KIND_TIMESTAMP, KIND_DROPPED]
+
+
+def test_padded_frame_needs_a_window_of_d_plus_13():
+    case = small_case(8000)
+    gen_cases.gate_list(case, 3, START + 10000, 10000, [(0b0001, 282), (0b0010, 200), (0b1100, 9518)])
+    case.transmit(0, 20, START + 30000)
+    case.transmit(0, 61, START + 30000)
+    case.transmit(1, 1, START + 30000)
+    engine = Engine(case).run()
+    kinds = {q: [r[3] for r in sorted(engine.records) if r[2] is not None and r[2].queue == q]
+             for q in (0, 1)}
+    assert kinds == {0: [KIND_TIMESTAMP, KIND_DROPPED], 1: [KIND_DROPPED]}
 
 
 def test_frame_waits_for_window_it_fits():
@@ -212,3 +228,57 @@ def test_ring_cfg_of_a_missing_queue_is_an_error():
     case.configure(0, REG_RING_CFG + NUM_QUEUES, 0x9000 | (6 << 48))
     engine = Engine(case).run()
     assert [r[3] for r in engine.records] == [KIND_CONFIG_ACK, KIND_CONFIG_ERR]
+
+
+# ----------------------------------------------------------------
+# Frame buffer organizations
+# ----------------------------------------------------------------
+
+def organization(name):
+    return next(o for o in buffer_model.ORGANIZATIONS if o.name == name)
+
+
+def long_after_short_case(repeats=6):
+    case = small_case(12000)
+    for k in range(repeats):
+        for n, length in enumerate((60, 60, 60, 2048)):
+            case.transmit(0, length, START + 15000 + 4 * k + n)
+    return case
+
+
+def test_gap_counts_padding_and_fcs():
+    assert [gap_cycles(n) for n in (1, 44, 60, 61, 2048)] == [20, 10, 6, 6, 6]
+
+
+def test_four_slots_starve_a_long_frame_after_short_ones():
+    engine = buffer_model.BufferEngine(long_after_short_case(), organization("A")).run()
+    gaps = [b[1] - a[2] - 1 for a, b in zip(engine.frames, engine.frames[1:])]
+    assert engine.unfinished == 0
+    assert max(gaps) > 400
+    assert engine.line_rate(0.8) < 1600
+
+
+def test_pool_keeps_the_line_busy():
+    for name in ("D8", "E32"):
+        engine = buffer_model.BufferEngine(long_after_short_case(), organization(name)).run()
+        gaps = [b[1] - a[2] - 1 for a, b in zip(engine.frames[1:], engine.frames[2:])]
+        assert gaps == [gap_cycles(d.length) for d, _, _ in engine.frames[1:-1]], name
+        assert engine.line_rate(0.8) == pytest.approx(2500)
+
+
+def test_pool_pages_round_up():
+    pool = organization("D16")
+    assert [pool.pages_of(n) for n in (1, 256, 257, 2048)] == [1, 1, 2, 8]
+
+
+def test_power_up_leaves_only_written_slots_valid():
+    case = small_case()
+    written = case.transmit(1, 100, START + 20000)
+    case.power_up(300)
+    base = RESET_RING_BASE // 8
+    words = [case.memory[base + 2 * i + q * RESET_RING_STEP // 8]
+             for q in range(NUM_QUEUES) for i in range(1 << RESET_RING_LOG2)]
+    valid = [w for w in words if w >> 63]
+    assert len(words) == NUM_QUEUES << RESET_RING_LOG2
+    assert len(valid) == 1 and written.index == 0
+    assert sum(1 for w in words if w) > len(words) // 2
