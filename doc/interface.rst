@@ -355,8 +355,8 @@ tx_ready is low longer, words wait and a frame can start late.
 
 With GATE_ENABLE at 1 and a list in use, a frame is dropped when D + 13 ns
 exceeds the longest window of its queue in the operational cycle. It is not
-sent, its slot is freed and it gets a kind-4 record. Every frame that is kept
-therefore has a window that serves it (section 8.3). The rule is checked when
+sent, its frame buffer space is freed and it gets a kind-4 record. Every
+frame that is kept therefore has a window that serves it (section 8.3). The rule is checked when
 the frame becomes the head of its queue and again when a config change makes
 a new list operational. A queue whose gate is closed in every entry drops all
 its frames.
@@ -364,14 +364,21 @@ its frames.
 8.6 Frame buffer
 ----------------
 
-Four frame slots of 2 KB are shared by all queues. The head of each queue and
-up to three descriptors past it are staged into free slots. When no slot is
-free, a head that can start earlier takes the slot of the staged frame that
-starts latest, provided that frame is not yet due. Starts count the gate as
-well as T, and a staged head whose window is not yet known counts as starting
-where the engine's walk through the gate list has reached (specification,
-section 3). The displaced frame is read again from memory later. Staged
-frames that are not due never hold back a frame that is due.
+The frame buffer holds 8 KB in 32 pages of 256 bytes, shared by all queues,
+and up to 16 frames. A frame takes ceil(length / 256) pages anywhere in it.
+The head of each queue and up to three descriptors past it are staged while
+space is free, and every page of a frame is reserved before its data is read.
+Pages are freed as the frame streams out.
+
+A head that finds too little free space takes the space of staged frames
+that start later, the latest first, until it fits. A frame that starts later
+than the head can be taken when it is a look-ahead frame (not the head of its
+queue), or a head that is not yet due. A look-ahead frame of the head's own
+queue can always be taken. Starts count the gate as well as T, and a frame
+whose queue's window is not yet known counts as starting where the engine's
+walk through the gate list has reached (specification, section 3). The
+displaced frame is read again from memory later. Staged frames that are not
+due never hold back a frame that is due.
 
 8.7 Line rate
 -------------
@@ -379,14 +386,16 @@ frames that are not due never hold back a frame that is due.
 While due frames are waiting, in one queue or in many, a word is offered in
 every cycle in which tx_ready is high, which is 2,500 Mb/s on 32 bits at
 78.125 MHz. This assumes the MAC rule of section 8.4 and a memory that
-delivers each frame's data in time. It also assumes that no frame takes more
-cycles than the three frames sent before it and their gaps, because a frame
-is staged whole in one slot, one word per cycle, before it is sent. A long
-frame after short ones can therefore leave the line idle while it is staged.
-Frames shorter than 44 bytes also leave gaps, because a queue's next frame
-follows at the earliest 14 cycles after the one before it. These are known
-limits of the engine, and the specification (section 4.5) gives the bounds
-with the rate measured on a mix of 1 to 2,048-byte frames.
+delivers each frame's data in time. It also assumes that each frame has been
+staged by the time the frame before it and its gap end. A frame is staged
+whole, two words per cycle, and a frame of one queue can be read from memory
+only once at most three frames of that queue lie between it and the frame
+that streams. A long frame after short ones in a single queue can therefore
+leave the line idle while it is staged. Frames shorter than 44 bytes also
+leave gaps, because a queue's next frame follows at the earliest 14 cycles
+after the one before it. These are known limits of the engine, and the
+specification (section 4.5) gives the bounds with the rate on a mix of 1 to
+2,048-byte frames.
 
 9 MAC stream
 ============
@@ -513,7 +522,7 @@ ADMIN_ENTRY written while a change is pending or copied     waits until the chan
 CONFIG_CHANGE written while a change is pending or copied   waits until the change is made and the copy ends, then starts a further change
 Other administrative register written, change pending       written at once, the pending change keeps the values taken at its CONFIG_CHANGE write
 GATE_ENABLE or a config change while a frame streams        the frame is never cut, the new gates apply to later releases
-A due frame finds every slot held by later frames           it takes the slot of the staged frame that starts latest, unless that frame is due (8.6)
+A due frame finds the frame buffer full of later frames      it takes the space of staged later frames, latest first, except due heads (8.6)
 POLL_INTERVAL written while a ring waits                    applies from the next wait
 Fetches of several queues                                   the order of bursts on AXI is free, data returns in request order
 Records of different rings                                  order free (10.3)

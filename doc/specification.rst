@@ -41,15 +41,15 @@ data-flow order with their clock and a first size estimate at eight queues.
 Unit              Clock             Cells  Function
 ================  ================  =====  ==============================================================================================
 ``txe_fetch``     clk_sys           3,500  AXI4 read master, ring copy per queue, INCR bursts of up to 16 beats, eight bursts outstanding
-``txe_cdc_fifo``  both              7,000  Three Gray-pointer FIFOs in flip-flops: request (8 x 64), data (16 x 72), status (8 x 64)
+``txe_cdc_fifo``  both              7,000  Three Gray-pointer FIFOs in flip-flops: request (8 x 64), data (16 x 74), status (8 x 64)
 ``txe_desc``      clk_tx            5,000  Ring state, polling, descriptor cache of 16 entries per queue, head loading, decode
 ``txe_regs``      clk_tx            2,000  Configuration registers, written only by configuration descriptors
 ``txe_gate``      clk_tx            4,500  Gate control on wire time, both lists, config change, gate state and close time per queue
-``txe_heads``     clk_tx            6,000  Head of each queue (launch time, duration, length, slot), latest start, eligibility
+``txe_heads``     clk_tx            6,000  Head of each queue (launch time, duration, length), latest start, eligibility
 ``txe_select``    clk_tx            3,000  Eight-way comparator tree on the launch time of the eligible heads
 ``txe_release``   clk_tx            1,200  PTP and wire time registers, release comparator, stream sequencing
-``txe_prefetch``  clk_tx            2,000  Frame buffer slot allocation, frame fetch requests, staging into the frame buffer
-``txe_stream``    clk_tx            1,200  Frame buffer reads, MAC stream output, transmit timestamp
+``txe_prefetch``  clk_tx            5,000  Frame entries, page table, frame fetch requests, staging rows into the frame buffer
+``txe_stream``    clk_tx            1,500  Frame buffer row reads, MAC stream output, transmit timestamp
 ``txe_status``    clk_tx, clk_sys   1,200  Status records, status credits, status stream output
 ``txe_occ``       fast clock, scan  100    On-chip clock controller, one per fast clock
 ================  ================  =====  ==============================================================================================
@@ -73,8 +73,8 @@ itself, so the floorplan finds every macro under a fixed name.
 
 The three FIFOs carry all traffic between the clocks. The request FIFO takes
 descriptor fetches, frame fetches and ring state updates from clk_tx to the
-fetch unit. The data FIFO returns read beats, tagged with their queue, slot and
-kind, together with ring restores and read errors. The status FIFO takes
+fetch unit. The data FIFO returns read beats, tagged with their queue, frame
+entry and kind, together with ring restores and read errors. The status FIFO takes
 finished records to the status port.
 
 3 Scheduler pipeline
@@ -96,7 +96,7 @@ that sees it.
 ===============  ===========================================================================  =====================
 Stage            Registers at its end                                                         Cycles
 ===============  ===========================================================================  =====================
-Head load        launch time T, duration D, length, slot, staged flag                         several, off the loop
+Head load        launch time T, duration D, length, frame entry, staged flag                  several, off the loop
 Latest start     close time of the gate minus D, redone when the head or close time moves     1, off the loop
 Eligibility      head valid, frame staged, gate open by E + 26 ns, T and E by latest start    1
 Comparator tree  three levels of compare and select on (eligible, T, queue)                   3
@@ -142,7 +142,7 @@ Edge   Register              Content
 n      P                     ptp_time (p)
 n + 1  W, S                  p + MAC_OFFSET, and p + MAC_OFFSET + 77
 n + 2  release               S >= T, window fit, credit, winner of the tree
-n + 3  frame buffer address  slot and word 0 to the macro
+n + 3  frame buffer address  first row of the frame to the macros
 n + 4  macro input           the macro registers the address
 n + 5  output buffer         data captured after the macro's falling-edge output
 n + 6  output                tx_data, tx_keep, tx_last, tx_valid
@@ -174,7 +174,7 @@ Instance                  Macro                              Use
 ========================  =================================  ======================================================================
 u_desc_ram0, u_desc_ram1  sky130_sram_1kbyte_1rw1r_32x256_8  Descriptor cache, word 0 and word 1 of 8 queues x 16 descriptors
 u_gcl_ram0, u_gcl_ram1    sky130_sram_1kbyte_1rw1r_32x256_8  Gate control lists of 256 entries, one operational, one administrative
-u_fb_ram0 to u_fb_ram3    sky130_sram_2kbyte_1rw1r_32x512_8  Frame buffer, one 2 KB frame slot each
+u_fb_ram0 to u_fb_ram3    sky130_sram_2kbyte_1rw1r_32x512_8  Frame buffer, one 32-bit word of every 128-bit row each
 ========================  =================================  ======================================================================
 
 The macros have a typical Liberty view only. Sign-off derates them by 10%, and
@@ -204,42 +204,158 @@ CONFIG_CHANGE write until its change has been made and the copy has ended
 4.4 Frame buffer
 ----------------
 
-Each of the four slots is one macro and holds one frame of up to 2,048 bytes.
-A slot is written while its frame is staged and read while it streams, never
-both. Slots are not owned by queues. The prefetch unit stages the head of each
-queue and up to three cached descriptors past it into free slots, and passes
-the slot to the head when such a descriptor becomes the head. When no slot is
-free, a head can take the slot of a staged frame that starts later, and the
-displaced frame is fetched again later. The interface specification
-(section 8.6) gives the rule.
+The four frame buffer macros side by side form one memory of 512 rows of
+128 bits (8 KB). Word 0 of every row lies in u_fb_ram0, word 1 in u_fb_ram1
+and so on, and the four macros always share one address, select and write
+enable, so that one row is read or written per cycle. The memory is divided into 32 pages of 16 rows
+(256 bytes, 64 words). Pages are not owned by queues. A frame of L bytes
+takes ceil(L / 256) pages, at most 8, anywhere in the memory. Its pages are
+used in ascending page order, and frame word i lies in word i mod 4 of row
+(i / 4) mod 16 of the frame's page number i / 64 in that order.
 
-4.5 Throughput limit
---------------------
+Frames are held in 16 frame entries, each named by its 4-bit handle. Every
+head and every staged or streaming frame refers to its entry by handle. The
+table gives the content of an entry.
 
-A slot is written one 32-bit word per cycle through the macro's one port, so
-staging runs at exactly the line rate, and a frame is staged whole before it
-is released. Four slots hold the frame that streams and at most three more. A
-slot is free again only when its frame has been sent, so a frame can be
-staged only while the three frames released before it and their gaps stream.
-With m(k) the length of frame k in words, the stream starves before frame k
-whenever
+============  =====  ============================================================
+Field         Bits   Content
+============  =====  ============================================================
+state         3      one of the states below
+queue         3      queue of the ring that holds the descriptor
+index         8      ring index of the descriptor
+launch time   64     T, for the displacement rule
+length        12     frame length in bytes
+first page    5      lowest page that the frame owns
+============  =====  ============================================================
 
-    m(k) > m(k - 1) + m(k - 2) + m(k - 3) + 15
+A page table of 32 rows, one per page, holds a used bit and the handle of the
+owner. It is smaller than an ownership mask per entry (160 bits against 512)
+or a page list per entry (640), and it releases the pages of any set of
+entries in one cycle, since each page compares its own owner. A frame's next
+page is the lowest used page above its current one with the same owner.
+Writing and streaming move through a page in 16 rows, which leaves ample time
+to look this up a cycle ahead.
 
-even with no memory latency. The 15 cycles are the three gaps of 5 cycles.
+The next table lists the states of an entry.
 
-Line rate holds for every stream that meets this bound and whose frames are
-at least 44 bytes long. One queue of 44 to 128-byte frames reaches 2,500 Mb/s
-in the single_queue run. Shorter frames leave gaps, because a queue's next
-head is loaded, selected and released in a loop of about 14 cycles: frames of
-one word follow each other every 14 cycles, and 36-byte frames reach about
-2,446 Mb/s. Such frames lie below the 60 bytes of a minimum Ethernet frame. The
-workload's mix of 1 to 2,048-byte frames measured 1,990 Mb/s at eight queues
-and 2,052 Mb/s at four. On the same
-mix, a model of an ideal engine with the same four slots gives about
-2,070 Mb/s, and one with unlimited slots about 2,490 Mb/s. The shortfall is a
-known limit of the frame buffer that the requirements set, four 512 x 32
-SRAMs that hold one 2 KB frame each.
+========  ==================================================================  =====
+State     Meaning                                                             Pages
+========  ==================================================================  =====
+FREE      unused                                                              none
+RESERVED  pages being reserved, fetch request not yet accepted                some
+FETCH     fetch requested, beats being written                                all
+STAGED    whole frame written, can be released                                all
+FAILED    fetch ended with a read error, kind-5 record owed by the head       none
+STREAM    released, being read by the stream                                  those not yet read
+DISCARD   frame given up while beats are still to come, beats dropped         none
+========  ==================================================================  =====
+
+The prefetch unit picks one frame at a time, by turns among the queues: the
+head of a queue whose frame has no entry first, and otherwise the next cached
+descriptor of a queue whose look-ahead has room. The look-ahead is the head
+and up to three descriptors past it. The unit reads the descriptor from the
+cache. A look-ahead frame is taken only when an entry and all its pages are
+free, and a head may also displace staged frames (section 4.6). A frame that
+is taken gets its entry in state RESERVED and its pages, one per cycle from
+the lowest free page, before its fetch request goes out. All pages are
+therefore reserved before the first beat arrives, so staging never waits for
+space and cannot deadlock. The entry passes to the head when its descriptor
+becomes the head.
+
+Beats return in request order, each with its handle in the data FIFO's tag.
+Two 64-bit beats make a row, and a frame's last beat makes a row alone if it
+is the low half. The beat writer takes one beat per cycle and puts each row
+in a queue of two rows. The head of that queue is written in every cycle in
+which the stream does not read, so a row can wait there a cycle while the
+stream reads. The entry becomes STAGED when its last row is written. A read
+error ends the fetch with the entry FAILED and its pages freed. A row is
+written only while its entry is in FETCH, and a row of any other entry is
+dropped from the queue, so the pages of a frame given up during its fetch can
+be taken again at once.
+
+The stream owns the macros in a cycle in which it reads, and its reads are
+never delayed. At release the first row of the frame's first page is read
+(section 3), and later rows are read ahead into an output buffer of two rows,
+at most one row in every four cycles. A row is read only when the output
+buffer has room for it, so tx_ready holds the reads back. The stream frees
+each page when it reads the last row of the frame in that page, and frees
+the entry when the MAC accepts the last word.
+
+4.5 Throughput
+--------------
+
+Staging writes one row of four words every second cycle, twice the line rate,
+and the stream reads one row per four words sent. The stream therefore takes
+at most one cycle in four from the macros and leaves three, of which staging
+needs two. The write queue absorbs the cycle that a read takes.
+
+The stream starves before frame k only when frame k is not staged by the time
+the frame before it and its gap have been sent. A frame can be requested as
+soon as it lies in its queue's look-ahead and has an entry and its pages, and
+it is staged A + ceil(m(k) / 2) cycles later, where m(k) is its length in
+words and A is the fetch latency from the request to the first written beat.
+In one backlogged queue, frame k enters the look-ahead when frame k - 4 is
+released, so the stream starves before frame k only when
+
+    A + ceil(m(k) / 2) > m(k - 1) + m(k - 2) + m(k - 3) + m(k - 4) + 20
+
+The 20 cycles are the four gaps of 5 cycles. With several backlogged queues,
+the look-ahead holds up to four frames of each queue and at most 16 frames
+in all, so a frame is requested correspondingly earlier. Space adds no
+further limit of this kind. The 32 pages hold the frame that streams and
+three more of the largest size, the pages of the frame that streams are freed
+as it goes, and a head displaces every staged frame that starts after it
+unless that frame is a due head, which is then released first and keeps the
+line busy.
+A frame of 2,048 bytes after four frames of 64 bytes in one queue still
+starves the line for about A + 256 - 84 cycles.
+
+Frames shorter than 44 bytes leave gaps, because a queue's next head is
+loaded, selected and released in a loop of about 14 cycles: frames of one
+word follow each other every 14 cycles, and 36-byte frames reach about
+2,446 Mb/s. Such frames lie below the 60 bytes of a minimum Ethernet frame.
+
+The rates that a model of this organization gives on the workload's mix of 1
+to 2,048-byte frames are added here with the run that gives them. The frame
+buffer of four whole-frame slots that this organization replaces measured
+2,052 Mb/s on that workload at four queues.
+
+4.6 Displacement
+----------------
+
+A head whose frame has no entry, and that finds no free entry or too few
+free pages, may displace a staged frame. A candidate for displacement is any
+entry in state STAGED that is either a look-ahead frame of the head's own
+queue, a look-ahead frame of another queue that starts later than the head,
+or the head of another queue that starts later than the head and is not yet
+due. Among the candidates the frame that starts latest is displaced, and its
+entry and pages are freed at once. The head tries again and displaces
+further frames until it fits. Look-ahead frames take only free space and
+never displace, and once staged every look-ahead frame that starts after a
+head can be displaced by it, so look-ahead cannot keep the last pages from a
+head. The start of a frame is
+the later of its launch time and the opening of its queue's present or next
+window, or the point that the gate walk has reached when the window is not
+yet known. A displaced frame is fetched again when its turn comes. The
+interface specification (section 8.6) gives the rule as seen at the ports.
+
+Every entry and page is freed by one of the events in the table. Pages need
+not be contiguous, so the free space never fragments.
+
+==========================================  =====================================  ======================
+Event                                       Entry                                  Pages freed
+==========================================  =====================================  ======================
+stream reads its last row in a page         kept in STREAM                         that page
+last word accepted by the MAC               FREE                                   none left
+displaced                                   FREE                                   all
+head dropped or failed, record written      FREE, or DISCARD from FETCH            all
+RING_CFG write of its queue                 FREE, or DISCARD from FETCH, STREAM    all but in STREAM
+                                            kept
+read error                                  FAILED                                 all
+last beat or error of a DISCARD entry       FREE                                   none left
+reset of clk_sys alone                      FREE from RESERVED, FETCH, DISCARD     all of those
+reset of clk_tx                             every entry FREE                       all
+==========================================  =====================================  ======================
 
 5 Clocks, resets and modes
 ==========================
@@ -339,7 +455,7 @@ Gate lists                     kept, and a copy cut off by the reset is done aga
 Gate walk position             found again from W once W is valid                         not affected
 Ring base, size, index, phase  restored from the fetch unit's copy before the first poll  fetch unit's copy reloaded from clk_tx before any request
 Descriptor cache and heads     cleared, descriptors fetched again from the ring position  kept, fetches in flight dropped and repeated
-Frame buffer slots             cleared, frames fetched again                              staged frames kept, staging in flight dropped and repeated
+Frame entries and pages        cleared, frames fetched again                              staged frames kept, staging in flight dropped and repeated
 Stream                         a frame cut off (no tx_last) is sent again in full         not affected, staged frames are still released
 Request FIFO                   kept, fetch requests in it dropped                         flushed
 Data FIFO                      flushed                                                    flushed
