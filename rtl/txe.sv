@@ -149,11 +149,11 @@ module txe #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        data_wr_valid;
   logic        data_wr_ready;
-  logic [71:0] data_wr_data;
+  logic [73:0] data_wr_data;
   logic [4:0]  data_wr_count;
   logic        data_rd_valid;
   logic        data_rd_ready;
-  logic [71:0] data_rd_data;
+  logic [73:0] data_rd_data;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0]  data_rd_count;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -209,7 +209,7 @@ module txe #(
     .rd_count (req_rd_count)
   );
 
-  txe_cdc_fifo #(.WIDTH(72), .DEPTH(16)) u_data_fifo (
+  txe_cdc_fifo #(.WIDTH(74), .DEPTH(16)) u_data_fifo (
     .wr_clk   (clk_sys_root),
     .wr_rst_n (rst_sys_sync_n),
     .wr_valid (data_wr_valid),
@@ -419,7 +419,7 @@ module txe #(
   logic                         stream_busy;
   logic                         credit_release;
   logic                         done_valid;
-  logic [1:0]                   done_slot;
+  logic [3:0]                   done_handle;
   logic [2:0]                   done_queue;
   logic [63:0]                  done_record;
 
@@ -447,16 +447,22 @@ module txe #(
   logic                         beat_valid;
   logic                         beat_ready;
   logic [63:0]                  beat_data;
-  logic [1:0]                   beat_slot;
+  logic [3:0]                   beat_handle;
   logic                         beat_last;
   logic                         beat_error;
   logic [NUM_QUEUES-1:0]        head_staged;
   logic [NUM_QUEUES-1:0]        head_failed;
-  logic [NUM_QUEUES-1:0][1:0]   head_slot;
-  logic                         stage_write;
-  logic [1:0]                   stage_slot;
-  logic [8:0]                   stage_addr;
-  logic [31:0]                  stage_data;
+  logic [NUM_QUEUES-1:0][3:0]   head_handle;
+  logic [NUM_QUEUES-1:0][4:0]   head_page;
+  logic [3:0]                   page_handle;
+  logic [4:0]                   page_current;
+  logic [4:0]                   page_next;
+  logic                         page_free_valid;
+  logic [4:0]                   page_free_page;
+  logic                         stream_read;
+  logic                         write_valid;
+  logic [8:0]                   write_row;
+  logic [127:0]                 write_data;
 
   txe_regs #(.NUM_QUEUES(NUM_QUEUES)) u_regs (
     .clk               (clk_tx_root),
@@ -524,7 +530,7 @@ module txe #(
     .beat_valid       (beat_valid),
     .beat_ready       (beat_ready),
     .beat_data        (beat_data),
-    .beat_slot        (beat_slot),
+    .beat_handle      (beat_handle),
     .beat_last        (beat_last),
     .beat_error       (beat_error),
     .link_up          (link_up),
@@ -669,81 +675,93 @@ module txe #(
   );
 
   txe_prefetch #(.NUM_QUEUES(NUM_QUEUES)) u_prefetch (
-    .clk            (clk_tx_root),
-    .rst_n          (rst_tx_sync_n),
-    .link_up        (link_up),
-    .head_valid     (head_valid),
-    .head_index     (head_index),
-    .release_valid  (release_valid),
-    .release_queue  (release_queue),
-    .finish_valid   (finish_grant),
-    .finish_queue   (finish_queue),
-    .done_valid     (done_valid),
-    .done_slot      (done_slot),
-    .flush          (flush),
-    .dispatch       (dispatch),
-    .pending_count  (pending_count),
-    .dispatch_index (dispatch_index),
-    .ring_log2      (ring_log2),
-    .read_request   (pf_read_request),
-    .read_queue     (pf_read_queue),
-    .read_entry     (pf_read_entry),
-    .read_grant     (pf_read_grant),
-    .read_valid     (pf_read_valid),
-    .read_word0     (read_word0),
-    .read_word1     (read_word1),
-    .fetch_valid    (pf_fetch_valid),
-    .fetch_word     (pf_fetch_word),
-    .fetch_ready    (pf_fetch_ready),
-    .beat_valid     (beat_valid),
-    .beat_ready     (beat_ready),
-    .beat_data      (beat_data),
-    .beat_slot      (beat_slot),
-    .beat_last      (beat_last),
-    .beat_error     (beat_error),
-    .window_valid   (window_valid),
-    .open_at        (open_at),
-    .walk_time      (walk_time),
-    .due_time       (due_time),
-    .displace_valid (displace_valid),
-    .displace_queue (displace_queue),
-    .head_staged    (head_staged),
-    .head_failed    (head_failed),
-    .head_slot      (head_slot),
-    .stage_write    (stage_write),
-    .stage_slot     (stage_slot),
-    .stage_addr     (stage_addr),
-    .stage_data     (stage_data)
+    .clk              (clk_tx_root),
+    .rst_n            (rst_tx_sync_n),
+    .link_up          (link_up),
+    .head_valid       (head_valid),
+    .head_index       (head_index),
+    .release_valid    (release_valid),
+    .release_queue    (release_queue),
+    .finish_valid     (finish_grant),
+    .finish_queue     (finish_queue),
+    .done_valid       (done_valid),
+    .done_handle      (done_handle),
+    .flush            (flush),
+    .dispatch         (dispatch),
+    .pending_count    (pending_count),
+    .dispatch_index   (dispatch_index),
+    .ring_log2        (ring_log2),
+    .read_request     (pf_read_request),
+    .read_queue       (pf_read_queue),
+    .read_entry       (pf_read_entry),
+    .read_grant       (pf_read_grant),
+    .read_valid       (pf_read_valid),
+    .read_word0       (read_word0),
+    .read_word1       (read_word1),
+    .fetch_valid      (pf_fetch_valid),
+    .fetch_word       (pf_fetch_word),
+    .fetch_ready      (pf_fetch_ready),
+    .beat_valid       (beat_valid),
+    .beat_ready       (beat_ready),
+    .beat_data        (beat_data),
+    .beat_handle      (beat_handle),
+    .beat_last        (beat_last),
+    .beat_error       (beat_error),
+    .window_valid     (window_valid),
+    .open_at          (open_at),
+    .walk_time        (walk_time),
+    .due_time         (due_time),
+    .displace_valid   (displace_valid),
+    .displace_queue   (displace_queue),
+    .head_staged      (head_staged),
+    .head_failed      (head_failed),
+    .head_handle      (head_handle),
+    .head_page        (head_page),
+    .stream_handle    (page_handle),
+    .stream_page      (page_current),
+    .stream_next_page (page_next),
+    .page_free_valid  (page_free_valid),
+    .page_free_page   (page_free_page),
+    .stream_read      (stream_read),
+    .write_valid      (write_valid),
+    .write_row        (write_row),
+    .write_data       (write_data)
   );
 
   txe_stream #(.NUM_QUEUES(NUM_QUEUES)) u_stream (
-    .clk           (clk_tx_root),
-    .rst_n         (rst_tx_sync_n),
-    .release_valid (release_valid),
-    .release_queue (release_queue),
-    .head_slot     (head_slot),
-    .head_length   (head_length),
-    .head_index    (head_index),
-    .stamp_time    (stamp_time),
-    .busy          (stream_busy),
-    .stage_write   (stage_write),
-    .stage_slot    (stage_slot),
-    .stage_addr    (stage_addr),
-    .stage_data    (stage_data),
-    .fb_cs         (fb_ram_cs),
-    .fb_we         (fb_ram_we),
-    .fb_addr       (fb_ram_addr),
-    .fb_wdata      (fb_ram_wdata),
-    .fb_rdata      (fb_ram_rdata),
-    .tx_data       (tx_data),
-    .tx_keep       (tx_keep),
-    .tx_last       (tx_last),
-    .tx_valid      (tx_valid),
-    .tx_ready      (tx_ready),
-    .done_valid    (done_valid),
-    .done_slot     (done_slot),
-    .done_queue    (done_queue),
-    .done_record   (done_record)
+    .clk             (clk_tx_root),
+    .rst_n           (rst_tx_sync_n),
+    .release_valid   (release_valid),
+    .release_queue   (release_queue),
+    .head_handle     (head_handle),
+    .head_page       (head_page),
+    .head_length     (head_length),
+    .head_index      (head_index),
+    .stamp_time      (stamp_time),
+    .busy            (stream_busy),
+    .page_handle     (page_handle),
+    .page_current    (page_current),
+    .page_next       (page_next),
+    .page_free_valid (page_free_valid),
+    .page_free_page  (page_free_page),
+    .read_now        (stream_read),
+    .write_valid     (write_valid),
+    .write_row       (write_row),
+    .write_data      (write_data),
+    .fb_cs           (fb_ram_cs),
+    .fb_we           (fb_ram_we),
+    .fb_addr         (fb_ram_addr),
+    .fb_wdata        (fb_ram_wdata),
+    .fb_rdata        (fb_ram_rdata),
+    .tx_data         (tx_data),
+    .tx_keep         (tx_keep),
+    .tx_last         (tx_last),
+    .tx_valid        (tx_valid),
+    .tx_ready        (tx_ready),
+    .done_valid      (done_valid),
+    .done_handle     (done_handle),
+    .done_queue      (done_queue),
+    .done_record     (done_record)
   );
 
   txe_status #(.NUM_QUEUES(NUM_QUEUES), .DEPTH(8)) u_status (

@@ -43,7 +43,7 @@ module txe_desc
   // Data FIFO
   input  logic                         data_valid,
   output logic                         data_ready,
-  input  logic [71:0]                  data_word,
+  input  logic [73:0]                  data_word,
 
   // Descriptor cache macros (word 0, word 1)
   output logic [1:0]                   ram_cs,
@@ -66,7 +66,7 @@ module txe_desc
   output logic                         beat_valid,
   input  logic                         beat_ready,
   output logic [63:0]                  beat_data,
-  output logic [1:0]                   beat_slot,
+  output logic [3:0]                   beat_handle,
   output logic                         beat_last,
   output logic                         beat_error,
   output logic                         link_up,
@@ -587,9 +587,9 @@ module txe_desc
   logic        desc_beat_ready;
   logic        word0_phase_ok;
 
-  assign data_kind  = data_word[71:70];
-  assign data_queue = data_word[69:67];
-  assign data_last  = data_word[66];
+  assign data_kind  = data_word[73:72];
+  assign data_queue = data_word[71:69];
+  assign data_last  = data_word[68];
 
   // A request's first beat takes its state straight from the ring
   logic [2:0]  eff_queue;
@@ -637,7 +637,7 @@ module txe_desc
   end
 
   assign beat_data = data_word[63:0];
-  assign beat_slot = data_word[65:64];
+  assign beat_handle = data_word[67:64];
   assign beat_last = data_last;
   assign data_take = data_valid && data_ready;
   assign track_pop = data_take && (track_count != 5'd0) &&

@@ -28,7 +28,7 @@ module txe_fetch
   // Data FIFO, write side
   output logic                          data_valid,
   input  logic                          data_ready,
-  output logic [71:0]                   data_word,
+  output logic [73:0]                   data_word,
   input  logic [$clog2(DATA_DEPTH):0]   data_count,
 
   // AXI4 read address channel
@@ -84,7 +84,7 @@ module txe_fetch
   logic        split_valid;
   logic        split_frame;
   logic [2:0]  split_queue;
-  logic [1:0]  split_slot;
+  logic [3:0]  split_handle;
   logic [39:0] split_addr;
   logic [9:0]  split_beats;
   logic [9:0]  start_beats;
@@ -95,7 +95,7 @@ module txe_fetch
   logic        next_valid;
   logic        next_frame;
   logic [2:0]  next_queue;
-  logic [1:0]  next_slot;
+  logic [3:0]  next_handle;
   logic        next_final;
   logic [39:0] next_addr;
   logic [3:0]  next_len;
@@ -111,7 +111,7 @@ module txe_fetch
   // Bursts in flight, in the order their data returns
   logic [MAX_OUTSTANDING-1:0]      track_frame;
   logic [MAX_OUTSTANDING-1:0][2:0] track_queue;
-  logic [MAX_OUTSTANDING-1:0][1:0] track_slot;
+  logic [MAX_OUTSTANDING-1:0][3:0] track_handle;
   logic [MAX_OUTSTANDING-1:0]      track_final;
   logic [MAX_OUTSTANDING-1:0]      track_stale;
   logic [TRACK_WIDTH-1:0]          track_head;
@@ -283,7 +283,7 @@ module txe_fetch
       split_valid <= 1'b0;
       split_frame <= 1'b0;
       split_queue <= '0;
-      split_slot  <= '0;
+      split_handle <= '0;
       split_addr  <= '0;
       split_beats <= '0;
     end else if (tx_in_reset) begin
@@ -292,7 +292,7 @@ module txe_fetch
       split_valid <= 1'b1;
       split_frame <= req_kind == REQ_FRAME;
       split_queue <= req_data[54:52];
-      split_slot  <= req_data[56:55];
+      split_handle <= req_data[58:55];
       split_addr  <= {req_data[39:3], 3'd0};
       split_beats <= start_beats;
     end else if (split_step) begin
@@ -309,7 +309,7 @@ module txe_fetch
       next_valid <= 1'b0;
       next_frame <= 1'b0;
       next_queue <= '0;
-      next_slot  <= '0;
+      next_handle <= '0;
       next_final <= 1'b0;
       next_addr  <= '0;
       next_len   <= '0;
@@ -319,7 +319,7 @@ module txe_fetch
       next_valid <= 1'b1;
       next_frame <= split_frame;
       next_queue <= split_queue;
-      next_slot  <= split_slot;
+      next_handle <= split_handle;
       next_final <= burst_final;
       next_addr  <= split_addr;
       next_len   <= 4'(burst_beats - 5'd1);
@@ -387,7 +387,7 @@ module txe_fetch
     if (track_push) begin
       track_frame[track_tail] <= next_frame;
       track_queue[track_tail] <= next_queue;
-      track_slot[track_tail]  <= next_slot;
+      track_handle[track_tail] <= next_handle;
       track_final[track_tail] <= next_final;
     end
   end
@@ -473,14 +473,14 @@ module txe_fetch
     data_word  = '0;
     if (restore_active) begin
       data_valid = 1'b1;
-      data_word  = {DATA_RESTORE, 3'(restore_queue), 1'b1, 2'd0, restore_data};
+      data_word  = {DATA_RESTORE, 3'(restore_queue), 1'b1, 4'd0, restore_data};
     end else if (error_write) begin
       data_valid = 1'b1;
-      data_word  = {DATA_ERROR, track_queue[track_head], 1'b1, track_slot[track_head], 64'd0};
+      data_word  = {DATA_ERROR, track_queue[track_head], 1'b1, track_handle[track_head], 64'd0};
     end else if (beat_write) begin
       data_valid = 1'b1;
       data_word  = {track_frame[track_head] ? DATA_FRAME : DATA_DESC, track_queue[track_head],
-                    beat_request_last, track_slot[track_head], beat_data};
+                    beat_request_last, track_handle[track_head], beat_data};
     end
   end
 

@@ -18,7 +18,7 @@ package txe_pkg;
   // A window serves a frame only when it is one step of W longer than D
   localparam logic [15:0] FIT_MARGIN_NS   = 16'd13;
 
-  // A staged frame keeps its slot once it is due
+  // A staged head keeps its frame buffer space once it is due
   localparam logic [63:0] DISPLACE_NS     = 64'd77;
 
   localparam logic [63:0] WALK_AHEAD_NS   = 64'd8192;
@@ -51,14 +51,18 @@ package txe_pkg;
   localparam logic [1:0] DATA_ERROR     = 2'd3;
 
   // ================================================================
-  // Slot states
+  // Frame buffer
   // ================================================================
 
-  localparam logic [2:0] SLOT_FREE      = 3'd0;
-  localparam logic [2:0] SLOT_FETCH     = 3'd1;
-  localparam logic [2:0] SLOT_STAGED    = 3'd2;
-  localparam logic [2:0] SLOT_FAILED    = 3'd3;
-  localparam logic [2:0] SLOT_STREAM    = 3'd4;
-  localparam logic [2:0] SLOT_DISCARD   = 3'd5;
+  localparam int         FRAME_ENTRIES  = 16;
+  localparam int         FRAME_PAGES    = 32;
+
+  localparam logic [2:0] FRAME_FREE     = 3'd0;
+  localparam logic [2:0] FRAME_RESERVED = 3'd1;
+  localparam logic [2:0] FRAME_FETCH    = 3'd2;
+  localparam logic [2:0] FRAME_STAGED   = 3'd3;
+  localparam logic [2:0] FRAME_FAILED   = 3'd4;
+  localparam logic [2:0] FRAME_STREAM   = 3'd5;
+  localparam logic [2:0] FRAME_DISCARD  = 3'd6;
 
 endpackage

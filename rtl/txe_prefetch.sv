@@ -1,14 +1,17 @@
 // ----------------------------------------------------------------
-// txe_prefetch.sv : frame buffer slots and frame staging
+// txe_prefetch.sv : frame entries, page table and frame staging
 // ----------------------------------------------------------------
 module txe_prefetch
   import txe_pkg::REQ_FRAME;
-  import txe_pkg::SLOT_FREE;
-  import txe_pkg::SLOT_FETCH;
-  import txe_pkg::SLOT_STAGED;
-  import txe_pkg::SLOT_FAILED;
-  import txe_pkg::SLOT_STREAM;
-  import txe_pkg::SLOT_DISCARD;
+  import txe_pkg::FRAME_ENTRIES;
+  import txe_pkg::FRAME_PAGES;
+  import txe_pkg::FRAME_FREE;
+  import txe_pkg::FRAME_RESERVED;
+  import txe_pkg::FRAME_FETCH;
+  import txe_pkg::FRAME_STAGED;
+  import txe_pkg::FRAME_FAILED;
+  import txe_pkg::FRAME_STREAM;
+  import txe_pkg::FRAME_DISCARD;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -24,7 +27,7 @@ module txe_prefetch
   input  logic                         finish_valid,
   input  logic [2:0]                   finish_queue,
   input  logic                         done_valid,
-  input  logic [1:0]                   done_slot,
+  input  logic [3:0]                   done_handle,
 
   // Rings
   input  logic [NUM_QUEUES-1:0]        flush,
@@ -51,7 +54,7 @@ module txe_prefetch
   input  logic                         beat_valid,
   output logic                         beat_ready,
   input  logic [63:0]                  beat_data,
-  input  logic [1:0]                   beat_slot,
+  input  logic [3:0]                   beat_handle,
   input  logic                         beat_last,
   input  logic                         beat_error,
 
@@ -68,70 +71,179 @@ module txe_prefetch
   // Staging state of each head
   output logic [NUM_QUEUES-1:0]        head_staged,
   output logic [NUM_QUEUES-1:0]        head_failed,
-  output logic [NUM_QUEUES-1:0][1:0]   head_slot,
+  output logic [NUM_QUEUES-1:0][3:0]   head_handle,
+  output logic [NUM_QUEUES-1:0][4:0]   head_page,
 
-  // Slot writes
-  output logic                         stage_write,
-  output logic [1:0]                   stage_slot,
-  output logic [8:0]                   stage_addr,
-  output logic [31:0]                  stage_data
+  // Pages of the frame that streams
+  input  logic [3:0]                   stream_handle,
+  input  logic [4:0]                   stream_page,
+  output logic [4:0]                   stream_next_page,
+  input  logic                         page_free_valid,
+  input  logic [4:0]                   page_free_page,
+
+  // Row writes, in cycles without a stream read
+  input  logic                         stream_read,
+  output logic                         write_valid,
+  output logic [8:0]                   write_row,
+  output logic [127:0]                 write_data
 );
-
-  localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
 
   localparam logic [1:0] LOOKAHEAD = 2'd3;
 
   // ================================================================
-  // Slot table
+  // Per-queue lookups, in range for every queue count
   // ================================================================
 
-  logic [3:0][2:0]  slot_state;
-  logic [3:0][2:0]  slot_queue;
-  logic [3:0][7:0]  slot_index;
-  logic [3:0][63:0] slot_time;
-  logic [3:0][9:0]  slot_words;
+  function automatic logic queue_bit(input logic [NUM_QUEUES-1:0] values, input logic [2:0] queue);
+    queue_bit = 1'b0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_bit = values[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] queue_byte(input logic [NUM_QUEUES-1:0][7:0] values, input logic [2:0] queue);
+    queue_byte = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_byte = values[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] queue_nibble(input logic [NUM_QUEUES-1:0][3:0] values, input logic [2:0] queue);
+    queue_nibble = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_nibble = values[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [1:0] queue_pair(input logic [NUM_QUEUES-1:0][1:0] values, input logic [2:0] queue);
+    queue_pair = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_pair = values[q];
+      end
+    end
+  endfunction
+
+  // Earliest opening of a queue's gate. A queue with no known window
+  // cannot open before the walk has passed, so that is a lower bound.
+  function automatic logic [63:0] gate_bound(input logic [2:0] queue);
+    gate_bound = walk_time;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if ((queue == 3'(q)) && window_valid[q]) begin
+        gate_bound = open_at[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] ring_wrap(input logic [7:0] index, input logic [3:0] log2);
+    logic [7:0] mask;
+    mask      = 8'((9'd1 << log2) - 9'd1);
+    ring_wrap = index & mask;
+  endfunction
+
+  function automatic logic [63:0] max64(input logic [63:0] a, input logic [63:0] b);
+    max64 = (a > b) ? a : b;
+  endfunction
+
+  // ================================================================
+  // Frame entries and page table
+  // ================================================================
+
+  logic [FRAME_ENTRIES-1:0][2:0]  entry_state;
+  logic [FRAME_ENTRIES-1:0][2:0]  entry_queue;
+  logic [FRAME_ENTRIES-1:0][7:0]  entry_index;
+  logic [FRAME_ENTRIES-1:0][63:0] entry_time;
+  logic [FRAME_ENTRIES-1:0][4:0]  entry_first;
+  logic [FRAME_ENTRIES-1:0][2:0]  entry_next;
+  logic [FRAME_ENTRIES-1:0]       entry_drop;
+  logic [FRAME_ENTRIES-1:0]       entry_head;
+
+  logic [FRAME_PAGES-1:0]         page_used;
+  logic [FRAME_PAGES-1:0][3:0]    page_owner;
+  logic [5:0]                     free_pages;
+
+  // Lowest used page above a given one that belongs to a given entry
+  function automatic logic [4:0] next_owned(input logic [FRAME_PAGES-1:0] used,
+                                            input logic [FRAME_PAGES-1:0][3:0] owner,
+                                            input logic [3:0] handle,
+                                            input logic [4:0] page);
+    next_owned = '0;
+    for (int p = FRAME_PAGES - 1; p >= 0; p--) begin
+      if (used[p] && (owner[p] == handle) && (5'(p) > page)) begin
+        next_owned = 5'(p);
+      end
+    end
+  endfunction
+
+  // A frame is the head of its queue when its ring index is the head's
+  for (genvar e = 0; e < FRAME_ENTRIES; e++) begin : g_entry_head
+    assign entry_head[e] = (entry_state[e] != FRAME_FREE) && (entry_state[e] != FRAME_DISCARD) &&
+                           queue_bit(head_valid, entry_queue[e]) &&
+                           (entry_index[e] == queue_byte(head_index, entry_queue[e]));
+  end
 
   logic [NUM_QUEUES-1:0] head_unstaged;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_match
-    logic [3:0] match;
-    for (genvar s = 0; s < 4; s++) begin : g_slot
-      assign match[s] = (slot_state[s] != SLOT_FREE) && (slot_state[s] != SLOT_DISCARD) &&
-                        (slot_queue[s] == 3'(q)) && (slot_index[s] == head_index[q]);
+    logic [FRAME_ENTRIES-1:0] match;
+    for (genvar e = 0; e < FRAME_ENTRIES; e++) begin : g_entry
+      assign match[e] = entry_head[e] && (entry_queue[e] == 3'(q));
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         head_staged[q]   <= 1'b0;
         head_failed[q]   <= 1'b0;
-        head_slot[q]     <= '0;
+        head_handle[q]   <= '0;
+        head_page[q]     <= '0;
         head_unstaged[q] <= 1'b0;
       end else begin
-        head_staged[q]   <= 1'b0;
-        head_failed[q]   <= 1'b0;
-        head_slot[q]     <= '0;
-        for (int s = 0; s < 4; s++) begin
-          if (match[s]) begin
-            head_staged[q] <= (slot_state[s] == SLOT_STAGED);
-            head_failed[q] <= (slot_state[s] == SLOT_FAILED);
-            head_slot[q]   <= 2'(s);
+        head_staged[q] <= 1'b0;
+        head_failed[q] <= 1'b0;
+        head_handle[q] <= '0;
+        head_page[q]   <= '0;
+        for (int e = 0; e < FRAME_ENTRIES; e++) begin
+          if (match[e]) begin
+            head_staged[q] <= (entry_state[e] == FRAME_STAGED);
+            head_failed[q] <= (entry_state[e] == FRAME_FAILED);
+            head_handle[q] <= 4'(e);
+            head_page[q]   <= entry_first[e];
           end
         end
-        head_unstaged[q] <= head_valid[q] && (match == 4'd0) && !flush[q];
+        head_unstaged[q] <= head_valid[q] && (match == '0) && !flush[q];
       end
     end
   end
 
-  logic [1:0] free_slot;
-  logic       free_found;
+  logic [3:0] free_entry;
+  logic       free_entry_found;
+  logic [4:0] free_page;
+  logic       free_page_found;
 
   always_comb begin
-    free_slot  = '0;
-    free_found = 1'b0;
-    for (int s = 3; s >= 0; s--) begin
-      if (slot_state[s] == SLOT_FREE) begin
-        free_slot  = 2'(s);
-        free_found = 1'b1;
+    free_entry       = '0;
+    free_entry_found = 1'b0;
+    for (int e = FRAME_ENTRIES - 1; e >= 0; e--) begin
+      if (entry_state[e] == FRAME_FREE) begin
+        free_entry       = 4'(e);
+        free_entry_found = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    free_page       = '0;
+    free_page_found = 1'b0;
+    for (int p = FRAME_PAGES - 1; p >= 0; p--) begin
+      if (!page_used[p]) begin
+        free_page       = 5'(p);
+        free_page_found = 1'b1;
       end
     end
   end
@@ -140,14 +252,17 @@ module txe_prefetch
   // Staging decisions
   // ================================================================
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     PF_SCAN,
     PF_READ,
     PF_WAIT,
     PF_CHECK,
+    PF_FIT,
     PF_VICTIM,
     PF_DECIDE,
-    PF_ALLOC
+    PF_SETTLE,
+    PF_ALLOC,
+    PF_REQUEST
   } pf_state_t;
 
   pf_state_t   pf_state;
@@ -163,115 +278,144 @@ module txe_prefetch
   logic [63:0] cand_time;
   logic [63:0] cand_key;
   logic        cand_known;
-  logic [1:0]  victim_scan;
-  logic        victim_found;
-  logic [1:0]  victim_slot;
-  logic [63:0] victim_key;
-  logic        victim_take;
+  logic [3:0]  cand_pages;
+  logic [3:0]  cand_handle;
+  logic [3:0]  alloc_count;
   logic [NUM_QUEUES-1:0][1:0] lookahead;
   logic [NUM_QUEUES-1:0]      consider;
 
   // Rotating pick of an unstaged head, else of a queue with look-ahead room
-  logic [2:0] head_pick;
-  logic       head_pick_found;
-  logic [2:0] ahead_pick;
-  logic       ahead_pick_found;
+  logic [NUM_QUEUES-1:0] ahead_room;
+  logic [2:0]            head_pick;
+  logic                  head_pick_found;
+  logic [2:0]            ahead_pick;
+  logic                  ahead_pick_found;
 
-  always_comb begin
-    head_pick        = '0;
-    head_pick_found  = 1'b0;
-    ahead_pick       = '0;
-    ahead_pick_found = 1'b0;
-    for (int n = 7; n >= 0; n--) begin
-      logic [2:0] q;
-      q = scan_pointer + 3'(n);
-      if ({29'd0, q} < NUM_QUEUES) begin
-        if (head_unstaged[QUEUE_WIDTH'(q)]) begin
-          head_pick       = q;
-          head_pick_found = 1'b1;
-        end
-        if ((lookahead[q] < LOOKAHEAD) && ({3'd0, lookahead[q]} < pending_count[q]) && !flush[QUEUE_WIDTH'(q)]) begin
-          ahead_pick       = q;
-          ahead_pick_found = 1'b1;
-        end
-      end
-    end
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_room
+    assign ahead_room[q] = (lookahead[q] < LOOKAHEAD) && ({3'd0, lookahead[q]} < pending_count[q]) && !flush[q];
   end
 
-  function automatic logic [7:0] ring_wrap(input logic [7:0] index, input logic [3:0] log2);
-    logic [7:0] mask;
-    mask      = 8'((9'd1 << log2) - 9'd1);
-    ring_wrap = index & mask;
-  endfunction
-
-  function automatic logic [63:0] max64(input logic [63:0] a, input logic [63:0] b);
-    max64 = (a > b) ? a : b;
-  endfunction
-
-  // Earliest opening of a queue's gate. A queue with no known window
-  // cannot open before the walk has passed, so that is a lower bound.
-  function automatic logic [63:0] gate_bound(input logic [NUM_QUEUES-1:0] known,
-                                             input logic [NUM_QUEUES-1:0][63:0] opens,
-                                             input logic [63:0] walked,
-                                             input logic [2:0] queue);
-    gate_bound = walked;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if ((queue == 3'(q)) && known[q]) begin
-        gate_bound = opens[q];
+  function automatic logic [3:0] rotate_pick(input logic [NUM_QUEUES-1:0] want, input logic [2:0] from);
+    logic [2:0] first;
+    logic       first_found;
+    logic [2:0] after;
+    logic       after_found;
+    first       = '0;
+    first_found = 1'b0;
+    after       = '0;
+    after_found = 1'b0;
+    for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
+      if (want[q]) begin
+        first       = 3'(q);
+        first_found = 1'b1;
+        if (3'(q) >= from) begin
+          after       = 3'(q);
+          after_found = 1'b1;
+        end
       end
     end
+    rotate_pick = after_found ? {1'b1, after} : {first_found, first};
   endfunction
+
+  assign {head_pick_found, head_pick}   = rotate_pick(head_unstaged, scan_pointer);
+  assign {ahead_pick_found, ahead_pick} = rotate_pick(ahead_room, scan_pointer);
 
   logic        cand_valid_frame;
   logic        cand_still_head;
   logic [11:0] cand_length;
-  logic [63:0] victim_scan_time;
-  logic [63:0] victim_scan_gate;
-  logic [63:0] victim_scan_key;
-  logic        victim_scan_later;
+  logic        cand_reserved;
+  logic        take_entry;
+  logic        alloc_take;
+  logic        request_take;
 
   assign cand_length      = cand_word0[51:40];
   assign cand_valid_frame = (cand_word0[58:56] == 3'd0) && (cand_length != 12'd0) &&
                             (cand_length <= 12'd2048) && (cand_word0[2:0] == 3'd0);
   assign cand_still_head  = !cand_head ||
-                            (head_unstaged[QUEUE_WIDTH'(cand_queue)] && (head_index[QUEUE_WIDTH'(cand_queue)] == cand_index));
-  // The key is the larger of two times, so it beats the best key when
-  // either time does. Both compares then run beside the maximum.
-  assign victim_scan_time  = slot_time[victim_scan];
-  assign victim_scan_gate  = gate_bound(window_valid, open_at, walk_time, slot_queue[victim_scan]);
-  assign victim_scan_key   = max64(victim_scan_time, victim_scan_gate);
-  assign victim_scan_later = (victim_scan_time > victim_key) || (victim_scan_gate > victim_key);
-  assign victim_take      = victim_found && cand_known && (victim_key > cand_key) &&
-                            (victim_key > due_time);
-  assign displace_valid   = (pf_state == PF_DECIDE) && victim_take && !cand_abort &&
-                            (slot_state[victim_slot] == SLOT_STAGED);
-  assign displace_queue   = slot_queue[victim_slot];
+                            (queue_bit(head_unstaged, cand_queue) && (queue_byte(head_index, cand_queue) == cand_index));
+  assign cand_reserved    = (entry_state[cand_handle] == FRAME_RESERVED);
+
+  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_still_head &&
+                        free_entry_found && ({2'd0, cand_pages} <= free_pages);
+  assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !entry_drop[cand_handle] && free_page_found;
+  assign request_take = fetch_valid && fetch_ready;
 
   assign read_request = (pf_state == PF_READ);
   assign read_queue   = cand_queue;
   assign read_entry   = cand_index[3:0];
 
-  assign fetch_valid = (pf_state == PF_ALLOC) && !cand_abort && free_found && link_up;
-  assign fetch_word  = {REQ_FRAME, 5'd0, free_slot, cand_queue, cand_length, cand_word0[39:0]};
+  assign fetch_valid = (pf_state == PF_REQUEST) && cand_reserved && !cand_abort && link_up &&
+                       !queue_bit(flush, cand_queue);
+  assign fetch_word  = {REQ_FRAME, 3'd0, cand_handle, cand_queue, cand_length, cand_word0[39:0]};
+
+  // Displacement search. Each entry's times are registered first and
+  // compared a cycle later, to keep the 64-bit compares off the muxes.
+  logic [4:0]  victim_scan;
+  logic        victim_found;
+  logic [3:0]  victim_handle;
+  logic [63:0] victim_key;
+  logic        probe_valid;
+  logic [3:0]  probe_handle;
+  logic        probe_own;
+  logic        probe_head;
+  logic [63:0] probe_time;
+  logic [63:0] probe_gate;
+  logic        probe_later;
+  logic        probe_not_due;
+  logic        probe_beats;
+  logic        probe_take;
+
+  assign probe_later   = (probe_time > cand_key) || (probe_gate > cand_key);
+  assign probe_not_due = (probe_time > due_time) || (probe_gate > due_time);
+  assign probe_beats   = !victim_found || (probe_time > victim_key) || (probe_gate > victim_key);
+  assign probe_take    = probe_valid && probe_beats &&
+                         ((!probe_head && probe_own) ||
+                          (cand_known && probe_later && (!probe_head || probe_not_due)));
+
+  assign displace_valid = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
+                          (entry_state[victim_handle] == FRAME_STAGED);
+  assign displace_queue = entry_queue[victim_handle];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pf_state     <= PF_SCAN;
-      scan_pointer <= '0;
-      cand_queue   <= '0;
-      cand_index   <= '0;
-      cand_head    <= 1'b0;
-      cand_abort   <= 1'b0;
-      cand_word0   <= '0;
-      cand_time    <= '0;
-      cand_key     <= '0;
-      cand_known   <= 1'b0;
-      victim_scan  <= '0;
-      victim_found <= 1'b0;
-      victim_slot  <= '0;
-      victim_key   <= '0;
+      probe_valid  <= 1'b0;
+      probe_handle <= '0;
+      probe_own    <= 1'b0;
+      probe_head   <= 1'b0;
+      probe_time   <= '0;
+      probe_gate   <= '0;
     end else begin
-      if (flush[QUEUE_WIDTH'(cand_queue)] || !link_up) begin
+      probe_valid  <= (pf_state == PF_VICTIM) && !victim_scan[4] &&
+                      (entry_state[victim_scan[3:0]] == FRAME_STAGED);
+      probe_handle <= victim_scan[3:0];
+      probe_own    <= (entry_queue[victim_scan[3:0]] == cand_queue);
+      probe_head   <= entry_head[victim_scan[3:0]];
+      probe_time   <= entry_time[victim_scan[3:0]];
+      probe_gate   <= gate_bound(entry_queue[victim_scan[3:0]]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pf_state      <= PF_SCAN;
+      scan_pointer  <= '0;
+      cand_queue    <= '0;
+      cand_index    <= '0;
+      cand_head     <= 1'b0;
+      cand_abort    <= 1'b0;
+      cand_word0    <= '0;
+      cand_time     <= '0;
+      cand_key      <= '0;
+      cand_known    <= 1'b0;
+      cand_pages    <= '0;
+      cand_handle   <= '0;
+      alloc_count   <= '0;
+      victim_scan   <= '0;
+      victim_found  <= 1'b0;
+      victim_handle <= '0;
+      victim_key    <= '0;
+    end else begin
+      if (queue_bit(flush, cand_queue) || !link_up) begin
         cand_abort <= 1'b1;
       end
 
@@ -280,14 +424,14 @@ module txe_prefetch
           cand_abort <= 1'b0;
           if (link_up && head_pick_found) begin
             cand_queue   <= head_pick;
-            cand_index   <= head_index[QUEUE_WIDTH'(head_pick)];
+            cand_index   <= queue_byte(head_index, head_pick);
             cand_head    <= 1'b1;
             scan_pointer <= head_pick + 3'd1;
             pf_state     <= PF_READ;
-          end else if (link_up && ahead_pick_found && free_found) begin
+          end else if (link_up && ahead_pick_found && free_entry_found && (free_pages != 6'd0)) begin
             cand_queue   <= ahead_pick;
-            cand_index   <= ring_wrap(dispatch_index[QUEUE_WIDTH'(ahead_pick)] + {6'd0, lookahead[QUEUE_WIDTH'(ahead_pick)]},
-                                      ring_log2[QUEUE_WIDTH'(ahead_pick)]);
+            cand_index   <= ring_wrap(queue_byte(dispatch_index, ahead_pick) + {6'd0, queue_pair(lookahead, ahead_pick)},
+                                      queue_nibble(ring_log2, ahead_pick));
             cand_head    <= 1'b0;
             scan_pointer <= ahead_pick + 3'd1;
             pf_state     <= PF_READ;
@@ -308,51 +452,74 @@ module txe_prefetch
           end
         end
 
-        // Skip what is not a frame, find the key otherwise
+        // Skip what is not a frame, find the key and page count otherwise
         PF_CHECK: begin
-          cand_key     <= max64(cand_time, gate_bound(window_valid, open_at, walk_time, cand_queue));
-          cand_known   <= window_valid[QUEUE_WIDTH'(cand_queue)];
+          cand_key   <= max64(cand_time, gate_bound(cand_queue));
+          cand_known <= queue_bit(window_valid, cand_queue);
+          cand_pages <= 4'((cand_length + 12'd255) >> 8);
+          if (cand_abort || !cand_still_head || !cand_valid_frame) begin
+            pf_state <= PF_SCAN;
+          end else begin
+            pf_state <= PF_FIT;
+          end
+        end
+
+        PF_FIT: begin
           victim_scan  <= '0;
           victim_found <= 1'b0;
           victim_key   <= '0;
-          if (cand_abort || !cand_still_head) begin
-            pf_state <= PF_SCAN;
-          end else if (!cand_valid_frame) begin
-            pf_state <= PF_SCAN;
-          end else if (free_found) begin
-            pf_state <= PF_ALLOC;
-          end else if (cand_head) begin
+          alloc_count  <= '0;
+          if (take_entry) begin
+            cand_handle <= free_entry;
+            pf_state    <= PF_ALLOC;
+          end else if (cand_head && !cand_abort && cand_still_head) begin
             pf_state <= PF_VICTIM;
           end else begin
             pf_state <= PF_SCAN;
           end
         end
 
-        // Staged frame that can start latest
+        // Staged frame that can start latest among those the head may take
         PF_VICTIM: begin
-          if ((slot_state[victim_scan] == SLOT_STAGED) && (!victim_found || victim_scan_later)) begin
-            victim_found <= 1'b1;
-            victim_slot  <= victim_scan;
-            victim_key   <= victim_scan_key;
-          end
-          victim_scan <= victim_scan + 2'd1;
-          if (victim_scan == 2'd3) begin
+          if (!victim_scan[4]) begin
+            victim_scan <= victim_scan + 5'd1;
+          end else begin
             pf_state <= PF_DECIDE;
+          end
+          if (probe_take) begin
+            victim_found  <= 1'b1;
+            victim_handle <= probe_handle;
+            victim_key    <= max64(probe_time, probe_gate);
           end
         end
 
         PF_DECIDE: begin
           if (displace_valid) begin
-            pf_state <= PF_ALLOC;
+            pf_state <= PF_SETTLE;
           end else begin
             pf_state <= PF_SCAN;
           end
         end
 
+        // The freed pages reach the free count one cycle later
+        PF_SETTLE: begin
+          pf_state <= PF_FIT;
+        end
+
+        // One page per cycle, the count was checked with nothing else taking pages
         PF_ALLOC: begin
-          if (cand_abort || !free_found || !link_up) begin
+          if (!cand_reserved) begin
             pf_state <= PF_SCAN;
-          end else if (fetch_ready) begin
+          end else if (alloc_take) begin
+            alloc_count <= alloc_count + 4'd1;
+            if (alloc_count + 4'd1 == cand_pages) begin
+              pf_state <= PF_REQUEST;
+            end
+          end
+        end
+
+        PF_REQUEST: begin
+          if (!cand_reserved || request_take) begin
             pf_state <= PF_SCAN;
           end
         end
@@ -367,12 +534,14 @@ module txe_prefetch
   // A look-ahead candidate is done with once it is skipped or requested
   always_comb begin
     consider = '0;
-    if (!cand_head && !cand_abort) begin
-      if ((pf_state == PF_CHECK) && cand_still_head && !cand_valid_frame) begin
-        consider[QUEUE_WIDTH'(cand_queue)] = 1'b1;
-      end
-      if ((pf_state == PF_ALLOC) && fetch_valid && fetch_ready) begin
-        consider[QUEUE_WIDTH'(cand_queue)] = 1'b1;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (!cand_head && !cand_abort && (cand_queue == 3'(q))) begin
+        if ((pf_state == PF_CHECK) && !cand_valid_frame) begin
+          consider[q] = 1'b1;
+        end
+        if (request_take) begin
+          consider[q] = 1'b1;
+        end
       end
     end
   end
@@ -400,150 +569,260 @@ module txe_prefetch
   end
 
   // ================================================================
-  // Beat writer, each 64-bit beat is two slot writes
+  // Beat writer, two beats make a row
   // ================================================================
 
-  logic [63:0] hold_data;
-  logic        hold_valid;
-  logic        hold_high;
-  logic        hold_last;
-  logic [1:0]  hold_slot;
-  logic [8:0]  write_pointer;
-  logic        beat_take;
-  logic        write_end;
-  logic        error_end;
+  // Two row registers: one collects beats while the other waits for a
+  // cycle without a stream read
+  logic [1:0][127:0] row_data;
+  logic [1:0][3:0]   row_handle;
+  logic [1:0][8:0]   row_addr;
+  logic [1:0]        row_full;
+  logic [1:0]        row_last;
+  logic [1:0]        row_error;
+  logic              fill_pointer;
+  logic              drain_pointer;
 
-  logic        skip_high;
+  logic              frame_open;
+  logic              frame_high;
+  logic [3:0]        frame_handle;
+  logic [4:0]        frame_page;
+  logic [4:0]        frame_next_page;
+  logic [6:0]        frame_row;
+  logic              beat_take;
+  logic [4:0]        beat_page;
+  logic              row_done;
 
-  // The upper half of a frame's last beat is written only if it holds data
-  assign skip_high  = hold_valid && !hold_high && hold_last &&
-                      ({1'b0, write_pointer} + 10'd1 == slot_words[hold_slot]);
-  assign beat_ready = link_up && (!hold_valid || hold_high || skip_high);
+  assign beat_ready = link_up && !row_full[fill_pointer];
   assign beat_take  = beat_valid && beat_ready;
-  assign write_end  = hold_valid && (hold_high || skip_high) && hold_last;
-  assign error_end  = beat_take && beat_error;
+  assign beat_page  = frame_open ? frame_page : entry_first[beat_handle];
+  assign row_done   = beat_take && !beat_error && (frame_high || beat_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_data     <= '0;
-      hold_valid    <= 1'b0;
-      hold_high     <= 1'b0;
-      hold_last     <= 1'b0;
-      hold_slot     <= '0;
-      write_pointer <= '0;
+      frame_open      <= 1'b0;
+      frame_high      <= 1'b0;
+      frame_handle    <= '0;
+      frame_page      <= '0;
+      frame_next_page <= '0;
+      frame_row       <= '0;
+      fill_pointer    <= 1'b0;
     end else if (!link_up) begin
-      hold_valid    <= 1'b0;
-      hold_high     <= 1'b0;
-      write_pointer <= '0;
+      frame_open   <= 1'b0;
+      frame_high   <= 1'b0;
+      fill_pointer <= 1'b0;
     end else begin
-      if (hold_valid) begin
-        write_pointer <= write_pointer + 9'd1;
-        hold_high     <= !hold_high;
-        if (hold_high || skip_high) begin
-          hold_valid <= 1'b0;
-          hold_high  <= 1'b0;
-          if (hold_last) begin
-            write_pointer <= '0;
+      frame_next_page <= next_owned(page_used, page_owner, frame_handle, frame_page);
+      if (beat_take) begin
+        if (beat_error || beat_last) begin
+          frame_open <= 1'b0;
+          frame_high <= 1'b0;
+        end else begin
+          frame_open <= 1'b1;
+          frame_high <= !frame_high;
+        end
+        if (!frame_open) begin
+          frame_handle <= beat_handle;
+          frame_page   <= beat_page;
+          frame_row    <= '0;
+        end
+        if (beat_error || row_done) begin
+          fill_pointer <= !fill_pointer;
+        end
+        if (row_done && frame_open) begin
+          frame_row <= frame_row + 7'd1;
+          if (frame_row[3:0] == 4'd15) begin
+            frame_page <= frame_next_page;
           end
         end
       end
-      if (beat_take) begin
-        if (beat_error) begin
-          write_pointer <= '0;
-        end else begin
-          hold_data  <= beat_data;
-          hold_valid <= 1'b1;
-          hold_high  <= 1'b0;
-          hold_last  <= beat_last;
-          hold_slot  <= beat_slot;
-        end
-      end
     end
   end
 
-  assign stage_write = hold_valid && (slot_state[hold_slot] == SLOT_FETCH);
-  assign stage_slot  = hold_slot;
-  assign stage_addr  = write_pointer;
-  assign stage_data  = hold_high ? hold_data[63:32] : hold_data[31:0];
+  logic drain_valid;
+  logic drain_fetch;
+  logic drain_end;
 
-  // ================================================================
-  // Slot state
-  // ================================================================
+  assign drain_valid = row_full[drain_pointer] && !stream_read;
+  assign drain_fetch = (entry_state[row_handle[drain_pointer]] == FRAME_FETCH);
+  assign drain_end   = drain_valid && row_last[drain_pointer];
 
-  logic [1:0] release_slot;
+  assign write_valid = drain_valid && drain_fetch && !row_error[drain_pointer];
+  assign write_row   = row_addr[drain_pointer];
+  assign write_data  = row_data[drain_pointer];
 
-  always_comb begin
-    release_slot = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (release_queue == 3'(q)) begin
-        release_slot = head_slot[q];
+  for (genvar r = 0; r < 2; r++) begin : g_row
+    logic fill_here;
+    assign fill_here = beat_take && (fill_pointer == 1'(r));
+
+    always_ff @(posedge clk) begin
+      if (fill_here && !frame_high) begin
+        row_data[r][63:0] <= beat_data;
+      end
+      if (fill_here && frame_high) begin
+        row_data[r][127:64] <= beat_data;
       end
     end
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_state
-    logic head_of_finish;
-    assign head_of_finish = finish_valid && (slot_queue[s] == finish_queue) &&
-                            (slot_index[s] == head_index[QUEUE_WIDTH'(finish_queue)]);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_state[s] <= SLOT_FREE;
-        slot_queue[s] <= '0;
-        slot_index[s] <= '0;
-        slot_time[s]  <= '0;
-        slot_words[s] <= '0;
+        row_full[r]   <= 1'b0;
+        row_handle[r] <= '0;
+        row_addr[r]   <= '0;
+        row_last[r]   <= 1'b0;
+        row_error[r]  <= 1'b0;
+      end else if (!link_up) begin
+        row_full[r] <= 1'b0;
       end else begin
-        case (slot_state[s])
-          SLOT_FREE: begin
-            if ((pf_state == PF_ALLOC) && fetch_valid && fetch_ready && (free_slot == 2'(s))) begin
-              slot_state[s] <= SLOT_FETCH;
-              slot_queue[s] <= cand_queue;
-              slot_index[s] <= cand_index;
-              slot_time[s]  <= cand_time;
-              slot_words[s] <= 10'((cand_length + 12'd3) >> 2);
-            end
+        if (drain_valid && (drain_pointer == 1'(r))) begin
+          row_full[r] <= 1'b0;
+        end
+        if (fill_here) begin
+          row_handle[r] <= frame_open ? frame_handle : beat_handle;
+          row_error[r]  <= beat_error;
+          row_last[r]   <= beat_last || beat_error;
+          row_full[r]   <= beat_error || beat_last || frame_high;
+          if (!frame_high) begin
+            row_addr[r] <= {beat_page, frame_open ? frame_row[3:0] : 4'd0};
           end
-          SLOT_FETCH: begin
-            if (!link_up) begin
-              slot_state[s] <= SLOT_FREE;
-            end else if (error_end && (beat_slot == 2'(s))) begin
-              slot_state[s] <= flush[QUEUE_WIDTH'(slot_queue[s])] ? SLOT_FREE : SLOT_FAILED;
-            end else if (write_end && (hold_slot == 2'(s))) begin
-              slot_state[s] <= flush[QUEUE_WIDTH'(slot_queue[s])] ? SLOT_FREE : SLOT_STAGED;
-            end else if (flush[QUEUE_WIDTH'(slot_queue[s])] || head_of_finish) begin
-              slot_state[s] <= SLOT_DISCARD;
-            end
-          end
-          SLOT_STAGED: begin
-            if (flush[QUEUE_WIDTH'(slot_queue[s])] || head_of_finish) begin
-              slot_state[s] <= SLOT_FREE;
-            end else if (release_valid && (release_slot == 2'(s))) begin
-              slot_state[s] <= SLOT_STREAM;
-            end else if (displace_valid && (victim_slot == 2'(s))) begin
-              slot_state[s] <= SLOT_FREE;
-            end
-          end
-          SLOT_FAILED: begin
-            if (flush[QUEUE_WIDTH'(slot_queue[s])] || head_of_finish) begin
-              slot_state[s] <= SLOT_FREE;
-            end
-          end
-          SLOT_STREAM: begin
-            if (done_valid && (done_slot == 2'(s))) begin
-              slot_state[s] <= SLOT_FREE;
-            end
-          end
-          SLOT_DISCARD: begin
-            if (!link_up || error_end && (beat_slot == 2'(s)) || write_end && (hold_slot == 2'(s))) begin
-              slot_state[s] <= SLOT_FREE;
-            end
-          end
-          default: begin
-            slot_state[s] <= SLOT_FREE;
-          end
-        endcase
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pointer <= 1'b0;
+    end else if (!link_up) begin
+      drain_pointer <= 1'b0;
+    end else if (drain_valid) begin
+      drain_pointer <= !drain_pointer;
+    end
+  end
+
+  // ================================================================
+  // Entry state
+  // ================================================================
+
+  logic [3:0] release_handle;
+  logic [3:0] drain_handle;
+
+  assign release_handle = queue_nibble(head_handle, release_queue);
+  assign drain_handle   = row_handle[drain_pointer];
+
+  for (genvar e = 0; e < FRAME_ENTRIES; e++) begin : g_state
+    logic flushed;
+    logic finished;
+    logic ended;
+
+    assign flushed  = queue_bit(flush, entry_queue[e]);
+    assign finished = finish_valid && entry_head[e] && (entry_queue[e] == finish_queue);
+    assign ended    = drain_end && (drain_handle == 4'(e));
+
+    always_comb begin
+      entry_next[e] = entry_state[e];
+      case (entry_state[e])
+        FRAME_FREE: begin
+          if (take_entry && (free_entry == 4'(e))) begin
+            entry_next[e] = FRAME_RESERVED;
+          end
+        end
+        FRAME_RESERVED: begin
+          if (!link_up || flushed || finished) begin
+            entry_next[e] = FRAME_FREE;
+          end else if (request_take && (cand_handle == 4'(e))) begin
+            entry_next[e] = FRAME_FETCH;
+          end
+        end
+        FRAME_FETCH: begin
+          if (!link_up) begin
+            entry_next[e] = FRAME_FREE;
+          end else if (ended) begin
+            entry_next[e] = flushed ? FRAME_FREE : row_error[drain_pointer] ? FRAME_FAILED : FRAME_STAGED;
+          end else if (flushed || finished) begin
+            entry_next[e] = FRAME_DISCARD;
+          end
+        end
+        FRAME_STAGED: begin
+          if (flushed || finished) begin
+            entry_next[e] = FRAME_FREE;
+          end else if (release_valid && (release_handle == 4'(e))) begin
+            entry_next[e] = FRAME_STREAM;
+          end else if (displace_valid && (victim_handle == 4'(e))) begin
+            entry_next[e] = FRAME_FREE;
+          end
+        end
+        FRAME_FAILED: begin
+          if (flushed || finished) begin
+            entry_next[e] = FRAME_FREE;
+          end
+        end
+        FRAME_STREAM: begin
+          if (done_valid && (done_handle == 4'(e))) begin
+            entry_next[e] = FRAME_FREE;
+          end
+        end
+        FRAME_DISCARD: begin
+          if (!link_up || ended) begin
+            entry_next[e] = FRAME_FREE;
+          end
+        end
+        default: begin
+          entry_next[e] = FRAME_FREE;
+        end
+      endcase
+    end
+
+    // Every state without pages gives up what the entry still owns
+    assign entry_drop[e] = (entry_next[e] == FRAME_FREE) || (entry_next[e] == FRAME_FAILED) ||
+                           (entry_next[e] == FRAME_DISCARD);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_state[e] <= FRAME_FREE;
+        entry_queue[e] <= '0;
+        entry_index[e] <= '0;
+        entry_time[e]  <= '0;
+        entry_first[e] <= '0;
+      end else begin
+        entry_state[e] <= entry_next[e];
+        if (take_entry && (free_entry == 4'(e))) begin
+          entry_queue[e] <= cand_queue;
+          entry_index[e] <= cand_index;
+          entry_time[e]  <= cand_time;
+        end
+        if (alloc_take && (cand_handle == 4'(e)) && ((alloc_count == 4'd0) || (free_page < entry_first[e]))) begin
+          entry_first[e] <= free_page;
+        end
+      end
+    end
+  end
+
+  // ================================================================
+  // Page table
+  // ================================================================
+
+  for (genvar p = 0; p < FRAME_PAGES; p++) begin : g_page
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        page_used[p]  <= 1'b0;
+        page_owner[p] <= '0;
+      end else if (alloc_take && (free_page == 5'(p))) begin
+        page_used[p]  <= 1'b1;
+        page_owner[p] <= cand_handle;
+      end else if (entry_drop[page_owner[p]] || (page_free_valid && (page_free_page == 5'(p)))) begin
+        page_used[p] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_pages       <= 6'(FRAME_PAGES);
+      stream_next_page <= '0;
+    end else begin
+      free_pages       <= 6'($countones(~page_used));
+      stream_next_page <= next_owned(page_used, page_owner, stream_handle, stream_page);
     end
   end
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// txe_stream.sv : frame buffer reads and MAC stream output
+// txe_stream.sv : frame buffer row reads and MAC stream output
 // ----------------------------------------------------------------
 module txe_stream
   import txe_pkg::REC_TIMESTAMP;
@@ -12,17 +12,25 @@ module txe_stream
   // Release and the released head
   input  logic                         release_valid,
   input  logic [2:0]                   release_queue,
-  input  logic [NUM_QUEUES-1:0][1:0]   head_slot,
+  input  logic [NUM_QUEUES-1:0][3:0]   head_handle,
+  input  logic [NUM_QUEUES-1:0][4:0]   head_page,
   input  logic [NUM_QUEUES-1:0][11:0]  head_length,
   input  logic [NUM_QUEUES-1:0][7:0]   head_index,
   input  logic [47:0]                  stamp_time,
   output logic                         busy,
 
+  // Pages of the frame in progress
+  output logic [3:0]                   page_handle,
+  output logic [4:0]                   page_current,
+  input  logic [4:0]                   page_next,
+  output logic                         page_free_valid,
+  output logic [4:0]                   page_free_page,
+
   // Staging writes
-  input  logic                         stage_write,
-  input  logic [1:0]                   stage_slot,
-  input  logic [8:0]                   stage_addr,
-  input  logic [31:0]                  stage_data,
+  output logic                         read_now,
+  input  logic                         write_valid,
+  input  logic [8:0]                   write_row,
+  input  logic [127:0]                 write_data,
 
   // Frame buffer macros
   output logic [3:0]                   fb_cs,
@@ -40,7 +48,7 @@ module txe_stream
 
   // End of frame
   output logic                         done_valid,
-  output logic [1:0]                   done_slot,
+  output logic [3:0]                   done_handle,
   output logic [2:0]                   done_queue,
   output logic [63:0]                  done_record
 );
@@ -49,89 +57,119 @@ module txe_stream
   // Frame in progress
   // ================================================================
 
-  logic [1:0]  frame_slot;
   logic [2:0]  frame_queue;
   logic [7:0]  frame_index;
-  logic [9:0]  frame_words;
+  logic [7:0]  frame_rows;
+  logic [1:0]  frame_last_word;
   logic [3:0]  frame_last_keep;
-  logic [9:0]  read_next;
+  logic [7:0]  read_next;
   logic        read_active;
   logic [47:0] first_time;
   logic        first_pending;
   logic        accept;
   logic [11:0] start_length;
-  logic [1:0]  start_slot;
+  logic [3:0]  start_handle;
+  logic [4:0]  start_page;
+  logic [7:0]  start_index;
+  logic [7:0]  start_rows;
 
   assign accept = tx_valid && tx_ready;
 
   always_comb begin
     start_length = '0;
-    start_slot   = '0;
+    start_handle = '0;
+    start_page   = '0;
+    start_index  = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (release_queue == 3'(q)) begin
         start_length = head_length[q];
-        start_slot   = head_slot[q];
+        start_handle = head_handle[q];
+        start_page   = head_page[q];
+        start_index  = head_index[q];
       end
     end
   end
 
+  assign start_rows = 8'((start_length + 12'd15) >> 4);
+
   // ================================================================
-  // Read requests, limited by room in the output buffer
+  // Row reads, limited by room in the output buffer
   // ================================================================
 
+  // A row is read at most every fourth cycle, which leaves staging two
+  // of every four cycles for its one row per two beats
   logic        read_request;
-  logic [3:0]  read_cs;
+  logic        read_cs;
   logic [8:0]  read_addr;
-  logic [2:0]  buffer_count;
+  logic [1:0]  read_spacing;
+  logic [1:0]  buffer_count;
   logic [1:0]  inflight_count;
   logic [1:0]  request_pipe;
   logic [1:0]  last_pipe;
   logic        request_last;
+  logic        request_page_end;
   logic        buffer_push;
   logic        buffer_pop;
 
-  assign read_request = read_active && ((buffer_count + {1'b0, inflight_count}) < 3'd4);
-  assign request_last = (read_next == (frame_words - 10'd1));
+  assign read_request     = read_active && (read_spacing == 2'd0) &&
+                            (({1'b0, buffer_count} + {1'b0, inflight_count}) < 3'd2);
+  assign request_last     = (read_next == (frame_rows - 8'd1));
+  assign request_page_end = request_last || (read_next[3:0] == 4'd15);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy            <= 1'b0;
-      frame_slot      <= '0;
+      page_handle     <= '0;
+      page_current    <= '0;
       frame_queue     <= '0;
       frame_index     <= '0;
-      frame_words     <= '0;
+      frame_rows      <= '0;
+      frame_last_word <= '0;
       frame_last_keep <= '0;
       read_next       <= '0;
       read_active     <= 1'b0;
-      read_cs         <= '0;
+      read_cs         <= 1'b0;
       read_addr       <= '0;
+      read_spacing    <= '0;
+      page_free_valid <= 1'b0;
+      page_free_page  <= '0;
     end else begin
-      read_cs <= '0;
+      read_cs         <= 1'b0;
+      page_free_valid <= 1'b0;
+      if (read_spacing != 2'd0) begin
+        read_spacing <= read_spacing - 2'd1;
+      end
 
-      // First read goes out the cycle after release
+      // First row goes out the cycle after release
       if (release_valid) begin
         busy            <= 1'b1;
-        frame_slot      <= start_slot;
+        page_handle     <= start_handle;
+        page_current    <= start_page;
         frame_queue     <= release_queue;
-        frame_index     <= '0;
-        for (int q = 0; q < NUM_QUEUES; q++) begin
-          if (release_queue == 3'(q)) begin
-            frame_index <= head_index[q];
-          end
-        end
-        frame_words     <= 10'((start_length + 12'd3) >> 2);
+        frame_index     <= start_index;
+        frame_rows      <= start_rows;
+        frame_last_word <= 2'((start_length - 12'd1) >> 2);
         frame_last_keep <= (start_length[1:0] == 2'd0) ? 4'b1111 :
                            (start_length[1:0] == 2'd1) ? 4'b0001 :
                            (start_length[1:0] == 2'd2) ? 4'b0011 : 4'b0111;
-        read_cs[start_slot] <= 1'b1;
-        read_addr       <= '0;
-        read_next       <= 10'd1;
-        read_active     <= (start_length > 12'd4);
+        read_cs         <= 1'b1;
+        read_addr       <= {start_page, 4'd0};
+        read_next       <= 8'd1;
+        read_active     <= (start_rows > 8'd1);
+        read_spacing    <= 2'd3;
+        page_free_valid <= (start_rows == 8'd1);
+        page_free_page  <= start_page;
       end else if (read_request) begin
-        read_cs[frame_slot] <= 1'b1;
-        read_addr       <= read_next[8:0];
-        read_next       <= read_next + 10'd1;
+        read_cs         <= 1'b1;
+        read_addr       <= {page_current, read_next[3:0]};
+        read_next       <= read_next + 8'd1;
         read_active     <= !request_last;
+        read_spacing    <= 2'd3;
+        page_free_valid <= request_page_end;
+        page_free_page  <= page_current;
+        if (read_next[3:0] == 4'd15) begin
+          page_current <= page_next;
+        end
       end
 
       if (accept && tx_last) begin
@@ -140,47 +178,63 @@ module txe_stream
     end
   end
 
+  assign read_now = read_cs;
+
   // Data returns two edges after the address register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_pipe <= '0;
-      last_pipe  <= '0;
+      last_pipe    <= '0;
     end else begin
       request_pipe <= {request_pipe[0], release_valid || read_request};
-      last_pipe  <= {last_pipe[0], release_valid ? (start_length <= 12'd4) : request_last};
+      last_pipe    <= {last_pipe[0], release_valid ? (start_rows == 8'd1) : request_last};
     end
   end
 
   assign inflight_count = {1'b0, request_pipe[0]} + {1'b0, request_pipe[1]};
 
   // ================================================================
-  // Output buffer and output register
+  // Output buffer of two rows and output register
   // ================================================================
 
-  logic [3:0][32:0] buffer_data;
-  logic [1:0]       buffer_head;
-  logic [1:0]       buffer_tail;
-  logic [31:0]      read_word;
+  logic [1:0][127:0] buffer_data;
+  logic [1:0]        buffer_last;
+  logic              buffer_head;
+  logic              buffer_tail;
+  logic [1:0]        word_pointer;
+  logic [1:0]        word_final;
+  logic              word_last;
 
-  assign read_word   = fb_rdata[frame_slot];
   assign buffer_push = request_pipe[1];
-  assign buffer_pop  = (buffer_count != 3'd0) && (!tx_valid || tx_ready);
+  assign buffer_pop  = (buffer_count != 2'd0) && (!tx_valid || tx_ready);
+  assign word_final  = buffer_last[buffer_head] ? frame_last_word : 2'd3;
+  assign word_last   = (word_pointer == word_final);
+
+  always_ff @(posedge clk) begin
+    if (buffer_push) begin
+      buffer_data[buffer_tail] <= fb_rdata;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_data  <= '0;
-      buffer_head  <= '0;
-      buffer_tail  <= '0;
+      buffer_last  <= '0;
+      buffer_head  <= 1'b0;
+      buffer_tail  <= 1'b0;
       buffer_count <= '0;
+      word_pointer <= '0;
     end else begin
       if (buffer_push) begin
-        buffer_data[buffer_tail] <= {last_pipe[1], read_word};
-        buffer_tail              <= buffer_tail + 2'd1;
+        buffer_last[buffer_tail] <= last_pipe[1];
+        buffer_tail              <= !buffer_tail;
       end
       if (buffer_pop) begin
-        buffer_head <= buffer_head + 2'd1;
+        word_pointer <= word_last ? 2'd0 : word_pointer + 2'd1;
+        if (word_last) begin
+          buffer_head <= !buffer_head;
+        end
       end
-      buffer_count <= buffer_count + {2'd0, buffer_push} - {2'd0, buffer_pop};
+      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, buffer_pop && word_last};
     end
   end
 
@@ -191,10 +245,10 @@ module txe_stream
       tx_keep  <= '0;
       tx_last  <= 1'b0;
     end else if (!tx_valid || tx_ready) begin
-      tx_valid <= buffer_count != 3'd0;
-      tx_data  <= buffer_data[buffer_head][31:0];
-      tx_last  <= buffer_data[buffer_head][32];
-      tx_keep  <= buffer_data[buffer_head][32] ? frame_last_keep : 4'b1111;
+      tx_valid <= buffer_count != 2'd0;
+      tx_data  <= buffer_data[buffer_head][32 * word_pointer +: 32];
+      tx_last  <= buffer_last[buffer_head] && word_last;
+      tx_keep  <= (buffer_last[buffer_head] && word_last) ? frame_last_keep : 4'b1111;
     end
   end
 
@@ -210,7 +264,7 @@ module txe_stream
       first_pending <= 1'b0;
       first_time    <= '0;
       done_valid    <= 1'b0;
-      done_slot     <= '0;
+      done_handle   <= '0;
       done_queue    <= '0;
       done_record   <= '0;
     end else begin
@@ -223,7 +277,7 @@ module txe_stream
       end
       if (accept && tx_last) begin
         done_valid  <= 1'b1;
-        done_slot   <= frame_slot;
+        done_handle <= page_handle;
         done_queue  <= frame_queue;
         done_record <= {REC_TIMESTAMP, frame_queue, 1'b0, frame_index,
                         first_pending ? stamp_time : first_time};
@@ -232,23 +286,14 @@ module txe_stream
   end
 
   // ================================================================
-  // Macro ports, reads take the slot that streams
+  // Macro ports, a read takes all four macros
   // ================================================================
 
   for (genvar m = 0; m < 4; m++) begin : g_fb
-    always_comb begin
-      if (read_cs[m]) begin
-        fb_cs[m]    = 1'b1;
-        fb_we[m]    = 1'b0;
-        fb_addr[m]  = read_addr;
-        fb_wdata[m] = '0;
-      end else begin
-        fb_cs[m]    = stage_write && (stage_slot == 2'(m));
-        fb_we[m]    = stage_write && (stage_slot == 2'(m));
-        fb_addr[m]  = stage_addr;
-        fb_wdata[m] = stage_data;
-      end
-    end
+    assign fb_cs[m]    = read_cs || write_valid;
+    assign fb_we[m]    = write_valid;
+    assign fb_addr[m]  = read_cs ? read_addr : write_row;
+    assign fb_wdata[m] = write_data[32 * m +: 32];
   end
 
 endmodule
