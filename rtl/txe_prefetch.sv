@@ -317,13 +317,28 @@ module txe_prefetch
     rotate_pick = after_found ? {1'b1, after} : {first_found, first};
   endfunction
 
-  assign {head_pick_found, head_pick}   = rotate_pick(head_unstaged, scan_pointer);
-  assign {ahead_pick_found, ahead_pick} = rotate_pick(ahead_room, scan_pointer);
+  assign {head_pick_found, head_pick} = rotate_pick(head_unstaged, scan_pointer);
+
+  // Look-ahead goes to the queue with the fewest frames past its head, so
+  // that frames are staged about in the order in which they are sent
+  logic [2:0][3:0] ahead_level;
+
+  for (genvar level = 0; level < 3; level++) begin : g_level
+    logic [NUM_QUEUES-1:0] want;
+    for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
+      assign want[q] = ahead_room[q] && (lookahead[q] == 2'(level));
+    end
+    assign ahead_level[level] = rotate_pick(want, scan_pointer);
+  end
+
+  assign {ahead_pick_found, ahead_pick} = ahead_level[0][3] ? ahead_level[0] :
+                                          ahead_level[1][3] ? ahead_level[1] : ahead_level[2];
 
   logic        cand_valid_frame;
   logic        cand_still_head;
   logic [11:0] cand_length;
   logic        cand_reserved;
+  logic        cand_has_entry;
   logic        take_entry;
   logic        alloc_take;
   logic        request_take;
@@ -334,6 +349,17 @@ module txe_prefetch
   assign cand_still_head  = !cand_head ||
                             (queue_bit(head_unstaged, cand_queue) && (queue_byte(head_index, cand_queue) == cand_index));
   assign cand_reserved    = (entry_state[cand_handle] == FRAME_RESERVED);
+
+  // A look-ahead frame can already be staged after its queue was rewound
+  always_comb begin
+    cand_has_entry = 1'b0;
+    for (int e = 0; e < FRAME_ENTRIES; e++) begin
+      if ((entry_state[e] != FRAME_FREE) && (entry_state[e] != FRAME_DISCARD) &&
+          (entry_queue[e] == cand_queue) && (entry_index[e] == cand_index)) begin
+        cand_has_entry = 1'b1;
+      end
+    end
+  end
 
   assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_still_head &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
@@ -457,7 +483,7 @@ module txe_prefetch
           cand_key   <= max64(cand_time, gate_bound(cand_queue));
           cand_known <= queue_bit(window_valid, cand_queue);
           cand_pages <= 4'((cand_length + 12'd255) >> 8);
-          if (cand_abort || !cand_still_head || !cand_valid_frame) begin
+          if (cand_abort || !cand_still_head || !cand_valid_frame || (!cand_head && cand_has_entry)) begin
             pf_state <= PF_SCAN;
           end else begin
             pf_state <= PF_FIT;
@@ -536,7 +562,7 @@ module txe_prefetch
     consider = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (!cand_head && !cand_abort && (cand_queue == 3'(q))) begin
-        if ((pf_state == PF_CHECK) && !cand_valid_frame) begin
+        if ((pf_state == PF_CHECK) && (!cand_valid_frame || cand_has_entry)) begin
           consider[q] = 1'b1;
         end
         if (request_take) begin
@@ -547,13 +573,19 @@ module txe_prefetch
   end
 
   // Look-ahead position of each queue, counted from its next undispatched
-  // descriptor, so it is rebased when that descriptor is dispatched
+  // descriptor, so it is rebased when that descriptor is dispatched. A
+  // displaced look-ahead frame moves the position back to itself, and the
+  // frames past it that are still staged are then passed over.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_lookahead
     logic [7:0] base_next;
     logic [7:0] past;
+    logic [7:0] victim_past;
+    logic [1:0] kept;
 
-    assign base_next = dispatch_index[q] + {7'd0, dispatch[q]};
-    assign past      = ring_wrap(cand_index + 8'd1 - base_next, ring_log2[q]);
+    assign base_next   = dispatch_index[q] + {7'd0, dispatch[q]};
+    assign past        = ring_wrap(cand_index + 8'd1 - base_next, ring_log2[q]);
+    assign victim_past = ring_wrap(entry_index[victim_handle] - base_next, ring_log2[q]);
+    assign kept        = (dispatch[q] && (lookahead[q] != 2'd0)) ? lookahead[q] - 2'd1 : lookahead[q];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -562,8 +594,11 @@ module txe_prefetch
         lookahead[q] <= '0;
       end else if (consider[q]) begin
         lookahead[q] <= (past > 8'd3) ? 2'd3 : past[1:0];
-      end else if (dispatch[q] && (lookahead[q] != 2'd0)) begin
-        lookahead[q] <= lookahead[q] - 2'd1;
+      end else if (displace_valid && (displace_queue == 3'(q)) && !entry_head[victim_handle] &&
+                   (victim_past < {6'd0, kept})) begin
+        lookahead[q] <= victim_past[1:0];
+      end else begin
+        lookahead[q] <= kept;
       end
     end
   end
