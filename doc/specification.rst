@@ -224,7 +224,6 @@ state         3      one of the states below
 queue         3      queue of the ring that holds the descriptor
 index         8      ring index of the descriptor
 launch time   64     T, for the displacement rule
-length        12     frame length in bytes
 first page    5      lowest page that the frame owns
 ============  =====  ============================================================
 
@@ -250,12 +249,16 @@ STREAM    released, being read by the stream                                  th
 DISCARD   frame given up while beats are still to come, beats dropped         none
 ========  ==================================================================  =====
 
-The prefetch unit picks one frame at a time, by turns among the queues: the
-head of a queue whose frame has no entry first, and otherwise the next cached
-descriptor of a queue whose look-ahead has room. The look-ahead is the head
-and up to three descriptors past it. The unit reads the descriptor from the
-cache. A look-ahead frame is taken only when an entry and all its pages are
-free, and a head may also displace staged frames (section 4.6). A frame that
+The prefetch unit picks one frame at a time and reads its descriptor from
+the cache. A head whose frame has no entry comes first, by turns among the
+queues. Otherwise it picks the next cached descriptor of a queue whose
+look-ahead has room, where the look-ahead is the head and up to three
+descriptors past it. Among such queues it takes the one with the fewest
+frames staged past its head, by turns among equals, so that frames are
+staged in about the order in which they are sent. A look-ahead frame is
+taken only when an entry and all its pages are free. One that does not fit
+is picked again until it fits, and frames deeper in the look-ahead wait
+behind it. A head may also displace staged frames (section 4.6). A frame that
 is taken gets its entry in state RESERVED and its pages, one per cycle from
 the lowest free page, before its fetch request goes out. All pages are
 therefore reserved before the first beat arrives, so staging never waits for
@@ -323,21 +326,25 @@ buffer of four whole-frame slots that this organization replaces measured
 4.6 Displacement
 ----------------
 
-A head whose frame has no entry, and that finds no free entry or too few
-free pages, may displace a staged frame. A candidate for displacement is any
-entry in state STAGED that is either a look-ahead frame of the head's own
-queue, a look-ahead frame of another queue that starts later than the head,
-or the head of another queue that starts later than the head and is not yet
-due. Among the candidates the frame that starts latest is displaced, and its
-entry and pages are freed at once. The head tries again and displaces
-further frames until it fits. Look-ahead frames take only free space and
-never displace, and once staged every look-ahead frame that starts after a
-head can be displaced by it, so look-ahead cannot keep the last pages from a
-head. The start of a frame is
+A head whose frame has no entry, and that finds no free entry or too few free
+pages, may displace a staged frame. A candidate for displacement is any entry
+in state STAGED that is either a look-ahead frame of the head's own queue, a
+look-ahead frame of another queue that starts later than the head, or the head
+of another queue that starts later than the head and is not yet due. Among the
+candidates the frame that starts latest is displaced, and its entry and pages
+are freed at once. The head tries again and displaces further frames until it
+fits, and when no candidate is left it waits for the pages that the stream
+frees. Look-ahead frames take only free space and never displace, and once
+staged every look-ahead frame that starts after a head can be displaced by it,
+so look-ahead cannot keep the last pages from a head. The start of a frame is
 the later of its launch time and the opening of its queue's present or next
-window, or the point that the gate walk has reached when the window is not
-yet known. A displaced frame is fetched again when its turn comes. The
-interface specification (section 8.6) gives the rule as seen at the ports.
+window, or the point that the gate walk has reached when the window is not yet
+known. A displaced head is fetched again as a head. When a look-ahead frame is
+displaced, its queue's look-ahead moves back to it, so that it is staged again
+before the frames past it, which keep their entries and are passed over. A
+look-ahead frame that has become its queue's head during the search is not
+displaced. The interface specification (section 8.6) gives the rule as seen at
+the ports.
 
 Every entry and page is freed by one of the events in the table. Pages need
 not be contiguous, so the free space never fragments.

@@ -379,6 +379,7 @@ module txe_prefetch
   logic [4:0]  victim_scan;
   logic        victim_found;
   logic [3:0]  victim_handle;
+  logic        victim_head;
   logic [63:0] victim_key;
   logic        probe_valid;
   logic [3:0]  probe_handle;
@@ -398,8 +399,10 @@ module txe_prefetch
                          ((!probe_head && probe_own) ||
                           (cand_known && probe_later && (!probe_head || probe_not_due)));
 
+  // A look-ahead frame that has become its queue's head meanwhile is kept
   assign displace_valid = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
-                          (entry_state[victim_handle] == FRAME_STAGED);
+                          (entry_state[victim_handle] == FRAME_STAGED) &&
+                          (victim_head || !entry_head[victim_handle]);
   assign displace_queue = entry_queue[victim_handle];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -439,6 +442,7 @@ module txe_prefetch
       victim_scan   <= '0;
       victim_found  <= 1'b0;
       victim_handle <= '0;
+      victim_head   <= 1'b0;
       victim_key    <= '0;
     end else begin
       if (queue_bit(flush, cand_queue) || !link_up) begin
@@ -515,6 +519,7 @@ module txe_prefetch
           if (probe_take) begin
             victim_found  <= 1'b1;
             victim_handle <= probe_handle;
+            victim_head   <= probe_head;
             victim_key    <= max64(probe_time, probe_gate);
           end
         end
@@ -594,7 +599,7 @@ module txe_prefetch
         lookahead[q] <= '0;
       end else if (consider[q]) begin
         lookahead[q] <= (past > 8'd3) ? 2'd3 : past[1:0];
-      end else if (displace_valid && (displace_queue == 3'(q)) && !entry_head[victim_handle] &&
+      end else if (displace_valid && (displace_queue == 3'(q)) && !victim_head &&
                    (victim_past < {6'd0, kept})) begin
         lookahead[q] <= victim_past[1:0];
       end else begin
