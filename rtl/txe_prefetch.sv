@@ -254,6 +254,7 @@ module txe_prefetch
 
   typedef enum logic [3:0] {
     PF_SCAN,
+    PF_PICK,
     PF_READ,
     PF_WAIT,
     PF_CHECK,
@@ -291,8 +292,20 @@ module txe_prefetch
   logic [2:0]            ahead_pick;
   logic                  ahead_pick_found;
 
+  logic [NUM_QUEUES-1:0] ahead_ready;
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_room
     assign ahead_room[q] = (lookahead[q] < LOOKAHEAD) && ({3'd0, lookahead[q]} < pending_count[q]) && !flush[q];
+  end
+
+  // The pick runs on last cycle's room, and the picked queue is checked
+  // again before its descriptor is read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_ready <= '0;
+    end else begin
+      ahead_ready <= ahead_room;
+    end
   end
 
   function automatic logic [3:0] rotate_pick(input logic [NUM_QUEUES-1:0] want, input logic [2:0] from);
@@ -326,7 +339,7 @@ module txe_prefetch
   for (genvar level = 0; level < 3; level++) begin : g_level
     logic [NUM_QUEUES-1:0] want;
     for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-      assign want[q] = ahead_room[q] && (lookahead[q] == 2'(level));
+      assign want[q] = ahead_ready[q] && (lookahead[q] == 2'(level));
     end
     assign ahead_level[level] = rotate_pick(want, scan_pointer);
   end
@@ -363,19 +376,19 @@ module txe_prefetch
 
   assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_still_head &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
-  assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !entry_drop[cand_handle] && free_page_found;
+  assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && free_page_found;
   assign request_take = fetch_valid && fetch_ready;
 
   assign read_request = (pf_state == PF_READ);
   assign read_queue   = cand_queue;
   assign read_entry   = cand_index[3:0];
 
-  assign fetch_valid = (pf_state == PF_REQUEST) && cand_reserved && !cand_abort && link_up &&
-                       !queue_bit(flush, cand_queue);
+  assign fetch_valid = (pf_state == PF_REQUEST) && cand_reserved && !cand_abort && link_up;
   assign fetch_word  = {REQ_FRAME, 3'd0, cand_handle, cand_queue, cand_length, cand_word0[39:0]};
 
-  // Displacement search. Each entry's times are registered first and
-  // compared a cycle later, to keep the 64-bit compares off the muxes.
+  // Displacement search, one entry per cycle in three steps: its times
+  // are registered, compared with the candidate's, and the comparison is
+  // weighed against the best so far, to keep the 64-bit compares apart.
   logic [4:0]  victim_scan;
   logic        victim_found;
   logic [3:0]  victim_handle;
@@ -387,19 +400,15 @@ module txe_prefetch
   logic        probe_head;
   logic [63:0] probe_time;
   logic [63:0] probe_gate;
-  logic        probe_later;
-  logic        probe_not_due;
-  logic        probe_beats;
-  logic        probe_take;
+  logic        weigh_valid;
+  logic [3:0]  weigh_handle;
+  logic        weigh_head;
+  logic        weigh_allowed;
+  logic [63:0] weigh_key;
+  logic        weigh_take;
 
-  assign probe_later   = (probe_time > cand_key) || (probe_gate > cand_key);
-  assign probe_not_due = (probe_time > due_time) || (probe_gate > due_time);
-  assign probe_beats   = !victim_found || (probe_time > victim_key) || (probe_gate > victim_key);
-  assign probe_take    = probe_valid && probe_beats &&
-                         ((!probe_head && probe_own) ||
-                          (cand_known && probe_later && (!probe_head || probe_not_due)));
+  assign weigh_take = weigh_valid && weigh_allowed && (!victim_found || (weigh_key > victim_key));
 
-  // A look-ahead frame that has become its queue's head meanwhile is kept
   assign displace_valid = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
                           (entry_state[victim_handle] == FRAME_STAGED) &&
                           (victim_head || !entry_head[victim_handle]);
@@ -407,20 +416,32 @@ module txe_prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      probe_valid  <= 1'b0;
-      probe_handle <= '0;
-      probe_own    <= 1'b0;
-      probe_head   <= 1'b0;
-      probe_time   <= '0;
-      probe_gate   <= '0;
+      probe_valid   <= 1'b0;
+      probe_handle  <= '0;
+      probe_own     <= 1'b0;
+      probe_head    <= 1'b0;
+      probe_time    <= '0;
+      probe_gate    <= '0;
+      weigh_valid   <= 1'b0;
+      weigh_handle  <= '0;
+      weigh_head    <= 1'b0;
+      weigh_allowed <= 1'b0;
+      weigh_key     <= '0;
     end else begin
-      probe_valid  <= (pf_state == PF_VICTIM) && !victim_scan[4] &&
-                      (entry_state[victim_scan[3:0]] == FRAME_STAGED);
-      probe_handle <= victim_scan[3:0];
-      probe_own    <= (entry_queue[victim_scan[3:0]] == cand_queue);
-      probe_head   <= entry_head[victim_scan[3:0]];
-      probe_time   <= entry_time[victim_scan[3:0]];
-      probe_gate   <= gate_bound(entry_queue[victim_scan[3:0]]);
+      probe_valid   <= (pf_state == PF_VICTIM) && !victim_scan[4] &&
+                       (entry_state[victim_scan[3:0]] == FRAME_STAGED);
+      probe_handle  <= victim_scan[3:0];
+      probe_own     <= (entry_queue[victim_scan[3:0]] == cand_queue);
+      probe_head    <= entry_head[victim_scan[3:0]];
+      probe_time    <= entry_time[victim_scan[3:0]];
+      probe_gate    <= gate_bound(entry_queue[victim_scan[3:0]]);
+      weigh_valid   <= probe_valid;
+      weigh_handle  <= probe_handle;
+      weigh_head    <= probe_head;
+      weigh_key     <= max64(probe_time, probe_gate);
+      weigh_allowed <= (!probe_head && probe_own) ||
+                       (cand_known && ((probe_time > cand_key) || (probe_gate > cand_key)) &&
+                        (!probe_head || (probe_time > due_time) || (probe_gate > due_time)));
     end
   end
 
@@ -454,17 +475,25 @@ module txe_prefetch
           cand_abort <= 1'b0;
           if (link_up && head_pick_found) begin
             cand_queue   <= head_pick;
-            cand_index   <= queue_byte(head_index, head_pick);
             cand_head    <= 1'b1;
             scan_pointer <= head_pick + 3'd1;
-            pf_state     <= PF_READ;
+            pf_state     <= PF_PICK;
           end else if (link_up && ahead_pick_found && free_entry_found && (free_pages != 6'd0)) begin
             cand_queue   <= ahead_pick;
-            cand_index   <= ring_wrap(queue_byte(dispatch_index, ahead_pick) + {6'd0, queue_pair(lookahead, ahead_pick)},
-                                      queue_nibble(ring_log2, ahead_pick));
             cand_head    <= 1'b0;
             scan_pointer <= ahead_pick + 3'd1;
-            pf_state     <= PF_READ;
+            pf_state     <= PF_PICK;
+          end
+        end
+
+        PF_PICK: begin
+          cand_index <= cand_head ? queue_byte(head_index, cand_queue) :
+                        ring_wrap(queue_byte(dispatch_index, cand_queue) + {6'd0, queue_pair(lookahead, cand_queue)},
+                                  queue_nibble(ring_log2, cand_queue));
+          if (cand_head ? queue_bit(head_unstaged, cand_queue) : queue_bit(ahead_room, cand_queue)) begin
+            pf_state <= PF_READ;
+          end else begin
+            pf_state <= PF_SCAN;
           end
         end
 
@@ -511,16 +540,15 @@ module txe_prefetch
 
         // Staged frame that can start latest among those the head may take
         PF_VICTIM: begin
-          if (!victim_scan[4]) begin
-            victim_scan <= victim_scan + 5'd1;
-          end else begin
+          victim_scan <= victim_scan + 5'd1;
+          if (victim_scan == 5'd17) begin
             pf_state <= PF_DECIDE;
           end
-          if (probe_take) begin
+          if (weigh_take) begin
             victim_found  <= 1'b1;
-            victim_handle <= probe_handle;
-            victim_head   <= probe_head;
-            victim_key    <= max64(probe_time, probe_gate);
+            victim_handle <= weigh_handle;
+            victim_head   <= weigh_head;
+            victim_key    <= weigh_key;
           end
         end
 
@@ -582,28 +610,32 @@ module txe_prefetch
   // displaced look-ahead frame moves the position back to itself, and the
   // frames past it that are still staged are then passed over.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_lookahead
-    logic [7:0] base_next;
     logic [7:0] past;
     logic [7:0] victim_past;
-    logic [1:0] kept;
+    logic [1:0] target;
 
-    assign base_next   = dispatch_index[q] + {7'd0, dispatch[q]};
-    assign past        = ring_wrap(cand_index + 8'd1 - base_next, ring_log2[q]);
-    assign victim_past = ring_wrap(entry_index[victim_handle] - base_next, ring_log2[q]);
-    assign kept        = (dispatch[q] && (lookahead[q] != 2'd0)) ? lookahead[q] - 2'd1 : lookahead[q];
+    assign past        = ring_wrap(cand_index + 8'd1 - dispatch_index[q], ring_log2[q]);
+    assign victim_past = ring_wrap(entry_index[victim_handle] - dispatch_index[q], ring_log2[q]);
+
+    always_comb begin
+      target = lookahead[q];
+      if (consider[q]) begin
+        target = (past > 8'd3) ? 2'd3 : past[1:0];
+      end else if (displace_valid && (displace_queue == 3'(q)) && !victim_head &&
+                   (victim_past < {6'd0, lookahead[q]})) begin
+        target = victim_past[1:0];
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lookahead[q] <= '0;
       end else if (flush[q] || !link_up) begin
         lookahead[q] <= '0;
-      end else if (consider[q]) begin
-        lookahead[q] <= (past > 8'd3) ? 2'd3 : past[1:0];
-      end else if (displace_valid && (displace_queue == 3'(q)) && !victim_head &&
-                   (victim_past < {6'd0, kept})) begin
-        lookahead[q] <= victim_past[1:0];
+      end else if (dispatch[q] && (target != 2'd0)) begin
+        lookahead[q] <= target - 2'd1;
       end else begin
-        lookahead[q] <= kept;
+        lookahead[q] <= target;
       end
     end
   end
@@ -768,10 +800,10 @@ module txe_prefetch
           end
         end
         FRAME_RESERVED: begin
-          if (!link_up || flushed || finished) begin
+          if (request_take && (cand_handle == 4'(e))) begin
+            entry_next[e] = (flushed || finished) ? FRAME_DISCARD : FRAME_FETCH;
+          end else if (!link_up || flushed || finished) begin
             entry_next[e] = FRAME_FREE;
-          end else if (request_take && (cand_handle == 4'(e))) begin
-            entry_next[e] = FRAME_FETCH;
           end
         end
         FRAME_FETCH: begin
@@ -813,9 +845,10 @@ module txe_prefetch
       endcase
     end
 
-    // Every state without pages gives up what the entry still owns
-    assign entry_drop[e] = (entry_next[e] == FRAME_FREE) || (entry_next[e] == FRAME_FAILED) ||
-                           (entry_next[e] == FRAME_DISCARD);
+    // Pages of an entry in a state without pages are freed a cycle after
+    // it enters that state, which keeps the late events off the page table
+    assign entry_drop[e] = (entry_state[e] == FRAME_FREE) || (entry_state[e] == FRAME_FAILED) ||
+                           (entry_state[e] == FRAME_DISCARD);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
