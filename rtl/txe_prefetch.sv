@@ -282,6 +282,7 @@ module txe_prefetch
   logic [3:0]  cand_pages;
   logic [3:0]  cand_handle;
   logic [3:0]  alloc_count;
+  logic [4:0]  cand_first;
   logic [NUM_QUEUES-1:0][1:0] lookahead;
   logic [NUM_QUEUES-1:0]      consider;
 
@@ -400,14 +401,20 @@ module txe_prefetch
   logic        probe_head;
   logic [63:0] probe_time;
   logic [63:0] probe_gate;
+  logic [7:0]  probe_index;
   logic        weigh_valid;
   logic [3:0]  weigh_handle;
   logic        weigh_head;
-  logic        weigh_allowed;
+  logic        weigh_own;
+  logic        weigh_later;
+  logic        weigh_not_due;
+  logic [7:0]  weigh_index;
   logic [63:0] weigh_key;
   logic        weigh_take;
+  logic [7:0]  victim_index;
 
-  assign weigh_take = weigh_valid && weigh_allowed && (!victim_found || (weigh_key > victim_key));
+  assign weigh_take = weigh_valid && (!victim_found || (weigh_key > victim_key)) &&
+                      ((!weigh_head && weigh_own) || (cand_known && weigh_later && (!weigh_head || weigh_not_due)));
 
   assign displace_valid = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
                           (entry_state[victim_handle] == FRAME_STAGED) &&
@@ -422,10 +429,14 @@ module txe_prefetch
       probe_head    <= 1'b0;
       probe_time    <= '0;
       probe_gate    <= '0;
+      probe_index   <= '0;
       weigh_valid   <= 1'b0;
       weigh_handle  <= '0;
       weigh_head    <= 1'b0;
-      weigh_allowed <= 1'b0;
+      weigh_own     <= 1'b0;
+      weigh_later   <= 1'b0;
+      weigh_not_due <= 1'b0;
+      weigh_index   <= '0;
       weigh_key     <= '0;
     end else begin
       probe_valid   <= (pf_state == PF_VICTIM) && !victim_scan[4] &&
@@ -435,13 +446,15 @@ module txe_prefetch
       probe_head    <= entry_head[victim_scan[3:0]];
       probe_time    <= entry_time[victim_scan[3:0]];
       probe_gate    <= gate_bound(entry_queue[victim_scan[3:0]]);
+      probe_index   <= entry_index[victim_scan[3:0]];
       weigh_valid   <= probe_valid;
       weigh_handle  <= probe_handle;
       weigh_head    <= probe_head;
+      weigh_own     <= probe_own;
+      weigh_later   <= (probe_time > cand_key) || (probe_gate > cand_key);
+      weigh_not_due <= (probe_time > due_time) || (probe_gate > due_time);
+      weigh_index   <= probe_index;
       weigh_key     <= max64(probe_time, probe_gate);
-      weigh_allowed <= (!probe_head && probe_own) ||
-                       (cand_known && ((probe_time > cand_key) || (probe_gate > cand_key)) &&
-                        (!probe_head || (probe_time > due_time) || (probe_gate > due_time)));
     end
   end
 
@@ -464,7 +477,9 @@ module txe_prefetch
       victim_found  <= 1'b0;
       victim_handle <= '0;
       victim_head   <= 1'b0;
+      victim_index  <= '0;
       victim_key    <= '0;
+      cand_first    <= '0;
     end else begin
       if (queue_bit(flush, cand_queue) || !link_up) begin
         cand_abort <= 1'b1;
@@ -548,6 +563,7 @@ module txe_prefetch
             victim_found  <= 1'b1;
             victim_handle <= weigh_handle;
             victim_head   <= weigh_head;
+            victim_index  <= weigh_index;
             victim_key    <= weigh_key;
           end
         end
@@ -571,6 +587,9 @@ module txe_prefetch
             pf_state <= PF_SCAN;
           end else if (alloc_take) begin
             alloc_count <= alloc_count + 4'd1;
+            if ((alloc_count == 4'd0) || (free_page < cand_first)) begin
+              cand_first <= free_page;
+            end
             if (alloc_count + 4'd1 == cand_pages) begin
               pf_state <= PF_REQUEST;
             end
@@ -615,7 +634,7 @@ module txe_prefetch
     logic [1:0] target;
 
     assign past        = ring_wrap(cand_index + 8'd1 - dispatch_index[q], ring_log2[q]);
-    assign victim_past = ring_wrap(entry_index[victim_handle] - dispatch_index[q], ring_log2[q]);
+    assign victim_past = ring_wrap(victim_index - dispatch_index[q], ring_log2[q]);
 
     always_comb begin
       target = lookahead[q];
@@ -850,22 +869,28 @@ module txe_prefetch
     assign entry_drop[e] = (entry_state[e] == FRAME_FREE) || (entry_state[e] == FRAME_FAILED) ||
                            (entry_state[e] == FRAME_DISCARD);
 
+    // The launch time is read only while the entry is staged, so it needs
+    // no reset
+    always_ff @(posedge clk) begin
+      if (take_entry && (free_entry == 4'(e))) begin
+        entry_time[e] <= cand_time;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_state[e] <= FRAME_FREE;
         entry_queue[e] <= '0;
         entry_index[e] <= '0;
-        entry_time[e]  <= '0;
         entry_first[e] <= '0;
       end else begin
         entry_state[e] <= entry_next[e];
         if (take_entry && (free_entry == 4'(e))) begin
           entry_queue[e] <= cand_queue;
           entry_index[e] <= cand_index;
-          entry_time[e]  <= cand_time;
         end
-        if (alloc_take && (cand_handle == 4'(e)) && ((alloc_count == 4'd0) || (free_page < entry_first[e]))) begin
-          entry_first[e] <= free_page;
+        if ((pf_state == PF_REQUEST) && (cand_handle == 4'(e))) begin
+          entry_first[e] <= cand_first;
         end
       end
     end
