@@ -412,14 +412,19 @@ module txe_prefetch
   logic [63:0] weigh_key;
   logic        weigh_take;
   logic [7:0]  victim_index;
+  logic        displace_take;
 
   assign weigh_take = weigh_valid && (!victim_found || (weigh_key > victim_key)) &&
                       ((!weigh_head && weigh_own) || (cand_known && weigh_later && (!weigh_head || weigh_not_due)));
 
-  assign displace_valid = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
+  assign displace_take  = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
                           (entry_state[victim_handle] == FRAME_STAGED) &&
                           (victim_head || !entry_head[victim_handle]);
   assign displace_queue = entry_queue[victim_handle];
+
+  // Only a displaced head holds its queue back from release, until the
+  // tree has seen it unstaged
+  assign displace_valid = displace_take && victim_head;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -569,7 +574,7 @@ module txe_prefetch
         end
 
         PF_DECIDE: begin
-          if (displace_valid) begin
+          if (displace_take) begin
             pf_state <= PF_SETTLE;
           end else begin
             pf_state <= PF_SCAN;
@@ -640,7 +645,7 @@ module txe_prefetch
       target = lookahead[q];
       if (consider[q]) begin
         target = (past > 8'd3) ? 2'd3 : past[1:0];
-      end else if (displace_valid && (displace_queue == 3'(q)) && !victim_head &&
+      end else if (displace_take && (displace_queue == 3'(q)) && !victim_head &&
                    (victim_past < {6'd0, lookahead[q]})) begin
         target = victim_past[1:0];
       end
@@ -839,7 +844,7 @@ module txe_prefetch
             entry_next[e] = FRAME_FREE;
           end else if (release_valid && (release_handle == 4'(e))) begin
             entry_next[e] = FRAME_STREAM;
-          end else if (displace_valid && (victim_handle == 4'(e))) begin
+          end else if (displace_take && (victim_handle == 4'(e))) begin
             entry_next[e] = FRAME_FREE;
           end
         end
