@@ -350,6 +350,8 @@ module txe_prefetch
 
   logic        cand_valid_frame;
   logic        cand_still_head;
+  logic        cand_live;
+  logic        cand_drop;
   logic [11:0] cand_length;
   logic        cand_reserved;
   logic        cand_has_entry;
@@ -375,9 +377,12 @@ module txe_prefetch
     end
   end
 
-  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_still_head &&
+  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
-  assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && free_page_found;
+  assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !cand_abort && free_page_found;
+
+  // A candidate given up while its pages are reserved frees its entry
+  assign cand_drop    = ((pf_state == PF_ALLOC) || (pf_state == PF_REQUEST)) && cand_abort;
   assign request_take = fetch_valid && fetch_ready;
 
   assign read_request = (pf_state == PF_READ);
@@ -476,6 +481,7 @@ module txe_prefetch
       cand_key      <= '0;
       cand_known    <= 1'b0;
       cand_pages    <= '0;
+      cand_live     <= 1'b0;
       cand_handle   <= '0;
       alloc_count   <= '0;
       victim_scan   <= '0;
@@ -486,7 +492,9 @@ module txe_prefetch
       victim_key    <= '0;
       cand_first    <= '0;
     end else begin
-      if (queue_bit(flush, cand_queue) || !link_up) begin
+      // A finish of the candidate's queue may concern the candidate itself,
+      // whose entry would then never be freed, so the candidate is given up
+      if (queue_bit(flush, cand_queue) || !link_up || (finish_valid && (finish_queue == cand_queue))) begin
         cand_abort <= 1'b1;
       end
 
@@ -536,6 +544,7 @@ module txe_prefetch
           cand_key   <= max64(cand_time, gate_bound(cand_queue));
           cand_known <= queue_bit(window_valid, cand_queue);
           cand_pages <= 4'((cand_length + 12'd255) >> 8);
+          cand_live  <= cand_still_head;
           if (cand_abort || !cand_still_head || !cand_valid_frame || (!cand_head && cand_has_entry)) begin
             pf_state <= PF_SCAN;
           end else begin
@@ -551,7 +560,7 @@ module txe_prefetch
           if (take_entry) begin
             cand_handle <= free_entry;
             pf_state    <= PF_ALLOC;
-          end else if (cand_head && !cand_abort && cand_still_head) begin
+          end else if (cand_head && !cand_abort && cand_live) begin
             pf_state <= PF_VICTIM;
           end else begin
             pf_state <= PF_SCAN;
@@ -588,7 +597,7 @@ module txe_prefetch
 
         // One page per cycle, the count was checked with nothing else taking pages
         PF_ALLOC: begin
-          if (!cand_reserved) begin
+          if (!cand_reserved || cand_abort) begin
             pf_state <= PF_SCAN;
           end else if (alloc_take) begin
             alloc_count <= alloc_count + 4'd1;
@@ -602,7 +611,7 @@ module txe_prefetch
         end
 
         PF_REQUEST: begin
-          if (!cand_reserved || request_take) begin
+          if (!cand_reserved || cand_abort || request_take) begin
             pf_state <= PF_SCAN;
           end
         end
@@ -735,15 +744,20 @@ module txe_prefetch
     end
   end
 
-  logic drain_valid;
-  logic drain_fetch;
-  logic drain_end;
+  logic       drain_valid;
+  logic       drain_end;
+  logic [3:0] fill_handle;
+  logic [1:0] row_write;
 
   assign drain_valid = row_full[drain_pointer] && !stream_read;
-  assign drain_fetch = (entry_state[row_handle[drain_pointer]] == FRAME_FETCH);
   assign drain_end   = drain_valid && row_last[drain_pointer];
+  assign fill_handle = frame_open ? frame_handle : beat_handle;
 
-  assign write_valid = drain_valid && drain_fetch && !row_error[drain_pointer];
+  // The write enable comes from a register that follows the row's entry
+  // state a cycle late, to keep the macro inputs short. A row written in
+  // the cycle after its entry left FETCH still lands in pages that the
+  // entry owns, since pages are freed a cycle after the state changes.
+  assign write_valid = drain_valid && row_write[drain_pointer];
   assign write_row   = row_addr[drain_pointer];
   assign write_data  = row_data[drain_pointer];
 
@@ -767,14 +781,21 @@ module txe_prefetch
         row_addr[r]   <= '0;
         row_last[r]   <= 1'b0;
         row_error[r]  <= 1'b0;
+        row_write[r]  <= 1'b0;
       end else if (!link_up) begin
-        row_full[r] <= 1'b0;
+        row_full[r]  <= 1'b0;
+        row_write[r] <= 1'b0;
       end else begin
+        if (fill_here) begin
+          row_write[r] <= !beat_error && (entry_state[fill_handle] == FRAME_FETCH);
+        end else begin
+          row_write[r] <= !row_error[r] && (entry_state[row_handle[r]] == FRAME_FETCH);
+        end
         if (drain_valid && (drain_pointer == 1'(r))) begin
           row_full[r] <= 1'b0;
         end
         if (fill_here) begin
-          row_handle[r] <= frame_open ? frame_handle : beat_handle;
+          row_handle[r] <= fill_handle;
           row_error[r]  <= beat_error;
           row_last[r]   <= beat_last || beat_error;
           row_full[r]   <= beat_error || beat_last || frame_high;
@@ -826,7 +847,7 @@ module txe_prefetch
         FRAME_RESERVED: begin
           if (request_take && (cand_handle == 4'(e))) begin
             entry_next[e] = (flushed || finished) ? FRAME_DISCARD : FRAME_FETCH;
-          end else if (!link_up || flushed || finished) begin
+          end else if (!link_up || flushed || finished || (cand_drop && (cand_handle == 4'(e)))) begin
             entry_next[e] = FRAME_FREE;
           end
         end
