@@ -367,8 +367,9 @@ its frames.
 The frame buffer holds 8 KB in 32 pages of 256 bytes, shared by all queues,
 and up to 16 frames. A frame takes ceil(length / 256) pages anywhere in it.
 The head of each queue and up to three descriptors past it are staged while
-space is free, and every page of a frame is reserved before its data is read.
-Pages are freed as the frame streams out.
+space is free, once their launch time is at most 32,768 ns after w(n) + 77.
+Every page of a frame is reserved before its data is read, and pages are
+freed as the frame streams out.
 
 A head that finds too little free space takes the space of staged frames
 that start later, the latest first, until it fits. A frame that starts later

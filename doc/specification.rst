@@ -258,7 +258,17 @@ frames staged past its head, by turns among equals, so that frames are
 staged in about the order in which they are sent. A look-ahead frame is
 taken only when an entry and all its pages are free. One that does not fit
 is picked again until it fits, and frames deeper in the look-ahead wait
-behind it. A head may also displace staged frames (section 4.6). A frame that
+behind it. A head may also displace staged frames (section 4.6).
+
+A frame is staged only once its launch time T is at most 32,768 ns after the
+due time (W + 77 ns). The whole frame buffer streams out in 26.2 us, so
+staging earlier gains nothing, and a far-future frame would otherwise hold
+space that due frames need and be fetched again after each displacement. A
+head beyond that horizon is not picked. A queue whose next look-ahead frame
+lies beyond it is passed over until its head changes, or for at most 256
+cycles before it is tried again. Staging a frame of 2,048 bytes takes 256
+beats at one per cycle (3.3 us) once its data arrives, well inside the
+horizon, and due frames are never held back by it. A frame that
 is taken gets its entry in state RESERVED and its pages, one per cycle from
 the lowest free page, before its fetch request goes out. All pages are
 therefore reserved before the first beat arrives, so staging never waits for

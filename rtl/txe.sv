@@ -680,6 +680,7 @@ module txe #(
     .link_up          (link_up),
     .head_valid       (head_valid),
     .head_index       (head_index),
+    .launch_time      (launch_time),
     .release_valid    (release_valid),
     .release_queue    (release_queue),
     .finish_valid     (finish_grant),

@@ -21,6 +21,10 @@ package txe_pkg;
   // A staged head keeps its frame buffer space once it is due
   localparam logic [63:0] DISPLACE_NS     = 64'd77;
 
+  // Frames are staged only this far ahead of their start. The frame
+  // buffer streams out whole in 26.2 us, so staging earlier gains nothing.
+  localparam logic [63:0] STAGE_AHEAD_NS  = 64'd32768;
+
   localparam logic [63:0] WALK_AHEAD_NS   = 64'd8192;
   localparam logic [63:0] WALK_STEP_NS    = 64'd4096;
   localparam logic [63:0] WALK_SLIP_NS    = 64'd65536;

@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------
 module txe_prefetch
   import txe_pkg::REQ_FRAME;
+  import txe_pkg::STAGE_AHEAD_NS;
   import txe_pkg::FRAME_ENTRIES;
   import txe_pkg::FRAME_PAGES;
   import txe_pkg::FRAME_FREE;
@@ -22,6 +23,7 @@ module txe_prefetch
   // Heads
   input  logic [NUM_QUEUES-1:0]        head_valid,
   input  logic [NUM_QUEUES-1:0][7:0]   head_index,
+  input  logic [NUM_QUEUES-1:0][63:0]  launch_time,
   input  logic                         release_valid,
   input  logic [2:0]                   release_queue,
   input  logic                         finish_valid,
@@ -189,6 +191,21 @@ module txe_prefetch
   end
 
   logic [NUM_QUEUES-1:0] head_unstaged;
+  logic [NUM_QUEUES-1:0] head_near;
+  logic [63:0]           stage_limit;
+
+  // Staging horizon, and the heads that lie within it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_limit <= STAGE_AHEAD_NS;
+      head_near   <= '0;
+    end else begin
+      stage_limit <= due_time + STAGE_AHEAD_NS;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        head_near[q] <= (launch_time[q] <= stage_limit);
+      end
+    end
+  end
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_match
     logic [FRAME_ENTRIES-1:0] match;
@@ -216,7 +233,7 @@ module txe_prefetch
             head_page[q]   <= entry_first[e];
           end
         end
-        head_unstaged[q] <= head_valid[q] && (match == '0) && !flush[q];
+        head_unstaged[q] <= head_valid[q] && head_near[q] && (match == '0) && !flush[q];
       end
     end
   end
@@ -271,6 +288,7 @@ module txe_prefetch
   logic [2:0]  cand_queue;
   logic [7:0]  cand_index;
   logic        cand_head;
+  logic        cand_near;
   logic        cand_abort;
   // Reserved descriptor fields are not used
   /* verilator lint_off UNUSEDSIGNAL */
@@ -295,8 +313,30 @@ module txe_prefetch
 
   logic [NUM_QUEUES-1:0] ahead_ready;
 
+  // A queue whose next look-ahead frame lies beyond the horizon is left
+  // out until its head moves on or the retry count comes round
+  logic [NUM_QUEUES-1:0] ahead_defer;
+  logic [7:0]            retry_count;
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_room
-    assign ahead_room[q] = (lookahead[q] < LOOKAHEAD) && ({3'd0, lookahead[q]} < pending_count[q]) && !flush[q];
+    assign ahead_room[q] = (lookahead[q] < LOOKAHEAD) && ({3'd0, lookahead[q]} < pending_count[q]) && !flush[q] &&
+                           !ahead_defer[q];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retry_count <= '0;
+      ahead_defer <= '0;
+    end else begin
+      retry_count <= retry_count + 8'd1;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (flush[q] || dispatch[q] || (retry_count == 8'd0) || !link_up) begin
+          ahead_defer[q] <= 1'b0;
+        end else if ((pf_state == PF_FIT) && !cand_head && !cand_near && (cand_queue == 3'(q))) begin
+          ahead_defer[q] <= 1'b1;
+        end
+      end
+    end
   end
 
   // The pick runs on last cycle's room, and the picked queue is checked
@@ -377,7 +417,7 @@ module txe_prefetch
     end
   end
 
-  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live &&
+  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || cand_near) &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
   assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !cand_abort && free_page_found;
 
@@ -482,6 +522,7 @@ module txe_prefetch
       cand_known    <= 1'b0;
       cand_pages    <= '0;
       cand_live     <= 1'b0;
+      cand_near     <= 1'b0;
       cand_handle   <= '0;
       alloc_count   <= '0;
       victim_scan   <= '0;
@@ -545,6 +586,7 @@ module txe_prefetch
           cand_known <= queue_bit(window_valid, cand_queue);
           cand_pages <= 4'((cand_length + 12'd255) >> 8);
           cand_live  <= cand_still_head;
+          cand_near  <= (cand_time <= stage_limit);
           if (cand_abort || !cand_still_head || !cand_valid_frame || (!cand_head && cand_has_entry)) begin
             pf_state <= PF_SCAN;
           end else begin
