@@ -250,8 +250,9 @@ DISCARD   frame given up while beats are still to come, beats dropped         no
 ========  ==================================================================  =====
 
 The prefetch unit picks one frame at a time and reads its descriptor from
-the cache. A head whose frame has no entry comes first, by turns among the
-queues. Otherwise it picks the next cached descriptor of a queue whose
+the cache. Heads whose frame has no entry come first, due heads before the
+others and by turns among equals, because frame data returns in request
+order and a long fetch delays every fetch behind it. Otherwise it picks the next cached descriptor of a queue whose
 look-ahead has room, where the look-ahead is the head and up to three
 descriptors past it. Among such queues it takes the one with the fewest
 frames staged past its head, by turns among equals, so that frames are

@@ -192,6 +192,7 @@ module txe_prefetch
 
   logic [NUM_QUEUES-1:0] head_unstaged;
   logic [NUM_QUEUES-1:0] head_near;
+  logic [NUM_QUEUES-1:0] head_due;
   logic [63:0]           stage_limit;
 
   // Staging horizon, and the heads that lie within it
@@ -199,10 +200,12 @@ module txe_prefetch
     if (!rst_n) begin
       stage_limit <= STAGE_AHEAD_NS;
       head_near   <= '0;
+      head_due    <= '0;
     end else begin
       stage_limit <= due_time + STAGE_AHEAD_NS;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         head_near[q] <= (launch_time[q] <= stage_limit);
+        head_due[q]  <= (launch_time[q] <= due_time);
       end
     end
   end
@@ -371,7 +374,13 @@ module txe_prefetch
     rotate_pick = after_found ? {1'b1, after} : {first_found, first};
   endfunction
 
-  assign {head_pick_found, head_pick} = rotate_pick(head_unstaged, scan_pointer);
+  // Due heads are staged first, since frame data returns in request order
+  logic [3:0] due_pick;
+  logic [3:0] any_pick;
+
+  assign due_pick = rotate_pick(head_unstaged & head_due, scan_pointer);
+  assign any_pick = rotate_pick(head_unstaged, scan_pointer);
+  assign {head_pick_found, head_pick} = due_pick[3] ? due_pick : any_pick;
 
   // Look-ahead goes to the queue with the fewest frames past its head, so
   // that frames are staged about in the order in which they are sent
@@ -625,6 +634,7 @@ module txe_prefetch
         end
 
         PF_DECIDE: begin
+          victim_scan <= '0;
           if (displace_take) begin
             pf_state <= PF_SETTLE;
           end else begin
@@ -632,9 +642,13 @@ module txe_prefetch
           end
         end
 
-        // The freed pages reach the free count one cycle later
+        // The displaced entry's pages are freed a cycle after it leaves
+        // STAGED and counted a cycle after that, so the fit waits two cycles
         PF_SETTLE: begin
-          pf_state <= PF_FIT;
+          victim_scan <= victim_scan + 5'd1;
+          if (victim_scan[0]) begin
+            pf_state <= PF_FIT;
+          end
         end
 
         // One page per cycle, the count was checked with nothing else taking pages
