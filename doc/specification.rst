@@ -324,6 +324,12 @@ line busy.
 A frame of 2,048 bytes after four frames of 64 bytes in one queue still
 starves the line for about A + 256 - 84 cycles.
 
+Frame data returns in request order, so a fetch requested earlier for a
+frame that is not yet due delays a due frame's staging by up to its own 256
+beats. Due heads are therefore requested first. A head that is not yet due
+can still take freed pages a few cycles before a due look-ahead frame
+becomes its queue's head, and the line can then idle for part of that fetch.
+
 Frames shorter than 44 bytes leave gaps, because a queue's next head is
 loaded, selected and released in a loop of about 14 cycles: frames of one
 word follow each other every 14 cycles, and 36-byte frames reach about
