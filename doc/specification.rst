@@ -37,22 +37,22 @@ implementation.
 Each unit is one module in its own file. The table lists the units in
 data-flow order with their clock and a first size estimate at eight queues.
 
-================  ================  =====  ==============================================================================================
-Unit              Clock             Cells  Function
-================  ================  =====  ==============================================================================================
-``txe_fetch``     clk_sys           3,500  AXI4 read master, ring copy per queue, INCR bursts of up to 16 beats, eight bursts outstanding
-``txe_cdc_fifo``  both              7,000  Three Gray-pointer FIFOs in flip-flops: request (8 x 64), data (16 x 74), status (8 x 64)
-``txe_desc``      clk_tx            5,000  Ring state, polling, descriptor cache of 16 entries per queue, head loading, decode
-``txe_regs``      clk_tx            2,000  Configuration registers, written only by configuration descriptors
-``txe_gate``      clk_tx            4,500  Gate control on wire time, both lists, config change, gate state and close time per queue
-``txe_heads``     clk_tx            6,000  Head of each queue (launch time, duration, length), latest start, eligibility
-``txe_select``    clk_tx            3,000  Eight-way comparator tree on the launch time of the eligible heads
-``txe_release``   clk_tx            1,200  PTP and wire time registers, release comparator, stream sequencing
-``txe_prefetch``  clk_tx            5,000  Frame entries, page table, frame fetch requests, staging rows into the frame buffer
-``txe_stream``    clk_tx            1,500  Frame buffer row reads, MAC stream output, transmit timestamp
-``txe_status``    clk_tx, clk_sys   1,200  Status records, status credits, status stream output
-``txe_occ``       fast clock, scan  100    On-chip clock controller, one per fast clock
-================  ================  =====  ==============================================================================================
+================  ================  ======  ==============================================================================================
+Unit              Clock             Cells   Function
+================  ================  ======  ==============================================================================================
+``txe_fetch``     clk_sys           3,500   AXI4 read master, ring copy per queue, INCR bursts of up to 16 beats, eight bursts outstanding
+``txe_cdc_fifo``  both              7,000   Three Gray-pointer FIFOs in flip-flops: request (8 x 64), data (16 x 74), status (8 x 64)
+``txe_desc``      clk_tx            5,000   Ring state, polling, descriptor cache of 16 entries per queue, head loading, decode
+``txe_regs``      clk_tx            2,000   Configuration registers, written only by configuration descriptors
+``txe_gate``      clk_tx            4,500   Gate control on wire time, both lists, config change, gate state and close time per queue
+``txe_heads``     clk_tx            6,000   Head of each queue (launch time, duration, length), latest start, eligibility
+``txe_select``    clk_tx            3,000   Eight-way comparator tree on the launch time of the eligible heads
+``txe_release``   clk_tx            1,200   PTP and wire time registers, release comparator, stream sequencing
+``txe_prefetch``  clk_tx            16,000  Frame entries, page table, frame fetch requests, staging rows into the frame buffer
+``txe_stream``    clk_tx            1,400   Frame buffer row reads, MAC stream output, transmit timestamp
+``txe_status``    clk_tx, clk_sys   1,200   Status records, status credits, status stream output
+``txe_occ``       fast clock, scan  100     On-chip clock controller, one per fast clock
+================  ================  ======  ==============================================================================================
 
 Cells and macros are kept out of the units by small wrappers:
 ``txe_sram_256x32``, ``txe_sram_512x32``, ``txe_clock_gate`` (around
@@ -63,7 +63,9 @@ per-queue 64-bit times.
 
 The first synthesis counted 44,492 cells at four queues and 61,418 at eight.
 Its run record (runs/synth.rst) also gives the count of each unit against the
-estimates above.
+estimates above. The figures of ``txe_prefetch`` and ``txe_stream`` are those
+of the paged frame buffer (section 4.4), taken from a trial synthesis that kept
+the two units apart, which the run record of the frame buffer redesign gives.
 
 The top module instantiates the units as u_occ_tx, u_occ_sys, u_rst_tx,
 u_rst_sys, u_rst_full_tx, u_rst_full_sys, u_fetch, u_req_fifo, u_data_fifo,

@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------
+.. frame_buffer.rst : runs of the paged frame buffer redesign
+.. ----------------------------------------------------------------
+
+=====================================
+Frame buffer redesign
+=====================================
+
+1 Runs
+======
+
+The paged frame buffer of the specification (sections 4.4 to 4.6) replaced
+the four whole-frame slots in the RTL of commits a7d29e8 to 238c44d. Each
+step was checked with ``signoff run signoff/txe.toml --only lock,design``
+(lint) and ``--only bench``, and the last RTL also with ``--only
+coverage,mutants -j 3``, ``make synth`` and ``make equiv_synth``. A trial
+synthesis with the synthesis script's settings and ``txe_prefetch`` and
+``txe_stream`` kept apart gave the size of the two units. The layout flow
+was not run.
+
+2 Line rate
+===========
+
+The first RTL of the paged buffer passed every bench run, with the workload
+at 2,483 Mb/s. A staged look-ahead frame that a head had displaced was
+fetched again only once it became its own queue's head, so a 2,020-byte
+frame was still being staged when its turn came. A probe of the run printed:
+
+::
+
+   11850 fetch request q2 index 18, head, 8 pages, 2020 bytes
+   12117 staged
+   12125 release q2, 98 ready cycles idle before it
+
+Look-ahead now goes to the queue with the fewest frames staged past its
+head, and a displaced look-ahead frame moves its queue's look-ahead back to
+itself (commit 6646ce3). The workload run has reached 2,500 Mb/s since, with
+no displacement in it.
+
+A frame that is far in the future was then still staged as soon as it was
+picked. In a case written for this check outside the testbench (three queues
+of 2,048-byte frames due 110 us later, and four due 1,900-byte frames in the
+fourth queue), the due frames displaced the far ones, which were fetched
+again into the freed pages and could not be displaced while their fetch ran.
+The line stood idle for 916 cycles before one of the due frames. Frames are now staged only
+within 32,768 ns of their start, and due heads are requested first (commits
+e47e5bb and 238c44d). The same case then sent every due frame back to back,
+and every bench run still passed.
+
+3 Synthesis
+===========
+
+Both builds use the synthesis script at four queues. The earlier build is
+the four-slot RTL of commit 2b51060, synthesized again with the same tool,
+which gives 45,743 cells where run r20 recorded 45,735.
+
+========================================  ==============  ==============
+Figure                                    Four slots      Paged buffer
+========================================  ==============  ==============
+Cells, NUM_QUEUES 4                       45,743          53,488
+Registers                                 10,726          12,688
+Cell area with the macros                 2.407 mm2       2.500 mm2
+Cells at NUM_QUEUES 8                     61,418 (first)  71,144
+``txe_prefetch`` kept apart, 4 and 8      7,901 at 8      12,628, 15,812
+``txe_stream`` kept apart, 4 and 8        1,431 at 8      1,244, 1,341
+Layout estimate of synthesis              met, 0.12 ns    met, 0.17 ns
+Worst clk_tx slack, ideal clocks          -2.36 ns        -3.18 ns
+Worst in the frame buffer units           -2.05 ns        -2.04 ns
+Frame buffer read to output buffer        +3.66 ns        +5.01 ns
+Frame buffer macro inputs                 +7.52 ns        +6.40 ns
+========================================  ==============  ==============
+
+The added cells are mostly the 16 frame entries with their 64-bit launch
+times, the per-entry compares of the head match and the page table's
+lookups. At the frozen core of 5.229 mm2 the cell area with the macros
+gives 47.8% where the frozen netlist gave 46.0%.
+
+The slacks with ideal clocks come before any repair, and synthesis spends
+the time that its layout estimate leaves on area, so most paths sit below
+zero there. The worst path of the block stays in the gate unit
+(``u_gate.pend_time``). The frame buffer's worst are the staging horizon's
+64-bit sum (-2.04 ns) and the 64-bit compares of the staging decisions (-1.59
+to -0.38 ns). The page table, its lookups and the row writer lie between
++0.44 and +2.10 ns, the macro read reaches the output buffer with 5.01 ns
+to spare, and the macro inputs come from registers through one multiplexer.
+The first build of the paged buffer had -2.44 ns on the staging candidate's
+index and -1.39 ns into the page table from the status credit. Picking the
+queue a cycle before reading its position, and freeing the pages of an
+entry a cycle after its state changes, moved them to the figures above.
+
+4 Equivalence, coverage and mutants
+===================================
+
+``make equiv_synth`` proved the synthesized netlist of commit 238c44d equal
+to its RTL in 29 s with the existing job. The bench's coverage gave 98.2% of
+lines and 96.9% of branches, against 98.3% and 97.3% before. The mutants
+check passed with 26 of 30 mutants caught and 14 of 20 control mutants,
+which is exactly the bar of 70%, against 27 and 17 before. Six survivors
+lie in the prefetch unit:
+
+======  ==========================================================  ==============================================
+Mutant  Change                                                      Effect at the ports
+======  ==========================================================  ==============================================
+20      gate bound of the displacement search inverted              another staged frame displaced, in gate cases
+21      one entry never matched as queue 0's head                   frame staged twice, the first entry left over
+27      look-ahead picked with no free entry or page                an extra descriptor read, none found
+92      error rows written                                          none, the rows land in the failed frame's pages
+105     pages freed only when the whole frame has been sent         line rate under page shortage only
+107     staging candidate kept after a flush or a link loss         entry left for a descriptor of the old ring
+======  ==========================================================  ==============================================
+
+Mutants 21 and 107 leave an entry whose ring index a later lap of the ring
+could match, so a test with a ring of 16 descriptors and more frames than
+that, with a RING_CFG write during staging, would show them. Mutant 105 needs
+a run in which the pages, not the entries, run short while a long frame
+streams, and mutant 20 one that displaces frames held by their gates. In
+the bench only the reset_tx run displaces a frame (three times), since the
+pool now holds every frame of the slots run. Mutants 27 and 92 change no
+port, the first only costing a descriptor read.
+
+5 Not run
+=========
+
+The layout flow, sign-off's timing on a placed or routed design, and the
+gate-level simulations were not run on this RTL. The case of section 2 is
+not a testbench run.
