@@ -254,14 +254,21 @@ DISCARD   frame given up while beats are still to come, beats dropped         no
 The prefetch unit picks one frame at a time and reads its descriptor from
 the cache. Heads whose frame has no entry come first, due heads before the
 others and by turns among equals, because frame data returns in request
-order and a long fetch delays every fetch behind it. Otherwise it picks the next cached descriptor of a queue whose
-look-ahead has room, where the look-ahead is the head and up to three
-descriptors past it. Among such queues it takes the one with the fewest
-frames staged past its head, by turns among equals, so that frames are
-staged in about the order in which they are sent. A look-ahead frame is
-taken only when an entry and all its pages are free. One that does not fit
-is picked again until it fits, and frames deeper in the look-ahead wait
-behind it. A head may also displace staged frames (section 4.6).
+order and a long fetch delays every fetch behind it. Otherwise it picks the
+next cached descriptor of a queue whose look-ahead has room, where the
+look-ahead is the head and up to three descriptors past it. Among such
+queues it takes the one with the fewest frames staged past its head, by
+turns among equals, so that frames are staged in about the order in which
+they are sent. A look-ahead frame is taken only when an entry and all its
+pages are free. One that does not fit is picked again until it fits, and
+frames deeper in the look-ahead wait behind it. A head may also displace
+staged frames (section 4.6).
+
+A frame that is taken gets its entry in state RESERVED and its pages, one
+per cycle from the lowest free page, before its fetch request goes out. All
+pages are therefore reserved before the first beat arrives, so staging never
+waits for space and cannot deadlock. The entry passes to the head when its
+descriptor becomes the head.
 
 A frame is staged only once its launch time T is at most 32,768 ns after the
 due time (W + 77 ns). The whole frame buffer streams out in 26.2 us, so
@@ -271,12 +278,7 @@ head beyond that horizon is not picked. A queue whose next look-ahead frame
 lies beyond it is passed over until its head changes, or for at most 256
 cycles before it is tried again. Staging a frame of 2,048 bytes takes 256
 beats at one per cycle (3.3 us) once its data arrives, well inside the
-horizon, and due frames are never held back by it. A frame that
-is taken gets its entry in state RESERVED and its pages, one per cycle from
-the lowest free page, before its fetch request goes out. All pages are
-therefore reserved before the first beat arrives, so staging never waits for
-space and cannot deadlock. The entry passes to the head when its descriptor
-becomes the head.
+horizon, and due frames are never held back by it.
 
 Beats return in request order, each with its handle in the data FIFO's tag.
 Two 64-bit beats make a row, and a frame's last beat makes a row alone if it
@@ -322,9 +324,8 @@ further limit of this kind. The 32 pages hold the frame that streams and
 three more of the largest size, the pages of the frame that streams are freed
 as it goes, and a head displaces every staged frame that starts after it
 unless that frame is a due head, which is then released first and keeps the
-line busy.
-A frame of 2,048 bytes after four frames of 64 bytes in one queue still
-starves the line for about A + 256 - 84 cycles.
+line busy. A frame of 2,048 bytes after four frames of 64 bytes in one queue
+still starves the line for about A + 256 - 84 cycles.
 
 Frame data returns in request order, so a fetch requested earlier for a
 frame that is not yet due delays a due frame's staging by up to its own 256
