@@ -76,8 +76,8 @@ itself, so the floorplan finds every macro under a fixed name.
 The three FIFOs carry all traffic between the clocks. The request FIFO takes
 descriptor fetches, frame fetches and ring state updates from clk_tx to the
 fetch unit. The data FIFO returns read beats, tagged with their queue, frame
-entry and kind, together with ring restores and read errors. The status FIFO takes
-finished records to the status port.
+entry and kind, together with ring restores and read errors. The status FIFO
+takes finished records to the status port.
 
 3 Scheduler pipeline
 ====================
