@@ -118,9 +118,15 @@ the bench only the reset_tx run displaces a frame (three times), since the
 pool now holds every frame of the slots run. Mutants 27 and 92 change no
 port, the first only costing a descriptor read.
 
+The project's four-state simulation (``make four_state_sim``, three seeds)
+passed on the synthesized netlist and the RTL, so the launch times kept
+without reset leave no control output unknown, and it failed on both faulty
+netlists. The clock controller simulation passed with four seeds
+(``OCC_SEEDS="1 2 3 4"``) where its default is 32.
+
 5 Not run
 =========
 
-The layout flow, sign-off's timing on a placed or routed design, and the
-gate-level simulations were not run on this RTL. The case of section 2 is
+The layout flow, sign-off's timing on a placed or routed design and its
+gate-level simulation were not run on this RTL. The case of section 2 is
 not a testbench run.
