@@ -307,14 +307,13 @@ module txe_prefetch
   logic [NUM_QUEUES-1:0][1:0] lookahead;
   logic [NUM_QUEUES-1:0]      consider;
 
-  // Rotating pick of an unstaged head, else of a queue with look-ahead room
+  // Pick of an unstaged head, else of a queue with look-ahead room
   logic [NUM_QUEUES-1:0] ahead_room;
+  logic [NUM_QUEUES-1:0] ahead_ready;
   logic [2:0]            head_pick;
   logic                  head_pick_found;
   logic [2:0]            ahead_pick;
   logic                  ahead_pick_found;
-
-  logic [NUM_QUEUES-1:0] ahead_ready;
 
   // A queue whose next look-ahead frame lies beyond the horizon is left
   // out until its head moves on or the retry count comes round
