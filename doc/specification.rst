@@ -313,11 +313,13 @@ soon as it lies in its queue's look-ahead and has an entry and its pages, and
 it is staged A + ceil(m(k) / 2) cycles later, where m(k) is its length in
 words and A is the fetch latency from the request to the first written beat.
 In one backlogged queue, frame k enters the look-ahead when frame k - 4 is
-released, so the stream starves before frame k only when
+released. With C(j) the cycles for which the MAC takes frame j, its m(j)
+words and the 5 gap cycles after them, the stream starves before frame k
+only when
 
-    A + ceil(m(k) / 2) > m(k - 1) + m(k - 2) + m(k - 3) + m(k - 4) + 20
+    A + ceil(m(k) / 2) > C(k - 1) + C(k - 2) + C(k - 3) + C(k - 4)
 
-The 20 cycles are the four gaps of 5 cycles. With several backlogged queues,
+With several backlogged queues,
 the look-ahead holds up to four frames of each queue and at most 16 frames
 in all, so a frame is requested correspondingly earlier. Space adds no
 further limit of this kind. The 32 pages hold the frame that streams and
