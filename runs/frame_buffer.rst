@@ -92,7 +92,9 @@ entry a cycle after its state changes, moved them to the figures above.
 ===================================
 
 ``make equiv_synth`` proved the synthesized netlist of commit 238c44d equal
-to its RTL in 29 s with the existing job. The bench's coverage gave 98.2% of
+to its RTL in 29 s with the existing job, and that of commit 775e9ca, whose
+RTL only moves declarations and synthesizes to the same 53,488 cells, in
+26 s. The bench's coverage gave 98.2% of
 lines and 96.9% of branches, against 98.3% and 97.3% before. The mutants
 check passed with 26 of 30 mutants caught and 14 of 20 control mutants,
 which is exactly the bar of 70%, against 27 and 17 before. Six survivors
