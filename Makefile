@@ -164,28 +164,102 @@ $(PROJECT_BUILD)/signoff_views/txe.sources.toml: $(RESULTS)/6_final.def scripts/
 # Hand-off views
 # ================================================================
 
-# GDS, LEF, a Liberty view for each sign-off corner, the netlist, the
-# SPEF of the flow's own extraction and the three mode constraints
-HANDOFF      := $(PROJECT_BUILD)/handoff
-VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# GDS, the L abstract, the netlist, and the parasitics, constraints and
+# timing views of every mode and corner, all from the routed database
+HANDOFF       := $(PROJECT_BUILD)/handoff
+HANDOFF_WORK  := $(PROJECT_BUILD)/handoff_work
+HANDOFF_MODES := $(basename $(notdir $(MODE_SDC_FILES)))
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+KIT            := $(PDK_ROOT)/sky130A
+KIT_TECH_LEF   := $(KIT)/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+PLATFORM_LEFS  := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+SRAM_KIT_LIBS  := $(foreach macro,$(SRAM_MACROS),$(KIT)/libs.ref/sky130_sram_macros/lib/$(macro)_TT_1p8V_25C.lib)
+corner_libs     = $(CELL_LIBS)/sky130_fd_sc_hd__$(1).lib $(SRAM_KIT_LIBS)
+
+# Sign-off's extraction rules: maximum RC at the slow corner, minimum at
+# the fast one
+RC_RULES_ss_100C_1v60 := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RC_RULES_tt_025C_1v80 := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+RC_RULES_ff_n40C_1v95 := $(KIT)/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+
+HANDOFF_LIBS  := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF)/txe_$(mode)_%.lib))
+HANDOFF_TECH  := $(HANDOFF)/sky130_fd_sc_hd_overlap.tlef
+HANDOFF_VIEWS := $(HANDOFF)/txe.gds $(HANDOFF)/txe.lef $(HANDOFF_TECH) $(HANDOFF)/txe.v \
+                 $(VIEW_CORNERS:%=$(HANDOFF)/txe_%.spef) $(HANDOFF_MODES:%=$(HANDOFF)/txe_%.sdc) $(HANDOFF_LIBS)
+
+# run_logged LOG COMMAND...: the command's output into LOG, and its tail
+# on a failure
+run_logged = { $(2) > $(1) 2>&1; } || { tail -n 20 $(1); exit 1; }
 
 .PHONY: handoff
 
 handoff: final
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/txe.gds $(HANDOFF)/txe.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/txe.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/txe.spef
-	cp $(MODE_SDC_FILES) constraints/common.sdc constraints/interfaces.sdc constraints/crossings.sdc $(HANDOFF)/
-	for corner in $(VIEW_CORNERS); do \
-	  env ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc \
-	    CORNER=$$corner LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib $(ADDITIONAL_LIBS)" VIEW_DIR=$(HANDOFF) \
-	    $$(test $$corner = tt_025C_1v80 && echo WRITE_LEF=1) \
-	    $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
-	done
+	$(MAKE) --no-print-directory -j $(NUM_CORES) $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF)
+
+$(HANDOFF)/txe.gds: $(RESULTS)/txe.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txe.v: $(RESULTS)/6_final_logic.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/txe.lef: $(RESULTS)/6_final.def $(FLOORPLAN)/floorplan.json scripts/abstract_lef.py
+	mkdir -p $(@D)
+	python3 scripts/abstract_lef.py --def $< --floorplan $(FLOORPLAN)/floorplan.json \
+	  --tech-lef $(word 1,$(PLATFORM_LEFS)) --out $@
+
+# The abstract gives its L outline on the OVERLAP layer, which the kit's
+# technology LEF lacks. Without that layer OpenROAD drops the abstract's
+# whole OBS section with only a warning, so the chip reads this copy.
+$(HANDOFF_TECH): $(word 1,$(PLATFORM_LEFS))
+	mkdir -p $(@D)
+	sed '0,/^VIA /s//LAYER OVERLAP\n  TYPE OVERLAP ;\nEND OVERLAP\n\nVIA /' $< > $@
+	grep -q '^LAYER OVERLAP' $@
+
+# The router's database does not open in OpenROAD, so the views that
+# must match sign-off's timing start from the DEF, as sign-off does
+$(HANDOFF_WORK)/txe.odb: $(RESULTS)/6_final.def flow/read_layout.tcl
+	mkdir -p $(@D)
+	$(call run_logged,$(HANDOFF_WORK)/read_layout.log,TECH_LEF=$(word 1,$(PLATFORM_LEFS)) \
+	  LEF_FILES="$(word 2,$(PLATFORM_LEFS)) $(ADDITIONAL_LEFS)" DEF_FILE=$< ODB_FILE=$@ \
+	  openroad -no_splash -no_init -threads 1 -exit flow/read_layout.tcl)
+
+# Extraction runs in OpenROAD, as sign-off's does. The router's own
+# extractor gave 0.45 ns less setup slack on the same layout.
+$(HANDOFF)/txe_%.spef: $(HANDOFF_WORK)/txe.odb flow/extract_corner.tcl
+	mkdir -p $(@D)
+	$(call run_logged,$(HANDOFF_WORK)/extract_$*.log,ODB_FILE=$< KIT_TECH_LEF=$(KIT_TECH_LEF) CORNER=$* \
+	  RULES_FILE=$(RC_RULES_$*) SPEF_FILE=$@ openroad -no_splash -no_init -threads 1 -exit flow/extract_corner.tcl)
+
+# The constraints of a mode join the resolved sets of every corner
+define handoff_mode_rules
+$(HANDOFF)/txe_$(1).sdc: scripts/handoff_sdc.py $(VIEW_CORNERS:%=$(HANDOFF_WORK)/$(1)_%.raw.sdc)
+	python3 scripts/handoff_sdc.py --mode $(1) --work $(HANDOFF_WORK) --out $$@
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(mode))))
+
+# handoff_rules MODE CORNER: the resolved constraints and the timing
+# view of one mode at one corner, each in a session of its own
+define handoff_rules
+$(HANDOFF_WORK)/$(1)_$(2).raw.sdc: $(HANDOFF_WORK)/txe.odb $(HANDOFF)/txe_$(2).spef flow/handoff_constraints.tcl \
+                                    $(wildcard constraints/*.sdc)
+	$$(call run_logged,$(HANDOFF_WORK)/constraints_$(1)_$(2).log,ODB_FILE=$(HANDOFF_WORK)/txe.odb \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef \
+	  MODE_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc SDC_FILE=$$@ ARRIVAL_FILE=$(HANDOFF_WORK)/$(1)_$(2).arrivals \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_constraints.tcl)
+
+$(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc flow/write_views.tcl
+	$$(call run_logged,$(HANDOFF_WORK)/view_$(1)_$(2).log,ODB_FILE=$(RESULTS)/6_final.odb \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
+	  MODE=$(1) CORNER=$(2) VIEW_FILE=$$@ $(OPENROAD_EXE) -no_init -threads 1 -exit flow/write_views.tcl)
+
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
 
 # ================================================================
 # Clock trees

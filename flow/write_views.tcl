@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------
-# write_views.tcl : hand-off timing view and abstract of one corner
+# write_views.tcl : hand-off timing view of one mode and corner
 # ----------------------------------------------------------------
 
-# One session for each corner, since with several corners loaded the
-# fast view took the slow clock-to-output
-foreach name {ODB_FILE SPEF_FILE SDC_FILE CORNER LIB_FILES VIEW_DIR} {
+# One session for each view, since with several corners loaded the fast
+# view took the slow clock-to-output
+foreach name {ODB_FILE LIB_FILES SPEF_FILE SDC_FILE MODE CORNER VIEW_FILE} {
   if {![info exists ::env($name)]} {
     utl::error FLW 961 "write_views: $name is not set"
   }
@@ -14,20 +14,12 @@ foreach library $::env(LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(ODB_FILE)
+
+# The chip's own cells drive the ports, so the view leaves the drivers
+# out rather than count them twice
+set ::txe_corner          $::env(CORNER)
+set ::txe_without_drivers 1
+read_sdc $::env(SDC_FILE)
 read_spef $::env(SPEF_FILE)
 
-set ::clock_tree_built      1
-set ::views_without_drivers 1
-source $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# The model carries the tree's latency, not the source's
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name txe_$::env(CORNER) $::env(VIEW_DIR)/txe_$::env(CORNER).lib
-
-# The abstract keeps the shapes' own extent, grown until they merge, so
-# that the notch stays free for the MAC and PCS. Blocking each layer over
-# the whole die would close the notch too.
-if {[info exists ::env(WRITE_LEF)]} {
-  write_abstract_lef -bloat_factor 10 $::env(VIEW_DIR)/txe.lef
-}
+write_timing_model -library_name txe_$::env(MODE)_$::env(CORNER) $::env(VIEW_FILE)
