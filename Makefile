@@ -192,7 +192,7 @@ HANDOFF_VIEWS := $(HANDOFF)/txe.gds $(HANDOFF)/txe.lef $(HANDOFF_TECH) $(HANDOFF
 # on a failure
 run_logged = { $(2) > $(1) 2>&1; } || { tail -n 20 $(1); exit 1; }
 
-.PHONY: handoff
+.PHONY: handoff handoff_check handoff_check_bad
 
 handoff: final
 	$(MAKE) --no-print-directory -j $(NUM_CORES) $(HANDOFF_VIEWS)
@@ -242,8 +242,9 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(mode))))
 
-# handoff_rules MODE CORNER: the resolved constraints and the timing
-# view of one mode at one corner, each in a session of its own
+# handoff_rules MODE CORNER: the resolved constraints, the timing view
+# and the read-back of one mode at one corner, each in a session of
+# its own
 define handoff_rules
 $(HANDOFF_WORK)/$(1)_$(2).raw.sdc: $(HANDOFF_WORK)/txe.odb $(HANDOFF)/txe_$(2).spef flow/handoff_constraints.tcl \
                                     $(wildcard constraints/*.sdc)
@@ -257,9 +258,58 @@ $(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(
 	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
 	  MODE=$(1) CORNER=$(2) VIEW_FILE=$$@ $(OPENROAD_EXE) -no_init -threads 1 -exit flow/write_views.tcl)
 
+$(HANDOFF_WORK)/check_$(1)_$(2).txt: $(HANDOFF)/txe.v $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc \
+                                     flow/handoff_check.tcl
+	$$(call run_logged,$(HANDOFF_WORK)/check_$(1)_$(2).log,NETLIST_FILE=$(HANDOFF)/txe.v \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
+	  CORNER=$(2) RESULT_FILE=$$@ sta -no_splash -no_init -exit flow/handoff_check.tcl)
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
+
+# ================================================================
+# Hand-off read-back
+# ================================================================
+
+# A fresh session reads the hand-off as integration would, and its worst
+# slack of each mode and corner must match sign-off's to within the
+# tolerance. HANDOFF_REFERENCE is the report of a sign-off run of the
+# same layout.
+HANDOFF_REFERENCE ?= $(PROJECT_BUILD)/signoff/txe/report.json
+HANDOFF_CHECKS    := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF_WORK)/check_$(mode)_%.txt))
+HANDOFF_TOLERANCE := 0.005
+
+handoff_check: handoff
+	$(MAKE) --no-print-directory -j $(NUM_CORES) $(HANDOFF_CHECKS)
+	python3 scripts/handoff_check.py --work $(HANDOFF_WORK) --reference $(HANDOFF_REFERENCE) \
+	  --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_WORK)/handoff_check.txt
+	$(call run_logged,$(HANDOFF_WORK)/views_check.log,TECH_LEF=$(HANDOFF_TECH) LEF_FILE=$(HANDOFF)/txe.lef \
+	  LIB_VIEWS="$(HANDOFF_LIBS)" FLOORPLAN_FILE=$(FLOORPLAN)/floorplan.json \
+	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_views_check.tcl)
+	tail -n 3 $(HANDOFF_WORK)/views_check.log
+
+# Both bad cases must fail as a fault does (exit 1), not as an input
+# that cannot be read: constraints that name a missing port, and the
+# abstract read with the kit's technology LEF, which has no OVERLAP
+# layer
+HANDOFF_BAD := $(PROJECT_BUILD)/handoff_bad
+
+handoff_check_bad: handoff
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	{ NETLIST_FILE=$(HANDOFF)/txe.v LIB_FILES="$(call corner_libs,ss_100C_1v60)" \
+	  SPEF_FILE=$(HANDOFF)/txe_ss_100C_1v60.spef SDC_FILE=$(HANDOFF)/txe_func.sdc CORNER=ss_100C_1v60 \
+	  EXTRA_SDC=tests/cases/handoff_bad/missing_port.sdc RESULT_FILE=$(HANDOFF_BAD)/check_func_ss_100C_1v60.txt \
+	  sta -no_splash -no_init -exit flow/handoff_check.tcl > $(HANDOFF_BAD)/check_func_ss_100C_1v60.log 2>&1; }
+	status=0; python3 scripts/handoff_check.py --work $(HANDOFF_BAD) --reference $(HANDOFF_REFERENCE) \
+	  --tolerance $(HANDOFF_TOLERANCE) --cases func:ss_100C_1v60 > $(HANDOFF_BAD)/handoff_check.txt 2>&1 || status=$$?; \
+	  tail -n 3 $(HANDOFF_BAD)/handoff_check.txt; \
+	  test $$status -eq 1 || { echo "hand-off bad constraints: exit $$status, expected 1"; exit 1; }
+	status=0; TECH_LEF=$(word 1,$(PLATFORM_LEFS)) LEF_FILE=$(HANDOFF)/txe.lef LIB_VIEWS="$(HANDOFF_LIBS)" \
+	  FLOORPLAN_FILE=$(FLOORPLAN)/floorplan.json openroad -no_splash -no_init -threads 1 -exit \
+	  flow/handoff_views_check.tcl > $(HANDOFF_BAD)/views_check.log 2>&1 || status=$$?; \
+	  tail -n 3 $(HANDOFF_BAD)/views_check.log; \
+	  test $$status -eq 1 || { echo "hand-off bad technology LEF: exit $$status, expected 1"; exit 1; }
 
 # ================================================================
 # Clock trees
