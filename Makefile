@@ -209,7 +209,7 @@ $(HANDOFF)/txe.v: $(RESULTS)/6_final_logic.v
 $(HANDOFF)/txe.lef: $(RESULTS)/6_final.def $(FLOORPLAN)/floorplan.json scripts/abstract_lef.py
 	mkdir -p $(@D)
 	python3 scripts/abstract_lef.py --def $< --floorplan $(FLOORPLAN)/floorplan.json \
-	  --tech-lef $(word 1,$(PLATFORM_LEFS)) --out $@
+	  --tech-lef $(word 1,$(PLATFORM_LEFS)) --cell-lefs $(word 2,$(PLATFORM_LEFS)) $(ADDITIONAL_LEFS) --out $@
 
 # The abstract gives its L outline on the OVERLAP layer, which the kit's
 # technology LEF lacks. Without that layer OpenROAD drops the abstract's

@@ -73,7 +73,11 @@ foreach layer {li1 met1 met2 met3 met4 met5} {
 
 # Every pin is reachable: no obstruction of its layer touches it
 set pin_count 0
+set gate_pins 0
 foreach term [$master getMTerms] {
+  if {[$term getDefaultAntennaModel] ne "NULL"} {
+    incr gate_pins
+  }
   foreach pin [$term getMPins] {
     foreach shape [$pin getGeometry] {
       incr pin_count
@@ -93,6 +97,11 @@ foreach term [$master getMTerms] {
       }
     }
   }
+}
+
+# The chip's antenna check needs the gate area behind the inputs
+if {$gate_pins == 0} {
+  lappend faults "no pin has a gate area"
 }
 
 # ================================================================
@@ -129,6 +138,7 @@ foreach view $::env(LIB_VIEWS) {
 }
 
 puts "handoff_views_check: [llength [$master getMTerms]] pins with $pin_count shapes, obstructions $counts"
+puts "handoff_views_check: gate area on $gate_pins pins"
 puts "handoff_views_check: [llength $::env(LIB_VIEWS)] timing views"
 foreach fault [lrange $faults 0 19] {
   puts "fault: $fault"

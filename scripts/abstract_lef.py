@@ -8,7 +8,8 @@ The outline is the L of the floorplan, given as OVERLAP rectangles. Every
 layer that the block uses is obstructed over the L, with a cut-out of one
 track pitch around each pin, so that a wire reaches the pin from outside
 and no other wire fits beside it. The notch stays free for the MAC and
-PCS.
+PCS. Each pin carries the gate and diffusion area of the cells on its net,
+from their LEF, for the chip's antenna check.
 """
 
 import argparse
@@ -59,32 +60,45 @@ def read_pitches(path):
     return pitches
 
 
-def def_statements(path, section):
-    """Units, and the statements of one DEF section, each as a token list."""
+def def_sections(path, wanted):
+    """Units, and the statements of the wanted DEF sections, each as a token list.
+
+    A NETS statement keeps only its connections, up to its first '+'.
+    """
     units = None
-    statements = []
-    inside = False
+    statements = {section: [] for section in wanted}
+    section = None
     current = []
+    skipping = False
     with open(path) as stream:
         for line in stream:
-            if not inside:
+            if section is None:
                 found = re.match(r"^UNITS DISTANCE MICRONS (\d+)", line)
                 if found:
                     units = int(found.group(1))
-                if re.match(rf"^{section}\s+\d+", line):
-                    inside = True
+                found = re.match(r"^([A-Z]+)\s+\d+\s*;", line)
+                if found and found.group(1) in wanted:
+                    section = found.group(1)
                 continue
             if line.startswith(f"END {section}"):
-                break
+                section = None
+                continue
             for token in line.split():
-                current.append(token)
                 if token == ";":
-                    statements.append(current)
+                    statements[section].append(current)
                     current = []
-        else:
-            raise Failure(f"{path}: no complete {section} section")
+                    skipping = False
+                elif skipping:
+                    continue
+                elif section == "NETS" and token == "+":
+                    skipping = True
+                else:
+                    current.append(token)
     if units is None:
         raise Failure(f"{path}: no UNITS line")
+    for name, found in statements.items():
+        if not found:
+            raise Failure(f"{path}: no {name} section")
     return units, statements
 
 
@@ -95,9 +109,8 @@ def point(tokens, at):
     return int(tokens[at + 1]), int(tokens[at + 2])
 
 
-def read_pins(path):
+def read_pins(path, units, statements):
     """Every pin: name, direction, use and its shapes in um by layer."""
-    units, statements = def_statements(path, "PINS")
     pins = []
     for tokens in statements:
         if tokens[0] != "-":
@@ -159,6 +172,53 @@ def read_pins(path):
     if not pins:
         raise Failure(f"{path}: no pins")
     return pins
+
+
+def read_antenna(paths):
+    """{(macro, pin): [gate area, diffusion area]} of the cells' LEF, in um2."""
+    areas = {}
+    macro = pin = None
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    macro, pin = words[1], None
+                elif len(words) >= 2 and words[0] == "PIN" and macro:
+                    pin = words[1]
+                    areas.setdefault((macro, pin), [0.0, 0.0])
+                elif len(words) >= 2 and words[0] == "END" and words[1] == pin:
+                    pin = None
+                elif pin and words and words[0] in ("ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+                    areas[(macro, pin)][0 if words[0] == "ANTENNAGATEAREA" else 1] += float(words[1])
+    return areas
+
+
+def pin_antenna(pins, components, nets, areas):
+    """Gate and diffusion area on each port's net, from the cells it meets."""
+    masters = {}
+    for tokens in components:
+        if len(tokens) < 3 or tokens[0] != "-":
+            raise Failure(f"cannot read component statement {' '.join(tokens[:4])}")
+        masters[tokens[1]] = tokens[2]
+    port_nets = {}
+    for tokens in nets:
+        connections = [(tokens[at + 1], tokens[at + 2]) for at in range(len(tokens) - 3)
+                       if tokens[at] == "(" and tokens[at + 3] == ")"]
+        ports = [pin for owner, pin in connections if owner == "PIN"]
+        for port in ports:
+            port_nets[port] = [(owner, pin) for owner, pin in connections if owner != "PIN"]
+    for pin in pins:
+        gate = diffusion = 0.0
+        for instance, terminal in port_nets.get(pin["name"], []):
+            if instance not in masters:
+                raise Failure(f"net of {pin['name']} meets {instance}, which is no component")
+            if (masters[instance], terminal) not in areas:
+                raise Failure(f"no LEF pin {terminal} of {masters[instance]}")
+            cell_gate, cell_diffusion = areas[(masters[instance], terminal)]
+            gate += cell_gate
+            diffusion += cell_diffusion
+        pin["antenna"] = (gate, diffusion)
 
 
 # ================================================================
@@ -248,6 +308,11 @@ def abstract(top, pins, outline, die, pitches):
             lines.append(f"      LAYER {layer} ;")
             lines.extend(rect_line(rect) for rect in rects)
         lines.append("    END")
+        gate, diffusion = pin.get("antenna", (0.0, 0.0))
+        if gate > 0:
+            lines.append(f"    ANTENNAGATEAREA {gate:.4f} ;")
+        if diffusion > 0:
+            lines.append(f"    ANTENNADIFFAREA {diffusion:.4f} ;")
         lines.append(f"  END {pin['name']}")
 
     lines.append("  OBS")
@@ -272,6 +337,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True, help="floorplan.json of flow/floorplan.py")
     parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lefs", nargs="+", required=True, help="LEF of the cells and macros, for pin antenna areas")
     parser.add_argument("--top", default="txe")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
@@ -288,7 +354,10 @@ def main():
         outline = [(0.0, 0.0, die[2], notch_y), (0.0, notch_y, notch_x, die[3])]
 
         pitches = read_pitches(options.tech_lef)
-        pins = read_pins(options.def_file)
+        units, sections = def_sections(options.def_file, ("COMPONENTS", "PINS", "NETS"))
+        pins = read_pins(options.def_file, units, sections["PINS"])
+        signal_pins = [pin for pin in pins if pin["use"] not in ("POWER", "GROUND")]
+        pin_antenna(signal_pins, sections["COMPONENTS"], sections["NETS"], read_antenna(options.cell_lefs))
         outside = [f"{pin['name']} ({shape[0]})" for pin in pins for shape in pin["shapes"]
                    if not inside(shape, outline)]
         if outside:
@@ -304,8 +373,10 @@ def main():
     with open(options.out, "w") as stream:
         stream.write(text)
     shapes = sum(len(pin["shapes"]) for pin in pins)
+    gated = sum(1 for pin in signal_pins if pin["antenna"][0] > 0)
     print(f"abstract_lef: {options.out}, {len(pins)} pins with {shapes} shapes, L of "
-          f"{number(die[2])} x {number(die[3])} um with the notch from {number(notch_x)}, {number(notch_y)}")
+          f"{number(die[2])} x {number(die[3])} um with the notch from {number(notch_x)}, {number(notch_y)}, "
+          f"{gated} pins with a gate area")
     return 0
 
 
