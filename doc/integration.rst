@@ -144,25 +144,94 @@ chip's share of the budget, since the two add.
 9 Hand-off views
 ================
 
-The block is handed over with the views in the table.
+``make handoff`` writes the views in the table into ``build/handoff``, all
+from the routed database, and ``make handoff_check`` reads them back.
 
-=======  ===============================================================
-View     Content
-=======  ===============================================================
-GDS      full layout, L outline with the notch left empty
-LEF      abstract with the L outline, pins, and blockages over the notch
-Liberty  timing view at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-Netlist  routed Verilog netlist with scan chains
-SPEF     parasitics of the routed block
-SDC      constraints of the three modes: func, shift and capture
-=======  ===============================================================
+==============================  ==================================================================
+File                            Content
+==============================  ==================================================================
+txe.gds                         full layout, L outline with the notch empty, pins also in metal
+txe.lef                         abstract: L outline, pins, obstructions over the L
+sky130_fd_sc_hd_overlap.tlef    the platform's technology LEF with an OVERLAP layer added
+txe.v                           routed netlist with scan chains, without tap, fill and decap cells
+txe_CORNER.spef                 parasitics of one corner (three files)
+txe_MODE.sdc                    constraints of func, shift or capture, for every corner
+txe_MODE_CORNER.lib             timing view of one mode at one corner (nine files)
+==============================  ==================================================================
 
-``make handoff`` builds them into ``build/handoff``. Each Liberty view is
-written from the routed database in a session of its own corner, with the
-clock trees' latency in it and the sources' latency left out. The SPEF is the
-layout flow's own extraction at one corner. The port drivers of the
-constraints are left out of the views, since the chip's own cells drive the
-ports. The constraint files source ``/opt/signoff/sdc.tcl``, which places the
-port budgets at the mean clock arrival of the port registers, so the chip's
-timing needs that file or its own equivalent. The pins of the GDS are drawn
-in metal as well as on the pin layers.
+The corners are ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. Each SPEF is
+extracted with the kit's RC rules of its corner (maximum at the slow
+corner, nominal at the typical one and minimum at the fast one) and the
+kit's via resistances, as sign-off extracts, and it equals sign-off's own
+extraction apart from the date line.
+
+9.1 Constraints
+---------------
+
+Each mode's constraints are written from a timing session of the routed
+block at every corner and need no other file. They hold the clocks, case
+analysis, derates, uncertainty, port loads and drivers, the port budgets
+and the crossing bounds. A port budget counts from the mean clock arrival
+at the block's port registers, which depends on the corner, so the file
+holds that arrival for each corner and clock, and the corner must be named
+before it is read:
+
+::
+
+   set txe_corner ss_100C_1v60
+   read_sdc txe_func.sdc
+
+Inputs add the arrival and outputs subtract it, the late one for ``-max``
+budgets and the early one for ``-min``, which is how the timer treats a
+budget given with a reference pin on such a register. Setting
+``txe_without_drivers`` leaves out the port drivers (``sky130_fd_sc_hd__buf_4``).
+The timer's recovery, removal and clock gating checks must be turned on to
+see every check that sign-off sees.
+
+9.2 Timing views
+----------------
+
+Each Liberty view is written from the routed database in a session of its
+own mode and corner, with that corner's SPEF and the mode's hand-off
+constraints, with the clock trees' latency inside the model and the port
+drivers left out, because the chip's own cells drive the ports. The view
+writer leaves out path exceptions given with ``-to`` or ``-through``, and
+warns so. In these constraints those are the crossing bounds into the
+synchronizers and onto the FIFO readers, which bound paths between the
+block's own registers.
+
+9.3 Abstract
+------------
+
+The abstract gives the outline as two OVERLAP rectangles over the L, and
+obstructs li1 and met1 to met5 over the L alone, so that the chip's placer
+and router can use the notch. met5 is obstructed too, because the block's
+supply straps run on it. Every pin shape is cut out of the obstruction of
+its layer with a margin of one track pitch, which leaves room for the
+chip's wire onto the pin and for no other wire beside it. For the chip's
+antenna check, each signal pin carries the gate and diffusion area of the
+cells on its net (``ANTENNAGATEAREA``, ``ANTENNADIFFAREA``), taken from
+their LEF. The block's own wires behind a pin are not given as partial
+metal areas.
+
+The kit's technology LEF has no OVERLAP layer, and OpenROAD then drops the
+whole OBS section of the abstract with only a warning (ODB-0176). The chip
+must read ``sky130_fd_sc_hd_overlap.tlef`` in its place, or add the layer to
+its own technology LEF. The pins of the GDS are drawn in metal as well as
+on the pin layers.
+
+9.4 Read-back
+-------------
+
+``make handoff_check`` reads the hand-off as integration would. A fresh
+OpenSTA session per mode and corner loads the netlist, the kit's Liberty of
+the cells and SRAMs, the corner's SPEF and the mode's constraints, and
+fails on any warning, on a loaded net without parasitics, or on a slack
+more than 5 ps from that of sign-off on the same layout (``HANDOFF_REFERENCE``
+names its report). It compares the worst setup and hold slack, and of these
+the worst at an output port and at an endpoint whose worst path starts at
+an input port. An OpenROAD session then reads the abstract with the
+technology LEF copy and every Liberty view. It checks the outline, that no
+obstruction lies over the notch or touches a pin, that pins carry gate
+areas, and that every view's pins are the abstract's. ``make
+handoff_check_bad`` runs both on bad inputs and requires them to fail.

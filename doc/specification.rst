@@ -616,9 +616,10 @@ Python script that finds every object by query. The steps are:
 #. global and detailed routing
 #. antenna repair, fill and GDS
 
-The hand-off views are the GDS, the LEF, a Liberty view per sign-off corner
-(ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the netlist, the SPEF and the
-three constraint files.
+The hand-off views are the GDS, the L-shaped LEF, the netlist, a SPEF per
+sign-off corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the three mode
+constraints and a Liberty view per mode and corner. The integration notes
+describe them.
 
 10.1 Clock structure
 --------------------

@@ -1,0 +1,159 @@
+.. ----------------------------------------------------------------
+.. handoff_readback.rst : hand-off views written and read back
+.. ----------------------------------------------------------------
+
+=====================================
+Hand-off read-back
+=====================================
+
+1 Runs
+======
+
+The layout was built with ``make final NUM_CORES=3`` from commit 2b51060.
+Sign-off's slack on that layout came from ``signoff run signoff/txe.toml
+--only slack --out build/so_slack -j 3``, which passed 66 of 66 items in
+397 s with a worst setup slack of 0.921 ns and a worst hold slack of
+0.137 ns. An earlier layout's sign-off output did not match this database
+and was not used. The views were then written and read back with ``make
+handoff_check NUM_CORES=3 HANDOFF_REFERENCE=build/so_slack/report.json``,
+and the bad cases run with ``make handoff_check_bad``. From empty
+hand-off folders, ``make handoff_check`` took 432 s on three threads,
+the flow's up-to-date checks and its GDS merge included.
+
+2 Cause and fix
+===============
+
+The earlier hand-off copied the sign-off constraints, which source a
+helper from the sign-off installation, so they did not load at chip level.
+It had Liberty views of func alone, written from the flow's single nominal
+extraction, handed off that extraction as the SPEF, and gave an abstract
+that was a rectangle with the notch left open. The table compares the
+views before and after.
+
+==========  ================================================  ==============================================================
+View        Before                                            After
+==========  ================================================  ==============================================================
+SDC         copies of the sign-off constraints                one self-contained file per mode, budgets as numbers by corner
+Liberty     func at three corners, nominal parasitics         func, shift and capture at three corners, own corner's SPEF
+SPEF        the flow's nominal extraction                     one per corner, equal to sign-off's extraction
+LEF         rectangle, shapes grown until merged              L outline on OVERLAP, li1 to met5 obstructed over the L only
+==========  ================================================  ==============================================================
+
+Each mode's constraints are written by ``write_sdc`` in a session of the
+routed block at each corner. The port budgets there keep their reference
+register, whose early and late clock arrival is read in the same session,
+and ``scripts/handoff_sdc.py`` turns each budget into a number plus the
+arrival of the corner that ``txe_corner`` names.
+
+The first version subtracted the early arrival from ``-max`` output
+budgets and the late one from ``-min`` budgets. The read-back then gave
+output slacks below sign-off's at ss_100C_1v60 by 0.237 ns in setup and
+0.334 ns in hold, exactly the spread between the early and late arrival at
+the clk_sys and the clk_tx reference register. The
+timer takes the late arrival for ``-max`` and the early one for ``-min``
+on outputs as on inputs, and with that every port slack below equals
+sign-off's. Note that an outside register clocked at the late arrival is
+the optimistic case for output setup, which these budgets share with
+sign-off.
+
+The router's own extractor was tried first for the SPEF. With the kit's
+via resistances set as for sign-off, its maximum-RC extraction of an
+earlier layout gave a worst func setup slack of 0.565 ns, where sign-off's
+extraction of that layout gave 1.019 ns, so the extraction runs in OpenROAD
+from the DEF. Its three SPEFs are byte for byte those of the sign-off run
+above, apart from the date line.
+
+The kit's technology LEF has no OVERLAP layer. Read with it, OpenROAD
+warns once (ODB-0176) and keeps no obstruction of the abstract at all, so
+the hand-off carries a copy of the technology LEF with that layer.
+
+3 Read-back
+===========
+
+Every session read the netlist, the kit's Liberty of the cells and SRAMs,
+the corner's SPEF and the mode's constraints with no warning, and found no
+loaded net without parasitics. The func session at ss_100C_1v60 lists 479
+other drivers without parasitics, whose nets reach no other pin (unused
+SRAM data outputs, tie cell outputs, unused carry outputs and the unread
+axi_rresp[0]). The
+table gives the worst slack of each mode and corner. Every read-back figure
+equals sign-off's to within 0.000003 ns, against a tolerance of 0.005 ns.
+
+========  =============  ================  ================  ===============  ===============
+Mode      Corner         Setup (ns)        Setup sign-off    Hold (ns)        Hold sign-off
+========  =============  ================  ================  ===============  ===============
+func      ss_100C_1v60   0.921000          0.921000          0.485604         0.485604
+func      tt_025C_1v80   2.938811          2.938811          0.243106         0.243106
+func      ff_n40C_1v95   3.575300          3.575300          0.147560         0.147560
+shift     ss_100C_1v60   4.608524          4.608524          0.567196         0.567196
+shift     tt_025C_1v80   7.458317          7.458317          0.259311         0.259310
+shift     ff_n40C_1v95   8.644615          8.644615          0.137258         0.137257
+capture   ss_100C_1v60   0.921000          0.921000          0.589829         0.589829
+capture   tt_025C_1v80   2.938882          2.938882          0.269941         0.269941
+capture   ff_n40C_1v95   3.575300          3.575300          0.147560         0.147560
+========  =============  ================  ================  ===============  ===============
+
+The port budgets are compared on their own as well, since a worst path
+need not pass a port. The table gives the worst slack
+at an output port and at an endpoint whose worst path starts at an input
+port, each equal to the figure from sign-off's endpoint list.
+
+========  =============  ==============  =============  =============  ============
+Mode      Corner         Output setup    Output hold    Input setup    Input hold
+========  =============  ==============  =============  =============  ============
+func      ss_100C_1v60   2.2128          1.1849         1.2413         0.6014
+func      tt_025C_1v80   3.4309          0.5646         2.9388         0.2785
+func      ff_n40C_1v95   3.8444          0.3363         3.5753         0.1497
+shift     ss_100C_1v60   15.5304         1.1891         4.6085         0.5672
+shift     tt_025C_1v80   17.1719         0.5669         7.4583         0.2593
+shift     ff_n40C_1v95   17.8199         0.3379         8.6446         0.1373
+capture   ss_100C_1v60   2.2128          1.1849         1.2413         0.6014
+capture   tt_025C_1v80   3.4309          0.5646         2.9389         0.2786
+capture   ff_n40C_1v95   3.8444          0.3363         3.5753         0.1497
+========  =============  ==============  =============  =============  ============
+
+The abstract and views check read the abstract with the technology LEF
+copy and all nine Liberty views:
+
+::
+
+   handoff_views_check: 337 pins with 615 shapes, obstructions OVERLAP 2 li1 2 met1 2 met2 104 met3 468 met4 110 met5 348
+   handoff_views_check: gate area on 161 pins
+   handoff_views_check: 9 timing views
+   handoff_views_check: pass
+
+The one input without a gate area is axi_rresp[0], which the block does
+not read. The eight constant outputs (axi_arid and axi_arlen[7:4]) carry
+no diffusion area, because their tie cells' LEF gives none. An abstract without antenna areas failed this check
+(``fault: no pin has a gate area``) before the areas were added.
+
+4 Bad cases
+===========
+
+Both bad cases failed as faults (exit 1). With a constraint on the missing
+port tx_parity added to the func constraints at ss_100C_1v60, and with the
+abstract read through the kit's own technology LEF:
+
+::
+
+   fault: func ss_100C_1v60: Warning 366: missing_port.sdc line 7, port 'tx_parity' not found.
+   handoff_check: FAIL, 1 faults (tolerance 0.005 ns)
+
+   fault: no obstruction on met4
+   fault: no obstruction on met5
+   handoff_views_check: FAIL, 7 faults
+
+5 Not checked
+=============
+
+The abstract was read back by OpenROAD only, and no chip-level placement
+or routing was tried against it. Its pins carry the gate and diffusion
+area on their nets, but not the block's own metal behind them, and no
+chip-level antenna check was run with it. The
+Liberty views were loaded and their pins compared with the abstract, but
+their arcs were not compared with flat timing of the block in a chip, and
+the view writer leaves out the crossing bounds given with ``-to``. The
+GDS is the flow's with its pins drawn in metal, and no DRC or LVS ran on
+it in this work. The netlist has no tap, fill or decap cells. The
+constraint files use Tcl (``if``, ``foreach`` and ``expr``), so a reader
+without Tcl cannot take them.

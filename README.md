@@ -55,8 +55,13 @@ Closed:
   simulation, and the clock tree script in every mode at both corners
   (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
   on its bad input.
-- Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
-  views at three corners, netlist, SPEF and the three mode constraints.
+- Hand-off views: `make handoff` writes the GDS, an L-shaped abstract LEF
+  (with a copy of the technology LEF that declares its OVERLAP layer), the
+  routed netlist, a SPEF per corner from sign-off's extraction rules,
+  self-contained func, shift and capture constraints, and a Liberty view
+  per mode and corner (nine). `make handoff_check` reads them back in a
+  fresh timing session, whose worst slacks equal sign-off's (record
+  runs/handoff_readback.rst).
 
 Open:
 - Shift-mode clock skew over both trees meets its target by 31 ps only
@@ -88,8 +93,7 @@ Open:
   the specification's rules, and the read-ahead only loses throughput for
   frames under 44 bytes, where the specification sets no bound; none has a
   test that catches it.
-- Sign-off does not check metal density; the hand-off SPEF is the layout
-  flow's single extraction, while sign-off extracts each corner itself.
+- Sign-off does not check metal density.
 - The simulations run without cell delays, so they cannot show analog
   runts, slews or metastability; the clock controller's protocol limits are
   stated in the integration notes.
@@ -167,7 +171,8 @@ equivalence of the routed netlist, the scan shift simulation through every
 chain, the clock controller and four-state simulations, and the clock
 insertion and skew script with its bad case. Only a SIGNOFF PASS with every
 own check passing signs the level off. `make handoff` writes the hand-off
-views into `build/handoff`.
+views into `build/handoff`, and `make handoff_check` with its bad cases
+(`make handoff_check_bad`) reads them back.
 
 ## Layout of the repository
 
@@ -179,7 +184,7 @@ views into `build/handoff`.
 | `tests/` | model tests, generated cases and the bad cases of the project's own checks |
 | `constraints/` | func, shift and capture constraints |
 | `flow/` | floorplan generator, power grid, scan, clock structure, routing hooks, settings and view writer |
-| `scripts/` | floorplan check, clock tree measurement, feed points, GDS pins, pictures, CI and sign-off drivers |
+| `scripts/` | floorplan check, clock tree measurement, feed points, GDS pins, hand-off abstract, constraints and read-back, pictures, CI and sign-off drivers |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `runs/` | run table, sign-off figures and run records |
