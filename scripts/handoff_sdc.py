@@ -209,9 +209,6 @@ def compose(mode, corner_data):
     handled = ("current_design", "set_load", "set_driving_cell", "set_case_analysis", "create_clock",
                "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate", "set_max_transition",
                "set_disable_timing", "set_max_delay", "set_false_path")
-    unknown = sorted({line.split()[0] for line in others if line.split()[0] not in handled})
-    if unknown:
-        raise Failure(f"{mode}: no section for {', '.join(unknown)}")
 
     def pick(*names):
         return [line for line in others if line.split()[0] in names]
@@ -307,6 +304,14 @@ def compose(mode, corner_data):
         add("# pointer, or start at a reset port. Each is held to one clk_sys")
         add("# period without clock latency and has no hold check.")
         for line in exceptions:
+            add(split_lists(line))
+
+    remaining = [line for line in others if line.split()[0] not in handled]
+    if remaining:
+        section("Other constraints")
+        add("# Constraints of the mode that fit no section above. Their reasons")
+        add("# stand beside them in the block's own constraints.")
+        for line in remaining:
             add(split_lists(line))
     return "\n".join(out) + "\n"
 
