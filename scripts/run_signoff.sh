@@ -49,6 +49,10 @@ step four_state make four_state_sim
 step clock_trees make clock_trees
 step clock_trees_bad make clock_trees_bad
 
+# Hand-off views, read back against this sign-off's slack
+step handoff make handoff_check
+step handoff_bad make handoff_check_bad
+
 echo
 if ((failed)); then
   echo "failed steps: ${names[*]}"
