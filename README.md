@@ -168,11 +168,11 @@ failed steps. `.ci/run` installs what it needs and calls it.
 writes the supply feed points, runs `signoff run signoff/txe.toml` with
 every check, and then the project's own checks of the routed level: the
 equivalence of the routed netlist, the scan shift simulation through every
-chain, the clock controller and four-state simulations, and the clock
-insertion and skew script with its bad case. Only a SIGNOFF PASS with every
-own check passing signs the level off. `make handoff` writes the hand-off
-views into `build/handoff`, and `make handoff_check` with its bad cases
-(`make handoff_check_bad`) reads them back.
+chain, the clock controller and four-state simulations, the clock
+insertion and skew script with its bad case, and the hand-off views' read-back
+(`make handoff_check`) with its bad cases. Only a SIGNOFF PASS with every
+own check passing signs the level off. `make handoff` alone writes the
+hand-off views into `build/handoff`.
 
 ## Layout of the repository
 
