@@ -288,27 +288,31 @@ handoff_check: handoff
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_views_check.tcl)
 	tail -n 3 $(HANDOFF_WORK)/views_check.log
 
-# Both bad cases must fail as a fault does (exit 1), not as an input
-# that cannot be read: constraints that name a missing port, and the
-# abstract read with the kit's technology LEF, which has no OVERLAP
-# layer
-HANDOFF_BAD := $(PROJECT_BUILD)/handoff_bad
+# Every bad case must fail as a fault does (exit 1), not as an input that
+# cannot be read: constraints that name a missing port, constraints that
+# leave a global variable behind, and the abstract read with the kit's
+# technology LEF, which has no OVERLAP layer
+HANDOFF_BAD       := $(PROJECT_BUILD)/handoff_bad
+HANDOFF_BAD_CASES := missing_port global_variable
 
 handoff_check_bad: handoff
 	rm -rf $(HANDOFF_BAD)
-	mkdir -p $(HANDOFF_BAD)
-	{ NETLIST_FILE=$(HANDOFF)/txe.v LIB_FILES="$(call corner_libs,ss_100C_1v60)" \
-	  SPEF_FILE=$(HANDOFF)/txe_ss_100C_1v60.spef SDC_FILE=$(HANDOFF)/txe_func.sdc CORNER=ss_100C_1v60 \
-	  EXTRA_SDC=tests/cases/handoff_bad/missing_port.sdc RESULT_FILE=$(HANDOFF_BAD)/check_func_ss_100C_1v60.txt \
-	  sta -no_splash -no_init -exit flow/handoff_check.tcl > $(HANDOFF_BAD)/check_func_ss_100C_1v60.log 2>&1; }
-	status=0; python3 scripts/handoff_check.py --work $(HANDOFF_BAD) --reference $(HANDOFF_REFERENCE) \
-	  --tolerance $(HANDOFF_TOLERANCE) --cases func:ss_100C_1v60 > $(HANDOFF_BAD)/handoff_check.txt 2>&1 || status=$$?; \
-	  tail -n 3 $(HANDOFF_BAD)/handoff_check.txt; \
-	  test $$status -eq 1 || { echo "hand-off bad constraints: exit $$status, expected 1"; exit 1; }
+	for case in $(HANDOFF_BAD_CASES); do \
+	  mkdir -p $(HANDOFF_BAD)/$$case; \
+	  { NETLIST_FILE=$(HANDOFF)/txe.v LIB_FILES="$(call corner_libs,ss_100C_1v60)" \
+	    SPEF_FILE=$(HANDOFF)/txe_ss_100C_1v60.spef SDC_FILE=$(HANDOFF)/txe_func.sdc CORNER=ss_100C_1v60 \
+	    EXTRA_SDC=tests/cases/handoff_bad/$$case.sdc RESULT_FILE=$(HANDOFF_BAD)/$$case/check_func_ss_100C_1v60.txt \
+	    sta -no_splash -no_init -exit flow/handoff_check.tcl > $(HANDOFF_BAD)/$$case/check_func_ss_100C_1v60.log 2>&1; }; \
+	  status=0; python3 scripts/handoff_check.py --work $(HANDOFF_BAD)/$$case --reference $(HANDOFF_REFERENCE) \
+	    --tolerance $(HANDOFF_TOLERANCE) --cases func:ss_100C_1v60 > $(HANDOFF_BAD)/$$case/handoff_check.txt 2>&1 \
+	    || status=$$?; \
+	  tail -n 2 $(HANDOFF_BAD)/$$case/handoff_check.txt; \
+	  test $$status -eq 1 || { echo "hand-off bad case $$case: exit $$status, expected 1"; exit 1; }; \
+	done
 	status=0; TECH_LEF=$(word 1,$(PLATFORM_LEFS)) LEF_FILE=$(HANDOFF)/txe.lef LIB_VIEWS="$(HANDOFF_LIBS)" \
 	  FLOORPLAN_FILE=$(FLOORPLAN)/floorplan.json openroad -no_splash -no_init -threads 1 -exit \
 	  flow/handoff_views_check.tcl > $(HANDOFF_BAD)/views_check.log 2>&1 || status=$$?; \
-	  tail -n 3 $(HANDOFF_BAD)/views_check.log; \
+	  tail -n 2 $(HANDOFF_BAD)/views_check.log; \
 	  test $$status -eq 1 || { echo "hand-off bad technology LEF: exit $$status, expected 1"; exit 1; }
 
 # ================================================================

@@ -15,10 +15,19 @@ foreach library $::env(LIB_FILES) {
 read_verilog $::env(NETLIST_FILE)
 link_design txe
 
+# The constraints may add globals of their own prefix only, so that they
+# leave the chip's session as it was
 set ::txe_corner $::env(CORNER)
+set globals_before {}
+set globals_before [info globals]
 read_sdc $::env(SDC_FILE)
 if {[info exists ::env(EXTRA_SDC)]} {
   read_sdc $::env(EXTRA_SDC)
+}
+foreach name [info globals] {
+  if {$name ni $globals_before && ![string match txe_* $name]} {
+    puts "Warning: handoff_check: the constraints set the global variable $name"
+  }
 }
 read_spef $::env(SPEF_FILE)
 

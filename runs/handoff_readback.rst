@@ -63,6 +63,13 @@ extraction of that layout gave 1.019 ns, so the extraction runs in OpenROAD
 from the DEF. Its three SPEFs are byte for byte those of the sign-off run
 above, apart from the date line.
 
+The corner lookup of the first constraint files was a loop at the top
+level, which left the variables corner, clock, early and late in the
+reading session. A probe that named its own corner ``corner`` then read
+the fast corner's SPEF after the slow constraints. The lookup now runs in
+a scope of its own, and the read-back fails on any new global variable
+without the prefix ``txe_``.
+
 The kit's technology LEF has no OVERLAP layer. Read with it, OpenROAD
 warns once (ODB-0176) and keeps no obstruction of the abstract at all, so
 the hand-off carries a copy of the technology LEF with that layer.
@@ -130,13 +137,17 @@ no diffusion area, because their tie cells' LEF gives none. An abstract without 
 4 Bad cases
 ===========
 
-Both bad cases failed as faults (exit 1). With a constraint on the missing
-port tx_parity added to the func constraints at ss_100C_1v60, and with the
-abstract read through the kit's own technology LEF:
+Every bad case failed as a fault (exit 1): a constraint on the missing
+port tx_parity added to the func constraints at ss_100C_1v60, a loop that
+leaves its variable behind added to them, and the abstract read through
+the kit's own technology LEF:
 
 ::
 
    fault: func ss_100C_1v60: Warning 366: missing_port.sdc line 7, port 'tx_parity' not found.
+   handoff_check: FAIL, 1 faults (tolerance 0.005 ns)
+
+   fault: func ss_100C_1v60: Warning: handoff_check: the constraints set the global variable corner
    handoff_check: FAIL, 1 faults (tolerance 0.005 ns)
 
    fault: no obstruction on met4
