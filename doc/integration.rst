@@ -181,6 +181,7 @@ before it is read:
    set txe_corner ss_100C_1v60
    read_sdc txe_func.sdc
 
+The file sets no global variable beyond txe_arrivals and txe_arrival.
 Inputs add the arrival and outputs subtract it, the late one for ``-max``
 budgets and the early one for ``-min``, which is how the timer treats a
 budget given with a reference pin on such a register. Setting
@@ -234,4 +235,4 @@ an input port. An OpenROAD session then reads the abstract with the
 technology LEF copy and every Liberty view. It checks the outline, that no
 obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
-handoff_check_bad`` runs both on bad inputs and requires them to fail.
+handoff_check_bad`` runs both on bad inputs and requires each to fail.
