@@ -237,7 +237,8 @@ $(HANDOFF)/txe_%.spef: $(HANDOFF_WORK)/txe.odb flow/extract_corner.tcl
 # The constraints of a mode join the resolved sets of every corner
 define handoff_mode_rules
 $(HANDOFF)/txe_$(1).sdc: scripts/handoff_sdc.py $(VIEW_CORNERS:%=$(HANDOFF_WORK)/$(1)_%.raw.sdc)
-	python3 scripts/handoff_sdc.py --mode $(1) --work $(HANDOFF_WORK) --out $$@
+	python3 scripts/handoff_sdc.py --mode $(1) --work $(HANDOFF_WORK) --out $$@ \
+	  --boundary-out $(HANDOFF_WORK)/$(1)_boundary.sdc
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode_rules,$(mode))))
@@ -263,6 +264,13 @@ $(HANDOFF_WORK)/check_$(1)_$(2).txt: $(HANDOFF)/txe.v $(HANDOFF)/txe_$(2).spef $
 	$$(call run_logged,$(HANDOFF_WORK)/check_$(1)_$(2).log,NETLIST_FILE=$(HANDOFF)/txe.v \
 	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
 	  CORNER=$(2) RESULT_FILE=$$@ sta -no_splash -no_init -exit flow/handoff_check.tcl)
+
+$(HANDOFF_WORK)/view_$(1)_$(2).txt: $(HANDOFF)/txe_$(1)_$(2).lib $(HANDOFF_WORK)/txe_view.v $(HANDOFF)/txe_$(1).sdc \
+                                    flow/handoff_view_check.tcl
+	$$(call run_logged,$(HANDOFF_WORK)/view_check_$(1)_$(2).log,CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$(2).lib \
+	  VIEW_FILE=$(HANDOFF)/txe_$(1)_$(2).lib WRAPPER_FILE=$(HANDOFF_WORK)/txe_view.v \
+	  SDC_FILE=$(HANDOFF_WORK)/$(1)_boundary.sdc CORNER=$(2) RESULT_FILE=$$@ \
+	  sta -no_splash -no_init -exit flow/handoff_view_check.tcl)
 endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
@@ -275,14 +283,20 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call h
 # slack of each mode and corner must match sign-off's to within the
 # tolerance. HANDOFF_REFERENCE is the report of a sign-off run of the
 # same layout.
-HANDOFF_REFERENCE ?= $(PROJECT_BUILD)/signoff/txe/report.json
-HANDOFF_CHECKS    := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF_WORK)/check_$(mode)_%.txt))
-HANDOFF_TOLERANCE := 0.005
+HANDOFF_REFERENCE      ?= $(PROJECT_BUILD)/signoff/txe/report.json
+HANDOFF_CHECKS         := $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF_WORK)/check_$(mode)_%.txt)) \
+                          $(foreach mode,$(HANDOFF_MODES),$(VIEW_CORNERS:%=$(HANDOFF_WORK)/view_$(mode)_%.txt))
+HANDOFF_TOLERANCE      := 0.005
+HANDOFF_VIEW_TOLERANCE := 0.010
+
+# The timing views are timed in a top that holds one instance of the block
+$(HANDOFF_WORK)/txe_view.v: $(HANDOFF)/txe.v scripts/view_wrapper.py
+	python3 scripts/view_wrapper.py --netlist $< --out $@
 
 handoff_check: handoff
 	$(MAKE) --no-print-directory -j $(NUM_CORES) $(HANDOFF_CHECKS)
 	python3 scripts/handoff_check.py --work $(HANDOFF_WORK) --reference $(HANDOFF_REFERENCE) \
-	  --tolerance $(HANDOFF_TOLERANCE) | tee $(HANDOFF_WORK)/handoff_check.txt
+	  --tolerance $(HANDOFF_TOLERANCE) --view-tolerance $(HANDOFF_VIEW_TOLERANCE) | tee $(HANDOFF_WORK)/handoff_check.txt
 	$(call run_logged,$(HANDOFF_WORK)/views_check.log,TECH_LEF=$(HANDOFF_TECH) LEF_FILE=$(HANDOFF)/txe.lef \
 	  LIB_VIEWS="$(HANDOFF_LIBS)" FLOORPLAN_FILE=$(FLOORPLAN)/floorplan.json \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_views_check.tcl)
@@ -290,12 +304,13 @@ handoff_check: handoff
 
 # Every bad case must fail as a fault does (exit 1), not as an input that
 # cannot be read: constraints that name a missing port, constraints that
-# leave a global variable behind, and the abstract read with the kit's
-# technology LEF, which has no OVERLAP layer
+# leave a global variable behind, the fast corner's timing view timed at
+# the slow corner, and the abstract read with the kit's technology LEF,
+# which has no OVERLAP layer
 HANDOFF_BAD       := $(PROJECT_BUILD)/handoff_bad
 HANDOFF_BAD_CASES := missing_port global_variable
 
-handoff_check_bad: handoff
+handoff_check_bad: handoff $(HANDOFF_WORK)/check_func_ss_100C_1v60.txt $(HANDOFF_WORK)/txe_view.v
 	rm -rf $(HANDOFF_BAD)
 	for case in $(HANDOFF_BAD_CASES); do \
 	  mkdir -p $(HANDOFF_BAD)/$$case; \
@@ -309,6 +324,18 @@ handoff_check_bad: handoff
 	  tail -n 2 $(HANDOFF_BAD)/$$case/handoff_check.txt; \
 	  test $$status -eq 1 || { echo "hand-off bad case $$case: exit $$status, expected 1"; exit 1; }; \
 	done
+	mkdir -p $(HANDOFF_BAD)/wrong_view
+	cp $(HANDOFF_WORK)/check_func_ss_100C_1v60.txt $(HANDOFF_WORK)/check_func_ss_100C_1v60.log $(HANDOFF_BAD)/wrong_view/
+	$(call run_logged,$(HANDOFF_BAD)/wrong_view/view_check.log,CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  VIEW_FILE=$(HANDOFF)/txe_func_ff_n40C_1v95.lib WRAPPER_FILE=$(HANDOFF_WORK)/txe_view.v \
+	  SDC_FILE=$(HANDOFF_WORK)/func_boundary.sdc CORNER=ss_100C_1v60 \
+	  RESULT_FILE=$(HANDOFF_BAD)/wrong_view/view_func_ss_100C_1v60.txt \
+	  sta -no_splash -no_init -exit flow/handoff_view_check.tcl)
+	status=0; python3 scripts/handoff_check.py --work $(HANDOFF_BAD)/wrong_view --reference $(HANDOFF_REFERENCE) \
+	  --tolerance $(HANDOFF_TOLERANCE) --view-tolerance $(HANDOFF_VIEW_TOLERANCE) --cases func:ss_100C_1v60 \
+	  > $(HANDOFF_BAD)/wrong_view/handoff_check.txt 2>&1 || status=$$?; \
+	  tail -n 2 $(HANDOFF_BAD)/wrong_view/handoff_check.txt; \
+	  test $$status -eq 1 || { echo "hand-off bad case wrong_view: exit $$status, expected 1"; exit 1; }
 	status=0; TECH_LEF=$(word 1,$(PLATFORM_LEFS)) LEF_FILE=$(HANDOFF)/txe.lef LIB_VIEWS="$(HANDOFF_LIBS)" \
 	  FLOORPLAN_FILE=$(FLOORPLAN)/floorplan.json openroad -no_splash -no_init -threads 1 -exit \
 	  flow/handoff_views_check.tcl > $(HANDOFF_BAD)/views_check.log 2>&1 || status=$$?; \

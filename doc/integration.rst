@@ -201,6 +201,14 @@ warns so. In these constraints those are the crossing bounds into the
 synchronizers and onto the FIFO readers, which bound paths between the
 block's own registers.
 
+A view folds each clock tree's latency into its arcs, so it cannot hold a
+bound that ignores clock latency. The reset ports are bounded that way
+(one clk_sys period from rst_tx_n and rst_sys_n), and through a view their
+recovery is timed against the clock at the block's pin instead. In shift
+mode at the slow corner this reads 7.974 ns of setup slack where the
+block's own bound leaves 4.609 ns, the difference being the scan_clk
+insertion. The chip's reset timing must allow for that.
+
 9.3 Abstract
 ------------
 
@@ -231,7 +239,11 @@ fails on any warning, on a loaded net without parasitics, or on a slack
 more than 5 ps from that of sign-off on the same layout (``HANDOFF_REFERENCE``
 names its report). It compares the worst setup and hold slack, and of these
 the worst at an output port and at an endpoint whose worst path starts at
-an input port. An OpenROAD session then reads the abstract with the
+an input port. Each Liberty view is then timed in a top that holds one
+instance of it, with the mode's constraints on ports and clocks alone, and
+its worst slack to the outputs and from the inputs must lie within 10 ps
+of the flat netlist's, bounds set by ``set_max_delay`` left out on both
+sides. An OpenROAD session then reads the abstract with the
 technology LEF copy and every Liberty view. It checks the outline, that no
 obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make

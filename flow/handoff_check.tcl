@@ -94,6 +94,24 @@ foreach {check side} {setup max hold min} {
     puts $result "$check $kind $slack"
   }
 }
+# Every path from an input, for the timing views' check. Bounds set by
+# set_max_delay are left out, because a view cannot carry one that
+# ignores clock latency.
+foreach {check side} {setup max hold min} {
+  set slack ""
+  foreach end [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -group_path_count 1] {
+    if {[$end is_path_delay]} {
+      continue
+    }
+    if {$slack eq "" || [get_property $end slack] < $slack} {
+      set slack [get_property $end slack]
+    }
+  }
+  if {$slack ne ""} {
+    set slack [format %.6f $slack]
+  }
+  puts $result "$check from_inputs $slack"
+}
 puts $result "setup worst [format %.6f [worst_slack -max]]"
 puts $result "hold worst [format %.6f [worst_slack -min]]"
 close $result

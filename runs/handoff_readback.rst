@@ -119,6 +119,30 @@ capture   tt_025C_1v80   3.4309          0.5646         2.9389         0.2786
 capture   ff_n40C_1v95   3.8444          0.3363         3.5753         0.1497
 ========  =============  ==============  =============  =============  ============
 
+Each Liberty view was timed in a top that holds one instance of it, with
+the mode's constraints on ports and clocks alone, and compared with the
+flat netlist. Bounds set by ``set_max_delay`` are left out on both sides,
+because a view folds the clock latency into its arcs. Before that rule,
+the shift views failed this comparison on the reset ports, whose bound
+ignores clock latency: at ss_100C_1v60 the view read 7.9739 ns of setup
+slack from the inputs and the flat netlist 4.6085 ns, 3.37 ns apart, which
+is the scan_clk insertion. The integration notes give this limit. The
+table gives the largest difference of each mode over the corners and the
+four slacks (setup and hold, to the outputs and from the inputs), against
+a tolerance of 0.010 ns.
+
+========  =====================  ===================================================
+Mode      Largest difference     Where
+========  =====================  ===================================================
+func      0.0043 ns              setup to the outputs, ss_100C_1v60 (view lower)
+shift     0.0052 ns              setup to the outputs, ss_100C_1v60 (view lower)
+capture   0.0043 ns              setup to the outputs, ss_100C_1v60 (view lower)
+========  =====================  ===================================================
+
+The views read up to 0.0036 ns more hold slack from the inputs than the
+flat netlist (func and capture at ss_100C_1v60), so hold at the chip's
+inputs through a view is optimistic by that much.
+
 The abstract and views check read the abstract with the technology LEF
 copy and all nine Liberty views:
 
@@ -139,8 +163,9 @@ no diffusion area, because their tie cells' LEF gives none. An abstract without 
 
 Every bad case failed as a fault (exit 1): a constraint on the missing
 port tx_parity added to the func constraints at ss_100C_1v60, a loop that
-leaves its variable behind added to them, and the abstract read through
-the kit's own technology LEF:
+leaves its variable behind added to them, the ff_n40C_1v95 func view timed
+at ss_100C_1v60, and the abstract read through the kit's own technology
+LEF:
 
 ::
 
@@ -149,6 +174,9 @@ the kit's own technology LEF:
 
    fault: func ss_100C_1v60: Warning: handoff_check: the constraints set the global variable corner
    handoff_check: FAIL, 1 faults (tolerance 0.005 ns)
+
+   fault: func ss_100C_1v60: hold from_inputs through the view 1.6071 ns, flat 0.6014 ns
+   handoff_check: FAIL, 4 faults (tolerance 0.005 ns)
 
    fault: no obstruction on met4
    fault: no obstruction on met5
@@ -161,9 +189,9 @@ The abstract was read back by OpenROAD only, and no chip-level placement
 or routing was tried against it. Its pins carry the gate and diffusion
 area on their nets, but not the block's own metal behind them, and no
 chip-level antenna check was run with it. The
-Liberty views were loaded and their pins compared with the abstract, but
-their arcs were not compared with flat timing of the block in a chip, and
-the view writer leaves out the crossing bounds given with ``-to``. The
+Liberty views were timed through their ports only, in a top of their
+own, and not in a chip. The view writer leaves out the crossing bounds
+given with ``-to``, and no view holds the reset ports' bound. The
 GDS is the flow's with its pins drawn in metal, and no DRC or LVS ran on
 it in this work. The netlist has no tap, fill or decap cells. The
 constraint files use Tcl (``if``, ``foreach`` and ``expr``), so a reader

@@ -10,7 +10,9 @@ fails on any warning or error in its log, on a loaded net without
 parasitics, or on a slack further than the tolerance from sign-off's:
 the worst setup and hold slack of its report, and of its endpoint list
 the worst at an output port and the worst of the endpoints whose worst
-path starts at an input port. Exit 1 on such a fault, 2 on an input
+path starts at an input port. With a view tolerance, the worst slack to
+the outputs and from the inputs through each timing view, in a wrapper,
+must also match the flat session's. Exit 1 on such a fault, 2 on an input
 that cannot be read.
 """
 
@@ -30,8 +32,8 @@ class Unreadable(Exception):
     pass
 
 
-def read_result(path):
-    """{(check, kind): slack or None} of one read-back session."""
+def read_result(path, kinds):
+    """{(check, kind): slack or None} of one session."""
     slacks = {}
     try:
         with open(path) as stream:
@@ -42,7 +44,7 @@ def read_result(path):
                 slacks[(fields[0], fields[1])] = float(fields[2]) if len(fields) == 3 else None
     except (OSError, ValueError) as error:
         raise Unreadable(f"{path}: {error}")
-    expected = {(check, kind) for check in ("setup", "hold") for kind in KINDS + ("worst",)}
+    expected = {(check, kind) for check in ("setup", "hold") for kind in kinds}
     if set(slacks) != expected:
         raise Unreadable(f"{path}: missing {sorted(expected - set(slacks))}")
     return slacks
@@ -95,6 +97,8 @@ def main():
     parser.add_argument("--reference", required=True, help="report.json of sign-off on the same layout")
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--cases", nargs="*", help="MODE:CORNER pairs, default every one")
+    parser.add_argument("--view-tolerance", type=float,
+                        help="ns; also compare port slack through each timing view (view_MODE_CORNER.txt)")
     options = parser.parse_args()
 
     cases = [tuple(case.split(":")) for case in options.cases] if options.cases else \
@@ -109,11 +113,12 @@ def main():
 
     timing = os.path.join(os.path.dirname(os.path.abspath(options.reference)), "timing")
     rows = []
+    view_rows = []
     faults = []
     try:
         for mode, corner in cases:
             stem = f"{options.work}/check_{mode}_{corner}"
-            slacks = read_result(f"{stem}.txt")
+            slacks = read_result(f"{stem}.txt", KINDS + ("worst", "from_inputs"))
             for line in read_log(f"{stem}.log"):
                 faults.append(f"{mode} {corner}: {line}")
             reference = read_endpoints(f"{timing}/{mode}/{corner}/sta.tsv")
@@ -133,6 +138,20 @@ def main():
                     if abs(mine - theirs) > options.tolerance:
                         faults.append(f"{mode} {corner}: {check} {kind} slack {mine:.4f} ns, sign-off {theirs:.4f} ns")
                     rows.append((mode, corner, check, kind, mine, theirs))
+            if options.view_tolerance is not None:
+                view = read_result(f"{options.work}/view_{mode}_{corner}.txt", ("output", "from_inputs"))
+                for check in ("setup", "hold"):
+                    for kind in ("output", "from_inputs"):
+                        through, flat = view[(check, kind)], slacks[(check, kind)]
+                        if (through is None) != (flat is None):
+                            faults.append(f"{mode} {corner}: {check} {kind} through the view {through} ns, flat {flat} ns")
+                            continue
+                        if through is None:
+                            continue
+                        if abs(through - flat) > options.view_tolerance:
+                            faults.append(f"{mode} {corner}: {check} {kind} through the view {through:.4f} ns, "
+                                          f"flat {flat:.4f} ns")
+                        view_rows.append((mode, corner, check, kind, through, flat))
     except Unreadable as error:
         print(f"handoff_check: {error}", file=sys.stderr)
         return 2
@@ -140,12 +159,20 @@ def main():
     print(f"{'mode':<8} {'corner':<13} {'check':<6} {'paths':<7} {'read-back':>9} {'sign-off':>9} {'diff':>8}")
     for mode, corner, check, kind, mine, theirs in rows:
         print(f"{mode:<8} {corner:<13} {check:<6} {kind:<7} {mine:9.4f} {theirs:9.4f} {mine - theirs:8.4f}")
+    if view_rows:
+        print()
+        print(f"{'mode':<8} {'corner':<13} {'check':<6} {'paths':<12} {'view':>9} {'flat':>9} {'diff':>8}")
+        for mode, corner, check, kind, through, flat in view_rows:
+            print(f"{mode:<8} {corner:<13} {check:<6} {kind:<12} {through:9.4f} {flat:9.4f} {through - flat:8.4f}")
     for fault in faults[:40]:
         print(f"fault: {fault}")
     if faults:
         print(f"handoff_check: FAIL, {len(faults)} faults (tolerance {options.tolerance} ns)")
         return 1
     print(f"handoff_check: pass, {len(rows)} slacks of {len(cases)} cases within {options.tolerance} ns of sign-off")
+    if view_rows:
+        print(f"handoff_check: pass, {len(view_rows)} port slacks through the views within "
+              f"{options.view_tolerance} ns of flat")
     return 0
 
 
