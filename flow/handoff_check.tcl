@@ -64,6 +64,7 @@ foreach line [split $annotation \n] {
   }
 }
 puts "Found $loaded unannotated loaded drivers."
+
 report_checks -path_delay max -digits 4
 report_checks -path_delay min -digits 4
 
@@ -94,6 +95,7 @@ foreach {check side} {setup max hold min} {
     puts $result "$check $kind $slack"
   }
 }
+
 # Every path from an input, for the timing views' check. Bounds set by
 # set_max_delay are left out, because a view cannot carry one that
 # ignores clock latency.
@@ -112,6 +114,7 @@ foreach {check side} {setup max hold min} {
   }
   puts $result "$check from_inputs $slack"
 }
+
 puts $result "setup worst [format %.6f [worst_slack -max]]"
 puts $result "hold worst [format %.6f [worst_slack -min]]"
 close $result

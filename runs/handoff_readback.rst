@@ -17,8 +17,9 @@ Sign-off's slack on that layout came from ``signoff run signoff/txe.toml
 and was not used. The views were then written and read back with ``make
 handoff_check NUM_CORES=3 HANDOFF_REFERENCE=build/so_slack/report.json``,
 and the bad cases run with ``make handoff_check_bad``. From empty
-hand-off folders, ``make handoff_check`` took 432 s on three threads,
-the flow's up-to-date checks and its GDS merge included.
+hand-off folders, ``make handoff_check`` took 351 s on three threads,
+the flow's up-to-date checks and its GDS merge included, and ``make
+handoff_check_bad`` 87 s after it.
 
 2 Cause and fix
 ===============

@@ -7,9 +7,9 @@
 Each input is the constraint set as the timer held it on the routed
 block at one corner, with the port budgets still counted from a
 reference register, and the early and late clock arrival at that
-register. The output gives each budget as a number plus the arrival of
-the corner named by txe_corner, so that it needs nothing of the
-project and no register inside the block.
+register. The output gives each budget as a number and the arrival of
+the corner named by txe_corner, so that it needs nothing of the project
+and no register inside the block.
 """
 
 import argparse
