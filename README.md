@@ -94,6 +94,10 @@ Open:
   frames under 44 bytes, where the specification sets no bound; none has a
   test that catches it.
 - Sign-off does not check metal density.
+- The timing views cannot hold the reset ports' bound, which ignores clock
+  latency, so through a view reset recovery reads up to 3.37 ns more slack
+  (shift, slow corner). The abstract has not been tried in a chip-level
+  placement or route (integration notes, section 9).
 - The simulations run without cell delays, so they cannot show analog
   runts, slews or metastability; the clock controller's protocol limits are
   stated in the integration notes.
