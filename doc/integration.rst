@@ -229,6 +229,12 @@ must read ``sky130_fd_sc_hd_overlap.tlef`` in its place, or add the layer to
 its own technology LEF. The pins of the GDS are drawn in metal as well as
 on the pin layers.
 
+In OpenROAD the router uses the notch, and a macro placed in it passes the
+placement check. The detailed placer leaves a standard cell in the notch
+where it stands, but the placement check then reports it against the
+block's bounding box (DPL-0011), so the MAC and PCS are best placed in the
+notch as macros or as a partition of their own.
+
 9.4 Read-back
 -------------
 

@@ -183,17 +183,34 @@ LEF:
    fault: no obstruction on met5
    handoff_views_check: FAIL, 7 faults
 
-5 Not checked
+5 Chip-level probe
+==================
+
+A scratch script, not kept in the repository, read the technology LEF copy,
+the cells' LEF and the abstract into OpenROAD, placed the block at the
+lower left of a 3,100 x 2,500 um die, and tried the notch:
+
+* An SRAM macro of the kit, standing in for the MAC, placed in the notch
+  passed ``check_placement``.
+* Two inverters in the notch, 700 um and 500 um apart, were joined in a
+  loop. Global and detailed routing took 2,400 um of met1 and met2, the
+  shortest path through the notch, with no violation.
+* The detailed placer left an inverter in the notch where it stood and
+  moved one from under the south arm to below the block, but
+  ``check_placement`` then failed its padding check on the block
+  (``DPL-0011 Padding check failed``), which judges the block by its
+  bounding box.
+
+6 Not checked
 =============
 
-The abstract was read back by OpenROAD only, and no chip-level placement
-or routing was tried against it. Its pins carry the gate and diffusion
-area on their nets, but not the block's own metal behind them, and no
-chip-level antenna check was run with it. The
-Liberty views were timed through their ports only, in a top of their
-own, and not in a chip. The view writer leaves out the crossing bounds
-given with ``-to``, and no view holds the reset ports' bound. The
+No chip was placed or routed with the views beyond that probe. The
+abstract's pins carry the gate and diffusion area on their nets, but not
+the block's own metal behind them, and no chip-level antenna check was run
+with it. The Liberty views were timed through their ports only, in a top
+of their own, and not in a chip. The view writer leaves out the crossing
+bounds given with ``-to``, and no view holds the reset ports' bound. The
 GDS is the flow's with its pins drawn in metal, and no DRC or LVS ran on
 it in this work. The netlist has no tap, fill or decap cells. The
-constraint files use Tcl (``if``, ``foreach`` and ``expr``), so a reader
-without Tcl cannot take them.
+constraint files use Tcl (``if``, ``apply``, ``foreach`` and ``expr``), so
+a reader without Tcl cannot take them.

@@ -96,8 +96,9 @@ Open:
 - Sign-off does not check metal density.
 - The timing views cannot hold the reset ports' bound, which ignores clock
   latency, so through a view reset recovery reads up to 3.37 ns more slack
-  (shift, slow corner). The abstract has not been tried in a chip-level
-  placement or route (integration notes, section 9).
+  (shift, slow corner). In OpenROAD the router and a macro can use the
+  abstract's notch, but the placement check reports a standard cell there
+  against the block's bounding box (integration notes, section 9).
 - The simulations run without cell delays, so they cannot show analog
   runts, slews or metastability; the clock controller's protocol limits are
   stated in the integration notes.
