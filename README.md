@@ -56,8 +56,13 @@ Closed:
   four-state simulation, and the clock tree script in every mode at both
   corners (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
   on its bad input.
-- Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
-  views at three corners, netlist, SPEF and the three mode constraints.
+- Hand-off views: `make handoff` writes the GDS, an L-shaped abstract LEF
+  (with a copy of the technology LEF that declares its OVERLAP layer), the
+  routed netlist, a SPEF per corner from sign-off's extraction rules,
+  self-contained func, shift and capture constraints, and a Liberty view
+  per mode and corner (nine). `make handoff_check` reads them back in a
+  fresh timing session, whose worst slacks equal sign-off's (record
+  runs/handoff_readback.rst).
 
 Open:
 - Shift-mode clock skew over both trees meets its target by 31 ps only
@@ -90,8 +95,7 @@ Open:
   the specification's rules, and the read-ahead only loses throughput for
   frames under 44 bytes, where the specification sets no bound; none has a
   test that catches it.
-- Sign-off does not check metal density; the hand-off SPEF is the layout
-  flow's single extraction, while sign-off extracts each corner itself.
+- Sign-off does not check metal density.
 - No simulation shows metastability. With the layout's delays (run r21),
   four timing checks on the controllers' functional clock gates were missed
   in 160 runs, after a reset or a rising test_mode, which clear the gate
@@ -99,6 +103,11 @@ Open:
   pulses. The scan shift and four-state simulations run without cell
   delays. The tester's timing for the controllers is in the integration
   notes.
+- The timing views cannot hold the reset ports' bound, which ignores clock
+  latency, so through a view reset recovery reads up to 3.37 ns more slack
+  (shift, slow corner). In OpenROAD the router and a macro can use the
+  abstract's notch, but the placement check reports a standard cell there
+  against the block's bounding box (integration notes, section 9).
 
 ## Targets and results
 
@@ -177,10 +186,11 @@ writes the supply feed points, runs `signoff run signoff/txe.toml` with
 every check, and then the project's own checks of the routed level: the
 equivalence of the routed netlist, the scan shift simulation through every
 chain, the clock controller simulation without and with the layout's
-delays, the four-state simulation, and the clock insertion and skew script
-with its bad case. Only a SIGNOFF PASS with every
-own check passing signs the level off. `make handoff` writes the hand-off
-views into `build/handoff`.
+delays, the four-state simulation, the clock insertion and skew script
+with its bad case, and the hand-off views' read-back (`make handoff_check`)
+with its bad cases. Only a SIGNOFF PASS with every own check passing signs
+the level off. `make handoff` alone writes the hand-off views into
+`build/handoff`.
 
 ## Layout of the repository
 
@@ -192,7 +202,7 @@ views into `build/handoff`.
 | `tests/` | model tests, generated cases and the bad cases of the project's own checks |
 | `constraints/` | func, shift and capture constraints |
 | `flow/` | floorplan generator, power grid, scan, clock structure, routing hooks, settings and view writer |
-| `scripts/` | floorplan check, clock tree measurement, feed points, GDS pins, pictures, CI and sign-off drivers |
+| `scripts/` | floorplan check, clock tree measurement, feed points, GDS pins, hand-off abstract, constraints and read-back, pictures, CI and sign-off drivers |
 | `tools/` | tool-specific make includes, synthesis script and equivalence jobs |
 | `signoff/` | sign-off configuration, locked limits, feed points and open items |
 | `runs/` | run table, sign-off figures and run records |
