@@ -69,7 +69,8 @@ $(RESULTS)/1_2_yosys.sdc: flow/config.mk
 	mkdir -p $(@D)
 	echo "source $(SDC_FILE)" > $@
 
-# Outline, footprint and macro placement, sized from the netlist
+# Footprint and macro placement on the frozen outline, and the
+# utilization of the netlist
 FLOORPLAN       := $(PROJECT_BUILD)/floorplan
 FLOORPLAN_FILES := $(addprefix $(FLOORPLAN)/,floorplan.json floorplan.mk footprint.tcl macros.tcl)
 

@@ -516,6 +516,14 @@ of 1.68 mm2 that the MAC and PCS take. The standard-cell figure is the
 planned estimate. The first synthesis counted more cells (section 2), and the
 utilization is measured again at the floorplan with the synthesized netlist.
 
+The outline was frozen with the RTL at a die of 2,973.44 x 2,382.72 um
+(7.085 mm2), the bounding box of the L that the frozen netlist of 45,735
+cells fills to 46.02%. The floorplan script takes this outline as given, with
+a core margin of 10.12 um at the sides and 10.88 um at the top and bottom, and
+C at (1,486.72, 1,191.36) um. A larger netlist therefore raises the
+utilization above 46%. The floorplan script prints it, and the floorplan
+check requires at least 45%.
+
 9.2 Timing per stage
 --------------------
 

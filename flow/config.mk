@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # Floorplan
 # ================================================================
 
-# The outline, the footprint and the macro placement are written from the
-# netlist by flow/floorplan.py
+# The outline is frozen. The footprint and the macro placement on it are
+# written by flow/floorplan.py.
 -include $(PROJECT_BUILD)/floorplan/floorplan.mk
 
 export MIN_ROUTING_LAYER     = met1

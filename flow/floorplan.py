@@ -5,7 +5,6 @@
 
 import argparse
 import json
-import math
 import os
 import re
 import sys
@@ -14,9 +13,14 @@ import sys
 # Targets
 # ================================================================
 
-UTILIZATION   = 0.46
 PLAN_WIDTH    = 2900.0
 PLAN_HEIGHT   = 2320.0
+
+# The outline was frozen with the RTL: the bounding box of the L that
+# the frozen netlist filled to the starting 46%. Utilization now follows
+# from the netlist.
+DIE_WIDTH     = 2973.44
+DIE_HEIGHT    = 2382.72
 
 # Lengths below are in nm, the database unit
 SITE          = 460
@@ -207,26 +211,24 @@ def reach(point, corner):
 # Outline
 # ================================================================
 
-def outline(cell_area, macro_area, fb_view, ram_view):
-    total = cell_area + macro_area
-    bounding = total / UTILIZATION * 4.0 / 3.0
-    aspect = PLAN_WIDTH / PLAN_HEIGHT
-    width = math.sqrt(bounding * aspect)
+def outline(fb_view, ram_view):
+    # The die is given. Its margins to the core and the notch at half
+    # width and half height must fall on whole sites and rows.
+    width = round(DIE_WIDTH * 1000)
+    height = round(DIE_HEIGHT * 1000)
+    half_width, odd_x = divmod(width - 2 * MARGIN_X, 2)
+    half_height, odd_y = divmod(height - 2 * MARGIN_Y, 2)
+    if odd_x or odd_y or half_width % SITE or half_height % ROW:
+        fail(f"die of {DIE_WIDTH} x {DIE_HEIGHT} um does not halve into whole sites and rows")
 
-    # The frame buffer row sets the narrowest half. The height then keeps
-    # the area, so utilization holds where the aspect cannot.
-    half_width_min = um(2 * fb_view["width"] + MACRO_GAP_MIN + TIE_GAP)
-    width = max(width, 2 * half_width_min)
-    height = bounding / width
-
+    half_width_min = 2 * fb_view["width"] + MACRO_GAP_MIN + TIE_GAP
     frame_stack = FRAME_SOUTH_MIN + 2 * fb_view["height"] + MACRO_GAP + FRAME_NORTH_MIN + 2 * TOP_GRID
     arm_stack = ARM_SOUTH_GAP + 2 * ram_view["height"] + MACRO_GAP + ARM_NORTH_MIN + 2 * TOP_GRID
-    height = max(height, 2 * um(max(frame_stack, arm_stack)))
+    if half_width < half_width_min or half_height < max(frame_stack, arm_stack):
+        fail(f"die of {DIE_WIDTH} x {DIE_HEIGHT} um is too small for the macro rows")
 
-    half_width = snap_up(round(width / 2 * 1000), SITE)
-    half_height = round(height / 2 * 1000 / ROW) * ROW
     core = (MARGIN_X, MARGIN_Y, MARGIN_X + 2 * half_width, MARGIN_Y + 2 * half_height)
-    die = (0, 0, core[2] + MARGIN_X, core[3] + MARGIN_Y)
+    die = (0, 0, width, height)
     corner = (core[0] + half_width, core[1] + half_height)
     return die, core, corner
 
@@ -651,7 +653,7 @@ def main():
         if views[master] is not expected:
             fail(f"{name} is a {master}, unlike the rest of its group")
 
-    die, core, corner = outline(cell_area, macro_area, fb_view, ram_view)
+    die, core, corner = outline(fb_view, ram_view)
     placed = place_frame_buffer(core, corner, fb_view) + place_west_arm(core, corner, ram_view)
     placements = [(role, origin, orient, roles[role][1]) for role, origin, orient in placed]
     box = boxes(placements, views)

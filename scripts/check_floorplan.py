@@ -12,6 +12,8 @@ import sys
 # Targets
 # ================================================================
 
+# The outline is frozen at the starting utilization, so a netlist may
+# fill it further but never leave it emptier
 UTILIZATION           = 46.0
 UTILIZATION_TOLERANCE = 1.0
 PLAN_WIDTH            = 2900.0
@@ -529,10 +531,10 @@ def check_utilization(report, geometry, design, views, netlist):
         if not PHYSICAL.search(component["master"]):
             placed += view["width"] * view["height"]
     placed = 100.0 * placed / geometry["area"]
-    ok = abs(floorplan - UTILIZATION) <= UTILIZATION_TOLERANCE
+    ok = floorplan >= UTILIZATION - UTILIZATION_TOLERANCE
     report.item("utilization", ok,
-                f"{floorplan:.2f}% of the L at the floorplan ({cells} cells and macros, target "
-                f"{UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}), {placed:.2f}% as placed without taps")
+                f"{floorplan:.2f}% of the L at the floorplan ({cells} cells and macros, at least "
+                f"{UTILIZATION - UTILIZATION_TOLERANCE:.0f}), {placed:.2f}% as placed without taps")
 
 
 # ================================================================
