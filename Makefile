@@ -25,7 +25,7 @@ STAMPS    := $(FLOW_WORK)/stamps
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route final picture picture_final check equiv_place equiv_final early ci signoff handoff
+.PHONY: floorplan global_place place cts route eco final picture picture_final check equiv_place equiv_final early ci signoff handoff
 
 # ================================================================
 # SRAM views
@@ -108,7 +108,9 @@ $(eval $(call restart,3_3_place_gp,$(POST_GLOBAL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,3_4_place_resized,$(PRE_RESIZE_TCL) flow/clock_reach.tcl))
 $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/test_modes.tcl))
-$(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_match.tcl flow/tie_padding.tcl))
+$(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_match.tcl flow/clock_branch.tcl \
+  flow/tie_padding.tcl))
+$(eval $(call restart,5_4_eco,flow/eco.tcl flow/eco_trim.tcl flow/eco_extract.tcl flow/clock_branch.tcl))
 
 # ================================================================
 # Stages
@@ -145,9 +147,15 @@ cts: place
 
 route: cts
 	$(ORFS) route
+	$(MAKE) --no-print-directory $(RESULTS)/5_3_fillcell.def
+
+# The ECO stage's database replaces the routed one as the input of the
+# finishing stages
+eco: route
+	$(MAKE) --no-print-directory $(RESULTS)/5_4_eco.odb
 	$(MAKE) --no-print-directory $(RESULTS)/5_route.def
 
-final: route
+final: eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory $(RESULTS)/txe.gds
 
@@ -160,6 +168,39 @@ $(RESULTS)/txe.gds: $(RESULTS)/6_final.gds scripts/gds_pins.py
 $(PROJECT_BUILD)/signoff_views/txe.sources.toml: $(RESULTS)/6_final.def scripts/power_sources.py
 	mkdir -p $(@D)
 	python3 scripts/power_sources.py --def $< --out $@
+
+# ================================================================
+# ECO stage
+# ================================================================
+
+# Sign-off extracts each corner in openroad with the kit's rules, so the
+# ECO stage extracts the routed layout the same way and times it on
+# those parasitics: maximum RC at the slow corner, minimum at the fast.
+ECO_WORK      := $(FLOW_WORK)/eco
+ECO_RULES     := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ECO_CUT_LEF   := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+ECO_LEF_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 $(ADDITIONAL_LEFS)
+
+# eco_extract RULES SPEF: one corner's extraction of the routed DEF
+define eco_extract
+DEF_FILE=$(RESULTS)/5_3_fillcell.def LEF_FILES="$(ECO_LEF_FILES)" RULES_FILE=$(ECO_RULES).$(1).calibre \
+	  CUT_LEF=$(ECO_CUT_LEF) SPEF_FILE=$(2) openroad -no_init -threads 1 -exit flow/eco_extract.tcl \
+	  > $(2:.spef=.log) 2>&1 || { tail -n 20 $(2:.spef=.log); exit 1; }
+endef
+
+$(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef &: $(RESULTS)/5_3_fillcell.def $(STAMPS)/5_4_eco.sum
+	mkdir -p $(ECO_WORK)
+	$(call eco_extract,max,$(ECO_WORK)/ss_100C_1v60.spef) & slow=$$!; \
+	  $(call eco_extract,min,$(ECO_WORK)/ff_n40C_1v95.spef); \
+	  wait $$slow
+
+# Branch trim, repair of what misses and routing of what changed
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$< ECO_OUTPUT=$@ SPEF_SLOW=$(ECO_WORK)/ss_100C_1v60.spef SPEF_FAST=$(ECO_WORK)/ff_n40C_1v95.spef
+	test -f $@
+	cp $@ $(RESULTS)/5_route.odb
 
 # ================================================================
 # Hand-off views

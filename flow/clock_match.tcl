@@ -12,14 +12,13 @@
 # delay drops out. Delay cells then go on the earlier side. The design
 # is globally routed, and each cell is routed before the next round.
 
-set step   0.06
+# This match evens the mean arrivals on estimated wires only. The ECO
+# stage trims it on the routed layout with sign-off's slow-corner
+# extraction, so no allowance for the extraction is made here.
+source $::env(PROJECT_ROOT)/flow/clock_branch.tcl
 
-# The match aims the clk_sys side this much later than the clk_tx side.
-# Sign-off's slow corner reads the wires with the maximum-RC rules, which
-# lengthen the clk_tx side's longer wires more than the clk_sys side's:
-# run r19, matched to 0.03 ns here, read 0.514 ns of shift skew on the
-# flow's nominal extraction and 0.647 ns at the slow corner.
-set aim    -0.13
+set step   0.06
+set aim    0.0
 set rounds 30
 
 # Mean arrival at a tree's registers, from its controller's output
@@ -51,57 +50,6 @@ proc probe_arrival {controller} {
     utl::error FLW 952 "clock match: scan_clk does not reach $controller"
   }
   return $arrival
-}
-
-# The net that drives a controller's scan-side sinks
-proc scan_net {controller} {
-  set block [ord::get_db_block]
-  set iterm [[$block findInst $controller.u_scan_gate.u_cell] findITerm CLK]
-  return [$iterm getNet]
-}
-
-# One delay cell between a controller's scan net and its sinks
-proc add_delay_cell {controller index} {
-  set block [ord::get_db_block]
-  set net   [scan_net $controller]
-  unset_dont_touch [$net getName]
-  set name  scan_clk_match_[string map {u_occ_ ""} $controller]_$index
-  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${name}_buf]
-  lassign [[$block findInst $controller.u_scan_gate.u_cell] getLocation] x y
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match $controller.* [[$iterm getInst] getName]]} {
-      $iterm disconnect
-      $iterm connect $output
-    }
-  }
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  set_dont_touch [$inst getName]
-  set_dont_touch [$net getName]
-  set_dont_touch $name
-}
-
-# Takes a delay cell out again, its sinks back on its input
-proc remove_delay_cell {inst} {
-  set block  [ord::get_db_block]
-  set input  [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  unset_dont_touch [$input getName]
-  unset_dont_touch [$output getName]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  unset_dont_touch [$inst getName]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-  set_dont_touch [$input getName]
 }
 
 # ================================================================

@@ -78,8 +78,9 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_detail_place.tc
 # Clock trees and repair
 # ================================================================
 
-# The scan_clk trunk and branch are placed by script before the trees,
-# and the branch is matched to the trunk on the global routes. The tree
+# The scan_clk trunk and branch are placed by script before the trees.
+# The branch is matched to the trunk on the global routes, and the ECO
+# stage trims the match on the routed layout. The tree
 # builder works only on the functional clocks behind the controllers.
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -105,6 +106,14 @@ export HOLD_SLACK_MARGIN = 0.15
 
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+
+# ================================================================
+# ECO
+# ================================================================
+
+# The ECO stage times the routed layout on sign-off's own extraction,
+# so hold repair there needs only a small margin
+export ECO_HOLD_MARGIN = 0.02
 
 # ================================================================
 # Finishing

@@ -1,0 +1,229 @@
+# ----------------------------------------------------------------
+# eco.tcl : branch trim and repair on the routed layout
+# ----------------------------------------------------------------
+
+# Run by the flow's run target after routing, on the routed database
+# and the two SPEF files that flow/eco_extract.tcl wrote from it
+
+foreach name {ECO_INPUT ECO_OUTPUT SPEF_SLOW SPEF_FAST ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 984 "eco: $name is not set"
+  }
+}
+foreach name {ECO_INPUT SPEF_SLOW SPEF_FAST} {
+  if {![file readable $::env($name)]} {
+    utl::error FLW 985 "eco: cannot read $::env($name)"
+  }
+}
+
+# ================================================================
+# Design and parasitics
+# ================================================================
+
+# Each library is read once, and each scene names its own
+foreach library [lsort -unique [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]] {
+  read_liberty $library
+}
+read_db $::env(ECO_INPUT)
+read_spef -name max_rc $::env(SPEF_SLOW)
+read_spef -name min_rc $::env(SPEF_FAST)
+
+# New and changed nets get estimated wires
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Each net's pins and each instance's place before any edit, so that
+# the nets to route again can be found afterwards
+set block [ord::get_db_block]
+set pins_before  {}
+set cells_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set pins_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# ================================================================
+# Branch trim in shift at the slow corner
+# ================================================================
+
+set ::clock_tree_built 1
+source $::env(PROJECT_ROOT)/constraints/func.sdc
+set tree_sinks {}
+foreach {side clock} {tx clk_tx sys clk_sys} {
+  set names {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match u_occ_* [get_full_name $pin]]} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  dict set tree_sinks $side $names
+}
+
+# The first mode replaces the functional constraints, and its first
+# scene the default one, so that only this scene is timed in the trim
+set_mode shift
+define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES) -spef max_rc
+source $::env(PROJECT_ROOT)/constraints/shift.sdc
+set_propagated_clock [all_clocks]
+
+source $::env(PROJECT_ROOT)/flow/eco_trim.tcl
+
+# ================================================================
+# Scenes of every mode
+# ================================================================
+
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES) -spef min_rc
+foreach mode {func capture} {
+  set_mode $mode
+  define_scene ${mode}_slow -mode $mode -liberty $::env(SLOW_LIB_FILES) -spef max_rc
+  define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES) -spef min_rc
+  source $::env(PROJECT_ROOT)/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set_mode func
+
+# Setup at the slow corner and hold at the fast one, per mode, and the
+# electrical misses over every scene
+# Setup at the slow corner and hold at the fast one, per mode, and the
+# electrical misses over every scene. Returns the count of misses.
+proc report_figures {label} {
+  set misses 0
+  foreach mode {func shift capture} {
+    set line [format "eco %-8s %-7s" $label $mode]
+    foreach {scene delay} [list ${mode}_slow max ${mode}_fast min] {
+      set worst [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set failing [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1000000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      incr misses [llength $failing]
+      append line [format "  %s WNS %+.3f ns TNS %.3f ns (%d)" [expr {$delay eq "max" ? "setup" : "hold"}] \
+        [get_property [lindex $worst 0] slack] $total [llength $failing]]
+    }
+    utl::info FLW 980 $line
+  }
+  set electrical [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]]
+  utl::info FLW 981 [format "eco %-8s slew %d, capacitance %d, fanout %d misses" $label {*}$electrical]
+  return [list $misses [tcl::mathop::+ {*}$electrical]]
+}
+
+lassign [report_figures before] timing_misses electrical_misses
+
+# ================================================================
+# Repair
+# ================================================================
+
+# Fillers make way for the new cells and come back after routing
+remove_fillers
+
+# Only misses are repaired. The repair would otherwise also pad
+# endpoints that meet hold narrowly, which sign-off's own extraction
+# here does not call for.
+if {$electrical_misses > 0} {
+  repair_design -verbose
+}
+if {$timing_misses > 0} {
+  repair_timing -setup -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+if {$electrical_misses + $timing_misses > 0} {
+  report_figures repaired
+}
+
+# ================================================================
+# Changes
+# ================================================================
+
+set changed_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $::env(FILL_CELLS)} {
+    continue
+  }
+  set place [list $master {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before [$inst getName]] || [dict get $cells_before [$inst getName]] ne $place} {
+    lappend changed_cells $inst
+  }
+}
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# The routed layout has antenna diodes beside tie cells, placed by the
+# router, which the tie cells' padding would reject. The padding serves
+# legalization only.
+source $::env(PROJECT_ROOT)/flow/tie_padding.tcl
+detailed_placement
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# A net is routed again where its pins changed or one of its cells moved
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+  if {![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach inst $changed_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 982 "eco: [llength $changed_cells] cells new, resized or moved, [dict size $touched] nets to route again"
+
+# ================================================================
+# Routing
+# ================================================================
+
+if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log] > 0} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 983 "eco: nets left unrouted"
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_OUTPUT)
