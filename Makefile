@@ -256,6 +256,30 @@ clock_trees_bad: place
 	  test $$status -eq 1 || { echo "clock tree bad case: exit $$status, expected 1"; exit 1; }
 
 # ================================================================
+# Timing triage
+# ================================================================
+
+# Sign-off's worst paths by clock and by unit, as tables for the run
+# records. The bad cases must fail (exit 1) on a missing report and on a
+# line cut short, and the good case must pass.
+TRIAGE_FOLDER ?= $(SIGNOFF_OUT)
+TRIAGE_CASES  := $(PROJECT_BUILD)/triage_cases
+
+.PHONY: triage triage_bad
+
+triage:
+	python3 scripts/timing_triage.py $(TRIAGE_FOLDER)
+
+triage_bad:
+	python3 tests/cases/timing_triage_bad/make_case.py --out $(TRIAGE_CASES)
+	python3 scripts/timing_triage.py $(TRIAGE_CASES)/good > $(TRIAGE_CASES)/good.log
+	for case in unparsed missing; do \
+	  status=0; python3 scripts/timing_triage.py $(TRIAGE_CASES)/$$case > $(TRIAGE_CASES)/$$case.log 2>&1 || status=$$?; \
+	  tail -n 1 $(TRIAGE_CASES)/$$case.log; \
+	  test $$status -eq 1 || { echo "triage bad case $$case: exit $$status, expected 1"; exit 1; }; \
+	done
+
+# ================================================================
 # Placed timing and congestion
 # ================================================================
 

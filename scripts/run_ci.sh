@@ -37,6 +37,9 @@ step floorplan_check make check
 step equivalence make equiv_place
 step signoff_early make early
 
+# Timing triage on its bad cases
+step timing_triage_bad make triage_bad
+
 echo
 if ((failed)); then
   echo "failed steps: ${names[*]}"

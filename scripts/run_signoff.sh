@@ -48,6 +48,8 @@ step clock_controllers make occ_sim
 step four_state make four_state_sim
 step clock_trees make clock_trees
 step clock_trees_bad make clock_trees_bad
+step timing_triage make triage
+step timing_triage_bad make triage_bad
 
 echo
 if ((failed)); then
