@@ -67,6 +67,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# Global placement makes room for wires wherever the trial routes ask for
+# more than 80% of a gcell edge's tracks, not only where they ask for all
+# of them. At full demand, five edges in the densest logic, at the notch
+# floor and at the gate lists' corner nearest C stayed one track over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/clock_root.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_global_place.tcl
