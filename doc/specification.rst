@@ -604,6 +604,17 @@ mismatch. The scan_clk branch to the clk_sys OCC is delayed to match the clk_tx
 branch in nominal arrival, and the few crossing paths get hold repair in
 shift at the fast corner.
 
+Skew is measured by the project's clock tree script as the latest late
+arrival less the earliest early arrival over a domain's sinks. Both
+insertions carry their full derate, 5% late and 5% early, and no common path
+is removed, so the shared path from the pin through the OCC, and in shift
+the scan_clk trunk or branch as well, widens the figure by a tenth of its
+delay. The figure is therefore conservative against sign-off's path checks,
+which remove the pessimism of the common path. In shift the clk_tx tree sets
+both ends of the window once the branch is matched (section 10.1), and it
+reads about 0.03 ns more than the same tree in func because the trunk adds
+to the shared path.
+
 10 Implementation
 =================
 
@@ -622,6 +633,8 @@ Python script that finds every object by query. The steps are:
 #. clock trees, with the constraints read again after the tree
 #. timing repair at the slow and fast corners together
 #. global and detailed routing
+#. ECO stage: branch trim, repair of what misses at sign-off's extraction,
+   and routing of what changed
 #. antenna repair, fill and GDS
 
 The hand-off views are the GDS, the LEF, a Liberty view per sign-off corner
@@ -648,20 +661,20 @@ OCC scan-side registers    a local clkbuf_4 at each OCC, so that only the scan c
                            long wire
 Trees                      built from each OCC output with clkinv_16, clkinv_8 and clkbuf_16, clusters
                            of 40 sinks and a skew bound of 0.25 ns
-Branch match               delay cells at the earlier OCC's scan input, sized on global routes
+Branch match               delay cells at the earlier OCC's scan input, sized on global routes and
+                           trimmed on the routed layout in the ECO stage
 =========================  ==========================================================================
 
 The trunk and the branch carry scan_clk, which the functional constraints
 hold low, so the tree builder never sees them. After the global route the
 arrival of scan_clk at each tree's registers is the probe's arrival at the
 OCC's scan gate plus the tree's mean latency behind the OCC, since both OCCs
-are the same cells. The clk_sys side is aimed 0.13 ns later than the clk_tx
-side, because sign-off's slow corner reads the wires with maximum-RC rules,
-which lengthen the clk_tx side's longer wires more than the estimate does.
-Delay cells go on the earlier side until the gap is within 0.06 ns of the
-aim or passes it, and the last cell is then sized for the gap nearest the
-aim. Timing repair after the tree and after the global route
-sees the shift and capture modes at both corners beside the functional mode,
+are the same cells. Delay cells go on the earlier side until the gap is
+within 0.06 ns or changes sign, and the last cell is then sized for the
+smallest gap. This match rests on estimated wires, and the ECO stage trims
+it on the routed layout (section 10.3). Timing repair after the tree and
+after the global route sees the shift and capture modes at both corners
+beside the functional mode,
 so that the shift-mode hold between the trees and the capture-mode recovery
 of the reset bypass are repaired.
 
@@ -678,6 +691,48 @@ the hub's buses, the PTP and MAC pins and the clk_tx OCC overflowed global
 routing within 100 um of C. Each scan port gets its own buffer when the
 chains are stitched, since the functional constraints hold scan_in low and
 the flow's port buffering passes such inputs by.
+
+Global placement also makes room for wires wherever its trial routes ask
+for more than 80% of a gcell edge's tracks, where the placer's default waits
+for full demand. With the default, the final global route kept five edges
+one track over capacity, in the densest logic of the southwest quarter, at
+the notch floor where the PTP wires enter, and at the corner of the gate
+list macros nearest C.
+
+10.3 ECO stage
+--------------
+
+The ECO stage works on the routed database, ahead of metal fill and the
+GDS, and its database replaces the routed one for the finishing stages.
+Make runs it after routing and again whenever its scripts or the routed
+database change.
+
+It times the layout as sign-off does. Sign-off extracts each corner in
+openroad with extract_parasitics, the kit's maximum-RC rules at the slow
+corner, the minimum-RC rules at the fast corner, and the via resistances
+of the kit's technology LEF. The stage extracts the routed DEF in the same
+way. On the layout of run r21, a rebuild of run r20, the slow-corner SPEF
+of the routed DEF before metal fill equalled the one that sign-off extracted
+from the final DEF, byte for byte apart from the date line. The router's own
+extraction with the same rules read 0.27 ns less setup slack on that layout,
+so it is not used here.
+
+The stage then takes these steps:
+
+#. Branch trim. In shift, at the slow corner, the arrivals at every sink of
+   each tree give a window from the earliest early to the latest late
+   arrival. Delay cells at the OCCs' scan inputs are sized, added or taken
+   out until the centres of the clk_tx and clk_sys windows lie within
+   0.05 ns, with the latest arrival held under 3.9 ns. The clk_tx tree
+   spreads more than the clk_sys tree, so with the centres together the
+   shift skew is that of the clk_tx tree.
+#. Timing of every mode at both corners on the extracted parasitics, and
+   repair of what misses: setup, hold with a margin of 0.02 ns, slew,
+   capacitance and fanout. Endpoints that meet are left alone.
+#. Legalization of new and resized cells, with every other cell locked, and
+   incremental global and detailed routing of the nets whose pins changed
+   or whose cells moved. Fillers are taken out before the edits and placed
+   again after routing.
 
 11 Verification
 ===============

@@ -117,4 +117,5 @@ r14_first_signoff.rst          r14      first routed layout and whole sign-off, 
 r15_test_mode_repair.rst       r15      repair in every mode, branch matched on global routes
 r16_second_signoff.rst         r16      second whole sign-off, fill streamed, controller faults found
 r17_clean_signoff.rst          r17-r20  sign-off from a clean checkout, hub spread, RTL freeze
+r21_eco_stage.rst              r21-r23  ECO stage and branch trim, room for wires from 80% of demand
 =============================  =======  ==================================================================

@@ -19,3 +19,6 @@ r17,I,GDS and whole sign-off from a clean checkout,58406,2.559,49.9,1.089,0.000,
 r18,I,GDS and sign-off stopped after timing,,,,,,,,,,,3,3,0,,r17_clean_signoff.rst
 r19,I,GDS and whole sign-off from a clean checkout,57831,2.559,49.9,0.924,0.000,,,0.924,,0.125,5,5,0,41.6,r17_clean_signoff.rst
 r20,I,GDS and whole sign-off from a clean checkout,57839,2.559,49.9,0.921,0.000,,,0.921,,0.137,5,5,0,43.1,r17_clean_signoff.rst
+r21,I,GDS and sign-off of slack and electrical,,,,0.921,0.000,,,0.921,,0.137,5,5,0,9.2,r21_eco_stage.rst
+r22,I,GDS with the ECO stage and sign-off of slack and electrical,,,,0.924,0.000,,,0.924,,0.112,5,5,0,11.0,r21_eco_stage.rst
+r23,I,GDS with the ECO stage and whole sign-off,57690,2.564,50.0,1.053,0.000,,,1.053,,0.114,0,0,0,48.8,r21_eco_stage.rst

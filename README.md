@@ -26,7 +26,11 @@ three modes at the slow, typical and fast corners. It is **not signed off**.
 The figures below come from run r20, `make signoff` on a clean checkout of
 commit 26acbea (`runs/r17_clean_signoff.rst`), unless the table names
 another run. Its verdict was SIGNOFF OPEN: 29 checks passed, and the line
-rate goal stays open and listed.
+rate goal stays open and listed. Run r23 (commit c345fde,
+`runs/r21_eco_stage.rst`) added the ECO stage and placement that leaves the
+global route without overflow, and gave the same verdict. It was built in
+the working folder, not from a clean checkout, and the layout rows of the
+table name it.
 
 **RTL freeze** is declared at commit c7fb92c. The RTL has not changed since,
 and every later RTL change needs a reason from a report, a review or a
@@ -44,8 +48,12 @@ Closed:
   location, the clock structure of the plan (controllers at their pins,
   scan_clk trunk to C, branch to the clk_sys controller matched on global
   routes), repair in func, shift and capture at both corners, routing on
-  met1 to met4 with no violation, antenna repair, metal fill, and a GDS
-  whose pins are drawn in metal.
+  met1 to met4 with no global route overflow and no violation, antenna
+  repair, metal fill, and a GDS whose pins are drawn in metal.
+- An ECO stage on the routed layout, timed on the same extraction as
+  sign-off's: it trims the branch match at the slow corner, repairs what
+  misses and routes again what it changed. With the trim, both ends of the
+  shift window lie on the clk_tx tree (0.540 ns of skew in run r23).
 - Sign-off in every mode at every corner: setup, hold, recovery, clocks,
   port budgets, electrical, crossings, structure, equivalence, gatesim,
   placement, grid, IR drop, power, routing, antenna, DRC and LVS all pass.
@@ -53,17 +61,12 @@ Closed:
   scan shift through all 16 chains, the clock controller simulation (two
   pulses per trigger, no runt on any mode change), the four-state
   simulation, and the clock tree script in every mode at both corners
-  (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
-  on its bad input.
+  (insertion at most 3.830 ns, skew at most 0.540 ns in run r23); each is
+  seen to fail on its bad input.
 - Hand-off views: `make handoff` writes the GDS, abstract LEF, Liberty
   views at three corners, netlist, SPEF and the three mode constraints.
 
 Open:
-- Shift-mode clock skew over both trees meets its target by 31 ps only
-  (0.569 ns at the slow corner against 0.6 ns). The branch match aims the clk_sys side
-  0.13 ns late, the difference between the flow's nominal extraction and
-  sign-off's maximum-RC extraction in run r19; a match on the routed
-  database at the slow corner's RC would not rest on that one figure.
 - The workload's line rate is 2,052 Mb/s against 2,500. Four whole-frame
   slots, each staged at one 32-bit word a cycle, starve the stream when a
   long frame follows short ones (specification, section 4.5); one queue of
@@ -71,9 +74,9 @@ Open:
   44-byte frames at 2,124 Mb/s while another ring carried configuration
   descriptors 60 cycles apart; the specification does not exempt that case.
   Listed in `signoff/pending`.
-- The final global route has 5 gcell edges over capacity by one track each,
-  down from 23 before the hub's density limit; detailed routing leaves no
-  violation. Listed in `signoff/pending`.
+- The global route has no overflow since run r23, but the corner of the
+  gate list macros nearest C stayed one track over in trial placements and
+  is the edge closest to its limit; a larger netlist may bring it back.
 - The locked limits give a planned size of 74,000 cells, twice the
   requirements' 37,000. Listed in `signoff/pending`; the frozen netlist has
   45,735 cells at four queues, 24% over the plan.
@@ -104,29 +107,29 @@ estimates.
 
 | Target | Required | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r20 | 26acbea |
-| Setup slack, func and capture (ss) | met | +0.921 ns, TNS 0 | r20 | 26acbea |
-| Setup slack, shift (ss) | met | +4.609 ns | r20 | 26acbea |
-| Hold slack, every mode (worst, ff) | met | +0.137 ns | r20 | 26acbea |
-| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.546 ns, clk_sys 2.489 ns | r20 | 26acbea |
-| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.539 ns, clk_sys 0.267 ns | r20 | 26acbea |
-| Insertion, shift (ss) | 4.0 ns | 3.861 ns | r20 | 26acbea |
-| Skew, shift, both trees (ss) | 0.6 ns | 0.569 ns (0.647 ns in r19) | r20 | 26acbea |
-| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.442 ns and 0.221 ns at most | r20 | 26acbea |
-| Static IR drop per rail | 3% | 0.54% (9.8 mV) at 106 mW | r20 | 26acbea |
-| Global route overflow | none | 5 edges by one track (open) | r20 | 26acbea |
-| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r20 | 26acbea |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r23 | c345fde |
+| Setup slack, func and capture (ss) | met | +1.053 ns, TNS 0 | r23 | c345fde |
+| Setup slack, shift (ss) | met | +4.881 ns | r23 | c345fde |
+| Hold slack, every mode (worst, ff) | met | +0.114 ns | r23 | c345fde |
+| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.493 ns, clk_sys 2.543 ns | r23 | c345fde |
+| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.508 ns, clk_sys 0.275 ns | r23 | c345fde |
+| Insertion, shift (ss) | 4.0 ns | 3.830 ns | r23 | c345fde |
+| Skew, shift, both trees (ss) | 0.6 ns | 0.540 ns (0.569 ns in r20) | r23 | c345fde |
+| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.444 ns and 0.238 ns at most | r23 | c345fde |
+| Static IR drop per rail | 3% | 0.53% (9.6 mV) at 105 mW | r23 | c345fde |
+| Global route overflow | none | none (5 edges by one track in r20) | r23 | c345fde |
+| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r23 | c345fde |
 | Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r20 | 26acbea |
 | Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r20 | 26acbea |
-| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,831 placed) | r20 | 26acbea |
-| clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r20, placed | 26acbea |
+| Synthesized cells, NUM_QUEUES 4 | about 37,000 | 45,735 (57,690 placed) | r23 | c345fde |
+| clk_tx reach from the inner corner | 2.0 mm at most | 1.968 mm | r23, placed | c345fde |
 | Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r20, bench | 26acbea |
 | Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r20, bench | 26acbea |
 | Release to first word | at most 6, constant | 6 in every run | r20, bench | 26acbea |
 | Coverage, lines and branches | 90% | 98.3% and 97.3% | r20 | 26acbea |
 | Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
 | OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
-| Routed netlist equal to the RTL | proved | proved | r20 | 26acbea |
+| Routed netlist equal to the RTL | proved | proved | r23 | c345fde |
 | CI time | about 20 minutes | 8.3 minutes, 6 of 6 steps pass | CI of d7b8c79 | d7b8c79 |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
@@ -156,18 +159,20 @@ The test command is
 It runs the model's tests, `signoff run signoff/txe.toml --only
 lock,design,bench,mutants,coverage`, the flow through detailed placement
 with its stop checks, the floorplan and scan check (and its bad case, which
-must fail), the equivalence check of the placed netlist against the RTL, and
-`signoff run --early` on the placed DEF. It ends with a line of passed and
-failed steps. `.ci/run` installs what it needs and calls it.
+must fail), the equivalence check of the placed netlist against the RTL,
+`signoff run --early` on the placed DEF, and the timing triage script on
+its bad cases, which must fail. It ends with a line of passed and failed
+steps. `.ci/run` installs what it needs and calls it.
 
 `make signoff` runs outside CI. It builds the level from synthesis to GDS,
-writes the supply feed points, runs `signoff run signoff/txe.toml` with
-every check, and then the project's own checks of the routed level: the
-equivalence of the routed netlist, the scan shift simulation through every
-chain, the clock controller and four-state simulations, and the clock
-insertion and skew script with its bad case. Only a SIGNOFF PASS with every
-own check passing signs the level off. `make handoff` writes the hand-off
-views into `build/handoff`.
+with the ECO stage on the routed layout, writes the supply feed points, runs
+`signoff run signoff/txe.toml` with every check, and then the project's own
+checks of the routed level: the equivalence of the routed netlist, the scan
+shift simulation through every chain, the clock controller and four-state
+simulations, and the clock insertion and skew script with its bad case. It
+ends with the timing triage tables (`make triage`). Only a SIGNOFF PASS with
+every own check passing signs the level off. `make handoff` writes the
+hand-off views into `build/handoff`.
 
 ## Layout of the repository
 
