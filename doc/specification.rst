@@ -710,12 +710,13 @@ database change.
 It times the layout as sign-off does. Sign-off extracts each corner in
 openroad with extract_parasitics, the kit's maximum-RC rules at the slow
 corner, the minimum-RC rules at the fast corner, and the via resistances
-of the kit's technology LEF. The stage extracts the routed DEF in the same
-way. On the layout of run r21, a rebuild of run r20, the slow-corner SPEF
-of the routed DEF before metal fill equalled the one that sign-off extracted
-from the final DEF, byte for byte apart from the date line. The router's own
-extraction with the same rules read 0.27 ns less setup slack on that layout,
-so it is not used here.
+of the kit's technology LEF. Its own SPEF files would serve as well, but a
+build reaches the ECO stage before sign-off has run on it, so the stage
+extracts the routed DEF in the same way. On the layout of run r21, a
+rebuild of run r20, the slow-corner SPEF of the routed DEF before metal fill
+equalled the one that sign-off extracted from the final DEF, byte for byte
+apart from the date line. The router's own extraction with the same rules
+read 0.27 ns less setup slack on that layout, so it is not used here.
 
 The stage then takes these steps:
 

@@ -44,13 +44,16 @@ Fill, report and GDS merge         36 s
 ===========
 
 The stage extracts the routed DEF in openroad with the kit's rules, as
-sign-off does (specification, section 10.3). On the layout of run r21 the
-slow-corner SPEF of the routed DEF equalled the one that sign-off extracted
-from the final DEF, apart from the date line. Timed with the stage's scenes
-and these parasitics, that layout read +0.921 ns of func setup slack and
-+0.137 ns of shift hold slack, as sign-off did. The router's own extraction
-with the same rules and via resistances read +0.653 ns of setup slack on
-the same layout, so it was not used. The stage took 79 s in run r22.
+sign-off does (specification, section 10.3). Sign-off's own notes on ECOs
+read its parasitics folder (``parasitics/CORNER.spef``), but a build
+reaches the ECO stage before sign-off has run on it. On the layout of run
+r21 the slow-corner SPEF of the routed DEF equalled the one that sign-off
+extracted from the final DEF, apart from the date line. Timed with the
+stage's scenes and these parasitics, that layout read +0.921 ns of func
+setup slack and +0.137 ns of shift hold slack, as sign-off did. The
+router's own extraction with the same rules and via resistances read
++0.653 ns of setup slack on the same layout, so it was not used. The stage
+took 79 s in run r22.
 
 Without the fixed aim of 0.13 ns, the match on global routes put no delay
 cell on the branch in run r22. The trim then found the clk_sys window of
