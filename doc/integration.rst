@@ -293,7 +293,7 @@ mode as follows.
 -----------------------------
 
 Each fast clock has its own controller. The test program must keep to the
-limits in the table. The figures of run r21 come from the simulation of the
+limits in the table. The figures of run r24 come from the simulation of the
 routed netlist with the layout's delays at the slow and fast corners, in
 which every capture trigger gave two pulses and no output phase was shorter
 than the functional half period less the clock's uncertainty.
@@ -303,13 +303,13 @@ Item                           Limit                                      Basis
 =============================  =========================================  =============
 scan_clk                       25 MHz at most, 20 ns high and low         specification
 Functional clocks in capture   their functional rate, above about 60 MHz  design
-scan_en                        changes 5 to 20 ns after a rising          r21
+scan_en                        changes 5 to 20 ns after a rising          r24
                                scan_clk edge at the pin
-test_mode                      changes only while scan_clk is low, at     r21
+test_mode                      changes only while scan_clk is low, at     r24
                                least 7 ns from both scan_clk edges
-test_mode to each select       6.0 ns to u_occ_sys and 3.2 ns to          r21
+test_mode to each select       6.0 ns to u_occ_sys and 3.2 ns to          r24
                                u_occ_tx at the slow corner
-Capture pulses                 fifth and sixth functional edge after the  design, r21
+Capture pulses                 fifth and sixth functional edge after the  design, r24
                                trigger edge
 Reset port low                 stops that controller's functional clock   design
 Reset port released            first pulse on the fourth functional edge  design
@@ -317,7 +317,7 @@ Reset port released            first pulse on the fourth functional edge  design
 
 A reset asserted at any time, and test_mode rising, clear a controller's
 functional gate enable at any phase of its functional clock. The gate's
-latch can then miss its setup time and go metastable. Run r21 saw four
+latch can then miss its setup time and go metastable. Run r24 saw four
 such missed checks in 160 runs, with whole pulses in the model, which
 cannot show a metastable latch.
 
@@ -332,8 +332,8 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     681 or 682  r21
-13 to 15  clk_sys   3      605         r21
+0 to 12   clk_tx    13     681 or 682  r24
+13 to 15  clk_sys   3      605         r24
 ========  ========  =====  ==========  ===
 
 A load therefore takes 682 shift edges and the five held-back edges, which

@@ -42,8 +42,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIO
 # Floorplan
 # ================================================================
 
-# The outline, the footprint and the macro placement are written from the
-# netlist by flow/floorplan.py
+# The outline is frozen. The footprint and the macro placement on it are
+# written by flow/floorplan.py.
 -include $(PROJECT_BUILD)/floorplan/floorplan.mk
 
 export MIN_ROUTING_LAYER     = met1
@@ -67,6 +67,12 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT        = 100
 
+# Global placement makes room for wires wherever the trial routes ask for
+# more than 80% of a gcell edge's tracks, not only where they ask for all
+# of them. At full demand, five edges in the densest logic, at the notch
+# floor and at the gate lists' corner nearest C stayed one track over.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(PROJECT_ROOT)/flow/clock_root.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_global_place.tcl
@@ -78,8 +84,9 @@ export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/post_detail_place.tc
 # Clock trees and repair
 # ================================================================
 
-# The scan_clk trunk and branch are placed by script before the trees,
-# and the branch is matched to the trunk on the global routes. The tree
+# The scan_clk trunk and branch are placed by script before the trees.
+# The branch is matched to the trunk on the global routes, and the ECO
+# stage trims the match on the routed layout. The tree
 # builder works only on the functional clocks behind the controllers.
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
@@ -105,6 +112,14 @@ export HOLD_SLACK_MARGIN = 0.15
 
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/post_global_route.tcl
+
+# ================================================================
+# ECO
+# ================================================================
+
+# The ECO stage times the routed layout on sign-off's own extraction,
+# so hold repair there needs only a small margin
+export ECO_HOLD_MARGIN = 0.02
 
 # ================================================================
 # Finishing

@@ -49,6 +49,8 @@ step clock_controllers_timed make occ_timed_sim
 step four_state make four_state_sim
 step clock_trees make clock_trees
 step clock_trees_bad make clock_trees_bad
+step timing_triage make triage
+step timing_triage_bad make triage_bad
 
 # Hand-off views, read back against this sign-off's slack
 step handoff make handoff_check

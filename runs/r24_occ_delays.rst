@@ -1,5 +1,5 @@
 .. ----------------------------------------------------------------
-.. r21_occ_delays.rst : clock controllers with the layout's delays
+.. r24_occ_delays.rst : clock controllers with the layout's delays
 .. ----------------------------------------------------------------
 
 =====================================
@@ -9,7 +9,7 @@ Clock controllers with delays
 1 Run
 =====
 
-Run r21 is ``make final`` on commit 2b51060, whose RTL, constraints and
+Run r24 is ``make final`` on commit 2b51060, whose RTL, constraints and
 layout scripts are those of run r20, on 2 threads. The layout has the
 cell count of run r20 (57,839 placed, taps left out) and took 6.5
 minutes. ``signoff run --only parasitics`` extracted each corner from it
@@ -57,7 +57,7 @@ testbench therefore keeps test_mode 7 ns from both scan_clk edges.
 The table compares the slow corner's first runs with the recorded run.
 
 ================================  ===================  ====================
-Item                              First runs           Run r21
+Item                              First runs           Run r24
 ================================  ===================  ====================
 Runs passed, slow corner          0 of 1 (seed 1)      16 of 16
 Runs passed, fast corner          not run              16 of 16
