@@ -413,7 +413,6 @@ clock_trees_bad: place
 
 # ================================================================
 # Delays for simulation
-# =========================================================
 # ================================================================
 
 # Cell and wire delays of the routed layout at each corner, on the
@@ -432,7 +431,8 @@ $(SDF_CORNERS:%=$(SDF_DIR)/txe_%.sdf): $(SDF_DIR)/txe_%.sdf: $(RESULTS)/6_final.
 	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_sdf.tcl > $(@:.sdf=.log) 2>&1 \
 	  || { tail -n 20 $(@:.sdf=.log); exit 1; }
 	grep 'FLW-0972' $(@:.sdf=.log)
-=======
+
+# ================================================================
 # Timing triage
 # ================================================================
 

@@ -372,23 +372,6 @@ capture  +0.921 ns  +2.939 ns   +3.575 ns   +0.148 ns (ff)  r20
 9 Hand-off views
 ================
 
-View        Content                                                       Corners or modes
-==========  ============================================================  ======================================
-GDS         full layout with pins drawn in metal, notch empty             one
-LEF         abstract of the L, pins, obstructions over the L on met1 to   one
-            met4 and none over the notch
-Liberty     timing view with the trees' latency                           one per mode (func, shift, capture) at
-                                                                          ss_100C_1v60, tt_025C_1v80 and
-                                                                          ff_n40C_1v95
-Netlist     routed Verilog with the scan chains                           one
-SPEF        parasitics of the routed block                                one per corner
-SDC         constraints of one mode, self-contained                       func, shift, capture
-==========  ============================================================  ======================================
-
-The port drivers of the constraints are left out of the views, since the
-chip's own cells drive the ports. Each mode's constraints place the port
-budgets at the mean clock arrival of the port registers (section 6.4).
-=======
 ``make handoff`` writes the views in the table into ``build/handoff``, all
 from the routed database, and ``make handoff_check`` reads them back.
 
