@@ -396,15 +396,24 @@ space is free, once their launch time is at most 32,768 ns after w(n) + 77.
 Every page of a frame is reserved before its data is read, and pages are
 freed as the frame streams out.
 
-A head that finds too little free space takes the space of staged frames
-that start later, the latest first, until it fits. A frame that starts later
-than the head can be taken when it is a look-ahead frame (not the head of its
-queue), or a head that is not yet due. A look-ahead frame of the head's own
-queue can always be taken. Starts count the gate as well as T, and a frame
-whose queue's window is not yet known counts as starting where the engine's
-walk through the gate list has reached (specification, section 3). The
-displaced frame is read again from memory later. Staged frames that are not
-due never hold back a frame that is due.
+A frame that finds too little free space takes the space of staged frames
+that start later than it, the latest first, until it fits. This holds for
+the head of a queue and for the frames past it. A head can also take the
+space of the frames past it in its own ring. A frame past the head never
+takes the space of its own queue, and takes the head of another queue only
+while that head's start lies more than 512 ns after w(n) + 77.
+
+The start of a frame is the later of its launch time and its queue's start.
+A queue's start is the later of its head's launch time and the opening of
+the first window of its gate that can still serve the head (section 8.3). A
+window that the head can no longer use, because its latest start has
+passed, counts as opening at its own close, and a window that is not yet
+known counts as opening where the engine's walk through the gate list has
+reached (specification, section 3). A frame past the head therefore never
+starts before the head. The displaced frame is read again from memory later.
+Apart from a head that starts within those 512 ns, a staged frame that
+starts later never holds back a frame that starts earlier. A frame whose
+data is still being read keeps its space until it is staged.
 
 8.7 Line rate
 -------------
@@ -416,7 +425,10 @@ delivers each frame's data in time. It also assumes that each frame has been
 staged by the time the frame before it and the MAC's ready-low time after it
 end. A frame is staged whole, two words per cycle, and a frame of one queue
 can be read from memory only once at most three frames of that queue lie
-between it and the frame that streams. A long frame after short ones in a
+between it and the frame that streams. In one queue of 60-byte frames, the
+memory's read data must therefore reach the engine within 53 cycles of
+clk_tx (678 ns) of the frame's request, both FIFO crossings included
+(specification, section 4.5). A long frame after short ones in a
 single queue can therefore leave the line idle while it is staged. A queue's
 next frame follows at the earliest 14 cycles after the one before it, which
 lies within the 21 cycles or more that the MAC takes for every frame

@@ -139,7 +139,8 @@ The tree orders by T alone, with ties going to the higher queue number. A
 change of MAC_OFFSET therefore acts on loaded heads at once, and a launch time
 below the offset is simply due. A queue is masked from the tree from the cycle
 in which it is released until its next head has passed the tree, because the
-tree still carries the old head for four cycles.
+tree still carries the old head for four cycles. A queue whose staged head
+is displaced is masked in the same way (section 4.6).
 
 The release timing is fixed. The next table follows one frame that is staged
 and waiting while the stream is idle, from the clk_tx edge n at which
@@ -160,8 +161,14 @@ n + 6  output                tx_data, tx_keep, tx_last, tx_valid
 For every frame released as soon as it is due, the first word is therefore on
 tx_data exactly 6 cycles after edge n, which is the 76.8 ns of the lead. The
 split of the last four stages is internal, and only the total of 6 is seen at
-the ports. The stream can release the next frame while the current one still
-streams, so back-to-back frames meet the MAC's ready with no cycle lost.
+the ports.
+
+The stream is free once the MAC has accepted the last word of the frame now
+streaming. The next release waits for that and for the line gap below, so
+every frame starts from an empty output buffer and its first row is read
+at once. The 6 cycles therefore hold for every release. A tx_ready held low
+beyond the rule of interface section 9.2 delays only words already offered,
+and later frames start late (interface specification, section 8.4).
 
 The release of the next frame also waits for the line gap G(L), the cycles
 for which the MAC holds tx_ready low after the last word of the frame now
@@ -279,10 +286,17 @@ next cached descriptor of a queue whose look-ahead has room, where the
 look-ahead is the head and up to three descriptors past it. Among such
 queues it takes the one with the fewest frames staged past its head, by
 turns among equals, so that frames are staged in about the order in which
-they are sent. A look-ahead frame is taken only when an entry and all its
-pages are free. One that does not fit is picked again until it fits, and
-frames deeper in the look-ahead wait behind it. A head may also displace
-staged frames (section 4.6).
+they are sent. A frame is taken when an entry and all its pages are free,
+or once it has displaced staged frames that start later than it
+(section 4.6). A look-ahead frame that is not taken is picked again until it
+is, and frames deeper in the look-ahead wait behind it.
+
+A head that neither fits nor finds a frame to displace stands aside, so that
+the look-ahead of other queues is served meanwhile. It is picked again when
+a page or an entry is freed, when a frame becomes STAGED, when its queue's
+head changes, and at the latest after 256 cycles. While a head stands aside,
+a look-ahead frame is taken only if it starts before that head, so that it
+does not take the space that the head waits for.
 
 A frame that is taken gets its entry in state RESERVED and its pages, one
 per cycle from the lowest free page, before its fetch request goes out. All
@@ -309,13 +323,18 @@ stream reads. The entry becomes STAGED when its last row is written. A read
 error ends the fetch with the entry FAILED and its pages freed. A row is
 written only while its entry is in FETCH, and a row of any other entry is
 dropped from the queue, so the pages of a frame given up during its fetch can
-be taken again at once.
+be taken again at once. While clk_sys is in reset, the beat writer's half
+row and both rows of its queue are emptied, and no frame is picked, reserved
+or requested. No beat of a fetch cut off by that reset can therefore pair
+with a beat of the next frame to take the same entry.
 
 The stream owns the macros in a cycle in which it reads, and its reads are
-never delayed. At release the first row of the frame's first page is read
-(section 3), and later rows are read ahead into an output buffer of two rows,
-at most one row in every four cycles. A row is read only when the output
-buffer has room for it, so tx_ready holds the reads back. The stream frees
+never delayed. A frame is released only when the stream is free
+(section 3), so the output buffer is empty and the first row of the frame's
+first page is read in the cycle after the release. Later rows are read ahead
+into the output buffer of two rows, at most one row in every four cycles. A
+row is read only when the output buffer has room for it, so tx_ready holds
+those reads back. The stream frees
 each page when it reads the last row of the frame in that page, and frees
 the entry when the MAC accepts the last word.
 
@@ -328,26 +347,45 @@ at most one cycle in four from the macros and leaves three, of which staging
 needs two. The write queue absorbs the cycle that a read takes.
 
 The stream starves before frame k only when frame k is not staged by the time
-the frame before it and its gap have been sent. A frame can be requested as
-soon as it lies in its queue's look-ahead and has an entry and its pages, and
-it is staged A + ceil(m(k) / 2) cycles later, where m(k) is its length in
-words and A is the fetch latency from the request to the first written beat.
-In one backlogged queue, frame k enters the look-ahead when frame k - 4 is
-released. With C(j) the cycles for which the MAC takes frame j, its m(j)
-words and the ready-low time G after them (section 3), the stream starves before frame k
-only when
+the frame before it and its gap have been sent. A is the fetch latency from
+a frame's request to its first beat at the beat writer. It holds the request
+FIFO, the fetch unit, the memory's read latency and the data FIFO. In one
+backlogged queue, frame k can be requested once frame k - 4 is released and
+frame k - 3 has become the head. The table gives the engine's own cycles on
+the path from that release to the release of frame k, counted from the RTL.
 
-    A + ceil(m(k) / 2) > C(k - 1) + C(k - 2) + C(k - 3) + C(k - 4)
+=========================================================  ======================
+Step                                                       Cycles
+=========================================================  ======================
+head load of frame k - 3, until the look-ahead moves on    5
+pick, descriptor read, check and fit of frame k            8
+page reservation and fetch request                         n(k) + 1
+staging after the first beat                               ceil(m(k) / 2) + 2
+staged flag, eligibility, comparator tree and release      6
+=========================================================  ======================
 
-With several backlogged queues,
-the look-ahead holds up to four frames of each queue and at most 16 frames
-in all, so a frame is requested correspondingly earlier. Space adds no
-further limit of this kind. The 32 pages hold the frame that streams and
-three more of the largest size, the pages of the frame that streams are freed
-as it goes, and a head displaces every staged frame that starts after it
-unless that frame is a due head, which is then released first and keeps the
-line busy. A frame of 2,048 bytes after four frames of 64 bytes in one queue
-still starves the line for about A + 256 - 84 cycles.
+Here m(k) is the frame's length in words and n(k) its page count. With C(j)
+the cycles for which the MAC takes frame j, its m(j) words and the ready-low
+time G after them (section 3), the stream starves before frame k only when
+
+    A + ceil(m(k) / 2) + n(k) + 22 > C(k - 1) + C(k - 2) + C(k - 3) + C(k - 4)
+
+For one queue of 60-byte frames (15 words, C = 21) the right side is 84
+cycles, so A must be at most 53 cycles (678 ns). This is the fetch latency
+that the engine needs at the full line rate, and longer frames relax it. A
+frame of 2,048 bytes after four frames of 64 bytes in one queue starves the
+line for about A + 198 cycles. In the long_after_short pattern (60, 60, 60 and
+2,048 bytes), frame k - 4 is the 2,048-byte frame before it, so the line
+holds for A up to about 295 cycles.
+
+With several backlogged queues, the look-ahead holds up to four frames of
+each queue and at most 16 frames in all, so a frame is requested
+correspondingly earlier. The 32 pages hold the frame that streams and three
+more of the largest size, and the pages of the frame that streams are freed
+as it goes. Space then limits only frames that start later than those that
+hold it, because every staged frame that starts later than a frame can be
+displaced by it (section 4.6). A frame whose data is being read cannot be
+displaced, and it keeps its space until it is staged.
 
 Frame data returns in request order, so a fetch requested earlier for a
 frame that is not yet due delays a due frame's staging by up to its own 256
@@ -356,12 +394,14 @@ can still take freed pages a few cycles before a due look-ahead frame
 becomes its queue's head, and the line can then idle for part of that fetch.
 
 A queue's next head is loaded, selected and released in a loop of about 14
-cycles, which lies within the 21 cycles or more that the MAC takes for every
-frame, so short frames leave no gap of their own.
+cycles (head load, latest start, eligibility, tree and release). Every frame
+takes the MAC 21 cycles or more (interface specification, section 9.2), so
+short frames leave no gap of their own.
 
 On the testbench at four queues, the workload run (every queue backlogged
-with due frames of 1 to 2,048 bytes) and the single_queue run measure
-2,500 Mb/s with this organization. The frame buffer of four whole-frame slots
+with due frames of 1 to 2,048 bytes), the single_queue run and the
+long_after_short run measure 2,500 Mb/s with this organization (run record
+of the frame buffer redesign). The frame buffer of four whole-frame slots
 that it replaces measured 2,052 Mb/s on the same workload.
 
 The frame buffer model (``python3 model/buffer_model.py``) runs the ideal
@@ -391,7 +431,7 @@ Pool, P = 8, 16 or 32, staged 2 words a cycle       2,500 Mb/s  2,500 Mb/s
 Pool, P = 8, 16 or 32, staged 1 word a cycle        2,500 Mb/s  2,500 Mb/s
 ==================================================  ==========  ================
 
-The first row is the present frame buffer. Its model figure lies below the
+The first row is the frame buffer of four slots that the pool replaced. Its model figure lies below the
 2,052 Mb/s that the RTL measured, because the RTL's staging latency is shorter
 than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
 2,436 and 2,236 Mb/s on the workload, and the pools stay at 2,500 Mb/s.
@@ -399,25 +439,46 @@ than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
 4.6 Displacement
 ----------------
 
-A head whose frame has no entry, and that finds no free entry or too few free
-pages, may displace a staged frame. A candidate for displacement is any entry
-in state STAGED that is either a look-ahead frame of the head's own queue, a
-look-ahead frame of another queue that starts later than the head, or the head
-of another queue that starts later than the head and is not yet due. Among the
-candidates the frame that starts latest is displaced, and its entry and pages
-are freed at once. The head tries again and displaces further frames until it
-fits, and when no candidate is left it waits for the pages that the stream
-frees. Look-ahead frames take only free space and never displace, and once
-staged every look-ahead frame that starts after a head can be displaced by it,
-so look-ahead cannot keep the last pages from a head. The start of a frame is
-the later of its launch time and the opening of its queue's present or next
-window, or the point that the gate walk has reached when the window is not yet
-known. A displaced head is fetched again as a head. When a look-ahead frame is
-displaced, its queue's look-ahead moves back to it, so that it is staged again
-before the frames past it, which keep their entries and are passed over. A
-look-ahead frame that has become its queue's head during the search is not
-displaced. The interface specification (section 8.6) gives the rule as seen at
-the ports.
+A frame that finds no free entry or too few free pages when it is taken may
+displace staged frames. This holds for a head whose frame has no entry and
+for a look-ahead frame. The start of a frame is the later of its launch time
+and its queue's start. A queue's start is the later of its head's launch time
+and the opening of the first window that can still serve the head. That is
+the opening of the queue's present or next window while the head fits in
+it, with both T and the earliest start E of section 3 at or before its
+latest start. Otherwise it is that window's close, because the next window
+opens no earlier. Where the window is not yet known, the point that the gate
+walk has reached stands in for the opening. A look-ahead frame therefore
+never starts before its head, and a head that waits for its gate, or for a
+later window, starts when it can leave.
+
+A candidate for displacement is an entry in state STAGED that starts later
+than the frame that displaces. It must be of another queue when the frame
+that displaces is a look-ahead frame, and a head is a candidate only while
+its start lies more than 512 ns after the due time (W + 77 ns). A head may
+also displace the look-ahead frames of its own queue, whatever their start.
+Among the candidates the frame that starts latest is displaced. The frame
+tries again and displaces further frames until it fits. When no candidate is
+left, a head stands aside (section 4.4) and a look-ahead frame is picked
+again later. Every displacement goes from a frame to one that starts strictly
+later, or from a head to frames behind it in its own ring, so displacements
+cannot form a cycle.
+
+The search looks at one entry per cycle and takes about 20 cycles. A displacement
+then takes two cycles. In the first, the victim's queue is masked from
+release if the victim is a head, as after a release (section 3). In the
+second, the entry is freed if it is still STAGED. A release of the victim
+that was decided before the mask acts reaches the entry first, so the frame
+is sent and the displacement is dropped. The 512 ns of the candidate rule
+cover the search and the mask (about 30 cycles, 384 ns), so no head is
+displaced within reach of its release while the wire time runs evenly.
+
+A displaced head is fetched again as a head. When a look-ahead frame is
+displaced, its queue's look-ahead moves back to it, so that it is staged
+again before the frames past it, which keep their entries and are passed
+over. A look-ahead frame that has become its queue's head during the search
+is not displaced. The interface specification (section 8.6) gives the rule
+as seen at the ports.
 
 Every entry and page is freed by one of the events in the table. Pages need
 not be contiguous, so the free space never fragments.
