@@ -399,9 +399,10 @@ freed as the frame streams out.
 A frame that finds too little free space takes the space of staged frames
 that start later than it, the latest first, until it fits. This holds for
 the head of a queue and for the frames past it. A head can also take the
-space of the frames past it in its own ring. A frame past the head never
-takes the space of its own queue, and takes the head of another queue only
-while that head's start lies more than 512 ns after w(n) + 77.
+space of the frames past it in its own ring. The head of another queue is
+taken only while its start lies more than 512 ns after w(n) + 77. A frame
+past the head never takes the space of its own queue, and takes only frames
+whose start lies more than 512 ns after w(n) + 77.
 
 The start of a frame is the later of its launch time and its queue's start.
 A queue's start is the later of its head's launch time and the opening of
@@ -409,8 +410,9 @@ the first window of its gate that can still serve the head (section 8.3). A
 window that the head can no longer use, because its latest start has
 passed, counts as opening at its own close, and a window that is not yet
 known counts as opening where the engine's walk through the gate list has
-reached (specification, section 3). A frame past the head therefore never
-starts before the head. The displaced frame is read again from memory later.
+reached (specification, section 3). A frame past the head also counts the
+launch time of its queue's head when it is taken, so it never starts before
+the head. The displaced frame is read again from memory later.
 Apart from a head that starts within those 512 ns, a staged frame that
 starts later never holds back a frame that starts earlier. A frame whose
 data is still being read keeps its space until it is staged.

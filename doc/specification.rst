@@ -448,15 +448,18 @@ the opening of the queue's present or next window while the head fits in
 it, with both T and the earliest start E of section 3 at or before its
 latest start. Otherwise it is that window's close, because the next window
 opens no earlier. Where the window is not yet known, the point that the gate
-walk has reached stands in for the opening. A look-ahead frame therefore
-never starts before its head, and a head that waits for its gate, or for a
-later window, starts when it can leave.
+walk has reached stands in for the opening. A look-ahead frame also counts
+the launch time of its queue's head at the moment it is taken, so it never
+starts before its head. A head that waits for its gate, or for a later
+window, starts when it can leave.
 
 A candidate for displacement is an entry in state STAGED that starts later
-than the frame that displaces. It must be of another queue when the frame
-that displaces is a look-ahead frame, and a head is a candidate only while
-its start lies more than 512 ns after the due time (W + 77 ns). A head may
-also displace the look-ahead frames of its own queue, whatever their start.
+than the frame that displaces. A head is a candidate only while its start
+lies more than 512 ns after the due time (W + 77 ns). A head may also
+displace the look-ahead frames of its own queue, whatever their start. A
+look-ahead frame displaces only frames of other queues, and only those that
+start more than 512 ns after the due time, because displacing among frames
+that are all due would only add fetches.
 Among the candidates the frame that starts latest is displaced. The frame
 tries again and displaces further frames until it fits. When no candidate is
 left, a head stands aside (section 4.4) and a look-ahead frame is picked

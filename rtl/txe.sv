@@ -390,6 +390,7 @@ module txe #(
   logic [NUM_QUEUES-1:0][63:0]  latest_start;
   logic [NUM_QUEUES-1:0]        latest_never;
   logic [NUM_QUEUES-1:0]        eligible;
+  logic [NUM_QUEUES-1:0]        window_fit;
   logic                         finish_request;
   logic [63:0]                  finish_record;
   logic                         finish_grant;
@@ -625,6 +626,7 @@ module txe #(
     .line_gap        (line_gap),
     .latest_start    (latest_start),
     .latest_never    (latest_never),
+    .window_fit      (window_fit),
     .eligible        (eligible)
   );
 
@@ -716,6 +718,8 @@ module txe #(
     .beat_error       (beat_error),
     .window_valid     (window_valid),
     .open_at          (open_at),
+    .close_at         (close_at),
+    .window_fit       (window_fit),
     .walk_time        (walk_time),
     .due_time         (due_time),
     .displace_valid   (displace_valid),

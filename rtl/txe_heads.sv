@@ -56,6 +56,7 @@ module txe_heads
   output logic [NUM_QUEUES-1:0][4:0]   line_gap,
   output logic [NUM_QUEUES-1:0][63:0]  latest_start,
   output logic [NUM_QUEUES-1:0]        latest_never,
+  output logic [NUM_QUEUES-1:0]        window_fit,
   output logic [NUM_QUEUES-1:0]        eligible
 );
 
@@ -177,10 +178,12 @@ module txe_heads
     logic        released;
     logic        finished;
     logic [16:0] needed;
+    logic        fits;
 
     assign released = release_valid && (release_queue == 3'(q));
     assign finished = finish_grant && (pick == 3'(q));
     assign needed   = {4'd0, frame_duration} + {1'b0, FIT_MARGIN_NS};
+    assign fits     = latest_never[q] || ((launch_time[q] <= latest_start[q]) && (fit_time <= latest_start[q]));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -213,17 +216,18 @@ module txe_heads
       if (!rst_n) begin
         latest_start[q] <= '0;
         latest_never[q] <= 1'b0;
+        window_fit[q]   <= 1'b0;
         droppable[q]    <= 1'b0;
         eligible[q]     <= 1'b0;
         quiet_count[q]  <= '0;
       end else begin
         latest_start[q] <= close_at[q] - {51'd0, frame_duration};
         latest_never[q] <= close_never[q];
+        window_fit[q]   <= fits;
         droppable[q]    <= head_valid[q] && drop_enable && (needed > {1'b0, longest[q]});
         eligible[q]     <= head_valid[q] && head_staged[q] && !head_failed[q] && !droppable[q] &&
                            !release_mask[q] && !hold[q] && window_valid[q] &&
-                           (open_at[q] <= open_time) &&
-                           (latest_never[q] || ((launch_time[q] <= latest_start[q]) && (fit_time <= latest_start[q])));
+                           (open_at[q] <= open_time) && fits;
         if (eligible[q]) begin
           quiet_count[q] <= '0;
         end else if (quiet_count[q] != 3'd7) begin

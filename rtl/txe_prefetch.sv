@@ -63,6 +63,8 @@ module txe_prefetch
   // Gate and time
   input  logic [NUM_QUEUES-1:0]        window_valid,
   input  logic [NUM_QUEUES-1:0][63:0]  open_at,
+  input  logic [NUM_QUEUES-1:0][63:0]  close_at,
+  input  logic [NUM_QUEUES-1:0]        window_fit,
   input  logic [63:0]                  walk_time,
   input  logic [63:0]                  due_time,
 
@@ -91,6 +93,10 @@ module txe_prefetch
 );
 
   localparam logic [1:0] LOOKAHEAD = 2'd3;
+
+  // A staged head is kept while it starts within this margin of the due
+  // time. It spans the victim search and the release mask after it.
+  localparam logic [63:0] KEEP_AHEAD_NS = 64'd512;
 
   // ================================================================
   // Per-queue lookups, in range for every queue count
@@ -132,13 +138,23 @@ module txe_prefetch
     end
   endfunction
 
-  // Earliest opening of a queue's gate. A queue with no known window
-  // cannot open before the walk has passed, so that is a lower bound.
+  // Earliest opening of a queue's gate that can still serve its head. A
+  // window that the head no longer fits opens again no earlier than its
+  // close, and a queue with no known window no earlier than the walk.
   function automatic logic [63:0] gate_bound(input logic [2:0] queue);
     gate_bound = walk_time;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if ((queue == 3'(q)) && window_valid[q]) begin
-        gate_bound = open_at[q];
+        gate_bound = window_fit[q] ? open_at[q] : close_at[q];
+      end
+    end
+  endfunction
+
+  function automatic logic [63:0] queue_time(input logic [NUM_QUEUES-1:0][63:0] values, input logic [2:0] queue);
+    queue_time = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (queue == 3'(q)) begin
+        queue_time = values[q];
       end
     end
   endfunction
@@ -151,6 +167,17 @@ module txe_prefetch
 
   function automatic logic [63:0] max64(input logic [63:0] a, input logic [63:0] b);
     max64 = (a > b) ? a : b;
+  endfunction
+
+  // Three compares side by side, to keep one compare on the path
+  function automatic logic [63:0] max3(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
+    if ((a >= b) && (a >= c)) begin
+      max3 = a;
+    end else if (b >= c) begin
+      max3 = b;
+    end else begin
+      max3 = c;
+    end
   endfunction
 
   // ================================================================
@@ -194,15 +221,18 @@ module txe_prefetch
   logic [NUM_QUEUES-1:0] head_near;
   logic [NUM_QUEUES-1:0] head_due;
   logic [63:0]           stage_limit;
+  logic [63:0]           keep_time;
 
   // Staging horizon, and the heads that lie within it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_limit <= STAGE_AHEAD_NS;
+      keep_time   <= KEEP_AHEAD_NS;
       head_near   <= '0;
       head_due    <= '0;
     end else begin
       stage_limit <= due_time + STAGE_AHEAD_NS;
+      keep_time   <= due_time + KEEP_AHEAD_NS;
       for (int q = 0; q < NUM_QUEUES; q++) begin
         head_near[q] <= (launch_time[q] <= stage_limit);
         head_due[q]  <= (launch_time[q] <= due_time);
@@ -281,6 +311,7 @@ module txe_prefetch
     PF_FIT,
     PF_VICTIM,
     PF_DECIDE,
+    PF_EVICT,
     PF_SETTLE,
     PF_ALLOC,
     PF_REQUEST
@@ -302,6 +333,9 @@ module txe_prefetch
   logic        cand_known;
   logic [3:0]  cand_pages;
   logic [3:0]  cand_handle;
+  logic        cand_early;
+  logic [63:0] cand_lead;
+  logic [63:0] cand_gate;
   logic [3:0]  alloc_count;
   logic [4:0]  cand_first;
   logic [NUM_QUEUES-1:0][1:0] lookahead;
@@ -377,8 +411,19 @@ module txe_prefetch
   logic [3:0] due_pick;
   logic [3:0] any_pick;
 
-  assign due_pick = rotate_pick(head_unstaged & head_due, scan_pointer);
-  assign any_pick = rotate_pick(head_unstaged, scan_pointer);
+  // A head that neither fit nor found a victim stands aside until space
+  // is freed, a frame is staged, its head changes or the retry count comes
+  // round. Meanwhile look-ahead frames that start before it are taken.
+  logic [NUM_QUEUES-1:0] head_yield;
+  logic [63:0]           yield_key;
+  logic                  yield_set;
+  logic                  yield_clear;
+  logic [5:0]            free_pages_last;
+  logic                  entry_gain_seen;
+  logic                  staged_any;
+
+  assign due_pick = rotate_pick(head_unstaged & head_due & ~head_yield, scan_pointer);
+  assign any_pick = rotate_pick(head_unstaged & ~head_yield, scan_pointer);
   assign {head_pick_found, head_pick} = due_pick[3] ? due_pick : any_pick;
 
   // Look-ahead goes to the queue with the fewest frames past its head, so
@@ -413,6 +458,8 @@ module txe_prefetch
   assign cand_still_head  = !cand_head ||
                             (queue_bit(head_unstaged, cand_queue) && (queue_byte(head_index, cand_queue) == cand_index));
   assign cand_reserved    = (entry_state[cand_handle] == FRAME_RESERVED);
+  assign cand_lead        = (!cand_head && queue_bit(head_valid, cand_queue)) ? queue_time(launch_time, cand_queue) : '0;
+  assign cand_gate        = gate_bound(cand_queue);
 
   // A look-ahead frame can already be staged after its queue was rewound
   always_comb begin
@@ -425,7 +472,7 @@ module txe_prefetch
     end
   end
 
-  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || cand_near) &&
+  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || (cand_near && cand_early)) &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
   assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !cand_abort && free_page_found;
 
@@ -465,19 +512,32 @@ module txe_prefetch
   logic [63:0] weigh_key;
   logic        weigh_take;
   logic [7:0]  victim_index;
+  logic        victim_ready;
   logic        displace_take;
+  logic [3:0]  release_handle;
 
+  // A head takes later frames and the look-ahead of its own queue. A
+  // look-ahead frame takes only later frames of other queues that are not
+  // about to start, since displacing among due frames only adds fetches.
   assign weigh_take = weigh_valid && (!victim_found || (weigh_key > victim_key)) &&
-                      ((!weigh_head && weigh_own) || (cand_known && weigh_later && (!weigh_head || weigh_not_due)));
+                      ((cand_head && !weigh_head && weigh_own) ||
+                       (cand_known && weigh_later &&
+                        (cand_head ? (!weigh_head || weigh_not_due) : (!weigh_own && weigh_not_due))));
 
-  assign displace_take  = (pf_state == PF_DECIDE) && victim_found && !cand_abort &&
-                          (entry_state[victim_handle] == FRAME_STAGED) &&
+  assign victim_ready   = victim_found && !cand_abort && (entry_state[victim_handle] == FRAME_STAGED) &&
                           (victim_head || !entry_head[victim_handle]);
+  assign release_handle = queue_nibble(head_handle, release_queue);
+
+  // The victim's queue is masked a cycle before its entry is freed, so a
+  // release decided before the mask acts reaches the entry first and the
+  // displacement is dropped
+  assign displace_take  = (pf_state == PF_EVICT) && victim_ready &&
+                          !(release_valid && (release_handle == victim_handle));
   assign displace_queue = entry_queue[victim_handle];
 
   // Only a displaced head holds its queue back from release, until the
   // tree has seen it unstaged
-  assign displace_valid = displace_take && victim_head;
+  assign displace_valid = victim_head && (((pf_state == PF_DECIDE) && victim_ready) || displace_take);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -510,7 +570,7 @@ module txe_prefetch
       weigh_head    <= probe_head;
       weigh_own     <= probe_own;
       weigh_later   <= (probe_time > cand_key) || (probe_gate > cand_key);
-      weigh_not_due <= (probe_time > due_time) || (probe_gate > due_time);
+      weigh_not_due <= (probe_time > keep_time) || (probe_gate > keep_time);
       weigh_index   <= probe_index;
       weigh_key     <= max64(probe_time, probe_gate);
     end
@@ -532,6 +592,7 @@ module txe_prefetch
       cand_live     <= 1'b0;
       cand_near     <= 1'b0;
       cand_handle   <= '0;
+      cand_early    <= 1'b0;
       alloc_count   <= '0;
       victim_scan   <= '0;
       victim_found  <= 1'b0;
@@ -555,7 +616,7 @@ module txe_prefetch
             cand_head    <= 1'b1;
             scan_pointer <= head_pick + 3'd1;
             pf_state     <= PF_PICK;
-          end else if (link_up && ahead_pick_found && free_entry_found && (free_pages != 6'd0)) begin
+          end else if (link_up && ahead_pick_found && ((free_entry_found && (free_pages != 6'd0)) || staged_any)) begin
             cand_queue   <= ahead_pick;
             cand_head    <= 1'b0;
             scan_pointer <= ahead_pick + 3'd1;
@@ -589,8 +650,12 @@ module txe_prefetch
         end
 
         // Skip what is not a frame, find the key and page count otherwise
+        // A frame past the head never starts before the head
         PF_CHECK: begin
-          cand_key   <= max64(cand_time, gate_bound(cand_queue));
+          cand_time  <= max64(cand_time, cand_lead);
+          cand_key   <= max3(cand_time, cand_lead, cand_gate);
+          cand_early <= (head_yield == '0) ||
+                        ((cand_time < yield_key) && (cand_lead < yield_key) && (cand_gate < yield_key));
           cand_known <= queue_bit(window_valid, cand_queue);
           cand_pages <= 4'((cand_length + 12'd255) >> 8);
           cand_live  <= cand_still_head;
@@ -610,7 +675,7 @@ module txe_prefetch
           if (take_entry) begin
             cand_handle <= free_entry;
             pf_state    <= PF_ALLOC;
-          end else if (cand_head && !cand_abort && cand_live) begin
+          end else if (!cand_abort && cand_live && (cand_head || (cand_near && cand_early && cand_known))) begin
             pf_state <= PF_VICTIM;
           end else begin
             pf_state <= PF_SCAN;
@@ -634,11 +699,15 @@ module txe_prefetch
 
         PF_DECIDE: begin
           victim_scan <= '0;
-          if (displace_take) begin
-            pf_state <= PF_SETTLE;
+          if (victim_ready) begin
+            pf_state <= PF_EVICT;
           end else begin
             pf_state <= PF_SCAN;
           end
+        end
+
+        PF_EVICT: begin
+          pf_state <= PF_SETTLE;
         end
 
         // The displaced entry's pages are freed a cycle after it leaves
@@ -675,6 +744,30 @@ module txe_prefetch
           pf_state <= PF_SCAN;
         end
       endcase
+    end
+  end
+
+  // Heads standing aside
+  assign yield_set   = (pf_state == PF_DECIDE) && !victim_ready && cand_head && !cand_abort && cand_live;
+  assign yield_clear = (free_pages > free_pages_last) || entry_gain_seen || (retry_count == 8'd0) || !link_up;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_yield      <= '0;
+      yield_key       <= '0;
+      free_pages_last <= 6'(FRAME_PAGES);
+    end else begin
+      free_pages_last <= free_pages;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (yield_clear || dispatch[q] || flush[q] || !head_unstaged[q]) begin
+          head_yield[q] <= 1'b0;
+        end else if (yield_set && (cand_queue == 3'(q))) begin
+          head_yield[q] <= 1'b1;
+        end
+      end
+      if (yield_set && ((head_yield == '0) || (cand_key < yield_key))) begin
+        yield_key <= cand_key;
+      end
     end
   end
 
@@ -876,11 +969,11 @@ module txe_prefetch
   // Entry state
   // ================================================================
 
-  logic [3:0] release_handle;
-  logic [3:0] drain_handle;
+  logic [3:0]               drain_handle;
+  logic [FRAME_ENTRIES-1:0] entry_gain;
+  logic [FRAME_ENTRIES-1:0] entry_staged;
 
-  assign release_handle = queue_nibble(head_handle, release_queue);
-  assign drain_handle   = row_handle[drain_pointer];
+  assign drain_handle = row_handle[drain_pointer];
 
   for (genvar e = 0; e < FRAME_ENTRIES; e++) begin : g_state
     logic flushed;
@@ -945,6 +1038,10 @@ module txe_prefetch
       endcase
     end
 
+    assign entry_gain[e]   = (entry_next[e] != entry_state[e]) &&
+                             ((entry_next[e] == FRAME_FREE) || (entry_next[e] == FRAME_STAGED));
+    assign entry_staged[e] = (entry_state[e] == FRAME_STAGED);
+
     // Pages of an entry in a state without pages are freed a cycle after
     // it enters that state, which keeps the late events off the page table
     assign entry_drop[e] = (entry_state[e] == FRAME_FREE) || (entry_state[e] == FRAME_FAILED) ||
@@ -992,6 +1089,16 @@ module txe_prefetch
       end else if (entry_drop[page_owner[p]] || (page_free_valid && (page_free_page == 5'(p)))) begin
         page_used[p] <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_gain_seen <= 1'b0;
+      staged_any      <= 1'b0;
+    end else begin
+      entry_gain_seen <= |entry_gain;
+      staged_any      <= |entry_staged;
     end
   end
 
