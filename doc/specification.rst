@@ -252,7 +252,7 @@ Field         Bits   Content
 state         3      one of the states below
 queue         3      queue of the ring that holds the descriptor
 index         8      ring index of the descriptor
-launch time   64     T, for the displacement rule
+start         64     start when the frame was taken, for the displacement rule
 first page    5      lowest page that the frame owns
 ============  =====  ============================================================
 
@@ -452,6 +452,14 @@ walk has reached stands in for the opening. A look-ahead frame also counts
 the launch time of its queue's head at the moment it is taken, so it never
 starts before its head. A head that waits for its gate, or for a later
 window, starts when it can leave.
+
+The start is found when the frame is taken and kept in its entry. During a
+search, the start of a staged frame is the later of the kept start and the
+present gate bound of its queue, so a start moves only later while the frame
+waits. A PTP step backwards or a new gate list can leave a kept start later
+than the true one. The frame can then be displaced by a frame that starts
+after it. That costs a fetch and can delay the frame, but never loses or
+repeats one.
 
 A candidate for displacement is an entry in state STAGED that starts later
 than the frame that displaces. A head is a candidate only while its start

@@ -169,16 +169,6 @@ module txe_prefetch
     max64 = (a > b) ? a : b;
   endfunction
 
-  // Three compares side by side, to keep one compare on the path
-  function automatic logic [63:0] max3(input logic [63:0] a, input logic [63:0] b, input logic [63:0] c);
-    if ((a >= b) && (a >= c)) begin
-      max3 = a;
-    end else if (b >= c) begin
-      max3 = b;
-    end else begin
-      max3 = c;
-    end
-  endfunction
 
   // ================================================================
   // Frame entries and page table
@@ -335,7 +325,9 @@ module txe_prefetch
   logic [3:0]  cand_handle;
   logic        cand_early;
   logic [63:0] cand_lead;
-  logic [63:0] cand_gate;
+  logic [2:0]  gate_queue;
+  logic [63:0] gate_time;
+  logic [63:0] cand_bound;
   logic [3:0]  alloc_count;
   logic [4:0]  cand_first;
   logic [NUM_QUEUES-1:0][1:0] lookahead;
@@ -459,7 +451,6 @@ module txe_prefetch
                             (queue_bit(head_unstaged, cand_queue) && (queue_byte(head_index, cand_queue) == cand_index));
   assign cand_reserved    = (entry_state[cand_handle] == FRAME_RESERVED);
   assign cand_lead        = (!cand_head && queue_bit(head_valid, cand_queue)) ? queue_time(launch_time, cand_queue) : '0;
-  assign cand_gate        = gate_bound(cand_queue);
 
   // A look-ahead frame can already be staged after its queue was rewound
   always_comb begin
@@ -472,6 +463,7 @@ module txe_prefetch
     end
   end
 
+  assign cand_early   = (head_yield == '0) || (cand_key < yield_key);
   assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || (cand_near && cand_early)) &&
                         free_entry_found && ({2'd0, cand_pages} <= free_pages);
   assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !cand_abort && free_page_found;
@@ -500,7 +492,6 @@ module txe_prefetch
   logic        probe_own;
   logic        probe_head;
   logic [63:0] probe_time;
-  logic [63:0] probe_gate;
   logic [7:0]  probe_index;
   logic        weigh_valid;
   logic [3:0]  weigh_handle;
@@ -515,6 +506,22 @@ module txe_prefetch
   logic        victim_ready;
   logic        displace_take;
   logic [3:0]  release_handle;
+
+  // Gate bound of the entry under search, else of the candidate's queue.
+  // The candidate's queue is fixed from PF_PICK on, so cand_bound holds its
+  // earliest start by PF_CHECK, with the gate unit's outputs a register
+  // away from the compares there.
+  assign gate_queue = (pf_state == PF_VICTIM) ? entry_queue[victim_scan[3:0]] : cand_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gate_time  <= '0;
+      cand_bound <= '0;
+    end else begin
+      gate_time  <= gate_bound(gate_queue);
+      cand_bound <= max64(gate_time, cand_lead);
+    end
+  end
 
   // A head takes later frames and the look-ahead of its own queue. A
   // look-ahead frame takes only later frames of other queues that are not
@@ -546,7 +553,6 @@ module txe_prefetch
       probe_own     <= 1'b0;
       probe_head    <= 1'b0;
       probe_time    <= '0;
-      probe_gate    <= '0;
       probe_index   <= '0;
       weigh_valid   <= 1'b0;
       weigh_handle  <= '0;
@@ -563,16 +569,15 @@ module txe_prefetch
       probe_own     <= (entry_queue[victim_scan[3:0]] == cand_queue);
       probe_head    <= entry_head[victim_scan[3:0]];
       probe_time    <= entry_time[victim_scan[3:0]];
-      probe_gate    <= gate_bound(entry_queue[victim_scan[3:0]]);
       probe_index   <= entry_index[victim_scan[3:0]];
       weigh_valid   <= probe_valid;
       weigh_handle  <= probe_handle;
       weigh_head    <= probe_head;
       weigh_own     <= probe_own;
-      weigh_later   <= (probe_time > cand_key) || (probe_gate > cand_key);
-      weigh_not_due <= (probe_time > keep_time) || (probe_gate > keep_time);
+      weigh_later   <= (probe_time > cand_key) || (gate_time > cand_key);
+      weigh_not_due <= (probe_time > keep_time) || (gate_time > keep_time);
       weigh_index   <= probe_index;
-      weigh_key     <= max64(probe_time, probe_gate);
+      weigh_key     <= max64(probe_time, gate_time);
     end
   end
 
@@ -592,7 +597,6 @@ module txe_prefetch
       cand_live     <= 1'b0;
       cand_near     <= 1'b0;
       cand_handle   <= '0;
-      cand_early    <= 1'b0;
       alloc_count   <= '0;
       victim_scan   <= '0;
       victim_found  <= 1'b0;
@@ -652,10 +656,7 @@ module txe_prefetch
         // Skip what is not a frame, find the key and page count otherwise
         // A frame past the head never starts before the head
         PF_CHECK: begin
-          cand_time  <= max64(cand_time, cand_lead);
-          cand_key   <= max3(cand_time, cand_lead, cand_gate);
-          cand_early <= (head_yield == '0) ||
-                        ((cand_time < yield_key) && (cand_lead < yield_key) && (cand_gate < yield_key));
+          cand_key   <= max64(cand_time, cand_bound);
           cand_known <= queue_bit(window_valid, cand_queue);
           cand_pages <= 4'((cand_length + 12'd255) >> 8);
           cand_live  <= cand_still_head;
@@ -1047,11 +1048,11 @@ module txe_prefetch
     assign entry_drop[e] = (entry_state[e] == FRAME_FREE) || (entry_state[e] == FRAME_FAILED) ||
                            (entry_state[e] == FRAME_DISCARD);
 
-    // The launch time is read only while the entry is staged, so it needs
-    // no reset
+    // The start at the take is read only while the entry is staged, so it
+    // needs no reset
     always_ff @(posedge clk) begin
       if (take_entry && (free_entry == 4'(e))) begin
-        entry_time[e] <= cand_time;
+        entry_time[e] <= cand_key;
       end
     end
 
