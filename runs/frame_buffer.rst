@@ -126,9 +126,79 @@ without reset leave no control output unknown, and it failed on both faulty
 netlists. The clock controller simulation passed with four seeds
 (``OCC_SEEDS="1 2 3 4"``) where its default is 32.
 
-5 Not run
+5 Start rule and displacement
+============================
+
+A later pass over the displacement rule changed four things (commits 90f2284
+and f2a4457). A queue's start now counts the first window that can still
+serve its head, so a due head that waits for its gate or for a later window
+can be displaced, and a look-ahead frame never starts before its head. A
+look-ahead frame that does not fit displaces staged frames of other queues
+that start later than it and more than 512 ns after the due time. A head
+that neither fits nor finds a victim stands aside for look-ahead frames that
+start before it. A displacement masks the victim's queue a cycle before it
+frees the entry, so a release decided in that cycle keeps the frame.
+
+Three cases written for this check outside the testbench, from a scratch
+copy of the case generator with a print of each release, compared the RTL of
+commit cd7aa8d with that of f2a4457 at four queues. In the first, queues 2
+and 3 held 23 pages with frames due 25 us later, and queue 1 had a 64-byte
+and a 2,048-byte frame due behind a streaming 2,048-byte frame. In the
+second, queue 0's head could not fit behind a far 2,048-byte head while
+queue 1 was backlogged with 256-byte frames. The third, a 64-byte frame due
+inside the window of a gate-held queue, was on time on both, since its
+descriptor could not be made to arrive after the pages were taken. The
+table gives the release spacing.
+
+===============================================  ==============  ==============
+Case                                             cd7aa8d         f2a4457
+===============================================  ==============  ==============
+2,048-byte look-ahead frame after 64-byte head   281 cycles      22 cycles
+256-byte frames of queue 1, worst spacing        97 cycles       70 cycles
+===============================================  ==============  ==============
+
+When look-ahead frames could displace any later frame, the workload run
+made 84 displacements among due frames. Only frames more than 512 ns ahead
+are now taken by look-ahead, and the workload run makes one displacement.
+
+Synthesis at four queues gives 55,069 cells (53,488 before), and its layout
+estimate is met with 0.14 ns. At eight queues it gives 73,403 (71,144
+before). A first version with the gate bound looked up twice and three
+compares in the pick reached 73,963 at eight queues, and its longest path
+ran from the gate unit into the pick's compare. The gate bound is now looked
+up once for the pick and the search and registered before the compares.
+With ideal clocks the worst clk_tx endpoint is the 64-bit sum of the
+protection time (-2.63 ns), beside the staging horizon's sum (-2.42 ns).
+
+Every bench run passed at four to eight queues with the workload,
+single_queue and long_after_short runs at 2,500 Mb/s, and ``make
+synth_reads`` found no read past an array's end at any count. ``make
+equiv_synth`` proved the netlist of f2a4457 equal to its RTL in 34 s. The
+bench's coverage gave 98.2% of lines and 97.0% of branches.
+
+The mutants check failed. It caught 26 of 30 mutants (86.7%, bar 85%) but
+only 12 of 20 control mutants (60%, bar 70%), against 26 and 14 before. The
+draw changed with the RTL, and the survivors in the frame buffer units are
+listed below. The bench has no case in which a head stands aside, and in no
+run does a release meet a displacement in the same cycle.
+
+======  ==========================================================  ==============================================
+Mutant  Change                                                      Case that would catch it
+======  ==========================================================  ==============================================
+0       entries freed or staged never bring a standing head back    head short of an entry, not of pages
+22      a standing head brought back in every cycle                 far head that cannot fit, backlogged due queue
+104     the first standing head's start kept, not the earliest      two heads standing aside, look-ahead between
+92      error rows written                                          none at the ports (as before)
+93      release mask after a displacement shortened to 4 cycles     displaced head that becomes due at the search
+106     a page freed only with its entry                            pages short while a long frame streams
+109     staging candidate kept after a flush or a link loss         RING_CFG write or clk_sys reset while staging
+======  ==========================================================  ==============================================
+
+6 Not run
 =========
 
 The layout flow, sign-off's timing on a placed or routed design and its
-gate-level simulation were not run on this RTL. The case of section 2 is
-not a testbench run.
+gate-level simulation were not run on this RTL. The cases of sections 2
+and 5 are not testbench runs. The fetch latency A of the bench's memory was
+not measured, and the cycle counts of specification section 4.5 are read
+from the RTL, not from a run.
