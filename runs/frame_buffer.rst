@@ -199,6 +199,10 @@ Mutant  Change                                                      Case that wo
 
 The layout flow, sign-off's timing on a placed or routed design and its
 gate-level simulation were not run on this RTL. The cases of sections 2
-and 5 are not testbench runs. The fetch latency A of the bench's memory was
-not measured, and the cycle counts of specification section 4.5 are read
-from the RTL, not from a run.
+and 5 are not testbench runs. The cycle counts of specification section 4.5
+are read from the RTL, not from a run. A print in a scratch copy of the RTL
+measured the fetch latency A of the bench's memory, from the request to the
+first beat taken: 13 cycles at least in the single_queue, workload and
+long_after_short runs, 13 or 14 in the median, and up to 375 in the workload
+run, where a request waits behind earlier fetches. No run used a memory
+near the 53 cycles of that section.
