@@ -382,10 +382,11 @@ With several backlogged queues, the look-ahead holds up to four frames of
 each queue and at most 16 frames in all, so a frame is requested
 correspondingly earlier. The 32 pages hold the frame that streams and three
 more of the largest size, and the pages of the frame that streams are freed
-as it goes. Space then limits only frames that start later than those that
-hold it, because every staged frame that starts later than a frame can be
-displaced by it (section 4.6). A frame whose data is being read cannot be
-displaced, and it keeps its space until it is staged.
+as it goes. Space then limits a frame mostly where frames that start no
+later than it hold the pages, because staged frames that start later can be
+displaced (section 4.6). A look-ahead frame leaves alone the frames within
+512 ns of the due time, and a frame whose data is being read cannot be
+displaced and keeps its space until it is staged.
 
 Frame data returns in request order, so a fetch requested earlier for a
 frame that is not yet due delays a due frame's staging by up to its own 256
@@ -431,9 +432,9 @@ Pool, P = 8, 16 or 32, staged 2 words a cycle       2,500 Mb/s  2,500 Mb/s
 Pool, P = 8, 16 or 32, staged 1 word a cycle        2,500 Mb/s  2,500 Mb/s
 ==================================================  ==========  ================
 
-The first row is the frame buffer of four slots that the pool replaced. Its model figure lies below the
-2,052 Mb/s that the RTL measured, because the RTL's staging latency is shorter
-than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
+The first row is the frame buffer of four slots that the pool replaced. Its
+model figure lies below the 2,052 Mb/s that the RTL measured, because the
+RTL's staging latency is shorter than the model's 60 cycles. At 20 cycles the first three rows read 2,083,
 2,436 and 2,236 Mb/s on the workload, and the pools stay at 2,500 Mb/s.
 
 4.6 Displacement
