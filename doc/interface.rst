@@ -412,10 +412,10 @@ passed, counts as opening at its own close, and a window that is not yet
 known counts as opening where the engine's walk through the gate list has
 reached (specification, section 3). A frame past the head also counts the
 launch time of its queue's head when it is taken, so it never starts before
-the head. The displaced frame is read again from memory later.
-Apart from a head that starts within those 512 ns, a staged frame that
-starts later never holds back a frame that starts earlier. A frame whose
-data is still being read keeps its space until it is staged.
+the head. The displaced frame is read again from memory later. Apart from
+frames that start within those 512 ns, a staged frame that starts later
+never holds back a frame that starts earlier. A frame whose data is still
+being read keeps its space until it is staged.
 
 8.7 Line rate
 -------------
