@@ -52,3 +52,62 @@ keeps to it at power-up over ring memory of random words whose phase bits
 alone are cleared, with rst_tx_n held for 300 clk_sys cycles after rst_sys_n.
 It checks that no read, record or word leaves the block in that time, and
 that afterwards only the descriptors written by the case are run.
+
+3 Review of the first sign-off run
+==================================
+
+The first whole sign-off of the frozen RTL (run r20) was reviewed against
+the requirements in the same way. Its findings changed the frame buffer,
+the MAC contract and the flow after RTL freeze. The table keeps them in the
+same form.
+
+====  ========================================================================================  ========  ===========================================================================================  ===================================
+ID    Failing case                                                                              Severity  Fix                                                                                          Covered by
+====  ========================================================================================  ========  ===========================================================================================  ===================================
+F3-1  workload at 2,052 Mb/s, since a long frame after short ones starves four one-frame slots  serious   paged frame buffer: the four macros as one 128-bit memory in 32 pages with 16 frame entries  workload, long_after_short, model
+F3-2  a 1-byte frame passed the fit of a 100 ns window, and the padded frame took 268.8 ns      serious   the MAC pads to 60 bytes and appends the FCS, D counts both, MAC model in every run          gates, every run
+F3-3  at 5 to 7 queues, 21 to 23 per-queue array reads passed the end                           moderate  per-queue reads compare the queue number with each queue that exists                         synth_reads, bench at 5 to 8 queues
+F3-4  the power-up rule R2-4 was recorded as untestable                                         moderate  rst_tx_n held over random ring memory with cleared phase bits                                desc_errors
+F3-5  shift skew rested on a fixed 0.13 ns aim from one run                                     moderate  branch trimmed on the routed layout at the slow corner's own extraction                      ECO stage, clock tree script
+F3-6  global route ended with 5 edges over capacity by one track                                moderate  room for wires in placement, density limit at the gate list corner nearest C                 global route of each layout
+F3-7  the flow had no ECO stage                                                                 moderate  scripted ECO stage on the routed layout before fill and GDS                                  ECO stage of each layout
+F3-8  no timing triage script                                                                   minor     script groups sign-off's worst paths by clock and by start and end unit                      triage bad cases in CI
+====  ========================================================================================  ========  ===========================================================================================  ===================================
+
+4 Review of the paged frame buffer
+==================================
+
+The paged frame buffer was reviewed before its RTL was final, by working
+concrete cases through the specification and the interface specification.
+Nine faults were shown, and the table keeps them in the same form.
+
+====  ========================================================================================  ========  ======================================================================================================================  ================
+ID    Failing case                                                                              Severity  Fix                                                                                                                     Covered by
+====  ========================================================================================  ========  ======================================================================================================================  ================
+R3-1  due heads held by closed gates kept every page from a frame on an open gate               serious   a start counts the first window that can still serve the head, and only a head within 512 ns of its start is protected  gates
+R3-2  a staged head that turned due during its displacement could be released from freed pages  serious   a displacement masks the queue first and frees the entry a cycle later, only if it is still staged                      slots
+R3-3  a due look-ahead frame could not take space from frames that start 1 ms later             serious   look-ahead frames displace later frames of other queues that start over 512 ns after the due time                       slots
+R3-4  a far head that could not fit blocked all look-ahead, so a due queue drained              serious   such a head stands aside, and look-ahead frames that start before it are taken                                          slots
+R3-5  the staging bound left out about 20 cycles and gave no fetch latency                      moderate  fetch latency A defined, the engine's cycles tabled, A at most 53 cycles                                                single_queue
+R3-6  the short-frame threshold did not follow from a 14-cycle loop                             minor     with the padding MAC every frame takes 21 cycles or more, so no short-frame gap                                         single_queue
+R3-7  the specification still listed 2,052 Mb/s as a miss                                       minor     figures of the paged buffer with their runs                                                                             none, a document
+R3-8  a clk_sys reset could leave half a row that a new frame completed                         minor     beat writer emptied and nothing requested while clk_sys is in reset                                                     reset_sys
+R3-9  "stream free" was undefined, and release while streaming was not what is built            minor     stream free defined, every frame starts from an empty output buffer                                                     backpressure
+====  ========================================================================================  ========  ======================================================================================================================  ================
+
+5 Review of the hand-off
+========================
+
+The hand-off of run r20 was reviewed as chip integration would use it. The
+table keeps its findings in the same form.
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+H4-1  hand-off constraints sourced a helper of the sign-off installation        serious   each mode's constraints written from a timing session, self-contained      handoff_check
+H4-2  Liberty views for func only, from the flow's nominal extraction           serious   a view per mode at three corners, each from its own corner's extraction    handoff_check
+H4-3  one nominal SPEF                                                          moderate  one SPEF per corner with sign-off's RC rules                               handoff_check
+H4-4  the abstract was a rectangle that kept the notch open only by its shapes  moderate  L outline as OVERLAP shapes, obstructions over the L only, pins cut out    handoff_check
+H4-5  the hand-off had never been read back                                     moderate  a fresh timing session per mode and corner compared with sign-off's slack  handoff_check and its bad cases
+H4-6  the clock controller simulation had no cell delays                        minor     the routed netlist simulated with the slow and fast corners' delays        occ_timed_sim
+====  ========================================================================  ========  =========================================================================  ===============================
