@@ -604,9 +604,12 @@ def finish(case):
         case.at(-1, OP_REFILL, base | (queue << 48), *words)
     stop = getattr(case, "line_rate_stop", None)
     if stop is not None:
-        frames = engine.frames
+        frames = engine.frames[:getattr(case, "line_rate_count", len(engine.frames))]
         last = frames[int(len(frames) * stop)]
         case.at(last.first, OP_LINE_RATE, 6 if getattr(case, "line_rate_required", False) else 2)
+    for opening, last in getattr(case, "line_windows", []):
+        case.at(opening, OP_LINE_RATE, 1)
+        case.at(last.first, OP_LINE_RATE, 6)
     last_cycle = max([d.record_cycle for q in range(NUM_QUEUES) for d in case.queues[q]
                       if d.record_cycle is not None] + [0])
     case.watchdog = int(last_cycle * getattr(case, "watchdog_scale", 1.25)) + 3000

@@ -90,6 +90,8 @@ OP_FULL_RESET  = 0x12
 OP_QUEUES      = 0x13
 OP_CAPTURE     = 0x14
 OP_TX_HOLD     = 0x15
+OP_TX_STALL    = 0x16
+OP_RESET_BEAT  = 0x17
 OP_END         = 0xFF
 
 # Frame flags in the expected frame list
@@ -97,6 +99,7 @@ FLAG_EXACT     = 0x01
 FLAG_ORDER     = 0x02
 FLAG_GATE      = 0x04
 FLAG_NOT_EARLY = 0x08
+FLAG_FOLLOW    = 0x10
 
 # Record flags in the expected record list
 RECORD_STAMP     = 0x01
@@ -184,6 +187,8 @@ class Descriptor:
         self.frame_number = None
         self.reserved = 0
         self.direct = False
+        self.follow = False
+        self.exact_stage = EXACT_STAGE
 
     @property
     def duration(self):
@@ -398,9 +403,12 @@ class Case:
         self.queues[descriptor.queue].append(descriptor)
         return descriptor
 
-    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0, direct=False):
+    def transmit(self, queue, length, launch, read_error=False, available=0, reserved=0, direct=False,
+                 follow=False, exact_stage=EXACT_STAGE):
         d = Descriptor("frame", queue)
         d.direct = direct
+        d.follow = follow
+        d.exact_stage = exact_stage
         d.reserved = reserved
         d.length = length
         d.launch = launch
@@ -573,6 +581,13 @@ class Engine:
             elif op == OP_RESET_SYS:
                 length = (arg & 0xFFFF) * SYS_PERIOD_PS // PERIOD_PS + 1
                 self.resets.append(("sys", cycle, cycle + length))
+            elif op == OP_RESET_BEAT:
+                # the reset waits for a frame's first beat, which the case estimates
+                start = cycle + getattr(self.case, "beat_reset_delay", 400)
+                length = (arg >> 40) * SYS_PERIOD_PS // PERIOD_PS + 1
+                self.resets.append(("sys", start, start + length))
+            elif op == OP_TX_STALL:
+                self.tx_random.append((cycle, cycle + 3000))
             elif op == OP_FULL_RESET:
                 start = cycle + (arg >> 16) * SCAN_PERIOD_PS // PERIOD_PS + 20
                 self.resets.append(("full", start, start + (arg & 0xFFFF) + 6))
@@ -854,7 +869,7 @@ class Engine:
             exact = self.case.exact_default
             exact &= self.due_at(d.bound, d.release) and not self.due_at(d.bound, d.release - 1)
             exact &= previous_end + EXACT_IDLE <= d.first
-            exact &= d.available + EXACT_STAGE <= d.release
+            exact &= d.available + d.exact_stage <= d.release
             exact &= last_release.get(d.queue, -(1 << 30)) + EXACT_STAGE <= d.release
             exact &= not any(start - 50 <= d.first and d.release - EXACT_RESET <= stop
                              for _, start, stop in self.resets)
@@ -872,6 +887,11 @@ class Engine:
                 if d.release - 600 <= s <= end:
                     flags &= ~FLAG_NOT_EARLY
                     exact = False
+            if d.follow:
+                if number == 0 or d.first != previous_end:
+                    raise SystemExit(f"{self.case.name}: frame {number} of queue {d.queue} does not follow "
+                                     f"the frame before it in the ideal schedule")
+                flags |= FLAG_FOLLOW
             if exact:
                 flags |= FLAG_EXACT
                 if self.case.order_default:

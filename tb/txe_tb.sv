@@ -47,12 +47,15 @@ module txe_tb;
   localparam logic [7:0] OP_QUEUES      = 8'h13;
   localparam logic [7:0] OP_CAPTURE     = 8'h14;
   localparam logic [7:0] OP_TX_HOLD     = 8'h15;
+  localparam logic [7:0] OP_TX_STALL    = 8'h16;
+  localparam logic [7:0] OP_RESET_BEAT  = 8'h17;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam int FLAG_EXACT     = 1;
   localparam int FLAG_ORDER     = 2;
   localparam int FLAG_GATE      = 4;
   localparam int FLAG_NOT_EARLY = 8;
+  localparam int FLAG_FOLLOW    = 16;
 
   localparam int RECORD_STAMP     = 1;
   localparam int RECORD_UNORDERED = 2;
@@ -228,6 +231,15 @@ module txe_tb;
   int          ring_request[longint];
   int          polls_checked;
   int          reset_end_cycle[16];
+
+  // tx_ready held low inside a frame, and a clk_sys reset after one beat
+  int          stall_words;
+  int          stall_cycles;
+  int          stall_left;
+  longint      watch_address;
+  bit          watch_armed;
+  bit          watch_seen;
+  bit          beats_held;
 
   int          sts_mode;
   bit          shift_on;
@@ -511,6 +523,10 @@ module txe_tb;
       end
       OP_LINE_RATE: line_rate_control(int'(arg));
       OP_TX_HOLD:   tx_hold = int'(arg);
+      OP_TX_STALL: begin
+        stall_cycles = int'(arg[15:0]);
+        stall_words  = int'(arg[27:16]);
+      end
       OP_QUEUES: begin
         queue_count = int'(arg);
         ring_high   = RING_RESET + RING_STEP * longint'(queue_count);
@@ -575,6 +591,29 @@ module txe_tb;
           repeat (int'(arg[15:0])) @(negedge clk_sys);
           #2.2;
           rst_sys_n = 1'b1;
+          reset_end_cycle[resets_done % 16] = cycle + 2;
+          resets_done++;
+        end
+        OP_RESET_BEAT: begin
+          // The beat at the watched address is taken, later beats are held
+          // back until the reset, and the reset asserts once that beat has
+          // had time to reach the clk_tx side.
+          watch_address = longint'(arg[39:0]);
+          watch_seen    = 1'b0;
+          watch_armed   = 1'b1;
+          limit = cycle + 30000;
+          while (!watch_seen && cycle < limit) @(negedge clk_sys);
+          if (!watch_seen) fail($sformatf("no beat read at %h for the clk_sys reset", watch_address));
+          repeat (16) @(negedge clk_sys);
+          #1.7;
+          rst_sys_n = 1'b0;
+          last_reset_cycle = cycle + int'(arg[55:40]) + 4;
+          $display("cycle %0d: clk_sys reset for %0d cycles after the beat at %h", cycle,
+                   int'(arg[55:40]), watch_address);
+          repeat (int'(arg[55:40])) @(negedge clk_sys);
+          #2.2;
+          rst_sys_n = 1'b1;
+          beats_held = 1'b0;
           reset_end_cycle[resets_done % 16] = cycle + 2;
           resets_done++;
         end
@@ -759,7 +798,7 @@ module txe_tb;
                  line_ready_last, line_first);
         $display("FIGURE line_rate_mbps %0d", line_rate);
         // A low rate fails the run at its end, so that every frame is still checked
-        line_short = (control & 4) && line_rate < 2500;
+        if ((control & 4) && line_rate < 2500) line_short = 1'b1;
       end
     end
   endfunction
@@ -817,6 +856,12 @@ module txe_tb;
         find_gate(frame_queue[k], start, duration_ns(frame_length[k])) < 0)
       fail($sformatf("frame %0d (queue %0d, %0d bytes) at wire %0d is outside every open window",
                      k, frame_queue[k], frame_length[k], start));
+
+    // A frame that is due and staged while the one before it streams is
+    // offered in the first ready cycle after that frame's gap
+    if ((frame_flags[k] & FLAG_FOLLOW) && frame_gap > gap_length + 1)
+      fail($sformatf("frame %0d (queue %0d) offered %0d cycles after the last word before it, %0d expected",
+                     k, frame_queue[k], frame_gap, gap_length + 1));
 
     if (frame_flags[k] & FLAG_ORDER) begin
       for (c = 0; c < frame_total; c++) begin
@@ -920,7 +965,18 @@ module txe_tb;
     if (started) begin
       // ready for the coming edge
       in_gap = gap_left > 0;
-      if (gap_left > 0) begin
+      if (stall_words > 0 && in_frame && frame_number >= 0 &&
+          (frame_length[frame_number] + 3) / 4 - frame_words == stall_words) begin
+        stall_left  = stall_cycles;
+        stall_words = 0;
+        $display("cycle %0d: tx_ready low for %0d cycles, frame %0d has %0d words left", cycle,
+                 stall_cycles, frame_number, (frame_length[frame_number] + 3) / 4 - frame_words);
+      end
+      if (stall_left > 0) begin
+        tx_ready <= 1'b0;
+        stall_left--;
+        rule_kept = 1'b0;
+      end else if (gap_left > 0) begin
         tx_ready <= 1'b0;
         gap_left--;
       end else if (tx_mode == 1) begin
@@ -1351,7 +1407,7 @@ module txe_tb;
       // drive the coming edge
       axi_arready <= axi_quiet ? 1'b0 : (axi_stall & 1) ? (($urandom % 2) != 0) : 1'b1;
       slot = burst_head % BURST_MAX;
-      r_presented = burst_head != burst_tail && burst_ready[slot] <= sys_cycle && !axi_quiet &&
+      r_presented = burst_head != burst_tail && burst_ready[slot] <= sys_cycle && !axi_quiet && !beats_held &&
                     !((axi_stall & 2) && ($urandom % 3) == 0);
       if (r_presented) begin
         mode = burst_error[slot];
@@ -1385,6 +1441,11 @@ module txe_tb;
       end
       if (r_presented && axi_rready) begin
         beat_address = burst_address[slot] + 8 * longint'(burst_beat);
+        if (watch_armed && beat_address == watch_address) begin
+          watch_armed = 1'b0;
+          watch_seen  = 1'b1;
+          beats_held  = 1'b1;
+        end
         if (beat_address >= RING_LOW && beat_address < ring_high && beat_address[3:0] == 4'h0 &&
             never_written(beat_address))
           empty_seen[beat_address] = 1'b1;
@@ -1492,6 +1553,13 @@ module txe_tb;
     polls_checked = 0;
     poll_changed = 0;
     last_reset_cycle = 0;
+    stall_words = 0;
+    stall_cycles = 0;
+    stall_left = 0;
+    watch_address = 0;
+    watch_armed = 1'b0;
+    watch_seen = 1'b0;
+    beats_held = 1'b0;
 
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
