@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -91,7 +91,7 @@ def case_workload():
 
 
 def case_single_queue():
-    case = new_case("single_queue", 12, 12000, "one backlogged queue at line rate")
+    case = new_case("single_queue", 12, 17000, "one backlogged queue at line rate")
     case.move_ring(0, 3, 0x8000, 6)
     first = START + 15 * US
     case.transmit(3, 64, first)
@@ -102,6 +102,18 @@ def case_single_queue():
     case.at(0, OP_LINE_RATE, 1)
     case.line_rate_stop = 0.85
     case.line_rate_required = True
+    case.line_rate_count = 221
+
+    # 60-byte frames with the memory's read latency at the most that the
+    # line rate allows, 53 cycles from request to first beat. The block's
+    # own share of that path measured 9.5 cycles at the default latency of
+    # 4 clk_sys cycles, so the memory gets 50 clk_sys cycles.
+    slow = START + 110 * US
+    case.at(cycle_at(slow - 10 * US), OP_AXI_LATENCY, 50)
+    short = [case.transmit(3, 60, slow + k) for k in range(160)]
+    case.line_windows = [(cycle_at(slow - 5 * US), short[136])]
+    case.at(cycle_at(slow + 50 * US), OP_AXI_LATENCY, 4)
+
     return case
 
 
@@ -122,7 +134,7 @@ def case_long_after_short():
 
 
 def case_gates():
-    case = new_case("gates", 13, 14000, "gate windows and the fit of each frame")
+    case = new_case("gates", 13, 19500, "gate windows and the fit of each frame")
     case.order_default = True
     offset = 800
     set_offset(case, 3, offset)
@@ -197,6 +209,24 @@ def case_gates():
     case.transmit(1, 17, short_base + 2000, available=short_given)
     case.transmit(1, 61, short_base + 2001, available=short_given)
     case.transmit(0, 60, short_base + 3000, available=short_given)
+
+    # Queue 0 is open for the first 10 us of a 20 us cycle. Its five frames
+    # of 2,048 bytes are late, so the first goes at the window's opening w0
+    # and the rest cannot end inside that window. From w0 + 6.6 us they hold
+    # every page. A frame of queue 1 given at w0 + 6.7 us and due at
+    # w0 + 9.5 us has an open gate and an idle line, and must start on time.
+    # Its 2.8 us are ample to stage 64 bytes, so it is timed exactly with a
+    # staging margin of 200 cycles.
+    fill_base = short_base + 20 * US
+    gate_list(case, 3, fill_base, 20 * US, [(0xF, 10000), (0xE, 10000)], enable=False,
+              available=cycle_at(short_base + 12 * US + stepped, offset))
+    late = fill_base + 4 * US
+    for k in range(5):
+        case.transmit(0, 2048, late + k, available=cycle_at(late + stepped, offset))
+    w0 = fill_base + 20 * US
+    case.transmit(1, 64, w0 + 9500, available=cycle_at(w0 + 6700 + stepped, offset), exact_stage=200)
+    # every gate open again, which lets the frames of queue 0 go
+    case.configure(3, REG_GATE_ENABLE, 0, available=cycle_at(w0 + 11 * US + stepped, offset))
     return case
 
 
@@ -348,7 +378,7 @@ def case_reset_tx():
 
 
 def case_reset_sys():
-    case = new_case("reset_sys", 16, 23500, "reset of clk_sys alone in mid-traffic")
+    case = new_case("reset_sys", 16, 26000, "reset of clk_sys alone in mid-traffic")
     offset = 700
     set_offset(case, 0, offset)
     moves = [case.move_ring(0, q, 0x9000 + (q - 2) * 0x400, 6) for q in range(2, NUM_QUEUES)]
@@ -373,6 +403,14 @@ def case_reset_sys():
     after = START + 260 * US
     case.transmit(1, 300, after)
     case.transmit(3, 200, after + 20 * US)
+
+    # A frame of 125 beats, cut by a reset of clk_sys alone after its first
+    # beat, which is the low half of a row. Its entry is the only one taken,
+    # so the fetch after the reset gets the same handle.
+    given = cycle_at(START + 292 * US)
+    cut = case.transmit(1, 1000, START + 300 * US, available=given)
+    case.at(given, OP_RESET_BEAT, cut.buffer | (16 << 40))
+    case.beat_reset_delay = 300
     case.region_retire = [(RESET_RING_BASE + d.moves[0] * RESET_RING_STEP, d, 3000) for d in moves]
     return case
 
@@ -469,6 +507,18 @@ def case_backpressure():
     case.at(start, OP_STS_MODE, 1)
     case.at(start, OP_AXI_STALL, 3)
     case.at(start, OP_AXI_LATENCY, 12)
+
+    # tx_ready low for 10 cycles over each of the last six words of a frame
+    # while the next frame is due, so that a read of the next frame's first
+    # row can meet a full output buffer
+    tail = START + 150 * US
+    calm = cycle_at(tail) - 200
+    case.at(calm, OP_TX_MODE, 0)
+    case.at(calm, OP_STS_MODE, 0)
+    for k in range(14):
+        case.transmit(k % 2, 200 + 4 * k, tail + k)
+    for k, left in enumerate((6, 5, 4, 3, 2, 1)):
+        case.at(cycle_at(tail) + 20 + 130 * k, OP_TX_STALL, 10 | (left << 16))
     return case
 
 
@@ -523,7 +573,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 24000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 50000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -572,6 +622,62 @@ def case_slots():
     for k in range(4):
         case.transmit(1, 500, base + 2 * half + 1000 + k, available=cycle_at(base + 20 * US))
     case.transmit(3, 300, base + half + 22 * US, available=cycle_at(base + half + 10 * US))
+
+    # every gate open from here on, so a frame starts at its launch time
+    case.configure(2, REG_GATE_ENABLE, 0, available=cycle_at(START + 268 * US))
+
+    # Frames of queues 2 and 3 due 20 us ahead hold 23 pages, and queue 0's
+    # due frame of 2,048 bytes holds 8. When it is released, queue 1 gets a
+    # frame of 64 bytes, which takes the last page, and one of 2,048 bytes.
+    # That look-ahead frame must take the space of the later frames, so that
+    # both follow the long frame with no lost cycle.
+    t0 = START + 300 * US
+    case.transmit(0, 2048, t0, available=cycle_at(t0 - 20 * US))
+    ahead = cycle_at(t0 - 12 * US)
+    case.transmit(2, 2048, t0 + 20 * US, available=ahead)
+    case.transmit(2, 1792, t0 + 20 * US + 1, available=ahead)
+    case.transmit(3, 2048, t0 + 20 * US + 2, available=ahead)
+    case.transmit(1, 64, t0 + 1, available=cycle_at(t0), follow=True)
+    case.transmit(1, 2048, t0 + 2, available=cycle_at(t0), follow=True)
+
+    # Frames of queues 2 and 3 due 5 us ahead hold 24 pages, and queue 1 is
+    # backlogged with due frames of 256 bytes. Queue 0 then gets a head due
+    # 10 us ahead that needs 8 pages and can displace nothing. Queue 1's
+    # frames must still be staged ahead and follow each other.
+    t1 = t0 + 45 * US
+    ahead = cycle_at(t1 - 15 * US)
+    case.transmit(2, 2048, t1 + 5 * US, available=ahead)
+    case.transmit(2, 2048, t1 + 5100, available=ahead)
+    case.transmit(3, 2048, t1 + 5 * US + 1, available=ahead)
+    for k in range(12):
+        case.transmit(1, 256, t1 + k, available=cycle_at(t1 - 12 * US), follow=k > 0)
+    case.transmit(0, 2048, t1 + 10 * US, available=cycle_at(t1))
+
+    # Queues 0 and 3 have heads beyond the staging horizon, and the due
+    # frames past them hold 30 pages. Each step releases a frame of queue 1,
+    # whose next frame then needs two pages and may displace only queue 2's
+    # head, which is not yet due. That head's launch time moves one cycle
+    # later in every step across the cycles of the displacement search, and
+    # three cycles later beyond them, up to 74 cycles after the release, so
+    # that it also crosses the 512 ns before its due time within which a
+    # head may not be displaced.
+    t2 = t1 + 70 * US
+    offsets = list(range(16, 49)) + list(range(50, 75, 3))
+    steps = len(offsets)
+    step = 3 * US
+    far = t2 + steps * step + 40 * US
+    given = cycle_at(t2 - 30 * US)
+    case.transmit(0, 2048, far, available=given)
+    for k in range(3):
+        case.transmit(0, 2048, t2 - 30 * US + k, available=given)
+    case.transmit(3, 2048, far + 1, available=given)
+    case.transmit(3, 1536, t2 - 30 * US + 3, available=given)
+    given = cycle_at(t2 - 12 * US)
+    for k in range(steps):
+        launch = t2 + k * step
+        case.transmit(1, 64, launch, available=given)
+        case.transmit(1, 257, launch + 1, available=given)
+        case.transmit(2, 64, launch + offsets[k] * PERIOD_PS // 1000, available=given)
     return case
 
 
