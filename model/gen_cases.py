@@ -91,7 +91,7 @@ def case_workload():
 
 
 def case_single_queue():
-    case = new_case("single_queue", 12, 17000, "one backlogged queue at line rate")
+    case = new_case("single_queue", 12, 19000, "one backlogged queue at line rate")
     case.move_ring(0, 3, 0x8000, 6)
     first = START + 15 * US
     case.transmit(3, 64, first)
@@ -114,6 +114,18 @@ def case_single_queue():
     case.line_windows = [(cycle_at(slow - 5 * US), short[136])]
     case.at(cycle_at(slow + 50 * US), OP_AXI_LATENCY, 4)
 
+    # Queue 2's frames due 20 us ahead hold 23 pages and queue 0's due frame
+    # of 2,048 bytes holds 8. When it is released, queue 1 gets a frame of
+    # 64 bytes, which takes the last page, and one of 1,024 bytes, which is
+    # staged in the pages that the long frame frees as it streams.
+    t0 = START + 185 * US
+    case.transmit(0, 2048, t0, available=cycle_at(t0 - 20 * US))
+    ahead = cycle_at(t0 - 12 * US)
+    case.transmit(2, 2048, t0 + 20 * US, available=ahead)
+    case.transmit(2, 1792, t0 + 20 * US + 1, available=ahead)
+    case.transmit(2, 2048, t0 + 20 * US + 2, available=ahead)
+    case.transmit(1, 64, t0 + 1, available=cycle_at(t0), follow=True)
+    case.transmit(1, 1024, t0 + 2, available=cycle_at(t0), follow=True)
     return case
 
 
@@ -566,6 +578,25 @@ def case_desc_errors():
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)
     case.at(cycle_at(START + 55 * US), OP_CAPTURE, 40)
+
+    # Ring 1 moves to 16 slots, and its head of 2,048 bytes arrives while the
+    # frame buffer holds four frames of queue 3 that start earlier and four
+    # one-page frames of queue 2 that start later. The head displaces queue
+    # 2's frames one at a time, and a second move of ring 1 comes during that
+    # search. The head must then be dropped, and the new ring's first frames,
+    # which have the same indexes, sent with their own data.
+    moved = START + 75 * US
+    case.configure(0, REG_POLL_INTERVAL, 1, available=cycle_at(moved - 20 * US))
+    case.move_ring(0, 1, 0x9000, 4, available=cycle_at(moved - 20 * US))
+    for k in range(4):
+        case.transmit(3, 1536, moved + 9 * US + k, available=cycle_at(moved - 15 * US))
+        case.transmit(2, 64, moved + 12 * US + k, available=cycle_at(moved - 15 * US))
+    given = cycle_at(moved - 5 * US)
+    case.transmit(1, 2048, moved + 10 * US, available=given)
+    case.move_ring(0, 1, 0x9400, 4, available=given + 110)
+    for k in range(4):
+        case.transmit(1, 64, moved + 15 * US + k, available=given + 500)
+    case.configure(0, REG_POLL_INTERVAL, 64, available=given + 600)
 
     # power-up over rings of random words with only their phase bits cleared
     case.power_up(300)
