@@ -267,6 +267,8 @@ def case_config():
     # an entry past the list length, written while change B is pending, waits
     # for the change and its copy, and the ring's later descriptors wait behind it
     case.configure(2, REG_ADMIN_ENTRY + 200, 0x0F000100, available=written_b + 400)
+    # a frame of another ring goes on time while that entry waits
+    case.transmit(1, 64, base_a + 3 * period)
     case.transmit(1, 300, base_b + period + 1000)
 
     base_c = base_b + 40 * US
