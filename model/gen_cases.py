@@ -222,23 +222,25 @@ def case_gates():
     case.transmit(1, 61, short_base + 2001, available=short_given)
     case.transmit(0, 60, short_base + 3000, available=short_given)
 
-    # Queue 0 is open for the first 10 us of a 20 us cycle. Its five frames
+    # Queue 0 is open for the first 13 us of a 20 us cycle. Its five frames
     # of 2,048 bytes are late, so the first goes at the window's opening w0
     # and the rest cannot end inside that window. From w0 + 6.6 us they hold
-    # every page. A frame of queue 1 given at w0 + 6.7 us and due at
-    # w0 + 9.5 us has an open gate and an idle line, and must start on time.
-    # Its 2.8 us are ample to stage 64 bytes, so it is timed exactly with a
+    # every page. A frame of queue 1 given at w0 + 6.6 us and due at
+    # w0 + 12 us has an open gate and an idle line, and must start on time.
+    # Its descriptor is read only after the 256 beats of the fifth frame,
+    # which is fetched into the first frame's pages, and about 1 us is
+    # left after that to stage 64 bytes, so it is timed exactly with a
     # staging margin of 200 cycles.
     fill_base = short_base + 20 * US
-    gate_list(case, 3, fill_base, 20 * US, [(0xF, 10000), (0xE, 10000)], enable=False,
+    gate_list(case, 3, fill_base, 20 * US, [(0xF, 13000), (0xE, 7000)], enable=False,
               available=cycle_at(short_base + 12 * US + stepped, offset))
     late = fill_base + 4 * US
     for k in range(5):
         case.transmit(0, 2048, late + k, available=cycle_at(late + stepped, offset))
     w0 = fill_base + 20 * US
-    case.transmit(1, 64, w0 + 9500, available=cycle_at(w0 + 6700 + stepped, offset), exact_stage=200)
+    case.transmit(1, 64, w0 + 12 * US, available=cycle_at(w0 + 6600 + stepped, offset), exact_stage=200)
     # every gate open again, which lets the frames of queue 0 go
-    case.configure(3, REG_GATE_ENABLE, 0, available=cycle_at(w0 + 11 * US + stepped, offset))
+    case.configure(3, REG_GATE_ENABLE, 0, available=cycle_at(w0 + 14 * US + stepped, offset))
     return case
 
 
