@@ -755,6 +755,7 @@ module txe_tb;
   int          frame_number;
   int          frame_start;
   int          frame_gap;
+  int          last_frame;
   int          last_word_cycle;
   bit          offer_open;
   int          offer_start;
@@ -777,6 +778,7 @@ module txe_tb;
   int          line_ready_last;
   bit          line_done;
   bit          line_short;
+  longint      line_low;
   longint      line_rate;
   int          line_gaps;
   bit          verbose;
@@ -798,7 +800,10 @@ module txe_tb;
                  line_ready_last, line_first);
         $display("FIGURE line_rate_mbps %0d", line_rate);
         // A low rate fails the run at its end, so that every frame is still checked
-        if ((control & 4) && line_rate < 2500) line_short = 1'b1;
+        if ((control & 4) && line_rate < 2500 && (!line_short || line_rate < line_low)) begin
+          line_short = 1'b1;
+          line_low   = line_rate;
+        end
       end
     end
   endfunction
@@ -859,7 +864,10 @@ module txe_tb;
 
     // A frame that is due and staged while the one before it streams is
     // offered in the first ready cycle after that frame's gap
-    if ((frame_flags[k] & FLAG_FOLLOW) && frame_gap > gap_length + 1)
+    if ((frame_flags[k] & FLAG_FOLLOW) && last_frame != k - 1)
+      fail($sformatf("frame %0d (queue %0d) follows frame %0d, frame %0d expected", k, frame_queue[k],
+                     last_frame, k - 1));
+    else if ((frame_flags[k] & FLAG_FOLLOW) && frame_gap > gap_length + 1)
       fail($sformatf("frame %0d (queue %0d) offered %0d cycles after the last word before it, %0d expected",
                      k, frame_queue[k], frame_gap, gap_length + 1));
 
@@ -953,6 +961,7 @@ module txe_tb;
         frame_offset[k] = offset_view;
         frame_checks(k, frame_start);
         frame_done[k] = 1'b1;
+        last_frame = k;
         frames_matched++;
         queue_frame_next[frame_queue[k]]++;
       end
@@ -1524,6 +1533,7 @@ module txe_tb;
     frame_number = -1;
     frame_start = 0;
     frame_gap = 0;
+    last_frame = -1;
     last_word_cycle = -1000;
     offer_open = 1'b0;
     offer_start = 0;
@@ -1543,6 +1553,7 @@ module txe_tb;
     line_ready_last = 0;
     line_done = 1'b0;
     line_short = 1'b0;
+    line_low = 0;
     line_rate = 0;
     release_cycles = 0;
     release_frames = 0;
@@ -1645,7 +1656,7 @@ module txe_tb;
       fail($sformatf("at most %0d bursts were outstanding, %0d expected", outstanding_max,
                      expect_outstanding));
     if (line_on) line_rate_control(2);
-    if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_rate));
+    if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_low));
     if (frame_total > 0 && release_frames == 0) fail("no frame was timed from its launch");
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,
