@@ -91,7 +91,7 @@ def case_workload():
 
 
 def case_single_queue():
-    case = new_case("single_queue", 12, 19000, "one backlogged queue at line rate")
+    case = new_case("single_queue", 12, 22000, "one backlogged queue at line rate")
     case.move_ring(0, 3, 0x8000, 6)
     first = START + 15 * US
     case.transmit(3, 64, first)
@@ -114,18 +114,26 @@ def case_single_queue():
     case.line_windows = [(cycle_at(slow - 5 * US), short[136])]
     case.at(cycle_at(slow + 50 * US), OP_AXI_LATENCY, 4)
 
-    # Queue 2's frames due 20 us ahead hold 23 pages and queue 0's due frame
-    # of 2,048 bytes holds 8. When it is released, queue 1 gets a frame of
-    # 64 bytes, which takes the last page, and one of 1,024 bytes, which is
-    # staged in the pages that the long frame frees as it streams.
+    # Queue 0's due frame of 2,048 bytes and the heads of queues 2 and 3,
+    # due 200 and 300 ns after it, hold 24 pages. When the long frame is
+    # released, queue 1 gets a frame of 64 bytes and one of 2,048 bytes. The
+    # second can displace nothing, since both heads are due, and fits only
+    # once the long frame has freed its first page, so both must follow the
+    # long frame with no lost cycle.
     t0 = START + 185 * US
+    case.move_ring(0, 3, 0xA000, 4, available=cycle_at(t0 - 25 * US))
     case.transmit(0, 2048, t0, available=cycle_at(t0 - 20 * US))
     ahead = cycle_at(t0 - 12 * US)
-    case.transmit(2, 2048, t0 + 20 * US, available=ahead)
-    case.transmit(2, 1792, t0 + 20 * US + 1, available=ahead)
-    case.transmit(2, 2048, t0 + 20 * US + 2, available=ahead)
+    case.transmit(2, 2048, t0 + 200, available=ahead)
+    case.transmit(3, 2048, t0 + 300, available=ahead)
     case.transmit(1, 64, t0 + 1, available=cycle_at(t0), follow=True)
-    case.transmit(1, 1024, t0 + 2, available=cycle_at(t0), follow=True)
+    case.transmit(1, 2048, t0 + 2, available=cycle_at(t0), follow=True)
+
+    # frames of 1 to 43 bytes, which the MAC pads to 21 cycles each, so the
+    # queue's own loop from one head to the next must leave no gap
+    tiny = START + 235 * US
+    small = [case.transmit(0, case.random.randint(1, 43), tiny + k) for k in range(120)]
+    case.line_windows.append((cycle_at(tiny - 3 * US), small[102]))
     return case
 
 
@@ -146,7 +154,7 @@ def case_long_after_short():
 
 
 def case_gates():
-    case = new_case("gates", 13, 19500, "gate windows and the fit of each frame")
+    case = new_case("gates", 13, 20000 if NUM_QUEUES == 4 else 27000, "gate windows and the fit of each frame")
     case.order_default = True
     offset = 800
     set_offset(case, 3, offset)
@@ -239,8 +247,21 @@ def case_gates():
         case.transmit(0, 2048, late + k, available=cycle_at(late + stepped, offset))
     w0 = fill_base + 20 * US
     case.transmit(1, 64, w0 + 12 * US, available=cycle_at(w0 + 6600 + stepped, offset), exact_stage=200)
-    # every gate open again, which lets the frames of queue 0 go
-    case.configure(3, REG_GATE_ENABLE, 0, available=cycle_at(w0 + 14 * US + stepped, offset))
+    # a list with every gate open from w0 + 20 us lets the frames of queue 0 go
+    gate_list(case, 3, w0 + 20 * US, 40 * US, [(0xF, 40000)], enable=False,
+              available=cycle_at(w0 + 2 * US + stepped, offset))
+
+    # With more than four queues, due heads of 2,048 bytes on queues 4 to 7
+    # wait 40 us for their gates and hold every page. A due frame of 64 bytes
+    # on queue 1, whose gate is open, must still start on time.
+    if NUM_QUEUES > 4:
+        w1 = w0 + 60 * US
+        gated = (1 << NUM_QUEUES) - 1 - 0xF
+        gate_list(case, 3, w1, 80 * US, [(0xF, 40000), (0xF | gated, 40000)], enable=False,
+                  available=cycle_at(w0 + 50 * US + stepped, offset))
+        for q in range(4, NUM_QUEUES):
+            case.transmit(q, 2048, w1 + 2 * US, available=cycle_at(w1 + 1 * US + stepped, offset))
+        case.transmit(1, 64, w1 + 22 * US, available=cycle_at(w1 + 16 * US + stepped, offset), exact_stage=300)
     return case
 
 
