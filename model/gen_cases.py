@@ -629,7 +629,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 50000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 61000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -699,15 +699,18 @@ def case_slots():
     # Frames of queues 2 and 3 due 5 us ahead hold 24 pages, and queue 1 is
     # backlogged with due frames of 256 bytes. Queue 0 then gets a head due
     # 10 us ahead that needs 8 pages and can displace nothing. Queue 1's
-    # frames must still be staged ahead and follow each other.
-    t1 = t0 + 45 * US
-    ahead = cycle_at(t1 - 15 * US)
-    case.transmit(2, 2048, t1 + 5 * US, available=ahead)
-    case.transmit(2, 2048, t1 + 5100, available=ahead)
-    case.transmit(3, 2048, t1 + 5 * US + 1, available=ahead)
-    for k in range(12):
-        case.transmit(1, 256, t1 + k, available=cycle_at(t1 - 12 * US), follow=k > 0)
-    case.transmit(0, 2048, t1 + 10 * US, available=cycle_at(t1))
+    # frames must still be staged ahead and follow each other. The case is
+    # repeated with the far head on each of the other queues.
+    roles = ((0, 1, 2, 3), (1, 0, 2, 3), (2, 1, 0, 3), (3, 2, 0, 1))
+    for n, (head, busy, first, second) in enumerate(roles):
+        t1 = t0 + (45 + 45 * n) * US
+        ahead = cycle_at(t1 - 15 * US)
+        case.transmit(first, 2048, t1 + 5 * US, available=ahead)
+        case.transmit(first, 2048, t1 + 5100, available=ahead)
+        case.transmit(second, 2048, t1 + 5 * US + 1, available=ahead)
+        for k in range(12):
+            case.transmit(busy, 256, t1 + k, available=cycle_at(t1 - 12 * US), follow=k > 0)
+        case.transmit(head, 2048, t1 + 10 * US, available=cycle_at(t1))
 
     # Queues 0 and 3 have heads beyond the staging horizon, and the due
     # frames past them hold 30 pages. Each step releases a frame of queue 1,
