@@ -91,7 +91,7 @@ def case_workload():
 
 
 def case_single_queue():
-    case = new_case("single_queue", 12, 22000, "one backlogged queue at line rate")
+    case = new_case("single_queue", 12, 27000, "one backlogged queue at line rate")
     case.move_ring(0, 3, 0x8000, 6)
     first = START + 15 * US
     case.transmit(3, 64, first)
@@ -134,6 +134,20 @@ def case_single_queue():
     tiny = START + 235 * US
     small = [case.transmit(0, case.random.randint(1, 43), tiny + k) for k in range(120)]
     case.line_windows.append((cycle_at(tiny - 3 * US), small[102]))
+
+    # The same with the long frame in pages 16 to 23, behind two due heads
+    # in pages 0 to 15, and a due frame of 1,792 bytes after it in queue 0.
+    # Queue 1's frame of 1,280 bytes then needs the five pages that the long
+    # frame frees first, 16 to 20, and must follow a 128-byte frame.
+    t3 = START + 290 * US
+    ahead = cycle_at(t3 - 20 * US)
+    case.transmit(2, 2048, t3 + 200, available=ahead)
+    case.transmit(3, 2048, t3 + 300, available=ahead)
+    later = cycle_at(t3 - 15 * US)
+    case.transmit(0, 2048, t3, available=later)
+    case.transmit(0, 1792, t3 + 100, available=later)
+    case.transmit(1, 128, t3 + 1, available=cycle_at(t3), follow=True)
+    case.transmit(1, 1280, t3 + 2, available=cycle_at(t3), follow=True)
     return case
 
 
