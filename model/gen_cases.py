@@ -643,7 +643,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 61000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 65000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -714,16 +714,18 @@ def case_slots():
     # backlogged with due frames of 256 bytes. Queue 0 then gets a head due
     # 10 us ahead that needs 8 pages and can displace nothing. Queue 1's
     # frames must still be staged ahead and follow each other. The case is
-    # repeated with the far head on each of the other queues.
-    roles = ((0, 1, 2, 3), (1, 0, 2, 3), (2, 1, 0, 3), (3, 2, 0, 1))
-    for n, (head, busy, first, second) in enumerate(roles):
+    # repeated with the far head on each of the other queues, and once more
+    # with 64-byte frames, which leave no time to stage each as a head.
+    roles = ((0, 1, 2, 3, 256, 12), (1, 0, 2, 3, 256, 12), (2, 1, 0, 3, 256, 12), (3, 2, 0, 1, 256, 12),
+             (0, 1, 2, 3, 64, 24))
+    for n, (head, busy, first, second, length, count) in enumerate(roles):
         t1 = t0 + (45 + 45 * n) * US
         ahead = cycle_at(t1 - 15 * US)
         case.transmit(first, 2048, t1 + 5 * US, available=ahead)
         case.transmit(first, 2048, t1 + 5100, available=ahead)
         case.transmit(second, 2048, t1 + 5 * US + 1, available=ahead)
-        for k in range(12):
-            case.transmit(busy, 256, t1 + k, available=cycle_at(t1 - 12 * US), follow=k > 0)
+        for k in range(count):
+            case.transmit(busy, length, t1 + k, available=cycle_at(t1 - 12 * US), follow=k > 0)
         case.transmit(head, 2048, t1 + 10 * US, available=cycle_at(t1))
 
     # Queues 0 and 3 have heads beyond the staging horizon, and the due
