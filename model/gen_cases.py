@@ -105,9 +105,10 @@ def case_single_queue():
     case.line_rate_count = 221
 
     # 60-byte frames with the memory's read latency at the most that the
-    # line rate allows, 53 cycles from request to first beat. The block's
-    # own share of that path measured 9.5 cycles at the default latency of
-    # 4 clk_sys cycles, so the memory gets 50 clk_sys cycles.
+    # line rate allows, 53 cycles from request to first beat. A probe of the
+    # RTL at the default latency of 4 clk_sys cycles put the first beat 13
+    # cycles after the request, so the block's own share is about 9.5 cycles
+    # and the memory gets 50 clk_sys cycles.
     slow = START + 110 * US
     case.at(cycle_at(slow - 10 * US), OP_AXI_LATENCY, 50)
     short = [case.transmit(3, 60, slow + k) for k in range(160)]
