@@ -855,7 +855,7 @@ included, in every mode, at both corners with sign-off's 5% derate. In shift,
 scan_clk is one domain over both trees. The table gives the longest clk_tx
 path at ss, 100 C, 1.60 V. In func the clk_tx pin lies at C, and in shift
 scan_clk climbs 1.16 mm from the south pin to C on a wide met4 trunk of
-clkbuf_16 cells. The OCC figure is the Liberty delay of a mux2_4 select and an
+clkbuf_16 cells. The OCC figure is the Liberty delay of a mux2_8 select and an
 sdlclkp_4 gate at 0.2 to 0.3 ns slew. Capture runs the functional path, so it
 has the func figure.
 
@@ -872,6 +872,15 @@ Margin to 4.0 ns         0.74 ns  0.32 ns
 
 The clk_sys sinks lie in the southwest quarter, near their pin and OCC, so
 these figures bound that tree too.
+
+The paged frame buffer raised the clk_tx sinks from about 8,900 to 11,000,
+and the built tree from C took 7 to 9 levels and about 2.5 ns, so the shift
+insertion reached 4.1 ns in the first layouts of that netlist. Two changes
+won it back. The OCC's output mux is a mux2_8, whose rising output into the
+tree's first wire (about 0.065 pF) is 0.1 ns faster than a mux2_4's at the
+slow corner. It was changed after RTL freeze for this reason. The branch
+trim of the ECO stage may also delay the clk_sys side up to the latest
+clk_tx arrival, which never lengthens the domain's insertion.
 
 Within one domain the sinks share the path from the pin through the OCC to the
 root at C. Only the tree below the root is unshared, and the early and late

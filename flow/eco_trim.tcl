@@ -145,6 +145,12 @@ set figures [measure $sinks]
 report_windows before $figures
 set moves 0
 
+# A trim may not raise the latest arrival above 3.9 ns, nor above the
+# latest clk_tx arrival where that tree alone reaches further, since
+# moving the clk_sys window inside the clk_tx window never lengthens the
+# domain's insertion.
+set ceiling [expr {max($insertion, [lindex $figures 4])}]
+
 for {set round 0} {$round < $rounds} {incr round} {
   set gap [lindex $figures 0]
   if {abs($gap) <= $step} {
@@ -185,7 +191,7 @@ for {set round 0} {$round < $rounds} {incr round} {
     }
     lassign [measure $sinks] trial_gap trial_skew trial_latest
     apply_move $undo
-    if {$trial_latest <= $insertion && abs($trial_gap) < abs($best_gap)} {
+    if {$trial_latest <= $ceiling && abs($trial_gap) < abs($best_gap)} {
       set best     $trial
       set best_gap $trial_gap
     }

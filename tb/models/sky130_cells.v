@@ -2,7 +2,7 @@
 // sky130_cells.v : behaviour of the kit cells in the RTL
 // ----------------------------------------------------------------
 
-module sky130_fd_sc_hd__mux2_4 (
+module sky130_fd_sc_hd__mux2_8 (
   input  wire A0,
   input  wire A1,
   input  wire S,
