@@ -21,13 +21,17 @@ module occ_tb;
   // With the layout's delays (TIMED) an output edge may follow its clock
   // port by up to LATENCY, and every phase may be short by the clock's
   // setup uncertainty. LATENCY stays below the shortest functional phase.
+  // A reset asserts at any phase of the functional clock and reaches the
+  // controllers' registers within the 11.111 ns that the constraints give
+  // the reset ports, so one whole functional pulse may still follow it.
+  // REACTION is that bound and 1 ns for the enable flop and the gate.
 `ifdef TIMED
   localparam bit TIMED       = 1'b1;
   localparam int LATENCY     = 5000;
   localparam int TX_MARGIN   = 380;
   localparam int SYS_MARGIN  = 330;
   localparam int SCAN_MARGIN = 1000;
-  localparam int REACTION    = 5000;
+  localparam int REACTION    = 12111;
 `else
   localparam bit TIMED       = 1'b0;
   localparam int LATENCY     = 0;
