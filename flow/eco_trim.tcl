@@ -138,6 +138,83 @@ proc apply_move {move} {
 }
 
 # ================================================================
+# Insertion
+# ================================================================
+
+# The clk_tx tree alone sets the latest arrival in shift. Its weaker cells
+# on the way to the latest sink are sized up one at a time, and a change is
+# kept only where it lowers that arrival, so that the trim below starts
+# from the shortest tree. The tree builder left clkinv_8 cells driving
+# 0.13 to 0.19 pF there at 0.3 ns each.
+set stronger {clkinv_8 clkinv_16 clkbuf_4 clkbuf_16 clkbuf_8 clkbuf_16}
+set resize_limit 12
+
+proc latest_sink {pins} {
+  set latest ""
+  set high   -1e9
+  foreach pin $pins {
+    set late [get_property $pin arrival_max_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+      continue
+    }
+    if {$late > $high} {
+      set high   $late
+      set latest $pin
+    }
+  }
+  return $latest
+}
+
+# Tree cells from a sink back to the clock controller, nearest the sink first
+proc tree_cells {pin} {
+  set cells {}
+  set net [get_nets -quiet -of_objects $pin]
+  while {[llength $net] == 1} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match u_occ_* [get_full_name $cell]]} {
+      break
+    }
+    lappend cells [[ord::get_db_block] findInst [get_full_name $cell]]
+    set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    if {[llength $input] != 1} {
+      break
+    }
+    set net [get_nets -quiet -of_objects $input]
+  }
+  return $cells
+}
+
+set resized 0
+while {$resized < $resize_limit} {
+  lassign [window [dict get $sinks tx]] tx_low tx_high
+  set kept 0
+  foreach inst [tree_cells [latest_sink [dict get $sinks tx]]] {
+    set master [master_of $inst]
+    if {![dict exists $stronger $master]} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[dict get $stronger $master]]
+    lassign [window [dict get $sinks tx]] low high
+    if {$high < $tx_high - 0.005} {
+      incr resized
+      set kept 1
+      utl::info FLW 975 [format "eco insertion: %s from %s to %s, latest clk_tx arrival %.3f ns" \
+        [$inst getName] $master [dict get $stronger $master] $high]
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+  }
+  if {!$kept} {
+    break
+  }
+}
+utl::info FLW 976 "eco insertion: $resized tree cells sized up"
+
+# ================================================================
 # Trim
 # ================================================================
 
