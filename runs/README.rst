@@ -120,4 +120,6 @@ r17_clean_signoff.rst          r17-r20  sign-off from a clean checkout, hub spre
 r21_eco_stage.rst              r21-r23  ECO stage and branch trim, room for wires from 80% of demand
 r24_occ_delays.rst             r24      clock controllers simulated with the layout's delays, tester timing
 handoff_readback.rst           none     hand-off views per mode and corner, read back against sign-off
+frame_buffer.rst               none     paged frame buffer: bench before and after, synthesis, review fixes
+r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing and trim in the ECO stage
 =============================  =======  ==================================================================

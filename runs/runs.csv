@@ -23,3 +23,12 @@ r21,I,GDS and sign-off of slack and electrical,,,,0.921,0.000,,,0.921,,0.137,5,5
 r22,I,GDS with the ECO stage and sign-off of slack and electrical,,,,0.924,0.000,,,0.924,,0.112,5,5,0,11.0,r21_eco_stage.rst
 r23,I,GDS with the ECO stage and whole sign-off,57690,2.564,50.0,1.053,0.000,,,1.053,,0.114,0,0,0,48.8,r21_eco_stage.rst
 r24,I,GDS and the clock controller simulation with delays,57839,,,,,,,,,,,,,17.8,r24_occ_delays.rst
+r25,J,GDS with the ECO stage,,,47.9,1.128,0.000,,,1.128,,0.121,3,,0,7.0,r25_paged_closure.rst
+r26,J,GDS with the ECO stage,,,47.9,0.757,0.000,,,0.757,,0.135,4,,0,7.0,r25_paged_closure.rst
+r27,J,GDS with the ECO stage,,,47.9,0.661,0.000,,,0.661,,0.122,11,,0,7.5,r25_paged_closure.rst
+r28,J,GDS with the ECO stage,,,47.9,0.572,0.000,,,0.572,,0.124,12,,0,7.5,r25_paged_closure.rst
+r29,K,GDS with the ECO stage,,,48.1,0.839,0.000,,,0.839,,0.124,24,,0,7.5,r25_paged_closure.rst
+r30,K,GDS and whole sign-off from a clean checkout,,,48.1,1.183,0.000,,,1.183,,0.132,10,,0,60.8,r25_paged_closure.rst
+r31,K,GDS with the ECO stage,,,48.1,1.150,0.000,,,1.150,,0.125,12,,0,7.5,r25_paged_closure.rst
+r32,K,GDS with the ECO stage,,,48.1,0.987,0.000,,,0.987,,0.116,12,,0,7.5,r25_paged_closure.rst
+r33,L,GDS with the ECO stage and tree sizing,,,48.1,1.314,0.000,,,1.314,,0.083,24,,0,7.5,r25_paged_closure.rst
