@@ -228,7 +228,10 @@ become operational is then copied back into the administrative macro in cycles
 that the walk leaves free, so a later change of the base time alone keeps the
 list. ADMIN_ENTRY and CONFIG_CHANGE writes are therefore held from a
 CONFIG_CHANGE write until its change has been made and the copy has ended
-(interface specification, section 7.3).
+(interface specification, section 7.3). A held write parks its own ring,
+whose later descriptors wait behind it, while the heads of the other rings
+are still loaded. The held descriptor is read again from the cache once the
+copy has ended.
 
 4.4 Frame buffer
 ----------------

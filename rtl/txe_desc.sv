@@ -890,6 +890,9 @@ module txe_desc
   // Head dispatch and configuration
   // ================================================================
 
+  // Rings whose gate list write waits for the pending change
+  logic [NUM_QUEUES-1:0] config_wait;
+
   // Queue whose next descriptor can be dispatched
   logic [2:0]  ds_pick;
   logic        ds_found;
@@ -901,7 +904,8 @@ module txe_desc
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && !queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
+        if ((pending_count[q] != 5'd0) && !queue_flag(head_valid, q) && !queue_flag(flush, q) &&
+            !queue_flag(config_wait, q)) begin
           ds_pick  = q;
           ds_found = 1'b1;
         end
@@ -1050,6 +1054,20 @@ module txe_desc
     end
   end
 
+  // The parked descriptor is read again from the cache once the copy ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_wait <= '0;
+    end else if (!link_up || !gate_busy) begin
+      config_wait <= '0;
+    end else begin
+      config_wait <= config_wait & ~flush;
+      if ((ds_state == DS_CONFIG) && !probe_ring && probe_gate_list) begin
+        config_wait[QUEUE_WIDTH'(ds_queue)] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_valid <= 1'b0;
@@ -1177,7 +1195,8 @@ module txe_desc
           end
         end
 
-        // Gate list writes wait for the list copy, ring writes hold the ring
+        // Gate list writes wait for the list copy, ring writes hold the ring.
+        // A waiting write parks its ring and the scan goes on with the others.
         DS_CONFIG: begin
           ds_ring   <= probe_ring;
           ds_target <= probe_ring_queue;
@@ -1186,6 +1205,8 @@ module txe_desc
             ds_state <= DS_HOLD;
           end else if (!(probe_gate_list && gate_busy)) begin
             ds_state <= DS_EXECUTE;
+          end else begin
+            ds_state <= DS_SCAN;
           end
         end
 
