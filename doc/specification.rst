@@ -220,6 +220,13 @@ holds word 0 and u_desc_ram1 holds word 1 of each descriptor, with bits 31:0
 in half 0 and bits 63:32 in half 1. An entry is written only while it is free,
 and a head is loaded from an entry only after both of its words are written.
 
+The descriptor after the head of one queue is read ahead into a register, so
+that the queue's next head is loaded without a cache read once the head is
+released. A queue whose head is due takes this register first, and takes it
+over from a queue whose head is not due. Otherwise a queue backlogged with
+short frames reads each next head from the cache, and the load of another
+queue's head in the same cycles can then open a gap on the line.
+
 4.3 Gate lists
 --------------
 
@@ -291,15 +298,21 @@ queues it takes the one with the fewest frames staged past its head, by
 turns among equals, so that frames are staged in about the order in which
 they are sent. A frame is taken when an entry and all its pages are free,
 or once it has displaced staged frames that start later than it
-(section 4.6). A look-ahead frame that is not taken is picked again until it
-is, and frames deeper in the look-ahead wait behind it.
+(section 4.6). Frames deeper in the look-ahead wait behind a look-ahead frame
+that is not taken.
 
-A head that neither fits nor finds a frame to displace stands aside, so that
-the look-ahead of other queues is served meanwhile. It is picked again when
-a page or an entry is freed, when a frame becomes STAGED, when its queue's
-head changes, and at the latest after 256 cycles. While a head stands aside,
-a look-ahead frame is taken only if it starts before that head, so that it
-does not take the space that the head waits for.
+A frame that neither fits nor finds a frame to displace stands aside with its
+queue, so that the other queues are served meanwhile. This holds for heads and
+look-ahead frames alike, and a frame that stands aside while it is its queue's
+next descriptor keeps standing aside when it becomes the head. A search that
+finds nothing takes about 26 cycles, which a backlog of 64-byte frames on
+another queue cannot spare more than once. The queue is picked again when the
+free pages and entries would hold the frame, when a frame becomes STAGED that
+starts later than it or was taken before any frame stood aside, when the
+queue's head is released or dropped, and at the latest after 256 cycles.
+While a frame stands aside, a look-ahead frame is taken only if it starts
+before that frame, so that it does not take the space that the frame waits
+for. A look-ahead frame that starts later stands aside with its queue too.
 
 A frame that is taken gets its entry in state RESERVED and its pages, one
 per cycle from the lowest free page, before its fetch request goes out. All

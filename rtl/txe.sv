@@ -454,6 +454,7 @@ module txe #(
   logic                         beat_last;
   logic                         beat_error;
   logic [NUM_QUEUES-1:0]        head_staged;
+  logic [NUM_QUEUES-1:0]        head_due;
   logic [NUM_QUEUES-1:0]        head_failed;
   logic [NUM_QUEUES-1:0][3:0]   head_handle;
   logic [NUM_QUEUES-1:0][4:0]   head_page;
@@ -543,6 +544,7 @@ module txe #(
     .pending_count    (pending_count),
     .dispatch_index   (dispatch_index),
     .head_valid       (head_valid),
+    .head_due         (head_due),
     .load_valid       (load_valid),
     .load_queue       (load_queue),
     .load_word        (load_word),
@@ -725,6 +727,7 @@ module txe #(
     .displace_valid   (displace_valid),
     .displace_queue   (displace_queue),
     .head_staged      (head_staged),
+    .head_due         (head_due),
     .head_failed      (head_failed),
     .head_handle      (head_handle),
     .head_page        (head_page),

@@ -78,6 +78,7 @@ module txe_desc
 
   // Heads
   input  logic [NUM_QUEUES-1:0]        head_valid,
+  input  logic [NUM_QUEUES-1:0]        head_due,
   output logic                         load_valid,
   output logic [2:0]                   load_queue,
   output logic [1:0]                   load_word,
@@ -935,25 +936,34 @@ module txe_desc
     end
   end
 
-  // Queue whose next descriptor can be read ahead
+  // Queue whose next descriptor can be read ahead, one with a due head
+  // first. A due head's queue takes over a read-ahead held for a queue
+  // whose head is not due, since only a due head is released soon.
   logic [2:0]  pre_pick;
   logic        pre_found;
+  logic        pre_due;
+  logic        pre_swap;
   logic        pre_hit;
 
   always_comb begin
     pre_pick  = '0;
     pre_found = 1'b0;
+    pre_due   = 1'b0;
     for (int n = 7; n >= 0; n--) begin
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
+        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q) && !queue_flag(flush, q) &&
+            (queue_flag(head_due, q) || !pre_due)) begin
           pre_pick  = q;
           pre_found = 1'b1;
+          pre_due   = queue_flag(head_due, q);
         end
       end
     end
   end
+
+  assign pre_swap = pre_valid && pre_due && !queue_flag(head_due, pre_queue) && (pre_pick != pre_queue);
 
   assign pre_hit = pre_valid && (pre_queue == ds_pick) && (pre_index == queue_index(dispatch_index, ds_pick));
 
@@ -1078,6 +1088,8 @@ module txe_desc
     end else if ((ds_state == DS_SCAN) && link_seen && !restore_wait && ds_found && !reset_record &&
                  !fault_found && (ds_pick == pre_queue)) begin
       pre_valid <= 1'b0;
+    end else if ((ds_state == DS_SCAN) && pre_swap) begin
+      pre_valid <= 1'b0;
     end
   end
 
@@ -1116,7 +1128,7 @@ module txe_desc
               ds_word1 <= pre_word1;
               ds_state <= DS_DECODE;
             end
-          end else if (link_seen && !restore_wait && pre_found && !pre_valid) begin
+          end else if (link_seen && !restore_wait && pre_found && (!pre_valid || pre_swap)) begin
             pre_queue <= pre_pick;
             pre_index <= queue_index(dispatch_index, pre_pick);
             ds_state  <= DS_PRE_READ;

@@ -74,6 +74,7 @@ module txe_prefetch
 
   // Staging state of each head
   output logic [NUM_QUEUES-1:0]        head_staged,
+  output logic [NUM_QUEUES-1:0]        head_due,
   output logic [NUM_QUEUES-1:0]        head_failed,
   output logic [NUM_QUEUES-1:0][3:0]   head_handle,
   output logic [NUM_QUEUES-1:0][4:0]   head_page,
@@ -209,7 +210,6 @@ module txe_prefetch
 
   logic [NUM_QUEUES-1:0] head_unstaged;
   logic [NUM_QUEUES-1:0] head_near;
-  logic [NUM_QUEUES-1:0] head_due;
   logic [63:0]           stage_limit;
   logic [63:0]           keep_time;
 
@@ -403,15 +403,20 @@ module txe_prefetch
   logic [3:0] due_pick;
   logic [3:0] any_pick;
 
-  // A head that neither fit nor found a victim stands aside until space
-  // is freed, a frame is staged, its head changes or the retry count comes
-  // round. Meanwhile look-ahead frames that start before it are taken.
+  // A frame that neither fit nor found a victim stands aside with its
+  // queue until it would fit, a frame that starts later than it is staged,
+  // its queue's head leaves or the retry count comes round. Meanwhile other
+  // frames are taken only if they start before it. The bit is kept when
+  // the frame itself becomes the head, so it is not tried again at once.
   logic [NUM_QUEUES-1:0] head_yield;
   logic [63:0]           yield_key;
+  logic [3:0]            yield_pages;
   logic                  yield_set;
+  logic                  yield_wait;
+  logic [NUM_QUEUES-1:0] head_leave;
   logic                  yield_clear;
-  logic [5:0]            free_pages_last;
-  logic                  entry_gain_seen;
+  logic                  yield_room;
+  logic                  late_staged_seen;
   logic                  staged_any;
 
   assign due_pick = rotate_pick(head_unstaged & head_due & ~head_yield, scan_pointer);
@@ -425,7 +430,7 @@ module txe_prefetch
   for (genvar level = 0; level < 3; level++) begin : g_level
     logic [NUM_QUEUES-1:0] want;
     for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_queue
-      assign want[q] = ahead_ready[q] && (lookahead[q] == 2'(level));
+      assign want[q] = ahead_ready[q] && !head_yield[q] && (lookahead[q] == 2'(level));
     end
     assign ahead_level[level] = rotate_pick(want, scan_pointer);
   end
@@ -748,26 +753,34 @@ module txe_prefetch
     end
   end
 
-  // Heads standing aside
-  assign yield_set   = (pf_state == PF_DECIDE) && !victim_ready && cand_head && !cand_abort && cand_live;
-  assign yield_clear = (free_pages > free_pages_last) || entry_gain_seen || (retry_count == 8'd0) || !link_up;
+  // Frames standing aside
+  assign yield_set   = (pf_state == PF_DECIDE) && !victim_ready && !cand_abort && cand_live;
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_leave
+    assign head_leave[q] = (release_valid && (release_queue == 3'(q))) || (finish_valid && (finish_queue == 3'(q)));
+  end
+
+  assign yield_wait  = (pf_state == PF_FIT) && !take_entry && !cand_head && !cand_abort && cand_near && !cand_early;
+  assign yield_room  = free_entry_found && ({2'd0, yield_pages} <= free_pages);
+  assign yield_clear = yield_room || late_staged_seen || (retry_count == 8'd0) || !link_up;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_yield      <= '0;
-      yield_key       <= '0;
-      free_pages_last <= 6'(FRAME_PAGES);
+      head_yield  <= '0;
+      yield_key   <= '0;
+      yield_pages <= '0;
     end else begin
-      free_pages_last <= free_pages;
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (yield_clear || dispatch[q] || flush[q] || !head_unstaged[q]) begin
+        if (yield_clear || flush[q] || head_leave[q]) begin
           head_yield[q] <= 1'b0;
-        end else if (yield_set && (cand_queue == 3'(q))) begin
+        end else if ((yield_set || yield_wait) && (cand_queue == 3'(q))) begin
           head_yield[q] <= 1'b1;
         end
       end
       if (yield_set && ((head_yield == '0) || (cand_key < yield_key))) begin
         yield_key <= cand_key;
+      end
+      if (yield_set && ((head_yield == '0) || (cand_pages < yield_pages))) begin
+        yield_pages <= cand_pages;
       end
     end
   end
@@ -971,7 +984,8 @@ module txe_prefetch
   // ================================================================
 
   logic [3:0]               drain_handle;
-  logic [FRAME_ENTRIES-1:0] entry_gain;
+  logic [FRAME_ENTRIES-1:0] entry_late;
+  logic [FRAME_ENTRIES-1:0] late_staged;
   logic [FRAME_ENTRIES-1:0] entry_staged;
 
   assign drain_handle = row_handle[drain_pointer];
@@ -1039,8 +1053,7 @@ module txe_prefetch
       endcase
     end
 
-    assign entry_gain[e]   = (entry_next[e] != entry_state[e]) &&
-                             ((entry_next[e] == FRAME_FREE) || (entry_next[e] == FRAME_STAGED));
+    assign late_staged[e]  = entry_late[e] && (entry_state[e] == FRAME_FETCH) && (entry_next[e] == FRAME_STAGED);
     assign entry_staged[e] = (entry_state[e] == FRAME_STAGED);
 
     // Pages of an entry in a state without pages are freed a cycle after
@@ -1049,10 +1062,12 @@ module txe_prefetch
                            (entry_state[e] == FRAME_DISCARD);
 
     // The start at the take is read only while the entry is staged, so it
-    // needs no reset
+    // needs no reset. A frame taken with no head standing aside, or later
+    // than the earliest one that does, may be a victim for it once staged.
     always_ff @(posedge clk) begin
       if (take_entry && (free_entry == 4'(e))) begin
         entry_time[e] <= cand_key;
+        entry_late[e] <= (head_yield == '0) || (cand_key > yield_key);
       end
     end
 
@@ -1095,11 +1110,11 @@ module txe_prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_gain_seen <= 1'b0;
-      staged_any      <= 1'b0;
+      late_staged_seen <= 1'b0;
+      staged_any       <= 1'b0;
     end else begin
-      entry_gain_seen <= |entry_gain;
-      staged_any      <= |entry_staged;
+      late_staged_seen <= |late_staged;
+      staged_any       <= |entry_staged;
     end
   end
 
