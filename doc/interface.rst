@@ -429,8 +429,8 @@ end. A frame is staged whole, two words per cycle, and a frame of one queue
 can be read from memory only once at most three frames of that queue lie
 between it and the frame that streams. In one queue of 60-byte frames, the
 memory's read data must therefore reach the engine within 53 cycles of
-clk_tx (678 ns) of the frame's request, both FIFO crossings included
-(specification, section 4.5). A long frame after short ones in a
+clk_tx (678 ns) of the frame's request, both FIFO crossings and any
+descriptor read queued ahead of it included (specification, section 4.5). A long frame after short ones in a
 single queue can therefore leave the line idle while it is staged. A queue's
 next frame follows at the earliest 14 cycles after the one before it, which
 lies within the 21 cycles or more that the MAC takes for every frame

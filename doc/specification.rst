@@ -368,17 +368,23 @@ a frame's request to its first beat at the beat writer. It holds the request
 FIFO, the fetch unit, the memory's read latency and the data FIFO. In one
 backlogged queue, frame k can be requested once frame k - 4 is released and
 frame k - 3 has become the head. The table gives the engine's own cycles on
-the path from that release to the release of frame k, counted from the RTL.
+the path from that release to the release of frame k. They were counted in
+simulation on the single_queue run's window of 60-byte frames at four queues,
+and each step took the same number of cycles at every memory latency tried.
 
 =========================================================  ======================
 Step                                                       Cycles
 =========================================================  ======================
-head load of frame k - 3, until the look-ahead moves on    5
-pick, descriptor read, check and fit of frame k            8
+release of frame k - 4 to the dispatch of frame k - 3      3
+dispatch to the pick of frame k, as the look-ahead moves   3
+descriptor read, check and fit of frame k                  7
 page reservation and fetch request                         n(k) + 1
-staging after the first beat                               ceil(m(k) / 2) + 2
+first beat to the entry in STAGED                          ceil(m(k) / 2) + 2
 staged flag, eligibility, comparator tree and release      6
 =========================================================  ======================
+
+A head is dispatched with its first load word, and its staged flag is raised
+in the cycle in which its last row is written, to keep this path short.
 
 Here m(k) is the frame's length in words and n(k) its page count. With C(j)
 the cycles for which the MAC takes frame j, its m(j) words and the ready-low
@@ -389,6 +395,8 @@ time G after them (section 3), the stream starves before frame k only when
 For one queue of 60-byte frames (15 words, C = 21) the right side is 84
 cycles, so A must be at most 53 cycles (678 ns). This is the fetch latency
 that the engine needs at the full line rate, and longer frames relax it. A
+counts the wait behind descriptor reads and polls of other rings on the same
+read channel, so the memory's own latency must leave room for that traffic. A
 frame of 2,048 bytes after four frames of 64 bytes in one queue starves the
 line for about A + 198 cycles. In the long_after_short pattern (60, 60, 60 and
 2,048 bytes), frame k - 4 is the 2,048-byte frame before it, so the line

@@ -1039,10 +1039,12 @@ module txe_desc
     endcase
   end
 
+  // A head is dispatched with its first load word, so that the look-ahead
+  // moves on while the head registers still fill
   always_comb begin
     dispatch       = '0;
     dispatch_event = '0;
-    if ((ds_state == DS_LOAD) && (ds_count == 2'd2)) begin
+    if ((ds_state == DS_LOAD) && (ds_count == 2'd0)) begin
       dispatch[QUEUE_WIDTH'(ds_queue)]       = 1'b1;
       dispatch_event[QUEUE_WIDTH'(ds_queue)] = 1'b1;
     end

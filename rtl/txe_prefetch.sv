@@ -210,6 +210,10 @@ module txe_prefetch
 
   logic [NUM_QUEUES-1:0] head_unstaged;
   logic [NUM_QUEUES-1:0] head_near;
+
+  // A head is flagged staged in the cycle its last row is written, a cycle
+  // before its entry shows STAGED, to take that cycle off the release path
+  logic [FRAME_ENTRIES-1:0] entry_ending;
   logic [63:0]           stage_limit;
   logic [63:0]           keep_time;
 
@@ -250,7 +254,7 @@ module txe_prefetch
         head_page[q]   <= '0;
         for (int e = 0; e < FRAME_ENTRIES; e++) begin
           if (match[e]) begin
-            head_staged[q] <= (entry_state[e] == FRAME_STAGED);
+            head_staged[q] <= (entry_state[e] == FRAME_STAGED) || entry_ending[e];
             head_failed[q] <= (entry_state[e] == FRAME_FAILED);
             head_handle[q] <= 4'(e);
             head_page[q]   <= entry_first[e];
@@ -1053,7 +1057,8 @@ module txe_prefetch
       endcase
     end
 
-    assign late_staged[e]  = entry_late[e] && (entry_state[e] == FRAME_FETCH) && (entry_next[e] == FRAME_STAGED);
+    assign entry_ending[e] = (entry_state[e] == FRAME_FETCH) && (entry_next[e] == FRAME_STAGED);
+    assign late_staged[e]  = entry_late[e] && entry_ending[e];
     assign entry_staged[e] = (entry_state[e] == FRAME_STAGED);
 
     // Pages of an entry in a state without pages are freed a cycle after
