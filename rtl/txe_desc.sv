@@ -938,29 +938,39 @@ module txe_desc
 
   // Queue whose next descriptor can be read ahead, one with a due head
   // first. A due head's queue takes over a read-ahead held for a queue
-  // whose head is not due, since only a due head is released soon.
+  // whose head is not due, since only a due head is released soon. The
+  // pick is used only in DS_SCAN, where no ring is flushed, so the flush
+  // is left out of it to keep the record grant off its path.
   logic [2:0]  pre_pick;
   logic        pre_found;
   logic        pre_due;
+  logic [2:0]  pre_due_pick;
+  logic [2:0]  pre_any_pick;
+  logic        pre_any_found;
   logic        pre_swap;
   logic        pre_hit;
 
   always_comb begin
-    pre_pick  = '0;
-    pre_found = 1'b0;
-    pre_due   = 1'b0;
+    pre_due_pick  = '0;
+    pre_due       = 1'b0;
+    pre_any_pick  = '0;
+    pre_any_found = 1'b0;
     for (int n = 7; n >= 0; n--) begin
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q) && !queue_flag(flush, q) &&
-            (queue_flag(head_due, q) || !pre_due)) begin
-          pre_pick  = q;
-          pre_found = 1'b1;
-          pre_due   = queue_flag(head_due, q);
+        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q)) begin
+          pre_any_pick  = q;
+          pre_any_found = 1'b1;
+          if (queue_flag(head_due, q)) begin
+            pre_due_pick = q;
+            pre_due      = 1'b1;
+          end
         end
       end
     end
+    pre_pick  = pre_due ? pre_due_pick : pre_any_pick;
+    pre_found = pre_any_found;
   end
 
   assign pre_swap = pre_valid && pre_due && !queue_flag(head_due, pre_queue) && (pre_pick != pre_queue);
@@ -978,7 +988,7 @@ module txe_desc
 
   assign own_read_request = (ds_state == DS_READ) || (ds_state == DS_PRE_READ);
   assign own_read_queue   = (ds_state == DS_PRE_READ) ? pre_queue : ds_queue;
-  assign own_read_entry   = (ds_state == DS_PRE_READ) ? pre_index[3:0] : ds_index[3:0];
+  assign own_read_entry   = (ds_state == DS_PRE_READ) ? queue_index(dispatch_index, pre_queue)[3:0] : ds_index[3:0];
   assign probe_addr       = ds_word0[15:0];
 
   // Record of the descriptor at the head
@@ -1132,12 +1142,13 @@ module txe_desc
             end
           end else if (link_seen && !restore_wait && pre_found && (!pre_valid || pre_swap)) begin
             pre_queue <= pre_pick;
-            pre_index <= queue_index(dispatch_index, pre_pick);
             ds_state  <= DS_PRE_READ;
           end
         end
 
+        // The queue's head stays loaded, so its dispatch index holds still
         DS_PRE_READ: begin
+          pre_index <= queue_index(dispatch_index, pre_queue);
           if (own_read_grant) begin
             ds_state <= DS_PRE_WAIT;
           end

@@ -1057,8 +1057,11 @@ module txe_prefetch
       endcase
     end
 
-    assign entry_ending[e] = (entry_state[e] == FRAME_FETCH) && (entry_next[e] == FRAME_STAGED);
-    assign late_staged[e]  = entry_late[e] && entry_ending[e];
+    assign late_staged[e]  = entry_late[e] && (entry_state[e] == FRAME_FETCH) && (entry_next[e] == FRAME_STAGED);
+
+    // The flush is left out to keep the flag off the record credit path. A
+    // flushed queue is held and loses its head, so the flag cannot release it.
+    assign entry_ending[e] = (entry_state[e] == FRAME_FETCH) && link_up && ended && !row_error[drain_pointer];
     assign entry_staged[e] = (entry_state[e] == FRAME_STAGED);
 
     // Pages of an entry in a state without pages are freed a cycle after
