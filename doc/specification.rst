@@ -223,9 +223,10 @@ and a head is loaded from an entry only after both of its words are written.
 The descriptor after the head of one queue is read ahead into a register, so
 that the queue's next head is loaded without a cache read once the head is
 released. A queue whose head is due takes this register first, and takes it
-over from a queue whose head is not due. Otherwise a queue backlogged with
-short frames reads each next head from the cache, and the load of another
-queue's head in the same cycles can then open a gap on the line.
+over from a queue whose head is not due. When several queues wait for a head,
+the queue with the read-ahead is loaded first. Otherwise a queue backlogged
+with 64-byte frames can wait behind the load of another queue's far head,
+which opens a gap on the line.
 
 4.3 Gate lists
 --------------

@@ -894,9 +894,18 @@ module txe_desc
   // Rings whose gate list write waits for the pending change
   logic [NUM_QUEUES-1:0] config_wait;
 
-  // Queue whose next descriptor can be dispatched
-  logic [2:0]  ds_pick;
-  logic        ds_found;
+  // Queue whose next descriptor can be dispatched. The queue whose next
+  // descriptor is read ahead goes first, because that is kept for a due
+  // head and its load is the shortest. Like the read-ahead pick below, this
+  // is used only in DS_SCAN, where no ring is flushed, so the flush is left
+  // out to keep the record grant off its path.
+  logic [2:0]            ds_pick;
+  logic                  ds_found;
+  logic [NUM_QUEUES-1:0] ds_ready;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ready
+    assign ds_ready[q] = (pending_count[q] != 5'd0) && !head_valid[q] && !config_wait[q];
+  end
 
   always_comb begin
     ds_pick  = '0;
@@ -905,12 +914,14 @@ module txe_desc
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && !queue_flag(head_valid, q) && !queue_flag(flush, q) &&
-            !queue_flag(config_wait, q)) begin
+        if (ds_ready[q]) begin
           ds_pick  = q;
           ds_found = 1'b1;
         end
       end
+    end
+    if (pre_valid && queue_flag(ds_ready, pre_queue)) begin
+      ds_pick = pre_queue;
     end
   end
 
@@ -938,9 +949,7 @@ module txe_desc
 
   // Queue whose next descriptor can be read ahead, one with a due head
   // first. A due head's queue takes over a read-ahead held for a queue
-  // whose head is not due, since only a due head is released soon. The
-  // pick is used only in DS_SCAN, where no ring is flushed, so the flush
-  // is left out of it to keep the record grant off its path.
+  // whose head is not due, since only a due head is released soon.
   logic [2:0]  pre_pick;
   logic        pre_found;
   logic        pre_due;
