@@ -371,7 +371,8 @@ backlogged queue, frame k can be requested once frame k - 4 is released and
 frame k - 3 has become the head. The table gives the engine's own cycles on
 the path from that release to the release of frame k. They were counted in
 simulation on the single_queue run's window of 60-byte frames at four queues,
-and each step took the same number of cycles at every memory latency tried.
+as the count that each step took in most of the window's frames, and they
+were the same at every memory latency tried (A from 43 to 55 cycles).
 
 =========================================================  ======================
 Step                                                       Cycles
@@ -380,7 +381,7 @@ release of frame k - 4 to the dispatch of frame k - 3      3
 dispatch to the pick of frame k, as the look-ahead moves   3
 descriptor read, check and fit of frame k                  7
 page reservation and fetch request                         n(k) + 1
-first beat to the entry in STAGED                          ceil(m(k) / 2) + 2
+first beat to the entry in STAGED, at most                 ceil(m(k) / 2) + 2
 staged flag, eligibility, comparator tree and release      6
 =========================================================  ======================
 

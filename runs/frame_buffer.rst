@@ -194,15 +194,112 @@ Mutant  Change                                                      Case that wo
 109     staging candidate kept after a flush or a link loss         RING_CFG write or clk_sys reset while staging
 ======  ==========================================================  ==============================================
 
-6 Not run
+6 Bench failures after the merge
+===============================
+
+The bench cases added after the review failed three runs on the merged RTL
+of commit 97db7be (config, single_queue and slots, at four queues). Each was
+traced with prints in a scratch copy of the RTL, which are not committed.
+
+In the config run, a gate list write that waited for a pending config
+change kept the head dispatch in its configuration state, so no ring loaded
+a head until the list copy ended. A 64-byte frame of another ring was
+not started within 40 cycles of its due time, where the bench stops. The waiting write now parks its own ring only
+(interface specification, section 7.3) and is read again from the cache
+when the copy ends (commit a5df3fe).
+
+In the slots case of a far head that cannot fit, with a backlog of 64-byte
+frames on another queue, the far frame was searched for a victim twice in a
+row, about 26 cycles each. It was first tried as a look-ahead frame before
+its head was loaded, and again as the head, because the head load cleared
+the stand-aside. Each page freed or frame staged by the backlog also
+brought it back. A frame now stands aside with its queue as a head or as a
+look-ahead frame and keeps standing aside when it becomes the head, and it
+is tried again when it would fit, when a frame that could be its victim is
+staged, when its queue's head leaves, or after 256 cycles (commit 6aae10f).
+The gaps that were left came from the head loads. The read-ahead register
+stayed with a queue whose head was due 5 us later, so the backlogged queue
+read each next head from the cache and then waited behind the far head's
+load. A queue with a due head now takes the read-ahead first (commit
+6aae10f), and the queue with the read-ahead is loaded first (commit
+32e3db5). Either change alone left the run failing at four queues.
+
+The single_queue run's window of 60-byte frames, with the memory's latency
+set to 50 clk_sys cycles, gives A = 53 cycles, the budget of specification
+section 4.5, and measured 2,373 Mb/s. Counted per frame in that window, the
+engine took ceil(m/2) + n + 25 cycles besides A on the path from the release
+of frame k - 4 to the release of frame k, three more than the table then
+gave: the dispatch came 5 cycles after the release instead of 3, the pick
+3 cycles after the dispatch, and the release 7 cycles after STAGED. A head
+is now dispatched with its first load word, and its staged flag is raised
+as its last row is written, which gives ceil(m/2) + n + 22 (commit
+3bfcdb6). The table now holds the counted steps, and the budget of 53
+cycles stands. Commits e7cda9a and 32e3db5 took the new read-ahead pick and
+the early staged flag off the path of the record grant.
+
+The next table gives the bench runs at four queues before and after.
+
+===========================================  =========================  ==========
+Run                                          97db7be                    32e3db5
+===========================================  =========================  ==========
+config, frame of another ring                not started in 40 cycles   on time
+slots, 64-byte backlog behind a far head     gaps of 8 to 27 cycles     no gap
+single_queue, 60-byte window at A = 53       2,373 Mb/s                 2,500 Mb/s
+===========================================  =========================  ==========
+
+The case generator was also run from a scratch copy with other memory
+latencies in the 60-byte window. On the final RTL the window held 2,500 Mb/s
+with A at 43, 46, 48, 51 and 53 cycles, and measured 2,464 Mb/s at A = 54
+and 2,435 at A = 55. On 97db7be it held at A = 43 and measured 2,470, 2,498,
+2,447 and 2,373 Mb/s at A = 46, 48, 51 and 53. A varies from frame to frame
+by the descriptor reads and polls that are queued ahead of a fetch.
+
+The next table gives the checks on the final RTL of commit 32e3db5.
+
+===============================================  ===============================================
+Check                                            Result
+===============================================  ===============================================
+signoff ``--only lock,design``                   design 14 of 14, lock not applicable
+signoff ``--only bench``                         17 of 17, 2,500 Mb/s
+bench at five queues                             12 of 12
+bench at six, seven and eight queues             11 of 12, single_queue at 2,497, 2,497, 2,453
+synthesis, four queues                           55,049 cells, layout estimate met by 0.19 ns
+synthesis, eight queues                          72,661 cells, layout estimate met by 0.18 ns
+``make synth_reads``                             no read past an array's end at 4 to 8 queues
+``make equiv_synth``                             equivalent, 33 s
+signoff ``--only coverage``                      lines 98.26 %, branches 97.08 %
+signoff ``--only mutants``                       all 29 of 30 (96.7 %), control 15 of 20 (75 %)
+===============================================  ===============================================
+
+At six to eight queues the single_queue window starves because the idle
+rings' polls share the read channel with the frame fetches. At eight
+queues 65 of the window's fetches took 54 to 56 cycles and 3 took 63 or
+64, against 53 at four queues. The window's memory latency was set from a
+measurement at four queues. With ideal clocks, the new paths through the
+read-ahead pick end at u_desc.ds_word0 (-0.83 ns) and u_desc.pre_queue
+(-0.76 ns), against -0.33 and +1.60 ns on 97db7be, and the worst clk_tx
+endpoint stays the staging horizon's sum (-2.50 ns).
+
+The mutants that survive in the changed logic are listed below. The design
+was not changed for them.
+
+======  ===========================================================  ===============================================
+Mutant  Change                                                       Case that would catch it
+======  ===========================================================  ===============================================
+93      the take condition of entry_late inverted                    a standing frame brought back by a later frame
+95      head_staged raised for a head whose entry is not yet STAGED   a due head released while its fetch is pending
+======  ===========================================================  ===============================================
+
+7 Not run
 =========
 
 The layout flow, sign-off's timing on a placed or routed design and its
 gate-level simulation were not run on this RTL. The cases of sections 2
 and 5 are not testbench runs. The cycle counts of specification section 4.5
-are read from the RTL, not from a run. A print in a scratch copy of the RTL
-measured the fetch latency A of the bench's memory, from the request to the
-first beat taken: 13 cycles at least in the single_queue, workload and
-long_after_short runs, 13 or 14 in the median, and up to 375 in the workload
-run, where a request waits behind earlier fetches. No run used a memory
-near the 53 cycles of that section.
+were counted with prints in a scratch copy of the RTL (section 6). At the
+bench memory's default latency, such a print measured the fetch latency A
+from the request to the first beat taken: 13 cycles at least in the
+single_queue, workload and long_after_short runs, 13 or 14 in the median,
+and up to 375 in the workload run, where a request waits behind earlier
+fetches. Only the single_queue run's 60-byte window sets the memory near the
+53 cycles of that section.
