@@ -272,9 +272,9 @@ signoff ``--only mutants``                       all 29 of 30 (96.7 %), control 
 ===============================================  ===============================================
 
 At six to eight queues the single_queue window starves because the idle
-rings' polls share the read channel with the frame fetches. At eight
-queues 65 of the window's fetches took 54 to 56 cycles and 3 took 63 or
-64, against 53 at four queues. The window's memory latency was set from a
+rings' polls share the read channel with the frame fetches. Of the
+window's fetches, 71 took 54 or 55 cycles at six queues, and at eight
+queues 64 took 54 to 56 cycles and 3 took 63 or 64, against 53 at four. The window's memory latency was set from a
 measurement at four queues. With ideal clocks, the new paths through the
 read-ahead pick end at u_desc.ds_word0 (-0.83 ns) and u_desc.pre_queue
 (-0.76 ns), against -0.33 and +1.60 ns on 97db7be, and the worst clk_tx
