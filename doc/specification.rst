@@ -220,6 +220,14 @@ holds word 0 and u_desc_ram1 holds word 1 of each descriptor, with bits 31:0
 in half 0 and bits 63:32 in half 1. An entry is written only while it is free,
 and a head is loaded from an entry only after both of its words are written.
 
+The descriptor after the head of one queue is read ahead into a register, so
+that the queue's next head is loaded without a cache read once the head is
+released. A queue whose head is due takes this register first, and takes it
+over from a queue whose head is not due. When several queues wait for a head,
+the queue with the read-ahead is loaded first. Otherwise a queue backlogged
+with 64-byte frames can wait behind the load of another queue's far head,
+which opens a gap on the line.
+
 4.3 Gate lists
 --------------
 
@@ -228,7 +236,10 @@ become operational is then copied back into the administrative macro in cycles
 that the walk leaves free, so a later change of the base time alone keeps the
 list. ADMIN_ENTRY and CONFIG_CHANGE writes are therefore held from a
 CONFIG_CHANGE write until its change has been made and the copy has ended
-(interface specification, section 7.3).
+(interface specification, section 7.3). A held write parks its own ring,
+whose later descriptors wait behind it, while the heads of the other rings
+are still loaded. The held descriptor is read again from the cache once the
+copy has ended.
 
 4.4 Frame buffer
 ----------------
@@ -288,15 +299,21 @@ queues it takes the one with the fewest frames staged past its head, by
 turns among equals, so that frames are staged in about the order in which
 they are sent. A frame is taken when an entry and all its pages are free,
 or once it has displaced staged frames that start later than it
-(section 4.6). A look-ahead frame that is not taken is picked again until it
-is, and frames deeper in the look-ahead wait behind it.
+(section 4.6). Frames deeper in the look-ahead wait behind a look-ahead frame
+that is not taken.
 
-A head that neither fits nor finds a frame to displace stands aside, so that
-the look-ahead of other queues is served meanwhile. It is picked again when
-a page or an entry is freed, when a frame becomes STAGED, when its queue's
-head changes, and at the latest after 256 cycles. While a head stands aside,
-a look-ahead frame is taken only if it starts before that head, so that it
-does not take the space that the head waits for.
+A frame that neither fits nor finds a frame to displace stands aside with its
+queue, so that the other queues are served meanwhile. This holds for heads and
+look-ahead frames alike, and a frame that stands aside while it is its queue's
+next descriptor keeps standing aside when it becomes the head. A search that
+finds nothing takes about 26 cycles, which a backlog of 64-byte frames on
+another queue cannot spare more than once. The queue is picked again when the
+free pages and entries would hold the frame, when a frame becomes STAGED that
+starts later than it or was taken before any frame stood aside, when the
+queue's head is released or dropped, and at the latest after 256 cycles.
+While a frame stands aside, a look-ahead frame is taken only if it starts
+before that frame, so that it does not take the space that the frame waits
+for. A look-ahead frame that starts later stands aside with its queue too.
 
 A frame that is taken gets its entry in state RESERVED and its pages, one
 per cycle from the lowest free page, before its fetch request goes out. All
@@ -352,17 +369,24 @@ a frame's request to its first beat at the beat writer. It holds the request
 FIFO, the fetch unit, the memory's read latency and the data FIFO. In one
 backlogged queue, frame k can be requested once frame k - 4 is released and
 frame k - 3 has become the head. The table gives the engine's own cycles on
-the path from that release to the release of frame k, counted from the RTL.
+the path from that release to the release of frame k. They were counted in
+simulation on the single_queue run's window of 60-byte frames at four queues,
+as the count that each step took in most of the window's frames, and they
+were the same at every memory latency tried (A from 43 to 55 cycles).
 
 =========================================================  ======================
 Step                                                       Cycles
 =========================================================  ======================
-head load of frame k - 3, until the look-ahead moves on    5
-pick, descriptor read, check and fit of frame k            8
+release of frame k - 4 to the dispatch of frame k - 3      3
+dispatch to the pick of frame k, as the look-ahead moves   3
+descriptor read, check and fit of frame k                  7
 page reservation and fetch request                         n(k) + 1
-staging after the first beat                               ceil(m(k) / 2) + 2
+first beat to the entry in STAGED, at most                 ceil(m(k) / 2) + 2
 staged flag, eligibility, comparator tree and release      6
 =========================================================  ======================
+
+A head is dispatched with its first load word, and its staged flag is raised
+in the cycle in which its last row is written, to keep this path short.
 
 Here m(k) is the frame's length in words and n(k) its page count. With C(j)
 the cycles for which the MAC takes frame j, its m(j) words and the ready-low
@@ -373,6 +397,8 @@ time G after them (section 3), the stream starves before frame k only when
 For one queue of 60-byte frames (15 words, C = 21) the right side is 84
 cycles, so A must be at most 53 cycles (678 ns). This is the fetch latency
 that the engine needs at the full line rate, and longer frames relax it. A
+counts the wait behind descriptor reads and polls of other rings on the same
+read channel, so the memory's own latency must leave room for that traffic. A
 frame of 2,048 bytes after four frames of 64 bytes in one queue starves the
 line for about A + 198 cycles. In the long_after_short pattern (60, 60, 60 and
 2,048 bytes), frame k - 4 is the 2,048-byte frame before it, so the line

@@ -78,6 +78,7 @@ module txe_desc
 
   // Heads
   input  logic [NUM_QUEUES-1:0]        head_valid,
+  input  logic [NUM_QUEUES-1:0]        head_due,
   output logic                         load_valid,
   output logic [2:0]                   load_queue,
   output logic [1:0]                   load_word,
@@ -890,9 +891,21 @@ module txe_desc
   // Head dispatch and configuration
   // ================================================================
 
-  // Queue whose next descriptor can be dispatched
-  logic [2:0]  ds_pick;
-  logic        ds_found;
+  // Rings whose gate list write waits for the pending change
+  logic [NUM_QUEUES-1:0] config_wait;
+
+  // Queue whose next descriptor can be dispatched. The queue whose next
+  // descriptor is read ahead goes first, because that is kept for a due
+  // head and its load is the shortest. Like the read-ahead pick below, this
+  // is used only in DS_SCAN, where no ring is flushed, so the flush is left
+  // out to keep the record grant off its path.
+  logic [2:0]            ds_pick;
+  logic                  ds_found;
+  logic [NUM_QUEUES-1:0] ds_ready;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ready
+    assign ds_ready[q] = (pending_count[q] != 5'd0) && !head_valid[q] && !config_wait[q];
+  end
 
   always_comb begin
     ds_pick  = '0;
@@ -901,11 +914,14 @@ module txe_desc
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && !queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
+        if (ds_ready[q]) begin
           ds_pick  = q;
           ds_found = 1'b1;
         end
       end
+    end
+    if (pre_valid && queue_flag(ds_ready, pre_queue)) begin
+      ds_pick = pre_queue;
     end
   end
 
@@ -931,25 +947,42 @@ module txe_desc
     end
   end
 
-  // Queue whose next descriptor can be read ahead
+  // Queue whose next descriptor can be read ahead, one with a due head
+  // first. A due head's queue takes over a read-ahead held for a queue
+  // whose head is not due, since only a due head is released soon.
   logic [2:0]  pre_pick;
   logic        pre_found;
+  logic        pre_due;
+  logic [2:0]  pre_due_pick;
+  logic [2:0]  pre_any_pick;
+  logic        pre_any_found;
+  logic        pre_swap;
   logic        pre_hit;
 
   always_comb begin
-    pre_pick  = '0;
-    pre_found = 1'b0;
+    pre_due_pick  = '0;
+    pre_due       = 1'b0;
+    pre_any_pick  = '0;
+    pre_any_found = 1'b0;
     for (int n = 7; n >= 0; n--) begin
       logic [2:0] q;
       q = ds_pointer + 3'(n);
       if ({29'd0, q} < NUM_QUEUES) begin
-        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q) && !queue_flag(flush, q)) begin
-          pre_pick  = q;
-          pre_found = 1'b1;
+        if ((pending_count[q] != 5'd0) && queue_flag(head_valid, q)) begin
+          pre_any_pick  = q;
+          pre_any_found = 1'b1;
+          if (queue_flag(head_due, q)) begin
+            pre_due_pick = q;
+            pre_due      = 1'b1;
+          end
         end
       end
     end
+    pre_pick  = pre_due ? pre_due_pick : pre_any_pick;
+    pre_found = pre_any_found;
   end
+
+  assign pre_swap = pre_valid && pre_due && !queue_flag(head_due, pre_queue) && (pre_pick != pre_queue);
 
   assign pre_hit = pre_valid && (pre_queue == ds_pick) && (pre_index == queue_index(dispatch_index, ds_pick));
 
@@ -964,7 +997,7 @@ module txe_desc
 
   assign own_read_request = (ds_state == DS_READ) || (ds_state == DS_PRE_READ);
   assign own_read_queue   = (ds_state == DS_PRE_READ) ? pre_queue : ds_queue;
-  assign own_read_entry   = (ds_state == DS_PRE_READ) ? pre_index[3:0] : ds_index[3:0];
+  assign own_read_entry   = (ds_state == DS_PRE_READ) ? queue_index(dispatch_index, pre_queue)[3:0] : ds_index[3:0];
   assign probe_addr       = ds_word0[15:0];
 
   // Record of the descriptor at the head
@@ -1025,10 +1058,12 @@ module txe_desc
     endcase
   end
 
+  // A head is dispatched with its first load word, so that the look-ahead
+  // moves on while the head registers still fill
   always_comb begin
     dispatch       = '0;
     dispatch_event = '0;
-    if ((ds_state == DS_LOAD) && (ds_count == 2'd2)) begin
+    if ((ds_state == DS_LOAD) && (ds_count == 2'd0)) begin
       dispatch[QUEUE_WIDTH'(ds_queue)]       = 1'b1;
       dispatch_event[QUEUE_WIDTH'(ds_queue)] = 1'b1;
     end
@@ -1050,6 +1085,20 @@ module txe_desc
     end
   end
 
+  // The parked descriptor is read again from the cache once the copy ends
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      config_wait <= '0;
+    end else if (!link_up || !gate_busy) begin
+      config_wait <= '0;
+    end else begin
+      config_wait <= config_wait & ~flush;
+      if ((ds_state == DS_CONFIG) && !probe_ring && probe_gate_list) begin
+        config_wait[QUEUE_WIDTH'(ds_queue)] <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pre_valid <= 1'b0;
@@ -1059,6 +1108,8 @@ module txe_desc
       pre_valid <= 1'b1;
     end else if ((ds_state == DS_SCAN) && link_seen && !restore_wait && ds_found && !reset_record &&
                  !fault_found && (ds_pick == pre_queue)) begin
+      pre_valid <= 1'b0;
+    end else if ((ds_state == DS_SCAN) && pre_swap) begin
       pre_valid <= 1'b0;
     end
   end
@@ -1098,14 +1149,15 @@ module txe_desc
               ds_word1 <= pre_word1;
               ds_state <= DS_DECODE;
             end
-          end else if (link_seen && !restore_wait && pre_found && !pre_valid) begin
+          end else if (link_seen && !restore_wait && pre_found && (!pre_valid || pre_swap)) begin
             pre_queue <= pre_pick;
-            pre_index <= queue_index(dispatch_index, pre_pick);
             ds_state  <= DS_PRE_READ;
           end
         end
 
+        // The queue's head stays loaded, so its dispatch index holds still
         DS_PRE_READ: begin
+          pre_index <= queue_index(dispatch_index, pre_queue);
           if (own_read_grant) begin
             ds_state <= DS_PRE_WAIT;
           end
@@ -1177,7 +1229,8 @@ module txe_desc
           end
         end
 
-        // Gate list writes wait for the list copy, ring writes hold the ring
+        // Gate list writes wait for the list copy, ring writes hold the ring.
+        // A waiting write parks its ring and the scan goes on with the others.
         DS_CONFIG: begin
           ds_ring   <= probe_ring;
           ds_target <= probe_ring_queue;
@@ -1186,6 +1239,8 @@ module txe_desc
             ds_state <= DS_HOLD;
           end else if (!(probe_gate_list && gate_busy)) begin
             ds_state <= DS_EXECUTE;
+          end else begin
+            ds_state <= DS_SCAN;
           end
         end
 
