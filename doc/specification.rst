@@ -831,6 +831,13 @@ C at (1,486.72, 1,191.36) um. A larger netlist therefore raises the
 utilization above 46%. The floorplan script prints it, and the floorplan
 check requires at least 45%.
 
+The paged frame buffer (section 4.4) and its review fixes added about 9,300
+cells to the planned 46,000, mostly the 16 frame entries with their 64-bit
+starts and the row registers of the prefetch unit. The RTL of the release
+synthesizes to 55,049 cells at four queues and 72,661 at eight, under the
+ceiling of 74,000, and fills the frozen outline to 48.1% on the
+utilization script, 2.1 points above the 46% start.
+
 9.2 Timing per stage
 --------------------
 
