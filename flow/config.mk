@@ -8,7 +8,10 @@ export PROJECT_BUILD = $(PROJECT_ROOT)/build
 export DESIGN_NAME     = txe
 export DESIGN_NICKNAME = txe
 export PLATFORM        = sky130hd
-export NUM_CORES       = 6
+
+# Placement, trees and routing repeat exactly only at one thread count,
+# and the layouts of the paged frame buffer were judged at five
+export NUM_CORES       = 5
 
 # ================================================================
 # Inputs
