@@ -571,6 +571,16 @@ def case_backpressure():
         case.transmit(k % 2, 200 + 4 * k, tail + k)
     for k, left in enumerate((6, 5, 4, 3, 2, 1)):
         case.at(cycle_at(tail) + 20 + 130 * k, OP_TX_STALL, 10 | (left << 16))
+
+    # Frames posted after their launch time, so they are due before their
+    # fetch starts, behind a slow memory with gaps in the read data. Each
+    # must wait until its last row is written and carry its own bytes.
+    late = START + 172 * US
+    case.at(cycle_at(late) - 100, OP_AXI_LATENCY, 150)
+    case.transmit(2, 1400, late, available=cycle_at(late) + 50)
+    case.transmit(1, 96, late + 1, available=cycle_at(late) + 800)
+    case.transmit(2, 700, late + 2, available=cycle_at(late) + 800)
+    case.at(cycle_at(late) + 2500, OP_AXI_LATENCY, 12)
     return case
 
 
