@@ -541,7 +541,7 @@ def case_axi_errors():
 
 
 def case_backpressure():
-    case = new_case("backpressure", 19, 16000, "random ready and valid on every stream")
+    case = new_case("backpressure", 19, 20000, "random ready and valid on every stream")
     case.move_ring(0, 3, 0xA000, 4)
     first = START + 15 * US
     case.transmit(0, 300, first)
@@ -574,13 +574,18 @@ def case_backpressure():
 
     # Frames posted after their launch time, so they are due before their
     # fetch starts, behind a slow memory with gaps in the read data. Each
-    # must wait until its last row is written and carry its own bytes.
+    # must wait until its last row is written and carry its own bytes. Four
+    # rounds of three frames per queue spread them over the frame entries.
     late = START + 172 * US
     case.at(cycle_at(late) - 100, OP_AXI_LATENCY, 150)
-    case.transmit(2, 1400, late, available=cycle_at(late) + 50)
-    case.transmit(1, 96, late + 1, available=cycle_at(late) + 800)
-    case.transmit(2, 700, late + 2, available=cycle_at(late) + 800)
-    case.at(cycle_at(late) + 2500, OP_AXI_LATENCY, 12)
+    number = 0
+    for k in range(4):
+        posted = cycle_at(late) + 50 + 900 * k
+        for q in range(NUM_QUEUES):
+            for _ in range(3):
+                case.transmit(q, rng.randint(60, 700), late + number, available=posted)
+                number += 1
+    case.at(cycle_at(late) + 4000, OP_AXI_LATENCY, 12)
     return case
 
 
