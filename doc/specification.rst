@@ -1079,7 +1079,7 @@ reset_tx             reset of clk_tx alone in mid-traffic, status held off, move
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
 axi_errors           read errors, slow memory, eight bursts outstanding
-backpressure         random ready and valid on every stream
+backpressure         random ready and valid on every stream, frames due before their fetch behind a slow memory
 desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame

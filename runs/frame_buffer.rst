@@ -290,6 +290,13 @@ Mutant  Change                                                       Case that w
 95      head_staged raised for a head whose entry is not yet STAGED   a due head released while its fetch is pending
 ======  ===========================================================  ===============================================
 
+The backpressure run later gained frames posted after their launch time
+behind a slow memory, on every queue and frame entry, and catches 95: the
+mutant streams an earlier frame's bytes. The mutants check then caught 29
+of 30 mutants and 16 of 20 control mutants. Mutant 93 only moves the time
+at which a standing frame is tried again, by up to 256 cycles, and no run
+checks a start-time bound on such a frame, so it still survives.
+
 7 Not run
 =========
 
