@@ -127,7 +127,7 @@ netlists. The clock controller simulation passed with four seeds
 (``OCC_SEEDS="1 2 3 4"``) where its default is 32.
 
 5 Start rule and displacement
-============================
+=============================
 
 A later pass over the displacement rule changed four things (commits 90f2284
 and f2a4457). A queue's start now counts the first window that can still
@@ -195,7 +195,7 @@ Mutant  Change                                                      Case that wo
 ======  ==========================================================  ==============================================
 
 6 Bench failures after the merge
-===============================
+================================
 
 The bench cases added after the review failed three runs on the merged RTL
 of commit 97db7be (config, single_queue and slots, at four queues). Each was
