@@ -18,9 +18,10 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. The figures are
-those of run r20, the last whole sign-off, unless a table names another run.
-The block is not yet signed off.
+Every figure below that a layout run measured names its run. Run r34 is the
+sign-off run of release 1.0. The outline, the pins and the feed points did
+not change from run r20 to run r34, and their tables name run r20. The block
+is not signed off (README, release 1.0).
 
 2 Outline
 =========
@@ -42,7 +43,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   46.02%                                  r20
+Utilization of the L core   48.16%                                  r34
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -109,8 +110,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.54% (9.8 mV)                         r20
-Power at the workload       none                106 mW (estimate, see section 8)       r20
+Static drop per rail        3% (54 mV)          0.57% (10.2 mV)                        r34
+Power at the workload       none                117 mW (estimate, see section 8)       r34
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -149,12 +150,12 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.007 ns         3.546 ns        0.539 ns  r20
-func, capture  slow    clk_sys   2.222 ns         2.489 ns        0.267 ns  r20
-func, capture  fast    clk_tx    1.119 ns         1.329 ns        0.210 ns  r20
-func, capture  fast    clk_sys   0.822 ns         0.928 ns        0.107 ns  r20
-shift          slow    scan_clk  3.293 ns         3.861 ns        0.569 ns  r20
-shift          fast    scan_clk  1.221 ns         1.442 ns        0.221 ns  r20
+func, capture  slow    clk_tx    3.128 ns         3.618 ns        0.490 ns  r34
+func, capture  slow    clk_sys   1.997 ns         2.244 ns        0.247 ns  r34
+func, capture  fast    clk_tx    1.210 ns         1.402 ns        0.192 ns  r34
+func, capture  fast    clk_sys   0.758 ns         0.855 ns        0.097 ns  r34
+shift          slow    scan_clk  3.348 ns         3.861 ns        0.513 ns  r34
+shift          fast    scan_clk  1.266 ns         1.492 ns        0.227 ns  r34
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
@@ -332,12 +333,12 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     681 or 682  r24
-13 to 15  clk_sys   3      605         r24
+0 to 12   clk_tx    13     848 or 849  r34
+13 to 15  clk_sys   3      622 or 623  r34
 ========  ========  =====  ==========  ===
 
-A load therefore takes 682 shift edges and the five held-back edges, which
-is 27.5 us at 25 MHz. The scan inputs have a buffer at the pin, and the
+A load therefore takes 849 shift edges and the five held-back edges, which
+is 34.2 us at 25 MHz. The scan inputs have a buffer at the pin, and the
 chains are stitched by location.
 
 8 Estimates
@@ -357,16 +358,16 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r20, from sign-off with
+The table gives the worst slack of each mode in run r34, from sign-off with
 the 5% derate and the setup uncertainties. The worst paths include macro
 paths, so the figures are estimates.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     +0.921 ns  +2.939 ns   +3.575 ns   +0.148 ns (ff)  r20
-shift    +4.609 ns  +7.458 ns   +8.645 ns   +0.137 ns (ff)  r20
-capture  +0.921 ns  +2.939 ns   +3.575 ns   +0.148 ns (ff)  r20
+func     +0.769 ns  +2.869 ns   +3.620 ns   +0.139 ns (ff)  r34
+shift    +4.081 ns  +7.197 ns   +8.523 ns   +0.129 ns (ff)  r34
+capture  +0.769 ns  +2.869 ns   +3.620 ns   +0.139 ns (ff)  r34
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views

@@ -122,4 +122,5 @@ r24_occ_delays.rst             r24      clock controllers simulated with the lay
 handoff_readback.rst           none     hand-off views per mode and corner, read back against sign-off
 frame_buffer.rst               none     paged frame buffer: bench before and after, synthesis, review fixes
 r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing and trim in the ECO stage
+r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
 =============================  =======  ==================================================================

@@ -32,3 +32,4 @@ r30,K,GDS and whole sign-off from a clean checkout,,,48.1,1.183,0.000,,,1.183,,0
 r31,K,GDS with the ECO stage,,,48.1,1.150,0.000,,,1.150,,0.125,12,,0,7.5,r25_paged_closure.rst
 r32,K,GDS with the ECO stage,,,48.1,0.987,0.000,,,0.987,,0.116,12,,0,7.5,r25_paged_closure.rst
 r33,L,GDS with the ECO stage and tree sizing,,,48.1,1.314,0.000,,,1.314,,0.083,24,,0,7.5,r25_paged_closure.rst
+r34,M,GDS and whole sign-off from a clean checkout (release 1.0),55551,,48.2,0.769,0.000,,,0.769,,0.129,1,1,0,62.2,r34_release.rst

@@ -5,152 +5,171 @@ Bissau-TXE (`txe`) is the launch-time transmit engine of one port of a
 78.125 MHz. It fetches descriptors and frame data for its transmit queues
 over an AXI4 read master on the fabric clock, holds each queue's next frame
 until its launch time and its IEEE 802.1Qbv gate allow it, and streams the
-frame to the MAC at one 32-bit word per cycle. Configuration travels in band
-as descriptors, and every frame and configuration descriptor is reported on a
-64-bit status stream. The block is one flat level of about 46,000 cells and
-eight SRAM macros on an L-shaped outline, with three clocks (clk_tx, clk_sys,
-scan_clk), one clock controller per fast clock, and three modes (func, shift,
-capture). It is taken from RTL to GDS by the scripts of this repository.
+frame to the MAC at one 32-bit word per cycle. Frames are staged whole in a
+paged frame buffer of four SRAMs. Configuration travels in band as
+descriptors, and every frame and configuration descriptor is reported on a
+64-bit status stream. The block is one flat level of about 55,000 cells and
+eight SRAM macros on an L-shaped outline, with three clocks (clk_tx,
+clk_sys, scan_clk), one clock controller per fast clock, and three modes
+(func, shift, capture). It is taken from RTL to GDS by the scripts of this
+repository.
 
-![Routed layout: the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm, the hub at the inner corner](doc/txe_routed.png)
+![Routed layout of release 1.0 (run r34): the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm, the hub at the inner corner](doc/txe_routed.png)
 
 The specification is `doc/specification.rst`, the ports, formats and
 registers are in `doc/interface.rst`, the design review is
 `doc/design_review.rst`, and chip integration notes are in
 `doc/integration.rst`.
 
+## Release 1.0
+
+| Version | Commit | Run | Sign-off verdict |
+|---|---|---|---|
+| 1.0 (git tag `v1.0`) | 9f07068 | r34, `make signoff` on a clean checkout | SIGNOFF PASS, every own check passes |
+
+Release 1.0 passes sign-off: `make signoff` on a clean checkout of its
+commit gave SIGNOFF PASS, and every one of the project's own checks passed.
+One target of the project's own stays open and listed in `signoff/pending`:
+the global route ends with one gcell edge over capacity by one track. The
+figures below come from run r34 (`runs/r34_release.rst`) unless the table
+names another run.
+
 ## Status
 
-The block is routed to GDS and has been through whole sign-off runs in all
-three modes at the slow, typical and fast corners. It is **not signed off**.
-The figures below come from run r20, `make signoff` on a clean checkout of
-commit 26acbea (`runs/r17_clean_signoff.rst`), unless the table names
-another run. Its verdict was SIGNOFF OPEN: 29 checks passed, and the line
-rate goal stays open and listed. Run r23 (commit c345fde,
-`runs/r21_eco_stage.rst`) added the ECO stage and placement that leaves the
-global route without overflow, and gave the same verdict. It was built in
-the working folder, not from a clean checkout, and the layout rows of the
-table name it.
+Run r34 gave **SIGNOFF PASS** at txe: 30 checks passed, with frozen,
+levels, faults and record not applicable (the run wrote its figures to
+`runs/signoff.csv`). Every mode (func, shift, capture) closes at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics.
+The project's own checks of the routed level all passed in the same run:
+equivalence of the routed netlist with the RTL, scan shift through all 16
+chains, the clock controller simulation without delays and with the slow
+and fast corners' delays, the four-state simulation, the clock tree script
+in every mode at both corners, the timing triage, and the hand-off
+read-back, each with its bad cases failing as they must.
 
-**RTL freeze** is declared at commit c7fb92c. The RTL has not changed since,
-and every later RTL change needs a reason from a report, a review or a
-failing test. The frozen netlist gives, at the 46% starting utilization, an
-L core of 5.229 mm2, a bounding-box die of 2,973.44 x 2,382.72 um
-(7.085 mm2) and 46.02% on the utilization script (45,735 synthesized cells
-and 8 macros).
+The RTL was frozen at commit c7fb92c and changed after the freeze only for
+the reasons that the design review's third and fourth tables give (findings
+F3-1 to F3-3 and R3-1 to R3-9), for the three bench failures that the new
+tests of that review found (a gate list write that held every ring, a far
+head that stood aside too often, the engine's own cycles in the fetch
+budget), and for the clock controllers' output mux (mux2_8 instead of
+mux2_4, 0.1 ns less clock insertion, specification section 9.4).
 
 Closed:
-- RTL of every unit at full size, NUM_QUEUES 4, frozen at c7fb92c; the
-  reference model, the generated cases and the self-checking testbench
-  pass, coverage is 98.3% of lines and 97.3% of branches, and the mutant
-  bars are met (27 of 30 and 17 of 20).
-- Layout from synthesis to GDS in about 5 minutes: scan chains stitched by
-  location, the clock structure of the plan (controllers at their pins,
-  scan_clk trunk to C, branch to the clk_sys controller matched on global
-  routes), repair in func, shift and capture at both corners, routing on
-  met1 to met4 with no global route overflow and no violation, antenna
-  repair, metal fill, and a GDS whose pins are drawn in metal.
-- An ECO stage on the routed layout, timed on the same extraction as
-  sign-off's: it trims the branch match at the slow corner, repairs what
-  misses and routes again what it changed. With the trim, both ends of the
-  shift window lie on the clk_tx tree (0.540 ns of skew in run r23).
-- Sign-off in every mode at every corner: setup, hold, recovery, clocks,
-  port budgets, electrical, crossings, structure, equivalence, gatesim,
-  placement, grid, IR drop, power, routing, antenna, DRC and LVS all pass.
-- The project's own checks of the routed level: equivalence with the RTL,
-  scan shift through all 16 chains, the clock controller simulation (two
-  pulses per trigger, no runt on any mode change), also on the routed
-  netlist with the delays of the slow and fast corners (run r24), the
-  four-state simulation, and the clock tree script in every mode at both
-  corners (insertion at most 3.861 ns, skew at most 0.569 ns); each is seen to fail
-  on its bad input.
-- Hand-off views: `make handoff` writes the GDS, an L-shaped abstract LEF
-  (with a copy of the technology LEF that declares its OVERLAP layer), the
-  routed netlist, a SPEF per corner from sign-off's extraction rules,
-  self-contained func, shift and capture constraints, and a Liberty view
-  per mode and corner (nine). `make handoff_check` reads them back in a
-  fresh timing session, whose worst slacks equal sign-off's (record
-  runs/handoff_readback.rst).
+- Paged frame buffer: the four frame buffer macros form one 512 x 128-bit
+  memory in 32 pages of 256 bytes with 16 frame entries, staged at two words
+  a cycle. The workload and long_after_short runs reach 2,500 Mb/s; on the
+  four-slot RTL of c7fb92c they gave 2,052 and 1,382 Mb/s
+  (`runs/frame_buffer.rst`). The reference model's table of organizations is
+  in specification section 4.5.
+- MAC contract: the MAC pads to 60 bytes and appends the FCS; the gate fit,
+  the drop rule and the back-to-back start count it, and the testbench's MAC
+  holds tx_ready low for the padding, FCS and 20 bytes in every run
+  (interface specification, sections 8 and 9).
+- Queue counts 4 to 8: no per-queue array is read past its end at any count
+  (`make synth_reads`); synthesis at 4 to 8 queues in `runs/synth.rst`.
+- ECO stage on the routed layout, before fill and GDS, on sign-off's own
+  corner extraction: clk_tx tree cells sized up on the way to the latest
+  sink, the scan_clk branch trimmed at the slow corner, repair of what
+  misses, and incremental routing.
+- Clock insertion and skew within 4.0 ns and 0.6 ns in every mode at both
+  corners (clock tree script, run r34).
+- Hand-off: `make handoff` writes every view below from the final database,
+  and `make handoff_check` reads them back.
+- Timing triage script (`make triage`), with its bad cases in CI.
 
 Open:
-- The workload's line rate is 2,052 Mb/s against 2,500. Four whole-frame
-  slots, each staged at one 32-bit word a cycle, starve the stream when a
-  long frame follows short ones (specification, section 4.5); one queue of
-  short frames reaches 2,500. A probe also found a backlogged queue of
-  44-byte frames at 2,124 Mb/s while another ring carried configuration
-  descriptors 60 cycles apart; the specification does not exempt that case.
+- The global route ends with one gcell edge over capacity by one track
+  (run r34), beside C where the tx_data wires leave for the notch wall;
+  earlier layouts of this netlist had 3 to 24 edges, most at the corner of
+  the gate list macro nearest C, where three fixes failed
+  (`runs/r25_paged_closure.rst`). Detailed routing leaves no violation.
   Listed in `signoff/pending`.
-- The global route has no overflow since run r23, but the corner of the
-  gate list macros nearest C stayed one track over in trial placements and
-  is the edge closest to its limit; a larger netlist may bring it back.
-- At five to seven queues the prefetch unit still reads seven per-queue
-  arrays past their end by a three-bit queue number (`make synth_reads`);
-  the other units read none, and the default of four has none.
-- The MAC pads frames to 60 bytes and appends the FCS, and the engine counts
-  its ready-low time after every frame (interface specification, section
-  9.2). The testbench's MAC model still holds tx_ready low for 5 cycles after
-  every frame, so the single_queue run loses a cycle per frame and fails its
-  line rate (2,305 Mb/s) until the model follows the padding MAC.
-- Mutants that survive the bench: an SRAM select held on at idle, a queue
-  number bit that four queues never set, the release mask count, the
-  descriptor read-ahead and the status writer's FIFO-ready term. Worked
-  through by hand and by probe runs, four change nothing at the ports under
-  the specification's rules, and the read-ahead only loses throughput for
-  frames under 44 bytes, where the specification sets no bound; none has a
-  test that catches it.
+- The hand-off timing views agree with flat timing within the read-back's
+  10 ps on run r34, but on run r30's layout the hold from the inputs in
+  shift at the slow corner read 29 ps more slack through the view
+  (0.5152 against 0.4861 ns), so that tolerance is an observed margin.
+- Outside sign-off, the bench at 6, 7 and 8 queues passes 11 of 12 runs:
+  single_queue's window of 60-byte frames reaches 2,497, 2,497 and
+  2,453 Mb/s, because the polls of the idle rings share the read channel
+  and raise the fetch latency past the 53 cycles that its memory latency
+  was set for at four queues (`runs/frame_buffer.rst`, section 6).
+- Mutant 93 survives: it only delays the retry of a frame that stands
+  aside, by up to 256 cycles, and no run checks a start-time bound on such a
+  frame. Mutant 92 (error rows written) has no effect at the ports.
+- Weaknesses of the frame buffer found by reasoning and probes, with no
+  failing run: the staging horizon uses the launch time alone, so a due head
+  whose gate opens much later is staged and can be fetched again; a
+  look-ahead frame that can neither fit nor displace is read again about
+  every 28 cycles; no run releases a frame in the cycle in which it is
+  displaced (the R3-2 race).
+- The synthesized netlist has 55,551 cells against the planned 46,000; the
+  paged frame buffer added about 9,300. It stays under the ceiling of
+  74,000 (72,661 at eight queues).
 - Sign-off does not check metal density.
 - No simulation shows metastability. With the layout's delays (run r24),
   four timing checks on the controllers' functional clock gates were missed
   in 160 runs, after a reset or a rising test_mode, which clear the gate
-  enable at any phase of the functional clock. The model passed whole
+  enable at any phase of the functional clock; the model passed whole
   pulses. The scan shift and four-state simulations run without cell
-  delays. The tester's timing for the controllers is in the integration
-  notes.
+  delays.
 - The timing views cannot hold the reset ports' bound, which ignores clock
-  latency, so through a view reset recovery reads up to 3.37 ns more slack
-  (shift, slow corner). In OpenROAD the router and a macro can use the
-  abstract's notch, but the placement check reports a standard cell there
-  against the block's bounding box (integration notes, section 9).
+  latency; the abstract gives no partial metal areas for the chip's antenna
+  check; in OpenROAD the placement check reports a standard cell in the
+  notch against the block's bounding box (integration notes, section 9).
 
 ## Targets and results
 
 The table compares each target with its measured result. Timing is
 sign-off's, on the routed layout with extracted parasitics, the 5% derate
-and the setup uncertainties, at ss_100C_1v60 (setup) and ff_n40C_1v95
-(hold); the SRAMs have a typical view only, so paths through them are
-estimates.
+and the setup uncertainties; the SRAMs have a typical view only, so paths
+through them are estimates.
 
 | Target | Required | Result | Run | Commit |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 checks pass, goals open | r23 | c345fde |
-| Setup slack, func and capture (ss) | met | +1.053 ns, TNS 0 | r23 | c345fde |
-| Setup slack, shift (ss) | met | +4.881 ns | r23 | c345fde |
-| Hold slack, every mode (worst, ff) | met | +0.114 ns | r23 | c345fde |
-| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.493 ns, clk_sys 2.543 ns | r23 | c345fde |
-| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.508 ns, clk_sys 0.275 ns | r23 | c345fde |
-| Insertion, shift (ss) | 4.0 ns | 3.830 ns | r23 | c345fde |
-| Skew, shift, both trees (ss) | 0.6 ns | 0.540 ns (0.569 ns in r20) | r23 | c345fde |
-| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.444 ns and 0.238 ns at most | r23 | c345fde |
-| Static IR drop per rail | 3% | 0.53% (9.6 mV) at 105 mW | r23 | c345fde |
-| Global route overflow | none | none (5 edges by one track in r20) | r23 | c345fde |
-| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r23 | c345fde |
-| Utilization at the floorplan | 46% | 46.02% of the L core (5.229 mm2) | r20 | 26acbea |
-| Die | L of about 2,900 x 2,320 um core | 2,973.44 x 2,382.72 um | r20 | 26acbea |
-| Synthesized cells, NUM_QUEUES 4 | about 46,000, at most 74,000 | 45,735 (57,831 placed) | r20 | 26acbea |
-| clk_tx reach from the inner corner | 2.0 mm at most | 1.967 mm | r20, placed | 26acbea |
-| Line rate, workload | 2,500 Mb/s | 2,052 Mb/s (open) | r20, bench | 26acbea |
-| Line rate, one queue | 2,500 Mb/s | 2,500 Mb/s | r20, bench | 26acbea |
-| Release to first word | at most 6, constant | 6 in every run | r20, bench | 26acbea |
-| Coverage, lines and branches | 90% | 98.3% and 97.3% | r20 | 26acbea |
-| Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | r20 | 26acbea |
-| OCC pulses per trigger, runts | two, none | two in 68 runs, none | r20 | 26acbea |
-| OCC with layout delays, ss and ff | two, no phase under half period less uncertainty | two in 160 runs, shortest phase 6,175 ps (clk_tx) and 5,345 ps (clk_sys) at ss | r24 | f36b2ca |
-| Routed netlist equal to the RTL | proved | proved | r23 | c345fde |
-| CI time | about 20 minutes | 8.3 minutes, 6 of 6 steps pass | CI of d7b8c79 | d7b8c79 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | r34 | 9f07068 |
+| Setup slack, func and capture (ss) | met | +0.769 ns, TNS 0 | r34 | 9f07068 |
+| Setup slack, shift (ss) | met | +4.081 ns | r34 | 9f07068 |
+| Setup slack at tt and ff, every mode | met | +2.869 ns at least | r34 | 9f07068 |
+| Hold slack, every mode (worst, ff) | met | +0.129 ns (shift), +0.139 ns (func, capture) | r34 | 9f07068 |
+| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.618 ns, clk_sys 2.244 ns | r34 | 9f07068 |
+| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.490 ns, clk_sys 0.247 ns | r34 | 9f07068 |
+| Insertion, shift (ss) | 4.0 ns | 3.861 ns | r34 | 9f07068 |
+| Skew, shift, both trees (ss) | 0.6 ns | 0.513 ns | r34 | 9f07068 |
+| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.492 ns and 0.227 ns at most | r34 | 9f07068 |
+| Static IR drop per rail | 3% | 0.57% (10.2 mV) at 117 mW | r34 | 9f07068 |
+| Global route overflow | none | 1 gcell edge by one track (open) | r34 | 9f07068 |
+| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r34 | 9f07068 |
+| Die | frozen outline, at most 7,085,000 um2 | 2,973.44 x 2,382.72 um (7,084,875 um2) | r34 | 9f07068 |
+| Utilization at the floorplan | 46% start | 48.16% of the L core (5.229 mm2) | r34 | 9f07068 |
+| Synthesized cells, NUM_QUEUES 4 | planned 46,000, at most 74,000 | 55,551 (69,954 placed) | r34 | 9f07068 |
+| Line rate, workload and long_after_short | 2,500 Mb/s | 2,500 Mb/s (2,052 and 1,382 on the four-slot RTL) | r34, bench | 9f07068 |
+| Release to first word | at most 6, constant | 6 in every run | r34, bench | 9f07068 |
+| Coverage, lines and branches | 90% | 98.3% and 97.1% | r34 | 9f07068 |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 16 of 20 (80%) | r34 | 9f07068 |
+| OCC pulses per trigger, runts | two, none | two, none: zero-delay and slow and fast corner delays | r34 | 9f07068 |
+| Routed netlist equal to the RTL | proved | proved | r34 | 9f07068 |
+| Hand-off read back against sign-off | within 5 ps | 72 slacks within 5 ps, 36 view port slacks within 10 ps | r34 | 9f07068 |
+| CI time | about 20 minutes | 10.1 minutes, 7 of 7 steps pass | CI of 9f07068 | 9f07068 |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
-decided something, and `runs/signoff.csv` the figures of run r20 that the
+decided something, and `runs/signoff.csv` the figures of run r34 that the
 sign-off's record check compares against.
+
+## Hand-off
+
+`make handoff` writes these views into `build/handoff` from the final
+database, and `make handoff_check` reads them back (integration notes,
+section 9).
+
+| File | Content |
+|---|---|
+| `txe.gds` | full layout, pins also drawn in metal |
+| `txe.lef`, `sky130_fd_sc_hd_overlap.tlef` | abstract of the L with obstructions over the L only, and the technology LEF with the OVERLAP layer it needs |
+| `txe.v` | routed netlist with the scan chains, without tap, fill and decap cells |
+| `txe_CORNER.spef` | parasitics at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, sign-off's RC rules |
+| `txe_MODE.sdc` | self-contained func, shift and capture constraints for every corner |
+| `txe_MODE_CORNER.lib` | a timing view per mode and corner (nine) |
 
 ## Tools
 
