@@ -104,7 +104,7 @@ table keeps its findings in the same form.
 ====  ========================================================================  ========  =========================================================================  ===============================
 ID    Failing case                                                              Severity  Fix                                                                        Covered by
 ====  ========================================================================  ========  =========================================================================  ===============================
-H4-1  hand-off constraints sourced a helper of the sign-off installation        serious   each mode's constraints written from a timing session, self-contained      handoff_check
+H4-1  hand-off constraints sourced a Tcl file of the sign-off installation      serious   each mode's constraints written from a timing session, self-contained      handoff_check
 H4-2  Liberty views for func only, from the flow's nominal extraction           serious   a view per mode at three corners, each from its own corner's extraction    handoff_check
 H4-3  one nominal SPEF                                                          moderate  one SPEF per corner with sign-off's RC rules                               handoff_check
 H4-4  the abstract was a rectangle that kept the notch open only by its shapes  moderate  L outline as OVERLAP shapes, obstructions over the L only, pins cut out    handoff_check

@@ -25,7 +25,7 @@ handoff_check_bad`` 87 s after it.
 ===============
 
 The earlier hand-off copied the sign-off constraints, which source a
-helper from the sign-off installation, so they did not load at chip level.
+Tcl file from the sign-off installation, so they did not load at chip level.
 It had Liberty views of func alone, written from the flow's single nominal
 extraction, handed off that extraction as the SPEF, and gave an abstract
 that was a rectangle with the notch left open. The table compares the
