@@ -122,3 +122,9 @@ max    = 0
 [[goal]]
 figure = "die_area_um2"
 max    = 7085000
+
+# Workload power at the typical corner, from release 1.1 on; release 1.0
+# gave 116.5 mW with no register clock-gated
+[[goal]]
+figure = "power_mw"
+max    = 85
