@@ -169,6 +169,7 @@ module txe #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   txe_fetch #(.NUM_QUEUES(NUM_QUEUES), .DATA_DEPTH(16)) u_fetch (
+    .test_enable (scan_en),
     .clk         (clk_sys_root),
     .rst_n       (rst_sys_sync_n),
     .tx_in_reset (tx_in_reset),
@@ -195,6 +196,7 @@ module txe #(
   // Ring updates queued before a reset of clk_tx alone must still reach the
   // fetch unit's ring copy, so the write side is cleared only by a full reset
   txe_cdc_fifo #(.WIDTH(64), .DEPTH(8)) u_req_fifo (
+    .test_enable (scan_en),
     .wr_clk   (clk_tx_root),
     .wr_rst_n (rst_full_tx_n),
     .wr_valid (req_wr_valid),
@@ -210,6 +212,7 @@ module txe #(
   );
 
   txe_cdc_fifo #(.WIDTH(74), .DEPTH(16)) u_data_fifo (
+    .test_enable (scan_en),
     .wr_clk   (clk_sys_root),
     .wr_rst_n (rst_sys_sync_n),
     .wr_valid (data_wr_valid),
@@ -226,6 +229,7 @@ module txe #(
 
   // Status records survive a reset of one domain alone
   txe_cdc_fifo #(.WIDTH(64), .DEPTH(8)) u_sts_fifo (
+    .test_enable (scan_en),
     .wr_clk   (clk_tx_root),
     .wr_rst_n (rst_full_tx_n),
     .wr_valid (sts_wr_valid),
@@ -469,6 +473,7 @@ module txe #(
   logic [127:0]                 write_data;
 
   txe_regs #(.NUM_QUEUES(NUM_QUEUES)) u_regs (
+    .test_enable       (scan_en),
     .clk               (clk_tx_root),
     .rst_n             (rst_full_tx_n),
     .probe_addr        (probe_addr),
@@ -494,6 +499,7 @@ module txe #(
   );
 
   txe_desc #(.NUM_QUEUES(NUM_QUEUES)) u_desc (
+    .test_enable      (scan_en),
     .clk              (clk_tx_root),
     .rst_n            (rst_tx_sync_n),
     .rst_full_n       (rst_full_tx_n),
@@ -561,6 +567,7 @@ module txe #(
   );
 
   txe_gate #(.NUM_QUEUES(NUM_QUEUES)) u_gate (
+    .test_enable       (scan_en),
     .clk               (clk_tx_root),
     .rst_n             (rst_tx_sync_n),
     .rst_full_n        (rst_full_tx_n),
@@ -594,6 +601,7 @@ module txe #(
   );
 
   txe_heads #(.NUM_QUEUES(NUM_QUEUES)) u_heads (
+    .test_enable     (scan_en),
     .clk             (clk_tx_root),
     .rst_n           (rst_tx_sync_n),
     .load_valid      (load_valid),
@@ -633,6 +641,7 @@ module txe #(
   );
 
   txe_select #(.NUM_QUEUES(NUM_QUEUES)) u_select (
+    .test_enable     (scan_en),
     .clk             (clk_tx_root),
     .rst_n           (rst_tx_sync_n),
     .eligible        (eligible),
@@ -653,6 +662,7 @@ module txe #(
   );
 
   txe_release #(.NUM_QUEUES(NUM_QUEUES)) u_release (
+    .test_enable     (scan_en),
     .clk             (clk_tx_root),
     .rst_n           (rst_tx_sync_n),
     .ptp_time        (ptp_time),
@@ -685,6 +695,7 @@ module txe #(
   );
 
   txe_prefetch #(.NUM_QUEUES(NUM_QUEUES)) u_prefetch (
+    .test_enable      (scan_en),
     .clk              (clk_tx_root),
     .rst_n            (rst_tx_sync_n),
     .link_up          (link_up),
@@ -743,6 +754,7 @@ module txe #(
   );
 
   txe_stream #(.NUM_QUEUES(NUM_QUEUES)) u_stream (
+    .test_enable     (scan_en),
     .clk             (clk_tx_root),
     .rst_n           (rst_tx_sync_n),
     .release_valid   (release_valid),
@@ -779,6 +791,7 @@ module txe #(
   );
 
   txe_status #(.NUM_QUEUES(NUM_QUEUES), .DEPTH(8)) u_status (
+    .test_enable    (scan_en),
     .clk_tx         (clk_tx_root),
     .rst_tx_n       (rst_tx_sync_n),
     .clk_sys        (clk_sys_root),

@@ -14,6 +14,9 @@ module txe_cdc_fifo #(
 
   input  logic                     rd_clk,
   input  logic                     rd_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                     rd_valid,
   input  logic                     rd_ready,
   output logic [WIDTH-1:0]         rd_data,

@@ -18,6 +18,9 @@ module txe_desc
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         rst_full_n,
   input  logic                         rst_link_n,
 

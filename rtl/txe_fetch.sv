@@ -16,6 +16,9 @@ module txe_fetch
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                    test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                          tx_in_reset,
 
   // Request FIFO, read side

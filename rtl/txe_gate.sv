@@ -8,6 +8,9 @@ module txe_gate
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                         rst_full_n,
 
   // Wire time and the earliest start the heads are judged at

@@ -10,6 +10,9 @@ module txe_heads
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Head load, one 32-bit word a cycle
   input  logic                         load_valid,

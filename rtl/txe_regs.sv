@@ -6,6 +6,9 @@ module txe_regs #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Address class of the configuration descriptor at the head
   input  logic [15:0]                  probe_addr,

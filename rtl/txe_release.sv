@@ -14,6 +14,9 @@ module txe_release
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [63:0]            ptp_time,
   input  logic [63:0]            mac_offset,

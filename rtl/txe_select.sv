@@ -6,6 +6,9 @@ module txe_select #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic [NUM_QUEUES-1:0]        eligible,
   input  logic [NUM_QUEUES-1:0][63:0]  launch_time,

@@ -9,6 +9,9 @@ module txe_status #(
   input  logic                   rst_tx_n,
   input  logic                   clk_sys,
   input  logic                   rst_sys_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                 test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Status FIFO write side
   input  logic [$clog2(DEPTH):0] fifo_count,

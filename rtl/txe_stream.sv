@@ -8,6 +8,9 @@ module txe_stream
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Release and the released head
   input  logic                         release_valid,
