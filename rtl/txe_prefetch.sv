@@ -18,9 +18,7 @@ module txe_prefetch
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
   input  logic                         link_up,
 
   // Heads
@@ -179,10 +177,15 @@ module txe_prefetch
   // ================================================================
 
   logic [FRAME_ENTRIES-1:0][2:0]  entry_state;
+  logic [FRAME_ENTRIES-1:0][4:0]  entry_first;
+
+  // Each entry is loaded on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [FRAME_ENTRIES-1:0][2:0]  entry_queue;
   logic [FRAME_ENTRIES-1:0][7:0]  entry_index;
   logic [FRAME_ENTRIES-1:0][63:0] entry_time;
-  logic [FRAME_ENTRIES-1:0][4:0]  entry_first;
+  /* verilator lint_on MULTIDRIVEN */
+
   logic [FRAME_ENTRIES-1:0][2:0]  entry_next;
   logic [FRAME_ENTRIES-1:0]       entry_drop;
   logic [FRAME_ENTRIES-1:0]       entry_head;
@@ -452,6 +455,8 @@ module txe_prefetch
   logic [11:0] cand_length;
   logic        cand_reserved;
   logic        cand_has_entry;
+  logic        take_ready;
+  logic        take_early;
   logic        take_entry;
   logic        alloc_take;
   logic        request_take;
@@ -476,8 +481,10 @@ module txe_prefetch
   end
 
   assign cand_early   = (head_yield == '0) || (cand_key < yield_key);
-  assign take_entry   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || (cand_near && cand_early)) &&
-                        free_entry_found && ({2'd0, cand_pages} <= free_pages);
+  assign take_ready   = (pf_state == PF_FIT) && !cand_abort && cand_live && (cand_head || cand_near) && free_entry_found &&
+                        ({2'd0, cand_pages} <= free_pages);
+  assign take_early   = cand_head || cand_early;
+  assign take_entry   = take_ready && take_early;
   assign alloc_take   = (pf_state == PF_ALLOC) && cand_reserved && !cand_abort && free_page_found;
 
   // A candidate given up while its pages are reserved frees its entry
@@ -598,24 +605,11 @@ module txe_prefetch
       pf_state      <= PF_SCAN;
       scan_pointer  <= '0;
       cand_queue    <= '0;
-      cand_index    <= '0;
       cand_head     <= 1'b0;
       cand_abort    <= 1'b0;
-      cand_word0    <= '0;
-      cand_time     <= '0;
-      cand_key      <= '0;
-      cand_known    <= 1'b0;
-      cand_pages    <= '0;
-      cand_live     <= 1'b0;
-      cand_near     <= 1'b0;
       cand_handle   <= '0;
       alloc_count   <= '0;
       victim_scan   <= '0;
-      victim_found  <= 1'b0;
-      victim_handle <= '0;
-      victim_head   <= 1'b0;
-      victim_index  <= '0;
-      victim_key    <= '0;
       cand_first    <= '0;
     end else begin
       // A finish of the candidate's queue may concern the candidate itself,
@@ -641,9 +635,6 @@ module txe_prefetch
         end
 
         PF_PICK: begin
-          cand_index <= cand_head ? queue_byte(head_index, cand_queue) :
-                        ring_wrap(queue_byte(dispatch_index, cand_queue) + {6'd0, queue_pair(lookahead, cand_queue)},
-                                  queue_nibble(ring_log2, cand_queue));
           if (cand_head ? queue_bit(head_unstaged, cand_queue) : queue_bit(ahead_room, cand_queue)) begin
             pf_state <= PF_READ;
           end else begin
@@ -659,20 +650,12 @@ module txe_prefetch
 
         PF_WAIT: begin
           if (read_valid) begin
-            cand_word0 <= read_word0;
-            cand_time  <= read_word1;
-            pf_state   <= PF_CHECK;
+            pf_state <= PF_CHECK;
           end
         end
 
-        // Skip what is not a frame, find the key and page count otherwise
-        // A frame past the head never starts before the head
+        // Skip what is not a frame
         PF_CHECK: begin
-          cand_key   <= max64(cand_time, cand_bound);
-          cand_known <= queue_bit(window_valid, cand_queue);
-          cand_pages <= 4'((cand_length + 12'd255) >> 8);
-          cand_live  <= cand_still_head;
-          cand_near  <= (cand_time <= stage_limit);
           if (cand_abort || !cand_still_head || !cand_valid_frame || (!cand_head && cand_has_entry)) begin
             pf_state <= PF_SCAN;
           end else begin
@@ -681,10 +664,8 @@ module txe_prefetch
         end
 
         PF_FIT: begin
-          victim_scan  <= '0;
-          victim_found <= 1'b0;
-          victim_key   <= '0;
-          alloc_count  <= '0;
+          victim_scan <= '0;
+          alloc_count <= '0;
           if (take_entry) begin
             cand_handle <= free_entry;
             pf_state    <= PF_ALLOC;
@@ -695,18 +676,10 @@ module txe_prefetch
           end
         end
 
-        // Staged frame that can start latest among those the head may take
         PF_VICTIM: begin
           victim_scan <= victim_scan + 5'd1;
           if (victim_scan == 5'd17) begin
             pf_state <= PF_DECIDE;
-          end
-          if (weigh_take) begin
-            victim_found  <= 1'b1;
-            victim_handle <= weigh_handle;
-            victim_head   <= weigh_head;
-            victim_index  <= weigh_index;
-            victim_key    <= weigh_key;
           end
         end
 
@@ -760,6 +733,113 @@ module txe_prefetch
     end
   end
 
+  // ================================================================
+  // Candidate and victim registers
+  // ================================================================
+
+  logic index_load;
+  logic word_load;
+  logic check_load;
+  logic victim_load;
+  logic index_clock;
+  logic word_clock;
+  logic check_clock;
+  logic victim_clock;
+
+  assign index_load  = (pf_state == PF_PICK);
+  assign word_load   = (pf_state == PF_WAIT) && read_valid;
+  assign check_load  = (pf_state == PF_CHECK);
+  assign victim_load = (pf_state == PF_FIT) || ((pf_state == PF_VICTIM) && weigh_valid);
+
+  // Ring index of the candidate
+  txe_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (test_enable),
+    .gclk        (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_index <= '0;
+    end else begin
+      cand_index <= cand_head ? queue_byte(head_index, cand_queue) :
+                    ring_wrap(queue_byte(dispatch_index, cand_queue) + {6'd0, queue_pair(lookahead, cand_queue)},
+                              queue_nibble(ring_log2, cand_queue));
+    end
+  end
+
+  // Descriptor words
+  txe_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_enable),
+    .gclk        (word_clock)
+  );
+
+  always_ff @(posedge word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_word0 <= '0;
+      cand_time  <= '0;
+    end else begin
+      cand_word0 <= read_word0;
+      cand_time  <= read_word1;
+    end
+  end
+
+  // Key and page count. A frame past the head never starts before the head.
+  txe_clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (check_load),
+    .test_enable (test_enable),
+    .gclk        (check_clock)
+  );
+
+  always_ff @(posedge check_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_key   <= '0;
+      cand_known <= 1'b0;
+      cand_pages <= '0;
+      cand_live  <= 1'b0;
+      cand_near  <= 1'b0;
+    end else begin
+      cand_key   <= max64(cand_time, cand_bound);
+      cand_known <= queue_bit(window_valid, cand_queue);
+      cand_pages <= 4'((cand_length + 12'd255) >> 8);
+      cand_live  <= cand_still_head;
+      cand_near  <= (cand_time <= stage_limit);
+    end
+  end
+
+  // Staged frame that can start latest among those the head may take. The
+  // 64-bit compare with the best so far is kept out of the gate's enable,
+  // so weigh_take still holds the bank in the cycles it is clocked.
+  txe_clock_gate u_victim_gate (
+    .clk         (clk),
+    .enable      (victim_load),
+    .test_enable (test_enable),
+    .gclk        (victim_clock)
+  );
+
+  always_ff @(posedge victim_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_found  <= 1'b0;
+      victim_handle <= '0;
+      victim_head   <= 1'b0;
+      victim_index  <= '0;
+      victim_key    <= '0;
+    end else if (pf_state == PF_FIT) begin
+      victim_found <= 1'b0;
+      victim_key   <= '0;
+    end else if (weigh_take) begin
+      victim_found  <= 1'b1;
+      victim_handle <= weigh_handle;
+      victim_head   <= weigh_head;
+      victim_index  <= weigh_index;
+      victim_key    <= weigh_key;
+    end
+  end
+
   // Frames standing aside
   assign yield_set   = (pf_state == PF_DECIDE) && !victim_ready && !cand_abort && cand_live;
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_leave
@@ -772,9 +852,7 @@ module txe_prefetch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_yield  <= '0;
-      yield_key   <= '0;
-      yield_pages <= '0;
+      head_yield <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (yield_clear || flush[q] || head_leave[q]) begin
@@ -783,6 +861,29 @@ module txe_prefetch
           head_yield[q] <= 1'b1;
         end
       end
+    end
+  end
+
+  // Earliest key and fewest pages among the frames standing aside. The
+  // gate opens in every PF_DECIDE cycle, and the victim check and the
+  // 64-bit key compare hold the bank inside it.
+  logic yield_load;
+  logic yield_clock;
+
+  assign yield_load = (pf_state == PF_DECIDE);
+
+  txe_clock_gate u_yield_gate (
+    .clk         (clk),
+    .enable      (yield_load),
+    .test_enable (test_enable),
+    .gclk        (yield_clock)
+  );
+
+  always_ff @(posedge yield_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      yield_key   <= '0;
+      yield_pages <= '0;
+    end else begin
       if (yield_set && ((head_yield == '0) || (cand_key < yield_key))) begin
         yield_key <= cand_key;
       end
@@ -848,9 +949,11 @@ module txe_prefetch
 
   // Two row registers: one collects beats while the other waits for a
   // cycle without a stream read
+  /* verilator lint_off MULTIDRIVEN */
   logic [1:0][127:0] row_data;
-  logic [1:0][3:0]   row_handle;
   logic [1:0][8:0]   row_addr;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [1:0][3:0]   row_handle;
   logic [1:0]        row_full;
   logic [1:0]        row_last;
   logic [1:0]        row_error;
@@ -876,10 +979,7 @@ module txe_prefetch
     if (!rst_n) begin
       frame_open      <= 1'b0;
       frame_high      <= 1'b0;
-      frame_handle    <= '0;
-      frame_page      <= '0;
       frame_next_page <= '0;
-      frame_row       <= '0;
       fill_pointer    <= 1'b0;
     end else if (!link_up) begin
       frame_open   <= 1'b0;
@@ -895,20 +995,39 @@ module txe_prefetch
           frame_open <= 1'b1;
           frame_high <= !frame_high;
         end
-        if (!frame_open) begin
-          frame_handle <= beat_handle;
-          frame_page   <= beat_page;
-          frame_row    <= '0;
-        end
         if (beat_error || row_done) begin
           fill_pointer <= !fill_pointer;
         end
-        if (row_done && frame_open) begin
-          frame_row <= frame_row + 7'd1;
-          if (frame_row[3:0] == 4'd15) begin
-            frame_page <= frame_next_page;
-          end
-        end
+      end
+    end
+  end
+
+  // Frame position, loaded by the first beat of a frame and by each row
+  logic frame_load;
+  logic frame_clock;
+
+  assign frame_load = beat_take && (!frame_open || row_done);
+
+  txe_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (test_enable),
+    .gclk        (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_handle <= '0;
+      frame_page   <= '0;
+      frame_row    <= '0;
+    end else if (!frame_open) begin
+      frame_handle <= beat_handle;
+      frame_page   <= beat_page;
+      frame_row    <= '0;
+    end else begin
+      frame_row <= frame_row + 7'd1;
+      if (frame_row[3:0] == 4'd15) begin
+        frame_page <= frame_next_page;
       end
     end
   end
@@ -932,22 +1051,51 @@ module txe_prefetch
 
   for (genvar r = 0; r < 2; r++) begin : g_row
     logic fill_here;
-    assign fill_here = beat_take && (fill_pointer == 1'(r));
+    logic low_load;
+    logic high_load;
+    logic low_clock;
+    logic high_clock;
 
-    always_ff @(posedge clk) begin
-      if (fill_here && !frame_high) begin
-        row_data[r][63:0] <= beat_data;
+    assign fill_here = beat_take && (fill_pointer == 1'(r));
+    assign low_load  = fill_here && !frame_high;
+    assign high_load = fill_here && frame_high;
+
+    // Low beat and row address
+    txe_clock_gate u_low_gate (
+      .clk         (clk),
+      .enable      (low_load),
+      .test_enable (test_enable),
+      .gclk        (low_clock)
+    );
+
+    always_ff @(posedge low_clock) begin
+      row_data[r][63:0] <= beat_data;
+    end
+
+    always_ff @(posedge low_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        row_addr[r] <= '0;
+      end else begin
+        row_addr[r] <= {beat_page, frame_open ? frame_row[3:0] : 4'd0};
       end
-      if (fill_here && frame_high) begin
-        row_data[r][127:64] <= beat_data;
-      end
+    end
+
+    // High beat
+    txe_clock_gate u_high_gate (
+      .clk         (clk),
+      .enable      (high_load),
+      .test_enable (test_enable),
+      .gclk        (high_clock)
+    );
+
+    always_ff @(posedge high_clock) begin
+      row_data[r][127:64] <= beat_data;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         row_full[r]   <= 1'b0;
         row_handle[r] <= '0;
-        row_addr[r]   <= '0;
         row_last[r]   <= 1'b0;
         row_error[r]  <= 1'b0;
         row_write[r]  <= 1'b0;
@@ -968,9 +1116,6 @@ module txe_prefetch
           row_error[r]  <= beat_error;
           row_last[r]   <= beat_last || beat_error;
           row_full[r]   <= beat_error || beat_last || frame_high;
-          if (!frame_high) begin
-            row_addr[r] <= {beat_page, frame_open ? frame_row[3:0] : 4'd0};
-          end
         end
       end
     end
@@ -991,6 +1136,8 @@ module txe_prefetch
   // ================================================================
 
   logic [3:0]               drain_handle;
+  logic [FRAME_ENTRIES-1:0] entry_load;
+  logic [FRAME_ENTRIES-1:0] entry_clock;
   logic [FRAME_ENTRIES-1:0] entry_late;
   logic [FRAME_ENTRIES-1:0] late_staged;
   logic [FRAME_ENTRIES-1:0] entry_staged;
@@ -1072,28 +1219,44 @@ module txe_prefetch
     assign entry_drop[e] = (entry_state[e] == FRAME_FREE) || (entry_state[e] == FRAME_FAILED) ||
                            (entry_state[e] == FRAME_DISCARD);
 
+    // Frame taken into the entry. The yield key compare of a look-ahead
+    // frame is kept out of the gate's enable, so take_early still holds
+    // the entry in the cycles it is clocked.
+    assign entry_load[e] = take_ready && (free_entry == 4'(e));
+
+    txe_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load[e]),
+      .test_enable (test_enable),
+      .gclk        (entry_clock[e])
+    );
+
     // The start at the take is read only while the entry is staged, so it
     // needs no reset. A frame taken with no head standing aside, or later
     // than the earliest one that does, may be a victim for it once staged.
-    always_ff @(posedge clk) begin
-      if (take_entry && (free_entry == 4'(e))) begin
+    always_ff @(posedge entry_clock[e]) begin
+      if (take_early) begin
         entry_time[e] <= cand_key;
         entry_late[e] <= (head_yield == '0) || (cand_key > yield_key);
+      end
+    end
+
+    always_ff @(posedge entry_clock[e] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_queue[e] <= '0;
+        entry_index[e] <= '0;
+      end else if (take_early) begin
+        entry_queue[e] <= cand_queue;
+        entry_index[e] <= cand_index;
       end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         entry_state[e] <= FRAME_FREE;
-        entry_queue[e] <= '0;
-        entry_index[e] <= '0;
         entry_first[e] <= '0;
       end else begin
         entry_state[e] <= entry_next[e];
-        if (take_entry && (free_entry == 4'(e))) begin
-          entry_queue[e] <= cand_queue;
-          entry_index[e] <= cand_index;
-        end
         if ((pf_state == PF_REQUEST) && (cand_handle == 4'(e))) begin
           entry_first[e] <= cand_first;
         end
