@@ -16,9 +16,7 @@ module txe_fetch
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                    test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                          test_enable,
   input  logic                          tx_in_reset,
 
   // Request FIFO, read side
@@ -60,11 +58,15 @@ module txe_fetch
   // Signals
   // ================================================================
 
-  // Ring copy
+  // Ring copy, each queue on a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [NUM_QUEUES-1:0][3:0]  ring_log2;
   logic [NUM_QUEUES-1:0][7:0]  ring_index;
   logic [NUM_QUEUES-1:0]       ring_phase;
   logic [NUM_QUEUES-1:0][35:0] ring_base;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [NUM_QUEUES-1:0]       ring_load;
+  logic [NUM_QUEUES-1:0]       ring_clock;
 
   // Request intake
   logic [1:0]  req_kind;
@@ -102,6 +104,7 @@ module txe_fetch
   logic        next_final;
   logic [39:0] next_addr;
   logic [3:0]  next_len;
+  logic        next_ready;
   logic        next_take;
   logic        split_step;
 
@@ -112,10 +115,14 @@ module txe_fetch
   logic        ar_load;
 
   // Bursts in flight, in the order their data returns
+  /* verilator lint_off MULTIDRIVEN */
   logic [MAX_OUTSTANDING-1:0]      track_frame;
   logic [MAX_OUTSTANDING-1:0][2:0] track_queue;
   logic [MAX_OUTSTANDING-1:0][3:0] track_handle;
   logic [MAX_OUTSTANDING-1:0]      track_final;
+  /* verilator lint_on MULTIDRIVEN */
+  logic [MAX_OUTSTANDING-1:0]      track_load;
+  logic [MAX_OUTSTANDING-1:0]      track_clock;
   logic [MAX_OUTSTANDING-1:0]      track_stale;
   logic [TRACK_WIDTH-1:0]          track_head;
   logic [TRACK_WIDTH-1:0]          track_tail;
@@ -168,22 +175,27 @@ module txe_fetch
   // ================================================================
   // Ring copy
   // ================================================================
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
+    assign ring_load[q] = req_take && (req_kind == REQ_RING) && (req_data[54:52] == 3'(q));
+
+    txe_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (ring_load[q]),
+      .test_enable (test_enable),
+      .gclk        (ring_clock[q])
+    );
+
+    always_ff @(posedge ring_clock[q] or negedge rst_n) begin
+      if (!rst_n) begin
         ring_log2[q]  <= 4'd8;
         ring_index[q] <= 8'd0;
         ring_phase[q] <= 1'b1;
         ring_base[q]  <= 36'h1000 + 36'(q) * 36'h100;
-      end
-    end else if (req_take && (req_kind == REQ_RING)) begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (req_data[54:52] == 3'(q)) begin
-          ring_log2[q]  <= req_data[51:48];
-          ring_index[q] <= req_data[47:40];
-          ring_phase[q] <= req_data[39];
-          ring_base[q]  <= req_data[35:0];
-        end
+      end else begin
+        ring_log2[q]  <= req_data[51:48];
+        ring_index[q] <= req_data[47:40];
+        ring_phase[q] <= req_data[39];
+        ring_base[q]  <= req_data[35:0];
       end
     end
   end
@@ -284,50 +296,100 @@ module txe_fetch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       split_valid <= 1'b0;
-      split_frame <= 1'b0;
-      split_queue <= '0;
-      split_handle <= '0;
-      split_addr  <= '0;
-      split_beats <= '0;
     end else if (tx_in_reset) begin
       split_valid <= 1'b0;
     end else if (req_start) begin
       split_valid <= 1'b1;
-      split_frame <= req_kind == REQ_FRAME;
-      split_queue <= req_data[54:52];
+    end else if (split_step && burst_final) begin
+      split_valid <= 1'b0;
+    end
+  end
+
+  // Request fields
+  logic request_clock;
+
+  txe_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (req_start),
+    .test_enable (test_enable),
+    .gclk        (request_clock)
+  );
+
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      split_frame  <= 1'b0;
+      split_queue  <= '0;
+      split_handle <= '0;
+    end else begin
+      split_frame  <= req_kind == REQ_FRAME;
+      split_queue  <= req_data[54:52];
       split_handle <= req_data[58:55];
+    end
+  end
+
+  // Address and beats still to split
+  logic split_load;
+  logic split_clock;
+
+  assign split_load = req_start || split_step;
+
+  txe_clock_gate u_split_gate (
+    .clk         (clk),
+    .enable      (split_load),
+    .test_enable (test_enable),
+    .gclk        (split_clock)
+  );
+
+  always_ff @(posedge split_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      split_addr  <= '0;
+      split_beats <= '0;
+    end else if (req_start) begin
       split_addr  <= {req_data[39:3], 3'd0};
       split_beats <= start_beats;
-    end else if (split_step) begin
+    end else begin
       split_addr  <= split_addr + {32'd0, burst_beats, 3'd0};
       split_beats <= split_beats - 10'(burst_beats);
-      if (burst_final) begin
-        split_valid <= 1'b0;
-      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
-      next_frame <= 1'b0;
-      next_queue <= '0;
-      next_handle <= '0;
-      next_final <= 1'b0;
-      next_addr  <= '0;
-      next_len   <= '0;
     end else if (tx_in_reset) begin
       next_valid <= 1'b0;
     end else if (split_step) begin
       next_valid <= 1'b1;
-      next_frame <= split_frame;
-      next_queue <= split_queue;
-      next_handle <= split_handle;
-      next_final <= burst_final;
-      next_addr  <= split_addr;
-      next_len   <= 4'(burst_beats - 5'd1);
     end else if (next_take) begin
       next_valid <= 1'b0;
+    end
+  end
+
+  // Next burst
+  logic next_clock;
+
+  txe_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (split_step),
+    .test_enable (test_enable),
+    .gclk        (next_clock)
+  );
+
+  always_ff @(posedge next_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      next_frame  <= 1'b0;
+      next_queue  <= '0;
+      next_handle <= '0;
+      next_final  <= 1'b0;
+      next_addr   <= '0;
+      next_len    <= '0;
+    end else begin
+      next_frame  <= split_frame;
+      next_queue  <= split_queue;
+      next_handle <= split_handle;
+      next_final  <= burst_final;
+      next_addr   <= split_addr;
+      next_len    <= 4'(burst_beats - 5'd1);
     end
   end
 
@@ -337,21 +399,40 @@ module txe_fetch
 
   // A burst is tracked from the cycle it enters the address register,
   // so the count bounds the bursts outstanding on AXI.
-  assign next_take = next_valid && !tx_in_reset && (track_count < (TRACK_WIDTH+1)'(MAX_OUTSTANDING)) &&
-                     (!ar_valid || axi_arready);
-  assign ar_load   = next_take;
+  assign next_ready = next_valid && !tx_in_reset && (track_count < (TRACK_WIDTH+1)'(MAX_OUTSTANDING));
+  assign next_take  = next_ready && (!ar_valid || axi_arready);
+  assign ar_load    = next_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ar_valid <= 1'b0;
-      ar_addr  <= '0;
-      ar_len   <= '0;
     end else if (ar_load) begin
       ar_valid <= 1'b1;
-      ar_addr  <= next_addr;
-      ar_len   <= next_len;
     end else if (axi_arready) begin
       ar_valid <= 1'b0;
+    end
+  end
+
+  // The address register and the tracker entries are gated on next_ready,
+  // without axi_arready, because that port path has too little slack for
+  // a gate whose clock arrives early. ar_load and track_push hold them in
+  // the cycles in which the gate opens and the address channel stalls.
+  logic address_clock;
+
+  txe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (next_ready),
+    .test_enable (test_enable),
+    .gclk        (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_addr <= '0;
+      ar_len  <= '0;
+    end else if (ar_load) begin
+      ar_addr <= next_addr;
+      ar_len  <= next_len;
     end
   end
 
@@ -386,12 +467,23 @@ module txe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (track_push) begin
-      track_frame[track_tail] <= next_frame;
-      track_queue[track_tail] <= next_queue;
-      track_handle[track_tail] <= next_handle;
-      track_final[track_tail] <= next_final;
+  for (genvar i = 0; i < MAX_OUTSTANDING; i++) begin : g_track
+    assign track_load[i] = next_ready && (track_tail == TRACK_WIDTH'(i));
+
+    txe_clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (track_load[i]),
+      .test_enable (test_enable),
+      .gclk        (track_clock[i])
+    );
+
+    always_ff @(posedge track_clock[i]) begin
+      if (track_push) begin
+        track_frame[i]  <= next_frame;
+        track_queue[i]  <= next_queue;
+        track_handle[i] <= next_handle;
+        track_final[i]  <= next_final;
+      end
     end
   end
 
@@ -438,13 +530,24 @@ module txe_fetch
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (axi_rvalid && rready) begin
-      beat_data       <= axi_rdata;
-      beat_refused    <= axi_rresp[1];
-      beat_id         <= axi_rid;
-      beat_burst_last <= axi_rlast;
-    end
+  // Beat register
+  logic beat_load;
+  logic beat_clock;
+
+  assign beat_load = axi_rvalid && rready;
+
+  txe_clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (beat_load),
+    .test_enable (test_enable),
+    .gclk        (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data       <= axi_rdata;
+    beat_refused    <= axi_rresp[1];
+    beat_id         <= axi_rid;
+    beat_burst_last <= axi_rlast;
   end
 
   // Beat disposition
