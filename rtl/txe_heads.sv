@@ -10,9 +10,7 @@ module txe_heads
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
 
   // Head load, one 32-bit word a cycle
   input  logic                         load_valid,
@@ -111,10 +109,48 @@ module txe_heads
   assign load_words        = 10'(({4'd0, load_length} + 16'd3) >> 2);
   assign load_gap          = 5'(load_stream_bytes[11:2] - load_words);
 
+  logic time_load;
+  logic calc_load;
+  logic time_clock;
+  logic calc_clock;
+
+  assign time_load = load_valid && (load_word == 2'd0);
+  assign calc_load = load_valid && (load_word == 2'd2);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      load_time_low      <= '0;
-      calc_valid         <= 1'b0;
+      calc_valid <= 1'b0;
+    end else begin
+      calc_valid <= calc_load;
+    end
+  end
+
+  // Low time word
+  txe_clock_gate u_time_gate (
+    .clk         (clk),
+    .enable      (time_load),
+    .test_enable (test_enable),
+    .gclk        (time_clock)
+  );
+
+  always_ff @(posedge time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      load_time_low <= '0;
+    end else begin
+      load_time_low <= load_data;
+    end
+  end
+
+  // Length word
+  txe_clock_gate u_calc_gate (
+    .clk         (clk),
+    .enable      (calc_load),
+    .test_enable (test_enable),
+    .gclk        (calc_clock)
+  );
+
+  always_ff @(posedge calc_clock or negedge rst_n) begin
+    if (!rst_n) begin
       calc_queue         <= '0;
       calc_length        <= '0;
       calc_index         <= '0;
@@ -122,19 +158,12 @@ module txe_heads
       calc_stream_scaled <= '0;
       calc_gap           <= '0;
     end else begin
-      calc_valid <= 1'b0;
-      if (load_valid && (load_word == 2'd0)) begin
-        load_time_low <= load_data;
-      end
-      if (load_valid && (load_word == 2'd2)) begin
-        calc_valid         <= 1'b1;
-        calc_queue         <= load_queue;
-        calc_length        <= load_length;
-        calc_index         <= load_data[19:12];
-        calc_frame_scaled  <= load_line_bytes << 4;
-        calc_stream_scaled <= load_stream_bytes << 4;
-        calc_gap           <= load_gap;
-      end
+      calc_queue         <= load_queue;
+      calc_length        <= load_length;
+      calc_index         <= load_data[19:12];
+      calc_frame_scaled  <= load_line_bytes << 4;
+      calc_stream_scaled <= load_stream_bytes << 4;
+      calc_gap           <= load_gap;
     end
   end
 
@@ -183,34 +212,65 @@ module txe_heads
     logic [16:0] needed;
     logic        fits;
 
-    assign released = release_valid && (release_queue == 3'(q));
-    assign finished = finish_grant && (pick == 3'(q));
-    assign needed   = {4'd0, frame_duration} + {1'b0, FIT_MARGIN_NS};
-    assign fits     = latest_never[q] || ((launch_time[q] <= latest_start[q]) && (fit_time <= latest_start[q]));
+    logic        launch_load;
+    logic        head_load;
+    logic        launch_clock;
+    logic        head_clock;
+
+    assign released    = release_valid && (release_queue == 3'(q));
+    assign finished    = finish_grant && (pick == 3'(q));
+    assign needed      = {4'd0, frame_duration} + {1'b0, FIT_MARGIN_NS};
+    assign fits        = latest_never[q] || ((launch_time[q] <= latest_start[q]) && (fit_time <= latest_start[q]));
+    assign launch_load = load_valid && (load_queue == 3'(q)) && (load_word == 2'd1);
+    assign head_load   = calc_valid && (calc_queue == 3'(q));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        head_valid[q]      <= 1'b0;
+        head_valid[q] <= 1'b0;
+      end else if (head_load) begin
+        head_valid[q] <= 1'b1;
+      end else if (released || finished || flush[q]) begin
+        head_valid[q] <= 1'b0;
+      end
+    end
+
+    // Launch time
+    txe_clock_gate u_launch_gate (
+      .clk         (clk),
+      .enable      (launch_load),
+      .test_enable (test_enable),
+      .gclk        (launch_clock)
+    );
+
+    always_ff @(posedge launch_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        launch_time[q] <= '0;
+      end else begin
+        launch_time[q] <= {load_data, load_time_low};
+      end
+    end
+
+    // Frame figures
+    txe_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (head_load),
+      .test_enable (test_enable),
+      .gclk        (head_clock)
+    );
+
+    always_ff @(posedge head_clock or negedge rst_n) begin
+      if (!rst_n) begin
         head_index[q]      <= '0;
-        launch_time[q]     <= '0;
         head_length[q]     <= '0;
         frame_duration     <= '0;
         stream_duration[q] <= '0;
         line_gap[q]        <= '0;
       end else begin
-        if (load_valid && (load_queue == 3'(q)) && (load_word == 2'd1)) begin
-          launch_time[q] <= {load_data, load_time_low};
-        end
-        if (calc_valid && (calc_queue == 3'(q))) begin
-          head_valid[q]      <= 1'b1;
-          head_index[q]      <= calc_index;
-          head_length[q]     <= calc_length;
-          frame_duration     <= frame_duration_new;
-          stream_duration[q] <= stream_duration_new;
-          line_gap[q]        <= calc_gap;
-        end else if (released || finished || flush[q]) begin
-          head_valid[q] <= 1'b0;
-        end
+        head_index[q]      <= calc_index;
+        head_length[q]     <= calc_length;
+        frame_duration     <= frame_duration_new;
+        stream_duration[q] <= stream_duration_new;
+        line_gap[q]        <= calc_gap;
       end
     end
 
