@@ -8,9 +8,7 @@ module txe_gate
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
   input  logic                         rst_full_n,
 
   // Wire time and the earliest start the heads are judged at
@@ -77,111 +75,7 @@ module txe_gate
   logic        copy_finish;
   logic [NUM_QUEUES-1:0][15:0] longest_final;
 
-  assign busy        = pend_request || pend_valid || copy_needed;
-  assign drop_enable = gate_enable && oper_active && longest_valid;
-
-  always_ff @(posedge clk or negedge rst_full_n) begin
-    if (!rst_full_n) begin
-      oper_sel      <= 1'b0;
-      oper_base     <= '0;
-      oper_cycle    <= '0;
-      oper_length   <= '0;
-      oper_active   <= 1'b0;
-      pend_request  <= 1'b0;
-      pend_valid    <= 1'b0;
-      pend_time     <= '0;
-      pend_base     <= '0;
-      pend_cycle    <= '0;
-      pend_length   <= '0;
-      copy_needed   <= 1'b0;
-      longest_valid <= 1'b0;
-      longest       <= '0;
-    end else begin
-      if (change_valid) begin
-        pend_request <= 1'b1;
-        pend_base    <= admin_base_time;
-        pend_cycle   <= admin_cycle_time;
-        pend_length  <= admin_list_length;
-      end
-      if (pend_done) begin
-        pend_valid <= 1'b1;
-        pend_time  <= pend_done_time;
-      end
-      if (do_swap) begin
-        oper_sel      <= ~oper_sel;
-        oper_base     <= pend_base;
-        oper_cycle    <= pend_cycle;
-        oper_length   <= pend_length;
-        // Kept as a register so that no compare of the values reaches the windows
-        oper_active   <= (pend_cycle != 32'd0) && (pend_length != 9'd0);
-        pend_request  <= 1'b0;
-        pend_valid    <= 1'b0;
-        copy_needed   <= 1'b1;
-        longest_valid <= 1'b0;
-      end
-      if (copy_finish) begin
-        copy_needed   <= 1'b0;
-        longest       <= longest_final;
-        longest_valid <= 1'b1;
-      end
-    end
-  end
-
-  // ================================================================
-  // Shared serial divider (remainder of 64 by 32 bits)
-  // ================================================================
-
-  logic        div_start;
-  logic [63:0] div_dividend_in;
-  logic [31:0] div_divisor_in;
-  logic        div_busy;
-  logic        div_done;
-  logic [6:0]  div_count;
-  logic [63:0] div_dividend;
-  logic [31:0] div_divisor;
-  logic [31:0] div_rem;
-  logic [32:0] div_shifted;
-  logic [32:0] div_reduced;
-
-  assign div_shifted = {div_rem, div_dividend[63]};
-  assign div_reduced = div_shifted - {1'b0, div_divisor};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      div_busy     <= 1'b0;
-      div_done     <= 1'b0;
-      div_count    <= '0;
-      div_dividend <= '0;
-      div_divisor  <= '0;
-      div_rem      <= '0;
-    end else begin
-      div_done <= 1'b0;
-      if (div_start) begin
-        div_busy     <= 1'b1;
-        div_count    <= 7'd64;
-        div_dividend <= div_dividend_in;
-        div_divisor  <= div_divisor_in;
-        div_rem      <= '0;
-      end else if (div_busy) begin
-        div_dividend <= {div_dividend[62:0], 1'b0};
-        if (!div_reduced[32]) begin
-          div_rem <= div_reduced[31:0];
-        end else begin
-          div_rem <= div_shifted[31:0];
-        end
-        div_count <= div_count - 7'd1;
-        if (div_count == 7'd1) begin
-          div_busy <= 1'b0;
-          div_done <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // ================================================================
-  // Walk state machine
-  // ================================================================
-
+  // Walk and change time states, read by the enables below
   typedef enum logic [3:0] {
     WALK_RESYNC,
     WALK_RESYNC_DIV,
@@ -194,8 +88,230 @@ module txe_gate
     WALK_EMIT
   } walk_state_t;
 
+  typedef enum logic [1:0] {
+    PEND_IDLE,
+    PEND_DIV,
+    PEND_HOLD
+  } pend_state_t;
+
   walk_state_t walk_state;
+  pend_state_t pend_state;
+  logic        hit_change;
+  logic        div_busy;
+  logic        div_done;
   logic        div_owner_walk;
+  logic        pend_waiting;
+  logic        pend_load;
+  logic        pend_time_load;
+  logic        oper_load;
+  logic        pend_clock;
+  logic        pend_time_clock;
+  logic        oper_clock;
+  logic        longest_clock;
+
+  assign busy        = pend_request || pend_valid || copy_needed;
+  assign drop_enable = gate_enable && oper_active && longest_valid;
+
+  // Bank enables. The gates open in every state where a change time or a
+  // swap can happen. pend_done and do_swap wait on 64-bit compares, which
+  // are too deep for an enable, so they select the load inside the bank.
+  assign pend_waiting   = (pend_state == PEND_IDLE) && pend_request && !pend_valid;
+  assign pend_load      = change_valid;
+  assign pend_time_load = pend_waiting || ((pend_state == PEND_DIV) && div_done && !div_owner_walk);
+  assign oper_load      = ((walk_state == WALK_EMIT) && hit_change) || ((walk_state == WALK_RESYNC) && pend_valid);
+
+  always_ff @(posedge clk or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      oper_sel      <= 1'b0;
+      oper_active   <= 1'b0;
+      pend_request  <= 1'b0;
+      pend_valid    <= 1'b0;
+      copy_needed   <= 1'b0;
+      longest_valid <= 1'b0;
+    end else begin
+      if (change_valid) begin
+        pend_request <= 1'b1;
+      end
+      if (pend_done) begin
+        pend_valid <= 1'b1;
+      end
+      if (do_swap) begin
+        oper_sel      <= ~oper_sel;
+        // Kept as a register so that no compare of the values reaches the windows
+        oper_active   <= (pend_cycle != 32'd0) && (pend_length != 9'd0);
+        pend_request  <= 1'b0;
+        pend_valid    <= 1'b0;
+        copy_needed   <= 1'b1;
+        longest_valid <= 1'b0;
+      end
+      if (copy_finish) begin
+        copy_needed   <= 1'b0;
+        longest_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Administrative values taken at a change
+  txe_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (pend_load),
+    .test_enable (test_enable),
+    .gclk        (pend_clock)
+  );
+
+  always_ff @(posedge pend_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      pend_base   <= '0;
+      pend_cycle  <= '0;
+      pend_length <= '0;
+    end else begin
+      pend_base   <= admin_base_time;
+      pend_cycle  <= admin_cycle_time;
+      pend_length <= admin_list_length;
+    end
+  end
+
+  // Change time
+  txe_clock_gate u_pend_time_gate (
+    .clk         (clk),
+    .enable      (pend_time_load),
+    .test_enable (test_enable),
+    .gclk        (pend_time_clock)
+  );
+
+  always_ff @(posedge pend_time_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      pend_time <= '0;
+    end else if (pend_done) begin
+      pend_time <= pend_done_time;
+    end
+  end
+
+  // Operational values taken at a swap
+  txe_clock_gate u_oper_gate (
+    .clk         (clk),
+    .enable      (oper_load),
+    .test_enable (test_enable),
+    .gclk        (oper_clock)
+  );
+
+  always_ff @(posedge oper_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      oper_base   <= '0;
+      oper_cycle  <= '0;
+      oper_length <= '0;
+    end else if (do_swap) begin
+      oper_base   <= pend_base;
+      oper_cycle  <= pend_cycle;
+      oper_length <= pend_length;
+    end
+  end
+
+  // Longest open run of each queue
+  txe_clock_gate u_longest_gate (
+    .clk         (clk),
+    .enable      (copy_finish),
+    .test_enable (test_enable),
+    .gclk        (longest_clock)
+  );
+
+  always_ff @(posedge longest_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      longest <= '0;
+    end else begin
+      longest <= longest_final;
+    end
+  end
+
+  // ================================================================
+  // Shared serial divider (remainder of 64 by 32 bits)
+  // ================================================================
+
+  logic        div_start;
+  logic [63:0] div_dividend_in;
+  logic [31:0] div_divisor_in;
+  logic [6:0]  div_count;
+  logic [63:0] div_dividend;
+  logic [31:0] div_divisor;
+  logic [31:0] div_rem;
+  logic [32:0] div_shifted;
+  logic [32:0] div_reduced;
+  logic        div_load;
+  logic        divisor_load;
+  logic        div_clock;
+  logic        divisor_clock;
+
+  assign div_shifted = {div_rem, div_dividend[63]};
+  assign div_reduced = div_shifted - {1'b0, div_divisor};
+
+  // A start needs the walk in resync with a list, or a change waiting for
+  // its time. The compares that div_start adds stay inside the banks.
+  assign divisor_load = !div_busy && (((walk_state == WALK_RESYNC) && oper_active) || pend_waiting);
+  assign div_load     = div_busy || divisor_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_busy <= 1'b0;
+      div_done <= 1'b0;
+    end else begin
+      div_done <= 1'b0;
+      if (div_start) begin
+        div_busy <= 1'b1;
+      end else if (div_busy && (div_count == 7'd1)) begin
+        div_busy <= 1'b0;
+        div_done <= 1'b1;
+      end
+    end
+  end
+
+  // Dividend, remainder and count
+  txe_clock_gate u_div_gate (
+    .clk         (clk),
+    .enable      (div_load),
+    .test_enable (test_enable),
+    .gclk        (div_clock)
+  );
+
+  always_ff @(posedge div_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      div_count    <= '0;
+      div_dividend <= '0;
+      div_rem      <= '0;
+    end else if (div_start) begin
+      div_count    <= 7'd64;
+      div_dividend <= div_dividend_in;
+      div_rem      <= '0;
+    end else if (div_busy) begin
+      div_count    <= div_count - 7'd1;
+      div_dividend <= {div_dividend[62:0], 1'b0};
+      if (!div_reduced[32]) begin
+        div_rem <= div_reduced[31:0];
+      end else begin
+        div_rem <= div_shifted[31:0];
+      end
+    end
+  end
+
+  // Divisor
+  txe_clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (divisor_load),
+    .test_enable (test_enable),
+    .gclk        (divisor_clock)
+  );
+
+  always_ff @(posedge divisor_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      div_divisor <= '0;
+    end else if (div_start) begin
+      div_divisor <= div_divisor_in;
+    end
+  end
+
+  // ================================================================
+  // Walk state machine
+  // ================================================================
+
   logic        div_owner_pend_start;
   logic [63:0] walk_pos;
   logic [63:0] cycle_start;
@@ -212,7 +328,6 @@ module txe_gate
   logic [63:0] min_limit;
   logic        min_limit_change;
   logic [63:0] segment_end;
-  logic        hit_change;
   logic        hit_cycle;
   logic        hit_entry;
   logic [63:0] resync_time;
@@ -230,6 +345,29 @@ module txe_gate
   logic        emit;
   logic        last_entry;
   logic [63:0] walk_step;
+  logic        resync_idle;
+  logic        resync_divided;
+  logic [63:0] resync_start;
+  logic        walk_restart;
+  logic        emit_state;
+  logic        position_load;
+  logic        cycle_load;
+  logic        entry_load;
+  logic        index_load;
+  logic        read_load;
+  logic        end_load;
+  logic        min_load;
+  logic        segment_load;
+  logic        resync_load;
+  logic        position_clock;
+  logic        cycle_clock;
+  logic        entry_clock;
+  logic        index_clock;
+  logic        read_clock;
+  logic        end_clock;
+  logic        min_clock;
+  logic        segment_clock;
+  logic        resync_clock;
 
   assign walk_time     = walk_pos;
   assign last_entry    = ({1'b0, entry_index} == (oper_length - 9'd1));
@@ -246,29 +384,39 @@ module txe_gate
   assign emit          = (walk_state == WALK_EMIT) && !stall;
   assign do_swap       = (emit && hit_change) || ((walk_state == WALK_RESYNC) && change_passed);
 
+  assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
+  assign resync_divided = (walk_state == WALK_RESYNC_DIV) && div_done && div_owner_walk;
+
+  always_comb begin
+    if (!resync_before_base) begin
+      resync_start = resync_time - {32'd0, div_rem};
+    end else if (div_rem == 32'd0) begin
+      resync_start = resync_time;
+    end else begin
+      resync_start = resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
+    end
+  end
+
+  // The position and start gates leave out change_passed and stall,
+  // which wait on 64-bit compares, and the banks hold in those cycles.
+  assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_divided;
+  assign emit_state    = (walk_state == WALK_EMIT);
+  assign position_load = walk_restart || emit_state;
+  assign cycle_load    = walk_restart || (emit_state && (hit_change || hit_cycle));
+  assign entry_load    = walk_restart || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign index_load    = (walk_state == WALK_RESYNC) || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign read_load     = (walk_state == WALK_WAIT);
+  assign end_load      = (walk_state == WALK_END);
+  assign min_load      = (walk_state == WALK_MIN);
+  assign segment_load  = (walk_state == WALK_SEGMENT);
+  assign resync_load   = (walk_state == WALK_RESYNC);
+
+  // State
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      walk_state         <= WALK_RESYNC;
-      walk_pos           <= '0;
-      cycle_start        <= '0;
-      cycle_end          <= '0;
-      entry_start        <= '0;
-      entry_index        <= '0;
-      entry_loaded       <= 1'b0;
-      entry_gates        <= '0;
-      entry_interval     <= '0;
-      entry_end          <= '0;
-      step_limit         <= '0;
-      min_entry          <= '0;
-      min_entry_cycle    <= 1'b0;
-      min_limit          <= '0;
-      min_limit_change   <= 1'b0;
-      segment_end        <= '0;
-      hit_change         <= 1'b0;
-      hit_cycle          <= 1'b0;
-      hit_entry          <= 1'b0;
-      resync_time        <= '0;
-      resync_before_base <= 1'b0;
+      walk_state   <= WALK_RESYNC;
+      cycle_end    <= '0;
+      entry_loaded <= 1'b0;
     end else begin
       // The walk reaches WALK_END at least one cycle after any move of
       // cycle_start, so this sum is current wherever it is read
@@ -279,36 +427,17 @@ module txe_gate
         // Restart the walk at the cycle that holds W
         WALK_RESYNC: begin
           entry_loaded <= 1'b0;
-          entry_index  <= '0;
-          resync_time  <= wire_time;
           if (change_passed) begin
             walk_state <= WALK_RESYNC;
           end else if (!oper_active) begin
-            walk_pos    <= wire_time;
-            cycle_start <= wire_time;
-            entry_start <= wire_time;
-            walk_state  <= WALK_IDLE;
+            walk_state <= WALK_IDLE;
           end else if (!div_busy && !div_owner_pend_start) begin
-            resync_before_base <= wire_time < oper_base;
-            walk_state         <= WALK_RESYNC_DIV;
+            walk_state <= WALK_RESYNC_DIV;
           end
         end
 
         WALK_RESYNC_DIV: begin
           if (div_done && div_owner_walk) begin
-            if (!resync_before_base) begin
-              cycle_start <= resync_time - {32'd0, div_rem};
-              walk_pos    <= resync_time - {32'd0, div_rem};
-              entry_start <= resync_time - {32'd0, div_rem};
-            end else if (div_rem == 32'd0) begin
-              cycle_start <= resync_time;
-              walk_pos    <= resync_time;
-              entry_start <= resync_time;
-            end else begin
-              cycle_start <= resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
-              walk_pos    <= resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
-              entry_start <= resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
-            end
             walk_state <= WALK_IDLE;
           end
         end
@@ -331,73 +460,26 @@ module txe_gate
         end
 
         WALK_WAIT: begin
-          entry_gates    <= ram_rdata[oper_sel][31:24];
-          entry_interval <= ram_rdata[oper_sel][23:0];
-          entry_loaded   <= 1'b1;
-          walk_state     <= WALK_END;
+          entry_loaded <= 1'b1;
+          walk_state   <= WALK_END;
         end
 
-        // Entry end, cycle end and step limit
         WALK_END: begin
-          step_limit <= (walk_pos > wire_time) ? walk_step : wire_step;
-          if (last_entry) begin
-            entry_end <= cycle_end;
-          end else begin
-            entry_end <= entry_start + {40'd0, entry_interval};
-          end
           walk_state <= WALK_MIN;
         end
 
         WALK_MIN: begin
-          if (oper_active && (cycle_end <= entry_end)) begin
-            min_entry       <= cycle_end;
-            min_entry_cycle <= 1'b1;
-          end else begin
-            min_entry       <= oper_active ? entry_end : step_limit;
-            min_entry_cycle <= 1'b0;
-          end
-          if (pend_valid && (pend_time <= step_limit)) begin
-            min_limit        <= pend_time;
-            min_limit_change <= 1'b1;
-          end else begin
-            min_limit        <= step_limit;
-            min_limit_change <= 1'b0;
-          end
           walk_state <= WALK_SEGMENT;
         end
 
         WALK_SEGMENT: begin
-          if ((min_limit < min_entry) || ((min_limit == min_entry) && min_limit_change)) begin
-            segment_end <= min_limit;
-            hit_change  <= min_limit_change;
-            hit_cycle   <= 1'b0;
-            hit_entry   <= 1'b0;
-          end else begin
-            segment_end <= min_entry;
-            hit_change  <= 1'b0;
-            hit_cycle   <= min_entry_cycle;
-            hit_entry   <= !min_entry_cycle && oper_active;
-          end
           walk_state <= WALK_EMIT;
         end
 
         WALK_EMIT: begin
           if (!stall) begin
-            walk_pos   <= segment_end;
             walk_state <= WALK_IDLE;
-            if (hit_change) begin
-              cycle_start  <= pend_time;
-              entry_start  <= pend_time;
-              entry_index  <= '0;
-              entry_loaded <= 1'b0;
-            end else if (hit_cycle) begin
-              cycle_start  <= cycle_end;
-              entry_start  <= cycle_end;
-              entry_index  <= '0;
-              entry_loaded <= 1'b0;
-            end else if (hit_entry) begin
-              entry_start  <= segment_end;
-              entry_index  <= entry_index + 8'd1;
+            if (hit_change || hit_cycle || hit_entry) begin
               entry_loaded <= 1'b0;
             end
           end
@@ -411,19 +493,218 @@ module txe_gate
     end
   end
 
+  // Walk position
+  txe_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_load),
+    .test_enable (test_enable),
+    .gclk        (position_clock)
+  );
+
+  always_ff @(posedge position_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_pos <= '0;
+    end else if (resync_idle) begin
+      walk_pos <= wire_time;
+    end else if (resync_divided) begin
+      walk_pos <= resync_start;
+    end else if (emit) begin
+      walk_pos <= segment_end;
+    end
+  end
+
+  // Cycle start
+  txe_clock_gate u_cycle_gate (
+    .clk         (clk),
+    .enable      (cycle_load),
+    .test_enable (test_enable),
+    .gclk        (cycle_clock)
+  );
+
+  always_ff @(posedge cycle_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_start <= '0;
+    end else if (resync_idle) begin
+      cycle_start <= wire_time;
+    end else if (resync_divided) begin
+      cycle_start <= resync_start;
+    end else if (emit && hit_change) begin
+      cycle_start <= pend_time;
+    end else if (emit && hit_cycle) begin
+      cycle_start <= cycle_end;
+    end
+  end
+
+  // Entry start
+  txe_clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_load),
+    .test_enable (test_enable),
+    .gclk        (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_start <= '0;
+    end else if (resync_idle) begin
+      entry_start <= wire_time;
+    end else if (resync_divided) begin
+      entry_start <= resync_start;
+    end else if (emit && hit_change) begin
+      entry_start <= pend_time;
+    end else if (emit && hit_cycle) begin
+      entry_start <= cycle_end;
+    end else if (emit && hit_entry) begin
+      entry_start <= segment_end;
+    end
+  end
+
+  // Entry index
+  txe_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_load),
+    .test_enable (test_enable),
+    .gclk        (index_clock)
+  );
+
+  always_ff @(posedge index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_index <= '0;
+    end else if (walk_state == WALK_RESYNC) begin
+      entry_index <= '0;
+    end else if (emit && (hit_change || hit_cycle)) begin
+      entry_index <= '0;
+    end else if (emit && hit_entry) begin
+      entry_index <= entry_index + 8'd1;
+    end
+  end
+
+  // Entry read
+  txe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_gates    <= '0;
+      entry_interval <= '0;
+    end else begin
+      entry_gates    <= ram_rdata[oper_sel][31:24];
+      entry_interval <= ram_rdata[oper_sel][23:0];
+    end
+  end
+
+  // Entry end and step limit
+  txe_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (end_load),
+    .test_enable (test_enable),
+    .gclk        (end_clock)
+  );
+
+  always_ff @(posedge end_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_end  <= '0;
+      step_limit <= '0;
+    end else begin
+      step_limit <= (walk_pos > wire_time) ? walk_step : wire_step;
+      if (last_entry) begin
+        entry_end <= cycle_end;
+      end else begin
+        entry_end <= entry_start + {40'd0, entry_interval};
+      end
+    end
+  end
+
+  // Nearest entry or cycle end, and nearest step or change
+  txe_clock_gate u_min_gate (
+    .clk         (clk),
+    .enable      (min_load),
+    .test_enable (test_enable),
+    .gclk        (min_clock)
+  );
+
+  always_ff @(posedge min_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      min_entry        <= '0;
+      min_entry_cycle  <= 1'b0;
+      min_limit        <= '0;
+      min_limit_change <= 1'b0;
+    end else begin
+      if (oper_active && (cycle_end <= entry_end)) begin
+        min_entry       <= cycle_end;
+        min_entry_cycle <= 1'b1;
+      end else begin
+        min_entry       <= oper_active ? entry_end : step_limit;
+        min_entry_cycle <= 1'b0;
+      end
+      if (pend_valid && (pend_time <= step_limit)) begin
+        min_limit        <= pend_time;
+        min_limit_change <= 1'b1;
+      end else begin
+        min_limit        <= step_limit;
+        min_limit_change <= 1'b0;
+      end
+    end
+  end
+
+  // Segment end and what it reaches
+  txe_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (segment_load),
+    .test_enable (test_enable),
+    .gclk        (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_end <= '0;
+      hit_change  <= 1'b0;
+      hit_cycle   <= 1'b0;
+      hit_entry   <= 1'b0;
+    end else if ((min_limit < min_entry) || ((min_limit == min_entry) && min_limit_change)) begin
+      segment_end <= min_limit;
+      hit_change  <= min_limit_change;
+      hit_cycle   <= 1'b0;
+      hit_entry   <= 1'b0;
+    end else begin
+      segment_end <= min_entry;
+      hit_change  <= 1'b0;
+      hit_cycle   <= min_entry_cycle;
+      hit_entry   <= !min_entry_cycle && oper_active;
+    end
+  end
+
+  // Resync time and its side of the base
+  txe_clock_gate u_resync_gate (
+    .clk         (clk),
+    .enable      (resync_load),
+    .test_enable (test_enable),
+    .gclk        (resync_clock)
+  );
+
+  always_ff @(posedge resync_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      resync_time        <= '0;
+      resync_before_base <= 1'b0;
+    end else begin
+      resync_time <= wire_time;
+      if (!change_passed && oper_active && !div_busy && !div_owner_pend_start) begin
+        resync_before_base <= wire_time < oper_base;
+      end
+    end
+  end
+
   // ================================================================
   // Change time: the first cycle start at or after W
   // ================================================================
 
-  typedef enum logic [1:0] {
-    PEND_IDLE,
-    PEND_DIV,
-    PEND_HOLD
-  } pend_state_t;
-
-  pend_state_t pend_state;
   logic [63:0] pend_earliest;
   logic [63:0] pend_later;
+  logic        candidate_clock;
 
   assign div_owner_pend_start = (pend_state == PEND_IDLE) && pend_request && !pend_valid &&
                                 !div_busy && (walk_state != WALK_RESYNC) && (walk_state != WALK_RESYNC_DIV) &&
@@ -472,8 +753,6 @@ module txe_gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pend_state     <= PEND_IDLE;
-      pend_earliest  <= '0;
-      pend_later     <= '0;
       div_owner_walk <= 1'b0;
     end else begin
       if (div_start) begin
@@ -482,9 +761,7 @@ module txe_gate
       case (pend_state)
         PEND_IDLE: begin
           if (div_owner_pend_start) begin
-            pend_earliest <= wire_time;
-            pend_later    <= wire_time + {32'd0, pend_cycle};
-            pend_state    <= PEND_DIV;
+            pend_state <= PEND_DIV;
           end
         end
         PEND_DIV: begin
@@ -496,6 +773,24 @@ module txe_gate
           pend_state <= PEND_IDLE;
         end
       endcase
+    end
+  end
+
+  // Candidate change times, loaded as the division starts
+  txe_clock_gate u_candidate_gate (
+    .clk         (clk),
+    .enable      (pend_waiting),
+    .test_enable (test_enable),
+    .gclk        (candidate_clock)
+  );
+
+  always_ff @(posedge candidate_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pend_earliest <= '0;
+      pend_later    <= '0;
+    end else if (div_owner_pend_start) begin
+      pend_earliest <= wire_time;
+      pend_later    <= wire_time + {32'd0, pend_cycle};
     end
   end
 
@@ -516,6 +811,14 @@ module txe_gate
     logic             tail_open;
     logic             pop;
     logic [1:0]       count_after_pop;
+    logic [1:0][63:0] next_open;
+    logic [1:0][63:0] next_close;
+    logic [1:0]       next_closed;
+    logic [1:0]       next_count;
+    logic             first_load;
+    logic             second_load;
+    logic             first_clock;
+    logic             second_clock;
 
     assign tail_open  = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
     assign need_push[q]  = segment_nonempty && segment_gates[q] && !tail_open;
@@ -523,51 +826,90 @@ module txe_gate
     assign pop        = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= fit_time);
     assign count_after_pop = win_count - {1'b0, pop};
 
+    always_comb begin
+      next_open   = win_open;
+      next_close  = win_close;
+      next_closed = win_closed;
+      next_count  = count_after_pop;
+
+      // Retire the window no frame can use any more
+      if (pop) begin
+        next_open[0]   = win_open[1];
+        next_close[0]  = win_close[1];
+        next_closed[0] = win_closed[1];
+        next_closed[1] = 1'b0;
+      end
+
+      // Open a new window or close the open one
+      if (emit && segment_nonempty) begin
+        if (segment_gates[q]) begin
+          if (!tail_open) begin
+            next_open[next_count[0]]   = walk_pos;
+            next_closed[next_count[0]] = 1'b0;
+            next_count                 = next_count + 2'd1;
+          end
+        end else if (tail_open) begin
+          next_close[next_count[0] ^ 1'b1]  = walk_pos;
+          next_closed[next_count[0] ^ 1'b1] = 1'b1;
+        end
+      end
+    end
+
+    // The first window moves on a pop, which waits on a 64-bit compare
+    // with fit_time, so its gate opens whenever that window is closed. A
+    // window is never opened into a full pair, because that stalls the walk.
+    assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
+                         (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
+                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]);
+    assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
+                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]);
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        win_open   <= '0;
-        win_close  <= '0;
         win_closed <= '0;
         win_count  <= '0;
       end else if (walk_state == WALK_RESYNC) begin
         win_count  <= '0;
         win_closed <= '0;
       end else begin
-        logic [1:0][63:0] next_open;
-        logic [1:0][63:0] next_close;
-        logic [1:0]       next_closed;
-        logic [1:0]       next_count;
-        next_open   = win_open;
-        next_close  = win_close;
-        next_closed = win_closed;
-        next_count  = count_after_pop;
-
-        // Retire the window no frame can use any more
-        if (pop) begin
-          next_open[0]   = win_open[1];
-          next_close[0]  = win_close[1];
-          next_closed[0] = win_closed[1];
-          next_closed[1] = 1'b0;
-        end
-
-        // Open a new window or close the open one
-        if (emit && segment_nonempty) begin
-          if (segment_gates[q]) begin
-            if (!tail_open) begin
-              next_open[next_count[0]]   = walk_pos;
-              next_closed[next_count[0]] = 1'b0;
-              next_count                 = next_count + 2'd1;
-            end
-          end else if (tail_open) begin
-            next_close[next_count[0] ^ 1'b1]  = walk_pos;
-            next_closed[next_count[0] ^ 1'b1] = 1'b1;
-          end
-        end
-
-        win_open   <= next_open;
-        win_close  <= next_close;
         win_closed <= next_closed;
         win_count  <= next_count;
+      end
+    end
+
+    // Current window
+    txe_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_load),
+      .test_enable (test_enable),
+      .gclk        (first_clock)
+    );
+
+    always_ff @(posedge first_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        win_open[0]  <= '0;
+        win_close[0] <= '0;
+      end else if (walk_state != WALK_RESYNC) begin
+        win_open[0]  <= next_open[0];
+        win_close[0] <= next_close[0];
+      end
+    end
+
+    // Next window
+    txe_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_load),
+      .test_enable (test_enable),
+      .gclk        (second_clock)
+    );
+
+    always_ff @(posedge second_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        win_open[1]  <= '0;
+        win_close[1] <= '0;
+      end else if (walk_state != WALK_RESYNC) begin
+        win_open[1]  <= next_open[1];
+        win_close[1] <= next_close[1];
       end
     end
 
@@ -621,6 +963,18 @@ module txe_gate
   logic        run_step;
   logic [15:0] run_span;
   logic [7:0]  run_gates;
+  logic        copy_begin;
+  logic        copy_start;
+  logic        copy_write_effective;
+  logic        copy_index_load;
+  logic        copy_data_load;
+  logic        elapsed_load;
+  logic        run_load;
+  logic        copy_index_clock;
+  logic        copy_data_clock;
+  logic        elapsed_clock;
+  logic        run_clock;
+  logic        span_clock;
 
   function automatic logic [15:0] saturate16(input logic [32:0] value);
     saturate16 = (value > 33'h0FFFF) ? 16'hFFFF : value[15:0];
@@ -644,52 +998,41 @@ module txe_gate
                               max16(best_run[q], saturate16({17'd0, run_length[q]} + {17'd0, first_run[q]}));
   end
 
+  // A copy starts only outside a swap, and do_swap is too deep for an
+  // enable, so the gates that a start opens leave it out.
+  assign copy_begin           = (copy_state == COPY_IDLE) && copy_needed;
+  assign copy_start           = copy_begin && !do_swap;
+  assign copy_write_effective = (copy_state == COPY_WRITE) && copy_effective;
+  assign copy_index_load      = copy_begin || (copy_state == COPY_WRITE);
+  assign copy_data_load       = (copy_state == COPY_WAIT);
+  assign elapsed_load         = copy_begin || copy_write_effective;
+  assign run_load             = copy_begin || run_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      copy_state   <= COPY_IDLE;
-      copy_index   <= '0;
-      copy_data    <= '0;
-      copy_elapsed <= '0;
-      copy_left    <= '0;
-      copy_ended   <= 1'b0;
-      run_length   <= '0;
-      first_run    <= '0;
-      best_run     <= '0;
-      in_first     <= '1;
-      run_step     <= 1'b0;
-      run_span     <= '0;
-      run_gates    <= '0;
+      copy_state <= COPY_IDLE;
+      copy_left  <= '0;
+      copy_ended <= 1'b0;
+      in_first   <= '1;
+      run_step   <= 1'b0;
     end else begin
       run_step  <= 1'b0;
       copy_left <= {1'b0, oper_cycle} - copy_elapsed;
 
-      // Open runs of each queue follow one cycle behind the entry
       if (run_step) begin
         for (int q = 0; q < NUM_QUEUES; q++) begin
-          if (run_gates[q]) begin
-            run_length[q] <= saturate16({17'd0, run_length[q]} + {17'd0, run_span});
-          end else begin
-            best_run[q]   <= max16(best_run[q], run_length[q]);
-            run_length[q] <= '0;
-            if (in_first[q]) begin
-              first_run[q] <= run_length[q];
-              in_first[q]  <= 1'b0;
-            end
+          if (!run_gates[q]) begin
+            in_first[q] <= 1'b0;
           end
         end
       end
 
       case (copy_state)
         COPY_IDLE: begin
-          if (copy_needed && !do_swap) begin
-            copy_index   <= '0;
-            copy_elapsed <= '0;
-            copy_ended   <= 1'b0;
-            run_length   <= '0;
-            first_run    <= '0;
-            best_run     <= '0;
-            in_first     <= '1;
-            copy_state   <= COPY_READ;
+          if (copy_start) begin
+            copy_ended <= 1'b0;
+            in_first   <= '1;
+            copy_state <= COPY_READ;
           end
         end
 
@@ -701,22 +1044,17 @@ module txe_gate
         end
 
         COPY_WAIT: begin
-          copy_data  <= ram_rdata[oper_sel];
           copy_state <= COPY_WRITE;
         end
 
         // Write back and take the entry's share of the cycle
         COPY_WRITE: begin
           if (copy_effective) begin
-            copy_elapsed <= copy_elapsed + {9'd0, copy_data[23:0]};
             if (copy_last) begin
               copy_ended <= 1'b1;
             end
-            run_step  <= (copy_duration != 16'd0);
-            run_span  <= copy_duration;
-            run_gates <= copy_data[31:24];
+            run_step <= (copy_duration != 16'd0);
           end
-          copy_index <= copy_index + 8'd1;
           copy_state <= (copy_index == 8'hFF) ? COPY_DONE : COPY_READ;
         end
 
@@ -730,6 +1068,108 @@ module txe_gate
           copy_state <= COPY_IDLE;
         end
       endcase
+    end
+  end
+
+  // Copy index
+  txe_clock_gate u_copy_index_gate (
+    .clk         (clk),
+    .enable      (copy_index_load),
+    .test_enable (test_enable),
+    .gclk        (copy_index_clock)
+  );
+
+  always_ff @(posedge copy_index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_index <= '0;
+    end else if (copy_start) begin
+      copy_index <= '0;
+    end else if (copy_state == COPY_WRITE) begin
+      copy_index <= copy_index + 8'd1;
+    end
+  end
+
+  // Copied entry
+  txe_clock_gate u_copy_data_gate (
+    .clk         (clk),
+    .enable      (copy_data_load),
+    .test_enable (test_enable),
+    .gclk        (copy_data_clock)
+  );
+
+  always_ff @(posedge copy_data_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_data <= '0;
+    end else begin
+      copy_data <= ram_rdata[oper_sel];
+    end
+  end
+
+  // Elapsed time in the cycle
+  txe_clock_gate u_elapsed_gate (
+    .clk         (clk),
+    .enable      (elapsed_load),
+    .test_enable (test_enable),
+    .gclk        (elapsed_clock)
+  );
+
+  always_ff @(posedge elapsed_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      copy_elapsed <= '0;
+    end else if (copy_start) begin
+      copy_elapsed <= '0;
+    end else if (copy_write_effective) begin
+      copy_elapsed <= copy_elapsed + {9'd0, copy_data[23:0]};
+    end
+  end
+
+  // Open runs of each queue follow one cycle behind the entry
+  txe_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_load),
+    .test_enable (test_enable),
+    .gclk        (run_clock)
+  );
+
+  always_ff @(posedge run_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      run_length <= '0;
+      first_run  <= '0;
+      best_run   <= '0;
+    end else if (copy_start) begin
+      run_length <= '0;
+      first_run  <= '0;
+      best_run   <= '0;
+    end else if (run_step) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (run_gates[q]) begin
+          run_length[q] <= saturate16({17'd0, run_length[q]} + {17'd0, run_span});
+        end else begin
+          best_run[q]   <= max16(best_run[q], run_length[q]);
+          run_length[q] <= '0;
+          if (in_first[q]) begin
+            first_run[q] <= run_length[q];
+          end
+        end
+      end
+    end
+  end
+
+  // Span and gates of the entry
+  txe_clock_gate u_span_gate (
+    .clk         (clk),
+    .enable      (copy_write_effective),
+    .test_enable (test_enable),
+    .gclk        (span_clock)
+  );
+
+  always_ff @(posedge span_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      run_span  <= '0;
+      run_gates <= '0;
+    end else begin
+      run_span  <= copy_duration;
+      run_gates <= copy_data[31:24];
     end
   end
 
