@@ -6,9 +6,7 @@ module txe_regs #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
 
   // Address class of the configuration descriptor at the head
   input  logic [15:0]                  probe_addr,
@@ -80,33 +78,112 @@ module txe_regs #(
   // Registers
   // ================================================================
 
+  // Every clock gate also opens while rst_n is low. A reset that is already
+  // low when simulation starts has no falling edge, so the gated flops take
+  // it only on a clock edge.
+  logic mac_offset_load;
+  logic poll_load;
+  logic base_time_load;
+  logic cycle_time_load;
+  logic list_length_load;
+  logic mac_offset_clock;
+  logic poll_clock;
+  logic base_time_clock;
+  logic cycle_time_clock;
+  logic list_length_clock;
+
+  assign mac_offset_load  = wr_valid && (wr_addr == ADDR_MAC_OFFSET);
+  assign poll_load        = wr_valid && (wr_addr == ADDR_POLL);
+  assign base_time_load   = wr_valid && (wr_addr == ADDR_BASE_TIME);
+  assign cycle_time_load  = wr_valid && (wr_addr == ADDR_CYCLE_TIME);
+  assign list_length_load = wr_valid && (wr_addr == ADDR_LIST_LENGTH);
+
+  // MAC offset
+  txe_clock_gate u_mac_offset_gate (
+    .clk         (clk),
+    .enable      (mac_offset_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (mac_offset_clock)
+  );
+
+  always_ff @(posedge mac_offset_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      mac_offset <= '0;
+    end else begin
+      mac_offset <= wr_data;
+    end
+  end
+
+  // Poll interval
+  txe_clock_gate u_poll_gate (
+    .clk         (clk),
+    .enable      (poll_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (poll_clock)
+  );
+
+  always_ff @(posedge poll_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      poll_interval <= 16'd64;
+    end else begin
+      poll_interval <= wr_data[15:0];
+    end
+  end
+
+  // Administrative base time
+  txe_clock_gate u_base_time_gate (
+    .clk         (clk),
+    .enable      (base_time_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (base_time_clock)
+  );
+
+  always_ff @(posedge base_time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_base_time <= '0;
+    end else begin
+      admin_base_time <= wr_data;
+    end
+  end
+
+  // Administrative cycle time
+  txe_clock_gate u_cycle_time_gate (
+    .clk         (clk),
+    .enable      (cycle_time_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (cycle_time_clock)
+  );
+
+  always_ff @(posedge cycle_time_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_cycle_time <= '0;
+    end else begin
+      admin_cycle_time <= wr_data[31:0];
+    end
+  end
+
+  // Administrative list length
+  txe_clock_gate u_list_length_gate (
+    .clk         (clk),
+    .enable      (list_length_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (list_length_clock)
+  );
+
+  always_ff @(posedge list_length_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      admin_list_length <= '0;
+    end else begin
+      admin_list_length <= wr_data[8:0];
+    end
+  end
+
+  // Gate enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mac_offset        <= '0;
-      poll_interval     <= 16'd64;
-      admin_base_time   <= '0;
-      admin_cycle_time  <= '0;
-      admin_list_length <= '0;
-      gate_enable       <= 1'b0;
-    end else if (wr_valid) begin
-      if (wr_addr == ADDR_MAC_OFFSET) begin
-        mac_offset <= wr_data;
-      end
-      if (wr_addr == ADDR_POLL) begin
-        poll_interval <= wr_data[15:0];
-      end
-      if (wr_addr == ADDR_BASE_TIME) begin
-        admin_base_time <= wr_data;
-      end
-      if (wr_addr == ADDR_CYCLE_TIME) begin
-        admin_cycle_time <= wr_data[31:0];
-      end
-      if (wr_addr == ADDR_LIST_LENGTH) begin
-        admin_list_length <= wr_data[8:0];
-      end
-      if (wr_addr == ADDR_GATE_ENABLE) begin
-        gate_enable <= wr_data[0];
-      end
+      gate_enable <= 1'b0;
+    end else if (wr_valid && (wr_addr == ADDR_GATE_ENABLE)) begin
+      gate_enable <= wr_data[0];
     end
   end
 
@@ -118,12 +195,24 @@ module txe_regs #(
   assign write_log2 = ((wr_data[51:48] >= 4'd4) && (wr_data[51:48] <= 4'd8)) ? wr_data[51:48] : 4'd8;
   assign write_base = wr_data[39:4] & ~((36'd1 << write_log2) - 36'd1);
 
+  logic [NUM_QUEUES-1:0] ring_load;
+  logic [NUM_QUEUES-1:0] ring_clock;
+
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign ring_load[q] = wr_valid && is_ring(wr_addr) && (wr_addr[2:0] == 3'(q));
+
+    txe_clock_gate u_ring_gate (
+      .clk         (clk),
+      .enable      (ring_load[q] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (ring_clock[q])
+    );
+
+    always_ff @(posedge ring_clock[q] or negedge rst_n) begin
       if (!rst_n) begin
         ring_base[q] <= 36'h0_0000_1000 + 36'(q) * 36'h100;
         ring_log2[q] <= 4'd8;
-      end else if (wr_valid && is_ring(wr_addr) && (wr_addr[2:0] == 3'(q))) begin
+      end else begin
         ring_base[q] <= write_base;
         ring_log2[q] <= write_log2;
       end
