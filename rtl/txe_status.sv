@@ -9,9 +9,7 @@ module txe_status #(
   input  logic                   rst_tx_n,
   input  logic                   clk_sys,
   input  logic                   rst_sys_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                 test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   test_enable,
 
   // Status FIFO write side
   input  logic [$clog2(DEPTH):0] fifo_count,
@@ -61,6 +59,7 @@ module txe_status #(
   logic        write_transmit;
   logic        write_other;
   logic        other_free;
+  logic        other_load;
 
   assign used = 6'(fifo_count) + {1'b0, transmit_owed} + {5'd0, other_held} + {5'd0, release_valid};
 
@@ -77,33 +76,69 @@ module txe_status #(
   assign write_other    = other_held && fifo_ready && !transmit_held;
   assign fifo_valid     = transmit_held || other_held;
   assign fifo_data      = transmit_held ? transmit_hold : other_hold;
+  assign other_load     = heads_grant || desc_grant;
 
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
       transmit_owed <= '0;
       transmit_held <= 1'b0;
-      transmit_hold <= '0;
       other_held    <= 1'b0;
-      other_hold    <= '0;
     end else begin
       transmit_owed <= transmit_owed + {4'd0, release_valid} - {4'd0, write_transmit};
 
       if (done_valid) begin
         transmit_held <= 1'b1;
-        transmit_hold <= done_record;
       end else if (write_transmit) begin
         transmit_held <= 1'b0;
       end
 
-      if (heads_grant) begin
+      if (other_load) begin
         other_held <= 1'b1;
-        other_hold <= heads_record;
-      end else if (desc_grant) begin
-        other_held <= 1'b1;
-        other_hold <= desc_record;
       end else if (write_other) begin
         other_held <= 1'b0;
       end
+    end
+  end
+
+  // Every clock gate also opens while the reset of its domain is low. A
+  // reset that is already low when simulation starts has no falling edge,
+  // so the gated flops take it only on a clock edge.
+
+  // Transmit record
+  logic transmit_clock;
+
+  txe_clock_gate u_transmit_gate (
+    .clk         (clk_tx),
+    .enable      (done_valid || !rst_tx_n),
+    .test_enable (test_enable),
+    .gclk        (transmit_clock)
+  );
+
+  always_ff @(posedge transmit_clock or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      transmit_hold <= '0;
+    end else begin
+      transmit_hold <= done_record;
+    end
+  end
+
+  // Granted record
+  logic other_clock;
+
+  txe_clock_gate u_other_gate (
+    .clk         (clk_tx),
+    .enable      (other_load || !rst_tx_n),
+    .test_enable (test_enable),
+    .gclk        (other_clock)
+  );
+
+  always_ff @(posedge other_clock or negedge rst_tx_n) begin
+    if (!rst_tx_n) begin
+      other_hold <= '0;
+    end else if (heads_grant) begin
+      other_hold <= heads_record;
+    end else begin
+      other_hold <= desc_record;
     end
   end
 
@@ -128,17 +163,35 @@ module txe_status #(
   // shown but not taken before a clk_sys reset is shown again after it.
   assign rd_ready = sts_valid && sts_ready;
 
+  logic stream_load;
+  logic stream_clock;
+
+  assign stream_load = !sts_valid && rd_valid;
+
   always_ff @(posedge clk_sys or negedge rst_sys_n) begin
     if (!rst_sys_n) begin
       sts_valid <= 1'b0;
-      sts_data  <= '0;
     end else if (sts_valid) begin
       if (sts_ready) begin
         sts_valid <= 1'b0;
       end
     end else if (rd_valid) begin
       sts_valid <= 1'b1;
-      sts_data  <= rd_data;
+    end
+  end
+
+  txe_clock_gate u_stream_gate (
+    .clk         (clk_sys),
+    .enable      (stream_load || !rst_sys_n),
+    .test_enable (test_enable),
+    .gclk        (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      sts_data <= '0;
+    end else begin
+      sts_data <= rd_data;
     end
   end
 
