@@ -14,9 +14,7 @@ module txe_release
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic             test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   test_enable,
 
   input  logic [63:0]            ptp_time,
   input  logic [63:0]            mac_offset,
@@ -159,7 +157,9 @@ module txe_release
   // ================================================================
 
   logic        winner_masked;
+  logic        release_ready;
   logic        release_next;
+  logic        stream_clock;
   logic [NUM_QUEUES-1:0][2:0] mask_count;
   logic [4:0]  line_count;
 
@@ -176,26 +176,18 @@ module txe_release
     end
   end
 
-  assign release_next = winner_valid && !winner_masked &&
-                        (start_time >= winner_time) &&
-                        (start_time >= winner_open) &&
-                        (winner_never || (start_time <= winner_latest)) &&
-                        !line_busy && !release_valid && credit;
+  assign release_ready = winner_valid && !winner_masked && !line_busy && !release_valid && credit;
+  assign release_next  = release_ready &&
+                         (start_time >= winner_time) &&
+                         (start_time >= winner_open) &&
+                         (winner_never || (start_time <= winner_latest));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       release_valid <= 1'b0;
-      release_queue <= '0;
-      stream_end    <= '0;
-      stream_open   <= OPEN_SLACK_NS;
       line_count    <= '0;
     end else begin
       release_valid <= release_next;
-      if (release_next) begin
-        release_queue <= winner_queue;
-        stream_end    <= start_time + {51'd0, winner_duration};
-        stream_open   <= start_time + {51'd0, winner_duration} + OPEN_SLACK_NS;
-      end
 
       // The MAC holds tx_ready low for the line gap after the last word.
       // The count runs from the end of the stream and stops 5 cycles short,
@@ -206,6 +198,30 @@ module txe_release
       end else if (!stream_busy && !release_valid && (line_count != 5'd0)) begin
         line_count <= line_count - 5'd1;
       end
+    end
+  end
+
+  // Released frame. The gate opens on every condition of the release but
+  // the three time compares, which are too deep for a gate enable, so the
+  // bank still holds its value when a compare fails. The gate also opens
+  // while rst_n is low, because a reset that is already low when simulation
+  // starts has no falling edge and reaches gated flops only on a clock edge.
+  txe_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (release_ready || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      release_queue <= '0;
+      stream_end    <= '0;
+      stream_open   <= OPEN_SLACK_NS;
+    end else if (release_next) begin
+      release_queue <= winner_queue;
+      stream_end    <= start_time + {51'd0, winner_duration};
+      stream_open   <= start_time + {51'd0, winner_duration} + OPEN_SLACK_NS;
     end
   end
 
