@@ -18,9 +18,7 @@ module txe_desc
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
   input  logic                         rst_full_n,
   input  logic                         rst_link_n,
 
@@ -278,9 +276,13 @@ module txe_desc
   // Ring positions: completed, dispatched and fetched
   // ================================================================
 
+  // Each queue's slice of these has its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   logic [NUM_QUEUES-1:0][8:0]  complete_position;
   logic [NUM_QUEUES-1:0][8:0]  dispatch_position;
   logic [NUM_QUEUES-1:0][8:0]  fetch_position;
+  logic [NUM_QUEUES-1:0][7:0]  fault_index;
+  /* verilator lint_on MULTIDRIVEN */
   logic [NUM_QUEUES-1:0][4:0]  cached_count;
   logic [NUM_QUEUES-1:0]       desc_pending;
   logic [NUM_QUEUES-1:0]       desc_discard;
@@ -288,7 +290,6 @@ module txe_desc
   logic [NUM_QUEUES-1:0][15:0] poll_timer;
   logic [NUM_QUEUES-1:0]       ring_failed;
   logic [NUM_QUEUES-1:0]       fault_owed;
-  logic [NUM_QUEUES-1:0][7:0]  fault_index;
 
   // Events on the ring positions
   logic [NUM_QUEUES-1:0] complete_event;
@@ -303,17 +304,24 @@ module txe_desc
   logic [NUM_QUEUES-1:0] fault_event;
   logic [NUM_QUEUES-1:0] fault_clear;
   logic [8:0]            restore_position;
+  logic [NUM_QUEUES-1:0] complete_load;
+  logic [NUM_QUEUES-1:0] dispatch_load;
+  logic [NUM_QUEUES-1:0] fetch_load;
+  logic [NUM_QUEUES-1:0] complete_clock;
+  logic [NUM_QUEUES-1:0] dispatch_clock;
+  logic [NUM_QUEUES-1:0] fetch_clock;
+  logic [NUM_QUEUES-1:0] fault_clock;
 
   assign restore_position = {data_word[39], data_word[47:40]};
 
+  // Every clock gate also opens while rst_n is low. A reset that is already
+  // low when simulation starts has no falling edge, so the gated flops take
+  // it only on a clock edge.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
     assign dispatch_index[q] = dispatch_position[q][7:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        complete_position[q] <= 9'h100;
-        dispatch_position[q] <= 9'h100;
-        fetch_position[q]    <= 9'h100;
         cached_count[q]      <= '0;
         pending_count[q]     <= '0;
         desc_pending[q]      <= 1'b0;
@@ -323,18 +331,8 @@ module txe_desc
         dirty[q]             <= 1'b0;
         ring_failed[q]       <= 1'b0;
         fault_owed[q]        <= 1'b0;
-        fault_index[q]       <= '0;
       end else begin
-        // Positions
-        if (complete_event[q]) begin
-          complete_position[q] <= ring_next(complete_position[q], ring_log2[q]);
-        end
-        if (dispatch_event[q]) begin
-          dispatch_position[q] <= ring_next(dispatch_position[q], ring_log2[q]);
-        end
-        if (fetch_event[q]) begin
-          fetch_position[q] <= ring_next(fetch_position[q], ring_log2[q]);
-        end
+        // Counts
         cached_count[q]  <= cached_count[q] + {4'd0, fetch_event[q]} - {4'd0, complete_event[q]};
         pending_count[q] <= pending_count[q] + {4'd0, fetch_event[q]} - {4'd0, dispatch_event[q]};
 
@@ -359,7 +357,6 @@ module txe_desc
         if (fault_event[q]) begin
           ring_failed[q] <= 1'b1;
           fault_owed[q]  <= 1'b1;
-          fault_index[q] <= fetch_position[q][7:0];
         end else if (fault_clear[q]) begin
           fault_owed[q] <= 1'b0;
         end
@@ -382,9 +379,6 @@ module txe_desc
 
         // Ring restart by configuration, index 0 and phase 1
         if (flush[q]) begin
-          complete_position[q] <= 9'h100;
-          dispatch_position[q] <= 9'h100;
-          fetch_position[q]    <= 9'h100;
           cached_count[q]      <= '0;
           pending_count[q]     <= '0;
           desc_discard[q]      <= (desc_pending[q] && !request_end[q]) || request_event[q];
@@ -396,12 +390,90 @@ module txe_desc
 
         // Restore from the clk_sys copy
         if (restore_event[q]) begin
-          complete_position[q] <= restore_position;
-          dispatch_position[q] <= restore_position;
-          fetch_position[q]    <= restore_position;
           cached_count[q]      <= '0;
           pending_count[q]     <= '0;
         end
+      end
+    end
+
+    // Positions, restored or restarted ahead of a step. A restore word is
+    // taken through the data FIFO's read mux, too deep for a gate enable, so
+    // the gates stay open for the whole restore wait and the positions hold
+    // in its cycles without a restore word.
+    assign complete_load[q] = complete_event[q] || flush[q] || restore_wait;
+    assign dispatch_load[q] = dispatch_event[q] || flush[q] || restore_wait;
+    assign fetch_load[q]    = fetch_event[q] || flush[q] || restore_wait;
+
+    txe_clock_gate u_complete_gate (
+      .clk         (clk),
+      .enable      (complete_load[q] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (complete_clock[q])
+    );
+
+    txe_clock_gate u_dispatch_gate (
+      .clk         (clk),
+      .enable      (dispatch_load[q] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (dispatch_clock[q])
+    );
+
+    txe_clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (fetch_load[q] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (fetch_clock[q])
+    );
+
+    always_ff @(posedge complete_clock[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        complete_position[q] <= 9'h100;
+      end else if (restore_event[q]) begin
+        complete_position[q] <= restore_position;
+      end else if (flush[q]) begin
+        complete_position[q] <= 9'h100;
+      end else if (complete_event[q]) begin
+        complete_position[q] <= ring_next(complete_position[q], ring_log2[q]);
+      end
+    end
+
+    always_ff @(posedge dispatch_clock[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        dispatch_position[q] <= 9'h100;
+      end else if (restore_event[q]) begin
+        dispatch_position[q] <= restore_position;
+      end else if (flush[q]) begin
+        dispatch_position[q] <= 9'h100;
+      end else if (dispatch_event[q]) begin
+        dispatch_position[q] <= ring_next(dispatch_position[q], ring_log2[q]);
+      end
+    end
+
+    always_ff @(posedge fetch_clock[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_position[q] <= 9'h100;
+      end else if (restore_event[q]) begin
+        fetch_position[q] <= restore_position;
+      end else if (flush[q]) begin
+        fetch_position[q] <= 9'h100;
+      end else if (fetch_event[q]) begin
+        fetch_position[q] <= ring_next(fetch_position[q], ring_log2[q]);
+      end
+    end
+
+    // Index of a failed fetch
+    txe_clock_gate u_fault_gate (
+      .clk         (clk),
+      .enable      (fault_event[q] || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (fault_clock[q])
+    );
+
+    always_ff @(posedge fault_clock[q] or negedge rst_n) begin
+      if (!rst_n) begin
+        fault_index[q] <= '0;
+      end else begin
+        fault_index[q] <= fetch_position[q][7:0];
       end
     end
   end
@@ -590,8 +662,6 @@ module txe_desc
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_count <= '0;
-      track_kind  <= '0;
-      track_queue <= '0;
       track_head  <= '0;
       track_tail  <= '0;
     end else if (!link_up) begin
@@ -600,14 +670,35 @@ module txe_desc
       track_tail  <= '0;
     end else begin
       if (track_push) begin
-        track_kind[track_tail]  <= track_push_frame;
-        track_queue[track_tail] <= track_push_queue;
-        track_tail              <= track_tail + 4'd1;
+        track_tail <= track_tail + 4'd1;
       end
       if (track_pop) begin
         track_head <= track_head + 4'd1;
       end
       track_count <= track_count + {4'd0, track_push} - {4'd0, track_pop};
+    end
+  end
+
+  // An entry holds only four flops, so the whole table shares one gate
+  logic track_load;
+  logic track_clock;
+
+  assign track_load = link_up && track_push;
+
+  txe_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (track_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (track_clock)
+  );
+
+  always_ff @(posedge track_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      track_kind  <= '0;
+      track_queue <= '0;
+    end else begin
+      track_kind[track_tail]  <= track_push_frame;
+      track_queue[track_tail] <= track_push_queue;
     end
   end
 
@@ -745,22 +836,23 @@ module txe_desc
   assign word0_phase_ok = (data_word[63] == eff_position[8]) && !eff_stop && !queue_flag(desc_discard, eff_queue) &&
                           !queue_flag(flush, eff_queue);
 
+  logic desc_take;
+  logic word0_load;
+  logic write_start;
+  logic current_clock;
+  logic word0_clock;
+  logic write_clock;
+
+  assign desc_take   = data_take && (data_kind == DATA_DESC) && (track_count != 5'd0);
+  assign word0_load  = desc_take && !eff_odd;
+  assign write_start = desc_take && eff_odd && word0_ok && !eff_stop && !queue_flag(flush, eff_queue);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cur_open     <= 1'b0;
-      cur_queue    <= '0;
-      cur_position <= '0;
-      cur_stop     <= 1'b0;
-      cur_missed   <= 1'b0;
-      cur_odd      <= 1'b0;
-      word0_hold   <= '0;
-      word0_ok     <= 1'b0;
-      write_busy   <= 1'b0;
-      write_high   <= 1'b0;
-      write_queue  <= '0;
-      write_entry  <= '0;
-      write_word0  <= '0;
-      write_word1  <= '0;
+      cur_open   <= 1'b0;
+      cur_stop   <= 1'b0;
+      write_busy <= 1'b0;
+      write_high <= 1'b0;
     end else begin
       if (write_busy) begin
         write_high <= !write_high;
@@ -773,33 +865,89 @@ module txe_desc
         cur_open <= 1'b0;
       end else if (data_take && (data_kind == DATA_ERROR) && !track_frame) begin
         cur_open <= 1'b0;
-      end else if (data_take && (data_kind == DATA_DESC) && (track_count != 5'd0)) begin
-        cur_open     <= !data_last;
-        cur_queue    <= eff_queue;
-        cur_position <= eff_position;
-        cur_stop     <= eff_stop;
-        cur_missed   <= eff_missed;
-        cur_odd      <= !eff_odd;
-        if (!eff_odd) begin
-          word0_hold <= data_word[63:0];
-          word0_ok   <= word0_phase_ok;
-          if (!word0_phase_ok) begin
-            cur_missed <= eff_missed || (!eff_stop && !queue_flag(desc_discard, eff_queue));
-            cur_stop   <= 1'b1;
-          end
-        end else if (word0_ok && !eff_stop && !queue_flag(flush, eff_queue)) begin
-          write_busy   <= 1'b1;
-          write_high   <= 1'b0;
-          write_queue  <= eff_queue;
-          write_entry  <= eff_position[3:0];
-          write_word0  <= word0_hold;
-          write_word1  <= data_word[63:0];
-          cur_position <= ring_next(eff_position, queue_log2(ring_log2, eff_queue));
+      end else if (desc_take) begin
+        cur_open <= !data_last;
+        cur_stop <= eff_stop;
+        if (!eff_odd && !word0_phase_ok) begin
+          cur_stop <= 1'b1;
         end
+      end
+      if (write_start) begin
+        write_busy <= 1'b1;
+        write_high <= 1'b0;
       end
       if (cur_open && queue_flag(flush, cur_queue)) begin
         cur_stop <= 1'b1;
       end
+    end
+  end
+
+  // Beat state of the descriptor in progress
+  txe_clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (desc_take || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (current_clock)
+  );
+
+  always_ff @(posedge current_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      cur_queue    <= '0;
+      cur_position <= '0;
+      cur_missed   <= 1'b0;
+      cur_odd      <= 1'b0;
+    end else begin
+      cur_queue    <= eff_queue;
+      cur_position <= eff_position;
+      cur_missed   <= eff_missed;
+      cur_odd      <= !eff_odd;
+      if (!eff_odd) begin
+        if (!word0_phase_ok) begin
+          cur_missed <= eff_missed || (!eff_stop && !queue_flag(desc_discard, eff_queue));
+        end
+      end else if (word0_ok && !eff_stop && !queue_flag(flush, eff_queue)) begin
+        cur_position <= ring_next(eff_position, queue_log2(ring_log2, eff_queue));
+      end
+    end
+  end
+
+  // Word 0, kept for the cache write
+  txe_clock_gate u_word0_gate (
+    .clk         (clk),
+    .enable      (word0_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (word0_clock)
+  );
+
+  always_ff @(posedge word0_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      word0_hold <= '0;
+      word0_ok   <= 1'b0;
+    end else begin
+      word0_hold <= data_word[63:0];
+      word0_ok   <= word0_phase_ok;
+    end
+  end
+
+  // Cache write of both words
+  txe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_start || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      write_queue <= '0;
+      write_entry <= '0;
+      write_word0 <= '0;
+      write_word1 <= '0;
+    end else begin
+      write_queue <= eff_queue;
+      write_entry <= eff_position[3:0];
+      write_word0 <= word0_hold;
+      write_word1 <= data_word[63:0];
     end
   end
 
@@ -842,28 +990,27 @@ module txe_desc
     end
   end
 
+  logic job_load;
+  logic job_clock;
+  logic read_low_clock;
+  logic read_high_clock;
+
+  assign job_load = own_read_grant || pf_read_grant;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       job_active     <= 1'b0;
-      job_own        <= 1'b0;
-      job_queue      <= '0;
-      job_entry      <= '0;
       job_half       <= 1'b0;
       capture_pipe   <= '0;
       capture_own    <= 1'b0;
-      read_word0     <= '0;
-      read_word1     <= '0;
       own_read_valid <= 1'b0;
       pf_read_valid  <= 1'b0;
     end else begin
       own_read_valid <= 1'b0;
       pf_read_valid  <= 1'b0;
 
-      if (own_read_grant || pf_read_grant) begin
+      if (job_load) begin
         job_active <= 1'b1;
-        job_own    <= own_read_grant;
-        job_queue  <= own_read_grant ? own_read_queue : pf_read_queue;
-        job_entry  <= own_read_grant ? own_read_entry : pf_read_entry;
         job_half   <= 1'b0;
       end else if (job_issue) begin
         job_half <= 1'b1;
@@ -877,16 +1024,65 @@ module txe_desc
       if (job_issue) begin
         capture_own <= job_own;
       end
-      if (capture_pipe[0]) begin
-        read_word0[31:0] <= ram_rdata[0];
-        read_word1[31:0] <= ram_rdata[1];
-      end
       if (capture_pipe[1]) begin
-        read_word0[63:32] <= ram_rdata[0];
-        read_word1[63:32] <= ram_rdata[1];
-        own_read_valid    <= capture_own;
-        pf_read_valid     <= !capture_own;
+        own_read_valid <= capture_own;
+        pf_read_valid  <= !capture_own;
       end
+    end
+  end
+
+  // Read job
+  txe_clock_gate u_job_gate (
+    .clk         (clk),
+    .enable      (job_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (job_clock)
+  );
+
+  always_ff @(posedge job_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      job_own   <= 1'b0;
+      job_queue <= '0;
+      job_entry <= '0;
+    end else begin
+      job_own   <= own_read_grant;
+      job_queue <= own_read_grant ? own_read_queue : pf_read_queue;
+      job_entry <= own_read_grant ? own_read_entry : pf_read_entry;
+    end
+  end
+
+  // Read data, low and high halves
+  txe_clock_gate u_read_low_gate (
+    .clk         (clk),
+    .enable      (capture_pipe[0] || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (read_low_clock)
+  );
+
+  txe_clock_gate u_read_high_gate (
+    .clk         (clk),
+    .enable      (capture_pipe[1] || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (read_high_clock)
+  );
+
+  always_ff @(posedge read_low_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word0[31:0] <= '0;
+      read_word1[31:0] <= '0;
+    end else begin
+      read_word0[31:0] <= ram_rdata[0];
+      read_word1[31:0] <= ram_rdata[1];
+    end
+  end
+
+  always_ff @(posedge read_high_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word0[63:32] <= '0;
+      read_word1[63:32] <= '0;
+    end else begin
+      read_word0[63:32] <= ram_rdata[0];
+      read_word1[63:32] <= ram_rdata[1];
     end
   end
 
@@ -1117,21 +1313,110 @@ module txe_desc
     end
   end
 
+  // Loads of the head descriptor and the read-ahead
+  logic scan_ready;
+  logic pre_ready;
+  logic ds_pick_load;
+  logic ds_word_load;
+  logic pre_index_load;
+  logic pre_word_load;
+  logic ds_pick_clock;
+  logic ds_word_clock;
+  logic pre_index_clock;
+  logic pre_word_clock;
+
+  // The pick takes the read-ahead queue whenever that queue is ready, so a
+  // hit is tested on the read-ahead queue itself, which keeps the word load
+  // off the rotating pick.
+  assign scan_ready     = (ds_state == DS_SCAN) && link_seen && !reset_record && !restore_wait;
+  assign pre_ready      = pre_valid && queue_flag(ds_ready, pre_queue) &&
+                          (pre_index == queue_index(dispatch_index, pre_queue));
+  assign ds_pick_load   = scan_ready && (fault_found || ds_found);
+  assign ds_word_load   = (scan_ready && !fault_found && pre_ready) ||
+                          ((ds_state == DS_WAIT) && own_read_valid);
+  assign pre_index_load = (ds_state == DS_PRE_READ);
+  assign pre_word_load  = (ds_state == DS_PRE_WAIT) && own_read_valid;
+
+  txe_clock_gate u_ds_pick_gate (
+    .clk         (clk),
+    .enable      (ds_pick_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (ds_pick_clock)
+  );
+
+  txe_clock_gate u_ds_word_gate (
+    .clk         (clk),
+    .enable      (ds_word_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (ds_word_clock)
+  );
+
+  txe_clock_gate u_pre_index_gate (
+    .clk         (clk),
+    .enable      (pre_index_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (pre_index_clock)
+  );
+
+  txe_clock_gate u_pre_word_gate (
+    .clk         (clk),
+    .enable      (pre_word_load || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (pre_word_clock)
+  );
+
+  always_ff @(posedge ds_pick_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ds_queue <= '0;
+      ds_index <= '0;
+    end else if (fault_found) begin
+      ds_queue <= fault_pick;
+      ds_index <= queue_index(fault_index, fault_pick);
+    end else begin
+      ds_queue <= ds_pick;
+      ds_index <= queue_index(dispatch_index, ds_pick);
+    end
+  end
+
+  always_ff @(posedge ds_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      ds_word0 <= '0;
+      ds_word1 <= '0;
+    end else if (ds_state == DS_SCAN) begin
+      ds_word0 <= pre_word0;
+      ds_word1 <= pre_word1;
+    end else begin
+      ds_word0 <= read_word0;
+      ds_word1 <= read_word1;
+    end
+  end
+
+  always_ff @(posedge pre_index_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_index <= '0;
+    end else begin
+      pre_index <= queue_index(dispatch_index, pre_queue);
+    end
+  end
+
+  always_ff @(posedge pre_word_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      pre_word0 <= '0;
+      pre_word1 <= '0;
+    end else begin
+      pre_word0 <= read_word0;
+      pre_word1 <= read_word1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ds_state   <= DS_SCAN;
       ds_pointer <= '0;
-      ds_queue   <= '0;
-      ds_index   <= '0;
       ds_count   <= '0;
       ds_target  <= '0;
       ds_ring    <= 1'b0;
-      ds_word0   <= '0;
-      ds_word1   <= '0;
       pre_queue  <= '0;
-      pre_index  <= '0;
-      pre_word0  <= '0;
-      pre_word1  <= '0;
     end else begin
       case (ds_state)
         DS_SCAN: begin
@@ -1139,17 +1424,11 @@ module txe_desc
           if (reset_record && link_seen) begin
             ds_state <= DS_RESET;
           end else if (link_seen && !restore_wait && fault_found) begin
-            ds_queue <= fault_pick;
-            ds_index <= queue_index(fault_index, fault_pick);
             ds_state <= DS_FAULT;
           end else if (link_seen && !restore_wait && ds_found) begin
-            ds_queue   <= ds_pick;
-            ds_index   <= queue_index(dispatch_index, ds_pick);
             ds_pointer <= ds_pick + 3'd1;
             ds_state   <= DS_READ;
             if (pre_hit) begin
-              ds_word0 <= pre_word0;
-              ds_word1 <= pre_word1;
               ds_state <= DS_DECODE;
             end
           end else if (link_seen && !restore_wait && pre_found && (!pre_valid || pre_swap)) begin
@@ -1160,7 +1439,6 @@ module txe_desc
 
         // The queue's head stays loaded, so its dispatch index holds still
         DS_PRE_READ: begin
-          pre_index <= queue_index(dispatch_index, pre_queue);
           if (own_read_grant) begin
             ds_state <= DS_PRE_WAIT;
           end
@@ -1168,9 +1446,7 @@ module txe_desc
 
         DS_PRE_WAIT: begin
           if (own_read_valid) begin
-            pre_word0 <= read_word0;
-            pre_word1 <= read_word1;
-            ds_state  <= DS_SCAN;
+            ds_state <= DS_SCAN;
           end
         end
 
@@ -1194,8 +1470,6 @@ module txe_desc
 
         DS_WAIT: begin
           if (own_read_valid) begin
-            ds_word0 <= read_word0;
-            ds_word1 <= read_word1;
             ds_state <= DS_DECODE;
           end
         end
