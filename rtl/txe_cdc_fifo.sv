@@ -14,9 +14,7 @@ module txe_cdc_fifo #(
 
   input  logic                     rd_clk,
   input  logic                     rd_rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                  test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                     test_enable,
   output logic                     rd_valid,
   input  logic                     rd_ready,
   output logic [WIDTH-1:0]         rd_data,
@@ -47,6 +45,8 @@ module txe_cdc_fifo #(
   logic [PTR_WIDTH-1:0] rd_binary_seen;
   logic                 wr_open;
   logic                 wr_push;
+  logic [DEPTH-1:0]     entry_load;
+  logic [DEPTH-1:0]     entry_clock;
   logic [WIDTH-1:0]     storage [DEPTH];
 
   // Read side signals
@@ -90,9 +90,10 @@ module txe_cdc_fifo #(
   assign wr_open = !wr_request && !wr_acknowledge && !rd_request_seen && !rd_acknowledge_seen;
 
   // Occupancy and push. A closed side counts zero, since a flush empties
-  // the FIFO.
+  // the FIFO. Full is found by comparing the pointers rather than the
+  // count, which keeps the subtractor off the entry gates' enables.
   assign wr_count = wr_open ? wr_binary - rd_binary_seen : '0;
-  assign wr_ready = wr_open && (wr_count != PTR_WIDTH'(DEPTH));
+  assign wr_ready = wr_open && ((wr_binary ^ rd_binary_seen) != PTR_WIDTH'(DEPTH));
   assign wr_push  = wr_valid && wr_ready;
 
   // Write pointer
@@ -115,10 +116,23 @@ module txe_cdc_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge wr_clk) begin
-    if (wr_push) begin
-      storage[wr_binary[ADDR_WIDTH-1:0]] <= wr_data;
+  // Storage, one clock gate per entry. wr_valid comes late from the
+  // writer's logic, so the gate opens for the entry under the write pointer
+  // whenever the FIFO has room, and wr_valid stays as a hold mux.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_load[entry] = wr_ready && (wr_binary[ADDR_WIDTH-1:0] == ADDR_WIDTH'(entry));
+
+    txe_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (entry_load[entry]),
+      .test_enable (test_enable),
+      .gclk        (entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      if (wr_valid) begin
+        storage[entry] <= wr_data;
+      end
     end
   end
 
