@@ -8,9 +8,7 @@ module txe_stream
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   test_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                         test_enable,
 
   // Release and the released head
   input  logic                         release_valid,
@@ -113,29 +111,23 @@ module txe_stream
   logic        request_page_end;
   logic        buffer_push;
   logic        buffer_pop;
+  logic        frame_clock;
+  logic        row_load;
+  logic        row_clock;
 
   assign read_request     = read_active && (read_spacing == 2'd0) &&
                             (({1'b0, buffer_count} + {1'b0, inflight_count}) < 3'd2);
   assign request_last     = (read_next == (frame_rows - 8'd1));
   assign request_page_end = request_last || (read_next[3:0] == 4'd15);
 
+  // Read control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy            <= 1'b0;
-      page_handle     <= '0;
       page_current    <= '0;
-      frame_queue     <= '0;
-      frame_index     <= '0;
-      frame_rows      <= '0;
-      frame_last_word <= '0;
-      frame_last_keep <= '0;
-      read_next       <= '0;
-      read_active     <= 1'b0;
       read_cs         <= 1'b0;
-      read_addr       <= '0;
       read_spacing    <= '0;
       page_free_valid <= 1'b0;
-      page_free_page  <= '0;
     end else begin
       read_cs         <= 1'b0;
       page_free_valid <= 1'b0;
@@ -146,30 +138,14 @@ module txe_stream
       // First row goes out the cycle after release
       if (release_valid) begin
         busy            <= 1'b1;
-        page_handle     <= start_handle;
         page_current    <= start_page;
-        frame_queue     <= release_queue;
-        frame_index     <= start_index;
-        frame_rows      <= start_rows;
-        frame_last_word <= 2'((start_length - 12'd1) >> 2);
-        frame_last_keep <= (start_length[1:0] == 2'd0) ? 4'b1111 :
-                           (start_length[1:0] == 2'd1) ? 4'b0001 :
-                           (start_length[1:0] == 2'd2) ? 4'b0011 : 4'b0111;
         read_cs         <= 1'b1;
-        read_addr       <= {start_page, 4'd0};
-        read_next       <= 8'd1;
-        read_active     <= (start_rows > 8'd1);
         read_spacing    <= 2'd3;
         page_free_valid <= (start_rows == 8'd1);
-        page_free_page  <= start_page;
       end else if (read_request) begin
         read_cs         <= 1'b1;
-        read_addr       <= {page_current, read_next[3:0]};
-        read_next       <= read_next + 8'd1;
-        read_active     <= !request_last;
         read_spacing    <= 2'd3;
         page_free_valid <= request_page_end;
-        page_free_page  <= page_current;
         if (read_next[3:0] == 4'd15) begin
           page_current <= page_next;
         end
@@ -178,6 +154,63 @@ module txe_stream
       if (accept && tx_last) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // Frame fields, loaded at release
+  txe_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (release_valid),
+    .test_enable (test_enable),
+    .gclk        (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      page_handle     <= '0;
+      frame_queue     <= '0;
+      frame_index     <= '0;
+      frame_rows      <= '0;
+      frame_last_word <= '0;
+      frame_last_keep <= '0;
+    end else begin
+      page_handle     <= start_handle;
+      frame_queue     <= release_queue;
+      frame_index     <= start_index;
+      frame_rows      <= start_rows;
+      frame_last_word <= 2'((start_length - 12'd1) >> 2);
+      frame_last_keep <= (start_length[1:0] == 2'd0) ? 4'b1111 :
+                         (start_length[1:0] == 2'd1) ? 4'b0001 :
+                         (start_length[1:0] == 2'd2) ? 4'b0011 : 4'b0111;
+    end
+  end
+
+  // Row address and page release, loaded at each row read
+  assign row_load = release_valid || read_request;
+
+  txe_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (test_enable),
+    .gclk        (row_clock)
+  );
+
+  always_ff @(posedge row_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      read_addr      <= '0;
+      read_next      <= '0;
+      read_active    <= 1'b0;
+      page_free_page <= '0;
+    end else if (release_valid) begin
+      read_addr      <= {start_page, 4'd0};
+      read_next      <= 8'd1;
+      read_active    <= (start_rows > 8'd1);
+      page_free_page <= start_page;
+    end else begin
+      read_addr      <= {page_current, read_next[3:0]};
+      read_next      <= read_next + 8'd1;
+      read_active    <= !request_last;
+      page_free_page <= page_current;
     end
   end
 
@@ -200,7 +233,9 @@ module txe_stream
   // Output buffer of two rows and output register
   // ================================================================
 
-  logic [1:0][127:0] buffer_data;
+  logic [127:0]      buffer_data [2];
+  logic [1:0]        buffer_load;
+  logic [1:0]        buffer_clock;
   logic [1:0]        buffer_last;
   logic              buffer_head;
   logic              buffer_tail;
@@ -213,9 +248,18 @@ module txe_stream
   assign word_final  = buffer_last[buffer_head] ? frame_last_word : 2'd3;
   assign word_last   = (word_pointer == word_final);
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer_data[buffer_tail] <= fb_rdata;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_buffer
+    assign buffer_load[entry] = buffer_push && (buffer_tail == 1'(entry));
+
+    txe_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_load[entry]),
+      .test_enable (test_enable),
+      .gclk        (buffer_clock[entry])
+    );
+
+    always_ff @(posedge buffer_clock[entry]) begin
+      buffer_data[entry] <= fb_rdata;
     end
   end
 
@@ -259,32 +303,65 @@ module txe_stream
   // Timestamp of the first word and the frame record
   // ================================================================
 
+  logic first_load;
+  logic first_clock;
+  logic done_load;
+  logic done_clock;
+
   // stamp_time runs one cycle ahead of W, so in the cycle after tx_valid
   // rises it holds the wire time of the edge that put the word out
+
+  assign first_load = tx_valid && first_pending && !release_valid;
+  assign done_load  = accept && tx_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
-      first_time    <= '0;
       done_valid    <= 1'b0;
-      done_handle   <= '0;
-      done_queue    <= '0;
-      done_record   <= '0;
     end else begin
-      done_valid <= 1'b0;
       if (release_valid) begin
         first_pending <= 1'b1;
       end else if (tx_valid && first_pending) begin
         first_pending <= 1'b0;
-        first_time    <= stamp_time;
       end
-      if (accept && tx_last) begin
-        done_valid  <= 1'b1;
-        done_handle <= page_handle;
-        done_queue  <= frame_queue;
-        done_record <= {REC_TIMESTAMP, frame_queue, 1'b0, frame_index,
-                        first_pending ? stamp_time : first_time};
-      end
+      done_valid <= done_load;
+    end
+  end
+
+  // Time of the first word
+  txe_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_enable),
+    .gclk        (first_clock)
+  );
+
+  always_ff @(posedge first_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      first_time <= '0;
+    end else begin
+      first_time <= stamp_time;
+    end
+  end
+
+  // Frame record
+  txe_clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (done_load),
+    .test_enable (test_enable),
+    .gclk        (done_clock)
+  );
+
+  always_ff @(posedge done_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      done_handle <= '0;
+      done_queue  <= '0;
+      done_record <= '0;
+    end else begin
+      done_handle <= page_handle;
+      done_queue  <= frame_queue;
+      done_record <= {REC_TIMESTAMP, frame_queue, 1'b0, frame_index,
+                      first_pending ? stamp_time : first_time};
     end
   end
 
