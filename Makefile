@@ -541,3 +541,19 @@ bench_queues:
 # every check, and the project's own checks of the routed level
 signoff:
 	bash scripts/run_signoff.sh $(SIGNOFF_ARGS)
+
+# ================================================================
+# Clock gate duty
+# ================================================================
+
+# Duty of every clock gate and activity of every other register in the
+# testbench's workload and long_after_short runs. Where synthesis has
+# left a netlist, it gives the flops behind each gate.
+CHECK_JOBS        ?= 4
+GATE_DUTY_NETLIST := $(wildcard $(PROJECT_BUILD)/synth/txe.v)
+
+.PHONY: gate_duty
+
+gate_duty:
+	python3 scripts/bank_duty.py --out $(PROJECT_BUILD)/gate_duty --jobs $(CHECK_JOBS) \
+	  $(if $(GATE_DUTY_NETLIST),--netlist $(GATE_DUTY_NETLIST))
