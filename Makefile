@@ -557,3 +557,31 @@ GATE_DUTY_NETLIST := $(wildcard $(PROJECT_BUILD)/synth/txe.v)
 gate_duty:
 	python3 scripts/bank_duty.py --out $(PROJECT_BUILD)/gate_duty --jobs $(CHECK_JOBS) \
 	  $(if $(GATE_DUTY_NETLIST),--netlist $(GATE_DUTY_NETLIST))
+
+# ================================================================
+# Lockstep with release 1.0
+# ================================================================
+
+# Every testbench run on a top that holds release 1.0 beside the current
+# RTL, the current copy driving the ports. Every output of the two is
+# compared at each rising clock edge, in reset too, since both copies
+# start from the same state.
+RELEASE_COMMIT := 9f07068
+LOCKSTEP       := $(PROJECT_BUILD)/lockstep
+
+.PHONY: lockstep lockstep_bad
+
+lockstep:
+	python3 scripts/lockstep.py --release $(RELEASE_COMMIT) --out $(LOCKSTEP) --jobs $(CHECK_JOBS)
+
+# The faulty copy loads the status data in idle cycles, which the
+# testbench does not see. The lockstep of its workload run must fail
+# with mismatches (exit 1), not on a build or a missing commit.
+lockstep_bad:
+	python3 tests/cases/lockstep_bad/make_case.py --out $(LOCKSTEP)_bad/rtl
+	status=0; python3 scripts/lockstep.py --release $(RELEASE_COMMIT) --rtl $(LOCKSTEP)_bad/rtl \
+	  --out $(LOCKSTEP)_bad/run --jobs $(CHECK_JOBS) workload > $(LOCKSTEP)_bad/lockstep.log 2>&1 || status=$$?; \
+	  tail -n 1 $(LOCKSTEP)_bad/lockstep.log; \
+	  test $$status -eq 1 || { echo "lockstep bad case: exit $$status, expected 1"; exit 1; }; \
+	  grep -q '^runs: .* with mismatches: workload$$' $(LOCKSTEP)_bad/lockstep.log \
+	  || { echo "lockstep bad case: no mismatch reported"; exit 1; }
