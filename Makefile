@@ -565,21 +565,29 @@ gate_duty:
 # Every testbench run on a top that holds release 1.0 beside the current
 # RTL, the current copy driving the ports. Every output of the two is
 # compared at each rising clock edge, in reset too, since both copies
-# start from the same state.
+# start from the same state. Nothing is compared in test mode, because
+# the RTL has no scan chains: its gated banks load on every scan_clk
+# edge in shift where release 1.0 held them, and a full reset follows
+# every shift. Payloads are compared under their valid, since banks
+# that were not reset may hold other values between transfers.
 RELEASE_COMMIT := 9f07068
 LOCKSTEP       := $(PROJECT_BUILD)/lockstep
+LOCKSTEP_ARGS  := --skip-while test_mode \
+                  $(foreach port,tx_data tx_keep tx_last,--qualify $(port)=tx_valid) \
+                  --qualify sts_data=sts_valid \
+                  $(foreach port,axi_arid axi_araddr axi_arlen,--qualify $(port)=axi_arvalid)
 
 .PHONY: lockstep lockstep_bad
 
 lockstep:
-	python3 scripts/lockstep.py --release $(RELEASE_COMMIT) --out $(LOCKSTEP) --jobs $(CHECK_JOBS)
+	python3 scripts/lockstep.py --release $(RELEASE_COMMIT) $(LOCKSTEP_ARGS) --out $(LOCKSTEP) --jobs $(CHECK_JOBS)
 
-# The faulty copy loads the status data in idle cycles, which the
-# testbench does not see. The lockstep of its workload run must fail
-# with mismatches (exit 1), not on a build or a missing commit.
+# The faulty copy's read address gate misses some loads. The lockstep
+# of its workload run must fail with mismatches (exit 1), not on a build
+# or a missing commit.
 lockstep_bad:
 	python3 tests/cases/lockstep_bad/make_case.py --out $(LOCKSTEP)_bad/rtl
-	status=0; python3 scripts/lockstep.py --release $(RELEASE_COMMIT) --rtl $(LOCKSTEP)_bad/rtl \
+	status=0; python3 scripts/lockstep.py --release $(RELEASE_COMMIT) $(LOCKSTEP_ARGS) --rtl $(LOCKSTEP)_bad/rtl \
 	  --out $(LOCKSTEP)_bad/run --jobs $(CHECK_JOBS) workload > $(LOCKSTEP)_bad/lockstep.log 2>&1 || status=$$?; \
 	  tail -n 1 $(LOCKSTEP)_bad/lockstep.log; \
 	  test $$status -eq 1 || { echo "lockstep bad case: exit $$status, expected 1"; exit 1; }; \

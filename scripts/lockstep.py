@@ -153,7 +153,7 @@ def top_header(text, top):
     return header, parameters, ports
 
 
-def wrapper(header, parameters, ports, top, clocks, release, skip_while):
+def wrapper(header, parameters, ports, top, clocks, release, skip_while, qualified):
     outputs = [(packed, name) for direction, packed, name in ports if direction == "output"]
     lines = ["// ----------------------------------------------------------------",
              f"// {top}.sv : lockstep of the current RTL against release {release}",
@@ -182,7 +182,8 @@ def wrapper(header, parameters, ports, top, clocks, release, skip_while):
         lines.append(f"    if ({skip_while}) return;")
     lines.append("    compares++;")
     for _, name in outputs:
-        lines.append(f"    if ({name} !== ref_{name}) report(clock, \"{name}\", $sformatf(\"%0h\", {name}), "
+        guard = f"({qualified[name]} || ref_{qualified[name]}) && " if name in qualified else ""
+        lines.append(f"    if ({guard}{name} !== ref_{name}) report(clock, \"{name}\", $sformatf(\"%0h\", {name}), "
                      f"$sformatf(\"%0h\", ref_{name}));")
     lines += ["  endtask", ""]
     lines += [f"  always @(posedge {clock}) compare(\"{clock}\");" for clock in clocks]
@@ -200,6 +201,8 @@ def main():
     parser.add_argument("--release", required=True, help="commit of the released RTL")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "lockstep"))
     parser.add_argument("--skip-while", metavar="PORT", help="input port during whose high level nothing is compared")
+    parser.add_argument("--qualify", metavar="PORT=VALID", action="append", default=[],
+                        help="output compared only while its valid output is high in either copy")
     parser.add_argument("-j", "--jobs", type=int, default=4)
     parser.add_argument("names", nargs="*", help="runs to make, all of design.json when none")
     args = parser.parse_args()
@@ -256,13 +259,21 @@ def main():
     header, parameters, ports = top_header(current_texts[f"{top}.sv"], top)
     if args.skip_while and (("input", "", args.skip_while) not in ports):
         fail(f"--skip-while {args.skip_while} is not a one-bit input of {top}")
+    qualified = {}
+    port_kinds = {(direction, packed == "", name) for direction, packed, name in ports}
+    for pair in args.qualify:
+        port, _, valid = pair.partition("=")
+        if not any(d == "output" and n == port for d, _, n in port_kinds) or ("output", True, valid) not in port_kinds:
+            fail(f"--qualify {pair}: expected an output and a one-bit valid output of {top}")
+        qualified[port] = valid
     lockstep_top = os.path.join(out, f"{top}.sv")
     with open(lockstep_top, "w") as target:
-        target.write(wrapper(header, parameters, ports, top, clocks, args.release, args.skip_while))
+        target.write(wrapper(header, parameters, ports, top, clocks, args.release, args.skip_while, qualified))
     outputs = sum(1 for direction, _, _ in ports if direction == "output")
     print(f"release {args.release}: {len(release_texts)} files, current {rtl}: {len(current_texts)} files, "
           f"{outputs} outputs compared at every rising edge of {', '.join(clocks)}"
-          f"{f' while {args.skip_while} is low' if args.skip_while else ''}")
+          f"{f' while {args.skip_while} is low' if args.skip_while else ''}"
+          f"{f', {len(qualified)} of them only under their valid' if qualified else ''}")
 
     # Cases and build as for the testbench runs
     logs = folders["logs"]

@@ -3,11 +3,10 @@
 # make_case.py : faulty RTL copy for the lockstep check
 # ----------------------------------------------------------------
 
-# Copies the RTL into --out with one register's load condition changed:
-# the status unit loads sts_data in every cycle in which no record is
-# shown, not only when the FIFO offers one. sts_valid and every record
-# taken stay as they were, so the testbench still passes, but sts_data
-# differs between records and the lockstep must report it.
+# Copies the RTL into --out with one clock gate's enable narrowed: the
+# read address bank of the fetch unit misses every load in which the
+# address leaves a burst of odd length, so some read requests repeat an
+# old address and the lockstep must report axi_araddr under axi_arvalid.
 
 import argparse
 import json
@@ -17,17 +16,15 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[3]
 
 ORIGINAL = """\
-    end else if (rd_valid) begin
-      sts_valid <= 1'b1;
-      sts_data  <= rd_data;
-    end
+  txe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (next_ready),
 """
 
 FAULTY = """\
-    end else begin
-      sts_valid <= rd_valid;
-      sts_data  <= rd_data;
-    end
+  txe_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (next_ready && !ar_len[0]),
 """
 
 
@@ -44,12 +41,12 @@ def main():
     for path in design["files"]:
         shutil.copy(Path(args.rtl) / Path(path).name, out / Path(path).name)
 
-    target = out / "txe_status.sv"
+    target = out / "txe_fetch.sv"
     text = target.read_text()
     if text.count(ORIGINAL) != 1:
-        raise SystemExit(f"make_case: {target} holds the status load {text.count(ORIGINAL)} times, expected once")
+        raise SystemExit(f"make_case: {target} holds the address gate {text.count(ORIGINAL)} times, expected once")
     target.write_text(text.replace(ORIGINAL, FAULTY))
-    print(f"faulty copy in {out}: sts_data loads in every cycle without a record shown")
+    print(f"faulty copy in {out}: the read address gate misses loads after an odd burst length")
 
 
 if __name__ == "__main__":
