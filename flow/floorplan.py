@@ -599,6 +599,9 @@ foreach region $channels {{
 
 # Rows under the keep-outs go, and so do pieces too short for a tap
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width {um(ROW_MIN):.3f}
+
+# The strip between the frame buffer and the notch floor at C
+source $::env(PROJECT_ROOT)/flow/passage.tcl
 """
     open(path, "w").write(text)
 

@@ -20,6 +20,7 @@ SAIF_NET = re.compile(r"\((\S+) \(T0 \d+\) \(T1 \d+\).*\(TC (\d+)\)")
 SAIF_HEADER = re.compile(r"\((SAIFILE|SAIFVERSION|DIRECTION|PROGRAM_NAME|VENDOR|VERSION|DIVIDER|TIMESCALE|DATE)\b")
 BIT_NAME = re.compile(r"^(.*)\[(\d+)\]$")
 SLICE_NAME = re.compile(r"^(.*)\[(\d+):(\d+)\]$")
+ELEMENT_NAME = re.compile(r"^(.*)\[(\d+)\]$")
 INDEX_TAIL = re.compile(r"(\[\d+(:\d+)?\])+$")
 
 RUN_TIMEOUT_S = 900
@@ -271,8 +272,21 @@ def read_saif(path, scope):
 
 
 class Activity:
-    def __init__(self, counts):
+    def __init__(self, counts, registers=()):
         self.counts = counts
+        self.element_widths = {}
+        for register in registers:
+            match = SLICE_NAME.match(register)
+            if match and ELEMENT_NAME.match(match.group(1)):
+                element = match.group(1)
+                self.element_widths[element] = max(self.element_widths.get(element, 0), int(match.group(2)) + 1)
+        # every element of one packed array has the widest element's width
+        parents = {}
+        for element, width in self.element_widths.items():
+            parent = ELEMENT_NAME.match(element).group(1)
+            parents[parent] = max(parents.get(parent, 0), width)
+        for element in self.element_widths:
+            self.element_widths[element] = parents[ELEMENT_NAME.match(element).group(1)]
         self.bits = {}
         for key, toggles in counts.items():
             match = BIT_NAME.match(key)
@@ -291,8 +305,15 @@ class Activity:
         match = SLICE_NAME.match(name)
         if match:
             base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+            offset = 0
+            element = ELEMENT_NAME.match(base)
+            if base not in self.bits and element and element.group(1) in self.bits and base in self.element_widths:
+                # a slice of one element of a packed array, which the trace
+                # holds as the whole flattened vector
+                offset = int(element.group(2)) * self.element_widths[base]
+                base = element.group(1)
             vector = self.bits.get(base, {})
-            values = [vector.get(index) for index in range(min(low, high), max(low, high) + 1)]
+            values = [vector.get(offset + index) for index in range(min(low, high), max(low, high) + 1)]
             return values if None not in values and len(values) == width else None
         vector = self.bits.get(name)
         if vector is not None and len(vector) == width:
@@ -462,7 +483,7 @@ def main():
             counts, duration = read_saif(saif, ["duty_top", "tb", instance])
         except TraceError as error:
             return name, str(error), None
-        return name, None, (Activity(counts), duration)
+        return name, None, (Activity(counts, registers), duration)
 
     with concurrent.futures.ThreadPoolExecutor(max(1, min(args.jobs, len(args.names)))) as pool:
         results = list(pool.map(one, args.names))
