@@ -20,7 +20,7 @@ if {$pin eq "NULL" || [$pin getFirstPinPlacementStatus] eq "NONE"} {
 set box [$pin getBBox]
 set x0  [expr {([$box xMin] + [$box xMax]) / 2}]
 set x1  [expr {$x0 + $length}]
-set y1  [$box yMin]
+set y1  [$box yMax]
 
 # The strip starts at the highest macro edge below the floor
 set y0 -1
