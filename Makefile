@@ -101,7 +101,7 @@ endef
 .PHONY: FORCE
 
 $(eval $(call restart,1_synth,$(SYNTH_NETLIST_FILES) $(wildcard constraints/*.sdc) flow/config.mk $(SRAM_FILES)))
-$(eval $(call restart,2_1_floorplan,flow/config.mk tools/flow.mk $(FLOORPLAN_FILES)))
+$(eval $(call restart,2_1_floorplan,flow/config.mk tools/flow.mk $(FLOORPLAN_FILES) flow/passage.tcl))
 $(eval $(call restart,2_3_floorplan_tapcell,$(POST_TAPCELL_TCL)))
 $(eval $(call restart,2_4_floorplan_pdn,$(PDN_TCL) $(PRE_PDN_TCL) $(POST_PDN_TCL) flow/checks.tcl))
 $(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) flow/hub_density.tcl))
