@@ -858,10 +858,14 @@ module txe_gate
     // The first window moves on a pop, which waits on a 64-bit compare
     // with fit_time, so its gate opens whenever that window is closed. A
     // window is never opened into a full pair, because that stalls the walk.
+    // A count of three never occurs, but its term keeps the enable true in
+    // every state where the bank loads, so that the bank can be proved
+    // register by register.
     assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
                          (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
                          (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]);
     assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
+                         (emit_state && segment_gates[q] && (win_count == 2'd3)) ||
                          (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]);
 
     always_ff @(posedge clk or negedge rst_n) begin
