@@ -899,7 +899,7 @@ module txe_gate
       end
     end
 
-    // Next window
+    // Next window, whose gate opens only in WALK_EMIT
     txe_clock_gate u_second_gate (
       .clk         (clk),
       .enable      (second_load),
@@ -911,7 +911,7 @@ module txe_gate
       if (!rst_n) begin
         win_open[1]  <= '0;
         win_close[1] <= '0;
-      end else if (walk_state != WALK_RESYNC) begin
+      end else begin
         win_open[1]  <= next_open[1];
         win_close[1] <= next_close[1];
       end
