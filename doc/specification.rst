@@ -667,6 +667,66 @@ software has cleared the phase bit of every descriptor at the reset ring
 bases. The engine polls without a doorbell, so old or random memory would
 otherwise be run as descriptors (interface specification, section 4.3).
 
+5.4 Clock gating
+----------------
+
+Release 1.0 ran every register on the free clock of its domain, and its
+workload power was 116.5 mW at the typical corner (run r34). Of that,
+50.3 mW was sequential and 22.3 mW clock, and almost all of the sequential
+share was the clock-pin power of flops that held their value. From release
+1.1 on, register banks that load in few cycles are clocked through clock
+gates, so that a bank's flops and the tree behind its gate switch only in the
+cycles in which the bank loads. The function is unchanged cycle for cycle.
+
+A bank is a group of flops of one domain that take a new value only under one
+load condition, its enable, and hold otherwise. Each gate is an instance of
+``txe_clock_gate``, the wrapper of the kit's latch-based gate with scan enable
+(sdlclkp_4). Its latch is open while the clock is low and holds GATE or SCE
+over the high phase, so the gated clock has a rising edge exactly in the
+cycles whose enable is true, and it cannot glitch while the clock is high.
+The enable is the load condition of release 1.0 for that cycle, so the gated
+bank takes the same value at the same edge. Asynchronous resets stay on the
+flops and act without a clock edge.
+
+The table gives the rules that decide what is gated.
+
+==========================  ====================================================================================
+Rule                        Reason
+==========================  ====================================================================================
+At least 8 flops            a gate costs about one flop's clock power (2.2 uW of clock-pin power and 4.3 fF on
+                            the tree at 78.125 MHz), so 8 flops that load in half the cycles save three times
+                            its cost, and smaller banks do not repay their gating check and subtree
+Enable true in fewer than   a bank that loads in most cycles saves less than the gate and its subtree cost
+half the workload's cycles
+One gate level              a gated clock is never gated again and never used as data
+Shallow enable              the gate is clocked ahead of its flops (section 9.4), so a deep load condition is
+                            split: the gate takes a shallow condition that is true whenever the deep one is, and
+                            the deep part stays in the bank as a hold mux
+Not gated                   the OCCs, the reset synchronizers and every txe_sync, the FIFOs' pointers and flush
+                            handshake flops, counters and samplers that load every cycle, and single bits
+==========================  ====================================================================================
+
+The test enable of every gate is the scan_en port. In shift scan_en is high,
+so every gate passes scan_clk and every flop shifts in every cycle. In
+capture scan_en is low, and each gate follows its functional enable during the
+two capture pulses. The latch is open between the two pulses, so the enable
+that the first pulse produces decides the second, as it would at full rate in
+mission mode. The enable logic is therefore tested like any other logic. In
+func scan_en is low. In shift the scan_en path to each gate's SCE pin is
+timed against scan_clk as a gating check.
+
+A reset or a change of test_mode needs no rule of its own. A reset port
+clears the bank's flops at once, and the enable logic settles to its reset
+value while the clock is low, before the next edge can pass. test_mode changes
+only while scan_clk is low and the OCC output is low, so every latch is open
+then and follows its new inputs.
+
+A FIFO entry is written on its gated clock at the same edge as the ungated
+write pointer, and the reader still uses the entry only after the pointer has
+passed two synchronizer stages of its own clock. The gate adds its delay to
+the entry's clock only, which is far inside that margin and inside the
+storage's set_max_delay bound.
+
 6 Interfaces
 ============
 

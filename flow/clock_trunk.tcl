@@ -219,20 +219,7 @@ foreach controller {u_occ_tx u_occ_sys} {
   }
   lappend roots [[$output getNet] getName]
 }
-# Each register bank's clock gate starts a tree of its own, which the
-# builder balances against the rest of its domain. Left off the list,
-# a gate would drive its whole bank over one net.
-set gates 0
-foreach inst [$block getInsts] {
-  if {![string match *sdlclkp* [[$inst getMaster] getName]] || [string match u_occ_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  if {[$output getNet] eq "NULL"} {
-    utl::error FLW 946 "clock trunk: clock gate [$inst getName] drives nothing"
-  }
-  lappend roots [[$output getNet] getName]
-  incr gates
-}
-utl::info FLW 947 "clock trunk: trees from both controllers and from $gates clock gates"
+# Each bank clock gate drives its clusters through copies of itself,
+# which the controllers' trees reach like any other sink
+source $::env(PROJECT_ROOT)/flow/gate_clones.tcl
 append ::env(CTS_ARGS) " -clk_nets {$roots}"

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------
+# gate_clones.tcl : a copy of each bank clock gate per sink cluster
+# ----------------------------------------------------------------
+
+# A register bank spans its unit, up to 700 um, so a tree behind its
+# one gate took 0.8 ns and put the gated registers about 1 ns after the
+# others. Each gate is therefore copied once per cluster of at most
+# 24 registers, placed at the cluster's centre, and drives it directly,
+# as a leaf buffer would. Every copy takes the gate's clock, enable and
+# test enable, so each copy's clock is the bank's gated clock.
+set block  [ord::get_db_block]
+set limit  24
+
+proc cluster {group count} {
+  if {$count == 1} {
+    return [list $group]
+  }
+  set xs     [lmap item $group {lindex $item 0}]
+  set ys     [lmap item $group {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $group]
+  set lower  [expr {$count / 2}]
+  set cut    [expr {int(round(double([llength $group]) * $lower / $count))}]
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $lower] \
+                 [cluster [lrange $sorted $cut end] [expr {$count - $lower}]]]
+}
+
+set gates  0
+set copies 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match *sdlclkp* [$master getName]] || [string match u_occ_* [$gate getName]]} {
+    continue
+  }
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    utl::error FLW 981 "gate clones: clock gate [$gate getName] drives nothing"
+  }
+
+  # Sinks with their places
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  incr gates
+  set count [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set groups [cluster $sinks $count]
+
+  # The first cluster stays on the gate, each other one gets a copy
+  set index 0
+  foreach group $groups {
+    set xs [lmap item $group {lindex $item 0}]
+    set ys [lmap item $group {lindex $item 1}]
+    set x  [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+    set y  [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    if {$index == 0} {
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+      continue
+    }
+    set name [$gate getName]_copy$index
+    set copy [odb::dbInst_create $block $master $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$output getName]_copy$index]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+    incr copies
+  }
+}
+global_connect
+utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers each"
