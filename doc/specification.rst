@@ -706,6 +706,43 @@ Not gated                   the OCCs, the reset synchronizers and every txe_sync
                             handshake flops, counters and samplers that load every cycle, and single bits
 ==========================  ====================================================================================
 
+The RTL of release 1.1 has 160 bank gates over 9,449 of the 12,950 flops.
+The table gives them by unit with the flop clock power that they are
+expected to save. Duty is the share of its clock's cycles in which a gate
+passed an edge in the RTL testbench's workload run, and the saving counts
+3.76 uW per flop at 78.125 MHz (4.33 uW on clk_sys at 90 MHz), the clock-pin
+power of an sdfrtp_1 at the typical corner, for each edge that no longer
+comes. The tree behind the gates and the gates' own power are not in it.
+
+===========  =====  ============  ==========================================  ============
+Unit         Gates  Flops gated   Banks and their enables                     Saving (mW)
+===========  =====  ============  ==========================================  ============
+u_gate       29     2,528 of      list copy and walk registers, windows of    9.5
+                    2,666         each queue, divider, on their states' loads
+u_prefetch   26     1,847 of      16 frame entries on a free-entry take,      6.8
+                    2,703         row halves on row fills, search stages
+u_data_fifo  16     1,184 of      one gate per storage entry, on room and     4.8
+                    1,246         the write pointer
+u_desc       27     750 of 1,005  ring positions, request table, cache        2.8
+                                  words, read-ahead words, on their loads
+u_heads      10     552 of 841    launch times and head figures per queue     2.1
+u_fetch      17     493 of 529    ring copy per queue, burst split, address   2.0
+                                  and read trackers, read beat
+u_sts_fifo   8      512 of 564    one gate per storage entry                  1.7
+u_req_fifo   8      488 of 540    one gate per storage entry                  1.6
+u_stream     6      427 of 489    frame fields, output buffer rows, record    1.5
+u_regs       9      345 of 346    one gate per register on its write strobe   1.3
+u_status     3      192 of 204    record holds and the status output          0.7
+u_release    1      131 of 1,062  released frame registers                    0.5
+Total        160    9,449                                                     35.1
+===========  =====  ============  ==========================================  ============
+
+u_select (691 flops) and most of u_release load in every cycle, as do the
+time samplers and pipeline stages of the other units, so they are not
+gated. The workload gives the gates a mean duty of about 3%, and the
+current-window banks of u_gate, which open whenever a window has closed,
+reach 37 to 57% in the gates and config runs, where lists are active.
+
 The test enable of every gate is the scan_en port. In shift scan_en is high,
 so every gate passes scan_clk and every flop shifts in every cycle. In
 capture scan_en is low, and each gate follows its functional enable during the
@@ -714,6 +751,13 @@ that the first pulse produces decides the second, as it would at full rate in
 mission mode. The enable logic is therefore tested like any other logic. In
 func scan_en is low. In shift the scan_en path to each gate's SCE pin is
 timed against scan_clk as a gating check.
+
+The 40 gates of u_desc, u_regs, u_status and u_release also open while
+their unit's reset is asserted. A simulator that starts with the reset
+already low sees no falling edge, so the flops would keep their initial
+value instead of the reset value until the bank's first load. Opening the
+gate in reset lets the clock edges apply the reset value as release 1.0
+did, and costs nothing in mission mode.
 
 A reset or a change of test_mode needs no rule of its own. A reset port
 clears the bank's flops at once, and the enable logic settles to its reset
@@ -999,6 +1043,18 @@ both ends of the window once the branch is matched (section 10.1), and it
 reads about 0.03 ns more than the same tree in func because the trunk adds
 to the shared path.
 
+From release 1.1 the register banks are clock-gated (section 5.4), and a
+gate adds one stage to the path of its registers. Each gate is copied once
+per cluster of at most 24 of its registers and drives that cluster
+directly, in place of the leaf buffer that would otherwise drive it
+(section 10.1). The tree from the OCC reaches a gate copy like any other
+sink and counts the copy's own delay in its balance, so a gated register
+and an ungated one at the same place see about the same insertion. The
+gate's clock pin is then reached about one leaf stage (0.3 to 0.4 ns at the
+slow corner) before its registers, and its enable has that much less time
+than a data path into the bank. The enables are shallow (section 5.4), and
+the gating checks are timed at both corners in func and capture.
+
 10 Implementation
 =================
 
@@ -1048,6 +1104,9 @@ Trees                      built from each OCC output with clkinv_16, clkinv_8 a
                            of 40 sinks and a skew bound of 0.25 ns
 Branch match               delay cells at the earlier OCC's scan input, sized on global routes and
                            trimmed on the routed layout in the ECO stage
+Bank clock gates           copied after detailed placement, one copy per cluster of at most 24 of the
+                           bank's registers found by bisecting their places, placed at the cluster's
+                           centre and driving it with no tree behind it
 =========================  ==========================================================================
 
 The trunk and the branch carry scan_clk, which the functional constraints

@@ -5,26 +5,29 @@
 # A register bank spans its unit, up to 700 um, so a tree behind its
 # one gate took 0.8 ns and put the gated registers about 1 ns after the
 # others. Each gate is therefore copied once per cluster of at most
-# 24 registers, placed at the cluster's centre, and drives it directly,
+# 24 registers within 100 um (width plus height), placed at the
+# cluster's centre, and drives it directly,
 # as a leaf buffer would. Every copy takes the gate's clock, enable and
 # test enable, so each copy's clock is the bank's gated clock.
 set block  [ord::get_db_block]
 set limit  24
+set span   [expr {100 * [$block getDbUnitsPerMicron]}]
 
-proc cluster {group count} {
-  if {$count == 1} {
-    return [list $group]
-  }
+# Halves along the longer side until a cluster holds at most limit
+# registers within span um (width plus height)
+proc cluster {group limit span} {
   set xs     [lmap item $group {lindex $item 0}]
   set ys     [lmap item $group {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $group] <= $limit && $width + $height <= $span} {
+    return [list $group]
+  }
   set axis   [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $group]
-  set lower  [expr {$count / 2}]
-  set cut    [expr {int(round(double([llength $group]) * $lower / $count))}]
-  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $lower] \
-                 [cluster [lrange $sorted $cut end] [expr {$count - $lower}]]]
+  set cut    [expr {[llength $sorted] / 2}]
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+                 [cluster [lrange $sorted $cut end] $limit $span]]
 }
 
 set gates  0
@@ -48,8 +51,7 @@ foreach gate [$block getInsts] {
     }
   }
   incr gates
-  set count [expr {([llength $sinks] + $limit - 1) / $limit}]
-  set groups [cluster $sinks $count]
+  set groups [cluster $sinks $limit $span]
 
   # The first cluster stays on the gate, each other one gets a copy
   set index 0
@@ -84,4 +86,4 @@ foreach gate [$block getInsts] {
   }
 }
 global_connect
-utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers each"
+utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers within 100 um each"
