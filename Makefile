@@ -593,3 +593,28 @@ lockstep_bad:
 	  test $$status -eq 1 || { echo "lockstep bad case: exit $$status, expected 1"; exit 1; }; \
 	  grep -q '^runs: .* with mismatches: workload$$' $(LOCKSTEP)_bad/lockstep.log \
 	  || { echo "lockstep bad case: no mismatch reported"; exit 1; }
+
+# ================================================================
+# Power by unit
+# ================================================================
+
+# Sign-off's power by unit, and the script's bad cases: it must read the
+# good table and fail (exit 1) on each of the three faulty ones
+POWER_UNITS := $(PROJECT_BUILD)/power_units
+
+.PHONY: power_units power_units_bad
+
+power_units:
+	python3 scripts/power_units.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --report $(SIGNOFF_OUT)/report.json --out $(POWER_UNITS)/power_units.rst
+
+power_units_bad:
+	python3 tests/cases/power_units_bad/make_case.py --out $(POWER_UNITS)_bad
+	python3 scripts/power_units.py --instances $(POWER_UNITS)_bad/good/instances.tsv \
+	  --report $(POWER_UNITS)_bad/good/report.json > /dev/null
+	for case in unparsed missing empty; do \
+	  status=0; python3 scripts/power_units.py --instances $(POWER_UNITS)_bad/$$case/instances.tsv \
+	    --report $(POWER_UNITS)_bad/$$case/report.json > $(POWER_UNITS)_bad/$$case.log 2>&1 || status=$$?; \
+	  tail -n 1 $(POWER_UNITS)_bad/$$case.log; \
+	  test $$status -eq 1 || { echo "power table bad case $$case: exit $$status, expected 1"; exit 1; }; \
+	done

@@ -31,14 +31,19 @@ step model python3 -m pytest -q tests/test_model.py
 # Function
 step signoff_function signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff_function
 
+# Function against release 1.0
+step lockstep make lockstep
+step lockstep_bad make lockstep_bad
+
 # Layout through placement
 step flow make place
 step floorplan_check make check
 step equivalence make equiv_place
 step signoff_early make early
 
-# Timing triage on its bad cases
+# Timing triage and power table on their bad cases
 step timing_triage_bad make triage_bad
+step power_units_bad make power_units_bad
 
 echo
 if ((failed)); then
