@@ -734,7 +734,7 @@ u_stream     6      427 of 489    frame fields, output buffer rows, record    1.
 u_regs       9      345 of 346    one gate per register on its write strobe   1.3
 u_status     3      192 of 204    record holds and the status output          0.7
 u_release    1      131 of 1,062  released frame registers                    0.5
-Total        160    9,449                                                     35.1
+Total        160    9,449                                                     35.3
 ===========  =====  ============  ==========================================  ============
 
 u_select (691 flops) and most of u_release load in every cycle, as do the
@@ -753,7 +753,9 @@ func scan_en is low. In shift the scan_en path to each gate's SCE pin is
 timed against scan_clk as a gating check.
 
 The 40 gates of u_desc, u_regs, u_status and u_release also open while
-their unit's reset is asserted. A simulator that starts with the reset
+the reset that their own flops carry is asserted (the full reset for
+u_regs, the domain reset for the others), so a gate never opens on a reset
+that leaves its bank's value standing. A simulator that starts with the reset
 already low sees no falling edge, so the flops would keep their initial
 value instead of the reset value until the bank's first load. Opening the
 gate in reset lets the clock edges apply the reset value as release 1.0
