@@ -2,8 +2,6 @@
 # post_cts.tcl : repair in every mode after the clock trees
 # ----------------------------------------------------------------
 
-source $::env(PROJECT_ROOT)/flow/gate_feed.tcl
-
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/test_modes.tcl
 
