@@ -222,34 +222,4 @@ foreach controller {u_occ_tx u_occ_sys} {
 # Each bank clock gate drives its clusters through copies of itself
 source $::env(PROJECT_ROOT)/flow/gate_clones.tcl
 
-# The registers without a gate move behind a buffer at each controller,
-# and their tree is built first. The controller's own tree then reaches
-# the gate copies and that buffer, counts the time behind each, and
-# feeds the gate copies a gate's delay earlier than the buffer, so that
-# the gate stage adds nothing to the latest insertion.
-set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set branches {}
-foreach root $roots {
-  set net        [$block findNet $root]
-  set controller [lindex [split $root .] 0]
-  set branch     [odb::dbNet_create $block ${controller}_ungated]
-  $branch setSigType CLOCK
-  set buffer [odb::dbInst_create $block $master ${controller}_ungated_buf]
-  $buffer setLocation {*}[[$block findInst $controller.u_mux.u_cell] getLocation]
-  $buffer setPlacementStatus PLACED
-  set moved 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match *sdlclkp* [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    $iterm disconnect
-    $iterm connect $branch
-    incr moved
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  lappend branches [$branch getName]
-  utl::info FLW 948 "clock trunk: $moved sinks of $controller without a gate behind ${controller}_ungated_buf"
-}
-global_connect
-append ::env(CTS_ARGS) " -clk_nets {$branches $roots}"
+append ::env(CTS_ARGS) " -clk_nets {$roots}"
