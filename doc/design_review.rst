@@ -111,3 +111,31 @@ H4-4  the abstract was a rectangle that kept the notch open only by its shapes  
 H4-5  the hand-off had never been read back                                     moderate  a fresh timing session per mode and corner compared with sign-off's slack  handoff_check and its bad cases
 H4-6  the clock controller simulation had no cell delays                        minor     the routed netlist simulated with the slow and fast corners' delays        occ_timed_sim
 ====  ========================================================================  ========  =========================================================================  ===============================
+
+6 Review of the clock gating
+============================
+
+The gating plan of release 1.1 (specification, sections 5.4, 9.4 and 10.1)
+was reviewed from the requirements and the specification alone, with
+figures recomputed from the kit's Liberty. The table keeps the findings.
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+G1    a gate stage of 0.52 to 0.65 ns at the slow corner pushes shift           serious   GATE_G1_FIX                                                                 make clock_trees, GATE_G1_RUN
+      insertion past 4.0 ns, where release 1.0 had 0.139 ns left
+G2    the tree balance assumed 0.3 to 0.4 ns for a gate copy, the Liberty       moderate  copies limited by register count and span, insertion and skew measured     make clock_trees, sign-off
+      gives 0.52 to 0.78 ns, and registers behind a gate get a slower clock               at the register clock pins through the gates in every mode and corner,     slack
+                                                                                          clock-to-output timed with the real slews by sign-off
+G3    a gate opened on a reset that its bank's flops do not carry would load    moderate  none needed: every gate opens only on the reset of its own flops (the      reset_tx run, lockstep
+      the bank (u_regs on a clk_tx reset alone)                                           full reset for u_regs); the specification now says so
+G4    the workload runs no gate list, so the current-window banks of u_gate     minor     their duty in the gates and config runs is given beside the saving; the   sign-off power (workload)
+      (37 to 57% duty with lists active) save less than the plan counts, and             power figure is sign-off's own on the workload, gates and copies
+      the gate copies' own power was left out                                             included, and the saving total was corrected to 35.3 mW
+====  ========================================================================  ========  =========================================================================  ===============================
+
+The cases of enable timing at the slow corner, the two capture pulses
+through a gated bank, a test_mode change, a gated FIFO side at a crossing
+and hold between gated and ungated registers at the fast corner were
+worked and found to hold.
+

@@ -5,13 +5,13 @@
 # A register bank spans its unit, up to 700 um, so a tree behind its
 # one gate took 0.8 ns and put the gated registers about 1 ns after the
 # others. Each gate is therefore copied once per cluster of at most
-# 24 registers within 100 um (width plus height), placed at the
+# 16 registers within 70 um (width plus height), placed at the
 # cluster's centre, and drives it directly,
 # as a leaf buffer would. Every copy takes the gate's clock, enable and
 # test enable, so each copy's clock is the bank's gated clock.
 set block  [ord::get_db_block]
-set limit  24
-set span   [expr {100 * [$block getDbUnitsPerMicron]}]
+set limit  16
+set span   [expr {70 * [$block getDbUnitsPerMicron]}]
 
 # Halves along the longer side until a cluster holds at most limit
 # registers within span um (width plus height)
