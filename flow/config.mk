@@ -96,11 +96,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export MODE_SDC     = $(PROJECT_ROOT)/constraints/func.sdc
 
 # Skew is bounded well inside the specification's 0.6 ns, because the
-# builder otherwise spends skew on timing. Strong inverters and clusters
-# of 40 keep the clk_tx tree to about 2.3 ns at the slow corner, against
+# builder otherwise spends skew on timing. Strong inverters kept the
+# clk_tx tree of release 1.0 to about 2.3 ns at the slow corner, against
 # 3.1 ns with buffers alone, and the leaves' slew stays under 0.3 ns.
+# With the bank gate copies as sinks, clusters of 64 gave 0.08 ns less
+# shift insertion than clusters of 40, and a list without clkinv_8 gave
+# 0.24 ns more.
 CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
-export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew 0.25 -max_sink_slew 0.3 -sink_clustering_size 40
+export CTS_ARGS = -buf_list {$(CTS_BUFFERS)} -max_skew 0.25 -max_sink_slew 0.3 -sink_clustering_size 64
 
 # Repair follows the tree, after the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,11 +7,49 @@
 # MAC wires all reach C through that strip, and the cells that placement
 # and repair put in its first 150 um took the met1 tracks that those wires
 # need (106% of capacity at the final global route of the first gated
-# netlist). A hard blockage keeps cells out, and the rows across it are
-# cut, so that taps and fill stay out too.
+# netlist). No cell is placed there.
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set length [expr {round(160 * $dbu)}]
+
+# A hard blockage over a box, with the rows that cross it cut so that
+# taps and fill stay out too. Row pieces west and east of it are kept.
+proc clear_box {x0 y0 x1 y1} {
+  set block  [ord::get_db_block]
+  set cut    0
+  set bottom_edge $y0
+  set top_edge    $y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set bottom_edge [expr {min($bottom_edge, [$bounds yMin])}]
+    set top_edge    [expr {max($top_edge, [$bounds yMax])}]
+    set name   [$row getName]
+    set site   [$row getSite]
+    set width  [$site getWidth]
+    set orient [$row getOrient]
+    set left   [$bounds xMin]
+    set right  [$bounds xMax]
+    set bottom [$bounds yMin]
+    odb::dbRow_destroy $row
+    set west [expr {($x0 - $left) / $width}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $left $bottom $orient HORIZONTAL $west $width
+    }
+    set start [expr {$left + ((($x1 - $left) + $width - 1) / $width) * $width}]
+    set east  [expr {($right - $start) / $width}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $bottom $orient HORIZONTAL $east $width
+    }
+    incr cut
+  }
+
+  # The blockage covers every row it cuts, so that no tap stands under it
+  odb::dbBlockage_create $block $x0 $bottom_edge $x1 $top_edge
+  return $cut
+}
 
 set pin [$block findBTerm clk_tx]
 if {$pin eq "NULL" || [$pin getFirstPinPlacementStatus] eq "NONE"} {
@@ -33,34 +71,34 @@ foreach inst [$block getInsts] {
 if {$y0 < 0} {
   utl::error FLW 938 "passage: no macro lies below the notch floor east of C"
 }
-odb::dbBlockage_create $block $x0 $y0 $x1 $y1
-
-# Rows across the strip keep their pieces west and east of it
-set cut 0
-foreach row [$block getRows] {
-  set bounds [$row getBBox]
-  if {[$bounds yMin] < $y0 || [$bounds yMax] > $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
-    continue
-  }
-  set name   [$row getName]
-  set site   [$row getSite]
-  set width  [$site getWidth]
-  set orient [$row getOrient]
-  set left   [$bounds xMin]
-  set right  [$bounds xMax]
-  set bottom [$bounds yMin]
-  odb::dbRow_destroy $row
-  set west [expr {($x0 - $left) / $width}]
-  if {$west > 0} {
-    odb::dbRow_create $block ${name}_west $site $left $bottom $orient HORIZONTAL $west $width
-  }
-  set start [expr {$left + ((($x1 - $left) + $width - 1) / $width) * $width}]
-  set east  [expr {($right - $start) / $width}]
-  if {$east > 0} {
-    odb::dbRow_create $block ${name}_east $site $start $bottom $orient HORIZONTAL $east $width
-  }
-  incr cut
-}
+set cut [clear_box $x0 $y0 $x1 $y1]
 utl::info FLW 939 [format "passage: no cell from (%.1f, %.1f) to (%.1f, %.1f), %d rows cut" \
   [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [expr {double($x1) / $dbu}] \
   [expr {double($y1) / $dbu}] $cut]
+
+# ================================================================
+# Corner of the gate list macros
+# ================================================================
+
+# The gate list macro nearest C has its south-east corner beside the gate
+# unit, whose logic packed the gcells that the macro half covers. Global
+# routing overflowed there in every layout of the paged frame buffer, and
+# a density limit during global placement alone did not hold, since
+# repair and legalization filled the corner again. A hard box of 40 um
+# on each side of the corner keeps it for the wires.
+set corner_x -1
+set corner_y -1
+foreach inst [$block getInsts] {
+  set macro [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$macro yMin] >= $y1 && [$macro xMax] <= $x0 && [$macro xMax] > $corner_x} {
+    set corner_x [$macro xMax]
+    set corner_y [$macro yMin]
+  }
+}
+if {$corner_x < 0} {
+  utl::error FLW 940 "passage: no macro lies above the notch floor west of C"
+}
+set reach [expr {round(40 * $dbu)}]
+set cut [clear_box [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]]
+utl::info FLW 941 [format "passage: no cell within 40 um of the macro corner at (%.1f, %.1f), %d rows cut" \
+  [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}] $cut]
