@@ -12,20 +12,16 @@ set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set length [expr {round(160 * $dbu)}]
 
-# A hard blockage over a box, with the rows that cross it cut so that
+# A hard blockage over a box, with the rows that touch it cut so that
 # taps and fill stay out too. Row pieces west and east of it are kept.
 proc clear_box {x0 y0 x1 y1} {
   set block  [ord::get_db_block]
   set cut    0
-  set bottom_edge $y0
-  set top_edge    $y1
   foreach row [$block getRows] {
     set bounds [$row getBBox]
     if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
       continue
     }
-    set bottom_edge [expr {min($bottom_edge, [$bounds yMin])}]
-    set top_edge    [expr {max($top_edge, [$bounds yMax])}]
     set name   [$row getName]
     set site   [$row getSite]
     set width  [$site getWidth]
@@ -46,8 +42,9 @@ proc clear_box {x0 y0 x1 y1} {
     incr cut
   }
 
-  # The blockage covers every row it cuts, so that no tap stands under it
-  odb::dbBlockage_create $block $x0 $bottom_edge $x1 $top_edge
+  # Every row that the box touches loses its piece across the box, so
+  # that no tap stands under the blockage
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
   return $cut
 }
 
@@ -90,7 +87,10 @@ set corner_x -1
 set corner_y -1
 foreach inst [$block getInsts] {
   set macro [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$macro yMin] >= $y1 && [$macro xMax] <= $x0 && [$macro xMax] > $corner_x} {
+  if {![[$inst getMaster] isBlock] || [$macro yMin] < $y1 || [$macro xMax] > $x0} {
+    continue
+  }
+  if {[$macro xMax] > $corner_x || ([$macro xMax] == $corner_x && [$macro yMin] < $corner_y)} {
     set corner_x [$macro xMax]
     set corner_y [$macro yMin]
   }
@@ -99,6 +99,7 @@ if {$corner_x < 0} {
   utl::error FLW 940 "passage: no macro lies above the notch floor west of C"
 }
 set reach [expr {round(40 * $dbu)}]
-set cut [clear_box [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]]
+set cut [clear_box [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y]
+incr cut [clear_box $corner_x $corner_y [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]]
 utl::info FLW 941 [format "passage: no cell within 40 um of the macro corner at (%.1f, %.1f), %d rows cut" \
   [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}] $cut]
