@@ -140,17 +140,18 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 # The netlist runs with flop delay, so that the testbench samples the
 # outputs clear of the clock edges.
 FOUR_STATE_SEEDS ?= 1 2 3
-FOUR_STATE_BAD   := $(addprefix $(SIM_DIR)/four_state_bad/,tx_valid.v sts_pointer.v)
+FOUR_STATE_BAD   := $(addprefix $(SIM_DIR)/four_state_bad/,tx_valid.v line_count.v)
 
 $(SIM_DIR)/four_state_bad/tx_valid.v: $(SIM_NETLIST) tests/cases/four_state_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/four_state_bad/make_case.py --drives tx_valid --netlist $< --out $@
 
-# The status read pointer, since a gated register is loaded during reset
-# through its open gate and so no longer stays unknown without its reset
-$(SIM_DIR)/four_state_bad/sts_pointer.v: $(SIM_NETLIST) tests/cases/four_state_bad/make_case.py
+# A counter of the release unit, which keeps an unknown value once it has
+# one. A gated register is loaded through its open gate during reset, and
+# a pointer is cleared by its flush, so neither stays unknown unreset.
+$(SIM_DIR)/four_state_bad/line_count.v: $(SIM_NETLIST) tests/cases/four_state_bad/make_case.py
 	mkdir -p $(@D)
-	python3 tests/cases/four_state_bad/make_case.py --instance 'u_sts_fifo.rd_binary[0]' --netlist $< --out $@
+	python3 tests/cases/four_state_bad/make_case.py --instance 'u_release.line_count[0]' --netlist $< --out $@
 
 four_state_sim: $(SIM_NETLIST) $(FOUR_STATE_BAD)
 	mkdir -p $(SIM_DIR)/four_state
