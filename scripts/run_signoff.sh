@@ -41,6 +41,10 @@ step feed_points make "$PWD/build/signoff_views/txe.sources.toml"
 # Sign-off command, every check
 step signoff signoff_run "$@"
 
+# Function against release 1.0, and its bad case
+step lockstep make lockstep
+step lockstep_bad make lockstep_bad
+
 # Own checks of the routed level
 step equivalence make equiv_final
 step scan_shift make scan_shift SCAN_NETLIST="$PWD/build/flow/results/sky130hd/txe/base/6_final_logic.v"
