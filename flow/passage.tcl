@@ -81,7 +81,7 @@ utl::info FLW 939 [format "passage: no cell from (%.1f, %.1f) to (%.1f, %.1f), %
 # unit, whose logic packed the gcells that the macro half covers. Global
 # routing overflowed there in every layout of the paged frame buffer, and
 # a density limit during global placement alone did not hold, since
-# repair and legalization filled the corner again. A hard box of 40 um
+# repair and legalization filled the corner again. A hard box of 60 um
 # on each side of the corner keeps it for the wires.
 set corner_x -1
 set corner_y -1
@@ -98,8 +98,8 @@ foreach inst [$block getInsts] {
 if {$corner_x < 0} {
   utl::error FLW 940 "passage: no macro lies above the notch floor west of C"
 }
-set reach [expr {round(40 * $dbu)}]
+set reach [expr {round(60 * $dbu)}]
 set cut [clear_box [expr {$corner_x - $reach}] [expr {$corner_y - $reach}] [expr {$corner_x + $reach}] $corner_y]
 incr cut [clear_box $corner_x $corner_y [expr {$corner_x + $reach}] [expr {$corner_y + $reach}]]
-utl::info FLW 941 [format "passage: no cell within 40 um of the macro corner at (%.1f, %.1f), %d rows cut" \
+utl::info FLW 941 [format "passage: no cell within 60 um of the macro corner at (%.1f, %.1f), %d rows cut" \
   [expr {double($corner_x) / $dbu}] [expr {double($corner_y) / $dbu}] $cut]
