@@ -1047,15 +1047,24 @@ to the shared path.
 
 From release 1.1 the register banks are clock-gated (section 5.4), and a
 gate adds one stage to the path of its registers. Each gate is copied once
-per cluster of at most 24 of its registers and drives that cluster
-directly, in place of the leaf buffer that would otherwise drive it
-(section 10.1). The tree from the OCC reaches a gate copy like any other
-sink and counts the copy's own delay in its balance, so a gated register
-and an ungated one at the same place see about the same insertion. The
-gate's clock pin is then reached about one leaf stage (0.3 to 0.4 ns at the
-slow corner) before its registers, and its enable has that much less time
-than a data path into the bank. The enables are shallow (section 5.4), and
-the gating checks are timed at both corners in func and capture.
+per cluster of at most 16 of its registers within 70 um and drives that
+cluster directly (section 10.1). The tree from the OCC reaches a gate copy
+like any other sink and balances the gated and ungated registers against
+each other by adding a leaf stage to the ungated ones. The gate's clock pin
+is reached one stage (about 0.47 ns at the slow corner) before its
+registers, and its enable has that much less time than a data path into
+the bank. The enables are shallow (section 5.4), and the gating checks are
+timed at both corners in func and capture.
+
+The gate stage does not fit the budget above. The copy (0.47 ns) and the
+leaf clkbuf_16 ahead of it (0.48 ns) took the place of the last two
+inverter levels of release 1.0 (0.62 ns), and the shift insertion rose by
+about 0.6 ns, past the 4.0 ns limit. Trees behind each gate, a separate
+tree for the ungated registers, moving the copies up the tree and other
+cells and cluster sizes for the builder were tried and did not bring it
+back (run records r35 to r47). With the insertion, the derates widen the
+skew as measured here past 0.6 ns too. Both stay open for release 1.1,
+with their figures in the README.
 
 10 Implementation
 =================
@@ -1072,6 +1081,7 @@ Python script that finds every object by query. The steps are:
 #. scan stitching by location (16 chains, none mixing domains, none ending on
    a synchronizer's first stage)
 #. detailed placement
+#. bank clock gates copied per cluster of their registers
 #. clock trees, with the constraints read again after the tree
 #. timing repair at the slow and fast corners together
 #. global and detailed routing
@@ -1103,12 +1113,12 @@ Trunk and branch wires     twice the width and twice the spacing of the layer, k
 OCC scan-side registers    a local clkbuf_4 at each OCC, so that only the scan clock gate hangs on the
                            long wire
 Trees                      built from each OCC output with clkinv_16, clkinv_8 and clkbuf_16, clusters
-                           of 40 sinks and a skew bound of 0.25 ns
+                           of 64 sinks (40 in release 1.0) and a skew bound of 0.25 ns
 Branch match               delay cells at the earlier OCC's scan input, sized on global routes and
                            trimmed on the routed layout in the ECO stage
-Bank clock gates           copied after detailed placement, one copy per cluster of at most 24 of the
-                           bank's registers found by bisecting their places, placed at the cluster's
-                           centre and driving it with no tree behind it
+Bank clock gates           copied after detailed placement, one copy per cluster of at most 16 of the
+                           bank's registers within 70 um found by bisecting their places, placed at
+                           the cluster's centre and driving it with no tree behind it
 =========================  ==========================================================================
 
 The trunk and the branch carry scan_clk, which the functional constraints
@@ -1144,6 +1154,16 @@ for full demand. With the default, the final global route kept five edges
 one track over capacity, in the densest logic of the southwest quarter, at
 the notch floor where the PTP wires enter, and at the corner of the gate
 list macros nearest C.
+
+Two boxes are kept free of cells and rows from release 1.1 on. The first
+is the strip between the frame buffer macro under the notch floor and the
+floor, for 160 um east of C. The frame buffer's port face, the PTP pins
+and the MAC wires all reach C through that 86 um strip, and the gated
+netlist's cells there took the met1 tracks that they need. The second
+reaches 60 um from the south-east corner of the gate list macro nearest
+C, outside the macro, where the gate unit's logic packed the gcells that
+the macro half covers. With both, the final global route has no gcell edge
+over capacity (run r47).
 
 10.3 ECO stage
 --------------
