@@ -33,3 +33,16 @@ r31,K,GDS with the ECO stage,,,48.1,1.150,0.000,,,1.150,,0.125,12,,0,7.5,r25_pag
 r32,K,GDS with the ECO stage,,,48.1,0.987,0.000,,,0.987,,0.116,12,,0,7.5,r25_paged_closure.rst
 r33,L,GDS with the ECO stage and tree sizing,,,48.1,1.314,0.000,,,1.314,,0.083,24,,0,7.5,r25_paged_closure.rst
 r34,M,GDS and whole sign-off from a clean checkout (release 1.0),55551,,48.2,0.769,0.000,,,0.769,,0.129,1,1,0,62.2,r34_release.rst
+r35,N,GDS; trees from the OCCs only (power 71.0 mW; clock slew failed),51056,,,,,,,,,,42,,,7.5,r35_clock_gating.rst
+r36,N,GDS; one tree per bank gate; strip at C kept free,51056,,,,,,,,,,44,,,7.5,r35_clock_gating.rst
+r37,N,clock trees; gate trees built first (stopped),51056,,,,,,,,,,,,,4.0,r35_clock_gating.rst
+r38,N,clock trees; gate copies per 24 registers (stopped),51056,,,,,,,,,,,,,4.0,r35_clock_gating.rst
+r39,N,clock trees; gate copies per 14 registers (stopped),51056,,,,,,,,,,,,,4.0,r35_clock_gating.rst
+r40,N,GDS; copies per 24 registers within 100 um,51056,,,,,,,,,,12,,,8.0,r35_clock_gating.rst
+r41,N,GDS; copies per 16 registers within 70 um (power 83.8 mW),51056,,,,,,,,,,14,,,8.0,r35_clock_gating.rst
+r42,N,clock trees; copies moved up the tree (stopped),51056,,,,,,,,,,,,,4.0,r35_clock_gating.rst
+r43,N,GDS; ungated registers behind a buffer of their own,51056,,,,,,,,,,37,,,8.0,r35_clock_gating.rst
+r44,N,GDS; tree without clkinv_8,51056,,,,,,,,,,14,,,9.0,r35_clock_gating.rst
+r45,N,GDS; sink clusters of 64 (power 82.6 mW),51056,,,,,,,,,,13,,,9.0,r35_clock_gating.rst
+r46,N,GDS; 40 um keep-out at the gate list macro corner,51056,,,,,,,,,,1,1,,9.0,r35_clock_gating.rst
+r47,N,GDS; 60 um keep-out at the corner,51056,,,,,,,,,,0,0,,9.0,r35_clock_gating.rst
