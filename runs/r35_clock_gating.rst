@@ -192,7 +192,7 @@ flops fell from 50.3 to 15.1 mW and the clock tree from 22.3 to 15.7 mW.
 =================
 
 The equivalence check of the routed netlist against the RTL
-(``make equiv_final``) ended without an answer on r45: with the 2,936 gate
+(``make equiv_final``) ended without an answer on r45: with the 2,932 gate
 copies it found no relation between the registers within its budget of
 900 s, and two settings that allow cloned gates did not change that (one
 gave no answer after 784 s, the paired comparison named a gate copy as a
