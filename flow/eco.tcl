@@ -141,6 +141,30 @@ if {$electrical_misses + $timing_misses > 0} {
 }
 
 # ================================================================
+# Drivers over the slew limit
+# ================================================================
+
+# flow/eco_slew.tcl times the routed layout alone at the slow corner and
+# lists each driver over the constraints' slew limit with its stronger cell
+set sized 0
+set drivers [open $::env(SLEW_DRIVERS)]
+foreach line [split [read $drivers] \n] {
+  if {[llength $line] == 0} {
+    continue
+  }
+  lassign $line name master
+  set inst   [$block findInst $name]
+  set strong [[ord::get_db] findMaster $master]
+  if {[llength $line] != 2 || $inst eq "NULL" || $strong eq "NULL"} {
+    utl::error FLW 989 "eco: cannot size '$line' from $::env(SLEW_DRIVERS)"
+  }
+  $inst swapMaster $strong
+  incr sized
+}
+close $drivers
+utl::info FLW 990 "eco: $sized drivers over the slew limit sized up"
+
+# ================================================================
 # Changes
 # ================================================================
 
