@@ -4,30 +4,37 @@
 
 # A register bank spans its unit, up to 700 um, so a tree behind its
 # one gate took 0.8 ns and put the gated registers about 1 ns after the
-# others. Each gate is therefore copied once per cluster of at most
-# 16 registers within 70 um (width plus height), placed at the
-# cluster's centre, and drives it directly,
-# as a leaf buffer would. Every copy takes the gate's clock, enable and
-# test enable, so each copy's clock is the bank's gated clock.
+# others. Each gate is therefore copied once per cluster of its
+# registers, placed at the cluster's centre, and drives it directly, as
+# a leaf buffer would. Every copy takes the gate's clock, enable and test
+# enable, so each copy's clock is the bank's gated clock.
+#
+# A cluster's load is estimated as 2.4 fF a register and 0.24 fF per um
+# of its width plus height, and held to 36 fF, where the copy's rising
+# output is about 120 ps at the typical corner against sign-off's 150 ps
+# at a register's clock pin. Clusters of 16 registers within 70 um drove
+# up to 55 fF and reached 171 ps (run r48).
 set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
 set limit  16
-set span   [expr {70 * [$block getDbUnitsPerMicron]}]
+set load_limit 36.0
 
 # Halves along the longer side until a cluster holds at most limit
-# registers within span um (width plus height)
-proc cluster {group limit span} {
+# registers and its estimated load is at most load_limit fF
+proc cluster {group limit load_limit dbu} {
   set xs     [lmap item $group {lindex $item 0}]
   set ys     [lmap item $group {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $group] <= $limit && $width + $height <= $span} {
+  set load   [expr {2.4 * [llength $group] + 0.24 * double($width + $height) / $dbu}]
+  if {[llength $group] == 1 || ([llength $group] <= $limit && $load <= $load_limit)} {
     return [list $group]
   }
   set axis   [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $group]
   set cut    [expr {[llength $sorted] / 2}]
-  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-                 [cluster [lrange $sorted $cut end] $limit $span]]
+  return [concat [cluster [lrange $sorted 0 [expr {$cut - 1}]] $limit $load_limit $dbu] \
+                 [cluster [lrange $sorted $cut end] $limit $load_limit $dbu]]
 }
 
 set gates  0
@@ -51,7 +58,7 @@ foreach gate [$block getInsts] {
     }
   }
   incr gates
-  set groups [cluster $sinks $limit $span]
+  set groups [cluster $sinks $limit $load_limit $dbu]
 
   # The first cluster stays on the gate, each other one gets a copy
   set index 0
@@ -86,4 +93,4 @@ foreach gate [$block getInsts] {
   }
 }
 global_connect
-utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers within 100 um each"
+utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers and $load_limit fF each"
