@@ -531,9 +531,32 @@ $(RESULTS)/6_final_logic.v: $(RESULTS)/6_final.odb flow/write_netlist.tcl
 	ODB_FILE=$< VERILOG_FILE=$@ TAP_CELL_NAME=sky130_fd_sc_hd__tapvpwrvgnd_1 \
 	  $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit flow/write_netlist.tcl
 
+# The routed netlist with each clock gate copy folded into its bank gate,
+# where the netlist shows that both take the same clock, enable and test
+# enable, since the proof matches the synthesized gates one to one
+$(RESULTS)/6_final_merged.v: $(RESULTS)/6_final_logic.v scripts/merge_gate_copies.py
+	python3 scripts/merge_gate_copies.py $< $@
+
 equiv_final: final
-	$(MAKE) --no-print-directory $(RESULTS)/6_final_logic.v
-	$(MAKE) --no-print-directory equiv_layout EQ_LAYOUT_NETLIST=$(RESULTS)/6_final_logic.v EQ_BUDGET_S=900
+	$(MAKE) --no-print-directory $(RESULTS)/6_final_merged.v
+	$(MAKE) --no-print-directory equiv_layout EQ_LAYOUT_NETLIST=$(RESULTS)/6_final_merged.v EQ_BUDGET_S=900
+
+# The folding must keep a good case and refuse a copy whose enable or
+# clock differs from its gate's
+MERGE_CASES := tests/cases/merge_copies_bad
+.PHONY: merge_copies_bad
+merge_copies_bad:
+	mkdir -p $(PROJECT_BUILD)/merge_copies
+	python3 scripts/merge_gate_copies.py $(MERGE_CASES)/good.v $(PROJECT_BUILD)/merge_copies/good.v
+	! grep -q '_copy[0-9]*  *(' $(PROJECT_BUILD)/merge_copies/good.v
+	for case in bad_enable bad_clock; do \
+	  if python3 scripts/merge_gate_copies.py $(MERGE_CASES)/$$case.v $(PROJECT_BUILD)/merge_copies/$$case.v \
+	       2> $(PROJECT_BUILD)/merge_copies/$$case.err; then \
+	    echo "merge_copies_bad: $$case was folded"; exit 1; fi; \
+	  grep -q 'comes from' $(PROJECT_BUILD)/merge_copies/$$case.err \
+	    || { cat $(PROJECT_BUILD)/merge_copies/$$case.err; exit 1; }; \
+	  cat $(PROJECT_BUILD)/merge_copies/$$case.err; \
+	done
 
 ci:
 	bash scripts/run_ci.sh

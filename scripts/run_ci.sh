@@ -44,6 +44,7 @@ step signoff_early make early
 # Timing triage and power table on their bad cases
 step timing_triage_bad make triage_bad
 step power_units_bad make power_units_bad
+step merge_copies_bad make merge_copies_bad
 
 echo
 if ((failed)); then
