@@ -327,6 +327,37 @@ endef
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call handoff_rules,$(mode),$(corner)))))
 
+# Worst setup and hold at the bank clock gates' enables, func and capture
+# at the slow and fast corners, from the hand-off views
+GATE_CHECKS := $(foreach mode,func capture,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(HANDOFF_WORK)/gates_$(mode)_$(corner).txt))
+
+define gate_check_rules
+$(HANDOFF_WORK)/gates_$(1)_$(2).txt: $(HANDOFF)/txe.v $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc flow/gate_checks.tcl
+	$$(call run_logged,$(HANDOFF_WORK)/gates_$(1)_$(2).log,NETLIST_FILE=$(HANDOFF)/txe.v \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
+	  MODE=$(1) CORNER=$(2) RESULT_FILE=$$@ sta -no_splash -no_init -exit flow/gate_checks.tcl)
+endef
+
+$(foreach mode,func capture,$(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(eval $(call gate_check_rules,$(mode),$(corner)))))
+
+.PHONY: gate_checks
+gate_checks: handoff
+	$(MAKE) --no-print-directory -j $(NUM_CORES) $(GATE_CHECKS)
+	cat $(GATE_CHECKS) | tee $(HANDOFF_WORK)/gate_checks.txt
+
+# Bad case: func at the slow corner with 13 ns of setup uncertainty on
+# clk_tx, so that every gate enable misses; the session must fail
+.PHONY: gate_checks_bad
+gate_checks_bad: handoff
+	if NETLIST_FILE=$(HANDOFF)/txe.v LIB_FILES="$(call corner_libs,ss_100C_1v60)" \
+	     SPEF_FILE=$(HANDOFF)/txe_ss_100C_1v60.spef SDC_FILE=$(HANDOFF)/txe_func.sdc \
+	     EXTRA_SDC=tests/cases/gate_checks_bad/uncertainty.sdc MODE=func CORNER=ss_100C_1v60 \
+	     RESULT_FILE=$(HANDOFF_WORK)/gates_bad.txt sta -no_splash -no_init -exit flow/gate_checks.tcl \
+	     > $(HANDOFF_WORK)/gates_bad.log 2>&1; then \
+	  echo "gate_checks_bad: the session passed"; exit 1; fi
+	grep -q 'a gate enable is untimed or misses' $(HANDOFF_WORK)/gates_bad.log
+	cat $(HANDOFF_WORK)/gates_bad.txt
+
 # ================================================================
 # Hand-off read-back
 # ================================================================

@@ -60,6 +60,10 @@ step timing_triage_bad make triage_bad
 step handoff make handoff_check
 step handoff_bad make handoff_check_bad
 
+# Bank clock gates' enables, func and capture at both corners
+step gate_checks make gate_checks
+step gate_checks_bad make gate_checks_bad
+
 echo
 if ((failed)); then
   echo "failed steps: ${names[*]}"
