@@ -47,7 +47,9 @@ module txe_cdc_fifo #(
   logic                 wr_push;
   logic [DEPTH-1:0]     entry_load;
   logic [DEPTH-1:0]     entry_clock;
-  logic [WIDTH-1:0]     storage [DEPTH];
+  // Packed, so that each entry is a register of its own on its own gated
+  // clock and not one memory with a write port per entry
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   // Read side signals
   logic                 rd_request;

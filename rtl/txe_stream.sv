@@ -233,7 +233,8 @@ module txe_stream
   // Output buffer of two rows and output register
   // ================================================================
 
-  logic [127:0]      buffer_data [2];
+  // Packed, so that each row is a register of its own on its own gated clock
+  logic [1:0][127:0] buffer_data;
   logic [1:0]        buffer_load;
   logic [1:0]        buffer_clock;
   logic [1:0]        buffer_last;
