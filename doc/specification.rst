@@ -1047,10 +1047,13 @@ to the shared path.
 
 From release 1.1 the register banks are clock-gated (section 5.4), and a
 gate adds one stage to the path of its registers. Each gate is copied once
-per cluster of at most 16 of its registers within 70 um and drives that
-cluster directly (section 10.1). The tree from the OCC reaches a gate copy
-like any other sink and balances the gated and ungated registers against
-each other by adding a leaf stage to the ungated ones. The gate's clock pin
+per cluster of at most 16 of its registers and 36 fF of estimated load,
+and drives that cluster directly (section 10.1). The load bound keeps the
+copy's output edge near 120 ps at the typical corner, inside the 150 ps
+clock slew limit at the registers; clusters of 16 registers within 70 um
+reached 171 ps (run r48). The tree from the OCC reaches a gate copy like
+any other sink and balances the gated and ungated registers against each
+other by adding a leaf stage to the ungated ones. The gate's clock pin
 is reached one stage (about 0.47 ns at the slow corner) before its
 registers, and its enable has that much less time than a data path into
 the bank. The enables are shallow (section 5.4), and the gating checks are
@@ -1117,8 +1120,10 @@ Trees                      built from each OCC output with clkinv_16, clkinv_8 a
 Branch match               delay cells at the earlier OCC's scan input, sized on global routes and
                            trimmed on the routed layout in the ECO stage
 Bank clock gates           copied after detailed placement, one copy per cluster of at most 16 of the
-                           bank's registers within 70 um found by bisecting their places, placed at
-                           the cluster's centre and driving it with no tree behind it
+                           bank's registers and an estimated load of 36 fF (2.4 fF a register and
+                           0.24 fF per um of the cluster's width plus height), found by bisecting
+                           their places, placed at the cluster's centre and driving it with no tree
+                           behind it
 =========================  ==========================================================================
 
 The trunk and the branch carry scan_clk, which the functional constraints

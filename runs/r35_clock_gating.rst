@@ -12,7 +12,8 @@ typical corner. Release 1.1 gates the register banks through
 ``txe_clock_gate`` (specification, section 5.4). This record gives the
 power analysis of release 1.0, the load duty of the banks, the layout
 trials of the gated netlist and what each one decided. The release run
-itself is recorded in ``r48_release.rst``.
+itself is recorded in ``r49_release.rst``, with the sign-off run r48 of
+the r47 configuration, which set the last two changes ahead of it.
 
 1 Power of release 1.0
 ======================
@@ -183,7 +184,8 @@ A trial with a placement density of 0.52 in place of 0.55 left 7 edges at
 that corner. r47 keeps 60 um around the corner, and its final global route
 has no gcell edge over capacity (tightest area 95% of what detailed routing
 can fill), so detailed routing started with no overflow. r47 is the
-configuration of the release.
+configuration of the release, with the two changes that its sign-off run
+r48 called for (``r49_release.rst``, section 1).
 
 The gate copies cost 7.6 mW of their own in r45 (3,096 gate cells). The
 flops fell from 50.3 to 15.1 mW and the clock tree from 22.3 to 15.7 mW.
