@@ -111,7 +111,7 @@ $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_T
 $(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/test_modes.tcl flow/gate_clones.tcl))
 $(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_match.tcl flow/clock_branch.tcl \
   flow/tie_padding.tcl))
-$(eval $(call restart,5_4_eco,flow/eco.tcl flow/eco_trim.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/clock_branch.tcl))
+$(eval $(call restart,5_4_eco,flow/eco.tcl flow/eco_trim.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/eco_leaves.tcl flow/clock_branch.tcl))
 
 # ================================================================
 # Stages
@@ -190,11 +190,13 @@ DEF_FILE=$(RESULTS)/5_3_fillcell.def LEF_FILES="$(ECO_LEF_FILES)" RULES_FILE=$(E
 	  > $(2:.spef=.log) 2>&1 || { tail -n 20 $(2:.spef=.log); exit 1; }
 endef
 
-$(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef &: $(RESULTS)/5_3_fillcell.def $(STAMPS)/5_4_eco.sum
+$(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef $(ECO_WORK)/tt_025C_1v80.spef &: \
+    $(RESULTS)/5_3_fillcell.def $(STAMPS)/5_4_eco.sum
 	mkdir -p $(ECO_WORK)
 	$(call eco_extract,max,$(ECO_WORK)/ss_100C_1v60.spef) & slow=$$!; \
+	  $(call eco_extract,nom,$(ECO_WORK)/tt_025C_1v80.spef) & typical=$$!; \
 	  $(call eco_extract,min,$(ECO_WORK)/ff_n40C_1v95.spef); \
-	  wait $$slow
+	  wait $$slow && wait $$typical
 
 # Drivers over the constraints' slew limit at the slow corner
 $(ECO_WORK)/slew_drivers.txt: $(RESULTS)/5_3_fillcell.def $(ECO_WORK)/ss_100C_1v60.spef
@@ -203,12 +205,21 @@ $(ECO_WORK)/slew_drivers.txt: $(RESULTS)/5_3_fillcell.def $(ECO_WORK)/ss_100C_1v
 	  > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 	grep -h 'FLW-098[678]' $(@:.txt=.log) || true
 
+# Clock leaf nets with a register clock edge over 140 ps at the typical
+# corner, 10 ps inside sign-off's 150 ps for the nets that routing changes
+$(ECO_WORK)/clock_leaves.txt: $(RESULTS)/5_3_fillcell.def $(ECO_WORK)/tt_025C_1v80.spef
+	DEF_FILE=$< LEF_FILES="$(ECO_LEF_FILES)" LIB_FILES="$(call corner_libs,tt_025C_1v80)" \
+	  SDC_FILE=$(PROJECT_ROOT)/constraints/func.sdc SPEF_FILE=$(ECO_WORK)/tt_025C_1v80.spef LEAF_LIMIT=0.140 \
+	  OUT_FILE=$@ openroad -no_init -threads 1 -exit flow/eco_leaves.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+	grep -h 'FLW-099[123]' $(@:.txt=.log)
+
 # Branch trim, repair of what misses and routing of what changed
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef \
-                        $(ECO_WORK)/slew_drivers.txt
+                        $(ECO_WORK)/slew_drivers.txt $(ECO_WORK)/clock_leaves.txt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$< ECO_OUTPUT=$@ SPEF_SLOW=$(ECO_WORK)/ss_100C_1v60.spef SPEF_FAST=$(ECO_WORK)/ff_n40C_1v95.spef \
-	  SLEW_DRIVERS=$(ECO_WORK)/slew_drivers.txt
+	  SLEW_DRIVERS=$(ECO_WORK)/slew_drivers.txt CLOCK_LEAVES=$(ECO_WORK)/clock_leaves.txt
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 

@@ -5,12 +5,12 @@
 # Run by the flow's run target after routing, on the routed database
 # and the two SPEF files that flow/eco_extract.tcl wrote from it
 
-foreach name {ECO_INPUT ECO_OUTPUT SPEF_SLOW SPEF_FAST ECO_HOLD_MARGIN} {
+foreach name {ECO_INPUT ECO_OUTPUT SPEF_SLOW SPEF_FAST ECO_HOLD_MARGIN SLEW_DRIVERS CLOCK_LEAVES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     utl::error FLW 984 "eco: $name is not set"
   }
 }
-foreach name {ECO_INPUT SPEF_SLOW SPEF_FAST} {
+foreach name {ECO_INPUT SPEF_SLOW SPEF_FAST SLEW_DRIVERS CLOCK_LEAVES} {
   if {![file readable $::env($name)]} {
     utl::error FLW 985 "eco: cannot read $::env($name)"
   }
@@ -74,6 +74,89 @@ source $::env(PROJECT_ROOT)/constraints/shift.sdc
 set_propagated_clock [all_clocks]
 
 source $::env(PROJECT_ROOT)/flow/eco_trim.tcl
+
+# ================================================================
+# Clock leaf nets with a slow edge at the typical corner
+# ================================================================
+
+# flow/eco_leaves.tcl lists the driver of each clock net on which a
+# register's clock edge is too slow at the typical corner. Each such net
+# is split in two along the longer side of its registers' spread: the
+# nearer half stays on the driver, and the other half gets a copy of the
+# driver, fed from the same net and placed at the centre of its
+# registers. Both halves then carry about half the load, and the timing
+# repair below sees the new arrivals.
+set split 0
+set leaves [open $::env(CLOCK_LEAVES)]
+foreach name [split [read $leaves] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 994 "eco: no instance '$name' from $::env(CLOCK_LEAVES)"
+  }
+  set input  ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend input $iterm
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend output $iterm
+    }
+  }
+  if {[llength $input] != 1 || [llength $output] != 1} {
+    utl::error FLW 994 "eco: '$name' is not a buffer or inverter with one input and one output"
+  }
+  set net   [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {[llength $sinks] < 2} {
+    utl::warn FLW 995 "eco: '$name' drives [llength $sinks] sink, not split"
+    continue
+  }
+  set xs     [lmap item $sinks {lindex $item 0}]
+  set ys     [lmap item $sinks {lindex $item 1}]
+  lassign [$inst getLocation] x0 y0
+  set axis   [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  set first  [lrange $sorted 0 [expr {$half - 1}]]
+  set second [lrange $sorted $half end]
+  # The half on the driver's side stays on it
+  set origin [expr {$axis == 0 ? $x0 : $y0}]
+  set mean_first  [expr {[tcl::mathop::+ {*}[lmap item $first {lindex $item $axis}]] / double([llength $first])}]
+  set mean_second [expr {[tcl::mathop::+ {*}[lmap item $second {lindex $item $axis}]] / double([llength $second])}]
+  if {abs($mean_first - $origin) > abs($mean_second - $origin)} {
+    lassign [list $second $first] first second
+  }
+
+  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
+  [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  set new_net [odb::dbNet_create $block [$net getName]_split]
+  $new_net setSigType CLOCK
+  [$copy findITerm [[$output getMTerm] getName]] connect $new_net
+  foreach item $second {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set xs [lmap item $second {lindex $item 0}]
+  set ys [lmap item $second {lindex $item 1}]
+  $copy setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $copy setPlacementStatus PLACED
+  utl::info FLW 996 "eco: clock net [$net getName] split, [llength $first] sinks stay on $name, [llength $second] go to ${name}_split"
+  incr split
+}
+close $leaves
+utl::info FLW 997 "eco: $split clock nets split"
 
 # ================================================================
 # Scenes of every mode
