@@ -122,20 +122,43 @@ figures recomputed from the kit's Liberty. The table keeps the findings.
 ====  ========================================================================  ========  =========================================================================  ===============================
 ID    Failing case                                                              Severity  Fix                                                                        Covered by
 ====  ========================================================================  ========  =========================================================================  ===============================
-G1    a gate stage of 0.52 to 0.65 ns at the slow corner pushes shift           serious   GATE_G1_FIX                                                                 make clock_trees, GATE_G1_RUN
-      insertion past 4.0 ns, where release 1.0 had 0.139 ns left
+G1    a gate stage of 0.52 to 0.65 ns at the slow corner pushes shift           serious   gate copies per cluster of registers, placed at the cluster and driving    make clock_trees, runs r35 to
+      insertion past 4.0 ns, where release 1.0 had 0.139 ns left                          it directly; twelve layouts of trees, copies and cells tried; the shift    r47 and r51
+                                                                                          insertion and skew stay over their limits: open, listed in the README
 G2    the tree balance assumed 0.3 to 0.4 ns for a gate copy, the Liberty       moderate  copies limited by register count and span, insertion and skew measured     make clock_trees, sign-off
       gives 0.52 to 0.78 ns, and registers behind a gate get a slower clock               at the register clock pins through the gates in every mode and corner,     slack
                                                                                           clock-to-output timed with the real slews by sign-off
 G3    a gate opened on a reset that its bank's flops do not carry would load    moderate  none needed: every gate opens only on the reset of its own flops (the      reset_tx run, lockstep
       the bank (u_regs on a clk_tx reset alone)                                           full reset for u_regs); the specification now says so
-G4    the workload runs no gate list, so the current-window banks of u_gate     minor     their duty in the gates and config runs is given beside the saving; the   sign-off power (workload)
-      (37 to 57% duty with lists active) save less than the plan counts, and             power figure is sign-off's own on the workload, gates and copies
+G4    the workload runs no gate list, so the current-window banks of u_gate     minor     their duty in the gates and config runs is given beside the saving; the    sign-off power (workload)
+      (37 to 57% duty with lists active) save less than the plan counts, and              power figure is sign-off's own on the workload, gates and copies
       the gate copies' own power was left out                                             included, and the saving total was corrected to 35.3 mW
 ====  ========================================================================  ========  =========================================================================  ===============================
 
-The cases of enable timing at the slow corner, the two capture pulses
-through a gated bank, a test_mode change, a gated FIFO side at a crossing
-and hold between gated and ungated registers at the fast corner were
-worked and found to hold.
+The review worked the cases below as well. Each is given with what covers
+it; where no run covers a case, the table says so.
+
+==============================================  ==========================================================  ====================================
+Case                                            Result                                                      Covered by
+==============================================  ==========================================================  ====================================
+Enable timing at a gate whose clock arrives     the enable has one gate stage less than a data path into    sign-off slack (gating checks timed)
+one stage before its registers, slow corner,    the bank; met in func and capture (worst figures in the     and ``make gate_checks``, run r51
+func and capture                                release record)
+Hold at the gate enables, fast corner           met (worst figures in the release record)                   sign-off slack and ``make
+                                                                                                            gate_checks``, run r51
+Shift insertion with a gate stage               G1: over 4.0 ns                                             ``make clock_trees``, open
+The two capture pulses through a gated bank     the latch is open between the pulses, so the first pulse's  reasoning only: no simulation
+                                                enable decides the second, as at full rate (specification,  drives a capture through a gated
+                                                section 5.4)                                                bank
+A reset while an enable is true                 the reset clears the flops at once; the 40 gates on reset   bench runs reset_tx and reset_sys,
+                                                registers also open in reset (G3)                           lockstep against release 1.0
+A test_mode change while an enable is true      test_mode changes only with scan_clk and the OCC output     reasoning only: the clock controller
+                                                low, when every latch is open                               simulation changes test_mode but
+                                                                                                            checks the OCC outputs, not a bank
+A gated FIFO side at a crossing                 each entry is written on its gated clock at the edge of     sign-off crossings (qualified FIFO
+                                                the ungated write pointer, and read two synchronizer        words) and the storage's
+                                                stages later                                                set_max_delay in sign-off slack
+Hold between gated and ungated registers at     met                                                         sign-off slack, hold at ff, every
+the fast corner                                                                                             mode, run r51
+==============================================  ==========================================================  ====================================
 

@@ -718,7 +718,8 @@ comes. The tree behind the gates and the gates' own power are not in it.
 Unit         Gates  Flops gated   Banks and their enables                     Saving (mW)
 ===========  =====  ============  ==========================================  ============
 u_gate       29     2,528 of      list copy and walk registers, windows of    9.5
-                    2,666         each queue, divider, on their states' loads
+                    2,666         each queue, divider, on their states'
+                                  loads
 u_prefetch   26     1,847 of      16 frame entries on a free-entry take,      6.8
                     2,703         row halves on row fills, search stages
 u_data_fifo  16     1,184 of      one gate per storage entry, on room and     4.8
@@ -1198,9 +1199,18 @@ The stage then takes these steps:
    0.05 ns, with the latest arrival held under 3.9 ns. The clk_tx tree
    spreads more than the clk_sys tree, so with the centres together the
    shift skew is that of the clk_tx tree.
+#. Leaf split. At the typical corner, on the stage's own typical
+   extraction, every clock net on which a register's rising clock edge is
+   slower than 140 ps (sign-off's limit is 150 ps) is split in two along
+   the longer side of its registers' spread: the half nearer the driver
+   stays on it, and the other half gets a copy of the driver, fed from the
+   same net and placed at the centre of its registers.
 #. Timing of every mode at both corners on the extracted parasitics, and
    repair of what misses: setup, hold with a margin of 0.02 ns, slew,
    capacitance and fanout. Endpoints that meet are left alone.
+#. Drivers over the constraints' 0.75 ns slew limit at the slow corner,
+   timed on the routed layout alone, are sized up to at least twice their
+   drive.
 #. Legalization of new and resized cells, with every other cell locked, and
    incremental global and detailed routing of the nets whose pins changed
    or whose cells moved. Fillers are taken out before the edits and placed

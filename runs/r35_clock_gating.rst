@@ -55,7 +55,8 @@ u_stream       489     2.051
 u_regs         346     1.270
 u_status       204     0.789
 Clock tree       0    22.302
-Repair, port     0     4.112
+Repair and       0     4.112
+port
 buffers
 ===========  =====  ========
 
@@ -122,14 +123,16 @@ Run    Change                                              Shift window    Skew 
 r35    first gated netlist, trees from the OCCs only       4.451 - 5.730   1.316     42
 r36    one tree per bank gate, strip above the frame       2.922 - 5.657   3.008     44
        buffer at C kept free of cells
-r37    trees behind the gates built first                  builder: 3.85 to 4.50 ns, stopped
-r38    a gate copy per 24 registers                        builder: slew 1.6 ns at a register,
-                                                           stopped
-r39    a gate copy per 14 registers                        builder: slew 1.5 ns, stopped
+r37    trees behind the gates built first; the builder's   stopped
+       estimate 3.85 to 4.50 ns
+r38    a gate copy per 24 registers; the builder's slew    stopped
+       1.6 ns at a register
+r39    a gate copy per 14 registers; the builder's slew    stopped
+       1.5 ns at a register
 r40    copies per 24 registers within 100 um               3.981 - 4.860   0.879     12
 r41    copies per 16 registers within 70 um                3.837 - 4.694   0.857     14
-r42    copies moved two inverters up the tree              estimate: gated registers 3.32 to
-                                                           5.14 ns, stopped
+r42    copies moved two inverters up the tree; gated       stopped
+       registers at 3.32 to 5.14 ns by estimate
 r43    ungated registers behind a buffer of their own      3.959 - 6.840   2.880     37
 r44    tree without clkinv_8                               4.196 - 4.936   0.840     14
 r45    sink clusters of 64 instead of 40                   3.798 - 4.617   0.842     13
