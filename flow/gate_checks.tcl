@@ -49,10 +49,9 @@ foreach pin_name {GATE SCE} {
   foreach {check side} {setup max hold min} {
     set worst ""
     set worst_path ""
-    set timed 0
-    foreach end [find_timing_paths -path_delay $side -to $pins -group_path_count 100000 -endpoint_path_count 1 \
-                   -unique_paths_to_endpoint] {
-      incr timed
+    set timed {}
+    foreach end [find_timing_paths -path_delay $side -to $pins -group_path_count 100000 -endpoint_path_count 1] {
+      dict set timed [get_full_name [get_property $end endpoint]] 1
       set slack [get_property $end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
@@ -69,7 +68,7 @@ foreach pin_name {GATE SCE} {
     set endpoint [get_full_name [get_property $worst_path endpoint]]
     set start    [get_full_name [get_property $worst_path startpoint]]
     puts $result [format "%s %s %s %s pins %d timed %d worst %.4f at %s from %s" $::env(MODE) $::env(CORNER) \
-                    $pin_name $check [llength $pins] $timed $worst $endpoint $start]
+                    $pin_name $check [llength $pins] [dict size $timed] $worst $endpoint $start]
     if {$worst < 0} {
       set failed 1
     }
