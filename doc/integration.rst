@@ -10,7 +10,7 @@ Integration notes
 =======
 
 The controller takes one ``txe`` per port. Each is a hard block in sky130
-with the sky130hd cells, one flat level of about 46,000 cells and eight SRAM
+with the sky130hd cells, one flat level of about 51,000 cells and eight SRAM
 macros, with an L-shaped outline. The port's MAC and PCS are placed in the
 notch at the northeast, against the SerDes at the die edge. The block has
 three clocks (clk_tx, clk_sys, scan_clk) and three modes (func, shift,
@@ -18,10 +18,12 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r34 is the
-sign-off run of release 1.0. The outline, the pins and the feed points did
-not change from run r20 to run r34, and their tables name run r20. The block
-is not signed off (README, release 1.0).
+Every figure below that a layout run measured names its run. Run r51 is the
+sign-off run of release 1.1 (commit 3a7f5b1), whose register banks are
+clock-gated, and run r34 that of release 1.0 (commit 9f07068). The outline,
+the pins and the feed points did not change from run r20 to run r51, and
+their tables name run r20. Release 1.0 passed sign-off; release 1.1 ended
+SIGNOFF OPEN with the open items that the README lists.
 
 2 Outline
 =========
@@ -43,7 +45,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   48.16%                                  r34
+Utilization of the L core   47.54%                                  r51
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -110,8 +112,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.57% (10.2 mV)                        r34
-Power at the workload       none                117 mW (estimate, see section 8)       r34
+Static drop per rail        3% (54 mV)          0.45% (8.2 mV)                         r51
+Power at the workload       none                80 mW (estimate, see section 8)        r51
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -150,18 +152,33 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.128 ns         3.618 ns        0.490 ns  r34
-func, capture  slow    clk_sys   1.997 ns         2.244 ns        0.247 ns  r34
-func, capture  fast    clk_tx    1.210 ns         1.402 ns        0.192 ns  r34
-func, capture  fast    clk_sys   0.758 ns         0.855 ns        0.097 ns  r34
-shift          slow    scan_clk  3.348 ns         3.861 ns        0.513 ns  r34
-shift          fast    scan_clk  1.266 ns         1.492 ns        0.227 ns  r34
+func, capture  slow    clk_tx    3.460 ns         4.138 ns        0.678 ns  r51
+func, capture  slow    clk_sys   2.336 ns         2.799 ns        0.463 ns  r51
+func, capture  fast    clk_tx    1.281 ns         1.558 ns        0.277 ns  r51
+func, capture  fast    clk_sys   0.869 ns         1.038 ns        0.170 ns  r51
+shift          slow    scan_clk  3.793 ns         4.532 ns        0.739 ns  r51
+shift          fast    scan_clk  1.408 ns         1.698 ns        0.290 ns  r51
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
-mode. The shift skew at the slow corner meets its limit by 31 ps only. The
-Liberty views carry the trees' latency, so the chip's timing sees it at the
-block's pins.
+mode. Release 1.1 misses both at the slow corner for clk_tx in func and
+capture (4.138 and 0.678 ns) and for scan_clk in shift (4.532 and
+0.739 ns), by the gate stage that its clock gating adds (README, open
+items); release 1.0 had 3.618 and 0.490 ns in func and 3.861 and 0.513 ns
+in shift (run r34). The chip's tree must be balanced to the figures of the
+release it takes. The Liberty views carry the trees' latency, so the chip's
+timing sees it at the block's pins.
+
+4.3 Clock gating
+----------------
+
+From release 1.1 the register banks are clocked through latch-based clock
+gates whose test enable is the scan_en port. The chip needs nothing for them
+in mission mode, where scan_en is held low. In shift scan_en must be high
+before the first shift pulse, so that every gate passes scan_clk; in capture
+it must be low, so that each gate follows its bank's enable through the two
+capture pulses. Gated registers count in the insertion figures above, gate
+included.
 
 5 Resets
 ========
@@ -333,8 +350,8 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     848 or 849  r34
-13 to 15  clk_sys   3      622 or 623  r34
+0 to 12   clk_tx    13     848 or 849  r51
+13 to 15  clk_sys   3      622 or 623  r51
 ========  ========  =====  ==========  ===
 
 A load therefore takes 849 shift edges and the five held-back edges, which
@@ -358,16 +375,16 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r34, from sign-off with
+The table gives the worst slack of each mode in run r51, from sign-off with
 the 5% derate and the setup uncertainties. The worst paths include macro
 paths, so the figures are estimates.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     +0.769 ns  +2.869 ns   +3.620 ns   +0.139 ns (ff)  r34
-shift    +4.081 ns  +7.197 ns   +8.523 ns   +0.129 ns (ff)  r34
-capture  +0.769 ns  +2.869 ns   +3.620 ns   +0.139 ns (ff)  r34
+func     +0.844 ns  +3.237 ns   +3.779 ns   +0.134 ns (ff)  r51
+shift    +4.661 ns  +7.545 ns   +8.746 ns   +0.088 ns (ff)  r51
+capture  +0.844 ns  +3.237 ns   +3.779 ns   +0.138 ns (ff)  r51
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views

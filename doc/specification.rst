@@ -940,11 +940,13 @@ check requires at least 45%.
 
 The paged frame buffer (section 4.4) and its review fixes added about 9,300
 cells to the planned 46,000, mostly the 16 frame entries with their 64-bit
-starts and the row registers of the prefetch unit. The RTL of the release
+starts and the row registers of the prefetch unit. The RTL of release 1.0
 synthesizes to 55,551 cells at four queues in the flow of run r34, and to
 72,661 at eight in a trial synthesis (the run record of the frame buffer
 redesign), under the ceiling of 74,000. It fills the frozen outline to
-48.16% on the utilization script, 2.1 points above the 46% start.
+48.16% on the utilization script, 2.1 points above the 46% start. The
+clock-gated RTL of release 1.1 synthesizes to 51,048 cells (585,107 um2
+against 617,243 um2) and fills the outline to 47.54% (run r51).
 
 9.2 Timing per stage
 --------------------

@@ -98,6 +98,11 @@ freeze. Netlists C and D have the
 same size, and between runs r06 and r08 the power grid script changed too, so
 their difference is not the netlist's alone.
 
+Netlist N (runs r35 to r49) is the clock-gated RTL of release 1.1, and
+netlist O (runs r50 and r51) the same RTL with its FIFO storage declared as
+packed arrays. Netlist O has 11,031 clk_tx and 1,867 clk_sys scan flops, 52
+unscanned, and 51,048 cells of synthesis.
+
 4 Records
 =========
 
@@ -123,4 +128,6 @@ handoff_readback.rst           none     hand-off views per mode and corner, read
 frame_buffer.rst               none     paged frame buffer: bench before and after, synthesis, review fixes
 r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing and trim in the ECO stage
 r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
+r35_clock_gating.rst           r35-r47  power of release 1.0, bank duty, layouts of the gated netlist
+r51_release.rst                r48-r51  sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
 =============================  =======  ==================================================================

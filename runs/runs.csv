@@ -46,3 +46,6 @@ r44,N,GDS; tree without clkinv_8,51056,,,,,,,,,,14,,,9.0,r35_clock_gating.rst
 r45,N,GDS; sink clusters of 64 (power 82.6 mW),51056,,,,,,,,,,13,,,9.0,r35_clock_gating.rst
 r46,N,GDS; 40 um keep-out at the gate list macro corner,51056,,,,,,,,,,1,1,,9.0,r35_clock_gating.rst
 r47,N,GDS; 60 um keep-out at the corner,51056,,,,,,,,,,0,0,,9.0,r35_clock_gating.rst
+r48,N,GDS and whole sign-off from a clean checkout of the r47 configuration (electrical and clocks failed),51048,,47.5,,,,,,,,,,,,r51_release.rst
+r49,N,GDS and whole sign-off from a clean checkout (rtl check error; power 80.2 mW),51048,,47.5,0.953,0.000,,,0.954,,0.105,0,0,0,116.6,r51_release.rst
+r50,O,GDS and whole sign-off from a clean checkout; packed FIFO storage (clock slew failed),51048,,47.5,0.908,0.000,,,0.908,,0.088,17,22,0,133.8,r51_release.rst
