@@ -49,3 +49,4 @@ r47,N,GDS; 60 um keep-out at the corner,51056,,,,,,,,,,0,0,,9.0,r35_clock_gating
 r48,N,GDS and whole sign-off from a clean checkout of the r47 configuration (electrical and clocks failed),51048,,47.5,,,,,,,,,,,,r51_release.rst
 r49,N,GDS and whole sign-off from a clean checkout (rtl check error; power 80.2 mW),51048,,47.5,0.953,0.000,,,0.954,,0.105,0,0,0,116.6,r51_release.rst
 r50,O,GDS and whole sign-off from a clean checkout; packed FIFO storage (clock slew failed),51048,,47.5,0.908,0.000,,,0.908,,0.088,17,22,0,133.8,r51_release.rst
+r51,O,GDS and whole sign-off from a clean checkout (release 1.1; SIGNOFF OPEN with the mutant bar listed),51048,,47.5,0.844,0.000,,,0.844,,0.088,17,22,0,124.2,r51_release.rst

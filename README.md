@@ -8,92 +8,106 @@ until its launch time and its IEEE 802.1Qbv gate allow it, and streams the
 frame to the MAC at one 32-bit word per cycle. Frames are staged whole in a
 paged frame buffer of four SRAMs. Configuration travels in band as
 descriptors, and every frame and configuration descriptor is reported on a
-64-bit status stream. The block is one flat level of about 55,000 cells and
+64-bit status stream. The block is one flat level of about 51,000 cells and
 eight SRAM macros on an L-shaped outline, with three clocks (clk_tx,
-clk_sys, scan_clk), one clock controller per fast clock, and three modes
-(func, shift, capture). It is taken from RTL to GDS by the scripts of this
-repository.
+clk_sys, scan_clk), one clock controller per fast clock, clock-gated
+register banks, and three modes (func, shift, capture). It is taken from
+RTL to GDS by the scripts of this repository.
 
-![Routed layout of release 1.0 (run r34): the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm, the hub at the inner corner](doc/txe_routed.png)
+![Routed layout of release 1.1 (run r51): the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm, the hub at the inner corner](doc/txe_routed.png)
 
 The specification is `doc/specification.rst`, the ports, formats and
 registers are in `doc/interface.rst`, the design review is
 `doc/design_review.rst`, and chip integration notes are in
 `doc/integration.rst`.
 
-## Release 1.0
+## Releases
+
+Each release is named by its commit; the repository has no release tags.
 
 | Version | Commit | Run | Sign-off verdict |
 |---|---|---|---|
-| 1.0 (git tag `v1.0`) | 9f07068 | r34, `make signoff` on a clean checkout | SIGNOFF PASS, every own check passes |
+| 1.0 | 9f07068 | r34, `make signoff` on a clean checkout | SIGNOFF PASS, every own check passed |
+| 1.1 | 3a7f5b1 | r51, `make signoff` on a clean checkout | SIGNOFF OPEN: 29 pass, the mutant bar open and listed; own checks: clock insertion and skew missed, the rest pass |
 
-Release 1.0 passes sign-off: `make signoff` on a clean checkout of its
-commit gave SIGNOFF PASS, and every one of the project's own checks passed.
-One target of the project's own stays open and listed in `signoff/pending`:
-the global route ends with one gcell edge over capacity by one track. The
-figures below come from run r34 (`runs/r34_release.rst`) unless the table
-names another run.
+Release 1.1 gates the register banks (specification, section 5.4) and
+otherwise keeps the function of release 1.0 cycle for cycle: the lockstep
+check runs every testbench run on both RTLs side by side and finds their
+outputs equal at every clock edge (the data outputs while their valid is
+high, and nothing while test_mode is high). The figures below come from run r51
+(`runs/r51_release.rst`) unless the table names another run, and those of
+release 1.0 from run r34 (`runs/r34_release.rst`). The commit of release
+1.0 stays buildable as it is.
 
 ## Status
 
-Run r34 gave **SIGNOFF PASS** at txe: 30 checks passed, with frozen,
-levels, faults and record not applicable (the run wrote its figures to
-`runs/signoff.csv`). Every mode (func, shift, capture) closes at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics.
-The project's own checks of the routed level all passed in the same run:
-equivalence of the routed netlist with the RTL, scan shift through all 16
-chains, the clock controller simulation without delays and with the slow
-and fast corners' delays, the four-state simulation, the clock tree script
-in every mode at both corners, the timing triage, and the hand-off
-read-back, each with its bad cases failing as they must.
+Run r51 gave **SIGNOFF OPEN** at txe on the layout of release 1.1: 29
+checks passed and one is open, the mutant bar, which is listed in
+`signoff/pending`; frozen, levels, faults and record do not apply (the run
+wrote its figures to `runs/signoff.csv`). Every mode (func, shift,
+capture) closes timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+with extracted parasitics, and the goal of at most 85 mW of workload power
+is met with 79.6 mW. Release 1.1 is therefore not signed off: only SIGNOFF
+PASS signs a level off.
 
-The RTL was frozen at commit c7fb92c and changed after the freeze only for
-the reasons that the design review's third and fourth tables give (findings
-F3-1 to F3-3 and R3-1 to R3-9), for the three bench failures that the new
-tests of that review found (a gate list write that held every ring, a far
-head that stood aside too often, the engine's own cycles in the fetch
-budget), and for the clock controllers' output mux (mux2_8 instead of
-mux2_4, 0.1 ns less clock insertion, specification section 9.4).
+The project's own checks of the routed level ran in the same run. The
+lockstep against release 1.0, the equivalence of the routed netlist with
+the RTL (gate copies folded), the scan shift simulation through all 16
+chains, the clock controller simulation without and with the slow and fast
+corners' delays, the four-state simulation, the timing triage, the hand-off
+read-back and the gate enables' timing passed, each with its bad cases
+failing as they must. The clock tree script failed: clock insertion and
+skew miss their limits at the slow corner (open items below). The figures
+are in `runs/r51_release.rst`.
 
-Closed:
-- Paged frame buffer: the four frame buffer macros form one 512 x 128-bit
-  memory in 32 pages of 256 bytes with 16 frame entries, staged at two words
-  a cycle. The workload and long_after_short runs reach 2,500 Mb/s; on the
-  four-slot RTL of c7fb92c they gave 2,052 and 1,382 Mb/s
-  (`runs/frame_buffer.rst`). The reference model's table of organizations is
-  in specification section 4.5.
-- MAC contract: the MAC pads to 60 bytes and appends the FCS; the gate fit,
-  the drop rule and the back-to-back start count it, and the testbench's MAC
-  holds tx_ready low for the padding, FCS and 20 bytes in every run
-  (interface specification, sections 8 and 9).
-- Queue counts 4 to 8: no per-queue array is read past its end at any count
-  (`make synth_reads`); synthesis at 4 to 8 queues in `runs/synth.rst`.
-- ECO stage on the routed layout, before fill and GDS, on sign-off's own
-  corner extraction: clk_tx tree cells sized up on the way to the latest
-  sink, the scan_clk branch trimmed at the slow corner, repair of what
-  misses, and incremental routing.
-- Clock insertion and skew within 4.0 ns and 0.6 ns in every mode at both
-  corners (clock tree script, run r34).
-- Hand-off: `make handoff` writes every view below from the final database,
-  and `make handoff_check` reads them back.
-- Timing triage script (`make triage`), with its bad cases in CI.
+Closed in release 1.1:
+- Register-bank clock gating: 160 bank gates (the kit's latch-based gate
+  with scan enable, through `txe_clock_gate`) over 9,449 of the 12,950
+  flops, each gate copied per cluster of its registers in the layout.
+  Workload power fell from 116.5 mW (r34) to 79.6 mW (r51); by group and by
+  unit in `runs/r51_release.rst`.
+- Function unchanged: the bench passes every run at 2,500 Mb/s with the
+  release at 6 cycles, and the lockstep against release 1.0
+  (`make lockstep`, in CI) finds the outputs of both RTLs equal at every
+  edge of every run, as qualified above; its bad case must fail.
+- Equivalence of the routed netlist with the RTL, with each gate copy
+  folded into its bank gate where the netlist shows that both take the same
+  clock, enable and test enable (`scripts/merge_gate_copies.py`, with bad
+  cases in CI); the placed netlist is proved in CI.
+- Clock slew at every register within sign-off's 150 ps at the typical
+  corner (139.7 ps), by gate copies bounded to 36 fF of estimated load and
+  the ECO stage's split of slow clock leaf nets.
+- The gate enables' setup and hold in func and capture at both corners
+  (`make gate_checks`, run r51; figures in the release record).
 
 Open:
-- The global route ends with one gcell edge over capacity by one track
-  (run r34), beside C where the tx_data wires leave for the notch wall;
-  earlier layouts of this netlist had 3 to 24 edges, most at the corner of
-  the gate list macro nearest C, where three fixes failed
-  (`runs/r25_paged_closure.rst`). Detailed routing leaves no violation.
-  Listed in `signoff/pending`.
+- Clock insertion and skew over 4.0 ns and 0.6 ns at the slow corner in
+  shift and for clk_tx in func and capture (clock tree script, run r51:
+  clk_tx 4.138 ns and 0.678 ns in func and capture, scan_clk 4.532 ns and
+  0.739 ns in shift). The gate copy adds about 0.47 ns and its leaf
+  clkbuf_16 about 0.48 ns in place of two inverter levels (specification,
+  section 9.4); twelve layouts of trees, copies and cells did not bring it
+  back (`runs/r35_clock_gating.rst`). Sign-off's own clock checks pass.
+- Mutant bar: 25 of 30 caught (83.3%, bar 85%) on the gated RTL, with the
+  testbench locked; of the survivors, 21 and 24 are caught by the lockstep
+  when written into the RTL by hand, 29 and 31 are not, and 12 was not
+  tried (`signoff/pending`).
+- The final global route of r51 has 17 gcell edges over capacity by
+  22 tracks, just west of C where the ptp_time wires cross the hub; the
+  netlist before the packed FIFO storage had none (r47, r49). Detailed
+  routing leaves no violation. A global route trial with a keep-out of
+  130 x 20 um there left 7 edges elsewhere. Listed in `signoff/pending`.
+- No simulation drives the two capture pulses through a gated bank, and
+  none checks a bank across a test_mode change; both rest on reasoning
+  (design review, section 6).
+- The sign-off's RTL check rests 145 of 39,475 compare points on 20,000
+  random cycles instead of a proof.
 - The hand-off timing views agree with flat timing within the read-back's
-  10 ps on run r34, but on run r30's layout the hold from the inputs in
-  shift at the slow corner read 29 ps more slack through the view
-  (0.5152 against 0.4861 ns), so that tolerance is an observed margin.
-- Outside sign-off, the bench at 6, 7 and 8 queues passes 11 of 12 runs:
-  single_queue's window of 60-byte frames reaches 2,497, 2,497 and
-  2,453 Mb/s, because the polls of the idle rings share the read channel
-  and raise the fetch latency past the 53 cycles that its memory latency
-  was set for at four queues (`runs/frame_buffer.rst`, section 6).
+  10 ps on run r51, but on run r30's layout the hold from the inputs in
+  shift at the slow corner read 29 ps more slack through the view, so that
+  tolerance is an observed margin.
+
+Open since release 1.0 and not touched by release 1.1:
 - Mutant 93 survives: it only delays the retry of a frame that stands
   aside, by up to 256 cycles, and no run checks a start-time bound on such a
   frame. Mutant 92 (error rows written) has no effect at the ports.
@@ -103,14 +117,18 @@ Open:
   look-ahead frame that can neither fit nor displace is read again about
   every 28 cycles; no run releases a frame in the cycle in which it is
   displaced (the R3-2 race).
-- The synthesized netlist has 55,551 cells against the planned 46,000; the
-  paged frame buffer added about 9,300. It stays under the ceiling of
-  74,000 (72,661 at eight queues).
+- Outside sign-off, the bench at 6, 7 and 8 queues passes 11 of 12 runs on
+  release 1.0's RTL: single_queue's window of 60-byte frames reaches 2,497,
+  2,497 and 2,453 Mb/s, because the polls of the idle rings share the read
+  channel (`runs/frame_buffer.rst`, section 6). It was not run again on
+  the gated RTL.
+- The synthesized netlist has 51,048 cells against the planned 46,000; the
+  paged frame buffer added about 9,300 in release 1.0. It stays under the
+  ceiling of 74,000.
 - Sign-off does not check metal density.
 - No simulation shows metastability. With the layout's delays (run r24),
   four timing checks on the controllers' functional clock gates were missed
-  in 160 runs, after a reset or a rising test_mode, which clear the gate
-  enable at any phase of the functional clock; the model passed whole
+  in 160 runs, after a reset or a rising test_mode; the model passed whole
   pulses. The scan shift and four-state simulations run without cell
   delays.
 - The timing views cannot hold the reset ports' bound, which ignores clock
@@ -120,40 +138,48 @@ Open:
 
 ## Targets and results
 
-The table compares each target with its measured result. Timing is
+The table compares each target with its result in release 1.1 (run r51,
+commit 3a7f5b1) and release 1.0 (run r34, commit 9f07068). Timing is
 sign-off's, on the routed layout with extracted parasitics, the 5% derate
 and the setup uncertainties; the SRAMs have a typical view only, so paths
 through them are estimates.
 
-| Target | Required | Result | Run | Commit |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 checks pass | r34 | 9f07068 |
-| Setup slack, func and capture (ss) | met | +0.769 ns, TNS 0 | r34 | 9f07068 |
-| Setup slack, shift (ss) | met | +4.081 ns | r34 | 9f07068 |
-| Setup slack at tt and ff, every mode | met | +2.869 ns at least | r34 | 9f07068 |
-| Hold slack, every mode (worst, ff) | met | +0.129 ns (shift), +0.139 ns (func, capture) | r34 | 9f07068 |
-| Insertion, func and capture (ss, derated) | 4.0 ns | clk_tx 3.618 ns, clk_sys 2.244 ns | r34 | 9f07068 |
-| Skew, func and capture (ss) | 0.6 ns | clk_tx 0.490 ns, clk_sys 0.247 ns | r34 | 9f07068 |
-| Insertion, shift (ss) | 4.0 ns | 3.861 ns | r34 | 9f07068 |
-| Skew, shift, both trees (ss) | 0.6 ns | 0.513 ns | r34 | 9f07068 |
-| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.492 ns and 0.227 ns at most | r34 | 9f07068 |
-| Static IR drop per rail | 3% | 0.57% (10.2 mV) at 117 mW | r34 | 9f07068 |
-| Global route overflow | none | 1 gcell edge by one track (open) | r34 | 9f07068 |
-| Router violations, DRC, LVS, antenna | none | 0, pass, pass, 0 | r34 | 9f07068 |
-| Die | frozen outline, at most 7,085,000 um2 | 2,973.44 x 2,382.72 um (7,084,875 um2) | r34 | 9f07068 |
-| Utilization at the floorplan | 46% start | 48.16% of the L core (5.229 mm2) | r34 | 9f07068 |
-| Synthesized cells, NUM_QUEUES 4 | planned 46,000, at most 74,000 | 55,551 (69,954 placed) | r34 | 9f07068 |
-| Line rate, workload and long_after_short | 2,500 Mb/s | 2,500 Mb/s (2,052 and 1,382 on the four-slot RTL) | r34, bench | 9f07068 |
-| Release to first word | at most 6, constant | 6 in every run | r34, bench | 9f07068 |
-| Coverage, lines and branches | 90% | 98.3% and 97.1% | r34 | 9f07068 |
-| Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 16 of 20 (80%) | r34 | 9f07068 |
-| OCC pulses per trigger, runts | two, none | two, none: zero-delay and slow and fast corner delays | r34 | 9f07068 |
-| Routed netlist equal to the RTL | proved | proved | r34 | 9f07068 |
-| Hand-off read back against sign-off | within 5 ps | 72 slacks within 5 ps, 36 view port slacks within 10 ps | r34 | 9f07068 |
-| CI time | about 20 minutes | 10.1 minutes, 7 of 7 steps pass | CI of 9f07068 | 9f07068 |
+| Target | Required | 1.1, r51 | 1.0, r34 |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 29 pass, mutants open | SIGNOFF PASS, 30 pass |
+| Workload power (power_mw, tt) | at most 85 mW (goal of 1.1) | 79.6 mW | 116.5 mW |
+| Sequential, clock, combinational, macro power | none | 15.1, 20.2, 5.6, 38.8 mW | 50.3, 22.3, 5.2, 38.8 mW |
+| Setup slack, func and capture (ss) | met | +0.844 ns, TNS 0 | +0.769 ns |
+| Setup slack, shift (ss) | met | +4.661 ns | +4.081 ns |
+| Setup slack at tt and ff, every mode | met | +3.237 ns at least | +2.869 ns at least |
+| Hold slack, every mode (worst, ff) | met | +0.088 ns (shift), +0.134 ns (func), +0.138 ns (capture) | +0.129 ns (shift), +0.139 ns |
+| Gate enables, setup (ss) and hold (ff), func and capture | met | +2.094 ns setup, +0.314 ns hold, 2,396 enables | no gates |
+| Clock slew at registers (tt) | 150 ps | 139.7 ps | met |
+| Insertion, func and capture, clk_tx (ss, derated) | 4.0 ns | 4.138 ns (open) | 3.618 ns |
+| Skew, func and capture, clk_tx (ss) | 0.6 ns | 0.678 ns (open) | 0.490 ns |
+| Insertion and skew, clk_sys (ss) | 4.0 and 0.6 ns | 2.799 and 0.463 ns | 2.244 and 0.247 ns |
+| Insertion and skew, shift (ss) | 4.0 and 0.6 ns | 4.532 and 0.739 ns (open) | 3.861 and 0.513 ns |
+| Insertion and skew at the fast corner | 4.0 and 0.6 ns | 1.698 and 0.290 ns at most | 1.492 and 0.227 ns at most |
+| Static IR drop per rail | 3% | 0.45% (8.2 mV) | 0.57% (10.2 mV) |
+| Global route overflow | none | 17 edges, 22 tracks (open) | 1 edge, 1 track |
+| Router violations, DRC, LVS, antenna | none | 0, pass, pass, pass | 0, pass, pass, pass |
+| Die | frozen outline, at most 7,085,000 um2 | 2,973.44 x 2,382.72 um (7,084,875 um2) | the same |
+| Utilization of the L core (floorplan) | 46% start | 47.54% | 48.16% |
+| Synthesized cells, NUM_QUEUES 4 | planned 46,000, at most 74,000 | 51,048 (68,743 placed) | 55,551 (69,954 placed) |
+| Synthesized cell area | none | 585,107 um2 | 617,243 um2 |
+| Line rate, workload and long_after_short | 2,500 Mb/s | 2,500 Mb/s | 2,500 Mb/s |
+| Release to first word | at most 6, constant | 6 in every run | 6 in every run |
+| Coverage, lines and branches | 90% | 98.6% and 97.5% | 98.3% and 97.1% |
+| Mutants caught, all and control | 85% and 70% | 25 of 30 (83.3%, open) and 14 of 20 (70%) | 29 of 30 and 16 of 20 |
+| Function equal to release 1.0 | every edge | lockstep: 12 runs, no mismatch | |
+| OCC pulses per trigger, runts | two, none | two, none: zero-delay and slow and fast corner delays | two, none |
+| Routed netlist equal to the RTL | proved | proved, gate copies folded | proved |
+| Scan chains | flushed | 16 chains, 848 or 849 and 622 or 623 flops, all pass | 16 chains |
+| Hand-off read back against sign-off | within 5 ps | 72 slacks within 5 ps, 36 view port slacks within 10 ps | 72 slacks within 5 ps |
+| CI time | about 20 minutes | 20.6 minutes, 11 of 11 steps pass (CI of e53ac49) | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
-decided something, and `runs/signoff.csv` the figures of run r34 that the
+decided something, and `runs/signoff.csv` the figures of run r51 that the
 sign-off's record check compares against.
 
 ## Hand-off
@@ -192,12 +218,15 @@ The test command is
     make ci
 
 It runs the model's tests, `signoff run signoff/txe.toml --only
-lock,design,bench,mutants,coverage`, the flow through detailed placement
-with its stop checks, the floorplan and scan check (and its bad case, which
-must fail), the equivalence check of the placed netlist against the RTL,
-`signoff run --early` on the placed DEF, and the timing triage script on
-its bad cases, which must fail. It ends with a line of passed and failed
-steps. `.ci/run` installs what it needs and calls it.
+lock,design,bench,mutants,coverage`, the lockstep against release 1.0 and
+its bad case, the flow through detailed placement with its stop checks, the
+floorplan and scan check (and its bad case, which must fail), the
+equivalence check of the placed netlist against the RTL, `signoff run
+--early` on the placed DEF, and the bad cases of the timing triage script,
+the power table by unit and the folding of gate copies, which must fail. It
+ends with a line of passed and failed steps. The sign-off step counts as
+passed when its verdict is PARTIAL or OPEN with every miss listed. `.ci/run`
+installs what it needs and calls it.
 
 `make bench_queues` runs outside CI and sign-off. It writes the cases for
 another queue count (`BENCH_QUEUES`, 8 unless given) and runs the testbench
@@ -207,11 +236,13 @@ folder.
 `make signoff` runs outside CI. It builds the level from synthesis to GDS,
 writes the supply feed points (the layout includes the ECO stage), runs
 `signoff run signoff/txe.toml` with every check, and then the project's own
-checks of the routed level: the equivalence of the routed netlist, the scan
+checks of the routed level: the lockstep against release 1.0, the
+equivalence of the routed netlist with the gate copies folded, the scan
 shift simulation through every chain, the clock controller simulation
 without and with the layout's delays, the four-state simulation, the clock
-insertion and skew script with its bad case, and the hand-off views'
-read-back (`make handoff_check`) with its bad cases. It ends with the timing
+insertion and skew script with its bad case, the hand-off views' read-back
+(`make handoff_check`) with its bad cases, and the gate enables' timing
+(`make gate_checks`) with its bad case. It also writes the timing
 triage tables (`make triage`). Only a SIGNOFF PASS with every own check
 passing signs the level off. `make handoff` alone writes the hand-off views
 into `build/handoff`.
