@@ -88,6 +88,7 @@ Open:
   clkbuf_16 about 0.48 ns in place of two inverter levels (specification,
   section 9.4); twelve layouts of trees, copies and cells did not bring it
   back (`runs/r35_clock_gating.rst`). Sign-off's own clock checks pass.
+  Listed in `signoff/pending`.
 - Mutant bar: 25 of 30 caught (83.3%, bar 85%) on the gated RTL, with the
   testbench locked; of the survivors, 21 and 24 are caught by the lockstep
   when written into the RTL by hand, 29 and 31 are not, and 12 was not
