@@ -174,3 +174,86 @@ four_state_sim: $(SIM_NETLIST) $(FOUR_STATE_BAD)
 	  $(call sim_fail,$$log,FOUR-STATE FAIL,$$status); \
 	done
 	echo "four-state simulation passed, and failed on both faulty netlists"
+
+# ================================================================
+# Gated banks with the layout's delays
+# ================================================================
+
+# The routed netlist and SDF of the clock controller runs, with a
+# capture state shifted in through every chain. The table of banks, gate
+# copies, registers and chain positions is written from the netlist and
+# the chain list. Each corner runs in its own process with SIM_THREADS
+# threads. Even seeds leave test mode after the capture and odd seeds
+# from shift. A missed timing check on any gate copy or register of the
+# banks fails the run.
+GATE_DIR     := $(SIM_DIR)/gate_bank
+GATE_SEEDS   ?= 1 2
+GATE_CHAINS  ?= $(RESULTS)/scan_chains.txt
+GATE_DEF     ?= $(RESULTS)/6_final.def
+GATE_BANKS   := u_status.u_transmit_gate u_status.u_stream_gate u_fetch.u_beat_gate \
+                $(foreach entry,0 1 2 3 4 5 6 7,u_sts_fifo.g_entry[$(entry)].u_entry_gate) \
+                $(foreach entry,$(shell seq 0 15),u_data_fifo.g_entry[$(entry)].u_entry_gate)
+GATE_TABLE   := $(GATE_DIR)/gate_banks.svh
+GATE_BAD     := $(GATE_DIR)/bad/txe.v
+GATE_FILES   := tb/gate_bank_tb.sv
+
+# Faults of the bad case: a far copy of the transmit record's gate tied
+# open, and a data FIFO entry 4 register clocked ahead of its gate copy
+GATE_TIED    := u_status.u_transmit_gate.u_cell_copy3
+GATE_MOVED   := u_data_fifo.storage[300]
+GATE_FAILING := u_status.u_transmit_gate 'u_data_fifo.g_entry[4].u_entry_gate'
+
+$(GATE_TABLE): $(TIMED_NETLIST) $(GATE_CHAINS) $(GATE_DEF) scripts/gate_banks.py scripts/scan_chains.py
+	mkdir -p $(@D)
+	python3 scripts/gate_banks.py --netlist $(TIMED_NETLIST) --chains $(GATE_CHAINS) --def $(GATE_DEF) \
+	  $(foreach bank,$(GATE_BANKS),--bank '$(bank)') --include $@.new --names $(GATE_DIR)/instances.txt \
+	  > $(GATE_DIR)/banks.txt
+	cat $(GATE_DIR)/banks.txt
+	mv $@.new $@
+
+$(GATE_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/gate_bank_bad/make_case.py
+	mkdir -p $(@D)
+	python3 tests/cases/gate_bank_bad/make_case.py --netlist $< --out $@ \
+	  --tie-gate '$(GATE_TIED)' --move-clock '$(GATE_MOVED)' \
+	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
+
+# gate_run NETLIST SDF LOG SEED
+gate_run = status=0; $(SIM_TIMED) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES) $(1) $(TIMED_MODELS) \
+           -sdf max:gate_bank_tb.dut=$(2) -tchk_report $(3:.log=.tchk) +seed=$(4) > $(3) 2>&1 || status=$$?; \
+           echo $$status > $(3:.log=.status)
+
+.PHONY: gate_bank_timed_sim
+
+gate_bank_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) $(GATE_BAD)
+	rm -f $(GATE_DIR)/*.log $(GATE_DIR)/*.tchk $(GATE_DIR)/*.status $(GATE_DIR)/bad/*.log $(GATE_DIR)/bad/*.status
+	for corner in $(TIMED_CORNERS); do \
+	  { for seed in $(GATE_SEEDS); do \
+	      $(call gate_run,$(TIMED_NETLIST),$(SDF_DIR)/txe_$$corner.sdf,$(GATE_DIR)/$${corner}_$$seed.log,$$seed); \
+	    done; \
+	    $(call gate_run,$(GATE_BAD),$(GATE_DIR)/bad/txe_$$corner.sdf,$(GATE_DIR)/bad/$$corner.log,2); } & \
+	done; \
+	wait
+	cat $(GATE_DIR)/banks.txt
+	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(GATE_SEEDS); do \
+	    log=$(GATE_DIR)/$${corner}_$$seed.log; status=$$(cat $(GATE_DIR)/$${corner}_$$seed.status); \
+	    $(call sdf_whole,$$log); \
+	    $(call sim_pass,$$log,GATE BANK PASS,$$status); \
+	    test -f $(GATE_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
+	    grep -h '^capture .* enables \(11\|10\)\|^test_mode\|^clk_' $$log | sed "s/^/$$corner $$seed /"; \
+	  done; \
+	done
+	echo "$$(grep -l '^GATE BANK PASS' $(GATE_DIR)/*.log | wc -l) runs passed"
+	echo "timing checks missed on the banks' gate copies and registers:"
+	awk -F '\t' 'NR == FNR { bank["gate_bank_tb.dut." $$0]; next } FNR > 1 && ($$2 in bank)' \
+	  $(GATE_DIR)/instances.txt $(GATE_DIR)/*.tchk > $(GATE_DIR)/missed.txt
+	if test -s $(GATE_DIR)/missed.txt; then head -n 20 $(GATE_DIR)/missed.txt; exit 1; else echo "none"; fi
+	for corner in $(TIMED_CORNERS); do \
+	  log=$(GATE_DIR)/bad/$$corner.log; status=$$(cat $(GATE_DIR)/bad/$$corner.status); \
+	  $(call sdf_whole,$$log); \
+	  $(call sim_fail,$$log,GATE BANK FAIL,$$status); \
+	  for bank in $(GATE_FAILING); do \
+	    grep -F "$$bank: " $$log | grep ' errors$$' || { echo "$$log: $$bank must fail"; exit 1; }; \
+	  done; \
+	done
+	echo "gated bank simulation with delays passed, and failed on the faulty netlist"
