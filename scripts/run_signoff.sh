@@ -50,6 +50,8 @@ step equivalence make equiv_final
 step scan_shift make scan_shift SCAN_NETLIST="$PWD/build/flow/results/sky130hd/txe/base/6_final_logic.v"
 step clock_controllers make occ_sim
 step clock_controllers_timed make occ_timed_sim
+# Gated banks with delays and their bad case, about 4 minutes
+step gate_banks_timed make gate_bank_timed_sim
 step four_state make four_state_sim
 step clock_trees make clock_trees
 step clock_trees_bad make clock_trees_bad
