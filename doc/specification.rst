@@ -1256,7 +1256,11 @@ The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
 runt pulse on any mode change) and on the routed netlist with the delays of
 the slow and fast corners (also no output phase shorter than the functional
-half period less its setup uncertainty), a scan shift simulation through
+half period less its setup uncertainty), the gated bank simulation on the
+routed netlist with the same delays (a capture state shifted in through
+every chain, two, one or no capture pulses at a bank's registers as its
+enable gives them, and every register clock edge of the banks matched to a
+controller pulse across test_mode changes), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, utilization on the L, and clock insertion and skew per domain
 in every mode at both corners. A floorplan check in CI holds the placed design to the

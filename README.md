@@ -58,7 +58,9 @@ corners' delays, the four-state simulation, the timing triage, the hand-off
 read-back and the gate enables' timing passed, each with its bad cases
 failing as they must. The clock tree script failed: clock insertion and
 skew miss their limits at the slow corner (open items below). The figures
-are in `runs/r51_release.rst`.
+are in `runs/r51_release.rst`. The gated bank simulation with the slow
+and fast corners' delays was added after the run and passed on its layout,
+with its bad case failing (`runs/gate_bank_sim.rst`).
 
 Closed in release 1.1:
 - Register-bank clock gating: 160 bank gates (the kit's latch-based gate
@@ -240,7 +242,8 @@ writes the supply feed points (the layout includes the ECO stage), runs
 checks of the routed level: the lockstep against release 1.0, the
 equivalence of the routed netlist with the gate copies folded, the scan
 shift simulation through every chain, the clock controller simulation
-without and with the layout's delays, the four-state simulation, the clock
+without and with the layout's delays, the gated bank simulation with the
+layout's delays, the four-state simulation, the clock
 insertion and skew script with its bad case, the hand-off views' read-back
 (`make handoff_check`) with its bad cases, and the gate enables' timing
 (`make gate_checks`) with its bad case. It also writes the timing
