@@ -154,13 +154,34 @@ Banks other than these 27 (133 gates)       only banks whose enable a few flops 
                                             banks, which need a configuration descriptor in DS_EXECUTE and
                                             a record grant from u_status, are not among them
 Capture states other than the one above     no pattern from test generation was simulated
-scan_en changing while functional clocks    not run; the clock controller testbench raises scan_en in
-run at the gates                            mission mode ahead of test_mode, which reaches every copy's
-                                            SCE pin at any phase of both clocks; its timing check reports
-                                            of run r51 were not examined for this
+scan_en changing while functional clocks    not run here, and a hazard: see below
+run at the gates
 Values at hold-mux registers and at the     cannot show an extra edge (section 4); the edge checks cover it
 transmit record
 Missed checks in the power-up reset         counted by the make rule like any other; none fell on the 27
                                             banks at seeds 1 to 6, and another seed could fail the target
                                             on one
 ==========================================  ==============================================================
+
+The clock controller testbench raises scan_en in mission mode ahead of
+test_mode, while both functional clocks run, and scan_en reaches the SCE
+pin of every gate copy at any phase of them. A probe run of its seed 1 at
+the slow corner on run r51's layout, which printed every change of the
+test pins, found scan_en rising at 1,310,678 ps and 3,333,461 ps, and 9 and
+24 gate copies missing their setup check 3.6 to 6.3 ns later. 24 of the 33
+are copies of data FIFO entry gates that this run monitors, and the others
+belong to u_stream.u_frame_gate, u_gate and u_prefetch:
+
+::
+
+   1314356  occ_tb.dut.u_stream.u_frame_gate.u_cell        sdlclkp_4  $setup  limit 367 ps, short by 85 ps
+   1314428  occ_tb.dut.u_gate.u_end_gate.u_cell_copy6      sdlclkp_4  $setup  limit 374 ps, short by 129 ps
+
+The latch model passes such a pulse whole, but a latch in silicon can be
+left metastable and cut the pulse short at its registers. The clock
+controller target lists only the misses on the controllers' own gates and
+muxes, so these pass there unseen. The specification does not say when
+scan_en may change in mission mode. This run raises test_mode first and
+scan_en only once the controllers' outputs are low, which gives no such
+miss.
+
