@@ -177,7 +177,9 @@ belong to u_stream.u_frame_gate, u_gate and u_prefetch:
    1314356  occ_tb.dut.u_stream.u_frame_gate.u_cell        sdlclkp_4  $setup  limit 367 ps, short by 85 ps
    1314428  occ_tb.dut.u_gate.u_end_gate.u_cell_copy6      sdlclkp_4  $setup  limit 374 ps, short by 129 ps
 
-The latch model passes such a pulse whole, but a latch in silicon can be
+Run through this target's filter, the probe's report gives those 24 data
+FIFO rows, so the filter matches the simulator's instance names. The latch
+model passes such a pulse whole, but a latch in silicon can be
 left metastable and cut the pulse short at its registers. The clock
 controller target lists only the misses on the controllers' own gates and
 muxes, so these pass there unseen. The specification does not say when
