@@ -130,4 +130,5 @@ r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing
 r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
 r35_clock_gating.rst           r35-r47  power of release 1.0, bank duty, layouts of the gated netlist
 r51_release.rst                r48-r51  sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
+route_overflow.rst             r52-r55  ptp_time pins over the passage at C, overflow down to one edge
 =============================  =======  ==================================================================

@@ -50,3 +50,7 @@ r48,N,GDS and whole sign-off from a clean checkout of the r47 configuration (ele
 r49,N,GDS and whole sign-off from a clean checkout (rtl check error; power 80.2 mW),51048,,47.5,0.953,0.000,,,0.954,,0.105,0,0,0,116.6,r51_release.rst
 r50,O,GDS and whole sign-off from a clean checkout; packed FIFO storage (clock slew failed),51048,,47.5,0.908,0.000,,,0.908,,0.088,17,22,0,133.8,r51_release.rst
 r51,O,GDS and whole sign-off from a clean checkout (release 1.1; SIGNOFF OPEN with the mutant bar listed),51048,,47.5,0.844,0.000,,,0.844,,0.088,17,22,0,124.2,r51_release.rst
+r52,O,GDS; ptp_time pins over the passage east of C (flow report setup +0.591 ns; hold +0.137 ns),51048,,,,,,,,,,1,1,0,18.5,route_overflow.rst
+r53,O,detailed routing; r52 and no cell within 40 um west of the wall above C,51048,,,,,,,,,,6,6,,6.9,route_overflow.rst
+r54,O,detailed routing; r52 and a 40% density limit above C,51048,,,,,,,,,,11,12,,8.0,route_overflow.rst
+r55,O,GDS; ptp_time pins beyond the passage (flow report setup +0.405 ns; hold +0.132 ns),51048,,,,,,,,,,1,1,0,13.9,route_overflow.rst

@@ -1,0 +1,164 @@
+.. ----------------------------------------------------------------
+.. route_overflow.rst : global route overflow west of C
+.. ----------------------------------------------------------------
+
+=====================================
+Global route overflow west of C
+=====================================
+
+The final global route of release 1.1 (runs r50 and r51, netlist O) ended
+with 17 gcell edges over capacity by 22 tracks, in a band 14 um high just
+west of the inner corner C (x 1,373 to 1,490 um, y 1,180 to 1,194 um).
+Detailed routing was clean. This record gives the cause, the layouts tried
+on the release netlist (runs r52 to r55) and what each decided. Every run
+started from the stages of r51 at five threads, and make redid the stages
+whose inputs changed.
+
+1 Cause
+=======
+
+The release run's global route log and congestion report read:
+
+::
+
+   [INFO GRT-9010] 17 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
+   [INFO GRT-9011] Tightest area (1449.0, 1173.0) (1476.6, 1200.6) um: 108% of what detailed routing can fill
+   violation type: Vertical congestion
+        srcs: net:net11380 net:net14068 net:net1450 ... net:net4963 net:net4997
+        comment: capacity:17 usage:19 congestion:2
+        bbox = (1476.6000, 1179.9000) - (1483.5000, 1186.8000) on Layer -
+
+The overflow is on the vertical layers (met2 13 tracks, met4 6, met1 3), in
+the two gcell rows that straddle the notch floor's level west of C. Every
+wire between the strip under the floor (the frame buffer's port face, the
+ptp_time pins and the stream's output registers) and the hub's half above
+the floor line turns there. The report names 220 nets in the 15 gcells.
+Followed through buffers and inverters to their registers, ports and
+macros, they fall into these groups.
+
+========================================================  ====
+Nets in the over-capacity gcells of r51                   Nets
+========================================================  ====
+prefetch row registers and frame buffer inputs            78
+stream output registers to the tx\_ pins on the wall      30
+PTP sample registers, their fan-out and resets            30
+ptp_time pins to their PTP sample registers               23
+clk_tx controller and its clocks                          17
+stream unit, other                                        11
+other hub logic (release, heads, gate, descriptor unit)   31
+========================================================  ====
+
+The ptp_time pins were spread over 745 um of the floor (x 1,507 to
+2,251 um), in bit order from C, while every bit goes to the PTP register in
+the hub. In r51, bits 16 to 44 were sampled under the floor near their
+pins, bits 0 to 15 in the hub above C, and bits 45 to 63 in the hub below
+C, beside the frame buffer's west halo (x 1,465 to 1,481 um, y 806 to
+877 um). Their port buffers stood under the pins, so their nets ran up to
+520 um back along the floor to C. For example ptp_time[49] has its port
+buffer input1188 at (1,997.5, 1,190.0) um and its first hold cell at
+(1,481.2, 1,209.0) um, just north-west of C. In r49 (netlist N, no
+overflow) bits 26 to 62 were sampled under the floor, and so only their
+register outputs crossed C.
+
+The repeaters of these long nets had no row in the cell-free passage east
+of C, so they were placed in the first rows west of it. The table counts
+the cells in the band's rows (x 1,373 to 1,487 um, y 1,176 to 1,198 um) at
+global route.
+
+======  =====  ==========================
+Run     Cells  Repair and port buffers
+======  =====  ==========================
+r49     91     40
+r51     126    75
+r52     62     41
+======  =====  ==========================
+
+The packed FIFO storage of netlist O changed no pin and no floorplan
+script. It changed global placement enough to move the high PTP bits from
+the floor to the hub below C, which the spread pins allowed, and the band
+went over capacity.
+
+2 Runs
+======
+
+Each run changed the floorplan or placement scripts, was judged at the
+final global route, and left the flow's other settings alone.
+
+=====  ==============================================================  ================  ======================
+Run    Change                                                          Overflow          Tightest area
+=====  ==============================================================  ================  ======================
+r51    release 1.1                                                     17 edges, 22      108% at (1,449, 1,173)
+r52    ptp_time pins 20 to 150 um east of C, over the passage           1 edge, 1         100% at (1,463, 1,173)
+r53    r52 and no cell within 40 um west of the wall above C            6 edges, 6        108% at (552, 138)
+r54    r52 and a 40% density limit 100 um above the floor west of C    11 edges, 12      107% at (552, 1,311)
+r55    ptp_time pins 165 to 295 um east of C, beyond the passage        1 edge, 1         99% at (1,642, 1,173)
+=====  ==============================================================  ================  ======================
+
+r52 puts the 64 ptp_time pins over the passage, 2.1 um apart. The band's
+overflow is gone, and one edge stays one track over, at the gcell next to
+the wall just above the floor's level (x 1,476.6 um, y 1,186.8 um), which
+ptp_time wires and the stream's wires to the wall both cross. The pins
+have no row beneath them, so 36 of their port buffers stood within 50 um
+north-west of C.
+
+r53 kept those rows free (40 x 40 um). Five edges came back at the
+floor's level west of C, and two more lay far from it, at the mouth of the
+channel between the gate list macros and at the south edge. r54 spread the
+cells above C instead, with the hub's density limit carried 100 um north of
+the floor during global placement, and ended with eleven edges, most of
+them in the band and two at the gate list channel's mouth. Neither is
+kept.
+
+r55 moved the pins just beyond the passage, so that their port buffers
+stand beneath them. C ended clean and the one remaining edge (horizontal,
+one track) lay at the passage's east mouth. Its setup slack at the flow's
+final report fell from +0.809 to +0.405 ns, on a path of the gate unit
+(u_gate.div_rem[0] to u_gate.pend_time[60]) that global placement moved,
+and its hold slack from +0.145 to +0.132 ns, so it is not kept either.
+Runs r53 and r54 were stopped after detailed routing, and r55 was taken
+to GDS.
+
+3 Result
+========
+
+r52 is the layout kept on this branch. It was built again to GDS with the
+same inputs at five threads, and its global route repeated (1 edge, 1
+track, the same gcell). The table gives the figures before and after at the
+flow's own reports.
+
+===========================================  ==============  ==============
+Figure                                       r51             r52
+===========================================  ==============  ==============
+Final global route, edges over capacity      17              1
+Final global route, tracks over              22              1
+Tightest area at global route                108%            100%
+Setup slack at global route (estimate)       +0.437 ns       +0.475 ns
+Hold slack at global route (estimate)        +0.150 ns       +0.151 ns
+Detailed routing violations                  0               0
+ECO stage before repair, func setup (ss)     +0.775 ns       +0.737 ns
+ECO stage before repair, func hold (ff)      +0.134 ns       +0.119 ns
+ECO stage before repair, shift hold (ff)     +0.085 ns       +0.113 ns
+Shift arrivals before the trim, clk_tx       3.819-4.533 ns  4.083-4.922 ns
+Final report, worst setup slack              +0.809 ns       +0.591 ns
+Final report, worst hold slack               +0.145 ns       +0.137 ns
+===========================================  ==============  ==============
+
+The final report's worst setup path of r52 lies within the prefetch unit
+(u_prefetch.cand_key[2] to u_prefetch.weigh_later), far from C, and moved
+with global placement. The clk_tx tree's shift arrivals are 0.39 ns later
+at their latest, a figure that is over the specification's 4.0 ns in both
+runs.
+
+4 What stays open
+=================
+
+One gcell edge at C stays one track over capacity at the final global
+route of r52, so the target of no edge over capacity is not met, and the
+overflow stays in the sign-off's pending list with this figure. Setup at
+the flow's final report is 0.218 ns worse than in r51 and hold 8 ps worse,
+more than the few ps that a routing fix may cost, and the latest shift
+arrival is 0.39 ns later. Sign-off was not run on r52 or r55, so their
+timing, clock and drop figures are the flow's own only. The runs are single
+layouts at one thread count: r53 to r55 show that global placement moves a
+hot spot of a few tracks between C, the passage's east mouth and the gate
+list channel's mouth, so a one-track result is not a margin.
