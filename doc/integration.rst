@@ -289,11 +289,14 @@ shift    1          1        scan_clk through both controllers
 capture  1          0        two clk_tx and two clk_sys pulses per trigger
 =======  =========  =======  ==============================================
 
-test_mode and scan_en are held low in mission mode. The tester enters each
-mode as follows.
+test_mode and scan_en are held low in mission mode. scan_en reaches the
+test enable of every bank clock gate without a synchronizer, so it may
+change only while test_mode is high. The tester enters each mode as
+follows.
 
-#. Shift from mission mode: raise scan_en, then raise test_mode while
-   scan_clk is low. The functional clocks stop at once. Then give five
+#. Shift from mission mode: raise test_mode while scan_clk is low. The
+   functional clocks stop at once. Then raise scan_en, still before the
+   next rising scan_clk edge, and give five
    scan_clk pulses more than the chains need, since the first five rising
    edges with scan_en high are held back until the functional branch of
    each controller is off. The chains shift from the sixth rising edge on.
@@ -303,9 +306,10 @@ mode as follows.
    functional clocks must run and both reset ports must be high.
 #. Shift from capture: raise scan_en once the triggers are given. The five
    held-back edges come first again.
-#. Mission mode: lower test_mode while scan_clk is low, after the last
-   capture pulses have ended or from shift. The functional clocks pass from
-   the fourth edge of each after test_mode falls.
+#. Mission mode: lower scan_en if it is high, with no rising scan_clk
+   edge after it, then lower test_mode while scan_clk is low, after the
+   last capture pulses have ended. The functional clocks pass from the
+   fourth edge of each after test_mode falls.
 
 7.2 Clock controller protocol
 -----------------------------
@@ -321,8 +325,10 @@ Item                           Limit                                      Basis
 =============================  =========================================  =============
 scan_clk                       25 MHz at most, 20 ns high and low         specification
 Functional clocks in capture   their functional rate, above about 60 MHz  design
-scan_en                        changes 5 to 20 ns after a rising          r24
-                               scan_clk edge at the pin
+scan_en                        low while test_mode is low; in test mode   r24, gated
+                               it changes 5 to 20 ns after a rising       bank
+                               scan_clk edge at the pin, or while         simulation
+                               scan_clk is held low
 test_mode                      changes only while scan_clk is low, at     r24
                                least 7 ns from both scan_clk edges
 test_mode to each select       6.0 ns to u_occ_sys and 3.2 ns to          r24

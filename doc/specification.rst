@@ -753,6 +753,15 @@ mission mode. The enable logic is therefore tested like any other logic. In
 func scan_en is low. In shift the scan_en path to each gate's SCE pin is
 timed against scan_clk as a gating check.
 
+scan_en must stay low while test_mode is low, and changes only in test
+mode at the times that the integration notes give against scan_clk. It
+reaches every gate's SCE pin unsynchronized, and in mission mode the
+functional clocks run, so a change there can fall inside a gate's setup
+window and cut a gated pulse short. In a probe of the clock controller testbench, which
+raises scan_en in mission mode with both functional clocks running, 33
+gate copies missed their setup check at the slow corner within 6.3 ns of
+the edge (run record of the gated bank simulation).
+
 The 40 gates of u_desc, u_regs, u_status and u_release also open while
 the reset that their own flops carry is asserted (the full reset for
 u_regs, the domain reset for the others), so a gate never opens on a reset
