@@ -33,9 +33,13 @@ def cycle_at(wire, offset=0):
 # Shared pieces
 # ----------------------------------------------------------------
 
-def new_case(name, seed, end_cycle, title):
+def new_case(name, seed, end_cycle, title, spread=True):
     case = Case(name, seed, end_cycle, title)
     case.at(-1, OP_PTP_BASE, START)
+    # frame buffers anywhere in the 40-bit space, so that every address
+    # bit of a frame fetch is seen at the AXI port
+    if spread:
+        case.spread_buffers(seed + 1000)
     return case
 
 
@@ -80,7 +84,7 @@ def backlog(case, queues, count, launch, lengths, spacing=10):
 # ----------------------------------------------------------------
 
 def case_workload():
-    case = new_case("workload", 11, 24000, "every queue backlogged with due frames")
+    case = new_case("workload", 11, 24000, "every queue backlogged with due frames", spread=False)
     first = START + 15 * US
     case.transmit(0, 1200, first)
     backlog(case, range(NUM_QUEUES), 128 // NUM_QUEUES, first, mixed_length)
@@ -153,7 +157,8 @@ def case_single_queue():
 
 
 def case_long_after_short():
-    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones")
+    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones",
+                    spread=False)
     first = START + 15 * US
     number = 0
     for k in range(24):

@@ -348,6 +348,7 @@ class Case:
         self.queues = {q: [] for q in range(NUM_QUEUES)}
         self.events = []
         self.buffer_next = 0x20000
+        self.buffer_high = None
         self.buffer_regions = []
         self.refills = {}
         self.sequence = 0
@@ -373,6 +374,14 @@ class Case:
         self.buffer_next = (address + length + align - 1) // align * align + align
         assert self.buffer_next <= MEMORY_WORDS * 8
         return address
+
+    def spread_buffers(self, seed):
+        """Give every later frame buffer random address bits 39:19.
+
+        The testbench reads such a buffer at its alias in the memory image,
+        so only the read addresses change and every frame keeps its timing.
+        """
+        self.buffer_high = random.Random(seed)
 
     # descriptors
     def place(self, descriptor):
@@ -412,14 +421,17 @@ class Case:
         d.reserved = reserved
         d.length = length
         d.launch = launch
-        d.buffer = self.allocate(length)
+        alias = self.allocate(length)
+        d.buffer = alias
+        if self.buffer_high is not None:
+            d.buffer |= self.buffer_high.getrandbits(21) << 19
         d.available = available
         self.sequence += 1
         payload = bytearray(self.random.randrange(256) for _ in range(length))
         payload[0] = (queue << 5) | (self.sequence & 0x1F)
         d.payload = bytes(payload)
         d.read_error = read_error
-        self.write_bytes(d.buffer, d.payload)
+        self.write_bytes(alias, d.payload)
         self.buffer_regions.append((d.buffer & ~7, (d.buffer + length + 7) & ~7))
         return self.place(d)
 

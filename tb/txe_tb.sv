@@ -272,9 +272,15 @@ module txe_tb;
     errors++;
   endfunction
 
+  // The image holds the low 512 KB, and every address above it reads its
+  // alias there, so that buffers can lie anywhere in the 40-bit space
+  function automatic int mem_index(longint address);
+    return int'((address >> 3) & longint'(MEM_WORDS - 1));
+  endfunction
+
   function automatic logic [7:0] mem_byte(longint address);
     logic [63:0] word;
-    word = mem[int'(address >> 3) % MEM_WORDS];
+    word = mem[mem_index(address)];
     return word[8 * int'(address & 7) +: 8];
   endfunction
 
@@ -1170,8 +1176,8 @@ module txe_tb;
     longint address;
     if (refill_left[queue] == 0) return;
     address = refill_base[queue] + 16 * longint'(index);
-    mem[int'(address >> 3) % MEM_WORDS]       = evt[refill_next[queue]];
-    mem[int'((address >> 3) + 1) % MEM_WORDS] = evt[refill_next[queue] + 1];
+    mem[mem_index(address)]     = evt[refill_next[queue]];
+    mem[mem_index(address + 8)] = evt[refill_next[queue] + 1];
     refill_next[queue] += 2;
     refill_left[queue]--;
   endfunction
@@ -1316,7 +1322,7 @@ module txe_tb;
   // random bits with the phase bit clear
   function automatic bit never_written(longint address);
     logic [63:0] word;
-    word = mem[int'(address >> 3) % MEM_WORDS];
+    word = mem[mem_index(address)];
     return word == '0 || (tx_hold > 0 && !word[63] && address >= RING_RESET && address < ring_high);
   endfunction
 
@@ -1421,7 +1427,7 @@ module txe_tb;
       if (r_presented) begin
         mode = burst_error[slot];
         axi_rvalid <= 1'b1;
-        axi_rdata  <= mem[int'((burst_address[slot] >> 3) + burst_beat) % MEM_WORDS];
+        axi_rdata  <= mem[mem_index(burst_address[slot] + 8 * longint'(burst_beat))];
         axi_rlast  <= burst_beat == burst_beats[slot] - 1;
         axi_rid    <= (mode == 2 && burst_beat == 0) ? 4'h1 : 4'h0;
         if (mode == 0 || (mode == 3 && burst_beat == 0)) axi_rresp <= 2'b10;
