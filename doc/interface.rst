@@ -550,7 +550,10 @@ rings come in the order in which the engine finishes them, which this
 specification leaves free. A kind-6 record follows every record written
 before its reset ended and comes before any record of later work.
 
-sts_valid stays high with the same record until sts_ready takes it. The engine
+sts_valid stays high with the same record until sts_ready takes it.
+sts_data changes only in the cycle in which sts_valid rises with a new
+record, and it holds its value while sts_valid is low. A reset of clk_sys
+clears it to 0. The engine
 reserves a place in its 8-entry status FIFO for each record before it releases
 a frame or runs a configuration descriptor. While sts_ready is held low,
 releases and configuration descriptors stop once the reserved records fill

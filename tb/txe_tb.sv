@@ -24,6 +24,7 @@ module txe_tb;
   localparam int DRAIN        = 800;
   localparam int IDLE_CYCLES  = 7;
   localparam int LATE_CYCLES  = 40;
+  localparam int SYS_SETTLE   = 16;
 
   localparam logic [63:0] ALL_ONES = '1;
 
@@ -1295,6 +1296,27 @@ module txe_tb;
         sts_held      = 1'b1;
         sts_held_data = sts_data;
       end
+    end
+  end
+
+  // sts_data holds while sts_valid is low
+  logic [63:0] sts_idle_data;
+  bit          sts_idle;
+  int          sys_running;
+
+  always @(negedge clk_sys) begin
+    #0.3;
+    if (!rst_sys_n || test_mode) begin
+      sys_running = 0;
+      sts_idle    = 1'b0;
+    end else begin
+      // the domain leaves its reset a few clk_sys edges after the port
+      if (sys_running < SYS_SETTLE) sys_running++;
+      else if (sts_idle && !sts_valid && sts_data != sts_idle_data)
+        fail($sformatf("sts_data changed from %016x to %016x while sts_valid was low", sts_idle_data,
+                       sts_data));
+      sts_idle      = !sts_valid;
+      sts_idle_data = sts_data;
     end
   end
 
