@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -630,10 +630,14 @@ def case_desc_errors():
     good(1, k)
     case.transmit(0, 64, START + 40 * US)
 
-    # POLL_INTERVAL 0 acts as 1, so the empty slot of ring 2 is polled in
-    # every cycle until the interval is set back
+    # POLL_INTERVAL 0 acts as 1, so the empty slots are polled again as soon
+    # as each poll returns until the interval is set back. A poll's round trip
+    # at the memory's default latency is about 16 cycles, so a slot polled
+    # more than 40 cycles after the one before shows the interval of 64.
     case.configure(2, REG_POLL_INTERVAL, 0, available=cycle_at(START + 42 * US))
-    case.configure(2, REG_POLL_INTERVAL, 64, available=cycle_at(START + 44 * US))
+    case.configure(2, REG_POLL_INTERVAL, 64, available=cycle_at(START + 46 * US))
+    case.at(cycle_at(START + 43500), OP_POLL_BOUND, 40)
+    case.at(cycle_at(START + 45500), OP_POLL_BOUND, 0)
 
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)

@@ -92,6 +92,7 @@ OP_CAPTURE     = 0x14
 OP_TX_HOLD     = 0x15
 OP_TX_STALL    = 0x16
 OP_RESET_BEAT  = 0x17
+OP_POLL_BOUND  = 0x18
 OP_END         = 0xFF
 
 # Frame flags in the expected frame list

@@ -50,6 +50,7 @@ module txe_tb;
   localparam logic [7:0] OP_TX_HOLD     = 8'h15;
   localparam logic [7:0] OP_TX_STALL    = 8'h16;
   localparam logic [7:0] OP_RESET_BEAT  = 8'h17;
+  localparam logic [7:0] OP_POLL_BOUND  = 8'h18;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam int FLAG_EXACT     = 1;
@@ -231,6 +232,9 @@ module txe_tb;
   int          last_reset_cycle;
   int          ring_request[longint];
   int          polls_checked;
+  int          poll_bound;
+  int          poll_bound_from;
+  int          polls_bounded;
   int          reset_end_cycle[16];
 
   // tx_ready held low inside a frame, and a clk_sys reset after one beat
@@ -529,6 +533,16 @@ module txe_tb;
         end
       end
       OP_LINE_RATE: line_rate_control(int'(arg));
+      OP_POLL_BOUND: begin
+        if (poll_bound > 0) begin
+          $display("cycle %0d: %0d polls within %0d cycles of the one before", cycle, polls_bounded,
+                   poll_bound);
+          if (polls_bounded == 0) fail("no empty ring slot was polled twice while polls were bounded");
+        end
+        poll_bound      = int'(arg);
+        poll_bound_from = cycle;
+        polls_bounded   = 0;
+      end
       OP_TX_HOLD:   tx_hold = int'(arg);
       OP_TX_STALL: begin
         stall_cycles = int'(arg[15:0]);
@@ -1391,8 +1405,9 @@ module txe_tb;
       fail($sformatf("ring slot %h, read empty before, read again as %0d beats instead of a poll",
                      axi_araddr, int'(axi_arlen) + 1));
 
-    // An empty slot is read again only POLL_INTERVAL cycles later. Only slots
-    // never written count, because these are empty in every lap of the cases.
+    // An empty slot is read again only POLL_INTERVAL cycles later, and within
+    // the case's bound where it sets one. Only slots never written count,
+    // because these are empty in every lap of the cases.
     if (start >= RING_LOW && start < ring_high && never_written(start)) begin
       if (ring_request.exists(start) && ring_request[start] > last_reset_cycle) begin
         int least;
@@ -1402,6 +1417,12 @@ module txe_tb;
         if (cycle - ring_request[start] + 2 < least)
           fail($sformatf("empty ring slot %h read again after %0d cycles, POLL_INTERVAL is %0d",
                          axi_araddr, cycle - ring_request[start], least));
+        if (poll_bound > 0 && ring_request[start] >= poll_bound_from) begin
+          polls_bounded++;
+          if (cycle - ring_request[start] > poll_bound)
+            fail($sformatf("empty ring slot %h read again after %0d cycles, at most %0d expected",
+                           axi_araddr, cycle - ring_request[start], poll_bound));
+        end
       end
       ring_request[start] = cycle;
     end
@@ -1590,6 +1611,9 @@ module txe_tb;
     poll_interval = 64;
     poll_previous = 64;
     polls_checked = 0;
+    poll_bound = 0;
+    poll_bound_from = 0;
+    polls_bounded = 0;
     poll_changed = 0;
     last_reset_cycle = 0;
     stall_words = 0;
@@ -1686,6 +1710,7 @@ module txe_tb;
     if (line_on) line_rate_control(2);
     if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_low));
     if (frame_total > 0 && release_frames == 0) fail("no frame was timed from its launch");
+    if (poll_bound > 0) fail("polls still bounded at the end of the run");
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,
              owed_max, polls_checked);
