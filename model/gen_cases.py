@@ -358,6 +358,11 @@ def case_config():
     case.move_ring(0, 2, 0xE400, 4, available=moved + 2100)
     case.transmit(2, 140, tail + 30 * US, available=moved + 2400)
     case.transmit(2, 160, tail + 32 * US, available=moved + 2400)
+    # Ring 0, which has run every configuration descriptor so far, is moved
+    # by a descriptor of ring 1. Its read, dispatch and completion positions
+    # must all restart at index 0 of the new ring.
+    case.move_ring(1, 0, 0xF000, 6, available=moved + 2700)
+    case.transmit(0, 180, tail + 42 * US, available=moved + 2900)
 
     # an entry of no time, a last entry that fills the cycle, a queue closed in
     # every entry (its frame is dropped), then a list length of 0 (all open)
