@@ -1228,22 +1228,32 @@ specification by an engineer other than the RTL's author, and runs in
 Verilator under sign-off. The table lists its runs, which must take under
 40 s together.
 
-===================  =================================================================================================
+===================  ========================================================================================================
 Run                  Covers
-===================  =================================================================================================
+===================  ========================================================================================================
 workload             every queue backlogged with due frames of mixed length, line rate, activity for power
 gates                gate windows, late frames, frames queued behind others, a PTP step, frames that just fit, drops
-config               registers, list and base-time changes, MAC_OFFSET with heads loaded, ring moves, ordering
+config               registers, list and base-time changes, MAC_OFFSET with heads loaded, moves of rings 0, 2 and 3, ordering
 reset_tx             reset of clk_tx alone in mid-traffic, status held off, moved rings, access right after the reset
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
 axi_errors           read errors, slow memory, eight bursts outstanding
 backpressure         random ready and valid on every stream, frames due before their fetch behind a slow memory
-desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory
+desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory, poll spacing
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
 long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
-===================  =================================================================================================
+===================  ========================================================================================================
+
+Every case but workload and long_after_short gives each frame buffer random
+address bits 39:19, and the testbench reads such a buffer at its alias in the
+512 KB memory image. Every address bit of a frame fetch is therefore seen at
+the AXI port, while the frames keep their timing. In every run the testbench
+also checks that sts_data holds while sts_valid is low (interface
+specification, section 10.3), from 16 clk_sys cycles after rst_sys_n rises.
+The desc_errors run bounds the spacing of polls while POLL_INTERVAL is 0: an
+empty slot must be polled again within 40 cycles, where a poll's round trip
+takes about 16.
 
 Every run that releases frames prints ``FIGURE release_cycles``, which must
 be 6 in every run. The workload, single_queue and long_after_short runs

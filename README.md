@@ -89,10 +89,13 @@ Open:
   section 9.4); twelve layouts of trees, copies and cells did not bring it
   back (`runs/r35_clock_gating.rst`). Sign-off's own clock checks pass.
   Listed in `signoff/pending`.
-- Mutant bar: 25 of 30 caught (83.3%, bar 85%) on the gated RTL, with the
-  testbench locked; of the survivors, 21 and 24 are caught by the lockstep
-  when written into the RTL by hand, 29 and 31 are not, and 12 was not
-  tried (`signoff/pending`).
+- Mutant bar: 25 of 30 caught (83.3%, bar 85%) on the gated RTL in r51,
+  with the testbench locked. The testbench and cases of commit 196bd4b
+  catch 28 of 30 and 15 of 20 on the same RTL and the same draw (sign-off's
+  lock, design, bench, coverage and mutant checks only), so the bar is no
+  longer listed in `signoff/pending`. Survivors 21 and 24 sit in frame
+  entries 12 and 15, which are taken only while the entries below them are
+  all in use. A full sign-off run has not repeated this.
 - The final global route of r51 has 17 gcell edges over capacity by
   22 tracks, just west of C where the ptp_time wires cross the hub; the
   netlist before the packed FIFO storage had none (r47, r49). Detailed
