@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -33,9 +33,13 @@ def cycle_at(wire, offset=0):
 # Shared pieces
 # ----------------------------------------------------------------
 
-def new_case(name, seed, end_cycle, title):
+def new_case(name, seed, end_cycle, title, spread=True):
     case = Case(name, seed, end_cycle, title)
     case.at(-1, OP_PTP_BASE, START)
+    # frame buffers anywhere in the 40-bit space, so that every address
+    # bit of a frame fetch is seen at the AXI port
+    if spread:
+        case.spread_buffers(seed + 1000)
     return case
 
 
@@ -80,7 +84,7 @@ def backlog(case, queues, count, launch, lengths, spacing=10):
 # ----------------------------------------------------------------
 
 def case_workload():
-    case = new_case("workload", 11, 24000, "every queue backlogged with due frames")
+    case = new_case("workload", 11, 24000, "every queue backlogged with due frames", spread=False)
     first = START + 15 * US
     case.transmit(0, 1200, first)
     backlog(case, range(NUM_QUEUES), 128 // NUM_QUEUES, first, mixed_length)
@@ -153,7 +157,8 @@ def case_single_queue():
 
 
 def case_long_after_short():
-    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones")
+    case = new_case("long_after_short", 22, 18000, "maximum-length frames after three minimum-length ones",
+                    spread=False)
     first = START + 15 * US
     number = 0
     for k in range(24):
@@ -353,6 +358,11 @@ def case_config():
     case.move_ring(0, 2, 0xE400, 4, available=moved + 2100)
     case.transmit(2, 140, tail + 30 * US, available=moved + 2400)
     case.transmit(2, 160, tail + 32 * US, available=moved + 2400)
+    # Ring 0, which has run every configuration descriptor so far, is moved
+    # by a descriptor of ring 1. Its read, dispatch and completion positions
+    # must all restart at index 0 of the new ring.
+    case.move_ring(1, 0, 0xF000, 6, available=moved + 2700)
+    case.transmit(0, 180, tail + 42 * US, available=moved + 2900)
 
     # an entry of no time, a last entry that fills the cycle, a queue closed in
     # every entry (its frame is dropped), then a list length of 0 (all open)
@@ -625,10 +635,14 @@ def case_desc_errors():
     good(1, k)
     case.transmit(0, 64, START + 40 * US)
 
-    # POLL_INTERVAL 0 acts as 1, so the empty slot of ring 2 is polled in
-    # every cycle until the interval is set back
+    # POLL_INTERVAL 0 acts as 1, so the empty slots are polled again as soon
+    # as each poll returns until the interval is set back. A poll's round trip
+    # at the memory's default latency is about 16 cycles, so a slot polled
+    # more than 40 cycles after the one before shows the interval of 64.
     case.configure(2, REG_POLL_INTERVAL, 0, available=cycle_at(START + 42 * US))
-    case.configure(2, REG_POLL_INTERVAL, 64, available=cycle_at(START + 44 * US))
+    case.configure(2, REG_POLL_INTERVAL, 64, available=cycle_at(START + 46 * US))
+    case.at(cycle_at(START + 43500), OP_POLL_BOUND, 40)
+    case.at(cycle_at(START + 45500), OP_POLL_BOUND, 0)
 
     # capture mode in the middle of a long frame
     case.transmit(1, 2048, START + 55 * US)

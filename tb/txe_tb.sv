@@ -24,6 +24,7 @@ module txe_tb;
   localparam int DRAIN        = 800;
   localparam int IDLE_CYCLES  = 7;
   localparam int LATE_CYCLES  = 40;
+  localparam int SYS_SETTLE   = 16;
 
   localparam logic [63:0] ALL_ONES = '1;
 
@@ -49,6 +50,7 @@ module txe_tb;
   localparam logic [7:0] OP_TX_HOLD     = 8'h15;
   localparam logic [7:0] OP_TX_STALL    = 8'h16;
   localparam logic [7:0] OP_RESET_BEAT  = 8'h17;
+  localparam logic [7:0] OP_POLL_BOUND  = 8'h18;
   localparam logic [7:0] OP_END         = 8'hFF;
 
   localparam int FLAG_EXACT     = 1;
@@ -230,6 +232,9 @@ module txe_tb;
   int          last_reset_cycle;
   int          ring_request[longint];
   int          polls_checked;
+  int          poll_bound;
+  int          poll_bound_from;
+  int          polls_bounded;
   int          reset_end_cycle[16];
 
   // tx_ready held low inside a frame, and a clk_sys reset after one beat
@@ -272,9 +277,15 @@ module txe_tb;
     errors++;
   endfunction
 
+  // The image holds the low 512 KB, and every address above it reads its
+  // alias there, so that buffers can lie anywhere in the 40-bit space
+  function automatic int mem_index(longint address);
+    return int'((address >> 3) & longint'(MEM_WORDS - 1));
+  endfunction
+
   function automatic logic [7:0] mem_byte(longint address);
     logic [63:0] word;
-    word = mem[int'(address >> 3) % MEM_WORDS];
+    word = mem[mem_index(address)];
     return word[8 * int'(address & 7) +: 8];
   endfunction
 
@@ -522,6 +533,16 @@ module txe_tb;
         end
       end
       OP_LINE_RATE: line_rate_control(int'(arg));
+      OP_POLL_BOUND: begin
+        if (poll_bound > 0) begin
+          $display("cycle %0d: %0d polls within %0d cycles of the one before", cycle, polls_bounded,
+                   poll_bound);
+          if (polls_bounded == 0) fail("no empty ring slot was polled twice while polls were bounded");
+        end
+        poll_bound      = int'(arg);
+        poll_bound_from = cycle;
+        polls_bounded   = 0;
+      end
       OP_TX_HOLD:   tx_hold = int'(arg);
       OP_TX_STALL: begin
         stall_cycles = int'(arg[15:0]);
@@ -1170,8 +1191,8 @@ module txe_tb;
     longint address;
     if (refill_left[queue] == 0) return;
     address = refill_base[queue] + 16 * longint'(index);
-    mem[int'(address >> 3) % MEM_WORDS]       = evt[refill_next[queue]];
-    mem[int'((address >> 3) + 1) % MEM_WORDS] = evt[refill_next[queue] + 1];
+    mem[mem_index(address)]     = evt[refill_next[queue]];
+    mem[mem_index(address + 8)] = evt[refill_next[queue] + 1];
     refill_next[queue] += 2;
     refill_left[queue]--;
   endfunction
@@ -1292,6 +1313,27 @@ module txe_tb;
     end
   end
 
+  // sts_data holds while sts_valid is low
+  logic [63:0] sts_idle_data;
+  bit          sts_idle;
+  int          sys_running;
+
+  always @(negedge clk_sys) begin
+    #0.3;
+    if (!rst_sys_n || test_mode) begin
+      sys_running = 0;
+      sts_idle    = 1'b0;
+    end else begin
+      // the domain leaves its reset a few clk_sys edges after the port
+      if (sys_running < SYS_SETTLE) sys_running++;
+      else if (sts_idle && !sts_valid && sts_data != sts_idle_data)
+        fail($sformatf("sts_data changed from %016x to %016x while sts_valid was low", sts_idle_data,
+                       sts_data));
+      sts_idle      = !sts_valid;
+      sts_idle_data = sts_data;
+    end
+  end
+
   // ----------------------------------------------------------------
   // AXI read slave
   // ----------------------------------------------------------------
@@ -1316,7 +1358,7 @@ module txe_tb;
   // random bits with the phase bit clear
   function automatic bit never_written(longint address);
     logic [63:0] word;
-    word = mem[int'(address >> 3) % MEM_WORDS];
+    word = mem[mem_index(address)];
     return word == '0 || (tx_hold > 0 && !word[63] && address >= RING_RESET && address < ring_high);
   endfunction
 
@@ -1363,8 +1405,9 @@ module txe_tb;
       fail($sformatf("ring slot %h, read empty before, read again as %0d beats instead of a poll",
                      axi_araddr, int'(axi_arlen) + 1));
 
-    // An empty slot is read again only POLL_INTERVAL cycles later. Only slots
-    // never written count, because these are empty in every lap of the cases.
+    // An empty slot is read again only POLL_INTERVAL cycles later, and within
+    // the case's bound where it sets one. Only slots never written count,
+    // because these are empty in every lap of the cases.
     if (start >= RING_LOW && start < ring_high && never_written(start)) begin
       if (ring_request.exists(start) && ring_request[start] > last_reset_cycle) begin
         int least;
@@ -1374,6 +1417,12 @@ module txe_tb;
         if (cycle - ring_request[start] + 2 < least)
           fail($sformatf("empty ring slot %h read again after %0d cycles, POLL_INTERVAL is %0d",
                          axi_araddr, cycle - ring_request[start], least));
+        if (poll_bound > 0 && ring_request[start] >= poll_bound_from) begin
+          polls_bounded++;
+          if (cycle - ring_request[start] > poll_bound)
+            fail($sformatf("empty ring slot %h read again after %0d cycles, at most %0d expected",
+                           axi_araddr, cycle - ring_request[start], poll_bound));
+        end
       end
       ring_request[start] = cycle;
     end
@@ -1421,7 +1470,7 @@ module txe_tb;
       if (r_presented) begin
         mode = burst_error[slot];
         axi_rvalid <= 1'b1;
-        axi_rdata  <= mem[int'((burst_address[slot] >> 3) + burst_beat) % MEM_WORDS];
+        axi_rdata  <= mem[mem_index(burst_address[slot] + 8 * longint'(burst_beat))];
         axi_rlast  <= burst_beat == burst_beats[slot] - 1;
         axi_rid    <= (mode == 2 && burst_beat == 0) ? 4'h1 : 4'h0;
         if (mode == 0 || (mode == 3 && burst_beat == 0)) axi_rresp <= 2'b10;
@@ -1562,6 +1611,9 @@ module txe_tb;
     poll_interval = 64;
     poll_previous = 64;
     polls_checked = 0;
+    poll_bound = 0;
+    poll_bound_from = 0;
+    polls_bounded = 0;
     poll_changed = 0;
     last_reset_cycle = 0;
     stall_words = 0;
@@ -1658,6 +1710,7 @@ module txe_tb;
     if (line_on) line_rate_control(2);
     if (line_short) fail($sformatf("line rate %0d Mb/s where 2,500 Mb/s is required", line_low));
     if (frame_total > 0 && release_frames == 0) fail("no frame was timed from its launch");
+    if (poll_bound > 0) fail("polls still bounded at the end of the run");
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,
              owed_max, polls_checked);
