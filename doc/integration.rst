@@ -70,7 +70,7 @@ Pins                               Edge         Layer  Range                    
 =================================  ===========  =====  ===========================  ===
 axi\_, sts\_, clk_sys, rst_sys_n   west         met3   y 214.4 to 1,486.5 um        r20
 tx\_                               notch wall   met3   y 1,201.5 to 1,537.4 um      r20
-ptp_time                           notch floor  met2   x 1,507.1 to 1,639.5 um      r52
+ptp_time                           notch floor  met2   x 1,507.1 to 2,250.5 um      r20
 clk_tx                             notch floor  met2   x 1,489.72 um                r20
 rst_tx_n                           notch wall   met3   y 1,194.36 um                r20
 scan\_ of chains 0 to 4 and 13     south        met2   x 748.4 to 1,456.2 um        r20

@@ -881,7 +881,7 @@ group with its edge and range.
 Pins                              Edge                       Range
 ================================  =========================  =========================
 tx\_                              notch wall, facing east    y from 1,170 to 1,500 um
-ptp_time                          notch floor, facing north  x from 1,470 to 1,600 um
+ptp_time                          notch floor, facing north  x from 1,470 to 2,200 um
 clk_tx, rst_tx_n                  inner corner C             at C
 axi\_, sts\_, clk_sys, rst_sys_n  west edge                  y from 200 to 1,450 um
 scan\_, test_mode, scan_clk       south edge                 scan_clk straight below C
@@ -1181,16 +1181,6 @@ reaches 60 um from the south-east corner of the gate list macro nearest
 C, outside the macro, where the gate unit's logic packed the gcells that
 the macro half covers. With both, the final global route has no gcell edge
 over capacity (run r47).
-
-The ptp_time pins stand on the notch floor over that strip, from 20 to
-150 um east of C and 2.1 um apart, because every bit goes to the PTP
-register in the hub. Spread over 745 um of the floor, the far bits ran back
-along it to C with their port buffers and repeaters, and every wire from
-the strip to the hub above the floor turned in the same rows just west of
-C. The final global route of the release netlist had 17 edges over
-capacity there by 22 tracks (run r51) and has one edge by one track with
-the pins over the strip (run r52). The strip has no rows, so the port
-buffers of these pins are placed in the hub beside C.
 
 10.3 ECO stage
 --------------

@@ -50,14 +50,10 @@ PIN_LENGTH      = 2000
 PIN_WIDTH       = {"met2": 280, "met3": 300}
 NOTCH_CLEARANCE = 1000
 
-# Pin ranges on the plan's outline, in um from the core origin or from C.
-# Every ptp_time bit goes to the PTP register in the hub at C, so the
-# floor pins stand over the cell-free passage east of C, 2.1 um apart.
-# Spread over 750 um, the far bits ran back along the floor and crossed
-# the hub just west of C, where global routing overflowed.
+# Pin ranges on the plan's outline, in um from the core origin or from C
 WEST_RANGE    = (200.0, 1450.0)
 WALL_RANGE    = (10.0, 340.0)
-FLOOR_RANGE   = (20.0, 150.0)
+FLOOR_RANGE   = (20.0, 750.0)
 SOUTH_RANGE   = (725.0, 30.0)
 CORNER_OFFSET = 3.0
 

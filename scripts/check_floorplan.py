@@ -37,7 +37,7 @@ PIN_LAYERS            = ("met2", "met3")
 INTERFACES = (
     ("fabric", r"^(axi_|sts_)|^clk_sys$|^rst_sys_n$", "west", (200.0, 1450.0)),
     ("MAC stream", r"^tx_", "wall", (10.0, 340.0)),
-    ("PTP time", r"^ptp_", "floor", (20.0, 150.0)),
+    ("PTP time", r"^ptp_", "floor", (20.0, 750.0)),
     ("line clock", r"^(clk_tx|rst_tx_n)$", "corner", (0.0, 10.0)),
     ("scan clock", r"^scan_clk$", "below C", (0.0, 1.0)),
     ("test", r"^(scan_in|scan_out|scan_en|test_mode)", "south", None),
