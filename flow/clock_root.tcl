@@ -1,14 +1,11 @@
 # ----------------------------------------------------------------
-# clock_root.tcl : clock controllers held beside their clock pins
+# clock_root.tcl : clock controllers held at their tree roots
 # ----------------------------------------------------------------
 
-# Each tree starts at its controller, which must sit beside its clock
-# pin, or the wire from the pin grows the insertion and the slew at the
-# controller's own registers. Left to itself, placement pulls a
+# Each tree starts at its controller. Left to itself, placement pulls a
 # controller toward the middle of its registers and the test pins, so
-# its cells get an 80 um region at the pin. The clk_tx region lies just
-# west of C, below the pin on the notch floor, since the strip east of C
-# carries the PTP and MAC nets. The clk_sys region lies at the west edge.
+# its cells get an 80 um region where the tree should start. The clk_sys
+# region lies at its pin on the west edge, beside its registers.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -31,7 +28,7 @@ proc hold_controller {controller port x0 y0 x1 y1} {
   if {$members == 0} {
     utl::error FLW 932 "clock root: no cell of $controller found"
   }
-  utl::info FLW 933 "clock root: $members cells of $controller held beside the $port pin"
+  utl::info FLW 933 "clock root: $members cells of $controller held for the $port tree"
 }
 
 proc pin_box {port} {
@@ -42,11 +39,18 @@ proc pin_box {port} {
   return [$pin getBBox]
 }
 
-# clk_tx at C
-set box [pin_box clk_tx]
-set x   [expr {([$box xMin] + [$box xMax]) / 2}]
-set y   [expr {[$box yMin] - $dbu}]
-hold_controller u_occ_tx clk_tx [expr {$x - $side}] [expr {$y - $side}] $x $y
+# The clk_tx registers fill the west arm from the gate lists down to the
+# south edge, up to 2 mm from the pin at C. From a controller at C, six
+# inverter levels of 0.35 to 0.43 ns reached them at the slow corner. The
+# region sits 340 um west and 340 um south of the pin, toward the centre
+# of the rows, where the same six levels took about 0.25 ns less and the
+# wire from the pin about 0.2 ns more (run record of the clock roots).
+set box    [pin_box clk_tx]
+set step   [expr {10 * $dbu}]
+set x      [expr {round((([$box xMin] + [$box xMax]) / 2 - 340 * $dbu) / double($step)) * $step}]
+set y      [expr {round(([$box yMin] - 340 * $dbu) / double($step)) * $step}]
+hold_controller u_occ_tx clk_tx [expr {$x - $side / 2}] [expr {$y - $side / 2}] \
+  [expr {$x + $side / 2}] [expr {$y + $side / 2}]
 
 # clk_sys at the west edge
 set box [pin_box clk_sys]

@@ -184,6 +184,30 @@ foreach port {clk_tx clk_sys} {
   [$inst findITerm X] connect $output
 }
 
+# The clk_tx controller lies toward the middle of its registers, away
+# from its pin, so its own registers get a local buffer, and the long
+# wire from the pin carries only the functional clock gate.
+set root_net [$block findNet clk_tx_root]
+set registers {}
+foreach iterm [$root_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[$iterm isInputSignal] && [string match u_occ_tx.* $name] && ![string match *u_func_gate* $name]} {
+    lappend registers $iterm
+  }
+}
+lassign [sinks_centre $registers] x y
+set inst   [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8] clk_tx_root_local_buf]
+$inst setLocation $x $y
+$inst setPlacementStatus PLACED
+set output [odb::dbNet_create $block clk_tx_root_local]
+$output setSigType CLOCK
+foreach iterm $registers {
+  $iterm disconnect
+  $iterm connect $output
+}
+[$inst findITerm A] connect $root_net
+[$inst findITerm X] connect $output
+
 # ================================================================
 # Placement and routing rules
 # ================================================================
@@ -192,7 +216,8 @@ global_connect
 detailed_placement
 
 foreach inst [$block getInsts] {
-  if {[string match *_root_buf [$inst getName]] || [string match scan_clk_*_buf* [$inst getName]]} {
+  if {[string match *_root_buf [$inst getName]] || [string match *_local_buf [$inst getName]] \
+        || [string match scan_clk_*_buf* [$inst getName]]} {
     set_dont_touch [$inst getName]
   }
 }
@@ -203,6 +228,7 @@ foreach net [concat $trunk_nets $branch_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   set_dont_touch [$net getName]
 }
+assign_ndr -ndr clock_trunk -net clk_tx_root
 
 # ================================================================
 # Tree roots
