@@ -162,3 +162,15 @@ timing, clock and drop figures are the flow's own only. The runs are single
 layouts at one thread count: r53 to r55 show that global placement moves a
 hot spot of a few tracks between C, the passage's east mouth and the gate
 list channel's mouth, so a one-track result is not a margin.
+
+5 Release 1.2
+=============
+
+The pin move of r52 was not kept. From run r58 on the clk_tx controller
+lies 340 um west and south of C (record of the clock roots), so its cells
+and the wires from its pin no longer meet the hub's wires at C. Without
+the pin move, layouts of that structure ended their final global route
+with 1 to 3 edges over capacity by one track each (r59, r65, r66), and
+with it with 1 and 3 (r63, r64), while the clock trees built beside the
+moved pins came out 0.1 to 0.3 ns later. The release run's figure is in
+``r67_release.rst``.

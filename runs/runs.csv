@@ -54,3 +54,16 @@ r52,O,GDS; ptp_time pins over the passage east of C (flow report setup +0.591 ns
 r53,O,detailed routing; r52 and no cell within 40 um west of the wall above C,51048,,,,,,,,,,6,6,,6.9,route_overflow.rst
 r54,O,detailed routing; r52 and a 40% density limit above C,51048,,,,,,,,,,11,12,,8.0,route_overflow.rst
 r55,O,GDS; ptp_time pins beyond the passage (flow report setup +0.405 ns; hold +0.132 ns),51048,,,,,,,,,,1,1,0,13.9,route_overflow.rst
+r56a,O,clock trees; builder's slew aim scaled by 0.5 (func 4.144 ns; shift 4.582 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r56b,O,clock trees; builder's slew aim 0.1 ns (func 3.978 ns; shift 4.538 ns; clock power +5.1 mW by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r57,O,clock trees; scan_clk trunk as two inverters (shift 4.601 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r58,O,clock trees; clk_tx controller 340 um west and south of its pin (func 4.109 ns; shift 4.303 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r59,O,routed and ECO; r58 and a local buffer for the controller's registers (func 4.060 ns; shift 4.167 ns),51048,,,,,,,,,,3,3,,,r56_clock_roots.rst
+r60,O,clock trees; r59 with the small gate cells barred (func 4.157 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r61,O,clock trees; r58 with the scan_clk pin below the controller (8 levels; func 4.538 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r61b,O,clock trees; r61 without clkbuf_16 (func 4.328 ns by estimate),51048,,,,,,,,,,,,,,r56_clock_roots.rst
+r62,O,routed and ECO; controller at 1000 x 800 um and scan_clk pin below it (func 4.105 ns; shift 3.971 ns),51048,,,,,,,,,,6,6,,,r56_clock_roots.rst
+r63,O,routed and ECO; controller at the centre of the rows and ptp_time pins over the passage (func 4.195 ns; shift 4.412 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
+r64,O,routed and ECO; r59 with the ptp_time pins over the passage (func 4.371 ns; shift 4.396 ns),51048,,,,,,,,,,3,3,,,r56_clock_roots.rst
+r65,O,routed and ECO; r59 with the pin buffer held at the clk_tx pin and the last-stage trim (func 3.907 ns; shift 4.348 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
+r66,O,routed and ECO; r65 without the trim (func 3.962 ns; shift 4.439 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
