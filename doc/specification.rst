@@ -1004,23 +1004,40 @@ for wire from the macro to its capture register (estimate).
 
 Clock insertion is held to 4.0 ns and skew to 0.6 ns per domain, OCC
 included, in every mode, at both corners with sign-off's 5% derate. In shift,
-scan_clk is one domain over both trees. The table gives the longest clk_tx
-path at ss, 100 C, 1.60 V. In func the clk_tx pin lies at C, and in shift
-scan_clk climbs 1.16 mm from the south pin to C on a wide met4 trunk of
-clkbuf_16 cells. The OCC figure is the Liberty delay of a mux2_8 select and an
-sdlclkp_4 gate at 0.2 to 0.3 ns slew. Capture runs the functional path, so it
-has the func figure.
+scan_clk is one domain over both trees. The derate adds 5% of a sink's
+latency to the insertion, and 5% of the latest and of the earliest latency
+to the skew. A latest sink at 3.8 ns nominal therefore gives 3.99 ns of
+insertion, and a nominal spread of 0.2 ns below it a skew of 0.57 ns. The
+budget holds the latest clk_tx sink to 3.8 ns and the spread of the
+last-stage cells to 0.2 ns at ss, 100 C, 1.60 V.
 
-=======================  =======  =======
-Segment                  func     shift
-=======================  =======  =======
-Pin to OCC               0.20 ns  0.60 ns
-OCC                      0.90 ns  0.90 ns
-Tree from C over 2.0 mm  2.00 ns  2.00 ns
-Sum                      3.10 ns  3.50 ns
-Sum with 5% late derate  3.26 ns  3.68 ns
-Margin to 4.0 ns         0.74 ns  0.32 ns
-=======================  =======  =======
+The table gives the budget per segment of the latest clk_tx sink beside
+release 1.1's (run r51, a gated register behind a gate copy of 7
+registers), nominal. In func the clk_tx pin lies at C, and in shift
+scan_clk climbs from the south pin on a wide met4 trunk of one clkbuf_16.
+Capture runs the functional path, so it has the func figure.
+
+=============================  ========  ========  ========  ========
+Segment (ns)                   Budget,   Budget,   r51,      r51,
+                               func      shift     func      shift
+=============================  ========  ========  ========  ========
+Port                           0.07      0.10      0.067     0.147
+Pin buffer or scan_clk trunk   0.35      0.40      0.289     0.411
+Controller gate                0.36      0.38      0.363     0.530
+Controller mux                 0.35      0.35      0.416     0.423
+Tree, six inverter levels      2.05      2.05      2.288     2.288
+Last stage                     0.47      0.47      0.519     0.519
+Sum                            3.65      3.75      3.941     4.316
+With the 5% late derate        3.83      3.94      4.138     4.532
+=============================  ========  ========  ========  ========
+
+The tree's share holds only from a root toward the centre of the rows, and
+the shift column's pin side only with the scan_clk pin below the
+controller, so that the trunk is 0.84 mm long instead of 1.18 mm. Release
+1.2 holds the clk_tx controller 340 um west and south of its pin (section
+10.1), which brought the tree to 2.0 ns. It keeps the scan_clk pin below
+C, because the layouts with the pin moved built deeper trees (run record
+of the clock roots), so its shift pin side is 0.3 ns over the budget.
 
 The clk_sys sinks lie in the southwest quarter, near their pin and OCC, so
 these figures bound that tree too.
@@ -1033,11 +1050,6 @@ tree's first wire (about 0.065 pF) is 0.1 ns faster than a mux2_4's at the
 slow corner. It was changed after RTL freeze for this reason. The branch
 trim of the ECO stage may also delay the clk_sys side up to the latest
 clk_tx arrival, which never lengthens the domain's insertion.
-
-Within one domain the sinks share the path from the pin through the OCC to the
-root at C. Only the tree below the root is unshared, and the early and late
-derates on its 2.0 ns spread the arrival by 0.05 x 2.0 x 2 = 0.2 ns. The
-built tree must therefore hold its nominal skew to 0.4 ns.
 
 In shift, a path between the two trees shares only the scan_clk port. Each
 branch has about 3.5 ns unshared, so the derates alone add 0.05 x 3.5 x 2 =
@@ -1071,15 +1083,13 @@ registers, and its enable has that much less time than a data path into
 the bank. The enables are shallow (section 5.4), and the gating checks are
 timed at both corners in func and capture.
 
-The gate stage does not fit the budget above. The copy (0.47 ns) and the
-leaf clkbuf_16 ahead of it (0.48 ns) took the place of the last two
-inverter levels of release 1.0 (0.62 ns), and the shift insertion rose by
-about 0.6 ns, past the 4.0 ns limit. Trees behind each gate, a separate
-tree for the ungated registers, moving the copies up the tree and other
-cells and cluster sizes for the builder were tried and did not bring it
-back (run records r35 to r47). With the insertion, the derates widen the
-skew as measured here past 0.6 ns too. Both stay open for release 1.1,
-with their figures in the README.
+The gate stage took the place of the last inverter level of release 1.0:
+six inverter levels drive the gate copies and the leaf clkbuf_16 of the
+ungated registers, which match the copies' delay. The last-stage cells
+spread about 0.3 ns on the routed layout, where 98% of the registers lie
+within 0.2 ns, and the builder's tree differs by up to 0.2 ns between
+placements of one structure. Release 1.2's figures (run r67) are in the
+README, and the insertion and skew that miss the limits stay open there.
 
 10 Implementation
 =================
@@ -1119,14 +1129,17 @@ only on the two OCC outputs. The table lists its parts.
 Part                       Construction
 =========================  ==========================================================================
 clk_tx and clk_sys pins    one clkbuf_16 beside each pin, ahead of its OCC
-clk_tx OCC                 held in an 80 um region just west of C, below the clk_tx pin
+clk_tx OCC                 held in an 80 um region 340 um west and 340 um south of the clk_tx pin, toward
+                           the centre of the rows, so that its tree reaches both arms with shorter levels
 clk_sys OCC                held in an 80 um region at the clk_sys pin on the west edge
-scan_clk trunk             one clkbuf_16 at the south pin drives 1.2 mm straight north to the clk_tx OCC
+scan_clk trunk             one clkbuf_16 at the south pin below C drives 1.2 mm north and west to the
+                           clk_tx OCC
 scan_clk branch            a clkbuf_16 at the pin and one every 1.2 mm, west along the south edge and
                            north to the clk_sys OCC
-Trunk and branch wires     twice the width and twice the spacing of the layer, kept from repair
-OCC scan-side registers    a local clkbuf_4 at each OCC, so that only the scan clock gate hangs on the
-                           long wire
+Trunk and branch wires     twice the width and twice the spacing of the layer, kept from repair; the wire
+                           from the clk_tx pin's buffer to its OCC has the same rule
+OCC registers              a local clkbuf_4 at each OCC on scan_clk, and a local clkbuf_8 at the clk_tx
+                           OCC on clk_tx, so that only the clock gates hang on the long wires
 Trees                      built from each OCC output with clkinv_16, clkinv_8 and clkbuf_16, clusters
                            of 64 sinks (40 in release 1.0) and a skew bound of 0.25 ns
 Branch match               delay cells at the earlier OCC's scan input, sized on global routes and
