@@ -67,3 +67,4 @@ r63,O,routed and ECO; controller at the centre of the rows and ptp_time pins ove
 r64,O,routed and ECO; r59 with the ptp_time pins over the passage (func 4.371 ns; shift 4.396 ns),51048,,,,,,,,,,3,3,,,r56_clock_roots.rst
 r65,O,routed and ECO; r59 with the pin buffer held at the clk_tx pin and the last-stage trim (func 3.907 ns; shift 4.348 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
 r66,O,routed and ECO; r65 without the trim (func 3.962 ns; shift 4.439 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
+r67,O,GDS and whole sign-off from a clean checkout (release 1.2; SIGNOFF PASS; clock tree script and hand-off read-back failed),51048,,47.5,1.033,0.000,,,1.033,,0.123,3,3,0,115.0,r67_release.rst
