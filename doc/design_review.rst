@@ -123,8 +123,10 @@ figures recomputed from the kit's Liberty. The table keeps the findings.
 ID    Failing case                                                              Severity  Fix                                                                        Covered by
 ====  ========================================================================  ========  =========================================================================  ===============================
 G1    a gate stage of 0.52 to 0.65 ns at the slow corner pushes shift           serious   gate copies per cluster of registers, placed at the cluster and driving    make clock_trees, runs r35 to
-      insertion past 4.0 ns, where release 1.0 had 0.139 ns left                          it directly; twelve layouts of trees, copies and cells tried; the shift    r47 and r51
-                                                                                          insertion and skew stay over their limits: open, listed in the README
+      insertion past 4.0 ns, where release 1.0 had 0.139 ns left                          it directly; twelve layouts of trees, copies and cells tried (1.1); a      r47, r51, r56 to r67
+                                                                                          budget per segment and the clk_tx controller toward the centre of the
+                                                                                          rows (1.2) took shift from 4.532 to 4.127 ns; insertion and skew stay
+                                                                                          over their limits: open, listed in the README
 G2    the tree balance assumed 0.3 to 0.4 ns for a gate copy, the Liberty       moderate  copies limited by register count and span, insertion and skew measured     make clock_trees, sign-off
       gives 0.52 to 0.78 ns, and registers behind a gate get a slower clock               at the register clock pins through the gates in every mode and corner,     slack
                                                                                           clock-to-output timed with the real slews by sign-off
@@ -146,7 +148,7 @@ one stage before its registers, slow corner,    the bank; met in func and captur
 func and capture                                release record)
 Hold at the gate enables, fast corner           met (worst figures in the release record)                   sign-off slack and ``make
                                                                                                             gate_checks``, run r51
-Shift insertion with a gate stage               G1: over 4.0 ns                                             ``make clock_trees``, open
+Shift insertion with a gate stage               G1: over 4.0 ns (4.127 ns in release 1.2)                   ``make clock_trees``, run r67, open
 The two capture pulses through a gated bank     the latch is open between the pulses, so the first pulse's  ``make gate_bank_timed_sim`` on
                                                 enable decides the second, as at full rate (specification,  run r51's layout (record of the
                                                 section 5.4); with the layout's delays, every register of   gated bank simulation)

@@ -18,12 +18,14 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r51 is the
-sign-off run of release 1.1 (commit 3a7f5b1), whose register banks are
-clock-gated, and run r34 that of release 1.0 (commit 9f07068). The outline,
-the pins and the feed points did not change from run r20 to run r51, and
-their tables name run r20. Release 1.0 passed sign-off; release 1.1 ended
-SIGNOFF OPEN with the open items that the README lists.
+Every figure below that a layout run measured names its run. Run r67 is the
+sign-off run of release 1.2 (commit 450db0d), run r51 that of release 1.1
+(commit 3a7f5b1), whose register banks are clock-gated, and run r34 that of
+release 1.0 (commit 9f07068). The outline, the pins and the feed points did
+not change from run r20 to run r67, and their tables name run r20. Release
+1.0 is the signed-off release. Releases 1.1 and 1.2 miss the block's clock
+insertion and skew at the slow corner (section 4.2), and release 1.2
+passed sign-off (SIGNOFF PASS) with that miss listed by the README.
 
 2 Outline
 =========
@@ -45,7 +47,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   47.54%                                  r51
+Utilization of the L core   47.54%                                  r67
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -112,8 +114,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.45% (8.2 mV)                         r51
-Power at the workload       none                80 mW (estimate, see section 8)        r51
+Static drop per rail        3% (54 mV)          0.45% (8.1 mV)                         r67
+Power at the workload       none                80 mW (estimate, see section 8)        r67
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -152,20 +154,21 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.460 ns         4.138 ns        0.678 ns  r51
-func, capture  slow    clk_sys   2.336 ns         2.799 ns        0.463 ns  r51
-func, capture  fast    clk_tx    1.281 ns         1.558 ns        0.277 ns  r51
-func, capture  fast    clk_sys   0.869 ns         1.038 ns        0.170 ns  r51
-shift          slow    scan_clk  3.793 ns         4.532 ns        0.739 ns  r51
-shift          fast    scan_clk  1.408 ns         1.698 ns        0.290 ns  r51
+func, capture  slow    clk_tx    3.336 ns         4.020 ns        0.684 ns  r67
+func, capture  slow    clk_sys   2.280 ns         2.741 ns        0.461 ns  r67
+func, capture  fast    clk_tx    1.223 ns         1.504 ns        0.281 ns  r67
+func, capture  fast    clk_sys   0.837 ns         1.000 ns        0.163 ns  r67
+shift          slow    scan_clk  3.433 ns         4.127 ns        0.694 ns  r67
+shift          fast    scan_clk  1.263 ns         1.549 ns        0.286 ns  r67
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
-mode. Release 1.1 misses both at the slow corner for clk_tx in func and
-capture (4.138 and 0.678 ns) and for scan_clk in shift (4.532 and
-0.739 ns), by the gate stage that its clock gating adds (README, open
-items); release 1.0 had 3.618 and 0.490 ns in func and 3.861 and 0.513 ns
-in shift (run r34). The chip's tree must be balanced to the figures of the
+mode. Release 1.2 misses both at the slow corner for clk_tx in func and
+capture (4.020 and 0.684 ns) and for scan_clk in shift (4.127 and
+0.694 ns), by the gate stage that its clock gating adds and the spread of
+the last-stage cells (README, open items). Release 1.1 had 4.138 and
+0.678 ns in func and 4.532 and 0.739 ns in shift (run r51), and release
+1.0 3.618 and 0.490 ns in func and 3.861 and 0.513 ns in shift (run r34). The chip's tree must be balanced to the figures of the
 release it takes. The Liberty views carry the trees' latency, so the chip's
 timing sees it at the block's pins.
 
@@ -356,8 +359,8 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     848 or 849  r51
-13 to 15  clk_sys   3      622 or 623  r51
+0 to 12   clk_tx    13     848 or 849  r67
+13 to 15  clk_sys   3      622 or 623  r67
 ========  ========  =====  ==========  ===
 
 A load therefore takes 849 shift edges and the five held-back edges, which
@@ -381,16 +384,16 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r51, from sign-off with
+The table gives the worst slack of each mode in run r67, from sign-off with
 the 5% derate and the setup uncertainties. The worst paths include macro
 paths, so the figures are estimates.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     +0.844 ns  +3.237 ns   +3.779 ns   +0.134 ns (ff)  r51
-shift    +4.661 ns  +7.545 ns   +8.746 ns   +0.088 ns (ff)  r51
-capture  +0.844 ns  +3.237 ns   +3.779 ns   +0.138 ns (ff)  r51
+func     +1.033 ns  +3.110 ns   +3.701 ns   +0.143 ns (ff)  r67
+shift    +4.184 ns  +7.310 ns   +8.614 ns   +0.123 ns (ff)  r67
+capture  +1.033 ns  +3.110 ns   +3.701 ns   +0.143 ns (ff)  r67
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
@@ -506,3 +509,11 @@ technology LEF copy and every Liberty view. It checks the outline, that no
 obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
+
+On the layout of release 1.2 (run r67) the 72 slacks of the netlist and
+SPEF equalled sign-off's, and 34 of the 36 view slacks lay within 10 ps of
+flat timing. In shift, the hold from the inputs read 15.2 ps more slack
+through the view than flat at the slow corner and 12.8 ps more at the
+typical corner, so the read-back failed. The chip's timing of the scan
+inputs' hold in shift through the views is that much optimistic; flat
+timing with the netlist and SPEF has no such error.

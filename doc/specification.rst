@@ -1035,9 +1035,13 @@ The tree's share holds only from a root toward the centre of the rows, and
 the shift column's pin side only with the scan_clk pin below the
 controller, so that the trunk is 0.84 mm long instead of 1.18 mm. Release
 1.2 holds the clk_tx controller 340 um west and south of its pin (section
-10.1), which brought the tree to 2.0 ns. It keeps the scan_clk pin below
-C, because the layouts with the pin moved built deeper trees (run record
-of the clock roots), so its shift pin side is 0.3 ns over the budget.
+10.1), which brought the tree to 2.03 ns. Its pin's buffer stands 0.2 mm
+from the pin, and the port's wire to it takes 0.1 ns over the budget;
+held at the pin (run r65), the buffer came with a different tree of a
+wider spread. It keeps the scan_clk pin below C, because the layouts with
+the pin moved built deeper trees (run record of the clock roots), so its
+shift pin side is 0.18 ns over the budget. The release record (run r67)
+gives its segments.
 
 The clk_sys sinks lie in the southwest quarter, near their pin and OCC, so
 these figures bound that tree too.
