@@ -32,9 +32,9 @@ Each release is named by its commit; the repository has no release tags.
 | 1.2 | 450db0d | r67, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | clock insertion and skew missed; 2 of 36 hand-off view slacks over 10 ps |
 
 Release 1.0 remains the signed-off release: only a SIGNOFF PASS with every
-own check passing signs a level off, and releases 1.1 and 1.2 miss the
-specification's clock insertion and skew at the slow corner (open items
-below). A chip that needs trees within the block's own clock
+own check passing signs a level off, releases 1.1 and 1.2 miss the
+specification's clock insertion and skew at the slow corner, and release
+1.2's hand-off read-back misses its tolerance (open items below). A chip that needs trees within the block's own clock
 specification integrates release 1.0. Release 1.2 is release 1.1's gated
 design (79.9 mW against release 1.0's 116.5 mW) with its sign-off closed
 and its clock misses smaller; a chip that takes it must balance its clocks
@@ -69,7 +69,8 @@ timing passed, each with its bad cases failing as they must. Two failed:
 the clock tree script, whose insertion and skew miss their limits at the
 slow corner, and the hand-off read-back, where the Liberty views read the
 scan inputs' hold in shift up to 15.2 ps more optimistic than flat timing
-against a tolerance of 10 ps (open items below). The figures are in `runs/r67_release.rst`.
+against a tolerance of 10 ps (open items below). The figures are in
+`runs/r67_release.rst`.
 
 Closed in release 1.2:
 - Mutant bars: the testbench catches 28 of 30 mutants over all modules and
@@ -198,7 +199,7 @@ have a typical view only, so paths through them are estimates.
 | Routed netlist equal to the RTL | proved | proved, 2,272 gate copies folded | proved, gate copies folded | proved |
 | Scan chains | flushed | 16 chains, 848 or 849 and 622 or 623 flops, all pass | 16 chains, all pass | 16 chains |
 | Hand-off read back against sign-off | within 5 ps | 72 slacks equal to sign-off's; 34 of 36 view slacks within 10 ps, shift input hold 15.2 ps over (open) | 72 slacks within 5 ps | 72 slacks within 5 ps |
-| CI time | about 20 minutes | 21.2 minutes, 11 of 11 steps pass (CI of 450db0d) | 21.8 minutes | 10.1 minutes |
+| CI time | about 20 minutes | 18.7 minutes, 11 of 11 steps pass (CI of 1ffac1b; 21.2 minutes on 450db0d) | 21.8 minutes | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r67 that the
