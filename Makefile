@@ -108,7 +108,8 @@ $(eval $(call restart,3_1_place_gp_skip_io,$(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POS
 $(eval $(call restart,3_3_place_gp,$(POST_GLOBAL_PLACE_TCL) flow/checks.tcl))
 $(eval $(call restart,3_4_place_resized,$(PRE_RESIZE_TCL) flow/clock_reach.tcl))
 $(eval $(call restart,3_5_place_dp,$(PRE_DETAIL_PLACE_TCL) $(POST_DETAIL_PLACE_TCL) flow/checks.tcl))
-$(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/test_modes.tcl flow/gate_clones.tcl))
+$(eval $(call restart,4_1_cts,$(PRE_CTS_TCL) $(POST_CTS_TCL) flow/test_modes.tcl flow/gate_clones.tcl \
+  flow/last_stage.tcl))
 $(eval $(call restart,5_1_grt,$(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) flow/clock_match.tcl flow/clock_branch.tcl \
   flow/tie_padding.tcl))
 $(eval $(call restart,5_4_eco,flow/eco.tcl flow/eco_trim.tcl flow/eco_extract.tcl flow/eco_slew.tcl flow/eco_leaves.tcl flow/clock_branch.tcl))
@@ -591,7 +592,9 @@ merge_copies_bad:
 	mkdir -p $(PROJECT_BUILD)/merge_copies
 	python3 scripts/merge_gate_copies.py $(MERGE_CASES)/good.v $(PROJECT_BUILD)/merge_copies/good.v
 	! grep -q '_copy[0-9]*  *(' $(PROJECT_BUILD)/merge_copies/good.v
-	for case in bad_enable bad_clock; do \
+	python3 scripts/merge_gate_copies.py $(MERGE_CASES)/good_open.v $(PROJECT_BUILD)/merge_copies/good_open.v
+	! grep -q '_open_gate[0-9]*  *(' $(PROJECT_BUILD)/merge_copies/good_open.v
+	for case in bad_enable bad_clock bad_open; do \
 	  if python3 scripts/merge_gate_copies.py $(MERGE_CASES)/$$case.v $(PROJECT_BUILD)/merge_copies/$$case.v \
 	       2> $(PROJECT_BUILD)/merge_copies/$$case.err; then \
 	    echo "merge_copies_bad: $$case was folded"; exit 1; fi; \

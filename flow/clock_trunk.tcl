@@ -248,4 +248,7 @@ foreach controller {u_occ_tx u_occ_sys} {
 # Each bank clock gate drives its clusters through copies of itself
 source $::env(PROJECT_ROOT)/flow/gate_clones.tcl
 
+# The other registers get open copies of the gate cell
+source $::env(PROJECT_ROOT)/flow/last_stage.tcl
+
 append ::env(CTS_ARGS) " -clk_nets {$roots}"

@@ -37,7 +37,7 @@ set failed 0
 foreach pin_name {GATE SCE} {
   set pins {}
   foreach cell [get_cells * -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"] {
-    if {[string match u_occ_* [get_full_name $cell]]} {
+    if {[string match u_occ_* [get_full_name $cell]] || [string match *_open_gate* [get_full_name $cell]]} {
       continue
     }
     lappend pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]

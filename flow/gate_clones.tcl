@@ -10,14 +10,29 @@
 # enable, so each copy's clock is the bank's gated clock.
 #
 # A cluster's load is estimated as 2.4 fF a register and 0.24 fF per um
-# of its width plus height, and held to 36 fF, where the copy's rising
-# output is about 120 ps at the typical corner against sign-off's 150 ps
-# at a register's clock pin. Clusters of 16 registers within 70 um drove
-# up to 55 fF and reached 171 ps (run r48).
+# of its width plus height. Every copy is the same cell, so its delay
+# follows its load alone, and the loads are held in a band: at most
+# 28 fF, where the copy takes about 0.44 ns at the slow corner, and at
+# least 18 fF (0.41 ns). A cluster below the band, such as a lone
+# register far from the rest of its bank, gets its copy placed away from
+# it toward the core's centre, so that the wire between them makes up the
+# load. Clusters of up to 36 fF took 0.30 to 0.51 ns (run r67).
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
 set limit  16
-set load_limit 36.0
+set load_limit 28.0
+set load_floor 18.0
+set core_box   [$block getCoreArea]
+set core_x     [expr {([$core_box xMin] + [$core_box xMax]) / 2}]
+set core_y     [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+
+proc cluster_load {group dbu} {
+  set xs     [lmap item $group {lindex $item 0}]
+  set ys     [lmap item $group {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {2.4 * [llength $group] + 0.24 * double($width + $height) / $dbu}]
+}
 
 # Halves along the longer side until a cluster holds at most limit
 # registers and its estimated load is at most load_limit fF
@@ -26,7 +41,7 @@ proc cluster {group limit load_limit dbu} {
   set ys     [lmap item $group {lindex $item 1}]
   set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set load   [expr {2.4 * [llength $group] + 0.24 * double($width + $height) / $dbu}]
+  set load   [cluster_load $group $dbu]
   if {[llength $group] == 1 || ([llength $group] <= $limit && $load <= $load_limit)} {
     return [list $group]
   }
@@ -37,13 +52,33 @@ proc cluster {group limit load_limit dbu} {
                  [cluster [lrange $sorted $cut end] $limit $load_limit $dbu]]
 }
 
+# The copy's place: the cluster's centre, moved toward the core's centre
+# by the wire that lifts the load to the floor
+proc copy_place {group dbu load_floor core_x core_y} {
+  set xs [lmap item $group {lindex $item 0}]
+  set ys [lmap item $group {lindex $item 1}]
+  set x  [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
+  set y  [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+  set load [cluster_load $group $dbu]
+  if {$load < $load_floor} {
+    set reach [expr {($load_floor - $load) / 0.24 * $dbu}]
+    set dx [expr {$core_x - $x}]
+    set dy [expr {$core_y - $y}]
+    set distance [expr {max(abs($dx) + abs($dy), 1)}]
+    set x [expr {round($x + $dx * $reach / $distance)}]
+    set y [expr {round($y + $dy * $reach / $distance)}]
+  }
+  return [list $x $y]
+}
+
 set gates  0
+set master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 set copies 0
 foreach gate [$block getInsts] {
-  set master [$gate getMaster]
-  if {![string match *sdlclkp* [$master getName]] || [string match u_occ_* [$gate getName]]} {
+  if {![string match *sdlclkp* [[$gate getMaster] getName]] || [string match u_occ_* [$gate getName]]} {
     continue
   }
+  $gate swapMaster $master
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} {
     utl::error FLW 981 "gate clones: clock gate [$gate getName] drives nothing"
@@ -63,10 +98,7 @@ foreach gate [$block getInsts] {
   # The first cluster stays on the gate, each other one gets a copy
   set index 0
   foreach group $groups {
-    set xs [lmap item $group {lindex $item 0}]
-    set ys [lmap item $group {lindex $item 1}]
-    set x  [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
-    set y  [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+    lassign [copy_place $group $dbu $load_floor $core_x $core_y] x y
     if {$index == 0} {
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
@@ -93,4 +125,4 @@ foreach gate [$block getInsts] {
   }
 }
 global_connect
-utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers and $load_limit fF each"
+utl::info FLW 982 "gate clones: $copies copies of $gates clock gates, at most $limit registers and $load_floor to $load_limit fF each"

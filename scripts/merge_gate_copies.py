@@ -18,6 +18,12 @@ the copy and its gate are both the kit's gate cell (of any drive), and each of i
 traces back through buffers and inverters to the same net as the gate's,
 with the same parity. Anything else is an error, and nothing is written.
 
+The layout also puts an open copy of the gate cell (NAME_open_gateN)
+ahead of registers that have no bank gate. Its enable is tied high and
+its test enable low by a tie cell, so its gated clock equals its clock,
+and its loads are moved to its clock net. An open copy whose enable or
+test enable is not such a constant is an error.
+
 Usage: merge_gate_copies.py NETLIST COPY
 """
 
@@ -25,6 +31,8 @@ import re
 import sys
 
 COPY_NAME = re.compile(r"^(.*)_copy(\d+)$")
+OPEN_NAME = re.compile(r"^.*_open_gate\d+$")
+TIE = re.compile(r"^sky130_fd_sc_hd__conb_\d+$")
 INPUTS = ("CLK", "GATE", "SCE")
 OUTPUT = "GCLK"
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__sdlclkp_\d+$")
@@ -102,7 +110,12 @@ def read(text):
             fail(f"instance {name} twice")
         instances[name] = (cell, pins, (start, end))
         order.append(name)
-        if BUFFER.match(cell) and "A" in pins and "X" in pins:
+        if TIE.match(cell):
+            if "HI" in pins:
+                drivers[pins["HI"]] = ("tie", "1'b1", 0)
+            if "LO" in pins:
+                drivers[pins["LO"]] = ("tie", "1'b0", 0)
+        elif BUFFER.match(cell) and "A" in pins and "X" in pins:
             drivers[pins["X"]] = (name, pins["A"], 0)
         elif INVERTER.match(cell) and "A" in pins and "Y" in pins:
             drivers[pins["Y"]] = (name, pins["A"], 1)
@@ -125,8 +138,24 @@ def root(net, drivers):
 def fold(text, instances, drivers):
     renames = {}
     removed = set()
+    opened = set()
     gates = set()
     for name, (cell, pins, _) in instances.items():
+        if OPEN_NAME.match(name.lstrip("\\")):
+            if not CLOCK_GATE.match(cell):
+                fail(f"open copy {name} is a {cell}")
+            for pin in INPUTS + (OUTPUT,):
+                if pin not in pins:
+                    fail(f"open copy {name} has no pin {pin}")
+            for pin, value in (("GATE", "1'b1"), ("SCE", "1'b0")):
+                source = root(pins[pin], drivers)
+                if source != (value, 0):
+                    fail(f"open copy {name} pin {pin} comes from {source[0]} (parity {source[1]}), "
+                         f"not the constant {value}")
+            renames[pins[OUTPUT]] = pins["CLK"]
+            removed.add(name)
+            opened.add(name)
+            continue
         match = COPY_NAME.match(name.lstrip("\\"))
         if not match or not CLOCK_GATE.match(cell):
             continue
@@ -162,7 +191,7 @@ def fold(text, instances, drivers):
             statement = PIN.sub(lambda match: _rename(match, renames), statement)
         pieces.append(statement)
     pieces.append(text[last:].rstrip() + "\n")
-    return "".join(pieces), len(removed), len(gates)
+    return "".join(pieces), len(removed) - len(opened), len(gates), len(opened)
 
 
 def _tokens(statement):
@@ -193,11 +222,11 @@ def main():
     text, instances, drivers = read(text)
     if not instances:
         fail(f"no instances in {source}")
-    merged, copies, gates = fold(text, instances, drivers)
+    merged, copies, gates, opened = fold(text, instances, drivers)
     with open(copy, "w") as handle:
         handle.write(merged)
-    print(f"merge_gate_copies: folded {copies} copies into {gates} gates; "
-          f"{len(instances) - copies} instances remain")
+    print(f"merge_gate_copies: folded {copies} copies into {gates} gates and removed {opened} open copies; "
+          f"{len(instances) - copies - opened} instances remain")
 
 
 if __name__ == "__main__":

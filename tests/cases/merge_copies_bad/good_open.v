@@ -1,0 +1,24 @@
+// Small netlist for the open copy folding: two open copies of the gate
+// cell, enable tied high and test enable tied low by tie cells, one of
+// them behind a clock buffer. Folding must leave both registers on the
+// clock. Written for the project's own check.
+module txe (clk_tx, d, q);
+ input clk_tx;
+ input [1:0] d;
+ output [1:0] q;
+ wire clk_b;
+ wire high0;
+ wire low0;
+ wire high1;
+ wire low1;
+ wire clk_tx_open0;
+ wire clk_tx_open1;
+
+ sky130_fd_sc_hd__clkbuf_4 cb1 (.A(clk_tx), .X(clk_b));
+ sky130_fd_sc_hd__conb_1 clk_tx_open_tie0 (.HI(high0), .LO(low0));
+ sky130_fd_sc_hd__conb_1 clk_tx_open_tie1 (.HI(high1), .LO(low1));
+ sky130_fd_sc_hd__sdlclkp_4 clk_tx_open_gate0 (.CLK(clk_tx), .GATE(high0), .SCE(low0), .GCLK(clk_tx_open0));
+ sky130_fd_sc_hd__sdlclkp_4 clk_tx_open_gate1 (.CLK(clk_b), .GATE(high1), .SCE(low1), .GCLK(clk_tx_open1));
+ sky130_fd_sc_hd__dfxtp_1 \u_x.r[0]  (.CLK(clk_tx_open0), .D(d[0]), .Q(q[0]));
+ sky130_fd_sc_hd__dfxtp_1 \u_x.r[1]  (.CLK(clk_tx_open1), .D(d[1]), .Q(q[1]));
+endmodule
