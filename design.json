@@ -5,7 +5,9 @@
     "rtl/txe_sync.sv",
     "rtl/txe_reset_sync.sv",
     "rtl/txe_clock_gate.sv",
-    "rtl/txe_clock_mux.sv",
+    "rtl/txe_clock_latch.sv",
+    "rtl/txe_clock_nand.sv",
+    "rtl/txe_clock_merge.sv",
     "rtl/txe_occ.sv",
     "rtl/txe_sram_256x32.sv",
     "rtl/txe_sram_512x32.sv",

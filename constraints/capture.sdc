@@ -21,11 +21,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # Shift is off, and the tester holds the scan inputs still
 set_case_analysis 0 [get_ports {scan_en scan_in*}]
-# Both clock controllers pass the capture pulses of their own clock
-set_case_analysis 0 [get_pins {u_occ_tx.u_mux.u_cell/S u_occ_sys.u_mux.u_cell/S}]
-# OpenSTA's clock network ignores case analysis, so the idle scan
-# branch is cut as well, or every register would read two clocks
-set_disable_timing -from A1 -to X [get_cells {u_occ_tx.u_mux.u_cell u_occ_sys.u_mux.u_cell}]
+# Both clock controllers pass the capture pulses of their own clock.
+# With scan_en low their scan gates stay closed, so the latched enables
+# are held low, which also stops the trigger pulses of scan_clk at the
+# gate's NAND. Without it every register would read two clocks.
+set_case_analysis 0 [get_pins {u_occ_tx.u_scan_nand.u_cell/B u_occ_sys.u_scan_nand.u_cell/B}]
 
 source [file join [file dirname [info script]] interfaces.sdc]
 

@@ -19,12 +19,11 @@ set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
 # Shift runs in test mode, with scan_en left free as a timed input
 set_case_analysis 1 [get_ports test_mode]
-# Both clock controllers pass scan_clk to their trees
-set_case_analysis 1 [get_pins {u_occ_tx.u_mux.u_cell/S u_occ_sys.u_mux.u_cell/S}]
-# OpenSTA's clock network ignores case analysis, so the idle
-# functional branch is cut as well, or every register would read two
-# clocks
-set_disable_timing -from A0 -to X [get_cells {u_occ_tx.u_mux.u_cell u_occ_sys.u_mux.u_cell}]
+# Both clock controllers pass scan_clk to their trees. Their functional
+# gates stay closed through shift, so the latched enables are held low,
+# which also stops clk_tx and clk_sys at the gate's NAND. Without it
+# every register would read two clocks.
+set_case_analysis 0 [get_pins {u_occ_tx.u_func_nand.u_cell/B u_occ_sys.u_func_nand.u_cell/B}]
 
 # ================================================================
 # Scan ports (scan_clk)

@@ -17,7 +17,8 @@ module txe_occ (
   logic       select;
   logic       func_released_seen;
   logic       scan_gate_enable;
-  logic       scan_gated;
+  logic       scan_latched;
+  logic       scan_gated_n;
 
   // Functional clock side
   logic       func_rst_n;
@@ -34,16 +35,16 @@ module txe_occ (
   logic [2:0] pulses_next;
   logic       func_released;
   logic       func_gate_enable;
-  logic       func_gated;
+  logic       func_latched;
+  logic       func_gated_n;
 
   // ================================================================
   // Scan clock side
   // ================================================================
 
-  // test_mode low clears this side and forces the select low, so the
-  // mux passes the functional branch in mission mode without any
-  // scan_clk edge. test_mode may therefore change only while scan_clk
-  // is low.
+  // test_mode low clears this side and closes the scan branch, so the
+  // functional branch runs alone in mission mode without any scan_clk
+  // edge. test_mode may therefore change only while scan_clk is low.
 
   // Shift request history and capture triggers
   always_ff @(posedge scan_clk or negedge test_mode) begin
@@ -77,14 +78,23 @@ module txe_occ (
     end
   end
 
+  // test_mode closes the scan branch through the open latch at once,
+  // ahead of the select register's reset, or a scan_clk edge just after
+  // test_mode falls would still pass
   assign select           = scan_select && test_mode;
-  assign scan_gate_enable = scan_en && scan_select;
+  assign scan_gate_enable = scan_en && select;
 
-  txe_clock_gate u_scan_gate (
-    .clk         (scan_clk),
-    .enable      (scan_gate_enable),
-    .test_enable (1'b0),
-    .gclk        (scan_gated)
+  // Scan branch gate
+  txe_clock_latch u_scan_latch (
+    .clk (scan_clk),
+    .d   (scan_gate_enable),
+    .q   (scan_latched)
+  );
+
+  txe_clock_nand u_scan_nand (
+    .clk    (scan_clk),
+    .enable (scan_latched),
+    .gclk_n (scan_gated_n)
   );
 
   // ================================================================
@@ -169,20 +179,38 @@ module txe_occ (
   // never shortens a pulse.
   assign func_gate_enable = func_enable && (!test_mode || test_mode_held);
 
-  txe_clock_gate u_func_gate (
-    .clk         (clk_func),
-    .enable      (func_gate_enable),
-    .test_enable (1'b0),
-    .gclk        (func_gated)
+  // Functional branch gate
+  txe_clock_latch u_func_latch (
+    .clk (clk_func),
+    .d   (func_gate_enable),
+    .q   (func_latched)
+  );
+
+  txe_clock_nand u_func_nand (
+    .clk    (clk_func),
+    .enable (func_latched),
+    .gclk_n (func_gated_n)
   );
 
   // ================================================================
-  // Output select
+  // Output
   // ================================================================
-  txe_clock_mux u_mux (
-    .clk0    (func_gated),
-    .clk1    (scan_gated),
-    .select  (select),
+
+  // The output is the OR of the two gated clocks and has no select,
+  // so the two latched enables must never be high together. The
+  // handshake keeps them apart. scan_select rises only once
+  // func_released has crossed to scan_clk, and func_released is set only
+  // while the functional gate is closed and owes no pulse. The
+  // functional gate opens again only after a trigger and once
+  // scan_select_seen is low, and scan_select has fallen by then, on the
+  // falling scan_clk edge after the trigger. A low test_mode closes the
+  // scan branch at once, and the functional gate opens only after the
+  // mode synchronizer. This rests on the clk_func rate that the first
+  // shift pulse needs (above). Each latch changes only while its own
+  // clock is low, so no handover puts an edge on clk_out.
+  txe_clock_merge u_merge (
+    .clk0_n  (func_gated_n),
+    .clk1_n  (scan_gated_n),
     .clk_out (clk_out)
   );
 

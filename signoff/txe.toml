@@ -67,6 +67,11 @@ what   = "unread_input"
 names  = ["axi_rresp[0]"]
 reason = "EXOKAY is taken as OKAY, so bit 1 alone tells an error response"
 
+[[allow]]
+what   = "latch"
+names  = ["u_occ_*.u_func_latch.u_cell", "u_occ_*.u_scan_latch.u_cell"]
+reason = "each clock controller gates its two branches with an enable latch, open while the branch's clock is low, ahead of a NAND2; the latch is the gate's own and drives only that NAND"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
@@ -197,7 +202,7 @@ built     = "build/signoff_views/txe.sources.toml"
 # ------------------------------------------------------------------
 
 # Each clock controller samples scan_en on scan_clk ahead of its own
-# gate and mux, where the tree has not yet begun, so these registers see
+# gates, where the tree has not yet begun, so these registers see
 # scan_clk about 3 ns before the registers behind the trees
 [[timing.offset]]
 name   = ["u_occ_*.shift_history*", "u_occ_*.trigger_toggle*"]

@@ -15,6 +15,8 @@ module occ_monitor #(
   parameter int    REACTION    = 2000
 ) (
   input logic clk_out,
+  input logic func_latched,
+  input logic scan_latched,
   input logic clk_func,
   input logic scan_clk,
   input logic test_mode,
@@ -462,6 +464,61 @@ module occ_monitor #(
   end
 
   // ================================================================
+  // Branch handover
+  // ================================================================
+
+  // The output is the OR of the two gated branches, so their latched
+  // enables must never be high together. A branch opens only while the
+  // output is low, and each rising output edge comes from exactly one
+  // open branch, so no handover can add an edge.
+  int     handovers;
+  int     overlaps;
+  longint handover_gap_min = 64'h7fff_ffff_ffff;
+  longint func_closed_at;
+  longint scan_closed_at;
+  bit     func_closed_seen;
+  bit     scan_closed_seen;
+
+  always @(posedge func_latched or posedge scan_latched) begin
+    if (armed) begin
+      assert (!(func_latched === 1'b1 && scan_latched === 1'b1))
+        else begin
+          overlaps++;
+          flag("functional and scan enables latched high together");
+        end
+      assert (clk_out === 1'b0)
+        else flag("a branch opened while the output was high");
+      if (func_latched === 1'b1 && scan_latched === 1'b0 && scan_closed_seen) begin
+        handovers++;
+        handover_gap_min = smaller(handover_gap_min, $time - scan_closed_at);
+        scan_closed_seen = 0;
+      end
+      if (scan_latched === 1'b1 && func_latched === 1'b0 && func_closed_seen) begin
+        handovers++;
+        handover_gap_min = smaller(handover_gap_min, $time - func_closed_at);
+        func_closed_seen = 0;
+      end
+    end
+  end
+
+  always @(negedge func_latched) begin
+    func_closed_at   = $time;
+    func_closed_seen = 1;
+  end
+
+  always @(negedge scan_latched) begin
+    scan_closed_at   = $time;
+    scan_closed_seen = 1;
+  end
+
+  always @(posedge clk_out) begin
+    if (armed) begin
+      assert ((func_latched ^ scan_latched) === 1'b1)
+        else flag("rising output edge without exactly one open branch");
+    end
+  end
+
+  // ================================================================
   // Summary
   // ================================================================
 
@@ -488,6 +545,7 @@ module occ_monitor #(
     if (resets_in_test == 0)      flag("not covered: reset asserted in test mode");
     if (releases_in_test == 0)    flag("not covered: reset released in test mode");
     if (mission_edges < 100)      flag("not covered: fewer than 100 mission edges");
+    if (handovers == 0)           flag("not covered: branch handover");
 
     $display("%s: captures %0d (%0d with two triggers), triggers %0d, capture pulses %0d",
              NAME, captures, double_captures, triggers, capture_pulse_total);
@@ -498,6 +556,8 @@ module occ_monitor #(
     $display("%s: shift windows %0d, shift pulses %0d, high %0d to %0d ps, low from %0d ps",
              NAME, shift_windows, shift_pulse_total, scan_high_min, scan_high_max, scan_low_min);
     $display("%s: mission edges %0d, passed %0d", NAME, mission_edges, mission_pulses);
+    $display("%s: branch handovers %0d, both enables low for at least %0d ps, both high %0d times",
+             NAME, handovers, handover_gap_min, overlaps);
     if (TIMED) begin
       $display("%s: latency from the functional clock %0d to %0d ps, from scan_clk %0d to %0d ps",
                NAME, func_latency_min, func_latency_max, scan_latency_min, scan_latency_max);

@@ -130,9 +130,13 @@ module occ_tb;
     .REACTION    (REACTION)
   ) tx_monitor (
 `ifdef NETLIST
-    .clk_out    (dut.\u_occ_tx.clk_out ),
+    .clk_out      (dut.\u_occ_tx.clk_out ),
+    .func_latched (dut.\u_occ_tx.u_func_latch.u_cell .Q),
+    .scan_latched (dut.\u_occ_tx.u_scan_latch.u_cell .Q),
 `else
-    .clk_out    (dut.u_occ_tx.clk_out),
+    .clk_out      (dut.u_occ_tx.clk_out),
+    .func_latched (dut.u_occ_tx.func_latched),
+    .scan_latched (dut.u_occ_tx.scan_latched),
 `endif
     .clk_func   (clk_tx),
     .scan_clk   (scan_clk),
@@ -156,9 +160,13 @@ module occ_tb;
     .REACTION    (REACTION)
   ) sys_monitor (
 `ifdef NETLIST
-    .clk_out    (dut.\u_occ_sys.clk_out ),
+    .clk_out      (dut.\u_occ_sys.clk_out ),
+    .func_latched (dut.\u_occ_sys.u_func_latch.u_cell .Q),
+    .scan_latched (dut.\u_occ_sys.u_scan_latch.u_cell .Q),
 `else
-    .clk_out    (dut.u_occ_sys.clk_out),
+    .clk_out      (dut.u_occ_sys.clk_out),
+    .func_latched (dut.u_occ_sys.func_latched),
+    .scan_latched (dut.u_occ_sys.scan_latched),
 `endif
     .clk_func   (clk_sys),
     .scan_clk   (scan_clk),
@@ -171,27 +179,28 @@ module occ_tb;
   );
 
   // ================================================================
-  // Select delay after test_mode falls
+  // Scan branch closing after test_mode falls
   // ================================================================
 
-  // The select falls at once when test_mode falls, and its delay from
-  // the pin sets how far test_mode must stay from the scan_clk edges
+  // The scan branch's latched enable falls at once when test_mode falls
+  // from shift, and its delay from the pin sets how far test_mode must
+  // stay from the scan_clk edges
 `ifdef TIMED
   longint test_fall_at;
-  longint tx_select_delay;
-  longint sys_select_delay;
+  longint tx_close_delay;
+  longint sys_close_delay;
 
   always @(negedge test_mode) test_fall_at = $time;
 
-  always @(negedge dut.\u_occ_tx.select ) begin
+  always @(negedge dut.\u_occ_tx.u_scan_latch.u_cell .Q) begin
     if (!test_mode && $time - test_fall_at < SCAN_LOW) begin
-      tx_select_delay = tx_select_delay > $time - test_fall_at ? tx_select_delay : $time - test_fall_at;
+      tx_close_delay = tx_close_delay > $time - test_fall_at ? tx_close_delay : $time - test_fall_at;
     end
   end
 
-  always @(negedge dut.\u_occ_sys.select ) begin
+  always @(negedge dut.\u_occ_sys.u_scan_latch.u_cell .Q) begin
     if (!test_mode && $time - test_fall_at < SCAN_LOW) begin
-      sys_select_delay = sys_select_delay > $time - test_fall_at ? sys_select_delay : $time - test_fall_at;
+      sys_close_delay = sys_close_delay > $time - test_fall_at ? sys_close_delay : $time - test_fall_at;
     end
   end
 `endif
@@ -486,7 +495,7 @@ module occ_tb;
     tx_monitor.finish_checks();
     sys_monitor.finish_checks();
 `ifdef TIMED
-    $display("select low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_select_delay, sys_select_delay);
+    $display("scan enable low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_close_delay, sys_close_delay);
 `endif
     if (tx_monitor.errors + sys_monitor.errors == 0) begin
       $display("OCC PASS seed %0d", seed);

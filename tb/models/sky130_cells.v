@@ -25,3 +25,28 @@ module sky130_fd_sc_hd__sdlclkp_4 (
 
   assign GCLK = CLK & enable;
 endmodule
+
+module sky130_fd_sc_hd__dlxtn_1 (
+  input  wire D,
+  input  wire GATE_N,
+  output reg  Q
+);
+  always @(D or GATE_N)
+    if (!GATE_N) Q = D;
+endmodule
+
+module sky130_fd_sc_hd__nand2_4 (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+  assign Y = !(A & B);
+endmodule
+
+module sky130_fd_sc_hd__nand2_8 (
+  input  wire A,
+  input  wire B,
+  output wire Y
+);
+  assign Y = !(A & B);
+endmodule
