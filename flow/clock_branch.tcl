@@ -5,7 +5,7 @@
 # The net that drives a controller's scan-side sinks
 proc scan_net {controller} {
   set block [ord::get_db_block]
-  set iterm [[$block findInst $controller.u_scan_gate.u_cell] findITerm CLK]
+  set iterm [[$block findInst $controller.u_scan_nand.u_cell] findITerm A]
   return [$iterm getNet]
 }
 
@@ -16,7 +16,7 @@ proc add_delay_cell {controller index} {
   unset_dont_touch [$net getName]
   set name  scan_clk_match_[string map {u_occ_ ""} $controller]_$index
   set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4] ${name}_buf]
-  lassign [[$block findInst $controller.u_scan_gate.u_cell] getLocation] x y
+  lassign [[$block findInst $controller.u_scan_nand.u_cell] getLocation] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]

@@ -23,7 +23,7 @@ set rounds 30
 
 # Mean arrival at a tree's registers, from its controller's output
 proc tree_latency {clock controller} {
-  set root [get_property [get_pins $controller.u_mux.u_cell/X] arrival_max_rise]
+  set root [get_property [get_pins $controller.u_merge.u_cell/Y] arrival_max_rise]
   set sum   0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
@@ -45,7 +45,7 @@ proc tree_latency {clock controller} {
 
 # Arrival of the scan_clk probe at a controller's scan clock gate
 proc probe_arrival {controller} {
-  set arrival [get_property [get_pins $controller.u_scan_gate.u_cell/CLK] arrival_max_rise]
+  set arrival [get_property [get_pins $controller.u_scan_nand.u_cell/A] arrival_max_rise]
   if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
     utl::error FLW 952 "clock match: scan_clk does not reach $controller"
   }

@@ -128,16 +128,16 @@ set branch_nets   [build_chain scan_clk_branch $pin_net $branch_points $sys_sink
 
 utl::info FLW 944 "clock trunk: [llength $trunk_nets] trunk and [llength $branch_nets] branch buffers"
 
-# At the end of each chain only the controller's scan clock gate, which
-# leads to the tree, stays on the long wire. The controller's own
-# registers get a local buffer, since on the wire they saw 210 ps of
-# slew at the typical corner, over sign-off's 150 ps.
+# At the end of each chain only the controller's scan clock gate (its
+# latch and NAND), which leads to the tree, stays on the long wire. The
+# controller's own registers get a local buffer, since on the wire they
+# saw 210 ps of slew at the typical corner, over sign-off's 150 ps.
 set local [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 foreach net [list [lindex $trunk_nets end] [lindex $branch_nets end]] {
   set registers {}
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]
-    if {[$iterm isInputSignal] && [string match u_occ_* $name] && ![string match *u_scan_gate* $name]} {
+    if {[$iterm isInputSignal] && [string match u_occ_* $name] && ![regexp {\.u_scan_(latch|nand)\.} $name]} {
       lappend registers $iterm
     }
   }
@@ -186,12 +186,13 @@ foreach port {clk_tx clk_sys} {
 
 # The clk_tx controller lies toward the middle of its registers, away
 # from its pin, so its own registers get a local buffer, and the long
-# wire from the pin carries only the functional clock gate.
+# wire from the pin carries only the functional clock gate's latch and
+# NAND.
 set root_net [$block findNet clk_tx_root]
 set registers {}
 foreach iterm [$root_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[$iterm isInputSignal] && [string match u_occ_tx.* $name] && ![string match *u_func_gate* $name]} {
+  if {[$iterm isInputSignal] && [string match u_occ_tx.* $name] && ![regexp {\.u_func_(latch|nand)\.} $name]} {
     lappend registers $iterm
   }
 }
@@ -239,7 +240,7 @@ assign_ndr -ndr clock_trunk -net clk_tx_root
 # to the trees' latency.
 set roots {}
 foreach controller {u_occ_tx u_occ_sys} {
-  set output [[$block findInst $controller.u_mux.u_cell] findITerm X]
+  set output [[$block findInst $controller.u_merge.u_cell] findITerm Y]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     utl::error FLW 945 "clock trunk: no output net of $controller"
   }
