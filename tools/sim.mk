@@ -8,8 +8,8 @@
 
 # Poppy runs the kit's functional cell models without specify blocks.
 # UNIT_DELAY is the delay of the models' flop and latch primitives:
-# empty for none, #1 for 1 ns. Gates, clock gates and the clock mux
-# switch at once in both.
+# empty for none, #1 for 1 ns. Gates, clock gates and the controllers'
+# NAND cells switch at once in both.
 SIM_DIR      := $(PROJECT_BUILD)/sim
 SIM_THREADS  ?= 2
 SIM_NETLIST  ?= $(SYNTH_DIR)/txe.v
@@ -41,12 +41,15 @@ OCC_SEEDS     ?= $(shell seq 1 32)
 OCC_RTL_SEEDS ?= 1 2 3 4
 OCC_FILES     := tb/occ_monitor.sv tb/occ_tb.sv
 OCC_BAD       := $(SIM_DIR)/occ_bad/txe.v
+OCC_OVERLAP   := $(SIM_DIR)/occ_bad/overlap.v
 
-$(OCC_BAD): $(SIM_NETLIST) tests/cases/occ_bad/make_case.py
+# The second faulty copy opens both branches of u_occ_tx in shift, which
+# the handover check must count
+$(OCC_BAD) $(OCC_OVERLAP) &: $(SIM_NETLIST) tests/cases/occ_bad/make_case.py
 	mkdir -p $(@D)
-	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $@
+	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $(OCC_BAD) --overlap $(OCC_OVERLAP)
 
-occ_sim: $(SIM_NETLIST) $(OCC_BAD)
+occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP)
 	mkdir -p $(SIM_DIR)/occ
 	for seed in $(OCC_SEEDS); do \
 	  for delay in zero unit; do \
@@ -69,8 +72,14 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 	    $(OCC_FILES) $(OCC_BAD) $(SIM_MODELS) +seed=1 > $$log 2>&1 || status=$$?; \
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
+	  log=$(SIM_DIR)/occ_bad/overlap_$$delay.log; status=0; \
+	  $(SIM) $$(test $$delay = zero && echo '$(SIM_ZERO)' || echo '$(SIM_UNIT)') +define+NETLIST --top occ_tb \
+	    $(OCC_FILES) $(OCC_OVERLAP) $(SIM_MODELS) +seed=1 > $$log 2>&1 || status=$$?; \
+	  $(call sim_fail,$$log,OCC FAIL,$$status); \
+	  grep '^occ_tx: branch handovers .* both high [1-9][0-9]* times' $$log \
+	    || { echo "$$log: the handover check must count both branches open"; exit 1; }; \
 	done
-	echo "clock controller simulation passed, and failed on the faulty netlist"
+	echo "clock controller simulation passed, and failed on both faulty netlists"
 
 # ================================================================
 # Clock controllers with the layout's delays
@@ -82,7 +91,7 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 # The notifiers rest, because the testbench changes asynchronous inputs
 # at any phase of the functional clocks and the synchronizers' first
 # stages would turn to X. The timing checks are still written, and those
-# on the controllers' clock gates and muxes are listed.
+# on the controllers' latches and NAND cells are listed.
 TIMED_DIR     := $(SIM_DIR)/occ_timed
 TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
 TIMED_SEEDS   ?= $(shell seq 1 16)
@@ -116,11 +125,11 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	    $(call sim_pass,$$log,OCC PASS,$$status); \
 	    test -f $(TIMED_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
 	  done; \
-	  grep -h '^occ_.*: \(functional high\|latency\)\|^select low' $(TIMED_DIR)/$${corner}_$(firstword $(TIMED_SEEDS)).log | sed "s/^/$$corner /"; \
+	  grep -h '^occ_.*: \(functional high\|latency\|branch handovers\)\|^scan enable low' $(TIMED_DIR)/$${corner}_$(firstword $(TIMED_SEEDS)).log | sed "s/^/$$corner /"; \
 	done
 	echo "$$(grep -l '^OCC PASS' $(TIMED_DIR)/*.log | wc -l) runs with delays passed"
-	echo "timing checks missed on the controllers' gates and muxes:"
-	cat $(TIMED_DIR)/*.tchk | grep -E 'u_occ_(tx|sys)\.u_(func_gate|scan_gate|mux)\.' || echo "none"
+	echo "timing checks missed on the controllers' latches and NAND cells:"
+	cat $(TIMED_DIR)/*.tchk | grep -E 'u_occ_(tx|sys)\.u_(func|scan)_(latch|nand)\.|u_occ_(tx|sys)\.u_merge\.' || echo "none"
 	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
 	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
