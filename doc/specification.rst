@@ -57,10 +57,11 @@ Unit              Clock             Cells   Function
 
 Cells and macros are kept out of the units by small wrappers:
 ``txe_sram_256x32``, ``txe_sram_512x32``, ``txe_clock_gate`` (around
-sky130_fd_sc_hd__sdlclkp_4), ``txe_clock_mux``, ``txe_sync`` (two flip-flops
-per bit) and ``txe_reset_sync``. The FIFOs, the fetch registers and the status
-output hold about 3,500 of the 9,000 flip-flops, and most of the others are
-per-queue 64-bit times.
+sky130_fd_sc_hd__sdlclkp_4), ``txe_clock_latch`` (dlxtn_1),
+``txe_clock_nand`` (nand2_4), ``txe_clock_merge`` (nand2_8), ``txe_sync``
+(two flip-flops per bit) and ``txe_reset_sync``. The FIFOs, the fetch
+registers and the status output hold about 3,500 of the 9,000 flip-flops,
+and most of the others are per-queue 64-bit times.
 
 The first synthesis counted 44,492 cells at four queues and 61,418 at eight.
 Its run record (Trial synthesis and the queue count, section 3) also gives
@@ -563,8 +564,14 @@ u_occ_sys) at the root of its tree. The OCC passes the functional clock when
 test_mode is low and scan_clk when test_mode and scan_en are both high. With
 test_mode high and scan_en low its output is low except for exactly two
 functional-rate pulses after each capture trigger. Each branch has its own
-clock gate, each enable changes only while its clock is low, and one branch is
-off before the other turns on, so no mode change can make a runt pulse.
+clock gate, built from an enable latch that is open while the branch's clock
+is low and a NAND2 of the clock and the latched enable. A second NAND2 merges
+the two gates, so the output is the OR of the two gated clocks, with no
+select cell. Each enable changes only while its clock is low, and the
+handshake closes one branch before the other opens, so the two latched
+enables are never high together and no mode change can make a runt pulse.
+The scan branch's enable is scan_en and the select register, and falls at
+once with test_mode.
 
 The table gives the OCC's behaviour in test mode.
 
@@ -1046,12 +1053,21 @@ gives its segments.
 The clk_sys sinks lie in the southwest quarter, near their pin and OCC, so
 these figures bound that tree too.
 
+The OCC of release 1.2 gated each branch with an sdlclkp_4 and selected with
+a mux2_8. Each branch now passes a NAND2 gate (nand2_4) and the nand2_8 that
+merges the branches (section 5.1). At release 1.2's loads and input slews the
+Liberty delay of the rising path at the slow corner falls from 0.72 to
+0.35 ns on clk_tx and from 0.76 to 0.41 ns on scan_clk at u_occ_tx (run
+record of the clock controller path). The gate and mux rows of the table are
+then 0.35 and 0.41 ns together, against a budget of 0.71 and 0.73 ns. These
+are Liberty figures at release 1.2's loads, not figures of a layout.
+
 The paged frame buffer raised the clk_tx sinks from about 8,900 to 11,000,
 and the built tree from C took 7 to 9 levels and about 2.5 ns, so the shift
 insertion reached 4.1 ns in the first layouts of that netlist. Two changes
-won it back. The OCC's output mux is a mux2_8, whose rising output into the
-tree's first wire (about 0.065 pF) is 0.1 ns faster than a mux2_4's at the
-slow corner. It was changed after RTL freeze for this reason. The branch
+won it back. The OCC's output mux became a mux2_8, whose rising output into
+the tree's first wire (about 0.065 pF) is 0.1 ns faster than a mux2_4's at
+the slow corner. It was changed after RTL freeze for this reason. The branch
 trim of the ECO stage may also delay the clk_sys side up to the latest
 clk_tx arrival, which never lengthens the domain's insertion.
 
