@@ -1306,7 +1306,9 @@ first accepted word to the last.
 
 The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
-runt pulse on any mode change) and on the routed netlist with the delays of
+runt pulse on any mode change, the two gates' latched enables never high
+together and every rising output edge from exactly one open gate) and on the
+routed netlist with the delays of
 the slow and fast corners (also no output phase shorter than the functional
 half period less its setup uncertainty), the gated bank simulation on the
 routed netlist with the same delays (a capture state shifted in through
