@@ -14,7 +14,7 @@ set tie_master  [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 
 set open_gates 0
 foreach {controller clock} {u_occ_tx clk_tx u_occ_sys clk_sys} {
-  set root [[[$block findInst $controller.u_mux.u_cell] findITerm X] getNet]
+  set root [[[$block findInst $controller.u_merge.u_cell] findITerm Y] getNet]
 
   # Sinks on the root other than the gates and their copies
   set sinks {}
