@@ -58,4 +58,10 @@ set y   [expr {([$box yMin] + [$box yMax]) / 2}]
 hold_controller u_occ_sys clk_sys [$core xMin] [expr {$y - $side / 2}] \
   [expr {[$core xMin] + $side}] [expr {$y + $side / 2}]
 
+# The functional constraints hold scan_clk at 0, and the timing-driven
+# placement then buffered its net to the controllers' scan latches and
+# NAND gates with inverters, which the scan_clk trunk of the clock tree
+# stage cannot follow. The net is kept as it is until the trunk is built.
+set_dont_touch [get_nets scan_clk]
+
 source $::env(PROJECT_ROOT)/flow/hub_density.tcl
