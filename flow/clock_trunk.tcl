@@ -30,6 +30,7 @@ if {$pin eq "NULL"} {
   utl::error FLW 942 "clock trunk: no scan_clk pin"
 }
 set pin_net [$pin getNet]
+unset_dont_touch [$pin_net getName]
 set box     [$pin getBBox]
 set start_x [expr {([$box xMin] + [$box xMax]) / 2}]
 set start_y [expr {[$core yMin] + 4 * $dbu}]
