@@ -297,6 +297,12 @@ $(HANDOFF)/txe_%.spef: $(HANDOFF_WORK)/txe.odb flow/extract_corner.tcl
 	$(call run_logged,$(HANDOFF_WORK)/extract_$*.log,ODB_FILE=$< KIT_TECH_LEF=$(KIT_TECH_LEF) CORNER=$* \
 	  RULES_FILE=$(RC_RULES_$*) SPEF_FILE=$@ openroad -no_splash -no_init -threads 1 -exit flow/extract_corner.tcl)
 
+# The timing views take the input port wires of each corner's parasitics
+# with their resistance shorted
+$(HANDOFF_WORK)/ports_%.spef: $(HANDOFF)/txe_%.spef scripts/port_wires_spef.py
+	mkdir -p $(@D)
+	python3 scripts/port_wires_spef.py --spef $< --out $@
+
 # The constraints of a mode join the resolved sets of every corner
 define handoff_mode_rules
 $(HANDOFF)/txe_$(1).sdc: scripts/handoff_sdc.py $(VIEW_CORNERS:%=$(HANDOFF_WORK)/$(1)_%.raw.sdc)
@@ -317,9 +323,11 @@ $(HANDOFF_WORK)/$(1)_$(2).raw.sdc: $(HANDOFF_WORK)/txe.odb $(HANDOFF)/txe_$(2).s
 	  MODE_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc SDC_FILE=$$@ ARRIVAL_FILE=$(HANDOFF_WORK)/$(1)_$(2).arrivals \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_constraints.tcl)
 
-$(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc flow/write_views.tcl
+$(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(HANDOFF_WORK)/ports_$(2).spef \
+                               $(HANDOFF)/txe_$(1).sdc flow/write_views.tcl
 	$$(call run_logged,$(HANDOFF_WORK)/view_$(1)_$(2).log,ODB_FILE=$(RESULTS)/6_final.odb \
-	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef \
+	  PORT_SPEF_FILE=$(HANDOFF_WORK)/ports_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
 	  MODE=$(1) CORNER=$(2) VIEW_FILE=$$@ $(OPENROAD_EXE) -no_init -threads 1 -exit flow/write_views.tcl)
 
 $(HANDOFF_WORK)/check_$(1)_$(2).txt: $(HANDOFF)/txe.v $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc \
