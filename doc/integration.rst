@@ -450,7 +450,10 @@ see every check that sign-off sees.
 Each Liberty view is written from the routed database in a session of its
 own mode and corner, with that corner's SPEF and the mode's hand-off
 constraints, with the clock trees' latency inside the model and the port
-drivers left out, because the chip's own cells drive the ports. The view
+drivers left out, because the chip's own cells drive the ports. Each input
+port's wire enters the view with its capacitance and its delay for an
+ideal edge but without its resistance, so that the first cell behind the
+pin sees the slew that the chip's driver gives the pin. The view
 writer leaves out path exceptions given with ``-to`` or ``-through``, and
 warns so. In these constraints those are the crossing bounds into the
 synchronizers and onto the FIFO readers, which bound paths between the
@@ -511,9 +514,23 @@ areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
 
 On the layout of release 1.2 (run r67) the 72 slacks of the netlist and
-SPEF equalled sign-off's, and 34 of the 36 view slacks lay within 10 ps of
-flat timing. In shift, the hold from the inputs read 15.2 ps more slack
-through the view than flat at the slow corner and 12.8 ps more at the
-typical corner, so the read-back failed. The chip's timing of the scan
-inputs' hold in shift through the views is that much optimistic; flat
-timing with the netlist and SPEF has no such error.
+SPEF equal sign-off's, and all 36 view slacks of the views written at
+commit d7a9fa3 lie within 10 ps of flat timing (``make handoff_check``
+on a copy of that run's build). The table gives, for each corner over the
+three modes and the four view slacks, the largest error on the optimistic
+side, where the view reads more slack than flat timing, and on the
+pessimistic side.
+
+=============  =============  ==============
+Corner         Optimistic     Pessimistic
+=============  =============  ==============
+ss_100C_1v60   3.4 ps         7.0 ps
+tt_025C_1v80   1.3 ps         3.3 ps
+ff_n40C_1v95   0.7 ps         1.1 ps
+=============  =============  ==============
+
+The read-back compares the worst slack of each side alone. A probe that
+timed every port alone on the same views found each within 9.4 ps of
+flat timing. The largest is setup from scan_in[10] in shift at the slow
+corner, optimistic, because the view leaves out the small slew that a
+long input wire adds behind a driven pin.

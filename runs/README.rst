@@ -124,7 +124,7 @@ r16_second_signoff.rst         r16      second whole sign-off, fill streamed, co
 r17_clean_signoff.rst          r17-r20  sign-off from a clean checkout, hub spread, RTL freeze
 r21_eco_stage.rst              r21-r23  ECO stage and branch trim, room for wires from 80% of demand
 r24_occ_delays.rst             r24      clock controllers simulated with the layout's delays, tester timing
-handoff_readback.rst           none     hand-off views per mode and corner, read back against sign-off
+handoff_readback.rst           none     hand-off views read back, port wires shorted in the timing views
 frame_buffer.rst               none     paged frame buffer: bench before and after, synthesis, review fixes
 r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing and trim in the ECO stage
 r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS

@@ -214,3 +214,126 @@ GDS is the flow's with its pins drawn in metal, and no DRC or LVS ran on
 it in this work. The netlist has no tap, fill or decap cells. The
 constraint files use Tcl (``if``, ``apply``, ``foreach`` and ``expr``), so
 a reader without Tcl cannot take them.
+
+7 Input port wires in the timing views
+======================================
+
+On the layout of release 1.2 (run r67, commit 450db0d) the read-back
+failed on two of the 36 view slacks:
+
+::
+
+   fault: shift ss_100C_1v60: hold from_inputs through the view 0.5611 ns, flat 0.5459 ns
+   fault: shift tt_025C_1v80: hold from_inputs through the view 0.2232 ns, flat 0.2104 ns
+
+Flat timing at ss_100C_1v60 ends the worst hold path from the inputs at
+the scan data input of u_prefetch.page_owner[78], from scan_in[3] through
+its buffer scan_in_3_port_buf. Through the view the same port read
+0.5668 ns, and the worst input was axi_rdata[30] at 0.5611 ns. The table
+compares the terms of the scan_in[3] path. The view's column is flat
+timing of the block without drivers, given the slews that the wrapper's
+drivers put on the view's pins (0.2148 ns at scan_in[3], 0.1897 ns at
+scan_clk), which is how the view was characterized.
+
+=====================================  ==========  ================
+Term (ns)                              Flat        Through the view
+=====================================  ==========  ================
+Driving cell to the pin                0.2016      0.1786
+Wire to the buffer                     0.0000      0.0255
+Slew at the buffer input               0.2226      0.2684
+Buffer and wire to the register        0.3435      0.3641
+Data arrival after the budget          0.5451      0.5682
+Clock at the register                  4.0464      4.0496
+Library hold time                      -0.4906     -0.4908
+Hold slack                             0.5459      0.5660
+=====================================  ==========  ================
+
+The view's own table gives 0.5668 ns, 0.8 ps from the sum of its terms.
+Timed with ideal ramps at scan_clk and scan_in[3] and no driving cell,
+flat timing equals the view's hold table to within 1 ps at the nine
+grid points tried (0, 0.079 and 0.224 ns at each pin). The clock arrival
+at the register, the derate, the common path (none, because the budgets
+are numbers) and the corner's parasitics therefore enter the view as
+they enter flat timing. The shift view at ss_100C_1v60 written with the
+driving cells left in the constraints is byte for byte the same file,
+so the writer counts no driver, and every view is written in a session
+of its own corner.
+
+The error lies in the wire from scan_in[3] to its buffer, 1.0 kohm and
+70 fF, with an Elmore constant of about 39 ps. From an ideal ramp at the
+pin, the timer takes the wire's step response and adds its slew of 54 ps
+in full to the ramp's. Behind the driving cell, flat timing adds 11 ps
+of slew over the same wire. The buffer is then 20.6 ps slower through
+the view, so hold through the view is optimistic and setup pessimistic
+at every input with a long wire. The scan inputs have the longest. A
+probe that timed every input and output port alone, flat and through
+the view, found hold through the view 37.1 ps optimistic at scan_in[9]
+in shift at ss_100C_1v60, and 17.7 ps at ptp_time[19] in func, which the
+read-back cannot see because it compares the worst slack alone.
+
+The view writer now measures the delay of each input port's wire for an
+ideal edge, reads the input port nets again from a copy of the corner's
+SPEF with their resistors shorted (``scripts/port_wires_spef.py``), and
+assigns the measured delays to those wires. The pins keep their
+capacitance, and the first cell behind each pin sees the pin's own slew.
+The writer uses no figure of this layout. It found 161 input port nets
+and 184 wires at every corner, the longest with 45.1 ps at ss_100C_1v60.
+
+The build of run r67 was copied into a folder of its own, and ``make
+handoff handoff_check NUM_CORES=4`` at commit d7a9fa3 wrote the views
+and read them back in 9 min 39 s. ``make handoff_check_bad`` then took
+3 min 24 s, and every bad case failed as a fault. The layout databases
+stayed byte for byte those of run r67, as did the netlist, abstract and
+constraints. The SPEF files differ in their date line, and the GDS merge
+ran again with identical geometry. The 72 netlist slacks equal
+sign-off's. The table gives the largest difference of each mode and
+corner over the four view slacks, positive where the view reads more
+slack than flat timing.
+
+========  =============  ==================  ==================
+Mode      Corner         Before, r67 views   After, d7a9fa3
+========  =============  ==================  ==================
+func      ss_100C_1v60   +4.7, -7.1 ps       +3.4, -6.8 ps
+func      tt_025C_1v80   +1.4, -2.1 ps       +1.3, -1.9 ps
+func      ff_n40C_1v95   +1.1, -1.2 ps       +0.7, -1.1 ps
+shift     ss_100C_1v60   +15.2, -3.7 ps      +3.4, -2.7 ps
+shift     tt_025C_1v80   +12.8, -2.6 ps      +0.3, -3.3 ps
+shift     ff_n40C_1v95   +2.0, -0.8 ps       +0.6, -0.5 ps
+capture   ss_100C_1v60   +4.7, -7.3 ps       +3.4, -7.0 ps
+capture   tt_025C_1v80   +1.4, -2.1 ps       +1.3, -1.9 ps
+capture   ff_n40C_1v95   +1.1, -1.2 ps       +0.7, -1.1 ps
+========  =============  ==================  ==================
+
+The port probe on the same views gives, over the nine cases, the
+largest difference at any single port.
+
+==================  ==================  ==================
+Slack               Before, r67 views   After, d7a9fa3
+==================  ==================  ==================
+Hold from input     +37.1, -2.6 ps      +2.3, -6.2 ps
+Setup from input    +5.7, -29.9 ps      +9.4, -4.4 ps
+Hold to output      +5.0, -5.1 ps       +4.3, -5.9 ps
+Setup to output     +1.2, -8.5 ps       +1.5, -7.6 ps
+==================  ==================  ==================
+
+Left open and unchecked:
+
+* The view leaves out the slew that a wire adds behind a driven pin.
+  Setup from scan_in[10] through the view is 9.4 ps optimistic in shift
+  at ss_100C_1v60 (probe), inside the tolerance, and a longer wire will
+  add more. The assigned delay is the wire's delay for an ideal edge,
+  25.5 ps at scan_in[3] where flat timing behind the driver gives
+  23.0 ps.
+* Only the constraints' driver (sky130_fd_sc_hd__buf_4 with no input
+  transition) was tried, and the read-back still compares the worst
+  slack of each side alone. The port probe was a scratch script and is
+  not kept.
+* No bad case of the read-back depends on the port wires, because a
+  layout with short input wires would pass one.
+* The first ``make final`` in the copied build began to redo the layout
+  from the floorplan, because ``flow/floorplan.py`` writes the build
+  folder's path into the floorplan files that the floorplan stage sums.
+  It was stopped at the pin placement, the release's flow folder was
+  copied again, and the floorplan files were kept with the release's
+  content, after which no stage ran.
+* CI was not run, since no CI step reads the hand-off views.
