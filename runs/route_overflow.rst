@@ -174,3 +174,115 @@ with 1 to 3 edges over capacity by one track each (r59, r65, r66), and
 with it with 1 and 3 (r63, r64), while the clock trees built beside the
 moved pins came out 0.1 to 0.3 ns later. The release run's figure is in
 ``r67_release.rst``.
+
+6 The edges of release 1.2
+==========================
+
+The final global route of r67 was repeated in a fresh build folder from
+commit 2cc4e06, whose flow scripts are those of 450db0d, and it gave the
+same clock tree database and the same three edges. Only one of them lies
+at the mouth of the gate list channel. The other two lie at the east end
+of the passage, in the strip under the notch floor. The final congestion
+report reads:
+
+::
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   violation type: Horizontal congestion
+        comment: capacity:14 usage:15 congestion:1
+        bbox = (1656.0000, 1138.5000) - (1662.9000, 1145.4000) on Layer -
+        comment: capacity:17 usage:18 congestion:1
+        bbox = (1656.0000, 1173.0000) - (1662.9000, 1179.9000) on Layer -
+        comment: capacity:17 usage:18 congestion:1
+        bbox = (572.7000, 1317.9000) - (579.6000, 1324.8000) on Layer -
+
+6.1 Gate list channel
+---------------------
+
+The gcell lies 7 to 14 um below the halo of u_gcl_ram0, at the foot of
+the 60 um channel to u_gcl_ram1. The channel carries the descriptor
+cache's nets down from the macros' north faces: at half its height its
+met2 and met4 gcells hold 111 nets, which are 63 write data, 37 read
+data and 8 address nets of both descriptor macros, and by the route
+guides its met2 gcells hold up to 12 routes each. At the mouth these
+nets turn into the band below the gate lists, which carries u_gcl_ram0's
+data east to the list select cells at x 605 to 812 um. 133 nets cross
+the mouth's gcell column on met1 and met3, of which 55 are gate list
+data and 32 descriptor write data. The table sorts the 18 nets on the
+edge over capacity. None is a clock net.
+
+=====================================================================  ====
+Nets on the edge at (572.7, 1,317.9) um in r67                         Nets
+=====================================================================  ====
+u_gcl_ram0 read data, x 236 to 509 um, to list select cells (a22o)     9
+u_gcl_ram0 write data, from x 592 to 738 um                            4
+u_gcl_ram1 address                                                     1
+u_desc_ram0 write data, with repeaters at the mouth (x 577 to 586 um)  4
+=====================================================================  ====
+
+The mouth is not densely placed. A box of 65 x 42 um under the channel
+holds 77 cells at 21% of its area, against 46% in the box west of it.
+
+6.2 Passage east end
+--------------------
+
+The passage has no cell and no row, so its met1 has no rails and holds
+about 17 nets per gcell row. 217 nets cross it at x 1,570 um and 213
+leave it at x 1,663 um, in a strip 86 um high. They are the descriptor
+unit's nets to the prefetch row registers (43), release logic (34), the
+stream's output registers, which were placed east of the passage, back
+to the tx\_ pins on the wall (30), ptp_time (19) and about 40 frame
+buffer data nets. In the first rows past the passage the router allows
+14 to 17 routes per edge, so two of its edges go one over.
+
+A met4 strap stands in both gcell columns (x 577.5 and 1,663.1 um), but
+its vias are not the cause: with the 153 strap vias in both places taken
+out of the r67 database, the global route came out the same.
+
+6.3 Runs
+--------
+
+Each run was built on commit 2cc4e06 with the change in the table, from
+synthesis at five threads, and judged at the final global route. The
+changes were not committed. The table gives the figures of the flow's
+global route stage. Setup is the estimate at global route, and
+utilization is that of the instances in the core's bounding box.
+
+=====  ===================================================  ===========  ==============  =========  =========  ======
+Run    Change                                               Overflow     Tightest area   Setup      Hold       Util.
+=====  ===================================================  ===========  ==============  =========  =========  ======
+r67    release 1.2, repeated                                3 edges, 3   104% at         +0.873 ns  +0.150 ns  39.85%
+                                                                         (552, 1,311)
+r70    no cell and no row in a 60 x 50 um box under the     8 edges, 8   103% at         +0.292 ns  +0.150 ns  39.63%
+       gate list channel                                                 (566, 1,339)
+r71    r70 and one site of padding either side of every     3 edges, 3   109% at         +0.740 ns  +0.150 ns  39.83%
+       cell in global placement                                          (331, 359)
+r72    the padding alone                                    20 edges,    114% at         +1.390 ns  +0.150 ns  40.09%
+                                                            21           (428, 235)
+=====  ===================================================  ===========  ==============  =========  =========  ======
+
+In r70 no edge stayed at the gate list mouth or the passage end, and the
+tightest area stayed at the mouth at 103%. Global placement changed
+enough to put three edges at C beside the clk_tx pin (x 1,470 to 1,490
+um, y 1,187 um), one at (1,842, 1,173) um and four in the south arm's
+west half at y 738 um, on met2 and met3, and setup at global route fell
+by 0.58 ns. In r71 both mouths and C were clean and three edges lay near
+the west edge, in the fetch unit's region (x 324 to 359 um, y 345 to 393
+um). The padding alone lengthened the wires from 5.70 m to 6.29 m and
+gave twenty edges. No run removed the overflow, so none is kept and the
+flow is unchanged.
+
+6.4 What stays open
+-------------------
+
+The overflow of r67 stays at three edges by one track each and stays in
+the sign-off's pending list. With the mouth box no edge stayed at the
+gate list channel in either run, but every change of the floorplan or of
+global placement moved a few tracks of overflow to another part of the
+block (C, the south arm, the west edge), as in r53 to r55. A fix must
+therefore add horizontal room where the buses run rather than clear one
+gcell. Widening the gate list channel was not tried. u_gcl_ram1 and
+u_desc_ram1 can move up to 175 um east before they reach the 200 um that
+the floorplan keeps beside C. Detailed routing, the ECO stage and
+sign-off were not run on r70 to r72, so they have no DRC count, no final
+timing and no clock figures.

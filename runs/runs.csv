@@ -68,3 +68,6 @@ r64,O,routed and ECO; r59 with the ptp_time pins over the passage (func 4.371 ns
 r65,O,routed and ECO; r59 with the pin buffer held at the clk_tx pin and the last-stage trim (func 3.907 ns; shift 4.348 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
 r66,O,routed and ECO; r65 without the trim (func 3.962 ns; shift 4.439 ns),51048,,,,,,,,,,1,1,,,r56_clock_roots.rst
 r67,O,GDS and whole sign-off from a clean checkout (release 1.2; SIGNOFF PASS; clock tree script and hand-off read-back failed),51048,,47.5,1.033,0.000,,,1.033,,0.123,3,3,0,115.0,r67_release.rst
+r70,O,global route; no cell and no row under the gate list channel (setup +0.292 ns by estimate),51048,,,,,,,,,,8,8,,5.5,route_overflow.rst
+r71,O,global route; r70 and one site of padding in global placement (setup +0.740 ns by estimate),51048,,,,,,,,,,3,3,,5.7,route_overflow.rst
+r72,O,global route; one site of padding in global placement (setup +1.390 ns by estimate),51048,,,,,,,,,,20,21,,8.3,route_overflow.rst
