@@ -129,7 +129,7 @@ module occ_monitor #(
       test_rise_time = $time;
       test_entries++;
       if (scan_clk !== 1'b0) flag("test_mode rose while scan_clk was high");
-      if (scan_en !== 1'b1) flag("test_mode rose with scan_en low");
+      if (scan_en !== 1'b0) flag("test_mode rose with scan_en high");
     end
   end
 
@@ -145,6 +145,11 @@ module occ_monitor #(
       end
       if (capture_open) close_capture();
     end
+  end
+
+  // scan_en stays low in mission mode (specification, section 5.4)
+  always @(scan_en or test_mode) begin
+    if (armed && test_mode === 1'b0 && scan_en !== 1'b0) flag("scan_en high in mission mode");
   end
 
   always @(negedge rst_n) begin

@@ -328,14 +328,17 @@ module occ_tb;
     wait_tx_cycles(draw(10, 20));
   endtask
 
-  // scan_en is already high, with scan_clk running or stopped
+  // test_mode rises with scan_en low while scan_clk is held low, and
+  // scan_en rises once the functional branches have stopped, before
+  // scan_clk runs again
   task automatic enter_test();
+    scan_run = 1'b0;
     in_scan_low_phase();
     test_mode = 1'b1;
-    if (!scan_run) begin
-      #(draw(500, 3 * SCAN_PERIOD));
-      scan_run = 1'b1;
-    end
+    #(draw(2 * TX_PERIOD, 3 * SCAN_PERIOD));
+    scan_en = 1'b1;
+    #(draw(500, 3 * SCAN_PERIOD));
+    scan_run = 1'b1;
   endtask
 
   // Shift for a number of scan_clk edges, with a reset (0 clk_tx, 1
@@ -357,30 +360,32 @@ module occ_tb;
     do @(posedge scan_clk); while (scan_edges < target);
   endtask
 
-  // Called just after the last shift edge. scan_en falls within
-  // that cycle, the next edges are triggers, and scan_clk may stop
-  // before the shift edges resume.
+  // Called just after the last shift edge. scan_en falls within that
+  // cycle and the next edges are triggers. scan_clk then stops until the
+  // capture pulses have ended (the sixth functional edge after the last
+  // trigger), because scan_en reaches every bank gate's test enable and
+  // a rise ahead of a capture pulse would open every bank for it.
   task automatic capture(int count, int idle_cycles);
     int target;
     #(draw(SCAN_EN_FIRST, SCAN_EN_LAST));
     scan_en = 1'b0;
     target  = scan_edges + count;
     wait (scan_edges == target);
-    if (idle_cycles > 0) begin
-      scan_run = 1'b0;
-      #(idle_cycles * SCAN_PERIOD);
-    end
-    #(draw(SCAN_EN_FIRST, SCAN_EN_LAST));
+    scan_run = 1'b0;
+    #((2 + idle_cycles) * SCAN_PERIOD + draw(SCAN_EN_FIRST, SCAN_EN_LAST));
     scan_en  = 1'b1;
     scan_run = 1'b1;
   endtask
 
-  // Leave test mode from shift, right after a shift edge
+  // Leave test mode from shift, right after a shift edge. scan_en falls
+  // in the high phase and test_mode in the low phase of the same scan_clk
+  // cycle, so no trigger comes between the last shift edge and the exit.
   task automatic exit_from_shift();
+    #(draw(SCAN_EN_FIRST, SCAN_HIGH - 500));
+    scan_en = 1'b0;
     in_scan_low_phase();
     test_mode = 1'b0;
     #(draw(500, 2 * SCAN_PERIOD));
-    scan_en = draw(0, 1);
     if (draw(0, 1)) scan_run = 1'b0;
   endtask
 
@@ -399,6 +404,12 @@ module occ_tb;
     #(draw(500, 2 * SCAN_PERIOD));
     if (draw(0, 1)) scan_run = 1'b1;
   endtask
+
+  // Test pin and reset changes, for the timing check reports
+  always @(rst_tx_n or rst_sys_n or test_mode or scan_en or armed) begin
+    if (armed) $display("pins at %0d ps: rst_tx_n %b rst_sys_n %b test_mode %b scan_en %b",
+                        $time, rst_tx_n, rst_sys_n, test_mode, scan_en);
+  end
 
   // ================================================================
   // Sequence
@@ -421,7 +432,7 @@ module occ_tb;
     scan_edges = 0;
     scan_run   = draw(0, 1);
     test_mode  = 1'b0;
-    scan_en    = draw(0, 1);
+    scan_en    = 1'b0;
     rst_tx_n   = 1'b0;
     rst_sys_n  = 1'b0;
     armed      = 1'b0;
@@ -456,9 +467,12 @@ module occ_tb;
 
       mission_resets();
 
-      #(draw(500, 5 * TX_PERIOD));
-      scan_en = 1'b1;
-      #(draw(500, 5 * TX_PERIOD));
+      // The rule's bad case raises scan_en ahead of test_mode
+      #(draw(500, 10 * TX_PERIOD));
+      if ($test$plusargs("mission_scan_en")) begin
+        scan_en = 1'b1;
+        #(draw(500, 5 * TX_PERIOD));
+      end
       enter_test();
       shift(draw(6, 10), -1);
 
