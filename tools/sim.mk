@@ -36,7 +36,9 @@ sim_fail = { grep -E '^$(2)|: FAIL' $(1) || true; test $(3) -eq 1 && grep -q '^$
 
 # Every seed gives the three clocks new phases and the mode changes new
 # offsets. The netlist runs each seed with and without flop delay, and
-# the RTL a few seeds as a cross-check of the testbench.
+# the RTL a few seeds as a cross-check of the testbench. Two bad cases
+# must fail: the faulty netlist, and a run that raises scan_en in
+# mission mode, which the testbench never does otherwise.
 OCC_SEEDS     ?= $(shell seq 1 32)
 OCC_RTL_SEEDS ?= 1 2 3 4
 OCC_FILES     := tb/occ_monitor.sv tb/occ_tb.sv
@@ -70,7 +72,12 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
 	done
-	echo "clock controller simulation passed, and failed on the faulty netlist"
+	log=$(SIM_DIR)/occ_bad/mission_scan_en.log; status=0; \
+	$(SIM) $(SIM_ZERO) +define+NETLIST --top occ_tb $(OCC_FILES) $(SIM_NETLIST) $(SIM_MODELS) +seed=1 +mission_scan_en \
+	  > $$log 2>&1 || status=$$?; \
+	$(call sim_fail,$$log,OCC FAIL,$$status); \
+	grep -m 1 'scan_en high in mission mode' $$log || { echo "$$log: scan_en in mission mode must fail"; exit 1; }
+	echo "clock controller simulation passed, and failed on the faulty netlist and on scan_en in mission mode"
 
 # ================================================================
 # Clock controllers with the layout's delays
@@ -81,8 +88,11 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 # Each file holds one value per arc, so max picks it at both corners.
 # The notifiers rest, because the testbench changes asynchronous inputs
 # at any phase of the functional clocks and the synchronizers' first
-# stages would turn to X. The timing checks are still written, and those
-# on the controllers' clock gates and muxes are listed.
+# stages would turn to X. The timing checks are still written. Those on
+# the controllers' gates and muxes are listed, and every miss on a clock
+# gate cell, the bank gate copies included, is put down to the reset or
+# test pin change ahead of it. A miss on a gate more than TIMED_REACTION
+# after such a change has no asynchronous cause and fails the target.
 TIMED_DIR     := $(SIM_DIR)/occ_timed
 TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
 TIMED_SEEDS   ?= $(shell seq 1 16)
@@ -90,6 +100,7 @@ TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
 TIMED_SDF     := $(TIMED_CORNERS:%=$(SDF_DIR)/txe_%.sdf)
 TIMED_BAD     := $(TIMED_DIR)/bad/txe.v
 TIMED_MODELS  := $(wildcard tb/models/*.v) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v
+TIMED_REACTION := 12111
 SIM_TIMED     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +define+TIMED +define+NETLIST \
                  +no_notifier
 
@@ -122,6 +133,22 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	echo "timing checks missed on the controllers' gates and muxes:"
 	cat $(TIMED_DIR)/*.tchk | grep -E 'u_occ_(tx|sys)\.u_(func_gate|scan_gate|mux)\.' || echo "none"
 	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    awk -v RUN=$${corner}_$$seed -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
+	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	  done; \
+	done > $(TIMED_DIR)/gate_misses.txt
+	echo "timing checks missed on clock gate cells, by owner and cause:"
+	awk '{ sub(/,/, "", $$10); print $$2, $$10 }' $(TIMED_DIR)/gate_misses.txt | sort | uniq -c
+	grep ': unexplained' $(TIMED_DIR)/gate_misses.txt > $(TIMED_DIR)/unexplained.txt || true
+	head -n 40 $(TIMED_DIR)/unexplained.txt
+	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    awk -v RUN=$${corner}_$$seed -v REACTION=0 -f tools/clock_gate_misses.awk \
+	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	  done; \
+	done | grep -q ': unexplained' || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
+	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
 	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
 	    -sdf max:occ_tb.dut=$(TIMED_DIR)/bad/txe_$$corner.sdf +seed=1 > $$log 2>&1 || status=$$?; \
@@ -129,6 +156,10 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
 	done
+	if test -s $(TIMED_DIR)/unexplained.txt; then \
+	  echo "$$(wc -l < $(TIMED_DIR)/unexplained.txt) missed checks on clock gates with no reset or test pin change ahead"; \
+	  exit 1; \
+	fi
 	echo "clock controller simulation with delays passed, and failed on the faulty netlist"
 
 # ================================================================
