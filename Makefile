@@ -603,6 +603,14 @@ merge_copies_bad:
 ci:
 	bash scripts/run_ci.sh
 
+# Capture states of the gated bank simulation, written from the routed
+# netlist's enable logic and committed, so that make signoff needs no
+# solver. Rerun when the RTL or the layout changes the enables.
+.PHONY: gate_bank_states
+gate_bank_states: $(TIMED_NETLIST) $(GATE_CHAINS)
+	python3 scripts/capture_states.py --netlist $(TIMED_NETLIST) --chains $(GATE_CHAINS) \
+	  --liberty $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib --out $(GATE_STATES)
+
 # Testbench at another queue count or on another RTL folder, outside
 # sign-off: cases and an RTL copy with that NUM_QUEUES go to the build folder
 BENCH_QUEUES ?= 8

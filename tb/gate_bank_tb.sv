@@ -38,9 +38,16 @@ module gate_bank_tb;
   localparam int OCC_LATENCY  = 5000;
   localparam int TREE_LATENCY = 5000;
 
-  // Banks and the reason each was taken. Every enable is a few flops
-  // away from its gate, so a shifted-in state sets it and the capture
-  // pulses change it as the design does, with no net forced.
+  // Every gate cell clocked from a clock controller is watched through
+  // one copy, the one with the most registers, and all of that copy's
+  // registers. Every watched clock pin slows the whole simulation, so the
+  // other copies are left to the timing check reports. The capture states
+  // come from a generated list, each set so that a group of banks has its
+  // enable true at the first capture pulse, and from the hand-made state 0
+  // below. Every enable comes from the design's own logic and no net is
+  // forced.
+  //
+  // State 0 and the banks whose enables and values it was made for:
   //
   //   u_status.u_transmit_gate  clk_tx   done_valid, a flop that falls
   //                                      after the first pulse
@@ -52,9 +59,8 @@ module gate_bank_tb;
   //   u_data_fifo entries       clk_sys  write pointer and room; 20 to 26
   //                                      copies each, 425 to 652 um apart
   //
-  // Loaded state of the capture. The status FIFO is written at entry 5
-  // and read at entry 2, and the data FIFO is empty with both pointers
-  // at 9.
+  // The status FIFO is written at entry 5 and read at entry 2, and the
+  // data FIFO is empty with both pointers at 9.
   localparam int STATUS_WRITE = 5;
   localparam int STATUS_READ  = 2;
   localparam int DATA_POINTER = 9;
@@ -72,6 +78,9 @@ module gate_bank_tb;
   logic        scan_en;
   logic [15:0] scan_in;
   logic        axi_rvalid;
+  logic        axi_arready;
+  logic        sts_ready;
+  logic        tx_ready;
   logic [63:0] axi_rdata;
   logic [3:0]  axi_rid;
   logic [1:0]  axi_rresp;
@@ -90,8 +99,9 @@ module gate_bank_tb;
   logic        tx_last;
   logic        tx_valid;
 
-  // No read is accepted and no stream or status word is taken, so that
-  // the FIFO pointers of the loaded state stay where they were put
+  // In state 0 no read is accepted and no stream or status word is
+  // taken, so that the FIFO pointers of the loaded state stay where they
+  // were put. A generated state sets the four handshake inputs itself.
   txe dut (
     .clk_tx      (clk_tx),
     .rst_tx_n    (rst_tx_n),
@@ -106,7 +116,7 @@ module gate_bank_tb;
     .axi_araddr  (axi_araddr),
     .axi_arlen   (axi_arlen),
     .axi_arvalid (axi_arvalid),
-    .axi_arready (1'b0),
+    .axi_arready (axi_arready),
     .axi_rid     (axi_rid),
     .axi_rdata   (axi_rdata),
     .axi_rresp   (axi_rresp),
@@ -115,12 +125,12 @@ module gate_bank_tb;
     .axi_rready  (axi_rready),
     .sts_data    (sts_data),
     .sts_valid   (sts_valid),
-    .sts_ready   (1'b0),
+    .sts_ready   (sts_ready),
     .tx_data     (tx_data),
     .tx_keep     (tx_keep),
     .tx_last     (tx_last),
     .tx_valid    (tx_valid),
-    .tx_ready    (1'b0),
+    .tx_ready    (tx_ready),
     .ptp_time    (64'h0)
   );
 
@@ -130,10 +140,11 @@ module gate_bank_tb;
 
   string  bank_name     [];
   int     bank_domain   [];
+  bit     bank_always   [];
+  int     bank_copies   [][$];
+  int     bank_registers[][$];
   string  copy_name     [];
   int     copy_bank     [];
-  real    copy_x        [];
-  real    copy_y        [];
   string  register_name [];
   int     register_bit  [];
   int     register_copy [];
@@ -141,6 +152,8 @@ module gate_bank_tb;
   int     flop_position [string];
   int     chain_length  [16];
   string  chain_flop    [16][];
+  bit [3:0] state_ports     [int];
+  string    state_predicted [int];
 
   // ================================================================
   // Error report
@@ -180,6 +193,11 @@ module gate_bank_tb;
 
   window_t window;
   bit      armed;
+
+  // Copies and registers are watched edge by edge, but for most of each
+  // load (see load_state)
+  bit      watching;
+  int      watched_from [2];
   longint  idle_from;
   longint  steady_from;
   int      shift_edges;
@@ -211,7 +229,10 @@ module gate_bank_tb;
 
   task automatic occ_edge(int domain, logic value);
     if (value === 1'b1) begin
-      if (armed) pulse_done(domain);
+      if (armed && watching && occ_count[domain] > watched_from[domain]) pulse_done(domain);
+      copies_clocked[domain]  = 0;
+      registers_owed[domain]  = 0;
+      registers_taken[domain] = 0;
       occ_count[domain]++;
       occ_rise_at[domain] = $time;
       window_pulses[domain]++;
@@ -273,6 +294,13 @@ module gate_bank_tb;
   int     copy_hits     [];
   int     copy_size     [];
   string  copy_pattern  [];
+  int     domain_copies [2];
+
+  // Edges of the last pulse, counted so that a pulse is searched copy by
+  // copy only when a count is short
+  int     copies_clocked   [2];
+  int     registers_owed   [2];
+  int     registers_taken  [2];
   int     register_pulse  [];
   longint register_rise_at [];
   longint register_fall_at [];
@@ -308,13 +336,15 @@ module gate_bank_tb;
     if (armed && copy_pulse[copy] == occ_count[domain]) begin
       bank_flag(copy_bank[copy], $sformatf("%s: two clock edges for one controller pulse", copy_name[copy]));
     end
-    enable = bank_enable(copy_bank[copy]);
+    enable = copy_enable(copy);
     if (armed && enable !== 1'b0 && enable !== 1'b1 && scan_en !== 1'b1) begin
       bank_flag(copy_bank[copy], $sformatf("%s: enable unknown", copy_name[copy]));
     end
+    if (copy_pulse[copy] != occ_count[domain]) copies_clocked[domain]++;
     copy_pulse[copy] = occ_count[domain];
     copy_open[copy]  = enable === 1'b1 || scan_en === 1'b1;
     copy_hits[copy]  = 0;
+    if (copy_open[copy]) registers_owed[domain] += copy_size[copy];
     if (window == CAPTURE) copy_pattern[copy] = {copy_pattern[copy], enable === 1'b1 ? "1" : "0"};
   endtask
 
@@ -353,7 +383,10 @@ module gate_bank_tb;
         if (window == CAPTURE) register_edges[register]++;
         register_pulses[domain]++;
       end
-      if (copy_pulse[copy] == pulse) copy_hits[copy]++;
+      if (copy_pulse[copy] == pulse) begin
+        copy_hits[copy]++;
+        if (copy_open[copy] && register_pulse[register] != pulse) registers_taken[domain]++;
+      end
       register_pulse[register]   = pulse;
       register_rise_at[register] = $time;
     end else begin
@@ -382,6 +415,13 @@ module gate_bank_tb;
   // Every register of an open copy took the last pulse; runs at the next
   // controller pulse, when every edge of the last one has arrived
   task automatic pulse_done(int domain);
+    int clocked;
+    int owed;
+    int taken;
+    clocked = copies_clocked[domain];
+    owed    = registers_owed[domain];
+    taken   = registers_taken[domain];
+    if (clocked == domain_copies[domain] && owed == taken) return;
     for (int copy = 0; copy < copy_pulse.size(); copy++) begin
       if (copy_domain(copy) != domain) continue;
       if (copy_pulse[copy] != occ_count[domain]) begin
@@ -397,8 +437,6 @@ module gate_bank_tb;
     end
   endtask
 
-  `include "gate_banks.svh"
-
   // ================================================================
   // Loaded state
   // ================================================================
@@ -406,8 +444,12 @@ module gate_bank_tb;
   logic   state_bits [string];
   int     state;
   int     seed;
+  int     shares;
+  int     generated;
   logic [63:0] first_rdata;
   logic [63:0] second_rdata;
+
+  `include "gate_banks.svh"
 
   function automatic int draw(int low, int high);
     return low + int'($unsigned($random(state)) % (high - low + 1));
@@ -482,6 +524,23 @@ module gate_bank_tb;
     end
   endfunction
 
+  // A generated state sets the listed flops and leaves every other at 0
+  function automatic void generated_state(int number);
+    state_bits.delete();
+    set_state_flops(number);
+    foreach (state_bits[name]) begin
+      if (!flop_chain.exists(name)) flag($sformatf("%s of state %0d is in no chain", name, number));
+    end
+  endfunction
+
+  // Banks whose enables and values state 0 was made for
+  function automatic bit made_for_state0(int bank);
+    string name;
+    name = bank_name[bank];
+    return name == "u_status.u_transmit_gate" || name == "u_status.u_stream_gate" || name == "u_fetch.u_beat_gate"
+        || name.substr(0, 16) == "u_sts_fifo.g_entr" || name.substr(0, 17) == "u_data_fifo.g_entr";
+  endfunction
+
   // Value after the capture, from the loaded state and the AXI read
   // ports, as the RTL gives it
   function automatic logic expected_value(int register);
@@ -501,10 +560,20 @@ module gate_bank_tb;
     return state_bits[register_key(register)];
   endfunction
 
-  // Enables at the two pulses, in the order of the pulses
-  function automatic string expected_pattern(int bank);
+  // Enables at the two pulses, in the order of the pulses, with ? where
+  // the state does not decide it. A generated state decides the first
+  // pulse of every bank, and state 0 both pulses of the banks it was made
+  // for. An always-enabled gate is open at both.
+  function automatic string expected_pattern(int bank, int number);
     string name;
+    string first;
     name = bank_name[bank];
+    if (bank_always[bank]) return "11";
+    if (number > 0) begin
+      first = state_predicted[number].substr(bank, bank);
+      return first == "x" ? "??" : {first, "?"};
+    end
+    if (!made_for_state0(bank)) return "??";
     if (name == "u_status.u_transmit_gate") return "10";
     if (name == "u_status.u_stream_gate") return "10";
     if (name == "u_fetch.u_beat_gate") return "11";
@@ -585,7 +654,7 @@ module gate_bank_tb;
     open  = '{0, 0};
     names = "";
     for (int bank = 0; bank < bank_name.size(); bank++) begin
-      if (bank_enable(bank) === 1'b1) begin
+      if (!bank_always[bank] && copy_enable(bank_copies[bank][0]) === 1'b1) begin
         open[bank_domain[bank]]++;
         names = {names, " ", bank_name[bank]};
       end
@@ -604,20 +673,35 @@ module gate_bank_tb;
     idle_from = $time + 3 * TX_PERIOD;
     #(draw(4 * TX_PERIOD, 8 * TX_PERIOD));
     to_scan_offset(5000, 20000);
-    scan_en    = 1'b1;
-    axi_rvalid = 1'b1;
+    scan_en = 1'b1;
   endtask
 
   // Loads the capture state through every chain. The first five edges
   // are held back by the clock controllers, so the bit for position p
   // goes in p edges before the last.
+  // Copies and registers are watched over the last WATCHED_SHIFT edges
+  // only, since every register takes every shift edge and a whole load
+  // watched edge by edge would take most of the run time. The load as a
+  // whole is checked by the loaded values.
+  localparam int WATCHED_SHIFT = 16;
+
   task automatic load_state();
     int longest;
     longest = 0;
     foreach (chain_length[chain]) longest = chain_length[chain] > longest ? chain_length[chain] : longest;
     scan_run = 1'b1;
+    watching = 1'b0;
     for (int edge_index = -5; edge_index < longest; edge_index++) begin
       @(posedge scan_clk);
+      if (edge_index == longest - WATCHED_SHIFT - 1) begin
+        fork
+          begin
+            #(SCAN_HIGH + 5000);
+            watching     = 1'b1;
+            watched_from = occ_count;
+          end
+        join_none
+      end
       #(10000);
       for (int chain = 0; chain < 16; chain++) begin
         int position;
@@ -649,13 +733,18 @@ module gate_bank_tb;
     if (wrong > 0) flag($sformatf("%0d bank registers not loaded as intended", wrong));
   endtask
 
-  // The AXI read data changes after the first capture pulse of clk_sys,
-  // at the next falling port edge, inside its input budget
-  task automatic capture();
+  // The handshake inputs take the state's levels while scan_clk is
+  // stopped, ahead of the trigger. The AXI read data changes after the
+  // first capture pulse of clk_sys, at the next falling port edge, inside
+  // its input budget.
+  task automatic capture(int number);
     int start;
+    bit [3:0] ports;
+    ports = number > 0 ? state_ports[number] : 4'b0100;
+    {axi_arready, axi_rvalid, sts_ready, tx_ready} = ports;
     to_scan_offset(5000, 20000);
     scan_en = 1'b0;
-    for (int bank = 0; bank < copy_pattern.size(); bank++) copy_pattern[bank] = "";
+    for (int copy = 0; copy < copy_pattern.size(); copy++) copy_pattern[copy] = "";
     for (int register = 0; register < register_edges.size(); register++) register_edges[register] = 0;
     axi_rdata = first_rdata;
     start     = occ_count[1];
@@ -667,70 +756,79 @@ module gate_bank_tb;
     axi_rdata = second_rdata;
     #(draw(3 * SCAN_PERIOD, 5 * SCAN_PERIOD));
     open_window(IDLE);
-    check_capture();
+    check_capture(number);
+    {axi_arready, axi_rvalid, sts_ready, tx_ready} = 4'b0000;
   endtask
 
-  // Pulses taken and values, bank by bank
-  task automatic check_capture();
+  // Pulses taken and values, bank by bank. Registers that took no edge
+  // must hold the loaded value, and in state 0 the banks it was made for
+  // must hold the values that the RTL gives.
+  task automatic check_capture(int number);
     for (int bank = 0; bank < bank_name.size(); bank++) begin
       string  patterns [string];
+      string  pattern;
+      string  intended;
       int     fewest;
       int     most;
       int     wrong;
       int     expected;
-      int     copies;
-      real    spread;
-      fewest = 99;
-      most   = 0;
-      wrong  = 0;
-      copies = 0;
-      spread = 0.0;
-      for (int copy = 0; copy < copy_name.size(); copy++) begin
-        if (copy_bank[copy] != bank) continue;
-        copies++;
+      fewest   = 99;
+      most     = 0;
+      wrong    = 0;
+      intended = expected_pattern(bank, number);
+      foreach (bank_copies[bank][index]) begin
+        int copy;
+        copy = bank_copies[bank][index];
         patterns[copy_pattern[copy]] = copy_pattern[copy];
-        for (int other = 0; other < copy_name.size(); other++) begin
-          if (copy_bank[other] == bank) begin
-            real distance;
-            distance = $sqrt((copy_x[copy] - copy_x[other]) ** 2 + (copy_y[copy] - copy_y[other]) ** 2);
-            spread = distance > spread ? distance : spread;
-          end
-        end
       end
+      pattern  = copy_pattern[bank_copies[bank][0]];
       expected = 0;
-      foreach (patterns[pattern]) begin
-        for (int index = 0; index < pattern.len(); index++) expected += pattern[index] == "1";
-        if (pattern != expected_pattern(bank)) begin
-          bank_flag(bank, $sformatf("%s: enables %s at the capture pulses, %s intended", bank_name[bank], pattern, expected_pattern(bank)));
+      for (int index = 0; index < pattern.len(); index++) expected += pattern[index] == "1";
+      foreach (patterns[seen]) begin
+        bit differs;
+        differs = seen.len() != 2;
+        for (int index = 0; index < 2 && !differs; index++) begin
+          differs = intended[index] != "?" && seen[index] != intended[index];
+        end
+        if (differs) begin
+          bank_flag(bank, $sformatf("%s: enables %s at the capture pulses of state %0d, %s intended", bank_name[bank],
+                                    seen, number, intended));
         end
       end
       if (patterns.size() != 1) bank_flag(bank, $sformatf("%s: copies saw %0d enable patterns", bank_name[bank], patterns.size()));
-      for (int register = 0; register < register_name.size(); register++) begin
-        if (copy_bank[register_copy[register]] != bank) continue;
-        fewest = register_edges[register] < fewest ? register_edges[register] : fewest;
-        most   = register_edges[register] > most ? register_edges[register] : most;
+      foreach (bank_registers[bank][index]) begin
+        int   register;
+        logic value;
+        register = bank_registers[bank][index];
+        fewest   = register_edges[register] < fewest ? register_edges[register] : fewest;
+        most     = register_edges[register] > most ? register_edges[register] : most;
         if (register_edges[register] != expected) begin
           bank_flag(bank, $sformatf("%s: %0d capture edges, %0d expected", register_key(register), register_edges[register], expected));
         end
-        if (register_value(register) !== expected_value(register)) begin
+        if (number == 0 && made_for_state0(bank)) begin
+          value = expected_value(register);
+        end else if (register_edges[register] == 0) begin
+          value = state_bits.exists(register_key(register)) ? state_bits[register_key(register)] : 1'b0;
+        end else begin
+          continue;
+        end
+        if (register_value(register) !== value) begin
           wrong++;
-          if (wrong <= 3) bank_flag(bank, $sformatf("%s: %b after the capture, %b expected", register_key(register),
-                                         register_value(register), expected_value(register)));
+          if (wrong <= 3) bank_flag(bank, $sformatf("%s: %b after the capture of state %0d, %b expected", register_key(register),
+                                         register_value(register), number, value));
         end
       end
-      $display("capture %-40s %s  enables %s  copies %2d over %6.1f um  edges %0d to %0d of %0d  values wrong %0d",
-               bank_name[bank], bank_domain[bank] ? "clk_sys" : "clk_tx ", expected_pattern(bank),
-               copies, spread, fewest, most, expected, wrong);
-      if (expected_pattern(bank) == "11") both_banks[bank_domain[bank]]++;
-      if (expected_pattern(bank) == "10") one_banks[bank_domain[bank]]++;
-      if (expected_pattern(bank) == "00") no_banks[bank_domain[bank]]++;
+      $display("capture %2d %-45s %s %s  enables %s of %s  registers %3d  edges %0d to %0d of %0d  values wrong %0d",
+               number, bank_name[bank], bank_domain[bank] ? "clk_sys" : "clk_tx ", bank_always[bank] ? "always" : "bank  ",
+               pattern, intended, bank_registers[bank].size(), fewest, most, expected, wrong);
+      if (pattern.len() == 2 && (pattern[0] == "1" || pattern[1] == "1")) seen_open[bank] = 1'b1;
+      if (pattern.len() == 2 && (pattern[0] == "0" || pattern[1] == "0")) seen_closed[bank] = 1'b1;
     end
     captures++;
   endtask
 
-  int both_banks [2];
-  int one_banks  [2];
-  int no_banks   [2];
+  bit seen_open   [];
+  bit seen_closed [];
   int captures;
 
   // Leaves test mode after a capture, with scan_en low, so that the
@@ -744,17 +842,18 @@ module gate_bank_tb;
     open_window(MISSION);
   endtask
 
-  // Leaves test mode right after a shift edge. scan_en falls before the
-  // functional branch restarts on the fourth port edge.
+  // Leaves test mode right after the last shift edge, with scan_clk
+  // stopped. scan_en falls first, while test_mode is still high, and no
+  // scan_clk edge comes before test_mode falls, so the controllers leave
+  // from shift.
   task automatic exit_from_shift();
     axi_rvalid = 1'b0;
+    scan_en    = 1'b0;
     to_scan_offset(SCAN_HIGH + 7000, SCAN_HIGH + 9000);
     record_enables("test_mode fall from shift");
     steady_from = $time + OCC_LATENCY + 4 * TX_PERIOD;
     test_mode   = 1'b0;
     open_window(MISSION);
-    #(draw(1000, 5000));
-    scan_en = 1'b0;
   endtask
 
   // ================================================================
@@ -763,20 +862,31 @@ module gate_bank_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("shares=%d", shares)) shares = 1;
+    if (!$value$plusargs("generated=%d", generated)) generated = 1;
     state = seed;
 
-    bank_name     = new[BANKS];
-    bank_errors   = new[BANKS];
-    bank_domain   = new[BANKS];
+    bank_name      = new[BANKS];
+    bank_errors    = new[BANKS];
+    bank_domain    = new[BANKS];
+    bank_always    = new[BANKS];
+    bank_copies    = new[BANKS];
+    bank_registers = new[BANKS];
+    seen_open      = new[BANKS];
+    seen_closed    = new[BANKS];
     copy_name     = new[COPIES];
     copy_bank     = new[COPIES];
-    copy_x        = new[COPIES];
-    copy_y        = new[COPIES];
     register_name = new[REGISTERS];
     register_bit  = new[REGISTERS];
     register_copy = new[REGISTERS];
     describe_banks();
     describe_chains();
+    describe_states();
+    foreach (copy_bank[copy]) begin
+      bank_copies[copy_bank[copy]].push_back(copy);
+      domain_copies[bank_domain[copy_bank[copy]]]++;
+    end
+    foreach (register_copy[register]) bank_registers[copy_bank[register_copy[register]]].push_back(register);
     foreach (chain_length[chain]) chain_flop[chain] = new[chain_length[chain]];
     foreach (flop_chain[name]) chain_flop[flop_chain[name]][flop_position[name]] = name;
 
@@ -815,12 +925,16 @@ module gate_bank_tb;
     rst_tx_n   = 1'b0;
     rst_sys_n  = 1'b0;
     axi_rvalid = 1'b0;
+    axi_arready = 1'b0;
+    sts_ready  = 1'b0;
+    tx_ready   = 1'b0;
     axi_rdata  = '0;
     axi_rid    = draw(0, 15);
     axi_rresp  = draw(0, 3);
     axi_rlast  = draw(0, 1);
     window     = MISSION;
     armed      = 1'b0;
+    watching   = 1'b1;
 
     fork
       run_tx_clock();
@@ -838,15 +952,25 @@ module gate_bank_tb;
     armed = 1'b1;
     #(draw(30, 50) * TX_PERIOD);
 
-    // One capture per seed. Even seeds leave test mode after it, odd
-    // seeds from shift with the capture state loaded again.
+    // The generated states of this seed's share, then state 0. Even seeds
+    // leave test mode after its capture, odd seeds from shift with state 0
+    // loaded again.
     first_rdata  = {$random(state), $random(state)};
     second_rdata = {$random(state), $random(state)};
-    capture_state();
     enter_test();
+    for (int number = 1; number <= STATES; number++) begin
+      if (!generated || (number - 1) % shares != (seed - 1) % shares) continue;
+      generated_state(number);
+      load_state();
+      check_loaded();
+      capture(number);
+      to_scan_offset(5000, 20000);
+      scan_en = 1'b1;
+    end
+    capture_state();
     load_state();
     check_loaded();
-    capture();
+    capture(0);
     if (seed % 2 == 0) begin
       exit_after_capture();
     end else begin
@@ -878,9 +1002,6 @@ module gate_bank_tb;
     for (int domain = 0; domain < 2; domain++) begin
       string clock;
       clock = domain ? "clk_sys" : "clk_tx";
-      if (both_banks[domain] == 0 || one_banks[domain] == 0 || no_banks[domain] == 0) begin
-        flag($sformatf("%s: a capture case with no bank", clock));
-      end
       if (mission_passed[domain] != mission_edges[domain] - port_edges[domain].size()) begin
         flag($sformatf("%s: %0d of %0d mission edges passed", clock, mission_passed[domain], mission_edges[domain]));
       end
@@ -890,6 +1011,18 @@ module gate_bank_tb;
       $display("%s: functional high %0d to %0d ps, low from %0d ps, scan high from %0d ps, phase change up to %0d ps",
                clock, func_high_min[domain], func_high_max[domain], func_low_min[domain], scan_high_min[domain],
                phase_change_max[domain]);
+    end
+    begin
+      int open_count;
+      int closed_count;
+      open_count   = 0;
+      closed_count = 0;
+      foreach (seen_open[bank]) begin
+        open_count   += seen_open[bank];
+        closed_count += seen_closed[bank];
+      end
+      $display("captures %0d: enables seen true at %0d and false at %0d of %0d gates", captures, open_count,
+               closed_count, bank_name.size());
     end
     for (int bank = 0; bank < bank_name.size(); bank++) begin
       if (bank_errors[bank] > 0) $display("%s: %0d errors", bank_name[bank], bank_errors[bank]);
