@@ -210,47 +210,58 @@ four_state_sim: $(SIM_NETLIST) $(FOUR_STATE_BAD)
 # Gated banks with the layout's delays
 # ================================================================
 
-# The routed netlist and SDF of the clock controller runs, with a
-# capture state shifted in through every chain. The table of banks, gate
-# copies, registers and chain positions is written from the netlist and
-# the chain list. Each corner runs in its own process with SIM_THREADS
-# threads. Even seeds leave test mode after the capture and odd seeds
-# from shift. A missed timing check on any gate copy or register of the
-# banks fails the run.
+# The routed netlist and SDF of the clock controller runs, with capture
+# states shifted in through every chain: the generated states of
+# GATE_STATES, shared out over the seeds of each corner, and state 0 of
+# the testbench in every seed. The table of gates, watched copies,
+# registers, chain positions and states is written from the netlist, the
+# chain list and the state list. Every run has its own process with
+# GATE_THREADS threads. Even seeds leave test mode after the last capture
+# and odd seeds from shift. Over the seeds of a corner every bank's
+# enable must be seen true and false at a capture pulse, and with one
+# seed alone it must not. A missed timing check on any gate copy or
+# register of the banks fails the target.
 GATE_DIR     := $(SIM_DIR)/gate_bank
 GATE_SEEDS   ?= 1 2
+GATE_THREADS ?= 1
 GATE_CHAINS  ?= $(RESULTS)/scan_chains.txt
 GATE_DEF     ?= $(RESULTS)/6_final.def
-GATE_BANKS   := u_status.u_transmit_gate u_status.u_stream_gate u_fetch.u_beat_gate \
-                $(foreach entry,0 1 2 3 4 5 6 7,u_sts_fifo.g_entry[$(entry)].u_entry_gate) \
-                $(foreach entry,$(shell seq 0 15),u_data_fifo.g_entry[$(entry)].u_entry_gate)
+GATE_STATES  ?= tests/cases/gate_bank_states.txt
 GATE_TABLE   := $(GATE_DIR)/gate_banks.svh
 GATE_BAD     := $(GATE_DIR)/bad/txe.v
 GATE_FILES   := tb/gate_bank_tb.sv
+SIM_GATE     := poppy sim --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) +define+TIMED +define+NETLIST \
+                +no_notifier
 
-# Faults of the bad case: a far copy of the transmit record's gate tied
-# open, and a data FIFO entry 4 register clocked ahead of its gate copy
-GATE_TIED    := u_status.u_transmit_gate.u_cell_copy3
-GATE_MOVED   := u_data_fifo.storage[300]
+# Faults of the bad case: the watched copy of the transmit record's gate
+# tied open, and the first watched register of data FIFO entry 4 clocked
+# ahead of its gate copy
 GATE_FAILING := u_status.u_transmit_gate 'u_data_fifo.g_entry[4].u_entry_gate'
 
-$(GATE_TABLE): $(TIMED_NETLIST) $(GATE_CHAINS) $(GATE_DEF) scripts/gate_banks.py scripts/scan_chains.py
+# Cells of a later layout, which the table must take apart from the banks:
+# an always-enabled gate ahead of the ungated registers of one u_select
+# clock leaf, and a clock buffer ahead of a bank gate copy
+GATE_ALWAYS  := $(GATE_DIR)/always/txe.v
+GATE_LEAF    := u_select.level1_queue[0]
+
+$(GATE_TABLE): $(TIMED_NETLIST) $(GATE_CHAINS) $(GATE_DEF) $(GATE_STATES) scripts/gate_banks.py scripts/scan_chains.py
 	mkdir -p $(@D)
 	python3 scripts/gate_banks.py --netlist $(TIMED_NETLIST) --chains $(GATE_CHAINS) --def $(GATE_DEF) \
-	  $(foreach bank,$(GATE_BANKS),--bank '$(bank)') --include $@.new --names $(GATE_DIR)/instances.txt \
+	  --states $(GATE_STATES) --include $@.new --names $(GATE_DIR)/instances.txt --watched $(GATE_DIR)/watched.txt \
 	  > $(GATE_DIR)/banks.txt
-	cat $(GATE_DIR)/banks.txt
+	tail -n 1 $(GATE_DIR)/banks.txt
 	mv $@.new $@
 
-$(GATE_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/gate_bank_bad/make_case.py
+$(GATE_BAD): $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) tests/cases/gate_bank_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/gate_bank_bad/make_case.py --netlist $< --out $@ \
-	  --tie-gate '$(GATE_TIED)' --move-clock '$(GATE_MOVED)' \
+	  --tie-gate "$$(awk '$$1 == "u_status.u_transmit_gate" { print $$2 }' $(GATE_DIR)/watched.txt)" \
+	  --move-clock "$$(awk '$$1 == "u_data_fifo.g_entry[4].u_entry_gate" { print $$3 }' $(GATE_DIR)/watched.txt)" \
 	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
 
-# gate_run NETLIST SDF LOG SEED
-gate_run = status=0; $(SIM_TIMED) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES) $(1) $(TIMED_MODELS) \
-           -sdf max:gate_bank_tb.dut=$(2) -tchk_report $(3:.log=.tchk) +seed=$(4) > $(3) 2>&1 || status=$$?; \
+# gate_run NETLIST SDF LOG SEED PLUSARGS
+gate_run = status=0; $(SIM_GATE) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES) $(1) $(TIMED_MODELS) \
+           -sdf max:gate_bank_tb.dut=$(2) -tchk_report $(3:.log=.tchk) +seed=$(4) $(5) > $(3) 2>&1 || status=$$?; \
            echo $$status > $(3:.log=.status)
 
 .PHONY: gate_bank_timed_sim
@@ -258,23 +269,44 @@ gate_run = status=0; $(SIM_TIMED) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES
 gate_bank_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) $(GATE_BAD)
 	rm -f $(GATE_DIR)/*.log $(GATE_DIR)/*.tchk $(GATE_DIR)/*.status $(GATE_DIR)/bad/*.log $(GATE_DIR)/bad/*.status
 	for corner in $(TIMED_CORNERS); do \
-	  { for seed in $(GATE_SEEDS); do \
-	      $(call gate_run,$(TIMED_NETLIST),$(SDF_DIR)/txe_$$corner.sdf,$(GATE_DIR)/$${corner}_$$seed.log,$$seed); \
-	    done; \
-	    $(call gate_run,$(GATE_BAD),$(GATE_DIR)/bad/txe_$$corner.sdf,$(GATE_DIR)/bad/$$corner.log,2); } & \
+	  for seed in $(GATE_SEEDS); do \
+	    { $(call gate_run,$(TIMED_NETLIST),$(SDF_DIR)/txe_$$corner.sdf,$(GATE_DIR)/$${corner}_$$seed.log,$$seed,+shares=$(words $(GATE_SEEDS))); } & \
+	  done; \
 	done; \
 	wait
-	cat $(GATE_DIR)/banks.txt
+	for corner in $(TIMED_CORNERS); do \
+	  { $(call gate_run,$(GATE_BAD),$(GATE_DIR)/bad/txe_$$corner.sdf,$(GATE_DIR)/bad/$$corner.log,2,+generated=0); } & \
+	done; \
+	wait
+	tail -n 1 $(GATE_DIR)/banks.txt
 	for corner in $(TIMED_CORNERS); do \
 	  for seed in $(GATE_SEEDS); do \
 	    log=$(GATE_DIR)/$${corner}_$$seed.log; status=$$(cat $(GATE_DIR)/$${corner}_$$seed.status); \
 	    $(call sdf_whole,$$log); \
 	    $(call sim_pass,$$log,GATE BANK PASS,$$status); \
 	    test -f $(GATE_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
-	    grep -h '^capture .* enables \(11\|10\)\|^test_mode\|^clk_' $$log | sed "s/^/$$corner $$seed /"; \
+	    grep -h '^test_mode\|^clk_\|^captures' $$log | sed "s/^/$$corner $$seed /"; \
 	  done; \
 	done
 	echo "$$(grep -l '^GATE BANK PASS' $(GATE_DIR)/*.log | wc -l) runs passed"
+	for corner in $(TIMED_CORNERS); do \
+	  python3 scripts/gate_bank_cover.py --states $(GATE_STATES) --label "$$corner: " $(GATE_DIR)/$${corner}_*.log; \
+	  status=0; python3 scripts/gate_bank_cover.py --states $(GATE_STATES) --label "$$corner, seed $(firstword $(GATE_SEEDS)) alone: " \
+	    $(GATE_DIR)/$${corner}_$(firstword $(GATE_SEEDS)).log > $(GATE_DIR)/cover_one_$$corner.txt || status=$$?; \
+	  head -n 3 $(GATE_DIR)/cover_one_$$corner.txt; \
+	  test $$status -eq 1 && grep -q 'enable never true' $(GATE_DIR)/cover_one_$$corner.txt \
+	    || { echo "one seed's states alone must leave banks unseen"; exit 1; }; \
+	done
+	mkdir -p $(GATE_DIR)/always
+	python3 tests/cases/gate_bank_always/make_case.py --netlist $(TIMED_NETLIST) --out $(GATE_ALWAYS) --leaf '$(GATE_LEAF)' \
+	  --copy "$$(awk '$$1 == "u_status.u_transmit_gate" { print $$2 }' $(GATE_DIR)/watched.txt)"
+	python3 scripts/gate_banks.py --netlist $(GATE_ALWAYS) --chains $(GATE_CHAINS) --states $(GATE_STATES) \
+	  --include $(GATE_DIR)/always/gate_banks.svh --names $(GATE_DIR)/always/instances.txt \
+	  --watched $(GATE_DIR)/always/watched.txt > $(GATE_DIR)/always/banks.txt
+	grep '^always ' $(GATE_DIR)/always/banks.txt
+	banks=$$(tail -n 1 $(GATE_DIR)/banks.txt | cut -d ' ' -f 1); \
+	tail -n 1 $(GATE_DIR)/always/banks.txt | grep "^$$banks banks and 1 always-enabled gates" \
+	  || { echo "the table must keep $$banks banks and take the always-enabled gate apart"; exit 1; }
 	echo "timing checks missed on the banks' gate copies and registers:"
 	awk -F '\t' 'NR == FNR { bank["gate_bank_tb.dut." $$0]; next } FNR > 1 && ($$2 in bank)' \
 	  $(GATE_DIR)/instances.txt $(GATE_DIR)/*.tchk > $(GATE_DIR)/missed.txt
