@@ -11,6 +11,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
@@ -25,6 +26,9 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds the RTL files")
     parser.add_argument("--queues", type=int, help="NUM_QUEUES given to the copy of the top, 4 to 8")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "bench"))
+    parser.add_argument("--netlist", help="gate-level netlist of the top to run in place of the RTL")
+    parser.add_argument("--seeds", type=int, nargs="+", help="random start states: every variable and flop "
+                        "starts from the seed's random value instead of zero")
     parser.add_argument("-j", "--jobs", type=int, default=3)
     parser.add_argument("names", nargs="*", help="runs to make, all of design.json when none")
     args = parser.parse_args()
@@ -73,34 +77,59 @@ def main():
     # build
     models = [os.path.join(ROOT, "tb", "models", f"{name}.v") for name in
               ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_cells")]
+    design_files = sources
+    options = []
+    if args.netlist:
+        # The kit's functional cell models without delays. The wrappers'
+        # cell models are left out, since the netlist holds the kit's cells.
+        cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd",
+                             "verilog")
+        models = models[:2] + [os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")]
+        design_files = [os.path.abspath(args.netlist)]
+        options += ["-DFUNCTIONAL", "-DUNIT_DELAY=", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD"]
+    if args.seeds:
+        options += ["--x-initial", "unique", "--x-assign", "unique"]
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-j", str(args.jobs), "--Mdir", os.path.join(out, "obj"), "--top-module",
-             bench["top"], "-o", "bench", "-I" + rtl] + models + sources + \
+             bench["top"], "-o", "bench", "-I" + rtl] + options + models + design_files + \
             [os.path.join(ROOT, f) for f in bench["files"]]
     if run(build, os.path.join(logs, "build.log")):
         sys.exit(f"testbench build failed, see {logs}/build.log")
     binary = os.path.join(out, "obj", "bench")
 
-    # runs
-    def one(name):
-        log = os.path.join(logs, f"{name}.log")
-        code = run([binary, f"+test={name}", f"+cases={cases}", "+period_ns=12.8"], log)
+    # runs, one for each name and start state
+    starts = args.seeds if args.seeds else [None]
+
+    def one(job):
+        name, seed = job
+        label = name if seed is None else f"{name}.seed{seed}"
+        log = os.path.join(logs, f"{label}.log")
+        command = [binary, f"+test={name}", f"+cases={cases}", "+period_ns=12.8"]
+        if seed is not None:
+            command += ["+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+        began = time.monotonic()
+        code = run(command, log)
+        seconds = time.monotonic() - began
         with open(log) as text:
             lines = text.read().splitlines()
         verdict = [line for line in lines if line.startswith("BENCH ")]
         figures = [line.split(None, 1)[1] for line in lines if line.startswith("FIGURE ")]
         passed = code == 0 and verdict and verdict[-1] == "BENCH PASS" and \
             not any(line.startswith("BENCH FAIL") for line in lines)
-        return name, passed, verdict[-1] if verdict else f"no verdict, exit {code}", figures
+        return label, passed, verdict[-1] if verdict else f"no verdict, exit {code}", figures, seconds
 
+    jobs = [(name, seed) for seed in starts for name in names]
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        results = list(pool.map(one, names))
+        results = list(pool.map(one, jobs))
 
     queues = args.queues if args.queues is not None else "default"
-    print(f"RTL {os.path.abspath(args.rtl)}, NUM_QUEUES {queues}, logs in {logs}")
-    for name, passed, verdict, figures in results:
-        print(f"{name:20s} {'pass' if passed else 'FAIL':4s}  {'; '.join(figures):60s} {verdict[:120]}")
-    failed = [name for name, passed, _, _ in results if not passed]
+    design_name = f"netlist {os.path.abspath(args.netlist)}" if args.netlist else f"RTL {os.path.abspath(args.rtl)}"
+    start_name = f"random starts of seeds {' '.join(map(str, args.seeds))}" if args.seeds else "zero start"
+    print(f"{design_name}, NUM_QUEUES {queues}, {start_name}, logs in {logs}")
+    for name, passed, verdict, figures, seconds in results:
+        print(f"{name:28s} {'pass' if passed else 'FAIL':4s} {seconds:6.1f} s  {'; '.join(figures):60s} "
+              f"{verdict[:120]}")
+    failed = [name for name, passed, _, _, _ in results if not passed]
     print(f"runs: {len(results) - len(failed)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
 

@@ -215,6 +215,7 @@ module txe_tb;
   int          cycle;
   int          sys_cycle;
   bit          started;
+  bit          reset_applied;
   bit          finished;
   int          watchdog;
 
@@ -1320,7 +1321,7 @@ module txe_tb;
 
   always @(negedge clk_sys) begin
     #0.3;
-    if (!rst_sys_n || test_mode) begin
+    if (!rst_sys_n || test_mode || !reset_applied) begin
       sys_running = 0;
       sts_idle    = 1'b0;
     end else begin
@@ -1489,7 +1490,7 @@ module txe_tb;
           !(axi_arvalid && axi_araddr == ar_held_address && axi_arlen == ar_held_length))
         fail("read request changed or withdrawn before it was taken");
       ar_held = 1'b0;
-      if (started || axi_arvalid) begin
+      if (started || (reset_applied && axi_arvalid)) begin
         if (axi_arvalid && axi_arready) accept_burst();
         else if (axi_arvalid) begin
           ar_held         = 1'b1;
@@ -1528,8 +1529,9 @@ module txe_tb;
     sys_cycle = 0;
     started = 1'b0;
     finished = 1'b0;
-    rst_tx_n = 1'b0;
-    rst_sys_n = 1'b0;
+    reset_applied = 1'b0;
+    rst_tx_n = 1'b1;
+    rst_sys_n = 1'b1;
     tx_ready = 1'b1;
     sts_ready = 1'b1;
     axi_arready = 1'b1;
@@ -1623,6 +1625,18 @@ module txe_tb;
     watch_armed = 1'b0;
     watch_seen = 1'b0;
     beats_held = 1'b0;
+
+    // The reset ports start high, as the pads drive them at power-up, and
+    // fall once the clocks have run for ten clk_tx cycles. By then the
+    // clock controllers pass their clocks and the reset synchronizers hold
+    // ones, so every reset net inside the block falls and the asynchronous
+    // resets act even where the start state is random. A net that is low
+    // from time zero gives them no falling edge. No output is judged
+    // before the fall.
+    repeat (10) @(negedge clk_tx);
+    rst_tx_n = 1'b0;
+    rst_sys_n = 1'b0;
+    reset_applied = 1'b1;
 
     verbose = $test$plusargs("verbose");
     keep_going = $test$plusargs("keep_going");
