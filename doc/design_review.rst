@@ -150,19 +150,21 @@ Hold at the gate enables, fast corner           met (worst figures in the releas
                                                                                                             gate_checks``, run r51
 Shift insertion with a gate stage               G1: over 4.0 ns (4.127 ns in release 1.2)                   ``make clock_trees``, run r67, open
 The two capture pulses through a gated bank     the latch is open between the pulses, so the first pulse's  ``make gate_bank_timed_sim`` on
-                                                enable decides the second, as at full rate (specification,  run r51's layout (record of the
-                                                section 5.4); with the layout's delays, every register of   gated bank simulation)
-                                                banks whose enable was true at both pulses took two edges,
-                                                of banks whose enable fell after the first took one, and
-                                                of the others none, at both corners
+                                                enable decides the second, as at full rate (specification,  run r67's layout (record of the
+                                                section 5.4); with the layout's delays, the registers of    gated bank simulation)
+                                                one copy of each of the 160 bank gates took two, one or no
+                                                edges as the enable gave them, over 22 capture states in
+                                                which every enable was seen true and false, at both
+                                                corners
 A reset while an enable is true                 the reset clears the flops at once; the 40 gates on reset   bench runs reset_tx and reset_sys,
                                                 registers also open in reset (G3)                           lockstep against release 1.0
 A test_mode change while an enable is true      test_mode changes only with scan_clk and the OCC output     ``make gate_bank_timed_sim`` on
-                                                low, when every latch is open; with the layout's delays,    run r51's layout (record of the
-                                                every clock edge at 1,894 registers behind 533 gate copies  gated bank simulation)
-                                                matched one controller pulse, with no runt, lost or extra
-                                                edge, across test_mode rising and falling with an enable
-                                                true in each domain, at both corners
+                                                low, when every latch is open; with the layout's delays,    run r67's layout (record of the
+                                                every clock edge at the 1,041 registers of one copy of      gated bank simulation)
+                                                each of the 160 bank gates matched one controller pulse,
+                                                with no runt, lost or extra edge, across test_mode rising
+                                                and falling with an enable true in each domain, at both
+                                                corners
 A gated FIFO side at a crossing                 each entry is written on its gated clock at the edge of     sign-off crossings (qualified FIFO
                                                 the ungated write pointer, and read two synchronizer        words) and the storage's
                                                 stages later                                                set_max_delay in sign-off slack

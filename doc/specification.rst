@@ -758,7 +758,7 @@ mode at the times that the integration notes give against scan_clk. It
 reaches every gate's SCE pin unsynchronized, and in mission mode the
 functional clocks run, so a change there can fall inside a gate's setup
 window and cut a gated pulse short. In a probe of the clock controller testbench, which
-raises scan_en in mission mode with both functional clocks running, 33
+raised scan_en in mission mode with both functional clocks running, 33
 gate copies missed their setup check at the slow corner within 6.3 ns of
 the edge (run record of the gated bank simulation).
 
@@ -1293,9 +1293,10 @@ simulation on the synthesized netlist (two pulses per capture trigger, no
 runt pulse on any mode change) and on the routed netlist with the delays of
 the slow and fast corners (also no output phase shorter than the functional
 half period less its setup uncertainty), the gated bank simulation on the
-routed netlist with the same delays (a capture state shifted in through
-every chain, two, one or no capture pulses at a bank's registers as its
-enable gives them, and every register clock edge of the banks matched to a
+routed netlist with the same delays (capture states shifted in through
+every chain, in which every bank's enable is seen true and false, two, one
+or no capture pulses at the registers of one copy of each bank gate as its
+enable gives them, and every clock edge at those registers matched to a
 controller pulse across test_mode changes), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, utilization on the L, and clock insertion and skew per domain

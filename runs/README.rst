@@ -132,6 +132,6 @@ r35_clock_gating.rst           r35-r47  power of release 1.0, bank duty, layouts
 r51_release.rst                r48-r51  sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
 route_overflow.rst             r52-r55  ptp_time pins over the passage at C, overflow down to one edge
 r56_clock_roots.rst            r56-r66  clock budget and attempts: builder settings, trunk, root, last stage
-gate_bank_sim.rst              none     gated banks simulated with the layout's delays (run r51's layout)
+gate_bank_sim.rst              none     every bank gate with delays, scan_en rule, random starts (r67)
 r67_release.rst                r67      sign-off run of release 1.2 from a clean checkout
 =============================  =======  ==================================================================

@@ -9,181 +9,200 @@ Gated banks with delays
 1 Run
 =====
 
-The gated bank simulation was run on the layout of release 1.1, run r51:
-its routed netlist without taps and fill, its chain list, its routed DEF
-and the SDF of the slow (ss_100C_1v60) and fast (ff_n40C_1v95) corners that
-run r51 wrote. The testbench is that of commit 9d6fbc6 and the make rule
-that of commit 958e056, run as ``make gate_bank_timed_sim`` with
-TIMED_NETLIST, SDF_DIR, GATE_CHAINS and GATE_DEF pointed at copies of run
-r51's files. The target ran seeds 1 and 2 at each corner and the faulty
-netlist at each corner in 3.7 minutes, the two corners side by side on two
-threads each. A second call with seeds 3 to 6 took 8 minutes. No layout
-was built and no sign-off check was run.
+The gated bank simulation, the clock controller simulations and the
+testbench from random starts were run on the files of release 1.2, run
+r67: its synthesized netlist, routed netlist without taps and fill, chain
+list, routed DEF and the SDF of the slow (ss_100C_1v60) and fast
+(ff_n40C_1v95) corners, copied into the build folder. The targets were
+``make gate_bank_timed_sim``, ``make occ_sim`` and ``make occ_timed_sim``
+with SIM_NETLIST, TIMED_NETLIST, SDF_DIR, GATE_CHAINS and GATE_DEF pointed
+at the copies, and ``scripts/run_bench.py`` with ``--seeds``. No layout
+was built and no sign-off check was run but design, bench and coverage.
 
-2 Testbench
-===========
+The machine carried a load of 16 to 25 on 15 cores during these runs, so
+the times below are longer than on an idle machine.
 
-The testbench powers the block up in mission mode, raises test_mode,
-shifts one capture state in through all 16 chains (849 edges after the five
-that the clock controllers hold back), gives one capture trigger and
-leaves test mode. Even seeds leave after the capture with scan_en low, odd
-seeds shift the state in again and leave right after the last shift edge.
-scan_en changes only while scan_clk is stopped and the controllers' outputs
-are low. The state is all zero except the flops that set the enables below
-and the data that the banks load, so every enable comes from the design's
-own logic and no net is forced. The AXI read data port changes between the
-two clk_sys capture pulses, so that the read beat bank loads a new value at
-each.
+2 Capture states
+================
 
-The table gives the banks, their enables at the two capture pulses and the
-capture edges that each register of the bank took, the same at both corners
-and in every seed. The spread is the largest distance between two copies of
-a bank's gate.
+The table script finds every latch-based gate cell whose clock comes from
+a clock controller output through buffers and inverters, and groups the
+copies by the gate instance of the RTL. It found 160 bank gates with
+2,432 copies and 9,449 registers. A gate whose copies all have their
+enable tied high through a tie cell is kept apart as an always-enabled
+gate. The routed netlist of r67 has none. A copy of it with such a gate
+ahead of the 34 ungated registers of one u_select clock leaf, and a clock
+buffer between a copy of u_status.u_transmit_gate and its clock, gave 160
+banks and 1 always-enabled gate, as the target requires.
 
-==============================  =======  ======  =========  ============  =======  =====  ==========================================
-Bank                            Clock    Copies  Registers  Spread (um)   Enables  Edges  Set by
-==============================  =======  ======  =========  ============  =======  =====  ==========================================
-u_status.u_transmit_gate        clk_tx   14      64         554           1, 0     1      done_valid, cleared at pulse 1
-u_sts_fifo entry 5              clk_tx   19      64         236           1, 1     2      write pointer 5 with room, written at
-                                                                                          pulse 2 once transmit_held has risen
-u_sts_fifo entries 0-4, 6, 7    clk_tx   115     448        213 to 242    0, 0     0      write pointer elsewhere
-u_status.u_stream_gate          clk_sys  9       64         199           1, 0     1      sts_valid, set at pulse 1
-u_fetch.u_beat_gate             clk_sys  14      70         376           1, 1     2      rready and axi_rvalid
-u_data_fifo entry 9             clk_sys  23      74         568           1, 1     2      write pointer 9 with room, no write
-u_data_fifo entries 0-8, 10-15  clk_sys  339     1,110      425 to 652    0, 0     0      write pointer elsewhere
-==============================  =======  ======  =========  ============  =======  =====  ==========================================
+``scripts/capture_states.py`` writes the capture states from the routed
+netlist. Each bank's enable is taken back to the flops, ports and SRAM
+outputs ahead of it with the cells' functions from the Liberty file, in
+three values, with the chain flops free, the SRAM outputs and the AXI read
+data unknown and the four handshake inputs chosen with the state. A SAT
+solver then places every bank, first fit, in a state that opens it at the
+first capture pulse together with the banks already there. The entries of
+each FIFO, the u_prefetch stages and the u_regs registers exclude each
+other, so 21 states are needed. Every one of the 160 banks opens in one of
+them, and no bank is left that no state can open. The states set 4 to 139
+flops each and leave every other flop at 0. The state list is committed in
+``tests/cases/gate_bank_states.txt`` and took 42 s to write.
 
-Each gate copy samples its bank's enable, read at the net that the design's
-logic drives ahead of the buffers to the copies, and scan_en at its rising
-clock edge. Every clock edge at every one of the 1,894 registers must then
-match one controller output pulse of its domain, within 5 ns of it, through
-a copy that was open, and every open copy's registers must all take that
-pulse. The controller outputs are held to the pulses that their clock
-ports and modes should give: every functional edge from the fourth after
-test_mode falls, one pulse per shift edge from the sixth, two per capture
-trigger and none otherwise.
-
-A runt is a phase at a bank register shorter than the clock's half period
-less its setup uncertainty (6,020 ps high or low on clk_tx, 5,226 ps high
-and 5,225 ps low on clk_sys, 19,000 ps high on scan_clk), because the
-timing budget lets a phase lose no more than that. A functional pulse must
-also keep the high phase of the controller pulse that it came from within
-300 ps. After the capture, every register must hold the value that the RTL
-gives from the loaded state and the AXI ports, and before it the value
-that was shifted in.
+The testbench loads state 0 (the hand-made state of release 1.1, with its
+checks of values) and the generated states, seed 1 the odd and seed 2 the
+even ones, and checks each bank's enable at the first pulse against the
+state's. Every register of the watched copy of each gate, the copy with
+the most registers (160 copies, 1,041 registers), is matched edge by edge
+against the controller pulses in mission mode, in the captures, across the
+test_mode changes and over the last 16 edges of each load. Watching every
+copy and register made a load take about 100 s in place of 40 s, so the
+other 2,272 copies are covered by the timing check reports only. A
+register that took no capture edge must keep its loaded value.
 
 3 Result
 ========
 
-All 12 runs passed, and the enables, edge counts and values were the same
-in every seed and at both corners. Every register of a bank whose enable
-was true at both pulses took two edges, every register of a bank whose
-enable fell after the first took one, and every other register none. The
-value check passed on all 1,894 registers in each run. In every run
-test_mode rose with status FIFO entry 0 and data FIFO entry 0 enabled in
-mission mode, and fell with entries 5 and 9 (from shift) or 6 and 9 (after
-the capture) enabled.
+All four runs passed at both corners. The table compares them with the
+release 1.1 run of this record on run r51's layout.
+
+=========================================  ==========================  ===============================
+Item                                       r51 layout, 12 runs         r67 files, 4 runs
+=========================================  ==========================  ===============================
+Bank gates watched                         27 of 160                   160 of 160
+Copies and registers watched               533 and 1,894               160 and 1,041
+Capture states                             1                           22 (11 and 12 per seed)
+Banks seen open and closed                 5 open, 24 closed           160 open, 160 closed, each corner
+Captures with 2, 1, 0 edges (per corner)   not counted                 78, 339, 3,263 of 3,680 
+Missed checks on bank copies, registers    0                           0
+Target time, wall                          3.7 min                     9.7 and 12.5 min
+=========================================  ==========================  ===============================
+
+The target runs the four seed runs side by side on one thread each, then
+the two faulty netlist runs. Each seed run took 8 to 11 min, about 40 s
+for each of its 11 or 12 loads, and each faulty run 1 min, so the target
+took 9.7 and 12.5 min in its two calls. It misses the few minutes that
+were aimed at. Fewer states would need the second capture pulse planned
+as well, and fewer watched pins would drop registers from the check.
+
+The enables, edge counts and loaded values were the same at both corners.
+47 banks took two edges in some capture and 113 at most one, and 47
+captures opened a bank at the second pulse only. Every load put all 1,041
+watched registers at their intended values.
 
 ::
 
-   capture u_status.u_transmit_gate                 clk_tx   enables 10  copies 14 over  554.2 um  edges 1 to 1 of 1  values wrong 0
-   capture u_sts_fifo.g_entry[5].u_entry_gate       clk_tx   enables 11  copies 19 over  235.8 um  edges 2 to 2 of 2  values wrong 0
-   capture u_data_fifo.g_entry[9].u_entry_gate      clk_sys  enables 11  copies 23 over  567.7 um  edges 2 to 2 of 2  values wrong 0
-   test_mode fall from shift with enable true: u_status.u_transmit_gate u_status.u_stream_gate u_sts_fifo.g_entry[5].u_entry_gate u_data_fifo.g_entry[9].u_entry_gate
+   ss_100C_1v60: 2 runs, states 22 of 22: 160 of 160 banks seen open, 160 seen closed, 0 always-enabled gates
+   ff_n40C_1v95: 2 runs, states 22 of 22: 160 of 160 banks seen open, 160 seen closed, 0 always-enabled gates
 
-The next table gives the clock phases at the bank registers over every
-seed. Latency runs from the controller output to the register clock pins.
-Change is the largest difference between a register's high phase and that
-of the controller pulse it came from.
+The clock phases at the watched registers are given in the next table.
+Latency runs from the controller output to the register clock pins.
 
-=======  =======  ================  ================  ==========  ==========  ======  =====================
-Corner   Clock    Latency (ps)      High, func. (ps)  Low from    Scan high   Change  Edges per run
-=======  =======  ================  ================  ==========  ==========  ======  =====================
-ss       clk_tx   1,234 to 1,388    6,673 to 6,703    6,097 ps    20,127 ps   19 ps   0.50 to 0.98 million
-ss       clk_sys  934 to 1,033      5,819 to 5,849    5,262 ps    20,092 ps   29 ps   1.13 to 2.25 million
-ff       clk_tx   482 to 554        6,487 to 6,514    6,286 ps    20,052 ps   33 ps   0.50 to 0.98 million
-ff       clk_sys  363 to 397        5,638 to 5,661    5,450 ps    20,031 ps   24 ps   1.13 to 2.25 million
-=======  =======  ================  ================  ==========  ==========  ======  =====================
+=======  =======  ==============  ================  =========  =========  ======
+Corner   Clock    Latency (ps)    High, func. (ps)  Low from   Scan high  Change
+=======  =======  ==============  ================  =========  =========  ======
+ss       clk_tx   1,235 to 1,441  6,692 to 6,728    6,076 ps   20,134 ps  20 ps
+ss       clk_sys  920 to 972      5,835 to 5,852    5,259 ps   20,139 ps  13 ps
+ff       clk_tx   482 to 569      6,503 to 6,523    6,280 ps   20,060 ps  35 ps
+ff       clk_sys  341 to 367      5,649 to 5,658    5,453 ps   20,057 ps  21 ps
+=======  =======  ==============  ================  =========  =========  ======
 
-The tightest phase is the clk_tx low phase at the slow corner, 77 ps above
-its 6,020 ps limit. It is the controller output's own low phase (6,108 ps
-at seed 1 of run r51's clock controller runs at the slow corner), which the
-output mux's slower fall shortens, less 11 ps more in the tree and the gate
-copies.
+The timing check reports of the four runs hold 9 missed checks, all setup
+checks on first stages of synchronizers (u_occ_tx.u_mode_sync and the
+request FIFO's pointer synchronizers), whose inputs are asynchronous.
 
-The timing check reports of the 12 runs hold 28 missed checks, and none on
-a gate copy or register of the 27 banks. 26 lie in the first 6 ns of a run,
-while the power-up reset is still settling the logic from its unknown
-start: 24 setup checks on copies of other banks' gates (among them
-u_prefetch's entry states and u_gate's run registers, all at seed 5 at the
-slow corner) and two on the clk_sys controller's functional gate and mode
-synchronizer. The other two are setup checks on the first stages of the
-request FIFO's Gray-pointer synchronizers, whose inputs are asynchronous.
+4 Bad cases
+===========
 
-4 Faulty netlist
-================
+The faulty netlist ties the enable of the watched copy of
+u_status.u_transmit_gate high and clocks the first watched register of data
+FIFO entry 4 ahead of its gate copy. It ran state 0 alone and failed at
+both corners, with 864 errors on the transmit record's gate and 126 and
+125 on entry 4. The coverage of seed 1 alone must fail, and did: 116 of
+160 banks seen open at each corner.
 
-The faulty copy ties the GATE pin of u_status.u_transmit_gate.u_cell_copy3
-high and clocks register u_data_fifo.storage[300] (data FIFO entry 4) from
-the ungated net ahead of its gate copy. Both corners failed, as the target
-requires, with errors in both banks:
+5 Clock controller testbench
+============================
 
-::
+The testbench now keeps scan_en low in mission mode. test_mode rises with
+scan_en low while scan_clk is held low, scan_en rises in test mode before
+scan_clk runs again, and scan_en falls before test_mode when the test
+ends. After a capture scan_clk stops until the sixth functional edge after
+the last trigger has passed, because scan_en reaches every bank gate's test
+enable and a rise ahead of a capture pulse would open every bank for it. The
+integration notes allow scan_en to change 5 to 20 ns after any rising
+scan_clk edge in test mode, which does not rule that out. The monitor flags
+scan_en high in mission mode, and a run that raises it there (the bad case
+``+mission_scan_en``) failed as required.
 
-   error at 304855 ps: u_data_fifo.storage[300]: clock edge through a closed gate (pulse 9)
-   error at 308871 ps: u_status.transmit_hold[61]: clock edge through a closed gate (pulse 11)
-   capture u_status.u_transmit_gate                 clk_tx   enables 10  copies 14 over  554.2 um  edges 1 to 2 of 1  values wrong 0
-   capture u_data_fifo.g_entry[4].u_entry_gate      clk_sys  enables 00  copies 23 over  563.0 um  edges 0 to 2 of 0  values wrong 0
-   u_status.u_transmit_gate: 108 errors
-   u_data_fifo.g_entry[4].u_entry_gate: 126 errors
+``make occ_sim`` passed 68 runs (32 seeds with and without flop delay on
+the synthesized netlist, 4 on the RTL) in 4.3 min, and both bad cases
+failed. ``make occ_timed_sim`` passed all 32 runs, and the faulty netlist
+failed at both corners. Its rule now lists every missed check on a clock
+gate cell with the reset or test pin change ahead of it, and fails on any
+miss more than 12.1 ns after such a change. It failed on 18 of them.
 
-The value check did not see either fault. The moved register holds its
-value through its write-valid hold mux, and the transmit record's input
-does not change between the two pulses. The edge checks found both.
+=====================================  =================  ====================
+Missed checks on clock gate cells      r67 testbench      This testbench
+=====================================  =================  ====================
+All, 32 runs                           2,361              297
+Controllers' own gates                 not split          3, asynchronous
+Bank copies, asynchronous              not split          276
+Bank copies, with no pin change ahead  not split          18 (rule fails)
+=====================================  =================  ====================
 
-5 Open
+Of the asynchronous ones, 71 lie in the power-up from the unknown start and
+205 within 10 ns after a reset port fell or rose, in mission mode or in
+shift. The 18 others are on the copies of u_fetch.g_ring[2] (seed 9, ss,
+mission mode, 180 ns after rst_sys_n rose) and u_fetch.g_ring[0] (seed 14,
+ss, capture, 137 ns after scan_en fell). A probe of seed 9 showed the ring
+gate's enable and its decode of the request FIFO's head entry turning
+unknown once the FIFO's read pointer reached entry 1, after the clk_sys
+reset alone. Where the unknown value came from was not traced, and the
+rule stays failing with it.
+
+6 Testbench from a random start
+===============================
+
+The RTL failed the testbench from a random start in seeds 1 and 6 of
+seeds 1 to 8 (72 of 96 runs passed), each with a read request at a random
+address before any reset. A trace of seed 1 showed the u_fetch request
+registers keeping their start values through the power-up reset. The
+reset synchronizer's output (rst_sys_sync_n) was already low at time zero,
+so the asynchronous reset behind it saw no falling edge. Driving the ports
+high from time zero and low 1 ns later changed nothing, because the
+synchronizers had not yet filled. The ports now start high and fall after
+ten clk_tx cycles, once the controllers pass their clocks and the
+synchronizers hold ones, and no output is judged before the fall.
+
+=========================  ==================  ==================
+Run set (12 runs each)     Before              After
+=========================  ==================  ==================
+RTL, zero start            12 of 12            12 of 12
+RTL, seeds 1 to 8          72 of 96            96 of 96
+Longest RTL run, random    6.3 s               8.8 s
+Lockstep with release 1.0  12 of 12            12 of 12
+=========================  ==================  ==================
+
+Every run stayed under 40 s, the longest from a zero start being slots at
+11.1 s. Sign-off's design, bench and coverage checks passed with the new
+testbench (98.6% of lines and 97.5% of branches). Its mutant check was not
+run.
+
+7 Open
 ======
 
-The table lists what this run does not cover.
+The table lists what these runs do not cover.
 
 ==========================================  ==============================================================
 Item                                        Reason
 ==========================================  ==============================================================
+2,272 gate copies and their 8,408           every watched clock pin slows the simulation; their setup and
+registers                                   hold checks are in the timing check reports
+Always-enabled gates in simulation          no netlist with one has an SDF; the testbench watches such a
+                                            gate like a bank whose enable is true at every pulse
+Second capture pulse                        the states set the first pulse's enables; the second came as
+                                            the design gave it
 Metastability at a gate latch               the kit's latch model passes a pulse whole or not at all
-Banks other than these 27 (133 gates)       only banks whose enable a few flops set were taken; the u_regs
-                                            banks, which need a configuration descriptor in DS_EXECUTE and
-                                            a record grant from u_status, are not among them
-Capture states other than the one above     no pattern from test generation was simulated
-scan_en changing while functional clocks    not run here, and a hazard: see below
-run at the gates
-Values at hold-mux registers and at the     cannot show an extra edge (section 4); the edge checks cover it
-transmit record
-Missed checks in the power-up reset         counted by the make rule like any other; none fell on the 27
-                                            banks at seeds 1 to 6, and another seed could fail the target
-                                            on one
+18 unexplained misses in the clock          an unknown enable at two u_fetch ring gates after a reset of
+controller runs                             clk_sys alone; its source was not traced
 ==========================================  ==============================================================
-
-The clock controller testbench raises scan_en in mission mode ahead of
-test_mode, while both functional clocks run, and scan_en reaches the SCE
-pin of every gate copy at any phase of them. A probe run of its seed 1 at
-the slow corner on run r51's layout, which printed every change of the
-test pins, found scan_en rising at 1,310,678 ps and 3,333,461 ps, and 9 and
-24 gate copies missing their setup check 3.6 to 6.3 ns later. 24 of the 33
-are copies of data FIFO entry gates that this run monitors, and the others
-belong to u_stream.u_frame_gate, u_gate and u_prefetch:
-
-::
-
-   1314356  occ_tb.dut.u_stream.u_frame_gate.u_cell        sdlclkp_4  $setup  limit 367 ps, short by 85 ps
-   1314428  occ_tb.dut.u_gate.u_end_gate.u_cell_copy6      sdlclkp_4  $setup  limit 374 ps, short by 129 ps
-
-Run through this target's filter, the probe's report gives those 24 data
-FIFO rows, so the filter matches the simulator's instance names. The latch
-model passes such a pulse whole, but a latch in silicon can be
-left metastable and cut the pulse short at its registers. The clock
-controller target lists only the misses on the controllers' own gates and
-muxes, so these pass there unseen. The specification does not say when
-scan_en may change in mission mode. This run raises test_mode first and
-scan_en only once the controllers' outputs are low, which gives no such
-miss.
-
