@@ -26,7 +26,6 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds the RTL files")
     parser.add_argument("--queues", type=int, help="NUM_QUEUES given to the copy of the top, 4 to 8")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "bench"))
-    parser.add_argument("--netlist", help="gate-level netlist of the top to run in place of the RTL")
     parser.add_argument("--seeds", type=int, nargs="+", help="random start states: every variable and flop "
                         "starts from the seed's random value instead of zero")
     parser.add_argument("-j", "--jobs", type=int, default=3)
@@ -77,21 +76,12 @@ def main():
     # build
     models = [os.path.join(ROOT, "tb", "models", f"{name}.v") for name in
               ("sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_cells")]
-    design_files = sources
     options = []
-    if args.netlist:
-        # The kit's functional cell models without delays. The wrappers'
-        # cell models are left out, since the netlist holds the kit's cells.
-        cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A", "libs.ref", "sky130_fd_sc_hd",
-                             "verilog")
-        models = models[:2] + [os.path.join(cells, "primitives.v"), os.path.join(cells, "sky130_fd_sc_hd.v")]
-        design_files = [os.path.abspath(args.netlist)]
-        options += ["-DFUNCTIONAL", "-DUNIT_DELAY=", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD"]
     if args.seeds:
         options += ["--x-initial", "unique", "--x-assign", "unique"]
     build = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
              "-Wno-style", "-j", str(args.jobs), "--Mdir", os.path.join(out, "obj"), "--top-module",
-             bench["top"], "-o", "bench", "-I" + rtl] + options + models + design_files + \
+             bench["top"], "-o", "bench", "-I" + rtl] + options + models + sources + \
             [os.path.join(ROOT, f) for f in bench["files"]]
     if run(build, os.path.join(logs, "build.log")):
         sys.exit(f"testbench build failed, see {logs}/build.log")
@@ -123,9 +113,8 @@ def main():
         results = list(pool.map(one, jobs))
 
     queues = args.queues if args.queues is not None else "default"
-    design_name = f"netlist {os.path.abspath(args.netlist)}" if args.netlist else f"RTL {os.path.abspath(args.rtl)}"
     start_name = f"random starts of seeds {' '.join(map(str, args.seeds))}" if args.seeds else "zero start"
-    print(f"{design_name}, NUM_QUEUES {queues}, {start_name}, logs in {logs}")
+    print(f"RTL {os.path.abspath(args.rtl)}, NUM_QUEUES {queues}, {start_name}, logs in {logs}")
     for name, passed, verdict, figures, seconds in results:
         print(f"{name:28s} {'pass' if passed else 'FAIL':4s} {seconds:6.1f} s  {'; '.join(figures):60s} "
               f"{verdict[:120]}")
