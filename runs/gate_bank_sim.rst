@@ -136,8 +136,8 @@ scan_en high in mission mode, and a run that raises it there (the bad case
 
 ``make occ_sim`` passed 68 runs (32 seeds with and without flop delay on
 the synthesized netlist, 4 on the RTL) in 4.3 min, and both bad cases
-failed. ``make occ_timed_sim`` passed all 32 runs, and the faulty netlist
-failed at both corners. Its rule now lists every missed check on a clock
+failed. ``make occ_timed_sim`` passed all 32 runs in 5.4 min, and the faulty
+netlist failed at both corners. Its rule now lists every missed check on a clock
 gate cell with the reset or test pin change ahead of it, and fails on any
 miss more than 12.1 ns after such a change. It failed on 18 of them.
 
@@ -183,10 +183,20 @@ Longest RTL run, random    6.3 s               8.8 s
 Lockstep with release 1.0  12 of 12            12 of 12
 =========================  ==================  ==================
 
-Every run stayed under 40 s, the longest from a zero start being slots at
-11.1 s. Sign-off's design, bench and coverage checks passed with the new
+Every RTL run stayed under 40 s, the longest from a zero start being slots
+at 11.1 s. Sign-off's design, bench and coverage checks passed with the new
 testbench (98.6% of lines and 97.5% of branches). Its mutant check was not
 run.
+
+The netlists keep passing from random starts, so no register needs a clock
+edge during the reset. Sign-off's gate simulation (``signoff run --only
+gatesim``) ran the new testbench on r67's synthesized netlist and on the
+netlist of its routed DEF, each run from seeds 1 to 3 and from all ones,
+and passed all 24 items (96 runs) in 12.5 min. Its runs took up to 22 s on
+the synthesized netlist and 31 to 269 s on the routed one. A run of the
+routed netlist in Verilator with the kit's zero-delay cell models failed
+all 36 runs with the same wrong records from every start, so that way of
+running it was dropped.
 
 7 Open
 ======
