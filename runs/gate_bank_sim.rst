@@ -17,7 +17,8 @@ list, routed DEF and the SDF of the slow (ss_100C_1v60) and fast
 ``make gate_bank_timed_sim``, ``make occ_sim`` and ``make occ_timed_sim``
 with SIM_NETLIST, TIMED_NETLIST, SDF_DIR, GATE_CHAINS and GATE_DEF pointed
 at the copies, and ``scripts/run_bench.py`` with ``--seeds``. No layout
-was built and no sign-off check was run but design, bench and coverage.
+was built, and of sign-off's checks only design, bench, coverage and
+gatesim were run, each into a folder of its own.
 
 The machine carried a load of 16 to 25 on 15 cores during these runs, so
 the times below are longer than on an idle machine.
@@ -70,9 +71,9 @@ Item                                       r51 layout, 12 runs         r67 files
 =========================================  ==========================  ===============================
 Bank gates watched                         27 of 160                   160 of 160
 Copies and registers watched               533 and 1,894               160 and 1,041
-Capture states                             1                           22 (11 and 12 per seed)
+Capture states                             1                           22 (12 and 11 per seed) 
 Banks seen open and closed                 5 open, 24 closed           160 open, 160 closed, each corner
-Captures with 2, 1, 0 edges (per corner)   not counted                 78, 339, 3,263 of 3,680 
+Captures with 2, 1, 0 edges (per corner)   not counted                 78, 339, 3,263 of 3,680
 Missed checks on bank copies, registers    0                           0
 Target time, wall                          3.7 min                     9.7 and 12.5 min
 =========================================  ==========================  ===============================
