@@ -673,7 +673,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 65000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 67000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -783,6 +783,27 @@ def case_slots():
         case.transmit(1, 64, launch, available=given)
         case.transmit(1, 257, launch + 1, available=given)
         case.transmit(2, 64, launch + offsets[k] * PERIOD_PS // 1000, available=given)
+
+    # Every frame entry is taken, entry 15 last by a frame of queue 3 that
+    # starts 18 us after the others, which are all due behind a frame of
+    # 2,048 bytes. When that frame is released, queue 0 gets room for a frame
+    # of 64 bytes, which can only take the space of the far frame, the one
+    # frame that is not due. It must follow the frames of its queue with no
+    # lost cycle, which the slow memory from then on allows only if it does
+    # not stand aside. Bit 17 of the far frame's start is set, so a start
+    # kept with a wrong high bit would no longer look later.
+    t3 = START + 815 * US
+    given = cycle_at(t3 - 14 * US)
+    case.transmit(0, 2048, t3, available=given)
+    for k in range(3):
+        case.transmit(0, 64, t3 + 1 + k, available=given)
+    for q, first in ((2, 5), (3, 9), (1, 12)):
+        for k in range(4 if q != 3 else 3):
+            case.transmit(q, 64, t3 + first + k, available=given)
+    case.transmit(3, 64, t3 + 18 * US, available=cycle_at(t3 - 8 * US))
+    case.transmit(0, 64, t3 + 4, available=cycle_at(t3 - 2 * US), follow=True)
+    case.at(cycle_at(t3 + US), OP_AXI_LATENCY, 150)
+    case.at(cycle_at(t3 + 30 * US), OP_AXI_LATENCY, 4)
     return case
 
 
