@@ -673,7 +673,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 67000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 86000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -804,6 +804,49 @@ def case_slots():
     case.transmit(0, 64, t3 + 4, available=cycle_at(t3 - 2 * US), follow=True)
     case.at(cycle_at(t3 + US), OP_AXI_LATENCY, 150)
     case.at(cycle_at(t3 + 30 * US), OP_AXI_LATENCY, 4)
+
+    # Queue 1's gate opens 4 us after t4 for 3.5 us, too early for its due
+    # head of 1,024 bytes to fit behind the 26.8 us of due frames that fill
+    # the frame buffer, so that head starts 4 us after t4 or later and must
+    # stand aside. The due frames are all look-ahead frames or due heads that
+    # start before it. Were it to take the last of them, the memory, slow
+    # from then on, would return that frame too late to follow the one before.
+    t4 = t3 + 80 * US
+    gate_list(case, 1, t4 - 76 * US, 40 * US, [(0xF, 3500), (0xD, 36500)], enable=False,
+              available=cycle_at(t4 - 45 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(t4 - 30 * US))
+    given = cycle_at(t4 - 36 * US)
+    case.transmit(2, 1024, t4, available=given)
+    case.transmit(3, 1024, t4 + 1, available=given, follow=True)
+    case.transmit(0, 1024, t4 + 2, available=given, follow=True)
+    for k in range(3):
+        case.transmit(0, 1024, t4 + 4 + k, available=given, follow=True)
+    case.transmit(2, 1024, t4 + 7, available=given, follow=True)
+    case.transmit(3, 1024, t4 + 8, available=given, follow=True)
+    slow = cycle_at(t4 - 16 * US)
+    case.at(slow, OP_AXI_LATENCY, 600)
+    case.transmit(1, 1024, t4 + 3, available=slow)
+    case.at(cycle_at(t4 - US), OP_AXI_LATENCY, 2500)
+    case.at(cycle_at(t4 + 10 * US), OP_AXI_LATENCY, 4)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t4 + 60 * US))
+
+    # A frame of 1,024 bytes streams from t5, and queue 1's window closes
+    # 9.73 us after t5, so its staged head of 2,048 bytes can no longer
+    # start in it and starts when the window closes or later. Queue 0's next
+    # frame finds the frame buffer full of queue 1's frames and two due
+    # heads, and must take queue 1's space to follow the frame that streams.
+    t5 = t4 + 110 * US
+    gate_list(case, 1, t5 + 9730 - 80 * US, 40 * US, [(0xD, 7000), (0xF, 33000)], enable=False,
+              available=cycle_at(t5 - 40 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(t5 - 28 * US))
+    given = cycle_at(t5 - 20 * US)
+    case.transmit(0, 1024, t5, available=given)
+    for length in (2048, 2048, 2048, 512):
+        case.transmit(1, length, t5 + 10, available=given)
+    case.transmit(2, 256, t5 + 30, available=given, follow=True)
+    case.transmit(3, 256, t5 + 40, available=given, follow=True)
+    case.transmit(0, 1024, t5 + 20, available=cycle_at(t5 - 800), follow=True)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t5 + 60 * US))
     return case
 
 
