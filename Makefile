@@ -26,7 +26,7 @@ SDF_DIR   := $(PROJECT_BUILD)/sdf
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route eco final picture picture_final check equiv_place equiv_final early ci signoff handoff bench_queues
+.PHONY: floorplan global_place place cts route eco final picture picture_final check equiv_place equiv_final early ci signoff handoff bench_queues bench_misses
 
 # ================================================================
 # SRAM views
@@ -610,6 +610,13 @@ BENCH_RTL    ?= $(PROJECT_ROOT)/rtl
 
 bench_queues:
 	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --queues $(BENCH_QUEUES) --out $(PROJECT_BUILD)/bench_q$(BENCH_QUEUES)
+
+# Testbench runs that the RTL fails, left out of sign-off's bench. The
+# target fails while any of them does.
+BENCH_MISSES := open_gate
+
+bench_misses:
+	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --out $(PROJECT_BUILD)/bench_misses $(BENCH_MISSES)
 
 # The level from a clean checkout to GDS, the sign-off command with
 # every check, and the project's own checks of the routed level

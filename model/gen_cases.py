@@ -850,9 +850,34 @@ def case_slots():
     return case
 
 
+def case_open_gate():
+    case = new_case("open_gate", 23, 12000, "a head of a queue open in every entry takes later space")
+    case.order_default = True
+    # Queue 1's window closes 12.9 us after t, so its staged head of 2,048
+    # bytes can no longer start in it once a frame of 2,048 bytes streams
+    # from t. Queue 0's gate is open in every entry, so its next frame
+    # starts at its launch time and must take queue 1's space to follow.
+    t = START + 40 * US
+    gate_list(case, 1, t + 12900 - 80 * US, 40 * US, [(0xD, 7000), (0xF, 33000)], enable=False,
+              available=cycle_at(START + 2 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(START + 10 * US))
+    given = cycle_at(t - 20 * US)
+    case.transmit(0, 2048, t, available=given)
+    for length in (2048, 2048, 1536):
+        case.transmit(1, length, t + 10, available=given)
+    case.transmit(2, 256, t + 30, available=given, follow=True)
+    case.transmit(3, 256, t + 40, available=given, follow=True)
+    case.transmit(0, 2048, t + 20, available=cycle_at(t - 800), follow=True)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t + 60 * US))
+    return case
+
+
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
          case_single_queue, case_slots, case_long_after_short]
+
+# Runs that the RTL fails, kept out of the testbench that sign-off runs
+MISSES = [case_open_gate]
 
 
 # ----------------------------------------------------------------
@@ -950,7 +975,7 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for build in CASES:
+    for build in CASES + MISSES:
         case = build()
         if args.names and case.name not in args.names:
             continue

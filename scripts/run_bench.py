@@ -34,9 +34,6 @@ def main():
     bench = design["bench"]
     names = [p.split("=", 1)[1] for p in bench["plusargs"]]
     if args.names:
-        unknown = sorted(set(args.names) - set(names))
-        if unknown:
-            sys.exit(f"runs not in design.json: {' '.join(unknown)}")
         names = args.names
 
     out = os.path.abspath(args.out)
@@ -69,6 +66,10 @@ def main():
     env = dict(os.environ, TXE_RTL_TOP=top)
     if run([sys.executable, "model/gen_cases.py", "--out", cases], os.path.join(logs, "cases.log"), env=env):
         sys.exit(f"case generation failed, see {logs}/cases.log")
+    # listed misses have cases too, though design.json leaves them out
+    unknown = sorted(name for name in names if not os.path.exists(os.path.join(cases, f"{name}.evt")))
+    if unknown:
+        sys.exit(f"runs with no case: {' '.join(unknown)}")
 
     # build
     models = [os.path.join(ROOT, "tb", "models", f"{name}.v") for name in
