@@ -673,7 +673,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 86000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 94000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -847,6 +847,26 @@ def case_slots():
     case.transmit(3, 256, t5 + 40, available=given, follow=True)
     case.transmit(0, 1024, t5 + 20, available=cycle_at(t5 - 800), follow=True)
     case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t5 + 60 * US))
+
+    # Twelve due frames hold entries 0 to 11, and a far frame of queue 1
+    # takes entry 12 and the last 8 pages. Queue 0's frame of 1,024 bytes
+    # after three of 64 bytes comes into reach when the frame before them is
+    # released, finds the far frame still being read and stands aside. It
+    # must be tried again once the far frame is staged, and take its space,
+    # to follow the frames of its queue.
+    t6 = t5 + 100 * US
+    given = cycle_at(t6 - 30 * US)
+    case.transmit(0, 1024, t6, available=given)
+    for k in range(3):
+        case.transmit(0, 64, t6 + 1 + k, available=given)
+    case.transmit(0, 1024, t6 + 4, available=given, follow=True)
+    launch = t6 + 5
+    for q, lengths in ((2, (600, 600, 300, 300)), (3, (300, 300, 300))):
+        for length in lengths:
+            case.transmit(q, length, launch, available=given)
+            launch += 1
+    case.transmit(1, 64, t6 + 20, available=given)
+    case.transmit(1, 2048, t6 + 20 * US, available=cycle_at(t6 - 3 * US))
     return case
 
 
