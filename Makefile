@@ -618,6 +618,26 @@ BENCH_MISSES := open_gate
 bench_misses:
 	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --out $(PROJECT_BUILD)/bench_misses $(BENCH_MISSES)
 
+# ================================================================
+# Status record proof
+# ================================================================
+
+# A held configuration, drop or error record always finds the status
+# FIFO ready, since its place was reserved when it was granted. The bad
+# case grants without that place, and its proof must fail.
+FORMAL := $(PROJECT_BUILD)/formal
+
+.PHONY: prove_status prove_status_bad
+
+prove_status:
+	sby -f -d $(FORMAL)/status_hold scripts/formal/status_hold.sby
+
+prove_status_bad:
+	python3 tests/cases/status_hold_bad/make_case.py --out $(FORMAL)/status_hold_bad
+	sby -f -d $(FORMAL)/status_hold_bad/run $(FORMAL)/status_hold_bad/status_hold.sby > $(FORMAL)/status_hold_bad.log 2>&1 || true; \
+	  if grep -q 'DONE (FAIL' $(FORMAL)/status_hold_bad.log; then echo "bad case fails as it must"; \
+	  else echo "bad case did not fail, see $(FORMAL)/status_hold_bad.log"; exit 1; fi
+
 # The level from a clean checkout to GDS, the sign-off command with
 # every check, and the project's own checks of the routed level
 signoff:
