@@ -32,6 +32,7 @@ HALO          = 10000
 TIE_GAP       = 30000
 MACRO_GAP_MIN = 50000
 MACRO_GAP     = 60000
+ARM_CHANNEL   = 160000
 ROW_MIN       = 14000
 TOP_GRID      = 6900
 TOP_OFFSET    = 800
@@ -295,8 +296,11 @@ def place_west_arm(core, corner, view):
                 px, py = transform(point, (offset, y), orient, view)
                 budget = REACH - REACH_MARGIN - abs(py - corner[1])
                 west = max(west, corner[0] - budget - px)
+    # The descriptor cache's port-0 faces look north, so its data and
+    # address nets run down the channel between the columns to the hub.
+    # At 60 um wide, their turn east under the gate lists overflowed met1.
     west = snap_up(west, SITE)
-    east = snap_up(west + width + MACRO_GAP, SITE)
+    east = snap_up(west + width + ARM_CHANNEL, SITE)
     if corner[0] - (east + width) < HUB_MIN:
         fail(f"west arm macros leave {um(corner[0] - east - width)} um beside C")
     return [

@@ -74,6 +74,22 @@ utl::info FLW 939 [format "passage: no cell from (%.1f, %.1f) to (%.1f, %.1f), %
   [expr {double($y1) / $dbu}] $cut]
 
 # ================================================================
+# Passage exit
+# ================================================================
+
+# About 200 wires leave the passage's east end into rows whose rails
+# leave 14 to 17 routes per gcell edge. The two gcell rows just under the
+# floor also take the wires from the floor pins, and in most layouts one
+# of their edges within 70 um of the passage ended one track over.
+# The top six rows stay free of cells and rails for 200 um further.
+set exit_length [expr {round(200 * $dbu)}]
+set exit_depth  [expr {round(16 * $dbu)}]
+set cut [clear_box $x1 [expr {$y1 - $exit_depth}] [expr {$x1 + $exit_length}] $y1]
+utl::info FLW 958 [format "passage: no cell from (%.1f, %.1f) to (%.1f, %.1f), %d rows cut" \
+  [expr {double($x1) / $dbu}] [expr {double($y1 - $exit_depth) / $dbu}] \
+  [expr {double($x1 + $exit_length) / $dbu}] [expr {double($y1) / $dbu}] $cut]
+
+# ================================================================
 # Corner of the gate list macros
 # ================================================================
 
