@@ -286,3 +286,123 @@ u_desc_ram1 can move up to 175 um east before they reach the 200 um that
 the floorplan keeps beside C. Detailed routing, the ECO stage and
 sign-off were not run on r70 to r72, so they have no DRC count, no final
 timing and no clock figures.
+
+7 Wider channel and passage exit
+================================
+
+The runs of this section were built from synthesis at five threads, each
+with one change more than the last unless the table says otherwise, and
+judged at the flow's global route stage. The stage routes once and then
+routes again after each repair step, and detailed routing follows the last
+of these routes, so both are given. The table of section 6 gives the first.
+Setup is the estimate at global route at the start of its repair and after
+it, since the repair's sizing pass ran in r67, r73 and r78 only.
+
+7.1 Gate list channel
+---------------------
+
+The west arm's two macro columns now stand 160 um apart instead of 60 um,
+so u_gcl_ram1 and u_desc_ram1 are placed at x 730.94 um instead of
+631.12 um. This leaves 276 um between their east faces and C, where the
+floorplan keeps at least 200 um. The farthest macro clock pin stays at
+1,979.8 um from C (u_desc_ram0 clk1), the top edges stay on the 6.9 um
+grid, and the floorplan check passes all ten items on the placed r76
+layout. In r73 no edge stayed at the channel's mouth in either route, and
+setup at global route did not fall.
+
+7.2 Passage exit
+----------------
+
+In r67 and r73 to r75 one edge stood in the two gcell rows just under the
+notch floor, within 70 um of the passage's east end at x 1,649.7 um. The
+table lists them. r67 had a second one lower in the strip, at
+(1,656.0, 1,138.5) um.
+
+======  ===========================  ========  =====
+Run     Edge                         Capacity  Usage
+======  ===========================  ========  =====
+r67     (1,656.0, 1,173.0) um        17        18
+r73     (1,656.0, 1,173.0) um        15        16
+r74     (1,711.2, 1,173.0) um        17        18
+r75     (1,683.6, 1,179.9) um        14        15
+======  ===========================  ========  =====
+
+Their nets mix ptp_time nets from the floor pins (for example ptp_time[15],
+whose pin stands at x 1,684 um and whose port buffer stands at C), the
+stream's buffer data, clk_tx leaf and gate nets and long repeated nets of
+the hub. A 30% density limit in global placement over 60 um east of the
+exit (r74) left the first route clean, but after repair one edge stood just
+east of the limit's box. Frame buffer rows 52.7 um apart instead of 66.5 um
+(r75) widened the strip under the floor from 86.6 to 100.4 um, but the
+added rows lie at its south side, and an edge stayed in the top rows.
+
+r76 keeps the top six rows under the floor (16 um) free of rows, rails
+and cells for 200 um east of the passage, as the passage itself is. No
+edge went over capacity in any route of the stage. By the route guides of
+r76 the gcell edge that overflowed in r75 now carries 15 routes on met1
+and 6 on met3.
+
+Two variants of r76 were tried for setup at global route. With the
+columns 200 um apart (r77) one edge stood at (1,656.0, 1,166.1) um, in
+the first gcell row below the cleared rows. With the rows cleared 30 um
+deep as well (r78) the passage was clean and one edge stood at
+(1,193.7, 910.8) um, in the hub south-west of C. Neither is kept.
+
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+Run    Change                                                First   Last    Tightest area   Setup (start,     Hold       Util.
+                                                             route   route                   after repair)
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+r67    release 1.2, repeated                                 3, 3    2, 2    104% at         +0.326,           +0.150 ns  39.85%
+                                                                             (552, 1,311)    +0.873 ns
+r73    west arm columns 160 um apart                         1, 1    1, 1    99% at          +0.550,           +0.150 ns  39.85%
+                                                                             (1,697, 1,159)  +1.395 ns
+r74    r73 and 30% density 60 um east of the passage         0       1, 1    99% at          +0.497,           +0.150 ns  39.65%
+                                                                             (1,449, 1,187)  +0.497 ns
+r75    r73 and frame buffer rows 50 um apart                 2, 2    1, 1    98% at          +0.341,           +0.150 ns  39.62%
+                                                                             (1,449, 1,187)  +0.341 ns
+r76    r73 and the top rows free for 200 um east of the      0       0       97% at          +0.365,           +0.150 ns  39.62%
+       passage                                                               (1,463, 1,187)  +0.365 ns
+r77    r76 with the columns 200 um apart                     1, 1    1, 1    105% at         +0.520,           +0.150 ns  39.60%
+                                                                             (2,070, 1,187)  +0.520 ns
+r78    r77 with the top rows free to 30 um below the floor   1, 1    1, 1    98% at          +0.371,           +0.151 ns  39.67%
+                                                                             (1,463, 1,187)  +0.573 ns
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+
+Overflow is given as edges and tracks. r76 was taken through detailed
+routing, the ECO stage and the finishing stages (``make final``). The
+table sets its figures beside those of the release run's own build.
+
+===============================================  ==============  ==============
+Figure                                           r67             r76
+===============================================  ==============  ==============
+Global route, edges over capacity (last route)   2               0
+Global route wire length                         5.70 m          5.52 m
+Detailed routing violations                      0               0
+ECO stage violations                             0               0
+ECO stage before repair, func setup (ss)         +0.949 ns       +0.580 ns
+ECO stage before repair, func hold (ff)          +0.120 ns       +0.119 ns
+ECO stage before repair, shift hold (ff)         +0.130 ns       +0.107 ns
+clk_tx arrivals before the trim                  3.432-4.124 ns  3.505-4.326 ns
+Final report, worst setup slack                  +0.977 ns       +0.500 ns
+Final report, worst hold slack                   +0.138 ns       +0.141 ns
+===============================================  ==============  ==============
+
+The worst setup path of r76 runs from u_heads.launch_time[194] at
+(932, 639) um to u_prefetch.head_near[3] at (1,052, 441) um, through a
+chain of small gates in the south arm's west half, far from both changes. It was already the worst path at global route, where setup at the
+start of repair (+0.365 ns) is 39 ps better than in r67 (+0.326 ns), but
+the repair's sizing pass that took r67 to +0.873 ns did not run.
+
+7.3 What stays open
+-------------------
+
+The flow files of r76 are kept (flow/floorplan.py and flow/passage.tcl).
+Their comments were reworded after the build, and the global route stage
+was built twice more from commit 12f85b8, with the same figures and the
+same wire length (5,520,586 um). The flow's final setup slack is 0.477 ns below that of r67 and the latest
+clk_tx arrival before the trim is 0.20 ns later. r76 is a single layout at
+one thread count. r77 and r78 show that a small change of the floorplan
+still moves one edge of one track elsewhere, so the clean global route of
+r76 is not a margin, and the setup loss was not traced beyond the path
+above. Sign-off was not run on r76, so it has no sign-off timing, clock or
+drop figures.

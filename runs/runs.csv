@@ -71,3 +71,9 @@ r67,O,GDS and whole sign-off from a clean checkout (release 1.2; SIGNOFF PASS; c
 r70,O,global route; no cell and no row under the gate list channel (setup +0.292 ns by estimate),51048,,,,,,,,,,8,8,,5.5,route_overflow.rst
 r71,O,global route; r70 and one site of padding in global placement (setup +0.740 ns by estimate),51048,,,,,,,,,,3,3,,5.7,route_overflow.rst
 r72,O,global route; one site of padding in global placement (setup +1.390 ns by estimate),51048,,,,,,,,,,20,21,,8.3,route_overflow.rst
+r73,O,global route; west arm macro columns 160 um apart (setup +1.395 ns by estimate),51048,,,,,,,,,,1,1,,6.7,route_overflow.rst
+r74,O,global route; r73 and a 30% density limit east of the passage (setup +0.497 ns by estimate),51048,,,,,,,,,,1,1,,5.0,route_overflow.rst
+r75,O,global route; r73 and frame buffer rows 50 um apart (setup +0.341 ns by estimate),51048,,,,,,,,,,1,1,,6.4,route_overflow.rst
+r76,O,GDS; r73 and the top rows under the floor free for 200 um east of the passage (flow report setup +0.500 ns; hold +0.141 ns),51048,,,,,,,,,,0,0,0,14.3,route_overflow.rst
+r77,O,global route; r76 with the west arm columns 200 um apart (setup +0.520 ns by estimate),51048,,,,,,,,,,1,1,,6.9,route_overflow.rst
+r78,O,global route; r77 with the rows under the floor free 30 um deep (setup +0.573 ns by estimate),51048,,,,,,,,,,1,1,,5.7,route_overflow.rst
