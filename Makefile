@@ -26,7 +26,7 @@ SDF_DIR   := $(PROJECT_BUILD)/sdf
 -include tools/sim.mk
 -include tools/scan.mk
 
-.PHONY: floorplan global_place place cts route eco final picture picture_final check equiv_place equiv_final early ci signoff handoff bench_queues
+.PHONY: floorplan global_place place cts route eco final picture picture_final check equiv_place equiv_final early ci signoff handoff bench_queues bench_misses
 
 # ================================================================
 # SRAM views
@@ -298,6 +298,12 @@ $(HANDOFF)/txe_%.spef: $(HANDOFF_WORK)/txe.odb flow/extract_corner.tcl
 	$(call run_logged,$(HANDOFF_WORK)/extract_$*.log,ODB_FILE=$< KIT_TECH_LEF=$(KIT_TECH_LEF) CORNER=$* \
 	  RULES_FILE=$(RC_RULES_$*) SPEF_FILE=$@ openroad -no_splash -no_init -threads 1 -exit flow/extract_corner.tcl)
 
+# The timing views take the input port wires of each corner's parasitics
+# with their resistance shorted
+$(HANDOFF_WORK)/ports_%.spef: $(HANDOFF)/txe_%.spef scripts/port_wires_spef.py
+	mkdir -p $(@D)
+	python3 scripts/port_wires_spef.py --spef $< --out $@
+
 # The constraints of a mode join the resolved sets of every corner
 define handoff_mode_rules
 $(HANDOFF)/txe_$(1).sdc: scripts/handoff_sdc.py $(VIEW_CORNERS:%=$(HANDOFF_WORK)/$(1)_%.raw.sdc)
@@ -318,9 +324,11 @@ $(HANDOFF_WORK)/$(1)_$(2).raw.sdc: $(HANDOFF_WORK)/txe.odb $(HANDOFF)/txe_$(2).s
 	  MODE_SDC=$(PROJECT_ROOT)/constraints/$(1).sdc SDC_FILE=$$@ ARRIVAL_FILE=$(HANDOFF_WORK)/$(1)_$(2).arrivals \
 	  openroad -no_splash -no_init -threads 1 -exit flow/handoff_constraints.tcl)
 
-$(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc flow/write_views.tcl
+$(HANDOFF)/txe_$(1)_$(2).lib: $(RESULTS)/6_final.odb $(HANDOFF)/txe_$(2).spef $(HANDOFF_WORK)/ports_$(2).spef \
+                               $(HANDOFF)/txe_$(1).sdc flow/write_views.tcl
 	$$(call run_logged,$(HANDOFF_WORK)/view_$(1)_$(2).log,ODB_FILE=$(RESULTS)/6_final.odb \
-	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
+	  LIB_FILES="$(call corner_libs,$(2))" SPEF_FILE=$(HANDOFF)/txe_$(2).spef \
+	  PORT_SPEF_FILE=$(HANDOFF_WORK)/ports_$(2).spef SDC_FILE=$(HANDOFF)/txe_$(1).sdc \
 	  MODE=$(1) CORNER=$(2) VIEW_FILE=$$@ $(OPENROAD_EXE) -no_init -threads 1 -exit flow/write_views.tcl)
 
 $(HANDOFF_WORK)/check_$(1)_$(2).txt: $(HANDOFF)/txe.v $(HANDOFF)/txe_$(2).spef $(HANDOFF)/txe_$(1).sdc \
@@ -606,6 +614,14 @@ merge_copies_bad:
 ci:
 	bash scripts/run_ci.sh
 
+# Capture states of the gated bank simulation, written from the routed
+# netlist's enable logic and committed, so that make signoff needs no
+# solver. Rerun when the RTL or the layout changes the enables.
+.PHONY: gate_bank_states
+gate_bank_states: $(TIMED_NETLIST) $(GATE_CHAINS)
+	python3 scripts/capture_states.py --netlist $(TIMED_NETLIST) --chains $(GATE_CHAINS) \
+	  --liberty $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib --out $(GATE_STATES)
+
 # Testbench at another queue count or on another RTL folder, outside
 # sign-off: cases and an RTL copy with that NUM_QUEUES go to the build folder
 BENCH_QUEUES ?= 8
@@ -613,6 +629,33 @@ BENCH_RTL    ?= $(PROJECT_ROOT)/rtl
 
 bench_queues:
 	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --queues $(BENCH_QUEUES) --out $(PROJECT_BUILD)/bench_q$(BENCH_QUEUES)
+
+# Testbench runs that the RTL fails, left out of sign-off's bench. The
+# target fails while any of them does.
+BENCH_MISSES := open_gate
+
+bench_misses:
+	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --out $(PROJECT_BUILD)/bench_misses $(BENCH_MISSES)
+
+# ================================================================
+# Status record proof
+# ================================================================
+
+# A held configuration, drop or error record always finds the status
+# FIFO ready, since its place was reserved when it was granted. The bad
+# case grants without that place, and its proof must fail.
+FORMAL := $(PROJECT_BUILD)/formal
+
+.PHONY: prove_status prove_status_bad
+
+prove_status:
+	sby -f -d $(FORMAL)/status_hold scripts/formal/status_hold.sby
+
+prove_status_bad:
+	python3 tests/cases/status_hold_bad/make_case.py --out $(FORMAL)/status_hold_bad
+	sby -f -d $(FORMAL)/status_hold_bad/run $(FORMAL)/status_hold_bad/status_hold.sby > $(FORMAL)/status_hold_bad.log 2>&1 || true; \
+	  if grep -q 'DONE (FAIL' $(FORMAL)/status_hold_bad.log; then echo "bad case fails as it must"; \
+	  else echo "bad case did not fail, see $(FORMAL)/status_hold_bad.log"; exit 1; fi
 
 # The level from a clean checkout to GDS, the sign-off command with
 # every check, and the project's own checks of the routed level

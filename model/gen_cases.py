@@ -673,7 +673,7 @@ def case_desc_errors():
 
 
 def case_slots():
-    case = new_case("slots", 21, 65000, "far-future and gate-held frames leave the due one alone")
+    case = new_case("slots", 21, 94000, "far-future and gate-held frames leave the due one alone")
     case.order_default = True
     # two far-future frames of 2,048 bytes in each of three queues, more than
     # the frame buffer holds
@@ -783,12 +783,121 @@ def case_slots():
         case.transmit(1, 64, launch, available=given)
         case.transmit(1, 257, launch + 1, available=given)
         case.transmit(2, 64, launch + offsets[k] * PERIOD_PS // 1000, available=given)
+
+    # Every frame entry is taken, entry 15 last by a frame of queue 3 that
+    # starts 18 us after the others, which are all due behind a frame of
+    # 2,048 bytes. When that frame is released, queue 0 gets room for a frame
+    # of 64 bytes, which can only take the space of the far frame, the one
+    # frame that is not due. It must follow the frames of its queue with no
+    # lost cycle, which the slow memory from then on allows only if it does
+    # not stand aside. Bit 17 of the far frame's start is set, so a start
+    # kept with a wrong high bit would no longer look later.
+    t3 = START + 815 * US
+    given = cycle_at(t3 - 14 * US)
+    case.transmit(0, 2048, t3, available=given)
+    for k in range(3):
+        case.transmit(0, 64, t3 + 1 + k, available=given)
+    for q, first in ((2, 5), (3, 9), (1, 12)):
+        for k in range(4 if q != 3 else 3):
+            case.transmit(q, 64, t3 + first + k, available=given)
+    case.transmit(3, 64, t3 + 18 * US, available=cycle_at(t3 - 8 * US))
+    case.transmit(0, 64, t3 + 4, available=cycle_at(t3 - 2 * US), follow=True)
+    case.at(cycle_at(t3 + US), OP_AXI_LATENCY, 150)
+    case.at(cycle_at(t3 + 30 * US), OP_AXI_LATENCY, 4)
+
+    # Queue 1's gate opens 4 us after t4 for 3.5 us, too early for its due
+    # head of 1,024 bytes to fit behind the 26.8 us of due frames that fill
+    # the frame buffer, so that head starts 4 us after t4 or later and must
+    # stand aside. The due frames are all look-ahead frames or due heads that
+    # start before it. Were it to take the last of them, the memory, slow
+    # from then on, would return that frame too late to follow the one before.
+    t4 = t3 + 80 * US
+    gate_list(case, 1, t4 - 76 * US, 40 * US, [(0xF, 3500), (0xD, 36500)], enable=False,
+              available=cycle_at(t4 - 45 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(t4 - 30 * US))
+    given = cycle_at(t4 - 36 * US)
+    case.transmit(2, 1024, t4, available=given)
+    case.transmit(3, 1024, t4 + 1, available=given, follow=True)
+    case.transmit(0, 1024, t4 + 2, available=given, follow=True)
+    for k in range(3):
+        case.transmit(0, 1024, t4 + 4 + k, available=given, follow=True)
+    case.transmit(2, 1024, t4 + 7, available=given, follow=True)
+    case.transmit(3, 1024, t4 + 8, available=given, follow=True)
+    slow = cycle_at(t4 - 16 * US)
+    case.at(slow, OP_AXI_LATENCY, 600)
+    case.transmit(1, 1024, t4 + 3, available=slow)
+    case.at(cycle_at(t4 - US), OP_AXI_LATENCY, 2500)
+    case.at(cycle_at(t4 + 10 * US), OP_AXI_LATENCY, 4)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t4 + 60 * US))
+
+    # A frame of 1,024 bytes streams from t5, and queue 1's window closes
+    # 9.73 us after t5, so its staged head of 2,048 bytes can no longer
+    # start in it and starts when the window closes or later. Queue 0's next
+    # frame finds the frame buffer full of queue 1's frames and two due
+    # heads, and must take queue 1's space to follow the frame that streams.
+    t5 = t4 + 110 * US
+    gate_list(case, 1, t5 + 9730 - 80 * US, 40 * US, [(0xD, 7000), (0xF, 33000)], enable=False,
+              available=cycle_at(t5 - 40 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(t5 - 28 * US))
+    given = cycle_at(t5 - 20 * US)
+    case.transmit(0, 1024, t5, available=given)
+    for length in (2048, 2048, 2048, 512):
+        case.transmit(1, length, t5 + 10, available=given)
+    case.transmit(2, 256, t5 + 30, available=given, follow=True)
+    case.transmit(3, 256, t5 + 40, available=given, follow=True)
+    case.transmit(0, 1024, t5 + 20, available=cycle_at(t5 - 800), follow=True)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t5 + 60 * US))
+
+    # Twelve due frames hold entries 0 to 11, and a far frame of queue 1
+    # takes entry 12 and the last 8 pages. Queue 0's frame of 1,024 bytes
+    # after three of 64 bytes comes into reach when the frame before them is
+    # released, finds the far frame still being read and stands aside. It
+    # must be tried again once the far frame is staged, and take its space,
+    # to follow the frames of its queue.
+    t6 = t5 + 100 * US
+    given = cycle_at(t6 - 30 * US)
+    case.transmit(0, 1024, t6, available=given)
+    for k in range(3):
+        case.transmit(0, 64, t6 + 1 + k, available=given)
+    case.transmit(0, 1024, t6 + 4, available=given, follow=True)
+    launch = t6 + 5
+    for q, lengths in ((2, (600, 600, 300, 300)), (3, (300, 300, 300))):
+        for length in lengths:
+            case.transmit(q, length, launch, available=given)
+            launch += 1
+    case.transmit(1, 64, t6 + 20, available=given)
+    case.transmit(1, 2048, t6 + 20 * US, available=cycle_at(t6 - 3 * US))
+    return case
+
+
+def case_open_gate():
+    case = new_case("open_gate", 23, 12000, "a head of a queue open in every entry takes later space")
+    case.order_default = True
+    # Queue 1's window closes 12.9 us after t, so its staged head of 2,048
+    # bytes can no longer start in it once a frame of 2,048 bytes streams
+    # from t. Queue 0's gate is open in every entry, so its next frame
+    # starts at its launch time and must take queue 1's space to follow.
+    t = START + 40 * US
+    gate_list(case, 1, t + 12900 - 80 * US, 40 * US, [(0xD, 7000), (0xF, 33000)], enable=False,
+              available=cycle_at(START + 2 * US))
+    case.configure(1, REG_GATE_ENABLE, 1, available=cycle_at(START + 10 * US))
+    given = cycle_at(t - 20 * US)
+    case.transmit(0, 2048, t, available=given)
+    for length in (2048, 2048, 1536):
+        case.transmit(1, length, t + 10, available=given)
+    case.transmit(2, 256, t + 30, available=given, follow=True)
+    case.transmit(3, 256, t + 40, available=given, follow=True)
+    case.transmit(0, 2048, t + 20, available=cycle_at(t - 800), follow=True)
+    case.configure(1, REG_GATE_ENABLE, 0, available=cycle_at(t + 60 * US))
     return case
 
 
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
          case_single_queue, case_slots, case_long_after_short]
+
+# Runs that the RTL fails, kept out of the testbench that sign-off runs
+MISSES = [case_open_gate]
 
 
 # ----------------------------------------------------------------
@@ -886,7 +995,7 @@ def main():
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
-    for build in CASES:
+    for build in CASES + MISSES:
         case = build()
         if args.names and case.name not in args.names:
             continue

@@ -174,3 +174,235 @@ with 1 to 3 edges over capacity by one track each (r59, r65, r66), and
 with it with 1 and 3 (r63, r64), while the clock trees built beside the
 moved pins came out 0.1 to 0.3 ns later. The release run's figure is in
 ``r67_release.rst``.
+
+6 The edges of release 1.2
+==========================
+
+The final global route of r67 was repeated in a fresh build folder from
+commit 2cc4e06, whose flow scripts are those of 450db0d, and it gave the
+same clock tree database and the same three edges. Only one of them lies
+at the mouth of the gate list channel. The other two lie at the east end
+of the passage, in the strip under the notch floor. The final congestion
+report reads:
+
+::
+
+   [INFO GRT-9010] 3 gcell edges exceed the adjusted capacity by 3 tracks; all have free tracks.
+   violation type: Horizontal congestion
+        comment: capacity:14 usage:15 congestion:1
+        bbox = (1656.0000, 1138.5000) - (1662.9000, 1145.4000) on Layer -
+        comment: capacity:17 usage:18 congestion:1
+        bbox = (1656.0000, 1173.0000) - (1662.9000, 1179.9000) on Layer -
+        comment: capacity:17 usage:18 congestion:1
+        bbox = (572.7000, 1317.9000) - (579.6000, 1324.8000) on Layer -
+
+6.1 Gate list channel
+---------------------
+
+The gcell lies 7 to 14 um below the halo of u_gcl_ram0, at the foot of
+the 60 um channel to u_gcl_ram1. The channel carries the descriptor
+cache's nets down from the macros' north faces: at half its height its
+met2 and met4 gcells hold 111 nets, which are 63 write data, 37 read
+data and 8 address nets of both descriptor macros, and by the route
+guides its met2 gcells hold up to 12 routes each. At the mouth these
+nets turn into the band below the gate lists, which carries u_gcl_ram0's
+data east to the list select cells at x 605 to 812 um. 133 nets cross
+the mouth's gcell column on met1 and met3, of which 55 are gate list
+data and 32 descriptor write data. The table sorts the 18 nets on the
+edge over capacity. None is a clock net.
+
+=====================================================================  ====
+Nets on the edge at (572.7, 1,317.9) um in r67                         Nets
+=====================================================================  ====
+u_gcl_ram0 read data, x 236 to 509 um, to list select cells (a22o)     9
+u_gcl_ram0 write data, from x 592 to 738 um                            4
+u_gcl_ram1 address                                                     1
+u_desc_ram0 write data, with repeaters at the mouth (x 577 to 586 um)  4
+=====================================================================  ====
+
+The mouth is not densely placed. A box of 65 x 42 um under the channel
+holds 77 cells at 21% of its area, against 46% in the box west of it.
+
+6.2 Passage east end
+--------------------
+
+The passage has no cell and no row, so its met1 has no rails and holds
+about 17 nets per gcell row. 217 nets cross it at x 1,570 um and 213
+leave it at x 1,663 um, in a strip 86 um high. They are the descriptor
+unit's nets to the prefetch row registers (43), release logic (34), the
+stream's output registers, which were placed east of the passage, back
+to the tx\_ pins on the wall (30), ptp_time (19) and about 40 frame
+buffer data nets. In the first rows past the passage the router allows
+14 to 17 routes per edge, so two of its edges go one over.
+
+A met4 strap stands in both gcell columns (x 577.5 and 1,663.1 um), but
+its vias are not the cause: with the 153 strap vias in both places taken
+out of the r67 database, the global route came out the same.
+
+6.3 Runs
+--------
+
+Each run was built on commit 2cc4e06 with the change in the table, from
+synthesis at five threads, and judged at the final global route. The
+changes were not committed. The table gives the figures of the flow's
+global route stage. Setup is the estimate at global route, and
+utilization is that of the instances in the core's bounding box.
+
+=====  ===================================================  ===========  ==============  =========  =========  ======
+Run    Change                                               Overflow     Tightest area   Setup      Hold       Util.
+=====  ===================================================  ===========  ==============  =========  =========  ======
+r67    release 1.2, repeated                                3 edges, 3   104% at         +0.873 ns  +0.150 ns  39.85%
+                                                                         (552, 1,311)
+r70    no cell and no row in a 60 x 50 um box under the     8 edges, 8   103% at         +0.292 ns  +0.150 ns  39.63%
+       gate list channel                                                 (566, 1,339)
+r71    r70 and one site of padding either side of every     3 edges, 3   109% at         +0.740 ns  +0.150 ns  39.83%
+       cell in global placement                                          (331, 359)
+r72    the padding alone                                    20 edges,    114% at         +1.390 ns  +0.150 ns  40.09%
+                                                            21           (428, 235)
+=====  ===================================================  ===========  ==============  =========  =========  ======
+
+In r70 no edge stayed at the gate list mouth or the passage end, and the
+tightest area stayed at the mouth at 103%. Global placement changed
+enough to put three edges at C beside the clk_tx pin (x 1,470 to 1,490
+um, y 1,187 um), one at (1,842, 1,173) um and four in the south arm's
+west half at y 738 um, on met2 and met3, and setup at global route fell
+by 0.58 ns. In r71 both mouths and C were clean and three edges lay near
+the west edge, in the fetch unit's region (x 324 to 359 um, y 345 to 393
+um). The padding alone lengthened the wires from 5.70 m to 6.29 m and
+gave twenty edges. No run removed the overflow, so none is kept and the
+flow is unchanged.
+
+6.4 What stays open
+-------------------
+
+The overflow of r67 stays at three edges by one track each and stays in
+the sign-off's pending list. With the mouth box no edge stayed at the
+gate list channel in either run, but every change of the floorplan or of
+global placement moved a few tracks of overflow to another part of the
+block (C, the south arm, the west edge), as in r53 to r55. A fix must
+therefore add horizontal room where the buses run rather than clear one
+gcell. Widening the gate list channel was not tried. u_gcl_ram1 and
+u_desc_ram1 can move up to 175 um east before they reach the 200 um that
+the floorplan keeps beside C. Detailed routing, the ECO stage and
+sign-off were not run on r70 to r72, so they have no DRC count, no final
+timing and no clock figures.
+
+7 Wider channel and passage exit
+================================
+
+The runs of this section were built from synthesis at five threads, each
+with one change more than the last unless the table says otherwise, and
+judged at the flow's global route stage. The stage routes once and then
+routes again after each repair step, and detailed routing follows the last
+of these routes, so both are given. The table of section 6 gives the first.
+Setup is the estimate at global route at the start of its repair and after
+it, since the repair's sizing pass ran in r67, r73 and r78 only.
+
+7.1 Gate list channel
+---------------------
+
+The west arm's two macro columns now stand 160 um apart instead of 60 um,
+so u_gcl_ram1 and u_desc_ram1 are placed at x 730.94 um instead of
+631.12 um. This leaves 276 um between their east faces and C, where the
+floorplan keeps at least 200 um. The farthest macro clock pin stays at
+1,979.8 um from C (u_desc_ram0 clk1), the top edges stay on the 6.9 um
+grid, and the floorplan check passes all ten items on the placed r76
+layout. In r73 no edge stayed at the channel's mouth in either route, and
+setup at global route did not fall.
+
+7.2 Passage exit
+----------------
+
+In r67 and r73 to r75 one edge stood in the two gcell rows just under the
+notch floor, within 70 um of the passage's east end at x 1,649.7 um. The
+table lists them. r67 had a second one lower in the strip, at
+(1,656.0, 1,138.5) um.
+
+======  ===========================  ========  =====
+Run     Edge                         Capacity  Usage
+======  ===========================  ========  =====
+r67     (1,656.0, 1,173.0) um        17        18
+r73     (1,656.0, 1,173.0) um        15        16
+r74     (1,711.2, 1,173.0) um        17        18
+r75     (1,683.6, 1,179.9) um        14        15
+======  ===========================  ========  =====
+
+Their nets mix ptp_time nets from the floor pins (for example ptp_time[15],
+whose pin stands at x 1,684 um and whose port buffer stands at C), the
+stream's buffer data, clk_tx leaf and gate nets and long repeated nets of
+the hub. A 30% density limit in global placement over 60 um east of the
+exit (r74) left the first route clean, but after repair one edge stood just
+east of the limit's box. Frame buffer rows 52.7 um apart instead of 66.5 um
+(r75) widened the strip under the floor from 86.6 to 100.4 um, but the
+added rows lie at its south side, and an edge stayed in the top rows.
+
+r76 keeps the top six rows under the floor (16 um) free of rows, rails
+and cells for 200 um east of the passage, as the passage itself is. No
+edge went over capacity in any route of the stage. By the route guides of
+r76 the gcell edge that overflowed in r75 now carries 15 routes on met1
+and 6 on met3.
+
+Two variants of r76 were tried for setup at global route. With the
+columns 200 um apart (r77) one edge stood at (1,656.0, 1,166.1) um, in
+the first gcell row below the cleared rows. With the rows cleared 30 um
+deep as well (r78) the passage was clean and one edge stood at
+(1,193.7, 910.8) um, in the hub south-west of C. Neither is kept.
+
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+Run    Change                                                First   Last    Tightest area   Setup (start,     Hold       Util.
+                                                             route   route                   after repair)
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+r67    release 1.2, repeated                                 3, 3    2, 2    104% at         +0.326,           +0.150 ns  39.85%
+                                                                             (552, 1,311)    +0.873 ns
+r73    west arm columns 160 um apart                         1, 1    1, 1    99% at          +0.550,           +0.150 ns  39.85%
+                                                                             (1,697, 1,159)  +1.395 ns
+r74    r73 and 30% density 60 um east of the passage         0       1, 1    99% at          +0.497,           +0.150 ns  39.65%
+                                                                             (1,449, 1,187)  +0.497 ns
+r75    r73 and frame buffer rows 50 um apart                 2, 2    1, 1    98% at          +0.341,           +0.150 ns  39.62%
+                                                                             (1,449, 1,187)  +0.341 ns
+r76    r73 and the top rows free for 200 um east of the      0       0       97% at          +0.365,           +0.150 ns  39.62%
+       passage                                                               (1,463, 1,187)  +0.365 ns
+r77    r76 with the columns 200 um apart                     1, 1    1, 1    105% at         +0.520,           +0.150 ns  39.60%
+                                                                             (2,070, 1,187)  +0.520 ns
+r78    r77 with the top rows free to 30 um below the floor   1, 1    1, 1    98% at          +0.371,           +0.151 ns  39.67%
+                                                                             (1,463, 1,187)  +0.573 ns
+=====  ====================================================  ======  ======  ==============  ================  =========  ======
+
+Overflow is given as edges and tracks. r76 was taken through detailed
+routing, the ECO stage and the finishing stages (``make final``). The
+table sets its figures beside those of the release run's own build.
+
+===============================================  ==============  ==============
+Figure                                           r67             r76
+===============================================  ==============  ==============
+Global route, edges over capacity (last route)   2               0
+Global route wire length                         5.70 m          5.52 m
+Detailed routing violations                      0               0
+ECO stage violations                             0               0
+ECO stage before repair, func setup (ss)         +0.949 ns       +0.580 ns
+ECO stage before repair, func hold (ff)          +0.120 ns       +0.119 ns
+ECO stage before repair, shift hold (ff)         +0.130 ns       +0.107 ns
+clk_tx arrivals before the trim                  3.432-4.124 ns  3.505-4.326 ns
+Final report, worst setup slack                  +0.977 ns       +0.500 ns
+Final report, worst hold slack                   +0.138 ns       +0.141 ns
+===============================================  ==============  ==============
+
+The worst setup path of r76 runs from u_heads.launch_time[194] at
+(932, 639) um to u_prefetch.head_near[3] at (1,052, 441) um, through a
+chain of small gates in the south arm's west half, far from both changes. It was already the worst path at global route, where setup at the
+start of repair (+0.365 ns) is 39 ps better than in r67 (+0.326 ns), but
+the repair's sizing pass that took r67 to +0.873 ns did not run.
+
+7.3 What stays open
+-------------------
+
+The flow files of r76 are kept (flow/floorplan.py and flow/passage.tcl).
+Their comments were reworded after the build, and the global route stage
+was built twice more from commit 12f85b8, with the same figures and the
+same wire length (5,520,586 um). The flow's final setup slack is 0.477 ns below that of r67 and the latest
+clk_tx arrival before the trim is 0.20 ns later. r76 is a single layout at
+one thread count. r77 and r78 show that a small change of the floorplan
+still moves one edge of one track elsewhere, so the clean global route of
+r76 is not a margin, and the setup loss was not traced beyond the path
+above. Sign-off was not run on r76, so it has no sign-off timing, clock or
+drop figures.

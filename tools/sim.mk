@@ -36,7 +36,9 @@ sim_fail = { grep -E '^$(2)|: FAIL' $(1) || true; test $(3) -eq 1 && grep -q '^$
 
 # Every seed gives the three clocks new phases and the mode changes new
 # offsets. The netlist runs each seed with and without flop delay, and
-# the RTL a few seeds as a cross-check of the testbench.
+# the RTL a few seeds as a cross-check of the testbench. Two bad cases
+# must fail: the faulty netlist, and a run that raises scan_en in
+# mission mode, which the testbench never does otherwise.
 OCC_SEEDS     ?= $(shell seq 1 32)
 OCC_RTL_SEEDS ?= 1 2 3 4
 OCC_FILES     := tb/occ_monitor.sv tb/occ_tb.sv
@@ -79,7 +81,12 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP)
 	  grep '^occ_tx: branch handovers .* both high [1-9][0-9]* times' $$log \
 	    || { echo "$$log: the handover check must count both branches open"; exit 1; }; \
 	done
-	echo "clock controller simulation passed, and failed on both faulty netlists"
+	log=$(SIM_DIR)/occ_bad/mission_scan_en.log; status=0; \
+	$(SIM) $(SIM_ZERO) +define+NETLIST --top occ_tb $(OCC_FILES) $(SIM_NETLIST) $(SIM_MODELS) +seed=1 +mission_scan_en \
+	  > $$log 2>&1 || status=$$?; \
+	$(call sim_fail,$$log,OCC FAIL,$$status); \
+	grep -m 1 'scan_en high in mission mode' $$log || { echo "$$log: scan_en in mission mode must fail"; exit 1; }
+	echo "clock controller simulation passed, and failed on both faulty netlists and on scan_en in mission mode"
 
 # ================================================================
 # Clock controllers with the layout's delays
@@ -90,8 +97,12 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP)
 # Each file holds one value per arc, so max picks it at both corners.
 # The notifiers rest, because the testbench changes asynchronous inputs
 # at any phase of the functional clocks and the synchronizers' first
-# stages would turn to X. The timing checks are still written, and those
-# on the controllers' latches and NAND cells are listed.
+# stages would turn to X. The timing checks are still written. Those on
+# the controllers' latches and NAND cells are listed, and every miss on a
+# clock gate cell or latch, the bank gate copies included, is put down to
+# the reset or test pin change ahead of it. A miss on a gate more than
+# TIMED_REACTION after such a change has no asynchronous cause and fails
+# the target.
 TIMED_DIR     := $(SIM_DIR)/occ_timed
 TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
 TIMED_SEEDS   ?= $(shell seq 1 16)
@@ -99,6 +110,7 @@ TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
 TIMED_SDF     := $(TIMED_CORNERS:%=$(SDF_DIR)/txe_%.sdf)
 TIMED_BAD     := $(TIMED_DIR)/bad/txe.v
 TIMED_MODELS  := $(wildcard tb/models/*.v) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v
+TIMED_REACTION := 12111
 SIM_TIMED     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +define+TIMED +define+NETLIST \
                  +no_notifier
 
@@ -131,6 +143,22 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	echo "timing checks missed on the controllers' latches and NAND cells:"
 	cat $(TIMED_DIR)/*.tchk | grep -E 'u_occ_(tx|sys)\.u_(func|scan)_(latch|nand)\.|u_occ_(tx|sys)\.u_merge\.' || echo "none"
 	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    awk -v RUN=$${corner}_$$seed -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
+	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	  done; \
+	done > $(TIMED_DIR)/gate_misses.txt
+	echo "timing checks missed on clock gate cells, by owner and cause:"
+	awk '{ sub(/,/, "", $$10); print $$2, $$10 }' $(TIMED_DIR)/gate_misses.txt | sort | uniq -c
+	grep ': unexplained' $(TIMED_DIR)/gate_misses.txt > $(TIMED_DIR)/unexplained.txt || true
+	head -n 40 $(TIMED_DIR)/unexplained.txt
+	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    awk -v RUN=$${corner}_$$seed -v REACTION=0 -f tools/clock_gate_misses.awk \
+	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	  done; \
+	done | grep -q ': unexplained' || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
+	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
 	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
 	    -sdf max:occ_tb.dut=$(TIMED_DIR)/bad/txe_$$corner.sdf +seed=1 > $$log 2>&1 || status=$$?; \
@@ -138,6 +166,10 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
 	done
+	if test -s $(TIMED_DIR)/unexplained.txt; then \
+	  echo "$$(wc -l < $(TIMED_DIR)/unexplained.txt) missed checks on clock gates with no reset or test pin change ahead"; \
+	  exit 1; \
+	fi
 	echo "clock controller simulation with delays passed, and failed on the faulty netlist"
 
 # ================================================================
@@ -188,47 +220,58 @@ four_state_sim: $(SIM_NETLIST) $(FOUR_STATE_BAD)
 # Gated banks with the layout's delays
 # ================================================================
 
-# The routed netlist and SDF of the clock controller runs, with a
-# capture state shifted in through every chain. The table of banks, gate
-# copies, registers and chain positions is written from the netlist and
-# the chain list. Each corner runs in its own process with SIM_THREADS
-# threads. Even seeds leave test mode after the capture and odd seeds
-# from shift. A missed timing check on any gate copy or register of the
-# banks fails the run.
+# The routed netlist and SDF of the clock controller runs, with capture
+# states shifted in through every chain: the generated states of
+# GATE_STATES, shared out over the seeds of each corner, and state 0 of
+# the testbench in every seed. The table of gates, watched copies,
+# registers, chain positions and states is written from the netlist, the
+# chain list and the state list. Every run has its own process with
+# GATE_THREADS threads. Even seeds leave test mode after the last capture
+# and odd seeds from shift. Over the seeds of a corner every bank's
+# enable must be seen true and false at a capture pulse, and with one
+# seed alone it must not. A missed timing check on any gate copy or
+# register of the banks fails the target.
 GATE_DIR     := $(SIM_DIR)/gate_bank
 GATE_SEEDS   ?= 1 2
+GATE_THREADS ?= 1
 GATE_CHAINS  ?= $(RESULTS)/scan_chains.txt
 GATE_DEF     ?= $(RESULTS)/6_final.def
-GATE_BANKS   := u_status.u_transmit_gate u_status.u_stream_gate u_fetch.u_beat_gate \
-                $(foreach entry,0 1 2 3 4 5 6 7,u_sts_fifo.g_entry[$(entry)].u_entry_gate) \
-                $(foreach entry,$(shell seq 0 15),u_data_fifo.g_entry[$(entry)].u_entry_gate)
+GATE_STATES  ?= tests/cases/gate_bank_states.txt
 GATE_TABLE   := $(GATE_DIR)/gate_banks.svh
 GATE_BAD     := $(GATE_DIR)/bad/txe.v
 GATE_FILES   := tb/gate_bank_tb.sv
+SIM_GATE     := poppy sim --threads $(GATE_THREADS) --build-threads $(GATE_THREADS) +define+TIMED +define+NETLIST \
+                +no_notifier
 
-# Faults of the bad case: a far copy of the transmit record's gate tied
-# open, and a data FIFO entry 4 register clocked ahead of its gate copy
-GATE_TIED    := u_status.u_transmit_gate.u_cell_copy3
-GATE_MOVED   := u_data_fifo.storage[300]
+# Faults of the bad case: the watched copy of the transmit record's gate
+# tied open, and the first watched register of data FIFO entry 4 clocked
+# ahead of its gate copy
 GATE_FAILING := u_status.u_transmit_gate 'u_data_fifo.g_entry[4].u_entry_gate'
 
-$(GATE_TABLE): $(TIMED_NETLIST) $(GATE_CHAINS) $(GATE_DEF) scripts/gate_banks.py scripts/scan_chains.py
+# Cells of a later layout, which the table must take apart from the banks:
+# an always-enabled gate ahead of the ungated registers of one u_select
+# clock leaf, and a clock buffer ahead of a bank gate copy
+GATE_ALWAYS  := $(GATE_DIR)/always/txe.v
+GATE_LEAF    := u_select.level1_queue[0]
+
+$(GATE_TABLE): $(TIMED_NETLIST) $(GATE_CHAINS) $(GATE_DEF) $(GATE_STATES) scripts/gate_banks.py scripts/scan_chains.py
 	mkdir -p $(@D)
 	python3 scripts/gate_banks.py --netlist $(TIMED_NETLIST) --chains $(GATE_CHAINS) --def $(GATE_DEF) \
-	  $(foreach bank,$(GATE_BANKS),--bank '$(bank)') --include $@.new --names $(GATE_DIR)/instances.txt \
+	  --states $(GATE_STATES) --include $@.new --names $(GATE_DIR)/instances.txt --watched $(GATE_DIR)/watched.txt \
 	  > $(GATE_DIR)/banks.txt
-	cat $(GATE_DIR)/banks.txt
+	tail -n 1 $(GATE_DIR)/banks.txt
 	mv $@.new $@
 
-$(GATE_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/gate_bank_bad/make_case.py
+$(GATE_BAD): $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) tests/cases/gate_bank_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/gate_bank_bad/make_case.py --netlist $< --out $@ \
-	  --tie-gate '$(GATE_TIED)' --move-clock '$(GATE_MOVED)' \
+	  --tie-gate "$$(awk '$$1 == "u_status.u_transmit_gate" { print $$2 }' $(GATE_DIR)/watched.txt)" \
+	  --move-clock "$$(awk '$$1 == "u_data_fifo.g_entry[4].u_entry_gate" { print $$3 }' $(GATE_DIR)/watched.txt)" \
 	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
 
-# gate_run NETLIST SDF LOG SEED
-gate_run = status=0; $(SIM_TIMED) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES) $(1) $(TIMED_MODELS) \
-           -sdf max:gate_bank_tb.dut=$(2) -tchk_report $(3:.log=.tchk) +seed=$(4) > $(3) 2>&1 || status=$$?; \
+# gate_run NETLIST SDF LOG SEED PLUSARGS
+gate_run = status=0; $(SIM_GATE) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES) $(1) $(TIMED_MODELS) \
+           -sdf max:gate_bank_tb.dut=$(2) -tchk_report $(3:.log=.tchk) +seed=$(4) $(5) > $(3) 2>&1 || status=$$?; \
            echo $$status > $(3:.log=.status)
 
 .PHONY: gate_bank_timed_sim
@@ -236,23 +279,44 @@ gate_run = status=0; $(SIM_TIMED) --top gate_bank_tb -I $(GATE_DIR) $(GATE_FILES
 gate_bank_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) $(GATE_BAD)
 	rm -f $(GATE_DIR)/*.log $(GATE_DIR)/*.tchk $(GATE_DIR)/*.status $(GATE_DIR)/bad/*.log $(GATE_DIR)/bad/*.status
 	for corner in $(TIMED_CORNERS); do \
-	  { for seed in $(GATE_SEEDS); do \
-	      $(call gate_run,$(TIMED_NETLIST),$(SDF_DIR)/txe_$$corner.sdf,$(GATE_DIR)/$${corner}_$$seed.log,$$seed); \
-	    done; \
-	    $(call gate_run,$(GATE_BAD),$(GATE_DIR)/bad/txe_$$corner.sdf,$(GATE_DIR)/bad/$$corner.log,2); } & \
+	  for seed in $(GATE_SEEDS); do \
+	    { $(call gate_run,$(TIMED_NETLIST),$(SDF_DIR)/txe_$$corner.sdf,$(GATE_DIR)/$${corner}_$$seed.log,$$seed,+shares=$(words $(GATE_SEEDS))); } & \
+	  done; \
 	done; \
 	wait
-	cat $(GATE_DIR)/banks.txt
+	for corner in $(TIMED_CORNERS); do \
+	  { $(call gate_run,$(GATE_BAD),$(GATE_DIR)/bad/txe_$$corner.sdf,$(GATE_DIR)/bad/$$corner.log,2,+generated=0); } & \
+	done; \
+	wait
+	tail -n 1 $(GATE_DIR)/banks.txt
 	for corner in $(TIMED_CORNERS); do \
 	  for seed in $(GATE_SEEDS); do \
 	    log=$(GATE_DIR)/$${corner}_$$seed.log; status=$$(cat $(GATE_DIR)/$${corner}_$$seed.status); \
 	    $(call sdf_whole,$$log); \
 	    $(call sim_pass,$$log,GATE BANK PASS,$$status); \
 	    test -f $(GATE_DIR)/$${corner}_$$seed.tchk || { echo "$$log: no timing check report"; exit 1; }; \
-	    grep -h '^capture .* enables \(11\|10\)\|^test_mode\|^clk_' $$log | sed "s/^/$$corner $$seed /"; \
+	    grep -h '^test_mode\|^clk_\|^captures' $$log | sed "s/^/$$corner $$seed /"; \
 	  done; \
 	done
 	echo "$$(grep -l '^GATE BANK PASS' $(GATE_DIR)/*.log | wc -l) runs passed"
+	for corner in $(TIMED_CORNERS); do \
+	  python3 scripts/gate_bank_cover.py --states $(GATE_STATES) --label "$$corner: " $(GATE_DIR)/$${corner}_*.log; \
+	  status=0; python3 scripts/gate_bank_cover.py --states $(GATE_STATES) --label "$$corner, seed $(firstword $(GATE_SEEDS)) alone: " \
+	    $(GATE_DIR)/$${corner}_$(firstword $(GATE_SEEDS)).log > $(GATE_DIR)/cover_one_$$corner.txt || status=$$?; \
+	  head -n 3 $(GATE_DIR)/cover_one_$$corner.txt; \
+	  test $$status -eq 1 && grep -q 'enable never true' $(GATE_DIR)/cover_one_$$corner.txt \
+	    || { echo "one seed's states alone must leave banks unseen"; exit 1; }; \
+	done
+	mkdir -p $(GATE_DIR)/always
+	python3 tests/cases/gate_bank_always/make_case.py --netlist $(TIMED_NETLIST) --out $(GATE_ALWAYS) --leaf '$(GATE_LEAF)' \
+	  --copy "$$(awk '$$1 == "u_status.u_transmit_gate" { print $$2 }' $(GATE_DIR)/watched.txt)"
+	python3 scripts/gate_banks.py --netlist $(GATE_ALWAYS) --chains $(GATE_CHAINS) --states $(GATE_STATES) \
+	  --include $(GATE_DIR)/always/gate_banks.svh --names $(GATE_DIR)/always/instances.txt \
+	  --watched $(GATE_DIR)/always/watched.txt > $(GATE_DIR)/always/banks.txt
+	grep '^always ' $(GATE_DIR)/always/banks.txt
+	banks=$$(tail -n 1 $(GATE_DIR)/banks.txt | cut -d ' ' -f 1); \
+	tail -n 1 $(GATE_DIR)/always/banks.txt | grep "^$$banks banks and 1 always-enabled gates" \
+	  || { echo "the table must keep $$banks banks and take the always-enabled gate apart"; exit 1; }
 	echo "timing checks missed on the banks' gate copies and registers:"
 	awk -F '\t' 'NR == FNR { bank["gate_bank_tb.dut." $$0]; next } FNR > 1 && ($$2 in bank)' \
 	  $(GATE_DIR)/instances.txt $(GATE_DIR)/*.tchk > $(GATE_DIR)/missed.txt
