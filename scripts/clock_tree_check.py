@@ -134,12 +134,17 @@ def read_result(path, mode, corner):
     lines = path.read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise InputError(f"{path} ends before its last line")
-    found = {"parasitics": None, "clocks": {}}
+    found = {"parasitics": None, "latch_loads": None, "clocks": {}}
     for number, line in enumerate(lines[:-1], 1):
         where = f"{path}:{number}"
         head, _, rest = line.partition(" ")
         if head == "parasitics":
             found["parasitics"] = rest
+        elif head == "latch_loads":
+            try:
+                found["latch_loads"] = int(rest)
+            except ValueError:
+                raise InputError(f"{where}: unreadable count of latch loads")
         elif head == "skew":
             continue
         elif head == "clock":
@@ -162,6 +167,8 @@ def read_result(path, mode, corner):
             raise InputError(f"{where}: unparsed line")
     if found["parasitics"] is None:
         raise InputError(f"{path} does not say where its parasitics came from")
+    if found["latch_loads"] is None:
+        raise InputError(f"{path} does not count the pins behind enable latches")
     missing = set(DOMAINS[mode]) - set(found["clocks"])
     if missing:
         raise InputError(f"{path} has no figures for {', '.join(sorted(missing))}")
@@ -190,6 +197,8 @@ def report(args, results, problems):
         sources = sorted({result["parasitics"] for (mode, other), result in results.items() if other == corner})
         for source in sources:
             lines.append(f"Parasitics at {corner}: {source}")
+    cut = sorted({result["latch_loads"] for result in results.values()})
+    lines.append(f"Pins behind the controllers' enable latches, cut as data: {', '.join(map(str, cut))}")
     lines.append("")
 
     header = (f"{'Mode':<8} {'Corner':<6} {'Clock':<9} {'Sinks':>6} {'Macros':>6} {'Left out':>8} "

@@ -58,6 +58,24 @@ read_sdc $mode_sdc
 
 set_propagated_clock [all_clocks]
 
+# A controller's gate latches its enable while its clock is low, and the
+# NAND behind the latch passes nothing while the clock is low, so no
+# change of the enable reaches the tree. The timer does not know that and
+# carries the enable's arrival through the NAND into the tree as a later
+# arrival of the clock (4.5 ns where the clock path took 3.4 ns). The
+# pins that a latch drives are therefore cut in this session; the gating
+# checks that keep the enable away from the clock's high phase are timed
+# by sign-off.
+set latch_loads 0
+foreach latch [get_cells -quiet * -filter "ref_name =~ sky130_fd_sc_hd__dlx*"] {
+  foreach output [get_pins -of_objects $latch -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set_disable_timing $load
+      incr latch_loads
+    }
+  }
+}
+
 if {$spef_file ne "none"} {
   if {![file readable $spef_file]} {
     error "cannot read $spef_file"
@@ -212,6 +230,7 @@ set output [open $result_file w]
 set controller_seen {}
 
 puts $output "parasitics $parasitics"
+puts $output "latch_loads $latch_loads"
 
 foreach clock $clocks {
   if {[llength [get_clocks -quiet $clock]] == 0} {
