@@ -1011,105 +1011,68 @@ for wire from the macro to its capture register (estimate).
 
 Clock insertion is held to 4.0 ns and skew to 0.6 ns per domain, OCC
 included, in every mode, at both corners with sign-off's 5% derate. In shift,
-scan_clk is one domain over both trees. The derate adds 5% of a sink's
-latency to the insertion, and 5% of the latest and of the earliest latency
-to the skew. A latest sink at 3.8 ns nominal therefore gives 3.99 ns of
-insertion, and a nominal spread of 0.2 ns below it a skew of 0.57 ns. The
-budget holds the latest clk_tx sink to 3.8 ns and the spread of the
-last-stage cells to 0.2 ns at ss, 100 C, 1.60 V.
+scan_clk is one domain over both trees. Skew is measured by the project's
+clock tree script as the latest late arrival less the earliest early arrival
+over a domain's sinks, with no common path removed. With the latest sink at
+L nominal and a nominal spread s below it, the insertion is 1.05 L and the
+skew 0.1 L + 0.95 s, so the spread counts nearly ten times as much as the
+latency. At release 1.2's 3.83 ns and 0.33 ns (run r67) the derate alone
+gave 0.38 ns of its 0.684 ns of skew.
 
-The table gives the budget per segment of the latest clk_tx sink beside
-release 1.1's (run r51, a gated register behind a gate copy of 7
-registers), nominal. In func the clk_tx pin lies at C, and in shift
-scan_clk climbs from the south pin on a wide met4 trunk of one clkbuf_16.
-Capture runs the functional path, so it has the func figure.
+The budget therefore holds the spread to 0.22 ns and the latest sink to
+3.3 ns in func and 3.6 ns in shift, at ss, 100 C, 1.60 V, which gives 0.54
+and 0.57 ns of skew. The table gives the budget per segment of the latest
+clk_tx sink beside release 1.2's, nominal. Capture runs the functional path,
+so it has the func figure.
 
-=============================  ========  ========  ========  ========
-Segment (ns)                   Budget,   Budget,   r51,      r51,
-                               func      shift     func      shift
-=============================  ========  ========  ========  ========
-Port                           0.07      0.10      0.067     0.147
-Pin buffer or scan_clk trunk   0.35      0.40      0.289     0.411
-Controller gate                0.36      0.38      0.363     0.530
-Controller mux                 0.35      0.35      0.416     0.423
-Tree, six inverter levels      2.05      2.05      2.288     2.288
-Last stage                     0.47      0.47      0.519     0.519
-Sum                            3.65      3.75      3.941     4.316
-With the 5% late derate        3.83      3.94      4.138     4.532
-=============================  ========  ========  ========  ========
+=============================  ========  ========  ===========
+Segment (ns)                   Budget,   Budget,   r67,
+                               func      shift     func
+=============================  ========  ========  ===========
+Port and pin buffer or trunk   0.55      0.80      0.553
+Controller                     0.35      0.40      0.735
+Tree, six inverter levels      1.95      1.95      2.034
+Last stage                     0.47      0.47      0.505
+Sum                            3.32      3.62      3.829
+With the 5% late derate        3.49      3.80      4.020
+=============================  ========  ========  ===========
 
-The tree's share holds only from a root toward the centre of the rows, and
-the shift column's pin side only with the scan_clk pin below the
-controller, so that the trunk is 0.84 mm long instead of 1.18 mm. Release
-1.2 holds the clk_tx controller 340 um west and south of its pin (section
-10.1), which brought the tree to 2.03 ns. Its pin's buffer stands 0.2 mm
-from the pin, and the port's wire to it takes 0.1 ns over the budget;
-held at the pin (run r65), the buffer came with a different tree of a
-wider spread. It keeps the scan_clk pin below C, because the layouts with
-the pin moved built deeper trees (run record of the clock roots), so its
-shift pin side is 0.18 ns over the budget. The release record (run r67)
-gives its segments.
+Three parts of the structure serve the budget (run record of the clock
+structure). The controller gates each branch with a latch and a NAND2 and
+merges the branches with a second NAND2 (section 5.1), which takes about
+0.35 ns where release 1.2's gate cell and mux took 0.74 ns. Every register
+and SRAM clock pin sits behind the same last-stage cell, an sdlclkp_4
+whose load is held between 20 and 36 fF (section 10.1), so that the last
+stage spreads about 0.1 ns where release 1.2's copies and leaf buffers
+spread 0.2 ns. The tree builder then balances one kind of sink, the gate
+cells' clock pins, within about 0.12 ns. The clk_tx controller lies 340 um
+west and south of its pin, toward the centre of the rows.
 
-The clk_sys sinks lie in the southwest quarter, near their pin and OCC, so
-these figures bound that tree too.
-
-The OCC of release 1.2 gated each branch with an sdlclkp_4 and selected with
-a mux2_8. Each branch now passes a NAND2 gate (nand2_4) and the nand2_8 that
-merges the branches (section 5.1). At release 1.2's loads and input slews the
-Liberty delay of the rising path at the slow corner falls from 0.72 to
-0.35 ns on clk_tx and from 0.76 to 0.41 ns on scan_clk at u_occ_tx (run
-record of the clock controller path). The gate and mux rows of the table are
-then 0.35 and 0.41 ns together, against a budget of 0.71 and 0.73 ns. These
-are Liberty figures at release 1.2's loads, not figures of a layout.
-
-The paged frame buffer raised the clk_tx sinks from about 8,900 to 11,000,
-and the built tree from C took 7 to 9 levels and about 2.5 ns, so the shift
-insertion reached 4.1 ns in the first layouts of that netlist. Two changes
-won it back. The OCC's output mux became a mux2_8, whose rising output into
-the tree's first wire (about 0.065 pF) is 0.1 ns faster than a mux2_4's at
-the slow corner. It was changed after RTL freeze for this reason. The branch
-trim of the ECO stage may also delay the clk_sys side up to the latest
-clk_tx arrival, which never lengthens the domain's insertion.
+The last stage is one cell for a reason beyond the spread: a bank gate's
+clock pin is reached one stage (about 0.45 ns at the slow corner) before
+its registers, and its enable has that much less time than a data path
+into the bank. The enables are shallow (section 5.4), and the gating
+checks are timed at both corners in func and capture. The load bound also
+keeps the copy's output edge inside the 150 ps clock slew limit at the
+registers at the typical corner; clusters of 16 registers within 70 um
+reached 171 ps (run r48).
 
 In shift, a path between the two trees shares only the scan_clk port. Each
-branch has about 3.5 ns unshared, so the derates alone add 0.05 x 3.5 x 2 =
-0.35 ns to its hold check and leave 0.25 ns of the 0.6 ns for the nominal
-mismatch. The scan_clk branch to the clk_sys OCC is delayed to match the clk_tx
-branch in nominal arrival, and the few crossing paths get hold repair in
-shift at the fast corner.
+branch has about 3.3 ns unshared, so the derates alone add 0.33 ns to its
+hold check. The scan_clk branch to the clk_sys OCC and the trunk to the
+clk_tx OCC are matched in nominal arrival by one delay cell on the earlier
+side, and the few crossing paths get hold repair in shift at the fast
+corner. The match has one cell size, so it may delay either side by about
+0.37 ns, depending on the placement; the shift budget allows for it on the
+clk_tx side.
 
-Skew is measured by the project's clock tree script as the latest late
-arrival less the earliest early arrival over a domain's sinks. Both
-insertions carry their full derate, 5% late and 5% early, and no common path
-is removed, so the shared path from the pin through the OCC, and in shift
-the scan_clk trunk or branch as well, widens the figure by a tenth of its
-delay. The figure is therefore conservative against sign-off's path checks,
-which remove the pessimism of the common path. In shift the clk_tx tree sets
-both ends of the window once the branch is matched (section 10.1), and it
-reads about 0.03 ns more than the same tree in func because the trunk adds
-to the shared path.
-
-From release 1.1 the register banks are clock-gated (section 5.4), and a
-gate adds one stage to the path of its registers. Each gate is copied once
-per cluster of at most 16 of its registers and 36 fF of estimated load,
-and drives that cluster directly (section 10.1). The load bound keeps the
-copy's output edge near 120 ps at the typical corner, inside the 150 ps
-clock slew limit at the registers; clusters of 16 registers within 70 um
-reached 171 ps (run r48). The tree from the OCC reaches a gate copy like
-any other sink and balances the gated and ungated registers against each
-other by adding a leaf stage to the ungated ones. The gate's clock pin
-is reached one stage (about 0.47 ns at the slow corner) before its
-registers, and its enable has that much less time than a data path into
-the bank. The enables are shallow (section 5.4), and the gating checks are
-timed at both corners in func and capture.
-
-The gate stage took the place of the last inverter level of release 1.0:
-six inverter levels drive the gate copies and the leaf clkbuf_16 of the
-ungated registers, which match the copies' delay. The last-stage cells
-spread about 0.3 ns on the routed layout, where 98% of the registers lie
-within 0.2 ns, and the builder's tree differs by up to 0.2 ns between
-placements of one structure. Release 1.2's figures (run r67) are in the
-README, and the insertion and skew that miss the limits stay open there.
+The clock tree script measures clock paths only. A controller's enable
+latch opens while its clock is low, and the NAND behind it passes nothing
+then, so no change of the enable reaches the tree; the timer would still
+carry the latch's arrival through the NAND as a later clock arrival, and
+the script cuts the pins that a latch drives in its session. The clk_sys
+sinks lie in the southwest quarter, near their pin and OCC, and their tree
+is about 1 ns shorter than clk_tx's.
 
 10 Implementation
 =================
@@ -1168,7 +1131,13 @@ Bank clock gates           copied after detailed placement, one copy per cluster
                            bank's registers and an estimated load of 36 fF (2.4 fF a register and
                            0.24 fF per um of the cluster's width plus height), found by bisecting
                            their places, placed at the cluster's centre and driving it with no tree
-                           behind it
+                           behind it; all are sdlclkp_4, kept at that size after the tree
+Open gate copies           the other registers and the SRAM clock pins of each tree, clustered by the
+                           same rule, each cluster behind an sdlclkp_4 whose enable is tied high and
+                           test enable low by a tie cell beside it
+Load floor                 a cluster under 20 fF gets its copy placed toward the core's centre, by
+                           the wire (0.24 fF per um) that makes up the difference, so that every copy
+                           drives 20 to 36 fF
 =========================  ==========================================================================
 
 The trunk and the branch carry scan_clk, which the functional constraints
