@@ -26,7 +26,7 @@ file == 2 && FNR == 1 && $1 != "t" { print "unreadable timing check report: " FI
 
 file == 2 && FNR > 1 {
   if (NF < 8) { print "unparsed timing check line: " $0; bad = 1; exit 1 }
-  if ($3 !~ /sdlclkp/) next
+  if ($3 !~ /sdlclkp|dlxtn/) next
   at = $1 + 0
   last = 0
   for (number = 1; number <= count; number++) if (change_at[number] <= at) last = number
