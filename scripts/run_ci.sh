@@ -31,6 +31,10 @@ step model python3 -m pytest -q tests/test_model.py
 # Function
 step signoff_function signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff_function
 
+# Proof that the status unit's held record always finds room, and its bad case
+step status_proof make prove_status
+step status_proof_bad make prove_status_bad
+
 # Function against release 1.0
 step lockstep make lockstep
 step lockstep_bad make lockstep_bad

@@ -41,6 +41,10 @@ step feed_points make "$PWD/build/signoff_views/txe.sources.toml"
 # Sign-off command, every check
 step signoff signoff_run "$@"
 
+# Proof that the status unit's held record always finds room, and its bad case
+step status_proof make prove_status
+step status_proof_bad make prove_status_bad
+
 # Function against release 1.0, and its bad case
 step lockstep make lockstep
 step lockstep_bad make lockstep_bad
@@ -50,7 +54,7 @@ step equivalence make equiv_final
 step scan_shift make scan_shift SCAN_NETLIST="$PWD/build/flow/results/sky130hd/txe/base/6_final_logic.v"
 step clock_controllers make occ_sim
 step clock_controllers_timed make occ_timed_sim
-# Gated banks with delays and their bad case, about 4 minutes
+# Gated banks with delays and their bad case, 10 to 12 minutes
 step gate_banks_timed make gate_bank_timed_sim
 step four_state make four_state_sim
 step clock_trees make clock_trees
