@@ -207,3 +207,9 @@ built     = "build/signoff_views/txe.sources.toml"
 [[timing.offset]]
 name   = ["u_occ_*.shift_history*", "u_occ_*.trigger_toggle*"]
 reason = "the clock controllers sample scan_en on scan_clk ahead of their own gates, before the trees"
+
+# Each clock controller's gate latches hold the branch enables on the
+# raw clock at the gate, where the tree has not yet begun
+[[timing.offset]]
+name   = ["u_occ_*.u_func_latch.u_cell", "u_occ_*.u_scan_latch.u_cell"]
+reason = "the clock controllers' gate latches are clocked at the gates, ahead of the trees, like an integrated clock gate's latch"
