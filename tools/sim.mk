@@ -93,6 +93,9 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD)
 # gate cell, the bank gate copies included, is put down to the reset or
 # test pin change ahead of it. A miss on a gate more than TIMED_REACTION
 # after such a change has no asynchronous cause and fails the target.
+# Each list is written to a file before it is searched, because under
+# pipefail a grep -q that stops at its first match fails the awk ahead of
+# it once the list outgrows the pipe.
 TIMED_DIR     := $(SIM_DIR)/occ_timed
 TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
 TIMED_SEEDS   ?= $(shell seq 1 16)
@@ -147,7 +150,9 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	    awk -v RUN=$${corner}_$$seed -v REACTION=0 -f tools/clock_gate_misses.awk \
 	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
 	  done; \
-	done | grep -q ': unexplained' || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
+	done > $(TIMED_DIR)/gate_misses_no_reaction.txt
+	grep -q ': unexplained' $(TIMED_DIR)/gate_misses_no_reaction.txt \
+	  || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
 	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
 	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
