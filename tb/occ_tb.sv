@@ -319,6 +319,19 @@ module occ_tb;
     rst_sys_n = 1'b1;
   endtask
 
+  // Both ports low together for at least 8 clk_tx cycles, rst_sys_n
+  // released first, as at power-up
+  task automatic full_reset();
+    #(draw(500, TX_PERIOD));
+    rst_tx_n  = 1'b0;
+    rst_sys_n = 1'b0;
+    repeat (draw(8, 12)) @(posedge clk_tx);
+    #(draw(500, TX_PERIOD - 500));
+    rst_sys_n = 1'b1;
+    #(draw(500, 4 * TX_PERIOD));
+    rst_tx_n = 1'b1;
+  endtask
+
   task automatic mission_resets();
     pulse_tx_reset(draw(2, 8));
     wait_tx_cycles(draw(10, 20));
@@ -493,6 +506,10 @@ module occ_tb;
         exit_from_capture(draw(0, 3) == 0 ? 2 : 1);
       end
 
+      // The scan test leaves every register as its last pattern left it,
+      // and a reset of one domain alone keeps the configuration and the
+      // status FIFO pointers, so mission mode starts with a full reset
+      full_reset();
       wait_tx_cycles(draw(30, 60));
     end
 
