@@ -312,7 +312,10 @@ follows.
 #. Mission mode: lower scan_en if it is high, with no rising scan_clk
    edge after it, then lower test_mode while scan_clk is low, after the
    last capture pulses have ended. The functional clocks pass from the
-   fourth edge of each after test_mode falls.
+   fourth edge of each after test_mode falls. Then give a full reset in
+   the power-up order (section 5). The scan test leaves every register as
+   the last pattern left it, and a reset of one domain alone keeps the
+   configuration and the status FIFO pointers.
 
 7.2 Clock controller protocol
 -----------------------------

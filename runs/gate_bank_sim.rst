@@ -158,8 +158,7 @@ mission mode, 180 ns after rst_sys_n rose) and u_fetch.g_ring[0] (seed 14,
 ss, capture, 137 ns after scan_en fell). A probe of seed 9 showed the ring
 gate's enable and its decode of the request FIFO's head entry turning
 unknown once the FIFO's read pointer reached entry 1, after the clk_sys
-reset alone. Where the unknown value came from was not traced, and the
-rule stays failing with it.
+reset alone. Section 7 traces both.
 
 6 Testbench from a random start
 ===============================
@@ -199,7 +198,141 @@ routed netlist in Verilator with the kit's zero-delay cell models failed
 all 36 runs with the same wrong records from every start, so that way of
 running it was dropped.
 
-7 Open
+7 Misses at the fetch ring gates
+================================
+
+The misses were traced on the same files with the slow corner's SDF. The
+simulator dumped every net of the block over windows of 15 to 280 us, and
+a script walked back from each gate's GATE pin, cell by cell and clock edge
+by clock edge, to the register that first held the unknown value or the
+edge that changed it. The notifiers rest in these runs as in the rule, so
+no unknown value comes from a missed check. The two seeds have different
+causes.
+
+7.1 Seed 9: no full reset after test mode
+-----------------------------------------
+
+Seed 9 leaves test mode at 4,280 ns and then resets clk_tx alone (5,026 to
+5,128 ns), clk_sys alone (5,300 to 5,364 ns) and both (from 5,581 ns). The
+shifts ahead of the exit had moved unknown values from registers that were
+never written along the chains, so the block left test mode with some of
+its registers unknown (u_status.other_held among them). In mission mode
+they turned the status FIFO's write pointer (u_sts_fifo.wr_binary) unknown
+at 4,364 ns. Only a full reset clears that pointer (specification, section
+5.3), so it stayed unknown through the reset of clk_tx alone, and from it
+the unknown value passed through clk_tx registers into the request FIFO.
+The table gives the steps.
+
+==========  ================================================  =====================================
+Time (ns)   Register or net                                   Step
+==========  ================================================  =====================================
+5,224       status credit logic of u_status and u_sts_fifo    unknown write pointer
+5,235       u_desc.ds_state[0], then [2] at 5,248             descriptor state machine
+5,261       u_desc.job_active, job_half, capture_pipe[1]      descriptor job
+5,300       enable of u_desc.u_ds_word_gate                   from u_desc.own_read_valid
+5,312       u_desc.ds_word0, then ds_target[1] at 5,325       unknown clock from that gate
+5,491       u_desc.dirty[0], then [1] and [2]                 ring update flags
+5,519       request FIFO write enable (wr_valid)              from dirty through the request mux
+5,529       u_req_fifo.wr_binary                              write pointer
+5,542       request FIFO entries 0 to 2, kind and queue bits  every entry gate's enable unknown
+5,544       GATE of u_fetch.g_ring[2].u_ring_gate             through the read mux
+==========  ================================================  =====================================
+
+The reset of clk_sys alone had flushed the request FIFO, and the clk_tx
+side had written three ring updates into entries 0 to 2 before its write
+enable turned unknown, so the read side held entry 0 valid. With the write
+pointer unknown, the clk_tx edges at 5,542.2 to 5,542.4 ns loaded unknown
+bits into the entry under that valid read, and the read mux took them to
+the gate 5 to 31 ps inside the setup window of the clk_sys edge at 5,544.1
+ns. With known values the pointer would name one entry, never the one under
+a valid read, so the miss comes from the unknown state alone. The
+integration notes, section 7.1, did not say that mission mode after a test
+needs a full reset, and the testbench did not give one. It now gives a full
+reset in the power-up order (both ports low for 8 to 12 clk_tx cycles,
+rst_sys_n released first) after each exit from test mode, and the
+integration notes require it.
+
+7.2 Seed 14: the other domain's capture pulse
+---------------------------------------------
+
+Seed 14 misses in a capture of two triggers, where each controller gives
+two pulses after each trigger at its own clock's phase. The shift had loaded
+the request FIFO's read side with read pointer 0 and a write pointer
+synchronizer stage that gave a seen write pointer of 15 at the first
+clk_sys pulse of the second trigger, so entry 0 read as valid from 3,679.0
+ns. The write side held write pointer 0 with entry 0's gate open. The clk_tx
+capture pulse that left the clock leaf at 3,684.7 ns loaded entry 0, its
+kind bit (u_req_fifo.storage[63]) rose at 3,685.7 ns, and through the read
+mux the GATE of u_fetch.g_ring[0].u_ring_gate rose at 3,688.1 ns, 248 ps
+before the last clk_sys pulse reached the gates. The setup check asks for 347
+ps, and the 8 copies missed it by 93 to 120 ps.
+
+::
+
+   ss_100C_1v60_14 bank 3688136 occ_tb.dut.u_fetch.g_ring[0].u_ring_gate.u_cell_copy1 $setup short by 116 ps
+   ss_100C_1v60_14 bank 3688132 occ_tb.dut.u_fetch.g_ring[0].u_ring_gate.u_cell $setup short by 103 ps
+
+This is the design's own behaviour and a weakness in capture. The latch of
+a gate closes while its enable changes, so the gate can pass a short pulse
+or none, and the 49 ring copy registers of queue 0 (ring_log2, ring_index,
+ring_phase, ring_base) can capture wrong or metastable values in such a
+pattern. A walk of the routed netlist finds 18 bank gates whose enables
+decode FIFO storage written in the other domain through the read mux. Only
+the first was seen to miss.
+
+=========================================================  ========  ==============================
+Gates                                                      Clock     Storage read
+=========================================================  ========  ==============================
+u_fetch.g_ring[0] to [3].u_ring_gate, u_request_gate,      clk_sys   request FIFO, written on clk_tx
+u_split_gate
+u_desc.g_ring[0] to [3].u_fault_gate, u_current_gate,      clk_tx    data FIFO, written on clk_sys
+u_word0_gate, u_write_gate; u_prefetch.g_row[0] and [1]
+u_high_gate and u_low_gate, u_frame_gate
+=========================================================  ========  ==============================
+
+In mission mode the read side shows an entry as valid only after the write
+pointer that passed it has crossed the synchronizer, and the write side
+opens an entry's gate only once the read side has freed it, so an entry is
+never written under a valid read. While the read side is empty its valid
+term holds the enable low whatever the entry holds. None of the 32 runs
+missed a check in mission mode after the change. In capture a pattern can
+load any pair of pointers, so a test program must treat the values that the
+banks behind these gates capture as unknown. The RTL is unchanged, and the
+rule keeps failing on these 8 misses.
+
+7.3 Result
+----------
+
+The rule's check with no reaction time piped its list into grep -q. Under
+the shell's pipefail the awk ahead of it failed on a broken pipe once the
+list outgrew the pipe's 64 KB, which the new testbench's 414 lines did, so
+the list is now written to a file first. The table compares ``make
+occ_timed_sim`` on the testbench before and after the change. Both ran on
+the copies of run r67's routed netlist and SDF, with two simulator threads
+side by side.
+
+========================================  =================  =================
+Item                                      Before             After
+========================================  =================  =================
+Runs passed                               32 of 32           32 of 32
+Missed checks on clock gate cells         297                414
+Controllers' own gates                    3                  1
+Bank copies, power-up                     71                 71
+Bank copies, after a reset or test pin    205 (6.1 ns)       334 (7.8 ns)
+change (latest)
+Bank copies, unexplained                  18 (seeds 9, 14)   8 (seed 14)
+Faulty netlist, both corners              fails              fails
+Target                                    fails              fails
+Wall time                                 5.0 min            4.1 min
+========================================  =================  =================
+
+The extra misses after pin changes come from the two full resets added to
+each run and the new draws of the second round. Every one lies within 7.8
+ns of a reset or test pin change. ``make occ_sim`` passed all 68 runs with the new
+testbench in 3.1 min, and both of its bad cases failed. The gated bank
+simulation was not run again, since its testbench is unchanged.
+
+8 Open
 ======
 
 The table lists what these runs do not cover.
@@ -214,6 +347,7 @@ Always-enabled gates in simulation          no netlist with one has an SDF; the 
 Second capture pulse                        the states set the first pulse's enables; the second came as
                                             the design gave it
 Metastability at a gate latch               the kit's latch model passes a pulse whole or not at all
-18 unexplained misses in the clock          an unknown enable at two u_fetch ring gates after a reset of
-controller runs                             clk_sys alone; its source was not traced
+8 missed checks in capture at               a clk_tx capture pulse writes the request FIFO entry under a
+u_fetch.g_ring[0].u_ring_gate               valid clk_sys read; 18 gates share the structure (section 7.2),
+                                            and the rule fails
 ==========================================  ==============================================================
