@@ -202,10 +202,92 @@ module occ_tb;
 
   int seed;
   int state;
+  int load_count;
+  int load_errors;
 
   function automatic int draw(int low, int high);
     return low + int'($unsigned($random(state)) % (high - low + 1));
   endfunction
+
+  // The FIFO loads draw from a stream of their own, so that the pin and
+  // clock stimulus of a seed stays the same with and without them
+  int load_state;
+
+  function automatic int draw_load(int low, int high);
+    return low + int'($unsigned($random(load_state)) % (high - low + 1));
+  endfunction
+
+  // ================================================================
+  // FIFO pointers in the loaded states
+  // ================================================================
+
+  // A test program must load each clock-crossing FIFO as mission mode
+  // leaves it, with both sides open and every copy of a pointer at or one
+  // step behind the register it copies. Otherwise a capture pulse of one
+  // domain can write the entry under a valid read of the other and change
+  // a bank gate's enable at any phase of that domain's pulse. The chains
+  // are 849 flops long and each shift here moves them by a few places, so
+  // the last shift edge takes these registers from the testbench, as if
+  // the pattern had placed the values in the chains. The bad case
+  // (+skip_fifo_load) leaves them to the shift.
+  typedef struct packed {
+    logic [4:0] wr_binary;
+    logic [4:0] wr_gray;
+    logic [4:0] wr_meta;
+    logic [4:0] wr_stable;
+    logic [4:0] wr_seen;
+    logic [4:0] rd_binary;
+    logic [4:0] rd_gray;
+    logic [4:0] rd_meta;
+    logic [4:0] rd_stable;
+    logic [4:0] rd_seen;
+  } fifo_pointers_t;
+
+`ifdef TIMED
+  `include "fifo_pointers.svh"
+
+  function automatic logic [4:0] gray(int value);
+    return 5'(value ^ (value >> 1));
+  endfunction
+
+  // From the write side's copy of the read pointer up to the write
+  // pointer, each register is at or one step past the one before it,
+  // the occupancy fills the rest, and the span stays within the depth
+  task automatic draw_fifo_pointers();
+    for (int fifo = 0; fifo < FIFO_COUNT; fifo++) begin
+      int depth;
+      int step [8];
+      int value [8];
+      int used;
+      depth = FIFO_DEPTH[fifo];
+      used  = 0;
+      for (int place = 1; place < 8; place++) begin
+        if (place == 4) continue;
+        step[place] = draw_load(0, 1);
+        used += step[place];
+      end
+      step[4]  = draw_load(0, depth - used);
+      value[0] = draw_load(0, 2 * depth - 1);
+      for (int place = 1; place < 8; place++) value[place] = (value[place - 1] + step[place]) % (2 * depth);
+      fifo_load[fifo].rd_seen   = 5'(value[0]);
+      fifo_load[fifo].rd_stable = gray(value[1]);
+      fifo_load[fifo].rd_meta   = gray(value[2]);
+      fifo_load[fifo].rd_binary = 5'(value[3]);
+      fifo_load[fifo].rd_gray   = gray(value[3]);
+      fifo_load[fifo].wr_seen   = 5'(value[4]);
+      fifo_load[fifo].wr_stable = gray(value[5]);
+      fifo_load[fifo].wr_meta   = gray(value[6]);
+      fifo_load[fifo].wr_binary = 5'(value[7]);
+      fifo_load[fifo].wr_gray   = gray(value[7]);
+      if (load_count < 3) begin
+        $display("%s load at %0d ps: read %0d, write %0d, copies of read %0d %0d %0d, of write %0d %0d %0d",
+                 FIFO_NAME[fifo], $time, value[3], value[7], value[2], value[1], value[0],
+                 value[6], value[5], value[4]);
+      end
+    end
+    load_count++;
+  endtask
+`endif
 
   // ================================================================
   // Clocks
@@ -370,7 +452,27 @@ module occ_tb;
         default: pulse_both_resets(draw(1, 2));
       endcase
     end
-    do @(posedge scan_clk); while (scan_edges < target);
+    while (scan_edges < target - 1) @(posedge scan_clk);
+`ifdef TIMED
+    @(negedge scan_clk);
+    draw_fifo_pointers();
+    if (!$test$plusargs("skip_fifo_load")) hold_fifo_pointers();
+    @(posedge scan_clk);
+    fork
+      begin
+        int wrong;
+        @(negedge scan_clk);
+        free_fifo_pointers();
+        wrong = wrong_fifo_pointers();
+        if (wrong != 0) begin
+          $display("FIFO load at %0d ps: %0d registers missed their values", $time, wrong);
+          load_errors++;
+        end
+      end
+    join_none
+`else
+    @(posedge scan_clk);
+`endif
   endtask
 
   // Called just after the last shift edge. scan_en falls within that
@@ -430,7 +532,8 @@ module occ_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    state = seed;
+    state      = seed;
+    load_state = seed + 1_000_003;
 
     // Independent phases of the three clocks
     tx_phase   = draw(0, TX_PERIOD - 1);
@@ -519,7 +622,10 @@ module occ_tb;
 `ifdef TIMED
     $display("select low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_select_delay, sys_select_delay);
 `endif
-    if (tx_monitor.errors + sys_monitor.errors == 0) begin
+`ifdef TIMED
+    $display("FIFO loads: %0d, %0d with registers off their values", load_count, load_errors);
+`endif
+    if (tx_monitor.errors + sys_monitor.errors + load_errors == 0) begin
       $display("OCC PASS seed %0d", seed);
       $finish;
     end else begin
