@@ -112,18 +112,30 @@ SIM_TIMED     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREAD
 sdf_whole = { grep -qE '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CELLTYPE mismatch\); IOPATH ([0-9]+) \(\2 applied\);.*, 0 unresolved\); TIMINGCHECK ([0-9]+) \(\3 applied\);.* parse errors 0;' $(1) \
               || { grep '^\[sdf\]' $(1) | cut -c 1-400; echo "$(1): the SDF was not applied whole"; exit 1; }; }
 
+# Each load sets the clock-crossing FIFOs' pointer and handshake
+# registers to a state that mission mode reaches, as a test program must.
+# They are found by name in the netlist. Seed 14 left to the shift loads a
+# request FIFO entry open for writing under a valid read, and must fail
+# both the check of the loaded values and the rule at the slow corner.
+TIMED_POINTERS  := $(TIMED_DIR)/fifo_pointers.svh
+TIMED_SKIP_SEED := 14
+
+$(TIMED_POINTERS): $(TIMED_NETLIST) scripts/fifo_pointers.py
+	mkdir -p $(@D)
+	python3 scripts/fifo_pointers.py --netlist $< --out $@
+
 $(TIMED_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/occ_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $@ \
 	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
 
-occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
+occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD)
 	mkdir -p $(TIMED_DIR)
 	rm -f $(TIMED_DIR)/*.log $(TIMED_DIR)/*.tchk
 	for corner in $(TIMED_CORNERS); do \
 	  for seed in $(TIMED_SEEDS); do \
 	    log=$(TIMED_DIR)/$${corner}_$$seed.log; status=0; \
-	    $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_NETLIST) $(TIMED_MODELS) \
+	    $(SIM_TIMED) --top occ_tb -I $(TIMED_DIR) $(OCC_FILES) $(TIMED_NETLIST) $(TIMED_MODELS) \
 	      -sdf max:occ_tb.dut=$(SDF_DIR)/txe_$$corner.sdf -tchk_report $(TIMED_DIR)/$${corner}_$$seed.tchk \
 	      +seed=$$seed > $$log 2>&1 || status=$$?; \
 	    $(call sdf_whole,$$log); \
@@ -155,17 +167,29 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_BAD)
 	  || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
 	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
-	  $(SIM_TIMED) --top occ_tb $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
+	  $(SIM_TIMED) --top occ_tb -I $(TIMED_DIR) $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
 	    -sdf max:occ_tb.dut=$(TIMED_DIR)/bad/txe_$$corner.sdf +seed=1 > $$log 2>&1 || status=$$?; \
 	  $(call sdf_whole,$$log); \
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -q '^occ_tx: FAIL' $$log && grep -q '^occ_sys: FAIL' $$log || { echo "$$log: both controllers must fail"; exit 1; }; \
 	done
+	log=$(TIMED_DIR)/bad/skip_fifo_load.log; status=0; \
+	$(SIM_TIMED) --top occ_tb -I $(TIMED_DIR) $(OCC_FILES) $(TIMED_NETLIST) $(TIMED_MODELS) \
+	  -sdf max:occ_tb.dut=$(SDF_DIR)/txe_$(firstword $(TIMED_CORNERS)).sdf -tchk_report $(TIMED_DIR)/bad/skip_fifo_load.tchk \
+	  +seed=$(TIMED_SKIP_SEED) +skip_fifo_load > $$log 2>&1 || status=$$?; \
+	$(call sdf_whole,$$log); \
+	$(call sim_fail,$$log,OCC FAIL,$$status); \
+	grep -q 'registers missed their values' $$log || { echo "$$log: the FIFO loads must fail"; exit 1; }
+	awk -v RUN=skip_fifo_load -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
+	  $(TIMED_DIR)/bad/skip_fifo_load.log $(TIMED_DIR)/bad/skip_fifo_load.tchk > $(TIMED_DIR)/bad/skip_fifo_load.txt
+	grep ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt | head -n 2
+	grep -q ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt \
+	  || { echo "without the FIFO loads seed $(TIMED_SKIP_SEED) must miss checks at the gates that decode FIFO storage"; exit 1; }
 	if test -s $(TIMED_DIR)/unexplained.txt; then \
 	  echo "$$(wc -l < $(TIMED_DIR)/unexplained.txt) missed checks on clock gates with no reset or test pin change ahead"; \
 	  exit 1; \
 	fi
-	echo "clock controller simulation with delays passed, and failed on the faulty netlist"
+	echo "clock controller simulation with delays passed, and failed on the faulty netlist and without the FIFO loads"
 
 # ================================================================
 # Four-state outputs after reset
