@@ -317,6 +317,49 @@ follows.
    the last pattern left it, and a reset of one domain alone keeps the
    configuration and the status FIFO pointers.
 
+Every pattern must load the three clock-crossing FIFOs (u_req_fifo,
+u_data_fifo and u_sts_fifo) in a state that mission mode reaches with both
+sides open. The read side of a FIFO shows an entry as valid only after the
+write pointer has passed it, and the write side opens an entry's clock gate
+only once the read side has freed it. A pattern that breaks this can leave
+an entry open for writing under a valid read, and a capture pulse of the
+writing domain then changes the enable of a bank gate of the reading domain
+at any phase of that domain's pulse. Such a gate can pass a short pulse to
+its bank. The table gives the value of each register of each FIFO.
+
+==============================================  ================================================
+Registers                                       Value loaded
+==============================================  ================================================
+wr_request, wr_acknowledge, rd_request,         0
+rd_acknowledge and both stages of
+u_wr_handshake_sync and u_rd_handshake_sync
+wr_gray, rd_gray                                the Gray code of wr_binary, rd_binary
+u_wr_gray_sync.meta                             wr_gray, or the Gray code one step behind it
+u_wr_gray_sync.stable                           meta, or the Gray code one step behind it
+wr_binary_seen                                  stable as a binary value, or one step behind it
+u_rd_gray_sync.meta, u_rd_gray_sync.stable,     the same rules for the read pointer
+rd_binary_seen
+rd_binary, wr_binary                            see below
+==============================================  ================================================
+
+The pointers count modulo twice the depth (16 for the request and status
+FIFOs, 32 for the data FIFO). Counted that way, the steps from
+rd_binary_seen up through the read pointer's copies, rd_binary,
+wr_binary_seen and the write pointer's copies to wr_binary must add up to
+at most the depth. An empty FIFO, with all of these registers at 0, meets
+the rule. A test program that cannot keep to it must instead mask what the
+banks behind the 18 gates that decode FIFO storage capture in every pattern
+in which both functional clocks pulse. The next table lists these gates.
+
+==========  =======  ===============================================================
+Unit        Clock    Gates
+==========  =======  ===============================================================
+u_fetch     clk_sys  g_ring[0] to [3].u_ring_gate, u_request_gate, u_split_gate
+u_desc      clk_tx   g_ring[0] to [3].u_fault_gate, u_current_gate, u_word0_gate,
+                     u_write_gate
+u_prefetch  clk_tx   g_row[0] and [1].u_high_gate and .u_low_gate, u_frame_gate
+==========  =======  ===============================================================
+
 7.2 Clock controller protocol
 -----------------------------
 

@@ -783,6 +783,16 @@ passed two synchronizer stages of its own clock. The gate adds its delay to
 the entry's clock only, which is far inside that margin and inside the
 storage's set_max_delay bound.
 
+In capture this holds only for FIFO states that mission mode reaches. A
+pattern can load a read side that shows an entry as valid while the write
+side's gate for that entry is open. A capture pulse of the writing domain
+then changes the entry under the read, and 18 bank gates of the reading
+domain decode that entry through the read mux, so their enables change at
+any phase of the reading domain's pulse. Every capture state must therefore
+load each FIFO's pointers, their synchronized copies and the flush handshake
+as mission mode leaves them, by the rule that the integration notes give
+(section 7.1), or the test program must mask what those banks capture.
+
 6 Interfaces
 ============
 

@@ -296,9 +296,8 @@ opens an entry's gate only once the read side has freed it, so an entry is
 never written under a valid read. While the read side is empty its valid
 term holds the enable low whatever the entry holds. None of the 32 runs
 missed a check in mission mode after the change. In capture a pattern can
-load any pair of pointers, so a test program must treat the values that the
-banks behind these gates capture as unknown. The RTL is unchanged, and the
-rule keeps failing on these 8 misses.
+load any pair of pointers, which section 7.4 turns into a rule for the test
+program. The RTL is unchanged.
 
 7.3 Result
 ----------
@@ -332,6 +331,94 @@ ns of a reset or test pin change. ``make occ_sim`` passed all 68 runs with the n
 testbench in 3.1 min, and both of its bad cases failed. The gated bank
 simulation was not run again, since its testbench is unchanged.
 
+7.4 FIFO pointers in the capture states
+---------------------------------------
+
+The state of seed 14 is one that the design never reaches in mission mode,
+so the fix belongs to the test program and not to the RTL. The FIFO's flush
+handshake and Gray pointers keep a valid read and an open write apart for
+any relation of the two clocks, and the capture pulses are edges of the
+same clocks at their own rates. A capture that starts from a state that
+mission mode reaches therefore ends in one, and no capture pulse can write
+the entry under a valid read. This is an argument from the FIFO's design
+and was not proved. A pattern that starts from another state only
+risks a wrong or short capture in the banks behind the 18 gates, which the
+next shift overwrites, so the rule hides no hazard of mission mode. The
+integration notes (section 7.1) and the specification (section 5.4) now
+require every pattern to load each FIFO's flush handshake open, each Gray
+register as the code of its pointer, each synchronized copy equal to the
+register that it copies or one step behind it, and the span from the write
+side's copy of the read pointer to the write pointer within the depth. A
+test program that cannot meet this must mask what the banks behind the 18
+gates capture.
+
+The testbench shifts only 6 to 12 places of the 849-flop chains, so it
+cannot place the values through scan_in. At the last shift edge before each
+capture it instead forces the scan multiplexer output of every pointer,
+copy and handshake register (166 flops of the three FIFOs, found by name in
+the netlist by ``scripts/fifo_pointers.py``) to a state drawn within the
+rule, from a random stream of its own, so that the pin and clock stimulus
+of each seed is unchanged. After the edge it checks that every register
+holds its value. Seed 14 at the slow corner without the loads
+(``+skip_fifo_load``) gave the same 8 misses at the same times as before,
+and with the loads none.
+
+::
+
+   skip_fifo_load bank 3688136 occ_tb.dut.u_fetch.g_ring[0].u_ring_gate.u_cell_copy1 $setup short by 116 ps: unexplained
+   FIFO loads: 12, 12 with registers off their values
+
+The table compares ``make occ_timed_sim`` before and after the change, both
+on the copies of run r67's routed netlist and SDF with two simulator threads.
+
+========================================  =================  =================
+Item                                      Before             After
+========================================  =================  =================
+Runs passed                               32 of 32           32 of 32
+FIFO loads, registers off their values    none made          360, 0
+Missed checks on clock gate cells         414                432
+Controllers' own gates                    1                  2
+Bank copies, power-up                     71                 71
+Bank copies, after a reset or test pin    334 (7.8 ns)       349 (7.8 ns)
+change (latest)
+Bank copies, unexplained                  8 (seed 14)        10 (seed 11)
+Faulty netlist, both corners              fails              fails
+Seed 14 without the loads                 not run            fails (loads, 8 misses)
+Target                                    fails              fails
+Wall time                                 4.1 min            4.2 min
+========================================  =================  =================
+
+The loads hold, and seed 14 passes, but the rule still fails. Seed 11 at
+the slow corner misses 10 setup checks, 105 to 131 ps short, at the copies
+of u_fetch.g_ring[2].u_ring_gate, 123 ns after scan_en fell for a capture.
+The load ahead of it put the request FIFO's read side at entry 3 with
+entries 3 to 7 valid and its write side full, within the rule. A probe
+showed the read pointer turning unknown at the first clk_sys capture pulse
+(2,538.2 ns) and the write side's copy of it at 2,571.5 ns, just before the
+misses. The FIFO's own registers were all known, so the unknown value came
+from the pop request of u_fetch, which the valid read now lets through.
+The shift moves the values of registers never written since the unknown
+start along the chains, so the testbench's capture states are not fully
+known, where a pattern's are. Where that unknown value came from was not
+traced, and the rule keeps failing on these 10 misses. With the same
+stimulus and no loads (the runs before the change) seed 11 had no miss.
+
+A first version drew the loads from the stimulus stream, which changed
+every run after its first load. It passed with 354 loads and no
+unexplained miss, but its stimulus differed from the earlier runs, so it
+proved nothing about seed 14 and is not counted.
+
+``make occ_sim`` passed all 68 runs in 2.9 min with the new testbench, and
+both of its bad cases failed. The loads apply to the routed netlist only,
+since the RTL and the synthesized netlist have no chains.
+
+The capture states of the gated bank simulation (section 2) do not keep to
+the rule. Of their 63 FIFO loads (21 states, three FIFOs), 41 set a pointer
+and leave its Gray register or copies at 0. That simulation missed no check
+on those states, but it was not run again and its states were not written
+again under the rule, so whether every bank still opens in a state within
+the rule is not shown.
+
 8 Open
 ======
 
@@ -347,7 +434,11 @@ Always-enabled gates in simulation          no netlist with one has an SDF; the 
 Second capture pulse                        the states set the first pulse's enables; the second came as
                                             the design gave it
 Metastability at a gate latch               the kit's latch model passes a pulse whole or not at all
-8 missed checks in capture at               a clk_tx capture pulse writes the request FIFO entry under a
-u_fetch.g_ring[0].u_ring_gate               valid clk_sys read; 18 gates share the structure (section 7.2),
-                                            and the rule fails
+10 missed checks in capture at              the request FIFO's read pointer turns unknown at a capture pulse
+u_fetch.g_ring[2].u_ring_gate (seed 11)     after a load within the rule; the unknown pop request from
+                                            u_fetch was not traced (section 7.4), and the rule fails
+Gated bank states and the FIFO rule         41 of the 63 FIFO loads of the capture states break the rule of
+                                            section 7.4; the states were not written again under it
+Copies two steps behind                     mission mode can leave a copy of the data FIFO's write pointer
+                                            two steps behind, which the rule and the loads leave out
 ==========================================  ==============================================================
