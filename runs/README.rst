@@ -101,7 +101,10 @@ their difference is not the netlist's alone.
 Netlist N (runs r35 to r49) is the clock-gated RTL of release 1.1, and
 netlist O (runs r50 and r51) the same RTL with its FIFO storage declared as
 packed arrays. Netlist O has 11,031 clk_tx and 1,867 clk_sys scan flops, 52
-unscanned, and 51,048 cells of synthesis.
+unscanned, and 51,048 cells of synthesis. Netlist P (runs r93 to r99) is the
+RTL of release 1.3, whose clock controllers gate each branch with a latch
+and a NAND2 in place of the gate cell and mux, with 51,198 cells of
+synthesis.
 
 4 Records
 =========
@@ -130,8 +133,11 @@ r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing
 r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
 r35_clock_gating.rst           r35-r47  power of release 1.0, bank duty, layouts of the gated netlist
 r51_release.rst                r48-r51  sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
-route_overflow.rst             r52-r55  ptp_time pins over the passage at C, overflow down to one edge
+route_overflow.rst             r52-r78  ptp_time pins at C not kept; west arm columns 160 um apart, rows east of the passage free
 r56_clock_roots.rst            r56-r66  clock budget and attempts: builder settings, trunk, root, last stage
 gate_bank_sim.rst              none     every bank gate with delays, scan_en rule, random starts (r67)
 r67_release.rst                r67      sign-off run of release 1.2 from a clean checkout
+occ_path.rst                   none     clock controllers' latch-and-NAND gates in place of gate cells and mux
+r80_clock_structure.rst        r80-r98  designed last stage, controller path and own top against the budget
+mutants_13.rst                 none     tests and a proof for the mutant survivors of release 1.2
 =============================  =======  ==================================================================

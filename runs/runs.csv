@@ -77,3 +77,22 @@ r75,O,global route; r73 and frame buffer rows 50 um apart (setup +0.341 ns by es
 r76,O,GDS; r73 and the top rows under the floor free for 200 um east of the passage (flow report setup +0.500 ns; hold +0.141 ns),51048,,,,,,,,,,0,0,0,14.3,route_overflow.rst
 r77,O,global route; r76 with the west arm columns 200 um apart (setup +0.520 ns by estimate),51048,,,,,,,,,,1,1,,6.9,route_overflow.rst
 r78,O,global route; r77 with the rows under the floor free 30 um deep (setup +0.573 ns by estimate),51048,,,,,,,,,,1,1,,5.7,route_overflow.rst
+r80,O,clock trees; release 1.2's structure again (func 4.079/0.644 ns; shift 4.305/0.665 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r81,O,clock trees; r80 with the builder's skew limit at 0.1 ns (func 4.392/0.685 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r82,O,"clock trees; open gate copies and 36 fF clusters, sizes left to repair (func 4.212/0.669 ns by estimate)",51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r83,O,"global route; one last-stage cell at 18 to 28 fF, light copies moved, sizes kept (func 3.693/0.523 ns; shift 4.089/0.627 ns by estimate)",51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r84,O,clock trees; r83 without clkbuf_16 in the builder's cells (func 3.777/0.524 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r85,O,clock trees; r83 with a slew aim of 0.22 ns (func 3.739/0.502 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r86,O,global route; r83 with the clk_sys controller 400 um below its pin (func 3.857/0.658 ns; shift 4.060/0.678 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r87,O,clock trees; r83 and r86 with a sink cluster diameter of 200 um (trees unchanged),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r88,O,global route; r83 with the clk_tx controller 200 um lower (func 4.053/0.583 ns; shift 4.163/0.623 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r89,O,global route; r83 with the clk_tx controller 400 um lower (func 4.117/0.549 ns; shift 4.079/0.582 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r90,O,"clock trees; own top of clkbuf_16 to 16 taps, builder below the taps (func 4.786/1.120 ns by estimate)",51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r91,O,global route; r83 without the wide rule on the scan_clk trunk and branch (func 3.711/0.526 ns; shift 4.059/0.620 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r92,O,global route; last-stage band of 20 to 36 fF (func 3.689/0.509 ns; shift 4.058/0.628 ns by estimate),51048,,,,,,,,,,,,,,r80_clock_structure.rst
+r93,P,global route; latch-and-NAND clock controllers with r92 (func 3.474/0.579 ns; shift 3.670/0.595 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r94,P,clock trees; r93 with the builder's skew limit at 0.4 ns (tree unchanged),51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r95,P,clock trees; r93 with at most six registers a copy (func 3.238/0.481 ns by estimate; 2 mW more clock power),51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r96,P,"GDS; r93 with the floorplan of r76 (func 3.172/0.497 ns; shift 3.737/0.547 ns by estimate at global route; sign-off's slack, clocks, power 81.9 mW)",51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r97,P,global route; r96 with a load floor of 28 fF (func 3.350/0.506 ns; shift 3.652/0.591 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r98,P,global route; r96 with the clk_sys controller 400 um below its pin (func 3.393/0.523 ns; shift 3.659/0.645 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
