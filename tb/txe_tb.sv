@@ -25,6 +25,7 @@ module txe_tb;
   localparam int IDLE_CYCLES  = 7;
   localparam int LATE_CYCLES  = 40;
   localparam int SYS_SETTLE   = 16;
+  localparam int SHIFT_POLL   = 32;
 
   localparam logic [63:0] ALL_ONES = '1;
 
@@ -252,6 +253,9 @@ module txe_tb;
   bit          shift_ready;
   bit          shift_waiting;
   bit          shift_drained;
+  int          shift_poll;
+  bit          shift_chains;
+  logic [12:0] scan_out_entry;
   bit          capture_on;
   int          capture_words;
   logic [31:0] last_word_data;
@@ -643,15 +647,19 @@ module txe_tb;
           // Shift mode first, if asked for, with every transfer held off. Both
           // resets then assert in test mode, which leaves it during the reset.
           if (arg[31:16] != 0) begin
+            // The quiet point is taken where test_mode rises, so that no
+            // functional edge can present a read address after it
             limit = cycle + 30000;
-            while ((outstanding > 0 || in_frame || axi_arvalid) && cycle < limit) @(negedge clk_sys);
+            do begin
+              @(negedge scan_clk);
+              #7.1;
+            end while ((outstanding > 0 || in_frame || axi_arvalid) && cycle < limit);
             if (outstanding > 0 || in_frame || axi_arvalid) fail("no quiet point for shift mode");
             axi_quiet = 1'b1;
-            @(negedge scan_clk);
-            scan_en = 1'b1;
-            #1.0;
             test_mode = 1'b1;
-            shift_on  = 1'b1;
+            #5.0;
+            scan_en  = 1'b1;
+            shift_on = 1'b1;
             $display("cycle %0d: shift mode for %0d scan_clk cycles", cycle, int'(arg[31:16]));
 
             // sts_ready rises only after the five held-back pulses, once the
@@ -662,23 +670,53 @@ module txe_tb;
             shift_waiting = sts_valid;
             shift_drained = 1'b0;
             shift_ready   = 1'b1;
-            repeat (int'(arg[31:16]) - 8) begin
+            scan_out_entry = scan_out[12:0];
+            shift_chains   = 1'b0;
+            repeat (int'(arg[31:16]) - 8 - SHIFT_POLL) begin
               @(negedge scan_clk);
               if (!sts_valid) shift_drained = 1'b1;
+              if (scan_out[12:0] != scan_out_entry) shift_chains = 1'b1;
             end
             if (shift_waiting && !shift_drained)
               fail("sts_valid stayed high through shift mode, so the clk_sys registers saw no scan_clk");
-            $display("cycle %0d: shift mode ends, status record waiting %0d, taken or shifted out %0d",
-                     cycle, shift_waiting, shift_drained);
+            $display("cycle %0d: status record waiting %0d, taken or shifted out %0d", cycle, shift_waiting,
+                     shift_drained);
+
+            // Full reset inside shift mode, while scan_clk is low. The RTL has
+            // no chains, so the engine restarts on shift pulses and must poll,
+            // which takes both trees. A stitched netlist moves its clk_tx
+            // chains to scan_out instead.
+            #2.1;
+            rst_tx_n  = 1'b0;
+            rst_sys_n = 1'b0;
+            #4.0;
+            rst_tx_n  = 1'b1;
+            rst_sys_n = 1'b1;
+            shift_poll = 0;
+            for (int pulse = 1; pulse <= SHIFT_POLL; pulse++) begin
+              @(posedge scan_clk);
+              // scan_en falls after the last pulse, with no rising edge
+              // before test_mode falls
+              if (pulse == SHIFT_POLL) begin
+                #10.0;
+                scan_en = 1'b0;
+              end
+              @(negedge scan_clk);
+              if (axi_arvalid && shift_poll == 0) shift_poll = pulse;
+              if (scan_out[12:0] != scan_out_entry) shift_chains = 1'b1;
+            end
+            $display("cycle %0d: shift mode ends, read address %0d shift pulses after the full reset, clk_tx chains moved %0d",
+                     cycle, shift_poll, shift_chains);
+            if (shift_poll == 0 && !shift_chains)
+              fail($sformatf("no read address within %0d shift pulses of a full reset, so the clk_tx registers saw no scan_clk",
+                             SHIFT_POLL));
           end
           #2.1;
           rst_tx_n  = 1'b0;
           rst_sys_n = 1'b0;
           if (shift_on) begin
             #5.0;
-            test_mode = 1'b0;
-            #5.0;
-            scan_en     = 1'b0;
+            test_mode   = 1'b0;
             shift_on    = 1'b0;
             shift_ready = 1'b0;
             axi_quiet   = 1'b0;
@@ -1551,6 +1589,8 @@ module txe_tb;
     shift_ready = 1'b0;
     shift_waiting = 1'b0;
     shift_drained = 1'b0;
+    shift_poll = 0;
+    shift_chains = 1'b0;
     capture_on = 1'b0;
     capture_words = 0;
     last_word_data = '0;
