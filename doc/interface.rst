@@ -611,3 +611,34 @@ POLL_INTERVAL written while a ring waits                    applies from the nex
 Fetches of several queues                                   the order of bursts on AXI is free, data returns in request order
 Records of different rings                                  order free (10.3)
 ==========================================================  ================================================================================================================
+
+13 Shift mode
+=============
+
+In shift mode (integration notes, section 7.1) every register of both domains
+is clocked by the pulses that scan_clk passes through the two clock
+controllers, from the sixth rising scan_clk edge with scan_en high. The
+outputs change only just after these rising edges. The stitched block shifts
+its scan chains on these pulses, so its other outputs show chain contents and
+must be ignored, and each chain's scan_out follows its last register.
+
+The RTL has no scan chains. There a shift pulse clocks every register with its
+functional input, and every bank clock gate is open, since scan_en is its
+test enable. Gated registers then load at every pulse, but the engine's
+control registers run as in mission mode. The table gives the outcomes that
+the testbench checks in the RTL, counting pulses from the first one after the
+event.
+
+============================================  ===========================================================
+Event in shift mode                           Outcome at the ports
+============================================  ===========================================================
+sts_ready high while a record waits           sts_valid falls once the waiting records are taken
+Both reset ports pulsed low while scan_clk    axi_arvalid rises within 32 pulses, since the engine polls
+is low, then held high                        its rings after a reset. The address and length are not
+                                              defined, because the request FIFO's entries load at every
+                                              pulse
+============================================  ===========================================================
+
+A poll is issued on clk_tx and written into the request FIFO, and the fetch
+unit on clk_sys sees it through the FIFO's pointer synchronizer. axi_arvalid
+therefore rises only when the shift pulses reach both trees.

@@ -1244,7 +1244,8 @@ Run                  Covers
 ===================  ========================================================================================================
 workload             every queue backlogged with due frames of mixed length, line rate, activity for power
 gates                gate windows, late frames, frames queued behind others, a PTP step, frames that just fit, drops
-config               registers, list and base-time changes, MAC_OFFSET with heads loaded, moves of rings 0, 2 and 3, ordering
+config               registers, list and base-time changes, MAC_OFFSET with heads loaded, moves of rings 0, 2 and 3,
+                     ordering, shift mode with a record waiting and a full reset in it
 reset_tx             reset of clk_tx alone in mid-traffic, status held off, moved rings, access right after the reset
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
 status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
@@ -1265,6 +1266,9 @@ specification, section 10.3), from 16 clk_sys cycles after rst_sys_n rises.
 The desc_errors run bounds the spacing of polls while POLL_INTERVAL is 0: an
 empty slot must be polled again within 40 cycles, where a poll's round trip
 takes about 16.
+In the config run's shift mode, a full reset given while scan_clk is low must
+be followed by a read address within 32 shift pulses (interface
+specification, section 13).
 
 Every run that releases frames prints ``FIGURE release_cycles``, which must
 be 6 in every run. The workload, single_queue and long_after_short runs
