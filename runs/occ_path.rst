@@ -151,7 +151,9 @@ enters test mode, so nothing at its ports can show it. The clock
 controller testbench catches it: on a copy of the RTL with that enable
 held at 0 in both controllers, seeds 1 and 2 fail with ``0 shift pulses
 over 7 shift edges, 2 expected`` and the like. Sign-off does not count that
-testbench, which reaches inside the block, so the survivor stays listed.
+testbench, which reaches inside the block. The block's testbench has since
+been given a shift check in its config run, which catches survivor 9
+(record of the shift poll).
 It takes the place of run r67's mutant 9, a reset synchronizer stage that
 the testbench caught, so the count falls from 28 to 27 of 30. The other
 survivors are those of run r67: 23 and 26 are its 21 and 24 in the frame
