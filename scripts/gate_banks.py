@@ -11,6 +11,11 @@ from collections import defaultdict
 from scan_chains import read_chains
 
 INSTANCE = re.compile(r"^ +(sky130_fd_sc_hd__\w+) (\\\S+ |\S+) *\(([^;]*?)\);$", re.M)
+MACRO = re.compile(r"^ +(sky130_sram_\w+) (\\\S+ |\S+) *\(([^;]*?)\);$", re.M)
+MACRO_CLOCK_PINS = {"clk0", "clk1"}
+
+# Nets that reach an SRAM clock pin, which an open copy may drive
+MACRO_CLOCK_NETS = set()
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?:,|$)", re.M)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "SUM", "COUT", "HI", "LO"}
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)\w*$")
@@ -47,6 +52,10 @@ def read_netlist(path):
                 drivers[plain(net)] = (name, pin)
             else:
                 loads[plain(net)].append((name, pin))
+    for match in MACRO.finditer(text):
+        for pin, net in PIN.findall(match.group(3)):
+            if pin in MACRO_CLOCK_PINS:
+                MACRO_CLOCK_NETS.add(plain(net))
     if not cells:
         raise ValueError(f"{path}: no cell instances found")
     return cells, drivers, loads
@@ -147,7 +156,8 @@ def find_gates(cells, drivers, loads):
         for copy in copies:
             for register in clocked_registers(cells[copy][1]["GCLK"], cells, loads, faults, copy):
                 registers.append((copy, register))
-            if not any(copy == owner for owner, _register in registers):
+            drives_macro = plain(cells[copy][1]["GCLK"]) in MACRO_CLOCK_NETS
+            if not any(copy == owner for owner, _register in registers) and not (drives_macro and ties[copy] == 1):
                 faults.append(f"{copy} clocks no register")
         entry = {"name": group, "domain": domains.pop(), "copies": copies, "registers": registers,
                  "enables": {copy: (net, inversions % 2) for copy, (net, inversions) in enables.items()}}
