@@ -28,8 +28,13 @@ DESCRIPTIONS = [re.compile(pattern) for pattern in (
     r"^clock gating (?:setup|hold) time$",
     rf"^{EDGE}(?:input|output) external delay$",
     r"^(?:max|min)_delay$",
+    r"^time (?:given to startpoint|borrowed from endpoint)$",
 )]
 SLACK   = re.compile(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)$")
+# The summary that follows a path into a latch that may borrow time
+BORROW  = re.compile(rf"^(?:Time Borrowing Information|(?:\S+ nominal pulse width|clock latency difference"
+                     rf"|library setup time|CRPR difference|open edge uncertainty|max time borrow|actual time borrow"
+                     rf"|time given to startpoint)\s+{NUMBER})$")
 HEADER  = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")
 RULE    = re.compile(r"^-+$")
 WARNING = re.compile(r"^\[WARNING [A-Z]+-\d+\] .+$")
@@ -112,6 +117,8 @@ def read_report(file, kind):
             continue
         last_field = None
         if not stripped or RULE.match(stripped) or HEADER.match(stripped) or WARNING.match(stripped):
+            continue
+        if BORROW.match(stripped) and path is not None:
             continue
         if stripped == "No paths found.":
             empty = True
