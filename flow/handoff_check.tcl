@@ -98,11 +98,18 @@ foreach {check side} {setup max hold min} {
 
 # Every path from an input, for the timing views' check. Bounds set by
 # set_max_delay are left out, because a view cannot carry one that
-# ignores clock latency.
+# ignores clock latency. So are paths into the clock controllers'
+# latches, which borrow time and read a slack of 0 by construction,
+# where a view holds no latch and times no such path.
 foreach {check side} {setup max hold min} {
   set slack ""
-  foreach end [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -group_path_count 1] {
+  foreach end [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] -group_path_count 1000 \
+                 -endpoint_path_count 1] {
     if {[$end is_path_delay]} {
+      continue
+    }
+    set end_cell [get_cells -of_objects [get_property $end endpoint]]
+    if {[string match sky130_fd_sc_hd__dlx* [get_property $end_cell ref_name]]} {
       continue
     }
     if {$slack eq "" || [get_property $end slack] < $slack} {
