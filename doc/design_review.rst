@@ -123,10 +123,9 @@ figures recomputed from the kit's Liberty. The table keeps the findings.
 ID    Failing case                                                              Severity  Fix                                                                        Covered by
 ====  ========================================================================  ========  =========================================================================  ===============================
 G1    a gate stage of 0.52 to 0.65 ns at the slow corner pushes shift           serious   gate copies per cluster of registers, placed at the cluster and driving    make clock_trees, runs r35 to
-      insertion past 4.0 ns, where release 1.0 had 0.139 ns left                          it directly; twelve layouts of trees, copies and cells tried (1.1); a      r47, r51, r56 to r67
-                                                                                          budget per segment and the clk_tx controller toward the centre of the
-                                                                                          rows (1.2) took shift from 4.532 to 4.127 ns; insertion and skew stay
-                                                                                          over their limits: open, listed in the README
+      insertion past 4.0 ns, where release 1.0 had 0.139 ns left                          it directly (1.1); the controller toward the centre of the rows (1.2);     r47, r51, r56 to r67, r80 to
+                                                                                          every register behind one gate cell of 20 to 36 fF and the controllers'    r99
+                                                                                          latch and NAND gates (1.3): 3.559 ns and 0.526 ns in shift, run r99
 G2    the tree balance assumed 0.3 to 0.4 ns for a gate copy, the Liberty       moderate  copies limited by register count and span, insertion and skew measured     make clock_trees, sign-off
       gives 0.52 to 0.78 ns, and registers behind a gate get a slower clock               at the register clock pins through the gates in every mode and corner,     slack
                                                                                           clock-to-output timed with the real slews by sign-off
@@ -148,7 +147,7 @@ one stage before its registers, slow corner,    the bank; met in func and captur
 func and capture                                release record)
 Hold at the gate enables, fast corner           met (worst figures in the release record)                   sign-off slack and ``make
                                                                                                             gate_checks``, run r51
-Shift insertion with a gate stage               G1: over 4.0 ns (4.127 ns in release 1.2)                   ``make clock_trees``, run r67, open
+Shift insertion with a gate stage               G1: 3.559 ns in release 1.3 (4.127 ns in release 1.2)       ``make clock_trees``, run r99
 The two capture pulses through a gated bank     the latch is open between the pulses, so the first pulse's  ``make gate_bank_timed_sim`` on
                                                 enable decides the second, as at full rate (specification,  run r67's layout (record of the
                                                 section 5.4); with the layout's delays, the registers of    gated bank simulation)
@@ -172,3 +171,27 @@ Hold between gated and ungated registers at     met                             
 the fast corner                                                                                             mode, run r51
 ==============================================  ==========================================================  ====================================
 
+
+7 Review of release 1.3
+=======================
+
+The work of release 1.3 on the clock structure and the verification of the
+gated block turned up the findings in the table. Each is given with the
+run or check that found it, and those that stay open are listed in the
+README.
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+V1    a capture state that leaves a clock-crossing FIFO entry open for writing  serious   the integration notes (section 7.1) give the register values a pattern     ``make occ_timed_sim``; open:
+      under a valid read lets the writing domain's capture pulse change a                 must load, or the 18 gates whose banks must be masked; the controller      10 misses at one ring gate at
+      reading bank gate's enable at any phase of that domain's pulse (8 missed            testbench loads every FIFO within that rule                                seed 11 after an unknown pop
+      setup checks at the u_fetch ring 0 gate, seed 14)                                                                                                              request, not traced
+V2    a queue whose gate is open in every entry gets the gate walk's position   moderate  none in this release: the RTL is unchanged                                 ``make bench_misses`` (run
+      as its window close, so a 2,048-byte head cannot take a later head's                                                                                           open_gate), which fails
+      space while another long frame streams, and misses its follow
+V3    the branch match of shift has one delay cell of about 0.37 ns, so which   moderate  the shift budget (specification, section 9.4) allows for the cell on the   ``make clock_trees``
+      side it delays depends on the placement                                             clk_tx side; a finer match is not made
+V4    the timer carries a controller's enable latch arrival through the NAND    minor     the clock tree script cuts the pins that a latch drives and reports their  ``make clock_trees`` (four pins
+      behind it into the tree, which read as a clock arrival 1.1 ns late                  count; release 1.2's figures are unchanged by the cut                      cut)
+====  ========================================================================  ========  =========================================================================  ===============================

@@ -18,14 +18,17 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r67 is the
-sign-off run of release 1.2 (commit 450db0d), run r51 that of release 1.1
-(commit 3a7f5b1), whose register banks are clock-gated, and run r34 that of
-release 1.0 (commit 9f07068). The outline, the pins and the feed points did
-not change from run r20 to run r67, and their tables name run r20. Release
-1.0 is the signed-off release. Releases 1.1 and 1.2 miss the block's clock
-insertion and skew at the slow corner (section 4.2), and release 1.2
-passed sign-off (SIGNOFF PASS) with that miss listed by the README.
+Every figure below that a layout run measured names its run. Run r99 is the
+sign-off run of release 1.3 (commit 1cdf9d1), run r67 that of release 1.2
+(commit 450db0d), run r51 that of release 1.1 (commit 3a7f5b1), whose
+register banks are clock-gated, and run r34 that of release 1.0 (commit
+9f07068). The pins and the feed points did not change from run r20 to
+run r99, and their tables name run r20; release 1.3 moved macros of the
+west arm inside the outline. Release 1.0 is the signed-off release.
+Release 1.3 passed sign-off (SIGNOFF PASS) and meets the block's clock
+insertion and skew (section 4.2), but its clock controllers can put a
+short pulse on the clk_tx tree when a full reset is asserted in a window
+before a clk_tx edge (section 7.2), and the README lists its open items.
 
 2 Outline
 =========
@@ -47,7 +50,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   47.54%                                  r67
+Utilization of the L core   47.55%                                  r99
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -114,8 +117,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.45% (8.1 mV)                         r67
-Power at the workload       none                80 mW (estimate, see section 8)        r67
+Static drop per rail        3% (54 mV)          0.47% (8.5 mV)                         r99
+Power at the workload       none                82 mW (estimate, see section 8)        r99
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -154,23 +157,22 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.336 ns         4.020 ns        0.684 ns  r67
-func, capture  slow    clk_sys   2.280 ns         2.741 ns        0.461 ns  r67
-func, capture  fast    clk_tx    1.223 ns         1.504 ns        0.281 ns  r67
-func, capture  fast    clk_sys   0.837 ns         1.000 ns        0.163 ns  r67
-shift          slow    scan_clk  3.433 ns         4.127 ns        0.694 ns  r67
-shift          fast    scan_clk  1.263 ns         1.549 ns        0.286 ns  r67
+func, capture  slow    clk_tx    2.584 ns         3.066 ns        0.482 ns  r99
+func, capture  slow    clk_sys   1.891 ns         2.204 ns        0.313 ns  r99
+func, capture  fast    clk_tx    0.980 ns         1.167 ns        0.188 ns  r99
+func, capture  fast    clk_sys   0.701 ns         0.830 ns        0.129 ns  r99
+shift          slow    scan_clk  3.034 ns         3.559 ns        0.526 ns  r99
+shift          fast    scan_clk  1.149 ns         1.351 ns        0.202 ns  r99
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
-mode. Release 1.2 misses both at the slow corner for clk_tx in func and
-capture (4.020 and 0.684 ns) and for scan_clk in shift (4.127 and
-0.694 ns), by the gate stage that its clock gating adds and the spread of
-the last-stage cells (README, open items). Release 1.1 had 4.138 and
-0.678 ns in func and 4.532 and 0.739 ns in shift (run r51), and release
-1.0 3.618 and 0.490 ns in func and 3.861 and 0.513 ns in shift (run r34). The chip's tree must be balanced to the figures of the
-release it takes. The Liberty views carry the trees' latency, so the chip's
-timing sees it at the block's pins.
+mode, and release 1.3 meets both at both corners. Release 1.2 missed them
+at the slow corner (4.020 and 0.684 ns for clk_tx in func and capture,
+4.127 and 0.694 ns for scan_clk in shift, run r67), and release 1.0 had
+3.618 and 0.490 ns in func and 3.861 and 0.513 ns in shift (run r34). The
+chip's tree must be balanced to the figures of the release it takes. The
+Liberty views carry the trees' latency, so the chip's timing sees it at
+the block's pins.
 
 4.3 Clock gating
 ----------------
@@ -181,7 +183,9 @@ in mission mode, where scan_en is held low. In shift scan_en must be high
 before the first shift pulse, so that every gate passes scan_clk; in capture
 it must be low, so that each gate follows its bank's enable through the two
 capture pulses. Gated registers count in the insertion figures above, gate
-included.
+included. From release 1.3 the registers without a bank gate sit behind
+copies of the same gate cell with the enable tied high, so every register
+has one gate stage ahead of it.
 
 5 Resets
 ========
@@ -380,8 +384,9 @@ scan_en                        low while test_mode is low; in test mode   r24, g
                                scan_clk is held low
 test_mode                      changes only while scan_clk is low, at     r24
                                least 7 ns from both scan_clk edges
-test_mode to each select       6.0 ns to u_occ_sys and 3.2 ns to          r24
-                               u_occ_tx at the slow corner
+test_mode to each scan gate    3.4 ns to u_occ_sys and 3.5 ns to          r99
+                               u_occ_tx at the slow corner (scan enable
+                               low after test_mode falls)
 Capture pulses                 fifth and sixth functional edge after the  design, r24
                                trigger edge
 Reset port low                 stops that controller's functional clock   design
@@ -392,7 +397,15 @@ A reset asserted at any time, and test_mode rising, clear a controller's
 functional gate enable at any phase of its functional clock. The gate's
 latch can then miss its setup time and go metastable. Run r24 saw four
 such missed checks in 160 runs, with whole pulses in the model, which
-cannot show a metastable latch.
+cannot show a metastable latch. From release 1.3 the gate is a latch and
+a NAND2, and an enable cleared within about 0.69 ns before a rising edge
+of the functional clock reaches the NAND after the clock: the timed
+simulation of run r99 saw a 277 ps pulse on the clk_tx controller's
+output at the slow corner, 7.3 ns after a full reset was asserted, which
+died after the tree's first level. The chip must either assert the
+resets away from that window of clk_tx or accept that the block's
+registers without reset, and an SRAM selected for writing at that
+moment, may take such a pulse during the reset.
 
 7.3 Scan chains
 ---------------
@@ -405,8 +418,8 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     848 or 849  r67
-13 to 15  clk_sys   3      622 or 623  r67
+0 to 12   clk_tx    13     848 or 849  r99
+13 to 15  clk_sys   3      622 or 623  r99
 ========  ========  =====  ==========  ===
 
 A load therefore takes 849 shift edges and the five held-back edges, which
@@ -430,16 +443,18 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r67, from sign-off with
+The table gives the worst slack of each mode in run r99, from sign-off with
 the 5% derate and the setup uncertainties. The worst paths include macro
-paths, so the figures are estimates.
+paths, so the figures are estimates. In shift the worst setup path runs
+from scan_en into a clock controller's scan latch, which borrows the time
+it needs, so its slack is 0 at every corner.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     +1.033 ns  +3.110 ns   +3.701 ns   +0.143 ns (ff)  r67
-shift    +4.184 ns  +7.310 ns   +8.614 ns   +0.123 ns (ff)  r67
-capture  +1.033 ns  +3.110 ns   +3.701 ns   +0.143 ns (ff)  r67
+func     +1.102 ns  +3.153 ns   +3.730 ns   +0.136 ns (ff)  r99
+shift    0 ns       0 ns        0 ns        +0.136 ns (ff)  r99
+capture  +1.102 ns  +3.153 ns   +3.730 ns   +0.136 ns (ff)  r99
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
@@ -559,21 +574,26 @@ obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
 
-On the layout of release 1.2 (run r67) the 72 slacks of the netlist and
-SPEF equal sign-off's, and all 36 view slacks of the views written at
-commit d7a9fa3 lie within 10 ps of flat timing (``make handoff_check``
-on a copy of that run's build). The table gives, for each corner over the
-three modes and the four view slacks, the largest error on the optimistic
-side, where the view reads more slack than flat timing, and on the
-pessimistic side.
+On the layout of release 1.3 (run r99) the 72 slacks of the netlist and
+SPEF lie within 5 ps of sign-off's, and all 36 view slacks lie within
+10 ps of flat timing (``make handoff_check`` at commit 781ec01 on that
+run's build; at the release commit the read-back failed, because flat
+timing took the time-borrowing paths into the clock controllers' latches,
+which no view holds, as paths from the inputs). The table gives, for each
+corner over the three modes and the four view slacks, the largest error on
+the optimistic side, where the view reads more slack than flat timing,
+and on the pessimistic side.
 
 =============  =============  ==============
 Corner         Optimistic     Pessimistic
 =============  =============  ==============
-ss_100C_1v60   3.4 ps         7.0 ps
-tt_025C_1v80   1.3 ps         3.3 ps
-ff_n40C_1v95   0.7 ps         1.1 ps
+ss_100C_1v60   5.3 ps         4.3 ps
+tt_025C_1v80   5.0 ps         1.5 ps
+ff_n40C_1v95   3.3 ps         1.1 ps
 =============  =============  ==============
+
+On release 1.2's layout (run r67) the same views were within 3.4 ps
+(optimistic) and 7.0 ps (pessimistic).
 
 The read-back compares the worst slack of each side alone. A probe that
 timed every port alone on the same views found each within 9.4 ps of

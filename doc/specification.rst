@@ -1032,20 +1032,24 @@ gave 0.38 ns of its 0.684 ns of skew.
 The budget therefore holds the spread to 0.22 ns and the latest sink to
 3.3 ns in func and 3.6 ns in shift, at ss, 100 C, 1.60 V, which gives 0.54
 and 0.57 ns of skew. The table gives the budget per segment of the latest
-clk_tx sink beside release 1.2's, nominal. Capture runs the functional path,
+clk_tx sink beside release 1.2's and release 1.3's, nominal. Capture runs the functional path,
 so it has the func figure.
 
-=============================  ========  ========  ===========
-Segment (ns)                   Budget,   Budget,   r67,
-                               func      shift     func
-=============================  ========  ========  ===========
-Port and pin buffer or trunk   0.55      0.80      0.553
-Controller                     0.35      0.40      0.735
-Tree, six inverter levels      1.95      1.95      2.034
-Last stage                     0.47      0.47      0.505
-Sum                            3.32      3.62      3.829
-With the 5% late derate        3.49      3.80      4.020
-=============================  ========  ========  ===========
+=============================  ========  ========  ===========  ===========  ===========
+Segment (ns)                   Budget,   Budget,   r67,         r99,         r99,
+                               func      shift     func         func         shift
+=============================  ========  ========  ===========  ===========  ===========
+Port and pin buffer or trunk   0.55      0.80      0.553        0.529        1.011
+Controller                     0.35      0.40      0.735        0.295        0.283
+Tree, six inverter levels      1.95      1.95      2.034        1.587        1.586
+Last stage                     0.47      0.47      0.505        0.506        0.507
+Sum                            3.32      3.62      3.829        2.920        3.390
+With the 5% late derate        3.49      3.80      4.020        3.066        3.559
+=============================  ========  ========  ===========  ===========  ===========
+
+Release 1.3 (run r99) is within the budget in both modes, with 0.482 ns of
+skew in func and 0.526 ns in shift; its shift trunk row holds the branch
+match's delay cell (0.418 ns).
 
 Three parts of the structure serve the budget (run record of the clock
 structure). The controller gates each branch with a latch and a NAND2 and

@@ -140,4 +140,6 @@ r67_release.rst                r67      sign-off run of release 1.2 from a clean
 occ_path.rst                   none     clock controllers' latch-and-NAND gates in place of gate cells and mux
 r80_clock_structure.rst        r80-r98  designed last stage, controller path and own top against the budget
 mutants_13.rst                 none     tests and a proof for the mutant survivors of release 1.2
+shift_poll.rst                 none     the config run's shift check, which catches the controller's mutant 9
+r99_release.rst                r99      sign-off run of release 1.3 from a clean checkout
 =============================  =======  ==================================================================

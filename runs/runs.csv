@@ -96,3 +96,4 @@ r95,P,clock trees; r93 with at most six registers a copy (func 3.238/0.481 ns by
 r96,P,"GDS; r93 with the floorplan of r76 (func 3.172/0.497 ns; shift 3.737/0.547 ns by estimate at global route; sign-off's slack, clocks, power 81.9 mW)",51198,,,,,,,,,,,,,,r80_clock_structure.rst
 r97,P,global route; r96 with a load floor of 28 fF (func 3.350/0.506 ns; shift 3.652/0.591 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
 r98,P,global route; r96 with the clk_sys controller 400 um below its pin (func 3.393/0.523 ns; shift 3.659/0.645 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
+r99,P,"GDS and whole sign-off from a clean checkout (release 1.3; SIGNOFF PASS; clock tree script passes; timed controller simulation, gated bank table, triage and hand-off read-back failed)",51190,,47.55,1.102,0.000,,,1.102,,0.136,2,2,0,68.7,r99_release.rst
