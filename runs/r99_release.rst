@@ -195,7 +195,26 @@ on r99's build, with no layout stage redone.
 =======================  ===========  ===============================================================
 Step                     Commit       Result on r99's build
 =======================  ===========  ===============================================================
-timing_triage            fixed        pass: the time borrowing summary is read (``make triage``)
-handoff                  fixed        see below
-gate_banks_timed         fixed        see below
+timing_triage            3ad217d      pass: the time borrowing summary is read (``make triage``)
+handoff, handoff_bad     781ec01      pass: 72 slacks within 5 ps of sign-off, 36 view slacks within
+                                      10 ps of flat timing; every bad case fails
+gate_banks_timed         0973047      fail: 159 of 160 bank gates and all 673 open copies pass at
+                                      both corners; u_heads.u_time_gate fails in every seed
 =======================  ===========  ===============================================================
+
+The hand-off read-back's largest view errors on r99 are 5.3 ps optimistic
+and 4.3 ps pessimistic at the slow corner, 5.0 and 1.5 ps at the typical
+one and 3.3 and 1.1 ps at the fast one. Paths from the inputs into the
+controllers' latches are left out of flat timing, since they borrow time
+and read 0 ns of slack, which no view can hold.
+
+The gated bank simulation ran four runs in 14.7 minutes, with the table
+now taking the open copies at the SRAM clock pins. At the watched copy of
+``u_heads.u_time_gate`` (eight registers) the enable read at the design's
+own net was true at both capture pulses while the copy passed no edge,
+843 and 930 errors in seeds 1 and 2 at both corners. The cause was not
+traced. The committed capture states were generated from release 1.2's
+netlist, and synthesis of netlist P maps the logic anew, so the enable's
+cone may hold registers that the states leave unknown; the gate-level
+bench and sign-off's gate simulation of the same netlist pass. The failure
+stays open, in ``signoff/pending``.

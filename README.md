@@ -35,9 +35,11 @@ Each release is named by its commit; the repository has no release tags.
 Release 1.0 remains the signed-off release: only a SIGNOFF PASS with every
 own check passing signs a level off, and release 1.3 failed four own
 checks. Three of them are the project's scripts, which had not met a latch
-in the clock controllers before; commits after the release fix them and
-pass on release 1.3's layout (`runs/r99_release.rst`, section 6). The
-fourth is a design weakness of the new clock controllers: a full reset
+in the clock controllers or an open gate copy at an SRAM before; commits
+after the release fix them, and on release 1.3's layout the timing triage
+and the hand-off read-back then pass, while the gated bank simulation
+still fails at one of its 160 bank gates (`runs/r99_release.rst`, section
+6). The fourth is a design weakness of the new clock controllers: a full reset
 asserted in a 0.69 ns window before a clk_tx edge can put a short pulse
 (277 ps at the slow corner) on the controller's output (open items
 below). Release 1.3 is the first gated release whose clock trees meet the
@@ -113,6 +115,12 @@ Open:
   The same run's 10 missed setup checks at one fetch ring gate (seed 11,
   capture) after an unknown pop request are not traced. Listed in
   `signoff/pending` (occ_timed_sim).
+- The gated bank simulation fails at one bank gate, u_heads.u_time_gate,
+  on r99's layout: its watched copy passed no edge while the enable read
+  true (843 and 930 errors in seeds 1 and 2 at both corners); the other
+  159 bank gates and all 673 open copies pass. The capture states were
+  generated from release 1.2's netlist and were not regenerated; the cause
+  was not traced. Listed in `signoff/pending`.
 - The final global route of r99 has 2 gcell edges over capacity by one
   track, in the south arm at (455, 235) um; release 1.2 had 3 at the
   gate-list channel mouth, which the wider channel cleared (run r76 had
@@ -195,10 +203,10 @@ have a typical view only, so paths through them are estimates.
 | Mutants caught, all and control | 85% and 70% | 29 of 30 (96.7%) and 16 of 20 (80%) | 28 of 30 and 15 of 20 | 29 of 30 and 16 of 20 |
 | Function equal to release 1.0 | every edge | lockstep: 12 runs, no mismatch | lockstep: 12 runs, no mismatch | |
 | OCC pulses per trigger, runts | two, none | two, none without delays (68 runs); with delays a 277 ps pulse at a full reset, seed 8, slow corner (open) | two, none | two, none |
-| Gated banks in capture and across test_mode | two, one or no edges as the enables give | see `runs/r99_release.rst`, section 6 | 27 banks, both corners | no gates |
+| Gated banks in capture and across test_mode | two, one or no edges as the enables give | 159 of 160 bank gates and 673 open copies pass; u_heads.u_time_gate fails (open; table fixed after the release commit) | 27 banks, both corners | no gates |
 | Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved, 2,272 gate copies folded | proved |
 | Scan chains | flushed | 16 chains, all pass | 16 chains, all pass | 16 chains |
-| Hand-off read back against sign-off | within 5 ps, views within 10 ps | see `runs/r99_release.rst`, section 6 | 34 of 36 view slacks within 10 ps (open) | 72 slacks within 5 ps |
+| Hand-off read back against sign-off | within 5 ps, views within 10 ps | 72 slacks within 5 ps, 36 view slacks within 5.3 ps (with the fix after the release commit) | 34 of 36 view slacks within 10 ps (open) | 72 slacks within 5 ps |
 | CI time | about 20 minutes | 16.6 minutes, 13 of 13 steps pass (CI of 1cdf9d1) | 18.7 minutes | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
