@@ -207,7 +207,7 @@ have a typical view only, so paths through them are estimates.
 | Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved, 2,272 gate copies folded | proved |
 | Scan chains | flushed | 16 chains, all pass | 16 chains, all pass | 16 chains |
 | Hand-off read back against sign-off | within 5 ps, views within 10 ps | 72 slacks within 5 ps, 36 view slacks within 5.3 ps (with the fix after the release commit) | 34 of 36 view slacks within 10 ps (open) | 72 slacks within 5 ps |
-| CI time | about 20 minutes | 16.6 minutes, 13 of 13 steps pass (CI of 1cdf9d1) | 18.7 minutes | 10.1 minutes |
+| CI time | about 20 minutes | 15.3 minutes, 13 of 13 steps pass (CI of 33fca39; 16.6 minutes on 1cdf9d1) | 18.7 minutes | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r99 that the
