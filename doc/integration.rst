@@ -388,7 +388,11 @@ test_mode to each scan gate    3.4 ns to u_occ_sys and 3.5 ns to          r99
                                u_occ_tx at the slow corner (scan enable
                                low after test_mode falls)
 Capture pulses                 fifth and sixth functional edge after the  design, r24
-                               trigger edge
+                               trigger edge; for the first trigger after
+                               shift, the fourth and fifth after the
+                               next falling scan_clk edge when that is
+                               later (edges 5 and 6 or 6 and 7 at 25 MHz
+                               with 20 ns high, 19 to 21 with 200 ns)
 Reset port low                 stops that controller's functional clock   design
 Reset port released            first pulse on the fourth functional edge  design
 =============================  =========================================  =============

@@ -94,7 +94,8 @@ accepted and then discarded.
 * A failed frame fetch loses the frame. The frame is not sent, and its
   descriptor gets a kind-5 record with bit 0 clear (section 10).
 * A failed descriptor fetch gives one kind-5 record with bit 0 set and the
-  index of the first descriptor that was not received. Descriptors received
+  index of the first descriptor that was not received whole with a valid
+  phase bit. Descriptors received
   whole before the failing beat are run as usual. The engine then stops
   polling that ring until its RING_CFG register is written or the clk_tx
   domain is reset.
@@ -257,8 +258,9 @@ end cuts the list if they add up to more. Every gate is open when GATE_ENABLE
 is 0 or when no list is in use (cycle time 0 or length 0).
 
 A window of a queue is a stretch of wire time in which its gate stays open.
-It joins consecutive entries and runs on across the cycle end, but it never
-runs past the time of a pending config change. A queue whose gate is open in
+It joins consecutive entries and runs on across the cycle end, and across the
+time of a pending config change into the new list's first entries where they
+keep the gate open. A queue whose gate is open in
 every entry, with no change pending, has a window without end.
 
 The entries of an operational list must average at least 77 ns over the
@@ -357,6 +359,9 @@ one clk_tx cycle of wire time, rounded up, so such a window always holds an
 edge at which the frame can start. The frame passes over shorter windows and
 waits for one that serves it.
 
+A head whose window opens within 26 ns after its start time competes by T, so
+the line can stay idle up to 3 cycles for it.
+
 8.4 Back-to-back frames
 -----------------------
 
@@ -383,7 +388,8 @@ exceeds the longest window of its queue in the operational cycle. It is not
 sent, its frame buffer space is freed and it gets a kind-4 record. Every
 frame that is kept therefore has a window that serves it (section 8.3). The rule is checked when
 the frame becomes the head of its queue and again when a config change makes
-a new list operational. A queue whose gate is closed in every entry drops all
+a new list operational. The rule is checked whenever the gates are in use, so
+also when GATE_ENABLE is set to 1. A queue whose gate is closed in every entry drops all
 its frames.
 
 8.6 Frame buffer
@@ -416,6 +422,11 @@ the head. The displaced frame is read again from memory later. Apart from
 frames that start within those 512 ns, a staged frame that starts later
 never holds back a frame that starts earlier. A frame whose data is still
 being read keeps its space until it is staged.
+
+A descriptor read waits behind the frame fetches already requested. Their
+pages are reserved, so they hold at most the buffer's 8 KB (1,024 beats), and
+with a memory that returns a beat in every clk_tx cycle the wait is at most
+13.1 us plus the memory's read latency.
 
 8.7 Line rate
 -------------
@@ -548,7 +559,9 @@ The kind-1 record of a frame is written when its last word (tx_last) is
 accepted. Records of one ring still come in ring order. Records of different
 rings come in the order in which the engine finishes them, which this
 specification leaves free. A kind-6 record follows every record written
-before its reset ended and comes before any record of later work.
+before its reset ended and comes before any record of later work. The
+record of a frame released before the reset ended can come before or after
+the kind-6 record.
 
 sts_valid stays high with the same record until sts_ready takes it.
 sts_data changes only in the cycle in which sts_valid rises with a new
@@ -572,7 +585,8 @@ Ports     Reset of clk_tx alone                         Reset of clk_sys alone  
 ========  ============================================  ====================================  =====================================================================
 tx\_      tx_valid low, tx_ready ignored                staged frames still sent              tx_valid low until a frame is released, a frame cut off is sent again
 ptp_time  ignored                                       sampled                               sampled, wire time valid after two cycles
-axi\_ AR  no new read address                           axi_arvalid low, axi_arready ignored  bursts resume after the ring state is reloaded
+axi\_ AR  no new read address from the third rising     axi_arvalid low, axi_arready ignored  bursts resume after the ring state is reloaded
+          clk_sys edge after the assertion
 axi\_ R   beats taken and discarded                     axi_rready low, axi_rvalid ignored    beats of new bursts accepted, abandoned bursts not expected
 sts\_     records kept and delivered                    sts_valid low, sts_ready ignored      a record kept over the reset can be taken in this cycle
 ========  ============================================  ====================================  =====================================================================

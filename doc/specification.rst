@@ -645,7 +645,8 @@ Frame entries and pages        cleared, frames fetched again                    
 Stream                         a frame cut off (no tx_last) is sent again in full         not affected, staged frames are still released
 Request FIFO                   kept, fetch requests in it dropped                         flushed
 Data FIFO                      flushed                                                    flushed
-Read addresses                 none issued while in reset                                 none issued while in reset
+Read addresses                 none new from the third rising clk_sys edge after the      none issued while in reset
+                               assertion
 AXI bursts outstanding         completed on AXI, their data discarded                     abandoned with the interconnect
 Status FIFO                    records kept, records owed by cut-off frames dropped       records kept and delivered after the reset
 Status credits                 credits of records owed returned                           kept
