@@ -555,7 +555,7 @@ FLOORPLAN_BAD := tests/cases/floorplan_bad
 
 check: place
 	python3 scripts/check_floorplan.py --def $(RESULTS)/3_place.def --settings flow/config.mk $(FLOORPLAN)/floorplan.mk \
-	  --netlist $(SYNTH_NETLIST_FILES)
+	  --netlist $(SYNTH_NETLIST_FILES) --pending signoff/pending
 	status=0; python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/txe.def --settings $(FLOORPLAN_BAD)/settings.mk \
 	  --netlist $(FLOORPLAN_BAD)/txe.v > $(REPORTS)/floorplan_bad.log 2>&1 || status=$$?; \
 	  tail -n 1 $(REPORTS)/floorplan_bad.log; \

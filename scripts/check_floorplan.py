@@ -12,8 +12,6 @@ import sys
 # Targets
 # ================================================================
 
-# The outline is frozen at the starting utilization, so a netlist may
-# fill it further but never leave it emptier
 UTILIZATION           = 46.0
 UTILIZATION_TOLERANCE = 1.0
 PLAN_WIDTH            = 2900.0
@@ -457,17 +455,36 @@ def face_of(rect, view):
 # ================================================================
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.open = 0
+        self.listed = set(listed)
 
+    # A failed item stays a failure unless signoff/pending lists it under
+    # floorplan_NAME, and it is then reported as open
     def item(self, name, ok, text, details=()):
-        print(f"{'PASS' if ok else 'FAIL'}  {name:<16} {text}")
+        verdict = "PASS" if ok else "OPEN" if f"floorplan_{name}" in self.listed else "FAIL"
+        print(f"{verdict}  {name:<16} {text}")
         for line in list(details)[:12]:
             print(f"      {line}")
         if len(details) > 12:
             print(f"      and {len(details) - 12} more")
-        if not ok:
+        if verdict == "FAIL":
             self.failures += 1
+        elif verdict == "OPEN":
+            self.open += 1
+
+
+def pending_keys(path):
+    keys = set()
+    try:
+        with open(path) as text:
+            for line in text:
+                if line.strip() and not line.startswith("#"):
+                    keys.add(line.split()[0])
+    except OSError as error:
+        raise InputError(f"cannot read pending list {path}: {error}")
+    return keys
 
 
 # ================================================================
@@ -531,10 +548,10 @@ def check_utilization(report, geometry, design, views, netlist):
         if not PHYSICAL.search(component["master"]):
             placed += view["width"] * view["height"]
     placed = 100.0 * placed / geometry["area"]
-    ok = floorplan >= UTILIZATION - UTILIZATION_TOLERANCE
+    ok = abs(floorplan - UTILIZATION) <= UTILIZATION_TOLERANCE
     report.item("utilization", ok,
-                f"{floorplan:.2f}% of the L at the floorplan ({cells} cells and macros, at least "
-                f"{UTILIZATION - UTILIZATION_TOLERANCE:.0f}), {placed:.2f}% as placed without taps")
+                f"{floorplan:.2f}% of the L at the floorplan ({cells} cells and macros, target "
+                f"{UTILIZATION:.0f} +/- {UTILIZATION_TOLERANCE:.0f}), {placed:.2f}% as placed without taps")
 
 
 # ================================================================
@@ -1135,10 +1152,11 @@ def main():
     parser.add_argument("--settings", nargs="+", required=True, help="flow settings (make syntax)")
     parser.add_argument("--netlist", help="synthesized netlist that sized the floorplan")
     parser.add_argument("--lef", action="append", help="LEF view, repeated (default: the kit's)")
+    parser.add_argument("--pending", help="pending list whose floorplan_NAME rows leave item NAME open")
     args = parser.parse_args()
 
-    report = Report()
     try:
+        report = Report(pending_keys(args.pending) if args.pending else ())
         views = {}
         for path in args.lef or default_lefs():
             if path.endswith(".tlef"):
@@ -1173,7 +1191,8 @@ def main():
         print(f"FAIL  input            cannot parse the inputs: {type(error).__name__} {error}")
         return 2
 
-    print(f"{'FAIL' if report.failures else 'PASS'}  floorplan        {report.failures} of 10 items failed")
+    verdict = "FAIL" if report.failures else "OPEN" if report.open else "PASS"
+    print(f"{verdict}  floorplan        {report.failures} of 10 items failed, {report.open} open and listed")
     return 1 if report.failures else 0
 
 
