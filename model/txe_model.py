@@ -268,6 +268,7 @@ class GateSchedule:
         self.epochs = [(-(1 << 62), None)]
         self.enable = [(-(1 << 62), False)]
         self.cache = {}
+        self.earlier = []
 
     def set_list(self, start, gate_list):
         self.epochs = [e for e in self.epochs if e[0] < start]
@@ -278,6 +279,38 @@ class GateSchedule:
         self.enable = [e for e in self.enable if e[0] < start]
         self.enable.append((start, enabled))
         self.cache = {}
+
+    def reach_back(self, before, after):
+        """Wire time moved back from before to after.
+
+        The list and enable in force at before stay in force behind their
+        start, since an operational list runs in cycles at its base plus
+        whole multiples of its cycle time. The schedule they replace is kept
+        for the expected window list.
+        """
+        replaced = (list(self.epochs), list(self.enable))
+        moved = False
+        for name in ("epochs", "enable"):
+            epochs = getattr(self, name)
+            latest = [e for e in epochs if e[0] <= before][-1]
+            if latest[0] > after:
+                later = [e for e in epochs if e[0] > before]
+                setattr(self, name, [(-(1 << 62), latest[1])] + later)
+                moved = True
+        if moved:
+            self.earlier.append(replaced)
+            self.cache = {}
+        return moved
+
+    def given_windows(self, queue, begin, end):
+        """Windows of the present schedule and of every one that a step back replaced."""
+        present = (self.epochs, self.enable)
+        out = []
+        for epochs, enable in self.earlier + [present]:
+            self.epochs, self.enable, self.cache = epochs, enable, {}
+            out += [w for w in self.windows(queue, begin, end) if w not in out]
+        self.epochs, self.enable, self.cache = present[0], present[1], {}
+        return sorted(out)
 
     def active_at(self, time):
         gate_list = None
@@ -711,6 +744,9 @@ class Engine:
         reset_list = sorted(self.resets, key=lambda r: r[1])
         reset_position = 0
         for e in range(self.end + 1):
+            # wire time moved back behind a change that was already made
+            if e > 0 and self.wire(e) < self.wire(e - 1):
+                self.wire_back(e)
             # resets delay everything that was not yet on the wire
             while reset_position < len(reset_list) and reset_list[reset_position][1] <= e:
                 domain, start, stop = reset_list[reset_position]
@@ -802,6 +838,13 @@ class Engine:
         self.unfinished = [d for q in range(NUM_QUEUES) for d in self.pending[q]]
         self.mark()
         return self
+
+    def wire_back(self, e):
+        before = self.wire(e - 1)
+        if self.schedule.reach_back(before, self.wire(e)):
+            self.window_cache = None
+        if self.change_at is not None and self.change_at <= before:
+            self.change_at = None
 
     def full_reset(self, start, stop):
         """Configuration to its reset values, and records still in the status FIFO lost.
@@ -897,7 +940,7 @@ class Engine:
                         and self.due_at(other.bound, d.release + 2):
                     exact = False
             for s in self.steps:
-                if d.release - 600 <= s <= end:
+                if d.release - getattr(self.case, "step_settle", 600) <= s <= end:
                     flags &= ~FLAG_NOT_EARLY
                     exact = False
             if d.follow:
@@ -937,6 +980,6 @@ class Engine:
         stop = self.wire(self.end) + 2 * 10 ** 5
         out = []
         for q in range(NUM_QUEUES):
-            for a, b in self.schedule.windows(q, begin, stop):
+            for a, b in self.schedule.given_windows(q, begin, stop):
                 out.append((q, max(a, 0), NEVER if b >= stop else b))
         return out
