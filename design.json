@@ -76,7 +76,12 @@
       "+test=desc_errors",
       "+test=single_queue",
       "+test=slots",
-      "+test=long_after_short"
+      "+test=long_after_short",
+      "+test=gate_pace",
+      "+test=gate_step",
+      "+test=gate_pairs",
+      "+test=gate_back",
+      "+test=gate_change"
     ]
   },
   "spec": "doc/specification.rst",

@@ -901,6 +901,192 @@ MISSES = [case_open_gate]
 
 
 # ----------------------------------------------------------------
+# Gate walk
+# ----------------------------------------------------------------
+
+# The gates follow a PTP step within this time, so a frame whose first
+# fitting edge lies at least this long after a step is timed exactly
+GATE_FOLLOW_NS = 1500
+
+
+class WireClock:
+    """clk_tx cycle of a wire time in a run whose PTP steps the case adds here."""
+
+    def __init__(self, case):
+        self.case = case
+        self.shift = 0
+        case.step_settle = GATE_FOLLOW_NS * 1000 // PERIOD_PS
+
+    def cycle(self, wire):
+        return cycle_at(wire - self.shift)
+
+    def step(self, wire, amount):
+        """PTP step at wire time wire, which then reads wire + amount."""
+        at = self.cycle(wire)
+        self.case.at(at, OP_PTP_STEP, amount)
+        self.shift += amount
+        return at
+
+
+def walk_entries(count, intervals, spans):
+    """count entries that take the intervals in turn, each queue open in its span of entries."""
+    entries = []
+    for i in range(count):
+        gates = 0
+        for queue, (first, last) in spans.items():
+            inside = first <= i <= last if first <= last else (i >= first or i <= last)
+            if inside and queue < NUM_QUEUES:
+                gates |= 1 << queue
+        entries.append((gates, intervals[i % len(intervals)]))
+    return entries
+
+
+def case_gate_pace():
+    case = new_case("gate_pace", 31, 26000, "lists of entries that average 77 to 80 ns")
+    spans = {1: (4, 35)}
+    lists = [[80], [77], [0, 154, 30, 124, 77, 77, 100, 54], [90, 70, 77, 71]]
+    base = START + 20 * US
+    written = 0
+    for n, intervals in enumerate(lists):
+        entries = walk_entries(40, intervals, spans)
+        cycle = sum(interval for _, interval in entries)
+        gate_list(case, 3, base, cycle, entries, enable=n == 0, available=written)
+        opening, close = GateList(base, cycle, entries).intervals(1)[0]
+
+        # before the window, inside it, and too close to its end to fit,
+        # each given 3 to 8 us ahead and followed by two more of its queue
+        for count, place in ((1, opening - 1100), (5, opening + 700), (9, close - 200), (14, opening + 1500)):
+            launch = base + count * cycle + place
+            given = cycle_at(launch - case.random.randint(3 * US, 8 * US))
+            case.transmit(1, 60, launch, available=given, exact_stage=200)
+            for extra in range(2):
+                case.transmit(1, 60, launch + 1 + extra, available=given)
+        written = cycle_at(base + 45 * US)
+        base += 70 * US
+    return case
+
+
+def case_gate_step():
+    case = new_case("gate_step", 32, 16000, "PTP steps forward over a list of 100 ns entries")
+    clock = WireClock(case)
+    spans = {0: (36, 3), 1: (4, 35), 2: (12, 27)}
+    entries = walk_entries(40, [100], spans)
+    cycle = 4000
+    base = START + 20 * US
+    gate_list(case, 3, base, cycle, entries)
+    case.transmit(1, 60, base + 2 * cycle + 1000, available=clock.cycle(base), exact_stage=200)
+
+    # Each step of 20 us lands W 100 ns before queue 0's window opens. The
+    # first frame of queue 1 is due one follow time after the step.
+    wire = base + 5 * cycle + 3500
+    for _ in range(2):
+        given = clock.cycle(wire) - 400
+        after = wire + 20 * US
+        first = after + GATE_FOLLOW_NS
+        case.transmit(1, 60, first + 100, available=given, exact_stage=300)
+        case.transmit(2, 60, first + 900, available=given, exact_stage=300)
+        case.transmit(0, 60, after + cycle - 100, available=given, exact_stage=300)
+        case.transmit(1, 60, first + 3 * cycle, available=given, exact_stage=300)
+        clock.step(wire, 20 * US)
+        wire = after + 10 * cycle
+    return case
+
+
+def case_gate_pairs():
+    case = new_case("gate_pairs", 33, 9000, "one long window while another queue opens every entry")
+    spans = {1: (4, 35)}
+    entries = walk_entries(40, [400], spans)
+    # queue 2, and queues 4 to 7 where they exist, open in every odd entry
+    toggles = sum(1 << q for q in (2, 4, 5, 6, 7) if q < NUM_QUEUES)
+    entries = [(gates | (toggles if i % 2 else 0), interval) for i, (gates, interval) in enumerate(entries)]
+    cycle = 16000
+    base = START + 20 * US
+    gate_list(case, 3, base, cycle, entries)
+    opening = base + 1600
+
+    # 880 bytes due 1.1 us before the window, then frames of 2,048 and
+    # 1,500 bytes that only a window longer than 6.6 us can serve
+    case.transmit(1, 880, opening + cycle - 1100, available=cycle_at(base))
+    case.transmit(1, 2048, opening + 2 * cycle + 1400, available=cycle_at(base + 8 * US))
+    case.transmit(1, 1500, opening + 3 * cycle - 500, available=cycle_at(base + 8 * US))
+    case.transmit(1, 200, opening + 3 * cycle + 9000, available=cycle_at(base + 8 * US))
+    for k in range(4):
+        case.transmit(2, 60, base + (1 + k) * cycle + 400 * (4 * k + 3) + 50, available=cycle_at(base))
+    return case
+
+
+def case_gate_back():
+    case = new_case("gate_back", 34, 40000, "PTP steps back, before and after the base time")
+    clock = WireClock(case)
+    # queue 2 opens twice a cycle, so the walk holds many windows ahead
+    entries = walk_entries(4, [1000], {1: (1, 2)})
+    entries = [(gates | (0x4 if i % 2 == 0 else 0), interval) for i, (gates, interval) in enumerate(entries)]
+    cycle = 4000
+    base = START + 20 * US
+    gate_list(case, 3, base, cycle, entries)
+
+    # W is stepped back to 6, 30 and 120 us before the base time from queue
+    # 1's closed stretch, where a frame due after the step is given. Its
+    # first window in the new wire time is timed exactly.
+    wire = base + 8 * cycle + 3100
+    for behind, due in ((6000, 0), (30000, 2200), (120000, 4000)):
+        given = clock.cycle(wire)
+        after = base - behind + case.random.randrange(0, cycle, 100)
+        case.transmit(1, 100, after + GATE_FOLLOW_NS + due, available=given, exact_stage=200)
+        clock.step(wire + 1400, after - wire - 1400)
+        wire = base + 8 * cycle + 3100
+
+    # Then a list of 100 ns entries, with steps back of 80, 50 and 20 us
+    # that keep W after its base time
+    entries = walk_entries(40, [100], {1: (4, 35)})
+    entries = [(gates | (0x4 if i % 4 == 0 else 0), interval) for i, (gates, interval) in enumerate(entries)]
+    written = clock.cycle(wire)
+    base = wire + 20 * US
+    base -= base % cycle
+    gate_list(case, 3, base, cycle, entries, enable=False, available=written)
+    for back, due in ((80000, 1000), (50000, 2000), (20000, 4000)):
+        wire = base + back + 12 * US
+        wire -= wire % cycle - 3620
+        given = clock.cycle(wire)
+        after = wire + 580 - back
+        case.transmit(1, 100, after + GATE_FOLLOW_NS + due, available=given, exact_stage=200)
+        clock.step(wire + 580, -back)
+    return case
+
+
+def case_gate_change():
+    case = new_case("gate_change", 35, 36000, "config changes whose time lies behind the walk")
+    # Queue 0 is open for the first 3 us of the cycle and queue 1 for the
+    # next 3 us. Entries of 100 ns fill the last 4 us, where the walk stands
+    # when each change is made. A change moves the base alone, so the new
+    # list closes queue 1 where the old one had it open.
+    entries = [(0x1, 1000)] * 3 + [(0x2, 1000)] * 3 + [(0x0, 100)] * 40
+    cycle = 10000
+    base = START + 20 * US
+    gate_list(case, 3, base, cycle, entries)
+    case.transmit(0, 60, base + cycle + 500, available=cycle_at(base))
+
+    # Each change time lies 3.8 to 4.4 us into the old cycle and is written
+    # about 3 us ahead, with the base time ahead or up to five cycles
+    # passed. A frame of queue 1 that the old list would start 500 ns
+    # before the change time and end 585 ns after it waits for the new
+    # list's window 3 us after it.
+    change = base
+    for n in range(10):
+        change += 3 * cycle + 3800 + case.random.randrange(0, 600, 7)
+        written = cycle_at(change - 3800)
+        case.transmit(1, 315, change - 500, available=written - 800)
+        new_base = change - (n % 2) * case.random.randint(1, 5) * cycle
+        case.configure(3, REG_ADMIN_BASE_TIME, new_base, available=written)
+        case.configure(3, REG_CONFIG_CHANGE, 1, available=written)
+    case.transmit(1, 60, change + 3 * cycle + 3500, available=cycle_at(change + 10 * US))
+    return case
+
+
+CASES += [case_gate_pace, case_gate_step, case_gate_pairs, case_gate_back, case_gate_change]
+
+
+# ----------------------------------------------------------------
 # Writers
 # ----------------------------------------------------------------
 
