@@ -268,7 +268,6 @@ class GateSchedule:
         self.epochs = [(-(1 << 62), None)]
         self.enable = [(-(1 << 62), False)]
         self.cache = {}
-        self.earlier = []
 
     def set_list(self, start, gate_list):
         self.epochs = [e for e in self.epochs if e[0] < start]
@@ -285,10 +284,11 @@ class GateSchedule:
 
         The list and enable in force at before stay in force behind their
         start, since an operational list runs in cycles at its base plus
-        whole multiples of its cycle time. The schedule they replace is kept
-        for the expected window list.
+        whole multiples of its cycle time. Returns the replaced schedule, or
+        None when nothing changed.
         """
-        replaced = (list(self.epochs), list(self.enable))
+        replaced = GateSchedule()
+        replaced.epochs, replaced.enable = list(self.epochs), list(self.enable)
         moved = False
         for name in ("epochs", "enable"):
             epochs = getattr(self, name)
@@ -297,20 +297,10 @@ class GateSchedule:
                 later = [e for e in epochs if e[0] > before]
                 setattr(self, name, [(-(1 << 62), latest[1])] + later)
                 moved = True
-        if moved:
-            self.earlier.append(replaced)
-            self.cache = {}
-        return moved
-
-    def given_windows(self, queue, begin, end):
-        """Windows of the present schedule and of every one that a step back replaced."""
-        present = (self.epochs, self.enable)
-        out = []
-        for epochs, enable in self.earlier + [present]:
-            self.epochs, self.enable, self.cache = epochs, enable, {}
-            out += [w for w in self.windows(queue, begin, end) if w not in out]
-        self.epochs, self.enable, self.cache = present[0], present[1], {}
-        return sorted(out)
+        if not moved:
+            return None
+        self.cache = {}
+        return replaced
 
     def active_at(self, time):
         gate_list = None
@@ -579,6 +569,8 @@ class Engine:
         self.full_events = {}
         self.change_at = None
         self.window_cache = None
+        self.replaced = []
+        self.replaced_from = 0
         offsets = [d.value for q in range(NUM_QUEUES) for d in case.queues[q]
                    if d.kind == "config" and d.address == REG_MAC_OFFSET]
         low = min(self.ptp) + min(offsets + [0])
@@ -841,8 +833,11 @@ class Engine:
 
     def wire_back(self, e):
         before = self.wire(e - 1)
-        if self.schedule.reach_back(before, self.wire(e)):
+        replaced = self.schedule.reach_back(before, self.wire(e))
+        if replaced is not None:
             self.window_cache = None
+            self.replaced.append((replaced, self.replaced_from, len(self.frames)))
+            self.replaced_from = len(self.frames)
         if self.change_at is not None and self.change_at <= before:
             self.change_at = None
 
@@ -980,6 +975,17 @@ class Engine:
         stop = self.wire(self.end) + 2 * 10 ** 5
         out = []
         for q in range(NUM_QUEUES):
-            for a, b in self.schedule.given_windows(q, begin, stop):
+            for a, b in self.schedule.windows(q, begin, stop) + self.replaced_windows(q, begin, stop):
                 out.append((q, max(a, 0), NEVER if b >= stop else b))
+        return out
+
+    def replaced_windows(self, queue, begin, stop):
+        """Windows of a schedule that a step back replaced, each holding a frame sent under it."""
+        out = []
+        for schedule, first, last in self.replaced:
+            for d in self.frames[first:last]:
+                start = self.wire(d.release) + LEAD_NS
+                for a, b in schedule.windows(queue, begin, stop):
+                    if d.queue == queue and a <= start and start + d.duration <= b and (a, b) not in out:
+                        out.append((a, b))
         return out

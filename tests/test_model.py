@@ -78,10 +78,10 @@ def test_list_kept_behind_its_change_time_after_step_back():
     schedule = GateSchedule()
     schedule.set_enable(0, True)
     schedule.set_list(50000, GateList(50000, 10000, [(0b0, 4000), (0b1, 6000)]))
-    assert schedule.reach_back(62000, 31000)
+    replaced = schedule.reach_back(62000, 31000)
+    assert replaced.windows(0, 30000, 50000) == [(30000, 50000)]
     assert schedule.windows(0, 30000, 50000) == [(34000, 40000), (44000, 50000)]
-    assert (0, 50000) in schedule.given_windows(0, 0, 80000)
-    assert not schedule.reach_back(75000, 55000)
+    assert schedule.reach_back(75000, 55000) is None
 
 
 # ----------------------------------------------------------------
