@@ -1024,12 +1024,14 @@ def case_gate_back():
     cycle = 4000
     base = START + 20 * US
     gate_list(case, 3, base, cycle, entries)
+    case.transmit(1, 100, base + 2 * cycle + 1200, available=clock.cycle(base), exact_stage=300)
 
-    # W is stepped back to 6, 30 and 120 us before the base time from queue
-    # 1's closed stretch, where a frame due after the step is given. Its
-    # first window in the new wire time is timed exactly.
+    # W is stepped back into the cycle that starts 6, 30 or 120 us before
+    # the base time, from queue 1's closed stretch, where a frame due after
+    # the step is given. Its first window in the new wire time is timed
+    # exactly.
     wire = base + 8 * cycle + 3100
-    for behind, due in ((6000, 0), (30000, 2200), (120000, 4000)):
+    for behind, due in ((6000, 100), (30000, 2200), (120000, 4000)):
         given = clock.cycle(wire)
         after = base - behind + case.random.randrange(0, cycle, 100)
         case.transmit(1, 100, after + GATE_FOLLOW_NS + due, available=given, exact_stage=200)
