@@ -1269,7 +1269,7 @@ desc_errors          every kind of descriptor error, power-up with rst_tx_n held
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
 long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
-gate_pace            lists of 40 entries that average 77 to 80 ns, frames at their first fitting edge
+gate_pace            lists of 40 entries that average 77 to 85 ns, frames at their first fitting edge
 gate_step            PTP steps of 20 us forward over entries of 100 ns, frames timed from the step on
 gate_pairs           a window of 12.8 us while other queues open in every other entry of 400 ns
 gate_back            PTP steps back to before and after the base time, frames in their first window

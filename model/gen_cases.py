@@ -942,9 +942,9 @@ def walk_entries(count, intervals, spans):
 
 
 def case_gate_pace():
-    case = new_case("gate_pace", 31, 26000, "lists of entries that average 77 to 80 ns")
+    case = new_case("gate_pace", 31, 31000, "lists of entries that average 77 to 85 ns")
     spans = {1: (4, 35)}
-    lists = [[80], [77], [0, 154, 30, 124, 77, 77, 100, 54], [90, 70, 77, 71]]
+    lists = [[80], [77], [0, 154, 30, 124, 77, 77, 100, 54], [90, 70, 77, 71], [85]]
     base = START + 20 * US
     written = 0
     for n, intervals in enumerate(lists):
@@ -993,7 +993,7 @@ def case_gate_step():
 
 
 def case_gate_pairs():
-    case = new_case("gate_pairs", 33, 9000, "one long window while another queue opens every entry")
+    case = new_case("gate_pairs", 33, 11000, "one long window while another queue opens every entry")
     spans = {1: (4, 35)}
     entries = walk_entries(40, [400], spans)
     # queue 2, and queues 4 to 7 where they exist, open in every odd entry
@@ -1004,12 +1004,13 @@ def case_gate_pairs():
     gate_list(case, 3, base, cycle, entries)
     opening = base + 1600
 
-    # 880 bytes due 1.1 us before the window, then frames of 2,048 and
-    # 1,500 bytes that only a window longer than 6.6 us can serve
+    # 880 bytes due 1.1 us before the window, then frames of 2,048, 1,500
+    # and 664 bytes (D 2,202 ns) that no window of queue 2 could serve
     case.transmit(1, 880, opening + cycle - 1100, available=cycle_at(base))
     case.transmit(1, 2048, opening + 2 * cycle + 1400, available=cycle_at(base + 8 * US))
     case.transmit(1, 1500, opening + 3 * cycle - 500, available=cycle_at(base + 8 * US))
     case.transmit(1, 200, opening + 3 * cycle + 9000, available=cycle_at(base + 8 * US))
+    case.transmit(1, 664, opening + 4 * cycle + 4000, available=cycle_at(base + 8 * US))
     for k in range(4):
         case.transmit(2, 60, base + (1 + k) * cycle + 400 * (4 * k + 3) + 50, available=cycle_at(base))
     return case
