@@ -279,6 +279,29 @@ class GateSchedule:
         self.enable.append((start, enabled))
         self.cache = {}
 
+    def reach_back(self, before, after):
+        """Wire time moved back from before to after.
+
+        The list and enable in force at before stay in force behind their
+        start, since an operational list runs in cycles at its base plus
+        whole multiples of its cycle time. Returns the replaced schedule, or
+        None when nothing changed.
+        """
+        replaced = GateSchedule()
+        replaced.epochs, replaced.enable = list(self.epochs), list(self.enable)
+        moved = False
+        for name in ("epochs", "enable"):
+            epochs = getattr(self, name)
+            latest = [e for e in epochs if e[0] <= before][-1]
+            if latest[0] > after:
+                later = [e for e in epochs if e[0] > before]
+                setattr(self, name, [(-(1 << 62), latest[1])] + later)
+                moved = True
+        if not moved:
+            return None
+        self.cache = {}
+        return replaced
+
     def active_at(self, time):
         gate_list = None
         for start, item in self.epochs:
@@ -546,6 +569,8 @@ class Engine:
         self.full_events = {}
         self.change_at = None
         self.window_cache = None
+        self.replaced = []
+        self.replaced_from = 0
         offsets = [d.value for q in range(NUM_QUEUES) for d in case.queues[q]
                    if d.kind == "config" and d.address == REG_MAC_OFFSET]
         low = min(self.ptp) + min(offsets + [0])
@@ -711,6 +736,9 @@ class Engine:
         reset_list = sorted(self.resets, key=lambda r: r[1])
         reset_position = 0
         for e in range(self.end + 1):
+            # wire time moved back behind a change that was already made
+            if e > 0 and self.wire(e) < self.wire(e - 1):
+                self.wire_back(e)
             # resets delay everything that was not yet on the wire
             while reset_position < len(reset_list) and reset_list[reset_position][1] <= e:
                 domain, start, stop = reset_list[reset_position]
@@ -802,6 +830,16 @@ class Engine:
         self.unfinished = [d for q in range(NUM_QUEUES) for d in self.pending[q]]
         self.mark()
         return self
+
+    def wire_back(self, e):
+        before = self.wire(e - 1)
+        replaced = self.schedule.reach_back(before, self.wire(e))
+        if replaced is not None:
+            self.window_cache = None
+            self.replaced.append((replaced, self.replaced_from, len(self.frames)))
+            self.replaced_from = len(self.frames)
+        if self.change_at is not None and self.change_at <= before:
+            self.change_at = None
 
     def full_reset(self, start, stop):
         """Configuration to its reset values, and records still in the status FIFO lost.
@@ -897,7 +935,7 @@ class Engine:
                         and self.due_at(other.bound, d.release + 2):
                     exact = False
             for s in self.steps:
-                if d.release - 600 <= s <= end:
+                if d.release - getattr(self.case, "step_settle", 600) <= s <= end:
                     flags &= ~FLAG_NOT_EARLY
                     exact = False
             if d.follow:
@@ -937,6 +975,17 @@ class Engine:
         stop = self.wire(self.end) + 2 * 10 ** 5
         out = []
         for q in range(NUM_QUEUES):
-            for a, b in self.schedule.windows(q, begin, stop):
+            for a, b in self.schedule.windows(q, begin, stop) + self.replaced_windows(q, begin, stop):
                 out.append((q, max(a, 0), NEVER if b >= stop else b))
+        return out
+
+    def replaced_windows(self, queue, begin, stop):
+        """Windows of a schedule that a step back replaced, each holding a frame sent under it."""
+        out = []
+        for schedule, first, last in self.replaced:
+            for d in self.frames[first:last]:
+                start = self.wire(d.release) + LEAD_NS
+                for a, b in schedule.windows(queue, begin, stop):
+                    if d.queue == queue and a <= start and start + d.duration <= b and (a, b) not in out:
+                        out.append((a, b))
         return out
