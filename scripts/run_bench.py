@@ -65,9 +65,10 @@ def main():
         with open(top, "w") as copy:
             copy.write(text)
 
-    # cases for the copy's queue count
+    # cases for the copy's queue count, only the named ones where runs are named
     env = dict(os.environ, TXE_RTL_TOP=top)
-    if run([sys.executable, "model/gen_cases.py", "--out", cases], os.path.join(logs, "cases.log"), env=env):
+    if run([sys.executable, "model/gen_cases.py", "--out", cases] + args.names, os.path.join(logs, "cases.log"),
+           env=env):
         sys.exit(f"case generation failed, see {logs}/cases.log")
     # listed misses have cases too, though design.json leaves them out
     unknown = sorted(name for name in names if not os.path.exists(os.path.join(cases, f"{name}.evt")))
