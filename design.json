@@ -76,7 +76,8 @@
       "+test=desc_errors",
       "+test=single_queue",
       "+test=slots",
-      "+test=long_after_short"
+      "+test=long_after_short",
+      "+test=fetch_fault_index"
     ]
   },
   "spec": "doc/specification.rst",

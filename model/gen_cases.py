@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -892,9 +892,58 @@ def case_open_gate():
     return case
 
 
+# ----------------------------------------------------------------
+# Fetch faults and ring positions over resets
+# ----------------------------------------------------------------
+
+FORM_BEAT_SLVERR = 4
+FORM_BEAT_DECERR = 5
+FORM_BEAT_ID     = 6
+
+
+def case_fetch_fault_index():
+    case = new_case("fetch_fault_index", 24, 33000, "a descriptor fetch that fails on one of its last four beats")
+    case.transmit(0, 300, START + 15 * US)
+
+    # Eight descriptors are given at once from index s, so that one burst of
+    # 16 beats reads them, and beat k fails. Descriptors s to s + k/2 - 1
+    # arrived whole and run, and the record names s + k/2. Each round moves
+    # its ring to a new base first, because the failed ring stops.
+    rng = case.random
+    forms = (FORM_BEAT_SLVERR, FORM_BEAT_DECERR, FORM_BEAT_ID)
+    for number in range(12):
+        beat = 12 + number // 3
+        form = forms[number % 3]
+        queue = 1 + number % 3
+        first = 1 + (5 * number) % 8
+        begin = 300 + 2500 * number
+        base = 0x8000 + 0x200 * number
+        case.move_ring(0, queue, base, 5, available=begin)
+
+        given = begin + 200
+        launch = START + (given + 400) * PERIOD_PS // 1000
+        for k in range(first):
+            case.transmit(queue, rng.randint(60, 400), launch + k, available=given)
+
+        given = begin + 1200
+        launch = START + (given + 200) * PERIOD_PS // 1000
+        for k in range(beat // 2):
+            case.transmit(queue, rng.randint(60, 400), launch + k, available=given)
+        case.fetch_error(queue).available = given
+        # descriptors from the failing one on are in memory but never run
+        for index in range(first + beat // 2, first + 8):
+            length = rng.randint(60, 400)
+            word0 = encode_transmit(case.allocate(length), length, 1)
+            address = base + 16 * index
+            case.at(given, OP_MEM_WRITE, address // 8 + 1, launch + index)
+            case.at(given, OP_MEM_WRITE, address // 8, word0)
+        case.at(given, OP_AXI_ERROR, (base + 16 * first + 8 * beat) | (form << 48))
+    return case
+
+
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
-         case_single_queue, case_slots, case_long_after_short]
+         case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index]
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]

@@ -503,7 +503,7 @@ module txe_tb;
       OP_AXI_ERROR: begin
         if (error_count < ERROR_MAX) begin
           error_address[error_count] = longint'(arg[39:0]);
-          error_mode[error_count]    = int'(arg[49:48]);
+          error_mode[error_count]    = int'(arg[50:48]);
           error_count++;
         end else begin
           fail($sformatf("more than %0d read errors in the case", ERROR_MAX));
@@ -1381,6 +1381,7 @@ module txe_tb;
   int          burst_beats  [BURST_MAX];
   int          burst_ready  [BURST_MAX];
   int          burst_error  [BURST_MAX];
+  int          burst_error_beat[BURST_MAX];
   int          burst_head;
   int          burst_tail;
   int          burst_beat;
@@ -1473,6 +1474,7 @@ module txe_tb;
     for (i = 0; i < error_count; i++) begin
       if (error_mode[i] >= 0 && start <= error_address[i] && error_address[i] < stop) begin
         burst_error[burst_tail % BURST_MAX] = error_mode[i];
+        burst_error_beat[burst_tail % BURST_MAX] = int'((error_address[i] - start) >> 3);
         error_mode[i] = -1;
         $display("cycle %0d: read error %0d injected at %h", cycle, burst_error[burst_tail % BURST_MAX],
                  axi_araddr);
@@ -1515,6 +1517,12 @@ module txe_tb;
         if (mode == 0 || (mode == 3 && burst_beat == 0)) axi_rresp <= 2'b10;
         else if (mode == 1 && burst_beat == burst_beats[slot] - 1) axi_rresp <= 2'b11;
         else axi_rresp <= 2'b00;
+        // forms 4 to 6 fail the one beat that reads the error address
+        if (mode >= 4 && burst_beat == burst_error_beat[slot]) begin
+          if (mode == 4) axi_rresp <= 2'b10;
+          if (mode == 5) axi_rresp <= 2'b11;
+          if (mode == 6) axi_rid <= 4'h1;
+        end
       end else begin
         axi_rvalid <= 1'b0;
         axi_rlast  <= 1'b0;
