@@ -77,7 +77,8 @@
       "+test=single_queue",
       "+test=slots",
       "+test=long_after_short",
-      "+test=fetch_fault_index"
+      "+test=fetch_fault_index",
+      "+test=reset_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE, SYS_PERIOD_PS,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -940,10 +940,36 @@ def case_fetch_fault_index():
         case.at(given, OP_AXI_ERROR, (base + 16 * first + 8 * beat) | (form << 48))
     return case
 
+def case_reset_pairs():
+    case = new_case("reset_pairs", 25, 60000, "resets of each domain alone, one soon after the other")
+    case.transmit(0, 300, START + 15 * US)
+
+    # A frame on every ring is sent and reported, then rst_tx_n is low for
+    # 10 cycles and rst_sys_n for 10 clk_sys cycles, 8 to 54 cycles after
+    # the first ended, or the same in the other order. Neither is a full
+    # reset, so both ring positions are kept and no frame is sent again.
+    rng = case.random
+    begin = 2000
+    for gap in (8, 10, 12, 14, 16, 18, 20, 24, 34, 44, 54):
+        for order in (("tx", "sys"), ("sys", "tx")):
+            launch = START + (begin + 300) * PERIOD_PS // 1000
+            for queue in range(NUM_QUEUES):
+                case.transmit(queue, rng.randint(60, 1500), launch + queue, available=begin)
+            reset_at = begin + 1500
+            length = 10 if order[0] == "tx" else 10 * SYS_PERIOD_PS // PERIOD_PS + 1
+            for domain, at in zip(order, (reset_at, reset_at + length + gap)):
+                case.at(at, OP_RESET_TX if domain == "tx" else OP_RESET_SYS, 10)
+            begin += 2500
+    launch = START + (begin + 300) * PERIOD_PS // 1000
+    for queue in range(NUM_QUEUES):
+        case.transmit(queue, rng.randint(60, 1500), launch + queue, available=begin)
+    return case
+
 
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
-         case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index]
+         case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index,
+         case_reset_pairs]
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]

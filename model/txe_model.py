@@ -108,6 +108,7 @@ RECORD_UNORDERED = 0x02
 RECORD_OFFSET    = 0x04
 RECORD_POLL      = 0x08
 RECORD_AFTER     = 0x10
+RECORD_MERGE     = 0x40
 
 # Reset layout of the rings
 RESET_RING_BASE = 0x10000
@@ -121,6 +122,7 @@ HEAD_LATENCY    = 4
 STAGE_BASE      = 60
 REFILL_LATENCY  = 80
 RESET_REFETCH   = 400
+RESET_MERGE     = 1000
 
 # Margins that a frame needs to be timed exactly (clk_tx cycles)
 EXACT_STAGE     = 800
@@ -914,11 +916,27 @@ class Engine:
             last_release[d.queue] = d.release
 
     # outputs
+    def merging_resets(self):
+        """Reset records whose reset the other domain's reset follows closely.
+
+        When both domains have been reset alone before the first record is
+        written, one record with both bits stands for the two, so the
+        testbench takes either form.
+        """
+        alone = sorted((stop, start, domain) for domain, start, stop in self.resets if domain != "full")
+        merging = set()
+        for (stop, _, domain), (_, start, other) in zip(alone, alone[1:]):
+            if domain != other and start <= stop + RESET_MERGE:
+                merging.add(stop + 100)
+        return merging
+
     def expected_records(self):
         out = []
+        merging = self.merging_resets()
         for cycle, order, d, kind, payload in sorted(self.records, key=lambda r: (r[0], r[1])):
             if d is None:
-                out.append((record(kind, 0, 0, payload), RECORD_UNORDERED))
+                control = RECORD_UNORDERED | (RECORD_MERGE if cycle in merging else 0)
+                out.append((record(kind, 0, 0, payload), control))
                 continue
             control = 0
             if getattr(d, "not_before", None) is not None:

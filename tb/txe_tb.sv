@@ -65,6 +65,7 @@ module txe_tb;
   localparam int RECORD_OFFSET    = 4;
   localparam int RECORD_POLL      = 8;
   localparam int RECORD_AFTER     = 16;
+  localparam int RECORD_MERGE     = 64;
   localparam longint RING_LOW     = 64'h08000;
   localparam longint RING_RESET   = 64'h10000;
   localparam longint RING_STEP    = 64'h01000;
@@ -1264,6 +1265,20 @@ module txe_tb;
                      word[47:0], stamp));
   endfunction
 
+  // Resets of both domains alone that come before the first one's record is
+  // written give one record with both bits, which stands for the pair
+  function automatic bit reset_merged(logic [63:0] word, int i);
+    int j;
+    if (!(record_control[i] & RECORD_MERGE) || reset_record_next + 1 >= reset_record_count) return 1'b0;
+    j = reset_records[reset_record_next + 1];
+    if (word == record_word[i] || word != (record_word[i] | record_word[j])) return 1'b0;
+    $display("cycle %0d: reset record %016x stands for %016x and %016x", cycle, word, record_word[i],
+             record_word[j]);
+    reset_record_next += 2;
+    records_matched += 2;
+    return 1'b1;
+  endfunction
+
   function automatic void status_record(logic [63:0] word);
     int          kind;
     int          q;
@@ -1279,6 +1294,7 @@ module txe_tb;
         return;
       end
       i = reset_records[reset_record_next];
+      if (reset_merged(word, i)) return;
       reset_record_next++;
       if (word != record_word[i])
         fail($sformatf("reset record %016x, expected %016x", word, record_word[i]));
