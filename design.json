@@ -78,7 +78,8 @@
       "+test=slots",
       "+test=long_after_short",
       "+test=fetch_fault_index",
-      "+test=reset_pairs"
+      "+test=reset_pairs",
+      "+test=reset_tx_positions"
     ]
   },
   "spec": "doc/specification.rst",

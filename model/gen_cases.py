@@ -965,11 +965,59 @@ def case_reset_pairs():
         case.transmit(queue, rng.randint(60, 1500), launch + queue, available=begin)
     return case
 
+def case_reset_tx_positions():
+    case = new_case("reset_tx_positions", 26, 80000, "resets of clk_tx alone lose no completed position")
+    offset = 123456
+    set_offset(case, 0, offset)
+    rng = case.random
+
+    def wire(cycle):
+        return START + cycle * PERIOD_PS // 1000 + offset
+
+    case.transmit(0, 300, wire(1200))
+
+    # Rounds of 24 descriptors on random rings, frames of 1 to 2,048 bytes
+    # and configuration descriptors, with a reset of clk_tx alone of 8 to 60
+    # cycles at a random moment and one while a frame streams
+    begin = 2000
+    for _ in range(3):
+        for k in range(24):
+            queue = rng.randrange(NUM_QUEUES)
+            if k % 6 == 5:
+                case.configure(queue, REG_POLL_INTERVAL if k % 12 == 5 else 0x0002, 64, available=begin)
+            else:
+                case.transmit(queue, rng.randint(1, 2048), wire(begin + 300 + 250 * k), available=begin)
+        case.at(begin + rng.randint(100, 3000), OP_RESET_TX, rng.randint(8, 60))
+        case.at(begin + rng.randint(3500, 5000), OP_RESET_TX, rng.randint(8, 60) | (1 << 16))
+        begin += 9000
+
+    # The request FIFO fills with fetch requests while axi_arready is held
+    # low, frames of rings 0 and 3 and up coming into the staging horizon.
+    # Eight configuration descriptors of an unlisted address on ring 2 wait
+    # for status credits while sts_ready is low, and run once it rises, so
+    # their ring updates wait behind the full FIFO. clk_tx is reset from 0
+    # to 60 cycles later, and no descriptor may run twice.
+    framed = [0, 3] + list(range(4, NUM_QUEUES))
+    for delay in range(0, 61, 6):
+        ready = begin + 1500
+        case.at(begin, OP_STS_MODE, 2)
+        for k in range(8):
+            case.configure(2, 0x0002, k, available=begin)
+        staged = wire(ready - 600) + 32768
+        for k in range(10):
+            case.transmit(framed[k % len(framed)], 512, staged + k, available=begin)
+        case.at(ready - 600, OP_AXI_STALL, 4)
+        case.at(ready, OP_STS_MODE, 0)
+        case.at(ready + delay, OP_RESET_TX, rng.randint(8, 60))
+        case.at(ready + 100, OP_AXI_STALL, 0)
+        begin += 4000
+    return case
+
 
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
          case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index,
-         case_reset_pairs]
+         case_reset_pairs, case_reset_tx_positions]
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]

@@ -1405,6 +1405,7 @@ module txe_tb;
   int          outstanding_max;
   int          bursts_total;
   bit          ar_held;
+  int          ar_presented;
   logic [39:0] ar_held_address;
   logic [7:0]  ar_held_length;
   bit          r_presented;
@@ -1470,17 +1471,17 @@ module txe_tb;
         least = poll_interval;
         if (cycle < poll_changed + 2 * poll_previous + 200 && poll_previous < least) least = poll_previous;
         polls_checked++;
-        if (cycle - ring_request[start] + 2 < least)
+        if (ar_presented - ring_request[start] + 2 < least)
           fail($sformatf("empty ring slot %h read again after %0d cycles, POLL_INTERVAL is %0d",
-                         axi_araddr, cycle - ring_request[start], least));
+                         axi_araddr, ar_presented - ring_request[start], least));
         if (poll_bound > 0 && ring_request[start] >= poll_bound_from) begin
           polls_bounded++;
-          if (cycle - ring_request[start] > poll_bound)
+          if (ar_presented - ring_request[start] > poll_bound)
             fail($sformatf("empty ring slot %h read again after %0d cycles, at most %0d expected",
-                           axi_araddr, cycle - ring_request[start], poll_bound));
+                           axi_araddr, ar_presented - ring_request[start], poll_bound));
         end
       end
-      ring_request[start] = cycle;
+      ring_request[start] = ar_presented;
     end
 
     burst_address[burst_tail % BURST_MAX] = start;
@@ -1520,7 +1521,7 @@ module txe_tb;
       if (axi_rready && started) fail("axi_rready while clk_sys is in reset");
     end else begin
       // drive the coming edge
-      axi_arready <= axi_quiet ? 1'b0 : (axi_stall & 1) ? (($urandom % 2) != 0) : 1'b1;
+      axi_arready <= (axi_quiet || (axi_stall & 4)) ? 1'b0 : (axi_stall & 1) ? (($urandom % 2) != 0) : 1'b1;
       slot = burst_head % BURST_MAX;
       r_presented = burst_head != burst_tail && burst_ready[slot] <= sys_cycle && !axi_quiet && !beats_held &&
                     !((axi_stall & 2) && ($urandom % 3) == 0);
@@ -1551,6 +1552,9 @@ module txe_tb;
       if (ar_held && !shift_on &&
           !(axi_arvalid && axi_araddr == ar_held_address && axi_arlen == ar_held_length))
         fail("read request changed or withdrawn before it was taken");
+      // A poll is timed from the cycle its address was first presented,
+      // since a read address presented before a clk_tx reset is taken after it
+      if (axi_arvalid && !ar_held) ar_presented = cycle;
       ar_held = 1'b0;
       if (started || (reset_applied && axi_arvalid)) begin
         if (axi_arvalid && axi_arready) accept_burst();
