@@ -638,6 +638,17 @@ bench_misses:
 	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --out $(PROJECT_BUILD)/bench_misses $(BENCH_MISSES)
 
 # ================================================================
+# clk_sys reset into clk_tx
+# ================================================================
+
+# The clk_tx registers take the clk_sys reset from one synchronizer and
+# never clear asynchronously on rst_sys_n while clk_tx runs
+.PHONY: sys_reset_check
+
+sys_reset_check:
+	python3 scripts/sys_reset_check.py --out $(PROJECT_BUILD)/sys_reset_check
+
+# ================================================================
 # Status record proof
 # ================================================================
 

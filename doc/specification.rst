@@ -1269,6 +1269,9 @@ desc_errors          every kind of descriptor error, power-up with rst_tx_n held
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
 long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
+fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
+reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
+reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice
 ===================  ========================================================================================================
 
 Every case but workload and long_after_short gives each frame buffer random
@@ -1305,7 +1308,12 @@ enable gives them, and every clock edge at those registers matched to a
 controller pulse across test_mode changes), a scan shift simulation through
 every chain, a four-state simulation in which no control output is unknown
 after reset, utilization on the L, and clock insertion and skew per domain
-in every mode at both corners. A floorplan check in CI holds the placed design to the
+in every mode at both corners. A structural check of the RTL, elaborated and
+flattened by Yosys, holds the reset crossing of section 5.3: in mission mode
+with rst_tx_n high, no asynchronous reset, set or load of a clk_tx register
+may follow rst_sys_n or a clk_sys register, and exactly one clk_tx register,
+the first stage of the sys_in_reset synchronizer, samples the clk_sys reset
+and is followed by a second stage. A floorplan check in CI holds the placed design to the
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 

@@ -35,6 +35,9 @@ step signoff_function signoff run signoff/txe.toml --only lock,design,bench,muta
 step status_proof make prove_status
 step status_proof_bad make prove_status_bad
 
+# clk_sys reset into clk_tx through one synchronizer
+step sys_reset_check make sys_reset_check
+
 # Function against release 1.0
 step lockstep make lockstep
 step lockstep_bad make lockstep_bad

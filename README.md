@@ -242,6 +242,7 @@ versions and which tool runs each step.
 | Verilator | the testbench, as sign-off runs it |
 | Python 3 with pytest | floorplan generator, floorplan check, reference model and its tests |
 | Yosys with SymbiYosys | the status unit's proof (`make prove_status`) |
+| Yosys with read_slang | the clk_sys reset check on the elaborated RTL (`make sys_reset_check`) |
 | z3 (Python module) | regenerating the gated bank simulation's capture states (`make gate_bank_states`), outside CI and sign-off |
 
 ## Test
@@ -252,7 +253,7 @@ The test command is
 
 It runs the model's tests, `signoff run signoff/txe.toml --only
 lock,design,bench,mutants,coverage`, the status unit's proof and its bad
-case, the lockstep against release 1.0 and its bad case, the flow through detailed placement with its stop checks, the
+case, the clk_sys reset check, the lockstep against release 1.0 and its bad case, the flow through detailed placement with its stop checks, the
 floorplan and scan check (and its bad case, which must fail), the
 equivalence check of the placed netlist against the RTL, `signoff run
 --early` on the placed DEF, and the bad cases of the timing triage script,
