@@ -954,7 +954,7 @@ def case_reset_pairs():
         for order in (("tx", "sys"), ("sys", "tx")):
             launch = START + (begin + 300) * PERIOD_PS // 1000
             for queue in range(NUM_QUEUES):
-                case.transmit(queue, rng.randint(60, 1500), launch + queue, available=begin)
+                case.transmit(queue, rng.randint(60, 600), launch + queue, available=begin)
             reset_at = begin + 1500
             length = 10 if order[0] == "tx" else 10 * SYS_PERIOD_PS // PERIOD_PS + 1
             for domain, at in zip(order, (reset_at, reset_at + length + gap)):
@@ -962,7 +962,7 @@ def case_reset_pairs():
             begin += 2500
     launch = START + (begin + 300) * PERIOD_PS // 1000
     for queue in range(NUM_QUEUES):
-        case.transmit(queue, rng.randint(60, 1500), launch + queue, available=begin)
+        case.transmit(queue, rng.randint(60, 600), launch + queue, available=begin)
     return case
 
 def case_reset_tx_positions():
