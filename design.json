@@ -81,7 +81,10 @@
       "+test=gate_step",
       "+test=gate_pairs",
       "+test=gate_back",
-      "+test=gate_change"
+      "+test=gate_change",
+      "+test=fetch_fault_index",
+      "+test=reset_pairs",
+      "+test=reset_tx_positions"
     ]
   },
   "spec": "doc/specification.rst",

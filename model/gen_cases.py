@@ -15,7 +15,7 @@ from txe_model import (  # noqa: E402
     REG_ADMIN_BASE_TIME, REG_ADMIN_ENTRY, OP_PTP_BASE, OP_PTP_STEP, OP_STS_MODE, OP_RESET_TX,
     OP_RESET_SYS, OP_AXI_ERROR, OP_AXI_LATENCY, OP_TX_MODE, OP_AXI_STALL, OP_OUTSTANDING,
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
-    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
+    OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE, SYS_PERIOD_PS,
 )
 
 COMMAND = "python3 model/gen_cases.py"
@@ -892,9 +892,132 @@ def case_open_gate():
     return case
 
 
+# ----------------------------------------------------------------
+# Fetch faults and ring positions over resets
+# ----------------------------------------------------------------
+
+FORM_BEAT_SLVERR = 4
+FORM_BEAT_DECERR = 5
+FORM_BEAT_ID     = 6
+
+
+def case_fetch_fault_index():
+    case = new_case("fetch_fault_index", 24, 33000, "a descriptor fetch that fails on one of its last four beats")
+    case.transmit(0, 300, START + 15 * US)
+
+    # Eight descriptors are given at once from index s, so that one burst of
+    # 16 beats reads them, and beat k fails. Descriptors s to s + k/2 - 1
+    # arrived whole and run, and the record names s + k/2. Each round moves
+    # its ring to a new base first, because the failed ring stops.
+    rng = case.random
+    forms = (FORM_BEAT_SLVERR, FORM_BEAT_DECERR, FORM_BEAT_ID)
+    for number in range(12):
+        beat = 12 + number // 3
+        form = forms[number % 3]
+        queue = 1 + number % 3
+        first = 1 + (5 * number) % 8
+        begin = 300 + 2500 * number
+        base = 0x8000 + 0x200 * number
+        case.move_ring(0, queue, base, 5, available=begin)
+
+        given = begin + 200
+        launch = START + (given + 400) * PERIOD_PS // 1000
+        for k in range(first):
+            case.transmit(queue, rng.randint(60, 400), launch + k, available=given)
+
+        given = begin + 1200
+        launch = START + (given + 200) * PERIOD_PS // 1000
+        for k in range(beat // 2):
+            case.transmit(queue, rng.randint(60, 400), launch + k, available=given)
+        case.fetch_error(queue).available = given
+        # descriptors from the failing one on are in memory but never run
+        for index in range(first + beat // 2, first + 8):
+            length = rng.randint(60, 400)
+            word0 = encode_transmit(case.allocate(length), length, 1)
+            address = base + 16 * index
+            case.at(given, OP_MEM_WRITE, address // 8 + 1, launch + index)
+            case.at(given, OP_MEM_WRITE, address // 8, word0)
+        case.at(given, OP_AXI_ERROR, (base + 16 * first + 8 * beat) | (form << 48))
+    return case
+
+def case_reset_pairs():
+    case = new_case("reset_pairs", 25, 60000, "resets of each domain alone, one soon after the other")
+    case.transmit(0, 300, START + 15 * US)
+
+    # A frame on every ring is sent and reported, then rst_tx_n is low for
+    # 10 cycles and rst_sys_n for 10 clk_sys cycles, 8 to 54 cycles after
+    # the first ended, or the same in the other order. Neither is a full
+    # reset, so both ring positions are kept and no frame is sent again.
+    rng = case.random
+    begin = 2000
+    for gap in (8, 10, 12, 14, 16, 18, 20, 24, 34, 44, 54):
+        for order in (("tx", "sys"), ("sys", "tx")):
+            launch = START + (begin + 300) * PERIOD_PS // 1000
+            for queue in range(NUM_QUEUES):
+                case.transmit(queue, rng.randint(60, 600), launch + queue, available=begin)
+            reset_at = begin + 1500
+            length = 10 if order[0] == "tx" else 10 * SYS_PERIOD_PS // PERIOD_PS + 1
+            for domain, at in zip(order, (reset_at, reset_at + length + gap)):
+                case.at(at, OP_RESET_TX if domain == "tx" else OP_RESET_SYS, 10)
+            begin += 2500
+    launch = START + (begin + 300) * PERIOD_PS // 1000
+    for queue in range(NUM_QUEUES):
+        case.transmit(queue, rng.randint(60, 600), launch + queue, available=begin)
+    return case
+
+def case_reset_tx_positions():
+    case = new_case("reset_tx_positions", 26, 80000, "resets of clk_tx alone lose no completed position")
+    offset = 123456
+    set_offset(case, 0, offset)
+    rng = case.random
+
+    def wire(cycle):
+        return START + cycle * PERIOD_PS // 1000 + offset
+
+    case.transmit(0, 300, wire(1200))
+
+    # Rounds of 24 descriptors on random rings, frames of 1 to 2,048 bytes
+    # and configuration descriptors, with a reset of clk_tx alone of 8 to 60
+    # cycles at a random moment and one while a frame streams
+    begin = 2000
+    for _ in range(3):
+        for k in range(24):
+            queue = rng.randrange(NUM_QUEUES)
+            if k % 6 == 5:
+                case.configure(queue, REG_POLL_INTERVAL if k % 12 == 5 else 0x0002, 64, available=begin)
+            else:
+                case.transmit(queue, rng.randint(1, 2048), wire(begin + 300 + 250 * k), available=begin)
+        case.at(begin + rng.randint(100, 3000), OP_RESET_TX, rng.randint(8, 60))
+        case.at(begin + rng.randint(3500, 5000), OP_RESET_TX, rng.randint(8, 60) | (1 << 16))
+        begin += 9000
+
+    # The request FIFO fills with fetch requests while axi_arready is held
+    # low, frames of rings 0 and 3 and up coming into the staging horizon.
+    # Eight configuration descriptors of an unlisted address on ring 2 wait
+    # for status credits while sts_ready is low, and run once it rises, so
+    # their ring updates wait behind the full FIFO. clk_tx is reset from 0
+    # to 60 cycles later, and no descriptor may run twice.
+    framed = [0, 3] + list(range(4, NUM_QUEUES))
+    for delay in range(0, 61, 6):
+        ready = begin + 1500
+        case.at(begin, OP_STS_MODE, 2)
+        for k in range(8):
+            case.configure(2, 0x0002, k, available=begin)
+        staged = wire(ready - 600) + 32768
+        for k in range(10):
+            case.transmit(framed[k % len(framed)], 512, staged + k, available=begin)
+        case.at(ready - 600, OP_AXI_STALL, 4)
+        case.at(ready, OP_STS_MODE, 0)
+        case.at(ready + delay, OP_RESET_TX, rng.randint(8, 60))
+        case.at(ready + 100, OP_AXI_STALL, 0)
+        begin += 4000
+    return case
+
+
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
-         case_single_queue, case_slots, case_long_after_short]
+         case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index,
+         case_reset_pairs, case_reset_tx_positions]
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]

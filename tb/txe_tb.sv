@@ -65,6 +65,7 @@ module txe_tb;
   localparam int RECORD_OFFSET    = 4;
   localparam int RECORD_POLL      = 8;
   localparam int RECORD_AFTER     = 16;
+  localparam int RECORD_MERGE     = 64;
   localparam longint RING_LOW     = 64'h08000;
   localparam longint RING_RESET   = 64'h10000;
   localparam longint RING_STEP    = 64'h01000;
@@ -503,7 +504,7 @@ module txe_tb;
       OP_AXI_ERROR: begin
         if (error_count < ERROR_MAX) begin
           error_address[error_count] = longint'(arg[39:0]);
-          error_mode[error_count]    = int'(arg[49:48]);
+          error_mode[error_count]    = int'(arg[50:48]);
           error_count++;
         end else begin
           fail($sformatf("more than %0d read errors in the case", ERROR_MAX));
@@ -1264,6 +1265,20 @@ module txe_tb;
                      word[47:0], stamp));
   endfunction
 
+  // Resets of both domains alone that come before the first one's record is
+  // written give one record with both bits, which stands for the pair
+  function automatic bit reset_merged(logic [63:0] word, int i);
+    int j;
+    if (!(record_control[i] & RECORD_MERGE) || reset_record_next + 1 >= reset_record_count) return 1'b0;
+    j = reset_records[reset_record_next + 1];
+    if (word == record_word[i] || word != (record_word[i] | record_word[j])) return 1'b0;
+    $display("cycle %0d: reset record %016x stands for %016x and %016x", cycle, word, record_word[i],
+             record_word[j]);
+    reset_record_next += 2;
+    records_matched += 2;
+    return 1'b1;
+  endfunction
+
   function automatic void status_record(logic [63:0] word);
     int          kind;
     int          q;
@@ -1279,6 +1294,7 @@ module txe_tb;
         return;
       end
       i = reset_records[reset_record_next];
+      if (reset_merged(word, i)) return;
       reset_record_next++;
       if (word != record_word[i])
         fail($sformatf("reset record %016x, expected %016x", word, record_word[i]));
@@ -1381,6 +1397,7 @@ module txe_tb;
   int          burst_beats  [BURST_MAX];
   int          burst_ready  [BURST_MAX];
   int          burst_error  [BURST_MAX];
+  int          burst_error_beat[BURST_MAX];
   int          burst_head;
   int          burst_tail;
   int          burst_beat;
@@ -1388,6 +1405,7 @@ module txe_tb;
   int          outstanding_max;
   int          bursts_total;
   bit          ar_held;
+  int          ar_presented;
   logic [39:0] ar_held_address;
   logic [7:0]  ar_held_length;
   bit          r_presented;
@@ -1453,17 +1471,17 @@ module txe_tb;
         least = poll_interval;
         if (cycle < poll_changed + 2 * poll_previous + 200 && poll_previous < least) least = poll_previous;
         polls_checked++;
-        if (cycle - ring_request[start] + 2 < least)
+        if (ar_presented - ring_request[start] + 2 < least)
           fail($sformatf("empty ring slot %h read again after %0d cycles, POLL_INTERVAL is %0d",
-                         axi_araddr, cycle - ring_request[start], least));
+                         axi_araddr, ar_presented - ring_request[start], least));
         if (poll_bound > 0 && ring_request[start] >= poll_bound_from) begin
           polls_bounded++;
-          if (cycle - ring_request[start] > poll_bound)
+          if (ar_presented - ring_request[start] > poll_bound)
             fail($sformatf("empty ring slot %h read again after %0d cycles, at most %0d expected",
-                           axi_araddr, cycle - ring_request[start], poll_bound));
+                           axi_araddr, ar_presented - ring_request[start], poll_bound));
         end
       end
-      ring_request[start] = cycle;
+      ring_request[start] = ar_presented;
     end
 
     burst_address[burst_tail % BURST_MAX] = start;
@@ -1473,6 +1491,7 @@ module txe_tb;
     for (i = 0; i < error_count; i++) begin
       if (error_mode[i] >= 0 && start <= error_address[i] && error_address[i] < stop) begin
         burst_error[burst_tail % BURST_MAX] = error_mode[i];
+        burst_error_beat[burst_tail % BURST_MAX] = int'((error_address[i] - start) >> 3);
         error_mode[i] = -1;
         $display("cycle %0d: read error %0d injected at %h", cycle, burst_error[burst_tail % BURST_MAX],
                  axi_araddr);
@@ -1502,7 +1521,7 @@ module txe_tb;
       if (axi_rready && started) fail("axi_rready while clk_sys is in reset");
     end else begin
       // drive the coming edge
-      axi_arready <= axi_quiet ? 1'b0 : (axi_stall & 1) ? (($urandom % 2) != 0) : 1'b1;
+      axi_arready <= (axi_quiet || (axi_stall & 4)) ? 1'b0 : (axi_stall & 1) ? (($urandom % 2) != 0) : 1'b1;
       slot = burst_head % BURST_MAX;
       r_presented = burst_head != burst_tail && burst_ready[slot] <= sys_cycle && !axi_quiet && !beats_held &&
                     !((axi_stall & 2) && ($urandom % 3) == 0);
@@ -1515,6 +1534,12 @@ module txe_tb;
         if (mode == 0 || (mode == 3 && burst_beat == 0)) axi_rresp <= 2'b10;
         else if (mode == 1 && burst_beat == burst_beats[slot] - 1) axi_rresp <= 2'b11;
         else axi_rresp <= 2'b00;
+        // forms 4 to 6 fail the one beat that reads the error address
+        if (mode >= 4 && burst_beat == burst_error_beat[slot]) begin
+          if (mode == 4) axi_rresp <= 2'b10;
+          if (mode == 5) axi_rresp <= 2'b11;
+          if (mode == 6) axi_rid <= 4'h1;
+        end
       end else begin
         axi_rvalid <= 1'b0;
         axi_rlast  <= 1'b0;
@@ -1527,6 +1552,9 @@ module txe_tb;
       if (ar_held && !shift_on &&
           !(axi_arvalid && axi_araddr == ar_held_address && axi_arlen == ar_held_length))
         fail("read request changed or withdrawn before it was taken");
+      // A poll is timed from the cycle its address was first presented,
+      // since a read address presented before a clk_tx reset is taken after it
+      if (axi_arvalid && !ar_held) ar_presented = cycle;
       ar_held = 1'b0;
       if (started || (reset_applied && axi_arvalid)) begin
         if (axi_arvalid && axi_arready) accept_burst();
