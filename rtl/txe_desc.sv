@@ -290,6 +290,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0][15:0] poll_timer;
   logic [NUM_QUEUES-1:0]       ring_failed;
   logic [NUM_QUEUES-1:0]       fault_owed;
+  logic [7:0]                  fault_position;
 
   // Events on the ring positions
   logic [NUM_QUEUES-1:0] complete_event;
@@ -461,7 +462,9 @@ module txe_desc
       end
     end
 
-    // Index of a failed fetch
+    // Index of a failed fetch. The fetch position moves only in the second
+    // cycle of a descriptor's cache write, so the index is taken from the
+    // position that the beats have reached.
     txe_clock_gate u_fault_gate (
       .clk         (clk),
       .enable      (fault_event[q] || !rst_n),
@@ -473,7 +476,7 @@ module txe_desc
       if (!rst_n) begin
         fault_index[q] <= '0;
       end else begin
-        fault_index[q] <= fetch_position[q][7:0];
+        fault_index[q] <= fault_position;
       end
     end
   end
@@ -741,6 +744,7 @@ module txe_desc
 
   assign eff_queue       = cur_open ? cur_queue : track_q;
   assign eff_position    = cur_open ? cur_position : queue_position(fetch_position, track_q);
+  assign fault_position  = eff_position[7:0];
   assign eff_stop        = cur_open ? cur_stop : queue_flag(desc_discard, track_q);
   assign eff_missed      = cur_open && cur_missed;
   assign eff_odd         = cur_open && cur_odd;
@@ -1124,7 +1128,8 @@ module txe_desc
     end
   end
 
-  // Ring with a failed fetch once its earlier descriptors are done
+  // Ring with a failed fetch once its earlier descriptors are done. A
+  // descriptor in its cache write is not yet counted as cached.
   logic [2:0]  fault_pick;
   logic        fault_found;
 
@@ -1132,7 +1137,8 @@ module txe_desc
     fault_pick  = '0;
     fault_found = 1'b0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q]) begin
+      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q] &&
+          !(write_busy && (write_queue == 3'(q)))) begin
         fault_pick  = 3'(q);
         fault_found = 1'b1;
       end
