@@ -628,10 +628,12 @@ counter that stands for records already in the FIFO. Everything else is reset
 by its own domain.
 
 Each domain sees the other's reset through a synchronizer
-(``sys_in_reset`` in clk_tx, ``tx_in_reset`` in clk_sys). A reset of one
-domain alone loses no configuration, no ring position and no status record
-that was written before it. The next table gives what such a reset does to
-each store of the engine.
+(``sys_in_reset`` in clk_tx, ``tx_in_reset`` in clk_sys), which carries the
+assertion as well as the release. The clk_tx side takes a clk_sys reset from
+one register (link_up in ``txe_desc``), which falls by the fourth clk_tx edge
+after rst_sys_n falls. A reset of one domain alone loses no configuration, no
+ring position and no status record that was written before it. The next table
+gives what such a reset does to each store of the engine.
 
 =============================  =========================================================  ==========================================================
 Store                          Reset of clk_tx alone                                      Reset of clk_sys alone
@@ -661,6 +663,8 @@ status FIFO. A descriptor whose record was written is never run again, and one
 whose record was not written is run again after the reset. A configuration
 descriptor writes its register and its record in the same cycle, so a reset
 never separates the two.
+
+A descriptor fetch cut off by a reset of clk_sys is followed by a poll.
 
 No port accepts a transfer while the logic behind it is in reset. tx_valid is
 low while the clk_tx domain is in reset, and sts_valid, axi_arvalid and

@@ -55,12 +55,13 @@ module txe #(
   logic rst_sys_sync_n;
   logic rst_full_tx_n;
   logic rst_full_sys_n;
-  logic rst_link_tx_n;
   logic rst_full_in_n;
-  logic rst_link_in_n;
   logic tx_alive;
   logic tx_alive_sys;
   logic tx_in_reset;
+  logic sys_alive;
+  logic sys_alive_tx;
+  logic sys_in_reset;
 
   txe_occ u_occ_tx (
     .clk_func  (clk_tx),
@@ -94,7 +95,8 @@ module txe #(
     .rst_out_n (rst_sys_sync_n)
   );
 
-  // Full reset: both domains in reset at once
+  // Full reset: both domains in reset at once. It can assert only while
+  // rst_tx_n is low, so no running clk_tx register sees it arrive.
   assign rst_full_in_n = rst_tx_n | rst_sys_n;
 
   txe_reset_sync u_rst_full_tx (
@@ -111,16 +113,6 @@ module txe #(
     .rst_out_n (rst_full_sys_n)
   );
 
-  // Link reset: either domain in reset, for the clk_tx side of the crossings
-  assign rst_link_in_n = rst_tx_n & rst_sys_n;
-
-  txe_reset_sync u_rst_link_tx (
-    .clk       (clk_tx_root),
-    .rst_in_n  (rst_link_in_n),
-    .test_mode (test_mode),
-    .rst_out_n (rst_link_tx_n)
-  );
-
   // Reset state of clk_tx seen in clk_sys
   txe_sync u_tx_state_sync (
     .clk   (clk_sys_root),
@@ -130,6 +122,16 @@ module txe #(
   );
 
   assign tx_in_reset = !tx_alive_sys;
+
+  // Reset state of clk_sys seen in clk_tx, both its assertion and its release
+  txe_sync u_sys_state_sync (
+    .clk   (clk_tx_root),
+    .rst_n (rst_tx_sync_n),
+    .d     (sys_alive),
+    .q     (sys_alive_tx)
+  );
+
+  assign sys_in_reset = !sys_alive_tx;
 
   // ================================================================
   // Fabric side
@@ -173,6 +175,7 @@ module txe #(
     .clk         (clk_sys_root),
     .rst_n       (rst_sys_sync_n),
     .tx_in_reset (tx_in_reset),
+    .sys_alive   (sys_alive),
     .axi_arid    (axi_arid),
     .axi_araddr  (axi_araddr),
     .axi_arlen   (axi_arlen),
@@ -503,7 +506,7 @@ module txe #(
     .clk              (clk_tx_root),
     .rst_n            (rst_tx_sync_n),
     .rst_full_n       (rst_full_tx_n),
-    .rst_link_n       (rst_link_tx_n),
+    .sys_in_reset     (sys_in_reset),
     .ring_base        (ring_base),
     .ring_log2        (ring_log2),
     .poll_interval    (poll_interval),

@@ -20,7 +20,7 @@ module txe_desc
   input  logic                         rst_n,
   input  logic                         test_enable,
   input  logic                         rst_full_n,
-  input  logic                         rst_link_n,
+  input  logic                         sys_in_reset,
 
   // Registers
   input  logic [NUM_QUEUES-1:0][35:0]  ring_base,
@@ -221,11 +221,12 @@ module txe_desc
   logic                  fetch_enable;
   logic [NUM_QUEUES-1:0] dirty;
 
-  always_ff @(posedge clk or negedge rst_link_n) begin
-    if (!rst_link_n) begin
+  // Every clk_tx consumer of the clk_sys reset takes it from link_up
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       link_up <= 1'b0;
     end else begin
-      link_up <= 1'b1;
+      link_up <= !sys_in_reset;
     end
   end
 
@@ -373,9 +374,14 @@ module txe_desc
         if (link_rise && !(tx_fresh && !cold)) begin
           dirty[q] <= 1'b1;
         end
+        // A fetch cut off by a clk_sys reset may have read on into slots
+        // that are not valid yet, so the ring polls again
         if (!link_up) begin
           desc_pending[q] <= 1'b0;
           desc_discard[q] <= 1'b0;
+          if (desc_pending[q]) begin
+            streak[q] <= 1'b0;
+          end
         end
 
         // Ring restart by configuration, index 0 and phase 1

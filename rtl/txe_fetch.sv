@@ -18,6 +18,7 @@ module txe_fetch
   input  logic                          rst_n,
   input  logic                          test_enable,
   input  logic                          tx_in_reset,
+  output logic                          sys_alive,
 
   // Request FIFO, read side
   input  logic                          req_valid,
@@ -234,6 +235,15 @@ module txe_fetch
       if (restore_last) begin
         tx_epoch <= 1'b0;
       end
+    end
+  end
+
+  // Sampled by clk_tx to learn that this domain is out of reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sys_alive <= 1'b0;
+    end else begin
+      sys_alive <= 1'b1;
     end
   end
 

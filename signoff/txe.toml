@@ -91,8 +91,8 @@ reason = "a FIFO entry is read only below the synchronized write pointer, and is
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_desc.tx_alive"]
-reason = "the clk_tx reset state reaches clk_sys through a two-flop synchronizer"
+from   = ["u_desc.tx_alive", "u_fetch.sys_alive"]
+reason = "the reset state of each domain, its assertion and its release, reaches the other domain through a two-flop synchronizer"
 
 # Clock controller handshakes between scan_clk and each functional clock
 [[crossing]]
@@ -105,7 +105,7 @@ reason = "select, trigger and release levels of each clock controller, each into
 scheme = "reset"
 from   = ["rst_tx_n", "rst_sys_n"]
 modes  = ["func"]
-reason = "each reset port, and the full and link resets formed from both, is released into each domain through a two-flop reset synchronizer"
+reason = "each reset port asserts only the registers of its own domain and is released through that domain's two-flop reset synchronizer. The full reset formed from both asserts in a domain only while that domain's own port is low as well, and is released through a two-flop reset synchronizer of its own"
 
 [[crossing]]
 scheme = "other"
