@@ -641,7 +641,7 @@ Store                          Reset of clk_tx alone                            
 Registers, gate configuration  kept                                                       kept
 Gate lists                     kept, and a copy cut off by the reset is done again        kept
 Gate walk position             found again from W once W is valid                         not affected
-Ring base, size, index, phase  restored from the fetch unit's copy before the first poll  fetch unit's copy reloaded from clk_tx before any request
+Ring base, size, index, phase  kept, fetches restart at the completed position            fetch unit's copy kept and reloaded from clk_tx before any request
 Descriptor cache and heads     cleared, descriptors fetched again from the ring position  kept, fetches in flight dropped and repeated
 Frame entries and pages        cleared, frames fetched again                              staged frames kept, staging in flight dropped and repeated
 Stream                         a frame cut off (no tx_last) is sent again in full         not affected, staged frames are still released
@@ -658,13 +658,23 @@ The request FIFO's write side is cleared only by a full reset, so ring updates
 queued before a reset of clk_tx alone still reach the fetch unit's ring copy.
 
 The ring position that both sides keep is the completed position, which moves
-past a descriptor in the same cycle in which its record is written to the
-status FIFO. A descriptor whose record was written is never run again, and one
-whose record was not written is run again after the reset. A configuration
-descriptor writes its register and its record in the same cycle, so a reset
-never separates the two.
+past a descriptor in the same cycle in which its record is taken for the
+status FIFO: the cycle after a frame's last word is accepted, or the cycle in
+which any other record of the descriptor is granted. Like the status FIFO's write side, the records taken and not
+yet written, an unwritten reset record, and the clk_tx side's completed
+position with its pending ring update are cleared only by a full reset. The
+ring update can wait behind fetch requests for a place in the request FIFO,
+so the fetch unit's copy can lag the completed position. A descriptor whose
+record was taken is never run again, and a frame whose last word was accepted
+is not sent again. A descriptor whose record was not taken is run again after
+the reset. A configuration descriptor writes its register and its record in
+the same cycle, so a reset never separates the two.
 
-A descriptor fetch cut off by a reset of clk_sys is followed by a poll.
+After a reset of clk_tx alone, the clk_tx side polls only once the fetch unit's
+restore words have arrived. The fetch unit sends them once it has dropped the
+fetches of the old clk_tx epoch, and also after its own reset, so that a restore
+cut off by a reset of clk_sys is completed. A descriptor fetch cut off by a
+reset of clk_sys is followed by a poll.
 
 No port accepts a transfer while the logic behind it is in reset. tx_valid is
 low while the clk_tx domain is in reset, and sts_valid, axi_arvalid and

@@ -208,7 +208,10 @@ module txe_desc
   // ================================================================
 
   // cold is kept through a reset of clk_tx alone, so the first link-up
-  // after such a reset waits for the ring restore words from clk_sys.
+  // after such a reset waits for the ring restore words from clk_sys. A
+  // restore cut off by a clk_sys reset is waited for again at the next
+  // link-up, since the fetch unit sends its restore words after its own
+  // reset as well.
   logic                  cold;
   logic                  tx_fresh;
   logic                  link_seen;
@@ -252,24 +255,33 @@ module txe_desc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_fresh          <= 1'b1;
-      link_seen         <= 1'b0;
-      reset_record      <= 1'b0;
-      reset_record_bits <= '0;
+      tx_fresh  <= 1'b1;
+      link_seen <= 1'b0;
     end else begin
       if (!link_up) begin
         link_seen <= 1'b0;
       end else if (link_rise) begin
         link_seen <= 1'b1;
         tx_fresh  <= 1'b0;
-        if (!cold) begin
-          reset_record      <= 1'b1;
-          reset_record_bits <= {!tx_fresh, tx_fresh};
-        end
       end
-      if (rec_grant && (ds_state == DS_RESET)) begin
-        reset_record <= 1'b0;
-      end
+    end
+  end
+
+  // A reset record not yet written is kept over a reset of clk_tx alone, so
+  // that resets of both domains before it give one record with both bits
+  logic reset_record_taken;
+
+  assign reset_record_taken = rec_grant && (ds_state == DS_RESET);
+
+  always_ff @(posedge clk or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      reset_record      <= 1'b0;
+      reset_record_bits <= '0;
+    end else if (link_rise && !cold) begin
+      reset_record      <= 1'b1;
+      reset_record_bits <= {!tx_fresh, tx_fresh} | ((reset_record && !reset_record_taken) ? reset_record_bits : 2'b00);
+    end else if (reset_record_taken) begin
+      reset_record <= 1'b0;
     end
   end
 
@@ -305,7 +317,6 @@ module txe_desc
   logic [NUM_QUEUES-1:0] dirty_clear;
   logic [NUM_QUEUES-1:0] fault_event;
   logic [NUM_QUEUES-1:0] fault_clear;
-  logic [8:0]            restore_position;
   logic [NUM_QUEUES-1:0] complete_load;
   logic [NUM_QUEUES-1:0] dispatch_load;
   logic [NUM_QUEUES-1:0] fetch_load;
@@ -314,9 +325,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0] fetch_clock;
   logic [NUM_QUEUES-1:0] fault_clock;
 
-  assign restore_position = {data_word[39], data_word[47:40]};
-
-  // Every clock gate also opens while rst_n is low. A reset that is already
+  // Every clock gate also opens while its reset is low. A reset that is already
   // low when simulation starts has no falling edge, so the gated flops take
   // it only on a clock edge.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
@@ -330,7 +339,6 @@ module txe_desc
         desc_discard[q]      <= 1'b0;
         streak[q]            <= 1'b0;
         poll_timer[q]        <= '0;
-        dirty[q]             <= 1'b0;
         ring_failed[q]       <= 1'b0;
         fault_owed[q]        <= 1'b0;
       end else begin
@@ -363,17 +371,6 @@ module txe_desc
           fault_owed[q] <= 1'b0;
         end
 
-        // Ring state updates for clk_sys
-        if (complete_event[q]) begin
-          dirty[q] <= 1'b1;
-        end else if (dirty_clear[q]) begin
-          dirty[q] <= 1'b0;
-        end
-
-        // A link-up after a clk_sys reset resends every ring
-        if (link_rise && !(tx_fresh && !cold)) begin
-          dirty[q] <= 1'b1;
-        end
         // A fetch cut off by a clk_sys reset may have read on into slots
         // that are not valid yet, so the ring polls again
         if (!link_up) begin
@@ -391,7 +388,6 @@ module txe_desc
           desc_discard[q]      <= (desc_pending[q] && !request_end[q]) || request_event[q];
           streak[q]            <= 1'b0;
           poll_timer[q]        <= '0;
-          dirty[q]             <= 1'b1;
           ring_failed[q]       <= 1'b0;
         end
 
@@ -403,17 +399,38 @@ module txe_desc
       end
     end
 
-    // Positions, restored or restarted ahead of a step. A restore word is
-    // taken through the data FIFO's read mux, too deep for a gate enable, so
-    // the gates stay open for the whole restore wait and the positions hold
-    // in its cycles without a restore word.
-    assign complete_load[q] = complete_event[q] || flush[q] || restore_wait;
+    // The completed position and its pending ring update are kept over a
+    // reset of clk_tx alone. The record is already in the status FIFO, which
+    // that reset keeps, while the update can still wait behind fetch
+    // requests for a place in the request FIFO.
+    always_ff @(posedge clk or negedge rst_full_n) begin
+      if (!rst_full_n) begin
+        dirty[q] <= 1'b0;
+      end else begin
+        if (complete_event[q] || flush[q]) begin
+          dirty[q] <= 1'b1;
+        end else if (dirty_clear[q]) begin
+          dirty[q] <= 1'b0;
+        end
+
+        // A link-up after a clk_sys reset resends every ring
+        if (link_rise && !(tx_fresh && !cold)) begin
+          dirty[q] <= 1'b1;
+        end
+      end
+    end
+
+    // Positions, restarted ahead of a step. A restore word is taken through
+    // the data FIFO's read mux, too deep for a gate enable, so the gates stay
+    // open for the whole restore wait and the positions hold in its cycles
+    // without a restore word.
+    assign complete_load[q] = complete_event[q] || flush[q];
     assign dispatch_load[q] = dispatch_event[q] || flush[q] || restore_wait;
     assign fetch_load[q]    = fetch_event[q] || flush[q] || restore_wait;
 
     txe_clock_gate u_complete_gate (
       .clk         (clk),
-      .enable      (complete_load[q] || !rst_n),
+      .enable      (complete_load[q] || !rst_full_n),
       .test_enable (test_enable),
       .gclk        (complete_clock[q])
     );
@@ -432,11 +449,9 @@ module txe_desc
       .gclk        (fetch_clock[q])
     );
 
-    always_ff @(posedge complete_clock[q] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge complete_clock[q] or negedge rst_full_n) begin
+      if (!rst_full_n) begin
         complete_position[q] <= 9'h100;
-      end else if (restore_event[q]) begin
-        complete_position[q] <= restore_position;
       end else if (flush[q]) begin
         complete_position[q] <= 9'h100;
       end else if (complete_event[q]) begin
@@ -448,7 +463,7 @@ module txe_desc
       if (!rst_n) begin
         dispatch_position[q] <= 9'h100;
       end else if (restore_event[q]) begin
-        dispatch_position[q] <= restore_position;
+        dispatch_position[q] <= complete_position[q];
       end else if (flush[q]) begin
         dispatch_position[q] <= 9'h100;
       end else if (dispatch_event[q]) begin
@@ -460,7 +475,7 @@ module txe_desc
       if (!rst_n) begin
         fetch_position[q] <= 9'h100;
       end else if (restore_event[q]) begin
-        fetch_position[q] <= restore_position;
+        fetch_position[q] <= complete_position[q];
       end else if (flush[q]) begin
         fetch_position[q] <= 9'h100;
       end else if (fetch_event[q]) begin
@@ -808,7 +823,7 @@ module txe_desc
       restore_seen <= '0;
     end else begin
       if (link_rise) begin
-        restore_wait <= tx_fresh && !cold;
+        restore_wait <= (tx_fresh || restore_wait) && !cold;
         restore_seen <= '0;
       end else if (restore_wait) begin
         restore_seen <= restore_seen | restore_event;

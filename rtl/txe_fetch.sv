@@ -16,6 +16,7 @@ module txe_fetch
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_full_n,
   input  logic                          test_enable,
   input  logic                          tx_in_reset,
   output logic                          sys_alive,
@@ -80,6 +81,7 @@ module txe_fetch
   logic [1:0]             settle_count;
   logic                   tx_seen_up;
   logic                   tx_epoch;
+  logic                   sys_fresh;
   logic                   restore_active;
   logic [QUEUE_WIDTH-1:0] restore_queue;
   logic                   restore_write;
@@ -176,6 +178,8 @@ module txe_fetch
   // ================================================================
   // Ring copy
   // ================================================================
+
+  // Kept over a reset of clk_sys alone, like the clk_tx side's positions
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
     assign ring_load[q] = req_take && (req_kind == REQ_RING) && (req_data[54:52] == 3'(q));
 
@@ -186,8 +190,8 @@ module txe_fetch
       .gclk        (ring_clock[q])
     );
 
-    always_ff @(posedge ring_clock[q] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge ring_clock[q] or negedge rst_full_n) begin
+      if (!rst_full_n) begin
         ring_log2[q]  <= 4'd8;
         ring_index[q] <= 8'd0;
         ring_phase[q] <= 1'b1;
@@ -238,6 +242,18 @@ module txe_fetch
     end
   end
 
+  // The restore words are also sent once after this domain's own reset.
+  // A clk_tx side whose restore was cut off by that reset waits for them,
+  // and any other clk_tx side drops them. Bursts wait, but fetch requests
+  // are not dropped, since none of them is older than this reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sys_fresh <= 1'b1;
+    end else if (restore_write && restore_last) begin
+      sys_fresh <= 1'b0;
+    end
+  end
+
   // Sampled by clk_tx to learn that this domain is out of reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,7 +263,7 @@ module txe_fetch
     end
   end
 
-  assign restore_active = tx_epoch && !tx_in_reset;
+  assign restore_active = (tx_epoch || sys_fresh) && !tx_in_reset;
   assign restore_last   = restore_queue == QUEUE_WIDTH'(NUM_QUEUES - 1);
   assign restore_write  = restore_active && data_ready;
 
@@ -284,7 +300,7 @@ module txe_fetch
 
   // A request of zero bytes still reads one beat, so its fetch ends
   assign start_beats = (req_beats == 13'd0) ? 10'd1 : req_beats[9:0];
-  assign split_step  = split_valid && !next_valid && !tx_epoch && !tx_in_reset;
+  assign split_step  = split_valid && !next_valid && !tx_epoch && !sys_fresh && !tx_in_reset;
 
   // The burst is registered from the splitter's state. A step loads the
   // next-burst register, which holds it for at least one cycle, so steps

@@ -7,6 +7,7 @@ module txe_status #(
 ) (
   input  logic                   clk_tx,
   input  logic                   rst_tx_n,
+  input  logic                   rst_full_n,
   input  logic                   clk_sys,
   input  logic                   rst_sys_n,
   input  logic                   test_enable,
@@ -51,6 +52,7 @@ module txe_status #(
   // ================================================================
 
   logic [4:0]  transmit_owed;
+  logic [4:0]  transmit_sending;
   logic        transmit_held;
   logic [63:0] transmit_hold;
   logic        other_held;
@@ -78,14 +80,27 @@ module txe_status #(
   assign fifo_data      = transmit_held ? transmit_hold : other_hold;
   assign other_load     = heads_grant || desc_grant;
 
+  // A released frame owes its record while it is sent and while the record
+  // is held
+  assign transmit_owed = transmit_sending + {4'd0, transmit_held};
+
+  // A frame record kept over a reset of clk_tx alone finds this count cleared
   always_ff @(posedge clk_tx or negedge rst_tx_n) begin
     if (!rst_tx_n) begin
-      transmit_owed <= '0;
+      transmit_sending <= '0;
+    end else begin
+      transmit_sending <= transmit_sending + {4'd0, release_valid} - {4'd0, done_valid && (transmit_sending != '0)};
+    end
+  end
+
+  // A held record is kept over a reset of clk_tx alone and written after
+  // it, like the records already in the FIFO. Its ring position has moved
+  // past the descriptor, which is then not run again.
+  always_ff @(posedge clk_tx or negedge rst_full_n) begin
+    if (!rst_full_n) begin
       transmit_held <= 1'b0;
       other_held    <= 1'b0;
     end else begin
-      transmit_owed <= transmit_owed + {4'd0, release_valid} - {4'd0, write_transmit};
-
       if (done_valid) begin
         transmit_held <= 1'b1;
       end else if (write_transmit) begin
@@ -109,13 +124,13 @@ module txe_status #(
 
   txe_clock_gate u_transmit_gate (
     .clk         (clk_tx),
-    .enable      (done_valid || !rst_tx_n),
+    .enable      (done_valid || !rst_full_n),
     .test_enable (test_enable),
     .gclk        (transmit_clock)
   );
 
-  always_ff @(posedge transmit_clock or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
+  always_ff @(posedge transmit_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
       transmit_hold <= '0;
     end else begin
       transmit_hold <= done_record;
@@ -127,13 +142,13 @@ module txe_status #(
 
   txe_clock_gate u_other_gate (
     .clk         (clk_tx),
-    .enable      (other_load || !rst_tx_n),
+    .enable      (other_load || !rst_full_n),
     .test_enable (test_enable),
     .gclk        (other_clock)
   );
 
-  always_ff @(posedge other_clock or negedge rst_tx_n) begin
-    if (!rst_tx_n) begin
+  always_ff @(posedge other_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
       other_hold <= '0;
     end else if (heads_grant) begin
       other_hold <= heads_record;

@@ -8,6 +8,7 @@ module txe_stream
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_full_n,
   input  logic                         test_enable,
 
   // Release and the released head
@@ -318,13 +319,21 @@ module txe_stream
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
-      done_valid    <= 1'b0;
     end else begin
       if (release_valid) begin
         first_pending <= 1'b1;
       end else if (tx_valid && first_pending) begin
         first_pending <= 1'b0;
       end
+    end
+  end
+
+  // The record of a frame whose last word was taken is kept over a reset
+  // of clk_tx alone, since the frame is not sent again
+  always_ff @(posedge clk or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      done_valid <= 1'b0;
+    end else begin
       done_valid <= done_load;
     end
   end
@@ -353,8 +362,8 @@ module txe_stream
     .gclk        (done_clock)
   );
 
-  always_ff @(posedge done_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge done_clock or negedge rst_full_n) begin
+    if (!rst_full_n) begin
       done_handle <= '0;
       done_queue  <= '0;
       done_record <= '0;

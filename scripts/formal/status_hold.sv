@@ -35,6 +35,7 @@ module status_hold (
   txe_status #(.NUM_QUEUES(4), .DEPTH(8)) u_status (
     .clk_tx         (clk),
     .rst_tx_n       (rst_n),
+    .rst_full_n     (rst_n),
     .clk_sys        (clk),
     .rst_sys_n      (rst_sys_n),
     .test_enable    (1'b0),
