@@ -20,7 +20,7 @@ module txe_desc
   input  logic                         rst_n,
   input  logic                         test_enable,
   input  logic                         rst_full_n,
-  input  logic                         rst_link_n,
+  input  logic                         sys_in_reset,
 
   // Registers
   input  logic [NUM_QUEUES-1:0][35:0]  ring_base,
@@ -208,7 +208,10 @@ module txe_desc
   // ================================================================
 
   // cold is kept through a reset of clk_tx alone, so the first link-up
-  // after such a reset waits for the ring restore words from clk_sys.
+  // after such a reset waits for the ring restore words from clk_sys. A
+  // restore cut off by a clk_sys reset is waited for again at the next
+  // link-up, since the fetch unit sends its restore words after its own
+  // reset as well.
   logic                  cold;
   logic                  tx_fresh;
   logic                  link_seen;
@@ -221,11 +224,12 @@ module txe_desc
   logic                  fetch_enable;
   logic [NUM_QUEUES-1:0] dirty;
 
-  always_ff @(posedge clk or negedge rst_link_n) begin
-    if (!rst_link_n) begin
+  // Every clk_tx consumer of the clk_sys reset takes it from link_up
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       link_up <= 1'b0;
     end else begin
-      link_up <= 1'b1;
+      link_up <= !sys_in_reset;
     end
   end
 
@@ -251,24 +255,33 @@ module txe_desc
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tx_fresh          <= 1'b1;
-      link_seen         <= 1'b0;
-      reset_record      <= 1'b0;
-      reset_record_bits <= '0;
+      tx_fresh  <= 1'b1;
+      link_seen <= 1'b0;
     end else begin
       if (!link_up) begin
         link_seen <= 1'b0;
       end else if (link_rise) begin
         link_seen <= 1'b1;
         tx_fresh  <= 1'b0;
-        if (!cold) begin
-          reset_record      <= 1'b1;
-          reset_record_bits <= {!tx_fresh, tx_fresh};
-        end
       end
-      if (rec_grant && (ds_state == DS_RESET)) begin
-        reset_record <= 1'b0;
-      end
+    end
+  end
+
+  // A reset record not yet written is kept over a reset of clk_tx alone, so
+  // that resets of both domains before it give one record with both bits
+  logic reset_record_taken;
+
+  assign reset_record_taken = rec_grant && (ds_state == DS_RESET);
+
+  always_ff @(posedge clk or negedge rst_full_n) begin
+    if (!rst_full_n) begin
+      reset_record      <= 1'b0;
+      reset_record_bits <= '0;
+    end else if (link_rise && !cold) begin
+      reset_record      <= 1'b1;
+      reset_record_bits <= {!tx_fresh, tx_fresh} | ((reset_record && !reset_record_taken) ? reset_record_bits : 2'b00);
+    end else if (reset_record_taken) begin
+      reset_record <= 1'b0;
     end
   end
 
@@ -290,6 +303,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0][15:0] poll_timer;
   logic [NUM_QUEUES-1:0]       ring_failed;
   logic [NUM_QUEUES-1:0]       fault_owed;
+  logic [7:0]                  fault_position;
 
   // Events on the ring positions
   logic [NUM_QUEUES-1:0] complete_event;
@@ -303,7 +317,6 @@ module txe_desc
   logic [NUM_QUEUES-1:0] dirty_clear;
   logic [NUM_QUEUES-1:0] fault_event;
   logic [NUM_QUEUES-1:0] fault_clear;
-  logic [8:0]            restore_position;
   logic [NUM_QUEUES-1:0] complete_load;
   logic [NUM_QUEUES-1:0] dispatch_load;
   logic [NUM_QUEUES-1:0] fetch_load;
@@ -312,9 +325,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0] fetch_clock;
   logic [NUM_QUEUES-1:0] fault_clock;
 
-  assign restore_position = {data_word[39], data_word[47:40]};
-
-  // Every clock gate also opens while rst_n is low. A reset that is already
+  // Every clock gate also opens while its reset is low. A reset that is already
   // low when simulation starts has no falling edge, so the gated flops take
   // it only on a clock edge.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ring
@@ -328,7 +339,6 @@ module txe_desc
         desc_discard[q]      <= 1'b0;
         streak[q]            <= 1'b0;
         poll_timer[q]        <= '0;
-        dirty[q]             <= 1'b0;
         ring_failed[q]       <= 1'b0;
         fault_owed[q]        <= 1'b0;
       end else begin
@@ -361,20 +371,14 @@ module txe_desc
           fault_owed[q] <= 1'b0;
         end
 
-        // Ring state updates for clk_sys
-        if (complete_event[q]) begin
-          dirty[q] <= 1'b1;
-        end else if (dirty_clear[q]) begin
-          dirty[q] <= 1'b0;
-        end
-
-        // A link-up after a clk_sys reset resends every ring
-        if (link_rise && !(tx_fresh && !cold)) begin
-          dirty[q] <= 1'b1;
-        end
+        // A fetch cut off by a clk_sys reset may have read on into slots
+        // that are not valid yet, so the ring polls again
         if (!link_up) begin
           desc_pending[q] <= 1'b0;
           desc_discard[q] <= 1'b0;
+          if (desc_pending[q]) begin
+            streak[q] <= 1'b0;
+          end
         end
 
         // Ring restart by configuration, index 0 and phase 1
@@ -384,7 +388,6 @@ module txe_desc
           desc_discard[q]      <= (desc_pending[q] && !request_end[q]) || request_event[q];
           streak[q]            <= 1'b0;
           poll_timer[q]        <= '0;
-          dirty[q]             <= 1'b1;
           ring_failed[q]       <= 1'b0;
         end
 
@@ -396,17 +399,38 @@ module txe_desc
       end
     end
 
-    // Positions, restored or restarted ahead of a step. A restore word is
-    // taken through the data FIFO's read mux, too deep for a gate enable, so
-    // the gates stay open for the whole restore wait and the positions hold
-    // in its cycles without a restore word.
-    assign complete_load[q] = complete_event[q] || flush[q] || restore_wait;
+    // The completed position and its pending ring update are kept over a
+    // reset of clk_tx alone. The record is already in the status FIFO, which
+    // that reset keeps, while the update can still wait behind fetch
+    // requests for a place in the request FIFO.
+    always_ff @(posedge clk or negedge rst_full_n) begin
+      if (!rst_full_n) begin
+        dirty[q] <= 1'b0;
+      end else begin
+        if (complete_event[q] || flush[q]) begin
+          dirty[q] <= 1'b1;
+        end else if (dirty_clear[q]) begin
+          dirty[q] <= 1'b0;
+        end
+
+        // A link-up after a clk_sys reset resends every ring
+        if (link_rise && !(tx_fresh && !cold)) begin
+          dirty[q] <= 1'b1;
+        end
+      end
+    end
+
+    // Positions, restarted ahead of a step. A restore word is taken through
+    // the data FIFO's read mux, too deep for a gate enable, so the gates stay
+    // open for the whole restore wait and the positions hold in its cycles
+    // without a restore word.
+    assign complete_load[q] = complete_event[q] || flush[q];
     assign dispatch_load[q] = dispatch_event[q] || flush[q] || restore_wait;
     assign fetch_load[q]    = fetch_event[q] || flush[q] || restore_wait;
 
     txe_clock_gate u_complete_gate (
       .clk         (clk),
-      .enable      (complete_load[q] || !rst_n),
+      .enable      (complete_load[q] || !rst_full_n),
       .test_enable (test_enable),
       .gclk        (complete_clock[q])
     );
@@ -425,11 +449,9 @@ module txe_desc
       .gclk        (fetch_clock[q])
     );
 
-    always_ff @(posedge complete_clock[q] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge complete_clock[q] or negedge rst_full_n) begin
+      if (!rst_full_n) begin
         complete_position[q] <= 9'h100;
-      end else if (restore_event[q]) begin
-        complete_position[q] <= restore_position;
       end else if (flush[q]) begin
         complete_position[q] <= 9'h100;
       end else if (complete_event[q]) begin
@@ -441,7 +463,7 @@ module txe_desc
       if (!rst_n) begin
         dispatch_position[q] <= 9'h100;
       end else if (restore_event[q]) begin
-        dispatch_position[q] <= restore_position;
+        dispatch_position[q] <= complete_position[q];
       end else if (flush[q]) begin
         dispatch_position[q] <= 9'h100;
       end else if (dispatch_event[q]) begin
@@ -453,7 +475,7 @@ module txe_desc
       if (!rst_n) begin
         fetch_position[q] <= 9'h100;
       end else if (restore_event[q]) begin
-        fetch_position[q] <= restore_position;
+        fetch_position[q] <= complete_position[q];
       end else if (flush[q]) begin
         fetch_position[q] <= 9'h100;
       end else if (fetch_event[q]) begin
@@ -461,7 +483,9 @@ module txe_desc
       end
     end
 
-    // Index of a failed fetch
+    // Index of a failed fetch. The fetch position moves only in the second
+    // cycle of a descriptor's cache write, so the index is taken from the
+    // position that the beats have reached.
     txe_clock_gate u_fault_gate (
       .clk         (clk),
       .enable      (fault_event[q] || !rst_n),
@@ -473,7 +497,7 @@ module txe_desc
       if (!rst_n) begin
         fault_index[q] <= '0;
       end else begin
-        fault_index[q] <= fetch_position[q][7:0];
+        fault_index[q] <= fault_position;
       end
     end
   end
@@ -741,6 +765,7 @@ module txe_desc
 
   assign eff_queue       = cur_open ? cur_queue : track_q;
   assign eff_position    = cur_open ? cur_position : queue_position(fetch_position, track_q);
+  assign fault_position  = eff_position[7:0];
   assign eff_stop        = cur_open ? cur_stop : queue_flag(desc_discard, track_q);
   assign eff_missed      = cur_open && cur_missed;
   assign eff_odd         = cur_open && cur_odd;
@@ -798,7 +823,7 @@ module txe_desc
       restore_seen <= '0;
     end else begin
       if (link_rise) begin
-        restore_wait <= tx_fresh && !cold;
+        restore_wait <= (tx_fresh || restore_wait) && !cold;
         restore_seen <= '0;
       end else if (restore_wait) begin
         restore_seen <= restore_seen | restore_event;
@@ -1124,7 +1149,8 @@ module txe_desc
     end
   end
 
-  // Ring with a failed fetch once its earlier descriptors are done
+  // Ring with a failed fetch once its earlier descriptors are done. A
+  // descriptor in its cache write is not yet counted as cached.
   logic [2:0]  fault_pick;
   logic        fault_found;
 
@@ -1132,7 +1158,8 @@ module txe_desc
     fault_pick  = '0;
     fault_found = 1'b0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q]) begin
+      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q] &&
+          !(write_busy && (write_queue == 3'(q)))) begin
         fault_pick  = 3'(q);
         fault_found = 1'b1;
       end
