@@ -27,14 +27,17 @@ MODE_REASONS = {
     ],
     "shift": [
         "Shift runs in test mode with scan_en timed on scan_clk. Both clock",
-        "controllers pass scan_clk, and their idle functional branch is cut",
-        "because the timer's clock network ignores case analysis.",
+        "controllers pass scan_clk. Their functional gates stay closed, and",
+        "the case value 0 on u_occ_*.u_func_nand.u_cell/B below stops clk_tx",
+        "and clk_sys at those NAND cells. A chip-level mode that drops this",
+        "case value puts two clocks on every register.",
     ],
     "capture": [
         "Capture runs in test mode with shift off and the scan inputs held.",
-        "Both clock controllers pass their capture pulses, and their idle",
-        "scan branch is cut because the timer's clock network ignores case",
-        "analysis.",
+        "Both clock controllers pass their capture pulses. Their scan gates",
+        "stay closed, and the case value 0 on u_occ_*.u_scan_nand.u_cell/B",
+        "below stops scan_clk at those NAND cells. A chip-level mode that",
+        "drops this case value puts two clocks on every register.",
     ],
 }
 
