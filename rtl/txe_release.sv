@@ -226,13 +226,16 @@ module txe_release
   end
 
   // A released queue is held out until its next head has passed the tree,
-  // and a queue whose frame lost its slot until the tree has seen it unstaged
+  // and a queue whose frame lost its slot until the tree has seen it
+  // unstaged. A ring write drops the queue's head in the last cycle of its
+  // hold, while the tree can still name that head as the winner, so the
+  // mask also runs on from the hold.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_mask
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         mask_count[q] <= '0;
       end else if ((release_next && (winner_queue == 3'(q))) ||
-                   (displace_valid && (displace_queue == 3'(q)))) begin
+                   (displace_valid && (displace_queue == 3'(q))) || hold[q]) begin
         mask_count[q] <= 3'd7;
       end else if (mask_count[q] != 3'd0) begin
         mask_count[q] <= mask_count[q] - 3'd1;
