@@ -1294,10 +1294,12 @@ first accepted word to the last.
 The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
 runt pulse on any mode change, the two gates' latched enables never high
-together and every rising output edge from exactly one open gate) and on the
-routed netlist with the delays of
-the slow and fast corners (also no output phase shorter than the functional
-half period less its setup uncertainty), the gated bank simulation on the
+together, every rising output edge from exactly one open gate, no functional
+pulse after the first falling edge that follows a reset's clear, and the
+functional latch changing only just after a falling edge or with test_mode)
+and on the routed netlist with the delays of the slow and fast corners (also
+no output phase shorter than the functional half period less its setup
+uncertainty), the gated bank simulation on the
 routed netlist with the same delays (capture states shifted in through
 every chain, in which every bank's enable is seen true and false, two, one
 or no capture pulses at the registers of one copy of each bank gate as its

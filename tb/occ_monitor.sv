@@ -36,10 +36,11 @@ module occ_monitor #(
   localparam int SCAN_PERIOD = SCAN_HIGH + SCAN_LOW;
   localparam bit TIMED       = LATENCY > 0;
 
-  // REACTION covers the way from rst_n to the gate enable. Without delays
+  // REACTION covers the way from rst_n to the enable flop. Without delays
   // it is two flops of the cell models at 1 ns each (the reset
-  // synchronizer, then the enable flop), so a functional edge up to 2 ns
-  // after rst_n falls still passes whole.
+  // synchronizer, then the enable flop). The gate takes the cleared enable
+  // at the first falling functional edge after that, so every functional
+  // edge up to that falling edge still passes whole.
 
   initial begin
     if (TIMED && (LATENCY >= FUNC_HIGH || LATENCY >= FUNC_LOW)) begin
@@ -156,10 +157,26 @@ module occ_monitor #(
 
   always @(negedge rst_n) begin
     reset_fall_time = $time;
+    reset_stopped   = 0;
     if (armed) begin
       if (test_mode) resets_in_test++;
       else resets_in_mission++;
     end
+  end
+
+  // The gate takes a reset at a falling functional edge, and so does the
+  // power-up reset, so the output is judged only from the first falling
+  // edge after the checks are armed
+  bit     reset_stopped;
+  longint reset_stop_time;
+  bit     judged;
+
+  always @(negedge clk_func) begin
+    if (rst_n !== 1'b1 && !reset_stopped && $time >= reset_fall_time + REACTION) begin
+      reset_stopped   = 1;
+      reset_stop_time = $time;
+    end
+    if (armed && !judged) judged <= #(LATENCY + 1) 1'b1;
   end
 
   always @(posedge rst_n) begin
@@ -339,7 +356,7 @@ module occ_monitor #(
     counted  = TIMED ? rise_func_steady && source < closing_at : steady(now);
     shifting = TIMED ? rise_scan_shift : test_mode && scan_en;
     if (from_func) begin
-      if (in_reset && source > reset_fall_time + REACTION) begin
+      if (in_reset && reset_stopped && source > reset_stop_time) begin
         flag("functional pulse while rst_n is asserted");
       end
       if (capture_open) begin
@@ -464,7 +481,7 @@ module occ_monitor #(
   endtask
 
   always @(clk_out) begin
-    if (armed) edge_seen(clk_out);
+    if (judged) edge_seen(clk_out);
     last_value = clk_out;
   end
 
@@ -485,7 +502,7 @@ module occ_monitor #(
   bit     scan_closed_seen;
 
   always @(posedge func_latched or posedge scan_latched) begin
-    if (armed) begin
+    if (judged) begin
       assert (!(func_latched === 1'b1 && scan_latched === 1'b1))
         else begin
           overlaps++;
@@ -517,9 +534,40 @@ module occ_monitor #(
   end
 
   always @(posedge clk_out) begin
-    if (armed) begin
+    if (judged) begin
       assert ((func_latched ^ scan_latched) === 1'b1)
         else flag("rising output edge without exactly one open branch");
+    end
+  end
+
+  // ================================================================
+  // Functional gate input
+  // ================================================================
+
+  // The functional latch follows its input while clk_func is low, so its
+  // output may change only just after a falling edge, when a reset or
+  // capture change taken at that edge passes, or on a test_mode change.
+  // An input that changes later in the low phase can fall in the latch's
+  // setup time as it closes and cut a pulse short. The settling time is
+  // the negative edge flop and the latch without delays, and LATENCY with
+  // them.
+  localparam int GATE_SETTLE = TIMED ? LATENCY : 2000;
+
+  longint test_change_time;
+  longint gate_change_max;
+
+  always @(test_mode) test_change_time = $time;
+
+  function automatic longint since_fall(longint at);
+    return ((at - func_phase - FUNC_HIGH) % FUNC_PERIOD + FUNC_PERIOD) % FUNC_PERIOD;
+  endfunction
+
+  always @(func_latched) begin
+    if (judged && $time - test_change_time > REACTION) begin
+      gate_change_max = larger(gate_change_max, since_fall($time));
+      if (since_fall($time) > GATE_SETTLE) begin
+        flag($sformatf("functional gate enable changed %0d ps after a falling clk_func edge", since_fall($time)));
+      end
     end
   end
 
@@ -563,6 +611,8 @@ module occ_monitor #(
     $display("%s: mission edges %0d, passed %0d", NAME, mission_edges, mission_pulses);
     $display("%s: branch handovers %0d, both enables low for at least %0d ps, both high %0d times",
              NAME, handovers, handover_gap_min, overlaps);
+    $display("%s: functional gate enable changed up to %0d ps after a falling edge, %0d ps allowed",
+             NAME, gate_change_max, GATE_SETTLE);
     if (TIMED) begin
       $display("%s: latency from the functional clock %0d to %0d ps, from scan_clk %0d to %0d ps",
                NAME, func_latency_min, func_latency_max, scan_latency_min, scan_latency_max);
