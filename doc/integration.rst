@@ -27,8 +27,11 @@ run r99, and their tables name run r20; release 1.3 moved macros of the
 west arm inside the outline. Release 1.0 is the signed-off release.
 Release 1.3 passed sign-off (SIGNOFF PASS) and meets the block's clock
 insertion and skew (section 4.2), but its clock controllers can put a
-short pulse on the clk_tx tree when a full reset is asserted in a window
-before a clk_tx edge (section 7.2), and the README lists its open items.
+short pulse on a domain's tree when that domain's reset port is asserted
+in a short window before an edge of its clock (about 0.69 ns on clk_tx,
+where run r99 saw a 277 ps pulse at the slow corner after a full reset).
+The RTL after release 1.3 takes each reset at a falling edge (section 7.2)
+and has not yet been laid out. The README lists the open items.
 
 2 Outline
 =========
@@ -390,22 +393,25 @@ test_mode to each scan gate    3.4 ns to u_occ_sys and 3.5 ns to          r99
 Capture pulses                 fifth and sixth functional edge after the  design, r24
                                trigger edge
 Reset port low                 stops that controller's functional clock   design
+                               from the first falling functional edge
+                               after it reaches the enable flop
 Reset port released            first pulse on the fourth functional edge  design
 =============================  =========================================  =============
 
-A reset asserted at any time, and test_mode rising, clear a controller's
-functional gate enable at any phase of its functional clock. The gate's
-latch can then miss its setup time and go metastable. Run r24 saw four
-such missed checks in 160 runs, with whole pulses in the model, which
-cannot show a metastable latch. From release 1.3 the gate is a latch and
-a NAND2, and an enable cleared within about 0.69 ns before a rising edge
-of the functional clock reaches the NAND after the clock: the timed
-simulation of run r99 saw a 277 ps pulse on the clk_tx controller's
-output at the slow corner, 7.3 ns after a full reset was asserted, which
-died after the tree's first level. The chip must either assert the
-resets away from that window of clk_tx or accept that the block's
-registers without reset, and an SRAM selected for writing at that
-moment, may take such a pulse during the reset.
+Each reset port (rst_tx_n for the clk_tx controller, rst_sys_n for the
+clk_sys one) can be asserted at any phase of the functional clock. It
+clears the controller's enable flop at once, and the gate's latch takes the
+enable through a flop on the falling edge, just after the latch has opened.
+A clear that falls in that flop's setup time leaves it the low phase, less
+the flop and latch delays, to settle before the latch closes. One whole
+functional pulse can follow the assertion. The timed simulation of this
+controller needs a new layout, which gives its figures.
+
+test_mode rising still clears a controller's functional gate enable at any
+phase of its functional clock, and the gate's latch can then miss its
+setup time and go metastable. Run r24 saw four missed checks of this kind
+and of resets in 160 runs, with whole pulses in the model, which cannot
+show a metastable latch.
 
 7.3 Scan chains
 ---------------

@@ -586,10 +586,14 @@ rising scan_clk edge with scan_en low    a capture trigger, followed by exactly 
 =======================================  ================================================================
 
 test_mode may change only while scan_clk is low, because a low test_mode
-clears the scan side of the OCC at once. The functional clock stops while the
-domain's reset port is low. The release passes a two-stage reset synchronizer
-on clk_func, so the first pulse after it comes on the fourth clk_func edge
-after the port is released.
+clears the scan side of the OCC at once. The domain's reset port clears the
+functional enable flop at once, at any phase of clk_func, and the gate takes
+the enable through a second flop on the falling clk_func edge. The latch input
+therefore changes only just after the latch opens, and a flop that takes the
+clear inside its setup time has the low phase to settle before the latch
+closes. The functional clock stops from the first falling edge after the clear,
+so one whole pulse can still follow the assertion. The release passes a two-stage reset synchronizer on clk_func, so the first
+pulse after it comes on the fourth clk_func edge after the port is released.
 
 5.2 Modes
 ---------

@@ -23,7 +23,7 @@ module txe_occ (
   // Functional clock side
   logic       func_rst_n;
   logic       test_mode_seen;
-  logic       test_mode_held;
+  logic [1:0] test_mode_held;
   logic       shift_seen;
   logic       scan_select_seen;
   logic       trigger_seen;
@@ -31,6 +31,7 @@ module txe_occ (
   logic       trigger_event;
   logic [2:0] pulses_left;
   logic       func_enable;
+  logic       func_enable_fall;
   logic       func_enable_next;
   logic [2:0] pulses_next;
   logic       func_released;
@@ -120,7 +121,7 @@ module txe_occ (
 
   always_ff @(posedge clk_func) begin
     trigger_before <= trigger_seen;
-    test_mode_held <= test_mode_seen;
+    test_mode_held <= {test_mode_held[0], test_mode_seen};
   end
 
   assign trigger_event = trigger_seen != trigger_before;
@@ -157,8 +158,8 @@ module txe_occ (
     end
   end
 
-  // The branch stops while rst_n is low and restarts on the third
-  // clk_func edge after it rises.
+  // The enable is cleared while rst_n is low and set again on the third
+  // clk_func edge after it rises
   always_ff @(posedge clk_func or negedge func_rst_n) begin
     if (!func_rst_n) begin
       func_enable <= 1'b0;
@@ -167,17 +168,27 @@ module txe_occ (
     end
   end
 
+  // The reset clears func_enable at any phase of clk_func. Taken again at
+  // the falling edge, the enable changes the latch input only just after
+  // the latch opens, with the low phase left for a metastable value to
+  // settle, so no reset changes it as the latch closes. The branch then
+  // stops from the first falling edge after the clear. A change that
+  // func_enable makes at a rising edge still gates the next one.
+  always_ff @(negedge clk_func) begin
+    func_enable_fall <= func_enable;
+  end
+
   always_ff @(posedge clk_func) begin
     func_released <= shift_seen && !func_enable && !func_enable_next && !trigger_event;
   end
 
   // A rising test_mode closes the gate at once, ahead of its synchronized
   // copy, or the two or three functional edges that the handover takes
-  // would shift the chains at the functional rate. The cut holds one edge
-  // past the synchronized copy, until func_enable has fallen too. The
+  // would shift the chains at the functional rate. The cut holds two edges
+  // past the synchronized copy, until func_enable_fall has fallen too. The
   // gate's latch holds the enable while clk_func is high, so the cut
   // never shortens a pulse.
-  assign func_gate_enable = func_enable && (!test_mode || test_mode_held);
+  assign func_gate_enable = func_enable_fall && (!test_mode || test_mode_held[1]);
 
   // Functional branch gate
   txe_clock_latch u_func_latch (

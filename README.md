@@ -39,15 +39,16 @@ in the clock controllers or an open gate copy at an SRAM before; commits
 after the release fix them, and on release 1.3's layout the timing triage
 and the hand-off read-back then pass, while the gated bank simulation
 still fails at one of its 160 bank gates (`runs/r99_release.rst`, section
-6). The fourth is a design weakness of the new clock controllers: a full reset
-asserted in a 0.69 ns window before a clk_tx edge can put a short pulse
-(277 ps at the slow corner) on the controller's output (open items
+6). The fourth is a design weakness of the new clock controllers: a reset
+port asserted in a short window before an edge of its domain's clock
+(about 0.69 ns on clk_tx) can put a short pulse on that controller's
+output, 277 ps at the slow corner after a full reset (open items
 below). Release 1.3 is the first gated release whose clock trees meet the
 specification's 4.0 ns of insertion and 0.6 ns of skew in every mode at
 both corners, at 81.9 mW against release 1.0's 116.5 mW. A chip that can
-keep its resets away from that window, or can accept a short clock pulse
-while the block is being reset, can integrate release 1.3; any other
-integrates release 1.0.
+keep both reset ports away from that window, or can accept a short clock
+pulse on the registers that a reset of one domain alone keeps, can
+integrate release 1.3; any other integrates release 1.0.
 
 Release 1.3 keeps the function of release 1.0 cycle for cycle: the
 lockstep check runs every testbench run on both RTLs side by side and
@@ -105,13 +106,18 @@ Closed in release 1.3:
   (`runs/mutants_13.rst`, `runs/shift_poll.rst`).
 
 Open:
-- A full reset asserted within about 0.69 ns before a clk_tx edge clears
-  the clk_tx controller's functional enable inside its latch's closing
-  window, and the enable reaches the NAND after the clock: the timed
-  controller simulation saw a 277 ps pulse at the slow corner (seed 8),
-  which died after one level of the tree. A hold buffer that repair put
-  between the latch and the NAND widens the window; release 1.2's gate
-  cell had a 0.35 to 0.39 ns window and a model that passed whole pulses.
+- In release 1.3 each controller's reset port (rst_tx_n or rst_sys_n,
+  alone or in a full reset) clears its functional enable at any phase of
+  the clock. Cleared within about 0.69 ns before a clk_tx edge, the enable
+  reaches the NAND after the clock: the timed controller simulation saw a
+  277 ps pulse at the slow corner after a full reset (seed 8), which died
+  after one level of the tree. A hold buffer that repair put between the
+  latch and the NAND widens the window; release 1.2's gate cell had a 0.35
+  to 0.39 ns window and a model that passed whole pulses. The RTL after
+  release 1.3 takes the cleared enable into the latch at the falling edge
+  (specification, section 5.1), and the controller simulation without
+  delays checks that the latch changes only then; it has not been laid
+  out or simulated with delays.
   The same run's 10 missed setup checks at one fetch ring gate (seed 11,
   capture) after an unknown pop request are not traced. Listed in
   `signoff/pending` (occ_timed_sim).
