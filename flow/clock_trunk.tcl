@@ -188,13 +188,18 @@ foreach port {clk_tx clk_sys} {
 # The clk_tx controller lies toward the middle of its registers, away
 # from its pin, so its own registers get a local buffer, and the long
 # wire from the pin carries only the functional clock gate's latch and
-# NAND.
+# NAND. The inverter that synthesis puts ahead of the controller's
+# falling-edge register has no name of the controller, and goes with
+# the registers.
 set root_net [$block findNet clk_tx_root]
 set registers {}
 foreach iterm [$root_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[$iterm isInputSignal] && [string match u_occ_tx.* $name] && ![regexp {\.u_func_(latch|nand)\.} $name]} {
+  if {[$iterm isInputSignal] && ![regexp {^u_occ_tx\.u_func_(latch|nand)\.} $name]} {
     lappend registers $iterm
+    if {![string match u_occ_tx.* $name]} {
+      utl::info FLW 945 "clock trunk: $name moved to the clk_tx controller's local clock"
+    }
   }
 }
 lassign [sinks_centre $registers] x y
