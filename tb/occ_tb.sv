@@ -226,6 +226,14 @@ module occ_tb;
     return low + int'($unsigned($random(load_state)) % (high - low + 1));
   endfunction
 
+  // The swept resets come last and draw from a stream of their own, so
+  // that every seed runs its earlier stimulus as before they were added
+  int sweep_state;
+
+  function automatic int draw_sweep(int low, int high);
+    return low + int'($unsigned($random(sweep_state)) % (high - low + 1));
+  endfunction
+
   // ================================================================
   // FIFO pointers in the loaded states
   // ================================================================
@@ -423,6 +431,62 @@ module occ_tb;
     rst_tx_n = 1'b1;
   endtask
 
+  // ================================================================
+  // Resets of one domain alone at swept phases
+  // ================================================================
+
+  // Each series asserts one reset port alone at SWEEP_PHASES points
+  // spread over the period of one clock, from its rising edge at the pin.
+  // The seed shifts the points by a fraction of their spacing, so that
+  // SWEEP_SEEDS seeds step through each period in 50 ps (clk_tx) and
+  // 43 ps (clk_sys). The window in which a reset can cut a pulse is under
+  // a nanosecond wide, and a random phase seldom lands in it.
+  localparam int SWEEP_PHASES = 16;
+  localparam int SWEEP_SEEDS  = 16;
+
+  int swept_count [2][2];
+
+  task automatic sweep_reset(bit sys_port, bit against_sys);
+    int period;
+    int point;
+    int phase;
+    period = against_sys ? SYS_PERIOD : TX_PERIOD;
+    for (int step = 0; step < SWEEP_PHASES; step++) begin
+      point = step * SWEEP_SEEDS + seed % SWEEP_SEEDS;
+      phase = 1 + point * (period - 2) / (SWEEP_PHASES * SWEEP_SEEDS);
+      if (against_sys) @(posedge clk_sys);
+      else @(posedge clk_tx);
+      #(phase);
+      if (sys_port) rst_sys_n = 1'b0;
+      else rst_tx_n = 1'b0;
+      swept_count[sys_port][against_sys]++;
+      $display("swept reset at %0d ps: %s alone, %0d ps after a rising %s edge", $time,
+               sys_port ? "rst_sys_n" : "rst_tx_n", phase, against_sys ? "clk_sys" : "clk_tx");
+
+      // Released at any phase, and asserted again once its controller has
+      // passed pulses for a few cycles
+      if (sys_port) begin
+        repeat (draw_sweep(2, 4)) @(posedge clk_sys);
+        #(draw_sweep(500, SYS_PERIOD - 500));
+        rst_sys_n = 1'b1;
+        repeat (draw_sweep(7, 9)) @(posedge clk_sys);
+      end else begin
+        repeat (draw_sweep(2, 4)) @(posedge clk_tx);
+        #(draw_sweep(500, TX_PERIOD - 500));
+        rst_tx_n = 1'b1;
+        repeat (draw_sweep(7, 9)) @(posedge clk_tx);
+      end
+    end
+  endtask
+
+  task automatic swept_resets();
+    sweep_reset(1'b0, 1'b0);
+    sweep_reset(1'b0, 1'b1);
+    sweep_reset(1'b1, 1'b1);
+    sweep_reset(1'b1, 1'b0);
+    repeat (draw_sweep(10, 20)) @(posedge clk_tx);
+  endtask
+
   task automatic mission_resets();
     pulse_tx_reset(draw(2, 8));
     wait_tx_cycles(draw(10, 20));
@@ -541,8 +605,9 @@ module occ_tb;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    state      = seed;
-    load_state = seed + 1_000_003;
+    state       = seed;
+    load_state  = seed + 1_000_003;
+    sweep_state = seed + 2_000_003;
 
     // Independent phases of the three clocks
     tx_phase   = draw(0, TX_PERIOD - 1);
@@ -625,9 +690,13 @@ module occ_tb;
       wait_tx_cycles(draw(30, 60));
     end
 
+    swept_resets();
+
     // Results
     tx_monitor.finish_checks();
     sys_monitor.finish_checks();
+    $display("resets of one domain alone: rst_tx_n %0d against clk_tx and %0d against clk_sys, rst_sys_n %0d against clk_sys and %0d against clk_tx",
+             swept_count[0][0], swept_count[0][1], swept_count[1][1], swept_count[1][0]);
 `ifdef TIMED
     $display("scan enable low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_close_delay, sys_close_delay);
 `endif
