@@ -1308,6 +1308,8 @@ after reset, utilization on the L, and clock insertion and skew per domain
 in every mode at both corners. A floorplan check in CI holds the placed design to the
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
+In the OCC simulation each reset port is also asserted alone at phases swept
+over the periods of both clocks, 16 times per port and clock in every seed.
 
 The measured figures in this document are the synthesized cell counts of
 section 2 and the line rates of section 4.5. The layout's figures are kept in
