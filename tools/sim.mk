@@ -100,11 +100,12 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP)
 # stages would turn to X. The timing checks are still written. Those on
 # the controllers' latches and NAND cells are listed, and every miss on a
 # clock gate cell or latch, the bank gate copies included, is put down to
-# the reset or test pin change ahead of it. A miss on a gate more than
-# TIMED_REACTION after such a change has no asynchronous cause and fails
-# the target. Each list is written to a file before it is searched,
-# because under pipefail a grep -q that stops at its first match fails
-# the awk ahead of it once the list outgrows the pipe.
+# a change of its own domain's reset port or of a test pin ahead of it.
+# A miss on a gate more than TIMED_REACTION after such a change, or after
+# the other domain's reset alone, has no asynchronous cause and fails the
+# target. Each list is written to a file before it is searched, because
+# under pipefail a grep -q that stops at its first match fails the awk
+# ahead of it once the list outgrows the pipe.
 TIMED_DIR     := $(SIM_DIR)/occ_timed
 TIMED_NETLIST ?= $(RESULTS)/6_final_logic.v
 TIMED_SEEDS   ?= $(shell seq 1 16)
@@ -112,7 +113,16 @@ TIMED_CORNERS := ss_100C_1v60 ff_n40C_1v95
 TIMED_SDF     := $(TIMED_CORNERS:%=$(SDF_DIR)/txe_%.sdf)
 TIMED_BAD     := $(TIMED_DIR)/bad/txe.v
 TIMED_MODELS  := $(wildcard tb/models/*.v) -v $(SIM_CELLS)/primitives.v -v $(SIM_CELLS)/sky130_fd_sc_hd.v
-TIMED_REACTION := 12111
+TIMED_DOMAINS := $(TIMED_DIR)/gate_domains.txt
+
+# TIMED_REACTION is the max delay of 11.111 ns that the constraints give
+# each reset port (crossings.sdc, shift.sdc). It times the port to the
+# clear pins of the synchronizers that it feeds, and in test mode through
+# their bypass to the registers that it clears. Only the gates of the
+# port's own domain are excused, because no bound follows a register's
+# clear to its output into the other domain's logic, as rst_sys_n reaches
+# clk_tx through u_rst_link_tx.
+TIMED_REACTION := 11111
 SIM_TIMED     := poppy sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) +define+TIMED +define+NETLIST \
                  +no_notifier
 
@@ -133,12 +143,16 @@ $(TIMED_POINTERS): $(TIMED_NETLIST) scripts/fifo_pointers.py
 	mkdir -p $(@D)
 	python3 scripts/fifo_pointers.py --netlist $< --out $@
 
+$(TIMED_DOMAINS): $(TIMED_NETLIST) scripts/clock_gate_domains.py scripts/gate_banks.py
+	mkdir -p $(@D)
+	python3 scripts/clock_gate_domains.py --netlist $< --out $@
+
 $(TIMED_BAD): $(TIMED_NETLIST) $(TIMED_SDF) tests/cases/occ_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $@ \
 	  $(foreach corner,$(TIMED_CORNERS),--sdf $(SDF_DIR)/txe_$(corner).sdf $(@D)/txe_$(corner).sdf)
 
-occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD)
+occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD) $(TIMED_DOMAINS)
 	mkdir -p $(TIMED_DIR)
 	rm -f $(TIMED_DIR)/*.log $(TIMED_DIR)/*.tchk
 	for corner in $(TIMED_CORNERS); do \
@@ -159,21 +173,32 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD)
 	for corner in $(TIMED_CORNERS); do \
 	  for seed in $(TIMED_SEEDS); do \
 	    awk -v RUN=$${corner}_$$seed -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
-	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	      $(TIMED_DOMAINS) $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
 	  done; \
 	done > $(TIMED_DIR)/gate_misses.txt
-	echo "timing checks missed on clock gate cells, by owner and cause:"
-	awk '{ sub(/,/, "", $$10); print $$2, $$10 }' $(TIMED_DIR)/gate_misses.txt | sort | uniq -c
+	echo "timing checks missed on clock gate cells, by owner, domain and cause:"
+	awk '{ sub(/,/, "", $$11); print $$2, $$3, $$11 }' $(TIMED_DIR)/gate_misses.txt | sort | uniq -c
 	grep ': unexplained' $(TIMED_DIR)/gate_misses.txt > $(TIMED_DIR)/unexplained.txt || true
 	head -n 40 $(TIMED_DIR)/unexplained.txt
 	for corner in $(TIMED_CORNERS); do \
 	  for seed in $(TIMED_SEEDS); do \
 	    awk -v RUN=$${corner}_$$seed -v REACTION=0 -f tools/clock_gate_misses.awk \
-	      $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	      $(TIMED_DOMAINS) $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
 	  done; \
 	done > $(TIMED_DIR)/gate_misses_no_reaction.txt
 	grep -q ': unexplained' $(TIMED_DIR)/gate_misses_no_reaction.txt \
 	  || { echo "with no reaction time the misses after reset changes must show as unexplained"; exit 1; }
+	for corner in $(TIMED_CORNERS); do \
+	  for seed in $(TIMED_SEEDS); do \
+	    awk -v RUN=$${corner}_$$seed -v REACTION=$(TIMED_REACTION) -v SWAP=1 -f tools/clock_gate_misses.awk \
+	      $(TIMED_DOMAINS) $(TIMED_DIR)/$${corner}_$$seed.log $(TIMED_DIR)/$${corner}_$$seed.tchk; \
+	  done; \
+	done > $(TIMED_DIR)/gate_misses_swapped.txt
+	grep ': unexplained, .* ps after rst_\(tx\|sys\)_n [a-z]*$$' $(TIMED_DIR)/gate_misses_swapped.txt \
+	  > $(TIMED_DIR)/unexplained_swapped.txt || true
+	echo "$$(wc -l < $(TIMED_DIR)/unexplained_swapped.txt) misses unexplained with the domains swapped, after one domain's reset alone"
+	test -s $(TIMED_DIR)/unexplained_swapped.txt \
+	  || { echo "with the domains swapped the misses after one domain's reset alone must show as unexplained"; exit 1; }
 	for corner in $(TIMED_CORNERS); do \
 	  log=$(TIMED_DIR)/bad/$$corner.log; status=0; \
 	  $(SIM_TIMED) --top occ_tb -I $(TIMED_DIR) $(OCC_FILES) $(TIMED_BAD) $(TIMED_MODELS) \
@@ -190,7 +215,7 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD)
 	$(call sim_fail,$$log,OCC FAIL,$$status); \
 	grep -q 'registers missed their values' $$log || { echo "$$log: the FIFO loads must fail"; exit 1; }
 	awk -v RUN=skip_fifo_load -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
-	  $(TIMED_DIR)/bad/skip_fifo_load.log $(TIMED_DIR)/bad/skip_fifo_load.tchk > $(TIMED_DIR)/bad/skip_fifo_load.txt
+	  $(TIMED_DOMAINS) $(TIMED_DIR)/bad/skip_fifo_load.log $(TIMED_DIR)/bad/skip_fifo_load.tchk > $(TIMED_DIR)/bad/skip_fifo_load.txt
 	grep ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt | head -n 2
 	grep -q ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt \
 	  || { echo "without the FIFO loads seed $(TIMED_SKIP_SEED) must miss checks at the gates that decode FIFO storage"; exit 1; }
