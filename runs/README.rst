@@ -138,6 +138,7 @@ r56_clock_roots.rst            r56-r66  clock budget and attempts: builder setti
 gate_bank_sim.rst              none     every bank gate with delays, scan_en rule, random starts (r67)
 r67_release.rst                r67      sign-off run of release 1.2 from a clean checkout
 occ_path.rst                   none     clock controllers' latch-and-NAND gates in place of gate cells and mux
+occ_reset_sweep.rst            none     controller simulation with swept resets of one domain, rule by domain
 r80_clock_structure.rst        r80-r98  designed last stage, controller path and own top against the budget
 mutants_13.rst                 none     tests and a proof for the mutant survivors of release 1.2
 shift_poll.rst                 none     the config run's shift check, which catches the controller's mutant 9
