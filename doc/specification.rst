@@ -1342,6 +1342,8 @@ the first stage of the sys_in_reset synchronizer, samples the clk_sys reset
 and is followed by a second stage. A floorplan check in CI holds the placed design to the
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
+In the OCC simulation each reset port is also asserted alone at phases swept
+over the periods of both clocks, 16 times per port and clock in every seed.
 
 The measured figures in this document are the synthesized cell counts of
 section 2 and the line rates of section 4.5. The layout's figures are kept in
