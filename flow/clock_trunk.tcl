@@ -198,7 +198,7 @@ foreach iterm [$root_net getITerms] {
   if {[$iterm isInputSignal] && ![regexp {^u_occ_tx\.u_func_(latch|nand)\.} $name]} {
     lappend registers $iterm
     if {![string match u_occ_tx.* $name]} {
-      utl::info FLW 945 "clock trunk: $name moved to the clk_tx controller's local clock"
+      utl::info FLW 947 "clock trunk: $name moved to the clk_tx controller's local clock"
     }
   }
 }
@@ -214,6 +214,23 @@ foreach iterm $registers {
 }
 [$inst findITerm A] connect $root_net
 [$inst findITerm X] connect $output
+
+# A repeater halfway along the wire from the pin keeps the latch's clock
+# edge under the typical corner's 150 ps, which the whole wire of about
+# 630 um missed by a few picoseconds.
+set far_sinks [$root_net getITerms]
+set driver    [$block findInst clk_tx_root_buf]
+lassign [$driver getLocation] x0 y0
+lassign [sinks_centre [lsearch -all -inline -not -exact $far_sinks [$driver findITerm X]]] x1 y1
+set inst [odb::dbInst_create $block $buffer clk_tx_mid_root_buf]
+$inst setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+$inst setPlacementStatus PLACED
+set near_net [odb::dbNet_create $block clk_tx_root_near]
+$near_net setSigType CLOCK
+[$driver findITerm X] disconnect
+[$driver findITerm X] connect $near_net
+[$inst findITerm A] connect $near_net
+[$inst findITerm X] connect $root_net
 
 # ================================================================
 # Placement and routing rules
@@ -236,6 +253,7 @@ foreach net [concat $trunk_nets $branch_nets] {
   set_dont_touch [$net getName]
 }
 assign_ndr -ndr clock_trunk -net clk_tx_root
+assign_ndr -ndr clock_trunk -net clk_tx_root_near
 
 # ================================================================
 # Tree roots
