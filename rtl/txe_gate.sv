@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------
 module txe_gate
   import txe_pkg::WALK_STEP_NS;
+  import txe_pkg::RETIRE_AHEAD_NS;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -82,8 +83,6 @@ module txe_gate
     WALK_IDLE,
     WALK_READ,
     WALK_WAIT,
-    WALK_END,
-    WALK_MIN,
     WALK_SEGMENT,
     WALK_EMIT
   } walk_state_t;
@@ -314,10 +313,12 @@ module txe_gate
 
   logic        div_owner_pend_start;
   logic [63:0] walk_pos;
+  logic [63:0] front_pos;
   logic [63:0] cycle_start;
   logic [63:0] cycle_end;
   logic [63:0] entry_start;
   logic [7:0]  entry_index;
+  logic [7:0]  next_index;
   logic        entry_loaded;
   logic [7:0]  entry_gates;
   logic [23:0] entry_interval;
@@ -333,16 +334,25 @@ module txe_gate
   logic [63:0] resync_time;
   logic        resync_before_base;
   logic        walk_behind;
+  logic        front_behind;
+  logic        walk_caught;
   logic        walk_ahead;
   logic        walk_room;
   logic        change_passed;
-  logic        stall;
+  logic        change_behind;
+  logic        resync_needed;
+  logic [63:0] wire_last;
+  logic        stepped_back;
+  logic        cycle_moved;
   // Gate bits of queues that do not exist are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  segment_gates;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        segment_nonempty;
   logic        emit;
+  logic        redo_cut;
+  logic        take_change;
+  logic        change_cut;
   logic        last_entry;
   logic [63:0] walk_step;
   logic        resync_idle;
@@ -350,42 +360,92 @@ module txe_gate
   logic [63:0] resync_start;
   logic        walk_restart;
   logic        emit_state;
+  logic        idle_state;
+  logic        walk_read;
+  logic        rewind_wanted;
+  logic        restore_wanted;
+  logic        jump_state;
+  logic        do_rewind;
+  logic        do_restore;
   logic        position_load;
+  logic        front_load;
   logic        cycle_load;
   logic        entry_load;
   logic        index_load;
   logic        read_load;
-  logic        end_load;
   logic        min_load;
   logic        segment_load;
   logic        resync_load;
+  logic        snap_load;
   logic        position_clock;
+  logic        front_clock;
   logic        cycle_clock;
   logic        entry_clock;
   logic        index_clock;
   logic        read_clock;
-  logic        end_clock;
   logic        min_clock;
   logic        segment_clock;
   logic        resync_clock;
+  logic        snap_clock;
+  logic        saved_clock;
 
-  assign walk_time     = walk_pos;
+  // Queues that missed a window, and the place to walk again from
+  logic [NUM_QUEUES-1:0] lost;
+  logic [NUM_QUEUES-1:0] lost_new;
+  logic [NUM_QUEUES-1:0] redo_set;
+  logic [NUM_QUEUES-1:0] queue_full;
+  logic [NUM_QUEUES-1:0] update_ok;
+  logic        redo;
+  logic        at_front;
+  logic        reach_front;
+  logic        snap_valid;
+  logic [63:0] snap_pos;
+  logic [63:0] snap_cycle;
+  logic [7:0]  snap_index;
+  logic [63:0] saved_entry;
+  logic [63:0] saved_cycle;
+  logic [7:0]  saved_index;
+
+  assign walk_time     = front_pos;
   assign last_entry    = ({1'b0, entry_index} == (oper_length - 9'd1));
-  // W less the slip, with its borrow, stands for walk_pos plus the slip
-  assign walk_behind   = !wire_back[64] && (walk_pos < wire_back[63:0]);
+  assign next_index    = last_entry ? 8'd0 : (entry_index + 8'd1);
+  // A walk that has reached W and falls more than the slip behind it was
+  // passed by a step forward of W. W less the slip, with its borrow,
+  // stands for front_pos plus the slip.
+  assign front_behind  = !wire_back[64] && (front_pos < wire_back[63:0]);
+  assign walk_behind   = walk_caught && front_behind;
   // The walk never runs more than one step past its look-ahead, so being
-  // further ahead means W went back (a PTP step or a smaller MAC_OFFSET)
-  assign walk_ahead    = walk_pos > wire_far;
+  // further ahead means W went back by more than a step
+  assign walk_ahead    = front_pos > wire_far;
   assign walk_room     = walk_pos < wire_ahead;
   assign change_passed = pend_valid && (pend_time <= wire_time);
+  assign change_behind = pend_valid && (pend_time < front_pos);
+  assign resync_needed = walk_behind || walk_ahead || change_behind || stepped_back;
   assign walk_step     = walk_pos + WALK_STEP_NS;
   assign segment_gates = oper_active ? entry_gates : 8'hFF;
   assign segment_nonempty = (segment_end != walk_pos);
-  assign emit          = (walk_state == WALK_EMIT) && !stall;
-  assign do_swap       = (emit && hit_change) || ((walk_state == WALK_RESYNC) && change_passed);
+  assign emit_state    = (walk_state == WALK_EMIT);
+  assign idle_state    = (walk_state == WALK_IDLE);
+  assign emit          = emit_state;
+  // A walk again that reaches a change time stops at the front, and the
+  // change is taken only once no queue has windows to find in the old
+  // list. Until then the walk waits at the change time, where every
+  // window ends anyway.
+  assign redo_cut      = redo && !at_front && hit_change;
+  assign reach_front   = !redo || redo_cut || (segment_end >= front_pos);
+  assign take_change   = emit && hit_change && !redo_cut && !snap_valid;
+  assign do_swap       = take_change || ((walk_state == WALK_RESYNC) && change_passed);
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
   assign resync_divided = (walk_state == WALK_RESYNC_DIV) && div_done && div_owner_walk;
+
+  // Walk again from the first missed window once a queue that missed one
+  // has room, and go back to the front once every such queue is full again
+  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full);
+  assign restore_wanted = redo && ((redo_set & ~lost) == '0);
+  assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
+  assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
+  assign do_restore     = idle_state && !resync_needed && restore_wanted;
 
   always_comb begin
     if (!resync_before_base) begin
@@ -397,30 +457,60 @@ module txe_gate
     end
   end
 
-  // The position and start gates leave out change_passed and stall,
-  // which wait on 64-bit compares, and the banks hold in those cycles.
+  // The gates leave out change_passed and the compares of resync_needed,
+  // which are 64 bits deep, and the banks hold in those cycles.
   assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_divided;
-  assign emit_state    = (walk_state == WALK_EMIT);
-  assign position_load = walk_restart || emit_state;
-  assign cycle_load    = walk_restart || (emit_state && (hit_change || hit_cycle));
-  assign entry_load    = walk_restart || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign index_load    = (walk_state == WALK_RESYNC) || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign read_load     = (walk_state == WALK_WAIT);
-  assign end_load      = (walk_state == WALK_END);
-  assign min_load      = (walk_state == WALK_MIN);
+  assign position_load = walk_restart || emit_state || jump_state;
+  assign front_load    = walk_restart || emit_state;
+  assign cycle_load    = walk_restart || jump_state || (emit_state && (hit_change || hit_cycle));
+  assign entry_load    = walk_restart || jump_state || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign index_load    = (walk_state == WALK_RESYNC) || jump_state || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign read_load     = (walk_state == WALK_WAIT) || (emit_state && (hit_cycle || hit_entry));
+  assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
   assign resync_load   = (walk_state == WALK_RESYNC);
+  assign snap_load     = emit_state && !snap_valid;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_state   <= WALK_RESYNC;
       cycle_end    <= '0;
+      cycle_moved  <= 1'b0;
+      change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
+      wire_last    <= '0;
+      stepped_back <= 1'b0;
+      walk_caught  <= 1'b0;
+      at_front     <= 1'b0;
     end else begin
-      // The walk reaches WALK_END at least one cycle after any move of
-      // cycle_start, so this sum is current wherever it is read
-      cycle_end <= cycle_start + {32'd0, oper_cycle};
+      // A segment is computed one cycle after any move of cycle_start
+      cycle_end   <= cycle_start + {32'd0, oper_cycle};
+      cycle_moved <= cycle_load;
+      wire_last   <= wire_time;
+      at_front    <= walk_pos >= front_pos;
+
+      // Any step back of W can bring back windows that were retired
+      if (walk_state == WALK_RESYNC) begin
+        stepped_back <= 1'b0;
+      end else if (wire_time < wire_last) begin
+        stepped_back <= 1'b1;
+      end
+
+      // Windows open at a change time end there, and the new list's open
+      // afresh at its first segment that takes time
+      if ((walk_state == WALK_RESYNC) || take_change) begin
+        change_cut <= take_change;
+      end else if (emit && segment_nonempty) begin
+        change_cut <= 1'b0;
+      end
+
+      // The front is caught up once it reaches W after the restart
+      if ((walk_state == WALK_RESYNC) || (walk_state == WALK_RESYNC_DIV)) begin
+        walk_caught <= 1'b0;
+      end else if (!front_behind) begin
+        walk_caught <= 1'b1;
+      end
 
       case (walk_state)
 
@@ -442,15 +532,17 @@ module txe_gate
           end
         end
 
+        // Entry end and limits are taken in every cycle of this state
         WALK_IDLE: begin
-          if (walk_behind || walk_ahead || (pend_valid && (pend_time < walk_pos))) begin
+          if (resync_needed) begin
             walk_state <= WALK_RESYNC;
-          end else if (walk_room) begin
-            if (oper_active && !entry_loaded) begin
-              walk_state <= WALK_READ;
-            end else begin
-              walk_state <= WALK_END;
-            end
+          end else if (rewind_wanted || restore_wanted) begin
+            entry_loaded <= 1'b0;
+            walk_state   <= WALK_READ;
+          end else if (oper_active && !entry_loaded) begin
+            walk_state <= WALK_READ;
+          end else if (walk_room && !cycle_moved) begin
+            walk_state <= WALK_SEGMENT;
           end
         end
 
@@ -461,27 +553,18 @@ module txe_gate
 
         WALK_WAIT: begin
           entry_loaded <= 1'b1;
-          walk_state   <= WALK_END;
+          walk_state   <= WALK_IDLE;
         end
 
-        WALK_END: begin
-          walk_state <= WALK_MIN;
-        end
-
-        WALK_MIN: begin
-          walk_state <= WALK_SEGMENT;
-        end
-
+        // The next entry is read here and taken as the segment is emitted
         WALK_SEGMENT: begin
           walk_state <= WALK_EMIT;
         end
 
         WALK_EMIT: begin
-          if (!stall) begin
-            walk_state <= WALK_IDLE;
-            if (hit_change || hit_cycle || hit_entry) begin
-              entry_loaded <= 1'b0;
-            end
+          walk_state <= WALK_IDLE;
+          if (take_change || (hit_cycle && !last_entry)) begin
+            entry_loaded <= 1'b0;
           end
         end
 
@@ -490,6 +573,77 @@ module txe_gate
         end
 
       endcase
+    end
+  end
+
+  // Missed windows and the walk again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost       <= '0;
+      redo_set   <= '0;
+      redo       <= 1'b0;
+      snap_valid <= 1'b0;
+    end else if (walk_state == WALK_RESYNC) begin
+      lost       <= '0;
+      redo       <= 1'b0;
+      snap_valid <= 1'b0;
+    end else if (do_rewind) begin
+      redo_set   <= lost;
+      lost       <= '0;
+      redo       <= 1'b1;
+      snap_valid <= 1'b0;
+    end else if (do_restore) begin
+      redo       <= 1'b0;
+    end else if (emit) begin
+      lost <= lost | lost_new;
+      if (|lost_new) begin
+        snap_valid <= 1'b1;
+      end
+      if (reach_front) begin
+        redo <= 1'b0;
+      end
+    end
+  end
+
+  // First missed window, where every queue's windows are still known
+  txe_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (snap_load),
+    .test_enable (test_enable),
+    .gclk        (snap_clock)
+  );
+
+  // A window opens only at the start of an entry, so walk_pos is also
+  // the entry start here
+  always_ff @(posedge snap_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_pos   <= '0;
+      snap_cycle <= '0;
+      snap_index <= '0;
+    end else if (emit && (|lost_new)) begin
+      snap_pos   <= walk_pos;
+      snap_cycle <= cycle_start;
+      snap_index <= entry_index;
+    end
+  end
+
+  // Place of the front while the walk goes again
+  txe_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (jump_state),
+    .test_enable (test_enable),
+    .gclk        (saved_clock)
+  );
+
+  always_ff @(posedge saved_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saved_entry <= '0;
+      saved_cycle <= '0;
+      saved_index <= '0;
+    end else if (do_rewind) begin
+      saved_entry <= entry_start;
+      saved_cycle <= cycle_start;
+      saved_index <= entry_index;
     end
   end
 
@@ -508,8 +662,32 @@ module txe_gate
       walk_pos <= wire_time;
     end else if (resync_divided) begin
       walk_pos <= resync_start;
+    end else if (do_rewind) begin
+      walk_pos <= snap_pos;
+    end else if (do_restore || (emit && redo_cut)) begin
+      walk_pos <= front_pos;
     end else if (emit) begin
       walk_pos <= segment_end;
+    end
+  end
+
+  // Front of the walk, which every queue outside the walk again has reached
+  txe_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (test_enable),
+    .gclk        (front_clock)
+  );
+
+  always_ff @(posedge front_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      front_pos <= '0;
+    end else if (resync_idle) begin
+      front_pos <= wire_time;
+    end else if (resync_divided) begin
+      front_pos <= resync_start;
+    end else if (emit && reach_front && !redo_cut) begin
+      front_pos <= segment_end;
     end
   end
 
@@ -528,7 +706,11 @@ module txe_gate
       cycle_start <= wire_time;
     end else if (resync_divided) begin
       cycle_start <= resync_start;
-    end else if (emit && hit_change) begin
+    end else if (do_rewind) begin
+      cycle_start <= snap_cycle;
+    end else if (do_restore) begin
+      cycle_start <= saved_cycle;
+    end else if (take_change) begin
       cycle_start <= pend_time;
     end else if (emit && hit_cycle) begin
       cycle_start <= cycle_end;
@@ -550,7 +732,11 @@ module txe_gate
       entry_start <= wire_time;
     end else if (resync_divided) begin
       entry_start <= resync_start;
-    end else if (emit && hit_change) begin
+    end else if (do_rewind) begin
+      entry_start <= snap_pos;
+    end else if (do_restore) begin
+      entry_start <= saved_entry;
+    end else if (take_change) begin
       entry_start <= pend_time;
     end else if (emit && hit_cycle) begin
       entry_start <= cycle_end;
@@ -572,14 +758,18 @@ module txe_gate
       entry_index <= '0;
     end else if (walk_state == WALK_RESYNC) begin
       entry_index <= '0;
-    end else if (emit && (hit_change || hit_cycle)) begin
+    end else if (do_rewind) begin
+      entry_index <= snap_index;
+    end else if (do_restore) begin
+      entry_index <= saved_index;
+    end else if (take_change || (emit && hit_cycle)) begin
       entry_index <= '0;
     end else if (emit && hit_entry) begin
       entry_index <= entry_index + 8'd1;
     end
   end
 
-  // Entry read
+  // Entry read, from WALK_READ or from the read ahead in WALK_SEGMENT
   txe_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_load),
@@ -597,29 +787,10 @@ module txe_gate
     end
   end
 
-  // Entry end and step limit
-  txe_clock_gate u_end_gate (
-    .clk         (clk),
-    .enable      (end_load),
-    .test_enable (test_enable),
-    .gclk        (end_clock)
-  );
-
-  always_ff @(posedge end_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_end  <= '0;
-      step_limit <= '0;
-    end else begin
-      step_limit <= (walk_pos > wire_time) ? walk_step : wire_step;
-      if (last_entry) begin
-        entry_end <= cycle_end;
-      end else begin
-        entry_end <= entry_start + {40'd0, entry_interval};
-      end
-    end
-  end
-
   // Nearest entry or cycle end, and nearest step or change
+  assign entry_end  = last_entry ? cycle_end : (entry_start + {40'd0, entry_interval});
+  assign step_limit = (walk_pos > wire_time) ? walk_step : wire_step;
+
   txe_clock_gate u_min_gate (
     .clk         (clk),
     .enable      (min_load),
@@ -798,10 +969,23 @@ module txe_gate
   // Windows of each queue (current and next)
   // ================================================================
 
-  logic [NUM_QUEUES-1:0] need_push;
-  logic [NUM_QUEUES-1:0] queue_full;
+  // While the walk goes again, only the queues that it walks for take
+  // its segments, until it is back at the front
+  assign update_ok = ~lost & ({NUM_QUEUES{!redo || at_front}} | redo_set);
 
-  assign stall = |(need_push & queue_full);
+  // A window that closes less than 269 ns (the shortest D) after fit_time
+  // serves no frame. It is retired 256 ns early, so that the window after
+  // it is seen in time where the two meet at a change time. The sum is a
+  // cycle old, which the 13 ns left over covers.
+  logic [63:0] retire_time;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_time <= '0;
+    end else begin
+      retire_time <= fit_time + RETIRE_AHEAD_NS;
+    end
+  end
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_window
     logic [1:0][63:0] win_open;
@@ -809,7 +993,11 @@ module txe_gate
     logic [1:0]       win_closed;
     logic [1:0]       win_count;
     logic             tail_open;
+    logic             tail_ends;
+    logic             opens;
+    logic             need_push;
     logic             pop;
+    logic             hidden;
     logic [1:0]       count_after_pop;
     logic [1:0][63:0] next_open;
     logic [1:0][63:0] next_close;
@@ -820,11 +1008,17 @@ module txe_gate
     logic             first_clock;
     logic             second_clock;
 
-    assign tail_open  = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
-    assign need_push[q]  = segment_nonempty && segment_gates[q] && !tail_open;
+    assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
+    assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
+    assign opens         = segment_gates[q] && (!tail_open || change_cut);
+    assign need_push     = segment_nonempty && opens && update_ok[q];
     assign queue_full[q] = (win_count == 2'd2);
-    assign pop        = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= fit_time);
+    assign lost_new[q]   = emit && need_push && queue_full[q];
+    assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= retire_time);
     assign count_after_pop = win_count - {1'b0, pop};
+    // An open window of a queue that the walk goes again for ends no
+    // earlier than walk_pos, which the outputs do not carry
+    assign hidden        = redo && redo_set[q] && !win_closed[0];
 
     always_comb begin
       next_open   = win_open;
@@ -840,33 +1034,34 @@ module txe_gate
         next_closed[1] = 1'b0;
       end
 
-      // Open a new window or close the open one
-      if (emit && segment_nonempty) begin
-        if (segment_gates[q]) begin
-          if (!tail_open) begin
-            next_open[next_count[0]]   = walk_pos;
-            next_closed[next_count[0]] = 1'b0;
-            next_count                 = next_count + 2'd1;
-          end
-        end else if (tail_open) begin
+      // Close the open window, open a new one, or both at a change
+      if (emit && segment_nonempty && update_ok[q]) begin
+        if (tail_ends) begin
           next_close[next_count[0] ^ 1'b1]  = walk_pos;
           next_closed[next_count[0] ^ 1'b1] = 1'b1;
+        end
+        if (opens && !queue_full[q]) begin
+          next_open[next_count[0]]   = walk_pos;
+          next_closed[next_count[0]] = 1'b0;
+          next_count                 = next_count + 2'd1;
         end
       end
     end
 
     // The first window moves on a pop, which waits on a 64-bit compare
-    // with fit_time, so its gate opens whenever that window is closed. A
-    // window is never opened into a full pair, because that stalls the walk.
+    // with retire_time, so its gate opens whenever that window is closed. A
+    // window is never opened into a full pair, which marks the queue lost.
     // A count of three never occurs, but its term keeps the enable true in
     // every state where the bank loads, so that the bank can be proved
     // register by register.
     assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
                          (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]);
+                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
+                         (emit_state && change_cut);
     assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
                          (emit_state && segment_gates[q] && (win_count == 2'd3)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]);
+                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
+                         (emit_state && change_cut);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -930,9 +1125,9 @@ module txe_gate
         close_at[q]     = pend_time;
         close_never[q]  = !pend_valid;
       end else begin
-        window_valid[q] = (win_count != 2'd0);
+        window_valid[q] = (win_count != 2'd0) && !hidden;
         open_at[q]      = win_open[0];
-        close_at[q]     = win_closed[0] ? win_close[0] : walk_pos;
+        close_at[q]     = win_closed[0] ? win_close[0] : front_pos;
         close_never[q]  = 1'b0;
       end
     end
@@ -1042,7 +1237,7 @@ module txe_gate
 
         // Read only in cycles the walk leaves free
         COPY_READ: begin
-          if (walk_state != WALK_READ) begin
+          if (!walk_read) begin
             copy_state <= COPY_WAIT;
           end
         end
@@ -1181,11 +1376,10 @@ module txe_gate
   // Macro ports
   // ================================================================
 
-  logic walk_read;
   logic copy_read;
   logic copy_write;
 
-  assign walk_read  = (walk_state == WALK_READ);
+  assign walk_read  = (walk_state == WALK_READ) || ((walk_state == WALK_SEGMENT) && oper_active);
   assign copy_read  = (copy_state == COPY_READ) && !walk_read;
   assign copy_write = (copy_state == COPY_WRITE);
 
@@ -1194,7 +1388,7 @@ module txe_gate
       if (oper_sel == 1'(m)) begin
         ram_cs[m]    = walk_read || copy_read;
         ram_we[m]    = 1'b0;
-        ram_addr[m]  = walk_read ? entry_index : copy_index;
+        ram_addr[m]  = (walk_state == WALK_READ) ? entry_index : (walk_read ? next_index : copy_index);
         ram_wdata[m] = '0;
       end else begin
         ram_cs[m]    = copy_write || list_wr_valid;
