@@ -410,7 +410,6 @@ module txe #(
 
   // Release and stream
   logic [63:0]                  wire_time;
-  logic [64:0]                  wire_back;
   logic [63:0]                  wire_step;
   logic [63:0]                  wire_ahead;
   logic [63:0]                  wire_far;
@@ -572,11 +571,10 @@ module txe #(
     .rst_n             (rst_tx_sync_n),
     .rst_full_n        (rst_full_tx_n),
     .wire_time         (wire_time),
-    .wire_back         (wire_back),
     .wire_step         (wire_step),
     .wire_ahead        (wire_ahead),
     .wire_far          (wire_far),
-    .fit_time          (fit_time),
+    .open_time         (open_time),
     .gate_enable       (gate_enable),
     .admin_base_time   (admin_base_time),
     .admin_cycle_time  (admin_cycle_time),
@@ -681,7 +679,6 @@ module txe #(
     .displace_valid  (displace_valid),
     .displace_queue  (displace_queue),
     .wire_time       (wire_time),
-    .wire_back       (wire_back),
     .wire_step       (wire_step),
     .wire_ahead      (wire_ahead),
     .wire_far        (wire_far),

@@ -3,7 +3,6 @@
 // ----------------------------------------------------------------
 module txe_gate
   import txe_pkg::WALK_STEP_NS;
-  import txe_pkg::RETIRE_AHEAD_NS;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -14,11 +13,10 @@ module txe_gate
 
   // Wire time and the earliest start the heads are judged at
   input  logic [63:0]                  wire_time,
-  input  logic [64:0]                  wire_back,
   input  logic [63:0]                  wire_step,
   input  logic [63:0]                  wire_ahead,
   input  logic [63:0]                  wire_far,
-  input  logic [63:0]                  fit_time,
+  input  logic [63:0]                  open_time,
 
   // Administrative values
   input  logic                         gate_enable,
@@ -81,6 +79,7 @@ module txe_gate
     WALK_RESYNC,
     WALK_RESYNC_DIV,
     WALK_IDLE,
+    WALK_SEEK,
     WALK_READ,
     WALK_WAIT,
     WALK_SEGMENT,
@@ -344,6 +343,13 @@ module txe_gate
   logic [63:0] wire_last;
   logic        stepped_back;
   logic        cycle_moved;
+  logic [7:0]  seek_addr;
+  logic [1:0]  seek_fill;
+  logic        seek_state;
+  logic        seek_ready;
+  logic        seek_cycle_end;
+  logic        seek_step;
+  logic        seek_wrap;
   // Gate bits of queues that do not exist are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  segment_gates;
@@ -409,10 +415,10 @@ module txe_gate
   assign walk_time     = front_pos;
   assign last_entry    = ({1'b0, entry_index} == (oper_length - 9'd1));
   assign next_index    = last_entry ? 8'd0 : (entry_index + 8'd1);
-  // A walk that has reached W and falls more than the slip behind it was
-  // passed by a step forward of W. W less the slip, with its borrow,
-  // stands for front_pos plus the slip.
-  assign front_behind  = !wire_back[64] && (front_pos < wire_back[63:0]);
+  // A walk that has reached W and falls behind it again was passed by a
+  // step forward of W, or by a run of entries too short to walk, and the
+  // seek after a resync passes them faster
+  assign front_behind  = front_pos < wire_time;
   assign walk_behind   = walk_caught && front_behind;
   // The walk never runs more than one step past its look-ahead, so being
   // further ahead means W went back by more than a step
@@ -426,6 +432,15 @@ module txe_gate
   assign segment_nonempty = (segment_end != walk_pos);
   assign emit_state    = (walk_state == WALK_EMIT);
   assign idle_state    = (walk_state == WALK_IDLE);
+  assign seek_state    = (walk_state == WALK_SEEK);
+
+  // After a resync the entries that end before W are passed one a cycle,
+  // with a read issued in every cycle and taken two cycles later. A cycle
+  // that ends before W is left for the next, and the reads start again.
+  assign seek_ready     = seek_state && (seek_fill == 2'd2);
+  assign seek_cycle_end = last_entry || (cycle_end <= entry_end);
+  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= wire_time);
+  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= wire_time);
   assign emit          = emit_state;
   // A walk again that reaches a change time stops at the front, and the
   // change is taken only once no queue has windows to find in the old
@@ -460,12 +475,13 @@ module txe_gate
   // The gates leave out change_passed and the compares of resync_needed,
   // which are 64 bits deep, and the banks hold in those cycles.
   assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_divided;
-  assign position_load = walk_restart || emit_state || jump_state;
-  assign front_load    = walk_restart || emit_state;
-  assign cycle_load    = walk_restart || jump_state || (emit_state && (hit_change || hit_cycle));
-  assign entry_load    = walk_restart || jump_state || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign index_load    = (walk_state == WALK_RESYNC) || jump_state || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign read_load     = (walk_state == WALK_WAIT) || (emit_state && (hit_cycle || hit_entry));
+  assign position_load = walk_restart || emit_state || jump_state || seek_state;
+  assign front_load    = walk_restart || emit_state || seek_state;
+  assign cycle_load    = walk_restart || jump_state || seek_state || (emit_state && (hit_change || hit_cycle));
+  assign entry_load    = walk_restart || jump_state || seek_state || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign index_load    = (walk_state == WALK_RESYNC) || jump_state || seek_state ||
+                         (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign read_load     = (walk_state == WALK_WAIT) || seek_state || (emit_state && (hit_cycle || hit_entry));
   assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
   assign resync_load   = (walk_state == WALK_RESYNC);
@@ -477,6 +493,8 @@ module txe_gate
       walk_state   <= WALK_RESYNC;
       cycle_end    <= '0;
       cycle_moved  <= 1'b0;
+      seek_addr    <= '0;
+      seek_fill    <= '0;
       change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
       wire_last    <= '0;
@@ -489,6 +507,19 @@ module txe_gate
       cycle_moved <= cycle_load;
       wire_last   <= wire_time;
       at_front    <= walk_pos >= front_pos;
+
+      if (seek_wrap) begin
+        seek_addr <= '0;
+        seek_fill <= '0;
+      end else if (seek_state) begin
+        seek_addr <= seek_addr + 8'd1;
+        if (seek_fill != 2'd2) begin
+          seek_fill <= seek_fill + 2'd1;
+        end
+      end else begin
+        seek_addr <= '0;
+        seek_fill <= '0;
+      end
 
       // Any step back of W can bring back windows that were retired
       if (walk_state == WALK_RESYNC) begin
@@ -526,9 +557,17 @@ module txe_gate
           end
         end
 
+        // A pending change is left to the walk, which stops at its time
         WALK_RESYNC_DIV: begin
           if (div_done && div_owner_walk) begin
-            walk_state <= WALK_IDLE;
+            walk_state <= pend_valid ? WALK_IDLE : WALK_SEEK;
+          end
+        end
+
+        // The entry that holds W is read again for the walk
+        WALK_SEEK: begin
+          if (seek_ready && !seek_step && !seek_wrap) begin
+            walk_state <= WALK_READ;
           end
         end
 
@@ -666,6 +705,10 @@ module txe_gate
       walk_pos <= snap_pos;
     end else if (do_restore || (emit && redo_cut)) begin
       walk_pos <= front_pos;
+    end else if (seek_wrap) begin
+      walk_pos <= cycle_end;
+    end else if (seek_step) begin
+      walk_pos <= entry_end;
     end else if (emit) begin
       walk_pos <= segment_end;
     end
@@ -686,6 +729,10 @@ module txe_gate
       front_pos <= wire_time;
     end else if (resync_divided) begin
       front_pos <= resync_start;
+    end else if (seek_wrap) begin
+      front_pos <= cycle_end;
+    end else if (seek_step) begin
+      front_pos <= entry_end;
     end else if (emit && reach_front && !redo_cut) begin
       front_pos <= segment_end;
     end
@@ -710,6 +757,8 @@ module txe_gate
       cycle_start <= snap_cycle;
     end else if (do_restore) begin
       cycle_start <= saved_cycle;
+    end else if (seek_wrap) begin
+      cycle_start <= cycle_end;
     end else if (take_change) begin
       cycle_start <= pend_time;
     end else if (emit && hit_cycle) begin
@@ -736,6 +785,10 @@ module txe_gate
       entry_start <= snap_pos;
     end else if (do_restore) begin
       entry_start <= saved_entry;
+    end else if (seek_wrap) begin
+      entry_start <= cycle_end;
+    end else if (seek_step) begin
+      entry_start <= entry_end;
     end else if (take_change) begin
       entry_start <= pend_time;
     end else if (emit && hit_cycle) begin
@@ -762,14 +815,15 @@ module txe_gate
       entry_index <= snap_index;
     end else if (do_restore) begin
       entry_index <= saved_index;
-    end else if (take_change || (emit && hit_cycle)) begin
+    end else if (seek_wrap || take_change || (emit && hit_cycle)) begin
       entry_index <= '0;
-    end else if (emit && hit_entry) begin
+    end else if (seek_step || (emit && hit_entry)) begin
       entry_index <= entry_index + 8'd1;
     end
   end
 
-  // Entry read, from WALK_READ or from the read ahead in WALK_SEGMENT
+  // Entry read, from WALK_READ, from the seek, or from the read ahead in
+  // WALK_SEGMENT
   txe_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_load),
@@ -973,20 +1027,10 @@ module txe_gate
   // its segments, until it is back at the front
   assign update_ok = ~lost & ({NUM_QUEUES{!redo || at_front}} | redo_set);
 
-  // A window that closes less than 269 ns (the shortest D) after fit_time
-  // serves no frame. It is retired 256 ns early, so that the window after
-  // it is seen in time where the two meet at a change time. The sum is a
-  // cycle old, which the 13 ns left over covers.
-  logic [63:0] retire_time;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      retire_time <= '0;
-    end else begin
-      retire_time <= fit_time + RETIRE_AHEAD_NS;
-    end
-  end
-
+  // A window is retired once it closes by open_time, 26 ns past the
+  // earliest start, where it can serve no frame (the shortest D is 269 ns).
+  // Retiring it there rather than at the earliest start lets the window
+  // after it be seen in time where the two meet at a change time.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_window
     logic [1:0][63:0] win_open;
     logic [1:0][63:0] win_close;
@@ -1014,7 +1058,7 @@ module txe_gate
     assign need_push     = segment_nonempty && opens && update_ok[q];
     assign queue_full[q] = (win_count == 2'd2);
     assign lost_new[q]   = emit && need_push && queue_full[q];
-    assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= retire_time);
+    assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= open_time);
     assign count_after_pop = win_count - {1'b0, pop};
     // An open window of a queue that the walk goes again for ends no
     // earlier than walk_pos, which the outputs do not carry
@@ -1049,7 +1093,7 @@ module txe_gate
     end
 
     // The first window moves on a pop, which waits on a 64-bit compare
-    // with retire_time, so its gate opens whenever that window is closed. A
+    // with open_time, so its gate opens whenever that window is closed. A
     // window is never opened into a full pair, which marks the queue lost.
     // A count of three never occurs, but its term keeps the enable true in
     // every state where the bank loads, so that the bank can be proved
@@ -1379,7 +1423,7 @@ module txe_gate
   logic copy_read;
   logic copy_write;
 
-  assign walk_read  = (walk_state == WALK_READ) || ((walk_state == WALK_SEGMENT) && oper_active);
+  assign walk_read  = (walk_state == WALK_READ) || seek_state || ((walk_state == WALK_SEGMENT) && oper_active);
   assign copy_read  = (copy_state == COPY_READ) && !walk_read;
   assign copy_write = (copy_state == COPY_WRITE);
 
@@ -1388,7 +1432,8 @@ module txe_gate
       if (oper_sel == 1'(m)) begin
         ram_cs[m]    = walk_read || copy_read;
         ram_we[m]    = 1'b0;
-        ram_addr[m]  = (walk_state == WALK_READ) ? entry_index : (walk_read ? next_index : copy_index);
+        ram_addr[m]  = (walk_state == WALK_READ) ? entry_index :
+                       seek_state ? seek_addr : (walk_read ? next_index : copy_index);
         ram_wdata[m] = '0;
       end else begin
         ram_cs[m]    = copy_write || list_wr_valid;

@@ -27,8 +27,6 @@ package txe_pkg;
 
   localparam logic [63:0] WALK_AHEAD_NS   = 64'd8192;
   localparam logic [63:0] WALK_STEP_NS    = 64'd4096;
-  localparam logic [63:0] WALK_SLIP_NS    = 64'd4096;
-  localparam logic [63:0] RETIRE_AHEAD_NS = 64'd256;
 
   // ================================================================
   // Status record kinds

@@ -8,7 +8,6 @@ module txe_release
   import txe_pkg::DISPLACE_NS;
   import txe_pkg::WALK_AHEAD_NS;
   import txe_pkg::WALK_STEP_NS;
-  import txe_pkg::WALK_SLIP_NS;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -38,7 +37,6 @@ module txe_release
 
   // Wire times
   output logic [63:0]            wire_time,
-  output logic [64:0]            wire_back,
   output logic [63:0]            wire_step,
   output logic [63:0]            wire_ahead,
   output logic [63:0]            wire_far,
@@ -79,24 +77,19 @@ module txe_release
   // each walk sum equal those of wire_time. Only the upper bits are
   // registered, and the low bits are taken from wire_time.
   localparam int          WALK_LOW    = 12;
-  localparam logic [64:0] BACK_START  = 65'd0 - {1'b0, WALK_SLIP_NS};
   localparam logic [63:0] WALK_FAR_NS = WALK_AHEAD_NS + WALK_STEP_NS;
 
-  logic [64:WALK_LOW]  back_next;
   logic [63:WALK_LOW]  step_next;
   logic [63:WALK_LOW]  ahead_next;
   logic [63:WALK_LOW]  far_next;
-  logic [64:WALK_LOW]  back_upper;
   logic [63:WALK_LOW]  step_upper;
   logic [63:WALK_LOW]  ahead_upper;
   logic [63:WALK_LOW]  far_upper;
 
-  assign back_next  = {1'b0, wire_next[63:WALK_LOW]} - {1'b0, WALK_SLIP_NS[63:WALK_LOW]};
   assign step_next  = wire_next[63:WALK_LOW] + WALK_STEP_NS[63:WALK_LOW];
   assign ahead_next = wire_next[63:WALK_LOW] + WALK_AHEAD_NS[63:WALK_LOW];
   assign far_next   = wire_next[63:WALK_LOW] + WALK_FAR_NS[63:WALK_LOW];
 
-  assign wire_back  = {back_upper,  wire_time[WALK_LOW-1:0]};
   assign wire_step  = {step_upper,  wire_time[WALK_LOW-1:0]};
   assign wire_ahead = {ahead_upper, wire_time[WALK_LOW-1:0]};
   assign wire_far   = {far_upper,   wire_time[WALK_LOW-1:0]};
@@ -106,7 +99,6 @@ module txe_release
     if (!rst_n) begin
       ptp_sample  <= '0;
       wire_time   <= '0;
-      back_upper  <= BACK_START[64:WALK_LOW];
       step_upper  <= WALK_STEP_NS[63:WALK_LOW];
       ahead_upper <= WALK_AHEAD_NS[63:WALK_LOW];
       far_upper   <= WALK_FAR_NS[63:WALK_LOW];
@@ -114,7 +106,6 @@ module txe_release
     end else begin
       ptp_sample  <= ptp_time;
       wire_time   <= wire_next;
-      back_upper  <= back_next;
       step_upper  <= step_next;
       ahead_upper <= ahead_next;
       far_upper   <= far_next;
