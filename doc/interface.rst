@@ -262,8 +262,10 @@ runs past the time of a pending config change. A queue whose gate is open in
 every entry, with no change pending, has a window without end.
 
 The entries of an operational list must average at least 77 ns over the
-cycle, entries of no time included, because the engine takes about that long
-to step through one entry.
+cycle, entries of no time included. The engine steps through an entry in
+38.4 ns and needs the rest of that time to build its look-ahead and to walk
+again for queues whose windows come faster than it stores them
+(specification, section 3).
 
 7.3 Config change
 -----------------
@@ -300,7 +302,12 @@ ptp_time must count whole nanoseconds and advance by 12.8 ns per cycle on
 average. A jump of ptp_time (a PTP step) or a write of MAC_OFFSET moves the
 wire time at once, for loaded heads too, and the gates follow the new wire
 time. Until the gate unit has found the new place in the cycle, no frame of a
-queue with gates in use is released.
+queue with gates in use is released. This takes up to 75 clk_tx cycles (140
+while a change time is being computed), then one cycle for each list entry
+from the start of the cycle that holds W up to W, and a frame that starts at
+s can be released once the gate unit has gone on from W to s + D at 3 cycles
+per entry. A step forward that leaves W short of the gate unit's look-ahead
+needs no new place.
 
 8.2 Launch time and duration
 ----------------------------

@@ -127,14 +127,34 @@ to start at the window's opening, and the release compare on S makes the
 final decision.
 
 The gate walk runs up to 8,192 ns ahead of W and gives each queue the opening
-and close of its present or next window. It takes about 6 clk_tx cycles
-(76.8 ns) per list entry, so it keeps up with W only while the entries average
-at least 77 ns, which is the limit that the interface specification
-(section 7.2) sets for software. The walk finds its place in the cycle again
-from W (a resync) when W moves back behind it, after a PTP step backwards or a
-smaller MAC_OFFSET, and when W runs far ahead of it. A resync, and a config
-change whose base time has passed, need a division by the cycle time, which a
-shared divider makes in about 65 cycles.
+and close of its present or next window. It takes 3 clk_tx cycles (38.4 ns)
+per list entry, and per step of at most 4,096 ns within a longer entry, so it
+runs at least twice as fast as W while the entries average at least 77 ns,
+which is the limit that the interface specification (section 7.2) sets for
+software.
+
+Each queue stores two windows. A queue that needs a third is marked lost and
+the walk goes on, so that the other queues' open windows still get their
+close. Once a lost queue has room again, the walk goes back to the first
+window that was missed and walks again for the lost queues alone, until they
+are full again or it is back at its front. Meanwhile the other queues take
+the front as the close of an open window, and an open window of a queue that
+is walked again is held back from the heads. A change time is passed only
+while no queue is lost, and the walk waits there until then, because every
+window ends at it anyway. At the change time each open window is closed and
+the new list's windows open. A window is retired once it closes no later
+than E + 26 ns, where it can serve no frame, so that the window after it is
+seen in time.
+
+The walk finds its place in the cycle again from W (a resync) when W moves
+back by any amount, after a PTP step backwards or a smaller MAC_OFFSET, when
+W passes the front of the walk after a step forward, and when a change time
+lies behind the front. A resync, and a config change whose base time has
+passed, need a division by the cycle time, which a shared divider makes in
+about 65 cycles. The walk then passes the entries that end before W at one a
+cycle (a seek), reads the entry that holds W and walks on from there. The
+time that this takes after a step is given in the interface specification
+(section 8.1).
 
 The tree orders by T alone, with ties going to the higher queue number. A
 change of MAC_OFFSET therefore acts on loaded heads at once, and a launch time
