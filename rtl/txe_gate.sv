@@ -78,6 +78,7 @@ module txe_gate
   typedef enum logic [3:0] {
     WALK_RESYNC,
     WALK_RESYNC_DIV,
+    WALK_RESYNC_SET,
     WALK_IDLE,
     WALK_SEEK,
     WALK_READ,
@@ -244,7 +245,7 @@ module txe_gate
 
   // A start needs the walk in resync with a list, or a change waiting for
   // its time. The compares that div_start adds stay inside the banks.
-  assign divisor_load = !div_busy && (((walk_state == WALK_RESYNC) && oper_active) || pend_waiting);
+  assign divisor_load = !div_busy && (((walk_state == WALK_RESYNC_DIV) && !div_done) || pend_waiting);
   assign div_load     = div_busy || divisor_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,8 +341,10 @@ module txe_gate
   logic        change_passed;
   logic        change_behind;
   logic        resync_needed;
-  logic [63:0] wire_last;
+  logic [63:0] step_last;
+
   logic        stepped_back;
+  logic        jumped;
   logic        cycle_moved;
   logic [7:0]  seek_addr;
   logic [1:0]  seek_fill;
@@ -363,7 +366,10 @@ module txe_gate
   logic [63:0] walk_step;
   logic        resync_idle;
   logic        resync_divided;
+  logic        resync_set;
   logic [63:0] resync_start;
+  logic [31:0] resync_back;
+  logic [31:0] resync_back_next;
   logic        walk_restart;
   logic        emit_state;
   logic        idle_state;
@@ -415,11 +421,12 @@ module txe_gate
   assign walk_time     = front_pos;
   assign last_entry    = ({1'b0, entry_index} == (oper_length - 9'd1));
   assign next_index    = last_entry ? 8'd0 : (entry_index + 8'd1);
-  // A walk that has reached W and falls behind it again was passed by a
-  // step forward of W, or by a run of entries too short to walk, and the
-  // seek after a resync passes them faster
+  // A walk that falls behind W was passed by a step forward of W, or by a
+  // run of entries too short to walk, and the seek after a resync passes
+  // them faster. Right after a restart the front is behind W until the
+  // walk reaches it, which is no cause unless W jumped meanwhile.
   assign front_behind  = front_pos < wire_time;
-  assign walk_behind   = walk_caught && front_behind;
+  assign walk_behind   = front_behind && (walk_caught || jumped);
   // The walk never runs more than one step past its look-ahead, so being
   // further ahead means W went back by more than a step
   assign walk_ahead    = front_pos > wire_far;
@@ -453,6 +460,7 @@ module txe_gate
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
   assign resync_divided = (walk_state == WALK_RESYNC_DIV) && div_done && div_owner_walk;
+  assign resync_set     = (walk_state == WALK_RESYNC_SET);
 
   // Walk again from the first missed window once a queue that missed one
   // has room, and go back to the front once every such queue is full again
@@ -462,19 +470,21 @@ module txe_gate
   assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
   assign do_restore     = idle_state && !resync_needed && restore_wanted;
 
+  // The cycle start lies resync_back before the kept W: the remainder
+  // after the base, the rest of the cycle before it
   always_comb begin
-    if (!resync_before_base) begin
-      resync_start = resync_time - {32'd0, div_rem};
-    end else if (div_rem == 32'd0) begin
-      resync_start = resync_time;
+    if (!resync_before_base || (div_rem == 32'd0)) begin
+      resync_back_next = div_rem;
     end else begin
-      resync_start = resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
+      resync_back_next = oper_cycle - div_rem;
     end
   end
 
+  assign resync_start = resync_time - {32'd0, resync_back};
+
   // The gates leave out change_passed and the compares of resync_needed,
   // which are 64 bits deep, and the banks hold in those cycles.
-  assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_divided;
+  assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_set;
   assign position_load = walk_restart || emit_state || jump_state || seek_state;
   assign front_load    = walk_restart || emit_state || seek_state;
   assign cycle_load    = walk_restart || jump_state || seek_state || (emit_state && (hit_change || hit_cycle));
@@ -484,7 +494,7 @@ module txe_gate
   assign read_load     = (walk_state == WALK_WAIT) || seek_state || (emit_state && (hit_cycle || hit_entry));
   assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
-  assign resync_load   = (walk_state == WALK_RESYNC);
+  assign resync_load   = (walk_state == WALK_RESYNC) || resync_divided;
   assign snap_load     = emit_state && !snap_valid;
 
   // State
@@ -497,15 +507,18 @@ module txe_gate
       seek_fill    <= '0;
       change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
-      wire_last    <= '0;
+      step_last    <= '0;
+
       stepped_back <= 1'b0;
+      jumped       <= 1'b0;
       walk_caught  <= 1'b0;
       at_front     <= 1'b0;
     end else begin
       // A segment is computed one cycle after any move of cycle_start
       cycle_end   <= cycle_start + {32'd0, oper_cycle};
       cycle_moved <= cycle_load;
-      wire_last   <= wire_time;
+      step_last   <= wire_step;
+
       at_front    <= walk_pos >= front_pos;
 
       if (seek_wrap) begin
@@ -521,11 +534,19 @@ module txe_gate
         seek_fill <= '0;
       end
 
-      // Any step back of W can bring back windows that were retired
+      // Any step back of W can bring back windows that were retired. A
+      // jump forward of more than a step, W valid again after a reset
+      // among them, counts for the walk's place.
       if (walk_state == WALK_RESYNC) begin
         stepped_back <= 1'b0;
-      end else if (wire_time < wire_last) begin
-        stepped_back <= 1'b1;
+        jumped       <= 1'b0;
+      end else begin
+        if (wire_step < step_last) begin
+          stepped_back <= 1'b1;
+        end
+        if (wire_time > step_last) begin
+          jumped <= 1'b1;
+        end
       end
 
       // Windows open at a change time end there, and the new list's open
@@ -537,7 +558,7 @@ module txe_gate
       end
 
       // The front is caught up once it reaches W after the restart
-      if ((walk_state == WALK_RESYNC) || (walk_state == WALK_RESYNC_DIV)) begin
+      if ((walk_state == WALK_RESYNC) || (walk_state == WALK_RESYNC_DIV) || resync_set) begin
         walk_caught <= 1'b0;
       end else if (!front_behind) begin
         walk_caught <= 1'b1;
@@ -557,16 +578,23 @@ module txe_gate
           end
         end
 
-        // A pending change is left to the walk, which stops at its time
         WALK_RESYNC_DIV: begin
           if (div_done && div_owner_walk) begin
-            walk_state <= pend_valid ? WALK_IDLE : WALK_SEEK;
+            walk_state <= WALK_RESYNC_SET;
           end
+        end
+
+        // The cycle start is taken here. A pending change is left to the
+        // walk, which stops at its time.
+        WALK_RESYNC_SET: begin
+          walk_state <= pend_valid ? WALK_IDLE : WALK_SEEK;
         end
 
         // The entry that holds W is read again for the walk
         WALK_SEEK: begin
-          if (seek_ready && !seek_step && !seek_wrap) begin
+          if (stepped_back || jumped) begin
+            walk_state <= WALK_RESYNC;
+          end else if (seek_ready && !seek_step && !seek_wrap) begin
             walk_state <= WALK_READ;
           end
         end
@@ -699,7 +727,7 @@ module txe_gate
       walk_pos <= '0;
     end else if (resync_idle) begin
       walk_pos <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       walk_pos <= resync_start;
     end else if (do_rewind) begin
       walk_pos <= snap_pos;
@@ -727,7 +755,7 @@ module txe_gate
       front_pos <= '0;
     end else if (resync_idle) begin
       front_pos <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       front_pos <= resync_start;
     end else if (seek_wrap) begin
       front_pos <= cycle_end;
@@ -751,7 +779,7 @@ module txe_gate
       cycle_start <= '0;
     end else if (resync_idle) begin
       cycle_start <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       cycle_start <= resync_start;
     end else if (do_rewind) begin
       cycle_start <= snap_cycle;
@@ -779,7 +807,7 @@ module txe_gate
       entry_start <= '0;
     end else if (resync_idle) begin
       entry_start <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       entry_start <= resync_start;
     end else if (do_rewind) begin
       entry_start <= snap_pos;
@@ -903,7 +931,7 @@ module txe_gate
     end
   end
 
-  // Resync time and its side of the base
+  // Resync time and its side of the base, then the way back to its cycle start
   txe_clock_gate u_resync_gate (
     .clk         (clk),
     .enable      (resync_load),
@@ -915,11 +943,12 @@ module txe_gate
     if (!rst_n) begin
       resync_time        <= '0;
       resync_before_base <= 1'b0;
+      resync_back        <= '0;
+    end else if (resync_divided) begin
+      resync_back <= resync_back_next;
     end else begin
-      resync_time <= wire_time;
-      if (!change_passed && oper_active && !div_busy && !div_owner_pend_start) begin
-        resync_before_base <= wire_time < oper_base;
-      end
+      resync_time        <= wire_time;
+      resync_before_base <= wire_time < oper_base;
     end
   end
 
@@ -939,13 +968,14 @@ module txe_gate
     div_start       = 1'b0;
     div_dividend_in = '0;
     div_divisor_in  = oper_cycle;
-    if ((walk_state == WALK_RESYNC) && !change_passed && oper_active && !div_busy && !div_owner_pend_start) begin
+    // The walk divides the W that WALK_RESYNC kept, a cycle later
+    if ((walk_state == WALK_RESYNC_DIV) && !div_busy && !div_done) begin
       div_start       = 1'b1;
       div_divisor_in  = oper_cycle;
-      if (wire_time < oper_base) begin
-        div_dividend_in = oper_base - wire_time;
+      if (resync_before_base) begin
+        div_dividend_in = oper_base - resync_time;
       end else begin
-        div_dividend_in = wire_time - oper_base;
+        div_dividend_in = resync_time - oper_base;
       end
     end else if (div_owner_pend_start) begin
       div_start       = 1'b1;
