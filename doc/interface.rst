@@ -304,10 +304,10 @@ wire time at once, for loaded heads too, and the gates follow the new wire
 time. Until the gate unit has found the new place in the cycle, no frame of a
 queue with gates in use is released. This takes up to 75 clk_tx cycles (140
 while a change time is being computed), then one cycle for each list entry
-from the start of the cycle that holds W up to W, and a frame that starts at
-s can be released once the gate unit has gone on from W to s + D at 3 cycles
-per entry. A step forward that leaves W short of the gate unit's look-ahead
-needs no new place.
+from the start of the cycle that held W at the step up to W, and 3 cycles for
+each cycle end on the way. A frame that starts at s can then be released once
+the gate unit has gone on to s + D, at 3 cycles per entry. A step forward that
+leaves W short of the gate unit's look-ahead needs no new place.
 
 8.2 Launch time and duration
 ----------------------------
