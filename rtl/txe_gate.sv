@@ -13,11 +13,10 @@ module txe_gate
 
   // Wire time and the earliest start the heads are judged at
   input  logic [63:0]                  wire_time,
-  input  logic [64:0]                  wire_back,
   input  logic [63:0]                  wire_step,
   input  logic [63:0]                  wire_ahead,
   input  logic [63:0]                  wire_far,
-  input  logic [63:0]                  fit_time,
+  input  logic [63:0]                  open_time,
 
   // Administrative values
   input  logic                         gate_enable,
@@ -79,11 +78,11 @@ module txe_gate
   typedef enum logic [3:0] {
     WALK_RESYNC,
     WALK_RESYNC_DIV,
+    WALK_RESYNC_SET,
     WALK_IDLE,
+    WALK_SEEK,
     WALK_READ,
     WALK_WAIT,
-    WALK_END,
-    WALK_MIN,
     WALK_SEGMENT,
     WALK_EMIT
   } walk_state_t;
@@ -246,7 +245,7 @@ module txe_gate
 
   // A start needs the walk in resync with a list, or a change waiting for
   // its time. The compares that div_start adds stay inside the banks.
-  assign divisor_load = !div_busy && (((walk_state == WALK_RESYNC) && oper_active) || pend_waiting);
+  assign divisor_load = !div_busy && (((walk_state == WALK_RESYNC_DIV) && !div_done) || pend_waiting);
   assign div_load     = div_busy || divisor_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -314,10 +313,12 @@ module txe_gate
 
   logic        div_owner_pend_start;
   logic [63:0] walk_pos;
+  logic [63:0] front_pos;
   logic [63:0] cycle_start;
   logic [63:0] cycle_end;
   logic [63:0] entry_start;
   logic [7:0]  entry_index;
+  logic [7:0]  next_index;
   logic        entry_loaded;
   logic [7:0]  entry_gates;
   logic [23:0] entry_interval;
@@ -333,94 +334,235 @@ module txe_gate
   logic [63:0] resync_time;
   logic        resync_before_base;
   logic        walk_behind;
+  logic        front_behind;
+  logic        walk_caught;
   logic        walk_ahead;
   logic        walk_room;
   logic        change_passed;
-  logic        stall;
+  logic        change_behind;
+  logic        resync_needed;
+  logic [63:0] step_last;
+
+  logic        stepped_back;
+  logic        jumped;
+  logic        cycle_moved;
+  logic [7:0]  seek_addr;
+  logic [1:0]  seek_fill;
+  logic        seek_state;
+  logic        seek_ready;
+  logic        seek_cycle_end;
+  logic        seek_step;
+  logic        seek_wrap;
   // Gate bits of queues that do not exist are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  segment_gates;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        segment_nonempty;
   logic        emit;
+  logic        redo_cut;
+  logic        take_change;
+  logic        change_cut;
   logic        last_entry;
   logic [63:0] walk_step;
   logic        resync_idle;
   logic        resync_divided;
+  logic        resync_set;
   logic [63:0] resync_start;
+  logic [31:0] resync_back;
+  logic [31:0] resync_back_next;
   logic        walk_restart;
   logic        emit_state;
+  logic        idle_state;
+  logic        walk_read;
+  logic        rewind_wanted;
+  logic        restore_wanted;
+  logic        jump_state;
+  logic        do_rewind;
+  logic        do_restore;
   logic        position_load;
+  logic        front_load;
   logic        cycle_load;
   logic        entry_load;
   logic        index_load;
   logic        read_load;
-  logic        end_load;
   logic        min_load;
   logic        segment_load;
   logic        resync_load;
+  logic        snap_load;
   logic        position_clock;
+  logic        front_clock;
   logic        cycle_clock;
   logic        entry_clock;
   logic        index_clock;
   logic        read_clock;
-  logic        end_clock;
   logic        min_clock;
   logic        segment_clock;
   logic        resync_clock;
+  logic        snap_clock;
+  logic        saved_clock;
 
-  assign walk_time     = walk_pos;
+  // Queues that missed a window, and the place to walk again from
+  logic [NUM_QUEUES-1:0] lost;
+  logic [NUM_QUEUES-1:0] lost_new;
+  logic [NUM_QUEUES-1:0] redo_set;
+  logic [NUM_QUEUES-1:0] queue_full;
+  logic [NUM_QUEUES-1:0] update_ok;
+  logic        redo;
+  logic        at_front;
+  logic        reach_front;
+  logic        snap_valid;
+  logic [63:0] snap_pos;
+  logic [63:0] snap_cycle;
+  logic [7:0]  snap_index;
+  logic [63:0] saved_entry;
+  logic [63:0] saved_cycle;
+  logic [7:0]  saved_index;
+
+  assign walk_time     = front_pos;
   assign last_entry    = ({1'b0, entry_index} == (oper_length - 9'd1));
-  // W less the slip, with its borrow, stands for walk_pos plus the slip
-  assign walk_behind   = !wire_back[64] && (walk_pos < wire_back[63:0]);
+  assign next_index    = last_entry ? 8'd0 : (entry_index + 8'd1);
+  // A walk that falls behind W was passed by a step forward of W, or by a
+  // run of entries too short to walk, and the seek after a resync passes
+  // them faster. Right after a restart the front is behind W until the
+  // walk reaches it, which is no cause unless W jumped meanwhile.
+  assign front_behind  = front_pos < wire_time;
+  assign walk_behind   = front_behind && (walk_caught || jumped);
   // The walk never runs more than one step past its look-ahead, so being
-  // further ahead means W went back (a PTP step or a smaller MAC_OFFSET)
-  assign walk_ahead    = walk_pos > wire_far;
+  // further ahead means W went back by more than a step
+  assign walk_ahead    = front_pos > wire_far;
   assign walk_room     = walk_pos < wire_ahead;
   assign change_passed = pend_valid && (pend_time <= wire_time);
+  assign change_behind = pend_valid && (pend_time < front_pos);
+  assign resync_needed = walk_behind || walk_ahead || change_behind || stepped_back;
   assign walk_step     = walk_pos + WALK_STEP_NS;
   assign segment_gates = oper_active ? entry_gates : 8'hFF;
   assign segment_nonempty = (segment_end != walk_pos);
-  assign emit          = (walk_state == WALK_EMIT) && !stall;
-  assign do_swap       = (emit && hit_change) || ((walk_state == WALK_RESYNC) && change_passed);
+  assign emit_state    = (walk_state == WALK_EMIT);
+  assign idle_state    = (walk_state == WALK_IDLE);
+  assign seek_state    = (walk_state == WALK_SEEK);
+
+  // After a resync the entries that end before W are passed one a cycle,
+  // with a read issued in every cycle and taken two cycles later. A cycle
+  // that ends before W is left for the next, and the reads start again.
+  assign seek_ready     = seek_state && (seek_fill == 2'd2);
+  assign seek_cycle_end = last_entry || (cycle_end <= entry_end);
+  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= wire_time);
+  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= wire_time);
+  assign emit          = emit_state;
+  // A walk again that reaches a change time stops at the front, and the
+  // change is taken only once no queue has windows to find in the old
+  // list. Until then the walk waits at the change time, where every
+  // window ends anyway.
+  assign redo_cut      = redo && !at_front && hit_change;
+  assign reach_front   = !redo || redo_cut || (segment_end >= front_pos);
+  assign take_change   = emit && hit_change && !redo_cut && !snap_valid;
+  assign do_swap       = take_change || ((walk_state == WALK_RESYNC) && change_passed);
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
   assign resync_divided = (walk_state == WALK_RESYNC_DIV) && div_done && div_owner_walk;
+  assign resync_set     = (walk_state == WALK_RESYNC_SET);
 
+  // Walk again from the first missed window once a queue that missed one
+  // has room, and go back to the front once every such queue is full again
+  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full);
+  assign restore_wanted = redo && ((redo_set & ~lost) == '0);
+  assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
+  assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
+  assign do_restore     = idle_state && !resync_needed && restore_wanted;
+
+  // The cycle start lies resync_back before the kept W: the remainder
+  // after the base, the rest of the cycle before it
   always_comb begin
-    if (!resync_before_base) begin
-      resync_start = resync_time - {32'd0, div_rem};
-    end else if (div_rem == 32'd0) begin
-      resync_start = resync_time;
+    if (!resync_before_base || (div_rem == 32'd0)) begin
+      resync_back_next = div_rem;
     end else begin
-      resync_start = resync_time + {32'd0, div_rem} - {32'd0, oper_cycle};
+      resync_back_next = oper_cycle - div_rem;
     end
   end
 
-  // The position and start gates leave out change_passed and stall,
-  // which wait on 64-bit compares, and the banks hold in those cycles.
-  assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_divided;
-  assign emit_state    = (walk_state == WALK_EMIT);
-  assign position_load = walk_restart || emit_state;
-  assign cycle_load    = walk_restart || (emit_state && (hit_change || hit_cycle));
-  assign entry_load    = walk_restart || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign index_load    = (walk_state == WALK_RESYNC) || (emit_state && (hit_change || hit_cycle || hit_entry));
-  assign read_load     = (walk_state == WALK_WAIT);
-  assign end_load      = (walk_state == WALK_END);
-  assign min_load      = (walk_state == WALK_MIN);
+  assign resync_start = resync_time - {32'd0, resync_back};
+
+  // The gates leave out change_passed and the compares of resync_needed,
+  // which are 64 bits deep, and the banks hold in those cycles.
+  assign walk_restart  = ((walk_state == WALK_RESYNC) && !oper_active) || resync_set;
+  assign position_load = walk_restart || emit_state || jump_state || seek_state;
+  assign front_load    = walk_restart || emit_state || seek_state;
+  assign cycle_load    = walk_restart || jump_state || seek_state || (emit_state && (hit_change || hit_cycle));
+  assign entry_load    = walk_restart || jump_state || seek_state || (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign index_load    = (walk_state == WALK_RESYNC) || jump_state || seek_state ||
+                         (emit_state && (hit_change || hit_cycle || hit_entry));
+  assign read_load     = (walk_state == WALK_WAIT) || seek_state || (emit_state && (hit_cycle || hit_entry));
+  assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
-  assign resync_load   = (walk_state == WALK_RESYNC);
+  assign resync_load   = (walk_state == WALK_RESYNC) || resync_divided;
+  assign snap_load     = emit_state && !snap_valid;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_state   <= WALK_RESYNC;
       cycle_end    <= '0;
+      cycle_moved  <= 1'b0;
+      seek_addr    <= '0;
+      seek_fill    <= '0;
+      change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
+      step_last    <= '0;
+
+      stepped_back <= 1'b0;
+      jumped       <= 1'b0;
+      walk_caught  <= 1'b0;
+      at_front     <= 1'b0;
     end else begin
-      // The walk reaches WALK_END at least one cycle after any move of
-      // cycle_start, so this sum is current wherever it is read
-      cycle_end <= cycle_start + {32'd0, oper_cycle};
+      // A segment is computed one cycle after any move of cycle_start
+      cycle_end   <= cycle_start + {32'd0, oper_cycle};
+      cycle_moved <= cycle_load;
+      step_last   <= wire_step;
+
+      at_front    <= walk_pos >= front_pos;
+
+      if (seek_wrap) begin
+        seek_addr <= '0;
+        seek_fill <= '0;
+      end else if (seek_state) begin
+        seek_addr <= seek_addr + 8'd1;
+        if (seek_fill != 2'd2) begin
+          seek_fill <= seek_fill + 2'd1;
+        end
+      end else begin
+        seek_addr <= '0;
+        seek_fill <= '0;
+      end
+
+      // Any step back of W can bring back windows that were retired. A
+      // jump forward of more than a step, W valid again after a reset
+      // among them, counts for the walk's place.
+      if (walk_state == WALK_RESYNC) begin
+        stepped_back <= 1'b0;
+        jumped       <= 1'b0;
+      end else begin
+        if (wire_step < step_last) begin
+          stepped_back <= 1'b1;
+        end
+        if (wire_time > step_last) begin
+          jumped <= 1'b1;
+        end
+      end
+
+      // Windows open at a change time end there, and the new list's open
+      // afresh at its first segment that takes time
+      if ((walk_state == WALK_RESYNC) || take_change) begin
+        change_cut <= take_change;
+      end else if (emit && segment_nonempty) begin
+        change_cut <= 1'b0;
+      end
+
+      // The front is caught up once it reaches W after the restart
+      if ((walk_state == WALK_RESYNC) || (walk_state == WALK_RESYNC_DIV) || resync_set) begin
+        walk_caught <= 1'b0;
+      end else if (!front_behind) begin
+        walk_caught <= 1'b1;
+      end
 
       case (walk_state)
 
@@ -438,19 +580,36 @@ module txe_gate
 
         WALK_RESYNC_DIV: begin
           if (div_done && div_owner_walk) begin
-            walk_state <= WALK_IDLE;
+            walk_state <= WALK_RESYNC_SET;
           end
         end
 
-        WALK_IDLE: begin
-          if (walk_behind || walk_ahead || (pend_valid && (pend_time < walk_pos))) begin
+        // The cycle start is taken here. A pending change is left to the
+        // walk, which stops at its time.
+        WALK_RESYNC_SET: begin
+          walk_state <= pend_valid ? WALK_IDLE : WALK_SEEK;
+        end
+
+        // The entry that holds W is read again for the walk
+        WALK_SEEK: begin
+          if (stepped_back || jumped) begin
             walk_state <= WALK_RESYNC;
-          end else if (walk_room) begin
-            if (oper_active && !entry_loaded) begin
-              walk_state <= WALK_READ;
-            end else begin
-              walk_state <= WALK_END;
-            end
+          end else if (seek_ready && !seek_step && !seek_wrap) begin
+            walk_state <= WALK_READ;
+          end
+        end
+
+        // Entry end and limits are taken in every cycle of this state
+        WALK_IDLE: begin
+          if (resync_needed) begin
+            walk_state <= WALK_RESYNC;
+          end else if (rewind_wanted || restore_wanted) begin
+            entry_loaded <= 1'b0;
+            walk_state   <= WALK_READ;
+          end else if (oper_active && !entry_loaded) begin
+            walk_state <= WALK_READ;
+          end else if (walk_room && !cycle_moved) begin
+            walk_state <= WALK_SEGMENT;
           end
         end
 
@@ -461,27 +620,18 @@ module txe_gate
 
         WALK_WAIT: begin
           entry_loaded <= 1'b1;
-          walk_state   <= WALK_END;
+          walk_state   <= WALK_IDLE;
         end
 
-        WALK_END: begin
-          walk_state <= WALK_MIN;
-        end
-
-        WALK_MIN: begin
-          walk_state <= WALK_SEGMENT;
-        end
-
+        // The next entry is read here and taken as the segment is emitted
         WALK_SEGMENT: begin
           walk_state <= WALK_EMIT;
         end
 
         WALK_EMIT: begin
-          if (!stall) begin
-            walk_state <= WALK_IDLE;
-            if (hit_change || hit_cycle || hit_entry) begin
-              entry_loaded <= 1'b0;
-            end
+          walk_state <= WALK_IDLE;
+          if (take_change || (hit_cycle && !last_entry)) begin
+            entry_loaded <= 1'b0;
           end
         end
 
@@ -490,6 +640,77 @@ module txe_gate
         end
 
       endcase
+    end
+  end
+
+  // Missed windows and the walk again
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost       <= '0;
+      redo_set   <= '0;
+      redo       <= 1'b0;
+      snap_valid <= 1'b0;
+    end else if (walk_state == WALK_RESYNC) begin
+      lost       <= '0;
+      redo       <= 1'b0;
+      snap_valid <= 1'b0;
+    end else if (do_rewind) begin
+      redo_set   <= lost;
+      lost       <= '0;
+      redo       <= 1'b1;
+      snap_valid <= 1'b0;
+    end else if (do_restore) begin
+      redo       <= 1'b0;
+    end else if (emit) begin
+      lost <= lost | lost_new;
+      if (|lost_new) begin
+        snap_valid <= 1'b1;
+      end
+      if (reach_front) begin
+        redo <= 1'b0;
+      end
+    end
+  end
+
+  // First missed window, where every queue's windows are still known
+  txe_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (snap_load),
+    .test_enable (test_enable),
+    .gclk        (snap_clock)
+  );
+
+  // A window opens only at the start of an entry, so walk_pos is also
+  // the entry start here
+  always_ff @(posedge snap_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_pos   <= '0;
+      snap_cycle <= '0;
+      snap_index <= '0;
+    end else if (emit && (|lost_new)) begin
+      snap_pos   <= walk_pos;
+      snap_cycle <= cycle_start;
+      snap_index <= entry_index;
+    end
+  end
+
+  // Place of the front while the walk goes again
+  txe_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (jump_state),
+    .test_enable (test_enable),
+    .gclk        (saved_clock)
+  );
+
+  always_ff @(posedge saved_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      saved_entry <= '0;
+      saved_cycle <= '0;
+      saved_index <= '0;
+    end else if (do_rewind) begin
+      saved_entry <= entry_start;
+      saved_cycle <= cycle_start;
+      saved_index <= entry_index;
     end
   end
 
@@ -506,10 +727,42 @@ module txe_gate
       walk_pos <= '0;
     end else if (resync_idle) begin
       walk_pos <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       walk_pos <= resync_start;
+    end else if (do_rewind) begin
+      walk_pos <= snap_pos;
+    end else if (do_restore || (emit && redo_cut)) begin
+      walk_pos <= front_pos;
+    end else if (seek_wrap) begin
+      walk_pos <= cycle_end;
+    end else if (seek_step) begin
+      walk_pos <= entry_end;
     end else if (emit) begin
       walk_pos <= segment_end;
+    end
+  end
+
+  // Front of the walk, which every queue outside the walk again has reached
+  txe_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_load),
+    .test_enable (test_enable),
+    .gclk        (front_clock)
+  );
+
+  always_ff @(posedge front_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      front_pos <= '0;
+    end else if (resync_idle) begin
+      front_pos <= wire_time;
+    end else if (resync_set) begin
+      front_pos <= resync_start;
+    end else if (seek_wrap) begin
+      front_pos <= cycle_end;
+    end else if (seek_step) begin
+      front_pos <= entry_end;
+    end else if (emit && reach_front && !redo_cut) begin
+      front_pos <= segment_end;
     end
   end
 
@@ -526,9 +779,15 @@ module txe_gate
       cycle_start <= '0;
     end else if (resync_idle) begin
       cycle_start <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       cycle_start <= resync_start;
-    end else if (emit && hit_change) begin
+    end else if (do_rewind) begin
+      cycle_start <= snap_cycle;
+    end else if (do_restore) begin
+      cycle_start <= saved_cycle;
+    end else if (seek_wrap) begin
+      cycle_start <= cycle_end;
+    end else if (take_change) begin
       cycle_start <= pend_time;
     end else if (emit && hit_cycle) begin
       cycle_start <= cycle_end;
@@ -548,9 +807,17 @@ module txe_gate
       entry_start <= '0;
     end else if (resync_idle) begin
       entry_start <= wire_time;
-    end else if (resync_divided) begin
+    end else if (resync_set) begin
       entry_start <= resync_start;
-    end else if (emit && hit_change) begin
+    end else if (do_rewind) begin
+      entry_start <= snap_pos;
+    end else if (do_restore) begin
+      entry_start <= saved_entry;
+    end else if (seek_wrap) begin
+      entry_start <= cycle_end;
+    end else if (seek_step) begin
+      entry_start <= entry_end;
+    end else if (take_change) begin
       entry_start <= pend_time;
     end else if (emit && hit_cycle) begin
       entry_start <= cycle_end;
@@ -572,14 +839,19 @@ module txe_gate
       entry_index <= '0;
     end else if (walk_state == WALK_RESYNC) begin
       entry_index <= '0;
-    end else if (emit && (hit_change || hit_cycle)) begin
+    end else if (do_rewind) begin
+      entry_index <= snap_index;
+    end else if (do_restore) begin
+      entry_index <= saved_index;
+    end else if (seek_wrap || take_change || (emit && hit_cycle)) begin
       entry_index <= '0;
-    end else if (emit && hit_entry) begin
+    end else if (seek_step || (emit && hit_entry)) begin
       entry_index <= entry_index + 8'd1;
     end
   end
 
-  // Entry read
+  // Entry read, from WALK_READ, from the seek, or from the read ahead in
+  // WALK_SEGMENT
   txe_clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_load),
@@ -597,29 +869,10 @@ module txe_gate
     end
   end
 
-  // Entry end and step limit
-  txe_clock_gate u_end_gate (
-    .clk         (clk),
-    .enable      (end_load),
-    .test_enable (test_enable),
-    .gclk        (end_clock)
-  );
-
-  always_ff @(posedge end_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_end  <= '0;
-      step_limit <= '0;
-    end else begin
-      step_limit <= (walk_pos > wire_time) ? walk_step : wire_step;
-      if (last_entry) begin
-        entry_end <= cycle_end;
-      end else begin
-        entry_end <= entry_start + {40'd0, entry_interval};
-      end
-    end
-  end
-
   // Nearest entry or cycle end, and nearest step or change
+  assign entry_end  = last_entry ? cycle_end : (entry_start + {40'd0, entry_interval});
+  assign step_limit = (walk_pos > wire_time) ? walk_step : wire_step;
+
   txe_clock_gate u_min_gate (
     .clk         (clk),
     .enable      (min_load),
@@ -678,7 +931,7 @@ module txe_gate
     end
   end
 
-  // Resync time and its side of the base
+  // Resync time and its side of the base, then the way back to its cycle start
   txe_clock_gate u_resync_gate (
     .clk         (clk),
     .enable      (resync_load),
@@ -690,11 +943,12 @@ module txe_gate
     if (!rst_n) begin
       resync_time        <= '0;
       resync_before_base <= 1'b0;
+      resync_back        <= '0;
+    end else if (resync_divided) begin
+      resync_back <= resync_back_next;
     end else begin
-      resync_time <= wire_time;
-      if (!change_passed && oper_active && !div_busy && !div_owner_pend_start) begin
-        resync_before_base <= wire_time < oper_base;
-      end
+      resync_time        <= wire_time;
+      resync_before_base <= wire_time < oper_base;
     end
   end
 
@@ -714,13 +968,14 @@ module txe_gate
     div_start       = 1'b0;
     div_dividend_in = '0;
     div_divisor_in  = oper_cycle;
-    if ((walk_state == WALK_RESYNC) && !change_passed && oper_active && !div_busy && !div_owner_pend_start) begin
+    // The walk divides the W that WALK_RESYNC kept, a cycle later
+    if ((walk_state == WALK_RESYNC_DIV) && !div_busy && !div_done) begin
       div_start       = 1'b1;
       div_divisor_in  = oper_cycle;
-      if (wire_time < oper_base) begin
-        div_dividend_in = oper_base - wire_time;
+      if (resync_before_base) begin
+        div_dividend_in = oper_base - resync_time;
       end else begin
-        div_dividend_in = wire_time - oper_base;
+        div_dividend_in = resync_time - oper_base;
       end
     end else if (div_owner_pend_start) begin
       div_start       = 1'b1;
@@ -798,18 +1053,25 @@ module txe_gate
   // Windows of each queue (current and next)
   // ================================================================
 
-  logic [NUM_QUEUES-1:0] need_push;
-  logic [NUM_QUEUES-1:0] queue_full;
+  // While the walk goes again, only the queues that it walks for take
+  // its segments, until it is back at the front
+  assign update_ok = ~lost & ({NUM_QUEUES{!redo || at_front}} | redo_set);
 
-  assign stall = |(need_push & queue_full);
-
+  // A window is retired once it closes by open_time, 26 ns past the
+  // earliest start, where it can serve no frame (the shortest D is 269 ns).
+  // Retiring it there rather than at the earliest start lets the window
+  // after it be seen in time where the two meet at a change time.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_window
     logic [1:0][63:0] win_open;
     logic [1:0][63:0] win_close;
     logic [1:0]       win_closed;
     logic [1:0]       win_count;
     logic             tail_open;
+    logic             tail_ends;
+    logic             opens;
+    logic             need_push;
     logic             pop;
+    logic             hidden;
     logic [1:0]       count_after_pop;
     logic [1:0][63:0] next_open;
     logic [1:0][63:0] next_close;
@@ -820,11 +1082,17 @@ module txe_gate
     logic             first_clock;
     logic             second_clock;
 
-    assign tail_open  = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
-    assign need_push[q]  = segment_nonempty && segment_gates[q] && !tail_open;
+    assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
+    assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
+    assign opens         = segment_gates[q] && (!tail_open || change_cut);
+    assign need_push     = segment_nonempty && opens && update_ok[q];
     assign queue_full[q] = (win_count == 2'd2);
-    assign pop        = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= fit_time);
+    assign lost_new[q]   = emit && need_push && queue_full[q];
+    assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= open_time);
     assign count_after_pop = win_count - {1'b0, pop};
+    // An open window of a queue that the walk goes again for ends no
+    // earlier than walk_pos, which the outputs do not carry
+    assign hidden        = redo && redo_set[q] && !win_closed[0];
 
     always_comb begin
       next_open   = win_open;
@@ -840,33 +1108,34 @@ module txe_gate
         next_closed[1] = 1'b0;
       end
 
-      // Open a new window or close the open one
-      if (emit && segment_nonempty) begin
-        if (segment_gates[q]) begin
-          if (!tail_open) begin
-            next_open[next_count[0]]   = walk_pos;
-            next_closed[next_count[0]] = 1'b0;
-            next_count                 = next_count + 2'd1;
-          end
-        end else if (tail_open) begin
+      // Close the open window, open a new one, or both at a change
+      if (emit && segment_nonempty && update_ok[q]) begin
+        if (tail_ends) begin
           next_close[next_count[0] ^ 1'b1]  = walk_pos;
           next_closed[next_count[0] ^ 1'b1] = 1'b1;
+        end
+        if (opens && !queue_full[q]) begin
+          next_open[next_count[0]]   = walk_pos;
+          next_closed[next_count[0]] = 1'b0;
+          next_count                 = next_count + 2'd1;
         end
       end
     end
 
     // The first window moves on a pop, which waits on a 64-bit compare
-    // with fit_time, so its gate opens whenever that window is closed. A
-    // window is never opened into a full pair, because that stalls the walk.
+    // with open_time, so its gate opens whenever that window is closed. A
+    // window is never opened into a full pair, which marks the queue lost.
     // A count of three never occurs, but its term keeps the enable true in
     // every state where the bank loads, so that the bank can be proved
     // register by register.
     assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
                          (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]);
+                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
+                         (emit_state && change_cut);
     assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
                          (emit_state && segment_gates[q] && (win_count == 2'd3)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]);
+                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
+                         (emit_state && change_cut);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -930,9 +1199,9 @@ module txe_gate
         close_at[q]     = pend_time;
         close_never[q]  = !pend_valid;
       end else begin
-        window_valid[q] = (win_count != 2'd0);
+        window_valid[q] = (win_count != 2'd0) && !hidden;
         open_at[q]      = win_open[0];
-        close_at[q]     = win_closed[0] ? win_close[0] : walk_pos;
+        close_at[q]     = win_closed[0] ? win_close[0] : front_pos;
         close_never[q]  = 1'b0;
       end
     end
@@ -1042,7 +1311,7 @@ module txe_gate
 
         // Read only in cycles the walk leaves free
         COPY_READ: begin
-          if (walk_state != WALK_READ) begin
+          if (!walk_read) begin
             copy_state <= COPY_WAIT;
           end
         end
@@ -1181,11 +1450,10 @@ module txe_gate
   // Macro ports
   // ================================================================
 
-  logic walk_read;
   logic copy_read;
   logic copy_write;
 
-  assign walk_read  = (walk_state == WALK_READ);
+  assign walk_read  = (walk_state == WALK_READ) || seek_state || ((walk_state == WALK_SEGMENT) && oper_active);
   assign copy_read  = (copy_state == COPY_READ) && !walk_read;
   assign copy_write = (copy_state == COPY_WRITE);
 
@@ -1194,7 +1462,8 @@ module txe_gate
       if (oper_sel == 1'(m)) begin
         ram_cs[m]    = walk_read || copy_read;
         ram_we[m]    = 1'b0;
-        ram_addr[m]  = walk_read ? entry_index : copy_index;
+        ram_addr[m]  = (walk_state == WALK_READ) ? entry_index :
+                       seek_state ? seek_addr : (walk_read ? next_index : copy_index);
         ram_wdata[m] = '0;
       end else begin
         ram_cs[m]    = copy_write || list_wr_valid;
