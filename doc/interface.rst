@@ -258,10 +258,10 @@ end cuts the list if they add up to more. Every gate is open when GATE_ENABLE
 is 0 or when no list is in use (cycle time 0 or length 0).
 
 A window of a queue is a stretch of wire time in which its gate stays open.
-It joins consecutive entries and runs on across the cycle end, and across the
-time of a pending config change into the new list's first entries where they
-keep the gate open. A queue whose gate is open in
-every entry, with no change pending, has a window without end.
+It joins consecutive entries and runs on across the cycle end, but it ends at
+the time of a pending config change, where the new list's windows begin. A
+queue whose gate is open in every entry, with no change pending, has a window
+without end.
 
 The entries of an operational list must average at least 77 ns over the
 cycle, entries of no time included. The engine steps through an entry in
@@ -282,7 +282,8 @@ cycles to compute, and no frame of a queue with gates in use is released
 meanwhile.
 
 At the change time the values taken become operational, the new list starts
-at entry 0, and the cycle then running is cut. The new operational list is
+at entry 0, and the cycle then running is cut. The change counts as made when
+the gate walk reaches its time, up to 12,288 ns before the wire time does. The new operational list is
 then copied back into the administrative list, so the administrative values
 keep their contents.
 
@@ -309,7 +310,9 @@ while a change time is being computed), then one cycle for each list entry
 from the start of the cycle that held W at the step up to W, and 3 cycles for
 each cycle end on the way. A frame that starts at s can then be released once
 the gate unit has gone on to s + D, at 3 cycles per entry. A step forward that
-leaves W short of the gate unit's look-ahead needs no new place.
+leaves W short of the gate unit's look-ahead needs no new place. After a
+reset of clk_tx alone the gate unit finds its place in the same time, counted
+from the cycle in which W is valid again.
 
 8.2 Launch time and duration
 ----------------------------
@@ -623,8 +626,8 @@ Configuration descriptor while sts_ready is held low        waits for a credit, 
 RING_CFG of a queue with cached, staged or released frames  cached and staged frames dropped without record, released frames sent and reported
 Ring moved while its fetches are in flight                  returning data and read errors of the old ring are discarded, the ring restarts at its new base
 MAC_OFFSET written while heads are loaded                   acts at once on the next wire time, heads that are then due are released
-ADMIN_ENTRY written while a change is pending or copied     waits until the change is made and the copy ends, then writes the administrative list
-CONFIG_CHANGE written while a change is pending or copied   waits until the change is made and the copy ends, then starts a further change
+ADMIN_ENTRY written while a change is pending or copied     waits until the change is made (7.3) and the copy ends, then writes the administrative list
+CONFIG_CHANGE written while a change is pending or copied   waits until the change is made (7.3) and the copy ends, then starts a further change
 Other administrative register written, change pending       written at once, the pending change keeps the values taken at its CONFIG_CHANGE write
 GATE_ENABLE or a config change while a frame streams        the frame is never cut, the new gates apply to later releases
 A due frame finds the frame buffer full of later frames      it takes the space of staged later frames, latest first, except due heads (8.6)

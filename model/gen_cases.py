@@ -1028,8 +1028,12 @@ MISSES = [case_open_gate]
 # ----------------------------------------------------------------
 
 # The gates follow a PTP step within this time, so a frame whose first
-# fitting edge lies at least this long after a step is timed exactly
-GATE_FOLLOW_NS = 1500
+# fitting edge lies at least this long after a step is timed exactly. By
+# the interface specification's rule (section 8.1), the 40 entries of
+# 100 ns of these runs take up to 118 cycles to find W again, and the walk
+# then gains 61.6 ns on W in every entry, so it reaches the end of a frame
+# that starts 2,744 ns after the step in time for its release.
+GATE_FOLLOW_NS = 3000
 
 
 class WireClock:
