@@ -101,6 +101,7 @@ FLAG_ORDER     = 0x02
 FLAG_GATE      = 0x04
 FLAG_NOT_EARLY = 0x08
 FLAG_FOLLOW    = 0x10
+FLAG_OPTIONAL  = 0x20
 
 # Record flags in the expected record list
 RECORD_STAMP     = 0x01
@@ -909,6 +910,8 @@ class Engine:
                 flags |= FLAG_EXACT
                 if self.case.order_default:
                     flags |= FLAG_ORDER
+            # flags that a case sets on one frame
+            flags |= getattr(d, "extra_flags", 0)
             d.flags = flags
             previous_end = end + gap_cycles(d.length)
             last_release[d.queue] = d.release

@@ -59,6 +59,7 @@ module txe_tb;
   localparam int FLAG_GATE      = 4;
   localparam int FLAG_NOT_EARLY = 8;
   localparam int FLAG_FOLLOW    = 16;
+  localparam int FLAG_OPTIONAL  = 32;
 
   localparam int RECORD_STAMP     = 1;
   localparam int RECORD_UNORDERED = 2;
@@ -400,6 +401,7 @@ module txe_tb;
       frame_done[i]   = 1'b0;
       frame_begun[i]  = 1'b0;
       frame_late[i]   = 1'b0;
+      frame_dropped[i] = 1'b0;
       if (frame_flags[i] & FLAG_EXACT) begin
         exact_frames[exact_total] = i;
         exact_total++;
@@ -424,6 +426,7 @@ module txe_tb;
       record_total = 0;
     end
     for (i = 0; i < record_total; i++) begin
+      record_skip[i]    = 1'b0;
       record_word[i]    = exp_words[2 * i];
       record_control[i] = exp_words[2 * i + 1];
       if (record_control[i][1]) begin
@@ -844,6 +847,65 @@ module txe_tb;
   bit          verbose;
   bit          keep_going;
 
+  // frames that a RING_CFG write may drop
+  bit          frame_dropped[FRM_MAX];
+  bit          record_skip  [REC_MAX];
+  int          frames_dropped;
+
+  function automatic void skip_records(int queue);
+    while (queue_record_next[queue] < queue_record_count[queue] &&
+           record_skip[queue_records[queue][queue_record_next[queue]]])
+      queue_record_next[queue]++;
+  endfunction
+
+  // A RING_CFG write that meets the release of its queue's head either lets
+  // the frame go with its own data and record, or drops it with neither, so
+  // such a frame is taken as dropped once its queue shows other work.
+  function automatic void drop_optional(int k);
+    int queue;
+    int r;
+    queue = frame_queue[k];
+    if (!(frame_flags[k] & FLAG_OPTIONAL) || frame_begun[k] || frame_dropped[k] ||
+        queue_frame_next[queue] >= queue_frame_count[queue] || queue_frames[queue][queue_frame_next[queue]] != k)
+      return;
+    frame_dropped[k] = 1'b1;
+    frame_done[k]    = 1'b1;
+    frames_matched++;
+    frames_dropped++;
+    queue_frame_next[queue]++;
+    for (int i = 0; i < queue_record_count[queue]; i++) begin
+      r = queue_records[queue][i];
+      if (record_control[r][0] && int'(record_control[r][63:32]) == k && !record_skip[r]) begin
+        record_skip[r] = 1'b1;
+        records_matched++;
+      end
+    end
+    skip_records(queue);
+    $display("cycle %0d: frame %0d of queue %0d taken as dropped by its ring's move", cycle, k, queue);
+  endfunction
+
+  // the next frame of the queue is optional and another frame arrives
+  function automatic void optional_frame(int queue);
+    int k;
+    while (queue_frame_next[queue] < queue_frame_count[queue]) begin
+      k = queue_frames[queue][queue_frame_next[queue]];
+      if (!(frame_flags[k] & FLAG_OPTIONAL) || tx_data == first_word(k)) break;
+      drop_optional(k);
+    end
+  endfunction
+
+  // the next record of the queue belongs to an optional frame never started
+  function automatic void optional_record(int queue);
+    int r;
+    int k;
+    skip_records(queue);
+    if (queue_record_next[queue] >= queue_record_count[queue]) return;
+    r = queue_records[queue][queue_record_next[queue]];
+    k = int'(record_control[r][63:32]);
+    if (record_control[r][0] && k >= 0 && k < frame_total && (frame_flags[k] & FLAG_OPTIONAL) && !frame_begun[k])
+      drop_optional(k);
+  endfunction
+
   function automatic void line_rate_control(int control);
     if (control & 1) begin
       line_on   = 1'b1;
@@ -958,6 +1020,7 @@ module txe_tb;
 
     if (!in_frame) begin
       q = int'(tx_data[7:5]);
+      optional_frame(q);
       if (queue_frame_next[q] >= queue_frame_count[q]) begin
         fail($sformatf("frame from queue %0d that was not expected", q));
         frame_number = -1;
@@ -1287,12 +1350,14 @@ module txe_tb;
     end
 
     q = int'(word[59:57]);
+    optional_record(q);
     if (queue_record_next[q] >= queue_record_count[q]) begin
       fail($sformatf("record %016x of queue %0d not expected", word, q));
       return;
     end
     i = queue_records[q][queue_record_next[q]];
     queue_record_next[q]++;
+    skip_records(q);
     records_matched++;
     expected = record_word[i];
     control  = record_control[i];
@@ -1630,6 +1695,7 @@ module txe_tb;
     offer_start = 0;
     held = 1'b0;
     cut_frames = 0;
+    frames_dropped = 0;
     frames_started = 0;
     stamps_seen = 0;
     sts_held = 1'b0;
@@ -1768,6 +1834,7 @@ module txe_tb;
     $display("cycles %0d, frames %0d, records %0d, cut-off frames %0d, bursts %0d, most outstanding %0d, most owed %0d, polls timed %0d",
              cycle, frames_matched, records_matched, cut_frames, bursts_total, outstanding_max,
              owed_max, polls_checked);
+    if (frames_dropped > 0) $display("frames dropped by a ring move where the case allows it: %0d", frames_dropped);
     $display("FIGURE cycles %0d", cycle);
     if (release_frames > 0) begin
       $display("release timed on %0d frames", release_frames);
