@@ -67,7 +67,8 @@ def main():
 
     # cases for the copy's queue count
     env = dict(os.environ, TXE_RTL_TOP=top)
-    if run([sys.executable, "model/gen_cases.py", "--out", cases], os.path.join(logs, "cases.log"), env=env):
+    # only the cases of these runs, so that a case that the model cannot finish at this queue count stops no other
+    if run([sys.executable, "model/gen_cases.py", "--out", cases] + names, os.path.join(logs, "cases.log"), env=env):
         sys.exit(f"case generation failed, see {logs}/cases.log")
     # listed misses have cases too, though design.json leaves them out
     unknown = sorted(name for name in names if not os.path.exists(os.path.join(cases, f"{name}.evt")))
