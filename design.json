@@ -76,7 +76,10 @@
       "+test=desc_errors",
       "+test=single_queue",
       "+test=slots",
-      "+test=long_after_short"
+      "+test=long_after_short",
+      "+test=dispatch_gap",
+      "+test=dispatch_order",
+      "+test=dispatch_credit"
     ]
   },
   "spec": "doc/specification.rst",

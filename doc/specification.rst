@@ -1269,6 +1269,10 @@ desc_errors          every kind of descriptor error, power-up with rst_tx_n held
 single_queue         line rate of one backlogged queue
 slots                staged far-future frames must not hold back a due frame
 long_after_short     line rate of one queue that repeats a 2,048-byte frame after three 60-byte ones
+dispatch_gap         a queue's next head loaded and following while another ring's descriptor waits for a record
+dispatch_order       that next head released before a later head of a neighbouring queue
+dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first
+                     credit back to the earliest head
 ===================  ========================================================================================================
 
 Every case but workload and long_after_short gives each frame buffer random

@@ -17,6 +17,7 @@ from txe_model import (  # noqa: E402
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
     OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
 )
+from txe_model import FLAG_ORDER, LEAD_NS  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
 START   = 1_000_000
@@ -898,6 +899,106 @@ CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]
+
+
+# ----------------------------------------------------------------
+# Head dispatch, ring moves and the next head
+# ----------------------------------------------------------------
+
+def launch_at(cycle):
+    """Launch time that is first due at clk_tx edge cycle, in a run without steps or offset."""
+    return START + cycle * PERIOD_PS // 1000 + LEAD_NS
+
+
+def between(case, queue, kind, available):
+    """A descriptor error or a POLL_INTERVAL write between two frames of a ring."""
+    if kind == "error":
+        return case.bad(queue, encode_transmit(0x30000, 0, 0), available=available)
+    return case.configure(queue, REG_POLL_INTERVAL, 64, available=available)
+
+
+def case_dispatch_gap():
+    # Ring x holds x0, a descriptor error and x2, ring y holds y2 and a
+    # descriptor that must wait for y2's record. x2 must still be loaded
+    # while y2 streams, and follow it.
+    shifts = (1, 2, NUM_QUEUES - 1)
+    rounds = [(x, (x + shift) % NUM_QUEUES, kind) for shift in shifts for x in range(NUM_QUEUES)
+              for kind in ("error", "config")]
+    period = 22 * US
+    case = new_case("dispatch_gap", 31, 2000 + len(rounds) * period // 12 + 3000,
+                    "next head loaded while another ring's descriptor waits for a record")
+    rng = case.random
+    first = START + 20 * US
+    for n, (x, y, kind) in enumerate(rounds):
+        base = first + n * period
+        given = cycle_at(base - 12 * US)
+        case.transmit(x, rng.randint(200, 600), base, available=given)
+        between(case, x, "error", given)
+        case.transmit(y, rng.randint(300, 1000), base + 1, available=given)
+        between(case, y, kind, given)
+        case.transmit(x, rng.randint(64, 1000), base + 2, available=given, follow=True)
+    return case
+
+
+def case_dispatch_order():
+    # Ring x holds xa, then a descriptor error or configuration descriptor,
+    # then xb. Ring y holds ya and such a descriptor, and ring z, next to x,
+    # holds zb. xb must be the head when ya ends, and go before zb.
+    rounds = []
+    for x in range(NUM_QUEUES):
+        for z in ((x + 1) % NUM_QUEUES, (x - 1) % NUM_QUEUES):
+            y = next(q for q in range(x + 2, x + NUM_QUEUES) if q % NUM_QUEUES != z) % NUM_QUEUES
+            for kinds in (("error", "error"), ("error", "config"), ("config", "error"), ("config", "config")):
+                rounds.append((x, y, z, kinds))
+    period = 20 * US
+    case = new_case("dispatch_order", 32, 2000 + len(rounds) * period // 12 + 3000,
+                    "next head loaded before a later head of another ring goes")
+    rng = case.random
+    first = START + 20 * US
+    for n, (x, y, z, (kind_x, kind_y)) in enumerate(rounds):
+        t = first + n * period
+        given = cycle_at(t - 12 * US)
+        case.transmit(x, rng.randint(1500, 2048), t, available=given)
+        between(case, x, kind_x, given)
+        case.transmit(x, rng.randint(64, 600), t + 300, available=given, follow=True)
+        case.transmit(y, rng.randint(300, 1000), t + 100, available=given)
+        between(case, y, kind_y, given)
+        case.transmit(z, rng.randint(64, 600), t + 600, available=given, follow=True)
+    return case
+
+
+def case_dispatch_credit():
+    # sts_ready is held low while ring c runs eight configuration
+    # descriptors of an unlisted address, so their records fill the status
+    # FIFO. The heads of rings a and b = a - 1 must be loaded meanwhile, and
+    # the first credit that comes back goes to a1.
+    rounds = []
+    for b in range(NUM_QUEUES - 1):
+        for c in ((b - 1) % NUM_QUEUES, (b + 2) % NUM_QUEUES):
+            rounds.append((c, b, b + 1, 50 * (len(rounds) % 2)))
+    period = 4200
+    case = new_case("dispatch_credit", 33, 2000 + len(rounds) * period + 2000,
+                    "status FIFO filled by configuration records, heads loaded meanwhile")
+    # a frame timed from its launch on an idle stream
+    case.transmit(0, 100, launch_at(1200))
+    for n, (c, b, a, later) in enumerate(rounds):
+        hold = 2000 + n * period
+        case.at(hold, OP_STS_MODE, 2)
+        for k in range(8):
+            case.configure(c, 0x0002, k, available=hold + 50)
+        due = hold + 600
+        t = launch_at(due)
+        for d in (case.transmit(a, 300, t, available=hold + 300),
+                  case.transmit(a, 200, t, available=hold + 300, follow=True),
+                  case.transmit(b, 200, t + later, available=hold + 300, follow=True)):
+            d.extra_flags = FLAG_ORDER
+        case.at(due + 2500, OP_STS_MODE, 0)
+    return case
+
+
+
+
+CASES += [case_dispatch_gap, case_dispatch_order, case_dispatch_credit]
 
 
 # ----------------------------------------------------------------
