@@ -79,7 +79,8 @@
       "+test=long_after_short",
       "+test=dispatch_gap",
       "+test=dispatch_order",
-      "+test=dispatch_credit"
+      "+test=dispatch_credit",
+      "+test=ring_cfg_race"
     ]
   },
   "spec": "doc/specification.rst",

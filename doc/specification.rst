@@ -1273,6 +1273,7 @@ dispatch_gap         a queue's next head loaded and following while another ring
 dispatch_order       that next head released before a later head of a neighbouring queue
 dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first
                      credit back to the earliest head
+ring_cfg_race        RING_CFG write around the end of a frame, the next head sent with its own data and record or dropped
 ===================  ========================================================================================================
 
 Every case but workload and long_after_short gives each frame buffer random

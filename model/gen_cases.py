@@ -17,7 +17,7 @@ from txe_model import (  # noqa: E402
     OP_LINE_RATE, OP_REFILL, OP_REGION_ADD, OP_REGION_DEL, OP_WAIT, OP_END, FLAG_EXACT, encode_transmit,
     OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND,
 )
-from txe_model import FLAG_ORDER, LEAD_NS  # noqa: E402
+from txe_model import FLAG_OPTIONAL, FLAG_ORDER, LEAD_NS  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
 START   = 1_000_000
@@ -996,9 +996,40 @@ def case_dispatch_credit():
     return case
 
 
+def case_ring_cfg_race():
+    # Ring 1 streams frame A of 2,048 bytes with B staged as its next head
+    # and three more due frames behind it. A RING_CFG[1] descriptor is
+    # written on ring 0 from 80 cycles before A's last word to 40 after,
+    # since the write acts some 35 cycles after it is written, in steps of
+    # one cycle where it acts near A's end. B is either sent whole with its
+    # record, or dropped with neither.
+    deltas = list(range(-80, -50, 2)) + list(range(-50, 11)) + list(range(12, 41, 2))
+    period = 1350
+    case = new_case("ring_cfg_race", 34, 2500 + len(deltas) * period + 3000,
+                    "RING_CFG write around the end of a frame")
+    case.configure(0, REG_POLL_INTERVAL, 0)
+    case.at(-1, OP_AXI_LATENCY, 2)
+    rng = case.random
+    for n, delta in enumerate(deltas):
+        release = 2500 + n * period
+        t = launch_at(release)
+        given = release - 900
+        case.transmit(1, 2048, t, available=given, exact_stage=300)
+        head = case.transmit(1, 1000, t + 1, available=given)
+        head.extra_flags = FLAG_OPTIONAL
+        for k in range(3):
+            case.transmit(1, rng.randint(16, 64), t + 2 + k, available=given)
+        last_word = release + 6 + 511
+        case.move_ring(0, 1, 0x8000 + n * 0x100, 4, available=last_word + delta)
+    # a last frame in the newest ring decides the last round's B
+    case.transmit(1, 100, launch_at(2500 + len(deltas) * period), available=2500 + len(deltas) * period - 900)
+    first_words = [d.payload[:4] for d in case.queues[1] if d.kind == "frame"]
+    assert len(set(first_words)) == len(first_words), "two frames of ring 1 share a first word"
+    return case
 
 
-CASES += [case_dispatch_gap, case_dispatch_order, case_dispatch_credit]
+
+CASES += [case_dispatch_gap, case_dispatch_order, case_dispatch_credit, case_ring_cfg_race]
 
 
 # ----------------------------------------------------------------
