@@ -80,7 +80,8 @@
       "+test=dispatch_gap",
       "+test=dispatch_order",
       "+test=dispatch_credit",
-      "+test=ring_cfg_race"
+      "+test=ring_cfg_race",
+      "+test=next_head"
     ]
   },
   "spec": "doc/specification.rst",

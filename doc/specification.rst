@@ -1274,6 +1274,8 @@ dispatch_order       that next head released before a later head of a neighbouri
 dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first
                      credit back to the earliest head
 ring_cfg_race        RING_CFG write around the end of a frame, the next head sent with its own data and record or dropped
+next_head            a queue's next head in the read-ahead follows a 65-byte frame while far descriptors arrive on
+                     other rings
 ===================  ========================================================================================================
 
 Every case but workload and long_after_short gives each frame buffer random

@@ -1028,8 +1028,34 @@ def case_ring_cfg_race():
     return case
 
 
+def case_next_head():
+    # Queue x sends f0 of 65 bytes, and f1 waits in the read-ahead register.
+    # Every other ring gets eight far descriptors 60 to 30 cycles before f0's
+    # first word, and f1 must still follow f0.
+    rounds = 12
+    period = 5600
+    case = new_case("next_head", 35, 2000 + rounds * period + 3000,
+                    "next head of a queue ahead of other rings' far heads")
+    case.configure(0, REG_POLL_INTERVAL, 1)
+    case.at(-1, OP_AXI_LATENCY, 3)
+    rng = case.random
+    for n in range(rounds):
+        x = (n * 3 + 1) % NUM_QUEUES
+        release = 2000 + n * period
+        t = launch_at(release)
+        given = release - 1000
+        case.transmit(x, 65, t, available=given)
+        case.transmit(x, rng.randint(200, 1600), t + 1, available=given, follow=True)
+        written = release + 6 - (30 + 30 * n // (rounds - 1))
+        for q in range(NUM_QUEUES):
+            if q == x:
+                continue
+            for k in range(8):
+                case.transmit(q, 64, t + 40 * US + 8 * q + k, available=written)
+    return case
 
-CASES += [case_dispatch_gap, case_dispatch_order, case_dispatch_credit, case_ring_cfg_race]
+
+CASES += [case_dispatch_gap, case_dispatch_order, case_dispatch_credit, case_ring_cfg_race, case_next_head]
 
 
 # ----------------------------------------------------------------
