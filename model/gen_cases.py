@@ -971,26 +971,32 @@ def case_dispatch_credit():
     # sts_ready is held low while ring c runs eight configuration
     # descriptors of an unlisted address, so their records fill the status
     # FIFO. The heads of rings a and b = a - 1 must be loaded meanwhile, and
-    # the first credit that comes back goes to a1.
+    # the first credit that comes back goes to a1. In every second round a
+    # frame c9 behind the eight descriptors starts 100 ns earlier, so it
+    # must take that credit, and a1 must not have taken the last place.
     rounds = []
     for b in range(NUM_QUEUES - 1):
         for c in ((b - 1) % NUM_QUEUES, (b + 2) % NUM_QUEUES):
-            rounds.append((c, b, b + 1, 50 * (len(rounds) % 2)))
+            rounds.append((c, b, b + 1, 50 * (b % 2), len(rounds) % 2 == 1))
     period = 4200
     case = new_case("dispatch_credit", 33, 2000 + len(rounds) * period + 2000,
                     "status FIFO filled by configuration records, heads loaded meanwhile")
     # a frame timed from its launch on an idle stream
     case.transmit(0, 100, launch_at(1200))
-    for n, (c, b, a, later) in enumerate(rounds):
+    for n, (c, b, a, later, behind) in enumerate(rounds):
         hold = 2000 + n * period
         case.at(hold, OP_STS_MODE, 2)
         for k in range(8):
             case.configure(c, 0x0002, k, available=hold + 50)
         due = hold + 600
         t = launch_at(due)
-        for d in (case.transmit(a, 300, t, available=hold + 300),
-                  case.transmit(a, 200, t, available=hold + 300, follow=True),
-                  case.transmit(b, 200, t + later, available=hold + 300, follow=True)):
+        frames = []
+        if behind:
+            frames.append(case.transmit(c, 100, t - 100, available=hold + 50))
+        frames += [case.transmit(a, 300, t, available=hold + 300, follow=behind),
+                   case.transmit(a, 200, t, available=hold + 300, follow=True),
+                   case.transmit(b, 200, t + later, available=hold + 300, follow=True)]
+        for d in frames:
             d.extra_flags = FLAG_ORDER
         case.at(due + 2500, OP_STS_MODE, 0)
     return case
