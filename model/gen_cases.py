@@ -925,7 +925,7 @@ def case_dispatch_gap():
     rounds = [(x, (x + shift) % NUM_QUEUES, kind) for shift in shifts for x in range(NUM_QUEUES)
               for kind in ("error", "config")]
     period = 22 * US
-    case = new_case("dispatch_gap", 31, 2000 + len(rounds) * period // 12 + 3000,
+    case = new_case("dispatch_gap", 31, 2000 + len(rounds) * period * 1000 // PERIOD_PS + 3000,
                     "next head loaded while another ring's descriptor waits for a record")
     rng = case.random
     first = START + 20 * US
@@ -951,7 +951,7 @@ def case_dispatch_order():
             for kinds in (("error", "error"), ("error", "config"), ("config", "error"), ("config", "config")):
                 rounds.append((x, y, z, kinds))
     period = 20 * US
-    case = new_case("dispatch_order", 32, 2000 + len(rounds) * period // 12 + 3000,
+    case = new_case("dispatch_order", 32, 2000 + len(rounds) * period * 1000 // PERIOD_PS + 3000,
                     "next head loaded before a later head of another ring goes")
     rng = case.random
     first = START + 20 * US
