@@ -84,7 +84,12 @@
       "+test=gate_change",
       "+test=fetch_fault_index",
       "+test=reset_pairs",
-      "+test=reset_tx_positions"
+      "+test=reset_tx_positions",
+      "+test=dispatch_gap",
+      "+test=dispatch_order",
+      "+test=dispatch_credit",
+      "+test=ring_cfg_race",
+      "+test=next_head"
     ]
   },
   "spec": "doc/specification.rst",

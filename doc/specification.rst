@@ -1316,6 +1316,13 @@ gate_change          base-time changes whose change time lies behind the walk, f
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice
+dispatch_gap         a queue's next head loaded and following while another ring's descriptor waits for a record
+dispatch_order       that next head released before a later head of a neighbouring queue
+dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first
+                     credit back to the earliest head
+ring_cfg_race        RING_CFG write around the end of a frame, the next head sent with its own data and record or dropped
+next_head            a queue's next head in the read-ahead follows a 65-byte frame while far descriptors arrive on
+                     other rings
 ===================  ========================================================================================================
 
 Every case but workload and long_after_short gives each frame buffer random
