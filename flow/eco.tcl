@@ -109,6 +109,13 @@ foreach name [split [read $leaves] \n] {
     utl::error FLW 994 "eco: '$name' is not a buffer or inverter with one input and one output"
   }
   set net   [$output getNet]
+  # The trunks and roots that the clock tree stage built are kept as they
+  # are, and the scan_clk trunk's slow edge at the controller belongs to a
+  # clock that func holds constant
+  if {[$net isDoNotTouch] || [$inst isDoNotTouch]} {
+    utl::warn FLW 998 "eco: '$name' drives the kept net [$net getName], not split"
+    continue
+  }
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
