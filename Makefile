@@ -630,6 +630,19 @@ BENCH_RTL    ?= $(PROJECT_ROOT)/rtl
 bench_queues:
 	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --queues $(BENCH_QUEUES) --out $(PROJECT_BUILD)/bench_q$(BENCH_QUEUES)
 
+# Sign-off's bench takes at most twelve runs, so the testbench's other
+# runs go here, at four and at eight queues. The target fails while any
+# of them does.
+BENCH_EXTRA := gate_pace gate_step gate_pairs gate_back gate_change fetch_fault_index reset_pairs \
+               reset_tx_positions dispatch_gap dispatch_order dispatch_credit ring_cfg_race next_head
+
+.PHONY: bench_extra
+
+bench_extra:
+	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --out $(PROJECT_BUILD)/bench_extra -j 3 $(BENCH_EXTRA)
+	python3 scripts/run_bench.py --rtl $(BENCH_RTL) --queues 8 --out $(PROJECT_BUILD)/bench_extra_q8 -j 3 \
+	  $(BENCH_EXTRA)
+
 # Testbench runs that the RTL fails, left out of sign-off's bench. The
 # target fails while any of them does.
 BENCH_MISSES := open_gate

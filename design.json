@@ -76,20 +76,7 @@
       "+test=desc_errors",
       "+test=single_queue",
       "+test=slots",
-      "+test=long_after_short",
-      "+test=gate_pace",
-      "+test=gate_step",
-      "+test=gate_pairs",
-      "+test=gate_back",
-      "+test=gate_change",
-      "+test=fetch_fault_index",
-      "+test=reset_pairs",
-      "+test=reset_tx_positions",
-      "+test=dispatch_gap",
-      "+test=dispatch_order",
-      "+test=dispatch_credit",
-      "+test=ring_cfg_race",
-      "+test=next_head"
+      "+test=long_after_short"
     ]
   },
   "spec": "doc/specification.rst",

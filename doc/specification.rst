@@ -1289,8 +1289,9 @@ A Python reference model comes before the RTL and writes every case file of
 the testbench: a memory image, an event list, the expected status records and
 the expected frames. The self-checking testbench is written from this
 specification by an engineer other than the RTL's author, and runs in
-Verilator under sign-off. The table lists its runs, which must take under
-40 s together.
+Verilator. The table lists its runs. Sign-off's bench holds the first twelve,
+which must take under 40 s together, and the others run at four and at eight
+queues through ``make bench_extra``, in CI and in the release run.
 
 ===================  ========================================================================================================
 Run                  Covers

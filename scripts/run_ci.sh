@@ -31,6 +31,9 @@ step model python3 -m pytest -q tests/test_model.py
 # Function
 step signoff_function signoff run signoff/txe.toml --only lock,design,bench,mutants,coverage -j 6 --out build/ci/signoff_function
 
+# The testbench's runs beyond sign-off's twelve, at four and eight queues
+step bench_extra make bench_extra
+
 # Proof that the status unit's held record always finds room, and its bad case
 step status_proof make prove_status
 step status_proof_bad make prove_status_bad

@@ -41,6 +41,9 @@ step feed_points make "$PWD/build/signoff_views/txe.sources.toml"
 # Sign-off command, every check
 step signoff signoff_run "$@"
 
+# The testbench's runs beyond sign-off's twelve, at four and eight queues
+step bench_extra make bench_extra
+
 # Proof that the status unit's held record always finds room, and its bad case
 step status_proof make prove_status
 step status_proof_bad make prove_status_bad
