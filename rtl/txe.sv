@@ -441,6 +441,8 @@ module txe #(
   logic                         rec_request;
   logic [63:0]                  rec_record;
   logic                         rec_grant;
+  logic                         rec_room;
+  logic                         rec_waiting;
   logic                         pf_read_request;
   logic [2:0]                   pf_read_queue;
   logic [3:0]                   pf_read_entry;
@@ -563,7 +565,9 @@ module txe #(
     .owed             (owed),
     .rec_request      (rec_request),
     .rec_record       (rec_record),
-    .rec_grant        (rec_grant)
+    .rec_grant        (rec_grant),
+    .rec_room         (rec_room),
+    .rec_waiting      (rec_waiting)
   );
 
   txe_gate #(.NUM_QUEUES(NUM_QUEUES)) u_gate (
@@ -812,6 +816,8 @@ module txe #(
     .desc_request   (rec_request),
     .desc_record    (rec_record),
     .desc_grant     (rec_grant),
+    .desc_waiting   (rec_waiting),
+    .record_room    (rec_room),
     .rd_valid       (sts_rd_valid),
     .rd_data        (sts_rd_data),
     .rd_ready       (sts_rd_ready),

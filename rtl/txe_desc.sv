@@ -96,7 +96,9 @@ module txe_desc
   input  logic [NUM_QUEUES-1:0]        owed,
   output logic                         rec_request,
   output logic [63:0]                  rec_record,
-  input  logic                         rec_grant
+  input  logic                         rec_grant,
+  input  logic                         rec_room,
+  output logic                         rec_waiting
 );
 
   localparam int QUEUE_WIDTH = (NUM_QUEUES > 1) ? $clog2(NUM_QUEUES) : 1;
@@ -1093,6 +1095,22 @@ module txe_desc
   // Rings whose gate list write waits for the pending change
   logic [NUM_QUEUES-1:0] config_wait;
 
+  // Rings parked with a record that waits for an owed record or a place.
+  // A parked RING_CFG write keeps holding its target queue.
+  logic [NUM_QUEUES-1:0]      record_wait;
+  logic [NUM_QUEUES-1:0]      record_hold;
+  logic [NUM_QUEUES-1:0][2:0] record_target;
+  logic [NUM_QUEUES-1:0]      record_clear;
+  logic [NUM_QUEUES-1:0]      record_ready;
+  logic                       record_park;
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_record
+    assign record_clear[q] = !owed[q] && !(record_hold[q] && queue_flag(owed, record_target[q]));
+    assign record_ready[q] = !record_wait[q] || (record_clear[q] && rec_room);
+  end
+
+  assign rec_waiting = |(record_wait & record_clear);
+
   // Queue whose next descriptor can be dispatched. The queue whose next
   // descriptor is read ahead goes first, because that is kept for a due
   // head and its load is the shortest. Like the read-ahead pick below, this
@@ -1103,7 +1121,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0] ds_ready;
 
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_ready
-    assign ds_ready[q] = (pending_count[q] != 5'd0) && !head_valid[q] && !config_wait[q];
+    assign ds_ready[q] = (pending_count[q] != 5'd0) && !head_valid[q] && !config_wait[q] && record_ready[q];
   end
 
   always_comb begin
@@ -1132,7 +1150,7 @@ module txe_desc
     fault_pick  = '0;
     fault_found = 1'b0;
     for (int q = NUM_QUEUES - 1; q >= 0; q--) begin
-      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q]) begin
+      if (fault_owed[q] && (cached_count[q] == 5'd0) && !head_valid[q] && record_ready[q]) begin
         fault_pick  = 3'(q);
         fault_found = 1'b1;
       end
@@ -1227,14 +1245,25 @@ module txe_desc
     endcase
   end
 
+  // A record that waits for its ring's frame or for a place parks the ring,
+  // and the scan goes on loading the other heads. A record that has a place
+  // but no grant yet, behind another record, waits here.
+  assign record_park = ((ds_state == DS_ERROR) || (ds_state == DS_FAULT) || (ds_state == DS_EXECUTE)) &&
+                       !rec_grant && (!rec_request || !rec_room);
+
   assign cfg_wr_valid = (ds_state == DS_EXECUTE) && rec_grant && probe_known;
   assign cfg_wr_addr  = probe_addr;
   assign cfg_wr_data  = ds_word1;
 
   always_comb begin
     hold = '0;
-    if ((ds_state == DS_HOLD) || (ds_state == DS_EXECUTE)) begin
-      hold[QUEUE_WIDTH'(ds_target)] = ds_ring;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (record_hold[q]) begin
+        hold[QUEUE_WIDTH'(record_target[q])] = 1'b1;
+      end
+    end
+    if (((ds_state == DS_HOLD) || (ds_state == DS_EXECUTE)) && ds_ring) begin
+      hold[QUEUE_WIDTH'(ds_target)] = 1'b1;
     end
   end
 
@@ -1294,6 +1323,38 @@ module txe_desc
       config_wait <= config_wait & ~flush;
       if ((ds_state == DS_CONFIG) && !probe_ring && probe_gate_list) begin
         config_wait[QUEUE_WIDTH'(ds_queue)] <= 1'b1;
+      end
+    end
+  end
+
+  // A parked ring stays parked while it is read again, so that its place
+  // stays reserved, until its record is written or a head is loaded
+  logic record_leave;
+
+  assign record_leave = (((ds_state == DS_ERROR) || (ds_state == DS_FAULT) || (ds_state == DS_EXECUTE)) &&
+                         rec_grant) || (ds_state == DS_LOAD) ||
+                        ((ds_state == DS_CONFIG) && !probe_ring && probe_gate_list && gate_busy);
+
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_park
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        record_wait[q]   <= 1'b0;
+        record_hold[q]   <= 1'b0;
+        record_target[q] <= '0;
+      end else if (!link_up || flush[q] || restore_event[q]) begin
+        record_wait[q] <= 1'b0;
+        record_hold[q] <= 1'b0;
+      end else if (ds_queue == 3'(q)) begin
+        if (record_park) begin
+          record_wait[q] <= 1'b1;
+          if ((ds_state == DS_EXECUTE) && ds_ring) begin
+            record_hold[q]   <= 1'b1;
+            record_target[q] <= ds_target;
+          end
+        end else if (record_leave) begin
+          record_wait[q] <= 1'b0;
+          record_hold[q] <= 1'b0;
+        end
       end
     end
   end
@@ -1457,7 +1518,7 @@ module txe_desc
         end
 
         DS_FAULT: begin
-          if (rec_grant) begin
+          if (rec_grant || record_park) begin
             ds_state <= DS_SCAN;
           end
         end
@@ -1501,7 +1562,7 @@ module txe_desc
         end
 
         DS_ERROR: begin
-          if (rec_grant) begin
+          if (rec_grant || record_park) begin
             ds_state <= DS_SCAN;
           end
         end
@@ -1530,7 +1591,7 @@ module txe_desc
         end
 
         DS_EXECUTE: begin
-          if (rec_grant) begin
+          if (rec_grant || record_park) begin
             ds_state <= DS_SCAN;
           end
         end

@@ -34,6 +34,8 @@ module txe_status #(
   input  logic                   desc_request,
   input  logic [63:0]            desc_record,
   output logic                   desc_grant,
+  input  logic                   desc_waiting,
+  output logic                   record_room,
 
   // Status FIFO read side
   input  logic                   rd_valid,
@@ -59,12 +61,19 @@ module txe_status #(
   logic        write_transmit;
   logic        write_other;
   logic        other_free;
+  logic        other_want;
   logic        other_load;
 
   assign used = 6'(fifo_count) + {1'b0, transmit_owed} + {5'd0, other_held} + {5'd0, release_valid};
 
-  assign credit_release = fifo_ready && (used < 6'(DEPTH));
-  assign other_free     = fifo_ready && ((used + 6'd1) < 6'(DEPTH)) && !other_held;
+  // A release and a granted record each take one place. A release decided
+  // now is counted only from the next cycle, so the last place goes to a
+  // record that asks for it, or to a parked descriptor's record that waits
+  // only for a place, and the release waits.
+  assign other_want     = heads_request || desc_request || desc_waiting;
+  assign record_room    = fifo_ready && (used < 6'(DEPTH));
+  assign credit_release = record_room && !((used == 6'(DEPTH - 1)) && other_want);
+  assign other_free     = record_room && !other_held;
   assign heads_grant    = other_free && heads_request;
   assign desc_grant     = other_free && desc_request && !heads_request;
 

@@ -13,6 +13,7 @@ module status_hold (
   input logic [63:0] heads_record,
   input logic        desc_request,
   input logic [63:0] desc_record,
+  input logic        desc_waiting,
   input logic [3:0]  seen,
   input logic        closed,
   input logic        sts_ready
@@ -27,6 +28,7 @@ module status_hold (
   logic [3:0]  owed;
   logic        heads_grant;
   logic        desc_grant;
+  logic        record_room;
   logic        rd_ready;
   logic        sts_valid;
   logic [63:0] sts_data;
@@ -54,6 +56,8 @@ module status_hold (
     .desc_request   (desc_request),
     .desc_record    (desc_record),
     .desc_grant     (desc_grant),
+    .desc_waiting   (desc_waiting),
+    .record_room    (record_room),
     .rd_valid       (1'b0),
     .rd_data        (64'd0),
     .rd_ready       (rd_ready),

@@ -17,11 +17,11 @@ os.makedirs(args.out, exist_ok=True)
 # the held record's place in the FIFO is no longer reserved
 with open(os.path.join(ROOT, "rtl", "txe_status.sv")) as source:
     text = source.read()
-good = "fifo_ready && ((used + 6'd1) < 6'(DEPTH)) && !other_held"
+good = "assign other_free     = record_room && !other_held;"
 if text.count(good) != 1:
     sys.exit(f"txe_status.sv: expected one line with '{good}'")
 with open(os.path.join(args.out, "txe_status.sv"), "w") as copy:
-    copy.write(text.replace(good, "fifo_ready && !other_held"))
+    copy.write(text.replace(good, "assign other_free     = fifo_ready && !other_held;"))
 
 with open(os.path.join(ROOT, "scripts", "formal", "status_hold.sby")) as source:
     setup = source.read()
