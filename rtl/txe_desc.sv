@@ -967,6 +967,7 @@ module txe_desc
   logic        capture_own;
   logic        own_read_request;
   logic        own_read_grant;
+  logic        job_cancel;
   logic        own_read_valid;
   logic [2:0]  own_read_queue;
   logic [3:0]  own_read_entry;
@@ -1014,6 +1015,8 @@ module txe_desc
       if (job_load) begin
         job_active <= 1'b1;
         job_half   <= 1'b0;
+      end else if (job_cancel) begin
+        job_active <= 1'b0;
       end else if (job_issue) begin
         job_half <= 1'b1;
         if (job_half) begin
@@ -1398,6 +1401,17 @@ module txe_desc
   assign pre_index_load = (ds_state == DS_PRE_READ);
   assign pre_word_load  = (ds_state == DS_PRE_WAIT) && own_read_valid;
 
+  // A head read that waits for the cache port, behind descriptor writes or
+  // a prefetch read, gives way to a queue whose next head is read ahead.
+  // Its job is dropped before the high half is issued, so no read data
+  // comes back for it, and the queue is picked again later.
+  logic read_abort;
+
+  assign read_abort = pre_ready && (pre_queue != ds_queue) &&
+                      (((ds_state == DS_READ) && !own_read_grant) ||
+                       ((ds_state == DS_WAIT) && job_active && job_own && write_busy));
+  assign job_cancel = read_abort && (ds_state == DS_WAIT);
+
   txe_clock_gate u_ds_pick_gate (
     .clk         (clk),
     .enable      (ds_pick_load || !rst_n),
@@ -1526,12 +1540,16 @@ module txe_desc
         DS_READ: begin
           if (own_read_grant) begin
             ds_state <= DS_WAIT;
+          end else if (read_abort) begin
+            ds_state <= DS_SCAN;
           end
         end
 
         DS_WAIT: begin
           if (own_read_valid) begin
             ds_state <= DS_DECODE;
+          end else if (read_abort) begin
+            ds_state <= DS_SCAN;
           end
         end
 
