@@ -185,9 +185,20 @@ more and up to 20 for shorter ones, so a queue's own loop of about 14 cycles
 from one head to the next never adds a gap of its own.
 
 Release also takes one credit of a counter in clk_tx that starts at the status
-FIFO's free entries and counts the records owed. A configuration descriptor is
-decoded only with a credit too. Every record therefore has a place in the
-FIFO, and launches wait while the status stream is held off.
+FIFO's free entries and counts the records owed. A configuration descriptor,
+a descriptor error and a failed descriptor fetch take a credit for their
+record too. Every record therefore has a place in the FIFO, and launches wait
+while the status stream is held off. A release is counted only in the cycle
+after it is decided, so the last free place goes to a record that asks for it
+in that cycle, and the release waits.
+
+Such a record can also wait for the record of a frame that its ring has
+released, because the records of one ring come in ring order. The head
+dispatcher then parks the ring and goes on loading the heads of the other
+queues. The parked descriptor is read again from the cache once its ring owes
+no record and a place is free. While it waits for a place alone, the last
+free place is kept for it. A parked RING_CFG write holds its target queue, which is released
+no more until the write is made.
 
 4 Memories
 ==========
@@ -227,7 +238,10 @@ released. A queue whose head is due takes this register first, and takes it
 over from a queue whose head is not due. When several queues wait for a head,
 the queue with the read-ahead is loaded first. Otherwise a queue backlogged
 with 64-byte frames can wait behind the load of another queue's far head,
-which opens a gap on the line.
+which opens a gap on the line. Writes of arriving descriptors go ahead of
+reads at the cache port, so a head read can wait there for many cycles. Such
+a read is dropped as soon as the queue with the read-ahead can be loaded, and
+its own queue is picked again later.
 
 4.3 Gate lists
 --------------
