@@ -99,7 +99,10 @@ module status_hold (
   always_ff @(posedge clk) first <= 1'b0;
   always @* if (first) assume (!rst_n && closed);
 
-  // A held configuration, drop or error record finds the FIFO ready
+  // A held record of either kind finds the FIFO ready. A release and a
+  // record that share the last place show as the release's own record
+  // left waiting, so the transmit record is checked too.
   always @* if (rst_n) assert (!(u_status.other_held && !u_status.transmit_held && !fifo_ready));
+  always @* if (rst_n) assert (!(u_status.transmit_held && !fifo_ready));
 
 endmodule
