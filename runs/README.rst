@@ -142,4 +142,5 @@ r80_clock_structure.rst        r80-r98  designed last stage, controller path and
 mutants_13.rst                 none     tests and a proof for the mutant survivors of release 1.2
 shift_poll.rst                 none     the config run's shift check, which catches the controller's mutant 9
 r99_release.rst                r99      sign-off run of release 1.3 from a clean checkout
+dispatch_records.rst           none     head loads while a record or a cache read waits, status place at the last entry
 =============================  =======  ==================================================================
