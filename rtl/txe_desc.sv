@@ -1117,8 +1117,8 @@ module txe_desc
   // Queue whose next descriptor can be dispatched. The queue whose next
   // descriptor is read ahead goes first, because that is kept for a due
   // head and its load is the shortest. Like the read-ahead pick below, this
-  // is used only in DS_SCAN, where no ring is flushed, so the flush is left
-  // out to keep the record grant off its path.
+  // is used only in DS_SCAN, DS_READ and DS_WAIT, where no ring is flushed,
+  // so the flush is left out to keep the record grant off its path.
   logic [2:0]            ds_pick;
   logic                  ds_found;
   logic [NUM_QUEUES-1:0] ds_ready;
