@@ -51,10 +51,25 @@ and ``make prove_status_bad`` still fails as it must.
 3 Runs
 ======
 
-The cases of the fault were first run as probes outside the repository,
-with the testbench's own checks (a frame that must follow the one before
-it with no gap, and the frame order). The testbench's cases for the fault
-are written separately. The table gives the probes' first errors.
+The testbench runs dispatch_gap, dispatch_order and dispatch_credit give
+the three cases of the first fault and next_head the case of the second,
+each in several rounds. They were written separately from this change.
+The next table gives their first errors before the fix, at 4 and 8 queues.
+Every one of them passes after the fix at both queue counts.
+
+===============  ====================================================================================
+Run              First error before the fix
+===============  ====================================================================================
+dispatch_gap     frame 2 (queue 0) offered 26 cycles after the last word before it, 7 expected
+dispatch_order   frame 3 (queue 1) follows frame 1, frame 2 expected
+dispatch_credit  frame 3 (queue 0) follows frame 0, frame 2 expected
+next_head        frame 53 (queue 3) offered 50 cycles after the last word before it, 7 expected
+                 at 4 queues, and frame 1 (queue 1) 117 cycles after it at 8 queues
+===============  ====================================================================================
+
+The same cases were first run as probes outside the repository, with the
+testbench's own checks (a frame that must follow the one before it with no
+gap, and the frame order). The table gives the probes' first errors.
 
 ==========================================  ==========================================  ==================
 Probe                                       Before the fix                              After the fix
