@@ -95,6 +95,8 @@ Testbench at 8 queues                              10 of 11 runs pass (see below
 Random start states, seeds 1 to 3                  18 of 18 runs pass (six runs, three seeds each)
 Status unit proof and its bad case                 pass, and the bad case fails
 Synthesis                                          51,550 cells, 51,198 for the RTL before the fix
+Coverage, lines and branches                       98.4% and 97.2%
+Mutants, all and control                           29 of 30 and 15 of 20
 Lockstep against release 1.0                       6 of 12 runs with mismatches (see below)
 =================================================  ====================================================
 
@@ -112,6 +114,26 @@ gives 3401000000000000`` in desc_errors, where release 1.0 already shows
 the next record of that ring), or in backpressure a descriptor fetch in
 another cycle on AXI. The change moves cycle timing on purpose, so the
 lockstep no longer holds cycle for cycle.
+
+The mutant draw changes with the RTL. Its control survivors are 91, 92 and
+94, which release 1.3's draw also left and which were answered by
+reasoning, 104, the held record that leaves without a ready FIFO, which
+the status unit's proof answers (103 in release 1.3), and 95, which is new.
+Mutant 95 inverts the queue compare with which a parked RING_CFG write
+reads whether its target still owes a record, so it reads another queue's
+flag. A probe kills it: queue 3 streams a 2,048-byte frame while the
+status FIFO is full, a RING_CFG write of ring 2 on ring 1 parks for a
+place, and ring 2's frame at its new base must follow queue 3's frame.
+Under the mutant the write waits for queue 3's record and the frame is
+offered 95 cycles after the last word, 7 expected. No testbench run holds
+that case yet, so the survivor stays open.
+
+Coverage leaves two new branches unreached. No run reaches the drop of a
+head read in DS_READ, which is taken when a prefetch read holds the cache
+port, and a probe with staged frames on the other rings did not reach it
+either. No run keeps DS_ERROR or DS_EXECUTE waiting a cycle with a place
+free but no grant. The drop in DS_WAIT is reached by next_head, which
+fails when it is removed.
 
 Synthesis estimated the clock met with 0.13 ns to spare, against 0.27 ns
 before the fix, on a path of ``txe_release`` (PTP sample to the start
