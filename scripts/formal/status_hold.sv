@@ -13,6 +13,7 @@ module status_hold (
   input logic [63:0] heads_record,
   input logic        desc_request,
   input logic [63:0] desc_record,
+  input logic        desc_waiting,
   input logic [3:0]  seen,
   input logic        closed,
   input logic        sts_ready
@@ -27,6 +28,7 @@ module status_hold (
   logic [3:0]  owed;
   logic        heads_grant;
   logic        desc_grant;
+  logic        record_room;
   logic        rd_ready;
   logic        sts_valid;
   logic [63:0] sts_data;
@@ -55,6 +57,8 @@ module status_hold (
     .desc_request   (desc_request),
     .desc_record    (desc_record),
     .desc_grant     (desc_grant),
+    .desc_waiting   (desc_waiting),
+    .record_room    (record_room),
     .rd_valid       (1'b0),
     .rd_data        (64'd0),
     .rd_ready       (rd_ready),
@@ -96,7 +100,10 @@ module status_hold (
   always_ff @(posedge clk) first <= 1'b0;
   always @* if (first) assume (!rst_n && closed);
 
-  // A held configuration, drop or error record finds the FIFO ready
+  // A held record of either kind finds the FIFO ready. A release and a
+  // record that share the last place show as the release's own record
+  // left waiting, so the transmit record is checked too.
   always @* if (rst_n) assert (!(u_status.other_held && !u_status.transmit_held && !fifo_ready));
+  always @* if (rst_n) assert (!(u_status.transmit_held && !fifo_ready));
 
 endmodule
