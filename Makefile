@@ -706,14 +706,19 @@ gate_duty:
 # Lockstep with release 1.0
 # ================================================================
 
-# Every testbench run on a top that holds release 1.0 beside the current
+# Testbench runs on a top that holds release 1.0 beside the current
 # RTL, the current copy driving the ports. Every output of the two is
 # compared at each rising clock edge, in reset too, since both copies
 # start from the same state. Nothing is compared in test mode, because
 # the RTL has no scan chains: its gated banks load on every scan_clk
 # edge in shift where release 1.0 held them, and a full reset follows
 # every shift. Payloads are compared under their valid, since banks
-# that were not reset may hold other values between transfers.
+# that were not reset may hold other values between transfers. The other
+# seven runs of sign-off's bench are left out: they hold the cases in
+# which the head dispatcher, the gate walk and the ring restore after a
+# reset act in other cycles than release 1.0's, and their records, drops
+# and descriptor fetches come earlier or later there.
+LOCKSTEP_RUNS  := workload reset_tx axi_errors single_queue long_after_short
 RELEASE_COMMIT := 9f07068
 LOCKSTEP       := $(PROJECT_BUILD)/lockstep
 LOCKSTEP_ARGS  := --skip-while test_mode \
@@ -724,7 +729,8 @@ LOCKSTEP_ARGS  := --skip-while test_mode \
 .PHONY: lockstep lockstep_bad
 
 lockstep:
-	python3 scripts/lockstep.py --release $(RELEASE_COMMIT) $(LOCKSTEP_ARGS) --out $(LOCKSTEP) --jobs $(CHECK_JOBS)
+	python3 scripts/lockstep.py --release $(RELEASE_COMMIT) $(LOCKSTEP_ARGS) --out $(LOCKSTEP) --jobs $(CHECK_JOBS) \
+	  $(LOCKSTEP_RUNS)
 
 # The faulty copy's read address gate misses some loads. The lockstep
 # of its workload run must fail with mismatches (exit 1), not on a build
