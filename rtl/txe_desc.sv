@@ -297,7 +297,9 @@ module txe_desc
   logic [NUM_QUEUES-1:0][8:0]  dispatch_position;
   logic [NUM_QUEUES-1:0][8:0]  fetch_position;
   logic [NUM_QUEUES-1:0][7:0]  fault_index;
+  logic [NUM_QUEUES-1:0][8:0]  empty_position;
   /* verilator lint_on MULTIDRIVEN */
+  logic [NUM_QUEUES-1:0]       empty_known;
   logic [NUM_QUEUES-1:0][4:0]  cached_count;
   logic [NUM_QUEUES-1:0]       desc_pending;
   logic [NUM_QUEUES-1:0]       desc_discard;
@@ -314,6 +316,8 @@ module txe_desc
   logic [NUM_QUEUES-1:0] request_event;
   logic [NUM_QUEUES-1:0] request_end;
   logic [NUM_QUEUES-1:0] poll_event;
+  logic [NUM_QUEUES-1:0] empty_event;
+  logic [NUM_QUEUES-1:0] empty_clear;
   logic [NUM_QUEUES-1:0] streak_event;
   logic [NUM_QUEUES-1:0] restore_event;
   logic [NUM_QUEUES-1:0] dirty_clear;
@@ -326,6 +330,7 @@ module txe_desc
   logic [NUM_QUEUES-1:0] dispatch_clock;
   logic [NUM_QUEUES-1:0] fetch_clock;
   logic [NUM_QUEUES-1:0] fault_clock;
+  logic [NUM_QUEUES-1:0] empty_clock;
 
   // Every clock gate also opens while its reset is low. A reset that is already
   // low when simulation starts has no falling edge, so the gated flops take
@@ -567,6 +572,7 @@ module txe_desc
   logic [7:0]  pick_position;
   logic [4:0]  pick_cached;
   logic        pick_streak;
+  logic        pick_empty;
   logic [8:0]  pick_to_end;
   logic [4:0]  pick_room;
   logic [4:0]  pick_count;
@@ -579,6 +585,7 @@ module txe_desc
     pick_position = '0;
     pick_cached   = '0;
     pick_streak   = 1'b0;
+    pick_empty    = 1'b0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (fetch_pick == 3'(q)) begin
         pick_base     = ring_base[q];
@@ -586,6 +593,7 @@ module txe_desc
         pick_position = fetch_position[q][7:0];
         pick_cached   = cached_count[q];
         pick_streak   = streak[q];
+        pick_empty    = empty_known[q] && (empty_position[q] == fetch_position[q]);
       end
     end
     pick_to_end  = (9'd1 << pick_log2) - {1'b0, pick_position};
@@ -600,7 +608,7 @@ module txe_desc
     pick_address = {pick_base, 4'd0} + {28'd0, pick_position, 4'd0};
 
     // A poll reads word 0 alone, enough to see the phase bit
-    pick_bytes   = pick_streak ? {3'd0, pick_count, 4'd0} : 12'd8;
+    pick_bytes   = (pick_streak && !pick_empty) ? {3'd0, pick_count, 4'd0} : 12'd8;
   end
 
   // Ring update word of the dirty pick
@@ -841,6 +849,7 @@ module txe_desc
     fetch_event  = '0;
     request_end  = '0;
     poll_event   = '0;
+    empty_event  = '0;
     streak_event = '0;
     fault_event  = '0;
     if (write_busy && write_high && !queue_flag(flush, write_queue)) begin
@@ -850,6 +859,7 @@ module txe_desc
       request_end[QUEUE_WIDTH'(eff_queue)] = 1'b1;
       if (!queue_flag(desc_discard, eff_queue)) begin
         poll_event[QUEUE_WIDTH'(eff_queue)]   = eff_missed || (!eff_odd && !word0_phase_ok);
+        empty_event[QUEUE_WIDTH'(eff_queue)]  = eff_missed || (!eff_odd && !word0_phase_ok);
         streak_event[QUEUE_WIDTH'(eff_queue)] = !(eff_missed || (!eff_odd && !word0_phase_ok));
       end
     end
@@ -862,6 +872,41 @@ module txe_desc
 
   assign word0_phase_ok = (data_word[63] == eff_position[8]) && !eff_stop && !queue_flag(desc_discard, eff_queue) &&
                           !queue_flag(flush, eff_queue);
+
+  // The slot last read not valid is kept over a reset of clk_tx alone as
+  // well. The refetch from the completed position must poll again when it
+  // reaches that slot, instead of fetching it whole behind a valid streak.
+  for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_empty
+    assign empty_clear[q] = (fetch_event[q] && (fetch_position[q] == empty_position[q])) ||
+                            (streak_event[q] && (eff_position == empty_position[q]));
+
+    always_ff @(posedge clk or negedge rst_full_n) begin
+      if (!rst_full_n) begin
+        empty_known[q] <= 1'b0;
+      end else if (flush[q]) begin
+        empty_known[q] <= 1'b0;
+      end else if (empty_event[q]) begin
+        empty_known[q] <= 1'b1;
+      end else if (empty_clear[q]) begin
+        empty_known[q] <= 1'b0;
+      end
+    end
+
+    txe_clock_gate u_empty_gate (
+      .clk         (clk),
+      .enable      (empty_event[q] || !rst_full_n),
+      .test_enable (test_enable),
+      .gclk        (empty_clock[q])
+    );
+
+    always_ff @(posedge empty_clock[q] or negedge rst_full_n) begin
+      if (!rst_full_n) begin
+        empty_position[q] <= '0;
+      end else begin
+        empty_position[q] <= eff_position;
+      end
+    end
+  end
 
   logic desc_take;
   logic word0_load;
