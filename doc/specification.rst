@@ -713,7 +713,11 @@ After a reset of clk_tx alone, the clk_tx side polls only once the fetch unit's
 restore words have arrived. The fetch unit sends them once it has dropped the
 fetches of the old clk_tx epoch, and also after its own reset, so that a restore
 cut off by a reset of clk_sys is completed. A descriptor fetch cut off by a
-reset of clk_sys is followed by a poll.
+reset of clk_sys is followed by a poll. Each ring's slot that was last read
+not valid is kept through a reset of either domain alone, and is forgotten only
+at a full reset, a RING_CFG write or a read that finds the slot valid. The
+refetch from the completed position after a reset of clk_tx alone therefore
+polls that slot instead of fetching it whole (interface specification, section 3).
 
 No port accepts a transfer while the logic behind it is in reset. tx_valid is
 low while the clk_tx domain is in reset, and sts_valid, axi_arvalid and
