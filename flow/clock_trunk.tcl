@@ -118,8 +118,11 @@ proc build_chain {name from points sinks} {
 }
 
 # Trunk straight north to C, one buffer at the pin driving the whole
-# 1.2 mm, since a second stage cost 0.45 ns at the slow corner
-set trunk_points [list $start_x $start_y]
+# 1.2 mm, since a second stage along it cost 0.45 ns at the slow corner.
+# A second buffer at the controller drives its latch and NAND, which at
+# the end of the bare wire saw a 218 ps edge at the typical corner
+# whenever the branch match put its delay on the clk_sys side.
+set trunk_points [list $start_x $start_y $tx_x $tx_y]
 set trunk_nets   [build_chain scan_clk_trunk $pin_net $trunk_points $tx_sinks]
 
 # Branch west along the south edge, then north to the clk_sys controller
