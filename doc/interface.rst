@@ -455,7 +455,11 @@ descriptor read queued ahead of it included (specification, section 4.5). A long
 single queue can therefore leave the line idle while it is staged. A queue's
 next frame follows at the earliest 14 cycles after the one before it, which
 lies within the 21 cycles or more that the MAC takes for every frame
-(section 9.2), so short frames leave no gap of their own. These are known
+(section 9.2), so short frames leave no gap of their own. Each error or
+configuration descriptor between two frames of one ring costs the line up to
+27 cycles, while the later frame lies at most three descriptors past its
+queue's head, and more once it lies further, since it is then staged only
+when the head moves (section 8.6). These are known
 limits of the engine, and the specification (section 4.5) gives the bounds
 with the rate on a mix of 1 to
 2,048-byte frames.
