@@ -283,7 +283,22 @@ def case_gates():
         for q in range(4, NUM_QUEUES):
             case.transmit(q, 2048, w1 + 2 * US, available=cycle_at(w1 + 1 * US + stepped, offset))
         case.transmit(1, 64, w1 + 22 * US, available=cycle_at(w1 + 16 * US + stepped, offset), exact_stage=300)
+    gates_back_before_base(case, offset, stepped, w0 + 56 * US if NUM_QUEUES == 4 else w0 + 140 * US)
     return case
+
+
+def gates_back_before_base(case, offset, stepped, tail):
+    """PTP step back from a list's first cycles to two cycles and 1.1 us before its base time."""
+    base = tail + 10 * US
+    gate_list(case, 3, base, 4000, [(0x8, 1000), (0xA, 1000), (0xA, 1000), (0x8, 1000)], enable=False,
+              available=cycle_at(tail + stepped, offset))
+    # W lands 1.1 us before a cycle start, so the cycle that holds it began
+    # 2.9 us earlier. Queue 1's window opens 1 us into every cycle.
+    back_at = cycle_at(base + 6200 + stepped, offset)
+    case.at(back_at, OP_PTP_STEP, -15300)
+    for launch in (base + 500, base + 6500, base + 12600):
+        case.transmit(1, 100, launch, available=back_at + 10, exact_stage=300)
+    case.end_cycle = max(case.end_cycle, back_at + 2200)
 
 
 def case_config():
