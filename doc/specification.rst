@@ -1320,7 +1320,8 @@ config               registers, list and base-time changes, MAC_OFFSET with head
                      ordering, shift mode with a record waiting and a full reset in it
 reset_tx             reset of clk_tx alone in mid-traffic, status held off, moved rings, access right after the reset
 reset_sys            reset of clk_sys alone with bursts outstanding and records waiting, access right after the reset
-status_backpressure  sts_ready held low and random under due traffic, one record per descriptor
+status_backpressure  sts_ready held low and random under due traffic, one record per descriptor, a RING_CFG write
+                     parked for a place while another queue streams, the moved ring's frame following that stream
 axi_errors           read errors, slow memory, eight bursts outstanding
 backpressure         random ready and valid on every stream, frames due before their fetch behind a slow memory
 desc_errors          every kind of descriptor error, power-up with rst_tx_n held over random ring memory, poll spacing

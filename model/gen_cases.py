@@ -479,7 +479,7 @@ def case_reset_sys():
 
 
 def case_status_backpressure():
-    case = new_case("status_backpressure", 17, 12000, "status stream held off under traffic")
+    case = new_case("status_backpressure", 17, 13000, "status stream held off under traffic")
     first = START + 15 * US
     case.transmit(0, 64, first)
     number = 0
@@ -495,7 +495,27 @@ def case_status_backpressure():
     case.at(hold + 782, OP_STS_MODE, 1)
     case.at(hold + 2200, OP_STS_MODE, 2)
     case.at(hold + 2400, OP_STS_MODE, 0)
+    park_beside_stream(case, START + 95 * US)
     return case
+
+
+def park_beside_stream(case, first):
+    # The last queue streams a 2,048-byte frame while seven configuration
+    # records of ring 0 fill the status FIFO. A RING_CFG[2] descriptor on
+    # ring 1 then parks for a place alone, since queue 2 owes no record, and
+    # is made as soon as the stream is let go. Ring 2's frame at its new
+    # base is staged meanwhile and must follow the long frame.
+    last = NUM_QUEUES - 1
+    for r in range(3):
+        base = first + r * 20 * US
+        start = cycle_at(base)
+        case.at(start - 250, OP_STS_MODE, 2)
+        for k in range(7):
+            case.configure(0, REG_POLL_INTERVAL, 64, available=start - 200)
+        case.transmit(last, 2048, base, available=start - 400)
+        case.move_ring(1, 2, 0x48000 + r * 0x1000, 4, available=start + 30)
+        case.transmit(2, 64 + 100 * r, base + 1, available=start + 30, follow=True)
+        case.at(start + 120, OP_STS_MODE, 0)
 
 
 def case_axi_errors():
