@@ -104,44 +104,49 @@ packed arrays. Netlist O has 11,031 clk_tx and 1,867 clk_sys scan flops, 52
 unscanned, and 51,048 cells of synthesis. Netlist P (runs r93 to r99) is the
 RTL of release 1.3, whose clock controllers gate each branch with a latch
 and a NAND2 in place of the gate cell and mux, with 51,198 cells of
-synthesis.
+synthesis. Netlist Q (run r100) adds the ring position, reset crossing,
+release mask and clock controller repairs to P, netlist R (runs r101 and
+r102) the repaired gate walk, and netlist S (runs r103 and r104, release
+1.4) the repaired head dispatcher and the poll after a reset of clk_tx
+alone, with 55,072 cells of synthesis.
 
 4 Records
 =========
 
 The records below each cover one decision.
 
-=============================  =======  ==================================================================
-Record                         Runs     Decision
-=============================  =======  ==================================================================
-r00_flow_checks.rst            none     the flow's stop checks, each seen to fail on a bad input
-r01_constraint_check.rst       r01      unconstrained endpoints counted as sign-off counts them
-r02_clock_root.rst             r02 r03  the clk_tx clock controller held at the inner corner
-r04_register_reach.rst         r04-r07  clk_tx registers pulled within 2.0 mm of the inner corner
-r08_placement.rst              r08 r09  placed result at eight and four queues, worst paths, early sign-off
-r10_scan_outputs.rst           r10-r12  scan outputs constrained outside shift, ports tied to domains
-r13_ci_placement.rst           r13      placed design of the CI run, early sign-off excerpt
-r14_first_signoff.rst          r14      first routed layout and whole sign-off, repair in one mode only
-r15_test_mode_repair.rst       r15      repair in every mode, branch matched on global routes
-r16_second_signoff.rst         r16      second whole sign-off, fill streamed, controller faults found
-r17_clean_signoff.rst          r17-r20  sign-off from a clean checkout, hub spread, RTL freeze
-r21_eco_stage.rst              r21-r23  ECO stage and branch trim, room for wires from 80% of demand
-r24_occ_delays.rst             r24      clock controllers simulated with the layout's delays, tester timing
-handoff_readback.rst           none     hand-off views read back, port wires shorted in the timing views
-frame_buffer.rst               none     paged frame buffer: bench before and after, synthesis, review fixes
-r25_paged_closure.rst          r25-r33  layouts of the paged buffer, tree sizing and trim in the ECO stage
-r34_release.rst                r34      sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
-r35_clock_gating.rst           r35-r47  power of release 1.0, bank duty, layouts of the gated netlist
-r51_release.rst                r48-r51  sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
-route_overflow.rst             r52-r78  ptp_time pins at C not kept; west arm columns 160 um apart, rows east of the passage free
-r56_clock_roots.rst            r56-r66  clock budget and attempts: builder settings, trunk, root, last stage
-gate_bank_sim.rst              none     every bank gate with delays, scan_en rule, random starts (r67)
-r67_release.rst                r67      sign-off run of release 1.2 from a clean checkout
-occ_path.rst                   none     clock controllers' latch-and-NAND gates in place of gate cells and mux
-occ_reset_sweep.rst            none     controller simulation with swept resets of one domain, rule by domain
-r80_clock_structure.rst        r80-r98  designed last stage, controller path and own top against the budget
-mutants_13.rst                 none     tests and a proof for the mutant survivors of release 1.2
-shift_poll.rst                 none     the config run's shift check, which catches the controller's mutant 9
-r99_release.rst                r99      sign-off run of release 1.3 from a clean checkout
-dispatch_records.rst           none     head loads while a record or a cache read waits, status place at the last entry
-=============================  =======  ==================================================================
+=============================  =========  ==================================================================
+Record                         Runs       Decision
+=============================  =========  ==================================================================
+r00_flow_checks.rst            none       the flow's stop checks, each seen to fail on a bad input
+r01_constraint_check.rst       r01        unconstrained endpoints counted as sign-off counts them
+r02_clock_root.rst             r02 r03    the clk_tx clock controller held at the inner corner
+r04_register_reach.rst         r04-r07    clk_tx registers pulled within 2.0 mm of the inner corner
+r08_placement.rst              r08 r09    placed result at eight and four queues, worst paths, early sign-off
+r10_scan_outputs.rst           r10-r12    scan outputs constrained outside shift, ports tied to domains
+r13_ci_placement.rst           r13        placed design of the CI run, early sign-off excerpt
+r14_first_signoff.rst          r14        first routed layout and whole sign-off, repair in one mode only
+r15_test_mode_repair.rst       r15        repair in every mode, branch matched on global routes
+r16_second_signoff.rst         r16        second whole sign-off, fill streamed, controller faults found
+r17_clean_signoff.rst          r17-r20    sign-off from a clean checkout, hub spread, RTL freeze
+r21_eco_stage.rst              r21-r23    ECO stage and branch trim, room for wires from 80% of demand
+r24_occ_delays.rst             r24        clock controllers simulated with the layout's delays, tester timing
+handoff_readback.rst           none       hand-off views read back, port wires shorted in the timing views
+frame_buffer.rst               none       paged frame buffer: bench before and after, synthesis, review fixes
+r25_paged_closure.rst          r25-r33    layouts of the paged buffer, tree sizing and trim in the ECO stage
+r34_release.rst                r34        sign-off run of release 1.0 from a clean checkout, SIGNOFF PASS
+r35_clock_gating.rst           r35-r47    power of release 1.0, bank duty, layouts of the gated netlist
+r51_release.rst                r48-r51    sign-off runs of release 1.1, SIGNOFF OPEN with the mutant bar
+route_overflow.rst             r52-r78    ptp_time pins at C not kept; west arm columns 160 um apart, rows east of the passage free
+r56_clock_roots.rst            r56-r66    clock budget and attempts: builder settings, trunk, root, last stage
+gate_bank_sim.rst              none       every bank gate with delays, scan_en rule, random starts (r67)
+r67_release.rst                r67        sign-off run of release 1.2 from a clean checkout
+occ_path.rst                   none       clock controllers' latch-and-NAND gates in place of gate cells and mux
+occ_reset_sweep.rst            none       controller simulation with swept resets of one domain, rule by domain
+r80_clock_structure.rst        r80-r98    designed last stage, controller path and own top against the budget
+mutants_13.rst                 none       tests and a proof for the mutant survivors of release 1.2
+shift_poll.rst                 none       the config run's shift check, which catches the controller's mutant 9
+r99_release.rst                r99        sign-off run of release 1.3 from a clean checkout
+dispatch_records.rst           none       head loads while a record or a cache read waits, status place at the last entry
+r100_repairs.rst               r100-r103  layouts of the repaired RTL: clock root repeater, kept nets in the ECO, trunk buffer
+=============================  =========  ==================================================================

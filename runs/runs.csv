@@ -97,3 +97,7 @@ r96,P,"GDS; r93 with the floorplan of r76 (func 3.172/0.497 ns; shift 3.737/0.54
 r97,P,global route; r96 with a load floor of 28 fF (func 3.350/0.506 ns; shift 3.652/0.591 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
 r98,P,global route; r96 with the clk_sys controller 400 um below its pin (func 3.393/0.523 ns; shift 3.659/0.645 ns by estimate),51198,,,,,,,,,,,,,,r80_clock_structure.rst
 r99,P,"GDS and whole sign-off from a clean checkout (release 1.3; SIGNOFF PASS; clock tree script passes; timed controller simulation, gated bank table, triage and hand-off read-back failed)",51190,,47.55,1.102,0.000,,,1.102,,0.136,2,2,0,68.7,r99_release.rst
+r100,Q,ECO stage (stopped: ODB-0370 splitting the clk_tx root wire at 152.7 ps to the controller's latch); the dispatcher's first repairs absent,,,,,,,,,,,,,,5.3,r100_repairs.rst
+r101,R,ECO stage (stopped: ODB-0372 splitting the scan_clk trunk at 218 ps); repeater on the clk_tx root wire and the repaired gate walk,,,,,,,,,,,,,,5.3,r100_repairs.rst
+r102,R,"GDS; kept clock nets not split by the ECO (sign-off's slack, electrical and parasitics pass; clocks fail at 218.08 ps on the clk_tx controller's scan latch in shift and capture)",,,,0.000,0.000,,,,,0.131,,,,3.4,r100_repairs.rst
+r103,S,"GDS and whole sign-off (trial of the release); second scan_clk trunk buffer at the clk_tx controller",55072,,48.07,0.000,0.000,,,,,,6,7,0,7.3,r100_repairs.rst

@@ -33,7 +33,7 @@ DESCRIPTIONS = [re.compile(pattern) for pattern in (
 SLACK   = re.compile(rf"^\s*({NUMBER})\s+slack \((MET|VIOLATED)\)$")
 # The summary that follows a path into a latch that may borrow time
 BORROW  = re.compile(rf"^(?:Time Borrowing Information|(?:\S+ nominal pulse width|clock latency difference"
-                     rf"|library setup time|CRPR difference|open edge uncertainty|max time borrow|actual time borrow"
+                     rf"|library setup time|CRPR difference|open edge uncertainty|open edge CRPR|max time borrow|actual time borrow"
                      rf"|time given to startpoint)\s+{NUMBER})$")
 HEADER  = re.compile(r"^Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description$")
 RULE    = re.compile(r"^-+$")
