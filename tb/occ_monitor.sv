@@ -172,7 +172,7 @@ module occ_monitor #(
   bit     judged;
 
   always @(negedge clk_func) begin
-    if (rst_n !== 1'b1 && !reset_stopped && $time >= reset_fall_time + REACTION) begin
+    if (rst_n !== 1'b1 && !reset_stopped && $time > reset_fall_time + REACTION) begin
       reset_stopped   = 1;
       reset_stop_time = $time;
     end
