@@ -18,20 +18,18 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r99 is the
-sign-off run of release 1.3 (commit 1cdf9d1), run r67 that of release 1.2
+Every figure below that a layout run measured names its run. Run r104 is
+the sign-off run of release 1.4 (commit 34ca9d9), run r99 that of release
+1.3 (commit 1cdf9d1), run r67 that of release 1.2
 (commit 450db0d), run r51 that of release 1.1 (commit 3a7f5b1), whose
 register banks are clock-gated, and run r34 that of release 1.0 (commit
 9f07068). The pins and the feed points did not change from run r20 to
-run r99, and their tables name run r20; release 1.3 moved macros of the
+run r104, and their tables name run r20; release 1.3 moved macros of the
 west arm inside the outline. Release 1.0 is the signed-off release.
-Release 1.3 passed sign-off (SIGNOFF PASS) and meets the block's clock
-insertion and skew (section 4.2), but its clock controllers can put a
-short pulse on a domain's tree when that domain's reset port is asserted
-in a short window before an edge of its clock (about 0.69 ns on clk_tx,
-where run r99 saw a 277 ps pulse at the slow corner after a full reset).
-The RTL after release 1.3 takes each reset at a falling edge (section 7.2)
-and has not yet been laid out. The README lists the open items.
+Release 1.4 passed sign-off (SIGNOFF PASS) and meets the block's clock
+insertion and skew (section 4.2). Its clock controllers put no short pulse
+on a tree at any phase of a reset, but can at test_mode rising (section
+7.2). The README lists the open items.
 
 2 Outline
 =========
@@ -53,7 +51,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   47.55%                                  r99
+Utilization of the L core   48.07%                                  r104
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -120,8 +118,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.47% (8.5 mV)                         r99
-Power at the workload       none                82 mW (estimate, see section 8)        r99
+Static drop per rail        3% (54 mV)          0.48% (8.6 mV)                         r104
+Power at the workload       none                84 mW (estimate, see section 8)        r104
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -160,12 +158,12 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    2.584 ns         3.066 ns        0.482 ns  r99
-func, capture  slow    clk_sys   1.891 ns         2.204 ns        0.313 ns  r99
-func, capture  fast    clk_tx    0.980 ns         1.167 ns        0.188 ns  r99
-func, capture  fast    clk_sys   0.701 ns         0.830 ns        0.129 ns  r99
-shift          slow    scan_clk  3.034 ns         3.559 ns        0.526 ns  r99
-shift          fast    scan_clk  1.149 ns         1.351 ns        0.202 ns  r99
+func, capture  slow    clk_tx    3.053 ns         3.615 ns        0.562 ns  r104
+func, capture  slow    clk_sys   2.207 ns         2.590 ns        0.383 ns  r104
+func, capture  fast    clk_tx    1.146 ns         1.359 ns        0.213 ns  r104
+func, capture  fast    clk_sys   0.837 ns         0.987 ns        0.151 ns  r104
+shift          slow    scan_clk  3.374 ns         3.967 ns        0.594 ns  r104
+shift          fast    scan_clk  1.276 ns         1.500 ns        0.224 ns  r104
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
@@ -408,14 +406,17 @@ clears the controller's enable flop at once, and the gate's latch takes the
 enable through a flop on the falling edge, just after the latch has opened.
 A clear that falls in that flop's setup time leaves it the low phase, less
 the flop and latch delays, to settle before the latch closes. One whole
-functional pulse can follow the assertion. The timed simulation of this
-controller needs a new layout, which gives its figures.
+functional pulse can follow the assertion. In the timed simulation of
+release 1.4's layout (run r104), resets of each domain alone asserted at 16
+phases of each clock in each of 16 seeds, and full resets, gave no short
+pulse at either corner.
 
 test_mode rising still clears a controller's functional gate enable at any
 phase of its functional clock, and the gate's latch can then miss its
-setup time and go metastable. Run r24 saw four missed checks of this kind
-and of resets in 160 runs, with whole pulses in the model, which cannot
-show a metastable latch.
+setup time. The same timed simulation saw a pulse of 129 to 439 ps on a
+controller's output 0.8 to 2.5 ns after test_mode rose, in 4 of 32 runs.
+A chip that cannot accept such a pulse at the entry to test mode must
+raise test_mode only while the functional clocks are stopped.
 
 7.3 Scan chains
 ---------------
@@ -428,12 +429,12 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     848 or 849  r99
-13 to 15  clk_sys   3      622 or 623  r99
+0 to 12   clk_tx    13     874 or 875  r104
+13 to 15  clk_sys   3      623         r104
 ========  ========  =====  ==========  ===
 
-A load therefore takes 849 shift edges and the five held-back edges, which
-is 34.2 us at 25 MHz. The scan inputs have a buffer at the pin, and the
+A load therefore takes 875 shift edges and the five held-back edges, which
+is 35.2 us at 25 MHz. The scan inputs have a buffer at the pin, and the
 chains are stitched by location.
 
 8 Estimates
@@ -453,18 +454,21 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r99, from sign-off with
-the 5% derate and the setup uncertainties. The worst paths include macro
-paths, so the figures are estimates. In shift the worst setup path runs
-from scan_en into a clock controller's scan latch, which borrows the time
-it needs, so its slack is 0 at every corner.
+The table gives the worst slack of each mode in run r104, from sign-off
+with the 5% derate and the setup uncertainties. The worst paths include
+macro paths, so the figures are estimates. The worst setup paths run into
+the clock controllers' latches, which borrow the time they need, so their
+slack is 0 at every corner: from scan_en into the scan latches in shift,
+and from the falling-edge enable flop into the functional latches in func
+and capture. The worst register paths of func and capture have +0.768 ns
+at the slow corner.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     +1.102 ns  +3.153 ns   +3.730 ns   +0.136 ns (ff)  r99
-shift    0 ns       0 ns        0 ns        +0.136 ns (ff)  r99
-capture  +1.102 ns  +3.153 ns   +3.730 ns   +0.136 ns (ff)  r99
+func     0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
+shift    0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
+capture  0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
@@ -584,12 +588,9 @@ obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
 
-On the layout of release 1.3 (run r99) the 72 slacks of the netlist and
+On the layout of release 1.4 (run r104) the 72 slacks of the netlist and
 SPEF lie within 5 ps of sign-off's, and all 36 view slacks lie within
-10 ps of flat timing (``make handoff_check`` at commit 781ec01 on that
-run's build; at the release commit the read-back failed, because flat
-timing took the time-borrowing paths into the clock controllers' latches,
-which no view holds, as paths from the inputs). The table gives, for each
+10 ps of flat timing. The table gives, for each
 corner over the three modes and the four view slacks, the largest error on
 the optimistic side, where the view reads more slack than flat timing,
 and on the pessimistic side.
@@ -597,13 +598,13 @@ and on the pessimistic side.
 =============  =============  ==============
 Corner         Optimistic     Pessimistic
 =============  =============  ==============
-ss_100C_1v60   5.3 ps         4.3 ps
-tt_025C_1v80   5.0 ps         1.5 ps
-ff_n40C_1v95   3.3 ps         1.1 ps
+ss_100C_1v60   4.8 ps         5.6 ps
+tt_025C_1v80   3.1 ps         1.3 ps
+ff_n40C_1v95   2.6 ps         0.8 ps
 =============  =============  ==============
 
-On release 1.2's layout (run r67) the same views were within 3.4 ps
-(optimistic) and 7.0 ps (pessimistic).
+On release 1.3's layout (run r99) the same views were within 5.3 ps
+(optimistic) and 4.3 ps (pessimistic).
 
 The read-back compares the worst slack of each side alone. A probe that
 timed every port alone on the same views found each within 9.4 ps of

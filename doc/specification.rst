@@ -1107,6 +1107,9 @@ With the 5% late derate        3.49      3.80      4.020        3.066        3.5
 Release 1.3 (run r99) is within the budget in both modes, with 0.482 ns of
 skew in func and 0.526 ns in shift; its shift trunk row holds the branch
 match's delay cell (0.418 ns).
+Release 1.4 (run r104) has a repeater halfway along the clk_tx root wire
+and a second scan_clk trunk buffer at the clk_tx controller, and measures
+3.615 ns and 0.562 ns in func and 3.967 ns and 0.594 ns in shift.
 
 Three parts of the structure serve the budget (run record of the clock
 structure). The controller gates each branch with a latch and a NAND2 and

@@ -149,4 +149,5 @@ shift_poll.rst                 none       the config run's shift check, which ca
 r99_release.rst                r99        sign-off run of release 1.3 from a clean checkout
 dispatch_records.rst           none       head loads while a record or a cache read waits, status place at the last entry
 r100_repairs.rst               r100-r103  layouts of the repaired RTL: clock root repeater, kept nets in the ECO, trunk buffer
+r104_release.rst               r104       sign-off run of release 1.4 from a clean checkout
 =============================  =========  ==================================================================

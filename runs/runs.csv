@@ -101,3 +101,4 @@ r100,Q,ECO stage (stopped: ODB-0370 splitting the clk_tx root wire at 152.7 ps t
 r101,R,ECO stage (stopped: ODB-0372 splitting the scan_clk trunk at 218 ps); repeater on the clk_tx root wire and the repaired gate walk,,,,,,,,,,,,,,5.3,r100_repairs.rst
 r102,R,"GDS; kept clock nets not split by the ECO (sign-off's slack, electrical and parasitics pass; clocks fail at 218.08 ps on the clk_tx controller's scan latch in shift and capture)",,,,0.000,0.000,,,,,0.131,,,,3.4,r100_repairs.rst
 r103,S,"GDS and whole sign-off (trial of the release); second scan_clk trunk buffer at the clk_tx controller",55072,,48.07,0.000,0.000,,,,,,6,7,0,7.3,r100_repairs.rst
+r104,S,"GDS and whole sign-off from a clean checkout (release 1.4; SIGNOFF PASS; 18 of 22 steps pass; clock controller simulation without delays and timing triage failed on their scripts, fixed after; timed controller simulation and gated bank simulation failed)",55072,,48.07,0.000,0.000,,,,,0.128,6,7,0,73.0,r104_release.rst
