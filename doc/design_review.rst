@@ -195,3 +195,33 @@ V3    the branch match of shift has one delay cell of about 0.37 ns, so which   
 V4    the timer carries a controller's enable latch arrival through the NAND    minor     the clock tree script cuts the pins that a latch drives and reports their  ``make clock_trees`` (four pins
       behind it into the tree, which read as a clock arrival 1.1 ns late                  count; release 1.2's figures are unchanged by the cut                      cut)
 ====  ========================================================================  ========  =========================================================================  ===============================
+
+8 Review of release 1.4
+=======================
+
+Release 1.4 changes the architecture of the head dispatcher and the gate
+walk, and the clock controllers' enable path. The table gives the failing
+cases that simulation and reasoning found in release 1.3, the fix of
+release 1.4 and the run that covers it.
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+W1    a descriptor whose record waits for an owed frame or a status place       serious   the ring is parked and other heads load; a record needs one free place     runs dispatch_gap,
+      stops the head dispatcher, so other queues' heads are neither loaded                as a release does, and a release gives way at the last place               dispatch_order, dispatch_credit
+      nor released
+W2    a RING_CFG flush leaves the dropped head as the comparator tree's winner  serious   the queue is masked after a flush as after a release                       run ring_cfg_race
+      for a few cycles, and a release then sends another frame's data
+W3    an error beat right behind the last good beat of a descriptor fetch       moderate  the index comes from the position the beats have reached                   run fetch_fault_index
+      names a descriptor already run in the kind-5 record
+W4    resets of one domain alone lose ring positions and run descriptors        serious   completed positions, pending ring updates, unwritten records and the last  runs reset_pairs,
+      twice                                                                               slot read not valid are kept over a reset of one domain alone               reset_tx_positions
+W5    the gate walk takes 7 cycles an entry, stalls on a queue with two stored  serious   3 cycles an entry, a queue that needs a third window is walked again       runs gate_pace, gate_step,
+      windows, acts on steps only at rest and keeps old windows past a change             later, any step back resyncs, windows end at a change time                 gate_pairs, gate_back,
+                                                                                                                                                                     gate_change
+W6    a head read stalled at the cache port holds back the queue whose next     moderate  the stalled read gives way to the queue with the read-ahead                run next_head
+      head is already read ahead
+W7    a reset asserted near a clock edge cuts the controller's pulse short      serious   the enable reaches the gate's latch through a flop on the falling edge     ``make occ_timed_sim``; open:
+                                                                                                                                                                     a pulse after test_mode rises
+W8    the clk_tx side takes rst_sys_n's assertion without a synchronizer        serious   one sys_in_reset synchronizer feeds every clk_tx consumer                  ``make sys_reset_check``
+====  ========================================================================  ========  =========================================================================  ===============================

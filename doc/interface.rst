@@ -283,9 +283,9 @@ meanwhile.
 
 At the change time the values taken become operational, the new list starts
 at entry 0, and the cycle then running is cut. The change counts as made when
-the gate walk reaches its time, up to 12,288 ns before the wire time does. The new operational list is
-then copied back into the administrative list, so the administrative values
-keep their contents.
+the gate walk reaches its time, up to 12,288 ns before the wire time does.
+The new operational list is then copied back into the administrative list,
+so the administrative values keep their contents.
 
 A further write of CONFIG_CHANGE or of any ADMIN_ENTRY waits until the pending
 change has been made and its copy has ended, and the later descriptors of its
@@ -396,11 +396,11 @@ When tx_ready is low longer, words wait and a frame can start late.
 With GATE_ENABLE at 1 and a list in use, a frame is dropped when D + 13 ns
 exceeds the longest window of its queue in the operational cycle. It is not
 sent, its frame buffer space is freed and it gets a kind-4 record. Every
-frame that is kept therefore has a window that serves it (section 8.3). The rule is checked when
-the frame becomes the head of its queue and again when a config change makes
-a new list operational. The rule is checked whenever the gates are in use, so
-also when GATE_ENABLE is set to 1. A queue whose gate is closed in every entry drops all
-its frames.
+frame that is kept therefore has a window that serves it (section 8.3). The
+rule is checked when the frame becomes the head of its queue and again when
+a config change makes a new list operational. The rule is checked whenever
+the gates are in use, so also when GATE_ENABLE is set to 1. A queue whose
+gate is closed in every entry drops all its frames.
 
 8.6 Frame buffer
 ----------------
