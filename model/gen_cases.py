@@ -494,7 +494,7 @@ def case_reset_sys():
 
 
 def case_status_backpressure():
-    case = new_case("status_backpressure", 17, 13000, "status stream held off under traffic")
+    case = new_case("status_backpressure", 17, 16500, "status stream held off under traffic")
     first = START + 15 * US
     case.transmit(0, 64, first)
     number = 0
@@ -511,6 +511,7 @@ def case_status_backpressure():
     case.at(hold + 2200, OP_STS_MODE, 2)
     case.at(hold + 2400, OP_STS_MODE, 0)
     park_beside_stream(case, START + 95 * US)
+    park_beside_owing_queue(case, START + 155 * US)
     return case
 
 
@@ -531,6 +532,24 @@ def park_beside_stream(case, first):
         case.move_ring(1, 2, 0x48000 + r * 0x1000, 4, available=start + 30)
         case.transmit(2, 64 + 100 * r, base + 1, available=start + 30, follow=True)
         case.at(start + 120, OP_STS_MODE, 0)
+
+
+def park_beside_owing_queue(case, first):
+    # As above, with queue 2 streaming and the write on ring 3, first for
+    # ring 1 and then for ring 0. Neither target owes a record, so the write
+    # must not wait for queue 2's record, which comes only after the long
+    # frame. The stream is let go 300 cycles in, because ring 3 can read its
+    # write more than 120 cycles after the long frame's release.
+    for r, (target, filler) in enumerate(((1, 0), (0, 1))):
+        base = first + r * 20 * US
+        start = cycle_at(base)
+        case.at(start - 250, OP_STS_MODE, 2)
+        for k in range(7):
+            case.configure(filler, REG_POLL_INTERVAL, 64, available=start - 200)
+        case.transmit(2, 2048, base, available=start - 400)
+        case.move_ring(3, target, 0x50000 + r * 0x1000, 4, available=start + 30)
+        case.transmit(target, 64 + 100 * r, base + 1, available=start + 30, follow=True)
+        case.at(start + 300, OP_STS_MODE, 0)
 
 
 def case_axi_errors():
