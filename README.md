@@ -134,9 +134,10 @@ Open:
   the displacement search reads, in cycles where no window is known) and 93
   (the release mask 3 cycles shorter, which no head can use) are answered by
   reasoning and probes; 106 is answered by the status unit's proof, whose
-  harness has no reset of clk_tx alone; 97 survives the extended
-  status_backpressure run; 23, 92 and 96 in the frame buffer were not
-  examined again.
+  harness has no reset of clk_tx alone; 23, 92 and 96 in the frame buffer
+  were not examined again. Survivor 97 of run r104 is caught by the
+  status_backpressure run since commit 61fe88d (sign-off's mutant check on
+  that commit: 28 of 30 and 16 of 20, the same draw).
 - The `open_gate` run, which checks the follow of a queue whose gate is open
   in every entry, fails on the RTL: the gate unit takes the walk's front as
   the window's close (`make bench_misses`, design review V2).
