@@ -18,7 +18,7 @@ MACRO_CLOCK_PINS = {"clk0", "clk1"}
 MACRO_CLOCK_NETS = set()
 PIN = re.compile(r"\.(\w+)\((.*?)\)(?:,|$)", re.M)
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "SUM", "COUT", "HI", "LO"}
-BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate|clkdlybuf|dlymetal)\w*$")
+BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
 INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_\w+$")
 REGISTER = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
 

@@ -591,8 +591,11 @@ module gate_bank_tb;
   int   scan_phase;
   logic scan_run;
 
+  // The netlist takes about 9 ns at the slow corner to settle from its
+  // unknown start, and an edge inside that misses setup at bank gates. The
+  // functional clocks start one period late, on the same grid, to avoid it.
   task automatic run_tx_clock();
-    #(tx_phase);
+    #(TX_PERIOD + tx_phase);
     forever begin
       clk_tx = 1'b1;
       #(TX_HIGH);
@@ -602,7 +605,7 @@ module gate_bank_tb;
   endtask
 
   task automatic run_sys_clock();
-    #(sys_phase);
+    #(SYS_PERIOD + sys_phase);
     forever begin
       clk_sys = 1'b1;
       #(SYS_HIGH);

@@ -44,6 +44,13 @@ def main():
         sys.exit(f"make_case: {args.leaf} is not a register")
     clock = pins_of(leaf)["CLK"]
     moved = [m for m in matches if REGISTER.match(m.group(1)) and pins_of(m).get("CLK") == clock]
+
+    # Behind an open gate copy, the new gate takes that copy's clock and the
+    # leaf register alone, so that the copy keeps its other registers
+    driver = [m for m in matches if m.group(1).startswith("sky130_fd_sc_hd__sdlclkp") and pins_of(m).get("GCLK") == clock]
+    if driver:
+        clock = pins_of(driver[0])["CLK"]
+        moved = [leaf]
     copy = by_name.get(args.copy)
     if copy is None or not copy.group(1).startswith("sky130_fd_sc_hd__sdlclkp"):
         sys.exit(f"make_case: {args.copy} is not a gate copy")
