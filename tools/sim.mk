@@ -293,7 +293,9 @@ four_state_sim: $(SIM_NETLIST) $(FOUR_STATE_BAD)
 # and odd seeds from shift. Over the seeds of a corner every bank's
 # enable must be seen true and false at a capture pulse, and with one
 # seed alone it must not. A missed timing check on any gate copy or
-# register of the banks fails the target.
+# register of the banks fails the target, except at the first stage of a
+# synchronizer behind an always-enabled gate, which takes the other
+# domain's data at any phase.
 GATE_DIR     := $(SIM_DIR)/gate_bank
 GATE_SEEDS   ?= 1 2
 GATE_THREADS ?= 1
@@ -378,10 +380,11 @@ gate_bank_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(GATE_TABLE) $(GATE_BAD)
 	  --watched $(GATE_DIR)/always/watched.txt > $(GATE_DIR)/always/banks.txt
 	grep '^always ' $(GATE_DIR)/always/banks.txt
 	banks=$$(tail -n 1 $(GATE_DIR)/banks.txt | cut -d ' ' -f 1); \
-	tail -n 1 $(GATE_DIR)/always/banks.txt | grep "^$$banks banks and 1 always-enabled gates" \
+	always=$$(tail -n 1 $(GATE_DIR)/banks.txt | cut -d ' ' -f 4); \
+	tail -n 1 $(GATE_DIR)/always/banks.txt | grep "^$$banks banks and $$((always + 1)) always-enabled gates" \
 	  || { echo "the table must keep $$banks banks and take the always-enabled gate apart"; exit 1; }
 	echo "timing checks missed on the banks' gate copies and registers:"
-	awk -F '\t' 'NR == FNR { bank["gate_bank_tb.dut." $$0]; next } FNR > 1 && ($$2 in bank)' \
+	awk -F '\t' 'NR == FNR { bank["gate_bank_tb.dut." $$0]; next } FNR > 1 && ($$2 in bank) && $$2 !~ /_sync\.meta/' \
 	  $(GATE_DIR)/instances.txt $(GATE_DIR)/*.tchk > $(GATE_DIR)/missed.txt
 	if test -s $(GATE_DIR)/missed.txt; then head -n 20 $(GATE_DIR)/missed.txt; exit 1; else echo "none"; fi
 	for corner in $(TIMED_CORNERS); do \
