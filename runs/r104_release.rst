@@ -117,13 +117,33 @@ rst_sys_n's release at the end of a full reset by 4.7 ns, with rst_tx_n
 still low, at clk_tx gates; they stay unexplained.
 
 The gated bank simulation failed in both seeds at both corners, with the
-same twelve bank gates and about the same counts (9,009 to 9,837 errors),
-each of them a gate whose enable was true when test_mode rose: their
-registers lose clock edges that their gate copies passed. The cause was not
-traced before this record.
+same twelve bank gates and about the same counts (9,009 to 9,837 errors).
+The table script took the cells sky130_fd_sc_hd__bufinv_8 and _16 for
+buffers, so it read the enable of each bank with one such cell ahead of its
+GATE pins inverted (for example ``net20264``, then a buf_1 and a bufinv_16,
+at u_gate.g_window[1].u_first_gate), and the testbench then counted every
+pulse with the enable false as a lost edge. The capture states, generated
+with the same table, asked for the inverted enables too. Release 1.3's
+failure at u_heads.u_time_gate has the same signature; its netlist was not
+read again. With the table fixed (commit 673fe04), the states generated
+again, the functional clocks of the testbench started one period late,
+after the netlist has settled from its unknown start (64 setup misses at
+the first edges at the slow corner), synchronizer first stages behind open
+copies left out of the missed checks, and the always-enabled case put
+beside an open copy (commit d2c128a), the simulation passes on r104's
+files:
+
+::
+
+   ss_100C_1v60: 2 runs, states 22 of 22: 166 of 166 banks seen open, 166 seen closed, 693 always-enabled gates
+   ff_n40C_1v95: 2 runs, states 22 of 22: 166 of 166 banks seen open, 166 seen closed, 693 always-enabled gates
+   4 runs passed
+   gated bank simulation with delays passed, and failed on the faulty netlist
 
 4 Not run
 =========
 
-The CI of the release commit was not run on its own; the CI of the
-record's commit is in the README.
+The CI of the release commit was not run on its own. ``.ci/run`` on a
+fresh clone of commit 61c5dd4, with HOME unset, passed 15 of 15 steps in
+13.6 minutes. The hand-off views and every other own check ran only in the
+release run, on the layout of the release commit.

@@ -31,19 +31,19 @@ Each release is named by its commit; the repository has no release tags.
 | 1.1 | 3a7f5b1 | r51, `make signoff` on a clean checkout | SIGNOFF OPEN: 29 pass, the mutant bar open and listed | clock insertion and skew missed |
 | 1.2 | 450db0d | r67, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | clock insertion and skew missed; 2 of 36 hand-off view slacks over 10 ps |
 | 1.3 | 1cdf9d1 | r99, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 17 of 21 pass; the timed clock controller simulation, the gated bank simulation, the timing triage and the hand-off read-back failed |
-| 1.4 | 34ca9d9 | r104, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 18 of 22 pass; the clock controller simulation without and with delays, the gated bank simulation and the timing triage failed |
+| 1.4 | 34ca9d9 | r104, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 18 of 22 pass; the clock controller simulation without and with delays, the gated bank simulation and the timing triage failed; all but the timed controller simulation pass with the scripts fixed after the release commit |
 
 Release 1.0 remains the signed-off release: only a SIGNOFF PASS with every
 own check passing signs a level off. Release 1.4 repairs the faults of
 release 1.3 listed below, each with a testbench run that fails on release
 1.3's RTL and passes on this one, and its clock controllers put no short
-pulse on either tree at any phase of a reset. Two of its failed own checks
-are the project's scripts, fixed in commits 583d98d and 2effdc7 after the
-release commit, with which both pass on release 1.4's layout. The
-timed clock controller simulation fails on a short pulse after test_mode
-rises, and the gated bank simulation on lost clock edges at twelve bank
-gates (open items below). A chip that raises test_mode only while the
-functional clocks are stopped can integrate release 1.4.
+pulse on either tree at any phase of a reset. Three of its failed own
+checks are the project's scripts, fixed in commits after the release
+commit (583d98d, 2effdc7, 673fe04 to 10c6197), with which all three pass on
+release 1.4's layout. The timed clock controller simulation fails on a
+short pulse after test_mode rises (open items below). A chip that raises
+test_mode only while the functional clocks are stopped can integrate
+release 1.4.
 
 Release 1.4's function differs from release 1.0's where the repairs act. The
 lockstep check runs five testbench runs on both RTLs side by side and finds
@@ -99,6 +99,13 @@ Closed in release 1.4 (each fault has a testbench run that fails on release
 - Clock controllers: the functional enable reaches the gate's latch through a
   flop on the falling edge, so no reset assertion changes the latch input as
   it closes.
+- Gated bank simulation: the table reads a bufinv ahead of a bank gate's
+  enable as an inverter. It had read twelve enables of r104's netlist
+  inverted, and release 1.3's u_heads.u_time_gate the same way. With the
+  fix and the capture states generated again, the simulation passes on run
+  r104's layout in both seeds at both corners, with every one of 166 banks
+  seen open and closed and the bad case failing (`runs/r104_release.rst`,
+  section 3).
 - Checks restored: the floorplan check holds the starting utilization to
   46% +/- 1 again (a miss, below), and the timed controller simulation
   excuses a missed gate check only in the domain whose own reset port or
@@ -119,10 +126,6 @@ Open:
   u_desc.g_ring[0,1].u_complete_gate (seed 14, slow corner), 4.7 ns after
   rst_sys_n rose at the end of a full reset while rst_tx_n stayed low; their
   path is not traced. Listed in `signoff/pending` (occ_timed_sim).
-- The gated bank simulation fails at twelve bank gates whose enable is true
-  when test_mode rises (u_gate, u_req_fifo and u_stream banks; about 840
-  lost register edges each, the same at both corners and in both seeds).
-  Listed in `signoff/pending` (gate_bank_timed_sim).
 - Starting utilization: 48.07% of the L at the floorplan, against the
   specification's 46% +/- 1. The outline was frozen at 46.02% for 46,000
   planned cells, and synthesis now gives 55,072. Listed in `signoff/pending`
@@ -211,11 +214,11 @@ have a typical view only, so paths through them are estimates. Release
 | Mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 15 of 20 (75%) | 29 of 30 (96.7%) and 16 of 20 (80%) | 29 of 30 and 16 of 20 |
 | Function equal to release 1.0 | every edge where no repair acts | lockstep: 5 runs, no mismatch | lockstep: 12 runs, no mismatch | |
 | OCC pulses per trigger, runts | two, none | two; no runt at any reset phase; 129 to 439 ps after test_mode rises in 4 of 32 timed runs (open) | a 277 ps pulse at a full reset (open) | two, none |
-| Gated banks in capture and across test_mode | two, one or no edges as the enables give | 12 of 166 banks lose edges (open) | 159 of 160 bank gates pass | no gates |
+| Gated banks in capture and across test_mode | two, one or no edges as the enables give | 166 banks and 693 open copies pass (with the table fixed after the release commit) | 159 of 160 bank gates pass | no gates |
 | Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved | proved |
 | Scan chains | flushed | 16 chains, all pass | 16 chains, all pass | 16 chains |
 | Hand-off read back against sign-off | within 5 ps, views within 10 ps | 72 slacks within 5 ps, 36 view slacks within 10 ps | 72 slacks within 5 ps, 36 view slacks within 5.3 ps | 72 slacks within 5 ps |
-| CI time | about 20 minutes | see below | 15.3 minutes, 13 of 13 steps pass | 10.1 minutes |
+| CI time | about 20 minutes | 13.6 minutes, 15 of 15 steps pass (CI of 61c5dd4) | 15.3 minutes, 13 of 13 steps pass | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r104 that the
