@@ -218,7 +218,7 @@ have a typical view only, so paths through them are estimates. Release
 | Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved | proved |
 | Scan chains | flushed | 16 chains, all pass | 16 chains, all pass | 16 chains |
 | Hand-off read back against sign-off | within 5 ps, views within 10 ps | 72 slacks within 5 ps, 36 view slacks within 10 ps | 72 slacks within 5 ps, 36 view slacks within 5.3 ps | 72 slacks within 5 ps |
-| CI time | about 20 minutes | 13.6 minutes, 15 of 15 steps pass (CI of 61c5dd4) | 15.3 minutes, 13 of 13 steps pass | 10.1 minutes |
+| CI time | about 20 minutes | 13.3 minutes, 15 of 15 steps pass (CI of 03412ff; 13.6 minutes on 61c5dd4) | 15.3 minutes, 13 of 13 steps pass | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
 decided something, and `runs/signoff.csv` the figures of run r104 that the
