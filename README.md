@@ -43,7 +43,8 @@ commit (583d98d, 2effdc7, 673fe04 to 10c6197), with which all three pass on
 release 1.4's layout. The timed clock controller simulation fails on a
 short pulse after test_mode rises (open items below). A chip that raises
 test_mode only while the functional clocks are stopped can integrate
-release 1.4.
+release 1.4, with the untraced gate misses at the end of a full reset
+listed below.
 
 Release 1.4's function differs from release 1.0's where the repairs act. The
 lockstep check runs five testbench runs on both RTLs side by side and finds
