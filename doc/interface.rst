@@ -564,7 +564,9 @@ gives one kind-6 record. Descriptors dropped by a RING_CFG write get none.
 A kind-6 record is given for a reset of one domain that starts while both
 domains are running. The tail of a full reset, with one port released before
 the other, gives none. When both domains have been reset alone before the
-record is written, one record has both bits set.
+record is written, one record has both bits set. Two resets of one domain
+alone each, the second starting less than 8 clk_tx cycles after the first has
+ended, can give one record with bit 0 alone.
 
 10.3 Order and flow control
 ---------------------------
