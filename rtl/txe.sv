@@ -379,6 +379,7 @@ module txe #(
   logic [NUM_QUEUES-1:0]        window_valid;
   logic [NUM_QUEUES-1:0][63:0]  open_at;
   logic [NUM_QUEUES-1:0][63:0]  close_at;
+  logic [NUM_QUEUES-1:0]        window_moved;
   logic [NUM_QUEUES-1:0]        close_never;
   logic [63:0]                  walk_time;
   logic                         drop_enable;
@@ -601,6 +602,7 @@ module txe #(
     .open_at           (open_at),
     .close_at          (close_at),
     .close_never       (close_never),
+    .window_moved      (window_moved),
     .walk_time         (walk_time),
     .drop_enable       (drop_enable),
     .longest           (longest)
@@ -652,6 +654,8 @@ module txe #(
     .rst_n           (rst_tx_sync_n),
     .eligible        (eligible),
     .launch_time     (launch_time),
+    .window_valid    (window_valid),
+    .window_moved    (window_moved),
     .open_at         (open_at),
     .latest_start    (latest_start),
     .latest_never    (latest_never),

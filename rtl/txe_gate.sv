@@ -43,6 +43,7 @@ module txe_gate
   output logic [NUM_QUEUES-1:0][63:0]  open_at,
   output logic [NUM_QUEUES-1:0][63:0]  close_at,
   output logic [NUM_QUEUES-1:0]        close_never,
+  output logic [NUM_QUEUES-1:0]        window_moved,
   output logic [63:0]                  walk_time,
 
   // Drop rule
@@ -409,6 +410,11 @@ module txe_gate
   logic [NUM_QUEUES-1:0] update_ok;
   logic        redo;
   logic        at_front;
+  logic        front_blocked;
+  logic        pend_safe;
+  logic        gates_wait;
+  logic        change_here;
+  logic        min_change_here;
   logic        reach_front;
   logic        snap_valid;
   logic [63:0] snap_pos;
@@ -455,7 +461,7 @@ module txe_gate
   // window ends anyway.
   assign redo_cut      = redo && !at_front && hit_change;
   assign reach_front   = !redo || redo_cut || (segment_end >= front_pos);
-  assign take_change   = emit && hit_change && !redo_cut && !snap_valid;
+  assign take_change   = emit && hit_change && change_here && !redo_cut && !snap_valid;
   assign do_swap       = take_change || ((walk_state == WALK_RESYNC) && change_passed);
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
@@ -463,8 +469,10 @@ module txe_gate
   assign resync_set     = (walk_state == WALK_RESYNC_SET);
 
   // Walk again from the first missed window once a queue that missed one
-  // has room, and go back to the front once every such queue is full again
-  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full);
+  // has room and the front can go no further, and go back to the front
+  // once every such queue is full again. The front goes first, because the
+  // open windows of every other queue take it as their close.
+  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full) && front_blocked;
   assign restore_wanted = redo && ((redo_set & ~lost) == '0);
   assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
   assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
@@ -508,6 +516,8 @@ module txe_gate
       change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
       step_last    <= '0;
+      front_blocked <= 1'b0;
+      pend_safe    <= 1'b0;
 
       stepped_back <= 1'b0;
       jumped       <= 1'b0;
@@ -520,6 +530,12 @@ module txe_gate
       step_last   <= wire_step;
 
       at_front    <= walk_pos >= front_pos;
+
+      // The front stands at its look-ahead or at a pending change time
+      front_blocked <= (front_pos >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
+
+      // A pending change time that the front has not passed
+      pend_safe   <= pend_valid && (pend_time >= front_pos);
 
       if (seek_wrap) begin
         seek_addr <= '0;
@@ -886,7 +902,9 @@ module txe_gate
       min_entry_cycle  <= 1'b0;
       min_limit        <= '0;
       min_limit_change <= 1'b0;
+      min_change_here  <= 1'b0;
     end else begin
+      min_change_here <= pend_valid && (pend_time == walk_pos);
       if (oper_active && (cycle_end <= entry_end)) begin
         min_entry       <= cycle_end;
         min_entry_cycle <= 1'b1;
@@ -916,16 +934,19 @@ module txe_gate
     if (!rst_n) begin
       segment_end <= '0;
       hit_change  <= 1'b0;
+      change_here <= 1'b0;
       hit_cycle   <= 1'b0;
       hit_entry   <= 1'b0;
     end else if ((min_limit < min_entry) || ((min_limit == min_entry) && min_limit_change)) begin
       segment_end <= min_limit;
       hit_change  <= min_limit_change;
+      change_here <= min_limit_change && min_change_here;
       hit_cycle   <= 1'b0;
       hit_entry   <= 1'b0;
     end else begin
       segment_end <= min_entry;
       hit_change  <= 1'b0;
+      change_here <= 1'b0;
       hit_cycle   <= min_entry_cycle;
       hit_entry   <= !min_entry_cycle && oper_active;
     end
@@ -1053,6 +1074,28 @@ module txe_gate
   // Windows of each queue (current and next)
   // ================================================================
 
+  // No window is shown from the write of a change until its time is known
+  // and the front has not passed it, where a resync follows
+  logic windows_moved;
+  logic enable_before;
+  logic windows_event;
+
+  assign gates_wait = change_valid || (pend_request && !pend_safe);
+
+  // Every window moves at a swap, a resync, a new change time or a change
+  // of the gate enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows_event <= 1'b1;
+      enable_before <= 1'b0;
+    end else begin
+      windows_event <= do_swap || (walk_state == WALK_RESYNC) || pend_done || change_valid;
+      enable_before <= gate_enable;
+    end
+  end
+
+  assign windows_moved = windows_event || (gate_enable != enable_before);
+
   // While the walk goes again, only the queues that it walks for take
   // its segments, until it is back at the front
   assign update_ok = ~lost & ({NUM_QUEUES{!redo || at_front}} | redo_set);
@@ -1069,6 +1112,10 @@ module txe_gate
     logic             tail_open;
     logic             tail_ends;
     logic             opens;
+    logic             fresh;
+    logic             push;
+    logic             valid_before;
+    logic             first_moved;
     logic             need_push;
     logic             pop;
     logic             hidden;
@@ -1085,7 +1132,8 @@ module txe_gate
     assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
     assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
     assign opens         = segment_gates[q] && (!tail_open || change_cut);
-    assign need_push     = segment_nonempty && opens && update_ok[q];
+    assign need_push     = segment_nonempty && opens && update_ok[q] && fresh;
+    assign push          = emit && need_push && !queue_full[q];
     assign queue_full[q] = (win_count == 2'd2);
     assign lost_new[q]   = emit && need_push && queue_full[q];
     assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= open_time);
@@ -1114,7 +1162,7 @@ module txe_gate
           next_close[next_count[0] ^ 1'b1]  = walk_pos;
           next_closed[next_count[0] ^ 1'b1] = 1'b1;
         end
-        if (opens && !queue_full[q]) begin
+        if (opens && fresh && !queue_full[q]) begin
           next_open[next_count[0]]   = walk_pos;
           next_closed[next_count[0]] = 1'b0;
           next_count                 = next_count + 2'd1;
@@ -1149,6 +1197,36 @@ module txe_gate
         win_count  <= next_count;
       end
     end
+
+    // A walk again reaches windows that the queue still holds or has
+    // retired, and opens a window only past the close of its last one.
+    // walk_pos and the windows hold from the segment to its emit, but for
+    // a retire, which leaves the emit nothing to open before the retired
+    // close.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh <= 1'b1;
+      end else begin
+        fresh <= (win_count == 2'd0) || tail_open ||
+                 (walk_pos >= ((win_count == 2'd2) ? win_close[1] : win_close[0]));
+      end
+    end
+
+    // The first window is replaced by a retire or by a window that opens
+    // into an empty queue
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_before <= 1'b0;
+        first_moved  <= 1'b0;
+      end else begin
+        valid_before <= window_valid[q];
+        first_moved  <= pop || (push && (count_after_pop == 2'd0));
+      end
+    end
+
+    // The outputs of this cycle and of the one before describe the same
+    // window unless this is set
+    assign window_moved[q] = first_moved || (window_valid[q] != valid_before) || windows_moved;
 
     // Current window
     txe_clock_gate u_first_gate (
@@ -1194,12 +1272,12 @@ module txe_gate
         close_at[q]     = '0;
         close_never[q]  = 1'b1;
       end else if (!oper_active) begin
-        window_valid[q] = !pend_request || pend_valid;
+        window_valid[q] = (!pend_request || pend_valid) && !change_valid;
         open_at[q]      = '0;
         close_at[q]     = pend_time;
         close_never[q]  = !pend_valid;
       end else begin
-        window_valid[q] = (win_count != 2'd0) && !hidden;
+        window_valid[q] = (win_count != 2'd0) && !hidden && !gates_wait;
         open_at[q]      = win_open[0];
         close_at[q]     = win_closed[0] ? win_close[0] : front_pos;
         close_never[q]  = 1'b0;

@@ -14,6 +14,8 @@ module txe_select #(
   input  logic [NUM_QUEUES-1:0][63:0]  launch_time,
 
   // Winner window, taken after the tree
+  input  logic [NUM_QUEUES-1:0]        window_valid,
+  input  logic [NUM_QUEUES-1:0]        window_moved,
   input  logic [NUM_QUEUES-1:0][63:0]  open_at,
   input  logic [NUM_QUEUES-1:0][63:0]  latest_start,
   input  logic [NUM_QUEUES-1:0]        latest_never,
@@ -118,7 +120,10 @@ module txe_select #(
   // ================================================================
 
   // The tree's queue number has three bits, so the window is taken by
-  // comparing it with each queue that exists
+  // comparing it with each queue that exists. The latest start was formed
+  // from the close of the cycle before, so the winner stands only where
+  // its window did not move in between.
+  logic        level3_window;
   logic [63:0] level3_open;
   logic [63:0] level3_latest;
   logic        level3_never;
@@ -126,6 +131,7 @@ module txe_select #(
   logic [4:0]  level3_gap;
 
   always_comb begin
+    level3_window   = 1'b0;
     level3_open     = '0;
     level3_latest   = '0;
     level3_never    = 1'b0;
@@ -133,6 +139,7 @@ module txe_select #(
     level3_gap      = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (level3_queue == 3'(q)) begin
+        level3_window   = window_valid[q] && !window_moved[q];
         level3_open     = open_at[q];
         level3_latest   = latest_start[q];
         level3_never    = latest_never[q];
@@ -153,7 +160,7 @@ module txe_select #(
       winner_duration <= '0;
       winner_gap      <= '0;
     end else begin
-      winner_valid    <= level3_valid && ({29'd0, level3_queue} < NUM_QUEUES);
+      winner_valid    <= level3_valid && level3_window && ({29'd0, level3_queue} < NUM_QUEUES);
       winner_queue    <= level3_queue;
       winner_time     <= level3_time;
       winner_open     <= level3_open;
