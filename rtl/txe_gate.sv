@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------
 module txe_gate
   import txe_pkg::WALK_STEP_NS;
+  import txe_pkg::WALK_SLACK_NS;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -354,6 +355,12 @@ module txe_gate
   logic        seek_cycle_end;
   logic        seek_step;
   logic        seek_wrap;
+  logic [63:0] seek_target;
+  logic        fast_step;
+  logic        fast_nonempty;
+  logic        update;
+  logic        update_state;
+  logic        update_nonempty;
   // Gate bits of queues that do not exist are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  segment_gates;
@@ -449,12 +456,20 @@ module txe_gate
 
   // After a resync the entries that end before W are passed one a cycle,
   // with a read issued in every cycle and taken two cycles later. A cycle
-  // that ends before W is left for the next, and the reads start again.
+  // that ends before W is left for the next, and the reads start again. A
+  // walk again passes the entries that end before the front in the same
+  // way, each as one segment for the queues that it walks for.
+  assign seek_target    = redo ? front_pos : wire_time;
   assign seek_ready     = seek_state && (seek_fill == 2'd2);
   assign seek_cycle_end = last_entry || (cycle_end <= entry_end);
-  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= wire_time);
-  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= wire_time);
+  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= seek_target);
+  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= seek_target);
+  assign fast_step      = redo && (seek_step || seek_wrap);
+  assign fast_nonempty  = seek_wrap ? (cycle_end != walk_pos) : (entry_interval != 24'd0);
   assign emit          = emit_state;
+  assign update        = emit || fast_step;
+  assign update_state  = emit_state || (seek_state && redo);
+  assign update_nonempty = emit_state ? segment_nonempty : fast_nonempty;
   // A walk again that reaches a change time stops at the front, and the
   // change is taken only once no queue has windows to find in the old
   // list. Until then the walk waits at the change time, where every
@@ -503,7 +518,7 @@ module txe_gate
   assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
   assign resync_load   = (walk_state == WALK_RESYNC) || resync_divided;
-  assign snap_load     = emit_state && !snap_valid;
+  assign snap_load     = update_state && !snap_valid;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
@@ -532,7 +547,7 @@ module txe_gate
       at_front    <= walk_pos >= front_pos;
 
       // The front stands at its look-ahead or at a pending change time
-      front_blocked <= (front_pos >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
+      front_blocked <= ((front_pos + WALK_SLACK_NS) >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
 
       // A pending change time that the front has not passed
       pend_safe   <= pend_valid && (pend_time >= front_pos);
@@ -546,7 +561,7 @@ module txe_gate
           seek_fill <= seek_fill + 2'd1;
         end
       end else begin
-        seek_addr <= '0;
+        seek_addr <= do_rewind ? snap_index : '0;
         seek_fill <= '0;
       end
 
@@ -610,6 +625,8 @@ module txe_gate
         WALK_SEEK: begin
           if (stepped_back || jumped) begin
             walk_state <= WALK_RESYNC;
+          end else if (redo && restore_wanted) begin
+            walk_state <= WALK_IDLE;
           end else if (seek_ready && !seek_step && !seek_wrap) begin
             walk_state <= WALK_READ;
           end
@@ -619,7 +636,10 @@ module txe_gate
         WALK_IDLE: begin
           if (resync_needed) begin
             walk_state <= WALK_RESYNC;
-          end else if (rewind_wanted || restore_wanted) begin
+          end else if (rewind_wanted) begin
+            entry_loaded <= 1'b0;
+            walk_state   <= WALK_SEEK;
+          end else if (restore_wanted) begin
             entry_loaded <= 1'b0;
             walk_state   <= WALK_READ;
           end else if (oper_active && !entry_loaded) begin
@@ -685,6 +705,11 @@ module txe_gate
       if (reach_front) begin
         redo <= 1'b0;
       end
+    end else if (fast_step) begin
+      lost <= lost | lost_new;
+      if (|lost_new) begin
+        snap_valid <= 1'b1;
+      end
     end
   end
 
@@ -703,7 +728,7 @@ module txe_gate
       snap_pos   <= '0;
       snap_cycle <= '0;
       snap_index <= '0;
-    end else if (emit && (|lost_new)) begin
+    end else if (update && (|lost_new)) begin
       snap_pos   <= walk_pos;
       snap_cycle <= cycle_start;
       snap_index <= entry_index;
@@ -773,9 +798,9 @@ module txe_gate
       front_pos <= wire_time;
     end else if (resync_set) begin
       front_pos <= resync_start;
-    end else if (seek_wrap) begin
+    end else if (seek_wrap && !redo) begin
       front_pos <= cycle_end;
-    end else if (seek_step) begin
+    end else if (seek_step && !redo) begin
       front_pos <= entry_end;
     end else if (emit && reach_front && !redo_cut) begin
       front_pos <= segment_end;
@@ -1118,7 +1143,7 @@ module txe_gate
     logic             first_moved;
     logic             need_push;
     logic             pop;
-    logic             hidden;
+    logic             behind_front;
     logic [1:0]       count_after_pop;
     logic [1:0][63:0] next_open;
     logic [1:0][63:0] next_close;
@@ -1132,15 +1157,15 @@ module txe_gate
     assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
     assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
     assign opens         = segment_gates[q] && (!tail_open || change_cut);
-    assign need_push     = segment_nonempty && opens && update_ok[q] && fresh;
-    assign push          = emit && need_push && !queue_full[q];
+    assign need_push     = update_nonempty && opens && update_ok[q] && fresh;
+    assign push          = update && need_push && !queue_full[q];
     assign queue_full[q] = (win_count == 2'd2);
-    assign lost_new[q]   = emit && need_push && queue_full[q];
+    assign lost_new[q]   = update && need_push && queue_full[q];
     assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= open_time);
     assign count_after_pop = win_count - {1'b0, pop};
-    // An open window of a queue that the walk goes again for ends no
-    // earlier than walk_pos, which the outputs do not carry
-    assign hidden        = redo && redo_set[q] && !win_closed[0];
+    // An open window of a queue that the walk goes again for is known up
+    // to walk_pos
+    assign behind_front  = redo && redo_set[q];
 
     always_comb begin
       next_open   = win_open;
@@ -1157,7 +1182,7 @@ module txe_gate
       end
 
       // Close the open window, open a new one, or both at a change
-      if (emit && segment_nonempty && update_ok[q]) begin
+      if (update && update_nonempty && update_ok[q]) begin
         if (tail_ends) begin
           next_close[next_count[0] ^ 1'b1]  = walk_pos;
           next_closed[next_count[0] ^ 1'b1] = 1'b1;
@@ -1177,13 +1202,13 @@ module txe_gate
     // every state where the bank loads, so that the bank can be proved
     // register by register.
     assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
-                         (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
-                         (emit_state && change_cut);
-    assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
-                         (emit_state && segment_gates[q] && (win_count == 2'd3)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
-                         (emit_state && change_cut);
+                         (update_state && segment_gates[q] && (win_count == 2'd0)) ||
+                         (update_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
+                         (update_state && change_cut);
+    assign second_load = (update_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
+                         (update_state && segment_gates[q] && (win_count == 2'd3)) ||
+                         (update_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
+                         (update_state && change_cut);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1213,14 +1238,14 @@ module txe_gate
     end
 
     // The first window is replaced by a retire or by a window that opens
-    // into an empty queue
+    // into an empty queue, and a walk again moves the close of its queues
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_before <= 1'b0;
         first_moved  <= 1'b0;
       end else begin
         valid_before <= window_valid[q];
-        first_moved  <= pop || (push && (count_after_pop == 2'd0));
+        first_moved  <= pop || (push && (count_after_pop == 2'd0)) || (do_rewind && lost[q]);
       end
     end
 
@@ -1246,7 +1271,7 @@ module txe_gate
       end
     end
 
-    // Next window, whose gate opens only in WALK_EMIT
+    // Next window, whose gate opens only as a segment is taken
     txe_clock_gate u_second_gate (
       .clk         (clk),
       .enable      (second_load),
@@ -1277,9 +1302,9 @@ module txe_gate
         close_at[q]     = pend_time;
         close_never[q]  = !pend_valid;
       end else begin
-        window_valid[q] = (win_count != 2'd0) && !hidden && !gates_wait;
+        window_valid[q] = (win_count != 2'd0) && !gates_wait;
         open_at[q]      = win_open[0];
-        close_at[q]     = win_closed[0] ? win_close[0] : front_pos;
+        close_at[q]     = win_closed[0] ? win_close[0] : (behind_front ? walk_pos : front_pos);
         close_never[q]  = 1'b0;
       end
     end

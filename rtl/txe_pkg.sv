@@ -28,6 +28,10 @@ package txe_pkg;
   localparam logic [63:0] WALK_AHEAD_NS   = 64'd8192;
   localparam logic [63:0] WALK_STEP_NS    = 64'd4096;
 
+  // A walk again starts once the front is this close to its look-ahead.
+  // The front then still covers the longest frame's D and the lead.
+  localparam logic [63:0] WALK_SLACK_NS   = 64'd1024;
+
   // ================================================================
   // Status record kinds
   // ================================================================
