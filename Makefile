@@ -633,8 +633,9 @@ bench_queues:
 # Sign-off's bench takes at most twelve runs, so the testbench's other
 # runs go here, at four and at eight queues. The target fails while any
 # of them does.
-BENCH_EXTRA := gate_pace gate_step gate_pairs gate_back gate_change fetch_fault_index reset_pairs \
-               reset_tx_positions dispatch_gap dispatch_order dispatch_credit ring_cfg_race next_head
+BENCH_EXTRA := gate_pace gate_step gate_pairs gate_back gate_change gate_behind gate_change_lost gate_mixed \
+               gate_computing fetch_fault_index reset_pairs reset_tx_positions dispatch_gap dispatch_order \
+               dispatch_credit ring_cfg_race next_head
 
 .PHONY: bench_extra
 

@@ -1336,6 +1336,14 @@ gate_step            PTP steps of 20 us forward over entries of 100 ns, frames t
 gate_pairs           a window of 12.8 us while other queues open in every other entry of 400 ns
 gate_back            PTP steps back to before and after the base time, frames in their first window
 gate_change          base-time changes whose change time lies behind the walk, frames across the change time
+gate_behind          lists of 40 entries of 400 to 80 ns with queues 2 and up open at random in each entry, frames at
+                     their window's opening, and a window without end
+gate_change_lost     queues that hold two windows where a change to a list of two entries is taken, frames in the new
+                     list's windows
+gate_mixed           one entry rewritten and a change made in every round, frames of queues walked again, each inside one
+                     window
+gate_computing       a change whose time is computed while a frame of a window without end becomes due, that frame kept
+                     from the new list's closed entry
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice

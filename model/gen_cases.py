@@ -18,6 +18,7 @@ from txe_model import (  # noqa: E402
     OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE, SYS_PERIOD_PS,
 )
 from txe_model import FLAG_OPTIONAL, FLAG_ORDER, LEAD_NS  # noqa: E402
+from txe_model import FIT_MARGIN_NS, REG_ADMIN_CYCLE_TIME, words_of  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
 START   = 1_000_000
@@ -1268,7 +1269,162 @@ def case_gate_change():
     return case
 
 
+def random_gates(case, entries, queues):
+    """The same entries with each of the given queues open or closed at random in every entry."""
+    out = []
+    for gates, interval in entries:
+        for queue in queues:
+            if queue < NUM_QUEUES and case.random.random() < 0.5:
+                gates |= 1 << queue
+        out.append((gates, interval))
+    return out
+
+
+def case_gate_behind():
+    case = new_case("gate_behind", 37, 40000, "lists whose queues change their gates in every entry")
+    # Queue 0 is open in every entry, queue 1 in entries 4 to 35, and
+    # queues 2 and up at random. Each frame of queue 1 lasts 16 entries, is
+    # due 2 entries into a cycle and is given 1.45 cycles ahead, so it waits
+    # for the window's opening at entry 4. The last list opens queue 1 in
+    # every entry, and its frames go at their launch time. Every change is
+    # written 14 us or more ahead, beyond the walk's reach.
+    sweep = [(400, (4, 35)), (200, (4, 35)), (120, (4, 35)), (100, (4, 35)), (90, (4, 35)),
+             (80, (4, 35)), (80, (0, 39))]
+    base = START + 20 * US
+    written = 0
+    for n, (entry, span) in enumerate(sweep):
+        entries = walk_entries(40, [entry], {0: (0, 39), 1: span})
+        entries = random_gates(case, entries, range(2, 8))
+        cycle = 40 * entry
+        gate_list(case, 3, base, cycle, entries, enable=n == 0, available=written)
+        spacing = max(2, -(-12 * US // cycle))
+        for k in range(3):
+            launch = base + (2 + k * spacing) * cycle + 2 * entry
+            given = cycle_at(launch - 2 * cycle + 22 * entry)
+            case.transmit(1, 5 * entry - 24, launch, available=given, exact_stage=200)
+
+        # A list that closes queue 1 follows each one. It drops a frame
+        # still waiting there, so that every list is judged on its own.
+        end = base + (4 + 2 * spacing) * cycle
+        gate_list(case, 3, end, 4000, [(ALL & ~0x2, 4000)], enable=False, available=cycle_at(end - 14 * US))
+        written = cycle_at(end + 1 * US)
+        base = end + 21 * US
+    case.end_cycle = cycle_at(base)
+    return case
+
+
+def case_gate_change_lost():
+    case = new_case("gate_change_lost", 38, 12000, "queues that miss a window where a change is taken")
+    # Queues 2 and 3 open in entries 0, 2 and 4 of a cycle of 11,429 ns, so
+    # they hold two windows when the walk reaches entry 4, and the change
+    # time lies 744 ns into it. The new list of 4,880 ns opens queue 2 from
+    # 2,552 ns into each cycle.
+    old_entries = [(0xD, 1000), (0x1, 1000), (0xD, 1000), (0x1, 2500), (0xD, 2000), (0x3, 1500), (0x3, 2429)]
+    new_entries = [(0x31, 2552), (0x45, 2328)]
+    base = START + 20 * US
+    gate_list(case, 3, base, 11429, old_entries)
+    change = base + 4 * 11429 + 6244
+    gate_list(case, 3, change, 4880, new_entries, enable=False, available=cycle_at(change - 18 * US))
+
+    # frames of queue 2 due 100 ns into every third cycle of the new list,
+    # each given once the one before it has gone
+    for k in range(1, 12, 3):
+        launch = change + k * 4880 + 100
+        case.transmit(2, 561, launch, available=cycle_at(launch - 8 * US), exact_stage=200)
+    case.end_cycle = cycle_at(change + 60 * US)
+    return case
+
+
+def open_run(gate_list, queue):
+    """Longest window of a queue in a list, with a window without end taken as 20 us."""
+    longest = gate_list.longest(queue)
+    return 20 * US if longest is None else longest
+
+
+def case_gate_mixed():
+    case = new_case("gate_mixed", 40, 12000, "one entry rewritten and a change made every round")
+    # Eight entries of 500 to 2,500 ns, queue 0 open in all of them and the
+    # other queues at random, so that the walk often finds a third window
+    # of a queue and walks again for it
+    rng = case.random
+
+    def entry():
+        return (1 | rng.getrandbits(7) << 1, rng.randrange(500, 2501, 50))
+
+    entries = [entry() for _ in range(8)]
+    base = START + 20 * US
+    gate_list(case, 0, base, sum(interval for _, interval in entries), entries)
+    lists = [GateList(base, sum(interval for _, interval in entries), entries)]
+
+    # Each round rewrites one entry and makes a change 20 us ahead, and
+    # queues 1 to 3 each get a frame that fits their windows in every list
+    # that can be in force while it waits
+    wire = base + 4 * US
+    for _ in range(12):
+        position = rng.randrange(8)
+        entries = list(entries)
+        entries[position] = entry()
+        cycle = sum(interval for _, interval in entries)
+        written = cycle_at(wire)
+        change = wire + 20 * US
+        case.configure(0, REG_ADMIN_ENTRY + position, (entries[position][0] << 24) | entries[position][1],
+                       available=written)
+        case.configure(0, REG_ADMIN_CYCLE_TIME, cycle, available=written)
+        case.configure(0, REG_ADMIN_BASE_TIME, change, available=written)
+        case.configure(0, REG_CONFIG_CHANGE, 1, available=written)
+        lists.append(GateList(change, cycle, entries))
+        for queue in (1, 2, 3):
+            longest = min(open_run(gate, queue) for gate in lists[-3:])
+            if longest < 400:
+                continue
+            length = min(2048, (longest - FIT_MARGIN_NS) * 5 // 16 - 24)
+            length = rng.randint(min(60, length), length)
+            launch = wire + rng.randrange(4 * US, 20 * US)
+            case.transmit(queue, length, launch, available=cycle_at(launch - 6 * US), exact_stage=200)
+        wire = change + rng.randrange(500, 1500)
+    case.end_cycle = cycle_at(wire + 20 * US)
+    return case
+
+
+def case_gate_computing():
+    case = new_case("gate_computing", 39, 20000, "frames of a window without end while a change time is computed")
+    # List A opens every gate, so queue 1 has a window without end. List B
+    # closes queue 1 for the first 1,500 ns of each 4,000 ns cycle.
+    cycle = 4000
+    list_a = [(ALL, 2000), (ALL, 2000)]
+    list_b = [(ALL & ~0x2, 1500), (ALL, 2500)]
+    rng = case.random
+    wire = START + 20 * US
+    gate_list(case, 3, wire - 8 * US, cycle, list_a)
+
+    # The change to list B runs on ring 0 right after a frame of queue 0, so
+    # its change time is computed from a known W. Its base lies 44 us back.
+    # Queue 1's frame of 600 bytes (D 1,997 ns) becomes due 400 to 850 ns
+    # after that frame ends, while the change time C is computed, and
+    # cannot end by C. It must wait for list B's window at C + 1,500 ns.
+    for _ in range(6):
+        given = cycle_at(wire + 1 * US)
+        launch = wire + 6 * US
+        ended = launch + (words_of(1000) - 1) * PERIOD_PS // 1000
+        change = ended + rng.randrange(1400, 1800)
+        for i, entry in enumerate(list_b):
+            case.configure(3, REG_ADMIN_ENTRY + i, (entry[0] << 24) | entry[1], available=given)
+        case.configure(3, REG_ADMIN_BASE_TIME, change - 11 * cycle, available=given)
+        case.transmit(0, 1000, launch, available=given, exact_stage=200)
+        case.configure(0, REG_CONFIG_CHANGE, 1, available=given)
+        case.transmit(1, 600, ended + rng.randrange(400, 850), available=given)
+
+        # back to list A four cycles of list B later, written while the
+        # walk is still short of that change time
+        wire = change + 4 * cycle
+        gate_list(case, 3, wire, cycle, list_a, enable=False, available=cycle_at(change + 2000))
+        wire += 4 * US
+    case.end_cycle = cycle_at(wire + 4 * US)
+    return case
+
+
 CASES += [case_gate_pace, case_gate_step, case_gate_pairs, case_gate_back, case_gate_change]
+CASES += [case_gate_behind, case_gate_change_lost, case_gate_mixed, case_gate_computing]
 
 
 # Head dispatch, ring moves and the next head
