@@ -265,9 +265,9 @@ without end.
 
 The entries of an operational list must average at least 77 ns over the
 cycle, entries of no time included. The engine steps through an entry in
-38.4 ns and needs the rest of that time to build its look-ahead and to walk
-again for queues whose windows come faster than it stores them
-(specification, section 3).
+38.4 ns to build its look-ahead, and in 12.8 ns to walk again for queues
+whose windows come faster than it stores them, and needs the rest of that
+time for both (specification, section 3).
 
 7.3 Config change
 -----------------

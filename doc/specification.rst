@@ -135,30 +135,32 @@ software.
 
 Each queue stores two windows. A queue that needs a third is marked lost and
 the walk goes on, so that the other queues' open windows still get their
-close. Once a lost queue has room again and the front stands at its
-look-ahead or at a pending change time, the walk goes back to the first
-window that was missed and walks again for the lost queues alone, until they
-are full again or it is back at its front. The front goes first because
-every other queue takes it as the close of an open window. A walk again
+close. Once a lost queue has room again and the front lies within 1,024 ns
+of its look-ahead or at a pending change time, the walk goes back to the
+first window that was missed and walks again for the lost queues alone,
+until they are full again or it is back at its front. The front goes first
+because every other queue takes it as the close of an open window. A walk
+again passes the entries that end before the front at one a cycle, as a seek
+does, each entry as one segment, and walks the rest at the usual pace. It
 opens a window of a queue only past the close of the last window that the
 queue holds, so a queue that was marked lost later than the first missed
 window gets no window twice. An open window of a queue that is walked again
-is held back from the heads. A change time is passed only while no queue is
-lost, and the walk waits there until then, because every window ends at it
-anyway. The walk takes the change in a step of its own at the change time,
-after the segment that ends there, so that a queue lost in that segment is
-walked again under the old list. At the change time each open window is
-closed and the new list's windows open. A window is retired once it closes
-no later than E + 26 ns, where it can serve no frame, so that the window
-after it is seen in time.
+takes the walk's position as its close. A change time is passed only while
+no queue is lost, and the walk waits there until then, because every window
+ends at it anyway. The walk takes the change in a step of its own at the
+change time, after the segment that ends there, so that a queue lost in that
+segment is walked again under the old list. At the change time each open
+window is closed and the new list's windows open. A window is retired once
+it closes no later than E + 26 ns, where it can serve no frame, so that the
+window after it is seen in time.
 
 No window is shown from the write of CONFIG_CHANGE until the change time is
 known and the front has not passed it. The eligibility and the release
 compare take a window's opening and latest start from neighbouring cycles,
 so a tree winner counts only if its queue's window is shown and did not
 move between those two cycles, by a retire, a window that opens into an
-empty queue, a change of what is shown, a resync, a swap or a new change
-time. A close that grows with the front is no move.
+empty queue, a change of what is shown, the start of a walk again, a resync,
+a swap or a new change time. A close that grows with the walk is no move.
 
 The walk finds its place in the cycle again from W (a resync) when W moves
 back by any amount, after a PTP step backwards or a smaller MAC_OFFSET, when
