@@ -159,8 +159,8 @@ known and the front has not passed it. The eligibility and the release
 compare take a window's opening and latest start from neighbouring cycles,
 so a tree winner counts only if its queue's window is shown and did not
 move between those two cycles, by a retire, a window that opens into an
-empty queue, a change of what is shown, the start of a walk again, a resync,
-a swap or a new change time. A close that grows with the walk is no move.
+empty queue, a change of what is shown, a resync, a swap or a new change
+time. A close that grows with the walk is no move.
 
 The walk finds its place in the cycle again from W (a resync) when W moves
 back by any amount, after a PTP step backwards or a smaller MAC_OFFSET, when

@@ -1238,14 +1238,16 @@ module txe_gate
     end
 
     // The first window is replaced by a retire or by a window that opens
-    // into an empty queue, and a walk again moves the close of its queues
+    // into an empty queue. A queue that a walk again starts for holds only
+    // closed windows, since it was marked lost as a window opened into a
+    // full pair, so the walk's position reaches none of its closes.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_before <= 1'b0;
         first_moved  <= 1'b0;
       end else begin
         valid_before <= window_valid[q];
-        first_moved  <= pop || (push && (count_after_pop == 2'd0)) || (do_rewind && lost[q]);
+        first_moved  <= pop || (push && (count_after_pop == 2'd0));
       end
     end
 
