@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------
 module txe_gate
   import txe_pkg::WALK_STEP_NS;
+  import txe_pkg::WALK_SLACK_NS;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -43,6 +44,7 @@ module txe_gate
   output logic [NUM_QUEUES-1:0][63:0]  open_at,
   output logic [NUM_QUEUES-1:0][63:0]  close_at,
   output logic [NUM_QUEUES-1:0]        close_never,
+  output logic [NUM_QUEUES-1:0]        window_moved,
   output logic [63:0]                  walk_time,
 
   // Drop rule
@@ -353,6 +355,12 @@ module txe_gate
   logic        seek_cycle_end;
   logic        seek_step;
   logic        seek_wrap;
+  logic [63:0] seek_target;
+  logic        fast_step;
+  logic        fast_nonempty;
+  logic        update;
+  logic        update_state;
+  logic        update_nonempty;
   // Gate bits of queues that do not exist are not used
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0]  segment_gates;
@@ -409,6 +417,11 @@ module txe_gate
   logic [NUM_QUEUES-1:0] update_ok;
   logic        redo;
   logic        at_front;
+  logic        front_blocked;
+  logic        pend_safe;
+  logic        gates_wait;
+  logic        change_here;
+  logic        min_change_here;
   logic        reach_front;
   logic        snap_valid;
   logic [63:0] snap_pos;
@@ -443,19 +456,27 @@ module txe_gate
 
   // After a resync the entries that end before W are passed one a cycle,
   // with a read issued in every cycle and taken two cycles later. A cycle
-  // that ends before W is left for the next, and the reads start again.
+  // that ends before W is left for the next, and the reads start again. A
+  // walk again passes the entries that end before the front in the same
+  // way, each as one segment for the queues that it walks for.
+  assign seek_target    = redo ? front_pos : wire_time;
   assign seek_ready     = seek_state && (seek_fill == 2'd2);
   assign seek_cycle_end = last_entry || (cycle_end <= entry_end);
-  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= wire_time);
-  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= wire_time);
+  assign seek_step      = seek_ready && !seek_cycle_end && (entry_end <= seek_target);
+  assign seek_wrap      = seek_ready && seek_cycle_end && (cycle_end <= seek_target);
+  assign fast_step      = redo && (seek_step || seek_wrap);
+  assign fast_nonempty  = seek_wrap ? (cycle_end != walk_pos) : (entry_interval != 24'd0);
   assign emit          = emit_state;
+  assign update        = emit || fast_step;
+  assign update_state  = emit_state || (seek_state && redo);
+  assign update_nonempty = emit_state ? segment_nonempty : fast_nonempty;
   // A walk again that reaches a change time stops at the front, and the
   // change is taken only once no queue has windows to find in the old
   // list. Until then the walk waits at the change time, where every
   // window ends anyway.
   assign redo_cut      = redo && !at_front && hit_change;
   assign reach_front   = !redo || redo_cut || (segment_end >= front_pos);
-  assign take_change   = emit && hit_change && !redo_cut && !snap_valid;
+  assign take_change   = emit && hit_change && change_here && !redo_cut && !snap_valid;
   assign do_swap       = take_change || ((walk_state == WALK_RESYNC) && change_passed);
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
@@ -463,8 +484,10 @@ module txe_gate
   assign resync_set     = (walk_state == WALK_RESYNC_SET);
 
   // Walk again from the first missed window once a queue that missed one
-  // has room, and go back to the front once every such queue is full again
-  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full);
+  // has room and the front can go no further, and go back to the front
+  // once every such queue is full again. The front goes first, because the
+  // open windows of every other queue take it as their close.
+  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full) && front_blocked;
   assign restore_wanted = redo && ((redo_set & ~lost) == '0);
   assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
   assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
@@ -495,7 +518,7 @@ module txe_gate
   assign min_load      = idle_state;
   assign segment_load  = (walk_state == WALK_SEGMENT);
   assign resync_load   = (walk_state == WALK_RESYNC) || resync_divided;
-  assign snap_load     = emit_state && !snap_valid;
+  assign snap_load     = update_state && !snap_valid;
 
   // State
   always_ff @(posedge clk or negedge rst_n) begin
@@ -508,6 +531,8 @@ module txe_gate
       change_cut   <= 1'b0;
       entry_loaded <= 1'b0;
       step_last    <= '0;
+      front_blocked <= 1'b0;
+      pend_safe    <= 1'b0;
 
       stepped_back <= 1'b0;
       jumped       <= 1'b0;
@@ -521,6 +546,12 @@ module txe_gate
 
       at_front    <= walk_pos >= front_pos;
 
+      // The front stands at its look-ahead or at a pending change time
+      front_blocked <= ((front_pos + WALK_SLACK_NS) >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
+
+      // A pending change time that the front has not passed
+      pend_safe   <= pend_valid && (pend_time >= front_pos);
+
       if (seek_wrap) begin
         seek_addr <= '0;
         seek_fill <= '0;
@@ -530,7 +561,7 @@ module txe_gate
           seek_fill <= seek_fill + 2'd1;
         end
       end else begin
-        seek_addr <= '0;
+        seek_addr <= do_rewind ? snap_index : '0;
         seek_fill <= '0;
       end
 
@@ -594,6 +625,8 @@ module txe_gate
         WALK_SEEK: begin
           if (stepped_back || jumped) begin
             walk_state <= WALK_RESYNC;
+          end else if (redo && restore_wanted) begin
+            walk_state <= WALK_IDLE;
           end else if (seek_ready && !seek_step && !seek_wrap) begin
             walk_state <= WALK_READ;
           end
@@ -603,7 +636,10 @@ module txe_gate
         WALK_IDLE: begin
           if (resync_needed) begin
             walk_state <= WALK_RESYNC;
-          end else if (rewind_wanted || restore_wanted) begin
+          end else if (rewind_wanted) begin
+            entry_loaded <= 1'b0;
+            walk_state   <= WALK_SEEK;
+          end else if (restore_wanted) begin
             entry_loaded <= 1'b0;
             walk_state   <= WALK_READ;
           end else if (oper_active && !entry_loaded) begin
@@ -669,6 +705,11 @@ module txe_gate
       if (reach_front) begin
         redo <= 1'b0;
       end
+    end else if (fast_step) begin
+      lost <= lost | lost_new;
+      if (|lost_new) begin
+        snap_valid <= 1'b1;
+      end
     end
   end
 
@@ -687,7 +728,7 @@ module txe_gate
       snap_pos   <= '0;
       snap_cycle <= '0;
       snap_index <= '0;
-    end else if (emit && (|lost_new)) begin
+    end else if (update && (|lost_new)) begin
       snap_pos   <= walk_pos;
       snap_cycle <= cycle_start;
       snap_index <= entry_index;
@@ -757,9 +798,9 @@ module txe_gate
       front_pos <= wire_time;
     end else if (resync_set) begin
       front_pos <= resync_start;
-    end else if (seek_wrap) begin
+    end else if (seek_wrap && !redo) begin
       front_pos <= cycle_end;
-    end else if (seek_step) begin
+    end else if (seek_step && !redo) begin
       front_pos <= entry_end;
     end else if (emit && reach_front && !redo_cut) begin
       front_pos <= segment_end;
@@ -886,7 +927,9 @@ module txe_gate
       min_entry_cycle  <= 1'b0;
       min_limit        <= '0;
       min_limit_change <= 1'b0;
+      min_change_here  <= 1'b0;
     end else begin
+      min_change_here <= pend_valid && (pend_time == walk_pos);
       if (oper_active && (cycle_end <= entry_end)) begin
         min_entry       <= cycle_end;
         min_entry_cycle <= 1'b1;
@@ -916,16 +959,19 @@ module txe_gate
     if (!rst_n) begin
       segment_end <= '0;
       hit_change  <= 1'b0;
+      change_here <= 1'b0;
       hit_cycle   <= 1'b0;
       hit_entry   <= 1'b0;
     end else if ((min_limit < min_entry) || ((min_limit == min_entry) && min_limit_change)) begin
       segment_end <= min_limit;
       hit_change  <= min_limit_change;
+      change_here <= min_limit_change && min_change_here;
       hit_cycle   <= 1'b0;
       hit_entry   <= 1'b0;
     end else begin
       segment_end <= min_entry;
       hit_change  <= 1'b0;
+      change_here <= 1'b0;
       hit_cycle   <= min_entry_cycle;
       hit_entry   <= !min_entry_cycle && oper_active;
     end
@@ -1053,6 +1099,28 @@ module txe_gate
   // Windows of each queue (current and next)
   // ================================================================
 
+  // No window is shown from the write of a change until its time is known
+  // and the front has not passed it, where a resync follows
+  logic windows_moved;
+  logic enable_before;
+  logic windows_event;
+
+  assign gates_wait = change_valid || (pend_request && !pend_safe);
+
+  // Every window moves at a swap, a resync, a new change time or a change
+  // of the gate enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      windows_event <= 1'b1;
+      enable_before <= 1'b0;
+    end else begin
+      windows_event <= do_swap || (walk_state == WALK_RESYNC) || pend_done || change_valid;
+      enable_before <= gate_enable;
+    end
+  end
+
+  assign windows_moved = windows_event || (gate_enable != enable_before);
+
   // While the walk goes again, only the queues that it walks for take
   // its segments, until it is back at the front
   assign update_ok = ~lost & ({NUM_QUEUES{!redo || at_front}} | redo_set);
@@ -1069,9 +1137,13 @@ module txe_gate
     logic             tail_open;
     logic             tail_ends;
     logic             opens;
+    logic             fresh;
+    logic             push;
+    logic             valid_before;
+    logic             first_moved;
     logic             need_push;
     logic             pop;
-    logic             hidden;
+    logic             behind_front;
     logic [1:0]       count_after_pop;
     logic [1:0][63:0] next_open;
     logic [1:0][63:0] next_close;
@@ -1085,14 +1157,15 @@ module txe_gate
     assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
     assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
     assign opens         = segment_gates[q] && (!tail_open || change_cut);
-    assign need_push     = segment_nonempty && opens && update_ok[q];
+    assign need_push     = update_nonempty && opens && update_ok[q] && fresh;
+    assign push          = update && need_push && !queue_full[q];
     assign queue_full[q] = (win_count == 2'd2);
-    assign lost_new[q]   = emit && need_push && queue_full[q];
+    assign lost_new[q]   = update && need_push && queue_full[q];
     assign pop           = (win_count != 2'd0) && win_closed[0] && (win_close[0] <= open_time);
     assign count_after_pop = win_count - {1'b0, pop};
-    // An open window of a queue that the walk goes again for ends no
-    // earlier than walk_pos, which the outputs do not carry
-    assign hidden        = redo && redo_set[q] && !win_closed[0];
+    // An open window of a queue that the walk goes again for is known up
+    // to walk_pos
+    assign behind_front  = redo && redo_set[q];
 
     always_comb begin
       next_open   = win_open;
@@ -1109,12 +1182,12 @@ module txe_gate
       end
 
       // Close the open window, open a new one, or both at a change
-      if (emit && segment_nonempty && update_ok[q]) begin
+      if (update && update_nonempty && update_ok[q]) begin
         if (tail_ends) begin
           next_close[next_count[0] ^ 1'b1]  = walk_pos;
           next_closed[next_count[0] ^ 1'b1] = 1'b1;
         end
-        if (opens && !queue_full[q]) begin
+        if (opens && fresh && !queue_full[q]) begin
           next_open[next_count[0]]   = walk_pos;
           next_closed[next_count[0]] = 1'b0;
           next_count                 = next_count + 2'd1;
@@ -1129,13 +1202,13 @@ module txe_gate
     // every state where the bank loads, so that the bank can be proved
     // register by register.
     assign first_load  = ((win_count != 2'd0) && win_closed[0]) ||
-                         (emit_state && segment_gates[q] && (win_count == 2'd0)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
-                         (emit_state && change_cut);
-    assign second_load = (emit_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
-                         (emit_state && segment_gates[q] && (win_count == 2'd3)) ||
-                         (emit_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
-                         (emit_state && change_cut);
+                         (update_state && segment_gates[q] && (win_count == 2'd0)) ||
+                         (update_state && !segment_gates[q] && (win_count == 2'd1) && !win_closed[0]) ||
+                         (update_state && change_cut);
+    assign second_load = (update_state && segment_gates[q] && (win_count == 2'd1) && win_closed[0]) ||
+                         (update_state && segment_gates[q] && (win_count == 2'd3)) ||
+                         (update_state && !segment_gates[q] && (win_count == 2'd2) && !win_closed[1]) ||
+                         (update_state && change_cut);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -1149,6 +1222,38 @@ module txe_gate
         win_count  <= next_count;
       end
     end
+
+    // A walk again reaches windows that the queue still holds or has
+    // retired, and opens a window only past the close of its last one.
+    // walk_pos and the windows hold from the segment to its emit, but for
+    // a retire, which leaves the emit nothing to open before the retired
+    // close.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fresh <= 1'b1;
+      end else begin
+        fresh <= (win_count == 2'd0) || tail_open ||
+                 (walk_pos >= ((win_count == 2'd2) ? win_close[1] : win_close[0]));
+      end
+    end
+
+    // The first window is replaced by a retire or by a window that opens
+    // into an empty queue. A queue that a walk again starts for holds only
+    // closed windows, since it was marked lost as a window opened into a
+    // full pair, so the walk's position reaches none of its closes.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_before <= 1'b0;
+        first_moved  <= 1'b0;
+      end else begin
+        valid_before <= window_valid[q];
+        first_moved  <= pop || (push && (count_after_pop == 2'd0));
+      end
+    end
+
+    // The outputs of this cycle and of the one before describe the same
+    // window unless this is set
+    assign window_moved[q] = first_moved || (window_valid[q] != valid_before) || windows_moved;
 
     // Current window
     txe_clock_gate u_first_gate (
@@ -1168,7 +1273,7 @@ module txe_gate
       end
     end
 
-    // Next window, whose gate opens only in WALK_EMIT
+    // Next window, whose gate opens only as a segment is taken
     txe_clock_gate u_second_gate (
       .clk         (clk),
       .enable      (second_load),
@@ -1194,14 +1299,14 @@ module txe_gate
         close_at[q]     = '0;
         close_never[q]  = 1'b1;
       end else if (!oper_active) begin
-        window_valid[q] = !pend_request || pend_valid;
+        window_valid[q] = (!pend_request || pend_valid) && !change_valid;
         open_at[q]      = '0;
         close_at[q]     = pend_time;
         close_never[q]  = !pend_valid;
       end else begin
-        window_valid[q] = (win_count != 2'd0) && !hidden;
+        window_valid[q] = (win_count != 2'd0) && !gates_wait;
         open_at[q]      = win_open[0];
-        close_at[q]     = win_closed[0] ? win_close[0] : front_pos;
+        close_at[q]     = win_closed[0] ? win_close[0] : (behind_front ? walk_pos : front_pos);
         close_never[q]  = 1'b0;
       end
     end
