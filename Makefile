@@ -634,7 +634,8 @@ bench_queues:
 # runs go here, at four and at eight queues. The target fails while any
 # of them does.
 BENCH_EXTRA := gate_pace gate_step gate_pairs gate_back gate_change fetch_fault_index reset_pairs \
-               reset_tx_positions dispatch_gap dispatch_order dispatch_credit ring_cfg_race next_head
+               reset_tx_positions dispatch_gap dispatch_order dispatch_credit ring_cfg_race next_head \
+               fetch_fault_reset
 
 .PHONY: bench_extra
 

@@ -1339,6 +1339,8 @@ gate_change          base-time changes whose change time lies behind the walk, f
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice
+fetch_fault_reset    a frame fetch failed on its first burst and cut off by a reset of clk_tx alone before its last
+                     burst, then a valid poll of another ring, which must run
 dispatch_gap         a queue's next head loaded and following while another ring's descriptor waits for a record
 dispatch_order       that next head released before a later head of a neighbouring queue
 dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first

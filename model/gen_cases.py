@@ -1069,10 +1069,48 @@ def case_reset_tx_positions():
     return case
 
 
+def case_fetch_fault_reset():
+    case = new_case("fetch_fault_reset", 27, 9000, "a failed frame fetch cut off by a reset of clk_tx alone")
+    rng = case.random
+
+    # ring 0 up to index 4
+    first = START + 15 * US
+    for k in range(4):
+        case.transmit(0, rng.randint(60, 400), first + k * 2 * US)
+
+    # A frame of 2,048 bytes on ring 3 is read in 16 bursts, and beat 1 of
+    # the first returns read ID 1. Its fetch starts about 30 cycles after
+    # its launch time comes within the staging horizon. With polls spaced
+    # out and 400 clk_sys cycles of latency, the first eight bursts are
+    # issued at once and the ninth waits for the first to return. arready is
+    # held low before that, and clk_tx is reset about 2 us after the failing
+    # beat, so the last burst is never issued. A fetch that starts more than
+    # about 150 cycles later takes its failing beat after the reset, and the
+    # run then no longer reaches the fault.
+    case.configure(1, REG_POLL_INTERVAL, 1024)
+    given = 2000
+    horizon = given + 1500
+    case.at(horizon - 20, OP_AXI_LATENCY, 400)
+    failed = case.transmit(3, 2048, START + horizon * PERIOD_PS // 1000 + LEAD_NS + 32768, available=given)
+    case.at(-1, OP_AXI_ERROR, (failed.buffer + 8) | (FORM_BEAT_ID << 48))
+    stall = horizon + 200
+    case.at(stall, OP_AXI_STALL, 4)
+    reset_at = horizon + 550
+    case.at(reset_at, OP_RESET_TX, 10)
+
+    # The reset drops the failed fetch's remaining bursts. The next poll of
+    # ring 0 finds its descriptor at index 4 valid, and it must run, while
+    # ring 3's frame is read again whole and sent.
+    case.at(reset_at + 20, OP_AXI_LATENCY, 4)
+    case.at(reset_at + 20, OP_AXI_STALL, 0)
+    case.transmit(0, rng.randint(60, 400), START + reset_at * PERIOD_PS // 1000 + 10 * US, available=reset_at)
+    return case
+
+
 CASES = [case_workload, case_gates, case_config, case_reset_tx, case_reset_sys,
          case_status_backpressure, case_axi_errors, case_backpressure, case_desc_errors,
          case_single_queue, case_slots, case_long_after_short, case_fetch_fault_index,
-         case_reset_pairs, case_reset_tx_positions]
+         case_reset_pairs, case_reset_tx_positions, case_fetch_fault_reset]
 
 # Runs that the RTL fails, kept out of the testbench that sign-off runs
 MISSES = [case_open_gate]
