@@ -15,6 +15,7 @@ module occ_monitor #(
   parameter int    REACTION    = 2000
 ) (
   input logic clk_out,
+  input logic func_gate_input,
   input logic func_latched,
   input logic scan_latched,
   input logic clk_func,
@@ -53,6 +54,7 @@ module occ_monitor #(
   localparam int SHIFT_HOLD = 5;
 
   int errors;
+  int flagged;
 
   // ================================================================
   // Error report
@@ -60,7 +62,8 @@ module occ_monitor #(
 
   function automatic void flag(string text);
     errors++;
-    if (errors <= 20) begin
+    flagged++;
+    if (flagged <= 20) begin
       $display("%s: error at %0d ps: %s", NAME, $time, text);
     end
   endfunction
@@ -571,6 +574,35 @@ module occ_monitor #(
     end
   end
 
+  // The latch input itself may change only in the same settling time
+  // after a falling clk_func edge, with no exception for test_mode. An
+  // input that changes at another phase has a source not timed to the
+  // falling edge, and at some phase of that source it changes as the
+  // latch closes, which cuts a pulse that a simulation without delays
+  // cannot show. With delays the kit's setup and hold checks on the latch
+  // judge the same input, so this check runs only without them. Its
+  // errors are printed apart from the others, so that a faulty input
+  // that fails it at every edge still shows the other checks' first
+  // errors.
+  longint gate_input_max;
+  int     gate_input_changes;
+  int     gate_input_late;
+
+  always @(func_gate_input) begin
+    if (judged && !TIMED) begin
+      gate_input_changes++;
+      gate_input_max = larger(gate_input_max, since_fall($time));
+      if (since_fall($time) > GATE_SETTLE) begin
+        errors++;
+        gate_input_late++;
+        if (gate_input_late <= 10) begin
+          $display("%s: error at %0d ps: functional gate latch input changed %0d ps after a falling clk_func edge, clk_func %b, test_mode %b",
+                   NAME, $time, since_fall($time), clk_func, test_mode);
+        end
+      end
+    end
+  end
+
   // ================================================================
   // Summary
   // ================================================================
@@ -613,6 +645,10 @@ module occ_monitor #(
              NAME, handovers, handover_gap_min, overlaps);
     $display("%s: functional gate enable changed up to %0d ps after a falling edge, %0d ps allowed",
              NAME, gate_change_max, GATE_SETTLE);
+    if (!TIMED) begin
+      $display("%s: functional gate latch input changed %0d times, up to %0d ps after a falling edge, %0d later than %0d ps",
+               NAME, gate_input_changes, gate_input_max, gate_input_late, GATE_SETTLE);
+    end
     if (TIMED) begin
       $display("%s: latency from the functional clock %0d to %0d ps, from scan_clk %0d to %0d ps",
                NAME, func_latency_min, func_latency_max, scan_latency_min, scan_latency_max);

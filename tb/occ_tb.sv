@@ -130,13 +130,15 @@ module occ_tb;
     .REACTION    (REACTION)
   ) tx_monitor (
 `ifdef NETLIST
-    .clk_out      (dut.\u_occ_tx.clk_out ),
-    .func_latched (dut.\u_occ_tx.u_func_latch.u_cell .Q),
-    .scan_latched (dut.\u_occ_tx.u_scan_latch.u_cell .Q),
+    .clk_out         (dut.\u_occ_tx.clk_out ),
+    .func_gate_input (dut.\u_occ_tx.u_func_latch.u_cell .D),
+    .func_latched    (dut.\u_occ_tx.u_func_latch.u_cell .Q),
+    .scan_latched    (dut.\u_occ_tx.u_scan_latch.u_cell .Q),
 `else
-    .clk_out      (dut.u_occ_tx.clk_out),
-    .func_latched (dut.u_occ_tx.func_latched),
-    .scan_latched (dut.u_occ_tx.scan_latched),
+    .clk_out         (dut.u_occ_tx.clk_out),
+    .func_gate_input (dut.u_occ_tx.func_gate_enable),
+    .func_latched    (dut.u_occ_tx.func_latched),
+    .scan_latched    (dut.u_occ_tx.scan_latched),
 `endif
     .clk_func   (clk_tx),
     .scan_clk   (scan_clk),
@@ -160,13 +162,15 @@ module occ_tb;
     .REACTION    (REACTION)
   ) sys_monitor (
 `ifdef NETLIST
-    .clk_out      (dut.\u_occ_sys.clk_out ),
-    .func_latched (dut.\u_occ_sys.u_func_latch.u_cell .Q),
-    .scan_latched (dut.\u_occ_sys.u_scan_latch.u_cell .Q),
+    .clk_out         (dut.\u_occ_sys.clk_out ),
+    .func_gate_input (dut.\u_occ_sys.u_func_latch.u_cell .D),
+    .func_latched    (dut.\u_occ_sys.u_func_latch.u_cell .Q),
+    .scan_latched    (dut.\u_occ_sys.u_scan_latch.u_cell .Q),
 `else
-    .clk_out      (dut.u_occ_sys.clk_out),
-    .func_latched (dut.u_occ_sys.func_latched),
-    .scan_latched (dut.u_occ_sys.scan_latched),
+    .clk_out         (dut.u_occ_sys.clk_out),
+    .func_gate_input (dut.u_occ_sys.func_gate_enable),
+    .func_latched    (dut.u_occ_sys.func_latched),
+    .scan_latched    (dut.u_occ_sys.scan_latched),
 `endif
     .clk_func   (clk_sys),
     .scan_clk   (scan_clk),
@@ -487,6 +491,47 @@ module occ_tb;
     repeat (draw_sweep(10, 20)) @(posedge clk_tx);
   endtask
 
+  // ================================================================
+  // test_mode rising at swept phases
+  // ================================================================
+
+  // Each series raises test_mode in mission mode at SWEEP_PHASES points
+  // over the period of one clock, stepped by the seed as the resets are,
+  // with scan_clk stopped low and scan_en low. test_mode stays high until
+  // both functional branches have stopped, and falls at any phase.
+  int swept_test_count [2];
+
+  task automatic sweep_test_mode(bit against_sys);
+    int period;
+    int point;
+    int phase;
+    period = against_sys ? SYS_PERIOD : TX_PERIOD;
+    for (int step = 0; step < SWEEP_PHASES; step++) begin
+      point = step * SWEEP_SEEDS + seed % SWEEP_SEEDS;
+      phase = 1 + point * (period - 2) / (SWEEP_PHASES * SWEEP_SEEDS);
+      if (against_sys) @(posedge clk_sys);
+      else @(posedge clk_tx);
+      #(phase);
+      test_mode = 1'b1;
+      swept_test_count[against_sys]++;
+      $display("swept test_mode rise at %0d ps: %0d ps after a rising %s edge", $time, phase,
+               against_sys ? "clk_sys" : "clk_tx");
+      repeat (draw_sweep(6, 8)) @(posedge clk_tx);
+      #(draw_sweep(500, TX_PERIOD - 500));
+      test_mode = 1'b0;
+      repeat (draw_sweep(8, 10)) @(posedge clk_tx);
+    end
+  endtask
+
+  task automatic swept_test_mode();
+    scan_run = 1'b0;
+    if (scan_clk) @(negedge scan_clk);
+    repeat (draw_sweep(4, 8)) @(posedge clk_tx);
+    sweep_test_mode(1'b0);
+    sweep_test_mode(1'b1);
+    repeat (draw_sweep(10, 20)) @(posedge clk_tx);
+  endtask
+
   task automatic mission_resets();
     pulse_tx_reset(draw(2, 8));
     wait_tx_cycles(draw(10, 20));
@@ -691,12 +736,15 @@ module occ_tb;
     end
 
     swept_resets();
+    swept_test_mode();
 
     // Results
     tx_monitor.finish_checks();
     sys_monitor.finish_checks();
     $display("resets of one domain alone: rst_tx_n %0d against clk_tx and %0d against clk_sys, rst_sys_n %0d against clk_sys and %0d against clk_tx",
              swept_count[0][0], swept_count[0][1], swept_count[1][1], swept_count[1][0]);
+    $display("test_mode rises at swept phases: %0d against clk_tx, %0d against clk_sys",
+             swept_test_count[0], swept_test_count[1]);
 `ifdef TIMED
     $display("scan enable low after test_mode falls: occ_tx %0d ps, occ_sys %0d ps", tx_close_delay, sys_close_delay);
 `endif
