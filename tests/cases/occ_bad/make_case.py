@@ -5,19 +5,25 @@
 
 # Two faults, one in each controller, that the clock controller
 # simulation must report. In u_occ_tx the functional gate's latch is held
-# open, so an enable that changes while clk_tx is high cuts or starts a
-# pulse part way. In u_occ_sys the low bit of the capture pulse counter is
+# open and takes the enable flop's output ahead of the falling edge flop,
+# so an enable that a reset clears or a rising edge changes while clk_tx
+# is high cuts or starts a pulse part way. Behind the falling edge flop
+# every change would fall in the low phase, where an open latch does no
+# harm. In u_occ_sys the low bit of the capture pulse counter is
 # held at 0, so a trigger gives one pulse instead of two. With
 # --overlap, a second copy has the functional latch of u_occ_tx held at 1,
 # so that both branches of that controller are open in shift. With
 # --reset-stop, a third copy feeds the functional gate of u_occ_tx from its
 # enable flop instead of the falling edge flop behind it, so that a reset
-# changes the latch input at any phase of clk_tx.
+# changes the latch input at any phase of clk_tx. With --test-cut, a fourth
+# copy clears the functional latch input of u_occ_tx straight from the
+# test_mode pin, so that a rising test_mode changes it at any phase.
 #
 # The netlist may be synthesis' or the layout's, whose instances keep
 # their pins on the first line. With --sdf, a delay file of the layout is
-# copied without the wire into the held latch input and the wire into the
-# held counter bit, so that it still annotates the faulty copy whole.
+# copied without the wires into the two moved latch inputs and the wire
+# into the held counter bit, so that it still annotates the faulty copy
+# whole.
 
 import argparse
 import re
@@ -50,13 +56,17 @@ def replace(text, match, cell, name, pins):
     return text[:match.start()] + block + text[match.end():]
 
 
-def bypass_fall(text):
-    """The loads of the falling edge flop moved to the net on its D pin."""
+def fall_flop(text):
     names = [m.group(2).strip().lstrip("\\") for m in INSTANCE.finditer(text)]
     flops = [n for n in names if n.startswith(FALL)]
     if len(flops) != 1:
         sys.exit(f"make_case: {len(flops)} flops of {FALL}")
-    flop, pins = find(text, flops[0])
+    return find(text, flops[0])
+
+
+def bypass_fall(text):
+    """The loads of the falling edge flop moved to the net on its D pin."""
+    flop, pins = fall_flop(text)
     moved = 0
     parts = []
     last = 0
@@ -75,15 +85,28 @@ def bypass_fall(text):
     return "".join(parts)
 
 
+def test_cut(text, latch, pins):
+    """The latch input of u_occ_tx taken through an AND with the inverted test_mode pin."""
+    net = "occ_bad_test_cut"
+    cell = (f"  wire {net};\n"
+            f"  sky130_fd_sc_hd__and2b_1 \\u_occ_tx.occ_bad_test_cut  (\n"
+            f"    .A_N(test_mode),\n"
+            f"    .B({pins['D']}),\n"
+            f"    .X({net})\n"
+            f"  );\n")
+    text = replace(text, latch, latch.group(1), LATCH, dict(pins, D=net))
+    return text[:latch.start()] + cell + text[latch.start():]
+
+
 def sdf_name(name):
     return re.sub(r"([.\[\]$])", r"\\\1", name)
 
 
 def copy_sdf(source, target, latch, counter):
     text = open(source).read()
-    wires = (f" {sdf_name(latch)}.GATE_N ", f" {sdf_name(counter)}.D ")
+    wires = (f" {sdf_name(latch)}.GATE_N ", f" {sdf_name(latch)}.D ", f" {sdf_name(counter)}.D ")
     lines = []
-    dropped = [0, 0]
+    dropped = [0, 0, 0]
     for line in text.split("\n"):
         if line.lstrip().startswith("(INTERCONNECT"):
             hits = [wire in line for wire in wires]
@@ -91,9 +114,9 @@ def copy_sdf(source, target, latch, counter):
                 dropped = [count + hit for count, hit in zip(dropped, hits)]
                 continue
         lines.append(line)
-    if dropped != [1, 1]:
-        sys.exit(f"make_case: {dropped[0]} wires into {latch}.GATE_N and {dropped[1]} into {counter}.D "
-                 f"in {source}, one of each expected")
+    if dropped != [1, 1, 1]:
+        sys.exit(f"make_case: {dropped[0]} wires into {latch}.GATE_N, {dropped[1]} into {latch}.D and "
+                 f"{dropped[2]} into {counter}.D in {source}, one of each expected")
     with open(target, "w") as out:
         out.write("\n".join(lines))
 
@@ -105,6 +128,7 @@ def main():
     parser.add_argument("--sdf", nargs=2, action="append", default=[], metavar=("IN", "OUT"))
     parser.add_argument("--overlap", metavar="OUT", help="copy with both branches of u_occ_tx open in shift")
     parser.add_argument("--reset-stop", metavar="OUT", help="copy whose u_occ_tx gate takes a reset at any phase")
+    parser.add_argument("--test-cut", metavar="OUT", help="copy whose u_occ_tx latch input takes test_mode at any phase")
     args = parser.parse_args()
     source = open(args.netlist).read()
 
@@ -112,8 +136,9 @@ def main():
     if not latch.group(1).startswith("sky130_fd_sc_hd__dlxtn"):
         sys.exit(f"make_case: {LATCH} is a {latch.group(1)}")
 
-    # Functional latch of u_occ_tx held open
-    text = replace(source, latch, latch.group(1), LATCH, dict(latch_pins, GATE_N="1'b0"))
+    # Functional latch of u_occ_tx held open, behind the enable flop
+    _, fall_pins = fall_flop(source)
+    text = replace(source, latch, latch.group(1), LATCH, dict(latch_pins, GATE_N="1'b0", D=fall_pins["D"]))
 
     # Low bit of the u_occ_sys pulse counter held at 0
     names = [m.group(2).strip().lstrip("\\") for m in INSTANCE.finditer(text)]
@@ -143,6 +168,15 @@ def main():
             out.write("// generated by python3 tests/cases/occ_bad/make_case.py --reset-stop from "
                       + args.netlist + "\n")
             out.write(bypass_fall(source))
+
+    # Functional latch input of u_occ_tx cut by the test_mode pin
+    if args.test_cut:
+        if not re.search(r"^\s*input\s+test_mode\s*;", source, re.M):
+            sys.exit("make_case: no input test_mode in the netlist")
+        with open(args.test_cut, "w") as out:
+            out.write("// generated by python3 tests/cases/occ_bad/make_case.py --test-cut from "
+                      + args.netlist + "\n")
+            out.write(test_cut(source, latch, latch_pins))
 
 
 if __name__ == "__main__":
