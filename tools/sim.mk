@@ -45,17 +45,20 @@ OCC_FILES     := tb/occ_monitor.sv tb/occ_tb.sv
 OCC_BAD       := $(SIM_DIR)/occ_bad/txe.v
 OCC_OVERLAP   := $(SIM_DIR)/occ_bad/overlap.v
 OCC_STOP      := $(SIM_DIR)/occ_bad/reset_stop.v
+OCC_TEST_CUT  := $(SIM_DIR)/occ_bad/test_cut.v
 
 # The second faulty copy opens both branches of u_occ_tx in shift, which
 # the handover check must count. The third feeds the functional gate of
 # u_occ_tx from its enable flop, which a reset clears at any phase, and
-# the gate input check must flag it.
-$(OCC_BAD) $(OCC_OVERLAP) $(OCC_STOP) &: $(SIM_NETLIST) tests/cases/occ_bad/make_case.py
+# the gate input check must flag it. The fourth clears the latch input
+# of u_occ_tx straight from the test_mode pin, and the latch input check
+# must flag it at the swept test_mode rises.
+$(OCC_BAD) $(OCC_OVERLAP) $(OCC_STOP) $(OCC_TEST_CUT) &: $(SIM_NETLIST) tests/cases/occ_bad/make_case.py
 	mkdir -p $(@D)
 	python3 tests/cases/occ_bad/make_case.py --netlist $< --out $(OCC_BAD) --overlap $(OCC_OVERLAP) \
-	  --reset-stop $(OCC_STOP)
+	  --reset-stop $(OCC_STOP) --test-cut $(OCC_TEST_CUT)
 
-occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP) $(OCC_STOP)
+occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP) $(OCC_STOP) $(OCC_TEST_CUT)
 	mkdir -p $(SIM_DIR)/occ
 	for seed in $(OCC_SEEDS); do \
 	  for delay in zero unit; do \
@@ -90,13 +93,19 @@ occ_sim: $(SIM_NETLIST) $(OCC_BAD) $(OCC_OVERLAP) $(OCC_STOP)
 	  $(call sim_fail,$$log,OCC FAIL,$$status); \
 	  grep -m 1 '^occ_tx: error at .*functional gate enable changed' $$log \
 	    || { echo "$$log: the gate input check must flag a reset taken at any phase"; exit 1; }; \
+	  log=$(SIM_DIR)/occ_bad/test_cut_$$delay.log; status=0; \
+	  $(SIM) $$(test $$delay = zero && echo '$(SIM_ZERO)' || echo '$(SIM_UNIT)') +define+NETLIST --top occ_tb \
+	    $(OCC_FILES) $(OCC_TEST_CUT) $(SIM_MODELS) +seed=1 > $$log 2>&1 || status=$$?; \
+	  $(call sim_fail,$$log,OCC FAIL,$$status); \
+	  grep -m 1 '^occ_tx: error at .*functional gate latch input changed' $$log \
+	    || { echo "$$log: the latch input check must flag test_mode taken at any phase"; exit 1; }; \
 	done
 	log=$(SIM_DIR)/occ_bad/mission_scan_en.log; status=0; \
 	$(SIM) $(SIM_ZERO) +define+NETLIST --top occ_tb $(OCC_FILES) $(SIM_NETLIST) $(SIM_MODELS) +seed=1 +mission_scan_en \
 	  > $$log 2>&1 || status=$$?; \
 	$(call sim_fail,$$log,OCC FAIL,$$status); \
 	grep -m 1 'scan_en high in mission mode' $$log || { echo "$$log: scan_en in mission mode must fail"; exit 1; }
-	echo "clock controller simulation passed, and failed on the three faulty netlists and on scan_en in mission mode"
+	echo "clock controller simulation passed, and failed on the four faulty netlists and on scan_en in mission mode"
 
 # ================================================================
 # Clock controllers with the layout's delays
