@@ -1374,8 +1374,9 @@ The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
 runt pulse on any mode change, the two gates' latched enables never high
 together, every rising output edge from exactly one open gate, no functional
-pulse after the first falling edge that follows a reset's clear, and the
-functional latch changing only just after a falling edge or with test_mode)
+pulse after the first falling edge that follows a reset's clear, the
+functional latch changing only just after a falling edge or with test_mode,
+and its input changing only just after a falling edge)
 and on the routed netlist with the delays of the slow and fast corners (also
 no output phase shorter than the functional half period less its setup
 uncertainty), the gated bank simulation on the
@@ -1395,7 +1396,8 @@ and is followed by a second stage. A floorplan check in CI holds the placed desi
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 In the OCC simulation each reset port is also asserted alone at phases swept
-over the periods of both clocks, 16 times per port and clock in every seed.
+over the periods of both clocks, 16 times per port and clock in every seed,
+and test_mode rises in mission mode at 16 phases of each clock.
 
 The measured figures in this document are the synthesized cell counts of
 section 2 and the line rates of section 4.5. The layout's figures are kept in
