@@ -1363,6 +1363,8 @@ gate_computing       a change whose time is computed while a frame of a window w
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice
+fetch_fault_reset    a frame fetch failed on its first burst and cut off by a reset of clk_tx alone before its last
+                     burst, then a valid poll of another ring, which must run
 dispatch_gap         a queue's next head loaded and following while another ring's descriptor waits for a record
 dispatch_order       that next head released before a later head of a neighbouring queue
 dispatch_credit      status FIFO filled by configuration records with sts_ready low, heads loaded meanwhile, the first
@@ -1396,8 +1398,9 @@ The project's own scripts cover what sign-off does not measure: the OCC
 simulation on the synthesized netlist (two pulses per capture trigger, no
 runt pulse on any mode change, the two gates' latched enables never high
 together, every rising output edge from exactly one open gate, no functional
-pulse after the first falling edge that follows a reset's clear, and the
-functional latch changing only just after a falling edge or with test_mode)
+pulse after the first falling edge that follows a reset's clear, the
+functional latch changing only just after a falling edge or with test_mode,
+and its input changing only just after a falling edge)
 and on the routed netlist with the delays of the slow and fast corners (also
 no output phase shorter than the functional half period less its setup
 uncertainty), the gated bank simulation on the
@@ -1417,7 +1420,8 @@ and is followed by a second stage. A floorplan check in CI holds the placed desi
 utilization, keep-outs, pin edges, macro orientation and clearances, scan
 chains and routing layers of this document.
 In the OCC simulation each reset port is also asserted alone at phases swept
-over the periods of both clocks, 16 times per port and clock in every seed.
+over the periods of both clocks, 16 times per port and clock in every seed,
+and test_mode rises in mission mode at 16 phases of each clock.
 
 The measured figures in this document are the synthesized cell counts of
 section 2 and the line rates of section 4.5. The layout's figures are kept in
