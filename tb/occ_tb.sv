@@ -556,19 +556,27 @@ module occ_tb;
 
   // Shift for a number of scan_clk edges, with a reset (0 clk_tx, 1
   // clk_sys, 2 both) after the shift pulses have started. The step ends
-  // just after a shift edge.
+  // just after a shift edge. In test mode the resets reach the registers
+  // without a synchronizer, so the tester changes them only with scan_clk
+  // stopped (shift constraints), and scan_clk starts again two periods
+  // after the last change.
   task automatic shift(int edges, int reset_kind);
     int target;
     scan_run = 1'b1;
     target   = scan_edges + edges;
     if (reset_kind >= 0) begin
       repeat (7) @(posedge scan_clk);
+      @(negedge scan_clk);
+      scan_run = 1'b0;
       #(draw(500, SCAN_PERIOD - 500));
       case (reset_kind)
         0: pulse_tx_reset(draw(1, 3));
         1: pulse_sys_reset(draw(1, 3));
         default: pulse_both_resets(draw(1, 2));
       endcase
+      #(2 * SCAN_PERIOD);
+      to_scan_offset(SCAN_HIGH + 500, SCAN_PERIOD - 500);
+      scan_run = 1'b1;
     end
     while (scan_edges < target - 1) @(posedge scan_clk);
 `ifdef TIMED
