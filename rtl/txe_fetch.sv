@@ -584,9 +584,14 @@ module txe_fetch
   assign beat_write        = beat_known && !beat_stale && !failing && !beat_error;
   assign error_write       = beat_known && !beat_stale && (failing || beat_error) && beat_request_last;
 
-  // A failed fetch drops its remaining beats and ends with one error word
+  // A failed fetch drops its remaining beats and ends with one error word.
+  // A reset of clk_tx alone drops the bursts not yet issued, so the last
+  // beat of a fetch that it cuts off may never come. The failure is
+  // dropped with the fetch, or it would end the next fetch of any ring.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      failing <= 1'b0;
+    end else if (tx_in_reset) begin
       failing <= 1'b0;
     end else if (beat_known) begin
       if (beat_request_last) begin
