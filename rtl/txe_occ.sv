@@ -31,11 +31,11 @@ module txe_occ (
   logic       trigger_event;
   logic [2:0] pulses_left;
   logic       func_enable;
+  logic       func_enable_cut;
   logic       func_enable_fall;
   logic       func_enable_next;
   logic [2:0] pulses_next;
   logic       func_released;
-  logic       func_gate_enable;
   logic       func_latched;
   logic       func_gated_n;
 
@@ -168,32 +168,32 @@ module txe_occ (
     end
   end
 
-  // The reset clears func_enable at any phase of clk_func. Taken again at
-  // the falling edge, the enable changes the latch input only just after
-  // the latch opens, with the low phase left for a metastable value to
-  // settle, so no reset changes it as the latch closes. The branch then
-  // stops from the first falling edge after the clear. A change that
-  // func_enable makes at a rising edge still gates the next one.
+  // A rising test_mode cuts the enable ahead of its synchronized copy,
+  // which takes three or four functional edges to stop the branch. The
+  // cut holds until test_mode_held[1], two edges past that copy, by which
+  // func_enable has fallen too.
+  assign func_enable_cut = func_enable && (!test_mode || test_mode_held[1]);
+
+  // The reset clears func_enable, and test_mode cuts it, at any phase of
+  // clk_func. Taken at the falling edge, the enable changes the latch
+  // input only just after the latch opens, with the low phase left for a
+  // metastable value to settle, so neither changes it as the latch
+  // closes. The branch then stops from the first or second falling edge
+  // after the change, and at most one whole pulse begins after it. A
+  // change that func_enable makes at a rising edge still gates the next
+  // one.
   always_ff @(negedge clk_func) begin
-    func_enable_fall <= func_enable;
+    func_enable_fall <= func_enable_cut;
   end
 
   always_ff @(posedge clk_func) begin
     func_released <= shift_seen && !func_enable && !func_enable_next && !trigger_event;
   end
 
-  // A rising test_mode closes the gate at once, ahead of its synchronized
-  // copy, or the two or three functional edges that the handover takes
-  // would shift the chains at the functional rate. The cut holds two edges
-  // past the synchronized copy, until func_enable_fall has fallen too. The
-  // gate's latch holds the enable while clk_func is high, so the cut
-  // never shortens a pulse.
-  assign func_gate_enable = func_enable_fall && (!test_mode || test_mode_held[1]);
-
   // Functional branch gate
   txe_clock_latch u_func_latch (
     .clk (clk_func),
-    .d   (func_gate_enable),
+    .d   (func_enable_fall),
     .q   (func_latched)
   );
 
