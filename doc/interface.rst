@@ -606,7 +606,9 @@ sts\_     records kept and delivered                    sts_valid low, sts_ready
 ========  ============================================  ====================================  =====================================================================
 
 A read address that is already presented when clk_tx enters reset stays
-valid until axi_arready takes it.
+valid until axi_arready takes it. A read error in a fetch that a reset of
+clk_tx alone cuts off is discarded with the fetch. It gives no kind-5 record,
+and no later fetch of any ring fails because of it.
 
 During a full reset every valid output is low and every ready input is
 ignored. After a full reset the status FIFO is empty, the configuration has

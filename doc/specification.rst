@@ -712,7 +712,9 @@ the same cycle, so a reset never separates the two.
 After a reset of clk_tx alone, the clk_tx side polls only once the fetch unit's
 restore words have arrived. The fetch unit sends them once it has dropped the
 fetches of the old clk_tx epoch, and also after its own reset, so that a restore
-cut off by a reset of clk_sys is completed. A descriptor fetch cut off by a
+cut off by a reset of clk_sys is completed. A fetch of the old epoch is dropped
+with any read error that it has met, so it gives no record and fails no later
+fetch. A descriptor fetch cut off by a
 reset of clk_sys is followed by a poll. Each ring's slot that was last read
 not valid is kept through a reset of either domain alone, and is forgotten only
 at a full reset, a RING_CFG write or a read that finds the slot valid. The
