@@ -221,7 +221,7 @@ W5    the gate walk takes 7 cycles an entry, stalls on a queue with two stored  
                                                                                                                                                                      gate_change
 W6    a head read stalled at the cache port holds back the queue whose next     moderate  the stalled read gives way to the queue with the read-ahead                run next_head
       head is already read ahead
-W7    a reset asserted near a clock edge cuts the controller's pulse short      serious   the enable reaches the gate's latch through a flop on the falling edge     ``make occ_timed_sim``; open:
-                                                                                                                                                                     a pulse after test_mode rises
+W7    a reset asserted near a clock edge cuts the controller's pulse short      serious   the enable reaches the gate's latch through a flop on the falling edge,    ``make occ_timed_sim``; open:
+                                                                                          and so does test_mode's cut of it                                          the test_mode cut on a layout
 W8    the clk_tx side takes rst_sys_n's assertion without a synchronizer        serious   one sys_in_reset synchronizer feeds every clk_tx consumer                  ``make sys_reset_check``
 ====  ========================================================================  ========  =========================================================================  ===============================

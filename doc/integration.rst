@@ -28,8 +28,10 @@ run r104, and their tables name run r20; release 1.3 moved macros of the
 west arm inside the outline. Release 1.0 is the signed-off release.
 Release 1.4 passed sign-off (SIGNOFF PASS) and meets the block's clock
 insertion and skew (section 4.2). Its clock controllers put no short pulse
-on a tree at any phase of a reset, but can at test_mode rising (section
-7.2). The README lists the open items.
+on a tree at any phase of a reset, but can at test_mode rising. The
+controllers of section 7.2 take test_mode as they take a reset and put no
+short pulse on a tree at either, but they have not yet been laid out. The
+README lists the open items.
 
 2 Outline
 =========
@@ -302,12 +304,13 @@ test enable of every bank clock gate without a synchronizer, so it may
 change only while test_mode is high. The tester enters each mode as
 follows.
 
-#. Shift from mission mode: raise test_mode while scan_clk is low. The
-   functional clocks stop at once. Then raise scan_en, still before the
-   next rising scan_clk edge, and give five
-   scan_clk pulses more than the chains need, since the first five rising
-   edges with scan_en high are held back until the functional branch of
-   each controller is off. The chains shift from the sixth rising edge on.
+#. Shift from mission mode: raise test_mode while scan_clk is low, at any
+   phase of the functional clocks. Each functional clock stops after at
+   most one more whole pulse. Keep scan_clk low and raise scan_en once
+   they have stopped (section 7.2). Then give five scan_clk pulses more
+   than the chains need, since the first five rising edges with scan_en
+   high are held back until the functional branch of each controller is
+   off. The chains shift from the sixth rising edge on.
 #. Capture from shift: lower scan_en after the last shift edge. Each
    following rising edge of scan_clk is a capture trigger, and each
    controller gives two pulses of its functional clock after it. Both
@@ -381,8 +384,9 @@ scan_clk                       25 MHz at most, 20 ns high and low         specif
 Functional clocks in capture   their functional rate, above about 60 MHz  design
 scan_en                        low while test_mode is low; in test mode   r24, gated
                                it changes 5 to 20 ns after a rising       bank
-                               scan_clk edge at the pin, or while         simulation
-                               scan_clk is held low
+                               scan_clk edge at the pin, or while         simulation,
+                               scan_clk is held low; it rises at least    design
+                               25.6 ns after test_mode
 test_mode                      changes only while scan_clk is low, at     r24
                                least 7 ns from both scan_clk edges
 test_mode to each scan gate    3.4 ns to u_occ_sys and 3.5 ns to          r99
@@ -394,6 +398,8 @@ Capture pulses                 fifth and sixth functional edge after the  design
                                next falling scan_clk edge when that is
                                later (edges 5 and 6 or 6 and 7 at 25 MHz
                                with 20 ns high, 19 to 21 with 200 ns)
+test_mode rising               at most one more whole functional pulse    design
+                               from each controller, at any phase
 Reset port low                 stops that controller's functional clock   design
                                from the first falling functional edge
                                after it reaches the enable flop
@@ -411,12 +417,20 @@ release 1.4's layout (run r104), resets of each domain alone asserted at 16
 phases of each clock in each of 16 seeds, and full resets, gave no short
 pulse at either corner.
 
-test_mode rising still clears a controller's functional gate enable at any
-phase of its functional clock, and the gate's latch can then miss its
-setup time. The same timed simulation saw a pulse of 129 to 439 ps on a
-controller's output 0.8 to 2.5 ns after test_mode rose, in 4 of 32 runs.
-A chip that cannot accept such a pulse at the entry to test mode must
-raise test_mode only while the functional clocks are stopped.
+test_mode can rise at any phase of the functional clocks. Each controller
+cuts its functional enable at once, and the gate's latch takes the cut
+through the same falling edge flop as a reset's clear, so its input changes
+only just after the latch has opened. The functional clock stops from the
+first falling edge at which that flop takes test_mode, so at most one whole
+pulse begins after test_mode reaches the controller, and none is short. The
+flop takes test_mode within one functional period and its setup time (below
+1 ns at the slow corner) of its arrival. Allowing 6 ns from the pin to the
+controllers and the 4.0 ns insertion delay of the trees, the last functional
+edge reaches the registers within 23.8 ns of the pin for clk_tx and 22.1 ns
+for clk_sys. scan_en reaches the bank gates without a synchronizer, so it
+must rise only after that edge, and its limit of 25.6 ns (two clk_tx
+periods) leaves 1.8 ns. No layout of these controllers has yet been
+simulated with its delays.
 
 7.3 Scan chains
 ---------------

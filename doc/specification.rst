@@ -612,22 +612,26 @@ The table gives the OCC's behaviour in test mode.
 =======================================  ================================================================
 Event                                    Output
 =======================================  ================================================================
-test_mode rising                         low from the next falling clk_func edge, with no further
-                                         functional pulse until a capture trigger
+test_mode rising                         at most one more whole functional pulse, then low with no
+                                         further functional pulse until a capture trigger
 rising scan_clk edges with scan_en high  the first five are held back until the functional branch is off,
                                          and scan_clk pulses pass from the sixth on
 rising scan_clk edge with scan_en low    a capture trigger, followed by exactly two functional-rate pulses
 =======================================  ================================================================
 
 test_mode may change only while scan_clk is low, because a low test_mode
-clears the scan side of the OCC at once. The domain's reset port clears the
-functional enable flop at once, at any phase of clk_func, and the gate takes
-the enable through a second flop on the falling clk_func edge. The latch input
-therefore changes only just after the latch opens, and a flop that takes the
-clear inside its setup time has the low phase to settle before the latch
-closes. The functional clock stops from the first falling edge after the clear,
-so one whole pulse can still follow the assertion. The release passes a two-stage reset synchronizer on clk_func, so the first
-pulse after it comes on the fourth clk_func edge after the port is released.
+clears the scan side of the OCC at once. Against clk_func it may change at any
+phase. The domain's reset port clears the functional enable flop at once, and
+a rising test_mode cuts that flop's output at once. The gate takes the result
+through a second flop on the falling clk_func edge, so the latch input changes
+only just after the latch opens, and a flop that takes the clear or the cut
+inside its setup time has the low phase to settle before the latch closes. The
+functional clock stops from the first falling edge at which the second flop
+takes the clear or the cut, so one whole pulse can still follow either, and
+none is cut short. The cut holds until the synchronized copy of test_mode has
+cleared the enable flop. The release passes a two-stage reset synchronizer on
+clk_func, so the first pulse after it comes on the fourth clk_func edge after
+the port is released.
 
 5.2 Modes
 ---------
@@ -840,8 +844,10 @@ did, and costs nothing in mission mode.
 A reset or a change of test_mode needs no rule of its own. A reset port
 clears the bank's flops at once, and the enable logic settles to its reset
 value while the clock is low, before the next edge can pass. test_mode changes
-only while scan_clk is low and the OCC output is low, so every latch is open
-then and follows its new inputs.
+only while scan_clk is low and reaches the banks only through the reset
+synchronizers' bypass, which changes no reset while the reset ports are high.
+A rising test_mode stops the functional clocks with whole pulses
+(section 5.1).
 
 A FIFO entry is written on its gated clock at the same edge as the ungated
 write pointer, and the reader still uses the entry only after the pointer has
