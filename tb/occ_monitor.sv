@@ -366,7 +366,9 @@ module occ_monitor #(
         capture_pulses++;
         capture_rises.push_back(now);
       end else if (in_test) begin
-        if (source > test_rise_time + 3 * FUNC_PERIOD) begin
+        // A rise of test_mode in this very time step may not be recorded
+        // yet, and then the pulse starts with it
+        if ((test_rise_time > test_fall_time) && (source > test_rise_time + 3 * FUNC_PERIOD)) begin
           flag("functional pulse in test mode with no trigger");
         end
       end else if (counted) begin

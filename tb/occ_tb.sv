@@ -136,7 +136,7 @@ module occ_tb;
     .scan_latched    (dut.\u_occ_tx.u_scan_latch.u_cell .Q),
 `else
     .clk_out         (dut.u_occ_tx.clk_out),
-    .func_gate_input (dut.u_occ_tx.func_gate_enable),
+    .func_gate_input (dut.u_occ_tx.func_enable_fall),
     .func_latched    (dut.u_occ_tx.func_latched),
     .scan_latched    (dut.u_occ_tx.scan_latched),
 `endif
@@ -168,7 +168,7 @@ module occ_tb;
     .scan_latched    (dut.\u_occ_sys.u_scan_latch.u_cell .Q),
 `else
     .clk_out         (dut.u_occ_sys.clk_out),
-    .func_gate_input (dut.u_occ_sys.func_gate_enable),
+    .func_gate_input (dut.u_occ_sys.func_enable_fall),
     .func_latched    (dut.u_occ_sys.func_latched),
     .scan_latched    (dut.u_occ_sys.scan_latched),
 `endif
