@@ -152,9 +152,12 @@ sdf_whole = { grep -qE '^\[sdf\] .*cells ([0-9]+)/\1 matched \(0 not found, 0 CE
 
 # Each load sets the clock-crossing FIFOs' pointer and handshake
 # registers to a state that mission mode reaches, as a test program must.
-# They are found by name in the netlist. Seed 14 left to the shift loads a
-# request FIFO entry open for writing under a valid read, and must fail
-# both the check of the loaded values and the rule at the slow corner.
+# They are found by name in the netlist. Seed 14 left to the shift loads
+# must fail the check of the loaded values at the slow corner. With the
+# resets in shift changed only while scan_clk is stopped, no seed from 1
+# to 16 misses a gate check without the loads on the layout of run r108,
+# so the rule's bad inputs are the runs with no reaction time and with the
+# domains swapped.
 TIMED_POINTERS  := $(TIMED_DIR)/fifo_pointers.svh
 TIMED_SKIP_SEED := 14
 
@@ -233,16 +236,11 @@ occ_timed_sim: $(TIMED_NETLIST) $(TIMED_SDF) $(TIMED_POINTERS) $(TIMED_BAD) $(TI
 	$(call sdf_whole,$$log); \
 	$(call sim_fail,$$log,OCC FAIL,$$status); \
 	grep -q 'registers missed their values' $$log || { echo "$$log: the FIFO loads must fail"; exit 1; }
-	awk -v RUN=skip_fifo_load -v REACTION=$(TIMED_REACTION) -f tools/clock_gate_misses.awk \
-	  $(TIMED_DOMAINS) $(TIMED_DIR)/bad/skip_fifo_load.log $(TIMED_DIR)/bad/skip_fifo_load.tchk > $(TIMED_DIR)/bad/skip_fifo_load.txt
-	grep ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt | head -n 2
-	grep -q ': unexplained' $(TIMED_DIR)/bad/skip_fifo_load.txt \
-	  || { echo "without the FIFO loads seed $(TIMED_SKIP_SEED) must miss checks at the gates that decode FIFO storage"; exit 1; }
 	if test -s $(TIMED_DIR)/unexplained.txt; then \
 	  echo "$$(wc -l < $(TIMED_DIR)/unexplained.txt) missed checks on clock gates with no reset or test pin change ahead"; \
 	  exit 1; \
 	fi
-	echo "clock controller simulation with delays passed, and failed on the faulty netlist and without the FIFO loads"
+	echo "clock controller simulation with delays passed, and failed on the faulty netlist and without the FIFO loads, and the rule failed with no reaction time and with the domains swapped"
 
 # ================================================================
 # Four-state outputs after reset
