@@ -113,3 +113,16 @@ Only seed 14 was run, at both corners. The other seeds of run r104 were
 not run again on this layout. GCLK was watched at the 10 missed cells
 only, and the other gates whose enables take rst_full_tx_n were not
 examined.
+
+5 Stimulus changed
+==================
+
+The testbench now stops scan_clk at a falling edge before it changes a
+reset in shift, and starts it again two periods after the last change, as
+the shift constraints ask of the tester. On the layout of the repaired RTL
+(run r108) the timed simulation then passes all 16 seeds at both corners,
+with 3,485 missed checks on bank gates, every one within 11.111 ns of a
+reset or test pin change of its own domain, and none unexplained. Without
+the FIFO loads, no seed from 1 to 16 then misses a gate check at the slow
+corner, so that bad case now requires only the failed check of the loaded
+values (run record r108).
