@@ -102,3 +102,7 @@ r101,R,ECO stage (stopped: ODB-0372 splitting the scan_clk trunk at 218 ps); rep
 r102,R,"GDS; kept clock nets not split by the ECO (sign-off's slack, electrical and parasitics pass; clocks fail at 218.08 ps on the clk_tx controller's scan latch in shift and capture)",,,,0.000,0.000,,,,,0.131,,,,3.4,r100_repairs.rst
 r103,S,"GDS and whole sign-off (trial of the release); second scan_clk trunk buffer at the clk_tx controller",55072,,48.07,0.000,0.000,,,,,,6,7,0,7.3,r100_repairs.rst
 r104,S,"GDS and whole sign-off from a clean checkout (release 1.4; SIGNOFF PASS; 18 of 22 steps pass; clock controller simulation without delays and timing triage failed on their scripts, fixed after; timed controller simulation and gated bank simulation failed)",55072,,48.07,0.000,0.000,,,,,0.128,6,7,0,73.0,r104_release.rst
+r105,T,GDS (gate walk repairs; not examined further),,,,,,,,,,,,,,7.8,r105_walk_repairs.rst
+r106,U,ECO stage (stopped: FLW-0994 on the open gate copy clk_tx_open_gate624 at 143.2 ps); walk again at one entry a cycle,,,,,,,,,,,,,,6.8,r105_walk_repairs.rst
+r107,V,"GDS; sign-off's slack, clocks, power (84.037 mW) and IR pass",,,,0.000,0.000,,,,,0.13,2,2,,6.5,r105_walk_repairs.rst
+r108,W,"GDS; parasitics, timed clock controller and gated bank simulations pass, capture states generated",,,,,,,,,,,,,,,r105_walk_repairs.rst
