@@ -222,6 +222,36 @@ W5    the gate walk takes 7 cycles an entry, stalls on a queue with two stored  
 W6    a head read stalled at the cache port holds back the queue whose next     moderate  the stalled read gives way to the queue with the read-ahead                run next_head
       head is already read ahead
 W7    a reset asserted near a clock edge cuts the controller's pulse short      serious   the enable reaches the gate's latch through a flop on the falling edge,    ``make occ_timed_sim``; open:
-                                                                                          and so does test_mode's cut of it                                          the test_mode cut on a layout
+                                                                                          and so does test_mode's cut of it                                          the controller testbench's
+                                                                                                                                                                     latch input check
 W8    the clk_tx side takes rst_sys_n's assertion without a synchronizer        serious   one sys_in_reset synchronizer feeds every clk_tx consumer                  ``make sys_reset_check``
+====  ========================================================================  ========  =========================================================================  ===============================
+
+
+9 Review of release 1.5
+=======================
+
+Release 1.5 changes how the gate walk shares its time between its front
+and a walk again, and what the release compare takes from the windows. The
+table gives the failing cases that simulation found in release 1.4, the
+fix of release 1.5 and the run that covers it.
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+X1    with several queues that change their gates in every entry, the walk      serious   a walk again waits until the front is within 1,024 ns of its look-ahead,   run gate_behind
+      again takes the walk's time and the front stays near W, so frames in a              passes the entries behind the front at one a cycle, opens windows only
+      long window start late or never                                                     past a queue's last close and gives its open windows walk_pos as their
+                                                                                          close
+X2    a queue marked lost in the segment that takes a config change is walked   serious   the change is taken in a step of its own at the change time, so a queue    run gate_change_lost
+      again under the new list from the old list's cycle start                            lost before it is walked again under the old list
+X3    the release compare takes a window's opening and latest start from        serious   a tree winner counts only where its queue's window is shown and did not    run gate_mixed
+      different windows while a queue is walked again                                     move between the cycles that the two values come from
+X4    frames are released across a change time while it is computed             serious   no window is shown from the write of CONFIG_CHANGE until the change time   run gate_computing
+                                                                                          is known and the front has not passed it
+X5    a failed fetch cut off by a reset of clk_tx alone turns the last beat of  serious   the failed-fetch flag clears while clk_tx is reset alone                   run fetch_fault_reset
+      the next fetch of any ring into an error
+X6    a rising test_mode changes the functional latch's input at any phase,     serious   test_mode cuts the enable ahead of the falling-edge flop                   the controller testbench's
+      which gave a 129 to 439 ps pulse                                                                                                                               latch input check, ``make
+                                                                                                                                                                     occ_timed_sim``
 ====  ========================================================================  ========  =========================================================================  ===============================
