@@ -4,12 +4,14 @@
 
 # Every clk_tx register must lie within 2.0 mm (Manhattan) of the inner
 # corner C, where the clk_tx tree starts. Global placement may leave
-# some beyond, so each of those moves straight toward C to 1.95 mm,
-# which leaves 50 um for legalization, and on past any macro it would
-# land on. Each arm holds the line from its points to C.
+# some beyond, so each of those moves straight toward C to 1.90 mm,
+# which leaves 100 um for legalization, and on past any macro it would
+# land on. Each arm holds the line from its points to C. With 447
+# registers pulled to 1.95 mm, legalization moved one of them 50.2 um
+# further out.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set limit [expr {1950.0 * $dbu}]
+set limit [expr {1900.0 * $dbu}]
 set step  [expr {10.0 * $dbu}]
 set halo  [expr {10 * $dbu}]
 
