@@ -300,6 +300,24 @@ def gates_back_before_base(case, offset, stepped, tail):
     for launch in (base + 500, base + 6500, base + 12600):
         case.transmit(1, 100, launch, available=back_at + 10, exact_stage=300)
     case.end_cycle = max(case.end_cycle, back_at + 2200)
+    gates_last_entry_walked_again(case, offset, stepped + 15300, base + 20 * US)
+
+
+def gates_last_entry_walked_again(case, offset, stepped, base):
+    """Windows of a queue walked again across a last entry of no interval."""
+    # Queue 2 opens at 500 and 1,500 ns into a 3 us cycle, five windows
+    # within the walk's reach, so its windows are found by walks again. The
+    # last entry has no interval and lasts to the cycle end with queue 2
+    # closed, so the window from 1,500 ns closes at 2,000 ns. A frame of
+    # 100 bytes due 200 ns into that window no longer fits and must wait
+    # for the window at 500 ns of the next cycle.
+    cycle = 3000
+    entries = [(0x8, 500), (0xC, 500), (0x8, 500), (0xC, 500), (0x8, 0)]
+    gate_list(case, 3, base, cycle, entries, enable=False, available=cycle_at(base - 14 * US + stepped, offset))
+    for k in (4, 7, 10):
+        launch = base + k * cycle + 1700
+        case.transmit(2, 100, launch, available=cycle_at(launch - 6 * US + stepped, offset), exact_stage=200)
+    case.end_cycle = max(case.end_cycle, cycle_at(base + 14 * cycle + stepped, offset))
 
 
 def case_config():
