@@ -670,7 +670,28 @@ def case_backpressure():
                 case.transmit(q, rng.randint(60, 700), late + number, available=posted)
                 number += 1
     case.at(cycle_at(late) + 4000, OP_AXI_LATENCY, 12)
+    late_head_beside_staged(case, late + 60 * US)
     return case
+
+
+def late_head_beside_staged(case, first):
+    """A late head of each queue in turn while six frames of the others are staged."""
+    # The other queues stage two frames each, due 10 us later, on a fast
+    # memory, which takes entries 0 to 5. Then the memory slows down and the
+    # queue's frame is posted after its launch time. Its head is due while
+    # its fetch runs on an idle line, and every frame must wait until its
+    # last row is written. The descriptors are written at their cycles, not
+    # by the refill of ring 3.
+    for r, queue in enumerate(range(NUM_QUEUES)):
+        start = first + r * 20 * US
+        others = [q for q in range(NUM_QUEUES) if q != queue][:3]
+        for k, other in enumerate(others * 2):
+            case.transmit(other, 300, start + 10 * US + k, available=cycle_at(start), direct=True)
+        posted = cycle_at(start + 3 * US)
+        case.at(posted - 20, OP_AXI_LATENCY, 150)
+        case.transmit(queue, 700, start + 2 * US, available=posted, direct=True)
+        case.at(posted + 1000, OP_AXI_LATENCY, 12)
+    case.end_cycle = max(case.end_cycle, cycle_at(first + NUM_QUEUES * 20 * US))
 
 
 def case_desc_errors():
