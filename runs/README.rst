@@ -150,4 +150,5 @@ r99_release.rst                r99        sign-off run of release 1.3 from a cle
 dispatch_records.rst           none       head loads while a record or a cache read waits, status place at the last entry
 r100_repairs.rst               r100-r103  layouts of the repaired RTL: clock root repeater, kept nets in the ECO, trunk buffer
 r104_release.rst               r104       sign-off run of release 1.4 from a clean checkout
+mutants_15.rst                 none       tests for survivors 7 and 99, reasoning for the other six
 =============================  =========  ==================================================================
