@@ -300,6 +300,24 @@ def gates_back_before_base(case, offset, stepped, tail):
     for launch in (base + 500, base + 6500, base + 12600):
         case.transmit(1, 100, launch, available=back_at + 10, exact_stage=300)
     case.end_cycle = max(case.end_cycle, back_at + 2200)
+    gates_last_entry_walked_again(case, offset, stepped + 15300, base + 20 * US)
+
+
+def gates_last_entry_walked_again(case, offset, stepped, base):
+    """Windows of a queue walked again across a last entry of no interval."""
+    # Queue 2 opens at 500 and 1,500 ns into a 3 us cycle, five windows
+    # within the walk's reach, so its windows are found by walks again. The
+    # last entry has no interval and lasts to the cycle end with queue 2
+    # closed, so the window from 1,500 ns closes at 2,000 ns. A frame of
+    # 100 bytes due 200 ns into that window no longer fits and must wait
+    # for the window at 500 ns of the next cycle.
+    cycle = 3000
+    entries = [(0x8, 500), (0xC, 500), (0x8, 500), (0xC, 500), (0x8, 0)]
+    gate_list(case, 3, base, cycle, entries, enable=False, available=cycle_at(base - 14 * US + stepped, offset))
+    for k in (4, 7, 10):
+        launch = base + k * cycle + 1700
+        case.transmit(2, 100, launch, available=cycle_at(launch - 6 * US + stepped, offset), exact_stage=200)
+    case.end_cycle = max(case.end_cycle, cycle_at(base + 14 * cycle + stepped, offset))
 
 
 def case_config():
@@ -652,7 +670,28 @@ def case_backpressure():
                 case.transmit(q, rng.randint(60, 700), late + number, available=posted)
                 number += 1
     case.at(cycle_at(late) + 4000, OP_AXI_LATENCY, 12)
+    late_head_beside_staged(case, late + 60 * US)
     return case
+
+
+def late_head_beside_staged(case, first):
+    """A late head of each queue in turn while six frames of the others are staged."""
+    # The other queues stage two frames each, due 10 us later, on a fast
+    # memory, which takes entries 0 to 5. Then the memory slows down and the
+    # queue's frame is posted after its launch time. Its head is due while
+    # its fetch runs on an idle line, and every frame must wait until its
+    # last row is written. The descriptors are written at their cycles, not
+    # by the refill of ring 3.
+    for r, queue in enumerate(range(NUM_QUEUES)):
+        start = first + r * 20 * US
+        others = [q for q in range(NUM_QUEUES) if q != queue][:3]
+        for k, other in enumerate(others * 2):
+            case.transmit(other, 300, start + 10 * US + k, available=cycle_at(start), direct=True)
+        posted = cycle_at(start + 3 * US)
+        case.at(posted - 20, OP_AXI_LATENCY, 150)
+        case.transmit(queue, 700, start + 2 * US, available=posted, direct=True)
+        case.at(posted + 1000, OP_AXI_LATENCY, 12)
+    case.end_cycle = max(case.end_cycle, cycle_at(first + NUM_QUEUES * 20 * US))
 
 
 def case_desc_errors():
