@@ -108,9 +108,9 @@ synthesis. Netlist Q (run r100) adds the ring position, reset crossing,
 release mask and clock controller repairs to P, netlist R (runs r101 and
 r102) the repaired gate walk, and netlist S (runs r103 and r104, release
 1.4) the repaired head dispatcher and the poll after a reset of clk_tx
-alone, with 55,072 cells of synthesis. Netlists T to W (runs r105 to r109)
+alone, with 55,072 cells of synthesis. Netlists T to W (runs r105 to r111)
 carry the gate walk repairs of release 1.5 as they were merged, and netlist
-W (runs r108 and r109, release 1.5) adds the fetch unit's and the clock
+W (runs r108 to r111, release 1.5) adds the fetch unit's and the clock
 controllers' repairs.
 
 4 Records

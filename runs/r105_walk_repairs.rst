@@ -8,10 +8,11 @@ Layouts of the gate walk repairs
 
 Release 1.5 repairs the gate walk, the window values that the release
 compare takes, the fetch unit's error state over a reset of clk_tx alone
-and the clock controllers' test_mode cut. Runs r105 to r108 took the
-repaired RTL through the flow as it changed, and run r108's layout is the
-one that the timed simulations and the capture states of the gated bank
-simulation were made from. The release run is ``r109_release.rst``.
+and the clock controllers' test_mode cut. Runs r105 to r110 took the
+repaired RTL through the flow as it changed. Run r108's layout is the one
+that the timed simulations were first run on, and run r110's, with far
+clk_tx registers pulled further in, the one of the release run r111
+(``r111_release.rst``).
 
 1 Runs
 ======
@@ -26,6 +27,8 @@ r105   T        a97f894   GDS; not examined further, the RTL changed            
 r106   U        039b2e0   stopped at the ECO stage on an open gate copy (below)        6.8
 r107   V        8812bc4   GDS; sign-off's slack, clocks, power and IR checks pass      6.5
 r108   W        08105d5   GDS; parasitics, both timed simulations, capture states      not timed
+r109   W        9bc71ad   release run from a clean checkout, stopped (below)           8.3
+r110   W        b68f7a2   GDS; floorplan check passes, capture states                  6.9
 =====  =======  ========  ==========================================================  =========
 
 Netlist T has the first gate walk repairs: a walk again waits for the
@@ -100,9 +103,35 @@ r108's routed netlist (21 states open all 166 banks), and the gated bank
 simulation then passed in both seeds at both corners and failed on its bad
 case, in 12.1 minutes.
 
-4 Not checked
+4 Runs r109 and r110
+====================
+
+Run r109 was the release run of commit 9bc71ad, a fresh clone with the
+locked limits beside it. Its layout was byte for byte run r108's DEF. It
+was stopped during sign-off once the floorplan check of CI, run on run
+r108's placement, failed the clock reach item:
+
+::
+
+   FAIL  clock reach      11394 clk_tx sinks, farthest u_sts_fifo.storage[169]$_DFFE_PP_/CLK at 2000.2 um from C (limit 2000)
+
+The placement stage had pulled 447 clk_tx registers that global placement
+left beyond 1.95 mm in to that line, and legalization then moved one of
+them 50.2 um back out. The pull now goes to 1.90 mm (``flow/clock_reach.tcl``).
+Run r110 (netlist W with that change) pulled 695 registers, the farthest
+from 2,159 um, and its floorplan check passes the item:
+
+::
+
+   PASS  clock reach      11394 clk_tx sinks, farthest u_desc_ram0.u_macro/clk0 at 1955.3 um from C (limit 2000)
+   OPEN  utilization      48.29% of the L at the floorplan (56485 cells and macros, target 46 +/- 1), 51.64% as placed without taps
+
+The capture states of the gated bank simulation were generated again from
+run r110's routed netlist (21 states open all 166 banks).
+
+5 Not checked
 =============
 
 Runs r105 and r106 were not taken through sign-off. The open gate split of
-the ECO stage has run on no layout. The timed simulations ran on run
-r108's layout, which the release run r109 repeats.
+the ECO stage has run on no layout. The timed simulations of section 3 ran
+on run r108's layout; the release run r111 runs them again on run r110's.

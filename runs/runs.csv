@@ -106,3 +106,5 @@ r105,T,GDS (gate walk repairs; not examined further),,,,,,,,,,,,,,7.8,r105_walk_
 r106,U,ECO stage (stopped: FLW-0994 on the open gate copy clk_tx_open_gate624 at 143.2 ps); walk again at one entry a cycle,,,,,,,,,,,,,,6.8,r105_walk_repairs.rst
 r107,V,"GDS; sign-off's slack, clocks, power (84.037 mW) and IR pass",,,,0.000,0.000,,,,,0.13,2,2,,6.5,r105_walk_repairs.rst
 r108,W,"GDS; parasitics, timed clock controller and gated bank simulations pass, capture states generated",,,,,,,,,,,,,,,r105_walk_repairs.rst
+r109,W,"release run from a clean checkout of 9bc71ad (stopped in sign-off: the floorplan check's clock reach failed at 2,000.2 um on this layout)",,,,,,,,,,,,,,8.3,r105_walk_repairs.rst
+r110,W,"GDS; far clk_tx registers pulled to 1.90 mm, floorplan check passes (clock reach 1,955.3 um), capture states generated",56485,,48.29,,,,,,,,,,,6.9,r105_walk_repairs.rst
