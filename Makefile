@@ -215,12 +215,19 @@ $(ECO_WORK)/clock_leaves.txt: $(RESULTS)/5_3_fillcell.def $(ECO_WORK)/tt_025C_1v
 	  > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
 	grep -h 'FLW-099[123]' $(@:.txt=.log)
 
+# Nets over an antenna ratio in OpenROAD's check, which sign-off runs
+$(ECO_WORK)/antenna_nets.txt: $(RESULTS)/5_3_fillcell.def flow/eco_antennas.tcl
+	DEF_FILE=$< LEF_FILES="$(ECO_LEF_FILES)" OUT_FILE=$@ openroad -no_init -threads 1 -exit flow/eco_antennas.tcl \
+	  > $(@:.txt=.log) 2>&1 || { tail -n 20 $(@:.txt=.log); exit 1; }
+	grep -h 'FLW-095[67]' $(@:.txt=.log)
+
 # Branch trim, repair of what misses and routing of what changed
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb $(ECO_WORK)/ss_100C_1v60.spef $(ECO_WORK)/ff_n40C_1v95.spef \
-                        $(ECO_WORK)/slew_drivers.txt $(ECO_WORK)/clock_leaves.txt
+                        $(ECO_WORK)/slew_drivers.txt $(ECO_WORK)/clock_leaves.txt $(ECO_WORK)/antenna_nets.txt
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=$< ECO_OUTPUT=$@ SPEF_SLOW=$(ECO_WORK)/ss_100C_1v60.spef SPEF_FAST=$(ECO_WORK)/ff_n40C_1v95.spef \
-	  SLEW_DRIVERS=$(ECO_WORK)/slew_drivers.txt CLOCK_LEAVES=$(ECO_WORK)/clock_leaves.txt
+	  SLEW_DRIVERS=$(ECO_WORK)/slew_drivers.txt CLOCK_LEAVES=$(ECO_WORK)/clock_leaves.txt \
+	  ANTENNA_NETS=$(ECO_WORK)/antenna_nets.txt
 	test -f $@
 	cp $@ $(RESULTS)/5_route.odb
 

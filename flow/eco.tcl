@@ -255,6 +255,48 @@ close $drivers
 utl::info FLW 990 "eco: $sized drivers over the slew limit sized up"
 
 # ================================================================
+# Antenna buffers
+# ================================================================
+
+# flow/eco_antennas.tcl lists each net that OpenROAD's antenna check finds
+# over a ratio, with the SRAM pin where it breaks the rule. That check
+# gives met4's side area no credit for a diode on these nets, so a buffer
+# goes beside the pin instead: the net then ends at the buffer's input,
+# whose gate area is four times the pin's, and a short net of its own
+# reaches the pin. Legalization and routing below take it as a new cell.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffers 0
+set listed [open $::env(ANTENNA_NETS)]
+foreach line [split [read $listed] \n] {
+  if {[llength $line] == 0} {
+    continue
+  }
+  lassign $line name pin_name
+  set net   [$block findNet $name]
+  set slash [string last / $pin_name]
+  set inst  [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {[llength $line] != 2 || $net eq "NULL" || $inst eq "NULL"} {
+    utl::error FLW 967 "eco: cannot place an antenna buffer for '$line' from $::env(ANTENNA_NETS)"
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+    utl::error FLW 967 "eco: '$pin_name' is not a pin of net $name"
+  }
+  set box    [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $buffer_master eco_antenna_buffer$buffers]
+  set short  [odb::dbNet_create $block eco_antenna_net$buffers]
+  $iterm disconnect
+  $iterm connect $short
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $short
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr buffers
+}
+close $listed
+utl::info FLW 968 "eco: $buffers antenna buffers placed"
+
+# ================================================================
 # Changes
 # ================================================================
 
