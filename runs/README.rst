@@ -108,9 +108,9 @@ synthesis. Netlist Q (run r100) adds the ring position, reset crossing,
 release mask and clock controller repairs to P, netlist R (runs r101 and
 r102) the repaired gate walk, and netlist S (runs r103 and r104, release
 1.4) the repaired head dispatcher and the poll after a reset of clk_tx
-alone, with 55,072 cells of synthesis. Netlists T to W (runs r105 to r111)
+alone, with 55,072 cells of synthesis. Netlists T to W (runs r105 to r114)
 carry the gate walk repairs of release 1.5 as they were merged, and netlist
-W (runs r108 to r111, release 1.5) adds the fetch unit's and the clock
+W (runs r108 to r114, release 1.5) adds the fetch unit's and the clock
 controllers' repairs.
 
 4 Records
@@ -153,6 +153,6 @@ r99_release.rst                r99        sign-off run of release 1.3 from a cle
 dispatch_records.rst           none       head loads while a record or a cache read waits, status place at the last entry
 r100_repairs.rst               r100-r103  layouts of the repaired RTL: clock root repeater, kept nets in the ECO, trunk buffer
 r104_release.rst               r104       sign-off run of release 1.4 from a clean checkout
-r105_walk_repairs.rst          r105-r110  layouts of the gate walk repairs, open gate copies split in the ECO, clock reach
+r105_walk_repairs.rst          r105-r113  layouts of the gate walk repairs, ECO open gate split, clock reach, antenna buffers
 mutants_15.rst                 none       tests for survivors 7 and 99, reasoning for the other six
 =============================  =========  ==================================================================

@@ -10,9 +10,10 @@ Release 1.5 repairs the gate walk, the window values that the release
 compare takes, the fetch unit's error state over a reset of clk_tx alone
 and the clock controllers' test_mode cut. Runs r105 to r110 took the
 repaired RTL through the flow as it changed. Run r108's layout is the one
-that the timed simulations were first run on, and run r110's, with far
-clk_tx registers pulled further in, the one of the release run r111
-(``r111_release.rst``).
+that the timed simulations were first run on, run r110's has far clk_tx
+registers pulled further in, and run r113's has buffers ahead of two SRAM
+pins whose nets broke an antenna ratio. Run r113's layout is the one of the
+release run r114 (``r114_release.rst``).
 
 1 Runs
 ======
@@ -29,6 +30,9 @@ r107   V        8812bc4   GDS; sign-off's slack, clocks, power and IR checks pas
 r108   W        08105d5   GDS; parasitics, both timed simulations, capture states      not timed
 r109   W        9bc71ad   release run from a clean checkout, stopped (below)           8.3
 r110   W        b68f7a2   GDS; floorplan check passes, capture states                  6.9
+r111   W        d41964a   release run from a clean checkout, stopped (below)           8.1
+r112   W        d41964a+  ECO stage again with antenna diodes (below)                  4.5
+r113   W        1473184   ECO stage again with antenna buffers (below)                 3.4
 =====  =======  ========  ==========================================================  =========
 
 Netlist T has the first gate walk repairs: a walk again waits for the
@@ -129,9 +133,44 @@ from 2,159 um, and its floorplan check passes the item:
 The capture states of the gated bank simulation were generated again from
 run r110's routed netlist (21 states open all 166 banks).
 
-5 Not checked
+5 Runs r111 to r113
+===================
+
+Run r111 was the release run of commit d41964a. Its layout was byte for
+byte run r110's DEF, and sign-off's antenna check failed on it:
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 141 s
+         fail nets: 2 nets break an antenna rule: net8339 on met4 at u_fb_ram2.u_macro/din0[12] (ratio 1134.00, at most 400.00), net8408 on met4 at u_fb_ram3.u_macro/din0[2] (ratio 1087.33, at most 400.00)
+
+The router's own check had passed both nets. It credits their met4 with a
+diffusion area that raises the side area limit to 2,956 and 3,669, where
+OpenROAD's check, which sign-off runs, holds it at 400. The run was
+stopped. A new step of the ECO stage (``flow/eco_antennas.tcl``) runs
+OpenROAD's check on the routed DEF and lists each net over a ratio with
+its pin, and it listed these two. Run r112 put a diode beside each pin; the
+nets were routed again, and OpenROAD still found net8339 at 554 against
+400, since it gives met4's side area no credit for the diode here. Run
+r113 puts a buf_4 beside each pin instead, so the long net ends at the
+buffer's input and a short net reaches the pin, and OpenROAD's check then
+found no net over a ratio:
+
+::
+
+   [INFO FLW-0968] eco: 2 antenna buffers placed
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+The capture states of run r110 were kept. Generated again from run r113's
+netlist, they differ in the flops that each state sets, and so do two
+generations from the same netlist, because the solver's answers vary;
+every generation opens all 166 banks.
+
+6 Not checked
 =============
 
 Runs r105 and r106 were not taken through sign-off. The open gate split of
 the ECO stage has run on no layout. The timed simulations of section 3 ran
-on run r108's layout; the release run r111 runs them again on run r110's.
+on run r108's layout; the release run r114 runs them again on run r113's.
+Runs r112 and r113 were not timed before the release run.

@@ -108,3 +108,6 @@ r107,V,"GDS; sign-off's slack, clocks, power (84.037 mW) and IR pass",,,,0.000,0
 r108,W,"GDS; parasitics, timed clock controller and gated bank simulations pass, capture states generated",,,,,,,,,,,,,,,r105_walk_repairs.rst
 r109,W,"release run from a clean checkout of 9bc71ad (stopped in sign-off: the floorplan check's clock reach failed at 2,000.2 um on this layout)",,,,,,,,,,,,,,8.3,r105_walk_repairs.rst
 r110,W,"GDS; far clk_tx registers pulled to 1.90 mm, floorplan check passes (clock reach 1,955.3 um), capture states generated",56485,,48.29,,,,,,,,,,,6.9,r105_walk_repairs.rst
+r111,W,"release run from a clean checkout of d41964a (stopped in sign-off: antenna failed on 2 SRAM data nets, met4 side area ratios 1,134 and 1,087 against 400)",,,,,,,,,,,,,,8.1,r105_walk_repairs.rst
+r112,W,ECO stage with antenna diodes (OpenROAD's check still 554 against 400 on one net),,,,,,,,,,,,,,4.5,r105_walk_repairs.rst
+r113,W,"ECO stage with antenna buffers at two SRAM pins; OpenROAD's antenna check finds none",,,,,,,,,,,,,,3.4,r105_walk_repairs.rst
