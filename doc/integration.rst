@@ -18,20 +18,17 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r104 is
-the sign-off run of release 1.4 (commit 34ca9d9), run r99 that of release
-1.3 (commit 1cdf9d1), run r67 that of release 1.2
-(commit 450db0d), run r51 that of release 1.1 (commit 3a7f5b1), whose
-register banks are clock-gated, and run r34 that of release 1.0 (commit
-9f07068). The pins and the feed points did not change from run r20 to
-run r104, and their tables name run r20; release 1.3 moved macros of the
-west arm inside the outline. Release 1.0 is the signed-off release.
-Release 1.4 passed sign-off (SIGNOFF PASS) and meets the block's clock
-insertion and skew (section 4.2). Its clock controllers put no short pulse
-on a tree at any phase of a reset, but can at test_mode rising. The
-controllers of section 7.2 take test_mode as they take a reset and put no
-short pulse on a tree at either, but they have not yet been laid out. The
-README lists the open items.
+Every figure below that a layout run measured names its run. Run r114 is
+the sign-off run of release 1.5 (commit 1473184), run r104 that of release
+1.4 (commit 34ca9d9), run r99 that of release 1.3 (commit 1cdf9d1), run r67
+that of release 1.2 (commit 450db0d), run r51 that of release 1.1 (commit
+3a7f5b1), whose register banks are clock-gated, and run r34 that of release
+1.0 (commit 9f07068). The pins and the feed points did not change from run
+r20 to run r114, and their tables name run r20; release 1.3 moved macros of
+the west arm inside the outline. Release 1.0 is the signed-off release. Release 1.5 passed sign-off (SIGNOFF PASS) and meets the block's clock insertion and skew (section 4.2); its hand-off views' read-back fails on two view slacks (section 9). Its clock controllers put no
+short pulse on a tree at any phase of a reset or of a rise of test_mode in
+the timed simulation of its layout (section 7.2). The README lists the
+open items.
 
 2 Outline
 =========
@@ -53,7 +50,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   48.07%                                  r104
+Utilization of the L core   48.29%                                  r114
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -120,8 +117,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.48% (8.6 mV)                         r104
-Power at the workload       none                84 mW (estimate, see section 8)        r104
+Static drop per rail        3% (54 mV)          0.46% (8.3 mV)                         r114
+Power at the workload       none                85 mW (estimate, see section 8)        r114
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -160,16 +157,16 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.053 ns         3.615 ns        0.562 ns  r104
-func, capture  slow    clk_sys   2.207 ns         2.590 ns        0.383 ns  r104
-func, capture  fast    clk_tx    1.146 ns         1.359 ns        0.213 ns  r104
-func, capture  fast    clk_sys   0.837 ns         0.987 ns        0.151 ns  r104
-shift          slow    scan_clk  3.374 ns         3.967 ns        0.594 ns  r104
-shift          fast    scan_clk  1.276 ns         1.500 ns        0.224 ns  r104
+func, capture  slow    clk_tx    3.151 ns         3.715 ns        0.564 ns  r114
+func, capture  slow    clk_sys   1.805 ns         2.134 ns        0.329 ns  r114
+func, capture  fast    clk_tx    1.170 ns         1.401 ns        0.232 ns  r114
+func, capture  fast    clk_sys   0.670 ns         0.802 ns        0.132 ns  r114
+shift          slow    scan_clk  3.330 ns         3.910 ns        0.580 ns  r114
+shift          fast    scan_clk  1.235 ns         1.491 ns        0.256 ns  r114
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
-mode, and release 1.3 meets both at both corners. Release 1.2 missed them
+mode, and releases 1.3 to 1.5 meet both at both corners. Release 1.2 missed them
 at the slow corner (4.020 and 0.684 ns for clk_tx in func and capture,
 4.127 and 0.694 ns for scan_clk in shift, run r67), and release 1.0 had
 3.618 and 0.490 ns in func and 3.861 and 0.513 ns in shift (run r34). The
@@ -389,6 +386,9 @@ scan_en                        low while test_mode is low; in test mode   r24, g
                                25.6 ns after test_mode
 test_mode                      changes only while scan_clk is low, at     r24
                                least 7 ns from both scan_clk edges
+Reset ports in test mode       change only while scan_clk is stopped,     shift
+                               which starts again at least two periods    constraints
+                               after the last change
 test_mode to each scan gate    3.4 ns to u_occ_sys and 3.5 ns to          r99
                                u_occ_tx at the slow corner (scan enable
                                low after test_mode falls)
@@ -413,7 +413,7 @@ enable through a flop on the falling edge, just after the latch has opened.
 A clear that falls in that flop's setup time leaves it the low phase, less
 the flop and latch delays, to settle before the latch closes. One whole
 functional pulse can follow the assertion. In the timed simulation of
-release 1.4's layout (run r104), resets of each domain alone asserted at 16
+release 1.5's layout (run r114), resets of each domain alone asserted at 16
 phases of each clock in each of 16 seeds, and full resets, gave no short
 pulse at either corner.
 
@@ -429,8 +429,9 @@ controllers and the 4.0 ns insertion delay of the trees, the last functional
 edge reaches the registers within 23.8 ns of the pin for clk_tx and 22.1 ns
 for clk_sys. scan_en reaches the bank gates without a synchronizer, so it
 must rise only after that edge, and its limit of 25.6 ns (two clk_tx
-periods) leaves 1.8 ns. No layout of these controllers has yet been
-simulated with its delays.
+periods) leaves 1.8 ns. In the timed simulation of run r114, test_mode
+rose at 16 phases of each functional clock in each of 16 seeds, at both
+corners, with no short pulse.
 
 7.3 Scan chains
 ---------------
@@ -443,11 +444,11 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     874 or 875  r104
-13 to 15  clk_sys   3      623         r104
+0 to 12   clk_tx    13     875 or 876  r114
+13 to 15  clk_sys   3      623         r114
 ========  ========  =====  ==========  ===
 
-A load therefore takes 875 shift edges and the five held-back edges, which
+A load therefore takes 876 shift edges and the five held-back edges, which
 is 35.2 us at 25 MHz. The scan inputs have a buffer at the pin, and the
 chains are stitched by location.
 
@@ -468,21 +469,22 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r104, from sign-off
+The table gives the worst slack of each mode in run r114, from sign-off
 with the 5% derate and the setup uncertainties. The worst paths include
 macro paths, so the figures are estimates. The worst setup paths run into
 the clock controllers' latches, which borrow the time they need, so their
 slack is 0 at every corner: from scan_en into the scan latches in shift,
 and from the falling-edge enable flop into the functional latches in func
-and capture. The worst register paths of func and capture have +0.768 ns
-at the slow corner.
+and capture. The worst register paths of func and capture had +0.768 ns
+at the slow corner in run r104; run r114's were not read for these
+notes.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
-shift    0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
-capture  0 ns       0 ns        0 ns        +0.128 ns (ff)  r104
+func     0 ns       0 ns        0 ns        +0.134 ns (ff)  r114
+shift    0 ns       0 ns        0 ns        +0.123 ns (ff)  r114
+capture  0 ns       0 ns        0 ns        +0.134 ns (ff)  r114
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
@@ -602,9 +604,11 @@ obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
 
-On the layout of release 1.4 (run r104) the 72 slacks of the netlist and
-SPEF lie within 5 ps of sign-off's, and all 36 view slacks lie within
-10 ps of flat timing. The table gives, for each
+On the layout of release 1.5 (run r114) the slacks of the netlist and
+SPEF lie within 5 ps of sign-off's, and 34 of the 36 view slacks lie
+within 10 ps of flat timing; the hold slack from the inputs at the slow
+corner in func and capture reads 11.7 ps too much through the view. The
+table gives, for each
 corner over the three modes and the four view slacks, the largest error on
 the optimistic side, where the view reads more slack than flat timing,
 and on the pessimistic side.
@@ -612,9 +616,9 @@ and on the pessimistic side.
 =============  =============  ==============
 Corner         Optimistic     Pessimistic
 =============  =============  ==============
-ss_100C_1v60   4.8 ps         5.6 ps
-tt_025C_1v80   3.1 ps         1.3 ps
-ff_n40C_1v95   2.6 ps         0.8 ps
+ss_100C_1v60   11.7 ps        2.8 ps
+tt_025C_1v80   8.5 ps         3.1 ps
+ff_n40C_1v95   5.7 ps         1.0 ps
 =============  =============  ==============
 
 On release 1.3's layout (run r99) the same views were within 5.3 ps

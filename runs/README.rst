@@ -154,5 +154,6 @@ dispatch_records.rst           none       head loads while a record or a cache r
 r100_repairs.rst               r100-r103  layouts of the repaired RTL: clock root repeater, kept nets in the ECO, trunk buffer
 r104_release.rst               r104       sign-off run of release 1.4 from a clean checkout
 r105_walk_repairs.rst          r105-r113  layouts of the gate walk repairs, ECO open gate split, clock reach, antenna buffers
+r114_release.rst               r114       sign-off run of release 1.5 from a clean checkout
 mutants_15.rst                 none       tests for survivors 7 and 99, reasoning for the other six
 =============================  =========  ==================================================================

@@ -111,3 +111,4 @@ r110,W,"GDS; far clk_tx registers pulled to 1.90 mm, floorplan check passes (clo
 r111,W,"release run from a clean checkout of d41964a (stopped in sign-off: antenna failed on 2 SRAM data nets, met4 side area ratios 1,134 and 1,087 against 400)",,,,,,,,,,,,,,8.1,r105_walk_repairs.rst
 r112,W,ECO stage with antenna diodes (OpenROAD's check still 554 against 400 on one net),,,,,,,,,,,,,,4.5,r105_walk_repairs.rst
 r113,W,"ECO stage with antenna buffers at two SRAM pins; OpenROAD's antenna check finds none",,,,,,,,,,,,,,3.4,r105_walk_repairs.rst
+r114,W,"GDS and whole sign-off from a clean checkout (release 1.5; SIGNOFF PASS; 21 of 22 steps pass; the hand-off read-back failed on two view slacks 11.7 ps optimistic)",56477,,48.29,0.000,0.000,,,,,0.123,87,,0,90.2,r114_release.rst

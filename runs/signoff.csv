@@ -2,17 +2,17 @@ name,figure,value
 txe,bench_cycles,22229
 txe,bench_line_rate_mbps,2500
 txe,bench_release_cycles,6
-txe,cell_area_um2,857327
+txe,cell_area_um2,888966
 txe,core_area_um2,6.97239e+06
 txe,die_area_um2,7.08487e+06
-txe,excepted_endpoints,43636
+txe,excepted_endpoints,43664
 txe,exceptions,16
-txe,hold_slack_ns,0.128104
+txe,hold_slack_ns,0.12317
 txe,max_delays_ns,11.111
 txe,period_ns,12.8
-txe,power_mw,84.3601
+txe,power_mw,84.7261
 txe,release_cycles_spread,0
 txe,setup_slack_ns,0
-txe,synth_cells,55072
-txe,timed_endpoints,141763
-txe,wire_length_um,4.37916e+06
+txe,synth_cells,56477
+txe,timed_endpoints,142071
+txe,wire_length_um,5.26283e+06
