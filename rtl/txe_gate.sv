@@ -4,6 +4,7 @@
 module txe_gate
   import txe_pkg::WALK_STEP_NS;
   import txe_pkg::WALK_SLACK_NS;
+  import txe_pkg::WALK_SHARE;
 #(
   parameter int NUM_QUEUES = 8
 ) (
@@ -68,9 +69,17 @@ module txe_gate
   logic [8:0]  pend_length;
   logic        copy_needed;
   logic        longest_valid;
+  logic        undo_valid;
+  logic [63:0] prev_base;
+  logic [31:0] prev_cycle;
+  logic [8:0]  prev_length;
+  logic        prev_active;
+  logic        prev_longest_valid;
 
   logic        oper_active;
   logic        do_swap;
+  logic        do_unswap;
+  logic        change_ahead;
   logic        pend_done;
   logic [63:0] pend_done_time;
   logic        copy_finish;
@@ -119,7 +128,8 @@ module txe_gate
   assign pend_waiting   = (pend_state == PEND_IDLE) && pend_request && !pend_valid;
   assign pend_load      = change_valid;
   assign pend_time_load = pend_waiting || ((pend_state == PEND_DIV) && div_done && !div_owner_walk);
-  assign oper_load      = ((walk_state == WALK_EMIT) && hit_change) || ((walk_state == WALK_RESYNC) && pend_valid);
+  assign oper_load      = ((walk_state == WALK_EMIT) && hit_change) ||
+                          ((walk_state == WALK_RESYNC) && (pend_valid || undo_valid));
 
   always_ff @(posedge clk or negedge rst_full_n) begin
     if (!rst_full_n) begin
@@ -129,6 +139,7 @@ module txe_gate
       pend_valid    <= 1'b0;
       copy_needed   <= 1'b0;
       longest_valid <= 1'b0;
+      undo_valid    <= 1'b0;
     end else begin
       if (change_valid) begin
         pend_request <= 1'b1;
@@ -136,6 +147,13 @@ module txe_gate
       if (pend_done) begin
         pend_valid <= 1'b1;
       end
+
+      // Until W reaches the time of a change that the walk has taken, the
+      // old list stays in its macro and its longest runs stay in force
+      if (undo_valid && !change_ahead) begin
+        undo_valid <= 1'b0;
+      end
+
       if (do_swap) begin
         oper_sel      <= ~oper_sel;
         // Kept as a register so that no compare of the values reaches the windows
@@ -143,6 +161,21 @@ module txe_gate
         pend_request  <= 1'b0;
         pend_valid    <= 1'b0;
         copy_needed   <= 1'b1;
+        undo_valid    <= take_change;
+      end
+
+      // A resync to a W before that time gives the change back to the walk
+      if (do_unswap) begin
+        oper_sel      <= ~oper_sel;
+        oper_active   <= prev_active;
+        pend_request  <= 1'b1;
+        pend_valid    <= 1'b1;
+        copy_needed   <= 1'b0;
+        longest_valid <= prev_longest_valid;
+        undo_valid    <= 1'b0;
+      end
+
+      if (copy_start) begin
         longest_valid <= 1'b0;
       end
       if (copy_finish) begin
@@ -198,13 +231,27 @@ module txe_gate
 
   always_ff @(posedge oper_clock or negedge rst_full_n) begin
     if (!rst_full_n) begin
-      oper_base   <= '0;
-      oper_cycle  <= '0;
-      oper_length <= '0;
+      oper_base          <= '0;
+      oper_cycle         <= '0;
+      oper_length        <= '0;
+      prev_base          <= '0;
+      prev_cycle         <= '0;
+      prev_length        <= '0;
+      prev_active        <= 1'b0;
+      prev_longest_valid <= 1'b0;
     end else if (do_swap) begin
-      oper_base   <= pend_base;
-      oper_cycle  <= pend_cycle;
-      oper_length <= pend_length;
+      oper_base          <= pend_base;
+      oper_cycle         <= pend_cycle;
+      oper_length        <= pend_length;
+      prev_base          <= oper_base;
+      prev_cycle         <= oper_cycle;
+      prev_length        <= oper_length;
+      prev_active        <= oper_active;
+      prev_longest_valid <= longest_valid;
+    end else if (do_unswap) begin
+      oper_base          <= prev_base;
+      oper_cycle         <= prev_cycle;
+      oper_length        <= prev_length;
     end
   end
 
@@ -418,6 +465,8 @@ module txe_gate
   logic        redo;
   logic        at_front;
   logic        front_blocked;
+  logic [4:0]  front_steps;
+  logic        front_share;
   logic        pend_safe;
   logic        gates_wait;
   logic        change_here;
@@ -444,7 +493,8 @@ module txe_gate
   // further ahead means W went back by more than a step
   assign walk_ahead    = front_pos > wire_far;
   assign walk_room     = walk_pos < wire_ahead;
-  assign change_passed = pend_valid && (pend_time <= wire_time);
+  assign change_ahead  = pend_time > wire_time;
+  assign change_passed = pend_valid && !change_ahead;
   assign change_behind = pend_valid && (pend_time < front_pos);
   assign resync_needed = walk_behind || walk_ahead || change_behind || stepped_back;
   assign walk_step     = walk_pos + WALK_STEP_NS;
@@ -478,16 +528,19 @@ module txe_gate
   assign reach_front   = !redo || redo_cut || (segment_end >= front_pos);
   assign take_change   = emit && hit_change && change_here && !redo_cut && !snap_valid;
   assign do_swap       = take_change || ((walk_state == WALK_RESYNC) && change_passed);
+  assign do_unswap     = (walk_state == WALK_RESYNC) && undo_valid && change_ahead;
 
   assign resync_idle    = (walk_state == WALK_RESYNC) && !change_passed && !oper_active;
   assign resync_divided = (walk_state == WALK_RESYNC_DIV) && div_done && div_owner_walk;
   assign resync_set     = (walk_state == WALK_RESYNC_SET);
 
   // Walk again from the first missed window once a queue that missed one
-  // has room and the front can go no further, and go back to the front
-  // once every such queue is full again. The front goes first, because the
-  // open windows of every other queue take it as their close.
-  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full) && front_blocked;
+  // has room, and go back to the front once every such queue is full
+  // again. The open windows of every other queue take the front as their
+  // close, so short of its look-ahead the front first steps WALK_SHARE
+  // entries after each walk again.
+  assign front_share    = (front_steps == WALK_SHARE);
+  assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full) && (front_blocked || front_share);
   assign restore_wanted = redo && ((redo_set & ~lost) == '0);
   assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
   assign do_rewind      = idle_state && !resync_needed && rewind_wanted;
@@ -532,6 +585,7 @@ module txe_gate
       entry_loaded <= 1'b0;
       step_last    <= '0;
       front_blocked <= 1'b0;
+      front_steps  <= '0;
       pend_safe    <= 1'b0;
 
       stepped_back <= 1'b0;
@@ -548,6 +602,13 @@ module txe_gate
 
       // The front stands at its look-ahead or at a pending change time
       front_blocked <= ((front_pos + WALK_SLACK_NS) >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
+
+      // Entries the front has stepped since the last walk again
+      if ((walk_state == WALK_RESYNC) || do_rewind) begin
+        front_steps <= '0;
+      end else if (!redo && (emit || seek_step || seek_wrap) && !front_share) begin
+        front_steps <= front_steps + 5'd1;
+      end
 
       // A pending change time that the front has not passed
       pend_safe   <= pend_valid && (pend_time >= front_pos);
@@ -567,7 +628,8 @@ module txe_gate
 
       // Any step back of W can bring back windows that were retired. A
       // jump forward of more than a step, W valid again after a reset
-      // among them, counts for the walk's place.
+      // among them, counts for the walk's place only while it leaves the
+      // front behind W.
       if (walk_state == WALK_RESYNC) begin
         stepped_back <= 1'b0;
         jumped       <= 1'b0;
@@ -575,7 +637,9 @@ module txe_gate
         if (wire_step < step_last) begin
           stepped_back <= 1'b1;
         end
-        if (wire_time > step_last) begin
+        if (!front_behind) begin
+          jumped <= 1'b0;
+        end else if (wire_time > step_last) begin
           jumped <= 1'b1;
         end
       end
@@ -600,7 +664,7 @@ module txe_gate
         // Restart the walk at the cycle that holds W
         WALK_RESYNC: begin
           entry_loaded <= 1'b0;
-          if (change_passed) begin
+          if (change_passed || do_unswap) begin
             walk_state <= WALK_RESYNC;
           end else if (!oper_active) begin
             walk_state <= WALK_IDLE;
@@ -1378,7 +1442,7 @@ module txe_gate
 
   // A copy starts only outside a swap, and do_swap is too deep for an
   // enable, so the gates that a start opens leave it out.
-  assign copy_begin           = (copy_state == COPY_IDLE) && copy_needed;
+  assign copy_begin           = (copy_state == COPY_IDLE) && copy_needed && !undo_valid;
   assign copy_start           = copy_begin && !do_swap;
   assign copy_write_effective = (copy_state == COPY_WRITE) && copy_effective;
   assign copy_index_load      = copy_begin || (copy_state == COPY_WRITE);

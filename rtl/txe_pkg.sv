@@ -32,6 +32,11 @@ package txe_pkg;
   // The front then still covers the longest frame's D and the lead.
   localparam logic [63:0] WALK_SLACK_NS   = 64'd1024;
 
+  // Short of its look-ahead the front steps this many entries between
+  // walks again. A walk again of up to three entries for each of them
+  // keeps the front ahead of W with entries of 77 ns.
+  localparam logic [4:0]  WALK_SHARE      = 5'd16;
+
   // ================================================================
   // Status record kinds
   // ================================================================
