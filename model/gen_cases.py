@@ -239,10 +239,13 @@ def case_gates():
     # only window of 200 ns would serve it unpadded and must drop it, queue 1's
     # window of exactly 282 ns serves it, and a frame of 61 bytes is dropped there.
     # the two PTP steps leave wire time 28.3 us behind cycle_at's count
+    # The list is written once the copy of the list at c[5] has ended. Its
+    # base 30 us after c[5] keeps every later base on the same phase of the
+    # last list's 4 us cycle.
     stepped = 30000 - 1700
-    short_base = c[5] + 10000
+    short_base = c[5] + 30000
     short_period = 10000
-    short_written = cycle_at(c[5] + 500 + stepped, offset)
+    short_written = cycle_at(c[5] + 12000 + stepped, offset)
     gate_list(case, 3, short_base, short_period,
               [(0x9, 200), (0x8, 1000), (0xA, 282), (0xC, short_period - 1482)],
               enable=False, available=short_written)
@@ -338,9 +341,11 @@ def case_config():
     gate_list(case, 0, base_a, period, list_a)
     case.transmit(1, 300, base_a + period + 1000)
 
+    # Lists B and C are written once the copy of the list before has ended,
+    # about 10 us after its change time
     base_b = base_a + 40 * US
     list_b = [(0xC, 3000), (0x3, 7000)]
-    written_b = cycle_at(base_a + 5 * US, offset)
+    written_b = cycle_at(base_a + 15 * US, offset)
     gate_list(case, 0, base_b, period, list_b, enable=False, available=written_b)
     # an entry past the list length, written while change B is pending, waits
     # for the change and its copy, and the ring's later descriptors wait behind it
@@ -350,7 +355,7 @@ def case_config():
     case.transmit(1, 300, base_b + period + 1000)
 
     base_c = base_b + 40 * US
-    written_c = cycle_at(base_b + 5 * US, offset)
+    written_c = cycle_at(base_b + 15 * US, offset)
     case.configure(0, REG_ADMIN_BASE_TIME, base_c, written_c)
     case.configure(0, REG_CONFIG_CHANGE, 1, written_c)
     case.transmit(2, 200, base_c + period + 500)
@@ -1364,7 +1369,8 @@ def case_gate_behind():
     # due 2 entries into a cycle and is given 1.45 cycles ahead, so it waits
     # for the window's opening at entry 4. The last list opens queue 1 in
     # every entry, and its frames go at their launch time. Every change is
-    # written 14 us or more ahead, beyond the walk's reach.
+    # written 14 us or more ahead, beyond the walk's reach, and once the
+    # copy of the list before has ended.
     sweep = [(400, (4, 35)), (200, (4, 35)), (120, (4, 35)), (100, (4, 35)), (90, (4, 35)),
              (80, (4, 35)), (80, (0, 39))]
     base = START + 20 * US
@@ -1384,8 +1390,8 @@ def case_gate_behind():
         # still waiting there, so that every list is judged on its own.
         end = base + (4 + 2 * spacing) * cycle
         gate_list(case, 3, end, 4000, [(ALL & ~0x2, 4000)], enable=False, available=cycle_at(end - 14 * US))
-        written = cycle_at(end + 1 * US)
-        base = end + 21 * US
+        written = cycle_at(end + 12 * US)
+        base = end + 32 * US
     case.end_cycle = cycle_at(base)
     return case
 
@@ -1433,9 +1439,10 @@ def case_gate_mixed():
     gate_list(case, 0, base, sum(interval for _, interval in entries), entries)
     lists = [GateList(base, sum(interval for _, interval in entries), entries)]
 
-    # Each round rewrites one entry and makes a change 20 us ahead, and
-    # queues 1 to 3 each get a frame that fits their windows in every list
-    # that can be in force while it waits
+    # Each round starts once the last change's copy has ended, rewrites one
+    # entry and makes a change 20 us ahead, and queues 1 to 3 each get a
+    # frame that fits their windows in every list that can be in force
+    # while it waits
     wire = base + 4 * US
     for _ in range(12):
         position = rng.randrange(8)
@@ -1458,7 +1465,7 @@ def case_gate_mixed():
             length = rng.randint(min(60, length), length)
             launch = wire + rng.randrange(4 * US, 20 * US)
             case.transmit(queue, length, launch, available=cycle_at(launch - 6 * US), exact_stage=200)
-        wire = change + rng.randrange(500, 1500)
+        wire = change + rng.randrange(11500, 12500)
     case.end_cycle = cycle_at(wire + 20 * US)
     return case
 
@@ -1491,11 +1498,12 @@ def case_gate_computing():
         case.configure(0, REG_CONFIG_CHANGE, 1, available=given)
         case.transmit(1, 600, ended + rng.randrange(400, 850), available=given)
 
-        # back to list A four cycles of list B later, written while the
-        # walk is still short of that change time
-        wire = change + 4 * cycle
-        gate_list(case, 3, wire, cycle, list_a, enable=False, available=cycle_at(change + 2000))
-        wire += 4 * US
+        # back to list A eight cycles of list B later, written once list
+        # B's copy has ended and while the walk is still short of that
+        # change time, and the next round once list A's copy has ended
+        wire = change + 8 * cycle
+        gate_list(case, 3, wire, cycle, list_a, enable=False, available=cycle_at(change + 12 * US))
+        wire += 12 * US
     case.end_cycle = cycle_at(wire + 4 * US)
     return case
 

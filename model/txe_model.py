@@ -132,6 +132,11 @@ EXACT_RESET     = 2400
 EXACT_CONFIG    = 800
 EXACT_STS       = 1600
 
+# The copy of a new operational list into the administrative list starts
+# once W reaches the change time. It takes three cycles an entry and waits
+# for the walk's reads, and the held descriptor is read again after it.
+COPY_CYCLES     = 840
+
 
 def duration_ns(length):
     """Wire duration of a frame padded to 60 bytes, with FCS, preamble and gap."""
@@ -571,6 +576,7 @@ class Engine:
         self.config_cycles = []
         self.full_events = {}
         self.change_at = None
+        self.copy_from = None
         self.window_cache = None
         self.replaced = []
         self.replaced_from = 0
@@ -687,6 +693,7 @@ class Engine:
                 start = now
             self.schedule.set_list(start, gate_list)
             self.change_at = start
+            self.copy_from = None
             self.window_cache = None
             if start <= now + 10 * US_NS:
                 self.config_cycles.append(cycle)
@@ -742,6 +749,8 @@ class Engine:
             # wire time moved back behind a change that was already made
             if e > 0 and self.wire(e) < self.wire(e - 1):
                 self.wire_back(e)
+            if self.change_at is not None and self.copy_from is None and self.wire(e) >= self.change_at:
+                self.copy_from = e
             # resets delay everything that was not yet on the wire
             while reset_position < len(reset_list) and reset_list[reset_position][1] <= e:
                 domain, start, stop = reset_list[reset_position]
@@ -841,8 +850,6 @@ class Engine:
             self.window_cache = None
             self.replaced.append((replaced, self.replaced_from, len(self.frames)))
             self.replaced_from = len(self.frames)
-        if self.change_at is not None and self.change_at <= before:
-            self.change_at = None
 
     def full_reset(self, start, stop):
         """Configuration to its reset values, and records still in the status FIFO lost.
@@ -867,11 +874,14 @@ class Engine:
         self.window_cache = None
         self.config_cycles += [start, stop]
         self.change_at = None
+        self.copy_from = None
 
     def waits_for_change(self, d, e):
         """A list write or a further change waits for the pending change."""
         listed = d.address == REG_CONFIG_CHANGE or REG_ADMIN_ENTRY <= d.address < REG_ADMIN_ENTRY + 256
-        if not listed or self.change_at is None or self.wire(e) >= self.change_at:
+        if not listed or self.change_at is None:
+            return False
+        if self.copy_from is not None and e >= self.copy_from + COPY_CYCLES:
             return False
         d.not_before = self.change_at
         return True
