@@ -282,10 +282,15 @@ cycles to compute, and no frame of a queue with gates in use is released
 meanwhile.
 
 At the change time the values taken become operational, the new list starts
-at entry 0, and the cycle then running is cut. The change counts as made when
-the gate walk reaches its time, up to 12,288 ns before the wire time does.
-The new operational list is then copied back into the administrative list,
-so the administrative values keep their contents.
+at entry 0, and the cycle then running is cut. The gate walk takes the change
+when it reaches its time, up to 12,288 ns before the wire time does. The old
+list is kept until W reaches the change time, so a PTP step or a reset of
+clk_tx alone that leaves W before it gives the change back to the walk, and
+the old list runs up to the change time (section 8.1). The change counts as
+made once W reaches its time. The new operational list is then copied back
+into the administrative list, so the administrative values keep their
+contents. The copy takes three clk_tx cycles for each of the 256 entries and
+waits for the walk's reads, about 10 us in all.
 
 A further write of CONFIG_CHANGE or of any ADMIN_ENTRY waits until the pending
 change has been made and its copy has ended, and the later descriptors of its
@@ -398,7 +403,9 @@ exceeds the longest window of its queue in the operational cycle. It is not
 sent, its frame buffer space is freed and it gets a kind-4 record. Every
 frame that is kept therefore has a window that serves it (section 8.3). The
 rule is checked when the frame becomes the head of its queue and again when
-a config change makes a new list operational. The rule is checked whenever
+a config change makes a new list operational. The longest windows of the new
+list are found by its copy (section 7.3), so from the change time until the
+copy has ended no frame is dropped. The rule is checked whenever
 the gates are in use, so also when GATE_ENABLE is set to 1. A queue whose
 gate is closed in every entry drops all its frames.
 

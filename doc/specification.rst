@@ -135,12 +135,14 @@ software.
 
 Each queue stores two windows. A queue that needs a third is marked lost and
 the walk goes on, so that the other queues' open windows still get their
-close. Once a lost queue has room again and the front lies within 1,024 ns
-of its look-ahead or at a pending change time, the walk goes back to the
-first window that was missed and walks again for the lost queues alone,
-until they are full again or it is back at its front. The front goes first
-because every other queue takes it as the close of an open window. A walk
-again passes the entries that end before the front at one a cycle, as a seek
+close. Once a lost queue has room again, the walk goes back to the first
+window that was missed and walks again for the lost queues alone, until they
+are full again or it is back at its front. Every other queue takes the front
+as the close of an open window, so while the front lies more than 1,024 ns
+short of its look-ahead and short of a pending change time, it first steps
+16 entries after each walk again. With entries of 77 ns, those 16 entries at
+38.4 ns and a walk again of up to 48 entries at 12.8 ns take as long as W
+needs to cross the 16 entries. A walk again passes the entries that end before the front at one a cycle, as a seek
 does, each entry as one segment, and walks the rest at the usual pace. It
 opens a window of a queue only past the close of the last window that the
 queue holds, so a queue that was marked lost later than the first missed
@@ -150,7 +152,11 @@ no queue is lost, and the walk waits there until then, because every window
 ends at it anyway. The walk takes the change in a step of its own at the
 change time, after the segment that ends there, so that a queue lost in that
 segment is walked again under the old list. At the change time each open
-window is closed and the new list's windows open. A window is retired once
+window is closed and the new list's windows open. The old list stays in its
+macro with its values until W reaches the change time, and the new list's
+copy (section 4.3) starts only then. A resync to a W before the change time
+gives the change back to the walk, which walks the old list up to it again.
+A window is retired once
 it closes no later than E + 26 ns, where it can serve no frame, so that the
 window after it is seen in time.
 
@@ -165,7 +171,8 @@ time. A close that grows with the walk is no move.
 The walk finds its place in the cycle again from W (a resync) when W moves
 back by any amount, after a PTP step backwards or a smaller MAC_OFFSET, when
 W passes the front of the walk after a step forward, and when a change time
-lies behind the front. A resync, and a config change whose base time has
+lies behind the front. A step forward that leaves W short of the front
+moves nothing. A resync, and a config change whose base time has
 passed, need a division by the cycle time, which a shared divider makes in
 about 65 cycles. The walk then passes the entries that end before W at one a
 cycle (a seek), reads the entry that holds W and walks on from there. The
@@ -282,10 +289,12 @@ its own queue is picked again later.
 4.3 Gate lists
 --------------
 
-The two list macros swap roles at each config change. The list that has just
-become operational is then copied back into the administrative macro in cycles
-that the walk leaves free, so a later change of the base time alone keeps the
-list. ADMIN_ENTRY and CONFIG_CHANGE writes are therefore held from a
+The two list macros swap roles at each config change. Once W has reached the
+change time, the list that has just become operational is copied back into
+the administrative macro in cycles that the walk leaves free, so a later
+change of the base time alone keeps the list. Until then the administrative
+macro still holds the old list, for a PTP step back before the change time
+(section 3). ADMIN_ENTRY and CONFIG_CHANGE writes are therefore held from a
 CONFIG_CHANGE write until its change has been made and the copy has ended
 (interface specification, section 7.3). A held write parks its own ring,
 whose later descriptors wait behind it, while the heads of the other rings
