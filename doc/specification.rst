@@ -1368,6 +1368,11 @@ gate_mixed           one entry rewritten and a change made in every round, frame
                      window
 gate_computing       a change whose time is computed while a frame of a window without end becomes due, that frame kept
                      from the new list's closed entry
+gate_lost_pace       changes taken with a short lead to lists of 80 ns entries whose first segments mark queues lost, frames
+                     of a queue walked again at their window's opening
+gate_jump_walk       a PTP step forward of 4.5 to 6.5 us that needs no resync, then a walk again before a change time that
+                     the walk has taken, frames kept from the new list's windows until that time
+gate_step_change     PTP steps back to before a change time that the walk has taken, frames in the old list's windows
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice

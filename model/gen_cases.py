@@ -49,15 +49,17 @@ def set_offset(case, queue, value, available=0):
     case.configure(queue, REG_MAC_OFFSET, value, available)
 
 
-def gate_list(case, queue, base, cycle, entries, enable=True, available=0, length=None):
+def gate_list(case, queue, base, cycle, entries, enable=True, available=0, length=None, change=None):
+    """The list and its change. CONFIG_CHANGE and GATE_ENABLE are written at cycle change if given."""
     for i, (gates, interval) in enumerate(entries):
         case.configure(queue, REG_ADMIN_ENTRY + i, (gates << 24) | interval, available)
     case.configure(queue, 0x0022, len(entries) if length is None else length, available)
     case.configure(queue, 0x0021, cycle, available)
     case.configure(queue, REG_ADMIN_BASE_TIME, base, available)
-    case.configure(queue, REG_CONFIG_CHANGE, 1, available)
+    change = available if change is None else max(change, available)
+    case.configure(queue, REG_CONFIG_CHANGE, 1, change)
     if enable:
-        case.configure(queue, REG_GATE_ENABLE, 1, available)
+        case.configure(queue, REG_GATE_ENABLE, 1, change)
     return GateList(base, cycle, entries)
 
 
@@ -1500,8 +1502,111 @@ def case_gate_computing():
     return case
 
 
+def case_gate_lost_pace():
+    case = new_case("gate_lost_pace", 41, 40000, "changes taken with a short lead to lists of 80 ns entries")
+    # The 80 ns list of gate_behind, with queues 2 and up at random in 24
+    # rounds. Each change is written 2.2 to 3.0 us ahead, so the walk takes
+    # it with a short lead and queues lost in the new list's first segments
+    # are walked again while queue 1's frame waits for its window at entry 4
+    # two cycles on. By the interface specification's rule (section 8.1)
+    # the walk is past the frame's end 5 us after B at the latest, so a
+    # change applied 500 cycles before a release leaves that frame exact.
+    case.config_settle = 500
+    rng = case.random
+    cycle = 3200
+    base = START + 20 * US
+    written = 0
+    for n in range(24):
+        entries = walk_entries(40, [80], {0: (0, 39), 1: (4, 35)})
+        entries = random_gates(case, entries, range(2, 8))
+        ahead = rng.randrange(2160, 2960, 8)
+        gate_list(case, 3, base, cycle, entries, enable=n == 0, available=written, change=cycle_at(base - ahead))
+        launch = base + 2 * cycle + 160
+        case.transmit(1, 376, launch, available=cycle_at(launch - 2 * cycle + 1760), exact_stage=200)
+
+        # the list that closes queue 1 between rounds, once the frame is gone
+        end = base + 4 * cycle
+        gate_list(case, 3, end, 4000, [(ALL & ~0x2, 4000)], enable=False, available=cycle_at(base + 9500))
+        written = cycle_at(end + 1 * US)
+        base = end + 21 * US + rng.randrange(0, 4000, 40)
+    case.end_cycle = cycle_at(base)
+    return case
+
+
+def case_gate_jump_walk():
+    case = new_case("gate_jump_walk", 42, 40000, "a walk again long after a step forward that needed no resync")
+    clock = WireClock(case)
+    # List A (cycle 20 us) opens queue 1 twice near its cycle end, at 13.0
+    # to 15.0 us and 15.5 to 17.0 us. List B (cycle 10 us) opens it from
+    # its start for 3 us and again for its last 2 us. Each change time C
+    # is a cycle start of A, so queue 1 still holds both windows of A when
+    # the walk takes the change and opens B's first window at C. Queue 1
+    # is lost there and walked again once A's first window retires, about
+    # 5.2 us before C.
+    list_a = [(ALL & ~0x2, 13000), (ALL, 2000), (ALL & ~0x2, 500), (ALL, 1500), (ALL & ~0x2, 3000)]
+    list_b = [(ALL, 3000), (ALL & ~0x2, 5000), (ALL, 2000)]
+    rng = case.random
+    base = START + 20 * US
+    gate_list(case, 3, base, 20000, list_a)
+    change = base + 3 * 20000
+
+    # A step forward of 4.5 to 6.5 us, more than a walk step and less
+    # than the front's lead, comes 40 us before each change time. Queue
+    # 1's frame (D 877 ns) is due 1.8 us before C, where A keeps the gate
+    # closed, so it waits for B's window at C. In the second round a
+    # frame of queue 0 is also due 4.7 us before C, just as queue 1 is
+    # walked again.
+    for n in range(3):
+        clock.step(change - 40 * US, rng.randrange(4500, 6500))
+        given = clock.cycle(change - 25 * US)
+        gate_list(case, 3, change, 10000, list_b, enable=False, available=given)
+        case.transmit(1, 250, change - 1800, available=given, exact_stage=200)
+        if n == 1:
+            case.transmit(0, 100, change - 4700, available=given, exact_stage=200)
+
+        # back to list A 60 us later, on a cycle start of B
+        written = clock.cycle(change + 2 * US)
+        change += 60 * US
+        gate_list(case, 3, change, 20000, list_a, enable=False, available=written)
+        change += 3 * 20000
+    case.end_cycle = clock.cycle(change - 20 * US)
+    return case
+
+
+def case_gate_step_change():
+    case = new_case("gate_step_change", 43, 40000, "PTP steps back to before a change the walk has taken")
+    clock = WireClock(case)
+    # List A (cycle 4 us) keeps queue 1 closed for the first 2 us of each
+    # cycle. The change to a list that opens every gate is made at C, a
+    # cycle start of A about 20 us ahead. With W 4 to 5 us before C, after
+    # the walk has taken the change, W steps back by 3 to 4 us. List A
+    # still runs up to C, so queue 1's frame (D 877 ns), due 3.9 us before
+    # C, waits for A's window 2 us before C.
+    list_a = [(ALL & ~0x2, 2000), (ALL, 2000)]
+    cycle = 4000
+    rng = case.random
+    base = START + 20 * US
+    gate_list(case, 3, base, cycle, list_a)
+    wire = base + 4 * US
+    for _ in range(5):
+        change = wire + 20 * US + rng.randrange(0, 4) * cycle
+        change -= (change - base) % cycle
+        given = clock.cycle(wire)
+        gate_list(case, 3, change, cycle, [(ALL, cycle)], enable=False, available=given)
+        case.transmit(1, 250, change - 3900, available=given, exact_stage=200)
+        clock.step(change - rng.randrange(4000, 5001), -rng.randrange(3000, 4001))
+
+        # back to list A, on its own cycle starts, 20 us after C
+        restored = change + 20 * US
+        gate_list(case, 3, restored, cycle, list_a, enable=False, available=clock.cycle(change + 1 * US))
+        wire = restored + 4 * US
+    case.end_cycle = clock.cycle(wire)
+    return case
+
+
 CASES += [case_gate_pace, case_gate_step, case_gate_pairs, case_gate_back, case_gate_change]
 CASES += [case_gate_behind, case_gate_change_lost, case_gate_mixed, case_gate_computing]
+CASES += [case_gate_lost_pace, case_gate_jump_walk, case_gate_step_change]
 
 
 # Head dispatch, ring moves and the next head

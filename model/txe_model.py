@@ -927,7 +927,8 @@ class Engine:
             exact &= last_release.get(d.queue, -(1 << 30)) + EXACT_STAGE <= d.release
             exact &= not any(start - 50 <= d.first and d.release - EXACT_RESET <= stop
                              for _, start, stop in self.resets)
-            exact &= not any(d.release - EXACT_CONFIG <= c <= d.first for c in self.config_cycles)
+            settle = getattr(self.case, "config_settle", EXACT_CONFIG)
+            exact &= not any(d.release - settle <= c <= d.first for c in self.config_cycles)
             exact &= not any(a <= d.first and d.release - EXACT_STS <= b for a, b in self.sts_low)
             exact &= not any(a <= d.first + 2 and d.release - 16 <= b for a, b in self.tx_random)
             for other in self.frames[number + 1:]:
