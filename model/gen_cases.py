@@ -1532,11 +1532,14 @@ def case_gate_lost_pace():
         launch = base + 2 * cycle + 160
         case.transmit(1, 376, launch, available=cycle_at(launch - 2 * cycle + 1760), exact_stage=200)
 
-        # the list that closes queue 1 between rounds, once the frame is gone
-        end = base + 4 * cycle
-        gate_list(case, 3, end, 4000, [(ALL & ~0x2, 4000)], enable=False, available=cycle_at(base + 9500))
-        written = cycle_at(end + 1 * US)
-        base = end + 21 * US + rng.randrange(0, 4000, 40)
+        # The list that closes queue 1 between rounds, once the frame is
+        # gone. Each list is written once the copy of the list before has
+        # ended, which takes up to about 20 us while the walk reads in most
+        # cycles, so that no write is held and every change time is known.
+        end = base + 10 * cycle
+        gate_list(case, 3, end, 4000, [(ALL & ~0x2, 4000)], enable=False, available=cycle_at(base + 22 * US))
+        written = cycle_at(end + 22 * US)
+        base = end + 30 * US + rng.randrange(0, 4000, 40)
     case.end_cycle = cycle_at(base)
     return case
 
@@ -1590,10 +1593,12 @@ def case_gate_step_change():
     # the walk has taken the change, W steps back by 3 to 4 us. List A
     # still runs up to C, so queue 1's frame (D 877 ns), due 3.9 us before
     # C, waits for A's window 2 us before C.
+    # List A's cycle starts lie 1 us off the multiples of 4 us, so that a
+    # walk of A from any other base is seen.
     list_a = [(ALL & ~0x2, 2000), (ALL, 2000)]
     cycle = 4000
     rng = case.random
-    base = START + 20 * US
+    base = START + 20 * US + 1000
     gate_list(case, 3, base, cycle, list_a)
     wire = base + 4 * US
     for _ in range(5):
