@@ -248,7 +248,13 @@ foreach line [split [read $drivers] \n] {
   if {[llength $line] != 2 || $inst eq "NULL" || $strong eq "NULL"} {
     utl::error FLW 989 "eco: cannot size '$line' from $::env(SLEW_DRIVERS)"
   }
+
+  # Port buffers are held against the repairs, so the hold is lifted for
+  # the swap alone
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $inst swapMaster $strong
+  $inst setDoNotTouch $held
   incr sized
 }
 close $drivers
