@@ -289,8 +289,9 @@ clk_tx alone that leaves W before it gives the change back to the walk, and
 the old list runs up to the change time (section 8.1). The change counts as
 made once W reaches its time. The new operational list is then copied back
 into the administrative list, so the administrative values keep their
-contents. The copy takes three clk_tx cycles for each of the 256 entries and
-waits for the walk's reads, about 10 us in all.
+contents. The copy takes three clk_tx cycles for each of the 256 entries,
+about 10 us, and waits for the walk's reads. While the walk reads in most
+cycles, as with entries of 80 ns, it takes up to about 20 us.
 
 A further write of CONFIG_CHANGE or of any ADMIN_ENTRY waits until the pending
 change has been made and its copy has ended, and the later descriptors of its
