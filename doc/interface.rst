@@ -346,12 +346,20 @@ edge n when all of these hold:
 
 * it is the head of its queue, and its frame is staged in the frame buffer
 * it is due
-* its start time (section 8.4) lies in a window of its queue that serves it,
-  with the start at or after the window's opening and the start plus D at or
-  before its close
+* its start time (section 8.4) lies in a window of its queue, with the start
+  at or after the window's opening and the start plus D at or before its
+  close
 * it wins among the heads that can be released, by the smallest T, with ties
   going to the higher queue number
 * a status credit is free
+
+A ring's next descriptor becomes its queue's head only once it has been
+loaded from the descriptor cache. The engine sets no bound on the time from
+the release or record of the descriptor before it to that load, because the
+head read waits behind descriptor writes at the cache port and behind the
+loads of other queues (specification, section 4.2). Until the descriptor is
+loaded, its order against the heads of the other queues is free, and a head of
+another queue with a later T can be released first.
 
 When the stream is idle, the first word of the frame is on tx_data with
 tx_valid high after edge n + 6, exactly 6 cycles after the edge that sampled
@@ -366,8 +374,9 @@ it, if the rest of the rule allows.
 
 A window serves a frame only if it is at least D + 13 ns long. The 13 ns are
 one clk_tx cycle of wire time, rounded up, so such a window always holds an
-edge at which the frame can start. The frame passes over shorter windows and
-waits for one that serves it.
+edge at which the frame can start. A shorter window takes the frame only if
+an edge's start lies in it at least D before its close; otherwise the frame
+waits for a later window.
 
 A head whose window opens within 26 ns after its start time competes by T, so
 the line can stay idle up to 3 cycles for it.
@@ -422,7 +431,8 @@ whose start lies more than 512 ns after w(n) + 77.
 
 The start of a frame is the later of its launch time and its queue's start.
 A queue's start is the later of its head's launch time and the opening of
-the first window of its gate that can still serve the head (section 8.3). A
+the first window of its gate in which the head can still start and end
+(section 8.3). A
 window that the head can no longer use, because its latest start has
 passed, counts as opening at its own close, and a window that is not yet
 known counts as opening where the engine's walk through the gate list has

@@ -720,8 +720,7 @@ class Engine:
 
     def gate_fit(self, queue, start, d):
         window = self.window_at(queue, start)
-        return window is not None and start + d.duration <= window[1] \
-            and window[1] - window[0] >= d.duration + FIT_MARGIN_NS
+        return window is not None and start + d.duration <= window[1]
 
     def longest(self, queue, cycle):
         gate_list = self.schedule.active_at(self.wire(cycle))
