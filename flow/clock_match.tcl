@@ -114,12 +114,13 @@ if {$round == $rounds} {
 
 # Where the last cell overshot, each drive strength of it is tried, and
 # the one with the smallest gap is kept, unless the gap without it was
-# smaller still.
+# smaller still. It drives the controller, where a clkbuf_1 gives too slow
+# an edge.
 if {$added > 0 && abs($gap - $aim) > $step} {
   set inst [$block findInst scan_clk_match_[string map {u_occ_ ""} $side]_${last}_buf]
   set best_master [$inst getMaster]
   set best_gap    $gap
-  foreach name {clkbuf_16 clkbuf_8 clkbuf_2 clkbuf_1} {
+  foreach name {clkbuf_16 clkbuf_8 clkbuf_2} {
     set master [[ord::get_db] findMaster sky130_fd_sc_hd__$name]
     global_route -start_incremental
     unset_dont_touch [$inst getName]

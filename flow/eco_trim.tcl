@@ -20,6 +20,11 @@ set insertion 3.9
 set rounds    4
 set masters   {clkbuf_1 clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
 
+# The cell that drives a controller's scan latch and gate is never a
+# clkbuf_1. That cell gave their clock pins a 166 ps edge at the typical
+# corner on the trial layout of the walk repairs, against sign-off's 150 ps.
+set driver_masters {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+
 set sinks {}
 dict for {side names} $tree_sinks {
   if {[llength $names] == 0} {
@@ -81,6 +86,18 @@ proc match_cells {controller} {
     }
   }
   return $cells
+}
+
+# Whether the cell ahead of a delay cell is a clkbuf_1 delay cell, which
+# would drive the controller once that cell is taken out
+proc weak_behind {inst} {
+  foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+    set ahead [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match scan_clk_match_* [$ahead getName]]} {
+      return [expr {[master_of $ahead] eq "clkbuf_1"}]
+    }
+  }
+  return 0
 }
 
 # The cell that drives the controller's scan gate, if it is a delay cell
@@ -239,19 +256,21 @@ for {set round 0} {$round < $rounds} {incr round} {
   set later   [expr {$gap > 0 ? "u_occ_tx" : "u_occ_sys"}]
   set trials {}
   foreach controller {u_occ_tx u_occ_sys} {
+    set driver [last_cell $controller]
     foreach inst [match_cells $controller] {
-      foreach master $masters {
+      set choices [expr {$inst eq $driver ? $driver_masters : $masters}]
+      foreach master $choices {
         if {$master ne [master_of $inst]} {
           lappend trials [list swap [$inst getName] $master]
         }
       }
     }
   }
-  foreach master $masters {
+  foreach master $driver_masters {
     lappend trials [list add $earlier [list eco$round $master]]
   }
   set last [last_cell $later]
-  if {$last ne ""} {
+  if {$last ne "" && ![weak_behind $last]} {
     lappend trials [list remove [$last getName] {}]
   }
 
