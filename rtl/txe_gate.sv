@@ -79,6 +79,8 @@ module txe_gate
   logic        oper_active;
   logic        do_swap;
   logic        do_unswap;
+  logic        take_change;
+  logic        copy_start;
   logic        change_ahead;
   logic        pend_done;
   logic [63:0] pend_done_time;
@@ -415,7 +417,6 @@ module txe_gate
   logic        segment_nonempty;
   logic        emit;
   logic        redo_cut;
-  logic        take_change;
   logic        change_cut;
   logic        last_entry;
   logic [63:0] walk_step;
@@ -1406,7 +1407,6 @@ module txe_gate
   logic [15:0] run_span;
   logic [7:0]  run_gates;
   logic        copy_begin;
-  logic        copy_start;
   logic        copy_write_effective;
   logic        copy_index_load;
   logic        copy_data_load;
