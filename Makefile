@@ -641,7 +641,7 @@ bench_queues:
 # runs go here, at four and at eight queues. The target fails while any
 # of them does.
 BENCH_EXTRA := gate_pace gate_step gate_pairs gate_back gate_change gate_behind gate_change_lost gate_mixed \
-               gate_computing gate_lost_pace gate_jump_walk gate_step_change fetch_fault_index fetch_fault_reset \
+               gate_computing gate_lost_pace gate_jump_walk gate_step_change gate_step_follow fetch_fault_index fetch_fault_reset \
                reset_pairs reset_tx_positions dispatch_gap dispatch_order dispatch_credit ring_cfg_race next_head
 
 .PHONY: bench_extra

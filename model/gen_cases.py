@@ -18,7 +18,7 @@ from txe_model import (  # noqa: E402
     OP_CAPTURE, OP_TX_STALL, OP_RESET_BEAT, OP_POLL_BOUND, OP_MEM_WRITE, SYS_PERIOD_PS,
 )
 from txe_model import FLAG_OPTIONAL, FLAG_ORDER, LEAD_NS  # noqa: E402
-from txe_model import FIT_MARGIN_NS, REG_ADMIN_CYCLE_TIME, words_of  # noqa: E402
+from txe_model import FIT_MARGIN_NS, REG_ADMIN_CYCLE_TIME, duration_ns, words_of  # noqa: E402
 
 COMMAND = "python3 model/gen_cases.py"
 START   = 1_000_000
@@ -1617,9 +1617,53 @@ def case_gate_step_change():
     return case
 
 
+def case_gate_step_follow():
+    case = new_case("gate_step_follow", 44, 40000, "PTP steps back over lists of 80 ns entries, frames of an open queue")
+    clock = WireClock(case)
+    # Four lists of 40 entries of 80, 80, 78 and 77 ns, queues 0 and 1
+    # open in every entry and queues 2 and up at random, each list made
+    # operational in turn. Once W has passed a list's change time and its
+    # copy has ended, ptp_time steps back by 50 to 200 us three times. From
+    # 200 cycles after each step, ten frames of queue 1 are given one at a
+    # time, each once the one before has ended and its record is written,
+    # and each due 4,000 ns + 2 ns a byte + 0 to 10 us after it is given.
+    # By the interface specification's rule (section 8.1) the walk, which
+    # finds W again within 118 cycles and then gains at least 38.6 ns on W
+    # in every entry, is past s + D at s for every length, so every frame
+    # goes at its launch time.
+    rng = case.random
+    base = START + 20 * US
+    wire = base
+    for n, interval in enumerate([80, 80, 78, 77]):
+        cycle = 40 * interval
+        entries = walk_entries(40, [interval], {0: (0, 39), 1: (0, 39)})
+        entries = random_gates(case, entries, range(2, 8))
+        if n == 0:
+            gate_list(case, 3, base, cycle, entries)
+            wire = base + 25 * US
+        else:
+            change = wire + 30 * US
+            gate_list(case, 3, change, cycle, entries, enable=False, available=clock.cycle(wire))
+            wire = change + 25 * US
+        for _ in range(3):
+            back = rng.randrange(50, 201) * US
+            if wire - back < START // 2:
+                back = 50 * US
+            clock.step(wire, -back)
+            given = wire - back + 200 * PERIOD_PS // 1000
+            for _ in range(10):
+                length = rng.randint(1, 2048)
+                launch = given + 4000 + 2 * length + rng.randrange(0, 10001)
+                case.transmit(1, length, launch, available=clock.cycle(given), exact_stage=200)
+                given = launch + duration_ns(length) + 1500
+            wire = given + 5 * US
+    case.end_cycle = clock.cycle(wire)
+    return case
+
+
 CASES += [case_gate_pace, case_gate_step, case_gate_pairs, case_gate_back, case_gate_change]
 CASES += [case_gate_behind, case_gate_change_lost, case_gate_mixed, case_gate_computing]
-CASES += [case_gate_lost_pace, case_gate_jump_walk, case_gate_step_change]
+CASES += [case_gate_lost_pace, case_gate_jump_walk, case_gate_step_change, case_gate_step_follow]
 
 
 # Head dispatch, ring moves and the next head

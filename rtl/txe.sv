@@ -584,6 +584,7 @@ module txe #(
     .wire_ahead        (wire_ahead),
     .wire_far          (wire_far),
     .open_time         (open_time),
+    .head_valid        (head_valid),
     .gate_enable       (gate_enable),
     .admin_base_time   (admin_base_time),
     .admin_cycle_time  (admin_cycle_time),

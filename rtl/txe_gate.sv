@@ -20,6 +20,9 @@ module txe_gate
   input  logic [63:0]                  wire_far,
   input  logic [63:0]                  open_time,
 
+  // Queues whose head holds a frame
+  input  logic [NUM_QUEUES-1:0]        head_valid,
+
   // Administrative values
   input  logic                         gate_enable,
   input  logic [63:0]                  admin_base_time,
@@ -466,6 +469,12 @@ module txe_gate
   logic        redo;
   logic        at_front;
   logic        front_blocked;
+  logic        front_full;
+  logic        front_follow;
+  logic        front_restart;
+  logic        front_wait;
+  logic        lost_wait;
+  logic [NUM_QUEUES-1:0] open_tail;
   logic [4:0]  front_steps;
   logic        front_share;
   logic        pend_safe;
@@ -539,8 +548,11 @@ module txe_gate
   // has room, and go back to the front once every such queue is full
   // again. The open windows of every other queue take the front as their
   // close, so short of its look-ahead the front first steps WALK_SHARE
-  // entries after each walk again.
-  assign front_share    = (front_steps == WALK_SHARE);
+  // entries after each walk again. While it follows W after a resync or a
+  // jump of W, it yields only to a lost queue whose head holds a frame,
+  // and only while no head waits in a window that the front closes.
+  assign front_restart  = (walk_state == WALK_RESYNC) || (walk_state == WALK_RESYNC_DIV) || resync_set;
+  assign front_share    = (front_steps == WALK_SHARE) && (!front_follow || (lost_wait && !front_wait));
   assign rewind_wanted  = !redo && snap_valid && |(lost & ~queue_full) && (front_blocked || front_share);
   assign restore_wanted = redo && ((redo_set & ~lost) == '0);
   assign jump_state     = idle_state && (rewind_wanted || restore_wanted);
@@ -586,6 +598,10 @@ module txe_gate
       entry_loaded <= 1'b0;
       step_last    <= '0;
       front_blocked <= 1'b0;
+      front_full   <= 1'b0;
+      front_follow <= 1'b1;
+      front_wait   <= 1'b0;
+      lost_wait    <= 1'b0;
       front_steps  <= '0;
       pend_safe    <= 1'b0;
 
@@ -601,8 +617,24 @@ module txe_gate
 
       at_front    <= walk_pos >= front_pos;
 
-      // The front stands at its look-ahead or at a pending change time
+      // The front stands at its look-ahead or at a pending change time.
+      // front_pos still holds the old place while the walk restarts.
+      front_full    <= ((front_pos + WALK_SLACK_NS) >= wire_ahead) && !front_restart;
       front_blocked <= ((front_pos + WALK_SLACK_NS) >= wire_ahead) || (pend_valid && (pend_time <= front_pos));
+
+      // From a resync or a jump of W forward by more than a step until it
+      // first stands at its look-ahead, the front follows W at three cycles
+      // an entry
+      if (front_restart || (wire_time > step_last)) begin
+        front_follow <= 1'b1;
+      end else if (front_full) begin
+        front_follow <= 1'b0;
+      end
+
+      // Heads that wait for the front, and lost queues whose heads wait
+      // for a walk again
+      front_wait <= |(head_valid & open_tail & ~lost);
+      lost_wait  <= |(head_valid & lost & ~queue_full);
 
       // Entries the front has stepped since the last walk again
       if ((walk_state == WALK_RESYNC) || do_rewind) begin
@@ -1220,6 +1252,7 @@ module txe_gate
     logic             second_clock;
 
     assign tail_open     = (win_count == 2'd2) ? !win_closed[1] : ((win_count == 2'd1) && !win_closed[0]);
+    assign open_tail[q]  = tail_open;
     assign tail_ends     = tail_open && (!segment_gates[q] || change_cut);
     assign opens         = segment_gates[q] && (!tail_open || change_cut);
     assign need_push     = update_nonempty && opens && update_ok[q] && fresh;

@@ -13,7 +13,7 @@ module txe_tb;
   localparam int EVT_WORDS    = 16384;
   localparam int REC_MAX      = 2048;
   localparam int FRM_MAX      = 1024;
-  localparam int GATE_MAX     = 16384;
+  localparam int GATE_MAX     = 65536;
   localparam int REGION_MAX   = 1024;
   localparam int HISTORY      = 262144;
   localparam int BURST_MAX    = 64;
