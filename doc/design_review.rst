@@ -255,3 +255,28 @@ X6    a rising test_mode changes the functional latch's input at any phase,     
       which gave a 129 to 439 ps pulse                                                                                                                               latch input check, ``make
                                                                                                                                                                      occ_timed_sim``
 ====  ========================================================================  ========  =========================================================================  ===============================
+
+
+10 Review of release 1.6
+========================
+
+Release 1.6 changes when the gate walk's front yields to a walk again and
+what a PTP step back does to a change that the walk has taken. The table
+gives the failing cases that simulation found in release 1.5 and in the
+RTL after it, the fix of release 1.6 and the run that covers it
+(``make bench_extra`` at four and eight queues).
+
+====  ========================================================================  ========  =========================================================================  ===============================
+ID    Failing case                                                              Severity  Fix                                                                        Covered by
+====  ========================================================================  ========  =========================================================================  ===============================
+Y1    with queues marked lost in the first entries after a change taken with a  serious   short of its look-ahead and of a pending change time, the front steps 16   run gate_lost_pace
+      short lead, a walk again waits until the front nears its look-ahead, so             entries after each walk again, which then starts once a lost queue has
+      a frame of a lost queue starts up to 512 ns after its window opens                  room
+Y2    a forward jump of W that needs no resync leaves a flag set, so the next   serious   a forward jump counts for a resync only while it leaves the front behind   run gate_jump_walk
+      walk again resyncs the walk and a frame is released across a change time            W
+Y3    after a PTP step back to before a change time that the walk has taken,    serious   the old list's values are kept until W reaches the change time, a resync   run gate_step_change
+      the new list's gates act at once                                                    to a W before it gives the change back, and the copy starts only then
+Y4    after a PTP step, the walks again of Y1 keep the front from gaining on    serious   from a resync or a jump of W until the front first nears its look-ahead,   run gate_step_follow
+      W, so frames in a window that the front closes start up to 11.4 us late             it yields only to a lost queue whose head holds a frame, and only while
+                                                                                          no head waits in a window that the front closes
+====  ========================================================================  ========  =========================================================================  ===============================

@@ -315,10 +315,18 @@ queue with gates in use is released. This takes up to 75 clk_tx cycles (140
 while a change time is being computed), then one cycle for each list entry
 from the start of the cycle that held W at the step up to W, and 3 cycles for
 each cycle end on the way. A frame that starts at s can then be released once
-the gate unit has gone on to s + D, at 3 cycles per entry. A step forward that
-leaves W short of the gate unit's look-ahead needs no new place. After a
-reset of clk_tx alone the gate unit finds its place in the same time, counted
-from the cycle in which W is valid again.
+the gate unit has gone on to s + D, at 3 cycles per entry. Until it has come
+within 1,024 ns of its look-ahead, 8,192 ns ahead of W, it walks again for a
+queue whose windows come faster than it stores them (section 7.2) only while
+that queue's head holds a frame and no head waits in a window that is still
+open where the gate unit stands, so a frame of such a queue can start after
+its window's opening until then. Its first walk again after that starts from
+the first window that such a queue missed meanwhile and takes one cycle for
+each entry from there, while the gate unit goes no further, so its lead over W
+falls by that time and a frame with a long D can wait meanwhile. A step
+forward that leaves W short of the gate unit's look-ahead needs no new place.
+After a reset of clk_tx alone the gate unit finds its place in the same time,
+counted from the cycle in which W is valid again.
 
 8.2 Launch time and duration
 ----------------------------

@@ -142,7 +142,13 @@ as the close of an open window, so while the front lies more than 1,024 ns
 short of its look-ahead and short of a pending change time, it first steps
 16 entries after each walk again. With entries of 77 ns, those 16 entries at
 38.4 ns and a walk again of up to 48 entries at 12.8 ns take as long as W
-needs to cross the 16 entries. A walk again passes the entries that end before the front at one a cycle, as a seek
+needs to cross the 16 entries. After a resync, or a jump of W forward by
+more than 4,096 ns, the front follows W at 3 cycles an entry until it first
+reaches its look-ahead (interface specification, section 8.1). Meanwhile it
+walks again where it stands at a pending change time, and after its 16
+entries only for a lost queue with room whose head holds a frame, and only
+while no head holds a frame in a queue whose open window takes the front as
+its close. A walk again passes the entries that end before the front at one a cycle, as a seek
 does, each entry as one segment, and walks the rest at the usual pace. It
 opens a window of a queue only past the close of the last window that the
 queue holds, so a queue that was marked lost later than the first missed
@@ -1382,6 +1388,8 @@ gate_lost_pace       changes taken with a short lead to lists of 80 ns entries w
 gate_jump_walk       a PTP step forward of 4.5 to 6.5 us that needs no resync, then a walk again before a change time that
                      the walk has taken, frames kept from the new list's windows until that time
 gate_step_change     PTP steps back to before a change time that the walk has taken, frames in the old list's windows
+gate_step_follow     PTP steps back by 50 to 200 us over lists of 80, 78 and 77 ns entries with queues 2 and up lost in
+                     most entries, ten frames of queue 1 (open in every entry) after each step, each at its launch time
 fetch_fault_index    descriptor fetches that fail on one of their last four beats, the index in the kind-5 record
 reset_pairs          resets of each domain alone soon after one another, in both orders, no ring position lost
 reset_tx_positions   resets of clk_tx alone in mid-traffic and with the request FIFO full, no descriptor run twice
