@@ -111,7 +111,10 @@ r102) the repaired gate walk, and netlist S (runs r103 and r104, release
 alone, with 55,072 cells of synthesis. Netlists T to W (runs r105 to r114)
 carry the gate walk repairs of release 1.5 as they were merged, and netlist
 W (runs r108 to r114, release 1.5) adds the fetch unit's and the clock
-controllers' repairs.
+controllers' repairs. Netlist X (runs r115 to r118) is the RTL of the walk
+share, the forward jump repair and the undo of a taken change (56,877
+cells of synthesis in r118), and netlist Y (run r119, release 1.6) adds
+the front's follow of W after a resync.
 
 4 Records
 =========
@@ -156,4 +159,7 @@ r104_release.rst               r104       sign-off run of release 1.4 from a cle
 r105_walk_repairs.rst          r105-r113  layouts of the gate walk repairs, ECO open gate split, clock reach, antenna buffers
 r114_release.rst               r114       sign-off run of release 1.5 from a clean checkout
 mutants_15.rst                 none       tests for survivors 7 and 99, reasoning for the other six
+r115_walk_share.rst            r115-r118  layouts of the walk share and undo, held port buffer sized, controller's delay cell
+mutants_16.rst                 none       survivors of release 1.6's draw, 93 caught outside sign-off's bench
+r119_release.rst               r119       sign-off run of release 1.6 from a clean checkout
 =============================  =========  ==================================================================

@@ -112,3 +112,8 @@ r111,W,"release run from a clean checkout of d41964a (stopped in sign-off: anten
 r112,W,ECO stage with antenna diodes (OpenROAD's check still 554 against 400 on one net),,,,,,,,,,,,,,4.5,r105_walk_repairs.rst
 r113,W,"ECO stage with antenna buffers at two SRAM pins; OpenROAD's antenna check finds none",,,,,,,,,,,,,,3.4,r105_walk_repairs.rst
 r114,W,"GDS and whole sign-off from a clean checkout (release 1.5; SIGNOFF PASS; 21 of 22 steps pass; the hand-off read-back failed on two view slacks 11.7 ps optimistic)",56477,,48.29,0.000,0.000,,,,,0.123,87,,0,90.2,r114_release.rst
+r115,X,"stopped in the ECO stage (ODB-0368: the held port buffer of scan_in_9 on the slew list)",,,,,,,,,,,,,,8,r115_walk_share.rst
+r116,X,"GDS; sign-off's placement, antenna, electrical, slack and routing pass; clocks failed on a 166.2 ps edge at u_occ_sys's scan latch in shift and capture",,,,0.000,0.000,,,,,0.114,9,1,0,11,r115_walk_share.rst
+r117,X,"release run from a clean checkout of fbf149d (stopped in sign-off once 18 checks had passed, because CI of that commit failed its clk_sys reset check)",,,,,,,,,,,,,,12,r115_walk_share.rst
+r118,X,"GDS and whole sign-off from a clean checkout of 2417e25 (SIGNOFF PASS; 21 of 22 own steps pass; the timed clock controller simulation failed on 75 gate misses 11.30 to 12.03 ns after rst_tx_n fell)",56877,,48.39,0.000,0.000,,,,,0.113,9,1,0,91,r115_walk_share.rst
+r119,Y,"GDS and whole sign-off from a clean checkout of 7edb67e (release 1.6; SIGNOFF PASS, 30 pass with the lock beside the clone; 21 of 22 steps pass; the clock tree check failed on scan_clk in shift at ss, 4.020 ns and 0.664 ns)",56442,,48.34,0.000,0.000,,,,,0.141,8,11,0,104,r119_release.rst
