@@ -18,14 +18,18 @@ capture). The interface specification gives every port, format and
 register. These notes give what the chip needs to place, supply, clock,
 reset and test the block.
 
-Every figure below that a layout run measured names its run. Run r114 is
-the sign-off run of release 1.5 (commit 1473184), run r104 that of release
+Every figure below that a layout run measured names its run. Run r119 is
+the sign-off run of release 1.6 (commit 7edb67e), run r114 that of release
+1.5 (commit 1473184), run r104 that of release
 1.4 (commit 34ca9d9), run r99 that of release 1.3 (commit 1cdf9d1), run r67
 that of release 1.2 (commit 450db0d), run r51 that of release 1.1 (commit
 3a7f5b1), whose register banks are clock-gated, and run r34 that of release
 1.0 (commit 9f07068). The pins and the feed points did not change from run
-r20 to run r114, and their tables name run r20; release 1.3 moved macros of
-the west arm inside the outline. Release 1.0 is the signed-off release. Release 1.5 passed sign-off (SIGNOFF PASS) and meets the block's clock insertion and skew (section 4.2); its hand-off views' read-back fails on two view slacks (section 9). Its clock controllers put no
+r20 to run r119, and their tables name run r20; release 1.3 moved macros of
+the west arm inside the outline. Release 1.0 is the signed-off release.
+Release 1.6 passed sign-off (SIGNOFF PASS) and its hand-off views read back
+within their bounds (section 9); it misses the block's clock insertion and
+skew in shift at the slow corner (section 4). Its clock controllers put no
 short pulse on a tree at any phase of a reset or of a rise of test_mode in
 the timed simulation of its layout (section 7.2). The README lists the
 open items.
@@ -50,7 +54,7 @@ Inner corner C              (1,486.72, 1,191.36)                    r20
 Core of the L               5.229 mm2, 10.12 um inside the west     r20
                             and east edges and 10.88 um inside the
                             south and north edges
-Utilization of the L core   48.29%                                  r114
+Utilization of the L core   48.34%                                  r119
 ==========================  ======================================  ===
 
 The notch is empty. It holds no cell, no wire and no part of the power
@@ -117,8 +121,8 @@ table gives the measured drop.
 ==========================  ==================  =====================================  ===
 Item                        Limit               Result                                 Run
 ==========================  ==================  =====================================  ===
-Static drop per rail        3% (54 mV)          0.46% (8.3 mV)                         r114
-Power at the workload       none                85 mW (estimate, see section 8)        r114
+Static drop per rail        3% (54 mV)          0.48% (8.6 mV)                         r119
+Power at the workload       none                85 mW (estimate, see section 8)        r119
 ==========================  ==================  =====================================  ===
 
 4 Clocks
@@ -157,16 +161,18 @@ paths and has the func figures. The typical corner was not measured.
 =============  ======  ========  ===============  ==============  ========  ===
 Mode           Corner  Clock     Insertion early  Insertion late  Skew      Run
 =============  ======  ========  ===============  ==============  ========  ===
-func, capture  slow    clk_tx    3.151 ns         3.715 ns        0.564 ns  r114
-func, capture  slow    clk_sys   1.805 ns         2.134 ns        0.329 ns  r114
-func, capture  fast    clk_tx    1.170 ns         1.401 ns        0.232 ns  r114
-func, capture  fast    clk_sys   0.670 ns         0.802 ns        0.132 ns  r114
-shift          slow    scan_clk  3.330 ns         3.910 ns        0.580 ns  r114
-shift          fast    scan_clk  1.235 ns         1.491 ns        0.256 ns  r114
+func, capture  slow    clk_tx    3.039 ns         3.592 ns        0.553 ns  r119
+func, capture  slow    clk_sys   2.284 ns         2.690 ns        0.406 ns  r119
+func, capture  fast    clk_tx    1.156 ns         1.375 ns        0.219 ns  r119
+func, capture  fast    clk_sys   0.863 ns         1.020 ns        0.157 ns  r119
+shift          slow    scan_clk  3.356 ns         4.020 ns        0.664 ns  r119
+shift          fast    scan_clk  1.271 ns         1.546 ns        0.275 ns  r119
 =============  ======  ========  ===============  ==============  ========  ===
 
 The limits are 4.0 ns of insertion and 0.6 ns of skew per domain in every
-mode, and releases 1.3 to 1.5 meet both at both corners. Release 1.2 missed them
+mode. Releases 1.3 to 1.5 meet both at both corners. Release 1.6 meets them
+in func and capture and at the fast corner, and misses both for scan_clk in
+shift at the slow corner, by 0.020 ns and 0.064 ns. Release 1.2 missed them
 at the slow corner (4.020 and 0.684 ns for clk_tx in func and capture,
 4.127 and 0.694 ns for scan_clk in shift, run r67), and release 1.0 had
 3.618 and 0.490 ns in func and 3.861 and 0.513 ns in shift (run r34). The
@@ -413,7 +419,7 @@ enable through a flop on the falling edge, just after the latch has opened.
 A clear that falls in that flop's setup time leaves it the low phase, less
 the flop and latch delays, to settle before the latch closes. One whole
 functional pulse can follow the assertion. In the timed simulation of
-release 1.5's layout (run r114), resets of each domain alone asserted at 16
+release 1.6's layout (run r119), resets of each domain alone asserted at 16
 phases of each clock in each of 16 seeds, and full resets, gave no short
 pulse at either corner.
 
@@ -429,7 +435,7 @@ controllers and the 4.0 ns insertion delay of the trees, the last functional
 edge reaches the registers within 23.8 ns of the pin for clk_tx and 22.1 ns
 for clk_sys. scan_en reaches the bank gates without a synchronizer, so it
 must rise only after that edge, and its limit of 25.6 ns (two clk_tx
-periods) leaves 1.8 ns. In the timed simulation of run r114, test_mode
+periods) leaves 1.8 ns. In the timed simulation of run r119, test_mode
 rose at 16 phases of each functional clock in each of 16 seeds, at both
 corners, with no short pulse.
 
@@ -444,12 +450,12 @@ must be ignored there. The table gives the chains by domain.
 ========  ========  =====  ==========  ===
 Chains    Domain    Count  Length      Run
 ========  ========  =====  ==========  ===
-0 to 12   clk_tx    13     875 or 876  r114
-13 to 15  clk_sys   3      623         r114
+0 to 12   clk_tx    13     884 or 885  r119
+13 to 15  clk_sys   3      623         r119
 ========  ========  =====  ==========  ===
 
-A load therefore takes 876 shift edges and the five held-back edges, which
-is 35.2 us at 25 MHz. The scan inputs have a buffer at the pin, and the
+A load therefore takes 885 shift edges and the five held-back edges, which
+is 35.6 us at 25 MHz. The scan inputs have a buffer at the pin, and the
 chains are stitched by location.
 
 8 Estimates
@@ -469,22 +475,22 @@ Power and static drop                   workload activity, and 4 mW per frame bu
                                         macro and 2 mW per other macro assumed
 ======================================  =============================================
 
-The table gives the worst slack of each mode in run r114, from sign-off
+The table gives the worst slack of each mode in run r119, from sign-off
 with the 5% derate and the setup uncertainties. The worst paths include
 macro paths, so the figures are estimates. The worst setup paths run into
 the clock controllers' latches, which borrow the time they need, so their
 slack is 0 at every corner: from scan_en into the scan latches in shift,
 and from the falling-edge enable flop into the functional latches in func
 and capture. The worst register paths of func and capture had +0.768 ns
-at the slow corner in run r104; run r114's were not read for these
-notes.
+at the slow corner in run r104; runs r114's and r119's were not read for
+these notes.
 
 =======  =========  ==========  ==========  ==============  ===
 Mode     Setup, ss  Setup, tt   Setup, ff   Hold, worst     Run
 =======  =========  ==========  ==========  ==============  ===
-func     0 ns       0 ns        0 ns        +0.134 ns (ff)  r114
-shift    0 ns       0 ns        0 ns        +0.123 ns (ff)  r114
-capture  0 ns       0 ns        0 ns        +0.134 ns (ff)  r114
+func     0 ns       0 ns        0 ns        +0.141 ns (ff)  r119
+shift    0 ns       0 ns        0 ns        +0.141 ns (ff)  r119
+capture  0 ns       0 ns        0 ns        +0.141 ns (ff)  r119
 =======  =========  ==========  ==========  ==============  ===
 
 9 Hand-off views
@@ -604,11 +610,12 @@ obstruction lies over the notch or touches a pin, that pins carry gate
 areas, and that every view's pins are the abstract's. ``make
 handoff_check_bad`` runs both on bad inputs and requires each to fail.
 
-On the layout of release 1.5 (run r114) the slacks of the netlist and
-SPEF lie within 5 ps of sign-off's, and 34 of the 36 view slacks lie
-within 10 ps of flat timing; the hold slack from the inputs at the slow
-corner in func and capture reads 11.7 ps too much through the view. The
-table gives, for each
+On the layout of release 1.6 (run r119) the 72 slacks of the netlist and
+SPEF lie within 5 ps of sign-off's, and the 36 view slacks lie within
+10 ps of flat timing. On release 1.5's layout (run r114) two of them did
+not: the hold slack from the inputs at the slow corner in func and capture
+read 11.7 ps too much through the view. The table gives, for run r119 and
+for each
 corner over the three modes and the four view slacks, the largest error on
 the optimistic side, where the view reads more slack than flat timing,
 and on the pessimistic side.
@@ -616,16 +623,17 @@ and on the pessimistic side.
 =============  =============  ==============
 Corner         Optimistic     Pessimistic
 =============  =============  ==============
-ss_100C_1v60   11.7 ps        2.8 ps
-tt_025C_1v80   8.5 ps         3.1 ps
-ff_n40C_1v95   5.7 ps         1.0 ps
+ss_100C_1v60   5.7 ps         5.2 ps
+tt_025C_1v80   3.6 ps         2.0 ps
+ff_n40C_1v95   3.7 ps         1.3 ps
 =============  =============  ==============
 
 On release 1.3's layout (run r99) the same views were within 5.3 ps
 (optimistic) and 4.3 ps (pessimistic).
 
 The read-back compares the worst slack of each side alone. A probe that
-timed every port alone on the same views found each within 9.4 ps of
+timed every port alone on release 1.2's views (run r67) found each within
+9.4 ps of
 flat timing. The largest is setup from scan_in[10] in shift at the slow
 corner, optimistic, because the view leaves out the small slew that a
 long input wire adds behind a driven pin.

@@ -14,7 +14,7 @@ clk_sys, scan_clk), one clock controller per fast clock, clock-gated
 register banks, and three modes (func, shift, capture). It is taken from
 RTL to GDS by the scripts of this repository.
 
-![Routed layout of release 1.5 (run r114): the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm with a 160 um channel between their columns, the clk_tx clock controller toward the middle of the west arm](doc/txe_routed.png)
+![Routed layout of release 1.6 (run r119): the L with the MAC notch at the northeast, frame buffer macros in the south arm, gate list and descriptor cache macros in the west arm with a 160 um channel between their columns, the clk_tx clock controller toward the middle of the west arm](doc/txe_routed.png)
 
 The specification is `doc/specification.rst`, the ports, formats and
 registers are in `doc/interface.rst`, the design review is
@@ -33,122 +33,162 @@ Each release is named by its commit; the repository has no release tags.
 | 1.3 | 1cdf9d1 | r99, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 17 of 21 pass; the timed clock controller simulation, the gated bank simulation, the timing triage and the hand-off read-back failed |
 | 1.4 | 34ca9d9 | r104, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 18 of 22 pass; the clock controller simulation without and with delays, the gated bank simulation and the timing triage failed; all but the timed controller simulation pass with the scripts fixed after the release commit |
 | 1.5 | 1473184 | r114, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass | 21 of 22 pass; the hand-off read-back failed on two view slacks 11.7 ps optimistic against 10 ps |
+| 1.6 | 7edb67e | r119, `make signoff` on a clean checkout | SIGNOFF PASS, 30 pass (with the lock beside the clone) | 21 of 22 pass; the clock tree check failed on scan_clk in shift at ss, 4.020 ns of insertion and 0.664 ns of skew against 4.0 and 0.6 |
 
 Release 1.0 remains the signed-off release: only a SIGNOFF PASS with every
-own check passing signs a level off, and release 1.5 misses that by the
-hand-off read-back alone.
+own check passing signs a level off, and release 1.6 misses that by the
+shift clock tree's insertion and skew alone.
 
-Release 1.5 repairs the faults of release 1.4 listed below, each with a
-testbench run or check that fails on release 1.4's RTL and passes on this
-one. Its function differs from release 1.0's where the repairs act. The
-lockstep check runs five testbench runs on both RTLs side by side and finds
-their outputs equal at every clock edge; the other seven runs of sign-off's
-bench differ in the cycles of records, drops and descriptor fetches. The
-figures below come from run r114 (`runs/r114_release.rst`), whose layout is
-the same file as the trial run r113's (`runs/r105_walk_repairs.rst`),
-unless the table names another run. The commits of earlier releases stay
-buildable as they are.
+Release 1.6 repairs the gate walk faults listed below, each with a
+testbench run that fails on the RTL before its repair and passes on this
+one. The lockstep check runs five testbench runs on this RTL and on release
+1.0's side by side and finds their outputs equal at every clock edge. The
+figures below come from run r119 (`runs/r119_release.rst`) unless the table
+names another run. The layouts r115 to r118 of an earlier state of this RTL
+(commits a28a183 to 2417e25) are recorded in `runs/r115_walk_share.rst`;
+none became a release. The commits of earlier releases stay buildable as
+they are.
 
 ## Status
 
-Run r114 gave **SIGNOFF PASS** at txe on the layout of release 1.5: all 30
-checks passed, and frozen, levels, faults and record do not apply (the run
-wrote its figures to `runs/signoff.csv`). Every mode (func, shift,
-capture) closes timing at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-with extracted parasitics, the mutant bars are met (27 of 30 and 17 of
-20), and the goal of at most 85 mW of workload power is met with 84.7 mW.
+Run r119 gave **SIGNOFF PASS** at txe on the layout of release 1.6: all 30
+checks passed, the lock included, and frozen, levels, faults and record do
+not apply (the run wrote its figures to `runs/signoff.csv`). Its first
+sign-off call ran without the lock beside the clone and passed the other
+29; the second, on the same layout, passed all 30 with the same figures.
+Every mode (func, shift, capture) closes timing at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 with extracted parasitics, the mutant bars
+are met (28 of 30 and 16 of 20), and the goal of at most 85 mW of workload
+power is met with 84.9 mW.
 
 The project's own checks of the routed level ran in the same run, 21 of
 22 steps passing: the testbench's runs beyond sign-off's twelve at four
 and eight queues, the status unit's proof, the lockstep against release
 1.0, the equivalence of the routed netlist with the RTL, the scan shift
 simulation through all 16 chains, the clock controller simulation without
-and with the layout's delays (32 runs with delays, none with a short
-pulse or an unexplained missed check), the gated bank simulation, the
-four-state simulation, the clock tree script, the timing triage and the
-gate enables' timing passed, each with its bad cases failing as they must.
-The hand-off views' read-back failed: the timing view's hold slack from
-the inputs at the slow corner in func and capture reads 11.7 ps more than
-flat timing, against the 10 ps that the check allows (open items below).
+and with the layout's delays (32 runs with delays, none with a short pulse
+or an unexplained missed check), the gated bank simulation, the four-state
+simulation, the timing triage, the hand-off read-back and the gate
+enables' timing passed, each with its bad cases failing as they must. The
+clock tree script failed on scan_clk in shift at the slow corner (open
+items below). The ECO stage in `flow/` runs in every layout, r119 included;
+no ECO script or metal patch of an earlier layout was set aside.
 
-Closed in release 1.5 (the runs beyond sign-off's twelve run in `make
+Closed in release 1.6 (the runs beyond sign-off's twelve run in `make
 bench_extra` at four and eight queues):
-- Gate walk behind its front: a walk again starts only once the front lies
-  within 1,024 ns of its 8,192 ns look-ahead or at a pending change time,
-  passes the entries behind the front at one a cycle, opens a window of a
-  queue only past the close of the queue's last window, and gives an open
-  window of a queue that it walks for its own position as the close. Frames
-  of a long window start at its opening with lists of 40 entries of 80 to
-  400 ns and other queues random in every entry (run gate_behind, which
-  release 1.4's RTL fails at every entry length at four and eight queues).
-- A config change is taken in a step of its own at the change time, so a
-  queue marked lost just before it is walked again under the old list (run
-  gate_change_lost).
-- A tree winner counts only where its queue's window is shown and did not
-  move between the cycles that its opening and latest start come from (run
-  gate_mixed).
-- No window is shown from the write of CONFIG_CHANGE until the change time
-  is known and the front has not passed it (run gate_computing).
-- A failed fetch cut off by a reset of clk_tx alone no longer turns the
-  next fetch of any ring into an error (run fetch_fault_reset).
-- Clock controllers: test_mode cuts the functional enable ahead of the
-  falling-edge flop, so its latch input changes only just after the latch
-  opens, at most one whole functional pulse follows a rise of test_mode,
-  and the chip may raise test_mode at any phase (integration notes,
-  section 7.2). The controller simulation checks every change of the
-  functional latch's input and sweeps test_mode over 16 phases of each
-  clock; release 1.4's netlist fails it.
-- The ten gate misses of run r104 after a reset in shift were traced to the
-  testbench releasing resets with scan_clk running, which the shift
-  constraints forbid the tester, and are no fault (`runs/occ_gate_misses.rst`).
-  The testbench now stops scan_clk for resets in shift, and the timed
-  simulation passes with its rule as it stood.
-- Flow: the ECO stage splits a slow open gate copy as it splits a buffer,
-  runs OpenROAD's antenna check, as sign-off does, and puts a buffer beside
-  each SRAM pin whose net breaks a ratio there, which the router's own
-  check misses; far clk_tx registers are pulled to 1.90 mm from the inner
-  corner, leaving 100 um for legalization (`runs/r105_walk_repairs.rst`).
-- Mutant survivors 7 and 99 of this draw are caught by the extended gates
-  and backpressure runs (`runs/mutants_15.rst`).
+- A queue that missed a window is walked again as soon as it has room.
+  While the front lies more than 1,024 ns short of its look-ahead and short
+  of a pending change time, and outside its follow of W after a step (next
+  item), the front first steps 16 entries after each walk again
+  (specification, section 3). Frames of a queue that is lost at
+  a change start at their window's opening with entries of 80 ns (run
+  gate_lost_pace).
+- After a PTP step, a reset of clk_tx alone or a forward jump of W by more
+  than 4,096 ns, the front follows W at 3 cycles an entry until it first
+  comes within 1,024 ns of its look-ahead. Meanwhile it walks again, beyond
+  where it stands at a pending change time, only for a lost queue whose
+  head holds a frame, and only while no head waits in a window that the
+  front closes (interface specification, section 8.1). Frames of a queue
+  open in every entry start at their launch time after steps back over
+  lists of 80, 78 and 77 ns entries with the other queues lost in most
+  entries (run gate_step_follow, which fails on commit 2417e25 at four and
+  eight queues and passes on release 1.5's RTL).
+- A forward step of W that leaves W short of the walk's front no longer
+  makes the next walk again resync (run gate_jump_walk).
+- A change that the walk has taken is given back when a PTP step or a reset
+  of clk_tx alone puts W before its time, so the old list runs up to the
+  change time (run gate_step_change). The old list stays in its macro until
+  W reaches the change time, and its copy into the administrative list
+  starts only then. A held ADMIN_ENTRY or CONFIG_CHANGE write therefore
+  waits until about 10 us after the change time, up to about 20 us while
+  the walk reads in most cycles, and the drop rule pauses during the copy
+  (interface specification, sections 7.3 and 8.5).
+- Interface specification 8.3 now says that a window shorter than D + 13 ns
+  takes a frame whenever an edge's start lies in it at least D before its
+  close, and that the order between a ring's next descriptor and the other
+  queues' heads is free until that descriptor is loaded, with no bound set
+  by the engine. The reference model's gate fit follows the first.
+- Flow: the ECO stage sizes a held port buffer over the slew limit, and the
+  delay cell that drives a clock controller's scan latch is never a
+  clkbuf_1, which gave a 166.2 ps clock edge on the trial layout r116
+  (`runs/r115_walk_share.rst`).
+- The testbench holds up to 65,536 gate windows, which gate_step_follow
+  needs at eight queues.
 
 Open:
-- The hand-off read-back (`make handoff_check`) fails on run r114's views:
-  the hold slack from the inputs at ss_100C_1v60 in func and capture reads
-  0.6061 ns through the timing view and 0.5944 ns in flat timing, 11.7 ps
-  optimistic against the 10 ps allowed; every other view slack lies within
-  8.5 ps.
-- Starting utilization: 48.29% of the L at the floorplan, against the
+- Clock insertion and skew in shift: scan_clk reaches 4.020 ns with 0.664
+  ns of skew at the slow corner, against 4.0 and 0.6 (func, capture and the
+  fast corner meet both). The clk_tx tree alone spreads 0.553 ns, and no
+  single move of the ECO stage's branch trim brings the skew under 0.6 ns
+  in its own estimate (`runs/r119_release.rst`). Listed in `signoff/pending`
+  (clock_trees_shift).
+- Starting utilization: 48.34% of the L at the floorplan, against the
   specification's 46% +/- 1. The outline was frozen at 46.02% for 46,000
-  planned cells, and synthesis now gives 56,477. Listed in
+  planned cells, and synthesis now gives 56,442. Listed in
   `signoff/pending` (floorplan_utilization), and the floorplan check
   reports it as open.
-- The final global route has 87 gcell edges over capacity (3 tracks at
-  most on one edge), most of them at the far west of the west arm, where
-  the clock reach now pulls more clk_tx registers in, against 6 gcells in
-  release 1.4. Detailed routing leaves no violation. Listed in
-  `signoff/pending`.
-- Mutant survivors of this draw: 5 (u_stream.frame_queue without reset),
-  23 (u_prefetch.take_early), 24 (the front after a seek wrap) and, in
-  control, 93 (an error row into a page that is freed), 94 (the release
-  mask one cycle shorter) and 109 (the status FIFO's ready in a held
-  record's write) are answered by reasoning, and 109 by the status unit's
-  proof, whose harness has no reset of clk_tx alone (`runs/mutants_15.rst`).
+- The final global route has 8 gcell edges over capacity, by 11 tracks in
+  all and 2 at most (87 edges in release 1.5). Detailed routing leaves no
+  violation. Listed in `signoff/pending`.
+- The timed controller simulation's rule excuses a miss on a clock gate up
+  to 11.111 ns after its domain's reset port changes, the bound that the
+  constraints give the way to the synchronizers' clear pins. Nothing bounds
+  a register's clear on to a gate's enable: on the layout r118 of commit
+  2417e25, 75 misses on gate-walk gates came 11.30 to 12.03 ns after
+  rst_tx_n fell, through walk_state's clear, and the step failed; on r119
+  the latest such miss came at 10.718 ns (`runs/r115_walk_share.rst`).
+- Mutant survivors of this draw: 23 (u_prefetch.take_early), 24 (the front
+  after a seek wrap) and, in control, 93 (the old list's base at a swap),
+  94 (an error row into a page that is freed), 95 (the release mask shorter)
+  and 110 (the status FIFO's ready in a held record's write). 93 fails the
+  gate_step_change run, which is not in sign-off's bench; the others are
+  answered by reasoning (`runs/mutants_16.rst`, `runs/mutants_15.rst`).
+- After the walk's follow of W ends, its first walk again starts from the
+  first window that a lost queue missed during the follow, and the front
+  stands meanwhile. In a trace of gate_step_follow on a copy of this RTL
+  with a monitor added, the front's lead over W fell from about 7,160 ns to
+  5,522 to 5,858 ns at four queues and 5,569 to 5,830 ns at eight within
+  800 cycles of each follow's end. A frame of a queue open in every entry
+  with D above that lead (above about 1,700 bytes), due in that time, would
+  start later than interface specification 8.1's follow allows; no run
+  places such a frame there, and the interface specification states the
+  wait.
+- No run has a frame of a lost queue and a frame in a window that the front
+  closes waiting at once during the follow, where the lost queue's frame
+  waits until the front nears its look-ahead (interface specification,
+  section 8.1).
 - The `open_gate` run, which checks the follow of a queue whose gate is open
   in every entry, fails on the RTL (`make bench_misses`, design review V2).
+- gate_lost_pace fails on release 1.5's RTL in only 2 of its 24 lists at
+  each queue count, so it depends on exact timing. Its list between rounds
+  is written within the walk's reach, which forces a resync in every round
+  while no frame waits.
+- The reference model releases a held list write a fixed 840 cycles after W
+  reaches the change time, while the copy waits for the walk's reads (1,463
+  cycles in a trial of gate_lost_pace with entries of 80 ns). The cases
+  therefore write a list only once the copy before it has ended. The model
+  also takes the held writes of several rings from ring 0 up, where the
+  RTL's order differs.
+- The model takes a descriptor at its availability plus a fixed latency. In
+  a variant of gate_lost_pace with the change written 1.2 us ahead, not
+  committed, the RTL took the change one list cycle later than the model and
+  dropped a frame that the model sends.
+- The model leaves a frame timed exactly when a change written more than
+  10 us ahead has its time computed just before the frame's release; no run
+  meets that case.
 - The gate_computing run fails a release during the computation of a change
   time only where the frame crosses the change time; the testbench has no
   check that no frame of a gated queue is released while it is computed.
-- gate_behind times frames exactly for its lists of 80 to 400 ns entries
-  with one seed; lists that average between 77 and 80 ns with queues
-  lost in every entry were not run.
+- gate_behind and gate_lost_pace time frames exactly for their lists of 80
+  to 400 ns entries with one seed each; lists that average between 77 and
+  80 ns with queues lost in every entry were not run.
 - The fetch_fault_reset run reaches its fault only if the frame's fetch
   starts within about 150 clk_sys cycles of its staging cycle, and nothing
   in the testbench guards that.
 - The ECO stage's split of an open gate copy has run on no layout, since
-  no clock leaf net of runs r107 to r113 was over its limit.
-- The timed controller simulation's run without the FIFO loads now misses
-  no gate check in any seed, so it fails on the loaded values alone; the
-  trace of run r104's misses covered seed 14.
+  no clock leaf net of runs r107 to r119 was over its limit.
+- The timed controller simulation's run without the FIFO loads misses no
+  gate check in any seed, so it fails on the loaded values alone.
 - The testbench counts every beat that crosses AXI as a read of its slot,
   also beats whose data the engine discards after a reset of clk_tx, so a
   slot whose only empty read was discarded could be fetched whole; no run
@@ -157,8 +197,9 @@ Open:
   mode leaves them, or mask the banks behind 18 gates (integration notes,
   section 7.1); the gated bank simulation's states, generated from run
   r110's netlist, do not keep that rule.
-- The sign-off's RTL check rests 218 of 40,566 compare points on 20,000
-  random cycles instead of a proof.
+- Sign-off's RTL check rests 193 of its 40,917 compare points on 20,000
+  random cycles: 109 in the heads, 48 in the gate walk and 36 in the
+  prefetch, select and release units (run r119).
 - The config run's shift check is skipped on a netlist whose scan outputs
   move during the shift.
 
@@ -186,43 +227,44 @@ Open since release 1.0:
 
 ## Targets and results
 
-The table compares each target with its result in release 1.5 (run r114,
-commit 1473184), release 1.4 (run r104, commit 34ca9d9) and release 1.0
+The table compares each target with its result in release 1.6 (run r119,
+commit 7edb67e), release 1.5 (run r114, commit 1473184) and release 1.0
 (run r34, commit 9f07068). Timing is sign-off's, on the routed layout with
 extracted parasitics, the 5% derate and the setup uncertainties; the SRAMs
-have a typical view only, so paths through them are estimates. Release
-1.3's figures are in `runs/r99_release.rst`.
+have a typical view only, so paths through them are estimates. The figures
+of releases 1.3 and 1.4 are in `runs/r99_release.rst` and
+`runs/r104_release.rst`.
 
-| Target | Required | 1.5, r114 | 1.4, r104 | 1.0, r34 |
+| Target | Required | 1.6, r119 | 1.5, r114 | 1.0, r34 |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 30 pass | SIGNOFF PASS, 30 pass | SIGNOFF PASS, 30 pass |
-| Workload power (power_mw, tt) | at most 85 mW (goal of 1.1) | 84.7 mW | 84.4 mW | 116.5 mW |
-| Setup slack, every mode and corner | met | 0 ns at the controllers' latches, which borrow time (sign-off's worst setup slack) | 0 ns at the controllers' latches, which borrow time; register paths +0.768 ns (ss) | +0.769 ns |
-| Hold slack, every mode (worst, ff) | met | +0.123 ns | +0.128 ns | +0.129 ns (shift) |
-| Clock slew at registers (tt) | 150 ps | 143.7 ps (a controller's scan latch in shift and capture), 130.6 ps in func | 118.0 ps | met |
-| Insertion and skew, func and capture, clk_tx (ss, derated) | 4.0 and 0.6 ns | 3.715 and 0.564 ns | 3.615 and 0.562 ns | 3.618 and 0.490 ns |
-| Insertion and skew, clk_sys (ss) | 4.0 and 0.6 ns | 2.134 and 0.329 ns | 2.590 and 0.383 ns | 2.244 and 0.247 ns |
-| Insertion and skew, shift (ss) | 4.0 and 0.6 ns | 3.910 and 0.580 ns | 3.967 and 0.594 ns | 3.861 and 0.513 ns |
-| Static IR drop per rail | 3% | 0.46% (8.3 mV) | 0.48% (8.6 mV) | 0.57% (10.2 mV) |
-| Global route overflow | none | 87 edges, 3 tracks at most on one (open) | 6 gcells, 7 tracks (open) | 1 edge, 1 track |
+| Workload power (power_mw, tt) | at most 85 mW (goal of 1.1) | 84.9 mW | 84.7 mW | 116.5 mW |
+| Setup slack, every mode and corner | met | 0 ns at the controllers' latches, which borrow time (sign-off's worst setup slack) | 0 ns at the controllers' latches, which borrow time | +0.769 ns |
+| Hold slack, every mode (worst, ff) | met | +0.141 ns | +0.123 ns | +0.129 ns (shift) |
+| Clock slew at registers (tt) | 150 ps | 134.7 ps (every mode) | 143.7 ps (a controller's scan latch in shift and capture), 130.6 ps in func | met |
+| Insertion and skew, func and capture, clk_tx (ss, derated) | 4.0 and 0.6 ns | 3.592 and 0.553 ns | 3.715 and 0.564 ns | 3.618 and 0.490 ns |
+| Insertion and skew, clk_sys (ss) | 4.0 and 0.6 ns | 2.690 and 0.406 ns | 2.134 and 0.329 ns | 2.244 and 0.247 ns |
+| Insertion and skew, shift (ss) | 4.0 and 0.6 ns | 4.020 and 0.664 ns (open) | 3.910 and 0.580 ns | 3.861 and 0.513 ns |
+| Static IR drop per rail | 3% | 0.48% (8.6 mV) | 0.46% (8.3 mV) | 0.57% (10.2 mV) |
+| Global route overflow | none | 8 edges, 11 tracks, 2 at most on one (open) | 87 edges, 3 tracks at most on one (open) | 1 edge, 1 track |
 | Router violations, DRC, LVS, antenna | none | 0, pass, pass, pass | 0, pass, pass, pass | 0, pass, pass, pass |
 | Die | frozen outline, at most 7,085,000 um2 | 2,973.44 x 2,382.72 um (7,084,875 um2) | the same | the same |
-| Starting utilization of the L | 46% +/- 1 | 48.29% (open) | 48.07% (open) | 46.02% |
-| Synthesized cells, NUM_QUEUES 4 | planned 46,000, at most 74,000 | 56,477 | 55,072 | 55,551 |
+| Starting utilization of the L | 46% +/- 1 | 48.34% (open) | 48.29% (open) | 46.02% |
+| Synthesized cells, NUM_QUEUES 4 | planned 46,000, at most 74,000 | 56,442 | 56,477 | 55,551 |
 | Line rate, workload and long_after_short | 2,500 Mb/s | 2,500 Mb/s | 2,500 Mb/s | 2,500 Mb/s |
 | Release to first word | at most 6, constant | 6 in every run | 6 in every run | 6 in every run |
-| Coverage, lines and branches | 90% | 98.5% and 97.3% | 97.7% and 96.6% | 98.3% and 97.1% |
-| Mutants caught, all and control | 85% and 70% | 27 of 30 (90%) and 17 of 20 (85%) | 28 of 30 and 15 of 20 | 29 of 30 and 16 of 20 |
+| Coverage, lines and branches | 90% | 98.0% and 97.1% | 98.5% and 97.3% | 98.3% and 97.1% |
+| Mutants caught, all and control | 85% and 70% | 28 of 30 (93.3%) and 16 of 20 (80%) | 27 of 30 (90%) and 17 of 20 (85%) | 29 of 30 and 16 of 20 |
 | Function equal to release 1.0 | every edge where no repair acts | lockstep: 5 runs, no mismatch | lockstep: 5 runs, no mismatch | |
-| OCC pulses per trigger, runts | two, none | two; no runt at any reset phase or test_mode phase in 32 timed runs; every missed gate check follows its own domain's reset or test pin | two; 129 to 439 ps after test_mode rises in 4 of 32 timed runs (open) | two, none |
-| Gated banks in capture and across test_mode | two, one or no edges as the enables give | 166 banks and the open copies pass | 166 banks pass (with the table fixed after the release commit) | no gates |
-| Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved | proved |
+| OCC pulses per trigger, runts | two, none | two; no runt at any reset phase or test_mode phase in 32 timed runs; every missed gate check follows its own domain's reset or test pin | two; no runt in 32 timed runs; every missed gate check follows its own domain's reset or test pin | two, none |
+| Gated banks in capture and across test_mode | two, one or no edges as the enables give | 166 banks and the open copies pass | 166 banks and the open copies pass | no gates |
+| Routed netlist equal to the RTL | proved | proved, copies folded and open copies removed | proved, copies folded and open copies removed | proved |
 | Scan chains | flushed | 16 chains, all pass | 16 chains, all pass | 16 chains |
-| Hand-off read back against sign-off | within 5 ps, views within 10 ps | netlist and SPEF slacks pass; view slacks within 11.7 ps, two over 10 ps (open) | 72 slacks within 5 ps, 36 view slacks within 10 ps | 72 slacks within 5 ps |
-| CI time | about 20 minutes | 14.4 minutes, 15 of 15 steps pass (CI of 1473184) | 13.3 minutes, 15 of 15 steps | 10.1 minutes |
+| Hand-off read back against sign-off | within 5 ps, views within 10 ps | 72 slacks within 5 ps, 36 view slacks within 10 ps | netlist and SPEF slacks pass; view slacks within 11.7 ps, two over 10 ps (open) | 72 slacks within 5 ps |
+| CI time | about 20 minutes | 17.8 minutes, 15 of 15 steps pass (CI of 7edb67e, beside the release run) | 14.4 minutes, 15 of 15 steps pass (CI of 1473184) | 10.1 minutes |
 
 `runs/runs.csv` holds every layout run, with a record for each run that
-decided something, and `runs/signoff.csv` the figures of run r114 that the
+decided something, and `runs/signoff.csv` the figures of run r119 that the
 sign-off's record check compares against.
 
 ## Hand-off
