@@ -120,10 +120,26 @@ The trim took the clkbuf_16, after which it measured 0.636 ns of skew and
 3.997 ns at the latest sink, and no trial of its second round came closer. Taking
 the delay cell out meets the insertion but leaves 0.647 ns of skew, and a
 new cell on the clk_sys side adds at least 0.19 ns, so no single move
-reaches 0.6 ns: that needs the clk_tx window moved by 0.08 to 0.14 ns from
-where it stands without the cell, or a narrower clk_tx tree. Sign-off's
-figures on the routed result were 0.03 ns worse than the trim's estimate.
-The miss is listed in ``signoff/pending`` (clock_trees_shift).
+reaches 0.6 ns. A second copy of the script took the delay cell out and
+then sized each of the two scan_clk trunk buffers of the clk_tx branch in
+turn, moves that the trim does not make:
+
+=================================================  =======  =====  ======
+Trial, delay cell taken out first                  Gap      Skew   Latest
+=================================================  =======  =====  ======
+trunk buffer 1 to clkbuf_8                         -0.092   0.630  3.871
+trunk buffer 1 to clkbuf_4                         -0.027   0.574  3.876
+trunk buffer 1 to clkbuf_2                         -0.001   0.580  3.905
+trunk buffer 0 to buf_8                            -0.024   0.572  3.875
+=================================================  =======  =====  ======
+
+With the clk_sys window inside the clk_tx window, the skew is the clk_tx
+tree's own spread in shift, 0.57 ns in the trim's estimate, and sign-off's
+figures on the routed result were 0.03 ns worse than that estimate. The
+branch trim therefore cannot bring this layout's shift skew under 0.6 ns
+with a margin; that needs a narrower clk_tx tree. The trunk moves were not
+added to the flow, and no further layout was made. The miss is listed in
+``signoff/pending`` (clock_trees_shift).
 
 4 Not run
 =========

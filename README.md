@@ -118,10 +118,11 @@ bench_extra` at four and eight queues):
 Open:
 - Clock insertion and skew in shift: scan_clk reaches 4.020 ns with 0.664
   ns of skew at the slow corner, against 4.0 and 0.6 (func, capture and the
-  fast corner meet both). The clk_tx tree alone spreads 0.553 ns, and no
-  single move of the ECO stage's branch trim brings the skew under 0.6 ns
-  in its own estimate (`runs/r119_release.rst`). Listed in `signoff/pending`
-  (clock_trees_shift).
+  fast corner meet both). The clk_tx tree alone spreads 0.553 ns in func
+  and about 0.57 ns in shift, so no move of the ECO stage's branch trim,
+  nor a trial of the trunk buffers, brings the skew under 0.6 ns with a
+  margin; that needs a narrower clk_tx tree (`runs/r119_release.rst`).
+  Listed in `signoff/pending` (clock_trees_shift).
 - Starting utilization: 48.34% of the L at the floorplan, against the
   specification's 46% +/- 1. The outline was frozen at 46.02% for 46,000
   planned cells, and synthesis now gives 56,442. Listed in
